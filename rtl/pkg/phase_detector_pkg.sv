@@ -1,0 +1,7 @@
+// Sizes shared by the slice and the top.
+package phase_detector_pkg;
+
+  localparam int FILTER_TAPS = 32;   // even, 24 to 40
+  localparam int TAP_PAIRS = FILTER_TAPS / 2;
+
+endpackage
