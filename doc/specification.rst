@@ -322,6 +322,19 @@ the port buffer and hold padding.
 - A setpoint accepted at edge t applies to every result whose ``loop_valid`` rises at edge t + 3 or later, and to
   none before. All setpoints are zero after reset.
 
+Loop-port timing window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller's budgets are quoted from its own registers, which the chip's tree reaches at 4.0 ns, and our
+loop-port registers may see clk_dsp anywhere from 3.7 to 4.3 ns. Sign-off times the ports against the mean arrival.
+Our own window check takes each end as it binds:
+
+- outputs: setup with the registers late (4.3 ns), hold with them early (3.7 ns),
+- inputs: setup with the registers early (3.7 ns), hold with them late (4.3 ns).
+
+The output hold padding is sized from the early case at the fast corner, and the input padding is capped by its
+slow-corner delay, about 0.3 ns.
+
 Capture buffers
 ~~~~~~~~~~~~~~~
 
