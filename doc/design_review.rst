@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. The reviewers had no part in the plan.
+They worked concrete cases through it and reported only faults that they could show. A second review followed the
+changes to the fit, the resets, the engine and the loop port (rows S1 to S5). Rows P1 to P4 are faults that we found
+ourselves while writing the :doc:`specification`, which carries every fix below.
+
+Severity is high where a fault gives wrong results or a timing failure in silicon, medium where it does so only in a
+corner case or keeps a bit-exact check from working, and low where it costs area or a clean constraint. The last
+column names the testbench run (``+test=NAME``) or sign-off check that covers the case. Their results are kept in the
+run records and the README, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - One iterative CORDIC serves both vectors at about 18 cycles each. The vector that goes first waits for the
+       other, so its result reaches the loop-port register about 23 cycles after it was formed, against 8.
+     - high
+     - Two vectoring CORDICs in lockstep, both results registered at one edge. The loop-port register loads at
+       edge 5.
+     - ``test=workload`` (``FIGURE loop_latency_cycles``), RTL assertion on each stage count
+   * - R2
+     - The testbench cannot see a CORDIC result. At the pins a block's 64th pair reaches ``loop_valid`` more than a
+       hundred cycles later, and moving a register from before the CORDIC to after it leaves that total unchanged.
+     - high
+     - Every stage upstream of the CORDIC has a fixed count (U = 47 + 2T). The figure is the least pin-to-pin count
+       over the run less U, and the testbench checks the total exactly.
+     - ``test=workload``, sign-off mutants
+   * - R3
+     - A result reaches its capture entry in one of two cycles, by the FIFO synchronizer. An engine read in that
+       cycle gets the new result or the one 256 before, so every later coefficient and loop word can differ from
+       the model.
+     - medium
+     - The engine works by result index. A pass freezes the buffer at a result count, and each table chunk is
+       written between two results of the slice.
+     - ``test=workload`` with the engine running, every loop word checked against the model
+   * - R4
+     - The captured phase had the setpoint removed. A setpoint step of D makes it about -D until the loop settles,
+       and with a step shift of 8 the fitted constant keeps about 16% of the step as a laser offset.
+     - medium
+     - The phase is captured before the setpoint subtraction, and the polynomial is zero at A_ref. The first fix
+       also dropped the constant term, which S1 reversed.
+     - ``test=setpoint`` (steps while the engine runs, the table must not follow)
+   * - R5
+     - After ``rst_adc0_n`` alone the CIC still holds pre-reset sums (a 253-sample response) and the history SRAM 31
+       pre-reset words, so 34 outputs mix old samples. Unknown SRAM words at power-up reach the table, the
+       coefficients and ``loop_phase`` for good.
+     - high
+     - Both resets clear the CIC. A fill count reads history from before the reset as zero, and results stay
+       invalid until block T + 2. Neutral tables are written after the clk_dsp reset, and the engine fits only
+       entries written since.
+     - ``test=resets``. Open: the four-state reset simulation and a gate-level run from random SRAM contents are
+       not written yet.
+   * - R6
+     - With ``rst_adc0_n`` clearing only the FIFO's write side, the write pointer goes from 6 to 0 while the read
+       pointer stays at 6, and the reader sees 10 words in an 8-deep FIFO. A clk_dsp clear from a clk_adc reset
+       is also an untimed recovery path.
+     - medium
+     - Each reset reaches both FIFO sides through a synchronizer in the other domain, and both sides clear on
+       either.
+     - ``test=resets`` (a reset in each cycle of a FIFO transfer), ``test=adc_stop``
+   * - R7
+     - Under ``rst_fab_n`` the AHB slave answered OKAY, so transfers completed during reset. A bridge request
+       whose clk_dsp half was reset after it crossed left the clk_fab half waiting for good. An asynchronous
+       clear of the loop-port outputs could change ``loop_phase`` inside the controller's capture window.
+     - high
+     - Port-facing state is cleared at clock edges from synchronized resets. An access to logic in reset gets
+       ERROR, an outstanding bridge request is aborted, and ``loop_valid`` falls at an edge.
+     - ``test=ahb`` and ``test=resets`` (a reset in each cycle of a bridge transfer, an access in the first cycle
+       after each reset)
+   * - R8
+     - scan_clk entered at the west edge and reached a slice's clk_dsp flops at about 4.75 ns and its clk_adc flops
+       at 1.5 to 2.4 ns. That is up to 3 ns of skew in shift mode against 0.6 ns, hidden by a slice SDC that put
+       scan_clk on both clock ports with no offset.
+     - medium
+     - scan_clk enters at the north centre. Each clk_adc mux takes its scan leg from a branch built to the clk_dsp
+       trunk's delay, and the slice's shift SDC carries the latency offset between its ports.
+     - sign-off skew and hold in shift mode at both levels. Open: flat shift-mode timing across the hierarchy is not
+       scripted yet.
+   * - R9
+     - Loop-port output hold is 0.3 ns plus 50 ps. At the fast corner a scan flop and the port buffer give about
+       0.22 ns, so all 132 outputs failed by about 0.13 ns, and the plan allowed nothing after the output
+       registers.
+     - high
+     - Delay cells behind each output register, about 0.4 ns at the fast corner, placed by a script with its own
+       prefix. The top's loop-port hold share is 2.5%.
+     - sign-off output hold at the fast corner. Open: the window check of S2.
+   * - R10
+     - At 760 x 1,250 um with 189,447 um2 of SRAM, 52% leaves 16.9 um2 a cell. About 3,000 scan flops at 63.5 um2
+       take 190,000 um2 and leave 7.6 um2 for every other cell.
+     - medium
+     - A slice of 800 x 1,275 um, a die of 3,340 x 1,670 um, and the top's utilization counted outside the slice
+       outlines (:doc:`floorplan`).
+     - sign-off cell count against the synthesized netlist. Open: the floorplan check in CI is not written yet.
+   * - R11
+     - Input padding capped at 0.5 ns at the fast corner is 1.2 to 1.4 ns at the slow corner. That leaves about
+       0.25 ns of input setup with the registers early at 3.7 ns.
+     - medium
+     - Input padding is capped by its slow-corner delay, about 0.3 ns.
+     - sign-off input setup and hold at the mean arrival. Open: the window check of S2.
+   * - R12
+     - Delaying a port-B capture read on clk_fab while port A writes the same entry needed a comparison from
+       clk_dsp into clk_fab outside the bridge.
+     - low
+     - Both capture-buffer ports run on clk_dsp, register-port reads cross the bridge, and a same-entry read returns
+       the new word.
+     - ``test=collisions``, sign-off clock-domain crossings
+   * - S1
+     - A fit without a constant term turns a laser phase offset into a false correction. With 30 degrees of offset
+       and amplitudes spread evenly by a about A_ref, the x2 term takes up 50/a^2 degrees, and the table applies 50
+       degrees at both ends.
+     - high
+     - The constant is fitted with the other terms and discarded. A setpoint transfer restarts the capture count, so
+       no capture spans a setpoint change.
+     - ``test=setpoint``
+   * - S2
+     - The loop-port window check took the outputs at the harmless ends. Output setup binds with the registers late
+       (4.3 ns) and output hold with them early (3.7 ns). In the early case the outputs need 0.65 ns at the fast
+       corner, against 0.35 ns at the mean arrival.
+     - high
+     - Outputs are checked for setup at 4.3 ns and for hold at 3.7 ns, and the output padding is sized from those
+       cases. Inputs keep setup at 3.7 ns and hold at 4.3 ns.
+     - Open: the window script is written with the clock trees.
+   * - S3
+     - ``rst_adcN_n`` cleared part of the running clk_dsp domain asynchronously. The FIFO read side, CIC and result
+       registers could collapse between edges while the table, the capture logic and the loop port, not in that
+       reset, sampled them.
+     - high
+     - ``rst_adcN_n`` reaches clk_dsp through a synchronizer that acts on both its edges and serves as a
+       synchronous clear. Every register of the clk_dsp and clk_fab domains is cleared at a clock edge.
+     - ``test=resets`` (``rst_adcN_n`` alone mid-traffic at its minimum length), sign-off clock-domain crossings
+   * - S4
+     - With one shared engine, one stopped clk_adc hung it. A pass on that slice waited for results that never
+       came, the other slices' passes waited behind it, and the neutral tables, which waited for results, were
+       never written.
+     - high
+     - Four sequencers share one multiplier in fixed slots, each keyed to its own slice's results. Neutral tables
+       are written without waiting, and ``loop_valid[N]`` stays low until slice N's is written.
+     - ``test=adc_stop``
+   * - S5
+     - The setpoint port had no way to refuse a transfer. A setpoint offered while the clk_dsp side was in reset was
+       lost, although the controller took it as accepted.
+     - medium
+     - A registered ``loop_setpoint_ready`` output, low during reset. A transfer takes place at an edge where
+       ``loop_setpoint_valid`` and ``loop_setpoint_ready`` are both high.
+     - ``test=setpoint``, ``test=resets`` (a transfer in the first cycle after reset)
+   * - P1
+     - A table rewrite by forward differences starts from truncated values. An error of a few LSB in the third
+       difference grows as k^3/6, up to about 2^16 phase LSB at entry 255.
+     - high
+     - Every entry is evaluated on its own by Horner's rule.
+     - ``test=workload`` with the engine running, table words read back in ``test=ahb``
+   * - P2
+     - A single engine serving the slices one after another makes the result index at which a pass freezes depend
+       on the other slices' timing, which a bit-exact model cannot follow.
+     - medium
+     - The four slotted sequencers of S4.
+     - ``test=workload`` (four slices at their own clk_adc phases), ``test=adc_stop``
+   * - P3
+     - Asynchronous assertion of the clk_dsp reset collapses slice outputs between edges, while the loop-port
+       registers, which clear at edges, still sample them.
+     - high
+     - The clk_dsp and clk_fab resets are synchronized on both edges, and every register in those domains clears
+       at a clock edge.
+     - ``test=resets`` (``rst_dsp_n`` alone mid-traffic)
+   * - P4
+     - The ADC port accepted pairs while the FIFO's read side was still in reset.
+     - medium
+     - The write side starts only after it has seen the read side out of reset through a synchronizer.
+     - ``test=resets`` (the first pair after each reset), ``test=adc_stop``
