@@ -1,0 +1,404 @@
+Floorplan and clocking
+======================
+
+The phase detector is hardened in two levels. The slice ``phase_slice`` is hardened once and placed four times in a
+row along the south side of the die, and the top ``phase_detector`` holds its own logic and the four capture SRAMs in
+a strip along the north edge. Data enters at the south edge, flows north through each slice, and leaves through the
+loop port at the east end of the north strip.
+
+The sizes, delays and shares in this note are the plan's. They are derived from the estimates in the
+:doc:`specification` and from the kit's LEF views. Measured figures are kept in the run records and the README, and
+where they differ, they replace these. The slice's port budgets follow from this floorplan and are derived in
+:doc:`flow`.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice outline is set by its cell area, its two SRAMs and the 52% starting utilization. Utilization counts
+standard cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - area (um2)
+   * - history SRAM, RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78 um
+     - 93,181
+   * - table SRAM, RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97 um
+     - 96,267
+   * - scan flops, about 3,000 at 64 um2
+     -
+     - 192,000
+   * - other cells, about 15,000 near 10 um2
+     -
+     - 150,000
+   * - cells, rounded
+     -
+     - 340,000
+   * - cells and SRAMs
+     -
+     - 529,447
+   * - core at 52%
+     -
+     - 1,018,000
+
+The shape follows from the top. With four slices of width w in a row, 30 um channels, 25 um at the west and east
+ends, a 45 um south strip, a 20 um channel and a 330 um north strip, a 2:1 die needs a slice height of
+h = 2w - 325. With w x h = 1.02 mm2 this gives w = 800 um and h = 1,275 um. At that size the utilization is 51.9%.
+
+Placement
+~~~~~~~~~
+
+Both SRAMs are turned and stand along the long edges, so that the logic column between them runs the full height
+of the slice. The macros have every signal pin on their bottom edge, so the orientation sets the side that the pins
+face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - orientation
+     - level
+   * - history SRAM
+     - west edge
+     - R90, pins facing east
+     - beside the compensation filter
+   * - table SRAM
+     - east edge
+     - R270, pins facing west
+     - beside the CORDIC and the AM-PM corrector
+   * - logic column
+     - between them, 544 um wide
+     -
+     - south to north: capture, FIFO, demodulator, CIC, filter, CORDIC, corrector, slice registers
+
+The cells take about 41% of the area left free by the SRAMs (830,553 um2). The spare room goes into a band of low
+density beside each SRAM's pin edge, where the hold cells for the macro inputs are placed. The macros block Metal1
+to Metal4, so those cells must stand in front of the pins. The read data of each SRAM goes straight into a
+register placed at its pins, because the macros take 5.2 ns (1P) and 5.3 ns (2P) from clock to data at the slow
+corner.
+
+The turned macros are placed by odb with their orientation set. Their Metal4 supply pins then run across the
+column, and the macro grid joins them from TopMetal1. Before the first full layout we stream one turned SRAM and run
+DRC on it. If it fails, the slice is widened to take both SRAMs flat, and the outline is derived again.
+
+Pins
+~~~~
+
+The south edge carries the 30 ADC pins (``clk_adc``, ``rst_adc_n`` and the two 14-bit samples). The north edge
+carries the other 228 pins: clocks, resets, configuration bus, table port, results, captured phase, setpoint,
+status and test, about 3.5 um apart over 800 um.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 4 x 800 slices + 3 x 30 channels + 2 x 25 at the ends
+     - 3,340
+   * - height
+     - 45 south strip + 1,275 slices + 20 channel + 330 north strip
+     - 1,670
+   * - north strip
+     - 136.97 capture SRAM row + about 193 logic band
+     - 330
+
+The die is 5.58 mm2. At the top, utilization is counted over the area outside the slice outlines and their
+channels, which is 1,383,050 um2. The four capture SRAMs take 385,067 um2 of it, so 52% leaves about 334,000 um2 for
+the top's own cells. The estimate of 10,000 cells at the slice's mean of about 19 um2 gives about 190,000 um2, which
+would start the top near 42%. The outline is kept in that case, because it is set by the slice row and the 2:1
+aspect. The first synthesis count decides.
+
+Placement
+~~~~~~~~~
+
+- The slices ``u_slice0`` to ``u_slice3`` stand west to east in R0, from x = 25 um in steps of 830 um, on the south
+  strip. The channels between them are plain, with no cells.
+- The south strip holds the ADC input buffers, the four clk_adc muxes (each under its slice, beside its pins) and
+  the ring.
+- The four capture SRAMs stand flat against the north edge in R0, one centred above each slice, with their pins
+  facing south into the logic band.
+- The logic band holds the register port and bridge in the centre under the clock entries, the engine east of the
+  centre, and the loop port at the east end.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+   * - south
+     - ADC, 30 per slice, under that slice
+     - 120
+   * - north
+     - clocks, resets and register port, at the centre
+     - 95
+   * - east
+     - loop port, 133 out and 19 in, beside the north strip
+     - 152
+   * - west
+     - test
+     - 42
+
+With each capture SRAM centred on its slice, the north pins stand in the 127 um gap between the SRAMs of slices 1
+and 2, about 1.3 um apart. The loop-port pins spread over the 330 um of east edge beside the north strip, about
+2.2 um apart, so that the loop-port registers sit at the pins.
+
+The west slice's results cross about 2.9 mm of the logic band to the loop port in one cycle. They run east on
+Metal5, since TopMetal1 runs north to south at the top.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - mux
+     - insertion at the registers
+     - tree
+   * - ``clk_dsp``
+     - north, centre
+     - north centre
+     - about 4.0 ns, slow corner
+     - top trunk of about 2.8 ns to the slice pins and the top's own leaves, slice tree of about 1.2 ns
+   * - ``clk_fab``
+     - north, beside clk_dsp
+     - north centre
+     - about 4.0 ns
+     - a copy of the clk_dsp trunk (same cells and length, routed beside it)
+   * - ``clk_adcN``
+     - south, under slice N
+     - south strip, beside the pin
+     - at most 1.2 ns to the capture registers
+     - short tree in the slice's south end
+   * - ``scan_clk``
+     - north, beside clk_dsp
+     - scan leg of all six muxes
+     - about 4.0 ns at every flop
+     - into the north muxes, and a branch to each clk_adc mux built to the clk_dsp trunk's delay
+
+The loop-port registers must see clk_dsp at 4.0 ns plus or minus 0.3 ns, and the skew across the block must stay
+within 0.8 ns. So the whole clk_dsp tree is built to about 4.0 ns, not to its shortest. The extra delay sits at the
+root in the top, where every sink shares it, so it adds no skew. That leaves 1.1 ns under the 5.1 ns insertion limit.
+
+clk_fab and clk_dsp enter on separate pins, so their trees share no path, and OCV counts on both. Building the
+clk_fab tree as a copy of the clk_dsp trunk keeps the difference between them small at the register bridge, which
+is the only place they meet.
+
+clk_adcN is kept short because the ADC data may change 1.0 ns after the clk_adcN edge at the pin. Every bit of
+insertion beyond the input path's own delay has to be made up by hold cells at the capture registers.
+
+In shift mode scan_clk reaches every flop through the muxes. Its branch to each clk_adc mux is built to the clk_dsp
+trunk's delay, so every flop of the block sees scan_clk at about 4.0 ns, within the same skew limits as in func
+mode. The slice's shift constraints carry the latency offset that the top gives its two clock ports.
+
+Skew
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - aim
+     - limit
+   * - within a slice
+     - 0.3 ns
+     - 0.6 ns
+   * - across the block
+     - 0.5 ns
+     - 0.8 ns
+   * - loop-port registers against 4.0 ns
+     - 
+     - plus or minus 0.3 ns
+
+We aim well inside the limits, because every 0.1 ns of skew costs scan and crossing hold cells. The limits apply to
+flops and SRAM clock pins alike, and in both modes.
+
+SRAM clock pins are taken from the tree ahead of its last levels, so that they see the clock up to 0.4 ns before the
+flops that drive them. That lowers the macros' input hold need (0.85 ns on the address and 1.05 ns on the data at
+the slow corner) and adds the same time to the read path. Note that the lead adds to the flop spread. With the
+0.3 ns aim, a lead of 0.4 ns ahead of the earliest flops would reach 0.7 ns, so the lead is limited to keep the
+SRAM pins within 0.6 ns of the latest flop in the slice, and within 0.8 ns across the block.
+
+Clock gates on ``sg13g2_slgcp_1`` (``clock_gate`` wrapper) stop the CORDIC, the filter datapath, the CIC combs, the
+engine's arithmetic and the register banks when idle. Their test enable is ``scan_en``, so every gate is open in
+shift mode.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - grid
+     - supply pins
+     - static IR-drop share
+   * - slice
+     - Metal1 to Metal5
+     - Metal1 rails, TopMetal1 straps, macro grid to the SRAMs' Metal4 supply pins
+     - its TopMetal1 straps
+     - 1.5%
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal2 straps over the whole die, joined to the slices' TopMetal1 straps
+     - TopMetal2
+     - 1.5%
+
+The 3% static IR-drop limit per rail is shared between the levels, since their drops add. Each level is analysed
+from its own supply pins.
+
+Hold budget
+-----------
+
+Hold-fixing cells must stay under 8% of the standard-cell area at each level. We plan these shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - slice
+     - top
+     - source of the need
+   * - SRAM pins
+     - 1.5%
+     - 1.5%
+     - macro input hold, partly met by the early SRAM clock
+   * - scan
+     - 1.5%
+     - 1%
+     - shift paths at the fast corner, within one tree's chain
+   * - clk_fab crossings
+     -
+     - 1%
+     - register bridge, two trees under OCV
+   * - loop port
+     -
+     - 2.5%
+     - output padding for the early register clock
+   * - ADC capture
+     - 0.5%
+     -
+     - late clk_adcN against data that changes 1.0 ns after the edge
+   * - other
+     - 1%
+     - 1%
+     -
+   * - total
+     - 4.5%
+     - 7%
+     -
+
+Hold repair runs as its own stage, with its own cell list and instance prefix, and the loop-port padding is placed by
+a script with another prefix. The hold table is then built from each routed database by tracing every hold cell to
+the endpoints that it pads.
+
+Loop-port budget
+----------------
+
+The controller sits across the die and its loop has no spare register stage, so 4.9 ns of the 7.5 ns period lies
+outside the block, in each direction. Budgets are quoted from the clock at the controller's registers, which the
+chip's tree reaches at 4.0 ns, while our loop-port registers see clk_dsp anywhere from 3.7 to 4.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - ns
+   * - inside the block, mean register clock
+     - 7.5 - 4.9
+     - 2.6
+   * - output setup, registers late, slow corner
+     - 2.6 - 0.225 uncertainty - 0.3 late
+     - 2.075
+   * - output hold need, mean register clock
+     - 0.3 + 0.05 uncertainty
+     - 0.35
+   * - output hold need, registers early
+     - 0.35 + 0.3 early
+     - 0.65
+   * - scan flop and port buffer, fast corner
+     -
+     - about 0.22
+   * - output padding at the fast corner
+     - 0.65 - 0.22
+     - at least 0.43
+   * - input setup, registers early, slow corner
+     - 2.6 - 0.225 uncertainty - 0.3 early, less the register's setup
+     - under 2.075
+   * - input padding cap, slow corner
+     -
+     - about 0.3
+
+The loop-port registers sit at the east edge, with nothing between them and the pins but the port buffer and the
+hold padding. The padding was first put at about 0.4 ns at the fast corner, from the mean case. Sized from the early
+case it needs at least 0.43 ns, so we plan about 0.45 ns. Its delay is about 2.5 times larger at the slow corner,
+where the padding of 0.4 ns left about 0.6 ns of output setup with the registers late. The extra 0.05 ns takes about
+0.13 ns of that.
+
+The inputs need almost no padding. Their data changes at least 0.3 ns after the controller's edge, so with our
+registers 0.3 ns late the path from the pin must cover only the 50 ps of hold uncertainty and the register's hold
+time, which is about what the input buffer and its wire give.
+Input padding is capped by its slow-corner delay, about 0.3 ns, so that it cannot take the input setup with the
+registers early.
+
+These figures leave out OCV, which sign-off applies. Outputs carry 20 fF, and every input is driven by
+``sg13g2_buf_2``.
+
+Latency budget
+--------------
+
+The laser lock allows 8 clk_dsp cycles from a CORDIC result to the loop-port register. We use 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - CORDIC result
+     - slice
+   * - 1
+     - table address
+     - slice
+   * - 2
+     - table read data, at the SRAM pins
+     - slice
+   * - 3
+     - interpolation product
+     - slice
+   * - 4
+     - slice result registers
+     - slice
+   * - 5
+     - loop-port output registers
+     - top
+
+Each SRAM read, the filter's 18 x 18 multiply-accumulate and the crossing from the slice results to the loop port
+are planned as one stage each. At the slow corner a stage has about 6.6 ns of logic after uncertainty, OCV and setup.
+The three spare cycles are kept for one repeater register in the north strip, should the west slice's 2.9 mm route
+miss its cycle. Nothing else may be added on this path, because the fixed latency keeps it from being pipelined
+across the block.
