@@ -1,0 +1,218 @@
+Integration notes
+=================
+
+``phase_detector`` is delivered as one hard block of about 3,340 x 1,670 um, with the four hardened slices inside
+it. The ADC inputs are on the south edge, the clocks, resets and register port on the north edge, the loop port to
+the laser-lock controller on the east edge and the test ports on the west edge. Port functions and the register map
+are given in :doc:`interface`, and the floorplan behind these figures in :doc:`floorplan`.
+
+Every figure below that comes from the plan and not from a routed database is marked as planned. Measured figures
+are kept in the run records and the README.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - per
+     - use
+   * - GDS
+     - block, with the slices and SRAMs merged
+     - 
+     - chip assembly
+   * - LEF
+     - block
+     -
+     - abstract with pins by edge, routing blockages and the TopMetal2 supply pins
+   * - Liberty
+     - block
+     - corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - timing model of the ports at chip level
+   * - netlist
+     - block and slice
+     -
+     - Verilog, for gate-level simulation and equivalence
+   * - SPEF
+     - block and slice
+     - corner
+     - parasitics for flat timing
+   * - SDC
+     - block and slice
+     - mode: ``func`` and ``shift``
+     - the constraints that the block was signed off with
+
+The hold table and the run records go with the views. If a level is not signed off, the views are written from its
+best routed database, and the README says so.
+
+The block uses every routing layer up to TopMetal2, so no chip wiring may cross it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - relation
+   * - ``clk_dsp``
+     - 7.5 ns (133.3 MHz)
+     - chip clock unit, off the machine reference
+     - main clock
+   * - ``clk_fab``
+     - 15.0 ns (66.7 MHz)
+     - divided from clk_dsp's source
+     - rising edges aligned at the block pins with every second clk_dsp edge
+   * - ``clk_adc0`` to ``clk_adc3``
+     - 10.0 ns (100 MHz)
+     - forwarded with each slice's ADC data
+     - asynchronous to every other clock
+   * - ``scan_clk``
+     - 40.0 ns (25 MHz)
+     - test controller
+     - used in shift mode only, through the block's clock muxes
+
+The constraints reserve 3% of each period for setup uncertainty and 50 ps for hold. The chip's jitter must fit
+in that.
+
+The block times every path between clk_fab and clk_dsp as synchronous, so both must arrive edge-aligned at its pins.
+Their trees inside the block are matched. We have no figure yet for how large an offset between the two pins the
+register bridge tolerates.
+
+The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
+route each clk_adcN with its own data so that this window holds at our pins.
+
+Planned insertion delay inside the block is about 4.0 ns for clk_dsp and clk_fab at the slow corner, and at most
+1.2 ns from a clk_adcN pin to its capture registers. In shift mode scan_clk reaches every flop at about 4.0 ns. These
+are not measured yet.
+
+Loop port
+---------
+
+The loop port faces the laser-lock controller across the die. Its budgets are quoted from the clock at the
+controller's registers. Our constraints put that clock 4.0 ns after the clk_dsp edge at our pin, so the chip's tree
+must reach the controller's registers at 4.0 ns, counted the same way. Our loop-port registers see clk_dsp within
+3.7 to 4.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - the block gives
+     - the controller must meet
+   * - outputs (``loop_valid``, ``loop_phase``, ``loop_amplitude``, ``loop_setpoint_ready``)
+     - registered, with only the port buffer and hold padding behind the register. New data reaches our pins no
+       later than 2.6 ns and no earlier than 0.3 ns after an edge of the controller's clock.
+     - at most 4.9 ns from our pin to its registers, its setup included, and at most 0.3 ns of hold, with at most
+       20 fF of load on each output
+   * - inputs (``loop_setpoint_valid``, ``loop_setpoint_slice``, ``loop_setpoint_phase``)
+     - registered at the east edge
+     - new data at our pins no later than 4.9 ns and no earlier than 0.3 ns after its clock edge, with each input
+       driven like ``sg13g2_buf_2``
+
+The block keeps 2.6 ns of the 7.5 ns period for itself. Output hold padding is about 0.45 ns at the fast corner
+(planned).
+
+In normal operation ``loop_valid[N]`` is high for one cycle with each result of slice N, and ``loop_phase`` and
+``loop_amplitude`` hold that result until the slice's next one. Results of one slice come every 85.33 clk_dsp cycles on
+average and at least 84 cycles apart. A result reaches the loop-port register 5 cycles after its CORDIC result, against
+the 8 that the laser lock allows. Counted at the pins, ``loop_valid`` rises at clk_dsp edge 52 + 2T after the clk_adc
+edge that captures a block's 64th sample pair at the best phase (T = ``FILTER_TAPS``), and one edge later at other
+phases.
+
+A setpoint transfer takes place at an edge where ``loop_setpoint_valid`` and ``loop_setpoint_ready`` are both high.
+It applies to every result of that slice whose ``loop_valid`` rises at least 3 edges later. ``loop_setpoint_ready`` is
+low while the clk_dsp side is in reset.
+
+Register port
+-------------
+
+The AHB-Lite slave runs on clk_fab. It serves 32-bit word accesses on a 16-bit byte address and answers OKAY or a
+two-cycle ERROR, with at most 8 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. The port budget is
+7.0 ns of input and output delay on clk_fab, with 0.5 ns minimum. Inputs are taken as driven by ``sg13g2_buf_2`` and
+outputs as loaded by 10 fF.
+
+An access gets ERROR when it is not a word access, its address is not mapped, it writes a read-only register, the
+AHB slave is in reset, or the clk_dsp side is in reset between its address phase and its response. No register
+changes through an access that gets ERROR.
+
+Resets
+------
+
+Every reset is active low and may be driven asynchronously. The block synchronizes each one into the domains that
+it clears. A reset pin must stay low for at least these numbers of rising edges, of each clock that is running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_dsp_n``
+     - the clk_dsp domain of the top and of all slices, the bridge's clk_fab half and each slice's clk_adc side
+     - 4 edges of clk_fab (8 of clk_dsp), and 4 of every running clk_adcN
+   * - ``rst_fab_n``
+     - the AHB slave and both halves of the bridge
+     - 4 edges of clk_fab
+   * - ``rst_adcN_n``
+     - slice N's clk_adc side and its clk_dsp datapath
+     - 4 edges of clk_adcN and 4 of clk_dsp
+
+The resets may be asserted alone or together. A stopped clk_adcN needs no edge for its slice to clear,
+and while it stays stopped only that slice gives no results.
+
+After the resets rise:
+
+- the register port gives ERROR to transfers sampled at the first and second clk_fab edges after ``rst_fab_n``
+  rises, and serves them from the third,
+- an access to a clk_dsp register is served from the fifth clk_fab edge after ``rst_dsp_n`` rises,
+- ``loop_setpoint_ready`` rises at the first clk_dsp edge after the internal clk_dsp reset is released,
+- the engine writes a neutral table into every slice, and ``loop_valid[N]`` stays low until slice N's is written,
+- each slice's first valid result is block T + 2, which is complete after the first (T + 3) x 64 accepted sample
+  pairs (22.4 us at 32 taps).
+
+``NCO_STEP_N`` is written while slice N is in reset or its results are not used. The engine settings are written
+while the engine is disabled.
+
+Scan and test
+-------------
+
+``test_mode`` is static. It selects scan_clk at all six clock muxes and bypasses every reset synchronizer, so that
+the tester holds the resets at their pins. ``scan_en`` enables shift and forces every clock gate open. The block is
+constrained in two modes, ``func`` and ``shift``.
+
+There are 20 chains. Each holds the flops of one clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - level
+     - tree
+   * - 4N, 4N + 1, 4N + 2
+     - slice N
+     - clk_dsp
+   * - 4N + 3
+     - slice N
+     - clk_adcN
+   * - 16, 17, 18
+     - top
+     - clk_dsp
+   * - 19
+     - top
+     - clk_fab
+
+The chains are stitched by placement after global placement, so their lengths are known only from the routed
+database. They are given in the run records.
+
+Power
+-----
+
+The block's supply pins are TopMetal2 straps that run over the whole die, and the chip's grid connects to them. The
+block's limit on static IR drop is 3% of the supply per rail, measured from those pins. It is shared as 1.5% in the
+slice and 1.5% in the top, since the drops add. Drop in the chip's own grid up to the pins is outside that share.
+The block's drop and its power at the workload's activity are not measured yet.
