@@ -6,8 +6,8 @@ row along the south side of the die, and the top ``phase_detector`` holds its ow
 a strip along the north edge. Data enters at the south edge, flows north through each slice, and leaves through the
 loop port at the east end of the north strip.
 
-The sizes, delays and shares in this note are the plan's. They are derived from the estimates in the
-:doc:`specification` and from the kit's LEF views. Measured figures are kept in the run records and the README, and
+The sizes, delays and shares in this note are planned figures. They are derived from the cell estimates below and
+from the kit's LEF and Liberty views. Measured figures are kept in the run records and the README, and
 where they differ, they replace these. The slice's port budgets follow from this floorplan and are derived in
 :doc:`flow`.
 
@@ -127,8 +127,8 @@ aspect. The first synthesis count decides.
 Placement
 ~~~~~~~~~
 
-- The slices ``u_slice0`` to ``u_slice3`` stand west to east in R0, from x = 25 um in steps of 830 um, on the south
-  strip. The channels between them are plain, with no cells.
+- The slices ``u_slice0`` to ``u_slice3`` stand west to east in R0, from x = 25 um in steps of 830 um, just north of
+  the south strip. The channels between them are plain, with no cells.
 - The south strip holds the ADC input buffers, the four clk_adc muxes (each under its slice, beside its pins) and
   the ring.
 - The four capture SRAMs stand flat against the north edge in R0, one centred above each slice, with their pins
@@ -353,15 +353,13 @@ chip's tree reaches at 4.0 ns, while our loop-port registers see clk_dsp anywher
      - about 0.3
 
 The loop-port registers sit at the east edge, with nothing between them and the pins but the port buffer and the
-hold padding. The padding was first put at about 0.4 ns at the fast corner, from the mean case. Sized from the early
-case it needs at least 0.43 ns, so we plan about 0.45 ns. Its delay is about 2.5 times larger at the slow corner,
-where the padding of 0.4 ns left about 0.6 ns of output setup with the registers late. The extra 0.05 ns takes about
-0.13 ns of that.
+hold padding. Sized from the early case, the padding needs at least 0.43 ns at the fast corner, so we plan about
+0.45 ns. Its delay is about 2.5 times larger at the slow corner. With 0.4 ns of padding about 0.6 ns of output setup
+was left with the registers late, and the extra 0.05 ns takes about 0.13 ns of that.
 
 The inputs need almost no padding. Their data changes at least 0.3 ns after the controller's edge, so with our
 registers 0.3 ns late the path from the pin must cover only the 50 ps of hold uncertainty and the register's hold
-time, which is about what the input buffer and its wire give.
-Input padding is capped by its slow-corner delay, about 0.3 ns, so that it cannot take the input setup with the
+time, which is about what the input buffer and its wire give. Input padding is capped by its slow-corner delay, about 0.3 ns, so that it cannot take the input setup with the
 registers early.
 
 These figures leave out OCV, which sign-off applies. Outputs carry 20 fF, and every input is driven by
