@@ -18,7 +18,7 @@ module model_selftest;
     end
   endfunction
 
-  function automatic void check_equal(string name, longint got, longint expected);
+  function automatic void check_equal(string name, int got, int expected);
     if (got == expected) passed++;
     else begin
       failed++;
@@ -26,7 +26,7 @@ module model_selftest;
     end
   endfunction
 
-  function automatic void check_near(string name, longint got, longint expected, longint tolerance);
+  function automatic void check_near(string name, int got, int expected, int tolerance);
     if (got >= expected - tolerance && got <= expected + tolerance) passed++;
     else begin
       failed++;
@@ -34,8 +34,16 @@ module model_selftest;
     end
   endfunction
 
+  function automatic void check_word(string name, logic [31:0] got, logic [31:0] expected);
+    if (got === expected) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: got %h, expected %h", name, got, expected);
+    end
+  endfunction
+
   function automatic int phase_difference(int a, int b);
-    return int'(sext(a - b, 16));
+    return int'(sext(longint'(a) - longint'(b), 16));
   endfunction
 
   function automatic int next_random(int range);
@@ -200,7 +208,7 @@ module model_selftest;
       engine.process_result(r.amplitude, r.phi_pulse, r.phi_reference, 1000, capture_phase, result_phase);
       results++;
       check_near("tone capture phase", capture_phase, 5461, 3);
-      check_equal("tone result phase", result_phase, wrap16(capture_phase - 1000));
+      check_equal("tone result phase", result_phase, wrap16(longint'(capture_phase) - 1000));
       check_near("tone amplitude", r.amplitude, $rtoi(3000.0 * 32767.0 / 8192.0 * CORDIC_GAIN), 8);
     end
     check_equal("tone results", results, 40 - 26);
@@ -209,10 +217,10 @@ module model_selftest;
   // CORRECTION
 
   task automatic test_correction();
-    check_equal("positive slope", table_correction({16'd256, 16'd10}, 16'h1280), 138);
-    check_equal("negative slope", table_correction({-16'sd3, -16'sd5}, 16'h12FF), -8);
-    check_equal("full scale", table_correction({16'h7FFF, 16'h7FFF}, 16'h00FF), 65406);
-    check_equal("zero fraction", table_correction({16'h7FFF, 16'h0003}, 16'hFF00), 3);
+    check_equal("positive slope", table_correction({16'd256, 16'd10}, 32'h1280), 138);
+    check_equal("negative slope", table_correction({-16'sd3, -16'sd5}, 32'h12FF), -8);
+    check_equal("full scale", table_correction({16'h7FFF, 16'h7FFF}, 32'h00FF), 65406);
+    check_equal("zero fraction", table_correction({16'h7FFF, 16'h0003}, 32'hFF00), 3);
   endtask
 
   // HORNER TABLE
@@ -270,7 +278,7 @@ module model_selftest;
     // phase rising with amplitude
     for (int n = 0; n < 16; n++) begin
       engine.process_result((n % 2 == 1) ? 49152 : 16384, (n % 2 == 1) ? 200 : 0, 0, 0, capture_phase, result_phase);
-      check_equal("captured word", engine.capture_mem[n], (n % 2 == 1) ? {16'd49152, 16'd200} : {16'd16384, 16'd0});
+      check_word("captured word", engine.capture_mem[n], (n % 2 == 1) ? {16'd49152, 16'd200} : {16'd16384, 16'd0});
       check("not frozen before L", engine.frozen == (n == 15));
     end
     check_equal("capture count at freeze", engine.capture_count, 16);
@@ -283,11 +291,11 @@ module model_selftest;
     for (int m = 1; m < delay; m++) engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     check_equal("result r_f+K uses old table", capture_phase, 500);
-    check_equal("chunk 0 written after r_f+K", engine.table_mem[3], engine.rewrite_mem[3]);
-    check_equal("chunk 1 not yet written", engine.table_mem[4], old_table[4]);
+    check_word("chunk 0 written after r_f+K", engine.table_mem[3], engine.rewrite_mem[3]);
+    check_word("chunk 1 not yet written", engine.table_mem[4], old_table[4]);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
-    check_equal("result r_f+K+1 sees chunk 0", capture_phase, wrap16(500 - value_of(engine.rewrite_mem[0])));
-    check_equal("chunk 1 written after r_f+K+1", engine.table_mem[7], engine.rewrite_mem[7]);
+    check_equal("result r_f+K+1 sees chunk 0", capture_phase, wrap16(500 - longint'(value_of(engine.rewrite_mem[0]))));
+    check_word("chunk 1 written after r_f+K+1", engine.table_mem[7], engine.rewrite_mem[7]);
 
     // rest of the rewrite
     for (int j = 2; j < 63; j++) engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
@@ -298,7 +306,7 @@ module model_selftest;
     check_equal("pass count", engine.pass_count, 1);
     check_equal("count restarts", engine.capture_count, 0);
     check_equal("no capture while frozen", engine.write_pointer, pointer);
-    foreach (old_table[k]) check_equal($sformatf("table entry %0d", k), engine.table_mem[k], engine.rewrite_mem[k]);
+    foreach (old_table[k]) check_word($sformatf("table entry %0d", k), engine.table_mem[k], engine.rewrite_mem[k]);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     check_equal("first result of next count", engine.capture_count, 1);
     check_equal("pointer moves again", engine.write_pointer, (pointer + 1) & 255);
@@ -311,7 +319,7 @@ module model_selftest;
     check_equal("slice reset restarts count", engine.capture_count, 0);
 
     engine.reset();
-    check_equal("reset table", engine.table_mem[100], 0);
+    check_word("reset table", engine.table_mem[100], 0);
     check_equal("reset coefficient", engine.c[1], 0);
     check_equal("reset pass count", engine.pass_count, 0);
   endtask
@@ -342,7 +350,7 @@ module model_selftest;
       amplitude = next_random(65536);
       phase = $rtoi($floor(offset + cubic(amplitude, c1, c2, c3) + 0.5));
       if (noise > 0) phase += next_random(2 * noise + 1) - noise;
-      engine.process_result(amplitude, wrap16(phase), 0, 0, capture_phase, result_phase);
+      engine.process_result(amplitude, wrap16(longint'(phase)), 0, 0, capture_phase, result_phase);
     end
   endtask
 

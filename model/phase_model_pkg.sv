@@ -73,8 +73,8 @@ package phase_model_pkg;
   // CORDIC
 
   function automatic void cordic(int vector_x, int vector_y, output int phase, output int magnitude);
-    longint x = sext(vector_x, 21);
-    longint y = sext(vector_y, 21);
+    longint x = sext(longint'(vector_x), 21);
+    longint y = sext(longint'(vector_y), 21);
     longint z = 0;
     longint x_shifted;
     longint y_shifted;
@@ -92,12 +92,12 @@ package phase_model_pkg;
       if (y >= 0) begin
         x = sext(x + y_shifted, 21);
         y = sext(y - x_shifted, 21);
-        z = (z + cordic_angle[i]) & 18'h3FFFF;
+        z = (z + longint'(cordic_angle[i])) & 64'h3FFFF;
       end
       else begin
         x = sext(x - y_shifted, 21);
         y = sext(y + x_shifted, 21);
-        z = (z - cordic_angle[i]) & 18'h3FFFF;
+        z = (z - longint'(cordic_angle[i])) & 64'h3FFFF;
       end
     end
 
@@ -110,7 +110,7 @@ package phase_model_pkg;
   function automatic int table_correction(logic [31:0] word, int amplitude);
     longint value = sext(longint'(word[15:0]), 16);
     longint slope = sext(longint'(word[31:16]), 16);
-    longint fraction = amplitude & 255;
+    longint fraction = longint'(amplitude[7:0]);
     return int'(value + ((slope * fraction) >>> 8));
   endfunction
 
@@ -153,7 +153,7 @@ package phase_model_pkg;
       longint mask = (longint'(1) <<< 40) - 1;
       longint previous[4];
       foreach (previous[k]) previous[k] = integrator[channel][k];
-      integrator[channel][0] = (previous[0] + x) & mask;
+      integrator[channel][0] = (previous[0] + longint'(x)) & mask;
       for (int k = 1; k < 4; k++) integrator[channel][k] = (previous[k] + previous[k - 1]) & mask;
     endfunction
 
@@ -179,8 +179,8 @@ package phase_model_pkg;
       longint coefficient;
       longint pair;
       for (int k = 0; k < taps / 2; k++) begin
-        coefficient = sext(tap[k], 18);
-        pair = history_word(block - k, channel) + history_word(block - taps + 1 + k, channel);
+        coefficient = sext(longint'(tap[k]), 18);
+        pair = longint'(history_word(block - k, channel)) + longint'(history_word(block - taps + 1 + k, channel));
         accumulator += coefficient * pair;
       end
       return int'(sat(accumulator >>> 17, 18));
@@ -190,8 +190,8 @@ package phase_model_pkg;
       int p = int'(nco_phase >> 22);
       int sine = nco_sine(p);
       int cosine = nco_cosine(p);
-      int pulse_value = int'(sext(pulse, 14));
-      int reference_value = int'(sext(reference, 14));
+      int pulse_value = int'(sext(longint'(pulse), 14));
+      int reference_value = int'(sext(longint'(reference), 14));
       int product[4];
       int block;
       int magnitude;
@@ -285,7 +285,7 @@ package phase_model_pkg;
     endfunction
 
     function longint basis_x(int amplitude);
-      return (longint'(amplitude & 16'hFFFF) - longint'(a_ref & 16'hFFFF)) >>> 1;
+      return (longint'(amplitude[15:0]) - longint'(a_ref[15:0])) >>> 1;
     endfunction
 
     function void fit();
@@ -317,17 +317,17 @@ package phase_model_pkg;
         estimate = 0;
         for (int j = 0; j < 4; j++) estimate += (longint'(d[j]) * b[j]) >>> 15;
         e = sat(sext(psi - psi_first, 16) * 256 - estimate, 24);
-        for (int j = 0; j < 4; j++) d[j] = int'(sat(d[j] + ((e * b[j]) >>> (15 + step_shift)), 24));
+        for (int j = 0; j < 4; j++) d[j] = int'(sat(longint'(d[j]) + ((e * b[j]) >>> (15 + step_shift)), 24));
       end
 
-      for (int j = 1; j < 4; j++) c[j] = int'(sat(longint'(c[j]) + d[j], 24));
+      for (int j = 1; j < 4; j++) c[j] = int'(sat(longint'(c[j]) + longint'(d[j]), 24));
     endfunction
 
     function int polynomial(int k);
-      longint x = (longint'(256 * k) - longint'(a_ref & 16'hFFFF)) >>> 1;
+      longint x = (longint'(256 * k) - longint'(a_ref[15:0])) >>> 1;
       longint h3 = (longint'(c[3]) * x) >>> 15;
-      longint h2 = (sat(h3 + c[2], 24) * x) >>> 15;
-      longint h1 = (sat(h2 + c[1], 24) * x) >>> 15;
+      longint h2 = (sat(h3 + longint'(c[2]), 24) * x) >>> 15;
+      longint h1 = (sat(h2 + longint'(c[1]), 24) * x) >>> 15;
       return int'(sat(h1 >>> 8, 16));
     endfunction
 
@@ -335,7 +335,7 @@ package phase_model_pkg;
       int v[256];
       int slope[256];
       for (int k = 0; k < 256; k++) v[k] = polynomial(k);
-      for (int k = 0; k < 255; k++) slope[k] = int'(sat(v[k + 1] - v[k], 16));
+      for (int k = 0; k < 255; k++) slope[k] = int'(sat(longint'(v[k + 1]) - longint'(v[k]), 16));
       slope[255] = slope[254];
       for (int k = 0; k < 256; k++) rewrite_mem[k] = {slope[k][15:0], v[k][15:0]};
     endfunction
@@ -344,8 +344,8 @@ package phase_model_pkg;
                                  output int capture_phase, output int result_phase);
       int correction = table_correction(table_mem[(amplitude >> 8) & 255], amplitude);
       int chunk;
-      capture_phase = wrap16(longint'(phi_pulse) - correction - phi_reference);
-      result_phase = wrap16(longint'(capture_phase) - setpoint);
+      capture_phase = wrap16(longint'(phi_pulse) - longint'(correction) - longint'(phi_reference));
+      result_phase = wrap16(longint'(capture_phase) - longint'(setpoint));
 
       // pass in progress
       if (frozen) begin
@@ -357,7 +357,7 @@ package phase_model_pkg;
         if (chunk == 63) begin
           frozen = 0;
           capture_count = 0;
-          pass_count = (pass_count + 1) & 16'hFFFF;
+          pass_count = (pass_count + 1) & 32'hFFFF;
         end
         return;
       end
