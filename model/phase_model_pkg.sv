@@ -194,8 +194,7 @@ package phase_model_pkg;
       int reference_value = int'(sext(longint'(reference), 14));
       int product[4];
       int block;
-      int magnitude;
-      int unused;
+      int reference_amplitude;
       r = '{default: 0};
 
       // demodulator
@@ -221,7 +220,7 @@ package phase_model_pkg;
       // filter and CORDIC
       for (int c = 0; c < 4; c++) filter_out[c] = compensate(block, c);
       cordic(filter_out[0], filter_out[1], r.phi_pulse, r.amplitude);
-      cordic(filter_out[2], filter_out[3], r.phi_reference, unused);
+      cordic(filter_out[2], filter_out[3], r.phi_reference, reference_amplitude);
       r.block = block;
       r.valid = block >= taps + 2;
       return 1;
