@@ -98,7 +98,7 @@ module model_selftest;
     int phase;
     int magnitude;
     cordic(x, y, phase, magnitude);
-    check_near({name, " phase"}, phase_difference(phase, expected_phase), 0, 2);
+    check_near({name, " phase"}, expected_phase + phase_difference(phase, expected_phase), expected_phase, 2);
     check_near({name, " amplitude"}, magnitude, $rtoi(length * CORDIC_GAIN + 0.5), 4);
   endtask
 
