@@ -1,0 +1,539 @@
+// Engine sequencer of one slice, running the LMS fit and the chunked table rewrite.
+module engine_sequencer (
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
+  input  logic                slot_issue,       // multiplier operands and capture port B belong to us
+  input  logic                slot_consume,     // product of our last issue is in the product register
+  input  logic [2:0]          length_code,
+  input  logic [15:0]         reference_amplitude,
+  input  logic                result_valid,
+  input  logic                freeze,
+  input  logic [7:0]          write_pointer,
+  output logic                capture_read,
+  output logic [7:0]          capture_address,
+  input  logic [31:0]         capture_rdata,
+  output logic [23:0]         operand_a,
+  output logic [15:0]         operand_b,
+  output logic                multiplier_busy,
+  input  logic signed [39:0]  product,
+  input  logic signed [24:0]  product_scaled,
+  input  logic signed [24:0]  product_step,
+  output logic                table_request,
+  output logic [7:0]          table_address,
+  output logic [31:0]         table_wdata,
+  output logic                pass_end,
+  output logic [15:0]         pass_count,
+  output logic [2:0][23:0]    coefficient
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FIT_READ,
+    FIT,
+    COEFFICIENT,
+    EVALUATE,
+    CHUNK_WAIT,
+    CHUNK_WRITE
+  } state_t;
+
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_SQUARE,
+    OP_CUBE,
+    OP_ESTIMATE0,
+    OP_ESTIMATE1,
+    OP_ESTIMATE2,
+    OP_ESTIMATE3,
+    OP_UPDATE0,
+    OP_UPDATE1,
+    OP_UPDATE2,
+    OP_UPDATE3,
+    OP_HORNER3,
+    OP_HORNER2,
+    OP_HORNER1
+  } operation_t;
+
+  localparam logic signed [15:0] BASIS_CONSTANT = 16'sd32767;
+
+  state_t     state;
+  operation_t issued_operation;
+  logic [2:0] issued_index;
+
+  logic [3:0] step;
+  logic [7:0] entry;
+  logic [7:0] base;
+  logic [8:0] result_count;
+  logic [5:0] chunk;
+  logic [1:0] write_index;
+  logic [7:0] table_entry;
+  logic [2:0] evaluation_index;
+  logic [1:0] read_pipe;
+  logic       first_entry;
+
+  logic [8:0] fit_length;
+  logic [7:0] last_entry;
+  logic [8:0] chunk_offset;
+
+  logic datapath_clk;
+  logic datapath_enable;
+  logic consume;
+  logic load;
+  logic coefficient_step;
+  logic chunk_shift;
+  logic pass_start;
+
+  // DATAPATH REGISTERS
+
+  logic signed [15:0] x;
+  logic signed [15:0] x_square;
+  logic signed [15:0] x_cube;
+  logic signed [15:0] phase_difference;
+  logic [15:0]        phase_first;
+  logic signed [26:0] estimate;
+  logic signed [23:0] error;              // also the Horner term during the rewrite
+  logic signed [3:0][23:0] delta;
+  logic signed [2:0][23:0] polynomial;
+  logic signed [4:0][15:0] value;
+
+  // FIT SETTINGS
+
+  always_comb begin
+    case (length_code)
+      3'd0: begin
+        fit_length = 9'd16;
+        chunk_offset = 9'd16;
+      end
+      3'd1: begin
+        fit_length = 9'd32;
+        chunk_offset = 9'd28;
+      end
+      3'd2: begin
+        fit_length = 9'd64;
+        chunk_offset = 9'd52;
+      end
+      3'd3: begin
+        fit_length = 9'd128;
+        chunk_offset = 9'd100;
+      end
+      default: begin
+        fit_length = 9'd256;
+        chunk_offset = 9'd196;
+      end
+    endcase
+  end
+
+  assign last_entry = 8'(fit_length - 9'd1);
+
+  // CONTROL
+
+  assign pass_start = (state == IDLE) & freeze;
+  assign pass_end = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk == 6'd63);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      step <= 4'd0;
+      entry <= 8'd0;
+      base <= 8'd0;
+      result_count <= 9'd0;
+      chunk <= 6'd0;
+      write_index <= 2'd0;
+      table_entry <= 8'd0;
+      evaluation_index <= 3'd0;
+      pass_count <= 16'd0;
+    end else begin
+      if (result_valid) begin
+        result_count <= result_count + 9'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (freeze) begin
+            base <= write_pointer - 8'(fit_length);
+            result_count <= 9'd0;
+            chunk <= 6'd0;
+            state <= FIT_READ;
+          end
+        end
+        FIT_READ: begin
+          if (slot_issue) begin
+            step <= 4'd0;
+            entry <= 8'd0;
+            state <= FIT;
+          end
+        end
+        FIT: begin
+          if (slot_issue) begin
+            if (step != 4'd9) begin
+              step <= step + 4'd1;
+            end else begin
+              step <= 4'd0;
+              entry <= entry + 8'd1;
+              if (entry == last_entry) begin
+                state <= COEFFICIENT;
+              end
+            end
+          end
+        end
+        COEFFICIENT: begin
+          if (slot_issue) begin
+            step <= step + 4'd1;
+            if (step == 4'd2) begin
+              step <= 4'd0;
+              chunk <= 6'd0;
+              table_entry <= 8'd0;
+              evaluation_index <= 3'd0;
+              state <= EVALUATE;
+            end
+          end
+        end
+        EVALUATE: begin
+          if (slot_issue) begin
+            step <= step + 4'd1;
+            if (step == 4'd2) begin
+              step <= 4'd0;
+              table_entry <= table_entry + 8'd1;
+              evaluation_index <= evaluation_index + 3'd1;
+              if ((evaluation_index == 3'd4) || (table_entry == 8'd255)) begin
+                state <= CHUNK_WAIT;
+              end
+            end
+          end
+        end
+        CHUNK_WAIT: begin
+          // Checked in our own slot only, so the last Horner product has landed
+          if (slot_issue && (result_count >= (chunk_offset + 9'(chunk)))) begin
+            write_index <= 2'd0;
+            state <= CHUNK_WRITE;
+          end
+        end
+        CHUNK_WRITE: begin
+          write_index <= write_index + 2'd1;
+          if (write_index == 2'd3) begin
+            if (chunk == 6'd63) begin
+              pass_count <= pass_count + 16'd1;
+              state <= IDLE;
+            end else begin
+              chunk <= chunk + 6'd1;
+              evaluation_index <= 3'd1;
+              state <= EVALUATE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CAPTURE READ
+
+  assign capture_read = slot_issue & ((state == FIT_READ) | ((state == FIT) & (step == 4'd8) & (entry != last_entry)));
+
+  always_comb begin
+    if (state == FIT_READ) begin
+      capture_address = base;
+    end else begin
+      capture_address = base + entry + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_pipe <= 2'd0;
+      first_entry <= 1'b0;
+    end else begin
+      read_pipe <= {read_pipe[0], capture_read};
+      if (pass_start) begin
+        first_entry <= 1'b1;
+      end else if (load) begin
+        first_entry <= 1'b0;
+      end
+    end
+  end
+
+  // OPERANDS
+
+  logic signed [16:0] table_difference;
+  logic signed [15:0] table_amplitude;
+
+  assign table_difference = $signed({1'b0, table_entry, 8'd0}) - $signed({1'b0, reference_amplitude});
+  assign table_amplitude = table_difference[16:1];
+
+  always_comb begin
+    operand_a = 24'(error);
+    operand_b = BASIS_CONSTANT;
+
+    if (state == EVALUATE) begin
+      operand_b = table_amplitude;
+      if (step == 4'd0) begin
+        operand_a = polynomial[2];
+      end
+    end else begin
+      case (step)
+        4'd0: begin
+          operand_a = 24'(x);
+          operand_b = x;
+        end
+        4'd1: begin
+          operand_a = 24'(x_square);
+          operand_b = x;
+        end
+        4'd2: begin
+          operand_a = delta[0];
+        end
+        4'd3: begin
+          operand_a = delta[1];
+          operand_b = x;
+        end
+        4'd4: begin
+          operand_a = delta[2];
+          operand_b = x_square;
+        end
+        4'd5: begin
+          operand_a = delta[3];
+          operand_b = x_cube;
+        end
+        4'd7: begin
+          operand_b = x;
+        end
+        4'd8: begin
+          operand_b = x_square;
+        end
+        4'd9: begin
+          operand_b = x_cube;
+        end
+        default: begin
+          operand_b = BASIS_CONSTANT;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issued_operation <= OP_NONE;
+      issued_index <= 3'd0;
+    end else if (slot_issue) begin
+      issued_index <= evaluation_index;
+      if (state == FIT) begin
+        issued_operation <= operation_t'(step + 4'd1);
+      end else if (state == EVALUATE) begin
+        issued_operation <= operation_t'(4'(OP_HORNER3) + step);
+      end else begin
+        issued_operation <= OP_NONE;
+      end
+    end
+  end
+
+  assign multiplier_busy = (state == FIT) | (state == EVALUATE) | (issued_operation != OP_NONE);
+
+  // SHARED ADDER
+
+  logic signed [26:0] addend;
+  logic signed [26:0] increment;
+  logic signed [26:0] sum;
+  logic signed [23:0] sum_saturated;
+  logic signed [27:0] error_wide;
+  logic signed [23:0] error_saturated;
+  logic [15:0]        square_scaled;
+  logic signed [16:0] value_wide;
+  logic signed [15:0] value_saturated;
+
+  assign consume = slot_consume & (issued_operation != OP_NONE);
+  assign coefficient_step = slot_issue & (state == COEFFICIENT);
+
+  always_comb begin
+    addend = 27'sd0;
+    increment = 27'(product_scaled);
+
+    if (coefficient_step) begin
+      addend = 27'(polynomial[step[1:0]]);
+      increment = 27'(delta[step[1:0] + 2'd1]);
+    end else begin
+      case (issued_operation)
+        OP_ESTIMATE1,
+        OP_ESTIMATE2,
+        OP_ESTIMATE3: begin
+          addend = estimate;
+        end
+        OP_UPDATE0,
+        OP_UPDATE1,
+        OP_UPDATE2,
+        OP_UPDATE3: begin
+          addend = 27'(delta[issued_operation - OP_UPDATE0]);
+          increment = 27'(product_step);
+        end
+        OP_HORNER3: begin
+          addend = 27'(polynomial[1]);
+        end
+        OP_HORNER2: begin
+          addend = 27'(polynomial[0]);
+        end
+        default: begin
+          addend = 27'sd0;
+        end
+      endcase
+    end
+  end
+
+  assign sum = addend + increment;
+
+  always_comb begin
+    if (sum > 27'sd8388607) begin
+      sum_saturated = 24'sh7fffff;
+    end else if (sum < -27'sd8388608) begin
+      sum_saturated = -24'sd8388608;
+    end else begin
+      sum_saturated = sum[23:0];
+    end
+  end
+
+  assign error_wide = (28'(phase_difference) <<< 8) - 28'(sum);
+
+  always_comb begin
+    if (error_wide > 28'sd8388607) begin
+      error_saturated = 24'sh7fffff;
+    end else if (error_wide < -28'sd8388608) begin
+      error_saturated = -24'sd8388608;
+    end else begin
+      error_saturated = error_wide[23:0];
+    end
+  end
+
+  // x*x never goes below zero, and only -32768 squared reaches 32768
+  assign square_scaled = product[30] ? 16'd32767 : product[30:15];
+
+  always_comb begin
+    value_wide = product[39:23];
+    if (value_wide > 17'sd32767) begin
+      value_saturated = 16'sh7fff;
+    end else if (value_wide < -17'sd32768) begin
+      value_saturated = -16'sd32768;
+    end else begin
+      value_saturated = value_wide[15:0];
+    end
+  end
+
+  // DATAPATH
+
+  logic signed [16:0] amplitude_difference;
+  logic [15:0]        entry_phase;
+
+  assign amplitude_difference = $signed({1'b0, capture_rdata[31:16]}) - $signed({1'b0, reference_amplitude});
+  assign entry_phase = capture_rdata[15:0];
+  assign load = read_pipe[1];
+  assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
+  assign datapath_enable = consume | load | coefficient_step | chunk_shift | pass_start | ~reset_n;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
+    if (!reset_n) begin
+      polynomial <= '0;
+    end else if (coefficient_step) begin
+      polynomial[step[1:0]] <= sum_saturated;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (pass_start) begin
+      delta <= '0;
+    end else if (consume) begin
+      case (issued_operation)
+        OP_SQUARE: begin
+          x_square <= square_scaled;
+        end
+        OP_CUBE: begin
+          x_cube <= product[30:15];
+        end
+        OP_ESTIMATE0,
+        OP_ESTIMATE1,
+        OP_ESTIMATE2: begin
+          estimate <= sum;
+        end
+        OP_ESTIMATE3: begin
+          error <= error_saturated;
+        end
+        OP_UPDATE0,
+        OP_UPDATE1,
+        OP_UPDATE2,
+        OP_UPDATE3: begin
+          delta[issued_operation - OP_UPDATE0] <= sum_saturated;
+        end
+        OP_HORNER3,
+        OP_HORNER2: begin
+          error <= sum_saturated;
+        end
+        OP_HORNER1: begin
+          value[issued_index] <= value_saturated;
+        end
+        default: begin
+          estimate <= estimate;
+        end
+      endcase
+    end
+
+    if (load) begin
+      x <= amplitude_difference[16:1];
+      if (first_entry) begin
+        phase_first <= entry_phase;
+        phase_difference <= 16'sd0;
+      end else begin
+        phase_difference <= entry_phase - phase_first;
+      end
+    end
+
+    if (chunk_shift) begin
+      value[0] <= value[4];
+    end
+  end
+
+  // TABLE REWRITE
+
+  logic signed [15:0] slope_upper;
+  logic signed [15:0] slope_lower;
+  logic signed [16:0] slope_wide;
+  logic signed [15:0] slope;
+
+  always_comb begin
+    if ((chunk == 6'd63) && (write_index == 2'd3)) begin
+      slope_upper = value[3];
+      slope_lower = value[2];
+    end else begin
+      slope_upper = value[3'(write_index) + 3'd1];
+      slope_lower = value[write_index];
+    end
+  end
+
+  assign slope_wide = 17'(slope_upper) - 17'(slope_lower);
+
+  always_comb begin
+    if (slope_wide > 17'sd32767) begin
+      slope = 16'sh7fff;
+    end else if (slope_wide < -17'sd32768) begin
+      slope = -16'sd32768;
+    end else begin
+      slope = slope_wide[15:0];
+    end
+  end
+
+  assign table_request = (state == CHUNK_WRITE);
+  assign table_address = {chunk, write_index};
+  assign table_wdata = {slope, value[write_index]};
+
+  assign coefficient = polynomial;
+
+  // Results come at least 84 cycles apart, so each chunk is ready before the result that starts it
+  chunk_ready : assert property (@(posedge clk) disable iff (!reset_n)
+    !(result_valid && ((state == FIT_READ) || (state == FIT) || (state == COEFFICIENT) || (state == EVALUATE))
+      && ((result_count + 9'd1) >= (chunk_offset + 9'(chunk)))));
+
+endmodule
