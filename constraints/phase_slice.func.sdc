@@ -1,0 +1,69 @@
+# CLOCKS
+create_clock -name clk_dsp -period 7.5 [get_ports clk_dsp]
+create_clock -name clk_adc -period 10.0 [get_ports clk_adc]
+set_clock_uncertainty -setup 0.225 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_adc]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode: scan shift off, reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ADC INTERFACE
+# Forwarded with its clock, so counted from the clk_adc pin
+set adc_inputs [get_ports {adc_pulse[*] adc_reference[*]}]
+set_input_delay -clock clk_adc -max 4.8 $adc_inputs
+set_input_delay -clock clk_adc -min 0.7 $adc_inputs
+
+# rst_adc_n is asynchronous and enters through synchronizers in both domains.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_adc_n]
+# Asynchronous reset, so its hold is not a timed path
+set_false_path -hold -from [get_ports rst_adc_n]
+
+# TOP INTERFACE
+set dsp_outside [at_mean_arrival clk_dsp]
+set dsp_inputs [get_ports {rst_dsp_n cfg_valid cfg_write cfg_address[*] cfg_wdata[*] table_enable table_write
+  table_address[*] table_wdata[*] setpoint_phase[*] scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$dsp_outside -max 2.5 $dsp_inputs
+set_input_delay {*}$dsp_outside -min 0.1 $dsp_inputs
+
+# Results and captured phase travel to the loop port and the capture buffers.
+set far_outputs [get_ports {result_valid result_phase[*] result_amplitude[*] capture_phase[*]}]
+set_output_delay {*}$dsp_outside -max 5.5 $far_outputs
+set_output_delay {*}$dsp_outside -min 0.0 $far_outputs
+
+set near_outputs [get_ports {cfg_rdata[*] table_rdata[*] status_* scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$dsp_outside -max 4.5 $near_outputs
+set_output_delay {*}$dsp_outside -min 0.0 $near_outputs
+
+# SCAN PORTS ON CLK_ADC
+set_input_delay -clock clk_adc -max 4.8 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_adc -min 0.7 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_adc -max 5.0 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_adc -min 0.0 [get_ports {scan_out[3]}]
+
+# CROSSINGS
+# Capture FIFO and reset synchronizers, bounded to one clk_dsp period between the clock domains
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
+# Gray pointers and synchronized resets only, so hold between the domains is not a timed path
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
+# Read pointer and rst_dsp_n into the clk_adc side, bounded like the forward crossing
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
+# Same synchronizers in the other direction, so no hold check
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_adc]

@@ -1,0 +1,38 @@
+# CLOCKS
+# scan_clk reaches clk_adc later than clk_dsp, so that both trees end at the same time in the top.
+set adc_offset 0.3
+create_clock -name scan_clk -period 40.0 [get_ports {clk_dsp clk_adc}]
+set_clock_latency -source $adc_offset [get_ports clk_adc]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift: every flop shifts on scan_clk and the clock gates are open
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while shifting.
+set_case_analysis 1 [get_ports {rst_adc_n rst_dsp_n}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+set scan_outside [at_mean_arrival scan_clk]
+set data_inputs [get_ports * -filter "direction == input"]
+set data_inputs [lsearch -all -inline -not -regexp [get_full_name $data_inputs] {^(clk_dsp|clk_adc|test_mode|scan_en|rst_adc_n|rst_dsp_n)$}]
+set_input_delay {*}$scan_outside -max 10.0 [get_ports $data_inputs]
+set_input_delay {*}$scan_outside -min 0.5 [get_ports $data_inputs]
+set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0 [all_outputs]

@@ -1,0 +1,62 @@
+yosys -import
+
+set top $::env(TOP)
+set out $::env(OUT)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Scan flops come only from the scan swap, clock gates only from the clock_gate wrapper.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_dfrbp_1 sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+  sg13g2_antennanp
+}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# READ
+read_liberty -lib $cell_lib
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty -lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+read_slang --top $top {*}$::env(RTL)
+hierarchy -check -top $top
+
+# HARDENED BLOCKS
+foreach module $::env(BLACKBOX) {
+  blackbox $module
+}
+
+# GENERIC
+synth -top $top -flatten -booth -extra-map +/choices/kogge-stone.v
+renames -wire
+opt -purge
+
+# FLOPS
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+
+# CELLS
+setundef -zero
+set period_ps [expr {int($::env(PERIOD_NS) * 1000)}]
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sg13g2_buf_2"
+puts $file "set_load 10.0"
+close $file
+abc -script $::env(ABC_SCRIPT) -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $period_ps
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# REPORTS
+tee -o $out/synth_check.txt check
+tee -o $out/synth_stat.txt stat -liberty $cell_lib
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
