@@ -280,7 +280,7 @@ An address not listed gets ERROR.
      - ``TAP_N_k``
      - RW
      - 0
-     - [17:0] tap h[k] of slice N, signed, 1.0 is 2^17; reads sign-extended
+     - [17:0] tap h[k] of slice N, signed, in units of 2^-17 (so from -1.0 to just below 1.0); reads sign-extended
    * - 0x2000 + 0x400N + 4k, k < 256
      - ``TABLE_N_k``
      - RW

@@ -199,7 +199,7 @@ bits 15:0), written into the 256x64 single-port SRAM at address ``b mod 256``. F
 
 ``acc_c(b) = sum over k = 0 .. T/2-1 of h[k] * (s_c(b-k) + s_c(b-T+1+k))``
 
-with T = FILTER_TAPS, ``h[k]`` the 18-bit signed tap registers (1.0 is 2^17) and ``s_c(j) = 0`` for j < 0. The
+with T = FILTER_TAPS, ``h[k]`` the 18-bit signed tap registers in units of 2^-17 (a unity gain needs two taps, since 2^17 does not fit) and ``s_c(j) = 0`` for j < 0. The
 pre-adder gives 17 bits, the product 35 bits, and ``acc`` is 40 bits, so nothing wraps. The output is
 ``f_c(b) = sat(acc_c(b) >>> 17, 18)``.
 
