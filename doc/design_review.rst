@@ -48,7 +48,7 @@ run records and the README, not here.
      - medium
      - The phase is captured before the setpoint subtraction, and the polynomial is zero at A_ref. The first fix
        also dropped the constant term, which S1 reversed.
-     - ``test=setpoint`` (steps while the engine runs, the table must not follow)
+     - ``test=setpoint`` (steps while the engine runs, the table must stay flat)
    * - R5
      - After ``rst_adc0_n`` alone the CIC still holds pre-reset sums (a 253-sample response) and the history SRAM 31
        pre-reset words, so 34 outputs mix old samples. Unknown SRAM words at power-up reach the table, the
@@ -57,8 +57,8 @@ run records and the README, not here.
      - Both resets clear the CIC. A fill count reads history from before the reset as zero, and results stay
        invalid until block T + 2. Neutral tables are written after the clk_dsp reset, and the engine fits only
        entries written since.
-     - ``test=resets``. Open: the four-state reset simulation and a gate-level run from random SRAM contents are
-       not written yet.
+     - ``test=resets`` (each reset alone mid-traffic, then all together from a random state). Open: the four-state
+       reset simulation and a gate-level run from random SRAM contents are not written yet.
    * - R6
      - With ``rst_adc0_n`` clearing only the FIFO's write side, the write pointer goes from 6 to 0 while the read
        pointer stays at 6, and the reader sees 10 words in an 8-deep FIFO. A clk_dsp clear from a clk_adc reset
@@ -66,7 +66,7 @@ run records and the README, not here.
      - medium
      - Each reset reaches both FIFO sides through a synchronizer in the other domain, and both sides clear on
        either.
-     - ``test=resets`` (a reset in each cycle of a FIFO transfer), ``test=adc_stop``
+     - ``test=reset_sweeps`` (a clk_adc reset at each phase of a FIFO transfer), ``test=adc_stop``
    * - R7
      - Under ``rst_fab_n`` the AHB slave answered OKAY, so transfers completed during reset. A bridge request
        whose clk_dsp half was reset after it crossed left the clk_fab half waiting for good. An asynchronous
@@ -74,8 +74,8 @@ run records and the README, not here.
      - high
      - Port-facing state is cleared at clock edges from synchronized resets. An access to logic in reset gets
        ERROR, an outstanding bridge request is aborted, and ``loop_valid`` falls at an edge.
-     - ``test=ahb`` and ``test=resets`` (a reset in each cycle of a bridge transfer, an access in the first cycle
-       after each reset)
+     - ``test=reset_sweeps`` (a reset in each cycle of a bridge transfer), ``test=resets`` (an access in the first
+       cycles after each reset), ``test=ahb``
    * - R8
      - scan_clk entered at the west edge and reached a slice's clk_dsp flops at about 4.75 ns and its clk_adc flops
        at 1.5 to 2.4 ns. That is up to 3 ns of skew in shift mode against 0.6 ns, hidden by a slice SDC that put
@@ -120,7 +120,7 @@ run records and the README, not here.
      - high
      - The constant is fitted with the other terms and discarded. A setpoint transfer restarts the capture count, so
        no capture spans a setpoint change.
-     - ``test=setpoint``
+     - ``test=setpoint`` (a 30 degree offset with setpoint steps, the table must stay flat)
    * - S2
      - The loop-port window check took the outputs at the harmless ends. Output setup binds with the registers late
        (4.3 ns) and output hold with them early (3.7 ns). In the early case the outputs need 0.65 ns at the fast
@@ -136,7 +136,8 @@ run records and the README, not here.
      - high
      - ``rst_adcN_n`` reaches clk_dsp through a synchronizer that acts on both its edges and serves as a
        synchronous clear. Every register of the clk_dsp and clk_fab domains is cleared at a clock edge.
-     - ``test=resets`` (``rst_adcN_n`` alone mid-traffic at its minimum length), sign-off clock-domain crossings
+     - ``test=resets`` (``rst_adcN_n`` alone mid-traffic), ``test=reset_sweeps``, sign-off clock-domain
+       crossings
    * - S4
      - With one shared engine, one stopped clk_adc hung it. A pass on that slice waited for results that never
        came, the other slices' passes waited behind it, and the neutral tables, which waited for results, were
@@ -144,20 +145,22 @@ run records and the README, not here.
      - high
      - Four sequencers share one multiplier in fixed slots, each keyed to its own slice's results. Neutral tables
        are written without waiting, and ``loop_valid[N]`` stays low until slice N's is written.
-     - ``test=adc_stop``
+     - ``test=adc_stop`` (passes of the other slices with clk_adc2 stopped). Open: a clk_dsp reset while a clk_adc
+       is stopped, which the neutral tables must not wait for.
    * - S5
      - The setpoint port had no way to refuse a transfer. A setpoint offered while the clk_dsp side was in reset was
        lost, although the controller took it as accepted.
      - medium
      - A registered ``loop_setpoint_ready`` output, low during reset. A transfer takes place at an edge where
        ``loop_setpoint_valid`` and ``loop_setpoint_ready`` are both high.
-     - ``test=setpoint``, ``test=resets`` (a transfer in the first cycle after reset)
+     - ``test=setpoint`` (a setpoint offered while the block is in reset)
    * - P1
      - A table rewrite by forward differences starts from truncated values. An error of a few LSB in the third
        difference grows as k^3/6, up to about 2^16 phase LSB at entry 255.
      - high
      - Every entry is evaluated on its own by Horner's rule.
-     - ``test=workload`` with the engine running, table words read back in ``test=ahb``
+     - ``test=workload`` (every loop word against the model, table entries 40 to 52 read back). Open: no run reads
+       back the upper end of a rewritten table.
    * - P2
      - A single engine serving the slices one after another makes the result index at which a pass freezes depend
        on the other slices' timing, which a bit-exact model cannot follow.
@@ -170,9 +173,10 @@ run records and the README, not here.
      - high
      - The clk_dsp and clk_fab resets are synchronized on both edges, and every register in those domains clears
        at a clock edge.
-     - ``test=resets`` (``rst_dsp_n`` alone mid-traffic)
+     - ``test=resets`` (``rst_dsp_n`` alone mid-traffic), ``test=reset_sweeps``
    * - P4
      - The ADC port accepted pairs while the FIFO's read side was still in reset.
      - medium
      - The write side starts only after it has seen the read side out of reset through a synchronizer.
-     - ``test=resets`` (the first pair after each reset), ``test=adc_stop``
+     - ``test=resets`` and ``test=reset_sweeps`` (every loop word after each reset against the model),
+       ``test=adc_stop``
