@@ -97,7 +97,8 @@ The loop port faces the laser-lock controller across the die. Its budgets are qu
 controller's registers, which the chip's tree reaches at 4.0 ns. Our constraints take that clock as the mean
 arrival of clk_dsp at our loop-port registers, which is built to 4.0 ns after the edge at our clk_dsp pin (planned).
 So the chip's tree must clock the controller's registers 4.0 ns after the clk_dsp edge reaches our pin. Any
-difference from that adds to or takes from the controller's share of the budget. Our loop-port registers see clk_dsp within 3.7 to 4.3 ns.
+difference from that adds to or takes from the controller's share of the budget. Our loop-port registers see
+clk_dsp within 3.7 to 4.3 ns.
 
 .. list-table::
    :header-rows: 1
