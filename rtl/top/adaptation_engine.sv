@@ -37,6 +37,17 @@ module adaptation_engine (
   logic signed [39:0]      product;
   logic signed [24:0]      product_scaled;
   logic signed [24:0]      product_step;
+  logic [1:0]              consumer;
+  logic [3:0][3:0]         operation;
+  logic [3:0][26:0]        addend;
+  logic [3:0][23:0]        increment;
+  logic [3:0][15:0]        phase_difference;
+  logic signed [26:0]      sum;
+  logic signed [23:0]      sum_saturated;
+  logic signed [23:0]      error_saturated;
+  logic signed [15:0]      square;
+  logic signed [15:0]      cube;
+  logic signed [15:0]      value;
   logic [3:0]              sequencer_request;
   logic [3:0][7:0]         sequencer_address;
   logic [3:0][31:0]        sequencer_wdata;
@@ -94,6 +105,27 @@ module adaptation_engine (
     .product_step   (product_step)
   );
 
+  // SHARED ARITHMETIC
+
+  // A product issued in slot N is ready three cycles later, when the slot index is N - 1
+  assign consumer = slot + 2'd1;
+
+  engine_arithmetic u_arithmetic (
+    .operation        (operation[consumer]),
+    .addend           (addend[consumer]),
+    .increment        (increment[consumer]),
+    .phase_difference (phase_difference[consumer]),
+    .product          (product),
+    .product_scaled   (product_scaled),
+    .product_step     (product_step),
+    .sum              (sum),
+    .sum_saturated    (sum_saturated),
+    .error_saturated  (error_saturated),
+    .square           (square),
+    .cube             (cube),
+    .value            (value)
+  );
+
   // SEQUENCERS
 
   for (genvar n = 0; n < 4; n++) begin : g_sequencer
@@ -114,9 +146,16 @@ module adaptation_engine (
       .operand_a           (operand_a[n]),
       .operand_b           (operand_b[n]),
       .multiplier_busy     (multiplier_busy[n]),
-      .product             (product),
-      .product_scaled      (product_scaled),
-      .product_step        (product_step),
+      .operation           (operation[n]),
+      .addend              (addend[n]),
+      .increment           (increment[n]),
+      .phase_difference    (phase_difference[n]),
+      .sum                 (sum),
+      .sum_saturated       (sum_saturated),
+      .error_saturated     (error_saturated),
+      .square              (square),
+      .cube                (cube),
+      .value               (value),
       .table_request       (sequencer_request[n]),
       .table_address       (sequencer_address[n]),
       .table_wdata         (sequencer_wdata[n]),

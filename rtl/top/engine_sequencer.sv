@@ -4,28 +4,42 @@ module engine_sequencer (
   input  logic                reset_n,
   input  logic                scan_en,
   input  logic                slot_issue,       // multiplier operands and capture port B belong to us
-  input  logic                slot_consume,     // product of our last issue is in the product register
+  input  logic                slot_consume,     // our last product and the shared arithmetic belong to us
   input  logic [2:0]          length_code,
   input  logic [15:0]         reference_amplitude,
   input  logic                result_valid,
   input  logic                freeze,
   input  logic [7:0]          write_pointer,
+  // capture buffer
   output logic                capture_read,
   output logic [7:0]          capture_address,
   input  logic [31:0]         capture_rdata,
+  // multiplier
   output logic [23:0]         operand_a,
   output logic [15:0]         operand_b,
   output logic                multiplier_busy,
-  input  logic signed [39:0]  product,
-  input  logic signed [24:0]  product_scaled,
-  input  logic signed [24:0]  product_step,
+  // shared arithmetic
+  output logic [3:0]          operation,
+  output logic signed [26:0]  addend,
+  output logic signed [23:0]  increment,
+  output logic signed [15:0]  phase_difference,
+  input  logic signed [26:0]  sum,
+  input  logic signed [23:0]  sum_saturated,
+  input  logic signed [23:0]  error_saturated,
+  input  logic signed [15:0]  square,
+  input  logic signed [15:0]  cube,
+  input  logic signed [15:0]  value,
+  // table
   output logic                table_request,
   output logic [7:0]          table_address,
   output logic [31:0]         table_wdata,
+  // pass
   output logic                pass_end,
   output logic [15:0]         pass_count,
   output logic [2:0][23:0]    coefficient
 );
+
+  import engine_operation_pkg::*;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -37,27 +51,10 @@ module engine_sequencer (
     CHUNK_WRITE
   } state_t;
 
-  typedef enum logic [3:0] {
-    OP_NONE,
-    OP_SQUARE,
-    OP_CUBE,
-    OP_ESTIMATE0,
-    OP_ESTIMATE1,
-    OP_ESTIMATE2,
-    OP_ESTIMATE3,
-    OP_UPDATE0,
-    OP_UPDATE1,
-    OP_UPDATE2,
-    OP_UPDATE3,
-    OP_HORNER3,
-    OP_HORNER2,
-    OP_HORNER1
-  } operation_t;
-
   localparam logic signed [15:0] BASIS_CONSTANT = 16'sd32767;
 
   state_t     state;
-  operation_t issued_operation;
+  logic [3:0] issued_operation;
   logic [2:0] issued_index;
 
   logic [3:0] step;
@@ -77,24 +74,20 @@ module engine_sequencer (
 
   logic datapath_clk;
   logic datapath_enable;
+  logic coefficient_step;
   logic consume;
   logic load;
-  logic coefficient_step;
   logic chunk_shift;
   logic pass_start;
 
   // DATAPATH REGISTERS
 
-  logic signed [15:0] x;
-  logic signed [15:0] x_square;
-  logic signed [15:0] x_cube;
-  logic signed [15:0] phase_difference;
-  logic [15:0]        phase_first;
-  logic signed [26:0] estimate;
-  logic signed [23:0] error;              // also the Horner term during the rewrite
+  // The fit keeps x, x2, x3, the phase difference and the first phase in the five words, and the
+  // rewrite keeps the table values v(4j) to v(4j+4) in the same words.
+  logic signed [4:0][15:0] word;
+  logic signed [26:0]      accumulator;    // estimate, then error, then the Horner term
   logic signed [3:0][23:0] delta;
   logic signed [2:0][23:0] polynomial;
-  logic signed [4:0][15:0] value;
 
   // FIT SETTINGS
 
@@ -129,6 +122,9 @@ module engine_sequencer (
 
   assign pass_start = (state == IDLE) & freeze;
   assign pass_end = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk == 6'd63);
+
+  // The coefficient update uses the shared adder in our consume cycles once the last product has landed
+  assign coefficient_step = slot_consume & (state == COEFFICIENT) & (issued_operation == OP_NONE);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -177,11 +173,10 @@ module engine_sequencer (
           end
         end
         COEFFICIENT: begin
-          if (slot_issue) begin
+          if (coefficient_step) begin
             step <= step + 4'd1;
             if (step == 4'd2) begin
               step <= 4'd0;
-              chunk <= 6'd0;
               table_entry <= 8'd0;
               evaluation_index <= 3'd0;
               state <= EVALUATE;
@@ -263,7 +258,7 @@ module engine_sequencer (
   assign table_amplitude = table_difference[16:1];
 
   always_comb begin
-    operand_a = 24'(error);
+    operand_a = accumulator[23:0];
     operand_b = BASIS_CONSTANT;
 
     if (state == EVALUATE) begin
@@ -274,36 +269,36 @@ module engine_sequencer (
     end else begin
       case (step)
         4'd0: begin
-          operand_a = 24'(x);
-          operand_b = x;
+          operand_a = 24'($signed(word[0]));
+          operand_b = word[0];
         end
         4'd1: begin
-          operand_a = 24'(x_square);
-          operand_b = x;
+          operand_a = 24'($signed(word[1]));
+          operand_b = word[0];
         end
         4'd2: begin
           operand_a = delta[0];
         end
         4'd3: begin
           operand_a = delta[1];
-          operand_b = x;
+          operand_b = word[0];
         end
         4'd4: begin
           operand_a = delta[2];
-          operand_b = x_square;
+          operand_b = word[1];
         end
         4'd5: begin
           operand_a = delta[3];
-          operand_b = x_cube;
+          operand_b = word[2];
         end
         4'd7: begin
-          operand_b = x;
+          operand_b = word[0];
         end
         4'd8: begin
-          operand_b = x_square;
+          operand_b = word[1];
         end
         4'd9: begin
-          operand_b = x_cube;
+          operand_b = word[2];
         end
         default: begin
           operand_b = BASIS_CONSTANT;
@@ -319,9 +314,9 @@ module engine_sequencer (
     end else if (slot_issue) begin
       issued_index <= evaluation_index;
       if (state == FIT) begin
-        issued_operation <= operation_t'(step + 4'd1);
+        issued_operation <= step + 4'd1;
       end else if (state == EVALUATE) begin
-        issued_operation <= operation_t'(4'(OP_HORNER3) + step);
+        issued_operation <= OP_HORNER3 + step;
       end else begin
         issued_operation <= OP_NONE;
       end
@@ -330,91 +325,38 @@ module engine_sequencer (
 
   assign multiplier_busy = (state == FIT) | (state == EVALUATE) | (issued_operation != OP_NONE);
 
-  // SHARED ADDER
+  // SHARED ARITHMETIC REQUEST
 
-  logic signed [26:0] addend;
-  logic signed [26:0] increment;
-  logic signed [26:0] sum;
-  logic signed [23:0] sum_saturated;
-  logic signed [27:0] error_wide;
-  logic signed [23:0] error_saturated;
-  logic [15:0]        square_scaled;
-  logic signed [16:0] value_wide;
-  logic signed [15:0] value_saturated;
-
-  assign consume = slot_consume & (issued_operation != OP_NONE);
-  assign coefficient_step = slot_issue & (state == COEFFICIENT);
+  assign operation = (state == COEFFICIENT) && (issued_operation == OP_NONE) ? OP_COEFFICIENT : issued_operation;
+  assign increment = delta[step[1:0] + 2'd1];
+  assign phase_difference = word[3];
 
   always_comb begin
-    addend = 27'sd0;
-    increment = 27'(product_scaled);
-
-    if (coefficient_step) begin
-      addend = 27'(polynomial[step[1:0]]);
-      increment = 27'(delta[step[1:0] + 2'd1]);
-    end else begin
-      case (issued_operation)
-        OP_ESTIMATE1,
-        OP_ESTIMATE2,
-        OP_ESTIMATE3: begin
-          addend = estimate;
-        end
-        OP_UPDATE0,
-        OP_UPDATE1,
-        OP_UPDATE2,
-        OP_UPDATE3: begin
-          addend = 27'(delta[issued_operation - OP_UPDATE0]);
-          increment = 27'(product_step);
-        end
-        OP_HORNER3: begin
-          addend = 27'(polynomial[1]);
-        end
-        OP_HORNER2: begin
-          addend = 27'(polynomial[0]);
-        end
-        default: begin
-          addend = 27'sd0;
-        end
-      endcase
-    end
-  end
-
-  assign sum = addend + increment;
-
-  always_comb begin
-    if (sum > 27'sd8388607) begin
-      sum_saturated = 24'sh7fffff;
-    end else if (sum < -27'sd8388608) begin
-      sum_saturated = -24'sd8388608;
-    end else begin
-      sum_saturated = sum[23:0];
-    end
-  end
-
-  assign error_wide = (28'(phase_difference) <<< 8) - 28'(sum);
-
-  always_comb begin
-    if (error_wide > 28'sd8388607) begin
-      error_saturated = 24'sh7fffff;
-    end else if (error_wide < -28'sd8388608) begin
-      error_saturated = -24'sd8388608;
-    end else begin
-      error_saturated = error_wide[23:0];
-    end
-  end
-
-  // x*x never goes below zero, and only -32768 squared reaches 32768
-  assign square_scaled = product[30] ? 16'd32767 : product[30:15];
-
-  always_comb begin
-    value_wide = product[39:23];
-    if (value_wide > 17'sd32767) begin
-      value_saturated = 16'sh7fff;
-    end else if (value_wide < -17'sd32768) begin
-      value_saturated = -16'sd32768;
-    end else begin
-      value_saturated = value_wide[15:0];
-    end
+    case (operation)
+      OP_ESTIMATE1,
+      OP_ESTIMATE2,
+      OP_ESTIMATE3: begin
+        addend = accumulator;
+      end
+      OP_UPDATE0,
+      OP_UPDATE1,
+      OP_UPDATE2,
+      OP_UPDATE3: begin
+        addend = 27'($signed(delta[operation[1:0] - 2'd3]));
+      end
+      OP_HORNER3: begin
+        addend = 27'($signed(polynomial[1]));
+      end
+      OP_HORNER2: begin
+        addend = 27'($signed(polynomial[0]));
+      end
+      OP_COEFFICIENT: begin
+        addend = 27'($signed(polynomial[step[1:0]]));
+      end
+      default: begin
+        addend = 27'sd0;
+      end
+    endcase
   end
 
   // DATAPATH
@@ -422,6 +364,7 @@ module engine_sequencer (
   logic signed [16:0] amplitude_difference;
   logic [15:0]        entry_phase;
 
+  assign consume = slot_consume & (issued_operation != OP_NONE);
   assign amplitude_difference = $signed({1'b0, capture_rdata[31:16]}) - $signed({1'b0, reference_amplitude});
   assign entry_phase = capture_rdata[15:0];
   assign load = read_pipe[1];
@@ -448,51 +391,68 @@ module engine_sequencer (
       delta <= '0;
     end else if (consume) begin
       case (issued_operation)
-        OP_SQUARE: begin
-          x_square <= square_scaled;
+        OP_UPDATE0: begin
+          delta[0] <= sum_saturated;
         end
-        OP_CUBE: begin
-          x_cube <= product[30:15];
+        OP_UPDATE1: begin
+          delta[1] <= sum_saturated;
         end
-        OP_ESTIMATE0,
-        OP_ESTIMATE1,
-        OP_ESTIMATE2: begin
-          estimate <= sum;
+        OP_UPDATE2: begin
+          delta[2] <= sum_saturated;
         end
-        OP_ESTIMATE3: begin
-          error <= error_saturated;
-        end
-        OP_UPDATE0,
-        OP_UPDATE1,
-        OP_UPDATE2,
         OP_UPDATE3: begin
-          delta[issued_operation - OP_UPDATE0] <= sum_saturated;
-        end
-        OP_HORNER3,
-        OP_HORNER2: begin
-          error <= sum_saturated;
-        end
-        OP_HORNER1: begin
-          value[issued_index] <= value_saturated;
+          delta[3] <= sum_saturated;
         end
         default: begin
-          estimate <= estimate;
+          delta <= delta;
         end
       endcase
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (consume) begin
+      case (issued_operation)
+        OP_ESTIMATE0,
+        OP_ESTIMATE1,
+        OP_ESTIMATE2: begin
+          accumulator <= sum;
+        end
+        OP_ESTIMATE3: begin
+          accumulator <= 27'(error_saturated);
+        end
+        OP_HORNER3,
+        OP_HORNER2: begin
+          accumulator <= 27'(sum_saturated);
+        end
+        default: begin
+          accumulator <= accumulator;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (consume && (issued_operation == OP_SQUARE)) begin
+      word[1] <= square;
+    end else if (consume && (issued_operation == OP_CUBE)) begin
+      word[2] <= cube;
+    end else if (consume && (issued_operation == OP_HORNER1)) begin
+      word[issued_index] <= value;
+    end
 
     if (load) begin
-      x <= amplitude_difference[16:1];
+      word[0] <= amplitude_difference[16:1];
       if (first_entry) begin
-        phase_first <= entry_phase;
-        phase_difference <= 16'sd0;
+        word[4] <= entry_phase;
+        word[3] <= 16'sd0;
       end else begin
-        phase_difference <= entry_phase - phase_first;
+        word[3] <= entry_phase - word[4];
       end
     end
 
     if (chunk_shift) begin
-      value[0] <= value[4];
+      word[0] <= word[4];
     end
   end
 
@@ -505,11 +465,11 @@ module engine_sequencer (
 
   always_comb begin
     if ((chunk == 6'd63) && (write_index == 2'd3)) begin
-      slope_upper = value[3];
-      slope_lower = value[2];
+      slope_upper = word[3];
+      slope_lower = word[2];
     end else begin
-      slope_upper = value[3'(write_index) + 3'd1];
-      slope_lower = value[write_index];
+      slope_upper = word[3'(write_index) + 3'd1];
+      slope_lower = word[write_index];
     end
   end
 
@@ -527,7 +487,7 @@ module engine_sequencer (
 
   assign table_request = (state == CHUNK_WRITE);
   assign table_address = {chunk, write_index};
-  assign table_wdata = {slope, value[write_index]};
+  assign table_wdata = {slope, word[write_index]};
 
   assign coefficient = polynomial;
 
