@@ -200,13 +200,9 @@ module compensation_filter #(
   logic signed [17:0]  tap_operand;
   logic        [67:0]  sums_next;
 
-  // Read data is registered at the macro pins with nothing in front.
+  // Read data is registered at the macro pins with no reset or enable in front, and zeroed after.
   always_ff @(posedge datapath_clk) begin
-    if (!clear_n) begin
-      read_data <= 64'd0;
-    end else begin
-      read_data <= sram_rdata;
-    end
+    read_data <= sram_rdata;
   end
 
   always_ff @(posedge datapath_clk) begin
