@@ -9,7 +9,8 @@ module capture_buffer (
   // capture count
   input  logic        engine_enable,
   input  logic [8:0]  fit_length,
-  input  logic        count_restart,      // setpoint transfer or slice clk_dsp side in reset
+  input  logic        slice_held,         // slice clk_dsp side in reset
+  input  logic        setpoint_transfer,  // setpoint register of this slice loaded at the last edge
   input  logic        pass_end,
   output logic        freeze,             // the pass begins after this result
   output logic        frozen,
@@ -26,7 +27,9 @@ module capture_buffer (
 
   logic        capture;
   logic [8:0]  count;
+  logic [8:0]  count_base;
   logic [8:0]  count_next;
+  logic        setpoint_restart;
   logic        port_b_enable;
   logic [7:0]  port_b_address;
   logic [31:0] write_word;
@@ -51,16 +54,27 @@ module capture_buffer (
 
   // CAPTURE COUNT
 
+  // A setpoint accepted at edge t reaches the results whose loop_valid rises at t + 3, so the count
+  // restarts just before the result captured at that edge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      setpoint_restart <= 1'b0;
+    end else begin
+      setpoint_restart <= setpoint_transfer;
+    end
+  end
+
   // Saturates at 256, so the freeze condition also holds for a count that passed L while the enable was low
   always_comb begin
-    count_next = count;
-    if (capture && (count != 9'd256)) begin
-      count_next = count + 9'd1;
+    count_base = setpoint_restart ? 9'd0 : count;
+    count_next = count_base;
+    if (capture && (count_base != 9'd256)) begin
+      count_next = count_base + 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || count_restart || pass_end) begin
+    if (!reset_n || slice_held || pass_end) begin
       count <= 9'd0;
       freeze <= 1'b0;
     end else begin
@@ -72,7 +86,7 @@ module capture_buffer (
   always_ff @(posedge clk) begin
     if (!reset_n || pass_end) begin
       frozen <= 1'b0;
-    end else if (capture && engine_enable && (count_next >= fit_length) && !count_restart) begin
+    end else if (capture && engine_enable && (count_next >= fit_length) && !slice_held) begin
       frozen <= 1'b1;
     end
   end
