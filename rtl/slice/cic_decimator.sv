@@ -5,7 +5,7 @@ module cic_decimator (
   input  logic        scan_en,
   input  logic        sample_valid,
   input  logic [63:0] products,       // {reference_q, reference_i, pulse_q, pulse_i}
-  output logic        word_next,      // history word loads at the next edge
+  output logic        word_ahead,     // history word loads two edges later
   output logic [63:0] word
 );
 
@@ -52,7 +52,7 @@ module cic_decimator (
   logic       comb_clk;
 
   assign comb_stage = comb_step[1:0];
-  assign word_next = comb_run && (comb_step == 4'd15);
+  assign word_ahead = comb_run && (comb_step == 4'd14);
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
@@ -131,6 +131,6 @@ module cic_decimator (
   end
 
   // Stage count from the block's last integration to the complete history word.
-  assert property (@(posedge clk) disable iff (!clear_n) word_next |-> $past(block_last, 16));
+  assert property (@(posedge clk) disable iff (!clear_n) word_ahead |-> $past(block_last, 15));
 
 endmodule

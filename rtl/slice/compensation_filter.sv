@@ -5,7 +5,7 @@ module compensation_filter #(
   input  logic                   clk,
   input  logic                   clear_n,          // either reset, synchronous
   input  logic                   scan_en,
-  input  logic                   word_next,        // history word loads at the next edge
+  input  logic                   word_ahead,       // history word loads two edges later
   input  logic [63:0]            word,
   input  logic [TAPS/2*18-1:0]   taps,
   output logic                   out_valid,        // one cycle per block
@@ -32,8 +32,9 @@ module compensation_filter #(
   logic [7:0]             block_address;
   logic [COUNT_WIDTH-1:0] block_count;
 
-  assign issue_active = word_next | issue_run;
-  assign step = word_next ? 7'd0 : issue_step;
+  // Reads start one edge before the word is complete, since the current word is read last.
+  assign issue_active = word_ahead | issue_run;
+  assign step = word_ahead ? 7'd0 : issue_step;
   assign group = step[6:2];
   assign phase = step[1:0];
 
@@ -50,7 +51,7 @@ module compensation_filter #(
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       issue_block_valid <= 1'b0;
-    end else if (word_next) begin
+    end else if (word_ahead) begin
       issue_block_valid <= (block_count == FULL_COUNT);
     end
   end
@@ -129,6 +130,9 @@ module compensation_filter #(
   logic       sum_first;
   logic       sum_last;
   logic       sum_block_valid;
+  logic       partial_valid;
+  logic       partial_first;
+  logic       partial_last;
   logic       product_valid;
   logic       product_first;
   logic       product_last;
@@ -171,19 +175,25 @@ module compensation_filter #(
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
       output_load <= 1'b0;
     end else begin
-      product_valid <= sum_valid;
-      product_first <= sum_first;
-      product_last <= sum_last && (sum_channel == 2'd3);
+      partial_valid <= sum_valid;
+      partial_first <= sum_first;
+      partial_last <= sum_last && (sum_channel == 2'd3);
+      product_valid <= partial_valid;
+      product_first <= partial_first;
+      product_last <= partial_last;
       output_load <= product_valid && product_last;
     end
   end
 
-  assign datapath_enable = !clear_n || issue_active || sum_valid || product_valid || output_load;
+  assign datapath_enable = !clear_n || issue_active || sum_valid || partial_valid || product_valid || output_load;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -237,13 +247,29 @@ module compensation_filter #(
 
   // MULTIPLY
 
+  logic signed [16:0] sample_sum;
+  logic signed [25:0] partial_low;
+  logic signed [25:0] partial_high;
   logic signed [34:0] product;
+
+  // The tap is split at bit 9 so that each half-product and their sum fit one cycle.
+  assign sample_sum = signed'(sums[16:0]);
+
+  always_ff @(posedge datapath_clk) begin
+    if (!clear_n) begin
+      partial_low <= 26'sd0;
+      partial_high <= 26'sd0;
+    end else begin
+      partial_low <= sample_sum * signed'({1'b0, tap_operand[8:0]});
+      partial_high <= sample_sum * signed'(tap_operand[17:9]);
+    end
+  end
 
   always_ff @(posedge datapath_clk) begin
     if (!clear_n) begin
       product <= 35'sd0;
     end else begin
-      product <= signed'(sums[16:0]) * tap_operand;
+      product <= (35'(partial_high) <<< 9) + 35'(partial_low);
     end
   end
 
@@ -305,6 +331,6 @@ module compensation_filter #(
   end
 
   // Stage count from the history word to the filter output.
-  assert property (@(posedge clk) disable iff (!clear_n) out_valid |-> $past(word_next, 2 * TAPS + 7));
+  assert property (@(posedge clk) disable iff (!clear_n) out_valid |-> $past(word_ahead, 2 * TAPS + 8));
 
 endmodule

@@ -103,7 +103,7 @@ module phase_slice #(
 
   logic        products_valid;
   logic [63:0] products;
-  logic        word_next;
+  logic        word_ahead;
   logic [63:0] word;
 
   iq_demodulator u_demodulator (
@@ -122,7 +122,7 @@ module phase_slice #(
     .scan_en      (scan_en),
     .sample_valid (products_valid),
     .products     (products),
-    .word_next    (word_next),
+    .word_ahead   (word_ahead),
     .word         (word)
   );
 
@@ -138,7 +138,7 @@ module phase_slice #(
     .clk             (clk_dsp),
     .clear_n         (dsp_clear_n),
     .scan_en         (scan_en),
-    .word_next       (word_next),
+    .word_ahead      (word_ahead),
     .word            (word),
     .taps            (taps),
     .out_valid       (filter_valid),
