@@ -203,7 +203,7 @@ Slice ports
      - 16
      - clk_dsp
      - north
-     - the slice's setpoint, from the loop port
+     - the slice's setpoint, from the loop port, used at the result register with no register of its own
    * - ``status_filled``, ``status_adc_reset``, ``status_fifo_error``
      - out
      - 1
@@ -329,7 +329,7 @@ Resets alone
    * - reset
      - what is seen
    * - ``rst_dsp_n`` alone
-     - loop outputs go to zero and ``loop_setpoint_ready`` falls at the second clk_dsp edge after the pin falls. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts.
+     - loop outputs go to zero and ``loop_setpoint_ready`` falls at the third clk_dsp edge after the pin falls, since the synchronizer takes two. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts.
    * - ``rst_fab_n`` alone
      - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and its clk_dsp access, if already made, stands. clk_dsp state is kept.
    * - ``rst_adcN_n`` alone

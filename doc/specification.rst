@@ -320,7 +320,8 @@ the port buffer and hold padding.
 - ``loop_setpoint_ready`` is registered. It is low while the internal clk_dsp reset is asserted and rises at the first
   clk_dsp edge after it is released, from which edge on a transfer is accepted.
 - A setpoint accepted at edge t applies to every result whose ``loop_valid`` rises at edge t + 3 or later, and to
-  none before. All setpoints are zero after reset.
+  none before. All setpoints are zero after reset. The top loads the slice's setpoint register at edge t + 1, and the
+  slice uses ``setpoint_phase`` at its result register with no register of its own.
 
 Loop-port timing window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,11 +343,14 @@ Each slice has a 256x32 two-port capture buffer in the top, on clk_dsp. Port A w
 ``{result_amplitude, capture_phase}`` (phase in bits 15:0). The captured phase is taken after the table and the
 reference subtraction and before the setpoint subtraction.
 
-Slice N's capture count starts at zero and counts captured results. It restarts at zero when the internal clk_dsp
-reset ends, while slice N's clk_dsp side is in reset, at a setpoint transfer for slice N (the first result captured
-after it is the first that uses the new setpoint), and when a pass on slice N ends. Results are written at the
+A result is captured at the clk_dsp edge at which its ``loop_valid`` rises (edge 5 of the result timing). Slice N's
+capture count starts at zero, counts captured results and stops at 256. It restarts at zero when the internal
+clk_dsp reset ends, while slice N's clk_dsp side is in reset, at a setpoint transfer for slice N, and when a pass on
+slice N ends. For a transfer at edge t the count restarts between the results whose ``loop_valid`` rises at t + 2
+and t + 3, so the first result counted after it is the first that uses the new setpoint. Results are written at the
 address given by a write pointer that advances with each captured result, so the buffer holds the last 256 results
-captured. While a pass on slice N holds the buffer frozen, slice N's results are not captured.
+captured. Only the internal clk_dsp reset clears the write pointer, so the first result captured after it goes to
+entry 0. While a pass on slice N holds the buffer frozen, slice N's results are not captured.
 
 Port B serves the engine and register-port reads. A port B read of the entry that port A writes in the same cycle
 returns the new word.
@@ -361,11 +365,14 @@ slice whose ADC clock stops holds up only its own sequencer. Every step of a pas
 count, never by cycle, so each result sees a table state that the model knows exactly.
 
 Settings, from the register ``ENGINE_CONTROL``: the enable of each slice, the fit length ``L = 16 << l`` for
-l = 0 to 4, and the step shift s. ``REFERENCE_AMPLITUDE_N`` is A_ref. These are written while the engine is disabled.
+l = 0 to 4, and the step shift s. ``REFERENCE_AMPLITUDE_N`` is A_ref. A pass reads them as they stand at each of its
+steps, so they are written only while no buffer is frozen (``STATUS`` bits 19:16 low). A pass that has frozen its
+buffer runs to its end when the slice's enable is cleared.
 
 A pass on slice N:
 
-1. Freeze. When slice N's capture count reaches L while its enable is set, the buffer is frozen after that result
+1. Freeze. When a captured result brings slice N's capture count to L or more while its enable is set, the buffer is
+   frozen after that result
    (result r_f). The fit reads the L entries captured last, oldest first.
 2. Fit. Coefficients ``d0`` to ``d3`` (24-bit signed, in units of 2^-8 phase LSB) start at zero. For each entry
    (``A``, ``psi``), with ``psi_0`` the first entry's phase:
@@ -412,7 +419,8 @@ its address is not mapped, when it writes a read-only register, when the AHB sla
 side is in reset at any time between its address phase and its response. An outstanding bridge request is aborted
 when the clk_dsp reset reaches the clk_fab side. No register changes through an access that gets ERROR.
 
-An access completes within 8 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+An access completes within 8 wait states. The one exception is a table access made while the neutral tables are
+written, which waits for them and takes up to 140 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
 
 After ``rst_fab_n`` rises, a transfer whose address phase is sampled at the first or second rising clk_fab edge still
 gets ERROR. From the third edge on the port serves accesses. After ``rst_dsp_n`` rises, an access to a clk_dsp
