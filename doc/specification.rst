@@ -372,8 +372,7 @@ buffer runs to its end when the slice's enable is cleared.
 A pass on slice N:
 
 1. Freeze. When a captured result brings slice N's capture count to L or more while its enable is set, the buffer is
-   frozen after that result
-   (result r_f). The fit reads the L entries captured last, oldest first.
+   frozen after that result (result r_f). The fit reads the L entries captured last, oldest first.
 2. Fit. Coefficients ``d0`` to ``d3`` (24-bit signed, in units of 2^-8 phase LSB) start at zero. For each entry
    (``A``, ``psi``), with ``psi_0`` the first entry's phase:
 
