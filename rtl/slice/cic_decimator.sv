@@ -15,15 +15,28 @@ module cic_decimator (
   logic [5:0]  sample_count;
   logic        block_last;
 
+  logic        integrator_enable;
+  logic        integrator_clk;
+
+  // The gate replaces 640 load enables and keeps them off the 40-bit carry paths.
+  assign integrator_enable = !clear_n || sample_valid;
+
+  clock_gate u_integrator_gate (
+    .clk         (clk),
+    .enable      (integrator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (integrator_clk)
+  );
+
   // Each stage adds the previous stage's old value, so stage 4 lags by three samples.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge integrator_clk) begin
     if (!clear_n) begin
       for (int c = 0; c < 4; c++) begin
         for (int k = 0; k < 4; k++) begin
           integrator[c][k] <= 40'd0;
         end
       end
-    end else if (sample_valid) begin
+    end else begin
       for (int c = 0; c < 4; c++) begin
         integrator[c][0] <= integrator[c][0] + 40'(signed'(products[16*c +: 16]));
         integrator[c][1] <= integrator[c][1] + integrator[c][0];
