@@ -14,6 +14,7 @@ module compensation_filter #(
 );
 
   localparam int PAIRS = TAPS / 2;
+  localparam int INDEX_WIDTH = $clog2(PAIRS);
   localparam int ISSUE_STEPS = 2 * TAPS;
   localparam int VALID_BLOCKS = TAPS + 2;
   localparam int COUNT_WIDTH = $clog2(VALID_BLOCKS + 1);
@@ -209,6 +210,13 @@ module compensation_filter #(
   logic        [67:0]  sums;
   logic signed [17:0]  tap_operand;
   logic        [67:0]  sums_next;
+  logic        [17:0]  tap_words [PAIRS];
+
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++) begin
+      tap_words[k] = taps[18*k +: 18];
+    end
+  end
 
   // Read data is registered at the macro pins with no reset or enable in front, and zeroed after.
   always_ff @(posedge datapath_clk) begin
@@ -239,7 +247,7 @@ module compensation_filter #(
       tap_operand <= 18'sd0;
     end else if (sum_load) begin
       sums <= sums_next;
-      tap_operand <= signed'(taps[18*pair_sum[4:0] +: 18]);
+      tap_operand <= signed'(tap_words[pair_sum[INDEX_WIDTH-1:0]]);
     end else begin
       sums <= {17'd0, sums[67:17]};
     end

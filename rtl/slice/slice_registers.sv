@@ -18,6 +18,7 @@ module slice_registers #(
 );
 
   localparam int PAIRS = TAPS / 2;
+  localparam int INDEX_WIDTH = $clog2(PAIRS);
 
   localparam logic [7:0] NCO_STEP_ADDRESS = 8'h00;
   localparam logic [7:0] SLICE_STATUS_ADDRESS = 8'h04;
@@ -57,11 +58,21 @@ module slice_registers #(
     end
   end
 
+  logic [17:0] tap_words [PAIRS];
+
   always_ff @(posedge bank_clk) begin
-    if (!reset_n) begin
-      taps <= '0;
-    end else if (write_access && tap_selected) begin
-      taps[18*tap_index +: 18] <= cfg_wdata[17:0];
+    for (int k = 0; k < PAIRS; k++) begin
+      if (!reset_n) begin
+        tap_words[k] <= 18'd0;
+      end else if (write_access && tap_selected && tap_index == 6'(k)) begin
+        tap_words[k] <= cfg_wdata[17:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PAIRS; k++) begin
+      taps[18*k +: 18] = tap_words[k];
     end
   end
 
@@ -70,7 +81,7 @@ module slice_registers #(
   logic [31:0] read_value;
   logic [17:0] tap_value;
 
-  assign tap_value = taps[18*tap_index +: 18];
+  assign tap_value = tap_selected ? tap_words[tap_index[INDEX_WIDTH-1:0]] : 18'd0;
 
   always_comb begin
     if (cfg_address == NCO_STEP_ADDRESS) begin
