@@ -75,8 +75,59 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(SLICE_ENV) IN=$(SLICE)/pdn.odb $(OPENROAD) flow/phase_slice/place.tcl > $(SLICE)/place.log
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place
+# Abstract and timing views from the placed slice, one corner a session
+SLICE_VIEWS := $(SLICE)/views
+inputs.phase_slice/views := $(SLICE)/place.odb flow/phase_slice/abstract.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/views.stamp: $(inputs.phase_slice/views)
+
+$(SLICE_VIEWS)/phase_slice.lef: $(SLICE)/views.stamp
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=slow $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/slow.log
+	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=fast $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/fast.log
+	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=typ $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/typ.log
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views
+slice-views: $(SLICE_VIEWS)/phase_slice.lef
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-pdn: $(SLICE)/pdn.odb
 slice-place: $(SLICE)/place.odb
+
+# TOP
+TOP := $(BUILD)/phase_detector
+TOP_SDC := constraints/phase_detector.func.sdc
+
+inputs.phase_detector/synth := flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
+$(TOP)/synth.stamp: $(inputs.phase_detector/synth)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
+	  yosys -c flow/common/synth.tcl > $(TOP)/synth.log
+
+TOP_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \
+  MACRO_LIBS_SLOW=$(SLICE_VIEWS)/phase_slice_slow.lib MACRO_LIBS_FAST=$(SLICE_VIEWS)/phase_slice_fast.lib
+
+inputs.phase_detector/floorplan := $(TOP)/synth.v $(SLICE_VIEWS)/phase_slice.lef flow/phase_detector/floorplan.tcl \
+  flow/phase_detector/setup.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/pdn := $(TOP)/floorplan.odb flow/phase_detector/pdn.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/place := $(TOP)/pdn.odb flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
+  flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/floorplan.stamp: $(inputs.phase_detector/floorplan)
+$(TOP)/pdn.stamp: $(inputs.phase_detector/pdn)
+$(TOP)/place.stamp: $(inputs.phase_detector/place)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/phase_detector/floorplan.tcl > $(TOP)/floorplan.log
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(TOP_ENV) IN=$(TOP)/floorplan.odb $(OPENROAD) flow/phase_detector/pdn.tcl > $(TOP)/pdn.log
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(TOP_ENV) IN=$(TOP)/pdn.odb $(OPENROAD) flow/phase_detector/place.tcl > $(TOP)/place.log
+
+.PHONY: top-synth top-floorplan top-pdn top-place
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb

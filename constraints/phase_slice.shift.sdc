@@ -1,10 +1,10 @@
 # CLOCKS
-# scan_clk reaches clk_adc later than clk_dsp, so that both trees end at the same time in the top.
+# The top's scan_clk reaches clk_adc 0.3 ns after clk_dsp, so that both trees end together; the edges carry that offset.
 set adc_offset 0.3
-create_clock -name scan_clk -period 40.0 [get_ports {clk_dsp clk_adc}]
-set_clock_latency -source $adc_offset [get_ports clk_adc]
-set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+create_clock -name scan_clk -period 40.0 [get_ports clk_dsp]
+create_clock -name scan_clk_adc -period 40.0 -waveform [list $adc_offset [expr {20.0 + $adc_offset}]] [get_ports clk_adc]
+set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_clk_adc}]
+set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_clk_adc}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -30,9 +30,14 @@ source /opt/signoff/sdc.tcl
 
 # PORTS
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports * -filter "direction == input"]
-set data_inputs [lsearch -all -inline -not -regexp [get_full_name $data_inputs] {^(clk_dsp|clk_adc|test_mode|scan_en|rst_adc_n|rst_dsp_n)$}]
-set_input_delay {*}$scan_outside -max 10.0 [get_ports $data_inputs]
-set_input_delay {*}$scan_outside -min 0.5 [get_ports $data_inputs]
+set held {clk_dsp clk_adc test_mode scan_en rst_adc_n rst_dsp_n}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $held} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 10.0 $data_inputs
+set_input_delay {*}$scan_outside -min 0.5 $data_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]

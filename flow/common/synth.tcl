@@ -24,12 +24,17 @@ read_liberty -lib $cell_lib
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty -lib $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-read_slang --top $top {*}$::env(RTL)
+# Hardened blocks stay instances of a black box.
+set blackbox_args {}
+foreach module $::env(BLACKBOX) {
+  lappend blackbox_args --blackboxed-module $module
+}
+read_slang --ignore-assertions {*}$blackbox_args --top $top {*}$::env(RTL)
 hierarchy -check -top $top
 
-# HARDENED BLOCKS
+# The hardened slice is built with the package's FILTER_TAPS; OpenSTA reads no parameter on an instance.
 foreach module $::env(BLACKBOX) {
-  blackbox $module
+  setparam -unset FILTER_TAPS t:$module
 }
 
 # GENERIC

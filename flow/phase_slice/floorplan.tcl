@@ -32,7 +32,6 @@ $history_inst setLocation [$core xMin] [expr {int($history_bottom * $dbu)}]
 $history_inst setPlacementStatus FIRM
 
 $table_inst setOrient $table_orient
-set table_box [[$table_inst getMaster] getWidth]
 set table_height [[$table_inst getMaster] getWidth]
 set table_width [[$table_inst getMaster] getHeight]
 $table_inst setLocation [expr {[$core xMax] - $table_width}] \

@@ -10,6 +10,11 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis left one tie cell for the reset pin of every flop without a reset; it is split near its loads.
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

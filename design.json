@@ -1,0 +1,127 @@
+{
+  "top": "phase_detector",
+  "files": [
+    "rtl/pkg/phase_detector_pkg.sv",
+    "rtl/top/engine_operation_pkg.sv",
+    "rtl/wrappers/clock_gate.sv",
+    "rtl/wrappers/clock_mux.sv",
+    "rtl/wrappers/sram_1p_256x64.sv",
+    "rtl/wrappers/sram_2p_256x32.sv",
+    "rtl/wrappers/synchronizer.sv",
+    "rtl/slice/adc_capture.sv",
+    "rtl/slice/ampm_corrector.sv",
+    "rtl/slice/capture_fifo.sv",
+    "rtl/slice/cic_decimator.sv",
+    "rtl/slice/compensation_filter.sv",
+    "rtl/slice/cordic.sv",
+    "rtl/slice/cordic_datapath.sv",
+    "rtl/slice/iq_demodulator.sv",
+    "rtl/slice/phase_slice.sv",
+    "rtl/slice/sine_table.sv",
+    "rtl/slice/slice_registers.sv",
+    "rtl/slice/slice_reset.sv",
+    "rtl/top/adaptation_engine.sv",
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/capture_buffer.sv",
+    "rtl/top/engine_arithmetic.sv",
+    "rtl/top/engine_multiplier.sv",
+    "rtl/top/engine_sequencer.sv",
+    "rtl/top/loop_port.sv",
+    "rtl/top/phase_detector.sv",
+    "rtl/top/register_bank.sv",
+    "rtl/top/register_bridge.sv",
+    "rtl/top/reset_synchronizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    },
+    {
+      "port": "clk_adc0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_adc1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_adc2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_adc3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc3_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/phase_detector.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,153 @@
+source flow/common/load.tcl
+source flow/phase_detector/setup.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design phase_detector
+read_sdc $::env(SDC)
+source flow/common/rc.tcl
+
+# ABC BUFFERS
+remove_buffers
+set block [ord::get_db_block]
+set logic_cells [llength [$block getInsts]]
+
+# OUTLINE
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source flow/common/tracks.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc instances_of {block master} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc snap {value grid} {
+  return [expr {int(round($value / double($grid))) * $grid}]
+}
+set site_width [expr {int(0.48 * $dbu)}]
+set row_height [expr {int(3.78 * $dbu)}]
+
+# SLICES
+set slices [instances_of $block $slice_master]
+set slice_master_db [[ord::get_db] findMaster $slice_master]
+set slice_width [$slice_master_db getWidth]
+set slice_height [$slice_master_db getHeight]
+set gap [expr {int($slice_gap * $dbu)}]
+set row_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $gap}]
+set slice_x [snap [expr {[$core xMin] + ([$core dx] - $row_width) / 2}] $site_width]
+set slice_y [snap [expr {[$core yMin] + $south_strip * $dbu}] $row_height]
+
+set slice_boxes {}
+foreach name $slices {
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation $slice_x $slice_y
+  $inst setPlacementStatus FIRM
+  lappend slice_boxes [list $slice_x [expr {$slice_x + $slice_width}]]
+  set slice_x [expr {$slice_x + $slice_width + $gap}]
+}
+
+# Channels between slices take no cells.
+for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
+  set west [lindex $slice_boxes [expr {$index - 1}] 1]
+  set east [lindex $slice_boxes $index 0]
+  odb::dbBlockage_create $block $west $slice_y $east [expr {$slice_y + $slice_height}]
+}
+
+# CAPTURE SRAMS
+set captures [instances_of $block $capture_master]
+set capture_master_db [[ord::get_db] findMaster $capture_master]
+set capture_width [$capture_master_db getWidth]
+set capture_height [$capture_master_db getHeight]
+foreach name $captures box $slice_boxes {
+  set inst [$block findInst $name]
+  set centre [expr {([lindex $box 0] + [lindex $box 1]) / 2}]
+  $inst setOrient R0
+  $inst setLocation [snap [expr {$centre - $capture_width / 2}] $site_width] [expr {[$core yMax] - $capture_height}]
+  $inst setPlacementStatus FIRM
+
+  # Hold-cell band below the pin edge
+  set bbox [$inst getBBox]
+  set band [odb::dbBlockage_create $block [$bbox xMin] [expr {[$bbox yMin] - int($pin_band_width * $dbu)}] [$bbox xMax] [$bbox yMin]]
+  $band setMaxDensity $pin_band_density
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set centre [expr {($die_width) / 2}]
+set clock_span [list [expr {$centre - $clock_span_width / 2}] [expr {$centre + $clock_span_width / 2}]]
+set_io_pin_constraint -pin_names [get_ports {clk_dsp clk_fab scan_clk rst_dsp_n rst_fab_n}] -region top:[join $clock_span -]
+set_io_pin_constraint -pin_names [get_ports ahb_*] -region top:[expr {$centre - 600}]-[expr {$centre + 600}]
+# East and west pins stay beside the north strip, since the slice row fills the core's width.
+set strip_span [list [expr {($slice_y + $slice_height) / double($dbu) + 20}] [expr {[$core yMax] / double($dbu) - 20}]]
+set_io_pin_constraint -pin_names [get_ports loop_*] -region right:[join $strip_span -]
+set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}] -region left:[join $strip_span -]
+foreach name $slices box $slice_boxes {
+  regexp {(\d+)$} $name -> index
+  set west [expr {([lindex $box 0] + 250 * $dbu) / double($dbu)}]
+  set east [expr {([lindex $box 1] - 250 * $dbu) / double($dbu)}]
+  set_io_pin_constraint -pin_names [get_ports "clk_adc$index rst_adc${index}_n adc${index}_*"] -region bottom:$west-$east
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+
+# CLOCK MUXES
+# Each clock mux stands at its clock pin, fixed before placement.
+foreach port [get_ports {clk_dsp clk_fab clk_adc*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [snap [expr {[$pin_box xMin] - [$core xMin]}] $site_width]
+    if {[$pin_box yMin] > [$core yMax]} {
+      set y [expr {[$core yMin] + [snap [expr {[$core dy] - 3 * $row_height}] $row_height]}]
+    } else {
+      set y [expr {[$core yMin] + $row_height}]
+    }
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation [expr {[$core xMin] + $x}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SCAN
+source flow/common/scan_swap.tcl
+
+# REPORT
+# Utilization counts cells and macros outside the slice outlines and their channels.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $slice_master} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set slice_row_area [expr {double($row_width) * $slice_height / ($dbu * $dbu)}]
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $slice_row_area}]
+puts [format "floorplan: %d cells without ABC buffers, cells %.0f um2, macros %.0f um2, area outside slices %.0f um2, utilization %.1f%%" \
+  $logic_cells $cell_area $macro_area $free_area [expr {100 * ($cell_area + $macro_area) / $free_area}]]
+
+write_db $out/floorplan.odb

@@ -1,0 +1,28 @@
+source flow/common/load.tcl
+source flow/phase_detector/setup.tcl
+load_stage $::env(IN)
+source flow/common/report.tcl
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source flow/common/scan_stitch.tcl
+
+# TIE CELLS
+# Synthesis left one tie cell for the reset pin of every flop without a reset; it is split near its loads.
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+stage_report place
+
+write_db $out/place.odb

@@ -1,0 +1,73 @@
+include = "signoff/phase_detector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/phase_detector/synth.v"
+odb = "build/phase_detector/final.odb"
+gds = "build/phase_detector/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phase_detector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phase_detector.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "phase_slice"
+lef = "build/phase_slice/views/phase_slice.lef"
+gds = "build/phase_slice/final.gds"
+lib = { slow = "build/phase_slice/views/phase_slice_slow.lib", typical = "build/phase_slice/views/phase_slice_typ.lib", fast = "build/phase_slice/views/phase_slice_fast.lib" }
+report = "build/signoff/phase_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and chains are stitched after placement"
+
+# SCAN PORT BUDGETS
+# In functional mode each chain's ports are timed on the chain's own clock.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[16]", "scan_in[17]", "scan_in[18]"]
+modes = ["func"]
+input_ns = [0.3, 3.75]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
+modes = ["func"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]"]
+modes = ["func"]
+input_ns = [1.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in[19]"]
+modes = ["func"]
+input_ns = [0.5, 7.5]
+
+[[timing.port]]
+name = ["scan_out[19]"]
+modes = ["func"]
+output_ns = [0.0, 7.5]
+
+# Shift mode times every port against scan_clk at 40 ns.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]

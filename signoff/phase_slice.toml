@@ -1,0 +1,91 @@
+include = "signoff/phase_slice.limits.toml"
+design = "designs/phase_slice.json"
+
+[files]
+synth = "build/phase_slice/synth.v"
+odb = "build/phase_slice/final.odb"
+gds = "build/phase_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phase_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phase_slice.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and chains are stitched after placement"
+
+# The top's scan_clk as it reaches clk_adc, with its offset
+[[timing.clock]]
+name = ["scan_clk_adc"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# PORT BUDGETS
+# Derived from the top's floorplan in the flow note
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [0.7, 4.8]
+against = "pin"
+
+[[timing.port]]
+name = ["rst_dsp_n", "cfg_valid", "cfg_write", "cfg_address*", "cfg_wdata*", "table_enable", "table_write", "table_address*", "table_wdata*", "setpoint_phase*"]
+modes = ["func"]
+input_ns = [0.1, 2.5]
+
+[[timing.port]]
+name = ["result_*", "capture_phase*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["cfg_rdata*", "table_rdata*", "status_*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes = ["func"]
+input_ns = [0.1, 2.5]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in[3]"]
+modes = ["func"]
+input_ns = [0.7, 4.8]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+against = "pin"
+
+# Shift mode times every port against scan_clk at 40 ns.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10
