@@ -1,5 +1,7 @@
 // Adaptation engine with four sequencers on one multiplier, and the neutral tables after reset.
-module adaptation_engine (
+module adaptation_engine
+  import engine_operation_pkg::*;
+(
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_en,
@@ -41,10 +43,13 @@ module adaptation_engine (
   logic [3:0][3:0]         operation;
   logic [3:0][26:0]        addend;
   logic [3:0][23:0]        increment;
-  logic [3:0][15:0]        phase_difference;
+  logic                    next_select_step;
+  logic                    next_select_increment;
+  logic                    next_subtract;
+  logic signed [26:0]      next_addend;
+  logic signed [23:0]      next_increment;
   logic signed [26:0]      sum;
   logic signed [23:0]      sum_saturated;
-  logic signed [23:0]      error_saturated;
   logic signed [15:0]      square;
   logic signed [15:0]      cube;
   logic signed [15:0]      value;
@@ -107,20 +112,30 @@ module adaptation_engine (
 
   // SHARED ARITHMETIC
 
-  // A product issued in slot N is ready three cycles later, when the slot index is N - 1
-  assign consumer = slot + 2'd1;
+  // A product issued in slot N is ready three cycles later, when the slot index is N - 1. The request of that
+  // sequencer is registered one cycle ahead, so the adder starts from registers.
+  assign consumer = slot + 2'd2;
+
+  always_ff @(posedge multiplier_clk) begin
+    next_select_step <= (operation[consumer] >= OP_UPDATE0) && (operation[consumer] <= OP_UPDATE3);
+    next_select_increment <= (operation[consumer] == OP_COEFFICIENT);
+    next_subtract <= (operation[consumer] >= OP_ESTIMATE0) && (operation[consumer] <= OP_ESTIMATE3);
+    next_addend <= addend[consumer];
+    next_increment <= increment[consumer];
+  end
 
   engine_arithmetic u_arithmetic (
-    .operation        (operation[consumer]),
-    .addend           (addend[consumer]),
-    .increment        (increment[consumer]),
-    .phase_difference (phase_difference[consumer]),
+    .clk              (multiplier_clk),
+    .select_step      (next_select_step),
+    .select_increment (next_select_increment),
+    .addend           (next_addend),
+    .increment        (next_increment),
+    .subtract         (next_subtract),
     .product          (product),
     .product_scaled   (product_scaled),
     .product_step     (product_step),
     .sum              (sum),
     .sum_saturated    (sum_saturated),
-    .error_saturated  (error_saturated),
     .square           (square),
     .cube             (cube),
     .value            (value)
@@ -149,10 +164,8 @@ module adaptation_engine (
       .operation           (operation[n]),
       .addend              (addend[n]),
       .increment           (increment[n]),
-      .phase_difference    (phase_difference[n]),
       .sum                 (sum),
       .sum_saturated       (sum_saturated),
-      .error_saturated     (error_saturated),
       .square              (square),
       .cube                (cube),
       .value               (value),

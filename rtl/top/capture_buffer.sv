@@ -41,7 +41,7 @@ module capture_buffer (
 
   // PORT A
 
-  assign capture = result_valid & ~frozen & reset_n;
+  assign capture = result_valid & ~frozen;
   assign write_word = {result_amplitude, capture_phase};
 
   always_ff @(posedge clk) begin

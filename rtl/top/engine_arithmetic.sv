@@ -1,68 +1,52 @@
 // Shared adder and saturation stage of the engine, serving the sequencer whose product is ready.
 module engine_arithmetic (
-  input  logic [3:0]          operation,
+  input  logic                clk,
+  input  logic                select_step,       // d update, term is the product scaled by the step
+  input  logic                select_increment,  // coefficient update, term is the increment
+  input  logic                subtract,          // estimate, term is taken off the addend
   input  logic signed [26:0]  addend,
   input  logic signed [23:0]  increment,
-  input  logic signed [15:0]  phase_difference,
   input  logic signed [39:0]  product,
   input  logic signed [24:0]  product_scaled,
   input  logic signed [24:0]  product_step,
-  output logic signed [26:0]  sum,
+  output logic signed [26:0]  sum,              // registered, for the write one cycle after the product
   output logic signed [23:0]  sum_saturated,
-  output logic signed [23:0]  error_saturated,
   output logic signed [15:0]  square,
   output logic signed [15:0]  cube,
   output logic signed [15:0]  value
 );
 
-  import engine_operation_pkg::*;
-
   logic signed [26:0] term;
-  logic signed [27:0] error_wide;
+  logic signed [26:0] sum_next;
   logic signed [16:0] value_wide;
 
   // SUM
 
   always_comb begin
-    case (operation)
-      OP_UPDATE0,
-      OP_UPDATE1,
-      OP_UPDATE2,
-      OP_UPDATE3: begin
-        term = 27'(product_step);
-      end
-      OP_COEFFICIENT: begin
-        term = 27'(increment);
-      end
-      default: begin
-        term = 27'(product_scaled);
-      end
-    endcase
-  end
-
-  assign sum = addend + term;
-
-  always_comb begin
-    if (sum > 27'sd8388607) begin
-      sum_saturated = 24'sh7fffff;
-    end else if (sum < -27'sd8388608) begin
-      sum_saturated = -24'sd8388608;
+    if (select_increment) begin
+      term = 27'(increment);
+    end else if (select_step) begin
+      term = 27'(product_step);
     end else begin
-      sum_saturated = sum[23:0];
+      term = 27'(product_scaled);
     end
   end
 
-  // ERROR
+  assign sum_next = subtract ? (addend - term) : (addend + term);
 
-  assign error_wide = (28'(phase_difference) <<< 8) - 28'(sum);
+  // The adder fills the cycle, so the sum is registered and saturated on the way to the sequencer
+  always_ff @(posedge clk) begin
+    sum <= sum_next;
+  end
 
+  // Saturation by the bits above the result, which is shorter than a comparison with the limits
   always_comb begin
-    if (error_wide > 28'sd8388607) begin
-      error_saturated = 24'sh7fffff;
-    end else if (error_wide < -28'sd8388608) begin
-      error_saturated = -24'sd8388608;
+    if (sum[26:23] == {4{sum[26]}}) begin
+      sum_saturated = sum[23:0];
+    end else if (sum[26]) begin
+      sum_saturated = -24'sd8388608;
     end else begin
-      error_saturated = error_wide[23:0];
+      sum_saturated = 24'sh7fffff;
     end
   end
 
@@ -77,12 +61,12 @@ module engine_arithmetic (
   assign value_wide = product[39:23];
 
   always_comb begin
-    if (value_wide > 17'sd32767) begin
-      value = 16'sh7fff;
-    end else if (value_wide < -17'sd32768) begin
+    if (value_wide[16] == value_wide[15]) begin
+      value = value_wide[15:0];
+    end else if (value_wide[16]) begin
       value = -16'sd32768;
     end else begin
-      value = value_wide[15:0];
+      value = 16'sh7fff;
     end
   end
 

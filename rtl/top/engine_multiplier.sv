@@ -7,20 +7,15 @@ module engine_multiplier (
   input  logic [3:0]               step_shift,
   output logic signed [39:0]       product,
   output logic signed [24:0]       product_scaled,   // product >>> 15
-  output logic signed [24:0]       product_step      // product >>> (15 + s)
+  output logic signed [24:0]       product_step      // product >>> (15 + s), registered
 );
 
   logic signed [23:0] multiplicand;
   logic signed [15:0] multiplier;
-  logic signed [8:0]  multiplier_low;
-  logic signed [7:0]  multiplier_high;
-  logic signed [31:0] low_full;
-  logic signed [31:0] high_full;
-  logic signed [31:0] partial_low;
-  logic signed [31:0] partial_high;
-  logic signed [39:0] partial_high_wide;
-  logic signed [39:0] partial_low_wide;
-  logic signed [39:0] product_sum;
+  logic signed [3:0][28:0] partial;
+  logic signed [3:0][28:0] partial_next;
+  logic signed [39:0]      product_sum;
+  logic signed [39:0]      product_shifted;
 
   // OPERANDS
 
@@ -32,28 +27,31 @@ module engine_multiplier (
 
   // PARTIAL PRODUCTS
 
-  // The low byte of the multiplier is unsigned and the high byte signed
-  assign multiplier_low = {1'b0, multiplier[7:0]};
-  assign multiplier_high = multiplier[15:8];
-  assign low_full = multiplicand * multiplier_low;
-  assign high_full = multiplicand * multiplier_high;
+  // One product per nibble of the multiplier, the top nibble signed and the others unsigned
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      partial_next[i] = multiplicand * $signed({1'b0, multiplier[4*i +: 4]});
+    end
+    partial_next[3] = multiplicand * $signed(multiplier[15:12]);
+  end
 
   always_ff @(posedge clk) begin
-    partial_low <= low_full;
-    partial_high <= high_full;
+    partial <= partial_next;
   end
 
   // PRODUCT
 
-  assign partial_high_wide = {{8{partial_high[31]}}, partial_high};
-  assign partial_low_wide = {{8{partial_low[31]}}, partial_low};
-  assign product_sum = (partial_high_wide <<< 8) + partial_low_wide;
+  assign product_sum = (40'($signed(partial[3])) <<< 12) + (40'($signed(partial[2])) <<< 8)
+                     + (40'($signed(partial[1])) <<< 4) + 40'($signed(partial[0]));
+
+  // The step shift is a setting, so the scaled update term is formed here rather than after the register
+  assign product_shifted = product_sum >>> (5'd15 + {1'b0, step_shift});
 
   always_ff @(posedge clk) begin
     product <= product_sum;
+    product_step <= product_shifted[24:0];
   end
 
   assign product_scaled = product[39:15];
-  assign product_step = 25'(product >>> (5'd15 + {1'b0, step_shift}));
 
 endmodule

@@ -22,10 +22,8 @@ module engine_sequencer (
   output logic [3:0]          operation,
   output logic signed [26:0]  addend,
   output logic signed [23:0]  increment,
-  output logic signed [15:0]  phase_difference,
   input  logic signed [26:0]  sum,
   input  logic signed [23:0]  sum_saturated,
-  input  logic signed [23:0]  error_saturated,
   input  logic signed [15:0]  square,
   input  logic signed [15:0]  cube,
   input  logic signed [15:0]  value,
@@ -55,6 +53,8 @@ module engine_sequencer (
 
   state_t     state;
   logic [3:0] issued_operation;
+  logic [3:0] pending_operation;           // adder result to write, one cycle after the product
+  logic [1:0] pending_index;
   logic [2:0] issued_index;
 
   logic [3:0] step;
@@ -85,7 +85,7 @@ module engine_sequencer (
   // The fit keeps x, x2, x3, the phase difference and the first phase in the five words, and the
   // rewrite keeps the table values v(4j) to v(4j+4) in the same words.
   logic signed [4:0][15:0] word;
-  logic signed [26:0]      accumulator;    // estimate, then error, then the Horner term
+  logic signed [26:0]      accumulator;    // 256 (psi - psi_0) less the estimate, then e, then the Horner term
   logic signed [3:0][23:0] delta;
   logic signed [2:0][23:0] polynomial;
 
@@ -261,6 +261,11 @@ module engine_sequencer (
     operand_a = accumulator[23:0];
     operand_b = BASIS_CONSTANT;
 
+    // e and the Horner term are written in our own issue cycle, so they are taken from the adder here
+    if ((pending_operation == OP_ESTIMATE3) || (pending_operation == OP_HORNER3) || (pending_operation == OP_HORNER2)) begin
+      operand_a = sum_saturated;
+    end
+
     if (state == EVALUATE) begin
       operand_b = table_amplitude;
       if (step == 4'd0) begin
@@ -305,6 +310,11 @@ module engine_sequencer (
         end
       endcase
     end
+
+    // c3 of the coefficient update lands in the cycle of the first Horner issue
+    if ((state == EVALUATE) && (step == 4'd0) && (pending_operation == OP_COEFFICIENT)) begin
+      operand_a = sum_saturated;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -323,16 +333,19 @@ module engine_sequencer (
     end
   end
 
-  assign multiplier_busy = (state == FIT) | (state == EVALUATE) | (issued_operation != OP_NONE);
+  // The shared arithmetic registers its request on the multiplier clock, so the coefficient steps keep it running
+  assign multiplier_busy = (state == FIT) | (state == COEFFICIENT) | (state == EVALUATE) | (issued_operation != OP_NONE);
 
   // SHARED ARITHMETIC REQUEST
 
   assign operation = (state == COEFFICIENT) && (issued_operation == OP_NONE) ? OP_COEFFICIENT : issued_operation;
   assign increment = delta[step[1:0] + 2'd1];
-  assign phase_difference = word[3];
 
   always_comb begin
     case (operation)
+      OP_ESTIMATE0: begin
+        addend = 27'($signed(word[3])) <<< 8;
+      end
       OP_ESTIMATE1,
       OP_ESTIMATE2,
       OP_ESTIMATE3: begin
@@ -369,7 +382,7 @@ module engine_sequencer (
   assign entry_phase = capture_rdata[15:0];
   assign load = read_pipe[1];
   assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
-  assign datapath_enable = consume | load | coefficient_step | chunk_shift | pass_start | ~reset_n;
+  assign datapath_enable = consume | (pending_operation != OP_NONE) | load | chunk_shift | pass_start | ~reset_n;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -378,19 +391,35 @@ module engine_sequencer (
     .gated_clk   (datapath_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_operation <= OP_NONE;
+      pending_index <= 2'd0;
+    end else begin
+      pending_index <= step[1:0];
+      if (coefficient_step) begin
+        pending_operation <= OP_COEFFICIENT;
+      end else if (consume && (issued_operation >= OP_ESTIMATE0) && (issued_operation <= OP_HORNER2)) begin
+        pending_operation <= issued_operation;
+      end else begin
+        pending_operation <= OP_NONE;
+      end
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (!reset_n) begin
       polynomial <= '0;
-    end else if (coefficient_step) begin
-      polynomial[step[1:0]] <= sum_saturated;
+    end else if (pending_operation == OP_COEFFICIENT) begin
+      polynomial[pending_index] <= sum_saturated;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     if (pass_start) begin
       delta <= '0;
-    end else if (consume) begin
-      case (issued_operation)
+    end else begin
+      case (pending_operation)
         OP_UPDATE0: begin
           delta[0] <= sum_saturated;
         end
@@ -411,25 +440,21 @@ module engine_sequencer (
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (consume) begin
-      case (issued_operation)
-        OP_ESTIMATE0,
-        OP_ESTIMATE1,
-        OP_ESTIMATE2: begin
-          accumulator <= sum;
-        end
-        OP_ESTIMATE3: begin
-          accumulator <= 27'(error_saturated);
-        end
-        OP_HORNER3,
-        OP_HORNER2: begin
-          accumulator <= 27'(sum_saturated);
-        end
-        default: begin
-          accumulator <= accumulator;
-        end
-      endcase
-    end
+    case (pending_operation)
+      OP_ESTIMATE0,
+      OP_ESTIMATE1,
+      OP_ESTIMATE2: begin
+        accumulator <= sum;
+      end
+      OP_ESTIMATE3,
+      OP_HORNER3,
+      OP_HORNER2: begin
+        accumulator <= 27'(sum_saturated);
+      end
+      default: begin
+        accumulator <= accumulator;
+      end
+    endcase
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -476,18 +501,27 @@ module engine_sequencer (
   assign slope_wide = 17'(slope_upper) - 17'(slope_lower);
 
   always_comb begin
-    if (slope_wide > 17'sd32767) begin
-      slope = 16'sh7fff;
-    end else if (slope_wide < -17'sd32768) begin
+    if (slope_wide[16] == slope_wide[15]) begin
+      slope = slope_wide[15:0];
+    end else if (slope_wide[16]) begin
       slope = -16'sd32768;
     end else begin
-      slope = slope_wide[15:0];
+      slope = 16'sh7fff;
     end
   end
 
-  assign table_request = (state == CHUNK_WRITE);
-  assign table_address = {chunk, write_index};
-  assign table_wdata = {slope, word[write_index]};
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_request <= 1'b0;
+    end else begin
+      table_request <= (state == CHUNK_WRITE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_address <= {chunk, write_index};
+    table_wdata <= {slope, word[write_index]};
+  end
 
   assign coefficient = polynomial;
 

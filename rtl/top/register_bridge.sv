@@ -38,12 +38,20 @@ module register_bridge (
   logic        busy;
   logic [31:0] dsp_rdata;
 
-  // The clk_dsp reset is sampled here as a timed synchronous signal, so an outstanding request is aborted
-  // at the first clk_fab edge that sees it, before the cleared clk_dsp half can look like a response.
-  assign dsp_ready = dsp_reset_n;
+  logic        dsp_side_ready;
+
+  // The clk_fab half samples its own copy of the clk_dsp reset, one register on from the synchronizer and
+  // loaded at the same edge that clears the clk_dsp half. So an outstanding request is aborted at the first
+  // clk_fab edge after that clear, before the cleared toggles can look like a response, and the copy keeps
+  // the large clk_dsp reset tree off the clk_fab paths.
+  always_ff @(posedge dsp_clk) begin
+    dsp_side_ready <= dsp_reset_n;
+  end
+
+  assign dsp_ready = dsp_side_ready;
 
   always_ff @(posedge fab_clk) begin
-    if (!fab_reset_n || !dsp_reset_n) begin
+    if (!fab_reset_n || !dsp_side_ready) begin
       request_toggle <= 1'b0;
       outstanding <= 1'b0;
     end else if (request) begin
@@ -62,8 +70,8 @@ module register_bridge (
     end
   end
 
-  assign response = outstanding & ((response_toggle == request_toggle) | ~dsp_reset_n);
-  assign response_error = ~dsp_reset_n;
+  assign response = outstanding & ((response_toggle == request_toggle) | ~dsp_side_ready);
+  assign response_error = ~dsp_side_ready;
   assign response_rdata = dsp_rdata;
 
   // Either reset clears this half too, the clk_fab one sampled here as a timed synchronous signal
