@@ -82,9 +82,9 @@ $(SLICE)/views.stamp: $(inputs.phase_slice/views)
 
 $(SLICE_VIEWS)/phase_slice.lef: $(SLICE)/views.stamp
 	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=slow $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/slow.log
-	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=fast $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/fast.log
-	$(SLICE_ENV) OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=typ $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/typ.log
+	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=slow $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/slow.log
+	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=fast $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/fast.log
+	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=typ $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/typ.log
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views
 slice-views: $(SLICE_VIEWS)/phase_slice.lef
@@ -110,9 +110,11 @@ TOP_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIE
 inputs.phase_detector/floorplan := $(TOP)/synth.v $(SLICE_VIEWS)/phase_slice.lef flow/phase_detector/floorplan.tcl \
   flow/phase_detector/setup.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/pdn := $(TOP)/floorplan.odb flow/phase_detector/pdn.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/place := $(TOP)/pdn.odb flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
+SLICE_LIBS := $(SLICE_VIEWS)/phase_slice_slow.lib $(SLICE_VIEWS)/phase_slice_fast.lib
+inputs.phase_detector/place := $(TOP)/pdn.odb $(SLICE_LIBS) flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
   flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(TOP_SDC)
 
+$(SLICE_LIBS): $(SLICE_VIEWS)/phase_slice.lef
 $(TOP)/floorplan.stamp: $(inputs.phase_detector/floorplan)
 $(TOP)/pdn.stamp: $(inputs.phase_detector/pdn)
 $(TOP)/place.stamp: $(inputs.phase_detector/place)

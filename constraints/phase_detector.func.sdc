@@ -45,6 +45,12 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_fab_n rs
 # Asynchronous resets, so their hold is not a timed path
 set_false_path -hold -from [get_ports {rst_dsp_n rst_fab_n rst_adc*_n}]
 
+# CROSSINGS
+# rst_dsp_n, synchronized in the top, enters each slice's clk_adc reset synchronizer; bounded to one clk_dsp period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_adc*]
+# A synchronizer input, so its hold is not a timed path
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_adc*]
+
 # REGISTER PORT
 set fab_outside [at_mean_arrival clk_fab]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
@@ -74,7 +80,7 @@ foreach slice {0 1 2 3} {
   }
   set adc_bit [expr {$base + 3}]
   set adc_outside [at_mean_arrival clk_adc$slice]
-  set_input_delay {*}$adc_outside -max 5.0 [get_ports "scan_in\[$adc_bit\]"]
+  set_input_delay {*}$adc_outside -max 2.0 [get_ports "scan_in\[$adc_bit\]"]
   set_input_delay {*}$adc_outside -min 1.0 [get_ports "scan_in\[$adc_bit\]"]
   set_output_delay {*}$adc_outside -max 5.0 [get_ports "scan_out\[$adc_bit\]"]
   set_output_delay {*}$adc_outside -min 0.0 [get_ports "scan_out\[$adc_bit\]"]

@@ -48,7 +48,7 @@ output_ns = [0.0, 3.75]
 [[timing.port]]
 name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]"]
 modes = ["func"]
-input_ns = [1.0, 5.0]
+input_ns = [1.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]"]

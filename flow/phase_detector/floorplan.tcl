@@ -56,11 +56,12 @@ foreach name $slices {
   set slice_x [expr {$slice_x + $slice_width + $gap}]
 }
 
-# Channels between slices take no cells.
+# Channels between slices take only repeaters, for the nets between the north and south strips.
 for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
   set west [lindex $slice_boxes [expr {$index - 1}] 1]
   set east [lindex $slice_boxes $index 0]
-  odb::dbBlockage_create $block $west $slice_y $east [expr {$slice_y + $slice_height}]
+  set channel [odb::dbBlockage_create $block $west $slice_y $east [expr {$slice_y + $slice_height}]]
+  $channel setSoft
 }
 
 # CAPTURE SRAMS
@@ -84,10 +85,22 @@ foreach name $captures box $slice_boxes {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set centre [expr {($die_width) / 2}]
-set clock_span [list [expr {$centre - $clock_span_width / 2}] [expr {$centre + $clock_span_width / 2}]]
-set_io_pin_constraint -pin_names [get_ports {clk_dsp clk_fab scan_clk rst_dsp_n rst_fab_n}] -region top:[join $clock_span -]
-set_io_pin_constraint -pin_names [get_ports ahb_*] -region top:[expr {$centre - 600}]-[expr {$centre + 600}]
+# Clocks, resets and the register port stand in the gap between the two middle capture SRAMs.
+set centre [[$block getDieArea] xCenter]
+set gap_west [$core xMin]
+set gap_east [$core xMax]
+foreach name $captures {
+  set bbox [[$block findInst $name] getBBox]
+  if {[$bbox xMax] <= $centre && [$bbox xMax] > $gap_west} {
+    set gap_west [$bbox xMax]
+  }
+  if {[$bbox xMin] >= $centre && [$bbox xMin] < $gap_east} {
+    set gap_east [$bbox xMin]
+  }
+}
+set north_span [list [expr {$gap_west / double($dbu) + 5}] [expr {$gap_east / double($dbu) - 5}]]
+set_io_pin_constraint -pin_names [get_ports {clk_dsp clk_fab scan_clk rst_dsp_n rst_fab_n ahb_*}] -region top:[join $north_span -]
+
 # East and west pins stay beside the north strip, since the slice row fills the core's width.
 set strip_span [list [expr {($slice_y + $slice_height) / double($dbu) + 20}] [expr {[$core yMax] / double($dbu) - 20}]]
 set_io_pin_constraint -pin_names [get_ports loop_*] -region right:[join $strip_span -]

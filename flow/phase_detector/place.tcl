@@ -5,7 +5,8 @@ source flow/common/report.tcl
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Not routability-driven: the slices block every layer, so the placer's congestion map reads them as overflow.
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl

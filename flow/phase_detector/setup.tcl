@@ -17,9 +17,6 @@ set pin_band_width 20.0
 set pin_band_density 40
 set macro_halo 4.8
 
-# PINS
-set clock_span_width 200.0
-
 # PLACEMENT
 set place_density 0.60
 

@@ -1,0 +1,228 @@
+Implementation flow
+===================
+
+Both levels are built by make from plain Yosys and OpenROAD scripts. Each stage reads the database of the stage
+before, runs a short sequence of tool commands and writes its own database under ``build/<level>/``. A stage reruns
+only when the content of its inputs changes: every stage has a stamp file holding the sha256 of its scripts,
+constraints, RTL and input database, and the stamp is rewritten only when one of them differs
+(``scripts/stamp.sh``). A stage whose output comes out unchanged therefore stops the rebuild there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+   * - synthesis
+     - ``flow/common/synth.tcl`` (Yosys)
+     - ``synth.v``
+   * - floorplan, pins, macros, scan swap
+     - ``flow/<level>/floorplan.tcl``
+     - ``floorplan.odb``
+   * - power grid
+     - ``flow/<level>/pdn.tcl``
+     - ``pdn.odb``
+   * - global placement, scan stitch, repair, legalization
+     - ``flow/<level>/place.tcl``
+     - ``place.odb``, ``place.timing.rpt``
+   * - slice views for the top (LEF, Liberty per corner)
+     - ``flow/phase_slice/abstract.tcl``
+     - ``views/``
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - does
+   * - ``slice-synth``, ``slice-floorplan``, ``slice-pdn``, ``slice-place``
+     - the slice up to that stage
+   * - ``slice-views``
+     - abstract LEF and slow, typical and fast Liberty of the placed slice, one corner a session
+   * - ``top-synth``, ``top-floorplan``, ``top-pdn``, ``top-place``
+     - the top up to that stage, with the slice as a hardened block
+   * - ``drc-trial``
+     - the turned-SRAM DRC trial
+
+Tools use four threads. Timing in the flow loads the slow and fast corners together, with 5% OCV derates from the
+SDC and layer RC from the platform's correlation for estimates.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and flattens each level. At the top the slice is read as a black box, so
+the top's netlist holds the four slice instances and the slice is hardened once. The parameter override on the
+slice instances is removed, since the slice is built with the package's ``FILTER_TAPS``.
+
+Cells are mapped at the slow corner with an ABC script that maps for delay (``map`` with buffering and sizing,
+``flow/common/abc.script``) and Kogge-Stone adders. Scan flops, clock-gating cells, delay cells and tristate cells
+are not used by synthesis: scan flops come only from the scan swap, clock gates only from the ``clock_gate``
+wrapper. The buffers that ABC inserts are removed at the floorplan, and all counts below are taken without them.
+
+Outline
+-------
+
+Utilization counts standard cells and macros over the core, with the cell area taken after the scan swap. At the
+top it counts only the area outside the slice row (slices and the 30 um channels between them).
+
+First synthesis, at the RTL of the first full slice and top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells from Yosys
+     - ABC buffers
+     - cells without them
+     - flops
+     - cell area after scan swap (um2)
+     - macros (um2)
+   * - slice
+     - 37,835
+     - 8,560
+     - 29,275
+     - 3,379
+     - 446,497
+     - 189,447
+   * - top
+     - 23,748
+     - 3,419
+     - 20,329
+     - 2,597
+     - 324,021
+     - 385,067
+
+The slice count is 63% over the 18,000 of the estimate at 32 taps, and its flops alone (3,379 at 63.5 um2 as scan
+flops) take 215,000 um2. The outline follows from the count:
+
+- Slice core at 52%: (446,497 + 189,447) / 0.52 = 1,223,000 um2.
+- The top is 2:1 with the slices in a row, so the slice width w and height h follow
+  4w + 90 + 2m = 2(h + s + n + 2m), with the core margin m = 9.6 um, the south strip s = 45.4 um and a north strip n
+  near 330 um. With w x h = 1.223 mm2 this gives w = 870 um and h = 1,402 um of core.
+- Slice die: 879.84 x 1,417.50 um (core 870.24 x 1,402.38 um from a 4.8 um margin on the site and row grid),
+  1,220,407 um2 of core, 52.1% at the floorplan.
+- Top die: the slice row is 4 x 879.84 + 3 x 30 = 3,609.36 um and fills the core's width, so the die is 3,628.56 um
+  wide. Its height gives the area outside the slices for 52%: (324,021 + 385,067) / 0.52 = 1,364,000 um2, so
+  1,364,000 / 3,609.36 = 378 um above the slice row's 1,417.5 um of height. With the margins that is a die of
+  3,628.56 x 1,814.40 um (2:1) and a north strip of 332 um, 52.5% at the floorplan.
+
+The 1P history SRAM (R90) stands against the west core edge from y = 302.4 um, level with the filter, and the 2P
+table SRAM (R270) against the east core edge, 18.9 um below the north core edge, level with the CORDIC and the
+corrector. Each pin edge has a 20 um band at 40% placement density for hold cells. The rows are cut 4.8 um around
+each macro, and the strip between the table SRAM and the north core edge is blocked.
+
+At the top the capture SRAMs stand in R0 against the north core edge, centred on their slices, each with the same
+20 um band below its pins. The channels between slices are blocked for cells. Every clock mux is fixed at its
+clock pin before placement: clk_dsp and clk_fab at the north centre, each clk_adcN in the south strip under its
+slice.
+
+Power grid
+----------
+
+The slice has Metal1 rails under every row and TopMetal1 straps 2.2 um wide at a 37.8 um pitch, which are its
+supply pins. Turned, each SRAM's Metal4 supply pins run east to west across the column, so its macro grid joins
+them directly from the TopMetal1 straps that cross it (three of each net across a macro).
+
+The top keeps Metal1 rails, sparse TopMetal1 straps (75.6 um pitch) and TopMetal2 straps at 37.8 um, which are its
+supply pins. A macro grid joins the slices' TopMetal1 pins from the TopMetal2 straps, and the upright capture SRAMs
+get Metal5 stripes at a 9 um pitch across their Metal4 pins, joined to TopMetal1.
+
+Scan
+----
+
+The flops are swapped for their scan twins by an odb script in the floorplan stage (``flow/common/scan_swap.tcl``),
+ahead of the power grid, because ``scan_replace`` crashes on IHP once the grid exists. Each new flop gets SCE from
+``scan_en``. After global placement ``flow/common/scan_stitch.tcl`` traces every flop's clock back through
+buffers, clock gates and the functional leg of the clock muxes to its clock port, and stitches the flops of one
+clock port into its chains. Each clock's flops are split into bands from west to east, one per chain, and ordered
+in 20 um rows from south to north, east and west in turn, so that each chain ends near the north edge. A chain
+never ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - chains (scan_in and scan_out bits)
+   * - slice
+     - clk_dsp
+     - 0, 1, 2
+   * - slice
+     - clk_adc
+     - 3
+   * - top
+     - clk_dsp
+     - 16, 17, 18
+   * - top
+     - clk_fab
+     - 19
+
+Constraints
+-----------
+
+Each level has one SDC per mode, ``constraints/<level>.func.sdc`` and ``<level>.shift.sdc``. Clocks,
+uncertainties, derates, drivers and loads are as the specification gives them. Port budgets on clk_dsp and clk_fab
+are written with ``at_mean_arrival``, so that after the clock tree they count from the mean clock arrival at the
+registers. ADC inputs are counted from the clk_adc pin, since that clock is forwarded with the data.
+
+The exceptions are few and each has its reason beside it:
+
+- clk_adc to clk_dsp and back (slice): set_max_delay of one clk_dsp period with ``-ignore_clock_latency``, and hold
+  cut, for the capture FIFO's Gray pointers and the reset synchronizers.
+- Reset pins: set_max_delay of 7.5 ns and hold cut, since they are asynchronous and enter through synchronizers.
+- clk_fab and clk_dsp are timed as synchronous, with no exception.
+- Case analysis sets test_mode and scan_en to 0 in func and to 1 in shift, and holds the reset pins inactive in
+  shift.
+
+In shift mode the top has one scan_clk on its scan_clk pin. The slice has scan_clk on clk_dsp and ``scan_clk_adc``
+on clk_adc, the same 40 ns clock with its edges 0.3 ns later. The 0.3 ns is the planned offset between the two
+slice pins in the top: clk_dsp reaches the slice pin at about 2.8 ns (4.0 ns less the slice's own 1.2 ns tree) and
+the scan leg of clk_adc at about 3.1 ns (4.0 ns less about 0.9 ns of slice tree to the clk_adc flops). It is to be
+replaced by the top's measured offset once the top's tree is built.
+
+Slice port budgets
+------------------
+
+The slice's north ports meet top logic in the north strip. Both ends are clocked at about the same mean arrival
+(4.0 ns), so a budget is a share of the 7.5 ns period. The top side of each path is its register's clock-to-output
+(0.45 ns at the slow corner for a scan flop with a load), the wire across the strip at about 0.45 ns/mm for a
+repeated Metal5 route at the slow corner, and the setup of the register or SRAM at the far end. The distances come
+from the top floorplan: the register bridge is at the die centre, the engine east of it, the loop port at the east
+end and each capture SRAM right above its slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - far end in the top
+     - longest route
+     - top side
+     - budget at the slice
+   * - ``cfg_*`` and ``table_*`` inputs, ``setpoint_phase``, ``rst_dsp_n``
+     - bridge, engine and loop port registers
+     - about 2.0 mm (engine to slice 0)
+     - 0.45 + 0.9 ns = 1.35 ns
+     - input 2.5 ns max, 0.1 ns min
+   * - ``result_*``, ``capture_phase``
+     - loop-port registers, capture SRAM
+     - 2.9 mm (slice 0 to the loop port)
+     - 1.3 ns of wire, 0.4 ns of setup, 0.225 ns of uncertainty
+     - output 5.5 ns max, 0.0 ns min
+   * - ``cfg_rdata``, ``table_rdata``, ``status_*``
+     - register bank and engine
+     - about 2.0 mm
+     - 0.9 ns of wire and setup in the 4.5 ns
+     - output 4.5 ns max, 0.0 ns min
+   * - ``adc_*``
+     - ADC pins in the south strip
+     - 45 um
+     - input buffer and clock mux, each up to 0.3 ns
+     - input 4.8 ns max, 0.7 ns min against the clk_adc pin
+
+The input budget leaves the slice 4.8 ns after uncertainty, so every north input is registered or decoded within
+the slice's north rows. The result outputs leave the slice 1.8 ns, which is the clock-to-output of a register at
+the north pins and its port buffer. The ADC budget widens the specification's 1.0 to 4.5 ns by 0.3 ns at each end
+for the top's input buffer and clock mux, which may differ by that much between data and clock. The same budgets
+stand in ``signoff/phase_slice.toml`` as ``[[timing.port]]`` entries, so that sign-off holds the slice to them.
+
+The wire delay per millimetre is an estimate from the kit's buffer delays and the platform's RC. It is to be
+checked against the placed top's slice-to-loop-port paths, and the budgets moved if it differs.

@@ -1,0 +1,10 @@
+run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+sram_trial_r90,sram_trial,drc,,,,,1033,93181
+sram_trial_r0,sram_trial,drc,,,,,1033,93181
+slice_place_1,phase_slice,place,-0.518,-71.41,-0.160,7.83%,,508036
+slice_place_2,phase_slice,place,-0.448,-1.46,-0.283,7.47%,,500455
+top_place_1,phase_detector,pdn (PDN-0179),,,,,,
+top_place_2,phase_detector,pdn (PSM-0069),,,,,,
+top_place_3,phase_detector,global placement (DPL-0036),,,,80.95%,,
+top_place_4,phase_detector,global placement (DPL-0036),,,,,,
+top_place_5,phase_detector,place,-4.447,-455.35,-3.530,,,471047
