@@ -8,3 +8,4 @@ top_place_2,phase_detector,pdn (PSM-0069),,,,,,
 top_place_3,phase_detector,global placement (DPL-0036),,,,80.95%,,
 top_place_4,phase_detector,global placement (DPL-0036),,,,,,
 top_place_5,phase_detector,place,-4.447,-455.35,-3.530,,,471047
+top_place_6,phase_detector,place,-5.552,-386.89,-0.186,,,470744

@@ -94,14 +94,65 @@ The loop port meets its budgets at this stage: ``loop_phase[1]`` output +0.17 ns
 Slice views
 -----------
 
-The slice's Liberty views were written from its placed database, before any clock tree. They carry
+The slice's Liberty views in run 5 were written from its placed database, before any clock tree. They carried
 ``max_clock_tree_path`` arcs on clk_dsp of 16.0 ns (slow), because the SDC's port driver (sg13g2_buf_2) was counted
-into the unbuffered clock net of 1.83 pF, and ``report_checks`` then places the slice's outputs at -15.5 ns
-(``u_slice0/result_amplitude[0]``), while ``report_dcalc`` gives the arc itself as 0.50 ns. Every figure on a
-path into or out of a slice in this run, hold at the fast corner included (-3.53 ns from ``u_slice1`` into its
-capture SRAM), is therefore not meaningful. The slice SDC now leaves the clock ports' driver out when the views are
-written (``TIMING_VIEWS``), which brings the arc to 11.2 ns; the rest stays until the slice's views are written
-after its clock tree.
+into the unbuffered clock net of 1.83 pF, and ``report_checks`` then placed the slice's outputs at -15.5 ns
+(``u_slice0/result_amplitude[0]``), while ``report_dcalc`` gave the arc itself as 0.50 ns. Every figure on a path
+into or out of a slice in run 5, the hold of -3.53 ns from ``u_slice1`` into its capture SRAM included, is
+therefore not meaningful.
+
+The slice SDC now leaves the clock ports' driver out when the views are written (``TIMING_VIEWS``). The arc into
+the slices' inputs is then sane, but the views still carry 11.2 ns of ``max_clock_tree_path`` from the
+unbuffered clock network, so paths out of a slice still read far too good (``u_slice0`` to
+``u_loop_port.loop_phase[8]`` +17.35 ns). That stays until the views are written after the slice's clock tree.
+
+Run 6
+-----
+
+Same flow on the corrected views and the next top RTL::
+
+   floorplan: 21940 cells without ABC buffers, cells 356457 um2, macros 385067 um2, area outside slices 1350265 um2, utilization 54.9%
+   place: cells 33354, cell area 470744 um2, macro area 5373759 um2, utilization 90.4%, setup WNS -5.552 ns TNS -386.89 ns (slow), hold WNS -0.186 ns (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - run 5 worst (ns)
+     - run 6 worst (ns)
+     - run 6 count
+   * - ``u_adaptation_engine.u_multiplier``
+     - -4.45
+     - -5.55
+     - 130
+   * - ``u_adaptation_engine.g_sequencer``
+     - -2.11
+     - -0.93
+     - 22
+   * - ``g_capture``
+     - -2.14
+     - -0.69
+     - 10
+   * - ``u_register_bank``
+     - -0.69
+     - -0.24
+     - 5
+   * - slice inputs
+     - -3.82
+     - -0.21
+     - 1
+
+The multiplier stays the one real setup failure: ``u_adaptation_engine.u_multiplier.multiplier[5]`` to
+``partial[54]`` at -5.55 ns. The hold miss of -0.186 ns is the loop-port output hold on ``loop_valid[1]``, which the
+plan pads with delay cells behind each output register. The loop port meets its setup budgets here
+(``loop_phase[12]`` +0.20 ns, ``loop_setpoint_phase[3]`` +1.59 ns).
+
+``signoff run signoff/phase_detector.toml --early build/phase_detector/place.odb``::
+
+   PASS  constrained  19 of 19 items passed, 20 s
+   PASS  exceptions   3 of 3 items passed, 20 s
+   PASS  sdc          26 of 26 items passed, 20 s
+   SIGNOFF PARTIAL phase_detector (not signed off): 4 passed; not applicable: placement; ...
 
 Not checked
 -----------
