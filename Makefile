@@ -133,3 +133,51 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+
+# CI
+# Every landing runs the function checks of both levels, both levels through placement with the slice's
+# legality checks, early sign-off runs and the floorplan targets. Two steps run at a time, each on
+# THREADS threads, and every step keeps going past another's failure; the make fails if any step did.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-function-phase_slice ci-place-check ci-function-phase_detector ci-early-phase_slice ci-early-phase_detector \
+  ci-targets
+
+# Wall time of a step, printed when its shell ends
+CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;
+
+.PHONY: ci ci-slice-flow ci-top-flow $(CI_STEPS)
+ci:
+	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS)
+
+ci-function-%:
+	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
+	  2>&1 | tee $(CI_OUT)/function_$*.log
+
+ci-slice-flow:
+	@$(CI_TIMED) $(MAKE) --no-print-directory slice-place
+
+ci-top-flow: ci-slice-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory top-place
+
+# Timing checks in both modes, macros and supply pins of the placed slice, then every SDC warning
+# of an object that matched nothing in the flow's and the checks' logs
+ci-place-check: ci-slice-flow
+	@$(CI_TIMED) failed=0; \
+	$(SLICE_ENV) IN=$(SLICE)/place.odb $(OPENROAD) scripts/check_place.tcl 2>&1 | tee $(CI_OUT)/place_func.log || failed=1; \
+	$(SLICE_ENV) SDC=constraints/phase_slice.shift.sdc TIMING_ONLY=1 IN=$(SLICE)/place.odb $(OPENROAD) scripts/check_place.tcl \
+	  2>&1 | tee $(CI_OUT)/place_shift.log || failed=1; \
+	status=0; grep -H 'STA-[0-9]*.*not found' $(SLICE)/floorplan.log $(SLICE)/pdn.log $(SLICE)/place.log \
+	  $(CI_OUT)/place_func.log $(CI_OUT)/place_shift.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "ci-place-check: SDC objects that match nothing, or a missing log"; failed=1; fi; \
+	[ $$failed -eq 0 ]
+
+ci-early-phase_slice: ci-slice-flow
+	@$(CI_TIMED) signoff run signoff/phase_slice.toml --early $(SLICE)/place.odb -j $(THREADS) \
+	  --out $(CI_OUT)/early_phase_slice 2>&1 | tee $(CI_OUT)/early_phase_slice.log
+
+ci-early-phase_detector: ci-top-flow
+	@$(CI_TIMED) signoff run signoff/phase_detector.toml --early $(TOP)/place.odb -j $(THREADS) \
+	  --out $(CI_OUT)/early_phase_detector 2>&1 | tee $(CI_OUT)/early_phase_detector.log
+
+ci-targets: ci-slice-flow ci-top-flow
+	@$(CI_TIMED) BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(CI_OUT)/targets.log
