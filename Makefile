@@ -139,6 +139,7 @@ top-place: $(TOP)/place.odb
 # legality checks, early sign-off runs and the floorplan targets. Two steps run at a time, each on
 # THREADS threads, and every step keeps going past another's failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
+CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector
 CI_STEPS := ci-function-phase_slice ci-place-check ci-function-phase_detector ci-early-phase_slice ci-early-phase_detector \
   ci-targets
 
@@ -149,7 +150,7 @@ CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date 
 ci:
 	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS)
 
-ci-function-%:
+$(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
 	  2>&1 | tee $(CI_OUT)/function_$*.log
 

@@ -16,13 +16,28 @@ proc verdict {name value pass} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# OpenSTA also lists a register input reached only from an asynchronous port, which the SDC bounds with
+# set_max_delay alone. Such an endpoint has a timed setup path and is counted as constrained.
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set report [sta::redirect_string_end]
 puts -nonewline $report
-set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> unconstrained
-verdict "unconstrained endpoints ([file rootname [file tail $::env(SDC)]])" $unconstrained [expr {$unconstrained == 0}]
+set listed 0
+set unconstrained {}
+foreach line [split $report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+    lappend unconstrained $name
+  }
+}
+set bounded [expr {$listed - [llength $unconstrained]}]
+verdict "unconstrained endpoints ([file rootname [file tail $::env(SDC)]])" \
+  [string trim "[llength $unconstrained] ($bounded by set_max_delay alone) [lrange $unconstrained 0 1]"] \
+  [expr {[llength $unconstrained] == 0}]
 
 # A second mode's session checks its constraints alone.
 if {[info exists ::env(TIMING_ONLY)]} {
