@@ -102,7 +102,27 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "phase_detector_tb",
+    "files": [
+      "model/phase_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/phase_detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweeps +seed=3",
+      "+test=collisions +seed=4",
+      "+test=setpoint +seed=5",
+      "+test=adc_stop +seed=6",
+      "+test=ahb +seed=7"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

@@ -27,7 +27,40 @@
   ],
   "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_adc_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "phase_detector_tb",
+    "files": [
+      "rtl/top/engine_operation_pkg.sv",
+      "rtl/top/adaptation_engine.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/capture_buffer.sv",
+      "rtl/top/engine_arithmetic.sv",
+      "rtl/top/engine_multiplier.sv",
+      "rtl/top/engine_sequencer.sv",
+      "rtl/top/loop_port.sv",
+      "rtl/top/phase_detector.sv",
+      "rtl/top/register_bank.sv",
+      "rtl/top/register_bridge.sv",
+      "rtl/top/reset_synchronizer.sv",
+      "model/phase_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/phase_detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweeps +seed=3",
+      "+test=collisions +seed=4",
+      "+test=setpoint +seed=5",
+      "+test=adc_stop +seed=6",
+      "+test=ahb +seed=7"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],

@@ -948,7 +948,9 @@ package bench_pkg;
       bad = q.size != 3'd2 || q.address[1:0] != 0 || d.kind == R_UNMAPPED || (q.write && !d.writable);
       need = required_response(q, x, bad, d.kind != R_ID, in_flight);
       what = $sformatf("%s 0x%04h size %0d", q.write ? "write" : "read", q.address, q.size);
-      if (need == 1 && !x.error) fail($sformatf("%s got OKAY, expected ERROR", what));
+      if (need == 1 && !x.error)
+        fail($sformatf("%s got OKAY, expected ERROR (address phase at clk_dsp edge %0d, response at %0d; rst_dsp_n fell after edge %0d, rose after %0d)",
+                       what, x.address_dsp, x.response_dsp, dsp_resets[$].fall_dsp, dsp_resets[$].rise_dsp));
       if (need == 0 && x.error) fail($sformatf("%s got ERROR, expected OKAY", what));
 
       if (q.write && d.kind == R_TABLE && !bad) begin

@@ -698,8 +698,8 @@ module phase_detector_tb;
     wait_results(1, 7000);
 
     // a clk_adc reset at each phase of a FIFO transfer
-    for (int i = 0; i < 11; i++) begin
-      phase = (1.6 + 0.79 * i) * period_ns / 7.5;
+    for (int i = 0; i < 13; i++) begin
+      phase = (1.6 + 0.77 * i) * period_ns / 7.5;
       fork
         reset_at_phase(0, phase);
         reset_at_phase(1, phase);
@@ -770,18 +770,18 @@ module phase_detector_tb;
     phase_now[1] = 16'h1234;
     wait_results(1, 6000);
     for (int round = 0; round < 400 && !sb.passes_done(4'hF); round++) begin
-      n = round % 4;
-      case (round % 5)
-        0: begin
-          phase_now[n] = (phase_now[n] + int'($urandom_range(8000, 4000)) * ((round % 2) ? 1 : -1)) & 16'hFFFF;
-          offer_setpoints('{n}, '{phase_now[n]});
-        end
-        2: begin
-          offer_setpoints('{n, n}, '{int'($urandom_range(65535, 0)), phase_now[n]});
-        end
-        4: offer_setpoints('{0, 1, 2, 3}, '{phase_now[0], phase_now[1], phase_now[2], phase_now[3]});
-        default: light_reads(round);
-      endcase
+      n = (round / 20) % 4;
+      if (round == 5) offer_setpoints('{0, 1, 2, 3}, '{phase_now[0], phase_now[1], phase_now[2], phase_now[3]});
+      else if (round % 20 == 0) begin
+        phase_now[n] = (phase_now[n] + int'($urandom_range(8000, 4000)) * ((round % 40) ? 1 : -1)) & 16'hFFFF;
+        offer_setpoints('{n}, '{phase_now[n]});
+      end
+      else if (round % 20 == 10) begin
+        n = (n + 2) % 4;
+        phase_now[n] = (phase_now[n] + int'($urandom_range(8000, 4000))) & 16'hFFFF;
+        offer_setpoints('{n, n}, '{int'($urandom_range(65535, 0)), phase_now[n]});
+      end
+      else light_reads(round);
       wait_dsp(110);
     end
     wait_results(3, 2000);
@@ -798,6 +798,9 @@ module phase_detector_tb;
                sb.engine[s].c[1], sb.engine[s].c[2], sb.engine[s].c[3], largest);
       if (sb.engine[s].pass_count < 1) sb.fail($sformatf("slice %0d finished no pass", s));
       if (largest > 90) sb.fail($sformatf("slice %0d table follows the setpoint or the offset: %0d phase LSB", s, largest));
+      for (int j = 1; j < 4; j++)
+        if (sb.engine[s].c[j] > 250 || sb.engine[s].c[j] < -250)
+          sb.fail($sformatf("slice %0d coefficient c%0d = %0d follows the setpoint or the offset", s, j, sb.engine[s].c[j]));
     end
   endtask
 
@@ -1042,6 +1045,16 @@ module phase_detector_tb;
     $display("%0d results checked, %0d checks, latency %0d to %0d edges from the capturing edge", sb.result_total, sb.checks,
              sb.latency_least, sb.latency_most);
     if (sb.checks == 0) sb.fail("nothing was checked");
+    begin
+      int least = 1000;
+      int most = -1;
+      for (int n = 0; n < 4; n++) foreach (sb.lock_offset[n][i]) begin
+        if (sb.lock_offset[n][i] < least) least = sb.lock_offset[n][i];
+        if (sb.lock_offset[n][i] > most) most = sb.lock_offset[n][i];
+      end
+      if (most >= 0) $display("first accepted pairs %0d to %0d clk_adc edges after the release", least + 1, most + 1);
+      if (most - least > 2) sb.fail($sformatf("first accepted pairs spread over %0d clk_adc edges", most - least + 1));
+    end
     if (sb.errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d errors", sb.errors);
