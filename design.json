@@ -66,7 +66,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -124,10 +124,11 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/phase_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "phase_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -22,11 +22,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_adc", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_adc_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "phase_detector_tb",
     "files": [
@@ -62,10 +80,24 @@
     "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "model": "model/phase_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/phase_slice.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/phase_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

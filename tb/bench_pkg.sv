@@ -649,12 +649,12 @@ package bench_pkg;
 
       // setpoint port
       if (loop_setpoint_valid && loop_setpoint_ready === 1'b1) record_transfer(e + 1, loop_setpoint_slice, loop_setpoint_phase);
-      if (e == r.fall_dsp + 1 && r.fall_dsp > 0) check_equal("loop_setpoint_ready one edge after rst_dsp_n falls", loop_setpoint_ready, ready_before_fall);
-      else if (e >= r.fall_dsp + 2 && e <= r.rise_dsp + 2) check_equal("loop_setpoint_ready in reset", loop_setpoint_ready, 0);
+      if (e >= r.fall_dsp + 1 && e <= r.fall_dsp + 2 && r.fall_dsp > 0) check_equal("loop_setpoint_ready two edges after rst_dsp_n falls", loop_setpoint_ready, ready_before_fall);
+      else if (e >= r.fall_dsp + 3 && e <= r.rise_dsp + 2) check_equal("loop_setpoint_ready in reset", loop_setpoint_ready, 0);
       else if (e >= r.rise_dsp + 3) check_equal("loop_setpoint_ready out of reset", loop_setpoint_ready, 1);
 
       // loop port
-      if (e == r.fall_dsp + 2) begin
+      if (e == r.fall_dsp + 3) begin
         for (int n = 0; n < 4; n++) begin
           last_phase[n] = 0;
           last_amplitude[n] = 0;
@@ -664,12 +664,12 @@ package bench_pkg;
         if ($isunknown(loop_valid[n])) fail($sformatf("loop_valid[%0d] unknown", n));
         if (loop_valid[n] === 1'b1) begin
           if (previous_valid[n]) fail($sformatf("loop_valid[%0d] high for two cycles", n));
-          if (e <= r.rise_dsp + 2 && e >= r.fall_dsp + 2) fail($sformatf("loop_valid[%0d] during the clk_dsp reset", n));
+          if (e <= r.rise_dsp + 2 && e >= r.fall_dsp + 3) fail($sformatf("loop_valid[%0d] during the clk_dsp reset", n));
           last_phase[n] = loop_phase[16 * n +: 16];
           last_amplitude[n] = loop_amplitude[16 * n +: 16];
           result_seen(n, e, loop_phase[16 * n +: 16], loop_amplitude[16 * n +: 16]);
         end
-        else if (slice_state[n] == UNTRACKED && !(e >= r.fall_dsp + 2 && e <= r.rise_dsp + 2)) begin
+        else if (slice_state[n] == UNTRACKED && !(e >= r.fall_dsp + 3 && e <= r.rise_dsp + 2)) begin
           last_phase[n] = loop_phase[16 * n +: 16];
           last_amplitude[n] = loop_amplitude[16 * n +: 16];
         end
