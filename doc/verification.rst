@@ -1,0 +1,83 @@
+Verification
+============
+
+The design is verified at its pins against a bit-exact reference model, written from the :doc:`specification`
+before the RTL and without reading it. The testbench was written from the specification by an engineer who did not
+write the RTL. Both levels are checked by the same bench: the slice's sign-off configuration runs the top's bench
+and judges the slice where it stands (``dut.u_slice0``).
+
+Reference model
+---------------
+
+``model/phase_model_pkg.sv`` is a SystemVerilog package of classes with no timing. ``slice_model`` takes accepted
+sample pairs and returns each block's CORDIC results with their validity. ``engine_model`` holds one slice's table,
+coefficients, capture buffer and pass state, and turns each valid result into its captured and loop phase. The sine
+table and the CORDIC angles are computed at run time from the formulas of the specification, not copied from the
+RTL's generated table.
+
+``model/model_selftest.sv`` checks the model against hand-computed cases: sine table values and symmetry, CORDIC on
+the axes and diagonals, CIC DC gain and fill, filter gain and fill, an end-to-end tone, the corrector, Horner values
+and the zero at A_ref, pass sequencing, and the LMS fit. In the fit cases a constant 30 degree offset leaves every
+coefficient and table entry at zero, and a synthetic cubic converges over 40 passes. The self-test was seen to fail
+on a model with the CORDIC's half turn changed.
+
+Testbench
+---------
+
+``tb/phase_detector_tb.sv`` drives all four ADC streams, the register port and the setpoint port, and checks at the
+pins. Every loop word is checked against the model with the edge at which ``loop_valid`` rises, and every register
+read against the register map or the model. After a reset the bench keeps the candidate start positions of each
+slice's sample stream and locks on the one that matches the first valid result. A result that matches no candidate
+fails. Values that the specification lets move by cycle (coefficients during a pass, status bits, entries read while
+being written) are checked against the model within the window of edges that the specification allows.
+
+Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_adc edge meets a clk_dsp edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``test=workload``
+     - all four slices at full rate with AM-PM and amplitude modulation in the stimulus, the engine on every slice
+       with L = 16 through at least one full pass each; prints ``FIGURE output_interval_cycles`` and
+       ``FIGURE loop_latency_cycles``, and gives the activity for power
+   * - ``test=resets``
+     - each reset alone mid-traffic at its minimum length, all together from a random state, and a register access in
+       the first cycles after each reset ends
+   * - ``test=reset_sweeps``
+     - ``rst_dsp_n`` and ``rst_fab_n`` asserted in each cycle of a bridge transfer, and ``rst_adcN_n`` at each phase of
+       a FIFO transfer
+   * - ``test=collisions``
+     - capture-buffer reads of the entry being written, and table writes through the register port while results
+       flow
+   * - ``test=setpoint``
+     - setpoint steps and a constant 30 degree offset with the engine running; the coefficients and the table must
+       stay near zero. Back-to-back setpoint transfers, ``loop_setpoint_ready`` in reset and the first transfer after it
+   * - ``test=adc_stop``
+     - clk_adc2 stopped while the other slices run; their passes must complete, and slice 2 must resume after its reset
+   * - ``test=ahb``
+     - every register, ERROR for size, alignment, unmapped addresses and writes to read-only registers, IDLE and BUSY,
+       wait states, back-to-back transfers
+
+The latency figure is the least number of clk_dsp edges over the workload run from the capturing clk_adc edge of a
+block's 64th pair to the edge at which ``loop_valid`` rises, less the upstream count U = 47 + 2T. The bench also
+checks that this least total is exactly U + 5, and that every result arrives at U + 5 or U + 6.
+
+Each check of the bench was seen to fail on a bad input: the expected latency moved by one edge, one expected phase
+bit changed, and AM-PM injected into the setpoint run (the coefficient bound catches it, the table bound alone does
+not after one pass with L = 16).
+
+Where the bench stands
+----------------------
+
+The README's table gives the figures of the last run with its commit. Checks that failed, and what is not written
+yet, are listed there and in ``tb/pending`` and ``signoff/pending``.
+
+Not written yet:
+
+- the project's own scan shift simulation through every chain on the final netlists,
+- the short four-state simulation in Icarus in which no control output is unknown after reset,
+- flat timing across the hierarchy, the clock scripts and the loop-port window check of the specification,
+- a clk_dsp reset while a clk_adc is stopped, which the neutral tables must not wait for,
+- coverage, which joins CI at RTL freeze.
