@@ -33,6 +33,7 @@ module adaptation_engine
   logic [7:0]              neutral_address;
   logic                    neutral_request;
   logic [3:0][23:0]        operand_a;
+  logic [3:0]              operand_a_sum;
   logic [3:0][15:0]        operand_b;
   logic [3:0]              multiplier_busy;
   logic                    multiplier_clk;
@@ -103,6 +104,8 @@ module adaptation_engine
     .clk            (multiplier_clk),
     .slot           (slot),
     .operand_a      (operand_a),
+    .operand_a_sum  (operand_a_sum),
+    .sum_saturated  (sum_saturated),
     .operand_b      (operand_b),
     .step_shift     (step_shift),
     .product        (product),
@@ -159,6 +162,7 @@ module adaptation_engine
       .capture_address     (capture_address[n]),
       .capture_rdata       (capture_rdata[n]),
       .operand_a           (operand_a[n]),
+      .operand_a_sum       (operand_a_sum[n]),
       .operand_b           (operand_b[n]),
       .multiplier_busy     (multiplier_busy[n]),
       .operation           (operation[n]),

@@ -16,6 +16,7 @@ module engine_sequencer (
   input  logic [31:0]         capture_rdata,
   // multiplier
   output logic [23:0]         operand_a,
+  output logic                operand_a_sum,    // the multiplier takes the shared adder's result instead
   output logic [15:0]         operand_b,
   output logic                multiplier_busy,
   // shared arithmetic
@@ -68,6 +69,7 @@ module engine_sequencer (
   logic [1:0] read_pipe;
   logic       first_entry;
 
+  logic [2:0] length_setting;
   logic [8:0] fit_length;
   logic [7:0] last_entry;
   logic [8:0] chunk_offset;
@@ -91,8 +93,16 @@ module engine_sequencer (
 
   // FIT SETTINGS
 
+  // The setting is held here because the register bank sits far from some sequencers. It is written only
+  // while no buffer is frozen, so a copy taken while we are idle reads as the freezing result saw it.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      length_setting <= length_code;
+    end
+  end
+
   always_comb begin
-    case (length_code)
+    case (length_setting)
       3'd0: begin
         fit_length = 9'd16;
         chunk_offset = 9'd16;
@@ -255,45 +265,58 @@ module engine_sequencer (
   logic signed [15:0] table_amplitude;
 
   assign table_difference = $signed({1'b0, table_entry, 8'd0}) - $signed({1'b0, reference_amplitude});
-  assign table_amplitude = table_difference[16:1];
+
+  // Registered to keep the subtraction off the operand path. The entry moves only in our issue cycles
+  // and is zero on entry to the rewrite, so the value is current at every issue.
+  always_ff @(posedge clk) begin
+    table_amplitude <= table_difference[16:1];
+  end
 
   always_comb begin
     operand_a = accumulator[23:0];
+    operand_a_sum = 1'b0;
     operand_b = BASIS_CONSTANT;
 
-    // e and the Horner term are written in our own issue cycle, so they are taken from the adder here
+    // e and the Horner term are written in our own issue cycle, so they are taken from the adder
     if ((pending_operation == OP_ESTIMATE3) || (pending_operation == OP_HORNER3) || (pending_operation == OP_HORNER2)) begin
-      operand_a = sum_saturated;
+      operand_a_sum = 1'b1;
     end
 
     if (state == EVALUATE) begin
       operand_b = table_amplitude;
       if (step == 4'd0) begin
         operand_a = polynomial[2];
+        operand_a_sum = 1'b0;
       end
     end else begin
       case (step)
         4'd0: begin
           operand_a = 24'($signed(word[0]));
+          operand_a_sum = 1'b0;
           operand_b = word[0];
         end
         4'd1: begin
           operand_a = 24'($signed(word[1]));
+          operand_a_sum = 1'b0;
           operand_b = word[0];
         end
         4'd2: begin
           operand_a = delta[0];
+          operand_a_sum = 1'b0;
         end
         4'd3: begin
           operand_a = delta[1];
+          operand_a_sum = 1'b0;
           operand_b = word[0];
         end
         4'd4: begin
           operand_a = delta[2];
+          operand_a_sum = 1'b0;
           operand_b = word[1];
         end
         4'd5: begin
           operand_a = delta[3];
+          operand_a_sum = 1'b0;
           operand_b = word[2];
         end
         4'd7: begin
@@ -313,7 +336,7 @@ module engine_sequencer (
 
     // c3 of the coefficient update lands in the cycle of the first Horner issue
     if ((state == EVALUATE) && (step == 4'd0) && (pending_operation == OP_COEFFICIENT)) begin
-      operand_a = sum_saturated;
+      operand_a_sum = 1'b1;
     end
   end
 
@@ -529,5 +552,9 @@ module engine_sequencer (
   chunk_ready : assert property (@(posedge clk) disable iff (!reset_n)
     !(result_valid && ((state == FIT_READ) || (state == FIT) || (state == COEFFICIENT) || (state == EVALUATE))
       && ((result_count + 9'd1) >= (chunk_offset + 9'(chunk)))));
+
+  // The registered table amplitude relies on this
+  rewrite_start : assert property (@(posedge clk) disable iff (!reset_n)
+    (state == COEFFICIENT) |-> (table_entry == 8'd0));
 
 endmodule
