@@ -12,34 +12,57 @@ module iq_demodulator (
   // NCO
 
   logic [31:0] theta;                   // phase of the sample held at the input
+  logic [31:0] theta_next;
+
+  assign theta_next = theta + nco_step;
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
       theta <= 32'd0;
     end else if (sample_valid) begin
-      theta <= theta + nco_step;
+      theta <= theta_next;
     end
   end
 
-  // SINE AND COSINE LOOKUP
+  // TABLE ADDRESS
 
-  logic [1:0]  quadrant;
-  logic [7:0]  position;
+  // The quadrant fold is registered with the phase, so the lookup starts from the table address. The
+  // address registers hold the index inverted, because synthesis would otherwise take a plain register into
+  // the table as a clocked ROM port and place it behind the table.
+  logic [7:0]  sine_index_inverted;
+  logic [7:0]  cosine_index_inverted;
   logic [7:0]  sine_index;
   logic [7:0]  cosine_index;
-  logic [14:0] sine_magnitude;
-  logic [14:0] cosine_magnitude;
   logic        sine_negative;
   logic        cosine_negative;
+  logic [1:0]  quadrant;
+  logic [7:0]  position;
 
-  assign quadrant = theta[31:30];
-  assign position = theta[29:22];
+  assign quadrant = theta_next[31:30];
+  assign position = theta_next[29:22];
 
   // Cosine is the sine a quarter turn ahead.
-  assign sine_index = quadrant[0] ? ~position : position;
-  assign cosine_index = quadrant[0] ? position : ~position;
-  assign sine_negative = quadrant[1];
-  assign cosine_negative = quadrant[1] ^ quadrant[0];
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      sine_index_inverted <= 8'd255;
+      cosine_index_inverted <= 8'd0;
+      sine_negative <= 1'b0;
+      cosine_negative <= 1'b0;
+    end else if (sample_valid) begin
+      sine_index_inverted <= quadrant[0] ? position : ~position;
+      cosine_index_inverted <= quadrant[0] ? ~position : position;
+      sine_negative <= quadrant[1];
+      cosine_negative <= quadrant[1] ^ quadrant[0];
+    end
+  end
+
+  assign sine_index = ~sine_index_inverted;
+  assign cosine_index = ~cosine_index_inverted;
+
+  // SINE AND COSINE LOOKUP
+
+  logic [14:0] sine_magnitude;
+  logic [14:0] cosine_magnitude;
 
   sine_table u_sine_table (
     .index (sine_index),
