@@ -17,6 +17,7 @@ module cordic (
 
   logic       run;
   logic [3:0] iteration;
+  logic [3:0] iteration_inverted;
   logic       finish;
   logic       block_valid;
   logic       datapath_enable;
@@ -26,6 +27,7 @@ module cordic (
     if (!clear_n) begin
       run <= 1'b0;
       iteration <= 4'd0;
+      iteration_inverted <= 4'hf;
       finish <= 1'b0;
       block_valid <= 1'b0;
     end else begin
@@ -33,10 +35,12 @@ module cordic (
       if (start) begin
         run <= 1'b1;
         iteration <= 4'd0;
+        iteration_inverted <= 4'hf;
         block_valid <= start_block_valid;
       end else if (run) begin
         run <= (iteration != 4'd15);
         iteration <= iteration + 4'd1;
+        iteration_inverted <= iteration_inverted - 4'd1;
       end
     end
   end
@@ -77,6 +81,9 @@ module cordic (
 
   // DATAPATHS
 
+  // The reference datapath shifts by its own copy of the count, held inverted so that synthesis keeps it
+  // apart. One copy would fan out to all four shifters.
+
   logic signed [20:0] pulse_x;
   logic signed [20:0] reference_x;
   logic [17:0]        pulse_z;
@@ -100,7 +107,7 @@ module cordic (
     .clear_n (clear_n),
     .load    (start),
     .iterate (run),
-    .shift   (iteration),
+    .shift   (~iteration_inverted),
     .angle   (angle),
     .x_in    (signed'(sample[53:36])),
     .y_in    (signed'(sample[71:54])),
