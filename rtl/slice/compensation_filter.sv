@@ -141,9 +141,14 @@ module compensation_filter #(
   logic       datapath_enable;
   logic       datapath_clk;
 
+  logic [4:0] run_group;
+
+  // A pair is summed only while the sequence runs, never at its first step, so the sum controls take the
+  // group from the step register and keep the block word's arrival out of the pre-adder's operands.
+  assign run_group = issue_step[6:2];
   assign hold_load = issue_active && (phase == 2'd3);
-  assign sum_load = issue_active && (phase == 2'd0) && (group != 5'd0);
-  assign pair_sum = 8'(PAIRS) - 8'(group);
+  assign sum_load = !word_ahead && issue_run && (issue_step[1:0] == 2'd0) && (run_group != 5'd0);
+  assign pair_sum = 8'(PAIRS) - 8'(run_group);
 
   // A history index below zero reads as zero.
   assign use_x = 8'(block_count) >= pair_sum;
@@ -158,7 +163,7 @@ module compensation_filter #(
     end else if (sum_load) begin
       sum_valid <= 1'b1;
       sum_channel <= 2'd0;
-      sum_first <= (group == 5'd1);
+      sum_first <= (run_group == 5'd1);
       sum_last <= (pair_sum == 8'd0);
     end else begin
       sum_valid <= sum_valid && (sum_channel != 2'd3);
@@ -241,27 +246,36 @@ module compensation_filter #(
     end
   end
 
+  // The upper half-product takes its own copy of the channel due, held inverted because synthesis would
+  // merge two equal registers.
+  logic [16:0] sample_sum_inverted;
+
   always_ff @(posedge datapath_clk) begin
     if (!clear_n) begin
       sums <= 68'd0;
+      sample_sum_inverted <= 17'h1ffff;
       tap_operand <= 18'sd0;
     end else if (sum_load) begin
       sums <= sums_next;
+      sample_sum_inverted <= ~sums_next[16:0];
       tap_operand <= signed'(tap_words[pair_sum[INDEX_WIDTH-1:0]]);
     end else begin
       sums <= {17'd0, sums[67:17]};
+      sample_sum_inverted <= ~sums[33:17];
     end
   end
 
   // MULTIPLY
 
   logic signed [16:0] sample_sum;
+  logic signed [16:0] sample_sum_high;
   logic signed [25:0] partial_low;
   logic signed [25:0] partial_high;
   logic signed [34:0] product;
 
   // The tap is split at bit 9 so that each half-product and their sum fit one cycle.
   assign sample_sum = signed'(sums[16:0]);
+  assign sample_sum_high = signed'(~sample_sum_inverted);
 
   always_ff @(posedge datapath_clk) begin
     if (!clear_n) begin
@@ -269,7 +283,7 @@ module compensation_filter #(
       partial_high <= 26'sd0;
     end else begin
       partial_low <= sample_sum * signed'({1'b0, tap_operand[8:0]});
-      partial_high <= sample_sum * signed'(tap_operand[17:9]);
+      partial_high <= sample_sum_high * signed'(tap_operand[17:9]);
     end
   end
 
