@@ -48,10 +48,7 @@ opt
 
 # CELLS
 setundef -zero
-# ABC fills every path up to its delay target, and placement wires then push the longest ones over the period.
-# The target therefore keeps 1.5 ns of the 7.5 ns period for wires, clock skew, uncertainty and OCV.
-set wire_allowance_ns 1.5
-set period_ps [expr {int(($::env(PERIOD_NS) - $wire_allowance_ns) * 1000)}]
+set period_ps [expr {int($::env(PERIOD_NS) * 1000)}]
 set constraints $out/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_2"
