@@ -38,20 +38,14 @@ module register_bridge (
   logic        busy;
   logic [31:0] dsp_rdata;
 
-  logic        dsp_side_ready;
-
-  // The clk_fab half samples its own copy of the clk_dsp reset, one register on from the synchronizer and
-  // loaded at the same edge that clears the clk_dsp half. So an outstanding request is aborted at the first
-  // clk_fab edge after that clear, before the cleared toggles can look like a response, and the copy keeps
-  // the large clk_dsp reset tree off the clk_fab paths.
-  always_ff @(posedge dsp_clk) begin
-    dsp_side_ready <= dsp_reset_n;
-  end
-
-  assign dsp_ready = dsp_side_ready;
+  // The clk_fab half samples the internal clk_dsp reset itself, at the edge where it clears the clk_dsp half.
+  // A registered copy arrives one clk_dsp edge later, so a response taken at that edge would complete with
+  // OKAY although the access was cleared. The reset is held for at least four clk_fab edges, so clk_fab
+  // edges alone see every assertion.
+  assign dsp_ready = dsp_reset_n;
 
   always_ff @(posedge fab_clk) begin
-    if (!fab_reset_n || !dsp_side_ready) begin
+    if (!fab_reset_n || !dsp_reset_n) begin
       request_toggle <= 1'b0;
       outstanding <= 1'b0;
     end else if (request) begin
@@ -70,8 +64,8 @@ module register_bridge (
     end
   end
 
-  assign response = outstanding & ((response_toggle == request_toggle) | ~dsp_side_ready);
-  assign response_error = ~dsp_side_ready;
+  assign response = outstanding & ((response_toggle == request_toggle) | ~dsp_reset_n);
+  assign response_error = ~dsp_reset_n;
   assign response_rdata = dsp_rdata;
 
   // Either reset clears this half too, the clk_fab one sampled here as a timed synchronous signal
