@@ -416,7 +416,9 @@ clk_fab and clk_dsp. The bridge is timed as synchronous, since the clocks are ed
 An access gets ERROR when it is not a word access (``ahb_hsize`` other than 2 or ``ahb_haddr[1:0]`` not zero), when
 its address is not mapped, when it writes a read-only register, when the AHB slave is in reset, or when the clk_dsp
 side is in reset at any time between its address phase and its response. An outstanding bridge request is aborted
-when the clk_dsp reset reaches the clk_fab side. No register changes through an access that gets ERROR, with one exception: a write cut by rst_fab_n after the bridge has made it on clk_dsp stands, although the master sees ERROR.
+when the clk_dsp reset reaches the clk_fab side. The reset reaches it through the synchronizer and the response is
+registered, so a response that lands at the first to fourth clk_dsp edge after ``rst_dsp_n`` falls may still be
+OKAY. From the fifth edge on it is ERROR. No register changes through an access that gets ERROR, with one exception: a write cut by rst_fab_n after the bridge has made it on clk_dsp stands, although the master sees ERROR.
 
 An access completes within 8 wait states. The one exception is a table access made while the neutral tables are
 written, which waits for them and takes up to 140 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.

@@ -803,7 +803,7 @@ package bench_pkg;
         if (!on_dsp) begin
           if (x.address_dsp <= dsp_resets[i].rise_dsp + 3 && x.response_dsp >= dsp_resets[i].fall_dsp + 1) maybe = 1;
         end
-        else if (x.address_dsp <= dsp_resets[i].rise_dsp + 1 && x.response_dsp >= dsp_resets[i].fall_dsp + 3
+        else if (x.address_dsp <= dsp_resets[i].rise_dsp + 1 && x.response_dsp >= dsp_resets[i].fall_dsp + 5
                  && x.address_fab <= dsp_resets[i].rise_fab) must = 1;
         else if (x.address_dsp <= dsp_resets[i].rise_dsp + 3 && x.response_dsp >= dsp_resets[i].fall_dsp + 1) maybe = 1;
         if (on_dsp && x.address_fab >= dsp_resets[i].rise_fab + 1 && x.address_fab <= dsp_resets[i].rise_fab + 4) maybe = 1;
