@@ -20,6 +20,12 @@ repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+
+# SETUP REPAIR
+# Synthesis maps without a delay target, so the longest adders and decoders are sized here, on placed wires.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 # REPORT
