@@ -806,6 +806,8 @@ module phase_detector_tb;
 
   task automatic run_adc_stop();
     ahb_response_t x;
+    bit [31:0] status;
+    int stopped_results;
     set_ampm(0.25, 0.2, 0.4);
     start_block(4'hF, 0, 3);
     wait_results(3, 7000);
@@ -827,6 +829,42 @@ module phase_detector_tb;
     adc_running[2] = 1;
     wait_results(3, 7000);
     if (sb.result_count[2] < 6) sb.fail("slice 2 did not resume after its reset");
+    read_engine_state();
+
+    // clk_dsp reset with clk_adc2 stopped
+    adc_running[2] = 0;
+    wait_dsp(200);
+    stopped_results = sb.result_count[2];
+    pulse_dsp_reset();
+    ahb_one(ahb_read(address_of(R_ENGINE_CONTROL)), x, 1);
+    wait_fab(5);
+
+    // Slice 2 takes its step while stopped. The tap writes after it load the step into the slice model.
+    reg_write(address_of(R_NCO_STEP, 2), stimulus_step[2]);
+    for (int n = 0; n < 4; n++) write_taps(n);
+    write_engine(4'hF, 0, 3);
+    restart_with_step(4'hB);
+    wait_dsp(300);
+
+    // neutral tables without slice 2
+    reg_read(address_of(R_STATUS), status);
+    sb.check_equal("STATUS neutral tables written with clk_adc2 stopped", status[3:0], 4'hF);
+    read_table_range(2, 0, 3);
+    read_table_range(2, 252, 255);
+
+    // passes of the running slices
+    for (int round = 0; round < 300 && !sb.passes_done(4'hB); round++) begin
+      light_reads(round);
+      if (round % 10 == 3) reg_check(address_of(R_SLICE_STATUS, 2));
+      wait_dsp(60);
+    end
+    if (!sb.passes_done(4'hB)) sb.fail("the running slices finished no pass after rst_dsp_n with clk_adc2 stopped");
+    sb.check_equal("slice 2 results after rst_dsp_n with clk_adc2 stopped", sb.result_count[2], stopped_results);
+
+    // slice 2 leaves its reset once clk_adc2 runs
+    adc_running[2] = 1;
+    wait_results(3, 7000);
+    if (sb.result_count[2] < stopped_results + 3) sb.fail("slice 2 did not resume when clk_adc2 ran again after rst_dsp_n");
     read_engine_state();
   endtask
 
@@ -1014,7 +1052,7 @@ module phase_detector_tb;
       "reset_sweeps": limit_cycles = 35000;
       "collisions": limit_cycles = 30000;
       "setpoint": limit_cycles = 30000;
-      "adc_stop": limit_cycles = 35000;
+      "adc_stop": limit_cycles = 50000;
       default: limit_cycles = 20000;
     endcase
     $display("test %s seed %0d period %0.3f ns, FILTER_TAPS %0d, upstream count %0d", test_name, seed, period_ns, TAPS, UPSTREAM);
