@@ -140,8 +140,9 @@ top-place: $(TOP)/place.odb
 # THREADS threads, and every step keeps going past another's failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
 CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector
-CI_STEPS := ci-function-phase_slice ci-place-check ci-function-phase_detector ci-early-phase_slice ci-early-phase_detector \
-  ci-targets
+# The top's function step is the longest, so it goes first.
+CI_STEPS := ci-function-phase_detector ci-place-check ci-early-phase_slice ci-early-phase_detector ci-targets \
+  ci-function-phase_slice
 
 # Wall time of a step, printed when its shell ends
 CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;

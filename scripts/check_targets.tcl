@@ -1,4 +1,3 @@
-# Run in openroad from the repository's root; BUILD names the build folder.
 set build build
 if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
@@ -316,7 +315,7 @@ set tech [[$placed getDataBase] getTech]
 
 # Utilization is cells and macros over the core at the floorplan, after the scan swap. The
 # plan starts at 52%. We allow 2 points either way: above 54% the growth from the repair
-# after placement (4.6 points in the slice's second placement run) and the 4.5% hold budget
+# after placement (4.4 points in the slice's second placement run) and the 4.5% hold budget
 # (1.8 points) no longer fit under the 60% global placement density, and below 50% the
 # outline is 4% larger than the cells need. Either way the outline is derived again.
 set core [$floorplan getCoreArea]
@@ -393,8 +392,9 @@ set tech [[$placed getDataBase] getTech]
 set slice_master phase_slice
 set capture_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Utilization counts cells and macros outside the slice row (slices and the channels between them),
-# with the same 2 points either way as the slice.
+# Utilization counts cells and macros outside the slice row (slices and the channels between them).
+# The band is the slice's. Repair grew the top by 8.5 points in its sixth placement run, so the upper
+# bound is no looser here.
 set core [$floorplan getCoreArea]
 set slices [macros_of $floorplan $slice_master]
 set row_x0 [$core xMax]

@@ -1,0 +1,143 @@
+CI checks on the placed levels
+==============================
+
+``make ci`` runs on every landing from a clean clone. Its steps run two at a time, each on four threads, and every
+step runs even when another has failed, so that one landing shows all that is wrong. Logs go to ``build/ci/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - runs
+     - fails on
+   * - ``ci-function-phase_slice``, ``ci-function-phase_detector``
+     - ``signoff run --only lock,design,bench,mutants`` for each level
+     - SIGNOFF FAIL or ERROR
+   * - ``ci-slice-flow``, ``ci-top-flow``
+     - ``make slice-place``, then ``make top-place`` with the slice views
+     - any stage of the flow
+   * - ``ci-place-check``
+     - ``scripts/check_place.tcl`` on the placed slice in func and shift mode, and a search of the slice's flow logs
+       and the check's own logs for SDC objects that match nothing (``STA-nnnn ... not found``)
+     - an unconstrained endpoint, an unmatched SDC object, a macro that is not fixed, leaves the core, is off the
+       manufacturing grid, overlaps another or stands in an orientation its LEF does not allow, a supply pin of any
+       instance off the supply nets, or a grid that ``check_power_grid`` rejects
+   * - ``ci-early-phase_slice``, ``ci-early-phase_detector``
+     - ``signoff run --early`` on each level's placed database
+     - SIGNOFF FAIL or ERROR
+   * - ``ci-targets``
+     - ``scripts/check_targets.tcl`` on the floorplan and placed databases of both levels and on the flow's routing
+       settings
+     - a target of the floorplan note missed
+
+An endpoint that OpenSTA lists as unconstrained but that has a timed setup path is counted as constrained. This is
+the D pin of ``u_reset.u_dsp_hold.stage1``, reached only from ``rst_adc_n`` and bounded by its set_max_delay.
+
+The utilization target is 52% with 2 points either way, at the floorplan. The slice's second placement run grew by
+4.4 points in repair, and its hold budget is 1.8 points of the core, so above 54% the slice no longer fits under
+the 60% placement density.
+
+First clean run
+---------------
+
+Run from a fresh clone with an empty HOME, at commit e14e8c4, before the bench was entered in the design files::
+
+   ci-slice-flow: 110 s
+   ci-place-check: 19 s
+   ci-early-phase_slice: 23 s
+   ci-top-flow: 145 s
+   ci-targets: 6 s
+   ci-early-phase_detector: 21 s
+   ci: 295 s
+
+The function steps did nothing in this run. They were a pattern rule, and make applies no pattern rule to a phony
+target, so each step now has its own rule. Both early runs gave SIGNOFF PARTIAL. Two checks failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measured
+     - cause
+   * - unconnected supply pins (slice)
+     - 14452 (``wire14360/VDD``, ``fanout14359/VDD``, ...)
+     - repair buffers and split tie cells are created after the grid stage's ``global_connect``, so their VDD and VSS
+       pins are on no net, while ``check_power_grid`` reports every shape connected
+   * - top utilization at floorplan
+     - 54.9% (741,524 of 1,350,265 um2)
+     - the pipelined engine, as in the top's sixth placement run
+
+A ``global_connect`` on a copy of the placed slice brought the unconnected supply pins to 0, so the place stage of
+each level needs it before the database is written.
+
+Run with the bench
+------------------
+
+The bench's entry in the design files and three of its runs were still being written, so we timed the function steps
+on a clone with the working tree's design files, RTL and bench, keeping the four runs that passed (``workload``,
+``collisions``, ``setpoint`` and ``adc_stop``). It went through ``.ci/run`` with an empty HOME::
+
+   ci-slice-flow: 126 s
+   ci-function-phase_slice: 188 s
+   ci-early-phase_slice: 24 s
+   ci-top-flow: 158 s
+   ci-place-check: 18 s
+   ci-early-phase_detector: 23 s
+   ci-targets: 6 s
+   ci-function-phase_detector: 530 s
+   ci: 657 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - mutants
+     - verdict
+   * - phase_slice
+     - 44 s, 8 of 8 items
+     - 2 of 2 bars, 8 survivors
+     - SIGNOFF PARTIAL
+   * - phase_detector
+     - 25 s, ``scan_clk`` has no period_ns
+     - 22 of 30 caught (73.3%, at least 85%)
+     - SIGNOFF FAIL, also on ``phase_slice`` missing from the macros list
+
+The mutants take most of each function step (about 144 s of 188 s at the slice and 504 s of 530 s at the top), and
+they repeat every run of the bench, so the full bench of seven runs will lengthen them. The top's function step started after the slice flow in this
+run and set the total. It now starts first.
+
+Checks on bad inputs
+--------------------
+
+Each check was run once on an input that must fail it. The databases are copies of the placed slice under
+``/tmp``, never the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check's line
+   * - history SRAM turned to R270 in place
+     - ``slice u_history orientation  R270, pins west  R90, pins east  FAIL``
+   * - ``clk_adc`` moved to the west edge with ``place_pin``
+     - ``slice pin sides  south 29, north 228, off 1 clk_adc:none  ADC south, others north  FAIL``
+   * - ``phase_slice/place.odb`` missing
+     - ``read phase_slice/place.odb  missing  readable  FAIL``
+   * - table SRAM moved to x = 100.001 um, onto the history SRAM
+     - ``on grid  origin 100001 688210 dbu, grid 5 dbu  FAIL`` and
+       ``macro overlaps  u_corrector.u_table.u_macro/u_filter.u_history.u_macro  FAIL``
+   * - shift SDC with an input delay on ``no_such_port``
+     - ``[WARNING STA-0366] port 'no_such_port' not found.``, found by the log search
+   * - func SDC without the ADC input delays
+     - ``unconstrained endpoints (func_no_adc_delay)  29 (1 by set_max_delay alone)  FAIL``
+
+Every one of these exited nonzero.
+
+Not checked
+-----------
+
+The mutants were not timed with the whole bench, since signoff runs no mutant while a run of the bench fails. The top
+is placed in CI but only the slice goes through ``ci-place-check``. Run on a copy of the placed top, the same script
+finds 22,848 unconnected supply pins and ``u_slice3`` 0.24 um past the east core edge (3,618.96 against 3,618.72 um),
+because the core is cut to whole sites and comes out 0.24 um narrower than the slice row.
