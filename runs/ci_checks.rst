@@ -70,42 +70,39 @@ target, so each step now has its own rule. Both early runs gave SIGNOFF PARTIAL.
 A ``global_connect`` on a copy of the placed slice brought the unconnected supply pins to 0, so the place stage of
 each level needs it before the database is written.
 
-Run with the bench
-------------------
+Clean run with the bench
+------------------------
 
-The bench's entry in the design files and three of its runs were still being written, so we timed the function steps
-on a clone with the working tree's design files, RTL and bench, keeping the four runs that passed (``workload``,
-``collisions``, ``setpoint`` and ``adc_stop``). It went through ``.ci/run`` with an empty HOME::
+Run through ``.ci/run`` from a fresh clone at commit 80413e2, with an empty HOME and the bench's seven runs::
 
-   ci-slice-flow: 126 s
-   ci-function-phase_slice: 188 s
+   ci-slice-flow: 113 s
+   ci-function-phase_slice: 183 s
+   ci-place-check: 20 s
    ci-early-phase_slice: 24 s
-   ci-top-flow: 158 s
-   ci-place-check: 18 s
-   ci-early-phase_detector: 23 s
-   ci-targets: 6 s
-   ci-function-phase_detector: 530 s
-   ci: 657 s
+   ci-function-phase_detector: 515 s
+   ci-top-flow: 210 s
+   ci-targets: 7 s
+   ci-early-phase_detector: 22 s
+   ci: 572 s
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - bench
-     - mutants
-     - verdict
-   * - phase_slice
-     - 44 s, 8 of 8 items
-     - 2 of 2 bars, 8 survivors
+   * - step
+     - result
+   * - ``ci-function-phase_slice``
+     - SIGNOFF PARTIAL, bench 11 of 11 items, mutants 2 of 2 bars with 7 survivors
+   * - ``ci-function-phase_detector``
+     - SIGNOFF FAIL, mutants 23 of 30 caught (76.7%, at least 85%)
+   * - ``ci-place-check``
+     - FAIL, 13,422 unconnected supply pins (``rebuffer13424/VDD``, ...), no unconstrained endpoint in either mode
+   * - ``ci-early-phase_slice``, ``ci-early-phase_detector``
      - SIGNOFF PARTIAL
-   * - phase_detector
-     - 25 s, ``scan_clk`` has no period_ns
-     - 22 of 30 caught (73.3%, at least 85%)
-     - SIGNOFF FAIL, also on ``phase_slice`` missing from the macros list
+   * - ``ci-targets``
+     - all passed, slice at 51.8% and top at 54.0% at the floorplan
 
-The mutants take most of each function step (about 144 s of 188 s at the slice and 504 s of 530 s at the top), and
-they repeat every run of the bench, so the full bench of seven runs will lengthen them. The top's function step started after the slice flow in this
-run and set the total. It now starts first.
+The mutants take most of each function step (about 135 s of 183 s at the slice and 485 s of 515 s at the top). The
+top's function step runs beside the flow and sets the total.
 
 Checks on bad inputs
 --------------------
@@ -120,7 +117,7 @@ Each check was run once on an input that must fail it. The databases are copies 
      - check's line
    * - history SRAM turned to R270 in place
      - ``slice u_history orientation  R270, pins west  R90, pins east  FAIL``
-   * - ``clk_adc`` moved to the west edge with ``place_pin``
+   * - ``clk_adc`` moved off the south edge with ``place_pin``
      - ``slice pin sides  south 29, north 228, off 1 clk_adc:none  ADC south, others north  FAIL``
    * - ``phase_slice/place.odb`` missing
      - ``read phase_slice/place.odb  missing  readable  FAIL``
@@ -132,12 +129,13 @@ Each check was run once on an input that must fail it. The databases are copies 
    * - func SDC without the ADC input delays
      - ``unconstrained endpoints (func_no_adc_delay)  29 (1 by set_max_delay alone)  FAIL``
 
-Every one of these exited nonzero.
+The scripts exited nonzero on each database and SDC, and the log search matched the warning, which fails
+``ci-place-check``.
 
 Not checked
 -----------
 
-The mutants were not timed with the whole bench, since signoff runs no mutant while a run of the bench fails. The top
-is placed in CI but only the slice goes through ``ci-place-check``. Run on a copy of the placed top, the same script
-finds 22,848 unconnected supply pins and ``u_slice3`` 0.24 um past the east core edge (3,618.96 against 3,618.72 um),
-because the core is cut to whole sites and comes out 0.24 um narrower than the slice row.
+The top is placed in CI but only the slice goes through ``ci-place-check``. Run on a copy of the placed top, the same
+script finds 22,848 unconnected supply pins and ``u_slice3`` 0.24 um past the east core edge (3,618.96 against
+3,618.72 um), because the core is cut to whole sites and comes out 0.24 um narrower than the slice row. The top's
+utilization of 54.0% is at the edge of its band.

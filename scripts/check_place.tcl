@@ -34,10 +34,12 @@ foreach line [split $report \n] {
     lappend unconstrained $name
   }
 }
+set reported 0
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> reported
 set bounded [expr {$listed - [llength $unconstrained]}]
 verdict "unconstrained endpoints ([file rootname [file tail $::env(SDC)]])" \
   [string trim "[llength $unconstrained] ($bounded by set_max_delay alone) [lrange $unconstrained 0 1]"] \
-  [expr {[llength $unconstrained] == 0}]
+  [expr {[llength $unconstrained] == 0 && $listed == $reported}]
 
 # A second mode's session checks its constraints alone.
 if {[info exists ::env(TIMING_ONLY)]} {
