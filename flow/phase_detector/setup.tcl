@@ -5,10 +5,11 @@ set die_height 1814.40
 set core_margin 9.6
 
 # SLICES
-# A row on the south side above the ADC strip, 30 um apart
+# A row on the south side above the ADC strip
 set slice_master phase_slice
 set south_strip 45.36
-set slice_gap 30.0
+# 62 sites, so that every slice stays on the site grid and the channels stay under 30 um
+set slice_gap 29.76
 
 # CAPTURE SRAMS
 # Flat against the north edge, pins facing south, one above each slice

@@ -27,6 +27,10 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# SUPPLY PINS
+# Repair buffers and split tie cells come after the grid stage's global_connect, so their supply pins are joined here.
+global_connect
+
 # REPORT
 estimate_parasitics -placement
 stage_report place
