@@ -145,8 +145,8 @@ run records and the README, not here.
      - high
      - Four sequencers share one multiplier in fixed slots, each keyed to its own slice's results. Neutral tables
        are written without waiting, and ``loop_valid[N]`` stays low until slice N's is written.
-     - ``test=adc_stop`` (passes of the other slices with clk_adc2 stopped). Open: a clk_dsp reset while a clk_adc
-       is stopped, which the neutral tables must not wait for.
+     - ``test=adc_stop`` (passes of the other slices with clk_adc2 stopped, then a clk_dsp reset at its minimum
+       length with clk_adc2 still stopped: all four neutral tables written, the other slices exact again)
    * - S5
      - The setpoint port had no way to refuse a transfer. A setpoint offered while the clk_dsp side was in reset was
        lost, although the controller took it as accepted.

@@ -55,7 +55,9 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
      - setpoint steps and a constant 30 degree offset with the engine running; the coefficients and the table must
        stay near zero. Back-to-back setpoint transfers, ``loop_setpoint_ready`` in reset and the first transfer after it
    * - ``test=adc_stop``
-     - clk_adc2 stopped while the other slices run; their passes must complete, and slice 2 must resume after its reset
+     - clk_adc2 stopped while the other slices run; their passes must complete. Then rst_dsp_n at its minimum length
+       with clk_adc2 still stopped: all four neutral tables must be written and the other slices exact again, and
+       slice 2 gives no result until its clock runs, then resumes
    * - ``test=ahb``
      - every register, ERROR for size, alignment, unmapped addresses and writes to read-only registers, IDLE and BUSY,
        wait states, back-to-back transfers
@@ -79,5 +81,4 @@ Not written yet:
 - the project's own scan shift simulation through every chain on the final netlists,
 - the short four-state simulation in Icarus in which no control output is unknown after reset,
 - flat timing across the hierarchy, the clock scripts and the loop-port window check of the specification,
-- a clk_dsp reset while a clk_adc is stopped, which the neutral tables must not wait for,
 - coverage, which joins CI at RTL freeze.
