@@ -52,6 +52,11 @@ The shape follows from the top. With four slices of width w in a row, 30 um chan
 ends, a 45 um south strip, a 20 um channel and a 330 um north strip, a 2:1 die needs a slice height of
 h = 2w - 325. With w x h = 1.02 mm2 this gives w = 800 um and h = 1,275 um. At that size the utilization is 51.9%.
 
+These are the plan's figures. The first synthesis gave about 29,000 cells and 446,000 um2 of cells per slice at
+every tap count from 24 to 40, far above the estimate, so the outlines were recomputed from that count by the same
+rules: a slice of 879.84 x 1,417.50 um and a die of 3,628.56 x 1,814.40 um. :doc:`flow` gives the derivation, and
+the README the measured utilization.
+
 Placement
 ~~~~~~~~~
 

@@ -175,7 +175,7 @@ After the resets rise:
 - ``loop_setpoint_ready`` rises at the first clk_dsp edge after the internal clk_dsp reset is released,
 - the engine writes a neutral table into every slice, and ``loop_valid[N]`` stays low until slice N's is written,
 - each slice's first valid result is block T + 2, which is complete after the first (T + 3) x 64 accepted sample
-  pairs (22.4 us at 32 taps).
+  pairs (17.3 us at the 24 taps in force).
 
 ``NCO_STEP_N`` is written while slice N is in reset or its results are not used. The engine settings are written
 while the engine is disabled.
