@@ -323,6 +323,7 @@ package bench_pkg;
 
     int errors = 0;
     int checks = 0;
+    int wait_limit = 8;
 
     slice_state_t slice_state [4];
     bit locked [4];
@@ -939,7 +940,7 @@ package bench_pkg;
       string what;
 
       checks++;
-      if (x.waits > 8) fail($sformatf("access to 0x%04h took %0d wait states", q.address, x.waits));
+      if (x.waits > wait_limit) fail($sformatf("access to 0x%04h took %0d wait states", q.address, x.waits));
       if (!q.select || q.trans[1] == 0) begin
         if (x.error || x.waits != 0) fail("IDLE or BUSY transfer did not get a zero-wait OKAY");
         return;

@@ -47,6 +47,8 @@ module phase_detector_tb;
   logic loop_setpoint_valid = 0;
   logic [1:0] loop_setpoint_slice = 0;
   logic [15:0] loop_setpoint_phase = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
   logic [19:0] scan_out;
 
   // single slave, so the bus ready is the slave's own
@@ -91,8 +93,8 @@ module phase_detector_tb;
     .loop_setpoint_valid (loop_setpoint_valid),
     .loop_setpoint_slice (loop_setpoint_slice),
     .loop_setpoint_phase (loop_setpoint_phase),
-    .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
     .scan_in             (20'd0),
     .scan_out            (scan_out)
   );
@@ -142,9 +144,13 @@ module phase_detector_tb;
     end
   endtask
 
+  // Rise time is noted before the edge, so a change that the edge causes never sees an older one.
+  realtime scan_rise_time = -1.0;
+
   task automatic run_scan_clock();
     forever begin
       #20.0;
+      if (!scan_clk) scan_rise_time = $realtime;
       scan_clk = ~scan_clk;
     end
   endtask
@@ -224,14 +230,48 @@ module phase_detector_tb;
   // CLK_DSP MONITOR
 
   always @(negedge clk_dsp) begin
-    if (!clk_fab) begin
+    if (!test_mode) begin
+      if (!clk_fab) begin
+        s_hreadyout = ahb_hreadyout;
+        s_hresp = ahb_hresp;
+        s_hrdata = ahb_hrdata;
+      end
+      s_setpoint_ready = loop_setpoint_ready;
+      sb.dsp_monitor(loop_valid, loop_phase, loop_amplitude, loop_setpoint_ready, loop_setpoint_valid, loop_setpoint_slice,
+                     loop_setpoint_phase);
+    end
+  end
+
+  // TEST MODE MONITOR
+
+  // scan_clk clocks both register domains and the reset pins reach them without a synchronizer, so the
+  // clk_dsp port registers follow the pins at every scan_clk edge.
+  always @(negedge scan_clk) begin
+    if (test_mode) begin
       s_hreadyout = ahb_hreadyout;
       s_hresp = ahb_hresp;
       s_hrdata = ahb_hrdata;
     end
-    s_setpoint_ready = loop_setpoint_ready;
-    sb.dsp_monitor(loop_valid, loop_phase, loop_amplitude, loop_setpoint_ready, loop_setpoint_valid, loop_setpoint_slice,
-                   loop_setpoint_phase);
+  end
+
+  always @(posedge scan_clk) begin
+    logic pin;
+    if (test_mode) begin
+      pin = rst_dsp_n;
+      #(dsp_drive_ns);
+      sb.check_equal("loop_setpoint_ready after a scan_clk edge in test mode", loop_setpoint_ready, pin);
+      if (!pin) begin
+        sb.check_equal("loop_valid in reset in test mode", loop_valid, 0);
+        sb.check_equal("loop_phase in reset in test mode", loop_phase, 0);
+        sb.check_equal("loop_amplitude in reset in test mode", loop_amplitude, 0);
+      end
+      else sb.check_equal("loop_valid with the slices held in test mode", loop_valid, 0);
+    end
+  end
+
+  always @(loop_setpoint_ready or loop_valid) begin
+    if (test_mode && scan_rise_time > 0.0 && $realtime != scan_rise_time)
+      sb.fail($sformatf("clk_dsp port register changed %0.2f ns after the scan_clk edge in test mode", $realtime - scan_rise_time));
   end
 
   // AHB MASTER
@@ -270,6 +310,12 @@ module phase_detector_tb;
     end
   end
 
+  // In test mode the AHB slave runs on scan_clk.
+  task automatic bus_edge();
+    if (test_mode) @(posedge scan_clk);
+    else @(posedge clk_fab);
+  endtask
+
   task automatic bus_master(input ahb_request_t request [$], output ahb_response_t response [$], input bit now);
     ahb_response_t x;
     int waits;
@@ -277,14 +323,14 @@ module phase_detector_tb;
     response.delete();
     if (request.size() == 0) return;
     if (!now) begin
-      @(posedge clk_fab);
+      bus_edge();
       #(dsp_drive_ns);
     end
     drive_address(request[0]);
-    @(posedge clk_fab);
+    bus_edge();
     waits = 0;
     while (s_hreadyout !== 1'b1 && waits < 40) begin
-      @(posedge clk_fab);
+      bus_edge();
       waits++;
     end
     for (int i = 0; i < request.size(); i++) begin
@@ -298,7 +344,7 @@ module phase_detector_tb;
       waits = 0;
       first_error = 0;
       forever begin
-        @(posedge clk_fab);
+        bus_edge();
         if (s_hreadyout === 1'b1) break;
         if (s_hresp === 1'b1) first_error = 1;
         else waits++;
@@ -350,6 +396,11 @@ module phase_detector_tb;
 
   task automatic wait_fab(int cycles);
     repeat (cycles) @(posedge clk_fab);
+    #(dsp_drive_ns);
+  endtask
+
+  task automatic wait_scan(int cycles);
+    repeat (cycles) @(posedge scan_clk);
     #(dsp_drive_ns);
   endtask
 
@@ -713,6 +764,19 @@ module phase_detector_tb;
     reg_check(address_of(R_STATUS));
   endtask
 
+  // Back-to-back capture reads while the engine fits from the same buffer, newest entry first. An IDLE after
+  // every ten moves the reads by two clk_dsp cycles against the engine's slots, so that some fall right before
+  // or after an engine read of another entry.
+  task automatic engine_read_burst(int n);
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    for (int i = 0; i < 48; i++) begin
+      list.push_back(ahb_read(address_of(R_CAPTURE, n, (sb.engine[n].write_pointer - 1 - i % 16) & 255)));
+      if (i % 10 == 9) list.push_back(ahb_idle());
+    end
+    ahb_sequence(list, answers);
+  endtask
+
   task automatic run_collisions();
     ahb_response_t x;
     longint target;
@@ -720,10 +784,15 @@ module phase_detector_tb;
     int entry;
     int shift;
     logic [31:0] word;
+    bit burst_done = 0;
     set_ampm(0.25, 0.2, 0.4);
     start_block(4'h3, 0, 3);
     wait_results(1, 7000);
     for (int round = 0; round < 400 && !(sb.passes_done(4'h3) && round >= 120); round++) begin
+      if (!burst_done && sb.engine[0].frozen) begin
+        engine_read_burst(0);
+        burst_done = 1;
+      end
       n = round % 4;
       shift = (round / 4) % 15 - 9;
       if (!sb.locked[n] || sb.tracks[n][0].queue.size() == 0) begin
@@ -1016,6 +1085,115 @@ module phase_detector_tb;
     read_table_range(0, 0, 2);
   endtask
 
+  // Static test mode with scan_en low. scan_clk is the only clock that the design sees and the tester holds the
+  // resets, so each pin acts at the next scan_clk edge.
+  task automatic run_test_mode();
+    ahb_response_t x;
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    bit [31:0] status;
+    bit level;
+    int h [20];
+
+    // clk_dsp runs at the clk_fab rate here, so the clk_dsp half of an access takes twice as many clk_fab edges
+    sb.wait_limit = 16;
+    wait_scan(4);
+    fab_reset_pin(1);
+    dsp_reset_pin(1);
+    wait_scan(3);
+
+    // register port as in functional mode
+    design_taps(h);
+    list.push_back(ahb_read(address_of(R_ID)));
+    list.push_back(ahb_write(address_of(R_ENGINE_CONTROL), 32'h0000_0A35));
+    for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), $urandom()));
+      list.push_back(ahb_write(address_of(R_NCO_STEP, n), stimulus_step[n]));
+      for (int k = 0; k < 3; k++) list.push_back(ahb_write(address_of(R_TAP, n, 3 * k + n), h[3 * k + n]));
+    end
+    list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
+    for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+      list.push_back(ahb_read(address_of(R_NCO_STEP, n)));
+      list.push_back(ahb_read(address_of(R_SETPOINT, n)));
+      list.push_back(ahb_read(address_of(R_SLICE_STATUS, n)));
+      for (int k = 0; k < 3; k++) list.push_back(ahb_read(address_of(R_TAP, n, 3 * k + n)));
+    end
+    list.push_back(ahb_read('h0100));
+    list.push_back(ahb_write(address_of(R_STATUS), 32'h1));
+    ahb_sequence(list, answers);
+
+    // setpoint transfer at a scan_clk edge
+    wait_scan(1);
+    loop_setpoint_valid = 1;
+    loop_setpoint_slice = 2;
+    loop_setpoint_phase = 16'h5A3C;
+    @(posedge scan_clk);
+    if (loop_setpoint_ready === 1'b1) sb.record_transfer(sb.dsp_edge + 1, 2, 16'h5A3C);
+    else sb.fail("no setpoint transfer in test mode");
+    #(dsp_drive_ns);
+    loop_setpoint_valid = 0;
+    loop_setpoint_phase = $urandom();
+    wait_scan(2);
+    reg_check(address_of(R_SETPOINT, 2));
+
+    // neutral tables, then the table port
+    wait_scan(270);
+    reg_read(address_of(R_STATUS), status);
+    sb.check_equal("STATUS neutral tables written in test mode", status[3:0], 4'hF);
+    list.delete();
+    for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_read(address_of(R_TABLE, n, 5 * n)));
+      list.push_back(ahb_write(address_of(R_TABLE, n, 255 - n), $urandom()));
+      list.push_back(ahb_read(address_of(R_TABLE, n, 255 - n)));
+    end
+    ahb_sequence(list, answers);
+
+    // All four clk_adc resets move together at every offset of a STATUS read. The slices are alike and share
+    // scan_clk, so their clk_dsp holds must change at the same edge.
+    level = 1;
+    for (int i = 0; i < 24; i++) begin
+      fork
+        ahb_one(ahb_read(address_of(R_STATUS)), x, 1);
+        begin
+          wait_scan(i / 2);
+          for (int n = 0; n < 4; n++) adc_reset_pin(n, level);
+        end
+      join
+      if (x.rdata[11:8] != 4'h0 && x.rdata[11:8] != 4'hF)
+        sb.fail($sformatf("STATUS shows the clk_adc resets apart in test mode: 0x%08h", x.rdata));
+      sb.checks++;
+      level = !level;
+      wait_scan(5);
+    end
+
+    // rst_dsp_n clears the clk_dsp registers at the next edge
+    wait_scan(1);
+    dsp_reset_pin(0);
+    wait_scan(4);
+    dsp_reset_pin(1);
+    wait_scan(3);
+    list.delete();
+    list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
+    for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+      list.push_back(ahb_read(address_of(R_SETPOINT, n)));
+      list.push_back(ahb_read(address_of(R_NCO_STEP, n)));
+    end
+    list.push_back(ahb_read(address_of(R_ID)));
+    ahb_sequence(list, answers);
+
+    // rst_fab_n alone keeps the clk_dsp state
+    reg_write(address_of(R_REFERENCE_AMPLITUDE, 1), 32'h0000_2468);
+    wait_scan(1);
+    fab_reset_pin(0);
+    wait_scan(4);
+    fab_reset_pin(1);
+    wait_scan(3);
+    reg_check(address_of(R_REFERENCE_AMPLITUDE, 1));
+    reg_check(address_of(R_ID));
+  endtask
+
   // MAIN
 
   int limit_cycles = 60000;
@@ -1026,6 +1204,7 @@ module phase_detector_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    test_mode = test_name == "test_mode";
     adc_period_ns = 10.0 * period_ns / 7.5;
     dsp_drive_ns = 0.15 * period_ns;
     adc_drive_ns = 1.5 * period_ns / 7.5;
@@ -1053,6 +1232,7 @@ module phase_detector_tb;
       "collisions": limit_cycles = 30000;
       "setpoint": limit_cycles = 30000;
       "adc_stop": limit_cycles = 50000;
+      "test_mode": limit_cycles = 10000;
       default: limit_cycles = 20000;
     endcase
     $display("test %s seed %0d period %0.3f ns, FILTER_TAPS %0d, upstream count %0d", test_name, seed, period_ns, TAPS, UPSTREAM);
@@ -1065,6 +1245,7 @@ module phase_detector_tb;
       "setpoint": run_setpoint();
       "adc_stop": run_adc_stop();
       "ahb": run_ahb();
+      "test_mode": run_test_mode();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
