@@ -49,8 +49,8 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
      - ``rst_dsp_n`` and ``rst_fab_n`` asserted in each cycle of a bridge transfer, and ``rst_adcN_n`` at each phase of
        a FIFO transfer
    * - ``test=collisions``
-     - capture-buffer reads of the entry being written, and table writes through the register port while results
-       flow
+     - capture-buffer reads of the entry being written, a burst of capture reads while the engine fits from the same
+       buffer, and table writes through the register port while results flow
    * - ``test=setpoint``
      - setpoint steps and a constant 30 degree offset with the engine running; the coefficients and the table must
        stay near zero. Back-to-back setpoint transfers, ``loop_setpoint_ready`` in reset and the first transfer after it
@@ -58,6 +58,11 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
      - clk_adc2 stopped while the other slices run; their passes must complete. Then rst_dsp_n at its minimum length
        with clk_adc2 still stopped: all four neutral tables must be written and the other slices exact again, and
        slice 2 gives no result until its clock runs, then resumes
+   * - ``test=test_mode``
+     - test_mode high with scan_en low and scan_clk the only clock: every reset pin acts at once with no synchronizer,
+       register writes, reads and ERROR cases, a setpoint transfer, the neutral tables and table accesses behave as in
+       functional mode, and all four ADC-side resets change STATUS at one edge. The wait-state bound is 16 here,
+       since clk_dsp runs at the clk_fab rate
    * - ``test=ahb``
      - every register, ERROR for size, alignment, unmapped addresses and writes to read-only registers, IDLE and BUSY,
        wait states, back-to-back transfers
