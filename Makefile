@@ -185,18 +185,20 @@ ci-targets: ci-slice-flow ci-top-flow
 	@$(CI_TIMED) BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(CI_OUT)/targets.log
 
 # FOUR-STATE SIMULATION
-# Icarus keeps every register and SRAM word unknown until reset acts, unlike the bench's two-state simulator.
+# Icarus runs the synthesized netlists of both levels on the kit's cell and SRAM models, so every flop and
+# SRAM word stays unknown until reset acts. The netlists carry no scan flops yet, so scan_out is tied low.
 FOURSTATE := $(BUILD)/fourstate
-FOURSTATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_NETLISTS ?= $(TOP)/synth.v $(SLICE)/synth.v
 FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 FOURSTATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT_REF)/sg13g2_sram/verilog/*.v
+  $(wildcard $(KIT_REF)/sg13g2_sram/verilog/*.v)
 
 .PHONY: fourstate
-# Concurrent assertions are the bench's to check, so Icarus skips those that it parses but cannot run.
-fourstate:
+# Icarus skips the cells' specify blocks and says so once a path, so those lines stay out of the console.
+fourstate: $(TOP)/synth.v $(SLICE)/synth.v
 	mkdir -p $(FOURSTATE)
-	iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE)/fourstate.vvp $(FOURSTATE_RTL) $(FOURSTATE_MODELS) \
+	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE)/fourstate.vvp $(FOURSTATE_NETLISTS) $(FOURSTATE_MODELS) \
 	  $(FOURSTATE_TB) > $(FOURSTATE)/compile.log 2>&1 \
-	  || { grep -v 'ifnone with an edge-sensitive path' $(FOURSTATE)/compile.log; echo "fourstate: Icarus cannot build the design"; echo "0 passed, 1 failed"; false; }
+	  || { grep -v 'ifnone with an edge-sensitive path' $(FOURSTATE)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
 	vvp -n $(FOURSTATE)/fourstate.vvp 2>&1 | tee $(FOURSTATE)/run.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FOURSTATE)/run.log

@@ -1,0 +1,85 @@
+Four-state simulation on the netlists
+=====================================
+
+``make fourstate`` builds both synthesized netlists (``build/phase_detector/synth.v`` with the slice as a black box,
+and ``build/phase_slice/synth.v``) through the synthesis targets, and runs them in Icarus 13 with the kit's cell
+models, its UDPs and the SRAM models built with ``FUNCTIONAL``. Every flop and SRAM word starts unknown. The
+testbench holds every reset for its minimum length, runs 4,000 clk_dsp cycles of ADC traffic, register writes and a
+setpoint, and checks that no control output (loop_valid, loop_setpoint_ready, ahb_hreadyout, ahb_hresp, scan_out),
+no loop word and no defined register read is unknown after the reset pins are released. The netlists have no scan
+flops yet, so scan_out is tied low there. The make fails unless the run ends on ``N passed, 0 failed``.
+
+On RTL the same bench could not run, because Icarus does not parse the property implications. The netlists have no
+assertions, and their gates propagate an unknown where the RTL's ``if`` and ``case`` would take a branch.
+
+Runs
+----
+
+Netlists synthesized at commit 9024025 with the working tree of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - wall time
+   * - ``make fourstate`` on the real netlists
+     - fail, ``2469 passed, 21533 failed``, watchdog at 90 us
+     - 150 s
+   * - real netlists, AHB slave state forced to IDLE for the first 40 ns
+     - pass, ``9037 passed, 0 failed``, 4478 clk_dsp edges checked, loop_valid rose 50 times
+     - 230 s
+   * - same, with the top netlist's ``rst_dsp_n`` cut from its synchronizer (D tied to 1)
+     - fail, ``4494 passed, 4543 failed``, loop words unknown from the first checked edge, loop_valid never rose
+     - 42 s
+
+The second and third runs added a module that forces the five state nets of ``u_ahb_slave`` and releases them at
+40 ns, before any reset. They are diagnostics and not part of the target. The third is the bad input that the check
+must catch, and it does.
+
+Finding: AHB slave state machine
+--------------------------------
+
+The first failures on the real netlists are::
+
+   FAIL at 146.2 ns: control output unknown: ... ahb_hreadyout 1 ahb_hresp x ...
+   FAIL at 483.8 ns: read 0x0000: data 0xX0XXXXXX unknown
+   FAIL at 521.2 ns: control output unknown: ... ahb_hreadyout x ...
+
+Every unknown traces back to ``u_ahb_slave.state[0]``, which is never cleared. Yosys recodes the slave's state
+(``state_t``, five states in three bits) as one-hot in five flops (``Recoding FSM ... mapping auto encoding to
+one-hot`` in the synthesis log). The RTL has no reset value for the state. Its reset term in the next-state logic
+picks the next state from the present one, and the ``default`` branch that sends unused codes to IDLE is dropped,
+because the recoded machine only knows its five legal codes. So a state with no bit set has no way out.
+
+We checked this directly on the netlist. With all resets held, the five state nets were forced to 00000 for four
+clk_dsp cycles and released. The state stayed 00000 for 30 more cycles of reset and 200 cycles after it. A read of
+the ID register (0x0000) and of 0x0004 then completed with OKAY and data 0x00000000. On silicon, a slave that powers
+up in this state would answer every access with zero and drop every write, and no reset clears it.
+
+The other recoded machines (``u_register_bank.state`` and the four engine sequencers) are cleared by the internal
+clk_dsp reset in the same runs, and they came back from 00...0 in the forced test.
+
+A trial synthesis with ``synth -nofsm`` (run outside the flow, not kept) keeps the three-bit code. Its four-state run
+still fails, since a reset that picks the next state from an unknown state gives an unknown state. Silicon would
+settle in three cycles there, but the check cannot show it. A reset that sets the state register to a constant
+would remove the lockup, and the run that starts the state at IDLE suggests that the check would then pass.
+
+Cell and SRAM models
+--------------------
+
+No cell model misbehaved. Icarus reports ``ifnone with an edge-sensitive path is not supported`` for 68 specify
+lines of the standard-cell file. The run is zero-delay and the specify blocks are not used, so these lines stay in
+``build/fourstate/compile.log``. The flops and the sg13g2_slgcp_1 clock gate take their inputs through the
+``delayed_*`` nets of their timing checks, which Icarus joins to the pins, as the passing run shows.
+
+The SRAM models are X-optimistic on their enables. They compare MEN, WEN and REN with ``== 1'b1``, so an unknown
+enable is taken as idle and neither writes nor clears the output register. Unknown words themselves are modelled,
+since the array starts unknown.
+
+Open
+----
+
+- The real netlists fail until the AHB slave's state gets a constant reset.
+- scan_out is checked only as the tie-low of the unscanned netlists. The scanned netlist comes later in the flow.
+- The probe and the cut-reset netlist were made by hand under ``build/fourstate/`` and are not in the target.
