@@ -202,3 +202,23 @@ fourstate: $(TOP)/synth.v $(SLICE)/synth.v
 	  || { grep -v 'ifnone with an edge-sensitive path' $(FOURSTATE)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
 	vvp -n $(FOURSTATE)/fourstate.vvp 2>&1 | tee $(FOURSTATE)/run.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FOURSTATE)/run.log
+
+# LAYOUT PICTURES
+# The README's pictures of the placed levels, drawn by KLayout from a DEF of each placed database
+PICTURE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: pictures
+pictures: doc/images/phase_slice_place.png doc/images/phase_detector_place.png
+
+$(BUILD)/pictures/%_place.def: $(BUILD)/%/place.odb scripts/write_def.tcl
+	mkdir -p $(@D)
+	IN=$< DEF=$@ $(OPENROAD) scripts/write_def.tcl > $(@D)/$*_def.log
+
+doc/images/phase_slice_place.png: $(BUILD)/pictures/phase_slice_place.def scripts/layout_picture.py
+	mkdir -p $(@D)
+	PNG_WIDTH=400 PNG_HEIGHT=645 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS)
+
+doc/images/phase_detector_place.png: $(BUILD)/pictures/phase_detector_place.def scripts/layout_picture.py $(SLICE_VIEWS)/phase_slice.lef
+	mkdir -p $(@D)
+	PNG_WIDTH=800 PNG_HEIGHT=400 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(SLICE_VIEWS)/phase_slice.lef

@@ -104,6 +104,10 @@ flops) take 215,000 um2. The outline follows from the count:
   wide. Its height gives the area outside the slices for 52%: (324,021 + 385,067) / 0.52 = 1,364,000 um2, so
   1,364,000 / 3,609.36 = 378 um above the slice row's 1,417.5 um of height. With the margins that is a die of
   3,628.56 x 1,814.40 um (2:1) and a north strip of 332 um, 52.5% at the floorplan.
+- The south strip was later cut from 45.4 um to 15.1 um (four rows), which holds the ADC port buffers and the
+  clk_adc muxes, and the north strip grew by the same 30 um. The global placer filled the wider strip with engine
+  logic 1.4 mm from its neighbours (``runs/top_place_timing.rst``). The channels between slices are 29.76 um, 62
+  sites, so that the slice row stays on the site grid.
 
 The 1P history SRAM (R90) stands against the west core edge from y = 302.4 um, level with the filter, and the 2P
 table SRAM (R270) against the east core edge, 18.9 um below the north core edge, level with the CORDIC and the
@@ -214,7 +218,7 @@ end and each capture SRAM right above its slice.
      - output 4.5 ns max, 0.0 ns min
    * - ``adc_*``
      - ADC pins in the south strip
-     - 45 um
+     - 15 um
      - input buffer and clock mux, each up to 0.3 ns
      - input 4.8 ns max, 0.7 ns min against the clk_adc pin
 

@@ -9,3 +9,11 @@ top_place_3,phase_detector,global placement (DPL-0036),,,,80.95%,,
 top_place_4,phase_detector,global placement (DPL-0036),,,,,,
 top_place_5,phase_detector,place,-4.447,-455.35,-3.530,,,471047
 top_place_6,phase_detector,place,-5.552,-386.89,-0.186,,,470744
+top_place_7,phase_detector,place,-2.941,-88.14,-0.179,,,
+slice_place_3,phase_slice,place,0.075,0.00,-0.235,,,494629
+top_place_8,phase_detector,place,-3.172,-73.88,-0.189,,,438798
+slice_place_4,phase_slice,place,-0.925,-18.27,-0.238,,,493934
+top_place_9,phase_detector,place,-1.867,-41.41,-0.185,,,419821
+top_place_10,phase_detector,detailed placement (DPL-0036),,,,,,
+top_place_11,phase_detector,detailed placement (DPL-0036),,,,,,
+top_place_12,phase_detector,place,-0.150,-0.15,-0.177,,,421596

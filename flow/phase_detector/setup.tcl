@@ -7,7 +7,7 @@ set core_margin 9.6
 # SLICES
 # A row on the south side above the ADC strip
 set slice_master phase_slice
-set south_strip 45.36
+set south_strip 15.12
 # 62 sites, so that every slice stays on the site grid and the channels stay under 30 um
 set slice_gap 29.76
 
