@@ -5,7 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
-lef_paths = sys.argv[3:]
+lef_paths = [os.path.abspath(path) for path in sys.argv[3:]]
 
 # READ
 options = db.LoadLayoutOptions()
