@@ -26,18 +26,20 @@ module ahb_slave
 
   localparam logic [31:0] IDENTIFIER = 32'h5044_4554;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    ISSUE,
-    WAIT,
-    ERROR_FIRST,
-    ERROR_SECOND
-  } state_t;
+  // One-hot state bits
+  localparam int IDLE = 0;
+  localparam int ISSUE = 1;
+  localparam int WAIT = 2;
+  localparam int ERROR_FIRST = 3;
+  localparam int ERROR_SECOND = 4;
 
-  state_t state;
-  state_t state_next;
+  // Synthesis keeps this encoding, since a recoded machine drops the way out of codes it cannot reach
+  (* fsm_encoding = "none" *) logic [4:0] state;
+  logic [4:0] state_next;
 
+  logic hresp_registered;
   logic transfer;
+  logic ready;
   logic word_access;
   logic mapped;
   logic writable;
@@ -108,63 +110,48 @@ module ahb_slave
 
   // RESPONSE STATE
 
+  // Every state but ISSUE, WAIT and ERROR_FIRST takes a new transfer, so a code with no bit set acts as IDLE
+  assign ready = ~state[ISSUE] & ~state[WAIT] & ~state[ERROR_FIRST];
+
+  // In reset every transfer gets ERROR and an access in flight is dropped. The reset terms clear ISSUE and WAIT
+  // at once and look at the old state only through them and ERROR_FIRST, so any start code, unknown included,
+  // is one-hot after one edge and IDLE after two edges without a transfer.
   always_comb begin
-    state_next = state;
+    state_next = 5'b00000;
 
-    case (state)
-      ISSUE: begin
-        state_next = dsp_ready ? WAIT : ERROR_FIRST;
-      end
-      WAIT: begin
-        if (response) begin
-          state_next = response_error ? ERROR_FIRST : IDLE;
-        end
-      end
-      ERROR_FIRST: begin
-        state_next = ERROR_SECOND;
-      end
-      default: begin
-        state_next = IDLE;
-        if (transfer) begin
-          if (refused) begin
-            state_next = ERROR_FIRST;
-          end else if (!identifier) begin
-            state_next = ISSUE;
-          end
-        end
-      end
-    endcase
-
-    // Every transfer gets ERROR while the slave is in reset, and an access in flight is dropped
     if (!reset_n) begin
-      if (state == ERROR_FIRST) begin
-        state_next = ERROR_SECOND;
-      end else if ((state == ISSUE) || (state == WAIT)) begin
-        state_next = ERROR_FIRST;
-      end else if (transfer) begin
-        state_next = ERROR_FIRST;
-      end else begin
-        state_next = IDLE;
-      end
+      state_next[IDLE] = ~state[ERROR_FIRST] & ~state[ISSUE] & ~state[WAIT] & ~transfer;
+      state_next[ERROR_FIRST] = ~state[ERROR_FIRST] & ~state[ISSUE] & ~state[WAIT] & transfer;
+      state_next[ERROR_SECOND] = state[ERROR_FIRST] | state[ISSUE] | state[WAIT];
+    end else begin
+      state_next[IDLE] = (ready & (~transfer | (~refused & identifier))) | (state[WAIT] & response & ~response_error);
+      state_next[ISSUE] = ready & transfer & ~refused & ~identifier;
+      state_next[WAIT] = (state[ISSUE] & dsp_ready) | (state[WAIT] & ~response);
+      state_next[ERROR_FIRST] = (ready & transfer & refused) | (state[ISSUE] & ~dsp_ready) | (state[WAIT] & response & response_error);
+      state_next[ERROR_SECOND] = state[ERROR_FIRST];
     end
   end
 
   always_ff @(posedge clk) begin
     state <= state_next;
-    hreadyout <= (state_next == IDLE) | (state_next == ERROR_SECOND);
-    hresp <= (state_next == ERROR_FIRST) | (state_next == ERROR_SECOND);
+    hreadyout <= state_next[IDLE] | state_next[ERROR_SECOND];
+    hresp_registered <= state_next[ERROR_FIRST] | state_next[ERROR_SECOND];
   end
+
+  // An access in flight takes its first ERROR cycle straight from the synchronized reset, which changes only at
+  // clk edges. A registered start would leave its ERROR_SECOND on the port a third edge into the reset.
+  assign hresp = hresp_registered | (~reset_n & (state[ISSUE] | state[WAIT]));
 
   // READ DATA
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hrdata <= 32'd0;
-    end else if ((state == IDLE) || (state == ERROR_SECOND)) begin
+    end else if (ready) begin
       if (transfer && identifier && !refused) begin
         hrdata <= IDENTIFIER;
       end
-    end else if ((state == WAIT) && response && !response_error) begin
+    end else if (state[WAIT] && response && !response_error) begin
       hrdata <= response_rdata;
     end
   end
@@ -175,13 +162,13 @@ module ahb_slave
     if (!reset_n) begin
       request_write <= 1'b0;
       request_address <= 16'd0;
-    end else if (transfer && (state_next == ISSUE)) begin
+    end else if (state_next[ISSUE]) begin
       request_write <= hwrite;
       request_address <= haddr;
     end
   end
 
-  assign request = (state == ISSUE) & reset_n & dsp_ready;
+  assign request = state[ISSUE] & reset_n & dsp_ready;
   assign request_wdata = hwdata;
 
 endmodule
