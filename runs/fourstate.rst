@@ -77,9 +77,10 @@ The SRAM models are X-optimistic on their enables. They compare MEN, WEN and REN
 enable is taken as idle and neither writes nor clears the output register. Unknown words themselves are modelled,
 since the array starts unknown.
 
-Open
-----
+After the fix
+-------------
 
-- The real netlists fail until the AHB slave's state gets a constant reset.
+- The AHB slave's state then got reset terms that resolve from any start and a one-hot encoding that synthesis
+  keeps (commit 66bd14e). On the netlists of that RTL the run ends ``9037 passed, 0 failed``.
 - scan_out is checked only as the tie-low of the unscanned netlists. The scanned netlist comes later in the flow.
 - The probe and the cut-reset netlist were made by hand under ``build/fourstate/`` and are not in the target.
