@@ -142,7 +142,7 @@ CI_OUT := $(BUILD)/ci
 CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector
 # The top's function step is the longest, so it goes first.
 CI_STEPS := ci-function-phase_detector ci-place-check ci-early-phase_slice ci-early-phase_detector ci-targets \
-  ci-function-phase_slice
+  ci-function-phase_slice ci-fourstate
 
 # Wall time of a step, printed when its shell ends
 CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;
@@ -184,6 +184,10 @@ ci-early-phase_detector: ci-top-flow
 ci-targets: ci-slice-flow ci-top-flow
 	@$(CI_TIMED) BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(CI_OUT)/targets.log
 
+# After the flow, which builds both netlists, so that two makes never write one file
+ci-fourstate: ci-top-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory fourstate
+
 # FOUR-STATE SIMULATION
 # Icarus runs the synthesized netlists of both levels on the kit's cell and SRAM models, so every flop and
 # SRAM word stays unknown until reset acts. The netlists carry no scan flops yet, so scan_out is tied low.
@@ -222,3 +226,23 @@ doc/images/phase_slice_place.png: $(BUILD)/pictures/phase_slice_place.def script
 doc/images/phase_detector_place.png: $(BUILD)/pictures/phase_detector_place.def scripts/layout_picture.py $(SLICE_VIEWS)/phase_slice.lef
 	mkdir -p $(@D)
 	PNG_WIDTH=800 PNG_HEIGHT=400 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(SLICE_VIEWS)/phase_slice.lef
+
+# SLICE CLOCK TREE
+SLICE_SHIFT_SDC := constraints/phase_slice.shift.sdc
+inputs.phase_slice/cts := $(SLICE)/place.odb flow/phase_slice/clock.tcl flow/phase_slice/setup.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/cts.stamp: $(inputs.phase_slice/cts)
+
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	$(SLICE_ENV) IN=$(SLICE)/place.odb $(OPENROAD) flow/phase_slice/clock.tcl > $(SLICE)/cts.log
+
+# Insertion, skew and SRAM lead in both modes, one corner a session; fails on a missed limit
+$(SLICE)/cts.clock.rpt: $(SLICE)/cts.odb scripts/clock_report.tcl $(SLICE_SHIFT_SDC)
+	rm -f $@.part
+	for mode in func shift; do for corner in slow fast; do \
+	  $(SLICE_ENV) SDC=constraints/phase_slice.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$< \
+	    $(OPENROAD) scripts/clock_report.tcl | grep -v '^\[INFO ODB' | tee -a $@.part; \
+	done; done
+	mv $@.part $@
+
+.PHONY: slice-cts
+slice-cts: $(SLICE)/cts.clock.rpt
