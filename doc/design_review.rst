@@ -57,8 +57,9 @@ run records and the README, not here.
      - Both resets clear the CIC. A fill count reads history from before the reset as zero, and results stay
        invalid until block T + 2. Neutral tables are written after the clk_dsp reset, and the engine fits only
        entries written since.
-     - ``test=resets`` (each reset alone mid-traffic, then all together from a random state). Open: the four-state
-       reset simulation and a gate-level run from random SRAM contents are not written yet.
+     - ``test=resets`` (each reset alone mid-traffic, then all together from a random state), ``make fourstate``
+       (both synthesized netlists from an unknown start, no unknown control output or defined register after
+       reset). Open: sign-off's gate-level runs from random SRAM contents have not been run.
    * - R6
      - With ``rst_adc0_n`` clearing only the FIFO's write side, the write pointer goes from 6 to 0 while the read
        pointer stays at 6, and the reader sees 10 words in an 8-deep FIFO. A clk_dsp clear from a clk_adc reset

@@ -75,6 +75,17 @@ Each check of the bench was seen to fail on a bad input: the expected latency mo
 bit changed, and AM-PM injected into the setpoint run (the coefficient bound catches it, the table bound alone does
 not after one pass with L = 16).
 
+Four-state simulation
+---------------------
+
+``make fourstate`` runs a short Icarus testbench (``tests/fourstate/fourstate_tb.sv``) on the synthesized netlists
+of both levels with the kit's cell and SRAM models, so that every flop and SRAM word starts unknown. All resets are
+applied at their minimum length, and 4,000 clk_dsp cycles of ADC traffic follow. At every clk_dsp edge after reset
+no control output and no loop word may be unknown, and the registers that the specification defines after reset
+must read back known. On the RTL the check is weak, since an if or case statement takes its else branch on an
+unknown, so it runs on the netlists. Its first run found that synthesis had recoded the AHB slave's state into a
+code that no reset left, which the RTL then fixed (``runs/fourstate.rst``).
+
 Where the bench stands
 ----------------------
 
@@ -84,6 +95,5 @@ yet, are listed there and in ``tb/pending`` and ``signoff/pending``.
 Not written yet:
 
 - the project's own scan shift simulation through every chain on the final netlists,
-- the short four-state simulation in Icarus in which no control output is unknown after reset,
 - flat timing across the hierarchy, the clock scripts and the loop-port window check of the specification,
 - coverage, which joins CI at RTL freeze.
