@@ -237,11 +237,13 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 
 # Insertion, skew and SRAM lead in both modes, one corner a session; fails on a missed limit
 $(SLICE)/cts.clock.rpt: $(SLICE)/cts.odb scripts/clock_report.tcl $(SLICE_SHIFT_SDC)
-	rm -f $@.part
+	rm -f $@.part; failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  $(SLICE_ENV) SDC=constraints/phase_slice.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$< \
-	    $(OPENROAD) scripts/clock_report.tcl | grep -v '^\[INFO ODB' | tee -a $@.part; \
-	done; done
+	    $(OPENROAD) scripts/clock_report.tcl > $(SLICE)/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep "^$$mode " $(SLICE)/clock_$${mode}_$$corner.log >> $@.part || failed=1; \
+	done; done; \
+	cat $@.part; [ $$failed -eq 0 ]
 	mv $@.part $@
 
 .PHONY: slice-cts

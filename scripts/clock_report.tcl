@@ -1,0 +1,139 @@
+set ::clock_tree_built 1
+source flow/common/load.tcl
+load_stage $::env(IN)
+estimate_parasitics -placement
+# Arrivals are read from the timer only once it has been updated
+sta::worst_slack -max
+
+set mode $::env(MODE)
+set corner [lindex $corner_names 0]
+
+# LIMITS
+# Skew within the slice, flops and SRAM clock pins alike, and the insertion at the ADC capture registers
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+set capture_limit [expr {[info exists ::env(CAPTURE_INSERTION_LIMIT)] ? $::env(CAPTURE_INSERTION_LIMIT) : 1.2}]
+set lead_aim 0.4
+set missed {}
+
+# Late latency of the rising clock at a register pin, in ns
+proc latency {pin clock} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {([$path arrival] - [$clock time rise]) * 1e9}]
+}
+
+proc spread {values} {
+  set total [tcl::mathop::+ {*}$values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+# SINKS
+set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name=~RM_*" *] -filter "is_register_clock"]
+set capture_pins {}
+foreach data [get_fanout -from [get_ports {adc_pulse[*] adc_reference[*]}] -endpoints_only -flat] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $data] -filter "is_register_clock"] {
+    lappend capture_pins [get_full_name $pin]
+  }
+}
+if {[llength $sram_pins] == 0 || [llength $capture_pins] == 0} {
+  lappend missed "no SRAM clock pins or no ADC capture registers found"
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flop_times {}
+  set sram_times {}
+  set capture_times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set time [latency $pin $clock]
+    if {$time eq ""} {
+      lappend missed "$name: no arrival at [get_full_name $pin]"
+      continue
+    }
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sram_times $time
+      set sram_time([get_full_name $pin]) $time
+    } else {
+      lappend flop_times $time
+      set flop_time([get_full_name $pin]) $time
+    }
+    if {[get_full_name $pin] in $capture_pins} {
+      lappend capture_times $time
+    }
+  }
+  if {[llength $flop_times] == 0} {
+    lappend missed "$name: no registers"
+    continue
+  }
+
+  # Insertion and skew
+  lassign [spread $flop_times] low mean high flop_skew
+  puts [format "%s %s %s: registers %d, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+    $mode $corner $name [llength $flop_times] $low $mean $high $flop_skew]
+  set all_skew $flop_skew
+  if {[llength $sram_times]} {
+    lassign [spread $sram_times] low mean high skew
+    puts [format "%s %s %s: SRAM clock pins %d, insertion min %.3f mean %.3f max %.3f ns" \
+      $mode $corner $name [llength $sram_times] $low $mean $high]
+    lassign [spread [concat $flop_times $sram_times]] low mean high all_skew
+    puts [format "%s %s %s: all sinks %d, skew %.3f ns" $mode $corner $name [expr {[llength $flop_times] + [llength $sram_times]}] $all_skew]
+  }
+  foreach {what skew} [list registers $flop_skew "all sinks" $all_skew] {
+    if {$skew > $skew_limit} {
+      lappend missed [format "%s: skew among %s %.3f ns over %.3f ns" $name $what $skew $skew_limit]
+    }
+  }
+
+  # ADC capture registers
+  if {[llength $capture_times]} {
+    lassign [spread $capture_times] low mean high skew
+    puts [format "%s %s %s: ADC capture registers %d, insertion min %.3f mean %.3f max %.3f ns (limit %.3f)" \
+      $mode $corner $name [llength $capture_times] $low $mean $high $capture_limit]
+    if {$high > $capture_limit} {
+      lappend missed [format "%s: ADC capture insertion %.3f ns over %.3f ns" $name $high $capture_limit]
+    }
+  }
+
+  # SRAM lead over the flops that drive each SRAM port
+  foreach pin $sram_pins {
+    set pin_name [get_full_name $pin]
+    if {![info exists sram_time($pin_name)]} continue
+    set port [string index [get_name $pin] 0]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+      set input_name [get_name $input]
+      if {[string match ${port}_* $input_name] && ![string match *BIST* $input_name] && ![string match *CLK $input_name]} {
+        lappend inputs $input
+      }
+    }
+    set driver_times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_register_clock] && [info exists flop_time([get_full_name $start])]} {
+        lappend driver_times $flop_time([get_full_name $start])
+      }
+    }
+    if {[llength $driver_times] == 0} {
+      puts [format "%s %s %s: %s at %.3f ns, no driving flops on this clock" $mode $corner $name $pin_name $sram_time($pin_name)]
+      continue
+    }
+    lassign [spread $driver_times] low mean high skew
+    puts [format "%s %s %s: %s at %.3f ns, %d driving flops %.3f to %.3f ns, lead %.3f ns over their mean (aim up to %.1f)" \
+      $mode $corner $name $pin_name $sram_time($pin_name) [llength $driver_times] $low $high \
+      [expr {$mean - $sram_time($pin_name)}] $lead_aim]
+  }
+  array unset sram_time
+  array unset flop_time
+}
+
+# VERDICT
+foreach line $missed {
+  puts "$mode $corner limit missed: $line"
+}
+if {[llength $missed]} {
+  exit 1
+}
+puts "$mode $corner: clock limits met"
