@@ -17,3 +17,5 @@ top_place_9,phase_detector,place,-1.867,-41.41,-0.185,,,419821
 top_place_10,phase_detector,detailed placement (DPL-0036),,,,,,
 top_place_11,phase_detector,detailed placement (DPL-0036),,,,,,
 top_place_12,phase_detector,place,-0.150,-0.15,-0.177,,,421596
+slice_cts_1,phase_slice,cts (clock limits missed),-0.017,-0.02,-0.218,,,517692
+slice_cts_2,phase_slice,cts,0.001,0.00,-0.248,,,515941
