@@ -86,6 +86,19 @@ must read back known. On the RTL the check is weak, since an if or case statemen
 unknown, so it runs on the netlists. Its first run found that synthesis had recoded the AHB slave's state into a
 code that no reset left, which the RTL then fixed (``runs/fourstate.rst``).
 
+Mutants
+-------
+
+Sign-off's mutants check runs at both levels in CI. Three of the 30 drawn mutants survive at each level, and we
+found no pin-visible behaviour that the specification defines and that they change:
+
+- the filter's accumulator not cleared, or still stepping, during a reset. Every block starts with a first product
+  that ignores the accumulator's old value, so its content after a reset never reaches a result,
+- a CIC comb delay cleared at the wrong address. A stale comb value corrupts only blocks 0 to 2, which no valid
+  result uses, since results are valid from block T + 2 and use blocks 3 and later.
+
+These verdicts rest on our reading of the RTL. The prover did not decide them.
+
 Where the bench stands
 ----------------------
 

@@ -8,27 +8,31 @@ phase is subtracted for drift. The top level holds the AHB-Lite register port, a
 adaptation engine that refits each slice's AM-PM table by LMS, and the loop port to the laser-lock controller. The
 slice `phase_slice` is hardened once and placed four times in the top `phase_detector`. The block has 12 SRAMs.
 
-![Placed slice](doc/images/phase_slice_place.png)
+![Placed top level: the four slices in a row, the capture SRAMs and the logic band in the north strip](doc/images/phase_detector_place.png)
 
 The design is **not signed off**. It has been synthesized and placed at both levels. Clock trees, routing, GDS and
 the whole sign-off run come next.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT and the runs named in the last column (records in `runs/`).
+Figures come from a `make ci` run from a clean clone of commit 2857da2 (840 s on 8 threads), except where the
+last column names another run (records in `runs/`). Placement figures are at the slow corner with 5% OCV and ideal
+clocks, before any clock tree.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload` |
 | output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload` |
-| bench runs on RTL | all pass | BENCH_RESULT | `signoff --only bench` |
-| mutants caught, slice | 85% of 30, 70% of 20 control | SLICE_MUTANTS | `signoff --only mutants` |
-| mutants caught, top | 85% of 30, 70% of 20 control | TOP_MUTANTS | `signoff --only mutants` |
-| clk_dsp setup at placement, slice (slow corner, 5% OCV, ideal clocks) | WNS at least -0.375 ns | SLICE_WNS | `make slice-place` |
-| clk_dsp setup at placement, top | WNS at least -0.375 ns | TOP_WNS | `make top-place` |
-| cells, slice (synthesized, without ABC buffers) | planned 36,000 synthesized | SLICE_CELLS | `make slice-synth` |
-| cells, top of its own | planned 10,000 | TOP_CELLS | `make top-synth` |
-| starting utilization | 52% | SLICE_UTIL slice, TOP_UTIL top outside the slice row | floorplan stage |
+| bench runs on RTL | all pass | 8 of 8 runs pass | `signoff --only bench` |
+| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| mutants caught, top | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `signoff --only mutants` |
+| setup at placement, slice | WNS at least -0.375 ns (5% of the period) | +0.075 ns | `make slice-place` |
+| setup at placement, top | WNS at least -0.375 ns | -0.129 ns (TNS -0.13 ns) | `make top-place` |
+| cells, slice | planned 36,000 synthesized | 37,307 synthesized, 28,776 without ABC buffers, 35,483 placed | `make slice-place` |
+| cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 23,814 synthesized, 20,384 without ABC buffers, 28,777 placed | `make top-place` |
+| starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
+| four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass, 0 fail | `make fourstate` |
+| hold at placement (fast corner, before hold repair) | repaired later in its own stage | -0.235 ns slice, -0.177 ns top | `make slice-place`, `make top-place` |
 | setup and hold at sign-off, both modes | no negative slack | not run yet | |
 | hold-fixing cells | under 8% of cell area at each level | not measured yet (no routed database) | |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | not measured yet (no clock tree) | |
@@ -60,18 +64,34 @@ Every stage writes its database under `build/<level>/` and reruns only when the 
 ## Test command
 
 CI runs the test command below, which holds the RTL, the bench and mutants to sign-off's function checks at both
-levels, builds the slice through placement with its legality checks, runs sign-off's early checks on both levels,
-and checks the floorplan and scan targets:
+levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks on
+both levels, checks the floorplan and scan targets, and runs the four-state simulation of both netlists:
 
     make ci
 
 ## Open items
 
-Items that fail stand in `signoff/pending` with their figures. Not written or not run yet: clock trees, routing,
-GDS, hand-off views, the whole sign-off run, the hold table, the scan shift simulation, flat timing across the
-hierarchy, the clock and window scripts, coverage and RTL freeze.
+No sign-off check has failed in the runs made so far, so `signoff/pending` holds no row yet. Not written or not
+run yet, and therefore open:
+
+- clock trees, hold repair, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
+- the whole sign-off run at both levels and in both modes,
+- the hold table by level and cause, the scan shift simulation, flat timing across the hierarchy, and the clock and
+  loop-port window scripts,
+- coverage, and with it RTL freeze, which is not declared,
+- the kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes, which the kit's DRC deck flags on the turned and on
+  the unturned macro alike; sign-off DRC will show them on every layout that holds the macro,
+- the top holds about twice the planned 10,000 cells of its own (the four engine sequencers and the shared
+  multiplier), and its placed utilization outside the slice row is 53.9%, near the top of the floorplan's band,
+- synthesis maps the long adders slowly, because ABC takes the high-fanout synchronous clears as its critical path
+  (`runs/top_place_timing.rst`); placement repair closes the gap for now.
+
+Three mutants of each level survive. Each changes only state that no valid result uses (the filter's accumulator
+before its first product, the CIC's comb delay before block 3), as the verification note explains; this rests on a
+reading of the RTL, since the prover did not decide them (verification note).
 
 ## Documents
 
-The specification and notes are in `doc/` (reStructuredText): `doc/specification.rst`, `doc/interface.rst`,
-`doc/floorplan.rst`, `doc/flow.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
+The notes are in `doc/` (reStructuredText): the specification, the interface (ports, registers and the outcome
+wherever requests meet), the floorplan and clocking plan, the implementation flow with the slice's port budgets,
+the integration notes, the verification note and the design review table. Run records are in `runs/`.
