@@ -92,10 +92,15 @@ Mutants
 Sign-off's mutants check runs at both levels in CI. Three of the 30 drawn mutants survive at each level, and we
 found no pin-visible behaviour that the specification defines and that they change:
 
-- the filter's accumulator not cleared, or still stepping, during a reset. Every block starts with a first product
-  that ignores the accumulator's old value, so its content after a reset never reaches a result,
-- a CIC comb delay cleared at the wrong address. A stale comb value corrupts only blocks 0 to 2, which no valid
-  result uses, since results are valid from block T + 2 and use blocks 3 and later.
+- top level: the filter's accumulator not cleared, or still stepping, during a reset. Every block starts with a
+  first product that ignores the accumulator's old value, so its content after a reset never reaches a result,
+- top level: a CIC comb delay cleared at the wrong address. A stale comb value corrupts only blocks 0 to 2, which no
+  valid result uses, since results are valid from block T + 2 and use blocks 3 and later,
+- slice level: the filter's product flags not cleared by a reset, and its last-product flag stuck at one. The first
+  only affects blocks before the first valid result. The second loads the output register at every product, and
+  the CORDIC takes it only after the last one, so its value is the same,
+- slice level: the amplitude's clamp at zero taken for x below one instead of below zero. The two differ only at
+  x = 0, where both give zero.
 
 These verdicts rest on our reading of the RTL. The prover did not decide them.
 

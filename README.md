@@ -86,8 +86,9 @@ run yet, and therefore open:
 - synthesis maps the long adders slowly, because ABC takes the high-fanout synchronous clears as its critical path
   (`runs/top_place_timing.rst`); placement repair closes the gap for now.
 
-Three mutants of each level survive. Each changes only state that no valid result uses (the filter's accumulator
-before its first product, the CIC's comb delay before block 3), as the verification note explains; this rests on a
+Three mutants of each level survive. Each changes only state that no valid result uses, or nothing at all (the
+filter's accumulator and flags before the first valid result, the CIC's comb delay before block 3, a clamp at
+x = 0), as the verification note explains; this rests on a
 reading of the RTL, since the prover did not decide them (verification note).
 
 ## Documents
