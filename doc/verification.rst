@@ -97,8 +97,9 @@ found no pin-visible behaviour that the specification defines and that they chan
 - top level: a CIC comb delay cleared at the wrong address. A stale comb value corrupts only blocks 0 to 2, which no
   valid result uses, since results are valid from block T + 2 and use blocks 3 and later,
 - slice level: the filter's product flags not cleared by a reset, and its last-product flag stuck at one. The first
-  only affects blocks before the first valid result. The second loads the output register at every product, and
-  the CORDIC takes it only after the last one, so its value is the same,
+  only affects blocks before the first valid result. The second loads the filter's output at every product and
+  starts the CORDIC each time. A start reloads the CORDIC and restarts its count, so only the start after the last
+  product runs to a result, at the same edge and with the same value,
 - slice level: the amplitude's clamp at zero taken for x below one instead of below zero. The two differ only at
   x = 0, where both give zero.
 
