@@ -1,5 +1,7 @@
 include = "signoff/phase_detector.limits.toml"
 design = "design.json"
+# clk_fab is divided from clk_dsp's source and edge-aligned with it, so paths between them are timed
+related_clocks = [["clk_dsp", "clk_fab"]]
 
 [files]
 synth = "build/phase_detector/synth.v"
