@@ -79,6 +79,8 @@ run yet, and therefore open:
 - the hold table by level and cause, the scan shift simulation, flat timing across the hierarchy, and the clock and
   loop-port window scripts,
 - coverage, and with it RTL freeze, which is not declared,
+- the clock-domain crossing schemes (FIFO pointers, reset synchronizers, asynchronous pins), which are not yet listed
+  in the sign-off configurations, since sign-off's crossing check needs the final netlist,
 - the kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes, which the kit's DRC deck flags on the turned and on
   the unturned macro alike; sign-off DRC will show them on every layout that holds the macro,
 - the top holds about twice the planned 10,000 cells of its own (the four engine sequencers and the shared
