@@ -25,13 +25,10 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# SRAM TAPS
-# Each SRAM clock pin joins the buffered clk_dsp net, ahead of the gates, whose arrival lies nearest to its
-# driving flops' mean less the lead, but within reach of the latest register, from at most 500 um away.
-set sram_lead 0.35
-set sram_reach 0.5
+# SKEW TRIM
+# A register more than 0.15 ns early (hung alone on a branch net) gets a buffer of its own. A leaf more than
+# 0.15 ns late moves up to the net above its driver, if that net drives at most four loads.
 estimate_parasitics -placement
-# Arrivals are read from the timer only once it has been updated
 sta::worst_slack -max
 
 proc late_arrival {pin} {
@@ -41,6 +38,65 @@ proc late_arrival {pin} {
   }
   return [$path arrival]
 }
+
+set clock_pins [all_registers -clock [get_clocks clk_dsp] -clock_pins -edge_triggered]
+set times {}
+foreach pin $clock_pins {
+  set time [late_arrival $pin]
+  if {$time ne ""} {
+    lappend times $time
+    set arrival([get_full_name $pin]) $time
+  }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+set late_nets {}
+set trims 0
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if {![info exists arrival($name)]} continue
+  if {$arrival($name) < $clock_mean - 0.15e-9} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] skew_trim_[incr trims]]
+    set buffered [odb::dbNet_create $block skew_trim_net_$trims]
+    $buffered setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "Skew trim: %s at %.3f ns gets a buffer" $name [expr {$arrival($name) * 1e9}]]
+  } elseif {$arrival($name) > $clock_mean + 0.15e-9} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ni $late_nets} {
+      lappend late_nets $net
+    }
+  }
+}
+
+foreach net $late_nets {
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+  set leaf_input [$leaf findITerm A]
+  set parent [[$leaf_input getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} continue
+  set above [[[$parent getInst] findITerm A] getNet]
+  if {[llength [$above getITerms]] > 5} continue
+  $leaf_input disconnect
+  $leaf_input connect $above
+  puts "Skew trim: [$leaf getName] moved up to [$above getName]"
+}
+detailed_placement
+
+# SRAM TAPS
+# Each SRAM clock pin joins the buffered clk_dsp net, ahead of the gates, whose arrival lies nearest to its
+# driving flops' mean less the lead, but within reach of the latest register, from at most 500 um away.
+set sram_lead 0.35
+set sram_reach 0.5
+estimate_parasitics -placement
+sta::worst_slack -max
 
 set taps {}
 set pending [list [[$block findBTerm clk_dsp] getNet]]
