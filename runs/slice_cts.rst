@@ -6,8 +6,8 @@ The slice's clock tree is built by ``make slice-cts`` from the placed slice (run
 with TritonCTS, trims the skew, hangs the SRAM pins back on an upper level of the register tree, sets
 ``::clock_tree_built``, reads the SDC again so that the port budgets count from the registers' mean arrival, repairs
 setup, legalizes and joins the supply pins. ``scripts/clock_report.tcl`` then reads the tree in each mode (func
-and shift SDC) at one corner a session and prints insertion, skew and the SRAM lead. Figures are late arrivals at the clock pins, placement
-parasitics, 5% OCV.
+and shift SDC) at one corner a session and prints insertion, skew and the SRAM lead. Figures are late arrivals at
+the clock pins, placement parasitics, 5% OCV.
 
 The slice's clk_dsp has five clock gates (``sg13g2_slgcp_1``) in front of 2,500 of its 3,127 flops. The tree
 builder puts the gates on a small tree of their own from the root, builds one tree below each gate and balances the
