@@ -10,8 +10,8 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 
 ![Placed top level: the four slices in a row, the capture SRAMs and the logic band in the north strip](doc/images/phase_detector_place.png)
 
-The design is **not signed off**. It has been synthesized and placed at both levels. Clock trees, routing, GDS and
-the whole sign-off run come next.
+The design is **not signed off**. It has been synthesized and placed at both levels, and the slice has a first
+clock tree. The top's tree, hold repair, routing, GDS and the whole sign-off run come next.
 
 ## Targets and results
 
@@ -35,9 +35,9 @@ clocks, before any clock tree.
 | hold at placement (fast corner, before hold repair) | repaired later in its own stage | -0.235 ns slice, -0.177 ns top | `make slice-place`, `make top-place` |
 | setup and hold at sign-off, both modes | no negative slack | not run yet | |
 | hold-fixing cells | under 8% of cell area at each level | not measured yet (no routed database) | |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | not measured yet (no clock tree) | |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | slice tree alone: clk_dsp 1.83 to 2.12 ns (planned about 1.2 ns), clk_adc capture registers at most 0.68 ns; the top's trunk is not built | `make slice-cts`, run slice_cts_3 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | not measured yet | |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | not measured yet | |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice: 0.292 ns among registers, 0.495 ns with the SRAM clock pins; across the block not measured yet | `make slice-cts`, run slice_cts_3 |
 | static IR drop | 1.5% per level, 3% in all | not measured yet | |
 | DRC and LVS | clean | not run yet; the kit's SRAM GDS carries 1,024 off-grid Metal1 pin markers (`runs/sram_trial_drc.rst`) | `make drc-trial` |
 
@@ -56,6 +56,8 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make slice-place        # synthesis, floorplan, power grid and placement of the slice
     make slice-views        # the slice's abstract and timing views for the top
     make top-place          # the top through placement
+    make slice-cts          # the slice's clock tree and its clock report in both modes
+    make fourstate          # four-state simulation of both synthesized netlists
     make drc-trial          # one turned SRAM streamed and checked with the kit's DRC deck
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs changes.
@@ -74,7 +76,9 @@ both levels, checks the floorplan and scan targets, and runs the four-state simu
 No sign-off check has failed in the runs made so far, so `signoff/pending` holds no row yet. Not written or not
 run yet, and therefore open:
 
-- clock trees, hold repair, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
+- the top's clock tree, and the slice's tree at 1.94 ns of mean clk_dsp insertion against the planned 1.2 ns, so the
+  top's trunk must give about 2.05 ns to reach 4.0 ns at the registers,
+- hold repair, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
 - the whole sign-off run at both levels and in both modes,
 - the hold table by level and cause, the scan shift simulation, flat timing across the hierarchy, and the clock and
   loop-port window scripts,
