@@ -248,3 +248,13 @@ $(SLICE)/cts.clock.rpt: $(SLICE)/cts.odb scripts/clock_report.tcl $(SLICE_SHIFT_
 
 .PHONY: slice-cts
 slice-cts: $(SLICE)/cts.clock.rpt
+
+# SLICE HOLD REPAIR
+inputs.phase_slice/hold := $(SLICE)/cts.odb flow/phase_slice/hold.tcl flow/phase_slice/setup.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/hold.stamp: $(inputs.phase_slice/hold)
+
+$(SLICE)/hold.odb: $(SLICE)/hold.stamp
+	$(SLICE_ENV) IN=$(SLICE)/cts.odb $(OPENROAD) flow/phase_slice/hold.tcl > $(SLICE)/hold.log
+
+.PHONY: slice-hold
+slice-hold: $(SLICE)/hold.odb
