@@ -20,3 +20,4 @@ top_place_12,phase_detector,place,-0.150,-0.15,-0.177,,,421596
 slice_cts_1,phase_slice,cts (clock limits missed),-0.017,-0.02,-0.218,,,517692
 slice_cts_2,phase_slice,cts,0.001,0.00,-0.248,,,515941
 slice_cts_3,phase_slice,cts,0.055,0.00,-0.221,,,515983
+slice_hold_1,phase_slice,hold,0.055,0.00,0.050,,,523032
