@@ -106,10 +106,9 @@ A fresh session on ``hold.odb`` with the shift constraints still misses hold at 
 
 The worst are the D pins of the FIFO's synchronizer first stages, fed from clk_adc flops. The func constraints
 declare no hold check between clk_adc and clk_dsp (``set_false_path -hold``), so the func session cannot see these
-paths. In shift mode scan_clk_adc and scan_clk are
-related, and the clk_adc tree (0.24 ns at the fast corner) reaches the launching flop well before the clk_dsp tree
-(0.97 ns) reaches the capturing one. The shift setup WNS of -13.895 ns is the same on ``cts.odb``, so it is not
-caused by this stage.
+paths. In shift mode scan_clk_adc and scan_clk are related, and the clk_adc tree (0.24 ns at the fast corner)
+reaches the launching flop well before the clk_dsp tree (0.97 ns) reaches the capturing one. The shift setup WNS
+of -13.895 ns is the same on ``cts.odb``, so it is not caused by this stage.
 
 Open
 ----
