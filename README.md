@@ -34,7 +34,7 @@ clocks, before any clock tree.
 | four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass, 0 fail | `make fourstate` |
 | hold at placement (fast corner, before hold repair) | repaired later in its own stage | -0.235 ns slice, -0.177 ns top | `make slice-place`, `make top-place` |
 | setup and hold at sign-off, both modes | no negative slack | not run yet | |
-| hold-fixing cells | under 8% of cell area at each level | not measured yet (no routed database) | |
+| hold-fixing cells | under 8% of cell area at each level | slice after its hold stage: 161 cells, 0.50% of cell area, fast-corner hold +0.050 ns in func mode; not yet from a routed database, and shift mode still fails at 17 endpoints | `make slice-hold`, run slice_hold_1 |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | slice tree alone: clk_dsp 1.83 to 2.12 ns (planned about 1.2 ns), clk_adc capture registers at most 0.68 ns; the top's trunk is not built | `make slice-cts`, run slice_cts_3 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | not measured yet | |
 | skew | 0.6 ns in a slice, 0.8 ns across the block | slice: 0.292 ns among registers, 0.495 ns with the SRAM clock pins; across the block not measured yet | `make slice-cts`, run slice_cts_3 |
@@ -57,6 +57,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make slice-views        # the slice's abstract and timing views for the top
     make top-place          # the top through placement
     make slice-cts          # the slice's clock tree and its clock report in both modes
+    make slice-hold         # the slice's hold repair, its cells named hold_*
     make fourstate          # four-state simulation of both synthesized netlists
     make drc-trial          # one turned SRAM streamed and checked with the kit's DRC deck
 
@@ -78,7 +79,9 @@ run yet, and therefore open:
 
 - the top's clock tree, and the slice's tree at 1.94 ns of mean clk_dsp insertion against the planned 1.2 ns, so the
   top's trunk must give about 2.05 ns to reach 4.0 ns at the registers,
-- hold repair, routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
+- hold repair in shift mode (17 clk_adc to synchronizer endpoints fail, -0.230 ns at the fast corner) and the
+  slice's shift-mode setup of -13.9 ns, not yet diagnosed,
+- routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
 - the whole sign-off run at both levels and in both modes,
 - the hold table by level and cause, the scan shift simulation, flat timing across the hierarchy, and the clock and
   loop-port window scripts,
