@@ -258,3 +258,38 @@ $(SLICE)/hold.odb: $(SLICE)/hold.stamp
 
 .PHONY: slice-hold
 slice-hold: $(SLICE)/hold.odb
+
+# SCAN SHIFT SIMULATION
+# Icarus shifts a pattern through every chain of each placed netlist on the kit's cell and SRAM models, in
+# shift mode with every clock from scan_clk. The top runs with the slice netlist in place of its black box,
+# so its chains 0 to 15 run through the slice ports and their own flops. trace_chains.py counts the flops
+# of each chain from the netlist, and the testbench measures the length from the first pattern bit's arrival.
+SCAN_SHIFT := $(BUILD)/scan_shift
+SCAN_SHIFT_SLICE ?= $(SCAN_SHIFT)/phase_slice.v
+SCAN_SHIFT_TOP ?= $(SCAN_SHIFT)/phase_detector.v
+SCAN_SHIFT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(wildcard $(KIT_REF)/sg13g2_sram/verilog/*.v)
+
+$(SCAN_SHIFT)/phase_slice.v $(SCAN_SHIFT)/phase_detector.v: $(SCAN_SHIFT)/%.v: $(BUILD)/%/place.odb tests/scan_shift/write_netlist.tcl
+	mkdir -p $(@D)
+	IN=$< NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(SCAN_SHIFT)/$*_netlist.log
+
+# One level a call: level, netlists, then any define for the testbench
+scan_shift_level = \
+	mkdir -p $(SCAN_SHIFT)/$(1); \
+	$(PYTHON) tests/scan_shift/trace_chains.py $(1) $(SCAN_SHIFT)/$(1)/chains.svh $(2) | tee $(SCAN_SHIFT)/$(1)/trace.log \
+	  && iverilog -g2012 -DFUNCTIONAL $(3) -I $(SCAN_SHIFT)/$(1) -s scan_shift_tb -o $(SCAN_SHIFT)/$(1)/scan_shift.vvp \
+	    $(2) $(SCAN_SHIFT_MODELS) tests/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT)/$(1)/compile.log 2>&1 \
+	  && vvp -n $(SCAN_SHIFT)/$(1)/scan_shift.vvp | tee $(SCAN_SHIFT)/$(1)/run.log \
+	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(SCAN_SHIFT)/$(1)/run.log \
+	  || { grep -sv 'ifnone with an edge-sensitive path' $(SCAN_SHIFT)/$(1)/compile.log || true; \
+	    grep -Eqs '^[0-9]+ passed, [0-9]+ failed$$' $(SCAN_SHIFT)/$(1)/run.log || echo "0 passed, 1 failed"; \
+	    echo "scan-shift: $(1) failed"; failed=1; }
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_SHIFT_SLICE) $(SCAN_SHIFT_TOP) tests/scan_shift/trace_chains.py tests/scan_shift/scan_shift_tb.sv
+	failed=0; \
+	rm -f $(SCAN_SHIFT)/*/run.log $(SCAN_SHIFT)/*/compile.log; \
+	$(call scan_shift_level,phase_slice,$(SCAN_SHIFT_SLICE),); \
+	$(call scan_shift_level,phase_detector,$(SCAN_SHIFT_TOP) $(SCAN_SHIFT_SLICE),-DTOP_LEVEL); \
+	[ $$failed -eq 0 ]
