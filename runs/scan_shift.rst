@@ -1,0 +1,102 @@
+Scan shift simulation
+=====================
+
+``make scan-shift`` writes the placed netlist of each level (``read_db`` of ``place.odb``, ``write_verilog``) into
+``build/scan_shift/`` and runs ``tests/scan_shift/scan_shift_tb.sv`` on it in Icarus 13, with the kit's cell models,
+its UDPs and the SRAM models built with ``FUNCTIONAL``. The testbench holds ``test_mode`` and ``scan_en`` high and
+every reset released. At the slice both clock ports are driven from one scan clock. At the top only ``scan_clk``
+toggles, and the clock muxes and the forced-open clock gates carry it to every flop.
+
+At the top we include the slice netlist in place of the black box instead of a stub. So all twenty chains run from
+the top's ports, and chains 0 to 15 also prove the slice ports, the scan nets between top and slices and the scan
+legs of the clk_dsp and clk_adc muxes that clock the slices. The cost is simulation time (about 50 s at the top).
+
+The expected length of each chain comes from ``tests/scan_shift/trace_chains.py``, which follows the netlist from
+each ``scan_in`` bit through SCD to Q of each scan flop, through buffers, inverters and the slice instances, to a
+``scan_out`` bit. A chain that stops, forks or loops is written as broken. It also counts the scan flops that are
+on no chain. The testbench flushes each chain with the complement of the pattern's first bit, shifts 40 bits
+(``0110 1001`` and 32 random bits, different on each chain, seed 1), takes the length from the first bit's arrival
+and compares the 40 bits that follow. It prints one line a chain, a line for the unchained flops and
+``N passed, N failed``. The make fails unless each level ends on ``0 failed``, and a netlist that can't be read,
+traced or compiled counts as a failure.
+
+Run
+---
+
+``make scan-shift BUILD=build/scan_work THREADS=4`` rebuilt both levels through placement from commit afdfd82 with
+the working tree of the time, then ran the simulation in 67 s::
+
+   phase_slice: 3399 scan flops, 3399 on chains
+   chain scan_in[0] to scan_out[0]: length 1043, expected 1043, pattern intact, PASS
+   ...
+   5 passed, 0 failed
+   phase_detector: 2983 scan flops, 2983 on chains
+   chain scan_in[16] to scan_out[16]: length 959, expected 959, pattern intact, PASS
+   ...
+   21 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length at the slice
+     - length at the top
+   * - 0, 1, 2 of each slice (top bits 4N to 4N+2)
+     - clk_dsp
+     - 1043, 1043, 1041
+     - same
+   * - 3 of each slice (top bit 4N+3)
+     - clk_adc
+     - 272
+     - 272
+   * - top 16, 17, 18
+     - clk_dsp
+     -
+     - 959, 959, 958
+   * - top 19
+     - clk_fab
+     -
+     - 107
+
+Every length matches the stitch report in each level's ``place.log`` (``chain 0 clk_dsp 1043 flops`` and so on).
+
+Bad inputs
+----------
+
+We ran the same target on edited copies of the netlists in ``build/scan_work/trials/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - slice netlist with the SCD pin of ``u_cic.word[6]`` left open (chain 1)
+     - slice ``3 passed, 2 failed``, top ``16 passed, 5 failed``
+   * - top netlist with the SCD pin of ``u_adaptation_engine.g_sequencer[0].u_sequencer.delta[5]`` moved from
+       ``delta[4]``'s Q to ``delta[11]``'s Q, so ``delta[4]`` drops out of chain 16
+     - slice passes, top ``19 passed, 2 failed``
+   * - empty slice netlist
+     - slice ``0 passed, 1 failed``, top ``0 passed, 1 failed`` (Icarus: ``Unknown module type: phase_slice``)
+
+The tool's lines for the open SCD::
+
+   phase_slice scan_in[1]: chain stops after 81 flops at net u_cic.word[22]
+   chain scan_in[1] to scan_out[1]: length none, expected broken chain, 40 pattern bits wrong, FAIL
+   scan flops on no chain: 962, FAIL
+
+and for the moved SCD, where the simulation sees a chain one flop short::
+
+   phase_detector scan_in[16]: chain forks 2 ways after 232 flops at net u_adaptation_engine.g_sequencer[0].u_sequencer.delta[11]
+   chain scan_in[16] to scan_out[16]: length 958, expected broken chain, 0 pattern bits wrong, FAIL
+   scan flops on no chain: 727, FAIL
+
+Open points
+-----------
+
+- The simulation has no delays. The kit's models give every cell zero delay, and no SDF is read. So it proves
+  connectivity and the shift-mode clock and enable paths, not hold on the scan paths. Flops behind a clock gate get
+  their clock a few delta steps after ungated ones. A race there would show as a short chain and fail the run,
+  and none did.
+- It runs on the placed netlists, before the clock tree and routing. It is not yet in CI.
+- Capture mode (``scan_en`` low) is not simulated.
