@@ -32,6 +32,7 @@ clocks, before any clock tree.
 | cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 23,814 synthesized, 20,384 without ABC buffers, 28,777 placed | `make top-place` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
 | four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass, 0 fail | `make fourstate` |
+| scan shift through every chain | every chain intact | 20 chains pass at the top, 4 at the slice (lengths 1,043, 1,043, 1,041, 272; 959, 959, 958, 107) | `make scan-shift`, runs/scan_shift.rst |
 | hold at placement (fast corner, before hold repair) | repaired later in its own stage | -0.235 ns slice, -0.177 ns top | `make slice-place`, `make top-place` |
 | setup and hold at sign-off, both modes | no negative slack | not run yet | |
 | hold-fixing cells | under 8% of cell area at each level | slice after its hold stage: 161 cells, 0.50% of cell area, fast-corner hold +0.050 ns in func mode; not yet from a routed database, and shift mode still fails at 17 endpoints | `make slice-hold`, run slice_hold_1 |
@@ -59,6 +60,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make slice-cts          # the slice's clock tree and its clock report in both modes
     make slice-hold         # the slice's hold repair, its cells named hold_*
     make fourstate          # four-state simulation of both synthesized netlists
+    make scan-shift         # shift patterns through all twenty scan chains of the placed netlists
     make drc-trial          # one turned SRAM streamed and checked with the kit's DRC deck
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs changes.
@@ -83,8 +85,8 @@ run yet, and therefore open:
   slice's shift-mode setup of -13.9 ns, not yet diagnosed,
 - routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
 - the whole sign-off run at both levels and in both modes,
-- the hold table by level and cause, the scan shift simulation, flat timing across the hierarchy, and the clock and
-  loop-port window scripts,
+- the hold table by level and cause, flat timing across the hierarchy, the top's clock script and the loop-port
+  window script,
 - coverage, and with it RTL freeze, which is not declared,
 - the clock-domain crossing schemes (FIFO pointers, reset synchronizers, asynchronous pins), which are not yet listed
   in the sign-off configurations, since sign-off's crossing check needs the final netlist,
