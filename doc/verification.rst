@@ -113,6 +113,7 @@ yet, are listed there and in ``tb/pending`` and ``signoff/pending``.
 
 Not written yet:
 
-- the project's own scan shift simulation through every chain on the final netlists,
-- flat timing across the hierarchy, the clock scripts and the loop-port window check of the specification,
+- the scan shift simulation on the final, routed netlists (``make scan-shift`` runs it on the placed ones, where all
+  twenty chains pass, ``runs/scan_shift.rst``),
+- flat timing across the hierarchy, the top's clock script and the loop-port window check of the specification,
 - coverage, which joins CI at RTL freeze.
