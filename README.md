@@ -15,7 +15,7 @@ clock tree. The top's tree, hold repair, routing, GDS and the whole sign-off run
 
 ## Targets and results
 
-Figures come from a `make ci` run from a clean clone of commit 2857da2 (840 s on 8 threads), except where the
+Figures come from a `make ci` run from a clean clone of commit 332fcba (854 s on 8 threads), except where the
 last column names another run (records in `runs/`). Placement figures are at the slow corner with 5% OCV and ideal
 clocks, before any clock tree.
 
