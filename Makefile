@@ -17,6 +17,10 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 $(BUILD)/%.stamp: FORCE
 	@scripts/stamp.sh $@ $(inputs.$*)
 
+# STAGE FILES
+# Later stages, checks and hand-off views keep their rules in mk/, one file a group.
+-include $(sort $(wildcard mk/*.mk))
+
 # TURNED SRAM TRIAL
 TRIAL := $(BUILD)/sram_trial
 TRIAL_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
