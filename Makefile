@@ -17,10 +17,6 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 $(BUILD)/%.stamp: FORCE
 	@scripts/stamp.sh $@ $(inputs.$*)
 
-# STAGE FILES
-# Later stages, checks and hand-off views keep their rules in mk/, one file a group.
--include $(sort $(wildcard mk/*.mk))
-
 # TURNED SRAM TRIAL
 TRIAL := $(BUILD)/sram_trial
 TRIAL_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -297,3 +293,7 @@ scan-shift: $(SCAN_SHIFT_SLICE) $(SCAN_SHIFT_TOP) tests/scan_shift/trace_chains.
 	$(call scan_shift_level,phase_slice,$(SCAN_SHIFT_SLICE),); \
 	$(call scan_shift_level,phase_detector,$(SCAN_SHIFT_TOP) $(SCAN_SHIFT_SLICE),-DTOP_LEVEL); \
 	[ $$failed -eq 0 ]
+
+# STAGE FILES
+# Later stages, checks and hand-off views keep their rules in mk/, one file a group.
+-include $(sort $(wildcard mk/*.mk))
