@@ -1,6 +1,7 @@
 # CLOCKS
-# The top's scan_clk reaches clk_adc 0.3 ns after clk_dsp, so that both trees end together; the edges carry that offset.
-set adc_offset 0.3
+# The slice's clk_dsp tree is 1.35 ns longer than its clk_adc tree, so the top delivers scan_clk to clk_adc
+# that much after clk_dsp and both trees end together. The edges carry that offset.
+set adc_offset 1.35
 create_clock -name scan_clk -period 40.0 [get_ports clk_dsp]
 create_clock -name scan_clk_adc -period 40.0 -waveform [list $adc_offset [expr {20.0 + $adc_offset}]] [get_ports clk_adc]
 set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_clk_adc}]

@@ -178,10 +178,12 @@ The exceptions are few and each has its reason beside it:
   shift.
 
 In shift mode the top has one scan_clk on its scan_clk pin. The slice has scan_clk on clk_dsp and ``scan_clk_adc``
-on clk_adc, the same 40 ns clock with its edges 0.3 ns later. The 0.3 ns is the planned offset between the two
-slice pins in the top: clk_dsp reaches the slice pin at about 2.8 ns (4.0 ns less the slice's own 1.2 ns tree) and
-the scan leg of clk_adc at about 3.1 ns (4.0 ns less about 0.9 ns of slice tree to the clk_adc flops). It is to be
-replaced by the top's measured offset once the top's tree is built.
+on clk_adc, the same 40 ns clock with its edges 1.35 ns later. The offset is the difference between the slice's two
+built trees (run slice_cts_3): clk_dsp reaches the slice's registers 1.83 to 2.12 ns after its pin, clk_adc reaches
+its flops 0.56 to 0.68 ns after its pin. The top therefore brings scan_clk to each slice's clk_adc pin 1.35 ns after
+its clk_dsp pin, so that both trees end together. The first plan took 0.3 ns from a planned 1.2 ns slice tree, and
+with it the clk_adc flops fed the clk_dsp synchronizers' first stages about 1 ns early, which failed shift-mode
+hold by 0.23 ns at 17 endpoints.
 
 Slice port budgets
 ------------------
