@@ -73,3 +73,32 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.5, 10.0]
 output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["u_reset_dsp.u_synchronizer.stage1"]
+modes = ["func"]
+reason = "Sampled by a two-flop synchronizer, so the clk_dsp reset asserts and releases at clk_dsp edges. test_mode bypasses it so that the tester holds the reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_reset_fab.u_synchronizer.stage1"]
+modes = ["func"]
+reason = "Sampled by a two-flop synchronizer, so the clk_fab reset asserts and releases at clk_fab edges. test_mode bypasses it so that the tester holds the reset."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_adc0_n", "rst_adc1_n", "rst_adc2_n", "rst_adc3_n"]
+to = ["u_slice*.rst_adc_n"]
+modes = ["func"]
+reason = "Each ADC reset goes straight to its slice, which synchronizes it into clk_adc and clk_dsp. The slice's own crossings check holds those synchronizers."
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_dsp.u_synchronizer.stage2"]
+to = ["u_slice*.rst_dsp_n"]
+modes = ["func"]
+reason = "The synchronized clk_dsp reset also clears each slice's clk_adc side, with its release synchronized in clk_adc inside the slice. The slice's own crossings check holds that synchronizer."

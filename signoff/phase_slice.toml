@@ -89,3 +89,45 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray"]
+reason = "Capture FIFO write pointer, Gray coded, into clk_dsp through a two-flop synchronizer wrapper"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.read_binary[3]"]
+reason = "Capture FIFO read pointer, Gray coded, back into clk_adc through a two-flop synchronizer wrapper. Synthesis keeps one flop for the Gray and binary top bits, which are equal."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_error"]
+reason = "Sticky FIFO full flag into clk_dsp through a two-flop synchronizer wrapper, cleared only by a reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+to = ["u_fifo.read_data"]
+reason = "FIFO words are read only below the synchronized write pointer, so each word is stable for two clk_dsp edges before it is taken"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_dsp_n"]
+to = ["u_reset.u_adc_release.stage1", "u_reset.u_adc_release.stage2"]
+modes = ["func"]
+reason = "Either reset clears the clk_adc side at once, also with clk_adc stopped, and its release is synchronized in clk_adc. test_mode bypasses it so that the tester holds the reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_reset.u_dsp_hold.stage1"]
+modes = ["func"]
+reason = "rst_adc_n reaches the clk_dsp datapath through a two-flop synchronizer, so both of its edges act at clk_dsp edges. test_mode bypasses it so that the tester holds the reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo.reader_running"]
+modes = ["func"]
+reason = "The clk_dsp side out of reset, carried into clk_adc through a two-flop synchronizer, so that no pair is written before the reader runs"
