@@ -250,11 +250,14 @@ $(SLICE)/cts.clock.rpt: $(SLICE)/cts.odb scripts/clock_report.tcl $(SLICE_SHIFT_
 slice-cts: $(SLICE)/cts.clock.rpt
 
 # SLICE HOLD REPAIR
-inputs.phase_slice/hold := $(SLICE)/cts.odb flow/phase_slice/hold.tcl flow/phase_slice/setup.tcl $(COMMON_FLOW) $(SLICE_SDC)
+# Functional hold with scan_en free first, then a shift-mode pass in a session of its own
+inputs.phase_slice/hold := $(SLICE)/cts.odb flow/phase_slice/hold.tcl flow/phase_slice/hold_shift.tcl flow/phase_slice/setup.tcl \
+  $(COMMON_FLOW) $(SLICE_SDC) $(SLICE_SHIFT_SDC)
 $(SLICE)/hold.stamp: $(inputs.phase_slice/hold)
 
 $(SLICE)/hold.odb: $(SLICE)/hold.stamp
-	$(SLICE_ENV) IN=$(SLICE)/cts.odb $(OPENROAD) flow/phase_slice/hold.tcl > $(SLICE)/hold.log
+	$(SLICE_ENV) IN=$(SLICE)/cts.odb HOLD_OUT=$(SLICE)/hold_func.odb $(OPENROAD) flow/phase_slice/hold.tcl > $(SLICE)/hold.log
+	$(SLICE_ENV) SDC=$(SLICE_SHIFT_SDC) IN=$(SLICE)/hold_func.odb $(OPENROAD) flow/phase_slice/hold_shift.tcl > $(SLICE)/hold_shift.log
 
 .PHONY: slice-hold
 slice-hold: $(SLICE)/hold.odb

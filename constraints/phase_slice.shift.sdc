@@ -1,9 +1,8 @@
 # CLOCKS
-# The slice's clk_dsp tree is 1.35 ns longer than its clk_adc tree, so the top delivers scan_clk to clk_adc
-# that much after clk_dsp and both trees end together. The edges carry that offset.
-set adc_offset 1.35
+# One scan_clk from the top reaches both clock ports. The top delays its clk_adc leg so that both trees end together,
+# and that delay is modelled below as source latency on scan_clk_adc.
 create_clock -name scan_clk -period 40.0 [get_ports clk_dsp]
-create_clock -name scan_clk_adc -period 40.0 -waveform [list $adc_offset [expr {20.0 + $adc_offset}]] [get_ports clk_adc]
+create_clock -name scan_clk_adc -period 40.0 [get_ports clk_adc]
 set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_clk_adc}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_clk_adc}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -28,6 +27,24 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+
+# CLK_ADC LEG
+# The top brings scan_clk to clk_adc later than to clk_dsp by the difference of the slice's two trees, about
+# 1.35 ns at the slow corner (run slice_cts_3) and 0.3 ns at the fast one without wires. In a session with one
+# corner the difference is measured on the built trees. With several corners loaded the latency spans both
+# figures, early at the fast one and late at the slow one, so that repair in such a session covers each corner.
+set adc_offset ""
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {![catch {expr {[mean_clock_arrival scan_clk] - [mean_clock_arrival scan_clk_adc]}} measured] && $measured > 0} {
+    set adc_offset $measured
+  }
+}
+if {$adc_offset ne ""} {
+  set_clock_latency -source $adc_offset [get_clocks scan_clk_adc]
+} else {
+  set_clock_latency -source -early 0.3 [get_clocks scan_clk_adc]
+  set_clock_latency -source -late 1.35 [get_clocks scan_clk_adc]
+}
 
 # PORTS
 set scan_outside [at_mean_arrival scan_clk]

@@ -105,4 +105,4 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 stage_report hold
 
-write_db $out/hold.odb
+write_db $::env(HOLD_OUT)

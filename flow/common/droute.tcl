@@ -1,0 +1,51 @@
+source flow/common/load.tcl
+source flow/$level/setup.tcl
+source flow/$level/route.tcl
+set ::clock_tree_built 1
+load_stage $::env(IN)
+source flow/common/report.tcl
+
+set_routing_layers -signal Metal2-$route_top_layer -clock Metal2-$route_top_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_guides $out/route.guide
+
+# FILL
+# Filler cells only, placed before the router so that it sees them. Decap cells break Metal1 spacing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+
+# DETAILED ROUTE
+set route_args [list -output_drc $out/droute_drc.rpt -output_maze $out/droute_maze.log -verbose 1 \
+  -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Diodes need free sites, so the fillers leave for each round and the router then mends the nets that it touched.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $out/droute_antennas_$round.rpt]} {
+    break
+  }
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement $fill_cells
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out/droute_antennas.rpt
+
+# SUPPLY PINS
+global_connect
+
+# REPORT
+# Written before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+stage_report droute

@@ -1,0 +1,44 @@
+# ROUTING
+# Global route with repair and antenna diodes, then fill and detailed route, at each level. The top starts
+# from its hold stage.
+inputs.phase_slice/groute := $(SLICE)/hold.odb flow/common/groute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
+inputs.phase_slice/droute := $(SLICE)/groute.odb flow/common/droute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/groute.stamp: $(inputs.phase_slice/groute)
+$(SLICE)/droute.stamp: $(inputs.phase_slice/droute)
+
+$(SLICE)/groute.odb: $(SLICE)/groute.stamp
+	$(SLICE_ENV) IN=$(SLICE)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(SLICE)/groute.log
+
+$(SLICE)/final.odb $(SLICE)/final.def: $(SLICE)/droute.stamp
+	$(SLICE_ENV) IN=$(SLICE)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(SLICE)/droute.log
+
+inputs.phase_detector/groute := $(TOP)/hold.odb $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/common/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+$(TOP)/groute.stamp: $(inputs.phase_detector/groute)
+$(TOP)/droute.stamp: $(inputs.phase_detector/droute)
+
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
+
+$(TOP)/final.odb $(TOP)/final.def: $(TOP)/droute.stamp
+	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(TOP)/droute.log
+
+# GDS
+# KLayout merges the kit's cell and SRAM layouts, and at the top the routed slice, into the routed DEF.
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py $< $@ phase_slice $(GDS_LEFS) $(GDS_CELLS) > $(SLICE)/gds.log
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py $< $@ phase_detector $(GDS_LEFS),$(SLICE_VIEWS)/phase_slice.lef \
+	  $(GDS_CELLS),$(SLICE)/final.gds > $(TOP)/gds.log
+
+.PHONY: slice-groute slice-route slice-gds top-groute top-route top-gds
+slice-groute: $(SLICE)/groute.odb
+slice-route: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
