@@ -8,6 +8,10 @@ synth = "build/phase_detector/synth.v"
 odb = "build/phase_detector/final.odb"
 gds = "build/phase_detector/final.gds"
 
+# Over 10,000 cells the kit's extra rules run as at a release, where they are left out.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/phase_detector.func.sdc"]

@@ -6,6 +6,10 @@ synth = "build/phase_slice/synth.v"
 odb = "build/phase_slice/final.odb"
 gds = "build/phase_slice/final.gds"
 
+# Over 10,000 cells the kit's extra rules run as at a release, where they are left out.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/phase_slice.func.sdc"]
