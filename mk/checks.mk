@@ -25,3 +25,26 @@ hold-table:
 	  > $(CHECKS)/hold_table.csv || true; \
 	cat $(CHECKS)/hold_table.txt; \
 	[ $$failed -eq 0 ]
+
+# FLAT TIMING
+# Both levels' final netlists linked flat in one sta session a mode and corner, with each level's SPEF,
+# the slice's read once for every copy. Leave a parasitics folder empty to time the netlists without SPEF.
+SIGNOFF_OUT ?= build/signoff
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/phase_slice/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/phase_detector/layout/final.v
+FLAT_SLICE_PARASITICS ?= $(SIGNOFF_OUT)/phase_slice/parasitics
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/phase_detector/parasitics
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/flat_timing.rpt; failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner THREADS=$(THREADS) SDC=constraints/phase_detector.$$mode.sdc \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$$corner.spef) \
+	    SLICE_SPEF=$(if $(FLAT_SLICE_PARASITICS),$(FLAT_SLICE_PARASITICS)/$$corner.spef) \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep "^$$mode $$corner" $(CHECKS)/flat_timing_$${mode}_$$corner.log >> $(CHECKS)/flat_timing.rpt || failed=1; \
+	done; done; \
+	cat $(CHECKS)/flat_timing.rpt; [ $$failed -eq 0 ]
