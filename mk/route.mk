@@ -42,3 +42,15 @@ slice-gds: $(SLICE)/final.gds
 top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+
+# ROUTED PICTURES
+.PHONY: route-pictures
+route-pictures: doc/images/phase_slice_route.png doc/images/phase_detector_route.png
+
+doc/images/phase_slice_route.png: $(SLICE)/final.def scripts/layout_picture.py
+	mkdir -p $(@D)
+	PICTURE_DEPTH=1 PNG_WIDTH=400 PNG_HEIGHT=645 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS)
+
+doc/images/phase_detector_route.png: $(TOP)/final.def scripts/layout_picture.py $(SLICE_VIEWS)/phase_slice.lef
+	mkdir -p $(@D)
+	PICTURE_DEPTH=1 PNG_WIDTH=800 PNG_HEIGHT=400 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(SLICE_VIEWS)/phase_slice.lef

@@ -17,7 +17,14 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
-view.max_hier()
+
+# Depth 1 draws the routing and the cell frames alone, which suits a routed and filled layout.
+depth = os.environ.get("PICTURE_DEPTH")
+if depth is None:
+    view.max_hier()
+else:
+    view.min_hier_levels = 0
+    view.max_hier_levels = int(depth)
 
 view.zoom_fit()
 width = int(os.environ.get("PNG_WIDTH", "600"))
