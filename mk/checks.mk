@@ -48,3 +48,25 @@ flat-timing:
 	  grep "^$$mode $$corner" $(CHECKS)/flat_timing_$${mode}_$$corner.log >> $(CHECKS)/flat_timing.rpt || failed=1; \
 	done; done; \
 	cat $(CHECKS)/flat_timing.rpt; [ $$failed -eq 0 ]
+
+# LOOP-PORT WINDOW
+# Both ends of the 4.0 +/- 0.3 ns clk_dsp window at the loop-port registers: setup at the slow corner and hold
+# at the fast corner, one corner a session. Leave the parasitics folder empty to estimate from placement, and
+# set LOOP_WINDOW_IDEAL_LATENCY for a database without a clock tree.
+LOOP_WINDOW_DB ?= $(TOP)/final.odb
+LOOP_WINDOW_PARASITICS ?= $(SIGNOFF_OUT)/phase_detector/parasitics
+LOOP_WINDOW_IDEAL_LATENCY ?=
+LOOP_WINDOW_REGISTER_LATENCY ?=
+
+.PHONY: loop-window
+loop-window:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/loop_window.rpt; failed=0; \
+	for corner in slow fast; do \
+	  $(TOP_ENV) OUT=$(CHECKS) CORNERS=$$corner IN=$(LOOP_WINDOW_DB) \
+	    SPEF=$(if $(LOOP_WINDOW_PARASITICS),$(LOOP_WINDOW_PARASITICS)/$$corner.spef) \
+	    IDEAL_LATENCY=$(LOOP_WINDOW_IDEAL_LATENCY) REGISTER_LATENCY=$(LOOP_WINDOW_REGISTER_LATENCY) \
+	    $(OPENROAD) scripts/loop_window.tcl > $(CHECKS)/loop_window_$$corner.log 2>&1 || failed=1; \
+	  grep "^loop window" $(CHECKS)/loop_window_$$corner.log >> $(CHECKS)/loop_window.rpt || failed=1; \
+	done; \
+	cat $(CHECKS)/loop_window.rpt; [ $$failed -eq 0 ]
