@@ -41,8 +41,9 @@ foreach master $sram_masters {
 
 # FLAT LINK
 # The top netlist holds the slice as a black box and the slice netlist fills it, so no slice Liberty is read.
-read_verilog $::env(SLICE_NETLIST)
+# The slice is read last, so that its netlist wins over any empty module of that name in the top's.
 read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(SLICE_NETLIST)
 link_design phase_detector
 
 set unlinked {}
