@@ -1251,6 +1251,15 @@ module phase_detector_tb;
     finish_bench();
   end
 
+  // DESIGN ASSERTIONS
+  // The RTL's own assertions start at the first release of rst_dsp_n. Gate-level runs start from random flop
+  // states, which the design defines only after its reset synchronizers have cleared.
+  initial begin
+    $assertoff;
+    wait (rst_dsp_n === 1'b1);
+    $asserton;
+  end
+
   // WATCHDOG
 
   initial begin
