@@ -1,0 +1,100 @@
+Flat timing across the hierarchy
+================================
+
+Sign-off times the top with the slice's Liberty views, so its slack leaves out the paths inside the slices, and its
+clock figures count only the top's own registers. ``make flat-timing`` times the whole block flat instead. For each
+mode (func, shift) and corner (slow, fast), one sta session (OpenSTA 3.1.0, four threads) reads the kit's Liberty of
+that corner, the top's final netlist with the slice as a black box and the slice's final netlist, links
+``phase_detector`` flat, reads the top's SDC of the mode with propagated clocks, and reads the top's SPEF and the
+slice's SPEF once for each of ``u_slice0`` to ``u_slice3`` with ``-path``. The SPEF is read before and after the SDC,
+so that the port loads hold and ``at_mean_arrival`` picks its reference from the annotated tree.
+
+The inputs default to what sign-off writes for each level (``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/CORNER.spef``) and are set by ``FLAT_TOP_NETLIST``, ``FLAT_SLICE_NETLIST``, ``FLAT_TOP_PARASITICS`` and
+``FLAT_SLICE_PARASITICS``. Empty parasitics folders time the netlists without SPEF.
+
+Each session reports and checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - setup and hold WNS and TNS
+     - no negative slack
+   * - insertion of each clock at all its registers and SRAM clock pins, slices included (late arrival)
+     - 5.1 ns
+   * - clk_adcN at the capture registers fed from the ``adcN_*`` ports
+     - 1.2 ns
+   * - skew of each clock over all its registers and SRAM clock pins, block-wide
+     - 0.8 ns
+   * - clk_dsp at the loop-port registers (midpoint of early and late arrival, as the port budgets count it)
+     - 4.0 +/- 0.3 ns, func mode at the slow corner
+
+It fails on a file it cannot read, a leaf cell without a model after the link, a slice instance left empty, a
+driven net without parasitics when SPEF is given, and any missed limit. Drivers that reach no load (clock-tree dummy
+loads, unused SRAM outputs) carry no parasitics and are passed over. The report is ``$(BUILD)/checks/flat_timing.rpt``.
+
+Development runs
+----------------
+
+No routed top exists, so the top netlist is written from ``build/phase_detector/place.odb``, which has no clock
+tree. The slice netlist is written from the slice's ``hold.odb`` and later from its routed ``final.odb``, both
+copied first into ``build/checks_work/dev`` (``tests/scan_shift/write_netlist.tcl``). Stand-in SPEF files come from
+``estimate_parasitics -placement -spef_file`` on the same copies, and the routed slice brings its own extraction
+(``final.spef`` of the flow's detailed-route stage). A session took 30 s without SPEF, 70 s with the placement SPEF
+and 100 s with the routed slice (397,282 cells with fill).
+
+Three faults of the first SPEF runs were in our inputs or the script, not in the design:
+
+- The first placement SPEF of the slice was written from a ``hold.odb`` that another run had rewritten after the
+  netlist was taken (``instance hold_shift_110:A not found``), so 324 drivers came out partly annotated. We now copy
+  a database once and write netlist and SPEF from the copy.
+- The estimate leaves out clock nets when the clocks are ideal, and drivers without a load have no net at all, which
+  gave 3,247 unannotated drivers. The stand-in SPEF is now written with the tree built, and drivers that reach no
+  load are passed over.
+- Eight drivers stay partly annotated in every run: a slice net that leaves by two ports (``assign scan_out[0] =
+  cfg_rdata[25];`` and ``assign scan_out[1] = table_rdata[2];`` in each slice netlist, where a chain ends on a
+  register that also drives a port). OpenSTA joins the slice's network at one hierarchical pin only. These are
+  listed in the report and do not fail.
+
+``make flat-timing BUILD=build/checks_work FLAT_SLICE_NETLIST=build/checks_work/dev/slice_final/final.v
+FLAT_TOP_NETLIST=build/checks_work/dev/phase_detector.v FLAT_SLICE_PARASITICS=build/checks_work/dev/slice_final/parasitics
+FLAT_TOP_PARASITICS=build/checks_work/dev/phase_detector/parasitics``, with the routed slice's single extraction
+standing for both corners::
+
+   func slow: parasitics missing on 0 driven nets and partly on 0, 8 block nets leave by two ports
+   func slow clk_dsp: sinks 15363 (SRAM 20), insertion min 11.785 mean 23.766 max 37.039 ns, skew 25.254 ns
+   func slow clk_adc0: ADC capture registers 28, insertion min 1.021 max 1.028 ns
+   func slow clk_dsp: loop-port registers 152, arrival min 11.496 mean 18.910 max 21.493 ns (window 4.0 +/- 0.3)
+   func fast clk_adc0: ADC capture registers 28, insertion min 0.473 max 0.483 ns
+   shift slow scan_clk: sinks 16560 (SRAM 20), insertion min 1.856 mean 22.508 max 37.291 ns, skew 35.435 ns
+
+Every session fails, as it must while the top's clk_dsp and scan_clk reach thousands of sinks on one unbuffered net.
+Only the figures on the slice side mean something yet. clk_adc reaches the capture registers of every slice in
+1.02 to 1.03 ns at the slow corner, through the top's clock mux and the routed slice tree, inside the 1.2 ns limit.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``FLAT_SLICE_PARASITICS`` set to a folder that does not exist
+     - ``func slow failed: cannot read build/checks_work/nowhere/slow.spef`` and the same for the other three
+       sessions, make fails
+   * - the top netlist given as the slice netlist
+     - ``func slow failed: 4 cells without a model, first {u_slice0 (phase_slice)} ...``
+   * - slice SPEF with 20 ``D_NET`` entries of the CORDIC removed
+     - ``func slow limit missed: 80 driven nets without parasitics, first u_slice0/clkbuf_5_12__f_u_cordic.datapath_clk/X ...``
+
+Open
+----
+
+- No run on the routed top, and none on the netlists and SPEF that sign-off writes.
+- The routed slice has one extraction, used here for both corners. The flow does not yet extract at min and max RC.
+- Insertion and skew use late arrivals with the 5% derate, like the slice's clock report.
+- The loop-port window is checked only in func mode at the slow corner, where the 4.0 ns is defined. Other
+  sessions print the arrivals.
