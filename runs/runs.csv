@@ -21,3 +21,4 @@ slice_cts_1,phase_slice,cts (clock limits missed),-0.017,-0.02,-0.218,,,517692
 slice_cts_2,phase_slice,cts,0.001,0.00,-0.248,,,515941
 slice_cts_3,phase_slice,cts,0.055,0.00,-0.221,,,515983
 slice_hold_1,phase_slice,hold,0.055,0.00,0.050,,,523032
+slice_route_1,phase_slice,route,0.366,0.00,0.039,0,0,528660
