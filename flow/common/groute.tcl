@@ -40,13 +40,14 @@ foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
 }
 set other_buffers [lsort -unique $other_buffers]
 
-set setup_wns [sta::worst_slack -max -corner slow]
-set hold_wns [sta::worst_slack -min -corner fast]
-if {$setup_wns < 0 || $hold_wns < 0} {
-  global_route -start_incremental
-  if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  }
+# Slew and capacitance are repaired on global-route parasitics, which see the long nets that placement
+# estimates missed, such as SRAM read data with antenna diodes on it.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 20
+if {[sta::worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+}
+if {[sta::worst_slack -min -corner fast] < 0} {
   set before [instance_names $block]
   set_dont_use $other_buffers
   unset_case_analysis [get_ports scan_en]
@@ -60,10 +61,10 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     }
   }
   puts "hold_route_: $count cells"
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/groute_congestion_repair.rpt
-  estimate_parasitics -global_routing
 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

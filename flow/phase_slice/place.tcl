@@ -10,6 +10,13 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every signal port meets one buffer of its own, so the level above sees one known load and drive at each pin.
+# buffer_ports passes over inputs under case analysis, so the case is lifted while the buffers go in.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # TIE CELLS
 # Synthesis left one tie cell for the reset pin of every flop without a reset; it is split near its loads.
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
