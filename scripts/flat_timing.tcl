@@ -86,7 +86,7 @@ read_parasitics $top_spef $slice_spef $slices
 
 # Drivers that reach no load carry no parasitics and are passed over. A slice net that leaves by two ports
 # (an assign in the slice netlist) is annotated only up to one of them, since OpenSTA joins a block's network
-# at one hierarchical pin; such drivers are listed but do not fail.
+# at one hierarchical pin. Such drivers are listed but do not fail.
 proc connected {pin} {
   set pins {}
   set iterator [$pin connected_pin_iterator]
@@ -266,7 +266,7 @@ foreach clock [all_clocks] {
 
 # LOOP-PORT REGISTERS
 # The output registers drive loop_* outputs, the input registers take loop_* inputs. The 4.0 ns is a
-# slow-corner figure of the functional tree, so the window binds there; other sessions print the arrivals.
+# slow-corner figure of the functional tree, so the window binds there. Other sessions print the arrivals.
 set loop_registers [clock_pins_of [get_fanout -from [get_ports loop_* -filter "direction==input"] -endpoints_only -flat]]
 foreach start [get_fanin -to [get_ports loop_* -filter "direction==output"] -startpoints_only -flat] {
   if {[get_property $start is_register_clock]} {
