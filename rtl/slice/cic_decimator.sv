@@ -91,8 +91,8 @@ module cic_decimator (
 
   // COMBS
 
-  logic [39:0] delay [16];            // channel-major, rotates once per step
-  logic [39:0] snapshot [3];          // stage 4 of channels 1 to 3
+  logic [15:0][39:0] delay;           // channel-major, rotates once per step
+  logic [2:0][39:0] snapshot;         // stage 4 of channels 1 to 3
   logic [39:0] work;
   logic [39:0] minuend;
   logic [39:0] difference;
