@@ -74,7 +74,9 @@
       "+test=collisions +seed=4",
       "+test=setpoint +seed=5",
       "+test=adc_stop +seed=6",
-      "+test=ahb +seed=7"
+      "+test=ahb +seed=7",
+      "+test=test_mode +seed=8",
+      "+test=saturation +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

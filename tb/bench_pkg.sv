@@ -14,26 +14,40 @@ package bench_pkg;
     int early_q[$];
     int late_q[$];
     logic [31:0] value_q[$];
+    bit free_q[$];           // any value may be read
 
     function new(logic [31:0] value = 0);
       edge_q.push_back(-64'sd1000000000);
       early_q.push_back(0);
       late_q.push_back(0);
       value_q.push_back(value);
+      free_q.push_back(0);
     endfunction
 
-    function void set(longint due, logic [31:0] value, int early = 0, int late = 0);
-      if (value_q[$] === value) return;
+    function void push(longint due, logic [31:0] value, bit free, int early, int late);
       edge_q.push_back(due);
       early_q.push_back(early);
       late_q.push_back(late);
       value_q.push_back(value);
+      free_q.push_back(free);
       if (edge_q.size() > 32) begin
         void'(edge_q.pop_front());
         void'(early_q.pop_front());
         void'(late_q.pop_front());
         void'(value_q.pop_front());
+        void'(free_q.pop_front());
       end
+    endfunction
+
+    function void set(longint due, logic [31:0] value, int early = 0, int late = 0);
+      if (!free_q[$] && value_q[$] === value) return;
+      push(due, value, 0, early, late);
+    endfunction
+
+    // An unknown value is marked here, since a 2-state simulator reads 'x as a random value
+    function void forget(longint due);
+      if (free_q[$]) return;
+      push(due, 0, 1, 0, 0);
     endfunction
 
     function logic [31:0] now();
@@ -47,7 +61,7 @@ package bench_pkg;
         first = edge_q[i] - early_q[i];
         last = (i + 1 < value_q.size()) ? edge_q[i + 1] + late_q[i + 1] : 64'sh3FFF_FFFF_FFFF_FFFF;
         if (first <= high && last >= low) begin
-          if ($isunknown(value_q[i])) return 1;
+          if (free_q[i] || $isunknown(value_q[i])) return 1;
           if (value_q[i] == value) return 1;
         end
       end
@@ -349,6 +363,7 @@ package bench_pkg;
     value_history h_nco_step [4];
     value_history h_filled [4];
     value_history h_adc_reset [4];
+    value_history h_fifo_error [4];
     value_history h_frozen [4];
     value_history h_neutral [4];
     value_history h_coefficient [4][4];
@@ -375,6 +390,8 @@ package bench_pkg;
     int capture_new_words = 0;
     int capture_collision_reads = 0;
     int table_race_results = 0;
+    int filter_high [4] = '{default: 0};
+    int filter_low [4] = '{default: 0};
 
     logic dsp_level = 0;
     logic fab_level = 0;
@@ -390,6 +407,7 @@ package bench_pkg;
         h_nco_step[n] = new(0);
         h_filled[n] = new(0);
         h_adc_reset[n] = new(1);
+        h_fifo_error[n] = new(0);
         h_frozen[n] = new(0);
         h_neutral[n] = new(0);
         for (int j = 0; j < 4; j++) h_coefficient[n][j] = new(0);
@@ -444,6 +462,10 @@ package bench_pkg;
             x.capture_edge = adc_dsp_count[n][q & 1023];
             x.due = dsp_edge + 51 + 2 * TAPS;
             tracks[n][i].queue.push_back(x);
+            if (i == 0) foreach (tracks[n][i].model.filter_out[c]) begin
+              if (tracks[n][i].model.filter_out[c] == 131071) filter_high[n]++;
+              if (tracks[n][i].model.filter_out[c] == -131072) filter_low[n]++;
+            end
           end
         end
       end
@@ -693,6 +715,7 @@ package bench_pkg;
         h_pass_count[n].set(e, 0, 1, 1);
         h_nco_step[n].set(e, 0, 1, 1);
         h_filled[n].set(e, 0, 1, 4);
+        h_fifo_error[n].set(e, 0, 1, 4);
         h_frozen[n].set(e, 0, 1, 1);
         h_neutral[n].set(e, 0, 1, 1);
         for (int j = 1; j < 4; j++) h_coefficient[n][j].set(e, 0, 1, 1);
@@ -767,6 +790,7 @@ package bench_pkg;
         if (dsp_level) hold_slice(n, 4);
         h_adc_reset[n].set(dsp_edge, 1, 0, 4);
         h_filled[n].set(dsp_edge, 0, 0, 6);
+        h_fifo_error[n].set(dsp_edge, 0, 0, 4);
       end
       else if (level && adc_level[n] !== 1'b1) begin
         adc_level[n] = 1;
@@ -849,7 +873,7 @@ package bench_pkg;
             if (!bit_seen(h_neutral[s], low, high, data[s])) good = 0;
             if (!bit_seen(h_filled[s], low, high, data[4 + s])) good = 0;
             if (!bit_seen(h_adc_reset[s], low, high, data[8 + s])) good = 0;
-            if (data[12 + s]) good = 0;
+            if (!bit_seen(h_fifo_error[s], low, high, data[12 + s])) good = 0;
             if (!bit_seen(h_frozen[s], low, high, data[16 + s])) good = 0;
           end
         end
@@ -859,7 +883,7 @@ package bench_pkg;
         R_COEFFICIENT: good = h_coefficient[n][d.index].seen(low, high, data);
         R_NCO_STEP: good = h_nco_step[n].seen(low, high, data);
         R_SLICE_STATUS: good = data[31:3] == 0 && bit_seen(h_filled[n], low, high, data[0])
-                               && bit_seen(h_adc_reset[n], low, high, data[1]) && !data[2];
+                               && bit_seen(h_adc_reset[n], low, high, data[1]) && bit_seen(h_fifo_error[n], low, high, data[2]);
         R_TAP: good = h_tap[n][d.index].seen(low, high, data);
         R_TABLE: good = h_table[n][d.index].seen(low, high, data);
         R_CAPTURE: begin
@@ -981,6 +1005,15 @@ package bench_pkg;
         u.new_value = current_value(q.address);
         uncertain_q.push_back(u);
       end
+    endfunction
+
+    // The slice's results are not predicted until its next reset
+    function void untrack(int n);
+      h_filled[n].forget(dsp_edge);
+      tracks[n].delete();
+      locked[n] = 0;
+      slice_state[n] = UNTRACKED;
+      last_result_edge[n] = -1;
     endfunction
 
     function bit passes_done(bit [3:0] slices);

@@ -15,6 +15,7 @@ module phase_detector_tb;
 
   real period_ns = 7.5;
   real adc_period_ns;
+  real adc_period [4];
   real adc_offset_ns [4] = '{1.85, 4.35, 6.65, 9.55};
   real dsp_drive_ns;
   real adc_drive_ns;
@@ -138,9 +139,9 @@ module phase_detector_tb;
         sb.adc_dsp_count[n][sb.position[n] & 1023] = sb.dsp_edge;
         clk_adc[n] = 1;
       end
-      #(adc_period_ns / 2.0);
+      #(adc_period[n] / 2.0);
       clk_adc[n] = 0;
-      #(adc_period_ns / 2.0);
+      #(adc_period[n] / 2.0);
     end
   endtask
 
@@ -783,6 +784,7 @@ module phase_detector_tb;
     int n;
     int entry;
     int shift;
+    int lead;
     logic [31:0] word;
     bit burst_done = 0;
     set_ampm(0.25, 0.2, 0.4);
@@ -799,7 +801,10 @@ module phase_detector_tb;
         wait_dsp(10);
         continue;
       end
-      target = sb.tracks[n][0].queue[0].due + shift;
+      // A table write reaches port B about six edges after a capture read would, so it starts earlier to
+      // meet the lookup of the result it races
+      lead = (round % 2 == 1 && n >= 2) ? 6 : 0;
+      target = sb.tracks[n][0].queue[0].due + shift - lead;
       while (sb.dsp_edge < target - 2) wait_dsp(1);
       if (round % 2 == 0) begin
         // capture entry being written
@@ -934,6 +939,130 @@ module phase_detector_tb;
     adc_running[2] = 1;
     wait_results(3, 7000);
     if (sb.result_count[2] < stopped_results + 3) sb.fail("slice 2 did not resume when clk_adc2 ran again after rst_dsp_n");
+    read_engine_state();
+  endtask
+
+  // A register-port write of the entry that slice n's next result looks up. With shift zero it reaches port B
+  // in the cycle of that lookup or the next, by the phase of clk_fab.
+  task automatic race_table_write(int n, int shift);
+    ahb_response_t x;
+    longint target;
+    int entry;
+    logic [31:0] word;
+    if (!sb.locked[n] || sb.tracks[n][0].queue.size() == 0) return;
+    target = sb.tracks[n][0].queue[0].due + shift - 11;
+    if (sb.dsp_edge > target - 2) return;
+    while (sb.dsp_edge < target - 2) wait_dsp(1);
+    entry = (sb.tracks[n][0].queue[0].r.amplitude >> 8) & 255;
+    word = {16'(int'($urandom_range(80, 0)) - 40), 16'(int'($urandom_range(3000, 0)) - 1500)};
+    ahb_one(ahb_write(address_of(R_TABLE, n, entry), word), x);
+    reg_check(address_of(R_TABLE, n, entry));
+  endtask
+
+  // clk_adc3 runs above its rate until the FIFO has been found full, then at its rate again. Slice 3 is not
+  // predicted meanwhile, and its status_fifo_error must then stay high until a reset.
+  task automatic overfill_fifo();
+    sb.untrack(3);
+    sb.h_fifo_error[3].forget(sb.dsp_edge);
+    adc_period[3] = 6.0 * period_ns / 7.5;
+    wait_dsp(150);
+    adc_period[3] = adc_period_ns;
+    wait_dsp(20);
+    sb.h_fifo_error[3].set(sb.dsp_edge, 1);
+    reg_check(address_of(R_SLICE_STATUS, 3));
+    reg_check(address_of(R_STATUS));
+  endtask
+
+  // Outcomes outside the stated operating range. Taps at full scale saturate the filter output of slices 0 and 1.
+  // Slice 2 fits from zero amplitudes with A_ref at its top, so x is -32768, and with no step shift the fit
+  // diverges until the engine's sums saturate (L = 32). The FIFO of slice 3 is overfilled twice, and each reset
+  // must clear its flag. The second time rst_dsp_n also ends slice 2's pass early in its rewrite, and the next
+  // pass must fit from zero coefficients.
+  task automatic run_saturation();
+    ahb_response_t x;
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    int h [20];
+    bit diverged = 0;
+    set_ampm(0.25, 0.2, 0.4);
+    source[2].mode = ZERO;
+    wait_fab(6);
+    fab_reset_pin(1);
+    dsp_reset_pin(1);
+    wait_fab(6);
+    design_taps(h);
+    for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_write(address_of(R_NCO_STEP, n), stimulus_step[n]));
+      for (int k = 0; k < TAPS / 2; k++) begin
+        case (n)
+          0: list.push_back(ahb_write(address_of(R_TAP, n, k), 32'h0001_FFFF));
+          1: list.push_back(ahb_write(address_of(R_TAP, n, k), 32'hFFFE_0000));
+          default: list.push_back(ahb_write(address_of(R_TAP, n, k), h[k]));
+        endcase
+      end
+      list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), (n == 2) ? 32'h0000_FFFF : nominal_amplitude()));
+    end
+    list.push_back(ahb_write(address_of(R_ENGINE_CONTROL), 32'h0000_0014));
+    ahb_sequence(list, answers);
+    for (int n = 0; n < 4; n++) begin
+      wait_adc(n, 1);
+      adc_reset_pin(n, 1);
+    end
+    wait_results(2, 7000);
+
+    // FIFO full, sticky, cleared by rst_adc3_n
+    overfill_fifo();
+    for (int round = 0; round < 400 && !(sb.engine[2].frozen && sb.engine[2].results_since_freeze >= sb.engine[2].pass_delay() + 4); round++) begin
+      case (round % 4)
+        0: reg_check(address_of(R_STATUS));
+        1: reg_check(address_of(R_COEFFICIENT, 2, 1 + round % 3));
+        2: reg_check(address_of(R_CAPTURE, 2, (sb.engine[2].write_pointer - 1) & 255));
+        default: reg_check(address_of(R_TABLE, 2, (round * 7) % 80));
+      endcase
+      if (round % 4 == 1) race_table_write(round % 8 == 1 ? 0 : 1, (round / 8) % 5 - 2);
+      if (round == 40) begin
+        reg_check(address_of(R_SLICE_STATUS, 3));
+        pulse_adc_reset(3);
+        ahb_one(ahb_read(address_of(R_SLICE_STATUS, 3)), x, 1);
+        wait_dsp(20);
+        reg_check(address_of(R_STATUS));
+      end
+      wait_dsp(60);
+    end
+    if (!sb.engine[2].frozen) sb.fail("slice 2 is not in a pass");
+    read_engine_state();
+    read_table_range(2, 0, 3);
+    read_table_range(2, 60, 63);
+    for (int j = 1; j < 4; j++) if (sb.engine[2].c[j] > 4194304 || sb.engine[2].c[j] < -4194304) diverged = 1;
+    if (!diverged) sb.fail("the fit of slice 2 did not diverge");
+    if (sb.filter_high[0] + sb.filter_high[1] == 0 || sb.filter_low[0] + sb.filter_low[1] == 0)
+      sb.fail($sformatf("filter outputs at full scale %0d times, at the negative limit %0d times",
+                        sb.filter_high[0] + sb.filter_high[1], sb.filter_low[0] + sb.filter_low[1]));
+    $display("slice 2: c = %0d %0d %0d; filter outputs at the limits %0d and %0d times", sb.engine[2].c[1],
+             sb.engine[2].c[2], sb.engine[2].c[3], sb.filter_high[0] + sb.filter_high[1], sb.filter_low[0] + sb.filter_low[1]);
+
+    // FIFO full again, then rst_dsp_n in the rewrite of slice 2's pass
+    overfill_fifo();
+    pulse_dsp_reset();
+    wait_fab(5);
+    reg_check(address_of(R_SLICE_STATUS, 3));
+    reg_check(address_of(R_STATUS));
+
+    // A new pass from zero coefficients, with A well above A_ref this time. Its first entry meets the
+    // rewrite's last table words, which the reset left in the datapath.
+    source[2].mode = FULL_SCALE;
+    list.delete();
+    for (int n = 0; n < 4; n++) list.push_back(ahb_write(address_of(R_NCO_STEP, n), stimulus_step[n]));
+    list.push_back(ahb_write(address_of(R_ENGINE_CONTROL), 32'h0000_0304));
+    ahb_sequence(list, answers);
+    for (int n = 0; n < 4; n++) write_taps(n);
+    restart_with_step(4'hF);
+    for (int round = 0; round < 200 && !sb.engine[2].frozen; round++) begin
+      light_reads(round);
+      wait_dsp(60);
+    end
+    if (!sb.engine[2].frozen) sb.fail("slice 2 started no pass after rst_dsp_n");
+    wait_dsp(900);
     read_engine_state();
   endtask
 
@@ -1206,6 +1335,7 @@ module phase_detector_tb;
     void'($urandom(seed));
     test_mode = test_name == "test_mode";
     adc_period_ns = 10.0 * period_ns / 7.5;
+    adc_period = '{default: adc_period_ns};
     dsp_drive_ns = 0.15 * period_ns;
     adc_drive_ns = 1.5 * period_ns / 7.5;
 
@@ -1233,6 +1363,7 @@ module phase_detector_tb;
       "setpoint": limit_cycles = 30000;
       "adc_stop": limit_cycles = 50000;
       "test_mode": limit_cycles = 10000;
+      "saturation": limit_cycles = 30000;
       default: limit_cycles = 20000;
     endcase
     $display("test %s seed %0d period %0.3f ns, FILTER_TAPS %0d, upstream count %0d", test_name, seed, period_ns, TAPS, UPSTREAM);
@@ -1246,6 +1377,7 @@ module phase_detector_tb;
       "adc_stop": run_adc_stop();
       "ahb": run_ahb();
       "test_mode": run_test_mode();
+      "saturation": run_saturation();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
