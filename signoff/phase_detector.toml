@@ -106,3 +106,40 @@ from = ["u_reset_dsp.u_synchronizer.stage2"]
 to = ["u_slice*.rst_dsp_n"]
 modes = ["func"]
 reason = "The synchronized clk_dsp reset also clears each slice's clk_adc side, with its release synchronized in clk_adc inside the slice. The slice's own crossings check holds that synchronizer."
+
+# COVERAGE EXCLUSIONS
+# An exclusion leaves out every point of each line that carries its text, in every instance of the module.
+[[coverage.exclude]]
+module = "cordic"
+text = ["if (pulse_x < 21'sd0) begin"]
+reason = "No input reaches the clamp at zero. x is loaded at zero or above, since a vector with x below zero is turned by half a turn first, and every iteration adds the shifted magnitude of y to x. x stays below 2^19, so it never wraps."
+
+[[coverage.exclude]]
+module = "slice_registers"
+text = ["end else if (tap_selected) begin"]
+reason = "The top's decoder passes only the mapped slice offsets (NCO_STEP, SLICE_STATUS and the taps, as in Interface, Register map), so no read reaches an unmapped offset."
+
+[[coverage.exclude]]
+module = "register_bank"
+text = ["end else if (capture_window) begin"]
+reason = "The AHB slave answers every address outside the top, slice, table and capture windows with ERROR and never passes it to the bridge, so every access that starts here lies in one of the four windows."
+
+[[coverage.exclude]]
+module = "register_bank"
+text = ["end else if (settings_write) begin"]
+reason = "The settings gate opens only for a settings write or a reset, so the arm in which neither holds runs only while scan_en forces the gate open. That is scan shift, in which the netlist's scan flops shift their chain, and the RTL has no behaviour there to check."
+
+[[coverage.exclude]]
+module = "register_bank"
+text = ["default: begin"]
+reason = "The access state takes only its ten coded values, so no input leads to the six other codes. The text also matches the default of the top register read, which the bench reaches."
+
+[[coverage.exclude]]
+module = "engine_sequencer"
+text = ["default: begin"]
+reason = "The sequencer state takes only its seven coded values, so no input leads to the eighth code. The text also matches the module's five other case defaults, which the bench reaches."
+
+[[coverage.exclude]]
+module = "engine_arithmetic"
+text = ["end else if (value_wide[16]) begin"]
+reason = "The negative limit needs a product below -2^38, and a signed 24 x 16 product is at least -2^38 + 2^23, so no input reaches it. Only the power-up content of the multiplier's registers could. The positive limit on the same line is reached by test=saturation."
