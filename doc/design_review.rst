@@ -84,8 +84,7 @@ run records and the README, not here.
      - medium
      - scan_clk enters at the north centre. Each clk_adc mux takes its scan leg from a branch built to the clk_dsp
        trunk's delay, and the slice's shift SDC carries the latency offset between its ports.
-     - sign-off skew and hold in shift mode at both levels. Open: flat shift-mode timing across the hierarchy is not
-       scripted yet.
+     - sign-off skew and hold in shift mode at both levels, and shift mode in ``make flat-timing``
    * - R9
      - Loop-port output hold is 0.3 ns plus 50 ps. At the fast corner a scan flop and the port buffer give about
        0.22 ns, so all 132 outputs failed by about 0.13 ns, and the plan allowed nothing after the output
@@ -93,7 +92,7 @@ run records and the README, not here.
      - high
      - Delay cells behind each output register, about 0.4 ns at the fast corner, placed by a script with its own
        prefix. The top's loop-port hold share is 2.5%.
-     - sign-off output hold at the fast corner. Open: the window check of S2.
+     - sign-off output hold at the fast corner, and ``make loop-window``
    * - R10
      - At 760 x 1,250 um with 189,447 um2 of SRAM, 52% leaves 16.9 um2 a cell. About 3,000 scan flops at 63.5 um2
        take 190,000 um2 and leave 7.6 um2 for every other cell.
@@ -106,7 +105,7 @@ run records and the README, not here.
        0.25 ns of input setup with the registers early at 3.7 ns.
      - medium
      - Input padding is capped by its slow-corner delay, about 0.3 ns.
-     - sign-off input setup and hold at the mean arrival. Open: the window check of S2.
+     - sign-off input setup and hold at the mean arrival, and ``make loop-window``
    * - R12
      - Delaying a port-B capture read on clk_fab while port A writes the same entry needed a comparison from
        clk_dsp into clk_fab outside the bridge.
@@ -129,7 +128,7 @@ run records and the README, not here.
      - high
      - Outputs are checked for setup at 4.3 ns and for hold at 3.7 ns, and the output padding is sized from those
        cases. Inputs keep setup at 3.7 ns and hold at 4.3 ns.
-     - Open: the window script is written with the clock trees.
+     - ``make loop-window`` (``scripts/loop_window.tcl``), both ends of the window at the slow and fast corners
    * - S3
      - ``rst_adcN_n`` cleared part of the running clk_dsp domain asynchronously. The FIFO read side, CIC and result
        registers could collapse between edges while the table, the capture logic and the loop port, not in that
