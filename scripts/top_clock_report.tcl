@@ -1,0 +1,213 @@
+set ::clock_tree_built 1
+source flow/common/load.tcl
+load_stage $::env(IN)
+estimate_parasitics -placement
+# Arrivals are read from the timer only once it has been updated
+sta::worst_slack -max
+
+set corner [lindex $corner_names 0]
+
+# Late latency of a rising edge of the named clock at a pin, in ns
+proc latency {pin clock_name} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> name] || $name ne $clock_name} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc spread {values} {
+  set total [tcl::mathop::+ {*}$values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low [expr {$total / [llength $values]}] $high [expr {$high - $low}]]
+}
+
+proc master_of {pin} {
+  return [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+# SLICE TREE
+# Run on the slice with an ideal edge at its clock pins, this prints the slice's own tree from each pin, which
+# the top adds to its arrival at that pin.
+if {$level eq "phase_slice"} {
+  set capture_pins {}
+  foreach data [get_fanout -from [get_ports {adc_pulse[*] adc_reference[*]}] -endpoints_only -flat] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $data] -filter "is_register_clock"] {
+      lappend capture_pins [get_full_name $pin]
+    }
+  }
+  foreach clock {clk_dsp clk_adc} {
+    set flop_times {}
+    set sram_times {}
+    set capture_times {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+      set time [latency $pin $clock]
+      if {$time eq ""} continue
+      if {[string match RM_* [master_of $pin]]} {
+        lappend sram_times $time
+      } else {
+        lappend flop_times $time
+      }
+      if {[get_full_name $pin] in $capture_pins} {
+        lappend capture_times $time
+      }
+    }
+    foreach {kind times} [list registers $flop_times sram $sram_times capture $capture_times] {
+      if {[llength $times]} {
+        lassign [spread $times] low mean high
+        puts [format "slice %s %s %s %.3f %.3f %.3f" $corner $clock $kind $low $mean $high]
+      }
+    }
+  }
+  exit 0
+}
+
+# LIMITS
+set mode $::env(MODE)
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.8}]
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 5.1}]
+set capture_limit [expr {[info exists ::env(CAPTURE_INSERTION_LIMIT)] ? $::env(CAPTURE_INSERTION_LIMIT) : 1.2}]
+set loop_window [expr {[info exists ::env(LOOP_WINDOW)] ? $::env(LOOP_WINDOW) : 0.3}]
+set sram_lead_limit 0.4
+set loop_target 4.0
+set missed {}
+
+# The slice's own tree at this corner, from the slice's tree measurement
+set slice_tree [dict create]
+set channel [open $::env(SLICE_LATENCY)]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 7 && [lindex $line 1] eq $corner} {
+    dict set slice_tree [lindex $line 2] [lindex $line 3] [lrange $line 4 6]
+  }
+}
+close $channel
+if {![dict exists $slice_tree clk_dsp registers] || ![dict exists $slice_tree clk_adc registers]} {
+  lappend missed "no slice tree figures for the $corner corner in $::env(SLICE_LATENCY)"
+}
+
+# SINKS BY CLOCK
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flop_times {}
+  set loop_times {}
+  set sram_times {}
+  set slice_low {}
+  set slice_high {}
+  set pins_seen 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set time [latency $pin $name]
+    if {$time eq ""} continue
+    set master [master_of $pin]
+    set pin_name [get_full_name $pin]
+    if {$master eq "phase_slice"} {
+      set slice_clock [get_name $pin]
+      if {![dict exists $slice_tree $slice_clock registers]} continue
+      lassign [dict get $slice_tree $slice_clock registers] low mean high
+      puts [format "%s %s %s: %s at %.3f ns, slice registers %.3f to %.3f ns" $mode $corner $name $pin_name $time \
+        [expr {$time + $low}] [expr {$time + $high}]]
+      lappend slice_low [expr {$time + $low}]
+      lappend slice_high [expr {$time + $high}]
+      set slice_pin($slice_clock,[get_full_name [get_cells -of_objects $pin]]) $time
+      incr pins_seen
+      if {$mode eq "func" && $slice_clock eq "clk_adc" && [dict exists $slice_tree clk_adc capture]} {
+        set capture [expr {$time + [lindex [dict get $slice_tree clk_adc capture] 2]}]
+        puts [format "%s %s %s: ADC capture registers of %s up to %.3f ns (limit %.3f)" $mode $corner $name \
+          [get_full_name [get_cells -of_objects $pin]] $capture $capture_limit]
+        if {$capture > $capture_limit} {
+          lappend missed [format "%s: ADC capture insertion %.3f ns over %.3f ns" $name $capture $capture_limit]
+        }
+      }
+    } elseif {[string match RM_* $master]} {
+      lappend sram_times $time
+      set sram_time($pin_name) $time
+    } else {
+      lappend flop_times $time
+      if {[string match u_loop_port.* $pin_name]} {
+        lappend loop_times $time
+      }
+    }
+  }
+  if {[llength $flop_times] == 0 && $pins_seen == 0} {
+    lappend missed "$name: no registers"
+    continue
+  }
+
+  # Top registers, loop port and SRAM clock pins
+  if {[llength $flop_times]} {
+    lassign [spread $flop_times] low mean high skew
+    puts [format "%s %s %s: top registers %d, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+      $mode $corner $name [llength $flop_times] $low $mean $high $skew]
+    set top_mean($name) $mean
+  }
+  if {[llength $loop_times]} {
+    lassign [spread $loop_times] low mean high skew
+    puts [format "%s %s %s: loop-port registers %d, min %.3f mean %.3f max %.3f ns" $mode $corner $name \
+      [llength $loop_times] $low $mean $high]
+    if {$mode eq "func" && $corner eq "slow" && ($low < $loop_target - $loop_window || $high > $loop_target + $loop_window)} {
+      lappend missed [format "%s: loop-port registers at %.3f to %.3f ns, outside %.1f +/- %.2f ns" $name $low $high \
+        $loop_target $loop_window]
+    }
+  }
+  if {[llength $sram_times]} {
+    lassign [spread $sram_times] low mean high
+    puts [format "%s %s %s: SRAM clock pins %d, insertion min %.3f max %.3f ns, lead up to %.3f ns over the top registers' mean" \
+      $mode $corner $name [llength $sram_times] $low $high [expr {$top_mean($name) - $low}]]
+    if {$top_mean($name) - $low > $sram_lead_limit} {
+      lappend missed [format "%s: SRAM clock pin %.3f ns ahead of the registers' mean, over %.1f ns" $name \
+        [expr {$top_mean($name) - $low}] $sram_lead_limit]
+    }
+  }
+
+  # Block-wide, with each slice's registers taken as its pin plus its own tree
+  set all_low [concat $flop_times $sram_times $slice_low]
+  set all_high [concat $flop_times $sram_times $slice_high]
+  set flop_low [concat $flop_times $slice_low]
+  set flop_high [concat $flop_times $slice_high]
+  set block_skew [expr {[tcl::mathfunc::max {*}$flop_high] - [tcl::mathfunc::min {*}$flop_low]}]
+  set sink_skew [expr {[tcl::mathfunc::max {*}$all_high] - [tcl::mathfunc::min {*}$all_low]}]
+  set longest [tcl::mathfunc::max {*}$all_high]
+  puts [format "%s %s %s: block registers %.3f to %.3f ns, skew %.3f ns; all sinks skew %.3f ns; insertion max %.3f ns" \
+    $mode $corner $name [tcl::mathfunc::min {*}$flop_low] [tcl::mathfunc::max {*}$flop_high] $block_skew $sink_skew $longest]
+  foreach {what skew} [list "block registers" $block_skew "all sinks" $sink_skew] {
+    if {$skew > $skew_limit} {
+      lappend missed [format "%s: skew among %s %.3f ns over %.3f ns" $name $what $skew $skew_limit]
+    }
+  }
+  if {$longest > $insertion_limit} {
+    lappend missed [format "%s: insertion %.3f ns over %.3f ns" $name $longest $insertion_limit]
+  }
+  array unset sram_time
+}
+
+# CLOCK RELATIONS
+if {[info exists top_mean(clk_dsp)] && [info exists top_mean(clk_fab)]} {
+  puts [format "%s %s: clk_fab mean %.3f ns against clk_dsp mean %.3f ns, difference %+.3f ns" $mode $corner \
+    $top_mean(clk_fab) $top_mean(clk_dsp) [expr {$top_mean(clk_fab) - $top_mean(clk_dsp)}]]
+}
+# In shift mode one scan_clk reaches both pins of a slice, which must see it the slice's offset apart.
+if {$mode eq "shift"} {
+  foreach key [lsort [array names slice_pin clk_adc,*]] {
+    set slice [lindex [split $key ,] 1]
+    if {[info exists slice_pin(clk_dsp,$slice)]} {
+      puts [format "%s %s: %s clk_adc pin %.3f ns after its clk_dsp pin" $mode $corner $slice \
+        [expr {$slice_pin($key) - $slice_pin(clk_dsp,$slice)}]]
+    }
+  }
+}
+
+# VERDICT
+foreach line $missed {
+  puts "$mode $corner limit missed: $line"
+}
+if {[llength $missed]} {
+  exit 1
+}
+puts "$mode $corner: clock limits met"
