@@ -78,6 +78,110 @@ modes = ["shift"]
 input_ns = [0.5, 10.0]
 output_ns = [0.0, 10.0]
 
+# POWER
+# The chip's grid meets the TopMetal2 straps at their west and east ends, so each strap is fed there alone.
+[power]
+sources.VDD = [
+  ["TopMetal2", 10.7, 14], ["TopMetal2", 3617.62, 14],
+  ["TopMetal2", 10.7, 39.69], ["TopMetal2", 3617.62, 39.69],
+  ["TopMetal2", 10.7, 77.49], ["TopMetal2", 3617.62, 77.49],
+  ["TopMetal2", 10.7, 115.29], ["TopMetal2", 3617.62, 115.29],
+  ["TopMetal2", 10.7, 153.09], ["TopMetal2", 3617.62, 153.09],
+  ["TopMetal2", 10.7, 190.89], ["TopMetal2", 3617.62, 190.89],
+  ["TopMetal2", 10.7, 228.69], ["TopMetal2", 3617.62, 228.69],
+  ["TopMetal2", 10.7, 266.49], ["TopMetal2", 3617.62, 266.49],
+  ["TopMetal2", 10.7, 304.29], ["TopMetal2", 3617.62, 304.29],
+  ["TopMetal2", 10.7, 342.09], ["TopMetal2", 3617.62, 342.09],
+  ["TopMetal2", 10.7, 379.89], ["TopMetal2", 3617.62, 379.89],
+  ["TopMetal2", 10.7, 417.69], ["TopMetal2", 3617.62, 417.69],
+  ["TopMetal2", 10.7, 455.49], ["TopMetal2", 3617.62, 455.49],
+  ["TopMetal2", 10.7, 493.29], ["TopMetal2", 3617.62, 493.29],
+  ["TopMetal2", 10.7, 531.09], ["TopMetal2", 3617.62, 531.09],
+  ["TopMetal2", 10.7, 568.89], ["TopMetal2", 3617.62, 568.89],
+  ["TopMetal2", 10.7, 606.69], ["TopMetal2", 3617.62, 606.69],
+  ["TopMetal2", 10.7, 644.49], ["TopMetal2", 3617.62, 644.49],
+  ["TopMetal2", 10.7, 682.29], ["TopMetal2", 3617.62, 682.29],
+  ["TopMetal2", 10.7, 720.09], ["TopMetal2", 3617.62, 720.09],
+  ["TopMetal2", 10.7, 757.89], ["TopMetal2", 3617.62, 757.89],
+  ["TopMetal2", 10.7, 795.69], ["TopMetal2", 3617.62, 795.69],
+  ["TopMetal2", 10.7, 833.49], ["TopMetal2", 3617.62, 833.49],
+  ["TopMetal2", 10.7, 871.29], ["TopMetal2", 3617.62, 871.29],
+  ["TopMetal2", 10.7, 909.09], ["TopMetal2", 3617.62, 909.09],
+  ["TopMetal2", 10.7, 946.89], ["TopMetal2", 3617.62, 946.89],
+  ["TopMetal2", 10.7, 984.69], ["TopMetal2", 3617.62, 984.69],
+  ["TopMetal2", 10.7, 1022.49], ["TopMetal2", 3617.62, 1022.49],
+  ["TopMetal2", 10.7, 1060.29], ["TopMetal2", 3617.62, 1060.29],
+  ["TopMetal2", 10.7, 1098.09], ["TopMetal2", 3617.62, 1098.09],
+  ["TopMetal2", 10.7, 1135.89], ["TopMetal2", 3617.62, 1135.89],
+  ["TopMetal2", 10.7, 1173.69], ["TopMetal2", 3617.62, 1173.69],
+  ["TopMetal2", 10.7, 1211.49], ["TopMetal2", 3617.62, 1211.49],
+  ["TopMetal2", 10.7, 1249.29], ["TopMetal2", 3617.62, 1249.29],
+  ["TopMetal2", 10.7, 1287.09], ["TopMetal2", 3617.62, 1287.09],
+  ["TopMetal2", 10.7, 1324.89], ["TopMetal2", 3617.62, 1324.89],
+  ["TopMetal2", 10.7, 1362.69], ["TopMetal2", 3617.62, 1362.69],
+  ["TopMetal2", 10.7, 1400.49], ["TopMetal2", 3617.62, 1400.49],
+  ["TopMetal2", 10.7, 1438.29], ["TopMetal2", 3617.62, 1438.29],
+  ["TopMetal2", 10.7, 1476.09], ["TopMetal2", 3617.62, 1476.09],
+  ["TopMetal2", 10.7, 1513.89], ["TopMetal2", 3617.62, 1513.89],
+  ["TopMetal2", 10.7, 1551.69], ["TopMetal2", 3617.62, 1551.69],
+  ["TopMetal2", 10.7, 1589.49], ["TopMetal2", 3617.62, 1589.49],
+  ["TopMetal2", 10.7, 1627.29], ["TopMetal2", 3617.62, 1627.29],
+  ["TopMetal2", 10.7, 1665.09], ["TopMetal2", 3617.62, 1665.09],
+  ["TopMetal2", 10.7, 1702.89], ["TopMetal2", 3617.62, 1702.89],
+  ["TopMetal2", 10.7, 1740.69], ["TopMetal2", 3617.62, 1740.69],
+  ["TopMetal2", 10.7, 1778.49], ["TopMetal2", 3617.62, 1778.49],
+]
+sources.VSS = [
+  ["TopMetal2", 10.7, 20.79], ["TopMetal2", 3617.62, 20.79],
+  ["TopMetal2", 10.7, 58.59], ["TopMetal2", 3617.62, 58.59],
+  ["TopMetal2", 10.7, 96.39], ["TopMetal2", 3617.62, 96.39],
+  ["TopMetal2", 10.7, 134.19], ["TopMetal2", 3617.62, 134.19],
+  ["TopMetal2", 10.7, 171.99], ["TopMetal2", 3617.62, 171.99],
+  ["TopMetal2", 10.7, 209.79], ["TopMetal2", 3617.62, 209.79],
+  ["TopMetal2", 10.7, 247.59], ["TopMetal2", 3617.62, 247.59],
+  ["TopMetal2", 10.7, 285.39], ["TopMetal2", 3617.62, 285.39],
+  ["TopMetal2", 10.7, 323.19], ["TopMetal2", 3617.62, 323.19],
+  ["TopMetal2", 10.7, 360.99], ["TopMetal2", 3617.62, 360.99],
+  ["TopMetal2", 10.7, 398.79], ["TopMetal2", 3617.62, 398.79],
+  ["TopMetal2", 10.7, 436.59], ["TopMetal2", 3617.62, 436.59],
+  ["TopMetal2", 10.7, 474.39], ["TopMetal2", 3617.62, 474.39],
+  ["TopMetal2", 10.7, 512.19], ["TopMetal2", 3617.62, 512.19],
+  ["TopMetal2", 10.7, 549.99], ["TopMetal2", 3617.62, 549.99],
+  ["TopMetal2", 10.7, 587.79], ["TopMetal2", 3617.62, 587.79],
+  ["TopMetal2", 10.7, 625.59], ["TopMetal2", 3617.62, 625.59],
+  ["TopMetal2", 10.7, 663.39], ["TopMetal2", 3617.62, 663.39],
+  ["TopMetal2", 10.7, 701.19], ["TopMetal2", 3617.62, 701.19],
+  ["TopMetal2", 10.7, 738.99], ["TopMetal2", 3617.62, 738.99],
+  ["TopMetal2", 10.7, 776.79], ["TopMetal2", 3617.62, 776.79],
+  ["TopMetal2", 10.7, 814.59], ["TopMetal2", 3617.62, 814.59],
+  ["TopMetal2", 10.7, 852.39], ["TopMetal2", 3617.62, 852.39],
+  ["TopMetal2", 10.7, 890.19], ["TopMetal2", 3617.62, 890.19],
+  ["TopMetal2", 10.7, 927.99], ["TopMetal2", 3617.62, 927.99],
+  ["TopMetal2", 10.7, 965.79], ["TopMetal2", 3617.62, 965.79],
+  ["TopMetal2", 10.7, 1003.59], ["TopMetal2", 3617.62, 1003.59],
+  ["TopMetal2", 10.7, 1041.39], ["TopMetal2", 3617.62, 1041.39],
+  ["TopMetal2", 10.7, 1079.19], ["TopMetal2", 3617.62, 1079.19],
+  ["TopMetal2", 10.7, 1116.99], ["TopMetal2", 3617.62, 1116.99],
+  ["TopMetal2", 10.7, 1154.79], ["TopMetal2", 3617.62, 1154.79],
+  ["TopMetal2", 10.7, 1192.59], ["TopMetal2", 3617.62, 1192.59],
+  ["TopMetal2", 10.7, 1230.39], ["TopMetal2", 3617.62, 1230.39],
+  ["TopMetal2", 10.7, 1268.19], ["TopMetal2", 3617.62, 1268.19],
+  ["TopMetal2", 10.7, 1305.99], ["TopMetal2", 3617.62, 1305.99],
+  ["TopMetal2", 10.7, 1343.79], ["TopMetal2", 3617.62, 1343.79],
+  ["TopMetal2", 10.7, 1381.59], ["TopMetal2", 3617.62, 1381.59],
+  ["TopMetal2", 10.7, 1419.39], ["TopMetal2", 3617.62, 1419.39],
+  ["TopMetal2", 10.7, 1457.19], ["TopMetal2", 3617.62, 1457.19],
+  ["TopMetal2", 10.7, 1494.99], ["TopMetal2", 3617.62, 1494.99],
+  ["TopMetal2", 10.7, 1532.79], ["TopMetal2", 3617.62, 1532.79],
+  ["TopMetal2", 10.7, 1570.59], ["TopMetal2", 3617.62, 1570.59],
+  ["TopMetal2", 10.7, 1608.39], ["TopMetal2", 3617.62, 1608.39],
+  ["TopMetal2", 10.7, 1646.19], ["TopMetal2", 3617.62, 1646.19],
+  ["TopMetal2", 10.7, 1683.99], ["TopMetal2", 3617.62, 1683.99],
+  ["TopMetal2", 10.7, 1721.79], ["TopMetal2", 3617.62, 1721.79],
+  ["TopMetal2", 10.7, 1759.59], ["TopMetal2", 3617.62, 1759.59],
+  ["TopMetal2", 10.7, 1797.39], ["TopMetal2", 3617.62, 1797.39],
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
