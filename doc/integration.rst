@@ -12,42 +12,58 @@ are kept in the run records and the README.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/``, one folder a
+level (``phase_detector`` and ``phase_slice``), with a sha256 list of each folder's files beside it. The hold table
+(``hold_table.csv`` and ``hold_table.txt``) and the run records (``runs/``) go with them.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - per
+     - files
      - use
    * - GDS
-     - block, with the slices and SRAMs merged
-     - 
-     - chip assembly
+     - ``<level>.gds``
+     - chip assembly; the block's GDS has the slices and SRAMs merged
    * - LEF
-     - block
-     -
-     - abstract with pins by edge, routing blockages and the TopMetal2 supply pins
+     - ``<level>.lef``
+     - abstract with the pins, the supply pins and an obstruction over every layer the level uses
    * - Liberty
-     - block
-     - corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-     - timing model of the ports at chip level
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing model of the ports at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - netlist
-     - block and slice
-     -
-     - Verilog, for gate-level simulation and equivalence
+     - ``<level>.v``, ``<level>.pg.v``
+     - Verilog for gate-level simulation and equivalence, and with supply pins and every cell (fill included) for
+       LVS
    * - SPEF
-     - block and slice
-     - corner
+     - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
      - parasitics for flat timing
    * - SDC
-     - block and slice
-     - mode: ``func`` and ``shift``
-     - the constraints that the block was signed off with
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the constraints that the level was signed off with, as committed
 
-The hold table and the run records go with the views. If a level is not signed off, the views are written from its
-best routed database, and the README says so.
+The block's supply pins are its TopMetal2 straps. Its LEF blocks every routing layer up to TopMetal2, so no chip
+wiring may cross it. The slice's LEF blocks Metal1 to TopMetal1, which leaves TopMetal2 free above the slices.
 
-The block uses every routing layer up to TopMetal2, so no chip wiring may cross it.
+Each Liberty view is written by ``write_timing_model`` in a session with only its own corner loaded. With two
+corners loaded, the fast view of the slice took a clock-to-output above the slow corner's, which would hide hold
+misses at the level above. The views are written without a driving cell on the clock ports, because the model
+counts that cell into every arc (``TIMING_VIEWS=1`` leaves it out of the slice's SDC, and the view script keeps
+``set_driving_cell`` off every clock port of the top's). The clock-to-output arcs carry no derate, and the SDC of
+the level above applies its 5% to them.
+
+The platform has one set of extraction rules for IHP SG13G2, with a single model and no minimum or maximum RC
+variant, and sign-off extracts every corner with it. The three SPEF files of a level therefore hold the same
+parasitics, and the corners differ only in their cell libraries.
+
+For flat timing the top's netlist is read with the slice's netlist and linked, the top's SPEF is read, and each
+slice instance gets the slice's SPEF (``read_spef -path u_sliceN``).
+
+The SDCs set propagated clocks only when ``::clock_tree_built`` is 1, and they read the sign-off tool's SDC helper
+for ``at_mean_arrival``, which places each port budget at the mean clock arrival at the port registers. A chip
+timing run without that helper needs a procedure of the same name.
+
+If a level is not signed off, the views are written from its best routed database, and the README says so.
 
 Clocks
 ------
