@@ -105,6 +105,100 @@ found no pin-visible behaviour that the specification defines and that they chan
 
 These verdicts rest on our reading of the RTL. The prover did not decide them.
 
+Coverage
+--------
+
+Sign-off's coverage check runs every bench run with Verilator's line and branch coverage and judges all runs
+together, against a bar of 90% of the RTL's lines and of its branches at each level. The slice is judged where it
+stands in the top's bench, with its four instances counted as one module.
+
+Three additions took coverage from what the earlier runs reached (eight at the top, seven at the slice) to every
+line and branch that an input can reach:
+
+- ``test=saturation``, a ninth run at both levels, drives each slice outside the stated operating range and checks
+  the outcome that the specification gives for it. Taps at full scale (+131071 on slice 0, -131072 on slice 1)
+  saturate the filter output at both limits, and register-port writes of the entry that these slices look up are
+  timed to reach port B in the cycle of the lookup or the next. Slice 2 fits from zero amplitudes with A_ref at
+  65535 and no step shift (L = 32), so x is -32768 and the fit diverges until the engine's sums and e saturate. The
+  table entries rewritten from it are used by the following results. clk_adc3 runs at 6 ns until its FIFO has been
+  found full, and ``status_fifo_error`` must then read high until rst_adc3_n, and the second time until rst_dsp_n,
+  clears it. That rst_dsp_n falls early in slice 2's table rewrite, and the next pass must fit from zero
+  coefficients with A above A_ref. Every loop word, register read and table read of the run is checked against the
+  model as in the other runs, and the run fails if the filter never reached both limits or the fit did not diverge,
+- ``test=test_mode`` now also runs at the slice level, which reaches the slice's test_mode bypass of its reset
+  synchronizers,
+- in ``test=collisions`` the register-port table writes start six edges earlier than the capture reads, so that
+  some reach port B in the cycle of the lookup of the same entry. The bench cannot see that cycle at the pins, so
+  it accepts the old or the new word there, as :doc:`interface` allows.
+
+Each of the saturation run's own checks was seen to fail on a bad input: clk_adc3 left at its rate (the status
+reads fail), ordinary taps on slices 0 and 1, and a step shift of 3 on slice 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, earlier runs
+     - branches, earlier runs
+     - lines, nine runs
+     - branches, nine runs
+     - lines, with exclusions
+     - branches, with exclusions
+   * - top
+     - 97.76% (1352 of 1383)
+     - 97.66% (710 of 727)
+     - 99.13% (1371 of 1383)
+     - 99.04% (720 of 727)
+     - 100% (1352 of 1352)
+     - 100% (710 of 710)
+   * - slice
+     - 98.63% (718 of 728)
+     - 98.19% (433 of 441)
+     - 99.45% (724 of 728)
+     - 99.55% (439 of 441)
+     - 100% (722 of 722)
+     - 100% (438 of 438)
+
+What no input reaches is excluded in a block at the end of each level's sign-off configuration, with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - line
+     - why no input reaches it
+   * - ``cordic``
+     - amplitude clamp at zero
+     - x is loaded at zero or above, since a vector with x below zero is turned by half a turn first, and every
+       iteration adds the shifted magnitude of y to it. It stays below 2^19, so it never wraps
+   * - ``slice_registers``
+     - read of an unmapped offset
+     - the top's decoder passes only the mapped slice offsets to the slice
+   * - ``register_bank``
+     - access outside the four windows
+     - the AHB slave answers every other address with ERROR and never passes it to the bridge
+   * - ``register_bank``
+     - settings clocked with neither a write nor a reset
+     - the settings clock gate opens only for these two, or when scan_en forces it open in scan shift, where the
+       netlist's scan flops shift their chain and the RTL has nothing to check
+   * - ``register_bank``, ``engine_sequencer``
+     - state defaults
+     - no transition leads to a state code outside the coded states
+   * - ``engine_arithmetic``
+     - table value clamped at -32768
+     - it needs a product below -2^38, and a signed 24 x 16 product is at least -2^38 + 2^23. The positive
+       clamp on the same line is reached by ``test=saturation``
+
+An exclusion leaves out every point of each line that carries its text. So the covered arm on the same line drops
+out of the count too, and the ``default`` text in ``register_bank`` and ``engine_sequencer`` also takes the
+modules' other case defaults, one and five, which the bench reaches. At the top the exclusions leave out 17 branch
+points, of which 7 were not reached.
+
+Three lines that the saturation run reaches compute a value that nothing uses at that time. The engine's slope
+clamps saturate only while the datapath words hold fit terms or, after a reset in a rewrite, stale table values,
+and the table value's positive clamp is reached through a fit product of -2^23 and -32768. We reach them with
+inputs rather than exclude them, since an input does reach them.
+
 Where the bench stands
 ----------------------
 
@@ -115,5 +209,4 @@ Not written yet:
 
 - the scan shift simulation on the final, routed netlists (``make scan-shift`` runs it on the placed ones, where all
   twenty chains pass, ``runs/scan_shift.rst``),
-- flat timing across the hierarchy, the top's clock script and the loop-port window check of the specification,
-- coverage, which joins CI at RTL freeze.
+- flat timing across the hierarchy, the top's clock script and the loop-port window check of the specification.
