@@ -152,7 +152,7 @@ ci:
 	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS)
 
 $(CI_FUNCTION): ci-function-%:
-	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
+	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
 	  2>&1 | tee $(CI_OUT)/function_$*.log
 
 ci-slice-flow:
