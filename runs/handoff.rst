@@ -24,6 +24,9 @@ single model. Timing on it, one corner a session in func mode: setup WNS +0.434 
 hold WNS +0.029 ns at the fast corner. The power netlist holds the 53,485 fill cells that the other leaves out, and
 both hold the 117 antenna diodes.
 
+The slice's next routed database, with its port buffers, went through the same way: 37,892 nets extracted, 79
+unannotated drivers, all of them dummy loads, and 59 s for the three corners.
+
 The clock-to-output of ``result_valid`` (rising, 1 fF load) shows why each view is written alone and without a
 driver on the clock ports:
 
