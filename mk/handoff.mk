@@ -15,19 +15,27 @@ endef
 
 view_files = $(addprefix $(1)/$(2),.v .pg.v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-# The top's flow reads the slice's views from $(SLICE_VIEWS). While the Makefile still writes them there from
-# the placed slice, the routed slice's views go to a folder of their own.
+# The top's flow reads the slice's views from $(SLICE_VIEWS), written from the routed slice. CI places the top
+# against the placed slice's views (SLICE_VIEW_STAGE=place), with placement estimates and ideal clocks, so that
+# it need not route the slice. While the Makefile still has a views rule of its own, the routed slice's views for
+# the hand-off go to a folder of their own.
+SLICE_VIEW_STAGE ?= final
 ifdef inputs.phase_slice/views
 ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
-else
-ROUTED_SLICE_VIEWS := $(SLICE_VIEWS)
-endif
-
 inputs.phase_slice/routed_views := $(SLICE)/final.odb $(VIEWS_FLOW) $(SLICE_SDC)
 $(SLICE)/routed_views.stamp: $(inputs.phase_slice/routed_views)
 
 $(ROUTED_SLICE_VIEWS)/phase_slice.lef: $(SLICE)/routed_views.stamp
 	$(call write_views,$(SLICE_ENV),$(SLICE)/final.odb,$(@D))
+else
+ROUTED_SLICE_VIEWS := $(SLICE_VIEWS)
+SLICE_VIEW_SETTINGS := $(if $(filter place,$(SLICE_VIEW_STAGE)),PARASITICS=placement CLOCKS=ideal)
+inputs.phase_slice/views := $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEWS_FLOW) $(SLICE_SDC)
+$(SLICE)/views.stamp: $(inputs.phase_slice/views)
+
+$(SLICE_VIEWS)/phase_slice.lef: $(SLICE)/views.stamp
+	$(call write_views,$(SLICE_ENV) $(SLICE_VIEW_SETTINGS),$(SLICE)/$(SLICE_VIEW_STAGE).odb,$(@D))
+endif
 
 $(call view_files,$(ROUTED_SLICE_VIEWS),phase_slice): $(ROUTED_SLICE_VIEWS)/phase_slice.lef
 
@@ -70,10 +78,15 @@ $(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP_VIEWS)/phase_detector.l
   constraints/phase_detector.shift.sdc
 	$(call handoff_level,phase_detector,$(TOP_VIEWS))
 
+# The hand-off takes the routed slice's views only.
+.PHONY: handoff-stage
+handoff-stage:
+	@[ "$(SLICE_VIEW_STAGE)" = final ] || { echo "handoff: the slice's views must come from its final database"; exit 1; }
+
 # The hold table goes as it stands, a miss included, so its own check decides the verdict. It must hold
 # rows of both levels.
 .PHONY: handoff
-handoff: $(HANDOFF)/phase_slice.sha256 $(HANDOFF)/phase_detector.sha256
+handoff: handoff-stage $(HANDOFF)/phase_slice.sha256 $(HANDOFF)/phase_detector.sha256
 	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-table || echo "handoff: the hold table shows a miss"
 	cp $(CHECKS)/hold_table.csv $(CHECKS)/hold_table.txt $(HANDOFF)/
 	grep -q '^phase_slice,' $(HANDOFF)/hold_table.csv

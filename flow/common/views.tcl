@@ -49,7 +49,8 @@ proc set_driving_cell {args} {
   }
 }
 
-set ::clock_tree_built 1
+# Clocks are propagated through the built tree. CLOCKS=ideal keeps them ideal for a placed database.
+set ::clock_tree_built [expr {[env_or_empty CLOCKS] ne "ideal"}]
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
