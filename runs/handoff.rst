@@ -46,6 +46,11 @@ driver on the clock ports:
 
 With both corners loaded, ``write_timing_model`` also stops without ``-scene`` (STA-0103).
 
+Two other ways of writing the fast view were tried on the next routed database, where the view as handed over
+gives 0.830 ns. ``set_drive 0`` on the clock ports after the SDC gave 0.955 ns, because a driving cell takes
+precedence over a drive resistance and stays in place. Without ``::clock_tree_built`` the SDC leaves the clocks
+ideal, and the view gave 0.208 ns, the tree's insertion missing.
+
 The slow view gives ``result_valid`` 1.545 ns (falling, 1 fF) where ``report_checks`` gives 1.627 ns for the same
 path in the same session, derates at 1.0. The view's table matches the path once the output net's own 18 fF of
 wire and pin are added to the index, so the model leaves the port net's load out of its arcs and reads about
