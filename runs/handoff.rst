@@ -47,8 +47,8 @@ driver on the clock ports:
 With both corners loaded, ``write_timing_model`` also stops without ``-scene`` (STA-0103).
 
 Two other ways of writing the fast view were tried on the next routed database, where the view as handed over
-gives 0.830 ns. ``set_drive 0`` on the clock ports after the SDC gave 0.955 ns, because a driving cell takes
-precedence over a drive resistance and stays in place. Without ``::clock_tree_built`` the SDC leaves the clocks
+gives 0.830 ns. ``set_drive 0`` on the clock ports after the SDC gave 0.955 ns, so the SDC's driving cell stays
+in the view. Without ``::clock_tree_built`` the SDC leaves the clocks
 ideal, and the view gave 0.208 ns, the tree's insertion missing.
 
 The slow view gives ``result_valid`` 1.545 ns (falling, 1 fF) where ``report_checks`` gives 1.627 ns for the same
