@@ -37,6 +37,11 @@ With the entries both pass::
    PASS  crossings    6 of 6 items passed, 11 s     (top, figure crossings=10)
    note: mode shift only shifts scan chains, and was not searched
 
+Once the flow had written the routed slice (``build/phase_slice/final.odb`` of 01:25), the committed slice
+configuration ran on a copy of it with the same result::
+
+   PASS  crossings    9 of 9 items passed, 15 s     (slice final.odb, figure crossings=239)
+
 Slice entries
 -------------
 
@@ -141,4 +146,4 @@ Not checked
 - The check reads structure only. Gray coding, pulse widths and the stability of the FIFO words are covered by the
   testbench's reset and FIFO runs, not here.
 - The two ``other`` entries at the top rest on the slice's own run.
-- The run was made on the databases before routing. It is to be repeated on ``final.odb`` of both levels.
+- The top was checked on its placed database only. It is to be repeated on the top's ``final.odb``.

@@ -71,15 +71,27 @@ power and IR checks on it, from an uncommitted copy of the configuration whose `
    :header-rows: 1
 
    * - figure (slice, typical corner, workload)
-     - value
+     - trial route
+     - flow's final.odb
    * - power
      - 32.07 mW
+     - 32.17 mW
    * - clock, sequential, combinational, macro
      - 8.42, 13.98, 9.09, 0.57 mW
+     - 8.22, 14.01, 9.37, 0.57 mW
    * - drop, VDD
      - 0.445 mV (0.037%)
+     - 0.441 mV (0.037%)
    * - drop, VSS
      - 0.511 mV (0.043%)
+     - 0.530 mV (0.044%)
+
+The flow then wrote the routed slice (``build/phase_slice/final.odb`` of 01:25), and the committed configuration
+ran on a copy of it::
+
+   pass total: 32.17 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+   pass drop/VSS: 0.044167 % (at most 1.5), 0.53 mV at clkbuf_leaf_68_clk_dsp_regs (862.997, 612.057)
+   pass drop/VDD: 0.03675 % (at most 1.5), 0.441 mV at clkbuf_3_6_0_clk_dsp_regs (693.84, 1212.87)
 
 The slice's drop is small because its straps are fed every 37.8 um along their length and join the Metal1 rails
 at every crossing. With one VDD point moved 7 um off its strap, the check stops::
@@ -89,4 +101,4 @@ at every crossing. With one VDD point moved 7 um off its strap, the check stops:
 Not checked
 -----------
 
-- The slice figures come from a trial route, not from the flow's ``final.odb``. The check is to be repeated there.
+- The top's drop is not measured yet, since no routed top exists.
