@@ -75,16 +75,8 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(SLICE_ENV) IN=$(SLICE)/pdn.odb $(OPENROAD) flow/phase_slice/place.tcl > $(SLICE)/place.log
 
-# Abstract and timing views from the placed slice, one corner a session
+# The slice's abstract and timing views for the top are written by mk/handoff.mk into this folder.
 SLICE_VIEWS := $(SLICE)/views
-inputs.phase_slice/views := $(SLICE)/place.odb flow/phase_slice/abstract.tcl $(COMMON_FLOW) $(SLICE_SDC)
-$(SLICE)/views.stamp: $(inputs.phase_slice/views)
-
-$(SLICE_VIEWS)/phase_slice.lef: $(SLICE)/views.stamp
-	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=slow $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/slow.log
-	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=fast $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/fast.log
-	$(SLICE_ENV) TIMING_VIEWS=1 OUT=$(SLICE_VIEWS) IN=$(SLICE)/place.odb CORNERS=typ $(OPENROAD) flow/phase_slice/abstract.tcl > $(SLICE_VIEWS)/typ.log
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views
 slice-views: $(SLICE_VIEWS)/phase_slice.lef
@@ -149,7 +141,7 @@ CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date 
 
 .PHONY: ci ci-slice-flow ci-top-flow $(CI_STEPS)
 ci:
-	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS)
+	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS) SLICE_VIEW_STAGE=place
 
 $(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \

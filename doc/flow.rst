@@ -25,8 +25,32 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
    * - global placement, scan stitch, repair, legalization
      - ``flow/<level>/place.tcl``
      - ``place.odb``, ``place.timing.rpt``
+   * - clock tree and skew trim (slice)
+     - ``flow/phase_slice/clock.tcl``
+     - ``cts.odb``
+   * - clock tree, hold repair, loop-port padding (top)
+     - ``flow/phase_detector/clock.tcl``, ``hold.tcl``, ``loop_padding.tcl``
+     - ``cts.odb``, ``hold.odb``
+   * - hold repair, functional then shift mode (slice)
+     - ``flow/phase_slice/hold.tcl``, ``hold_shift.tcl``
+     - ``hold_func.odb``, ``hold.odb``
+   * - global route, repair, antenna diodes
+     - ``flow/common/groute.tcl`` with ``flow/<level>/route.tcl``
+     - ``groute.odb``, ``route.guide``
+   * - fill, detailed route, antenna rounds
+     - ``flow/common/droute.tcl``
+     - ``route.odb``, ``route.def``
+   * - extraction at the slow, typical and fast scalings, timing report
+     - ``flow/common/extract.tcl``
+     - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
+   * - ECO on the routed layout: pin slew and load, last hold misses
+     - ``flow/common/eco.tcl``
+     - ``final.odb``, ``final.def``
+   * - GDS
+     - ``scripts/stream_gds.py`` (KLayout)
+     - ``final.gds``
    * - slice views for the top (LEF, Liberty per corner)
-     - ``flow/phase_slice/abstract.tcl``
+     - ``flow/common/views.tcl``
      - ``views/``
 
 .. list-table::
@@ -40,6 +64,10 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
      - abstract LEF and slow, typical and fast Liberty of the placed slice, one corner a session
    * - ``top-synth``, ``top-floorplan``, ``top-pdn``, ``top-place``
      - the top up to that stage, with the slice as a hardened block
+   * - ``slice-cts``, ``slice-hold``, ``slice-route``, ``slice-gds``
+     - the slice's later stages
+   * - ``top-cts``, ``top-hold``, ``top-route``, ``top-gds``
+     - the top's later stages
    * - ``drc-trial``
      - the turned-SRAM DRC trial
 
@@ -129,6 +157,32 @@ them directly from the TopMetal1 straps that cross it (three of each net across 
 The top keeps Metal1 rails, sparse TopMetal1 straps (75.6 um pitch) and TopMetal2 straps at 37.8 um, which are its
 supply pins. A macro grid joins the slices' TopMetal1 pins from the TopMetal2 straps, and the upright capture SRAMs
 get Metal5 stripes at a 9 um pitch across their Metal4 pins, joined to TopMetal1.
+
+Routing
+-------
+
+Both levels route in two stages that share their scripts. Global routing keeps 65% of Metal2 and 50% of Metal3 in
+reserve, since those layers carry the pin access, and 15% above. On global-route parasitics the stage repairs slew
+and capacitance first, with a 20% capacitance margin, because placement estimates miss long nets such as the SRAM
+read data. It then repairs setup where the slow corner misses and hold where the fast corner misses, with the hold
+stage's cell list. Hold cells made here are named ``hold_route_N``. Antenna diodes go in after the repair.
+
+Filler cells are placed before detailed routing, so that the router sees them. Decap cells are not used, since they
+break Metal1 spacing on this kit. After the router, any antenna violation that is left gets diodes in up to three
+rounds, each with the fillers taken out and put back and an incremental route. The stage writes ``route.odb`` and
+``route.def``. Extraction runs in a session of its own, because it drops the router's patches from the database
+in memory. It scales the platform's one nominal model by 1.12 for the slow corner and 0.88 for the fast corner,
+as sign-off does.
+
+The last misses are mended by an ECO on the routed layout (``flow/common/eco.tcl``), which writes ``final.odb``.
+Placement estimates and global-route parasitics both miss a few long nets at the SRAM pins, whose Liberty limits
+are tight (0.6 ns of slew, 64 fF of load). The ECO puts a buffer beside each pin that the extracted wires show over
+its limit, repairs hold with a margin of 20 ps on the extracted wires (cells named ``hold_eco_N``), destroys the
+wires of every net on a new, resized or moved cell, and routes those nets again. The ECO then extracts the final
+layout for the views and the stage report.
+
+The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. Every signal port meets a buffer of
+its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.
 
 Scan
 ----

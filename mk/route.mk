@@ -9,7 +9,7 @@ $(SLICE)/droute.stamp: $(inputs.phase_slice/droute)
 $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 	$(SLICE_ENV) IN=$(SLICE)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(SLICE)/groute.log
 
-$(SLICE)/final.odb $(SLICE)/final.def: $(SLICE)/droute.stamp
+$(SLICE)/route.odb $(SLICE)/route.def &: $(SLICE)/droute.stamp
 	$(SLICE_ENV) IN=$(SLICE)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(SLICE)/droute.log
 
 inputs.phase_detector/groute := $(TOP)/hold.odb $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
@@ -20,8 +20,50 @@ $(TOP)/droute.stamp: $(inputs.phase_detector/droute)
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
 
-$(TOP)/final.odb $(TOP)/final.def: $(TOP)/droute.stamp
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/droute.stamp
 	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(TOP)/droute.log
+
+# EXTRACTION AND ECO
+# Each level's routed database is extracted as sign-off extracts it, and its last slew, capacitance and hold misses
+# are mended by an ECO on the routed layout, which writes final.odb. The final layout is extracted again for the
+# views and the stage's timing report.
+define extract_stage
+	$(1) IN=$(2).odb SPEF_PREFIX=$(2) STAGE=$(3) $(OPENROAD) flow/common/extract.tcl > $(2)_extract.log
+endef
+
+inputs.phase_slice/route_extract := $(SLICE)/route.odb flow/common/extract.tcl $(COMMON_FLOW) $(SLICE_SDC)
+inputs.phase_slice/eco := $(SLICE)/route.odb $(SLICE)/route_slow.spef flow/common/eco.tcl flow/phase_slice/setup.tcl \
+  flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
+inputs.phase_slice/final_extract := $(SLICE)/final.odb flow/common/extract.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/route_extract.stamp: $(inputs.phase_slice/route_extract)
+$(SLICE)/eco.stamp: $(inputs.phase_slice/eco)
+$(SLICE)/final_extract.stamp: $(inputs.phase_slice/final_extract)
+
+$(SLICE)/route_slow.spef: $(SLICE)/route_extract.stamp
+	$(call extract_stage,$(SLICE_ENV),$(SLICE)/route,route)
+
+$(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/eco.stamp
+	$(SLICE_ENV) IN=$(SLICE)/route.odb SPEF_PREFIX=$(SLICE)/route $(OPENROAD) flow/common/eco.tcl > $(SLICE)/eco.log
+
+$(SLICE)/final.spef: $(SLICE)/final_extract.stamp
+	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
+
+inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/common/eco.tcl \
+  flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+$(TOP)/route_extract.stamp: $(inputs.phase_detector/route_extract)
+$(TOP)/eco.stamp: $(inputs.phase_detector/eco)
+$(TOP)/final_extract.stamp: $(inputs.phase_detector/final_extract)
+
+$(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
+	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco.stamp
+	$(TOP_ENV) IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/common/eco.tcl > $(TOP)/eco.log
+
+$(TOP)/final.spef: $(TOP)/final_extract.stamp
+	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)
 
 # GDS
 # KLayout merges the kit's cell and SRAM layouts, and at the top the routed slice, into the routed DEF.
@@ -37,10 +79,10 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice
 
 .PHONY: slice-groute slice-route slice-gds top-groute top-route top-gds
 slice-groute: $(SLICE)/groute.odb
-slice-route: $(SLICE)/final.odb
+slice-route: $(SLICE)/final.spef
 slice-gds: $(SLICE)/final.gds
 top-groute: $(TOP)/groute.odb
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/final.spef
 top-gds: $(TOP)/final.gds
 
 # ROUTED PICTURES

@@ -38,14 +38,7 @@ check_antennas -report_file $out/droute_antennas.rpt
 # SUPPLY PINS
 global_connect
 
-# REPORT
-# Written before extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
-
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/final.spef
-read_spef $out/final.spef
-stage_report droute
+# DATABASE
+# Extraction and the timing report come in a session of their own, since extraction drops the router's patches.
+write_db $out/route.odb
+write_def $out/route.def
