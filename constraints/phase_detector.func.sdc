@@ -93,9 +93,11 @@ foreach bit $top_dsp_scan_bits {
   lappend dsp_scan_in "scan_in\[$bit\]"
   lappend dsp_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$loop_outside -max 3.75 [get_ports $dsp_scan_in]
+# In functional mode the tester holds the scan pins, so a budget of 2.0 ns outside leaves the 3 mm from the west
+# edge to slices 2 and 3 inside the cycle.
+set_input_delay {*}$loop_outside -max 2.0 [get_ports $dsp_scan_in]
 set_input_delay {*}$loop_outside -min 0.3 [get_ports $dsp_scan_in]
-set_output_delay {*}$loop_outside -max 3.75 [get_ports $dsp_scan_out]
+set_output_delay {*}$loop_outside -max 2.0 [get_ports $dsp_scan_out]
 set_output_delay {*}$loop_outside -min 0.0 [get_ports $dsp_scan_out]
 set_input_delay {*}$fab_outside -max 7.5 [get_ports {scan_in[19]}]
 set_input_delay {*}$fab_outside -min 0.5 [get_ports {scan_in[19]}]

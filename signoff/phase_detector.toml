@@ -40,16 +40,17 @@ stage = "layout"
 reason = "flops become scan flops after synthesis and chains are stitched after placement"
 
 # SCAN PORT BUDGETS
-# In functional mode each chain's ports are timed on the chain's own clock.
+# In functional mode each chain's ports are timed on the chain's own clock. The tester holds them then, so the
+# clk_dsp chains take 2.0 ns outside and leave the route from the west edge to the far slices inside the cycle.
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[16]", "scan_in[17]", "scan_in[18]"]
 modes = ["func"]
-input_ns = [0.3, 3.75]
+input_ns = [0.3, 2.0]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
 modes = ["func"]
-output_ns = [0.0, 3.75]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]"]
