@@ -16,12 +16,12 @@ package bench_pkg;
     logic [31:0] value_q[$];
     bit free_q[$];           // any value may be read
 
-    function new(logic [31:0] value = 0);
+    function new(logic [31:0] value = 0, bit free = 0);
       edge_q.push_back(-64'sd1000000000);
       early_q.push_back(0);
       late_q.push_back(0);
       value_q.push_back(value);
-      free_q.push_back(0);
+      free_q.push_back(free);
     endfunction
 
     function void push(longint due, logic [31:0] value, bit free, int early, int late);
@@ -44,10 +44,15 @@ package bench_pkg;
       push(due, value, 0, early, late);
     endfunction
 
-    // An unknown value is marked here, since a 2-state simulator reads 'x as a random value
-    function void forget(longint due);
+    // Unknown values are marked here and never written as 'x. Verilator is 2-state, and with
+    // --x-assign unique (gate-level runs) every 'x becomes a random value that no read matches.
+    function void forget(longint due, int early = 0, int late = 0);
       if (free_q[$]) return;
-      push(due, 0, 1, 0, 0);
+      push(due, 0, 1, early, late);
+    endfunction
+
+    function bit known();
+      return !free_q[$];
     endfunction
 
     function logic [31:0] now();
@@ -61,7 +66,7 @@ package bench_pkg;
         first = edge_q[i] - early_q[i];
         last = (i + 1 < value_q.size()) ? edge_q[i + 1] + late_q[i + 1] : 64'sh3FFF_FFFF_FFFF_FFFF;
         if (first <= high && last >= low) begin
-          if (free_q[i] || $isunknown(value_q[i])) return 1;
+          if (free_q[i]) return 1;
           if (value_q[i] == value) return 1;
         end
       end
@@ -323,6 +328,7 @@ package bench_pkg;
     int address;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    bit old_free;            // the old value was unknown
   } uncertain_t;
 
   class scoreboard;
@@ -413,13 +419,14 @@ package bench_pkg;
         for (int j = 0; j < 4; j++) h_coefficient[n][j] = new(0);
         for (int k = 0; k < 20; k++) h_tap[n][k] = new(0);
         for (int k = 0; k < 256; k++) begin
-          h_table[n][k] = new('x);
-          h_capture[n][k] = new('x);
-          table_shadow[n][k] = 'x;
+          h_table[n][k] = new(0, 1);
+          h_capture[n][k] = new(0, 1);
+          table_shadow[n][k] = 0;
         end
+        // rst_dsp_n is low from time 0, so power-up is a fall at edge 0 like any other
         slice_state[n] = HELD;
         held_edge[n] = 0;
-        held_window[n] = 0;
+        held_window[n] = 1;
         last_phase[n] = 0;
         last_amplitude[n] = 0;
       end
@@ -684,6 +691,8 @@ package bench_pkg;
         end
       end
       for (int n = 0; n < 4; n++) begin
+        // From power-up the loop port is defined at the third edge, when the clear of rst_dsp_n reaches it.
+        if (e < 3) continue;
         if ($isunknown(loop_valid[n])) fail($sformatf("loop_valid[%0d] unknown", n));
         if (loop_valid[n] === 1'b1) begin
           if (previous_valid[n]) fail($sformatf("loop_valid[%0d] high for two cycles", n));
@@ -723,9 +732,10 @@ package bench_pkg;
           h_tap[n][k].set(e, 0, 1, 1);
           tap_value[n][k] = 0;
         end
+        // capture entries are unknown until written again, tables until the neutral write
         for (int k = 0; k < 256; k++) begin
-          h_table[n][k].set(e, 'x, 1, 1);
-          h_capture[n][k].set(e, 'x, 1, 1);
+          h_table[n][k].forget(e, 1, 1);
+          h_capture[n][k].forget(e, 1, 1);
         end
         nco_register[n] = 0;
         transfer_q[n].delete();
@@ -854,7 +864,7 @@ package bench_pkg;
       foreach (uncertain_q[i]) begin
         if (uncertain_q[i].address == q.address) begin
           checks++;
-          if (data !== uncertain_q[i].old_value && data !== uncertain_q[i].new_value)
+          if (!uncertain_q[i].old_free && data !== uncertain_q[i].old_value && data !== uncertain_q[i].new_value)
             fail($sformatf("%s after an interrupted write: 0x%0h is neither 0x%0h nor 0x%0h", what, data,
                            uncertain_q[i].old_value, uncertain_q[i].new_value));
           set_value(q.address, x.response_dsp, data);
@@ -894,16 +904,26 @@ package bench_pkg;
       if (!good) fail($sformatf("%s (%s slice %0d index %0d) returned 0x%08h", what, d.kind.name(), n, d.index, data));
     endfunction
 
-    function void set_value(int address, longint e, logic [31:0] v);
+    function value_history writable_history(int address);
       decoded_t d = decode(address, TAPS);
       case (d.kind)
-        R_ENGINE_CONTROL: h_engine_control.set(e, v, 0, 0);
-        R_REFERENCE_AMPLITUDE: h_reference_amplitude[d.slice].set(e, v, 0, 0);
-        R_NCO_STEP: h_nco_step[d.slice].set(e, v, 0, 0);
-        R_TAP: h_tap[d.slice][d.index].set(e, v, 0, 0);
-        R_TABLE: h_table[d.slice][d.index].set(e, v, 0, 0);
-        default: ;
+        R_ENGINE_CONTROL: return h_engine_control;
+        R_REFERENCE_AMPLITUDE: return h_reference_amplitude[d.slice];
+        R_NCO_STEP: return h_nco_step[d.slice];
+        R_TAP: return h_tap[d.slice][d.index];
+        R_TABLE: return h_table[d.slice][d.index];
+        default: return null;
       endcase
+    endfunction
+
+    function void set_value(int address, longint e, logic [31:0] v);
+      value_history h = writable_history(address);
+      if (h != null) h.set(e, v, 0, 0);
+    endfunction
+
+    function void forget_value(int address, longint e);
+      value_history h = writable_history(address);
+      if (h != null) h.forget(e);
     endfunction
 
     function void apply_write(ahb_request_t q, ahb_response_t x);
@@ -944,15 +964,13 @@ package bench_pkg;
     endfunction
 
     function logic [31:0] current_value(int address);
-      decoded_t d = decode(address, TAPS);
-      case (d.kind)
-        R_ENGINE_CONTROL: return h_engine_control.now();
-        R_REFERENCE_AMPLITUDE: return h_reference_amplitude[d.slice].now();
-        R_NCO_STEP: return h_nco_step[d.slice].now();
-        R_TAP: return h_tap[d.slice][d.index].now();
-        R_TABLE: return h_table[d.slice][d.index].now();
-        default: return 'x;
-      endcase
+      value_history h = writable_history(address);
+      return (h != null) ? h.now() : 0;
+    endfunction
+
+    function bit current_known(int address);
+      value_history h = writable_history(address);
+      return h != null && h.known();
     endfunction
 
     function void ahb_complete(ahb_request_t q, ahb_response_t x);
@@ -989,9 +1007,10 @@ package bench_pkg;
         // served across a clk_dsp reset, so the register holds either its reset value or the new one
         u.address = q.address;
         u.old_value = 0;
+        u.old_free = 0;
         apply_write(q, x);
         u.new_value = current_value(q.address);
-        set_value(q.address, x.response_dsp, 'x);
+        forget_value(q.address, x.response_dsp);
         uncertain_q.push_back(u);
       end
       else if (!x.error) begin
@@ -1001,6 +1020,7 @@ package bench_pkg;
       else if (q.write && in_flight && !bad) begin
         u.address = q.address;
         u.old_value = current_value(q.address);
+        u.old_free = !current_known(q.address);
         apply_write(q, x);
         u.new_value = current_value(q.address);
         uncertain_q.push_back(u);

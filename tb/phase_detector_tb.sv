@@ -664,13 +664,13 @@ module phase_detector_tb;
     for (int n = 0; n < 4; n++) begin
       sb.slice_state[n] = UNTRACKED;
       source[n].mode = RANDOM;
-      sb.h_filled[n].set(sb.dsp_edge, 'x);
-      sb.h_frozen[n].set(sb.dsp_edge, 'x);
-      sb.h_pass_count[n].set(sb.dsp_edge, 'x);
-      for (int j = 1; j < 4; j++) sb.h_coefficient[n][j].set(sb.dsp_edge, 'x);
+      sb.h_filled[n].forget(sb.dsp_edge);
+      sb.h_frozen[n].forget(sb.dsp_edge);
+      sb.h_pass_count[n].forget(sb.dsp_edge);
+      for (int j = 1; j < 4; j++) sb.h_coefficient[n][j].forget(sb.dsp_edge);
       for (int k = 0; k < 256; k++) begin
-        sb.h_table[n][k].set(sb.dsp_edge, 'x);
-        sb.h_capture[n][k].set(sb.dsp_edge, 'x);
+        sb.h_table[n][k].forget(sb.dsp_edge);
+        sb.h_capture[n][k].forget(sb.dsp_edge);
       end
     end
     for (int n = 0; n < 4; n++) begin
