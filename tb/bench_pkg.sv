@@ -394,6 +394,7 @@ package bench_pkg;
     int interval_count = 0;
     longint interval_least = FAR;
     int capture_new_words = 0;
+    int transfer_total = 0;
     int capture_collision_reads = 0;
     int table_race_results = 0;
     int filter_high [4] = '{default: 0};
@@ -663,6 +664,7 @@ package bench_pkg;
 
     function void record_transfer(longint t, int n, int phase);
       transfer_t x;
+      transfer_total++;
       x.due = t;
       x.phase = phase;
       transfer_q[n].push_back(x);
@@ -678,7 +680,13 @@ package bench_pkg;
       if (e < 2) return;
 
       // setpoint port
-      if (loop_setpoint_valid && loop_setpoint_ready === 1'b1) record_transfer(e + 1, loop_setpoint_slice, loop_setpoint_phase);
+      // A transfer from the fall of rst_dsp_n until ready is driven again is cleared by the reset, and from
+      // power-up ready is undefined until the clear reaches it at the third edge.
+      if (loop_setpoint_valid && loop_setpoint_ready === 1'b1) begin
+        if (e >= r.fall_dsp + 1 && e <= r.rise_dsp + 2)
+          $display("setpoint transfer at clk_dsp edge %0d falls in the clk_dsp reset and is not counted", e + 1);
+        else record_transfer(e + 1, loop_setpoint_slice, loop_setpoint_phase);
+      end
       if (e >= r.fall_dsp + 1 && e <= r.fall_dsp + 2 && r.fall_dsp > 0) check_equal("loop_setpoint_ready two edges after rst_dsp_n falls", loop_setpoint_ready, ready_before_fall);
       else if (e >= r.fall_dsp + 3 && e <= r.rise_dsp + 2) check_equal("loop_setpoint_ready in reset", loop_setpoint_ready, 0);
       else if (e >= r.rise_dsp + 3) check_equal("loop_setpoint_ready out of reset", loop_setpoint_ready, 1);

@@ -111,7 +111,6 @@ module phase_detector_tb;
   logic s_hreadyout;
   logic s_hresp;
   logic [31:0] s_hrdata;
-  logic s_setpoint_ready;
   // REPORTING
 
 
@@ -237,7 +236,6 @@ module phase_detector_tb;
         s_hresp = ahb_hresp;
         s_hrdata = ahb_hrdata;
       end
-      s_setpoint_ready = loop_setpoint_ready;
       sb.dsp_monitor(loop_valid, loop_phase, loop_amplitude, loop_setpoint_ready, loop_setpoint_valid, loop_setpoint_slice,
                      loop_setpoint_phase);
     end
@@ -451,19 +449,23 @@ module phase_detector_tb;
     end
   endtask
 
+  // A setpoint stays offered until the scoreboard counts its transfer, so that one taken while rst_dsp_n
+  // clears it is offered again.
   task automatic offer_setpoints(int slices [$], int phases [$]);
     int waited;
+    int counted;
     @(posedge clk_dsp);
     #(dsp_drive_ns);
     for (int i = 0; i < slices.size(); i++) begin
       loop_setpoint_valid = 1;
       loop_setpoint_slice = slices[i];
       loop_setpoint_phase = phases[i];
+      counted = sb.transfer_total;
       waited = 0;
       do begin
         @(posedge clk_dsp);
         waited++;
-      end while (s_setpoint_ready !== 1'b1 && waited < 4000);
+      end while (sb.transfer_total == counted && waited < 4000);
       if (waited >= 4000) sb.fail("setpoint never accepted");
       #(dsp_drive_ns);
     end
