@@ -101,4 +101,12 @@ at every crossing. With one VDD point moved 7 um off its strap, the check stops:
 Not checked
 -----------
 
-- The top's drop is not measured yet, since no routed top exists.
+- The top's drop is not measured yet, since no routed top exists. A scratch route of the top after its clock
+  tree (global route with congestion allowed, four detailed-route iterations) was still routing after two hours at
+  four threads and was stopped, so the top's feeds are checked only for lying on their straps.
+
+A hand estimate of the top's drop along its TopMetal2 straps, before any measurement: a strap 2.2 um wide at
+0.0145 ohm a square has 23.8 ohm over its 3,609 um. The four slices draw 4 x 32.17 mW, 107 mA a rail at 1.2 V,
+spread over the 38 straps that cross them, about 2.8 mA a strap. Fed at both ends, a uniformly loaded strap drops
+I R / 8 at its centre, about 8.5 mV or 0.7% of the supply. The top's own cells and SRAMs load the northern straps
+further, so the slices alone take about half of the top's 1.5% share, and the measured figure may come close to it.
