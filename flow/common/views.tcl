@@ -26,7 +26,9 @@ if {$corner eq "slow"} {
   }
   write_verilog -remove_cells $physical_only $out/$level.v
   write_verilog -include_pwr_gnd $out/$level.pg.v
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  # Obstructions follow the level's own shapes, grown by 1 um, rather than covering whole layers, so that the
+  # level above can route over the slices wherever the slice leaves Metal5 and TopMetal1 free.
+  write_abstract_lef -bloat_factor 1 $out/$level.lef
 }
 
 # CONSTRAINTS

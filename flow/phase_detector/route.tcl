@@ -1,3 +1,5 @@
-# Metal2 and Metal3 carry pin access, so global routing leaves them the most room.
+# The top routes over the slices on Metal5 and TopMetal1, where the slices leave them free. With 65% of Metal2 and
+# 50% of Metal3 held back, a trial global route overflowed by 17,832 over the centre slices; with the reserves
+# below it overflowed by 7,009 after three passes, so these go to the full run.
 set route_top_layer TopMetal1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
