@@ -75,6 +75,22 @@ Each check of the bench was seen to fail on a bad input: the expected latency mo
 bit changed, and AM-PM injected into the setpoint run (the coefficient bound catches it, the table bound alone does
 not after one pass with L = 16).
 
+Sign-off also runs the bench on the netlists, where every flop and SRAM word starts at a random value. So the
+bench expects a value only where the specification defines one, and takes everything else as unknown:
+
+- the design's own assertions are switched on at the first release of ``rst_dsp_n``,
+- the loop port is judged from the third clk_dsp edge, when the clear of ``rst_dsp_n`` reaches it, and
+  ``loop_setpoint_ready`` from the same edge,
+- a setpoint transfer at an edge from the fall of ``rst_dsp_n`` until ready is driven again after the release is
+  not counted, since the reset clears every setpoint. The bench keeps the setpoint offered until a transfer is
+  counted,
+- a capture-buffer entry reads as unknown until a result is written to it after the last ``rst_dsp_n``, and a
+  table entry until the neutral table is written. The bench does not check the word that an entry keeps across
+  ``rst_dsp_n``.
+
+Unknown values are marked as such in the scoreboard and never written as ``'x``. Verilator has two states, and
+with ``--x-assign unique`` as in the gate-level runs an ``'x`` becomes a random value that no read matches.
+
 Four-state simulation
 ---------------------
 
