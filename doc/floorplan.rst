@@ -185,7 +185,7 @@ Clocks
      - north, centre
      - north centre
      - about 4.0 ns, slow corner
-     - top trunk of about 2.8 ns to the slice pins and the top's own leaves, slice tree of about 1.2 ns
+     - top trunk of about 2.4 ns to the slice pins (run top_cts_2), slice tree of 1.5 to 1.9 ns from an ideal edge at its pin (planned 2.8 and 1.2 ns)
    * - ``clk_fab``
      - north, beside clk_dsp
      - north centre
@@ -214,8 +214,10 @@ clk_adcN is kept short because the ADC data may change 1.0 ns after the clk_adcN
 insertion beyond the input path's own delay has to be made up by hold cells at the capture registers.
 
 In shift mode scan_clk reaches every flop through the muxes. Its branch to each clk_adc mux is built to the clk_dsp
-trunk's delay, so every flop of the block sees scan_clk at about 4.0 ns, within the same skew limits as in func
-mode. The slice's shift constraints carry the latency offset that the top gives its two clock ports.
+trunk's delay plus the difference of the slice's two trees, so every flop of the block sees scan_clk at about
+4.0 ns, within the same skew limits as in func mode. The top builds that leg to reach each slice's clk_adc pin
+1.38 to 1.49 ns after its clk_dsp pin at the slow corner (run top_cts_2). The slice's shift constraints model the
+leg as source latency on clk_adc, measured on the built trees in a session with one corner.
 
 Skew
 ~~~~
