@@ -102,9 +102,10 @@ register bridge tolerates.
 The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
 route each clk_adcN with its own data so that this window holds at our pins.
 
-Planned insertion delay inside the block is about 4.0 ns for clk_dsp and clk_fab at the slow corner, and at most
-1.2 ns from a clk_adcN pin to its capture registers. In shift mode scan_clk reaches every flop at about 4.0 ns. These
-are not measured yet.
+Insertion delay inside the block is about 4.0 ns for clk_dsp and clk_fab at the slow corner (the top's own
+registers 3.82 to 4.42 ns, the slice registers 3.91 to 4.36 ns, clk_fab within 0.014 ns of clk_dsp), and 0.91 ns
+from a clk_adcN pin to its capture registers. In shift mode scan_clk reaches every flop at about 4.0 ns, 4.60 ns at
+most. These are the top's clock report on its placed tree (run top_cts_2), not measured on the routed block.
 
 Loop port
 ---------
@@ -233,4 +234,12 @@ Power
 The block's supply pins are TopMetal2 straps that run over the whole die, and the chip's grid connects to them. The
 block's limit on static IR drop is 3% of the supply per rail, measured from those pins. It is shared as 1.5% in the
 slice and 1.5% in the top, since the drops add. Drop in the chip's own grid up to the pins is outside that share.
-The block's drop and its power at the workload's activity are not measured yet.
+The top's supply pins are 48 TopMetal2 straps per net, 2.2 um wide at a 37.8 um pitch, from x = 9.6 to 3618.72 um
+(VDD centres at y = 39.69 + 37.8k um and one at 14.0 um, VSS at y = 20.79 + 37.8k um). The chip must feed every
+strap at both its west and east ends, and sign-off feeds them there and nowhere else. Inside the block the top's
+TopMetal2 straps join each slice's TopMetal1 straps (2.2 um wide at a 37.8 um pitch) at every crossing.
+
+The slice takes 32.17 mW at the workload's activity (typical corner) with a worst static drop of 0.044%, from
+sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The top's power and drop are not
+measured yet. A hand estimate of the slices' current alone along the straps gives about 0.7%, so the top's 1.5%
+share may be tight.
