@@ -26,3 +26,4 @@ handoff_views_1,phase_slice,views,0.434,0.00,0.029,,,
 top_cts_1,phase_detector,cts,-0.593,-1.45,-0.275,,,444381
 top_cts_2,phase_detector,cts,-0.499,-1.38,-0.379,,,450584
 top_hold_1,phase_detector,hold,-0.480,-1.45,0.050,,,464641
+slice_route_2,phase_slice,eco and sign-off PASS,0.326,0.00,0.038,0,0,531888

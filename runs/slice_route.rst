@@ -72,3 +72,75 @@ Fixes
      - 0.044
    * - sign-off verdict
      - FAIL (electrical, gatesim, rtl, record)
+
+Run slice_route_2 and the ECO
+-----------------------------
+
+With port buffers, the global-route repair of slew and load, and the packed CIC arrays, the slice was built again
+from synthesis. Global route again ended with no overflow (setup WNS -0.281 ns on global-route parasitics), and
+detailed routing with no violation. A whole sign-off run on that layout (before the ECO stage existed) still failed
+``slack`` by 1.5 ps of hold at one history SRAM data pin at the fast corner, and ``electrical`` at four table SRAM
+input pins (slew 0.668 ns against 0.595 ns at ``A_ADDR[1]``) and two read-data pins (69.4 fF against 64 fF).
+
+``repair_design`` in the ECO session sees only wire-load estimates on a routed database (EST-0027), so it left
+those pins as they were. The ECO stage therefore reads the misses from the extracted wires and puts a buffer beside
+each pin::
+
+   routed: setup WNS 0.163 ns (slow), hold WNS -0.054 ns (fast), 4 slew, 2 capacitance misses
+   eco: slew miss at u_corrector.u_table.u_macro/A_ADDR[1] gets eco_pin_1
+   eco: capacitance miss at u_corrector.u_table.u_macro/B_DOUT[29] gets eco_pin_5
+   hold_eco_: 23 cells
+   eco: 129 cells changed, 228 nets rerouted
+   final: ... setup WNS 0.151 ns TNS 0.00 ns (slow), hold WNS 0.014 ns (fast)
+
+The rerouted nets needed one round of antenna diodes. The gate-level bench runs were fixed in the bench
+(``runs/gatesim.rst``).
+
+Sign-off run on the final slice
+-------------------------------
+
+``signoff run signoff/phase_slice.toml -j 6 --record`` on the ECO'd slice took 12 minutes::
+
+   SIGNOFF PASS phase_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice_route_1
+     - slice_route_2 with ECO
+   * - verdict
+     - FAIL (4 checks)
+     - PASS
+   * - setup slack, worst mode and corner (ns)
+     - +0.366
+     - +0.326
+   * - hold slack, worst mode and corner (ns)
+     - +0.039
+     - +0.038
+   * - placed cells
+     - 37,494
+     - 37,778
+   * - cell area (um2)
+     - 528,660
+     - 531,888
+   * - register skew, clk_dsp (ns)
+     - 0.278
+     - 0.220
+   * - clock slew at registers, typical (ps)
+     - 59
+     - 52
+   * - power at the workload (mW)
+     - 32.18
+     - 32.18
+   * - static IR drop (%)
+     - 0.044
+     - 0.044
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+DRC ran without the kit's extra rules (``decks.extra_rules = false``, as at a release over 10,000 cells) and
+without density rules, and it treats the kit's SRAMs as black boxes, so the 1,024 off-grid pin markers inside the
+kit's SRAM layout (``runs/sram_trial_drc.rst``) are not judged by it. Sign-off's record figures are in
+``runs/signoff.csv``.

@@ -1,0 +1,16 @@
+name,figure,value
+phase_slice,bench_loop_latency_cycles,5
+phase_slice,bench_output_interval_cycles,85.33
+phase_slice,cell_area_um2,531888
+phase_slice,core_area_um2,1.22041e+06
+phase_slice,die_area_um2,1.24717e+06
+phase_slice,excepted_endpoints,90
+phase_slice,exceptions,11
+phase_slice,hold_slack_ns,0.03795
+phase_slice,max_delays_ns,7.5
+phase_slice,period_ns,7.5
+phase_slice,power_mw,32.1754
+phase_slice,setup_slack_ns,0.326486
+phase_slice,synth_cells,36695
+phase_slice,timed_endpoints,14371
+phase_slice,wire_length_um,1.49371e+06
