@@ -105,8 +105,10 @@ code that no reset left, which the RTL then fixed (``runs/fourstate.rst``).
 Mutants
 -------
 
-Sign-off's mutants check runs at both levels in CI. Three of the 30 drawn mutants survive at each level, and we
-found no pin-visible behaviour that the specification defines and that they change:
+Sign-off's mutants check runs at both levels in CI. In the slice's sign-off run on the final layout 27 of 30 drawn
+mutants and 17 of 20 control mutants were caught (90% and 85%). The counts move by one between runs, because the
+prover does not always decide a mutant within its time under load. We found no pin-visible behaviour that the
+specification defines and that the survivors change:
 
 - top level: the filter's accumulator not cleared, or still stepping, during a reset. Every block starts with a
   first product that ignores the accumulator's old value, so its content after a reset never reaches a result,
@@ -221,8 +223,9 @@ Where the bench stands
 The README's table gives the figures of the last run with its commit. Checks that failed, and what is not written
 yet, are listed there and in ``tb/pending`` and ``signoff/pending``.
 
-Not written yet:
+Not run yet:
 
 - the scan shift simulation on the final, routed netlists (``make scan-shift`` runs it on the placed ones, where all
   twenty chains pass, ``runs/scan_shift.rst``),
-- flat timing across the hierarchy, the top's clock script and the loop-port window check of the specification.
+- flat timing (``make flat-timing``) and the loop-port window check (``make loop-window``) on the routed top. Both
+  are written and were run on placed and hold-stage databases (``runs/flat_timing.rst``, ``runs/loop_window.rst``).
