@@ -3,3 +3,29 @@
 # below it overflowed by 7,009 after three passes, so these go to the full run.
 set route_top_layer TopMetal1
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# PASS LIMITS
+# The full global route still overflowed after 20 passes of about 1.5 minutes each, over the centre slices where
+# the engine and the register bank reach all four slices. At this level the routers are therefore bounded: global
+# routing stops after 10 passes and leaves its overflow to the detailed router, which stops after 20 passes, so
+# that a layout is written whatever its state. The stage scripts are shared with the slice, so the bounds are
+# added here, around the two commands.
+if {[info commands global_route_unbounded] eq ""} {
+  rename global_route global_route_unbounded
+  rename detailed_route detailed_route_unbounded
+}
+
+proc global_route {args} {
+  set index [lsearch -exact $args -congestion_iterations]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] 10
+  }
+  if {"-start_incremental" ni $args} {
+    lappend args -allow_congestion
+  }
+  global_route_unbounded {*}$args
+}
+
+proc detailed_route {args} {
+  detailed_route_unbounded {*}$args -droute_end_iter 20
+}
