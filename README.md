@@ -8,42 +8,53 @@ phase is subtracted for drift. The top level holds the AHB-Lite register port, a
 adaptation engine that refits each slice's AM-PM table by LMS, and the loop port to the laser-lock controller. The
 slice `phase_slice` is hardened once and placed four times in the top `phase_detector`. The block has 12 SRAMs.
 
-![Placed top level: the four slices in a row, the capture SRAMs and the logic band in the north strip](doc/images/phase_detector_place.png)
+![Routed slice: the history SRAM on the west edge, the table SRAM on the east edge, the pipeline between them](doc/images/phase_slice_route.png)
 
-The design is **not signed off**. It has been synthesized and placed at both levels, and the slice has a first
-clock tree. The top's tree, hold repair, routing, GDS and the whole sign-off run come next.
+The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
+layout, with every check of the command passed. The top `phase_detector`, and with it the block, is **not signed
+off**: its clock tree, loop-port padding and hold repair are built, and its routing and sign-off run are open (see
+Open items).
 
 ## Targets and results
 
-Figures come from a `make ci` run from a clean clone of commit 332fcba (854 s on 8 threads), except where the
-last column names another run (records in `runs/`). Placement figures are at the slow corner with 5% OCV and ideal
-clocks, before any clock tree.
+Each figure names the run that gave it. Slice figures come from the sign-off run on the final slice
+(`runs/slice_route.rst`), function figures from that run's bench, top figures from the top's stages in
+`runs/top_cts.rst` and `runs/top_hold.rst`, at the slow corner with 5% OCV on placement parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload` |
-| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload` |
-| bench runs on RTL | all pass | 8 of 8 runs pass | `signoff --only bench` |
-| mutants caught, slice | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | `signoff --only mutants` |
-| mutants caught, top | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `signoff --only mutants` |
-| setup at placement, slice | WNS at least -0.375 ns (5% of the period) | +0.075 ns | `make slice-place` |
-| setup at placement, top | WNS at least -0.375 ns | -0.129 ns (TNS -0.13 ns) | `make top-place` |
-| cells, slice | planned 36,000 synthesized | 37,307 synthesized, 28,776 without ABC buffers, 35,483 placed | `make slice-place` |
-| cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 23,814 synthesized, 20,384 without ABC buffers, 28,777 placed | `make top-place` |
+| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, slice sign-off run |
+| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, slice sign-off run |
+| bench runs on RTL | all pass | 9 of 9 runs at the top, 9 of 9 at the slice | slice sign-off run, `runs/gatesim.rst` |
+| bench on the slice's synthesized and final netlists, from random and all-ones starts | all pass | 18 of 18 items | slice sign-off run (gatesim) |
+| coverage, lines and branches | 90% | 100% and 100% at both levels, with reasoned exclusions | `runs/coverage.rst` |
+| mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
+| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
+| setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
+| sign-off, top, both modes | SIGNOFF PASS | not run on a routed top | |
+| setup and hold, top, after hold repair | no negative slack | func setup -0.209 ns (slow), hold +0.050 ns (fast) | `make top-hold` in `build/` |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149% (final layout); top 1.981% (hold stage, not routed) | `make hold-table` |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | clk_dsp 3.82 to 4.42 ns at the top's registers, 3.91 to 4.36 ns at the slices'; scan_clk at most 4.60 ns; clk_adc capture 0.91 ns | top_cts_2 |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns | top_cts_2 |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.59 ns among registers, 0.74 ns with the SRAM clock pins | slice_route_2, top_cts_2 |
+| loop-port window, both ends | no negative slack | 23 outputs short at the hold end by up to 0.072 ns, 7 at the setup end by up to 0.101 ns | `make loop-window` on the top's hold stage, `runs/top_hold.rst` |
+| static IR drop | 1.5% per level | slice 0.044%; top not measured | slice_route_2 |
+| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top not run | slice_route_2 |
+| cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
+| cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
-| four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass, 0 fail | `make fourstate` |
-| scan shift through every chain | every chain intact | 20 chains pass at the top, 4 at the slice (lengths 1,043, 1,043, 1,041, 272; 959, 959, 958, 107) | `make scan-shift`, runs/scan_shift.rst |
-| hold at placement (fast corner, before hold repair) | repaired later in its own stage | -0.235 ns slice, -0.177 ns top | `make slice-place`, `make top-place` |
-| setup and hold at sign-off, both modes | no negative slack | not run yet | |
-| hold-fixing cells | under 8% of cell area at each level | slice after its hold stage: 161 cells, 0.50% of cell area, fast-corner hold +0.050 ns in func mode; not yet from a routed database, and shift mode still fails at 17 endpoints | `make slice-hold`, run slice_hold_1 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | slice tree alone: clk_dsp 1.83 to 2.12 ns (planned about 1.2 ns), clk_adc capture registers at most 0.68 ns; the top's trunk is not built | `make slice-cts`, run slice_cts_3 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | not measured yet | |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice: 0.292 ns among registers, 0.495 ns with the SRAM clock pins; across the block not measured yet | `make slice-cts`, run slice_cts_3 |
-| static IR drop | 1.5% per level, 3% in all | not measured yet | |
-| DRC and LVS | clean | not run yet; the kit's SRAM GDS carries 1,024 off-grid Metal1 pin markers (`runs/sram_trial_drc.rst`) | `make drc-trial` |
+| scan shift through every chain | every chain intact | 20 chains pass on the placed netlists | `make scan-shift`, `runs/scan_shift.rst` |
+| four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass | `make fourstate` |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
 24 to 40 (`runs/filter_taps.rst`).
+
+## RTL freeze
+
+The RTL is frozen from the commit that declares it in this section. Every later RTL change needs a reason from a
+report, a review or a failing test, written in its commit. The last changes before the freeze were the packed CIC
+arrays (sign-off's rtl check could not pair the merged memory words by name) and the AHB slave's state encoding
+(the four-state simulation).
 
 ## Tools
 
@@ -54,53 +65,49 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
 
 ## Building
 
-    make slice-place        # synthesis, floorplan, power grid and placement of the slice
-    make slice-views        # the slice's abstract and timing views for the top
-    make top-place          # the top through placement
-    make slice-cts          # the slice's clock tree and its clock report in both modes
-    make slice-hold         # the slice's hold repair, its cells named hold_*
-    make fourstate          # four-state simulation of both synthesized netlists
-    make scan-shift         # shift patterns through all twenty scan chains of the placed netlists
-    make drc-trial          # one turned SRAM streamed and checked with the kit's DRC deck
+    make slice-route slice-gds   # the slice from synthesis to its final layout and GDS
+    make slice-views             # the slice's abstract, Liberty per corner, netlists and SPEF for the top
+    make top-hold                # the top through its clock tree, loop-port padding and hold repair
+    make top-route top-gds       # the top's routing, ECO and GDS
+    make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDCs of both levels, and the hold table
+    make signoff                 # every level from a clean checkout, sign-off at both levels and the own checks
+    make hold-table              # hold-fixing cells by level and cause
+    make flat-timing             # both levels' netlists and parasitics timed flat, every mode and corner
+    make loop-window             # both ends of the loop-port window
+    make scan-shift              # shift patterns through all twenty scan chains
+    make fourstate               # four-state simulation of both synthesized netlists
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs changes.
-`build/` is not part of the repository; `make` rebuilds it from the committed files.
+`build/` is not part of the repository; `make` rebuilds it from the committed files. The stages and their scripts
+are listed in the flow note.
 
 ## Test command
 
-CI runs the test command below, which holds the RTL, the bench and mutants to sign-off's function checks at both
-levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks on
-both levels, checks the floorplan and scan targets, and runs the four-state simulation of both netlists:
+CI runs the test command below, which holds the RTL, the bench, coverage and mutants to sign-off's function checks
+at both levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks
+on both levels, checks the floorplan and scan targets, and runs the four-state simulation of both netlists:
 
     make ci
 
 ## Open items
 
-No sign-off check has failed in the runs made so far, so `signoff/pending` holds no row yet. Not written or not
-run yet, and therefore open:
+These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- the top's clock tree, and the slice's tree at 1.94 ns of mean clk_dsp insertion against the planned 1.2 ns, so the
-  top's trunk must give about 2.05 ns to reach 4.0 ns at the registers,
-- hold repair in shift mode (17 clk_adc to synchronizer endpoints fail, -0.230 ns at the fast corner) and the
-  slice's shift-mode setup of -13.9 ns, not yet diagnosed,
-- routing, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC),
-- the whole sign-off run at both levels and in both modes,
-- the hold table by level and cause, flat timing across the hierarchy, the top's clock script and the loop-port
-  window script,
-- coverage, and with it RTL freeze, which is not declared,
-- the clock-domain crossing schemes (FIFO pointers, reset synchronizers, asynchronous pins), which are not yet listed
-  in the sign-off configurations, since sign-off's crossing check needs the final netlist,
-- the kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes, which the kit's DRC deck flags on the turned and on
-  the unturned macro alike; sign-off DRC will show them on every layout that holds the macro,
-- the top holds about twice the planned 10,000 cells of its own (the four engine sequencers and the shared
-  multiplier), and its placed utilization outside the slice row is 53.9%, near the top of the floorplan's band,
-- synthesis maps the long adders slowly, because ABC takes the high-fanout synchronous clears as its critical path
-  (`runs/top_place_timing.rst`); placement repair closes the gap for now.
-
-Three mutants of each level survive. Each changes only state that no valid result uses, or nothing at all (the
-filter's accumulator and flags before the first valid result, the CIC's comb delay before block 3, a clamp at
-x = 0), as the verification note explains; this rests on a
-reading of the RTL, since the prover did not decide them (verification note).
+- The top's routing. Its global route overflowed over the centre slices, where the engine and the register bank reach
+  all four slices, even after the slice's abstract was opened to let the top route over it on Metal5 and
+  TopMetal1 (overflow from 151,900 to 7,009 in a three-pass trial). The top's routers are now bounded so that a
+  layout is written, but no routed top has been checked yet, so the top's sign-off run, its GDS, its hand-off views,
+  the hold table from the routed top, flat timing and the top's IR drop are open.
+- The loop-port window: delay cells cost about 2.5 times as much setup at the slow corner as they give hold at the
+  fast corner, so both ends cannot be met for every output with the kit's cells (`runs/top_hold.rst`).
+- The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
+  multiplier), and its logic band is where its routing overflows.
+- The kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes (`runs/sram_trial_drc.rst`). Sign-off's DRC treats the
+  kit's SRAMs as black boxes and did not flag them in the slice.
+- The slice's views read about 0.08 ns early at its outputs, since the timing model leaves out the port net's own
+  load (`runs/handoff.rst`); flat timing does not have that error.
+- The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
+  slice's own crossings check (`runs/crossings.rst`).
 
 ## Documents
 
