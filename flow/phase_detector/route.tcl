@@ -15,7 +15,16 @@ if {[info commands global_route_unbounded] eq ""} {
   rename detailed_route detailed_route_unbounded
 }
 
+# The clock roots' non-default rule (double width and spacing) is dropped here. The router gave it up net by net
+# anyway, each time after another ten passes, which took a pass round of five minutes for every root net.
 proc global_route {args} {
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
   set index [lsearch -exact $args -congestion_iterations]
   if {$index >= 0} {
     lset args [expr {$index + 1}] 10
