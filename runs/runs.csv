@@ -27,3 +27,6 @@ top_cts_1,phase_detector,cts,-0.593,-1.45,-0.275,,,444381
 top_cts_2,phase_detector,cts,-0.499,-1.38,-0.379,,,450584
 top_hold_1,phase_detector,hold,-0.480,-1.45,0.050,,,464641
 slice_route_2,phase_slice,eco and sign-off PASS,0.326,0.00,0.038,0,0,531888
+top_hold_2,phase_detector,hold (rebuilt in build/),-0.209,-0.65,0.050,,,460879
+top_route_1,phase_detector,global route (overflow after 20 of 50 passes; stopped),,,,,,
+top_route_2,phase_detector,global route (overflow 12010 after 10 passes; repair stopped),-2.951,-178.48,-0.946,12010,,460879

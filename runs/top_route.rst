@@ -48,10 +48,29 @@ where the engine and the register bank reach all four slices.
 Full run
 --------
 
-The full global route with the lighter reserves and 50 passes still overflowed after 20 passes, at about 1.5
-minutes a pass on one thread, and was stopped. The top's route settings now bound the routers: global routing
-stops after 10 passes and leaves its overflow to the detailed router, which stops after 20 passes, so that a layout
-is written whatever its state.
+The first full global route (run top_route_1 in ``build/``, on the rebuilt top after its hold stage) with the
+lighter reserves and 50 passes still overflowed after 20 passes, at about 1.5 minutes a pass on one thread. Each
+time the router gave up on a pass round, it dropped the non-default rule of one more clock root and started another
+round of passes::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_dsp_clk
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_fab_clk
+
+The top's route settings now drop the clock roots' rule before global routing and bound both routers: global
+routing stops after 10 passes and leaves its overflow to the detailed router, which stops after 20 passes, so that a
+layout is written whatever its state. The second full run (top_route_2) ended global routing in under five
+minutes, with overflow left on Metal5 over the centre slices::
+
+   Metal5          1135214        297618           26.22%             9 /  1 / 9811
+   Total           2460318        711048           28.90%            15 / 13 / 12010
+   [INFO GRT-0018] Total wirelength: 6215104 um
+   groute_first: ... setup WNS -2.951 ns TNS -178.48 ns (slow), hold WNS -0.946
+
+Setup on global-route parasitics fell from -0.209 ns at the hold stage to -2.951 ns, since the detours around the
+congestion lengthen the nets between the engine, the register bank and the slices. The stage's repair then spent
+over ten minutes in ``repair_design`` with no net repaired, and the run ended with the session. No routed top
+exists yet, so the top's sign-off run, GDS and views are open. An early sign-off run on the top's hold-stage
+database (``signoff run --early``) passed lock, constrained, exceptions and sdc (26 items).
 
 Not checked
 -----------
