@@ -93,11 +93,15 @@ on both levels, checks the floorplan and scan targets, and runs the four-state s
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- The top's routing. Its global route overflowed over the centre slices, where the engine and the register bank reach
-  all four slices, even after the slice's abstract was opened to let the top route over it on Metal5 and
-  TopMetal1 (overflow from 151,900 to 7,009 in a three-pass trial). The top's routers are now bounded so that a
-  layout is written, but no routed top has been checked yet, so the top's sign-off run, its GDS, its hand-off views,
-  the hold table from the routed top, flat timing and the top's IR drop are open.
+- The top's routing. Its global route overflows over the centre slices, where the engine and the register bank reach
+  all four slices. Opening the slice's abstract to let the top route over it on Metal5 and TopMetal1 took a
+  three-pass trial from an overflow of 151,900 to 7,009, and the bounded full run ended global routing with 12,010
+  and -2.951 ns of setup on global-route parasitics (`runs/top_route.rst`). No routed top exists, so the top's
+  sign-off run, GDS, hand-off views, the hold table from the routed top, flat timing and the top's IR drop are open.
+  The likely remedies, a taller north strip or the engine's sequencers placed nearer their slices, change the 2:1
+  outline or the plan's placement and were not tried.
+- The top's clock report on the rebuilt tree misses the block-wide skew limit by 0.028 ns (0.828 ns among all
+  sinks, with the slice pins at 2.62 ns against 2.42 ns in run top_cts_2).
 - The loop-port window: delay cells cost about 2.5 times as much setup at the slow corner as they give hold at the
   fast corner, so both ends cannot be met for every output with the kit's cells (`runs/top_hold.rst`).
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
