@@ -68,7 +68,7 @@ minutes, with overflow left on Metal5 over the centre slices::
 
 Setup on global-route parasitics fell from -0.209 ns at the hold stage to -2.951 ns, since the detours around the
 congestion lengthen the nets between the engine, the register bank and the slices. The stage's repair then spent
-over ten minutes in ``repair_design`` with no net repaired, and the run ended with the session. No routed top
+13 minutes in ``repair_design`` with no net repaired and 32,244 nets still listed, and was stopped. No routed top
 exists yet, so the top's sign-off run, GDS and views are open. An early sign-off run on the top's hold-stage
 database (``signoff run --early``) passed lock, constrained, exceptions and sdc (26 items).
 
