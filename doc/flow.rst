@@ -181,7 +181,11 @@ its limit, repairs hold with a margin of 20 ps on the extracted wires (cells nam
 wires of every net on a new, resized or moved cell, and routes those nets again. The ECO then extracts the final
 layout for the views and the stage report.
 
-The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. Every signal port meets a buffer of
+The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The slice's abstract gives its
+own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
+and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
+roots' non-default rule, and bounds its routers to 10 global and 20 detailed passes, because its global route
+overflows over the centre slices (``runs/top_route.rst``). Every signal port meets a buffer of
 its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.
 
 Scan
