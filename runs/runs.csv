@@ -30,3 +30,4 @@ slice_route_2,phase_slice,eco and sign-off PASS,0.326,0.00,0.038,0,0,531888
 top_hold_2,phase_detector,hold (rebuilt in build/),-0.209,-0.65,0.050,,,460879
 top_route_1,phase_detector,global route (overflow after 20 of 50 passes; stopped),,,,,,
 top_route_2,phase_detector,global route (overflow 12010 after 10 passes; repair stopped),-2.951,-178.48,-0.946,12010,,460879
+top_place_rd,phase_detector,place (routability-driven trial),-2.876,-39.72,-0.561,9954,,451492

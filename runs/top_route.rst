@@ -72,6 +72,28 @@ congestion lengthen the nets between the engine, the register bank and the slice
 exists yet, so the top's sign-off run, GDS and views are open. An early sign-off run on the top's hold-stage
 database (``signoff run --early``) passed lock, constrained, exceptions and sdc (26 items).
 
+Routability-driven placement
+----------------------------
+
+The top's placement was not routability-driven, since with whole-layer slice abstracts the placer read the slices
+as overflow. With the slice's own shapes that reason falls away, so one placement was tried with
+``-routability_driven`` on the same grid database and judged by the same three-pass global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup WNS at placement (ns)
+     - overflow after three passes
+   * - timing-driven (the flow's)
+     - +0.116
+     - 7,009
+   * - timing- and routability-driven
+     - -2.876
+     - 9,954
+
+It was worse on both counts, so the flow keeps its placement.
+
 Not checked
 -----------
 
