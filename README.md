@@ -11,7 +11,7 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 ![Routed slice: the history SRAM on the west edge, the table SRAM on the east edge, the pipeline between them](doc/images/phase_slice_route.png)
 
 The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
-layout, with every check of the command passed. The top `phase_detector`, and with it the block, is **not signed
+layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it the block, is **not signed
 off**: its clock tree, loop-port padding and hold repair are built, and its routing and sign-off run are open (see
 Open items).
 
