@@ -100,3 +100,19 @@ Open points
   and none did.
 - It runs on the placed netlists, before the clock tree and routing. It is not yet in CI.
 - Capture mode (``scan_en`` low) is not simulated.
+
+Final slice netlist
+-------------------
+
+The simulation was run again with the slice's netlist written from its final, signed-off layout (after routing and
+the ECO) and the top's netlist from its current placement (``make scan-shift
+SCAN_SHIFT_SLICE=build/scan_final/phase_slice.v SCAN_SHIFT=build/scan_final``)::
+
+   chain scan_in[0] to scan_out[0]: length 1043, expected 1043, pattern intact, PASS
+   chain scan_in[3] to scan_out[3]: length 272, expected 272, pattern intact, PASS
+   5 passed, 0 failed
+   chain scan_in[19] to scan_out[19]: length 107, expected 107, pattern intact, PASS
+   21 passed, 0 failed
+
+Every chain of the slice is intact after routing, the hold and ECO cells included. The top's netlist is not routed,
+so its chains are checked on placement only.
