@@ -72,6 +72,12 @@ congestion lengthen the nets between the engine, the register bank and the slice
 exists yet, so the top's sign-off run, GDS and views are open. An early sign-off run on the top's hold-stage
 database (``signoff run --early``) passed lock, constrained, exceptions and sdc (26 items).
 
+A scratch copy of the global-route stage without its repair step (not committed) ran on the same hold-stage
+database to see how far the layout gets. Global routing ended as in top_route_2 (overflow 12,010). Antenna repair
+then found 484 violations, inserted 540 diodes and still found 323, and its next round had not ended after more
+than 25 minutes, each round rerouting the touched nets through the congestion. Detailed routing was not reached in
+the session.
+
 Routability-driven placement
 ----------------------------
 
