@@ -38,3 +38,22 @@ proc global_route {args} {
 proc detailed_route {args} {
   detailed_route_unbounded {*}$args -droute_end_iter 20
 }
+
+# GLOBAL-ROUTE STAGE
+# Repair on global-route parasitics reads the detours that the overflow forces. In run top_route_2 setup fell to
+# -2.951 ns there, repair_design then ran 13 minutes without a repair, and in a later run antenna repair's reroute
+# of 1,402 nets had not ended after 40 minutes. At this level the stage therefore only routes and writes the
+# guides. Slew, capacitance and hold are repaired by the ECO on the extracted layout, and antennas after detailed
+# routing, where the same commands run as at the slice.
+foreach command {repair_design repair_timing repair_antennas} {
+  if {[info commands ${command}_at_any_stage] eq ""} {
+    rename $command ${command}_at_any_stage
+  }
+  proc $command {args} [format {
+    if {[file tail [info script]] eq "groute.tcl"} {
+      puts "groute: %1$s is left to a later stage at this level"
+      return 0
+    }
+    return [%1$s_at_any_stage {*}$args]
+  } $command]
+}
