@@ -100,6 +100,82 @@ as overflow. With the slice's own shapes that reason falls away, so one placemen
 
 It was worse on both counts, so the flow keeps its placement.
 
+Demand and capacity across the centre
+-------------------------------------
+
+A count of the nets whose pins lie on both sides of a vertical line (scratch script on the placed top) gave 1,274
+nets across the die's centre line at placement and 1,474 after the hold stage, falling to about 450 near the east
+and west edges. The north strip offers two horizontal layers, Metal3 and Metal5, and about 1,400 tracks after the
+reserves, so the strip alone cannot carry the centre's traffic and the router spills onto Metal5 over the slices.
+The engine's four sequencers, one for each slice, were spread over 1,150 to 1,850 um of the strip's width each and
+overlapped their neighbours.
+
+Two ways of keeping each sequencer under its own capture SRAM were tried on the same grid database, with a
+sequencer's combinational cells assigned by their nets to the registers that alone use them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup WNS after three passes (ns)
+     - overflow after three passes
+   * - the flow's
+     - -0.544
+     - 7,002
+   * - the placer's regions, one for each sequencer
+     - placement diverged (GPL-0305)
+     -
+   * - sequencers drawn into their bands, then placed again from there
+     - -0.655
+     - 5,734
+   * - sequencers drawn into their bands and legalized only
+     - -72.8
+     - 241,882
+
+With regions the placer counted about 165,000 um2 of fixed area inside each 130,000 um2 region, whatever its
+position, set a negative target density (``Automatically adjusting to uniform density -2.5100``) and diverged.
+Placed again from their bands, the sequencers spread back over 900 to 1,500 um, and the centre count fell only
+from 1,274 to 1,129. Legalizing the drawn cells alone left their fan-in and fan-out behind and broke the
+placement. None of the three was kept.
+
+Capacity over the slices
+------------------------
+
+The congestion report places most of the overflow in gcells over the slices that offer 0 to 4 horizontal tracks,
+although the slice abstract covers only 1.9% of the slice on Metal5. Trials that changed only the slice master seen
+by the global router (three passes, same placed database) show where the Metal5 capacity goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice as the router sees it
+     - Metal5 capacity
+     - overflow
+   * - the abstract as written
+     - 1,311,927
+     - 6,965
+   * - slices taken out (capacity only)
+     - 2,062,258
+     -
+   * - abstract without its Metal5 obstructions
+     - 1,421,292
+     - 4,725
+   * - abstract without its Metal4 obstructions (capacity only)
+     - 1,792,487
+     -
+   * - Metal4 obstructions replaced by top-level blockages on Metal2 to Metal4
+     - 1,792,487
+     - 5,498
+   * - the same, with the slice's own shapes kept in its northern 150 um
+     - 1,737,457
+     - 5,127
+
+The global router lowers a layer's capacity for a macro's obstructions on the layers next to it, so the slice's
+Metal4 (31.6% covered) takes about 0.48 million of Metal5's capacity over the slices. A top-level blockage does not
+do this. With Metal4 blocked the overflow moves to the vertical direction, though, since the slices then leave only
+TopMetal1 for the short vertical runs down onto Metal5, and the total fell by a quarter at most. The flow keeps the
+slice abstract as written, and leaves the overflow to the detailed router, which reads the slice's real shapes.
+
 Not checked
 -----------
 

@@ -7,7 +7,7 @@ set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 # PASS LIMITS
 # The full global route still overflowed after 20 passes of about 1.5 minutes each, over the centre slices where
 # the engine and the register bank reach all four slices. At this level the routers are therefore bounded: global
-# routing stops after 10 passes and leaves its overflow to the detailed router, which stops after 20 passes, so
+# routing stops after 10 passes and leaves its overflow to the detailed router, which is bounded too (below), so
 # that a layout is written whatever its state. The stage scripts are shared with the slice, so the bounds are
 # added here, around the two commands.
 if {[info commands global_route_unbounded] eq ""} {
@@ -35,8 +35,12 @@ proc global_route {args} {
   global_route_unbounded {*}$args
 }
 
+# A first full detailed route took 6 to 10 minutes a pass on 8 threads and still had 11,683 violations after
+# three passes (40,792, 12,773, 11,683), mostly Metal2 and Metal5 shorts at the overflow. Each call is therefore
+# bounded to three passes here, and the antenna rounds and the ECO, which call the router again, continue from
+# its result.
 proc detailed_route {args} {
-  detailed_route_unbounded {*}$args -droute_end_iter 20
+  detailed_route_unbounded {*}$args -droute_end_iter 3
 }
 
 # GLOBAL-ROUTE STAGE
