@@ -44,11 +44,11 @@ TOP_VIEWS := $(TOP)/views
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/phase_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/phase_slice_$(corner).lib)
 $(SLICE_VIEWS)/phase_slice_typ.lib: $(SLICE_VIEWS)/phase_slice.lef
 
-inputs.phase_detector/views := $(TOP)/final.odb $(TOP_SLICE_VIEWS) $(VIEWS_FLOW) $(TOP_SDC)
+inputs.phase_detector/views := $(TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(VIEWS_FLOW) $(TOP_SDC)
 $(TOP)/views.stamp: $(inputs.phase_detector/views)
 
 $(TOP_VIEWS)/phase_detector.lef: $(TOP)/views.stamp
-	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final.odb,$(@D))
+	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(@D))
 
 $(call view_files,$(TOP_VIEWS),phase_detector): $(TOP_VIEWS)/phase_detector.lef
 

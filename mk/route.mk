@@ -65,6 +65,14 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco.stamp
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)
 
+# PORT NET NAMES
+# The top's pins get their own names back on their nets, for the netlists that sign-off and the views write.
+inputs.phase_detector/port_names := $(TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
+$(TOP)/port_names.stamp: $(inputs.phase_detector/port_names)
+
+$(TOP)/final_named.odb: $(TOP)/port_names.stamp
+	$(TOP_ENV) IN=$(TOP)/final.odb $(OPENROAD) flow/phase_detector/port_names.tcl > $(TOP)/port_names.log
+
 # GDS
 # KLayout merges the kit's cell and SRAM layouts, and at the top the routed slice, into the routed DEF.
 GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -82,7 +90,7 @@ slice-groute: $(SLICE)/groute.odb
 slice-route: $(SLICE)/final.spef
 slice-gds: $(SLICE)/final.gds
 top-groute: $(TOP)/groute.odb
-top-route: $(TOP)/final.spef
+top-route: $(TOP)/final.spef $(TOP)/final_named.odb
 top-gds: $(TOP)/final.gds
 
 # ROUTED PICTURES

@@ -5,7 +5,7 @@ related_clocks = [["clk_dsp", "clk_fab"]]
 
 [files]
 synth = "build/phase_detector/synth.v"
-odb = "build/phase_detector/final.odb"
+odb = "build/phase_detector/final_named.odb"
 gds = "build/phase_detector/final.gds"
 
 # Over 10,000 cells the kit's extra rules run as at a release, where they are left out.

@@ -1,0 +1,38 @@
+source flow/common/load.tcl
+source flow/phase_detector/setup.tcl
+read_views
+read_db $::env(IN)
+set block [ord::get_db_block]
+
+# PORT NETS
+# Loop-port padding moves each output pin onto a new net behind its delay cells, and the net that the pin left
+# keeps the port's name. Written out as Verilog, both then carry that name and the padding closes a loop, so each
+# pin's net and the net holding its name swap names here. No shape changes.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set holder [$block findNet $name]
+  if {$holder eq "NULL"} {
+    $net rename $name
+    continue
+  }
+  set free_name [$net getName]
+  $holder rename port_names_swap
+  $net rename $name
+  $holder rename $free_name
+  incr swapped
+}
+puts "port names: $swapped nets renamed with their pins"
+
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getName] ne [$bterm getName]} {
+    puts "port names: [$bterm getName] is still on [[$bterm getNet] getName]"
+    exit 1
+  }
+}
+
+write_db $out/final_named.odb
