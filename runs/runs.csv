@@ -31,3 +31,5 @@ top_hold_2,phase_detector,hold (rebuilt in build/),-0.209,-0.65,0.050,,,460879
 top_route_1,phase_detector,global route (overflow after 20 of 50 passes; stopped),,,,,,
 top_route_2,phase_detector,global route (overflow 12010 after 10 passes; repair stopped),-2.951,-178.48,-0.946,12010,,460879
 top_place_rd,phase_detector,place (routability-driven trial),-2.876,-39.72,-0.561,9954,,451492
+top_route_3,phase_detector,detailed route (four passes a call; one antenna round),-3.608,-391.72,-0.182,12010,3875,
+top_eco_3,phase_detector,ECO and GDS; sign-off run,-8.357,-846.79,0.017,,1392,463971

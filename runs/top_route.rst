@@ -176,9 +176,78 @@ do this. With Metal4 blocked the overflow moves to the vertical direction, thoug
 TopMetal1 for the short vertical runs down onto Metal5, and the total fell by a quarter at most. The flow keeps the
 slice abstract as written, and leaves the overflow to the detailed router, which reads the slice's real shapes.
 
+First routed top (run top_route_3)
+----------------------------------
+
+The global-route stage now only routes and writes its guides at the top (the repair that stalled is left to the
+ECO, antennas to detailed routing), and each detailed-route call at the top is bounded to four passes, so that a
+layout comes out within the session. Global routing ended as in top_route_2, with an overflow of 12,010 and
+-2.951 ns of setup on its parasitics. The router's passes on 12 threads::
+
+   [INFO DRT-0199]   Number of violations = 40792.
+   [INFO DRT-0199]   Number of violations = 12773.
+   [INFO DRT-0199]   Number of violations = 11683.
+   [INFO DRT-0199]   Number of violations = 1420.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing      307      8     49     26
+   Short              456     88    160    322
+
+Antenna repair then found 379 violations and inserted 671 diodes. The router's call after it started again from
+36,504 violations and ended at 3,875, and 24 nets still broke the antenna rule. One antenna round is taken at this
+level, since each costs another router call of about 16 minutes.
+
+Extracted, the routed top read -3.608 ns of setup (TNS -391.72 ns) and -0.182 ns of hold, with 238 slew and 135
+capacitance misses. The worst paths are clk_fab-to-clk_dsp register writes whose nets were routed round the
+congestion, such as ``u_register_bridge.fab_wdata[12]`` with 0.586 pF on a flop's output (slew 3.68 ns).
+
+The ECO buffered 109 pins over their slew or load limits, added 47 hold cells, and rerouted the 2,266 nets on the
+1,312 changed cells (router 24,330 to 1,392 violations in four passes). Its antenna round stopped with::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+so the ECO takes no antenna round at this level, and 55 nets are left over the antenna rule. The final layout
+read -8.357 ns of setup (TNS -846.79 ns), +0.017 ns of hold, 119 slew, 52 capacitance and 16 fanout misses. The
+rerouted nets went further round the congestion: ``u_register_bridge.fab_wdata[1]`` now carries 1.192 pF. The ECO
+cut the slew and capacitance misses by half and traded setup for them, so the routed top is not a candidate for
+sign-off, only a complete first layout.
+
+The first sign-off run on it found 133 combinational loops through the loop-port padding and 133 outputs that
+differ from the synthesized netlist. Loop-port padding moves each output pin onto a new net behind its delay
+cells, and the net that the pin left keeps the port's name, so the written netlist gives both nets one name. The
+layout was right. A stage after the ECO (``flow/phase_detector/port_names.tcl``) gives each pin's net the pin's
+name back, and sign-off and the views read its database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - router violations
+   * - global route (top_route_2 and 3)
+     - -2.951
+     - -178.48
+     - -0.946
+     - overflow 12,010
+   * - detailed route and one antenna round, extracted
+     - -3.608
+     - -391.72
+     - -0.182
+     - 3,875
+   * - ECO, extracted
+     - -8.357
+     - -846.79
+     - +0.017
+     - 1,392
+
 Not checked
 -----------
 
 A floorplan with a taller north strip, or the engine's sequencers placed nearer the slices they serve, would lower
 the demand over the centre slices. Neither was tried, since the first changes the 2:1 outline and the second the plan's
 placement of the engine east of centre.
+
+No antenna diode was placed beside the slices' inputs. The slice abstract has no antenna values, so the top's
+antenna check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna
+deck. The ECO did not repair setup, and the router's last 1,392 violations were not mended.

@@ -33,6 +33,12 @@ gds = "build/phase_slice/final.gds"
 lib = { slow = "build/phase_slice/views/phase_slice_slow.lib", typical = "build/phase_slice/views/phase_slice_typ.lib", fast = "build/phase_slice/views/phase_slice_fast.lib" }
 report = "build/signoff/phase_slice/report.json"
 
+# The slave treats NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] marks a transfer.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite transfer type: htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) for this word-access slave"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -81,9 +87,10 @@ output_ns = [0.0, 10.0]
 
 # POWER
 # The chip's grid meets the TopMetal2 straps at their west and east ends, so each strap is fed there alone.
+# The southern VDD strap (y = 14 um) ends at x = 1,800.9 um in the grid as built, so it is fed at its west end only.
 [power]
 sources.VDD = [
-  ["TopMetal2", 10.7, 14], ["TopMetal2", 3617.62, 14],
+  ["TopMetal2", 10.7, 14],
   ["TopMetal2", 10.7, 39.69], ["TopMetal2", 3617.62, 39.69],
   ["TopMetal2", 10.7, 77.49], ["TopMetal2", 3617.62, 77.49],
   ["TopMetal2", 10.7, 115.29], ["TopMetal2", 3617.62, 115.29],
