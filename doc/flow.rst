@@ -46,6 +46,9 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
    * - ECO on the routed layout: pin slew and load, last hold misses
      - ``flow/common/eco.tcl``
      - ``final.odb``, ``final.def``
+   * - port net names (top)
+     - ``flow/phase_detector/port_names.tcl``
+     - ``final_named.odb``
    * - GDS
      - ``scripts/stream_gds.py`` (KLayout)
      - ``final.gds``
@@ -184,8 +187,13 @@ layout for the views and the stage report.
 The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The slice's abstract gives its
 own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
 and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
-roots' non-default rule, and bounds its routers to 10 global and 20 detailed passes, because its global route
-overflows over the centre slices (``runs/top_route.rst``). Every signal port meets a buffer of
+roots' non-default rule, and bounds its routers to 10 global passes and four detailed passes a call, because its
+global route overflows over the centre slices (``runs/top_route.rst``). For the same reason the top's global-route
+stage only routes and writes its guides, since repair on the detours stalled there. Slew, capacitance and hold are
+left to the ECO. The routing stage takes one antenna round and the ECO none, because the router refused the guides
+that the ECO's antenna repair left (DRT-0352). After the ECO the top's pins get their own names back on their nets
+(``flow/phase_detector/port_names.tcl``), since loop-port padding leaves each output port's name on the net behind
+its delay cells. Sign-off and the top's views read that database. Every signal port meets a buffer of
 its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.
 
 Scan

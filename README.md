@@ -8,18 +8,20 @@ phase is subtracted for drift. The top level holds the AHB-Lite register port, a
 adaptation engine that refits each slice's AM-PM table by LMS, and the loop port to the laser-lock controller. The
 slice `phase_slice` is hardened once and placed four times in the top `phase_detector`. The block has 12 SRAMs.
 
-![Routed slice: the history SRAM on the west edge, the table SRAM on the east edge, the pipeline between them](doc/images/phase_slice_route.png)
-
 The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
-layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it the block, is **not signed
-off**: its clock tree, loop-port padding and hold repair are built, and its routing and sign-off run are open (see
-Open items).
+layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
+the block, is **not signed off**. It has a first complete layout and GDS (run top_eco_3), whose sign-off run is
+open on routing, antenna, DRC, LVS, slack, clock slew and electrical checks, all from the congestion of its north
+strip (see Open items).
+
+![Routed top: capture SRAMs along the north edge, the four slices in a row, the top's long Metal5 wires over the centre slices](doc/images/phase_detector_route.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. Slice figures come from the sign-off run on the final slice
-(`runs/slice_route.rst`), function figures from that run's bench, top figures from the top's stages in
-`runs/top_cts.rst` and `runs/top_hold.rst`, at the slow corner with 5% OCV on placement parasitics.
+(`runs/slice_route.rst`), function figures from that run's bench, routed top figures from the sign-off run on the
+top's first layout (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
+`runs/top_hold.rst`), at the slow corner with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,15 +33,15 @@ Each figure names the run that gave it. Slice figures come from the sign-off run
 | mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
 | setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
-| sign-off, top, both modes | SIGNOFF PASS | not run on a routed top | |
-| setup and hold, top, after hold repair | no negative slack | func setup -0.209 ns (slow), hold +0.050 ns (fast) | `make top-hold` in `build/` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149% (final layout); top 1.981% (hold stage, not routed) | `make hold-table` |
+| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks and electrical open, the rest passed or not applicable | top_eco_3 |
+| setup and hold, top | no negative slack | routed: setup -8.269 ns (slow), hold +0.004 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_3 sign-off run; `make top-hold` |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.134%, both from the final layouts | `make hold-table` on top_eco_3 |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | clk_dsp 3.82 to 4.42 ns at the top's registers, 3.91 to 4.36 ns at the slices'; scan_clk at most 4.60 ns; clk_adc capture 0.91 ns | top_cts_2 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns | top_cts_2 |
 | skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.59 ns among registers, 0.74 ns with the SRAM clock pins | slice_route_2, top_cts_2 |
 | loop-port window, both ends | no negative slack | 23 outputs short at the hold end by up to 0.072 ns, 7 at the setup end by up to 0.101 ns | `make loop-window` on the top's hold stage, `runs/top_hold.rst` |
-| static IR drop | 1.5% per level | slice 0.044%; top not measured | slice_route_2 |
-| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top not run | slice_route_2 |
+| static IR drop | 1.5% per level | slice 0.044%; top 0.56% (VSS), 0.54% (VDD) | slice_route_2, top_eco_3 |
+| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top open: Metal2 to Metal4 spacing (M2.b 131), 129 LVS shorts | slice_route_2, top_eco_3 |
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
 | cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
@@ -93,13 +95,18 @@ on both levels, checks the floorplan and scan targets, and runs the four-state s
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- The top's routing. Its global route overflows over the centre slices, where the engine and the register bank reach
-  all four slices. Opening the slice's abstract to let the top route over it on Metal5 and TopMetal1 took a
-  three-pass trial from an overflow of 151,900 to 7,009, and the bounded full run ended global routing with 12,010
-  and -2.951 ns of setup on global-route parasitics (`runs/top_route.rst`). No routed top exists, so the top's
-  sign-off run, GDS, hand-off views, the hold table from the routed top, flat timing and the top's IR drop are open.
-  The likely remedies, a taller north strip or the engine's sequencers placed nearer their slices, change the 2:1
-  outline or the plan's placement and were not tried.
+- The top's routing. Its north strip holds about 1,300 nets across the centre line against some 1,400 horizontal
+  tracks, and the global router also reads the slices' Metal4 as a loss of Metal5 above them, so global routing
+  ends with an overflow of 12,010. The first complete layout (run top_eco_3, `runs/top_route.rst`) has 1,392
+  router violations left after its ECO (593 shorts, 129 of them seen by LVS), 55 nets over the antenna rule,
+  -8.269 ns of setup on clk_fab-to-clk_dsp register writes whose nets run round the congestion, and 119 slew and
+  50 capacitance misses. Keeping each engine sequencer under its own capture SRAM was tried three ways and not kept;
+  a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried.
+- No antenna diode stands beside the slices' inputs. The slice abstract has no antenna values, so the top's antenna
+  check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna deck.
+- The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
+- Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
+  `flow/phase_detector/port_names.tcl` renames the nets after the ECO, and the padding script itself is not fixed.
 - The top's clock report on the rebuilt tree misses the block-wide skew limit by 0.028 ns (0.828 ns among all
   sinks, with the slice pins at 2.62 ns against 2.42 ns in run top_cts_2).
 - The loop-port window: delay cells cost about 2.5 times as much setup at the slow corner as they give hold at the
