@@ -30,6 +30,10 @@ hold-table:
 # Both levels' final netlists linked flat in one sta session a mode and corner, with each level's SPEF,
 # the slice's read once for every copy. Leave a parasitics folder empty to time the netlists without SPEF.
 SIGNOFF_OUT ?= build/signoff
+# Sign-off names each extracted SPEF after its corner's full name.
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_fast := fast_1p32V_m40C
+spef_file = $(1)/$$(if [ $$corner = slow ]; then echo $(SPEF_CORNER_slow); else echo $(SPEF_CORNER_fast); fi).spef
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/phase_slice/layout/final.v
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/phase_detector/layout/final.v
 FLAT_SLICE_PARASITICS ?= $(SIGNOFF_OUT)/phase_slice/parasitics
@@ -42,8 +46,8 @@ flat-timing:
 	for mode in func shift; do for corner in slow fast; do \
 	  MODE=$$mode CORNER=$$corner THREADS=$(THREADS) SDC=constraints/phase_detector.$$mode.sdc \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	    TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(FLAT_TOP_PARASITICS)/$$corner.spef) \
-	    SLICE_SPEF=$(if $(FLAT_SLICE_PARASITICS),$(FLAT_SLICE_PARASITICS)/$$corner.spef) \
+	    TOP_SPEF=$(if $(FLAT_TOP_PARASITICS),$(call spef_file,$(FLAT_TOP_PARASITICS))) \
+	    SLICE_SPEF=$(if $(FLAT_SLICE_PARASITICS),$(call spef_file,$(FLAT_SLICE_PARASITICS))) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep "^$$mode $$corner" $(CHECKS)/flat_timing_$${mode}_$$corner.log >> $(CHECKS)/flat_timing.rpt || failed=1; \
 	done; done; \
@@ -64,7 +68,7 @@ loop-window:
 	rm -f $(CHECKS)/loop_window.rpt; failed=0; \
 	for corner in slow fast; do \
 	  $(TOP_ENV) OUT=$(CHECKS) CORNERS=$$corner IN=$(LOOP_WINDOW_DB) \
-	    SPEF=$(if $(LOOP_WINDOW_PARASITICS),$(LOOP_WINDOW_PARASITICS)/$$corner.spef) \
+	    SPEF=$(if $(LOOP_WINDOW_PARASITICS),$(call spef_file,$(LOOP_WINDOW_PARASITICS))) \
 	    IDEAL_LATENCY=$(LOOP_WINDOW_IDEAL_LATENCY) REGISTER_LATENCY=$(LOOP_WINDOW_REGISTER_LATENCY) \
 	    $(OPENROAD) scripts/loop_window.tcl > $(CHECKS)/loop_window_$$corner.log 2>&1 || failed=1; \
 	  grep "^loop window" $(CHECKS)/loop_window_$$corner.log >> $(CHECKS)/loop_window.rpt || failed=1; \

@@ -241,6 +241,32 @@ name back, and sign-off and the views read its database.
      - +0.017
      - 1,392
 
+Sign-off run on the first routed top
+------------------------------------
+
+``signoff run signoff/phase_detector.toml -j 12 --record`` on ``final_named.odb`` and ``final.gds`` took 18 minutes
+and ended::
+
+   SIGNOFF OPEN phase_detector (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, faults, record
+
+The bench on RTL and on both netlists, equivalence, the rtl and structure checks, crossings, placement, grid,
+macros, parasitics, corners, the SDC checks, power (153.6 mW at the workload, each slice with its own 32.18 mW),
+static IR drop (0.56% on VSS and 0.54% on VDD, against 1.5%), coverage, mutants and levels passed. The open
+checks all follow from the congestion::
+
+   fail shorts: 129 shorts: VSS [_20479_/VSS (247.44, 1600.83)] with VDD ...
+   fail rule/M2.b: 131 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' ...
+   fail nets: 55 nets break an antenna rule: _00641_ on Metal5 at eco_pin_6117709/A (ratio 355.20, at most 200.00) ...
+   fail setup/func/slow_1p08V_125C: -8.2689 ns (at least 0), u_register_bridge.fab_wdata[1]$_DFFE_PP_/Q to
+        u_register_bank.reference_amplitude[49]$_SDFFE_PN0P_/D; 628 of 6718 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 50 pins over; worst u_register_bridge.fab_wdata[1]$_DFFE_PP_/Q 1191 fF
+   fail slew/func/typ_1p20V_25C: 317.44 ps (at most 150), u_ahb_slave.request_address[3]$_SDFFE_PN0P_/CLK
+
+Before this run two faults of the configuration were mended: a power source at the east end of the southern VDD
+strap, which ends at x = 1,800.9 um in the grid as built (the check stopped with ``lies on no wire of VDD``), and
+``ahb_htrans[0]``, which the slave never reads, is now listed as an allowed unread input with its reason.
+
 Not checked
 -----------
 
