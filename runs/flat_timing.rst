@@ -98,3 +98,23 @@ Open
 - Insertion and skew use late arrivals with the 5% derate, like the slice's clock report.
 - The loop-port window is checked only in func mode at the slow corner, where the 4.0 ns is defined. Other
   sessions print the arrivals.
+
+Routed levels (run top_eco_3)
+-----------------------------
+
+``make flat-timing`` on sign-off's netlists and SPEF of the final slice (slice_route_2) and of the first routed top
+(top_eco_3), 183,267 cells linked flat, every driven net annotated::
+
+   func slow: setup WNS -8.357 ns TNS -2029.10 ns, hold WNS -2.698 ns TNS -293.64 ns
+   func slow clk_dsp: sinks 15404 (SRAM 20), insertion min 3.878 mean 4.410 max 5.177 ns, skew 1.299 ns
+   func slow clk_dsp: loop-port registers 152, arrival min 3.879 mean 3.907 max 3.924 ns (window 4.0 +/- 0.3)
+   func fast: setup WNS 0.343 ns TNS 0.00 ns, hold WNS -1.213 ns TNS -132.02 ns
+   shift slow: setup WNS 17.350 ns TNS 0.00 ns, hold WNS -0.017 ns TNS -0.02 ns
+   shift slow limit missed: scan_clk: insertion 5.357 ns over 5.1 ns
+
+Setup matches sign-off's (-8.357 ns, from the top's detoured nets). Hold does not: sign-off times the top against
+the slice's Liberty views and read +0.004 ns, while flat the block misses hold by 1.213 ns at the fast corner and
+2.698 ns at the slow one, and clk_dsp spreads over 1.3 ns across the block at the slow corner (3.88 to 5.18 ns)
+against 0.8 ns. The clk_adc legs meet their limits (at most 1.069 ns at the capture registers) and the loop-port
+registers sit inside their window at the slow corner. The flat hold misses and the spread of clk_dsp between the
+top's tree and the slices' trees are open; the paths behind the hold misses were not yet read.
