@@ -36,10 +36,10 @@ top's first layout (`runs/top_route.rst`), and clock figures of the top from its
 | sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks and electrical open, the rest passed or not applicable | top_eco_3 |
 | setup and hold, top | no negative slack | routed: setup -8.269 ns (slow), hold +0.004 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_3 sign-off run; `make top-hold` |
 | hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.134%, both from the final layouts | `make hold-table` on top_eco_3 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | clk_dsp 3.82 to 4.42 ns at the top's registers, 3.91 to 4.36 ns at the slices'; scan_clk at most 4.60 ns; clk_adc capture 0.91 ns | top_cts_2 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns | top_cts_2 |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.59 ns among registers, 0.74 ns with the SRAM clock pins | slice_route_2, top_cts_2 |
-| loop-port window, both ends | no negative slack | 23 outputs short at the hold end by up to 0.072 ns, 7 at the setup end by up to 0.101 ns | `make loop-window` on the top's hold stage, `runs/top_hold.rst` |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.82 to 4.42 ns at the top's registers, 3.91 to 4.36 ns at the slices', scan_clk at most 4.60 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.88 to 5.18 ns, scan_clk up to 5.36 ns, clk_adc capture at most 1.07 ns | top_cts_2; `make flat-timing` on slice_route_2 and top_eco_3 |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.88 to 3.92 ns routed, flat | top_cts_2; `make flat-timing` |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.59 ns among registers at the tree stage, 1.30 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_2, `make flat-timing` |
+| loop-port window, both ends | no negative slack | routed: 59 of 133 outputs short at the setup end by up to 2.273 ns, 49 at the hold end by up to 0.109 ns | `make loop-window` on top_eco_3 |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.56% (VSS), 0.54% (VDD) | slice_route_2, top_eco_3 |
 | DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top open: Metal2 to Metal4 spacing (M2.b 131), 129 LVS shorts | slice_route_2, top_eco_3 |
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
@@ -102,6 +102,9 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   -8.269 ns of setup on clk_fab-to-clk_dsp register writes whose nets run round the congestion, and 119 slew and
   50 capacitance misses. Keeping each engine sequencer under its own capture SRAM was tried three ways and not kept;
   a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried.
+- Flat timing of the routed levels misses hold by 1.213 ns at the fast corner and 2.698 ns at the slow one, and
+  clk_dsp spreads over 1.30 ns across the block, while sign-off, which times the top against the slice's Liberty
+  views, reads +0.004 ns of hold (`runs/flat_timing.rst`). The top's tree is not yet balanced to the routed slices.
 - No antenna diode stands beside the slices' inputs. The slice abstract has no antenna values, so the top's antenna
   check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna deck.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
