@@ -111,6 +111,8 @@ Routed levels (run top_eco_3)
    func fast: setup WNS 0.343 ns TNS 0.00 ns, hold WNS -1.213 ns TNS -132.02 ns
    shift slow: setup WNS 17.350 ns TNS 0.00 ns, hold WNS -0.017 ns TNS -0.02 ns
    shift slow limit missed: scan_clk: insertion 5.357 ns over 5.1 ns
+   shift fast: setup WNS 23.869 ns TNS 0.00 ns, hold WNS -0.011 ns TNS -0.03 ns
+   shift fast limit missed: scan_clk: skew 0.818 ns over 0.8 ns
 
 Setup matches sign-off's (-8.357 ns, from the top's detoured nets). Hold does not: sign-off times the top against
 the slice's Liberty views and read +0.004 ns, while flat the block misses hold by 1.213 ns at the fast corner and

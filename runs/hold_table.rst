@@ -107,10 +107,27 @@ Bad inputs
 The disconnected cell first passed because the timer takes an output that drives nothing as its own endpoint, so
 ``get_fanout`` returned ``hold_7/X``. The script now counts only input pins and ports as endpoints.
 
+Routed levels
+-------------
+
+``make hold-table`` on the final slice (slice_route_2) and the first routed top (top_eco_3)::
+
+   phase_slice     total                 374       376     6107.3    1.149       8.0
+   phase_detector  clk_fab crossings       7       343      105.3    0.023       1.0
+   phase_detector  SRAM pins             140       140     1715.7    0.370       1.5
+   phase_detector  scan                  178       147     2811.8    0.606       1.0
+   phase_detector  loop port             310       144     3859.1    0.832       2.5
+   phase_detector  other                 112       462     1407.6    0.303       1.0
+   phase_detector  total                 672      1229     9899.4    2.134       8.0
+   phase_detector  standard cells      31472             463971.1  100.000
+
+Both levels stay under 8%. The top's hold was repaired against the slice's Liberty views, and flat timing of the
+routed levels still misses hold by 1.213 ns at the fast corner (``runs/flat_timing.rst``), so the top's share will
+grow once those paths are padded.
+
 Open
 ----
 
-- No routed top. The top's figures above are from the trial database, not from the flow.
 - The split rule and the cause order are our own choice. A cell in front of logic that fans out to many registers
   is shared among all of them, although only some may have needed the delay.
 - Tracing uses the func constraints. Hold cells that pad only shift paths are traced through the same netlist, so
