@@ -103,20 +103,29 @@ Routed levels (run top_eco_3)
 -----------------------------
 
 ``make flat-timing`` on sign-off's netlists and SPEF of the final slice (slice_route_2) and of the first routed top
-(top_eco_3), 183,267 cells linked flat, every driven net annotated::
+(top_eco_3), 183,267 cells linked flat, every driven net annotated. The first run read a hold miss of 1.213 ns at
+the fast corner and 2.698 ns at the slow one. Its worst paths ran inside the slices, from the capture FIFO's memory
+on clk_adcN to its read register on clk_dsp::
 
-   func slow: setup WNS -8.357 ns TNS -2029.10 ns, hold WNS -2.698 ns TNS -293.64 ns
+   Startpoint: u_slice1/u_fifo.memory[9]$_DFFE_PN0P_
+   Endpoint: u_slice1/u_fifo.read_data[9]$_SDFFE_PN0N_
+              -1.213   slack (VIOLATED)
+
+The slice's SDC bounds that crossing by one clk_dsp period and cuts its hold, but the top's SDC, which the flat
+session reads, cannot name paths inside the slice. The script now gives the same two exceptions for every slice's
+clk_adc in func mode. Run again::
+
+   func slow: setup WNS -8.357 ns TNS -2029.10 ns, hold WNS -0.017 ns TNS -0.02 ns
    func slow clk_dsp: sinks 15404 (SRAM 20), insertion min 3.878 mean 4.410 max 5.177 ns, skew 1.299 ns
    func slow clk_dsp: loop-port registers 152, arrival min 3.879 mean 3.907 max 3.924 ns (window 4.0 +/- 0.3)
-   func fast: setup WNS 0.343 ns TNS 0.00 ns, hold WNS -1.213 ns TNS -132.02 ns
+   func fast: setup WNS 0.343 ns TNS 0.00 ns, hold WNS 0.001 ns TNS 0.00 ns
    shift slow: setup WNS 17.350 ns TNS 0.00 ns, hold WNS -0.017 ns TNS -0.02 ns
    shift slow limit missed: scan_clk: insertion 5.357 ns over 5.1 ns
    shift fast: setup WNS 23.869 ns TNS 0.00 ns, hold WNS -0.011 ns TNS -0.03 ns
    shift fast limit missed: scan_clk: skew 0.818 ns over 0.8 ns
 
-Setup matches sign-off's (-8.357 ns, from the top's detoured nets). Hold does not: sign-off times the top against
-the slice's Liberty views and read +0.004 ns, while flat the block misses hold by 1.213 ns at the fast corner and
-2.698 ns at the slow one, and clk_dsp spreads over 1.3 ns across the block at the slow corner (3.88 to 5.18 ns)
-against 0.8 ns. The clk_adc legs meet their limits (at most 1.069 ns at the capture registers) and the loop-port
-registers sit inside their window at the slow corner. The flat hold misses and the spread of clk_dsp between the
-top's tree and the slices' trees are open; the paths behind the hold misses were not yet read.
+Setup matches sign-off's (-8.357 ns, from the top's detoured nets). Hold is within 17 ps of met in both modes; the
+paths behind the last misses were not read. clk_dsp spreads over 1.3 ns across the block at the slow corner (3.88 to
+5.18 ns) against 0.8 ns, and its latest sinks pass the 5.1 ns insertion limit, so the top's tree is not balanced to
+the routed slices. The clk_adc legs meet their limits (at most 1.069 ns at the capture registers) and the loop-port
+registers sit inside their window at the slow corner.

@@ -82,6 +82,15 @@ proc read_parasitics {top_spef slice_spef slices} {
 read_parasitics $top_spef $slice_spef $slices
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# SLICE CROSSINGS
+# The slice's SDC bounds its clk_adc to clk_dsp crossings (capture FIFO, Gray pointers through synchronizers) by one
+# clk_dsp period and cuts their hold. The top's SDC cannot name them, since they lie inside the slice, so they are
+# given here for every slice's clk_adc. Without them the FIFO's memory-to-read-data paths read as hold misses.
+if {$mode eq "func"} {
+  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc*] -to [get_clocks clk_dsp]
+  set_false_path -hold -from [get_clocks clk_adc*] -to [get_clocks clk_dsp]
+}
 read_parasitics $top_spef $slice_spef $slices
 
 # Drivers that reach no load carry no parasitics and are passed over. A slice net that leaves by two ports

@@ -102,9 +102,9 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   -8.269 ns of setup on clk_fab-to-clk_dsp register writes whose nets run round the congestion, and 119 slew and
   50 capacitance misses. Keeping each engine sequencer under its own capture SRAM was tried three ways and not kept;
   a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried.
-- Flat timing of the routed levels misses hold by 1.213 ns at the fast corner and 2.698 ns at the slow one, and
-  clk_dsp spreads over 1.30 ns across the block, while sign-off, which times the top against the slice's Liberty
-  views, reads +0.004 ns of hold (`runs/flat_timing.rst`). The top's tree is not yet balanced to the routed slices.
+- Flat timing of the routed levels (`runs/flat_timing.rst`): clk_dsp spreads over 1.30 ns across the block at the
+  slow corner and reaches 5.18 ns at its latest sinks, so the top's tree is not yet balanced to the routed slices,
+  and hold misses by up to 17 ps in both modes.
 - No antenna diode stands beside the slices' inputs. The slice abstract has no antenna values, so the top's antenna
   check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna deck.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
