@@ -121,9 +121,8 @@ Routed levels
    phase_detector  total                 672      1229     9899.4    2.134       8.0
    phase_detector  standard cells      31472             463971.1  100.000
 
-Both levels stay under 8%. The top's hold was repaired against the slice's Liberty views, and flat timing of the
-routed levels still misses hold by 1.213 ns at the fast corner (``runs/flat_timing.rst``), so the top's share will
-grow once those paths are padded.
+Both levels stay under 8%. The top's hold was repaired against the slice's Liberty views. Flat timing of the
+routed levels misses hold by up to 17 ps in both modes (``runs/flat_timing.rst``), so a few more cells may follow.
 
 Open
 ----
