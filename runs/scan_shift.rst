@@ -116,3 +116,20 @@ SCAN_SHIFT_SLICE=build/scan_final/phase_slice.v SCAN_SHIFT=build/scan_final``)::
 
 Every chain of the slice is intact after routing, the hold and ECO cells included. The top's netlist is not routed,
 so its chains are checked on placement only.
+
+Routed top netlist
+------------------
+
+The top's netlist was then written from its routed database after the port-name stage (``final_named.odb`` of
+run top_eco_3, with ``tests/scan_shift/write_netlist.tcl``), and the simulation run with both final netlists
+(``make scan-shift SCAN_SHIFT_SLICE=build/scan_final/phase_slice.v SCAN_SHIFT_TOP=build/scan_final/phase_detector.v
+SCAN_SHIFT=build/scan_final``)::
+
+   chain scan_in[18] to scan_out[18]: length 958, expected 958, pattern intact, PASS
+   chain scan_in[19] to scan_out[19]: length 107, expected 107, pattern intact, PASS
+   scan flops on no chain: 0, PASS
+   21 passed, 0 failed
+
+All twenty chains are intact through the routed top and the four routed slices, the top's hold, loop-port padding
+and ECO cells included. The simulation has no cell delays, so it says nothing of the layout's shift timing, which
+flat timing reports (hold within 17 ps in shift mode).

@@ -45,7 +45,7 @@ top's first layout (`runs/top_route.rst`), and clock figures of the top from its
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
 | cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
-| scan shift through every chain | every chain intact | 4 chains of the final slice netlist and all 20 with the placed top pass | `make scan-shift`, `runs/scan_shift.rst` |
+| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_3, `runs/scan_shift.rst` |
 | four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass | `make fourstate` |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
