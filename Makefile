@@ -9,6 +9,8 @@ PYTHON := $(PYTHON_EXE)
 KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_REF := $(KIT)/libs.ref
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Extraction reads the RC rules of the installed flow's IHP platform.
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: FORCE
 
