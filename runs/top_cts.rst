@@ -198,3 +198,51 @@ Open
   is mostly cells and the clk_dsp tree more wire.
 - The func-mode scan port budgets into the slices miss setup by up to 0.50 ns.
 - No global or detailed route was run. The slice views come from the slice's hold database, not the routed slice.
+
+Late trim groups and the trunk height (run top_cts_3)
+-----------------------------------------------------
+
+Flat timing of the first routed top (run top_eco_3) read 1.299 ns of clk_dsp skew across the block, against
+0.8 ns. A breakdown of the flat arrivals by group at the slow corner showed three causes:
+
+- The tree stage had already missed: 0.828 ns among all sinks, from the capture SRAM pins (3.79 ns) to
+  ``skew_trim_89`` (4.62 ns).
+- The skew trim's first pass hung eight late groups (``skew_trim_88`` to ``skew_trim_95``) on the net above their
+  leaf, 0.9 to 1.2 mm from that net's driver. Once routed, those nets were 1.3 to 1.5 times their span and their
+  132 registers arrived at 4.91 to 5.18 ns, 0.74 ns later than at the tree stage. ``skew_trim_95`` drove no
+  register after the second pass.
+- The slice trunk ran 15 um above the slice pins, in the rows where the global route overflowed. Its western half
+  was routed at 1.4 times its span against 1.1 in the east, so slices 0 and 1 saw clk_dsp 0.22 ns after slices 2
+  and 3.
+
+The clock stage now hangs a late group on the net above only when that net's driver is within 150 um of the
+group, removes trim buffers that drive nothing, and runs the slice trunk 60 um above the pins, dropping to each
+pin from above it rather than running along the pin rows. The tree-stage report (``make top-cts``), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_cts_2 as rebuilt
+     - top_cts_3
+   * - late groups on leaves of their own
+     - 8
+     - 0
+   * - slice clk_dsp pins (ns)
+     - 2.62
+     - 2.51
+   * - top registers, min to max (ns)
+     - 3.941 to 4.616
+     - 3.939 to 4.553
+   * - skew among all sinks, func (ns)
+     - 0.828
+     - 0.766
+   * - scan_clk skew among all sinks, shift (ns)
+     -
+     - 0.766
+   * - setup WNS after the stage (ns)
+     - -0.209
+     - -0.209
+
+Every mode and corner of the report now meets its limits. The gain on the routed layout is in the record of the
+top's second route (runs/top_route.rst).

@@ -371,7 +371,9 @@ proc trim_skew {clock_name threshold split_late} {
   }
 
   # Late registers with no nearer leaf, in groups within 40 um, each on a new leaf driven from the net above.
-  # A net above takes at most two new leaves, since more loads there make all of its leaves late.
+  # A net above takes at most two new leaves, since more loads there make all of its leaves late. A group more
+  # than 150 um from the driver of the net above stays on its leaf: in run top_eco_3 such groups hung 0.9 to
+  # 1.2 mm from their drivers and arrived up to 0.74 ns late once routed.
   set groups 0
   set added [dict create]
   dict for {name iterms} $late {
@@ -393,6 +395,15 @@ proc trim_skew {clock_name threshold split_late} {
       }
       set pending $rest
       if {[dict exists $added [$above getName]] && [dict get $added [$above getName]] >= 2} continue
+      lassign [[[$above getFirstOutput] getInst] getLocation] above_x above_y
+      set group_x 0
+      set group_y 0
+      foreach iterm $group {
+        lassign [location_of $iterm] x y
+        set group_x [expr {$group_x + $x / double([llength $group])}]
+        set group_y [expr {$group_y + $y / double([llength $group])}]
+      }
+      if {abs($group_x - $above_x) + abs($group_y - $above_y) > 150 * $dbu} continue
       set inst [buffer_pins $group sg13g2_buf_8 skew_trim_[incr ::trim_count]]
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $above
@@ -407,6 +418,17 @@ proc trim_skew {clock_name threshold split_late} {
 foreach clock_name {clk_dsp clk_fab} {
   trim_skew $clock_name 0.15 1
   trim_skew $clock_name 0.12 0
+}
+
+# Trim buffers whose registers all moved on in the second pass
+foreach inst [$block getInsts] {
+  if {![string match skew_trim_* [$inst getName]]} continue
+  set trim_net [[$inst findITerm X] getNet]
+  if {[llength [$trim_net getITerms]] == 1 && [llength [$trim_net getBTerms]] == 0} {
+    puts "removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $trim_net
+  }
 }
 
 # CAPTURE SRAM TAPS
@@ -445,7 +467,7 @@ foreach iterm $sram_pins {
 
 # CLK_DSP TRUNK
 # The root buffer at the mux splits the clock between the register tree and an H-shaped trunk to the four slice
-# pins, with its centre level with the pins' mean and a tap between each pair of slices.
+# pins, with a tap between each pair of slices and a drop above each pin.
 lassign [$dsp_mux getLocation] mux_x mux_y
 set root [buffer_net $dsp_net $trunk_buffer clk_dsp_root $mux_x [expr {$mux_y - [um 7.56]}]]
 set split_net [[$root findITerm X] getNet]
@@ -453,7 +475,9 @@ set register_chain [buffer_net $split_net $delay_buffer clk_dsp_registers_[incr 
 set register_net [[$register_chain findITerm X] getNet]
 
 set pins_by_x [lsort -command {apply {{a b} {expr {[lindex [location_of $a] 0] - [lindex [location_of $b] 0]}}}} $slice_pins]
-set trunk_y [expr {[lindex [location_of [lindex $pins_by_x 0]] 1] + [um 15.12]}]
+# The trunk runs 60 um above the slice pins, clear of the pin rows, where in run top_eco_3 the router took its
+# western half round the congestion (1.4 times its span against 1.1 in the east, 0.22 ns more).
+set trunk_y [expr {[lindex [location_of [lindex $pins_by_x 0]] 1] + [um 60.48]}]
 set xs {}
 foreach iterm $pins_by_x {
   lappend xs [lindex [location_of $iterm] 0]
@@ -465,7 +489,8 @@ foreach {west east} $pins_by_x {
   set tap [trunk $centre $centre_x $trunk_y $tap_x $trunk_y clk_dsp_trunk]
   foreach iterm [list $west $east] {
     lassign [location_of $iterm] pin_x pin_y
-    set leg [trunk $tap $tap_x $trunk_y $pin_x [expr {$pin_y + [um 7.56]}] clk_dsp_trunk]
+    set leg [trunk $tap $tap_x $trunk_y $pin_x $trunk_y clk_dsp_trunk]
+    set leg [trunk [$block findNet [$leg getName]] $pin_x $trunk_y $pin_x [expr {$pin_y + [um 7.56]}] clk_dsp_trunk]
     $iterm connect [$block findNet [$leg getName]]
   }
 }
