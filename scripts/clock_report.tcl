@@ -89,11 +89,17 @@ foreach clock [all_clocks] {
   }
 
   # ADC capture registers
+  # The 1.2 ns limit is clk_adc's. In shift mode scan_clk reaches these registers by design 1.35 ns after the
+  # slice's clk_dsp pin, so there only the figure is printed.
   if {[llength $capture_times]} {
     lassign [spread $capture_times] low mean high skew
-    puts [format "%s %s %s: ADC capture registers %d, insertion min %.3f mean %.3f max %.3f ns (limit %.3f)" \
-      $mode $corner $name [llength $capture_times] $low $mean $high $capture_limit]
-    if {$high > $capture_limit} {
+    set limit_text [format "limit %.3f" $capture_limit]
+    if {$mode ne "func"} {
+      set limit_text "no limit in shift mode"
+    }
+    puts [format "%s %s %s: ADC capture registers %d, insertion min %.3f mean %.3f max %.3f ns (%s)" \
+      $mode $corner $name [llength $capture_times] $low $mean $high $limit_text]
+    if {$mode eq "func" && $high > $capture_limit} {
       lappend missed [format "%s: ADC capture insertion %.3f ns over %.3f ns" $name $high $capture_limit]
     }
   }
