@@ -34,6 +34,9 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
    * - hold repair, functional then shift mode (slice)
      - ``flow/phase_slice/hold.tcl``, ``hold_shift.tcl``
      - ``hold_func.odb``, ``hold.odb``
+   * - diodes beside the slices' inputs and the gates that they drive (top)
+     - ``flow/phase_detector/slice_antennas.tcl``
+     - ``slice_antennas.odb``
    * - global route, repair, antenna diodes
      - ``flow/common/groute.tcl`` with ``flow/<level>/route.tcl``
      - ``groute.odb``, ``route.guide``
@@ -187,11 +190,19 @@ layout for the views and the stage report.
 The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The slice's abstract gives its
 own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
 and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
-roots' non-default rule, and bounds its routers to 10 global passes and four detailed passes a call, because its
+roots' non-default rule, and bounds its routers to 10 global passes and 15 detailed passes a call, because its
 global route overflows over the centre slices (``runs/top_route.rst``). For the same reason the top's global-route
 stage only routes and writes its guides, since repair on the detours stalled there. Slew, capacitance and hold are
 left to the ECO. The routing stage takes one antenna round and the ECO none, because the router refused the guides
-that the ECO's antenna repair left (DRT-0352). After the ECO the top's pins get their own names back on their nets
+that the ECO's antenna repair left (DRT-0352). At the top the ECO leaves out ``repair_design``, which has only
+wire-load models there, mends the slew and load misses pin by pin from the extracted wires, and holds every
+unchanged cell in place while the new cells are legalized, so that only the nets of new and resized cells are
+routed again.
+
+The slice's abstract carries no antenna values, so the top's antenna check cannot see the gates behind the slice
+pins. Before global routing the top places a diode (``sg13g2_antennanp``, named ``slice_antenna_input_N``) beside
+every slice input and one (``slice_antenna_gate_N``) beside every top-level gate that a slice drives, with every
+placed cell held where it is. After the ECO the top's pins get their own names back on their nets
 (``flow/phase_detector/port_names.tcl``), since loop-port padding leaves each output port's name on the net behind
 its delay cells. Sign-off and the top's views read that database. Every signal port meets a buffer of
 its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.

@@ -277,3 +277,65 @@ placement of the engine east of centre.
 No antenna diode was placed beside the slices' inputs. The slice abstract has no antenna values, so the top's
 antenna check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna
 deck. The ECO did not repair setup, and the router's last 1,392 violations were not mended.
+
+Second route of the top (run top_route_4)
+-----------------------------------------
+
+The second run starts from the rebuilt tree (run top_cts_3) and takes four changes, each from a finding of the
+first routed top:
+
+- Diodes beside the slices' inputs and the gates that they drive (stage ``slice_antennas``, 552 and 581 diodes),
+  since the slice abstract has no antenna values. No placed cell moved.
+- Up to 15 detailed-route passes a call in place of four, so that the first call closes before the antenna round.
+  In run top_route_3 the call after the antenna round started again from 36,504 violations in the regions that
+  the first call had left open.
+- In the ECO, no ``repair_design`` at this level (it saw only wire-load models, EST-0027), and every unchanged cell
+  held in place while the new ones are legalized. In run top_eco_3, 109 resized cells and the legalizer's moves
+  around them had 2,266 nets rerouted.
+- The clock stage changes of run top_cts_3.
+
+Global routing ended as before, with an overflow of 12,034 (12,010 in run top_route_3) and setup of -3.045 ns
+(TNS -95.03 ns against -178.48 ns) on global-route parasitics. The first detailed-route call converged in 15
+passes and 67 minutes on 7 threads::
+
+   [INFO DRT-0199]   Number of violations = 41280.
+   [INFO DRT-0199]   Number of violations = 13236.
+   [INFO DRT-0199]   Number of violations = 11814.
+   [INFO DRT-0199]   Number of violations = 1247.
+   ...
+   [INFO DRT-0199]   Number of violations = 36.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO ANT-0002] Found 212 net violations.
+   [INFO GRT-0015] Inserted 370 diodes.
+
+So the router can close the top's wiring within its 15 passes, from the same guides that overflowed by 12,034.
+The antenna round's 370 diodes again opened the layout: the next call started from 27,636 violations and had
+reached 98 after 11 passes, where its passes had slowed to one thread on the last congested region (24 minutes
+for the tenth). That call, the extraction, the ECO, the GDS and the sign-off run of this layout had not finished
+when this record was written, so no routed figure of run top_route_4 stands in the README or in signoff/pending,
+which still give run top_eco_3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top_route_3 and top_eco_3
+     - top_route_4
+   * - global route overflow
+     - 12,010
+     - 12,034
+   * - setup WNS and TNS at global route (ns)
+     - -2.951, -178.48
+     - -3.045, -95.03
+   * - first detailed-route call
+     - 1,420 violations after 4 passes
+     - 13 violations after 15 passes
+   * - antenna round
+     - 379 nets, 671 diodes
+     - 212 nets, 370 diodes
+   * - call after the antenna round
+     - 3,875 violations after 4 passes
+     - 98 after 11 passes, not finished
+
+A later run should weigh taking the first call's 13 violations and mending antennas in the ECO, or placing diodes
+before global routing on the nets that the congestion makes long, against a second full call.

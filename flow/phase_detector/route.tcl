@@ -35,12 +35,43 @@ proc global_route {args} {
   global_route_unbounded {*}$args
 }
 
-# A first full detailed route took 6 to 10 minutes a pass on 8 threads and still had 11,683 violations after
-# three passes (40,792, 12,773, 11,683), mostly Metal2 and Metal5 shorts at the overflow. Each call is therefore
-# bounded to three passes here, and the antenna rounds and the ECO, which call the router again, continue from
-# its result.
+# In run top_route_3 four passes a call left 1,420 violations (40,792, 12,773, 11,683, 1,420), and the call after
+# the antenna round started again from 36,504 in the regions that were left open. Each call now gets up to 15
+# passes, so that the first one closes before the antenna round, and still ends within the session.
 proc detailed_route {args} {
-  detailed_route_unbounded {*}$args -droute_end_iter 3
+  detailed_route_unbounded {*}$args -droute_end_iter 14
+}
+
+# ECO STAGE
+# repair_design has no extracted wires to read in the ECO (EST-0027, wire-load models), and in run top_eco_3 its
+# 109 resized cells and the legalizer's moves around them had 2,266 nets rerouted round the congestion, which
+# took setup from -3.608 to -8.357 ns. At this level the ECO therefore mends only the misses that the extracted
+# wires show, pin by pin, and holds every unchanged cell in place while the new ones are legalized.
+proc in_eco {} {
+  return [expr {[file tail [info script]] eq "eco.tcl"}]
+}
+
+if {[info commands detailed_placement_any_cell] eq ""} {
+  rename detailed_placement detailed_placement_any_cell
+}
+proc detailed_placement {args} {
+  if {![in_eco] || ![info exists ::before]} {
+    return [detailed_placement_any_cell {*}$args]
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::before $name]} continue
+    if {[dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  puts "eco: [llength $held] unchanged cells held in place"
+  set result [detailed_placement_any_cell {*}$args]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return $result
 }
 
 # GLOBAL-ROUTE STAGE
@@ -56,6 +87,10 @@ foreach command {repair_design repair_timing repair_antennas} {
   proc $command {args} [format {
     if {[file tail [info script]] eq "groute.tcl"} {
       puts "groute: %1$s is left to a later stage at this level"
+      return 0
+    }
+    if {"%1$s" eq "repair_design" && [file tail [info script]] eq "eco.tcl"} {
+      puts "eco: repair_design is left out at this level"
       return 0
     }
     return [%1$s_at_any_stage {*}$args]
