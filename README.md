@@ -12,7 +12,8 @@ The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml
 layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
 the block, is **not signed off**. It has a first complete layout and GDS (run top_eco_3), whose sign-off run is
 open on routing, antenna, DRC, LVS, slack, clock slew and electrical checks, all from the congestion of its north
-strip (see Open items).
+strip (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes on 8 threads
+and gave the same verdicts and figures (`runs/clean_rebuild.rst`).
 
 ![Routed top: capture SRAMs along the north edge, the four slices in a row, the top's long Metal5 wires over the centre slices](doc/images/phase_detector_route.png)
 
@@ -36,9 +37,9 @@ top's first layout (`runs/top_route.rst`), and clock figures of the top from its
 | sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks and electrical open, the rest passed or not applicable | top_eco_3 |
 | setup and hold, top | no negative slack | routed: setup -8.269 ns (slow), hold +0.004 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_3 sign-off run; `make top-hold` |
 | hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.134%, both from the final layouts | `make hold-table` on top_eco_3 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.82 to 4.42 ns at the top's registers, 3.91 to 4.36 ns at the slices', scan_clk at most 4.60 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.88 to 5.18 ns, scan_clk up to 5.36 ns, clk_adc capture at most 1.07 ns | top_cts_2; `make flat-timing` on slice_route_2 and top_eco_3 |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.88 to 5.18 ns, scan_clk up to 5.36 ns, clk_adc capture at most 1.07 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_3 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.88 to 3.92 ns routed, flat | top_cts_2; `make flat-timing` |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.59 ns among registers at the tree stage, 1.30 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_2, `make flat-timing` |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 1.30 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_3 |
 | loop-port window, both ends | no negative slack | routed: 59 of 133 outputs short at the setup end by up to 2.273 ns, 49 at the hold end by up to 0.109 ns | `make loop-window` on top_eco_3 |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.56% (VSS), 0.54% (VDD) | slice_route_2, top_eco_3 |
 | DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top open: Metal2 to Metal4 spacing (M2.b 131), 129 LVS shorts | slice_route_2, top_eco_3 |
@@ -101,17 +102,23 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   router violations left after its ECO (593 shorts, 129 of them seen by LVS), 55 nets over the antenna rule,
   -8.269 ns of setup on clk_fab-to-clk_dsp register writes whose nets run round the congestion, and 119 slew and
   50 capacitance misses. Keeping each engine sequencer under its own capture SRAM was tried three ways and not kept;
-  a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried.
-- Flat timing of the routed levels (`runs/flat_timing.rst`): clk_dsp spreads over 1.30 ns across the block at the
-  slow corner and reaches 5.18 ns at its latest sinks, so the top's tree is not yet balanced to the routed slices,
-  and hold misses by up to 17 ps in both modes.
-- No antenna diode stands beside the slices' inputs. The slice abstract has no antenna values, so the top's antenna
-  check does not count the gates behind the slice pins, and the GDS was not run through a stricter antenna deck.
+  a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried. A second route (run
+  top_route_4) with up to 15 detailed passes a call closed its first call at 13 violations, but its antenna round
+  (370 diodes) reopened the layout, and that call, the ECO and the sign-off run had not finished when this was
+  written. The figures above and in `signoff/pending` are still those of run top_eco_3.
+- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_3): clk_dsp spreads over 1.30 ns across
+  the block at the slow corner and reaches 5.18 ns at its latest sinks, and hold misses by up to 17 ps in both
+  modes. The causes were long late-group branches of the skew trim and a detoured slice trunk. The tree stage now
+  avoids both (run top_cts_3, 0.766 ns among all sinks against 0.828 ns), and has not yet been routed to the end.
+- The top now places a diode beside every slice input and every gate that a slice drives, since the slice abstract
+  has no antenna values. No routed layout with them has been finished, and no GDS has been run through a stricter
+  antenna deck.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
   `flow/phase_detector/port_names.tcl` renames the nets after the ECO, and the padding script itself is not fixed.
-- The top's clock report on the rebuilt tree misses the block-wide skew limit by 0.028 ns (0.828 ns among all
-  sinks, with the slice pins at 2.62 ns against 2.42 ns in run top_cts_2).
+- `make top-route` in an existing build began to rebuild the slice from synthesis although no slice stamp had
+  changed (GNU Make 4.4.1); the cause was not found, and runs in this state pass `-o` for the slice's files
+  (`runs/clean_rebuild.rst`). A clean `make signoff` is not affected.
 - The loop-port window: delay cells cost about 2.5 times as much setup at the slow corner as they give hold at the
   fast corner, so both ends cannot be met for every output with the kit's cells (`runs/top_hold.rst`).
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
