@@ -34,4 +34,4 @@ top_place_rd,phase_detector,place (routability-driven trial),-2.876,-39.72,-0.56
 top_route_3,phase_detector,detailed route (four passes a call; one antenna round),-3.608,-391.72,-0.182,12010,3875,
 top_eco_3,phase_detector,ECO and GDS; sign-off run,-8.357,-846.79,0.017,,1392,463971
 top_cts_3,phase_detector,cts (clock limits met in both modes),-0.209,-0.37,-0.470,,,447667
-top_route_4,phase_detector,detailed route (first call 13 violations; call after the antenna round not finished),-3.045,-95.03,-0.613,12034,,466939
+top_route_4,phase_detector,detailed route (first call 13 violations; call after the antenna round at 93 after 12 passes; not finished),-3.045,-95.03,-0.613,12034,,466939

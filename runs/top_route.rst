@@ -310,8 +310,8 @@ passes and 67 minutes on 7 threads::
 
 So the router can close the top's wiring within its 15 passes, from the same guides that overflowed by 12,034.
 The antenna round's 370 diodes again opened the layout: the next call started from 27,636 violations and had
-reached 98 after 11 passes, where its passes had slowed to one thread on the last congested region (24 minutes
-for the tenth). That call, the extraction, the ECO, the GDS and the sign-off run of this layout had not finished
+reached 98 after 11 passes and 93 after 12, where its passes had slowed to one thread on the last congested
+region (24 minutes for the tenth pass, 1 hour 45 minutes for the twelfth). That call, the extraction, the ECO, the GDS and the sign-off run of this layout had not finished
 when this record was written, so no routed figure of run top_route_4 stands in the README or in signoff/pending,
 which still give run top_eco_3.
 
@@ -335,7 +335,7 @@ which still give run top_eco_3.
      - 212 nets, 370 diodes
    * - call after the antenna round
      - 3,875 violations after 4 passes
-     - 98 after 11 passes, not finished
+     - 93 after 12 passes, not finished
 
 A later run should weigh taking the first call's 13 violations and mending antennas in the ECO, or placing diodes
 before global routing on the nets that the congestion makes long, against a second full call.
