@@ -38,8 +38,12 @@ proc global_route {args} {
 # In run top_route_3 four passes a call left 1,420 violations (40,792, 12,773, 11,683, 1,420), and the call after
 # the antenna round started again from 36,504 in the regions that were left open. Each call now gets up to 15
 # passes, so that the first one closes before the antenna round, and still ends within the session.
+# In the ECO every call reroutes the whole top from its guides, and in run top_route_4 the call after the antenna
+# round fell to one thread from its ninth pass on (24 minutes, then 1 hour 45 minutes a pass, 238 to 93
+# violations). The ECO's call therefore ends after 10 passes.
 proc detailed_route {args} {
-  detailed_route_unbounded {*}$args -droute_end_iter 14
+  set last_pass [expr {[in_eco] ? 9 : 14}]
+  detailed_route_unbounded {*}$args -droute_end_iter $last_pass
 }
 
 # ECO STAGE
@@ -90,28 +94,41 @@ foreach command {repair_design repair_timing repair_antennas} {
       return 0
     }
     if {"%1$s" eq "repair_design" && [file tail [info script]] eq "eco.tcl"} {
-      puts "eco: repair_design is left out at this level"
-      return 0
+      puts "eco: repair_design is left out at this level, antenna diodes go in its place"
+      return [eco_antenna_diodes]
     }
     return [%1$s_at_any_stage {*}$args]
   } $command]
 }
 
 # ANTENNA ROUNDS
-# Each antenna round ends in another router call of about 16 minutes at this level, so the routing stage takes one
-# round here. In the ECO stage the router refused the guides that antenna repair left (DRT-0352, input route
-# guides are congested), so that stage takes none. The loop asks for a numbered report before each round, and the
+# Each router call after an antenna round reroutes the whole top: in run top_route_4 the call after the routing
+# stage's round started again from 27,636 violations and had not closed after 3 hours. At this level neither the
+# routing stage nor the ECO takes a round after its router call. The diodes go into the ECO instead, ahead of its
+# one router call, on the antenna misses of the routed layout (eco_antenna_diodes below), so that the same call
+# routes them with the hold and slew cells. The loops still ask for a numbered report before each round, and each
 # stage's last check, which writes the unnumbered report, still runs.
 if {[info commands check_antennas_every_round] eq ""} {
   rename check_antennas check_antennas_every_round
 }
 proc check_antennas {args} {
   set index [lsearch -exact $args -report_file]
-  set first_skipped [expr {[file tail [info script]] eq "eco.tcl" ? 1 : 2}]
-  if {$index >= 0 && [regexp {_([1-9])\.rpt$} [lindex $args [expr {$index + 1}]] -> round] &&
-      $round >= $first_skipped} {
-    puts "antennas: round $round is left out at this level"
+  if {$index >= 0 && [regexp {_([1-9])\.rpt$} [lindex $args [expr {$index + 1}]]]} {
+    puts "antennas: no round after the router call at this level"
     return 0
   }
   return [check_antennas_every_round {*}$args]
+}
+
+# Called in the ECO between remove_fillers and the cells' repairs, inside the incremental global route. The
+# snapshot of the ECO was taken before, so the diodes and any cell that the legalizer moved for them count as
+# changed, and their nets are rerouted by the ECO's router call.
+proc eco_antenna_diodes {} {
+  global out
+  if {![check_antennas_every_round -report_file $out/eco_antennas_routed.rpt]} {
+    puts "eco: no antenna miss on the routed layout"
+    return 0
+  }
+  repair_antennas -ratio_margin 10
+  return 0
 }
