@@ -32,8 +32,20 @@ proc global_route {args} {
   if {"-start_incremental" ni $args} {
     lappend args -allow_congestion
   }
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    lappend args -use_cugr
+  }
   global_route_unbounded {*}$args
 }
+
+# GLOBAL ROUTER
+# The stock engine's passes against the overflow drew some nets round the congested band: in run top_route_4 a
+# register-bank write net reached 1.37 pF and a slew of 12 ns at a slice pin, and setup at global route read
+# -3.045 ns (TNS -95.03 ns). From the same placement, the CUGR engine ended with a wire overflow of 4,995 in
+# 11 seconds, setup read -0.947 ns (TNS -17.25 ns), and the detailed router went from its guides to 96
+# violations in 11 passes and 28 minutes on 6 threads, where the stock engine's guides had 36 after 11 passes and
+# 62 minutes on 7 threads. Full routes of the top therefore take CUGR. Incremental routes in the ECO keep the
+# stock engine, as before.
 
 # In run top_route_3 four passes a call left 1,420 violations (40,792, 12,773, 11,683, 1,420), and the call after
 # the antenna round started again from 36,504 in the regions that were left open. Each call now gets up to 15
