@@ -40,13 +40,13 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
    * - global route, repair, antenna diodes
      - ``flow/common/groute.tcl`` with ``flow/<level>/route.tcl``
      - ``groute.odb``, ``route.guide``
-   * - fill, detailed route, antenna rounds
+   * - fill, detailed route, antenna rounds (slice)
      - ``flow/common/droute.tcl``
      - ``route.odb``, ``route.def``
    * - extraction at the slow, typical and fast scalings, timing report
      - ``flow/common/extract.tcl``
      - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
-   * - ECO on the routed layout: pin slew and load, last hold misses
+   * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes (top)
      - ``flow/common/eco.tcl``
      - ``final.odb``, ``final.def``
    * - port net names (top)
@@ -190,14 +190,17 @@ layout for the views and the stage report.
 The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The slice's abstract gives its
 own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
 and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
-roots' non-default rule, and bounds its routers to 10 global passes and 15 detailed passes a call, because its
-global route overflows over the centre slices (``runs/top_route.rst``). For the same reason the top's global-route
+roots' non-default rule, and bounds its detailed router to 15 passes a call (10 in the ECO), because its global
+route overflows over the centre slices (``runs/top_route.rst``). Its full global routes take the CUGR engine
+(``global_route -use_cugr``): the stock engine's passes against the overflow drew some nets round the congested
+band, up to 1.37 pF, and read setup 2.1 ns worse at global route. For the same reason the top's global-route
 stage only routes and writes its guides, since repair on the detours stalled there. Slew, capacitance and hold are
-left to the ECO. The routing stage takes one antenna round and the ECO none, because the router refused the guides
-that the ECO's antenna repair left (DRT-0352). At the top the ECO leaves out ``repair_design``, which has only
-wire-load models there, mends the slew and load misses pin by pin from the extracted wires, and holds every
-unchanged cell in place while the new cells are legalized, so that only the nets of new and resized cells are
-routed again.
+left to the ECO. Every router call at the top reroutes the whole layout from its guides, and a call after an
+antenna round ran for hours on the last congested region, so the top takes no antenna round after a router call.
+The ECO instead checks the antennas of the routed layout first and inserts their diodes together with its own
+cells, ahead of its one router call. At the top the ECO leaves out ``repair_design``, which has only wire-load
+models there, mends the slew and load misses pin by pin from the extracted wires, and holds every unchanged cell
+in place while the new cells are legalized, so that only the nets of new and resized cells are routed again.
 
 The slice's abstract carries no antenna values, so the top's antenna check cannot see the gates behind the slice
 pins. Before global routing the top places a diode (``sg13g2_antennanp``, named ``slice_antenna_input_N``) beside
