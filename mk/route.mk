@@ -58,7 +58,7 @@ $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
 
 inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/common/eco.tcl \
+inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/common/eco.tcl flow/phase_detector/eco.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/route_extract.stamp: $(inputs.phase_detector/route_extract)

@@ -49,45 +49,10 @@ proc global_route {args} {
 
 # In run top_route_3 four passes a call left 1,420 violations (40,792, 12,773, 11,683, 1,420), and the call after
 # the antenna round started again from 36,504 in the regions that were left open. Each call now gets up to 15
-# passes, so that the first one closes before the antenna round, and still ends within the session.
-# In the ECO every call reroutes the whole top from its guides, and in run top_route_4 the call after the antenna
-# round fell to one thread from its ninth pass on (24 minutes, then 1 hour 45 minutes a pass, 238 to 93
-# violations). The ECO's call therefore ends after 10 passes.
+# passes, so that the first one closes, and still ends within the session. The ECO sets its own bound.
+set droute_last_pass 14
 proc detailed_route {args} {
-  set last_pass [expr {[in_eco] ? 9 : 14}]
-  detailed_route_unbounded {*}$args -droute_end_iter $last_pass
-}
-
-# ECO STAGE
-# repair_design has no extracted wires to read in the ECO (EST-0027, wire-load models), and in run top_eco_3 its
-# 109 resized cells and the legalizer's moves around them had 2,266 nets rerouted round the congestion, which
-# took setup from -3.608 to -8.357 ns. At this level the ECO therefore mends only the misses that the extracted
-# wires show, pin by pin, and holds every unchanged cell in place while the new ones are legalized.
-proc in_eco {} {
-  return [expr {[file tail [info script]] eq "eco.tcl"}]
-}
-
-if {[info commands detailed_placement_any_cell] eq ""} {
-  rename detailed_placement detailed_placement_any_cell
-}
-proc detailed_placement {args} {
-  if {![in_eco] || ![info exists ::before]} {
-    return [detailed_placement_any_cell {*}$args]
-  }
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::before $name]} continue
-    if {[dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  puts "eco: [llength $held] unchanged cells held in place"
-  set result [detailed_placement_any_cell {*}$args]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  return $result
+  detailed_route_unbounded {*}$args -droute_end_iter $::droute_last_pass
 }
 
 # GLOBAL-ROUTE STAGE
@@ -105,10 +70,6 @@ foreach command {repair_design repair_timing repair_antennas} {
       puts "groute: %1$s is left to a later stage at this level"
       return 0
     }
-    if {"%1$s" eq "repair_design" && [file tail [info script]] eq "eco.tcl"} {
-      puts "eco: repair_design is left out at this level, antenna diodes go in its place"
-      return [eco_antenna_diodes]
-    }
     return [%1$s_at_any_stage {*}$args]
   } $command]
 }
@@ -117,9 +78,8 @@ foreach command {repair_design repair_timing repair_antennas} {
 # Each router call after an antenna round reroutes the whole top: in run top_route_4 the call after the routing
 # stage's round started again from 27,636 violations and had not closed after 3 hours. At this level neither the
 # routing stage nor the ECO takes a round after its router call. The diodes go into the ECO instead, ahead of its
-# one router call, on the antenna misses of the routed layout (eco_antenna_diodes below), so that the same call
-# routes them with the hold and slew cells. The loops still ask for a numbered report before each round, and each
-# stage's last check, which writes the unnumbered report, still runs.
+# one router call. The loops still ask for a numbered report before each round, and each stage's last check,
+# which writes the unnumbered report, still runs.
 if {[info commands check_antennas_every_round] eq ""} {
   rename check_antennas check_antennas_every_round
 }
@@ -132,15 +92,9 @@ proc check_antennas {args} {
   return [check_antennas_every_round {*}$args]
 }
 
-# Called in the ECO between remove_fillers and the cells' repairs, inside the incremental global route. The
-# snapshot of the ECO was taken before, so the diodes and any cell that the legalizer moved for them count as
-# changed, and their nets are rerouted by the ECO's router call.
-proc eco_antenna_diodes {} {
-  global out
-  if {![check_antennas_every_round -report_file $out/eco_antennas_routed.rpt]} {
-    puts "eco: no antenna miss on the routed layout"
-    return 0
-  }
-  repair_antennas -ratio_margin 10
-  return 0
+# ECO STAGE
+# The ECO is the one stage that sources this file with extracted wires (SPEF_PREFIX). Its own wrappers are kept in
+# a file of their own, so that a change to them reruns the ECO alone.
+if {[info exists ::env(SPEF_PREFIX)]} {
+  source flow/phase_detector/eco.tcl
 }
