@@ -33,6 +33,8 @@ proc repair_timing {args} {
     foreach inst [[ord::get_db_block] getInsts] {
       dict set before [$inst getName] [[$inst getMaster] getName]
     }
+    # The resizer wants wire RC for its length limits (RSZ-0089), though the timing reads the extracted wires
+    source flow/common/rc.tcl
     repair_timing_at_any_stage -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
     set sized 0
@@ -71,4 +73,38 @@ proc detailed_placement {args} {
     $inst setPlacementStatus PLACED
   }
   return $result
+}
+
+# SLEW MISSES AT LOAD PINS
+# A slew miss at a load pin comes from the load on its driver here, since the top's long nets cross the die. A
+# buffer beside the load leaves the long wire on the driver: in a trial ECO on the routed top of run top_route_5,
+# four such buffers left a slice output on 1.056 pF and 6.5 ns of slew, and setup fell to -4.050 ns there. At
+# this level each net with a slew miss at a load therefore gets one larger buffer beside its driver instead, which
+# then drives the whole net. A net driven by a top-level port keeps the buffer beside the load.
+if {[info commands insert_buffer_as_asked] eq ""} {
+  rename insert_buffer insert_buffer_as_asked
+}
+proc insert_buffer {args} {
+  set index [lsearch -exact $args -load_pins]
+  if {$index < 0} {
+    return [insert_buffer_as_asked {*}$args]
+  }
+  set load [lindex $args [expr {$index + 1}]]
+  set net [get_nets -of_objects $load]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    return [insert_buffer_as_asked {*}$args]
+  }
+  set driver [lindex $drivers 0]
+  if {[string match eco_pin_* [get_full_name [get_cells -of_objects $driver]]]} {
+    puts "eco: [get_full_name $load] is behind a driver-side buffer already"
+    return
+  }
+  set options [lreplace $args $index [expr {$index + 1}] -net $net]
+  set cell_index [lsearch -exact $options -buffer_cell]
+  lset options [expr {$cell_index + 1}] sg13g2_buf_8
+  set location_index [lsearch -exact $options -location]
+  lset options [expr {$location_index + 1}] [pin_location $driver]
+  puts "eco: slew miss at [get_full_name $load] mended beside its driver [get_full_name $driver]"
+  return [insert_buffer_as_asked {*}$options]
 }
