@@ -129,3 +129,24 @@ paths behind the last misses were not read. clk_dsp spreads over 1.3 ns across t
 5.18 ns) against 0.8 ns, and its latest sinks pass the 5.1 ns insertion limit, so the top's tree is not balanced to
 the routed slices. The clk_adc legs meet their limits (at most 1.069 ns at the capture registers) and the loop-port
 registers sit inside their window at the slow corner.
+
+Routed levels (run top_eco_5)
+-----------------------------
+
+``make flat-timing THREADS=4`` on the slice's final layout (slice_route_2) and the third routed top (top_eco_5),
+from the netlists and SPEF that sign-off wrote::
+
+   func slow: setup WNS -1.462 ns TNS -60.03 ns, hold WNS 0.065 ns TNS 0.00 ns
+   func slow clk_dsp: sinks 15404 (SRAM 20), insertion min 3.721 mean 4.147 max 5.237 ns, skew 1.516 ns
+   func slow clk_dsp: loop-port registers 152, arrival min 3.729 mean 3.760 max 3.807 ns (window 4.0 +/- 0.3)
+   func fast: setup WNS 1.487 ns TNS 0.00 ns, hold WNS -0.069 ns TNS -0.08 ns
+   func fast limit missed: clk_dsp: skew 0.925 ns over 0.8 ns
+   shift slow scan_clk: sinks 16599 (SRAM 20), insertion min 3.907 mean 4.343 max 5.423 ns, skew 1.516 ns
+   shift fast: setup WNS 26.910 ns TNS 0.00 ns, hold WNS -0.069 ns TNS -0.08 ns
+
+Setup follows sign-off's top figure (-1.279 ns there); the flat session adds the paths into and out of the slices.
+Hold misses by up to 69 ps at the fast corner in both modes, where the top's own sign-off reads +0.005 ns against
+the slice views; the paths behind the misses were not read. clk_dsp spreads wider than on the first routed top
+(1.516 ns against 1.299 ns at the slow corner) and its latest sinks reach 5.237 ns, so the top's tree, balanced at
+its own stage, is still not balanced to the routed slices after routing. The clk_adc legs meet their limits (at
+most 0.988 ns at the capture registers) and the loop-port registers sit inside their window (3.73 to 3.81 ns).

@@ -124,6 +124,19 @@ Routed levels
 Both levels stay under 8%. The top's hold was repaired against the slice's Liberty views. Flat timing of the
 routed levels misses hold by up to 17 ps in both modes (``runs/flat_timing.rst``), so a few more cells may follow.
 
+On the third routed top (top_eco_5), from its ``final.odb``::
+
+   phase_detector  clk_fab crossings       5       343       71.9    0.015       1.0
+   phase_detector  SRAM pins             141       135     1673.4    0.355       1.5
+   phase_detector  scan                  166       133     2567.3    0.544       1.0
+   phase_detector  loop port             311       146     3681.4    0.780       2.5
+   phase_detector  ADC capture             0         0        0.0    0.000
+   phase_detector  other                 132       446     1678.4    0.356       1.0
+   phase_detector  total                 671      1198     9672.6    2.049       8.0
+   phase_detector  standard cells      31858             471950.8  100.000
+
+Flat timing of these levels misses hold by up to 69 ps at the fast corner in both modes.
+
 Open
 ----
 

@@ -102,7 +102,24 @@ reference register that the SDC chose. A run on the default ``final.odb``, which
 Open
 ----
 
-- No run on a top with its clock tree, padding and extracted parasitics.
+- This section was written before any routed top existed; the routed runs follow below.
 - On the placed top the output path already misses the late end by 0.1 ns with no padding. One
   ``sg13g2_dlygate4sd3_1`` per output costs about 0.74 ns of setup at the slow corner and gains 0.25 ns of hold at
   the fast corner. Padding and output setup cannot both be met with the present output path.
+
+Routed top (run top_eco_5)
+--------------------------
+
+``make loop-window`` on the third routed top, with sign-off's SPEF of each corner::
+
+   loop window slow output setup: 133 paths, worst -0.343 ns at loop_phase[0] (reported 0.029 ns, register
+        u_loop_port.loop_phase[0]$_SDFFE_PN0P_ -0.072 ns from the reference)
+   loop window slow input setup: 19 paths, worst 0.841 ns at u_loop_port.transfer_phase[9]$_SDFF_PN0_/D
+   loop window fast output hold: 133 paths, worst -0.246 ns at loop_phase[12] (reported 0.077 ns, register
+        u_loop_port.loop_phase[12]$_SDFFE_PN0P_ +0.023 ns from the reference)
+   loop window fast input hold: 19 paths, worst 0.152 ns at u_loop_port.transfer_phase[2]$_SDFF_PN0_/D
+
+16 of the 133 outputs miss the late end (by up to 0.343 ns) and 80 miss the early end (by up to 0.246 ns). On the
+first routed top (top_eco_3) the figures were 59 outputs by up to 2.273 ns and 49 by up to 0.109 ns. The late end
+improved with the top's setup; the early end is worse, and the paths behind its misses were not read. The delay
+cells' trade of setup for hold (above) still bars meeting both ends for every output.

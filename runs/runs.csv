@@ -35,3 +35,5 @@ top_route_3,phase_detector,detailed route (four passes a call; one antenna round
 top_eco_3,phase_detector,ECO and GDS; sign-off run,-8.357,-846.79,0.017,,1392,463971
 top_cts_3,phase_detector,cts (clock limits met in both modes),-0.209,-0.37,-0.470,,,447667
 top_route_4,phase_detector,detailed route (first call 13 violations; call after the antenna round at 93 after 12 passes; not finished),-3.045,-95.03,-0.613,12034,,466939
+top_route_5,phase_detector,detailed route (CUGR guides; 15 passes; no antenna round; routed extraction),-2.780,-393.33,-0.282,4995,4,466939
+top_eco_5,phase_detector,ECO (diodes and sizing) and GDS; sign-off run,-1.279,-31.86,0.005,,89,481100

@@ -133,3 +133,7 @@ SCAN_SHIFT=build/scan_final``)::
 All twenty chains are intact through the routed top and the four routed slices, the top's hold, loop-port padding
 and ECO cells included. The simulation has no cell delays, so it says nothing of the layout's shift timing, which
 flat timing reports (hold within 17 ps in shift mode).
+
+The same run on the third routed top (``final_named.odb`` of run top_eco_5, with its antenna diodes, sized cells
+and ECO buffers) gave ``21 passed, 0 failed`` again, with every chain at its expected length.
+Flat timing of that layout misses shift-mode hold by up to 69 ps (``runs/flat_timing.rst``).

@@ -339,3 +339,125 @@ which still give run top_eco_3.
 
 A later run should weigh taking the first call's 13 violations and mending antennas in the ECO, or placing diodes
 before global routing on the nets that the congestion makes long, against a second full call.
+
+Third route of the top (runs top_route_5 and top_eco_5)
+-------------------------------------------------------
+
+Run top_route_4 showed two causes of its slow end. The stock global router's passes against the overflow drew
+some nets round the congested band (a register-bank write net to ``u_slice3`` reached 1.37 pF and 12 ns of slew
+at global route, setup -3.045 ns), and every router call after an antenna round rerouted the whole top from its
+guides, so the call after the antenna round ran for hours on its last region. Run top_route_5 takes three
+changes, each tried first on a copy of the same placement:
+
+- Full global routes of the top with the CUGR engine (``global_route -use_cugr``). From ``slice_antennas.odb``
+  it ended in 12 seconds with a wire overflow of 4,995 and setup of -0.947 ns (TNS -17.25 ns) on global-route
+  parasitics, against 12,034 and -3.045 ns (TNS -95.03 ns) for the stock engine.
+- No antenna round after a router call at this level. The ECO checks the routed layout's antennas first and
+  inserts their diodes with its own cells, ahead of its one router call (10 passes at most).
+- In the ECO, before hold repair, drivers on failing setup paths are sized up on the extracted wires
+  (``repair_timing -setup -sequence sizeup``, no new buffers, no pin swaps), and a slew miss at a load pin gets
+  one ``sg13g2_buf_8`` beside the net's driver in place of a buffer beside the load. Sizing needs the wire RC
+  of ``flow/common/rc.tcl`` (RSZ-0089 without it). A trial ECO with buffers beside the loads and without sizing
+  ended at -4.050 ns, on a slice output left driving 1.056 pF through four of them.
+
+``make top-route THREADS=8``, then ``make top-gds`` and ``signoff run signoff/phase_detector.toml -j 10
+--record``. The detailed router converged in its 15 passes and 40 minutes::
+
+   [INFO DRT-0199]   Number of violations = 36101.
+   [INFO DRT-0199]   Number of violations = 5950.
+   ...
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO ANT-0002] Found 341 net violations.
+
+The ECO inserted 548 diodes on those 341 nets and mended the 790 slew and load misses that the extracted wires
+showed: each of 272 drivers over its load limit got a buffer beside it, and of the 518 slew misses 153 got one
+``sg13g2_buf_8`` beside their net's driver, 255 lay behind such a buffer already, and the rest were mended as
+before. It then sized up 490 cells for setup (-1.620 ns after sizing on the routed wires) and inserted 42 hold
+cells. It held 31,921 unchanged cells in place, rerouted 2,211 nets, and its router call closed in 7 passes and
+12 minutes::
+
+   eco: 490 cells sized up for setup
+   eco: 1615 cells changed, 2211 nets rerouted
+   [INFO DRT-0199]   Number of violations = 27431.
+   [INFO DRT-0199]   Number of violations = 2159.
+   [INFO DRT-0199]   Number of violations = 1719.
+   [INFO DRT-0199]   Number of violations = 59.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 52 net violations.
+
+Sign-off ended::
+
+   SIGNOFF FAIL phase_detector (not signed off): 23 passed; failed: routing, lvs; open: antenna, drc, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Routing and LVS now pass; they fail only because their pending rows from run top_eco_3 still stood
+(``nothing fails under the pending row``), and those rows are removed. Hold passes at +0.005 ns. What stays open::
+
+   fail nets: 52 nets break an antenna rule: net10366 on Metal4 at place10365/A (ratio 444.37, at most 200.00),
+        _03008_ on Metal3 at place10284/A (ratio 227.84, at most 200.00), net10175 on Metal5 at _24664_/B
+        (ratio 517.80, at most 200.00) and 49 more
+   fail rule/M5.e: 88 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is wider than 0.195 µm
+        and the parallel run is more than 1.0 µm is 0.24 um' at (761.43, 901.95) ...
+   fail rule/M4.e: 1 of '5.17. M4.e ...' at (1657.64, 1400.31)
+   fail setup/func/slow_1p08V_125C: -1.2792 ns (at least 0), u_slice1/result_valid to
+        u_loop_port.loop_amplitude[26]$_SDFFE_PN0P_/D; 96 of 6722 endpoints miss, by 31.86 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.17844 ns (at least 0), loop_phase[0]; 2 of 187 endpoints miss
+   fail slew/func/slow_1p08V_125C: 66 pins over; worst slice_antenna_input_331/A 6.952 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst place9289/X 860.2 fF (at most 600)
+   fail slew/func/typ_1p20V_25C: 464.36 ps (at most 150), u_register_bank.engine_enable[0]$_SDFFE_PN0P_/CLK;
+        5 of 2983 pins over
+
+Diagnosis of each:
+
+- Antenna: the diodes went in on the routed wires, and the ECO's router then rerouted 2,211 nets, some of them
+  anew past the rule. With no round after the call, these 52 stay.
+- DRC: each M5.e marker pairs a top Metal5 wire with a wide Metal5 shape of the slice abstract 0.215 um away
+  (for example the shape at x 760.565 to 762.295 um, y 897.805 to 901.845 um, over ``u_slice0``). The detailed
+  router keeps the minimum spacing of 0.21 um to the abstract and skips the kit's wide-metal rule.
+- Setup: the worst paths run from the slices' ``result_valid`` through the shared control logic to the
+  loop-port registers, with an ``sg13g2_a21oi_2`` driving 0.28 pF that sizing cannot enlarge further. Setup read
+  -2.780 ns on the routed wires before the ECO, -1.384 ns after it in our own extraction and -1.279 ns in
+  sign-off's.
+- Slew and load: the register bank's broadcast to all four slices (``cfg_wdata``) runs across the die, about
+  3 mm, and one buffer beside the driver does not hold its slew. Such nets need repeaters along their route.
+- Clock slew: five register clock pins of the register bank at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_eco_3
+     - top_eco_5
+   * - global route overflow
+     - 12,010
+     - 4,995 (CUGR)
+   * - router violations at the end of the routing stage
+     - 3,875
+     - 4
+   * - router violations after the ECO
+     - 1,392
+     - 0
+   * - setup WNS, sign-off, slow (ns)
+     - -8.269 (628 endpoints)
+     - -1.279 (96 endpoints)
+   * - hold WNS, sign-off (ns)
+     - +0.004
+     - +0.005
+   * - antenna nets
+     - 55
+     - 52
+   * - DRC
+     - M2.b 131, M4.b 35, M3.b 7 and others
+     - M5.e 88, M4.e 1
+   * - LVS
+     - 129 shorts
+     - pass
+   * - slew and capacitance misses, slow
+     - 119 and 50
+     - 66 and 12
+
+The trial of the same stages on 6 threads gave the same router passes, figure for figure, and the same ECO
+passes as the flow run on 8 threads.

@@ -10,18 +10,19 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 
 The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
 layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
-the block, is **not signed off**. It has a first complete layout and GDS (run top_eco_3), whose sign-off run is
-open on routing, antenna, DRC, LVS, slack, clock slew and electrical checks, all from the congestion of its north
-strip (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes on 8 threads
-and gave the same verdicts and figures (`runs/clean_rebuild.rst`).
+the block, is **not signed off**. Its third complete layout and GDS (run top_eco_5) pass routing, LVS and hold
+in sign-off; antenna (52 nets), DRC (89 wide-metal spacing misses), setup (-1.279 ns), clock slew and electrical
+checks stay open (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
+on 8 threads and gave the same verdicts and figures as the working build, for the first routed top
+(`runs/clean_rebuild.rst`); it has not been run since the top's routing changed.
 
-![Routed top: capture SRAMs along the north edge, the four slices in a row, the top's long Metal5 wires over the centre slices](doc/images/phase_detector_route.png)
+![Routed top, run top_eco_5: capture SRAMs along the north edge, the four slices in a row, the top's long Metal5 wires over the centre slices](doc/images/phase_detector_route.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. Slice figures come from the sign-off run on the final slice
 (`runs/slice_route.rst`), function figures from that run's bench, routed top figures from the sign-off run on the
-top's first layout (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
+top's third layout, run top_eco_5 (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
 `runs/top_hold.rst`), at the slow corner with 5% OCV.
 
 | target | limit | measured | run |
@@ -34,19 +35,19 @@ top's first layout (`runs/top_route.rst`), and clock figures of the top from its
 | mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
 | setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
-| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: routing, antenna, drc, lvs, slack, clocks and electrical open, the rest passed or not applicable | top_eco_3 |
-| setup and hold, top | no negative slack | routed: setup -8.269 ns (slow), hold +0.004 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_3 sign-off run; `make top-hold` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.134%, both from the final layouts | `make hold-table` on top_eco_3 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.88 to 5.18 ns, scan_clk up to 5.36 ns, clk_adc capture at most 1.07 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_3 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.88 to 3.92 ns routed, flat | top_cts_2; `make flat-timing` |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 1.30 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_3 |
-| loop-port window, both ends | no negative slack | routed: 59 of 133 outputs short at the setup end by up to 2.273 ns, 49 at the hold end by up to 0.109 ns | `make loop-window` on top_eco_3 |
-| static IR drop | 1.5% per level | slice 0.044%; top 0.56% (VSS), 0.54% (VDD) | slice_route_2, top_eco_3 |
-| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top open: Metal2 to Metal4 spacing (M2.b 131), 129 LVS shorts | slice_route_2, top_eco_3 |
+| sign-off, top, both modes | SIGNOFF PASS | not signed off: antenna, drc, slack, clocks and electrical open, 23 checks passed (routing and lvs among them) | top_eco_5 |
+| setup and hold, top | no negative slack | routed: setup -1.279 ns (slow, 96 endpoints), hold +0.005 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_5 sign-off run; `make top-hold` |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.049%, both from the final layouts | `make hold-table` on top_eco_5 |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.72 to 5.24 ns, scan_clk up to 5.42 ns, clk_adc capture at most 0.99 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_5 |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.73 to 3.81 ns routed, flat | top_cts_2; `make flat-timing` on top_eco_5 |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 1.52 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_5 |
+| loop-port window, both ends | no negative slack | routed: 16 of 133 outputs short at the setup end by up to 0.343 ns, 80 at the hold end by up to 0.246 ns | `make loop-window` on top_eco_5 |
+| static IR drop | 1.5% per level | slice 0.044%; top 0.58% (worst rail) | slice_route_2, top_eco_5 |
+| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top LVS clean, DRC open on 88 M5.e and 1 M4.e wide-metal spacing misses | slice_route_2, top_eco_5 |
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
 | cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
-| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_3, `runs/scan_shift.rst` |
+| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_5, `runs/scan_shift.rst` |
 | four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass | `make fourstate` |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
@@ -97,22 +98,22 @@ on both levels, checks the floorplan and scan targets, and runs the four-state s
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
 - The top's routing. Its north strip holds about 1,300 nets across the centre line against some 1,400 horizontal
-  tracks, and the global router also reads the slices' Metal4 as a loss of Metal5 above them, so global routing
-  ends with an overflow of 12,010. The first complete layout (run top_eco_3, `runs/top_route.rst`) has 1,392
-  router violations left after its ECO (593 shorts, 129 of them seen by LVS), 55 nets over the antenna rule,
-  -8.269 ns of setup on clk_fab-to-clk_dsp register writes whose nets run round the congestion, and 119 slew and
-  50 capacitance misses. Keeping each engine sequencer under its own capture SRAM was tried three ways and not kept;
-  a taller north strip, which changes the 2:1 outline and the 52% utilization, was not tried. A second route (run
-  top_route_4) with up to 15 detailed passes a call closed its first call at 13 violations, but its antenna round
-  (370 diodes) reopened the layout, and that call, the ECO and the sign-off run had not finished when this was
-  written. The figures above and in `signoff/pending` are still those of run top_eco_3.
-- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_3): clk_dsp spreads over 1.30 ns across
-  the block at the slow corner and reaches 5.18 ns at its latest sinks, and hold misses by up to 17 ps in both
-  modes. The causes were long late-group branches of the skew trim and a detoured slice trunk. The tree stage now
-  avoids both (run top_cts_3, 0.766 ns among all sinks against 0.828 ns), and has not yet been routed to the end.
-- The top now places a diode beside every slice input and every gate that a slice drives, since the slice abstract
-  has no antenna values. No routed layout with them has been finished, and no GDS has been run through a stricter
-  antenna deck.
+  tracks. The third layout (runs top_route_5 and top_eco_5, `runs/top_route.rst`) routes globally with the CUGR
+  engine (wire overflow 4,995 against 12,010 for the stock engine, as each counts it; the stock passes drew nets round the congested
+  band), and its detailed router closed at 4 violations and the ECO's call at none. Sign-off still finds 52 nets
+  over the antenna rule (worst ratio 517.8), rerouted by the ECO's router call after its diodes went in; 88 M5.e
+  and 1 M4.e wide-metal spacing misses, where top wires pass 0.215 um from wide shapes of the slice abstract, since
+  the detailed router keeps only the minimum spacing there; setup of -1.279 ns on paths from the slices'
+  `result_valid` to the loop-port registers; clock slew of 464 ps at five register-bank clock pins at the typical
+  corner; and 66 slew and 12 load misses, mostly on the register bank's broadcast to all four slices, which runs
+  about 3 mm with one buffer and needs repeaters. A route with routing obstructions beside the wide slice shapes
+  was started and had not finished when this was written.
+- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_5): setup -1.462 ns, hold misses by up to
+  69 ps at the fast corner in both modes, and clk_dsp spreads over 1.52 ns across the block at the slow corner and
+  reaches 5.24 ns at its latest sinks, so the top's tree, balanced at its own stage, is not balanced to the routed
+  slices.
+- The top places a diode beside every slice input and every gate that a slice drives, since the slice abstract
+  has no antenna values. No GDS has been run through a stricter antenna deck.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
   `flow/phase_detector/port_names.tcl` renames the nets after the ECO, and the padding script itself is not fixed.
