@@ -199,8 +199,11 @@ left to the ECO. Every router call at the top reroutes the whole layout from its
 antenna round ran for hours on the last congested region, so the top takes no antenna round after a router call.
 The ECO instead checks the antennas of the routed layout first and inserts their diodes together with its own
 cells, ahead of its one router call. At the top the ECO leaves out ``repair_design``, which has only wire-load
-models there, mends the slew and load misses pin by pin from the extracted wires, and holds every unchanged cell
-in place while the new cells are legalized, so that only the nets of new and resized cells are routed again.
+models there, mends the slew and load misses pin by pin from the extracted wires, with a slew miss at a load pin
+mended by one ``sg13g2_buf_8`` beside the net's driver, sizes up drivers on failing setup paths before hold repair
+(no new buffers, no pin swaps), and holds every unchanged cell in place while the new cells are legalized, so that
+only the nets of new and resized cells are routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
+an input of the ECO stage alone.
 
 The slice's abstract carries no antenna values, so the top's antenna check cannot see the gates behind the slice
 pins. Before global routing the top places a diode (``sg13g2_antennanp``, named ``slice_antenna_input_N``) beside
