@@ -34,8 +34,48 @@ proc global_route {args} {
   }
   if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
     lappend args -use_cugr
+    slice_wide_shape_keepouts
   }
   global_route_unbounded {*}$args
+}
+
+# WIDE SLICE SHAPES
+# The detailed router skips the kit's wide-metal spacing (0.24 um beside a line wider than 0.195 um with a
+# parallel run over 1 um, M4.e and M5.e) and keeps only the minimum of 0.21 um to the slice abstract. Sign-off's
+# DRC of run top_eco_5 found 88 M5.e misses and one M4.e, each a top wire 0.215 um from a wide Metal5 or Metal4
+# shape of a slice. Each such shape gets a routing obstruction 0.05 um larger on every side, once, before the
+# first full global route, so that the routers keep 0.26 um from it.
+proc slice_wide_shape_keepouts {} {
+  set block [ord::get_db_block]
+  if {[llength [$block getObstructions]] > 0} {
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(0.05 * $dbu)}]
+  set wide [expr {round(0.195 * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $::slice_master} continue
+    if {[$inst getOrient] ne "R0"} {
+      puts "error: slice_wide_shape_keepouts expects [$inst getName] unrotated, found [$inst getOrient]"
+      exit 1
+    }
+    lassign [$inst getOrigin] x y
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni {Metal4 Metal5}} continue
+      if {min([$box getDX], [$box getDY]) <= $wide} continue
+      odb::dbObstruction_create $block $layer [expr {$x + [$box xMin] - $grow}] [expr {$y + [$box yMin] - $grow}] \
+        [expr {$x + [$box xMax] + $grow}] [expr {$y + [$box yMax] + $grow}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "error: no wide Metal4 or Metal5 shape found in the $::slice_master abstract"
+    exit 1
+  }
+  puts "route: $count routing obstructions beside wide Metal4 and Metal5 slice shapes"
 }
 
 # GLOBAL ROUTER
