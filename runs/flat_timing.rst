@@ -150,3 +150,20 @@ the slice views; the paths behind the misses were not read. clk_dsp spreads wide
 (1.516 ns against 1.299 ns at the slow corner) and its latest sinks reach 5.237 ns, so the top's tree, balanced at
 its own stage, is still not balanced to the routed slices after routing. The clk_adc legs meet their limits (at
 most 0.988 ns at the capture registers) and the loop-port registers sit inside their window (3.73 to 3.81 ns).
+
+Routed levels (run top_eco_6)
+-----------------------------
+
+The same command on the fourth routed top::
+
+   func slow: setup WNS -1.874 ns TNS -464.92 ns, hold WNS 0.078 ns TNS 0.00 ns
+   func slow clk_dsp: sinks 15404 (SRAM 20), insertion min 3.756 mean 4.122 max 4.442 ns, skew 0.686 ns
+   func slow clk_dsp: loop-port registers 152, arrival min 3.741 mean 3.783 max 3.830 ns (window 4.0 +/- 0.3)
+   func fast: setup WNS 1.468 ns TNS 0.00 ns, hold WNS -0.055 ns TNS -0.09 ns
+   shift slow scan_clk: sinks 16599 (SRAM 20), insertion min 3.940 mean 4.317 max 4.693 ns, skew 0.753 ns
+   shift fast: setup WNS 26.901 ns TNS 0.00 ns, hold WNS -0.055 ns TNS -0.09 ns
+
+Every clock limit is met flat for the first time: clk_dsp spreads over 0.686 ns at the slow corner and reaches at
+most 4.442 ns, scan_clk 0.753 ns and 4.693 ns. On run top_eco_5 the same tree gave 1.516 ns and 5.237 ns; the
+sinks behind that spread were not read, so we cannot say which routed clock net made the difference. Setup
+(-1.874 ns) and hold at the fast corner (-0.055 ns in both modes) stay missed.

@@ -137,6 +137,10 @@ On the third routed top (top_eco_5), from its ``final.odb``::
 
 Flat timing of these levels misses hold by up to 69 ps at the fast corner in both modes.
 
+On the fourth routed top (top_eco_6) the top's total is 636 cells and 9,130.1 um2, 1.933% of its standard-cell
+area (loop port 0.783%, scan 0.499%, SRAM pins 0.360%, other 0.275%, clk_fab crossings 0.017%). Flat timing of
+those levels misses hold by up to 55 ps.
+
 Open
 ----
 

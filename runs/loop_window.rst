@@ -123,3 +123,9 @@ Routed top (run top_eco_5)
 first routed top (top_eco_3) the figures were 59 outputs by up to 2.273 ns and 49 by up to 0.109 ns. The late end
 improved with the top's setup; the early end is worse, and the paths behind its misses were not read. The delay
 cells' trade of setup for hold (above) still bars meeting both ends for every output.
+
+Routed top (run top_eco_6)
+--------------------------
+
+On the fourth routed top 14 outputs miss the late end, by up to 0.354 ns (``loop_amplitude[11]``), and 81 the
+early end, by up to 0.229 ns (``loop_amplitude[25]``); the inputs meet both ends (0.707 ns and 0.153 ns).

@@ -37,3 +37,5 @@ top_cts_3,phase_detector,cts (clock limits met in both modes),-0.209,-0.37,-0.47
 top_route_4,phase_detector,detailed route (first call 13 violations; call after the antenna round at 93 after 12 passes; not finished),-3.045,-95.03,-0.613,12034,,466939
 top_route_5,phase_detector,detailed route (CUGR guides; 15 passes; no antenna round; routed extraction),-2.780,-393.33,-0.282,4995,4,466939
 top_eco_5,phase_detector,ECO (diodes and sizing) and GDS; sign-off run,-1.279,-31.86,0.005,,89,481100
+top_route_6,phase_detector,detailed route (obstructions beside wide slice shapes; CUGR; 15 passes; routed extraction),-3.323,-472.55,-0.005,7664,5,466939
+top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing DRC LVS pass),-1.731,-177.6,0.007,,0,481140

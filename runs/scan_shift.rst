@@ -137,3 +137,4 @@ flat timing reports (hold within 17 ps in shift mode).
 The same run on the third routed top (``final_named.odb`` of run top_eco_5, with its antenna diodes, sized cells
 and ECO buffers) gave ``21 passed, 0 failed`` again, with every chain at its expected length.
 Flat timing of that layout misses shift-mode hold by up to 69 ps (``runs/flat_timing.rst``).
+On the fourth routed top (``final_named.odb`` of run top_eco_6) the run gave ``21 passed, 0 failed`` as well.

@@ -461,3 +461,98 @@ Diagnosis of each:
 
 The trial of the same stages on 6 threads gave the same router passes, figure for figure, and the same ECO
 passes as the flow run on 8 threads.
+
+Fourth route of the top (runs top_route_6 and top_eco_6)
+--------------------------------------------------------
+
+The M5.e and M4.e misses of run top_eco_5 all pair a top wire with a wide shape of the slice abstract 0.215 um
+away. The abstract's wide shapes (over 0.195 um in both directions) on Metal4 and Metal5 now get a routing
+obstruction 0.05 um larger on every side before the first full global route (139,168 obstructions for the four
+slices), so that the routers keep 0.26 um from them. Everything else is as in run top_route_5. Run with
+``make top-route THREADS=12``, ``make top-gds`` and ``signoff run signoff/phase_detector.toml -j 12 --record``.
+
+Global routing read a wire overflow of 7,664 (4,995 before) and setup of -1.067 ns. The detailed router again
+converged in its 15 passes, in 26 minutes on 12 threads::
+
+   route: 139168 routing obstructions beside wide Metal4 and Metal5 slice shapes
+   [INFO DRT-0199]   Number of violations = 38029.
+   ...
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO ANT-0002] Found 335 net violations.
+
+On the routed wires setup read -3.323 ns (TNS -472.55 ns). The ECO inserted 504 diodes, sized up 428 cells,
+rerouted 2,114 nets and closed its router call at 0 violations in 8 passes (30,018, 2,470, 1,909, 89, 17, 17, 2,
+0) and 14 minutes. Sign-off ended::
+
+   SIGNOFF FAIL phase_detector (not signed off): 23 passed; failed: routing, drc, lvs; open: antenna, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+DRC now passes with routing and LVS; all three fail only on the pending rows that still stood for them
+(``nothing fails under the pending row``), and the DRC row is removed as well. Hold passes at +0.007 ns and
+static IR drop is 0.55%. What stays open::
+
+   fail nets: 61 nets break an antenna rule: net10489 on Metal3 at place10488/A (ratio 279.39, at most 200.00),
+        net10106 on Metal4 at place10105/A (ratio 214.94, at most 200.00), net9537 on Metal3 at _26331_/A
+        (ratio 377.22, at most 200.00) and 58 more
+   fail setup/func/slow_1p08V_125C: -1.7305 ns (at least 0), u_register_bridge.fab_address[4]$_DFFE_PP_/Q to
+        u_register_bank.reference_amplitude[29]$_SDFFE_PN0P_/D; 256 of 6722 endpoints miss, by 177.6 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.10583 ns (at least 0), loop_amplitude[11]; 2 of 187 endpoints miss
+   fail slew/func/slow_1p08V_125C: 48 pins over; worst slice_antenna_input_552/A 5.964 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 11 pins over; worst place9715/X 521.4 fF (at most 300),
+        u_register_bridge.fab_address[4]$_DFFE_PP_/Q 765.8 fF (at most 600)
+   fail slew/func/typ_1p20V_25C: 300.69 ps (at most 150), u_ahb_slave.request_address[3]$_SDFFE_PN0P_/CLK;
+        4 of 2983 pins over
+
+We keep run top_eco_6, since it clears a whole check of sign-off for a cause that we found. Its setup is 0.45 ns
+worse than run top_eco_5's; the worst path is again a clk_fab-to-clk_dsp register write, whose net
+``fab_address[4]`` carries 766 fF. The obstructions lowered the global router's capacity (overflow 7,664 against
+4,995), but we did not trace how the worse setup follows from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_eco_5
+     - top_eco_6
+   * - global route wire overflow (CUGR)
+     - 4,995
+     - 7,664
+   * - router violations, routing stage and ECO
+     - 4 and 0
+     - 5 and 0
+   * - setup WNS, sign-off, slow (ns)
+     - -1.279 (96 endpoints, 31.86 in all)
+     - -1.731 (256 endpoints, 177.6 in all)
+   * - hold WNS, sign-off (ns)
+     - +0.005
+     - +0.007
+   * - antenna nets
+     - 52
+     - 61
+   * - DRC
+     - M5.e 88, M4.e 1
+     - pass
+   * - slew and capacitance misses, slow
+     - 66 and 12
+     - 48 and 11
+   * - clock slew misses, typical
+     - 5 pins, 464 ps
+     - 4 pins, 301 ps
+
+Stricter antenna deck on the GDS
+--------------------------------
+
+Sign-off's antenna check counts what the router's database shows, and the kit's ``antenna.drc`` passes a gate
+whose driver only a higher metal joins. We ran a copy of the kit's deck, edited with the three substitutions
+below, on ``final.gds`` of run top_eco_5 (``klayout -b -r strict.drc -rd input=final.gds -rd
+topcell=phase_detector``, 45 minutes, 3.6 GB at most)::
+
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+
+Its report holds 693 markers on 155 gates. Taking each gate's largest cumulative ratio (``sum_m1_m2`` to
+``sum_m1_tm2``), all 155 exceed 200, 121 exceed 220, and the worst reaches 3,191 (at x = 3,609.97 um, y =
+1,705.47 um, by the east edge). The copy is not part of the flow or of ``make``, and the gates behind these markers
+were not matched to nets, so we cannot yet say how many are the 52 that sign-off counts. The same run on the GDS
+of run top_eco_6 had not finished when this was written.

@@ -10,19 +10,19 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 
 The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
 layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
-the block, is **not signed off**. Its third complete layout and GDS (run top_eco_5) pass routing, LVS and hold
-in sign-off; antenna (52 nets), DRC (89 wide-metal spacing misses), setup (-1.279 ns), clock slew and electrical
-checks stay open (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
+the block, is **not signed off**. Its fourth complete layout and GDS (run top_eco_6) pass routing, DRC, LVS and
+hold in sign-off; antenna (61 nets), setup (-1.731 ns), clock slew and electrical checks stay open (see Open
+items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
 on 8 threads and gave the same verdicts and figures as the working build, for the first routed top
 (`runs/clean_rebuild.rst`); it has not been run since the top's routing changed.
 
-![Routed top, run top_eco_5: capture SRAMs along the north edge, the four slices in a row, the top's long Metal5 wires over the centre slices](doc/images/phase_detector_route.png)
+![Routed top, run top_eco_6: capture SRAMs along the north edge, the four slices in a row under the top's routing obstructions and long Metal5 wires](doc/images/phase_detector_route.png)
 
 ## Targets and results
 
 Each figure names the run that gave it. Slice figures come from the sign-off run on the final slice
 (`runs/slice_route.rst`), function figures from that run's bench, routed top figures from the sign-off run on the
-top's third layout, run top_eco_5 (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
+top's fourth layout, run top_eco_6 (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
 `runs/top_hold.rst`), at the slow corner with 5% OCV.
 
 | target | limit | measured | run |
@@ -35,19 +35,19 @@ top's third layout, run top_eco_5 (`runs/top_route.rst`), and clock figures of t
 | mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
 | setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
-| sign-off, top, both modes | SIGNOFF PASS | not signed off: antenna, drc, slack, clocks and electrical open, 23 checks passed (routing and lvs among them) | top_eco_5 |
-| setup and hold, top | no negative slack | routed: setup -1.279 ns (slow, 96 endpoints), hold +0.005 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_5 sign-off run; `make top-hold` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 2.049%, both from the final layouts | `make hold-table` on top_eco_5 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.72 to 5.24 ns, scan_clk up to 5.42 ns, clk_adc capture at most 0.99 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_5 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.73 to 3.81 ns routed, flat | top_cts_2; `make flat-timing` on top_eco_5 |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 1.52 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_5 |
-| loop-port window, both ends | no negative slack | routed: 16 of 133 outputs short at the setup end by up to 0.343 ns, 80 at the hold end by up to 0.246 ns | `make loop-window` on top_eco_5 |
-| static IR drop | 1.5% per level | slice 0.044%; top 0.58% (worst rail) | slice_route_2, top_eco_5 |
-| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top LVS clean, DRC open on 88 M5.e and 1 M4.e wide-metal spacing misses | slice_route_2, top_eco_5 |
+| sign-off, top, both modes | SIGNOFF PASS | not signed off: antenna, slack, clocks and electrical open; routing, drc, lvs and 20 more checks passed | top_eco_6 |
+| setup and hold, top | no negative slack | routed: setup -1.731 ns (slow, 256 endpoints), hold +0.007 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_6 sign-off run; `make top-hold` |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 1.933%, both from the final layouts | `make hold-table` on top_eco_6 |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_6 |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.74 to 3.83 ns routed, flat | top_cts_2; `make flat-timing` on top_eco_6 |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 0.69 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_6 |
+| loop-port window, both ends | no negative slack | routed: 14 of 133 outputs short at the setup end by up to 0.354 ns, 81 at the hold end by up to 0.229 ns | `make loop-window` on top_eco_6 |
+| static IR drop | 1.5% per level | slice 0.044%; top 0.55% (worst rail) | slice_route_2, top_eco_6 |
+| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top DRC and LVS clean in sign-off (slices and the kit's SRAMs as black boxes, extra rules and density not run) | slice_route_2, top_eco_6 |
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
 | cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
 | starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
-| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_5, `runs/scan_shift.rst` |
+| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_6, `runs/scan_shift.rst` |
 | four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass | `make fourstate` |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
@@ -98,22 +98,23 @@ on both levels, checks the floorplan and scan targets, and runs the four-state s
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
 - The top's routing. Its north strip holds about 1,300 nets across the centre line against some 1,400 horizontal
-  tracks. The third layout (runs top_route_5 and top_eco_5, `runs/top_route.rst`) routes globally with the CUGR
-  engine (wire overflow 4,995 against 12,010 for the stock engine, as each counts it; the stock passes drew nets round the congested
-  band), and its detailed router closed at 4 violations and the ECO's call at none. Sign-off still finds 52 nets
-  over the antenna rule (worst ratio 517.8), rerouted by the ECO's router call after its diodes went in; 88 M5.e
-  and 1 M4.e wide-metal spacing misses, where top wires pass 0.215 um from wide shapes of the slice abstract, since
-  the detailed router keeps only the minimum spacing there; setup of -1.279 ns on paths from the slices'
-  `result_valid` to the loop-port registers; clock slew of 464 ps at five register-bank clock pins at the typical
-  corner; and 66 slew and 12 load misses, mostly on the register bank's broadcast to all four slices, which runs
-  about 3 mm with one buffer and needs repeaters. A route with routing obstructions beside the wide slice shapes
-  was started and had not finished when this was written.
-- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_5): setup -1.462 ns, hold misses by up to
-  69 ps at the fast corner in both modes, and clk_dsp spreads over 1.52 ns across the block at the slow corner and
-  reaches 5.24 ns at its latest sinks, so the top's tree, balanced at its own stage, is not balanced to the routed
-  slices.
+  tracks. The top now routes globally with the CUGR engine, whose guides the detailed router closes (the stock
+  engine's passes drew nets round the congested band), keeps 0.26 um from the slice abstract's wide shapes, and
+  places its antenna diodes in the ECO ahead of one router call (`runs/top_route.rst`). Its fourth layout (run
+  top_eco_6) still has 61 nets over the antenna rule, rerouted by the ECO's router call after its diodes went in;
+  setup of -1.731 ns on clk_fab-to-clk_dsp register writes and on paths from the slices' `result_valid` to the
+  loop-port registers (-1.279 ns on the third layout, before the obstructions); clock slew of 301 ps at four
+  register clock pins at the typical corner; and 48 slew and 11 load misses, mostly on the register bank's
+  broadcast to all four slices, which runs about 3 mm with one buffer and needs repeaters.
+- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_6): setup -1.874 ns and hold misses by up
+  to 55 ps at the fast corner in both modes. The clock limits are met flat (clk_dsp skew 0.686 ns, insertion at
+  most 4.442 ns); on the third layout they were not (1.516 ns and 5.237 ns), and the cause of that difference
+  was not traced.
 - The top places a diode beside every slice input and every gate that a slice drives, since the slice abstract
-  has no antenna values. No GDS has been run through a stricter antenna deck.
+  has no antenna values. A stricter copy of the kit's antenna deck (the kit's own deck passes gates whose driver
+  only a higher metal joins), run by hand on the GDS of run top_eco_5 (`runs/top_route.rst`), flags 155 gates over
+  a ratio of 200, 121 of them over 220 and the worst at 3,191, so the top's antenna repair is not finished
+  whatever sign-off's count.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
   `flow/phase_detector/port_names.tcl` renames the nets after the ECO, and the padding script itself is not fixed.
