@@ -191,7 +191,9 @@ The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
 own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
 and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
 roots' non-default rule, and bounds its detailed router to 15 passes a call (10 in the ECO), because its global
-route overflows over the centre slices (``runs/top_route.rst``). Its full global routes take the CUGR engine
+route overflows over the centre slices (``runs/top_route.rst``). Before its first global route every wide Metal4 and Metal5 shape of the slice abstract gets a routing
+obstruction 0.05 um larger on every side, since the detailed router keeps only the minimum spacing of 0.21 um to
+the abstract and skips the kit's wide-metal rule (0.24 um, M4.e and M5.e). Its full global routes take the CUGR engine
 (``global_route -use_cugr``): the stock engine's passes against the overflow drew some nets round the congested
 band, up to 1.37 pF, and read setup 2.1 ns worse at global route. For the same reason the top's global-route
 stage only routes and writes its guides, since repair on the detours stalled there. Slew, capacitance and hold are
