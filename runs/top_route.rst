@@ -489,7 +489,12 @@ rerouted 2,114 nets and closed its router call at 0 violations in 8 passes (30,0
    clocks, electrical; not applicable: frozen, rebuilt, faults, record
 
 DRC now passes with routing and LVS; all three fail only on the pending rows that still stood for them
-(``nothing fails under the pending row``), and the DRC row is removed as well. Hold passes at +0.007 ns and
+(``nothing fails under the pending row``), and the DRC row is removed as well. A second sign-off run on the
+same layout with the updated pending list ended::
+
+   SIGNOFF OPEN phase_detector (not signed off): 27 passed; open: antenna, slack, clocks, electrical; not
+   applicable: frozen, rebuilt, faults
+ Hold passes at +0.007 ns and
 static IR drop is 0.55%. What stays open::
 
    fail nets: 61 nets break an antenna rule: net10489 on Metal3 at place10488/A (ratio 279.39, at most 200.00),

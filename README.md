@@ -11,8 +11,8 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
 layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
 the block, is **not signed off**. Its fourth complete layout and GDS (run top_eco_6) pass routing, DRC, LVS and
-hold in sign-off; antenna (61 nets), setup (-1.731 ns), clock slew and electrical checks stay open (see Open
-items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
+hold in sign-off, which ends SIGNOFF OPEN with 27 checks passed; antenna (61 nets), setup (-1.731 ns), clock slew
+and electrical checks stay open (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
 on 8 threads and gave the same verdicts and figures as the working build, for the first routed top
 (`runs/clean_rebuild.rst`); it has not been run since the top's routing changed.
 
@@ -35,7 +35,7 @@ top's fourth layout, run top_eco_6 (`runs/top_route.rst`), and clock figures of 
 | mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
 | setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
-| sign-off, top, both modes | SIGNOFF PASS | not signed off: antenna, slack, clocks and electrical open; routing, drc, lvs and 20 more checks passed | top_eco_6 |
+| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, clocks and electrical open, 27 checks passed (routing, drc and lvs among them) | top_eco_6 |
 | setup and hold, top | no negative slack | routed: setup -1.731 ns (slow, 256 endpoints), hold +0.007 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_6 sign-off run; `make top-hold` |
 | hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 1.933%, both from the final layouts | `make hold-table` on top_eco_6 |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_6 |
