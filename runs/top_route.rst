@@ -560,4 +560,4 @@ Its report holds 693 markers on 155 gates. Taking each gate's largest cumulative
 ``sum_m1_tm2``), all 155 exceed 200, 121 exceed 220, and the worst reaches 3,191 (at x = 3,609.97 um, y =
 1,705.47 um, by the east edge). The copy is not part of the flow or of ``make``, and the gates behind these markers
 were not matched to nets, so we cannot yet say how many are the 52 that sign-off counts. The same run on the GDS
-of run top_eco_6 had not finished when this was written.
+of run top_eco_6 gave 795 markers on 179 gates, all over 200, 157 over 220, the worst at 1,414.

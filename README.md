@@ -112,8 +112,8 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   was not traced.
 - The top places a diode beside every slice input and every gate that a slice drives, since the slice abstract
   has no antenna values. A stricter copy of the kit's antenna deck (the kit's own deck passes gates whose driver
-  only a higher metal joins), run by hand on the GDS of run top_eco_5 (`runs/top_route.rst`), flags 155 gates over
-  a ratio of 200, 121 of them over 220 and the worst at 3,191, so the top's antenna repair is not finished
+  only a higher metal joins), run by hand on the GDS of run top_eco_6 (`runs/top_route.rst`), flags 179 gates over
+  a ratio of 200, 157 of them over 220 and the worst at 1,414, so the top's antenna repair is not finished
   whatever sign-off's count.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
