@@ -65,3 +65,7 @@ max = 8
 [[goal]]
 figure = "bench_output_interval_cycles"
 max = 85.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 6590000

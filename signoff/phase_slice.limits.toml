@@ -26,3 +26,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1250000
