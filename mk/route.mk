@@ -21,16 +21,17 @@ $(TOP)/slice_antennas.stamp: $(inputs.phase_detector/slice_antennas)
 $(TOP)/slice_antennas.odb: $(TOP)/slice_antennas.stamp
 	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/phase_detector/slice_antennas.tcl > $(TOP)/slice_antennas.log
 
-inputs.phase_detector/groute := $(TOP)/slice_antennas.odb $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/common/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+# The top has stage scripts of its own: one global route with its antenna diodes, then one detailed-router call.
+inputs.phase_detector/groute := $(TOP)/slice_antennas.odb $(SLICE_LIBS) flow/phase_detector/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/phase_detector/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/groute.stamp: $(inputs.phase_detector/groute)
 $(TOP)/droute.stamp: $(inputs.phase_detector/droute)
 
 $(TOP)/groute.odb: $(TOP)/groute.stamp
-	$(TOP_ENV) IN=$(TOP)/slice_antennas.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
+	$(TOP_ENV) IN=$(TOP)/slice_antennas.odb $(OPENROAD) flow/phase_detector/groute.tcl > $(TOP)/groute.log
 
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/droute.stamp
-	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(TOP)/droute.log
+	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/phase_detector/droute.tcl > $(TOP)/droute.log
 
 # EXTRACTION AND ECO
 # Each level's routed database is extracted as sign-off extracts it, and its last slew, capacitance and hold misses
@@ -58,7 +59,7 @@ $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
 
 inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/common/eco.tcl flow/phase_detector/eco.tcl \
+inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/phase_detector/eco.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/route_extract.stamp: $(inputs.phase_detector/route_extract)
@@ -69,7 +70,7 @@ $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco.stamp
-	$(TOP_ENV) IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/common/eco.tcl > $(TOP)/eco.log
+	$(TOP_ENV) IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco.log
 
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)

@@ -1,110 +1,172 @@
-# ROUTER BOUND
-# Every router call reroutes the whole top from its guides, and in run top_route_4 the call after the antenna
-# round fell to one thread from its ninth pass on (24 minutes, then 1 hour 45 minutes a pass, 238 to 93
-# violations). The ECO's call therefore ends after 10 passes.
-set droute_last_pass 9
+source flow/common/load.tcl
+source flow/phase_detector/setup.tcl
+source flow/phase_detector/route.tcl
+set ::clock_tree_built 1
+read_views
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source flow/common/report.tcl
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-$route_top_layer -clock Metal2-$route_top_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc eco_figures {label} {
+  puts [format "%s: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %d slew, %d capacitance misses" $label \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_figures "routed"
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# SNAPSHOT
+# Each instance's master and place, so that the nets of every changed cell can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
 
 # ANTENNA DIODES
-# repair_design has no extracted wires to read in the ECO (EST-0027, wire-load models), and in run top_eco_3 its
-# 109 resized cells and the legalizer's moves around them had 2,266 nets rerouted round the congestion, which
-# took setup from -3.608 to -8.357 ns. At this level its slot, between remove_fillers and the cells' repairs
-# inside the incremental global route, places the antenna diodes of the routed layout instead. The snapshot of
-# the ECO was taken before, so the diodes and any cell that the legalizer moved for them count as changed, and
-# their nets are rerouted by the ECO's one router call.
-proc repair_design {args} {
-  global out
-  puts "eco: repair_design is left out at this level, antenna diodes go in its place"
-  if {![check_antennas_every_round -report_file $out/eco_antennas_routed.rpt]} {
-    puts "eco: no antenna miss on the routed layout"
-    return 0
-  }
+# The routed wires decide the antenna ratios, so the diodes that they still need go in here, ahead of the one
+# router call.
+if {[check_antennas -report_file $out/eco_antennas_routed.rpt]} {
   repair_antennas -ratio_margin 10
-  return 0
 }
 
 # SETUP BY SIZING
-# On the extracted wires the worst setup paths run through small drivers on long nets (an a21oi_2 on 0.55 pF in
-# the routed top of run top_route_5). Ahead of the hold repair, drivers on failing paths are sized up, and nothing
-# else: a larger cell keeps its nets and their extracted wires, where a new buffer would only see wire-load
-# models, and pin swaps would change connections that the ECO does not reroute.
-proc repair_timing {args} {
-  if {"-hold" in $args} {
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-    # The resizer wants wire RC for its length limits (RSZ-0089), though the timing reads the extracted wires
-    source flow/common/rc.tcl
-    repair_timing_at_any_stage -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
-      -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
-    set sized 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
-        incr sized
-      }
-    }
-    puts "eco: $sized cells sized up for setup"
-  }
-  return [repair_timing_at_any_stage {*}$args]
+# On the extracted wires a failing path is mended by sizing its drivers up and nothing else: a larger cell keeps its
+# nets and their extracted wires, where a new buffer would see only wire-load estimates. The resizer wants wire RC
+# for its length limits (RSZ-0089), though the timing reads the extracted wires.
+source flow/common/rc.tcl
+set sizes_before [dict create]
+foreach inst [$block getInsts] {
+  dict set sizes_before [$inst getName] [[$inst getMaster] getName]
 }
+repair_timing -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
+set sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+    incr sized
+  }
+}
+puts "eco: $sized cells sized up for setup"
 
-# LEGALIZATION
-# Every unchanged cell is held in place while the new and resized ones are legalized, so that only their nets
-# are routed again.
-if {[info commands detailed_placement_any_cell] eq ""} {
-  rename detailed_placement detailed_placement_any_cell
+# SLEW AND CAPACITANCE
+# A miss left on the extracted wires is a long net. Its driver's net gets one repeater halfway between the driver
+# and the pin that misses, which then drives every load, so the driver and the repeater each see half the wire.
+with_output_to_variable report_text {
+  report_check_types -max_slew -max_capacitance -violators -corner slow
 }
-proc detailed_placement {args} {
-  if {![info exists ::before]} {
-    return [detailed_placement_any_cell {*}$args]
-  }
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::before $name]} continue
-    if {[dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  puts "eco: [llength $held] unchanged cells held in place"
-  set result [detailed_placement_any_cell {*}$args]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  return $result
-}
-
-# SLEW MISSES AT LOAD PINS
-# A slew miss at a load pin comes from the load on its driver here, since the top's long nets cross the die. A
-# buffer beside the load leaves the long wire on the driver: in a trial ECO on the routed top of run top_route_5,
-# four such buffers left a slice output on 1.056 pF and 6.5 ns of slew, and setup fell to -4.050 ns there. At
-# this level each net with a slew miss at a load therefore gets one larger buffer beside its driver instead, which
-# then drives the whole net. A net driven by a top-level port keeps the buffer beside the load.
-if {[info commands insert_buffer_as_asked] eq ""} {
-  rename insert_buffer insert_buffer_as_asked
-}
-proc insert_buffer {args} {
-  set index [lsearch -exact $args -load_pins]
-  if {$index < 0} {
-    return [insert_buffer_as_asked {*}$args]
-  }
-  set load [lindex $args [expr {$index + 1}]]
-  set net [get_nets -of_objects $load]
+set repaired_nets {}
+set pin_fixes 0
+foreach line [split $report_text \n] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  if {[get_full_name $net] in $repaired_nets} continue
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $drivers] != 1} {
-    return [insert_buffer_as_asked {*}$args]
+    puts "eco: [get_full_name $pin] is on a net without one driver pin, left as it is"
+    continue
   }
-  set driver [lindex $drivers 0]
-  if {[string match eco_pin_* [get_full_name [get_cells -of_objects $driver]]]} {
-    puts "eco: [get_full_name $load] is behind a driver-side buffer already"
-    return
-  }
-  set options [lreplace $args $index [expr {$index + 1}] -net $net]
-  set cell_index [lsearch -exact $options -buffer_cell]
-  lset options [expr {$cell_index + 1}] sg13g2_buf_8
-  set location_index [lsearch -exact $options -location]
-  lset options [expr {$location_index + 1}] [pin_location $driver]
-  puts "eco: slew miss at [get_full_name $load] mended beside its driver [get_full_name $driver]"
-  return [insert_buffer_as_asked {*}$options]
+  lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+  lassign [pin_location $pin] pin_x pin_y
+  set location [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]
+  incr pin_fixes
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+    -buffer_name eco_repeater_$pin_fixes -net_name eco_repeater_net_$pin_fixes
+  lappend repaired_nets [get_full_name $net]
+  puts "eco: repeater eco_repeater_$pin_fixes on [get_full_name $net] for [get_full_name $pin]"
 }
+
+# HOLD
+# Only delay cells and small buffers pad hold, with the ECO's own prefix for the hold table.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}
+set other_buffers {}
+foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
+  if {[get_name $cell] ni $hold_cells} {
+    lappend other_buffers [get_name $cell]
+  }
+}
+set other_buffers [lsort -unique $other_buffers]
+set hold_before [dict create]
+foreach inst [$block getInsts] {
+  dict set hold_before [$inst getName] 1
+}
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 1
+unset_dont_use $other_buffers
+set count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $hold_before [$inst getName]]} {
+    $inst rename hold_eco_[incr count]
+  }
+}
+puts "hold_eco_: $count cells"
+
+# LEGALIZATION
+# Every unchanged cell is locked while the new and resized ones are legalized, so that only their nets are routed
+# again.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+puts "eco: [llength $held] unchanged cells held in place"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# Wires of every net on a new, resized or moved cell are destroyed, so that the router routes them afresh.
+set changed_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets rerouted"
+global_route -end_incremental
+
+# ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+check_antennas -report_file $out/eco_antennas.rpt
+global_connect
+
+write_db $out/final.odb
+write_def $out/final.def
