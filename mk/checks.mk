@@ -74,3 +74,17 @@ loop-window:
 	  grep "^loop window" $(CHECKS)/loop_window_$$corner.log >> $(CHECKS)/loop_window.rpt || failed=1; \
 	done; \
 	cat $(CHECKS)/loop_window.rpt; [ $$failed -eq 0 ]
+
+# CELLS BY UNIT
+# Each level synthesized with its hierarchy kept, counted unit by unit without ABC's buffers
+.PHONY: cells-by-unit
+cells-by-unit:
+	mkdir -p $(CHECKS)/cells_phase_slice $(CHECKS)/cells_phase_detector
+	TOP=phase_slice OUT=$(CHECKS)/cells_phase_slice RTL="$(SLICE_RTL)" BLACKBOX="" PERIOD_NS=7.5 \
+	  ABC_SCRIPT=flow/common/abc.script yosys -c scripts/cells_by_unit.tcl > $(CHECKS)/cells_phase_slice/yosys.log
+	TOP=phase_detector OUT=$(CHECKS)/cells_phase_detector RTL="$(TOP_RTL)" BLACKBOX="phase_slice" PERIOD_NS=7.5 \
+	  ABC_SCRIPT=flow/common/abc.script yosys -c scripts/cells_by_unit.tcl > $(CHECKS)/cells_phase_detector/yosys.log
+	for level in phase_slice phase_detector; do \
+	  echo "$$level"; $(PYTHON) scripts/cells_table.py $(CHECKS)/cells_$$level/cells_by_unit.txt $$level \
+	    | tee $(CHECKS)/cells_$$level/units.txt; \
+	done
