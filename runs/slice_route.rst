@@ -144,3 +144,17 @@ DRC ran without the kit's extra rules (``decks.extra_rules = false``, as at a re
 without density rules, and it treats the kit's SRAMs as black boxes, so the 1,024 off-grid pin markers inside the
 kit's SRAM layout (``runs/sram_trial_drc.rst``) are not judged by it. Sign-off's record figures are in
 ``runs/signoff.csv``.
+
+Rebuild on a new machine
+------------------------
+
+The build machine was replaced, so ``make slice-route slice-gds THREADS=8`` rebuilt the slice from synthesis
+on commit a83561d (26 minutes), and ``signoff run signoff/phase_slice.toml -j 4`` judged it (16 minutes)::
+
+   figures: ... synth_cells=36695 ... cell_area_um2=5.3189e+05 wire_length_um=1.4937e+06 power_mw=32.175
+            period_ns=7.5 setup_slack_ns=0.32649 hold_slack_ns=0.03795 timed_endpoints=14371 ...
+   SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals run slice_route_2's, so the slice's flow repeats exactly at a fixed thread count on this
+machine. The verdict counts 30 passed where run slice_route_2 counted 28, because the ``goals`` check now judges
+the locked limit on the die area (1,247,200 um2 against 1,250,000 um2) and ``record`` has a record to compare.
