@@ -63,11 +63,33 @@ set_output_delay -clock clk_adc -max 5.0 [get_ports {scan_out[3]}]
 set_output_delay -clock clk_adc -min 0.0 [get_ports {scan_out[3]}]
 
 # CROSSINGS
-# Capture FIFO and reset synchronizers, bounded to one clk_dsp period between the clock domains
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
-# Gray pointers and synchronized resets only, so hold between the domains is not a timed path
-set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_dsp]
-# Read pointer and rst_dsp_n into the clk_adc side, bounded like the forward crossing
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
-# Same synchronizers in the other direction, so no hold check
-set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_adc]
+# Every bound is one clk_dsp period with clock latency ignored. Each names the pins that it captures at, so any
+# other path between the two clocks is still timed as synchronous and shows in the reports.
+
+# CLK_ADC TO CLK_DSP
+set dsp_synchronizers [get_pins {u_fifo.u_write_pointer_sync.stage1*/D u_fifo.u_error_sync.stage1*/D}]
+set fifo_words [get_pins {u_fifo.read_data*/D}]
+# Gray write pointer and write error enter two-flop synchronizers, so the path is bounded to keep the pointer's
+# bits within one clk_dsp cycle of each other.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc] -to $dsp_synchronizers
+# Synchronizer first stages, so their hold is not a timed path
+set_false_path -hold -from [get_clocks clk_adc] -to $dsp_synchronizers
+# The read register takes a FIFO word only once the synchronized write pointer shows it, at least two clk_dsp
+# edges after the word was written, so the word path needs the same bound as the pointer.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc] -to $fifo_words
+# Those words stand still while they are read, so their hold is not a timed path.
+set_false_path -hold -from [get_clocks clk_adc] -to $fifo_words
+
+# CLK_DSP TO CLK_ADC
+set adc_synchronizers [get_pins {u_fifo.u_read_pointer_sync.stage1*/D u_fifo.u_running_sync.stage1*/D}]
+set adc_release [get_pins {u_reset.u_adc_release.stage1*/RESET_B u_reset.u_adc_release.stage2*/RESET_B}]
+# Gray read pointer and the reader's running flag enter two-flop clk_adc synchronizers, bounded like the write
+# pointer.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to $adc_synchronizers
+# Synchronizer first stages, so their hold is not a timed path
+set_false_path -hold -from [get_clocks clk_dsp] -to $adc_synchronizers
+# rst_dsp_n clears the clk_adc release synchronizer asynchronously, and its release is synchronized there, so
+# the pin is bounded to one clk_dsp period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to $adc_release
+# Asynchronous clear with a synchronized release, so removal is not a timed path
+set_false_path -hold -from [get_clocks clk_dsp] -to $adc_release
