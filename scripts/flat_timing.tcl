@@ -84,12 +84,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # SLICE CROSSINGS
-# The slice's SDC bounds its clk_adc to clk_dsp crossings (capture FIFO, Gray pointers through synchronizers) by one
-# clk_dsp period and cuts their hold. The top's SDC cannot name them, since they lie inside the slice, so they are
-# given here for every slice's clk_adc. Without them the FIFO's memory-to-read-data paths read as hold misses.
+# The slice's SDC bounds its crossings by one clk_dsp period at the pins that capture them and cuts their hold. The
+# top's SDC cannot name those pins, since they lie inside the slice, so they are given here for every slice, with
+# the same pins as in the slice's SDC. The top's SDC covers rst_dsp_n into the slice's clk_adc reset synchronizer.
 if {$mode eq "func"} {
-  set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc*] -to [get_clocks clk_dsp]
-  set_false_path -hold -from [get_clocks clk_adc*] -to [get_clocks clk_dsp]
+  foreach slice $slices {
+    set dsp_captures [get_pins "$slice/u_fifo.u_write_pointer_sync.stage1*/D $slice/u_fifo.u_error_sync.stage1*/D
+      $slice/u_fifo.read_data*/D"]
+    set adc_synchronizers [get_pins "$slice/u_fifo.u_read_pointer_sync.stage1*/D $slice/u_fifo.u_running_sync.stage1*/D"]
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_adc*] -to $dsp_captures
+    set_false_path -hold -from [get_clocks clk_adc*] -to $dsp_captures
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to $adc_synchronizers
+    set_false_path -hold -from [get_clocks clk_dsp] -to $adc_synchronizers
+  }
 }
 read_parasitics $top_spef $slice_spef $slices
 
