@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No file is intermediate, so every stage output is kept and judged like any other target. An empty .SECONDARY
+# marks every file intermediate in GNU Make 4.4.
+.NOTINTERMEDIATE:
 
 BUILD := build
 THREADS ?= 4
@@ -13,11 +15,6 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: FORCE
-
-# CONTENT STAMPS
-# A stamp holds the sha256 of a stage's inputs and changes only with their content.
-$(BUILD)/%.stamp: FORCE
-	@scripts/stamp.sh $@ $(inputs.$*)
 
 # TURNED SRAM TRIAL
 TRIAL := $(BUILD)/sram_trial
@@ -59,10 +56,10 @@ inputs.phase_slice/pdn := $(SLICE)/floorplan.odb flow/phase_slice/pdn.tcl $(COMM
 inputs.phase_slice/place := $(SLICE)/pdn.odb flow/phase_slice/place.tcl flow/phase_slice/setup.tcl \
   flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(SLICE_SDC)
 
-$(SLICE)/synth.stamp: $(inputs.phase_slice/synth)
-$(SLICE)/floorplan.stamp: $(inputs.phase_slice/floorplan)
-$(SLICE)/pdn.stamp: $(inputs.phase_slice/pdn)
-$(SLICE)/place.stamp: $(inputs.phase_slice/place)
+$(SLICE)/synth.stamp: | $(inputs.phase_slice/synth)
+$(SLICE)/floorplan.stamp: | $(inputs.phase_slice/floorplan)
+$(SLICE)/pdn.stamp: | $(inputs.phase_slice/pdn)
+$(SLICE)/place.stamp: | $(inputs.phase_slice/place)
 
 $(SLICE)/synth.v: $(SLICE)/synth.stamp
 	TOP=phase_slice OUT=$(SLICE) RTL="$(SLICE_RTL)" BLACKBOX="" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
@@ -92,7 +89,7 @@ TOP := $(BUILD)/phase_detector
 TOP_SDC := constraints/phase_detector.func.sdc
 
 inputs.phase_detector/synth := flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
-$(TOP)/synth.stamp: $(inputs.phase_detector/synth)
+$(TOP)/synth.stamp: | $(inputs.phase_detector/synth)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
@@ -108,10 +105,9 @@ SLICE_LIBS := $(SLICE_VIEWS)/phase_slice_slow.lib $(SLICE_VIEWS)/phase_slice_fas
 inputs.phase_detector/place := $(TOP)/pdn.odb $(SLICE_LIBS) flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
   flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(TOP_SDC)
 
-$(SLICE_LIBS): $(SLICE_VIEWS)/phase_slice.lef
-$(TOP)/floorplan.stamp: $(inputs.phase_detector/floorplan)
-$(TOP)/pdn.stamp: $(inputs.phase_detector/pdn)
-$(TOP)/place.stamp: $(inputs.phase_detector/place)
+$(TOP)/floorplan.stamp: | $(inputs.phase_detector/floorplan)
+$(TOP)/pdn.stamp: | $(inputs.phase_detector/pdn)
+$(TOP)/place.stamp: | $(inputs.phase_detector/place)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/phase_detector/floorplan.tcl > $(TOP)/floorplan.log
@@ -224,16 +220,19 @@ doc/images/phase_detector_place.png: $(BUILD)/pictures/phase_detector_place.def 
 # SLICE CLOCK TREE
 SLICE_SHIFT_SDC := constraints/phase_slice.shift.sdc
 inputs.phase_slice/cts := $(SLICE)/place.odb flow/phase_slice/clock.tcl flow/phase_slice/setup.tcl $(COMMON_FLOW) $(SLICE_SDC)
-$(SLICE)/cts.stamp: $(inputs.phase_slice/cts)
+$(SLICE)/cts.stamp: | $(inputs.phase_slice/cts)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(SLICE_ENV) IN=$(SLICE)/place.odb $(OPENROAD) flow/phase_slice/clock.tcl > $(SLICE)/cts.log
 
 # Insertion, skew and SRAM lead in both modes, one corner a session; fails on a missed limit
-$(SLICE)/cts.clock.rpt: $(SLICE)/cts.odb scripts/clock_report.tcl $(SLICE_SHIFT_SDC)
+inputs.phase_slice/cts_report := $(SLICE)/cts.odb scripts/clock_report.tcl $(COMMON_FLOW) $(SLICE_SDC) $(SLICE_SHIFT_SDC)
+$(SLICE)/cts_report.stamp: | $(inputs.phase_slice/cts_report)
+
+$(SLICE)/cts.clock.rpt: $(SLICE)/cts_report.stamp
 	rm -f $@.part; failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  $(SLICE_ENV) SDC=constraints/phase_slice.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$< \
+	  $(SLICE_ENV) SDC=constraints/phase_slice.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$(SLICE)/cts.odb \
 	    $(OPENROAD) scripts/clock_report.tcl > $(SLICE)/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep "^$$mode " $(SLICE)/clock_$${mode}_$$corner.log >> $@.part || failed=1; \
 	done; done; \
@@ -247,7 +246,7 @@ slice-cts: $(SLICE)/cts.clock.rpt
 # Functional hold with scan_en free first, then a shift-mode pass in a session of its own
 inputs.phase_slice/hold := $(SLICE)/cts.odb flow/phase_slice/hold.tcl flow/phase_slice/hold_shift.tcl flow/phase_slice/setup.tcl \
   $(COMMON_FLOW) $(SLICE_SDC) $(SLICE_SHIFT_SDC)
-$(SLICE)/hold.stamp: $(inputs.phase_slice/hold)
+$(SLICE)/hold.stamp: | $(inputs.phase_slice/hold)
 
 $(SLICE)/hold.odb: $(SLICE)/hold.stamp
 	$(SLICE_ENV) IN=$(SLICE)/cts.odb HOLD_OUT=$(SLICE)/hold_func.odb $(OPENROAD) flow/phase_slice/hold.tcl > $(SLICE)/hold.log
@@ -294,3 +293,15 @@ scan-shift: $(SCAN_SHIFT_SLICE) $(SCAN_SHIFT_TOP) tests/scan_shift/trace_chains.
 # STAGE FILES
 # Later stages, checks and hand-off views keep their rules in mk/, one file a group.
 -include $(sort $(wildcard mk/*.mk))
+
+# CONTENT STAMPS
+# A stamp holds the sha256 of a stage's inputs and changes only with their content, and each stage depends on its
+# stamp alone. The inputs are order-only prerequisites of the stamp, so they are made first and their dates count
+# for nothing. Under make -n or -q a stamp is taken as changed only where stamp.sh finds an input changed or still
+# to be made, since a stamp that always runs would plan every stage after it. The second expansion serves this
+# rule alone, so it stays last in the file.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+
+.SECONDEXPANSION:
+$(BUILD)/%.stamp: $$(if $$(DRY_RUN),$$(shell scripts/stamp.sh --check $$@ $$(inputs.$$*)),FORCE)
+	@scripts/stamp.sh $@ $(inputs.$*)

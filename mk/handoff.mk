@@ -17,43 +17,27 @@ view_files = $(addprefix $(1)/$(2),.v .pg.v $(foreach corner,$(VIEW_CORNERS),_$(
 
 # The top's flow reads the slice's views from $(SLICE_VIEWS), written from the routed slice. CI places the top
 # against the placed slice's views (SLICE_VIEW_STAGE=place), with placement estimates and ideal clocks, so that
-# it need not route the slice. While the Makefile still has a views rule of its own, the routed slice's views for
-# the hand-off go to a folder of their own.
+# it need not route the slice. One call writes every view file of a level, so they are one grouped target.
 SLICE_VIEW_STAGE ?= final
-ifdef inputs.phase_slice/views
-ROUTED_SLICE_VIEWS := $(SLICE)/routed_views
-inputs.phase_slice/routed_views := $(SLICE)/final.odb $(VIEWS_FLOW) $(SLICE_SDC)
-$(SLICE)/routed_views.stamp: $(inputs.phase_slice/routed_views)
-
-$(ROUTED_SLICE_VIEWS)/phase_slice.lef: $(SLICE)/routed_views.stamp
-	$(call write_views,$(SLICE_ENV),$(SLICE)/final.odb,$(@D))
-else
-ROUTED_SLICE_VIEWS := $(SLICE_VIEWS)
 SLICE_VIEW_SETTINGS := $(if $(filter place,$(SLICE_VIEW_STAGE)),PARASITICS=placement CLOCKS=ideal)
 inputs.phase_slice/views := $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEWS_FLOW) $(SLICE_SDC)
-$(SLICE)/views.stamp: $(inputs.phase_slice/views)
+$(SLICE)/views.stamp: | $(inputs.phase_slice/views)
 
-$(SLICE_VIEWS)/phase_slice.lef: $(SLICE)/views.stamp
-	$(call write_views,$(SLICE_ENV) $(SLICE_VIEW_SETTINGS),$(SLICE)/$(SLICE_VIEW_STAGE).odb,$(@D))
-endif
-
-$(call view_files,$(ROUTED_SLICE_VIEWS),phase_slice): $(ROUTED_SLICE_VIEWS)/phase_slice.lef
+$(SLICE_VIEWS)/phase_slice.lef $(call view_files,$(SLICE_VIEWS),phase_slice) &: $(SLICE)/views.stamp
+	$(call write_views,$(SLICE_ENV) $(SLICE_VIEW_SETTINGS),$(SLICE)/$(SLICE_VIEW_STAGE).odb,$(SLICE_VIEWS))
 
 # The top is timed with the slice's views at each corner, typical included.
 TOP_VIEWS := $(TOP)/views
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/phase_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/phase_slice_$(corner).lib)
-$(SLICE_VIEWS)/phase_slice_typ.lib: $(SLICE_VIEWS)/phase_slice.lef
 
 inputs.phase_detector/views := $(TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(VIEWS_FLOW) $(TOP_SDC)
-$(TOP)/views.stamp: $(inputs.phase_detector/views)
+$(TOP)/views.stamp: | $(inputs.phase_detector/views)
 
-$(TOP_VIEWS)/phase_detector.lef: $(TOP)/views.stamp
-	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(@D))
-
-$(call view_files,$(TOP_VIEWS),phase_detector): $(TOP_VIEWS)/phase_detector.lef
+$(TOP_VIEWS)/phase_detector.lef $(call view_files,$(TOP_VIEWS),phase_detector) &: $(TOP)/views.stamp
+	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(TOP_VIEWS))
 
 .PHONY: slice-routed-views top-views
-slice-routed-views: $(ROUTED_SLICE_VIEWS)/phase_slice.lef
+slice-routed-views: $(SLICE_VIEWS)/phase_slice.lef
 top-views: $(TOP_VIEWS)/phase_detector.lef
 
 # HAND-OFF
@@ -70,9 +54,9 @@ define handoff_level
 	cd $(HANDOFF)/$(1) && sha256sum * > ../$(1).sha256
 endef
 
-$(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(ROUTED_SLICE_VIEWS)/phase_slice.lef constraints/phase_slice.func.sdc \
+$(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef constraints/phase_slice.func.sdc \
   constraints/phase_slice.shift.sdc
-	$(call handoff_level,phase_slice,$(ROUTED_SLICE_VIEWS))
+	$(call handoff_level,phase_slice,$(SLICE_VIEWS))
 
 $(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP_VIEWS)/phase_detector.lef constraints/phase_detector.func.sdc \
   constraints/phase_detector.shift.sdc

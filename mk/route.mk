@@ -3,8 +3,8 @@
 # from its slice antenna stage.
 inputs.phase_slice/groute := $(SLICE)/hold.odb flow/common/groute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
 inputs.phase_slice/droute := $(SLICE)/groute.odb flow/common/droute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
-$(SLICE)/groute.stamp: $(inputs.phase_slice/groute)
-$(SLICE)/droute.stamp: $(inputs.phase_slice/droute)
+$(SLICE)/groute.stamp: | $(inputs.phase_slice/groute)
+$(SLICE)/droute.stamp: | $(inputs.phase_slice/droute)
 
 $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 	$(SLICE_ENV) IN=$(SLICE)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(SLICE)/groute.log
@@ -16,15 +16,15 @@ $(SLICE)/route.odb $(SLICE)/route.def &: $(SLICE)/droute.stamp
 # top, ahead of routing.
 inputs.phase_detector/slice_antennas := $(TOP)/hold.odb $(SLICE_VIEWS)/phase_slice.lef $(SLICE_LIBS) \
   flow/phase_detector/slice_antennas.tcl flow/phase_detector/setup.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/slice_antennas.stamp: $(inputs.phase_detector/slice_antennas)
+$(TOP)/slice_antennas.stamp: | $(inputs.phase_detector/slice_antennas)
 
 $(TOP)/slice_antennas.odb: $(TOP)/slice_antennas.stamp
 	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/phase_detector/slice_antennas.tcl > $(TOP)/slice_antennas.log
 
 inputs.phase_detector/groute := $(TOP)/slice_antennas.odb $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/common/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/groute.stamp: $(inputs.phase_detector/groute)
-$(TOP)/droute.stamp: $(inputs.phase_detector/droute)
+$(TOP)/groute.stamp: | $(inputs.phase_detector/groute)
+$(TOP)/droute.stamp: | $(inputs.phase_detector/droute)
 
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(TOP_ENV) IN=$(TOP)/slice_antennas.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
@@ -44,9 +44,9 @@ inputs.phase_slice/route_extract := $(SLICE)/route.odb flow/common/extract.tcl $
 inputs.phase_slice/eco := $(SLICE)/route.odb $(SLICE)/route_slow.spef flow/common/eco.tcl flow/phase_slice/setup.tcl \
   flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
 inputs.phase_slice/final_extract := $(SLICE)/final.odb flow/common/extract.tcl $(COMMON_FLOW) $(SLICE_SDC)
-$(SLICE)/route_extract.stamp: $(inputs.phase_slice/route_extract)
-$(SLICE)/eco.stamp: $(inputs.phase_slice/eco)
-$(SLICE)/final_extract.stamp: $(inputs.phase_slice/final_extract)
+$(SLICE)/route_extract.stamp: | $(inputs.phase_slice/route_extract)
+$(SLICE)/eco.stamp: | $(inputs.phase_slice/eco)
+$(SLICE)/final_extract.stamp: | $(inputs.phase_slice/final_extract)
 
 $(SLICE)/route_slow.spef: $(SLICE)/route_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/route,route)
@@ -61,9 +61,9 @@ inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/commo
 inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/common/eco.tcl flow/phase_detector/eco.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/route_extract.stamp: $(inputs.phase_detector/route_extract)
-$(TOP)/eco.stamp: $(inputs.phase_detector/eco)
-$(TOP)/final_extract.stamp: $(inputs.phase_detector/final_extract)
+$(TOP)/route_extract.stamp: | $(inputs.phase_detector/route_extract)
+$(TOP)/eco.stamp: | $(inputs.phase_detector/eco)
+$(TOP)/final_extract.stamp: | $(inputs.phase_detector/final_extract)
 
 $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
@@ -77,7 +77,7 @@ $(TOP)/final.spef: $(TOP)/final_extract.stamp
 # PORT NET NAMES
 # The top's pins get their own names back on their nets, for the netlists that sign-off and the views write.
 inputs.phase_detector/port_names := $(TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
-$(TOP)/port_names.stamp: $(inputs.phase_detector/port_names)
+$(TOP)/port_names.stamp: | $(inputs.phase_detector/port_names)
 
 $(TOP)/final_named.odb: $(TOP)/port_names.stamp
 	$(TOP_ENV) IN=$(TOP)/final.odb $(OPENROAD) flow/phase_detector/port_names.tcl > $(TOP)/port_names.log
@@ -87,11 +87,16 @@ $(TOP)/final_named.odb: $(TOP)/port_names.stamp
 GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-$(SLICE)/final.gds: $(SLICE)/final.def scripts/stream_gds.py
-	$(PYTHON) scripts/stream_gds.py $< $@ phase_slice $(GDS_LEFS) $(GDS_CELLS) > $(SLICE)/gds.log
+inputs.phase_slice/gds := $(SLICE)/final.def scripts/stream_gds.py
+inputs.phase_detector/gds := $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
+$(SLICE)/gds.stamp: | $(inputs.phase_slice/gds)
+$(TOP)/gds.stamp: | $(inputs.phase_detector/gds)
 
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
-	$(PYTHON) scripts/stream_gds.py $< $@ phase_detector $(GDS_LEFS),$(SLICE_VIEWS)/phase_slice.lef \
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(PYTHON) scripts/stream_gds.py $(SLICE)/final.def $@ phase_slice $(GDS_LEFS) $(GDS_CELLS) > $(SLICE)/gds.log
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(PYTHON) scripts/stream_gds.py $(TOP)/final.def $@ phase_detector $(GDS_LEFS),$(SLICE_VIEWS)/phase_slice.lef \
 	  $(GDS_CELLS),$(SLICE)/final.gds > $(TOP)/gds.log
 
 .PHONY: slice-groute slice-route slice-gds top-groute top-route top-gds

@@ -10,22 +10,23 @@ TOP_TREE_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLIC
 
 # Slice views with the tree, one corner a session
 inputs.phase_slice/tree_views := $(SLICE)/hold.odb flow/phase_slice/abstract.tcl $(COMMON_FLOW) $(SLICE_SDC)
-$(SLICE)/tree_views.stamp: $(inputs.phase_slice/tree_views)
+$(SLICE)/tree_views.stamp: | $(inputs.phase_slice/tree_views)
 
-$(SLICE_TREE_VIEWS)/phase_slice_slow.lib: $(SLICE)/tree_views.stamp
+$(SLICE_TREE_VIEWS)/phase_slice_slow.lib $(SLICE_TREE_VIEWS)/phase_slice_fast.lib &: $(SLICE)/tree_views.stamp
 	mkdir -p $(@D)
 	for corner in slow fast typ; do \
 	  $(SLICE_ENV) TIMING_VIEWS=1 OUT=$(@D) IN=$(SLICE)/hold.odb CORNERS=$$corner \
 	    $(OPENROAD) <(echo 'set ::clock_tree_built 1; source flow/phase_slice/abstract.tcl') > $(@D)/$$corner.log; \
 	done
 
-$(SLICE_TREE_VIEWS)/phase_slice_fast.lib: $(SLICE_TREE_VIEWS)/phase_slice_slow.lib
-
 # The slice's register latency from its pins at the slow and fast corners
-$(SLICE_TREE_LATENCY): $(SLICE)/hold.odb scripts/top_clock_report.tcl $(SLICE_SDC)
+inputs.phase_slice/tree_latency := $(SLICE)/hold.odb scripts/top_clock_report.tcl $(COMMON_FLOW) $(SLICE_SDC)
+$(SLICE)/tree_latency.stamp: | $(inputs.phase_slice/tree_latency)
+
+$(SLICE_TREE_LATENCY): $(SLICE)/tree_latency.stamp
 	rm -f $@.part
 	for corner in slow fast; do \
-	  $(SLICE_ENV) TIMING_VIEWS=1 CORNERS=$$corner IN=$< $(OPENROAD) scripts/top_clock_report.tcl > $(SLICE)/tree_latency_$$corner.log; \
+	  $(SLICE_ENV) TIMING_VIEWS=1 CORNERS=$$corner IN=$(SLICE)/hold.odb $(OPENROAD) scripts/top_clock_report.tcl > $(SLICE)/tree_latency_$$corner.log; \
 	  grep '^slice ' $(SLICE)/tree_latency_$$corner.log >> $@.part; \
 	done
 	mv $@.part $@
@@ -35,16 +36,19 @@ TOP_TREE_INPUTS := $(SLICE_TREE_VIEWS)/phase_slice_slow.lib $(SLICE_TREE_VIEWS)/
 
 # Clock trees, trunks and the scan_clk branch
 inputs.phase_detector/cts := $(TOP)/place.odb flow/phase_detector/clock.tcl $(TOP_TREE_INPUTS)
-$(TOP)/cts.stamp: $(inputs.phase_detector/cts)
+$(TOP)/cts.stamp: | $(inputs.phase_detector/cts)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/place.odb $(OPENROAD) flow/phase_detector/clock.tcl > $(TOP)/cts.log
 
 # Insertion, skew and loop-port arrival in both modes, one corner a session; fails on a missed limit
-$(TOP)/cts.clock.rpt: $(TOP)/cts.odb scripts/top_clock_report.tcl $(TOP_SHIFT_SDC) $(SLICE_TREE_LATENCY)
+inputs.phase_detector/cts_report := $(TOP)/cts.odb scripts/top_clock_report.tcl $(TOP_SHIFT_SDC) $(TOP_TREE_INPUTS)
+$(TOP)/cts_report.stamp: | $(inputs.phase_detector/cts_report)
+
+$(TOP)/cts.clock.rpt: $(TOP)/cts_report.stamp
 	rm -f $@.part; failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  $(TOP_TREE_ENV) SDC=constraints/phase_detector.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$< \
+	  $(TOP_TREE_ENV) SDC=constraints/phase_detector.$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$(TOP)/cts.odb \
 	    $(OPENROAD) scripts/top_clock_report.tcl > $(TOP)/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep "^$$mode " $(TOP)/clock_$${mode}_$$corner.log >> $@.part || failed=1; \
 	done; done; \
@@ -53,13 +57,13 @@ $(TOP)/cts.clock.rpt: $(TOP)/cts.odb scripts/top_clock_report.tcl $(TOP_SHIFT_SD
 
 # Loop-port output padding, ahead of hold repair so that hold repair leaves those outputs alone
 inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl $(TOP_TREE_INPUTS)
-$(TOP)/loop_padding.stamp: $(inputs.phase_detector/loop_padding)
+$(TOP)/loop_padding.stamp: | $(inputs.phase_detector/loop_padding)
 
 $(TOP)/loop_padding.odb: $(TOP)/loop_padding.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/cts.odb $(OPENROAD) flow/phase_detector/loop_padding.tcl > $(TOP)/loop_padding.log
 
 inputs.phase_detector/hold := $(TOP)/loop_padding.odb flow/phase_detector/hold.tcl $(TOP_TREE_INPUTS)
-$(TOP)/hold.stamp: $(inputs.phase_detector/hold)
+$(TOP)/hold.stamp: | $(inputs.phase_detector/hold)
 
 $(TOP)/hold.odb: $(TOP)/hold.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/loop_padding.odb $(OPENROAD) flow/phase_detector/hold.tcl > $(TOP)/hold.log
