@@ -5,7 +5,10 @@ Both levels are built by make from plain Yosys and OpenROAD scripts. Each stage 
 before, runs a short sequence of tool commands and writes its own database under ``build/<level>/``. A stage reruns
 only when the content of its inputs changes: every stage has a stamp file holding the sha256 of its scripts,
 constraints, RTL and input database, and the stamp is rewritten only when one of them differs
-(``scripts/stamp.sh``). A stage whose output comes out unchanged therefore stops the rebuild there.
+(``scripts/stamp.sh``). A stage whose output comes out unchanged therefore stops the rebuild there. The inputs are
+order-only prerequisites of the stamp, so touching a file without changing it replans nothing, and ``make -n``
+plans exactly the stages whose inputs changed or are still to be made. The stages after such a stage show only
+once it has run and its output is known.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +259,11 @@ registers. ADC inputs are counted from the clk_adc pin, since that clock is forw
 The exceptions are few and each has its reason beside it:
 
 - clk_adc to clk_dsp and back (slice): set_max_delay of one clk_dsp period with ``-ignore_clock_latency``, and hold
-  cut, for the capture FIFO's Gray pointers and the reset synchronizers.
+  cut, at the pins that capture a crossing: the first stages of the four pointer, error and running synchronizers,
+  the FIFO's read register, and the clear pins of the clk_adc release synchronizer that rst_dsp_n drives. Any other
+  path between the two clocks is timed as synchronous. Flat timing adds the same pins for every slice.
+- clk_dsp to clk_adcN (top): the same bound and hold cut through each slice's rst_dsp_n pin only, against clk_adc.
+  The slice pin's clk_dsp check stays synchronous.
 - Reset pins: set_max_delay of 7.5 ns and hold cut, since they are asynchronous and enter through synchronizers.
 - clk_fab and clk_dsp are timed as synchronous, with no exception.
 - Case analysis sets test_mode and scan_en to 0 in func and to 1 in shift, and holds the reset pins inactive in

@@ -71,6 +71,93 @@ Incremental builds
 
 In the working build, ``make top-route`` after a change to the top's route settings began to rebuild the slice
 from synthesis, although no slice stamp changed (GNU Make 4.4.1 printed ``Prerequisite ... is older than target``
-and still remade ``build/phase_slice/synth.v``). The same target built alone was left alone, and a small copy of
-the stamp pattern did not show the fault, so its cause was not found. The top's runs in this session therefore
-passed ``-o`` for every file under ``build/phase_slice``. A clean rebuild is not affected.
+and still remade ``build/phase_slice/synth.v``). The top's runs of that session passed ``-o`` for every file under
+``build/phase_slice``.
+
+We rebuilt the case in ``build/repro``: a copy of commit a83561d with an empty build folder, run by the same
+Makefile with a stand-in shell (``SHELL=fakesh '.SHELLFLAGS=$@ -eo pipefail -c'``). Each recipe line that calls a
+tool writes its targets with new content and logs them; every other line, the stamps included, runs as written.
+``make top-route`` built all 27 stages of both levels. A second call ran nothing, and so did calls with ``-j4`` and ``-j8``, after
+a CI placement with ``SLICE_VIEW_STAGE=place``, after ``make slice-route slice-gds slice-routed-views`` and with
+slow stamps. After a change to ``flow/phase_detector/route.tcl`` only the top's six route stages ran. The real
+rebuild of the slice's synthesis and its "older than target" line did not recur there, so its exact trigger
+stays unknown. What the copy did show is that the Makefile decided on dates in three places:
+
+- Dry runs. Make runs no recipe under ``-n`` or ``-q``, so it takes every stamp that depends on the phony ``FORCE``
+  as remade, and every stage behind it with it. On the up-to-date copy ``make -n top-route`` planned all 27 stages
+  from the slice's synthesis (``make -d``: ``Prerequisite 'build/phase_slice/synth.stamp' is newer than target
+  'build/phase_slice/synth.v'``), and ``make -q`` answered out of date. A dry run could not tell what a real run
+  would do.
+- Stamp inputs were ordinary prerequisites. A stamp that always runs does not mind that, but under ``-n`` a
+  touched input replanned its stage as well.
+- Some stages had no stamp. The slice's tree latency depended on the dates of ``hold.odb``, its script and the
+  slice SDC, the clock reports on ``cts.odb`` and both GDS on their DEF. Touching the RTL, flow scripts and SDCs
+  alone reran the tree latency (and, since the stand-in writes new content, the top from its clock tree on: 11
+  stages). The slice's Liberty views had no recipe of their own, and make counts a target without a recipe
+  that it remakes as newer than everything.
+
+Besides, ``.SECONDARY:`` with no prerequisites lists every file of the build as an intermediate prerequisite in
+``make -p``. The copy showed no effect of that on existing files. By make's rules a missing intermediate file is
+made only when a target needs it.
+
+Fix
+~~~
+
+- Stamp inputs are order-only prerequisites (``$(SLICE)/synth.stamp: | $(inputs.phase_slice/synth)``), so make
+  still builds them first but never looks at their dates. In a real run the stamp always runs, as before.
+- Under ``-n`` or ``-q`` the stamp rule takes ``FORCE`` only where ``stamp.sh --check`` finds the inputs' sums
+  changed, an input missing or no stamp. The check writes nothing. The rule uses second expansion and stands last
+  in the Makefile, so no other rule is expanded twice.
+- The slice's tree latency, both clock reports and both GDS have stamps. The views of each level are one grouped
+  target with their recipe, and the unused branch of ``mk/handoff.mk`` for a second views folder is gone.
+- ``.NOTINTERMEDIATE:`` replaces ``.SECONDARY:``. Every file stays, and none is intermediate.
+- ``stamp.sh`` hashes into a temporary file of its own, so that two makes in one build folder no longer write the
+  same ``.new`` file.
+
+Figures from ``build/repro`` (stand-in tools), counted as the stage targets that ``make -n --trace`` plans or that
+a real call ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - a83561d
+     - after the fix
+   * - ``make -n top-route``, build up to date
+     - 27 stages, from the slice's synthesis
+     - none (``Nothing to be done``)
+   * - ``make -q top-route``, build up to date
+     - 1 (out of date)
+     - 0
+   * - RTL, flow scripts and SDCs touched, ``make -n top-route``
+     - 27
+     - none
+   * - the same, real call
+     - 11 (tree latency, then the top from its clock tree)
+     - none
+   * - stage databases and DEF touched as well, real call of ``top-route slice-cts top-cts slice-gds top-gds``
+     - tree latency, both clock reports, slice GDS and the top from its clock tree
+     - none
+   * - ``flow/phase_slice/place.tcl`` changed, ``make -n top-route``
+     - 27
+     - slice placement
+   * - ``rtl/slice/cordic.sv`` changed, ``make -n top-route``
+     - 27
+     - both syntheses
+   * - the same, real call
+     - all 27 stages
+     - all 27 stages
+   * - a change reverted, ``make -n top-route``
+     - 27
+     - none
+   * - empty build, ``make -n top-route``
+     - 27
+     - 27
+
+A dry run now plans the first stage whose inputs changed. The stages after it rerun only if its output changes,
+which a dry run cannot know, so they show only after that stage has run. The figures for a83561d after touching
+come from the same copy with that commit's Makefile (``build/repro/chk``).
+
+Not checked: the fix on a real build to GDS (only the copied slice of this session ran through it, see
+``runs/crossings.rst``), and whether the session's rebuild came from a second make writing the same stamps at the
+same time, which the old ``stamp.sh`` allowed.

@@ -118,9 +118,10 @@ These stand in `signoff/pending` where a check of the command or of our own fail
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - Loop-port padding leaves each output port's name on the net behind its delay cells. The stage
   `flow/phase_detector/port_names.tcl` renames the nets after the ECO, and the padding script itself is not fixed.
-- `make top-route` in an existing build began to rebuild the slice from synthesis although no slice stamp had
-  changed (GNU Make 4.4.1); the cause was not found, and runs in this state pass `-o` for the slice's files
-  (`runs/clean_rebuild.rst`). A clean `make signoff` is not affected.
+- `make top-route` in an existing build once began to rebuild the slice from synthesis although no slice stamp had
+  changed (GNU Make 4.4.1). A copy of the build did not repeat it, but showed dry runs planning every stage from
+  synthesis and a few stages judged on file dates; stages now rerun on content alone, `make -n` included
+  (`runs/clean_rebuild.rst`). The trigger of that one rebuild is not known.
 - The loop-port window: delay cells cost about 2.5 times as much setup at the slow corner as they give hold at the
   fast corner, so both ends cannot be met for every output with the kit's cells (`runs/top_hold.rst`).
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
