@@ -46,11 +46,13 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_dsp_n rst_fab_n rs
 set_false_path -hold -from [get_ports {rst_dsp_n rst_fab_n rst_adc*_n}]
 
 # CROSSINGS
-# rst_dsp_n, synchronized in the top, enters each slice's clk_adc reset synchronizer, so the slice pin is bounded to
-# one clk_dsp period for clk_adc alone. Its clk_dsp check at the same pin stays synchronous.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_dsp] -through [get_pins u_slice*/rst_dsp_n] -to [get_clocks clk_adc*]
+# rst_dsp_n, synchronized in the top, enters each slice's clk_adc reset synchronizer, so paths from the register that
+# drives the slices' rst_dsp_n pins are bounded to one clk_dsp period where clk_adc captures them. The register is
+# found from the pins, and their clk_dsp check stays synchronous.
+set slice_reset_source [get_fanin -to [get_pins u_slice*/rst_dsp_n] -startpoints_only -flat]
+set_max_delay 7.5 -ignore_clock_latency -from $slice_reset_source -to [get_clocks clk_adc*]
 # A synchronizer's asynchronous clear, so its removal against clk_adc is not a timed path
-set_false_path -hold -from [get_clocks clk_dsp] -through [get_pins u_slice*/rst_dsp_n] -to [get_clocks clk_adc*]
+set_false_path -hold -from $slice_reset_source -to [get_clocks clk_adc*]
 
 # REGISTER PORT
 set fab_outside [at_mean_arrival clk_fab]
