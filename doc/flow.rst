@@ -262,8 +262,8 @@ The exceptions are few and each has its reason beside it:
   cut, at the pins that capture a crossing: the first stages of the four pointer, error and running synchronizers,
   the FIFO's read register, and the clear pins of the clk_adc release synchronizer that rst_dsp_n drives. Any other
   path between the two clocks is timed as synchronous. Flat timing adds the same pins for every slice.
-- clk_dsp to clk_adcN (top): the same bound and hold cut through each slice's rst_dsp_n pin only, against clk_adc.
-  The slice pin's clk_dsp check stays synchronous.
+- clk_dsp to clk_adcN (top): the same bound and hold cut from the register that drives the slices' rst_dsp_n pins,
+  found from those pins, to clk_adc only. The pins' clk_dsp check stays synchronous.
 - Reset pins: set_max_delay of 7.5 ns and hold cut, since they are asynchronous and enter through synchronizers.
 - clk_fab and clk_dsp are timed as synchronous, with no exception.
 - Case analysis sets test_mode and scan_en to 0 in func and to 1 in shift, and holds the reset pins inactive in

@@ -147,3 +147,174 @@ Not checked
   testbench's reset and FIFO runs, not here.
 - The two ``other`` entries at the top rest on the slice's own run.
 - The top was checked on its placed database only. It is to be repeated on the top's ``final.odb``.
+
+Timing exceptions
+-----------------
+
+Until this change both levels bounded their crossings between whole clocks: the slice from clk_adc to clk_dsp and
+back, the top from clk_dsp to every clk_adcN, each with set_max_delay of one clk_dsp period
+(``-ignore_clock_latency``) and hold cut. A new path between those clocks would have taken the bound unseen. Each
+exception now names the pins that capture its crossing, with its reason above it, and any other path between the
+clocks is timed as synchronous:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - launched by
+     - captured at
+     - crossing
+   * - slice
+     - clk_adc
+     - ``u_fifo.u_write_pointer_sync.stage1*/D``, ``u_fifo.u_error_sync.stage1*/D``
+     - Gray write pointer and write error into their synchronizers
+   * - slice
+     - clk_adc
+     - ``u_fifo.read_data*/D``
+     - FIFO words, read only behind the synchronized write pointer
+   * - slice
+     - clk_dsp
+     - ``u_fifo.u_read_pointer_sync.stage1*/D``, ``u_fifo.u_running_sync.stage1*/D``
+     - Gray read pointer and the reader's running flag into their synchronizers
+   * - slice
+     - clk_dsp (pin ``rst_dsp_n``)
+     - ``u_reset.u_adc_release.stage*/RESET_B``
+     - asynchronous clear of the clk_adc release synchronizer
+   * - top
+     - the register that drives ``u_slice*/rst_dsp_n``
+     - clk_adc0 to clk_adc3
+     - the same slice pin, against clk_adc only
+
+The slice's last exception counts from the clock clk_dsp, not from the port. With ``-from [get_ports rst_dsp_n]``
+the slice's timing model lost the clk_adc hold arc of ``rst_dsp_n`` (a port-based false path reaches the model, a
+clock-based one does not), and the top's hold exception would have matched nothing. With the committed SDC the slow
+Liberty written from the slice's hold database equals the one from the previous SDC byte for byte.
+
+At the top the slice pin ``rst_dsp_n`` is checked against clk_dsp and against clk_adcN, and only the second is a
+crossing, so the exception cannot name the pin as its end. It starts at the register that ``get_fanin -to
+[get_pins u_slice*/rst_dsp_n] -startpoints_only`` finds (``u_reset_dsp.u_synchronizer.stage2`` today) and ends at
+clk_adc*. A first form, ``-through [get_pins u_slice*/rst_dsp_n] -to [get_clocks clk_adc*]``, gave the same paths
+in OpenSTA, but sign-off's early run on the placed top failed it::
+
+   FAIL  exceptions   2 of 3 items passed, 22 s
+         fail paths: 2 of 9 exceptions match no path in any mode: set_max_delay at
+         constraints/phase_detector.func.sdc:51, set_false_path at constraints/phase_detector.func.sdc:53
+   figures: timed_endpoints=13797 exceptions=9 excepted_endpoints=16 max_delays_ns=7.5
+
+Flat timing (``scripts/flat_timing.tcl``) reads the top's SDC on both netlists, so it adds the slice's exceptions
+for every slice at the same pins. The top's exception covers ``rst_dsp_n`` there too, since the path passes the
+slice's hierarchical pin.
+
+Coverage
+~~~~~~~~
+
+``scripts/crossing_paths.tcl`` lists every path between two named clocks with OpenSTA (``find_timing_paths
+-unique_paths_to_endpoint``, all endpoints, both delays) and fails when one is timed by the clocks or when a hold
+path is left. It ran at the slow corner with ideal clocks on a copy of the slice's hold database (``hold.odb`` of
+22:39, commit a83561d), on the top's synthesized netlist with the slice's Liberty from that database, and flat on both
+netlists, once with the old constraints and once with the new (run sdc_scope_1)::
+
+   LEVEL=phase_slice OUT=/tmp CORNERS=slow SDC=constraints/phase_slice.func.sdc IN=build/xing/hold.odb \
+     PAIRS=clk_adc:clk_dsp,clk_dsp:clk_adc openroad -exit -no_init -threads 4 scripts/crossing_paths.tcl
+   crossing clk_adc>clk_dsp max: 610 paths to 33 endpoints, 610 bounded, 0 timed by the clocks
+   crossing clk_adc>clk_dsp min: 0 paths to 0 endpoints, 0 bounded, 0 timed by the clocks
+   crossing clk_dsp>clk_adc max: 7 paths to 7 endpoints, 7 bounded, 0 timed by the clocks
+   crossing paths: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - direction
+     - setup paths, whole clocks
+     - setup paths, at the pins
+     - hold paths, both
+   * - slice, hold database
+     - clk_adc to clk_dsp
+     - 610 (229 start and end pairs, 33 endpoints)
+     - 610, all bounded
+     - 0
+   * - slice, hold database
+     - clk_dsp to clk_adc
+     - 7 (7 endpoints)
+     - 7, all bounded
+     - 0
+   * - top, synthesized, slice views
+     - clk_dsp to clk_adcN
+     - 1 a slice (``u_reset_dsp.u_synchronizer.stage2`` to ``u_sliceN/rst_dsp_n``)
+     - 1 a slice, bounded
+     - 0
+   * - top, synthesized, slice views
+     - clk_adcN to clk_dsp
+     - 0
+     - 0
+     - 0
+   * - flat, both netlists
+     - clk_adcN to clk_dsp
+     - 610 a slice
+     - 610 a slice, bounded
+     - 0
+   * - flat, both netlists
+     - clk_dsp to clk_adcN
+     - 7 a slice
+     - 7 a slice, bounded
+     - 0
+
+The lists of start point, end point and slack are identical before and after at every level, and ``check_setup``
+reports the same: one input without a delay (``rst_adc_n``, bounded by its own set_max_delay) and its one
+endpoint ``u_reset.u_dsp_hold.stage1/D``. The script fails on a bad input. Without the two FIFO word lines the
+slice gave ``610 paths to 33 endpoints, 5 bounded, 605 timed by the clocks`` and 823 hold paths; without the top's
+two lines each slice pin was timed by the clocks, with a setup slack of -2.770 ns.
+
+The routed slice's slow Liberty, written from ``final.odb`` with the committed SDC, equals the one that the build
+wrote from the same database with the previous SDC.
+
+Sign-off
+~~~~~~~~
+
+Sign-off's timing group on a copy of the routed slice (``final.odb`` of 23:02, commit a83561d, run sdc_scope_2)
+passes with the same figures as with the previous SDC, and four more exceptions::
+
+   signoff run signoff/phase_slice.toml --only timing -j 4 --out build/so_timing
+   PASS  exceptions   3 of 3 items passed, 122 s
+   PASS  constrained  19 of 19 items passed, 122 s
+   PASS  sdc          21 of 21 items passed, 122 s
+   figures: period_ns=7.5 setup_slack_ns=0.32649 hold_slack_ns=0.03795 timed_endpoints=14371 exceptions=15
+     excepted_endpoints=90 max_delays_ns=7.5
+
+With the previous SDC the same run gave ``exceptions=11`` and otherwise the same figures. ``constrained`` reports
+``crossings/func pass every path between clocks is timed or bounded``.
+
+The top was placed as CI places it (``make ci-top-flow SLICE_VIEW_STAGE=place``, run sdc_scope_3), on the slice
+placed again with the new SDC. On that placement ``crossing_paths.tcl`` finds the same four bounded paths with
+both SDCs (slack 3.77 to 3.97 ns), and sign-off's early run gives the same figures with both::
+
+   signoff run signoff/phase_detector.toml --early build/phase_detector/place.odb -j 4 --out build/so_early_top
+   PASS  constrained  19 of 19 items passed, 21 s
+   PASS  exceptions   3 of 3 items passed, 21 s
+   PASS  sdc          26 of 26 items passed, 22 s
+   figures: timed_endpoints=13797 exceptions=9 excepted_endpoints=24 max_delays_ns=7.5
+
+``make ci-place-check`` on the slice placed with the new SDC passes, with no SDC object that matches nothing in the
+flow's logs.
+
+Lane plan
+~~~~~~~~~
+
+The top's exception names no instance of the top's own logic. It finds its start from the slice pins, and the
+slices keep the names ``u_slice0`` to ``u_slice3`` when the top is cut into lanes (``u_lane0`` to ``u_lane3``
+with ``u_station``, ``u_capture_buffer`` and ``u_sequencer``, and ``u_centre``). It therefore holds for both
+hierarchies. Should a lane register the synchronized reset again before the slice pin, ``get_fanin`` finds that
+register, which is then the right start. The lanes' specification adds no other path from clk_dsp into a slice
+pin that the slice checks against clk_adc (a slice reset reaches the engine as ``status_adc_reset``, a clk_dsp
+output). When the lane RTL lands, ``crossing_paths.tcl`` on its synthesized netlist shows any such path as timed
+by the clocks.
+
+Open points
+~~~~~~~~~~~
+
+- ``crossing_paths.tcl`` ran at the slow corner with ideal clocks. Sign-off's timing group covered every corner on
+  the routed slice only.
+- The top was not routed with the new SDC, and flat timing was not rerun, since it needs both levels' sign-off
+  netlists and SPEF. Its new exception lines were checked on the synthesized netlists only.
+- Shift mode has no crossing exceptions and was not looked at again.
