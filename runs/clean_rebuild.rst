@@ -158,6 +158,11 @@ A dry run now plans the first stage whose inputs changed. The stages after it re
 which a dry run cannot know, so they show only after that stage has run. The figures for a83561d after touching
 come from the same copy with that commit's Makefile (``build/repro/chk``).
 
-Not checked: the fix on a real build to GDS (only the copied slice of this session ran through it, see
-``runs/crossings.rst``), and whether the session's rebuild came from a second make writing the same stamps at the
-same time, which the old ``stamp.sh`` allowed.
+The same held with the real tools on this session's build (a copy of the routed slice, then ``make ci-top-flow
+SLICE_VIEW_STAGE=place``, run sdc_scope_3). Once the top was placed, ``make -n top-place SLICE_VIEW_STAGE=place``
+printed ``Nothing to be done``, and so it did after the RTL, flow scripts, SDCs and every file of both build
+folders had been touched. ``make -q`` then returned 0, and the real call took 0.26 s. A comment added to
+``flow/phase_slice/place.tcl`` planned the slice's placement alone, and with the comment removed nothing was planned.
+
+Not checked: the fix through routing and GDS with the real tools, and whether the session's rebuild came from a
+second make writing the same stamps at the same time, which the old ``stamp.sh`` allowed.

@@ -295,7 +295,9 @@ both SDCs (slack 3.77 to 3.97 ns), and sign-off's early run gives the same figur
    PASS  sdc          26 of 26 items passed, 22 s
    figures: timed_endpoints=13797 exceptions=9 excepted_endpoints=24 max_delays_ns=7.5
 
-``make ci-place-check`` on the slice placed with the new SDC passes, with no SDC object that matches nothing in the
+The top was placed once more after the last change to its SDC, with the same placement figures (setup WNS 0.110
+ns), the same four paths and the same sign-off figures. ``make ci-place-check`` on the slice placed with the new SDC
+passes, with no SDC object that matches nothing in the
 flow's logs.
 
 Lane plan
