@@ -77,24 +77,20 @@ and still remade ``build/phase_slice/synth.v``). The top's runs of that session 
 We rebuilt the case in ``build/repro``: a copy of commit a83561d with an empty build folder, run by the same
 Makefile with a stand-in shell (``SHELL=fakesh '.SHELLFLAGS=$@ -eo pipefail -c'``). Each recipe line that calls a
 tool writes its targets with new content and logs them; every other line, the stamps included, runs as written.
-``make top-route`` built all 27 stages of both levels. A second call ran nothing, and so did calls with ``-j4`` and ``-j8``, after
-a CI placement with ``SLICE_VIEW_STAGE=place``, after ``make slice-route slice-gds slice-routed-views`` and with
-slow stamps. After a change to ``flow/phase_detector/route.tcl`` only the top's six route stages ran. The real
-rebuild of the slice's synthesis and its "older than target" line did not recur there, so its exact trigger
-stays unknown. What the copy did show is that the Makefile decided on dates in three places:
+``make top-route`` built all 27 stages of both levels. A second call ran nothing, and so did calls with ``-j4``
+and ``-j8``, after a CI placement with ``SLICE_VIEW_STAGE=place``, after ``make slice-route slice-gds
+slice-routed-views`` and with slow stamps. After a change to ``flow/phase_detector/route.tcl`` only the top's six
+route stages ran. The real rebuild of the slice's synthesis and its "older than target" line did not recur there,
+so its exact trigger stays unknown. What the copy did show is that a dry run told nothing and that a few stages
+were still judged on file dates:
 
-- Dry runs. Make runs no recipe under ``-n`` or ``-q``, so it takes every stamp that depends on the phony ``FORCE``
-  as remade, and every stage behind it with it. On the up-to-date copy ``make -n top-route`` planned all 27 stages
+- Make runs no recipe under ``-n`` or ``-q``, so it takes every stamp that depends on the phony ``FORCE`` as
+  remade, and every stage behind it with it. On the up-to-date copy ``make -n top-route`` planned all 27 stages
   from the slice's synthesis (``make -d``: ``Prerequisite 'build/phase_slice/synth.stamp' is newer than target
-  'build/phase_slice/synth.v'``), and ``make -q`` answered out of date. A dry run could not tell what a real run
-  would do.
-- Stamp inputs were ordinary prerequisites. A stamp that always runs does not mind that, but under ``-n`` a
-  touched input replanned its stage as well.
-- Some stages had no stamp. The slice's tree latency depended on the dates of ``hold.odb``, its script and the
-  slice SDC, the clock reports on ``cts.odb`` and both GDS on their DEF. Touching the RTL, flow scripts and SDCs
-  alone reran the tree latency (and, since the stand-in writes new content, the top from its clock tree on: 11
-  stages). The slice's Liberty views had no recipe of their own, and make counts a target without a recipe
-  that it remakes as newer than everything.
+  'build/phase_slice/synth.v'``), and ``make -q`` answered out of date.
+- The slice's tree latency depended on the dates of ``hold.odb``, its script and the slice SDC, the clock reports
+  on ``cts.odb`` and both GDS on their DEF. Touching the RTL, flow scripts and SDCs alone reran the tree latency
+  (and, since the stand-in writes new content, the top from its clock tree on: 11 stages).
 
 Besides, ``.SECONDARY:`` with no prerequisites lists every file of the build as an intermediate prerequisite in
 ``make -p``. The copy showed no effect of that on existing files. By make's rules a missing intermediate file is
@@ -104,12 +100,14 @@ Fix
 ~~~
 
 - Stamp inputs are order-only prerequisites (``$(SLICE)/synth.stamp: | $(inputs.phase_slice/synth)``), so make
-  still builds them first but never looks at their dates. In a real run the stamp always runs, as before.
+  still builds them first but never looks at their dates. In a real run the stamp always runs, as before, and a
+  dry run is not misled by a touched input.
 - Under ``-n`` or ``-q`` the stamp rule takes ``FORCE`` only where ``stamp.sh --check`` finds the inputs' sums
   changed, an input missing or no stamp. The check writes nothing. The rule uses second expansion and stands last
   in the Makefile, so no other rule is expanded twice.
-- The slice's tree latency, both clock reports and both GDS have stamps. The views of each level are one grouped
-  target with their recipe, and the unused branch of ``mk/handoff.mk`` for a second views folder is gone.
+- The slice's tree latency, both clock reports and both GDS have stamps. The view files of each level are one grouped
+  target of their recipe, in place of files without a recipe, and the unused branch of ``mk/handoff.mk`` for a
+  second views folder is gone.
 - ``.NOTINTERMEDIATE:`` replaces ``.SECONDARY:``. Every file stays, and none is intermediate.
 - ``stamp.sh`` hashes into a temporary file of its own, so that two makes in one build folder no longer write the
   same ``.new`` file.
@@ -160,9 +158,10 @@ come from the same copy with that commit's Makefile (``build/repro/chk``).
 
 The same held with the real tools on this session's build (a copy of the routed slice, then ``make ci-top-flow
 SLICE_VIEW_STAGE=place``, run sdc_scope_3). Once the top was placed, ``make -n top-place SLICE_VIEW_STAGE=place``
-printed ``Nothing to be done``, and so it did after the RTL, flow scripts, SDCs and every file of both build
-folders had been touched. ``make -q`` then returned 0, and the real call took 0.26 s. A comment added to
-``flow/phase_slice/place.tcl`` planned the slice's placement alone, and with the comment removed nothing was planned.
+printed ``Nothing to be done``, and so it did after the RTL, flow scripts, SDCs, the stage files of both levels
+and the slice's views had been touched. ``make -q`` then returned 0, and the real call took 0.26 s. A comment
+added to ``flow/phase_slice/place.tcl`` planned the slice's placement alone, and with the comment removed nothing
+was planned.
 
 Not checked: the fix through routing and GDS with the real tools, and whether the session's rebuild came from a
 second make writing the same stamps at the same time, which the old ``stamp.sh`` allowed.

@@ -260,9 +260,9 @@ netlists, once with the old constraints and once with the new (run sdc_scope_1):
      - 7 a slice, bounded
      - 0
 
-The lists of start point, end point and slack are identical before and after at every level, and ``check_setup``
-reports the same: one input without a delay (``rst_adc_n``, bounded by its own set_max_delay) and its one
-endpoint ``u_reset.u_dsp_hold.stage1/D``. The script fails on a bad input. Without the two FIFO word lines the
+The lists of start point, end point and slack are identical before and after at every level, and so is
+``check_setup`` (in the slice one input without a delay, ``rst_adc_n``, bounded by its own set_max_delay, and its
+one endpoint ``u_reset.u_dsp_hold.stage1/D``). The script fails on a bad input. Without the two FIFO word lines the
 slice gave ``610 paths to 33 endpoints, 5 bounded, 605 timed by the clocks`` and 823 hold paths; without the top's
 two lines each slice pin was timed by the clocks, with a setup slack of -2.770 ns.
 
@@ -295,10 +295,9 @@ both SDCs (slack 3.77 to 3.97 ns), and sign-off's early run gives the same figur
    PASS  sdc          26 of 26 items passed, 22 s
    figures: timed_endpoints=13797 exceptions=9 excepted_endpoints=24 max_delays_ns=7.5
 
-The top was placed once more after the last change to its SDC, with the same placement figures (setup WNS 0.110
-ns), the same four paths and the same sign-off figures. ``make ci-place-check`` on the slice placed with the new SDC
-passes, with no SDC object that matches nothing in the
-flow's logs.
+The top was placed once more after the last change to its SDC, with the same placement figures (setup WNS
+0.110 ns), the same four paths and the same sign-off figures. ``make ci-place-check`` on the slice placed with the
+new SDC passes, with no SDC object that matches nothing in the flow's logs.
 
 Lane plan
 ~~~~~~~~~
@@ -317,6 +316,7 @@ Open points
 
 - ``crossing_paths.tcl`` ran at the slow corner with ideal clocks. Sign-off's timing group covered every corner on
   the routed slice only.
-- The top was not routed with the new SDC, and flat timing was not rerun, since it needs both levels' sign-off
-  netlists and SPEF. Its new exception lines were checked on the synthesized netlists only.
+- The top was not routed with the new SDC, and ``make flat-timing`` was not rerun, since it needs both levels'
+  sign-off netlists and SPEF. The new lines of ``scripts/flat_timing.tcl`` were checked on the synthesized
+  netlists only.
 - Shift mode has no crossing exceptions and was not looked at again.
