@@ -2,7 +2,8 @@
 # Netlists with and without supply pins, SPEF, abstract LEF and Liberty of each level, written from its final
 # database by flow/common/views.tcl, one corner a session.
 VIEW_CORNERS := slow fast typ
-VIEWS_FLOW := flow/common/views.tcl flow/common/kit.tcl flow/common/load.tcl flow/common/rc.tcl
+VIEWS_FLOW := flow/common/views.tcl flow/common/antenna_pins.tcl flow/common/view_timing.tcl flow/common/kit.tcl \
+  flow/common/load.tcl flow/common/rc.tcl
 
 # Level's environment, database and folder
 define write_views
@@ -57,8 +58,11 @@ slice-routed-views: $(ROUTED_SLICE_VIEWS)/phase_slice.lef
 top-views: $(TOP_VIEWS)/phase_detector.lef
 
 # HAND-OFF
-# One folder a level with its GDS, views and SDCs, and a list of their checksums. The SDCs go as committed.
+# One folder a level with its GDS, views, both netlists and SDCs, a list of which script wrote each file, and a
+# list of their checksums. The SDCs go as committed, under a line that names their source.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := scripts/handoff_physical.tcl scripts/handoff_timing.tcl scripts/view_against_flat.tcl \
+  tests/antenna/slice_pins.tcl flow/common/kit.tcl
 
 # Level and its views folder
 define handoff_level
@@ -66,17 +70,85 @@ define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/$(1).lef $(call view_files,$(2),$(1)) $(HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	{ echo "// $(1), written by flow/common/synth.tcl"; cat $(BUILD)/$(1)/synth.v; } > $(HANDOFF)/$(1)/$(1).synth.v
+	for mode in func shift; do \
+	  { echo "# $(1), $$mode mode, as committed in constraints/$(1).$$mode.sdc"; cat constraints/$(1).$$mode.sdc; } \
+	    > $(HANDOFF)/$(1)/$(1).$$mode.sdc; \
+	done
+	cd $(HANDOFF)/$(1) && for file in *; do \
+	  case $$file in \
+	    *.gds) echo "$$file scripts/stream_gds.py" ;; \
+	    *.synth.v) echo "$$file flow/common/synth.tcl" ;; \
+	    *.sdc) echo "$$file constraints/$$file" ;; \
+	    *) echo "$$file flow/common/views.tcl" ;; \
+	  esac; \
+	done > ../$(1).generators
 	cd $(HANDOFF)/$(1) && sha256sum * > ../$(1).sha256
 endef
 
-$(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(ROUTED_SLICE_VIEWS)/phase_slice.lef constraints/phase_slice.func.sdc \
-  constraints/phase_slice.shift.sdc
+$(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(SLICE)/synth.v $(ROUTED_SLICE_VIEWS)/phase_slice.lef \
+  constraints/phase_slice.func.sdc constraints/phase_slice.shift.sdc
 	$(call handoff_level,phase_slice,$(ROUTED_SLICE_VIEWS))
 
-$(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP_VIEWS)/phase_detector.lef constraints/phase_detector.func.sdc \
-  constraints/phase_detector.shift.sdc
+$(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP)/synth.v $(TOP_VIEWS)/phase_detector.lef \
+  constraints/phase_detector.func.sdc constraints/phase_detector.shift.sdc
 	$(call handoff_level,phase_detector,$(TOP_VIEWS))
+
+# READ-BACK
+# Each view once into the tool that will use it: LEF and Liberty into OpenROAD, the netlists, SPEF and SDCs
+# into OpenSTA, one session a mode and corner. A view that is not read, a pin list that differs between LEF and
+# Liberty, a cell without a model, a driven net without parasitics or an SDC object that matches nothing fails
+# the level. The slice's LEF goes through the antenna test, and its Liberty is timed against its flat netlist at
+# every corner.
+
+# Level, its folder, the LEFs and Liberty (by corner) of the levels inside it
+define handoff_readback
+	rm -f $@ $@.part
+	failed=0; folder=$(HANDOFF)/$(1); logs=$(HANDOFF)/$(1)_readback; rm -rf $$logs; mkdir -p $$logs; \
+	LEVEL=$(1) FOLDER=$$folder MACRO_LEFS="$(2)" $(foreach corner,slow typ fast,MACRO_LIBS_$(call upper,$(corner))="$(call $(3),$(corner))") \
+	  $(OPENROAD) scripts/handoff_physical.tcl > $$logs/physical.log 2>&1 || failed=1; \
+	for netlist in $(1).synth.v $(1).pg.v; do \
+	  LEVEL=$(1) FOLDER=$$folder CORNER=slow NETLIST=$$netlist MODE=link MACRO_LIBS="$(call $(3),slow)" THREADS=$(THREADS) \
+	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$logs/link_$$netlist.log 2>&1 || failed=1; \
+	done; \
+	for corner in slow typ fast; do \
+	  libs=$$(case $$corner in slow) echo "$(call $(3),slow)";; typ) echo "$(call $(3),typ)";; fast) echo "$(call $(3),fast)";; esac); \
+	  for mode in func shift; do \
+	    LEVEL=$(1) FOLDER=$$folder CORNER=$$corner NETLIST=$(1).v MODE=$$mode MACRO_LIBS="$$libs" THREADS=$(THREADS) \
+	      sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$logs/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  done; \
+	done; \
+	$(4) \
+	if grep -H 'Warning.*not found' $$logs/*.log; then echo "handoff $(1): objects that match nothing"; failed=1; fi; \
+	grep -h "^handoff \|^view \|^pass\|^FAIL" $$logs/*.log | tee $@.part; \
+	[ $$failed -eq 0 ]
+	mv $@.part $@
+endef
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+no_libs =
+slice_handoff_lib = $(HANDOFF)/phase_slice/phase_slice_$(1).lib
+
+# The slice's own checks: the antenna test on its LEF, and its Liberty against its flat netlist and SPEF
+define slice_handoff_checks
+	SLICE_LEF=$$folder/phase_slice.lef WORK=$$logs $(OPENROAD) tests/antenna/slice_pins.tcl > $$logs/antenna.log 2>&1 \
+	  || failed=1; \
+	for corner in slow typ fast; do \
+	  CORNER=$$corner WORK=$$logs NETLIST=$$folder/phase_slice.v VIEW=$$folder/phase_slice_$$corner.lib \
+	    SPEF=$$folder/phase_slice_$$corner.spef THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/view_against_flat.tcl \
+	    > $$logs/view_$$corner.log 2>&1 || failed=1; \
+	done;
+endef
+
+$(HANDOFF)/phase_slice.readback: $(HANDOFF)/phase_slice.sha256 $(HANDOFF_CHECKS)
+	$(call handoff_readback,phase_slice,,no_libs,$(slice_handoff_checks))
+
+$(HANDOFF)/phase_detector.readback: $(HANDOFF)/phase_detector.sha256 $(HANDOFF)/phase_slice.readback $(HANDOFF_CHECKS)
+	$(call handoff_readback,phase_detector,$(HANDOFF)/phase_slice/phase_slice.lef,slice_handoff_lib,)
+
+.PHONY: handoff-slice handoff-top
+handoff-slice: handoff-stage $(HANDOFF)/phase_slice.readback
+handoff-top: handoff-stage $(HANDOFF)/phase_detector.readback
 
 # The hand-off takes the routed slice's views only.
 .PHONY: handoff-stage
@@ -86,7 +158,7 @@ handoff-stage:
 # The hold table goes as it stands, a miss included, so its own check decides the verdict. It must hold
 # rows of both levels.
 .PHONY: handoff
-handoff: handoff-stage $(HANDOFF)/phase_slice.sha256 $(HANDOFF)/phase_detector.sha256
+handoff: handoff-stage $(HANDOFF)/phase_slice.readback $(HANDOFF)/phase_detector.readback
 	+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-table || echo "handoff: the hold table shows a miss"
 	cp $(CHECKS)/hold_table.csv $(CHECKS)/hold_table.txt $(HANDOFF)/
 	grep -q '^phase_slice,' $(HANDOFF)/hold_table.csv

@@ -1,4 +1,6 @@
 source flow/common/load.tcl
+source flow/common/antenna_pins.tcl
+source flow/common/view_timing.tcl
 
 # One corner a session. With several corners loaded, write_timing_model gives every view the slow corner's
 # clock-to-output, which hides hold misses at the level above.
@@ -29,6 +31,14 @@ if {$corner eq "slow"} {
   # Obstructions follow the level's own shapes, grown by 1 um, rather than covering whole layers, so that the
   # level above can route over the slices wherever the slice leaves Metal5 and TopMetal1 free.
   write_abstract_lef -bloat_factor 1 $out/$level.lef
+
+  # Antenna values of the pins, from the masters' LEF files, the level's own among them at the top
+  set master_lefs [list $cell_lef]
+  foreach master $sram_masters {
+    lappend master_lefs $sram_dir/lef/$master.lef
+  }
+  lappend master_lefs {*}[split [string trim [env_or_empty MACRO_LEFS]]]
+  add_pin_antenna_data $out/$level.lef $master_lefs
 }
 
 # CONSTRAINTS
@@ -51,11 +61,25 @@ proc set_driving_cell {args} {
   }
 }
 
+# Input delays count from the clock edge at the port here, not from a register's clock pin. From a register
+# inside the level they share its clock tree, and the reconvergence credit on that tree (about 0.09 ns at the
+# fast corner) went into the view's hold constraints, where the level above can never claim it.
+rename set_input_delay sdc_set_input_delay
+proc set_input_delay {args} {
+  set index [lsearch -exact $args -reference_pin]
+  if {$index >= 0} {
+    set args [lreplace $args $index [expr {$index + 1}]]
+  }
+  sdc_set_input_delay {*}$args
+}
+
 # Clocks are propagated through the built tree. CLOCKS=ideal keeps them ideal for a placed database.
 set ::clock_tree_built [expr {[env_or_empty CLOCKS] ne "ideal"}]
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+rename set_input_delay {}
+rename sdc_set_input_delay set_input_delay
 
 # Held to no driving cell on a clock port, as the constraints were read
 write_sdc $out/views_$corner.sdc
@@ -75,8 +99,8 @@ foreach clock [all_clocks] {
 }
 
 # PARASITICS
-# The platform ships one set of OpenRCX rules with a single model, and sign-off extracts every corner with it,
-# so each corner's SPEF comes from the same rules and the corners differ in their cell libraries only.
+# The platform ships one set of OpenRCX rules with a single model. Sign-off, and the flow's extraction stage,
+# take the slow corner at 1.12 and the fast corner at 0.88 times its capacitance, and so does each view here.
 # PARASITICS=placement gives estimates from placement instead, for a database that is not routed yet.
 set spef $out/${level}_$corner.spef
 file delete $spef
@@ -85,7 +109,9 @@ if {[env_or_empty PARASITICS] eq "placement"} {
   estimate_parasitics -placement -spef_file $spef
 } else {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $spef
   if {![file exists $spef]} {
     puts "error: nothing was extracted from $::env(IN)"
@@ -96,4 +122,39 @@ if {[env_or_empty PARASITICS] eq "placement"} {
 }
 
 # TIMING VIEW
+# The level above drives the clock pins from its trunk of sg13g2_buf_8.
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+if {[env_or_empty PARASITICS] ne "placement"} {
+  measure_view_tables $out/${level}_$corner.lib $corner $spef sg13g2_buf_8
+}
+
+# GENERATOR
+# Each view names the script and database that wrote it, in the comment syntax of its format.
+proc mark_view {file first_line} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $first_line
+  puts -nonewline $channel $text
+  close $channel
+}
+set origin "written by flow/common/views.tcl from $::env(IN)"
+set channel [open $out/${level}_$corner.lib]
+set text [read $channel]
+close $channel
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$origin, $corner corner\";" text]} {
+  puts "error: no comment attribute in $out/${level}_$corner.lib"
+  exit 1
+}
+set channel [open $out/${level}_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+if {[env_or_empty PARASITICS] ne "placement"} {
+  mark_view $spef "// $origin, $corner corner"
+}
+if {$corner eq "slow"} {
+  mark_view $out/$level.lef "# $origin"
+  mark_view $out/$level.v "// $origin"
+  mark_view $out/$level.pg.v "// $origin"
+}
