@@ -34,9 +34,6 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
    * - hold repair, functional then shift mode (slice)
      - ``flow/phase_slice/hold.tcl``, ``hold_shift.tcl``
      - ``hold_func.odb``, ``hold.odb``
-   * - diodes beside the slices' inputs and the gates that they drive (top)
-     - ``flow/phase_detector/slice_antennas.tcl``
-     - ``slice_antennas.odb``
    * - global route, repair, antenna diodes
      - ``flow/common/groute.tcl`` with ``flow/<level>/route.tcl``
      - ``groute.odb``, ``route.guide``
@@ -207,10 +204,14 @@ mended by one ``sg13g2_buf_8`` beside the net's driver, sizes up drivers on fail
 only the nets of new and resized cells are routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
 an input of the ECO stage alone.
 
-The slice's abstract carries no antenna values, so the top's antenna check cannot see the gates behind the slice
-pins. Before global routing the top places a diode (``sg13g2_antennanp``, named ``slice_antenna_input_N``) beside
-every slice input and one (``slice_antenna_gate_N``) beside every top-level gate that a slice drives, with every
-placed cell held where it is. After the ECO the top's pins get their own names back on their nets
+The slice's abstract carries antenna values at its pins (``flow/common/antenna_pins.tcl``): each input has the
+gate area behind it and each output the diffusion of its driver, summed from the kit's LEF values of the cells on
+the pin's net in the routed slice, with the net's metal area by layer and the cumulative ratio that the slice's
+own wiring reaches at the pin layer. The slice's own diodes count as diffusion. The top's ``check_antennas`` then
+sees the slice pins like any cell pin, and the diodes on nets into and out of the slices come from the same
+antenna repair as on every other net of the top, in the ECO ahead of its router call. OpenROAD's checker reads
+the gate and diffusion areas of a macro pin but not its partial metal area or cumulative ratio, so the slice's
+own metal on a pin's net is not added to the top's ratios. After the ECO the top's pins get their own names back on their nets
 (``flow/phase_detector/port_names.tcl``), since loop-port padding leaves each output port's name on the net behind
 its delay cells. Sign-off and the top's views read that database. Every signal port meets a buffer of
 its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.

@@ -1,6 +1,7 @@
 # ROUTING
 # Global route with repair and antenna diodes, then fill and detailed route, at each level. The top starts
-# from its slice antenna stage.
+# from its hold stage. The slice abstract carries the antenna values of its pins, so the top's antenna repair
+# places diodes on nets into and out of the slices where the rule needs them, like on any other net.
 inputs.phase_slice/groute := $(SLICE)/hold.odb flow/common/groute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
 inputs.phase_slice/droute := $(SLICE)/groute.odb flow/common/droute.tcl flow/phase_slice/setup.tcl flow/phase_slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
 $(SLICE)/groute.stamp: $(inputs.phase_slice/groute)
@@ -12,22 +13,13 @@ $(SLICE)/groute.odb: $(SLICE)/groute.stamp
 $(SLICE)/route.odb $(SLICE)/route.def &: $(SLICE)/droute.stamp
 	$(SLICE_ENV) IN=$(SLICE)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(SLICE)/droute.log
 
-# The slice abstract has no antenna values, so its inputs and the gates that it drives get a diode each at the
-# top, ahead of routing.
-inputs.phase_detector/slice_antennas := $(TOP)/hold.odb $(SLICE_VIEWS)/phase_slice.lef $(SLICE_LIBS) \
-  flow/phase_detector/slice_antennas.tcl flow/phase_detector/setup.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/slice_antennas.stamp: $(inputs.phase_detector/slice_antennas)
-
-$(TOP)/slice_antennas.odb: $(TOP)/slice_antennas.stamp
-	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/phase_detector/slice_antennas.tcl > $(TOP)/slice_antennas.log
-
-inputs.phase_detector/groute := $(TOP)/slice_antennas.odb $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/groute := $(TOP)/hold.odb $(SLICE_VIEWS)/phase_slice.lef $(SLICE_LIBS) flow/common/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/common/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/groute.stamp: $(inputs.phase_detector/groute)
 $(TOP)/droute.stamp: $(inputs.phase_detector/droute)
 
 $(TOP)/groute.odb: $(TOP)/groute.stamp
-	$(TOP_ENV) IN=$(TOP)/slice_antennas.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
+	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/common/groute.tcl > $(TOP)/groute.log
 
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/droute.stamp
 	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(TOP)/droute.log
