@@ -13,8 +13,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/``, one folder a
-level (``phase_detector`` and ``phase_slice``), with a sha256 list of each folder's files beside it. The hold table
-(``hold_table.csv`` and ``hold_table.txt``) and the run records (``runs/``) go with them.
+level (``phase_detector`` and ``phase_slice``). Beside each folder are a sha256 list of its files and a list of the
+committed script that wrote each one, and every text view names that script in its first line or, in Liberty, in
+the library's comment. The hold table (``hold_table.csv`` and ``hold_table.txt``) and the run records (``runs/``)
+go with them.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +29,15 @@ level (``phase_detector`` and ``phase_slice``), with a sha256 list of each folde
      - chip assembly; the block's GDS has the slices and SRAMs merged
    * - LEF
      - ``<level>.lef``
-     - abstract with the pins, the supply pins and an obstruction over every layer the level uses
+     - abstract with the pins, their antenna values, the supply pins and an obstruction over every layer the level
+       uses
    * - Liberty
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - timing model of the ports at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - netlist
-     - ``<level>.v``, ``<level>.pg.v``
-     - Verilog for gate-level simulation and equivalence, and with supply pins and every cell (fill included) for
-       LVS
+     - ``<level>.synth.v``, ``<level>.v``, ``<level>.pg.v``
+     - the synthesized netlist; the final netlist for gate-level simulation and equivalence; and the final netlist
+       with supply pins and every cell (fill included) for LVS
    * - SPEF
      - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
      - parasitics for flat timing
@@ -42,19 +45,31 @@ level (``phase_detector`` and ``phase_slice``), with a sha256 list of each folde
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - the constraints that the level was signed off with, as committed
 
+Each view is read back once by the tool that uses it before the make ends: LEF and Liberty into OpenROAD, with the
+LEF's pins against the Liberty ports at every corner; the three netlists into OpenSTA, and the final netlist with
+the SPEF and the SDC of each mode at every corner. The slice's LEF goes through a small antenna test, and its
+Liberty is timed against its own flat netlist and SPEF at every corner.
+
 The block's supply pins are its TopMetal2 straps. Its LEF blocks every routing layer up to TopMetal2, so no chip
 wiring may cross it. The slice's LEF blocks Metal1 to TopMetal1, which leaves TopMetal2 free above the slices.
 
-Each Liberty view is written by ``write_timing_model`` in a session with only its own corner loaded. With two
-corners loaded, the fast view of the slice took a clock-to-output above the slow corner's, which would hide hold
-misses at the level above. The views are written without a driving cell on the clock ports, because the model
-counts that cell into every arc (``TIMING_VIEWS=1`` leaves it out of the slice's SDC, and the view script keeps
-``set_driving_cell`` off every clock port of the top's). The clock-to-output arcs carry no derate, and the SDC of
-the level above applies its 5% to them.
+Every signal pin of a LEF carries antenna values: an input the gate area behind it (``ANTENNAGATEAREA``), an output
+the diffusion of its driver (``ANTENNADIFFAREA``), both taken from the kit's LEF values of the cells on the pin's
+net, with the net's metal area in the level by layer (``ANTENNAPARTIALMETALAREA``) and the cumulative ratio that
+this metal reaches at the pin layer (``ANTENNAMAXAREACAR``). A diode inside the level counts as diffusion.
 
-The platform has one set of extraction rules for IHP SG13G2, with a single model and no minimum or maximum RC
-variant, and sign-off extracts every corner with it. The three SPEF files of a level therefore hold the same
-parasitics, and the corners differ only in their cell libraries.
+Each Liberty view is written by ``write_timing_model`` in a session with only its own corner loaded, and every
+table is then measured again on the level's own netlist and extracted parasitics, as the level above times it:
+the clock pins driven by ``sg13g2_buf_8``, times counted from the clock's arrival behind the pin, and each
+clock-to-output table at its own load points. The clock-to-output arcs carry no derate, and the SDC of the level
+above applies its 5% to them. The setup and hold constraints of the inputs include the level's own 5% derates,
+since no derate of the level above applies to a constraint. The fast view gives the earliest path to each
+output, so that hold at the level above is not hidden. The slow and typical views give the latest, for setup.
+Where an output has several paths (combinational outputs, such as ``status_*``), the slow view is optimistic for
+hold by their spread, and the fast view for setup.
+
+The platform has one set of extraction rules for IHP SG13G2, with a single model. Like sign-off, the views take
+the slow corner at 1.12 and the fast corner at 0.88 times its capacitance, and the typical corner as extracted.
 
 For flat timing the top's netlist is read with the slice's netlist and linked, the top's SPEF is read, and each
 slice instance gets the slice's SPEF (``read_spef -path u_sliceN``).

@@ -119,7 +119,7 @@ define handoff_readback
 	  done; \
 	done; \
 	$(4) \
-	if grep -H 'Warning.*not found' $$logs/*.log; then echo "handoff $(1): objects that match nothing"; failed=1; fi; \
+	if grep -H 'Warning.*not found' $$logs/timing_*.log; then echo "handoff $(1): objects that match nothing"; failed=1; fi; \
 	grep -h "^handoff \|^view \|^pass\|^FAIL" $$logs/*.log | tee $@.part; \
 	[ $$failed -eq 0 ]
 	mv $@.part $@

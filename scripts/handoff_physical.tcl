@@ -26,9 +26,11 @@ if {$master eq "NULL"} {
 }
 set lef_pins {}
 set supply_pins 0
+set lef_supplies {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     incr supply_pins
+    lappend lef_supplies [$mterm getName]
   } else {
     lappend lef_pins [$mterm getName]
   }
@@ -76,7 +78,7 @@ foreach corner {slow typ fast} {
     lappend lib_pins $name
   }
   set only_lef [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
-  set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
+  set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins || $pin in $lef_supplies ? [continue] : $pin}}]
   set arcs [regexp -all {timing_type} [read [set channel [open $lib]]]]
   close $channel
   puts [format "handoff %s: Liberty %s, %d ports, %d timing groups" $level ${level}_$corner [llength $lib_pins] $arcs]
