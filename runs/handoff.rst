@@ -2,11 +2,14 @@ Hand-off views and make signoff
 ===============================
 
 ``make handoff`` writes each routed level's views with ``flow/common/views.tcl`` (OpenROAD, 4 threads), one corner a
-session, and gathers them with the GDS, the SDCs, the hold table and the run records under ``build/handoff/``.
-``make signoff`` builds both levels to GDS, runs the signoff command on the slice and then on the top, the own
-checks and the hand-off, and prints a summary. The rules are in ``mk/handoff.mk``. No routed top existed yet, so
-the runs below used the routed slice of run slice_route_1 and the placed top, copied into a build folder of our
-own.
+session, and gathers them with the GDS, both netlists, the SDCs, the hold table and the run records under
+``build/handoff/``. Each level's files are then read back by the tools that will use them
+(``scripts/handoff_physical.tcl`` in OpenROAD, ``scripts/handoff_timing.tcl`` in OpenSTA), and the slice's Liberty
+is timed against its flat netlist (``scripts/view_against_flat.tcl``). ``make handoff-slice`` and ``make
+handoff-top`` do one level each. ``make signoff`` builds both levels to GDS, runs the signoff command on the slice
+and then on the top, the own checks and the hand-off, and prints a summary. The rules are in ``mk/handoff.mk``.
+Runs handoff_views_1 and handoff_views_2 used routed slices copied into a build folder of our own; no routed top
+existed on the machine for either.
 
 Run handoff_views_1 (routed slice)
 ----------------------------------
@@ -55,7 +58,8 @@ The slow view gives ``result_valid`` 1.545 ns (falling, 1 fF) where ``report_che
 path in the same session, derates at 1.0. The view's table matches the path once the output net's own 18 fF of
 wire and pin are added to the index, so the model leaves the port net's load out of its arcs and reads about
 0.08 ns early at the slow corner. The views carry no derate (1.540 ns with the SDC's 5%). Flat timing is not
-affected, since it reads the netlists and SPEF.
+affected, since it reads the netlists and SPEF. Run handoff_views_2 found more behind the views' error and
+measures every table again.
 
 Checks seen to fail
 -------------------
@@ -93,12 +97,200 @@ summary read::
 
 With a failing slice route, every later step read ``not run`` and the make failed.
 
+Run handoff_views_2 (routed slice)
+----------------------------------
+
+The slice was rebuilt on this machine from the committed flow to its final layout and GDS (its stage report:
+``final: ... setup WNS 0.151 ns TNS 0.00 ns (slow), hold WNS 0.014 ns (fast)``), copied into our build folder,
+and ``make handoff-slice THREADS=4`` wrote its views and hand-off and read them back. In the copied folder make
+began to rebuild the slice's floorplan and power grid although no slice stamp had changed (the fault in the README's
+open items). The run was stopped, and the runs below pass ``-o`` for every slice stage file.
+
+Antenna values at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/antenna_pins.tcl`` gives every signal pin of the abstract the gate area and driver diffusion of the
+cells on its net, from the kit's LEF values, and the net's metal by layer::
+
+   antenna data: 131 pins with gate area, 120 with diffusion area, 7 with both
+
+   PIN cfg_wdata[0]
+     ANTENNAPARTIALMETALAREA 2.6640 LAYER Metal2 ;
+     ANTENNAPARTIALMETALAREA 0.9040 LAYER Metal3 ;
+     ANTENNAMODEL OXIDE1 ;
+       ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
+       ANTENNAMAXAREACAR 14.7427 LAYER Metal2 ;
+
+The seven pins with both are inputs on which the slice's own router placed diodes. The antenna test
+(``tests/antenna/slice_pins.tcl``) places the abstract with two top nets of 1,000 um on Metal2, one on a bare input
+and one from an output to a ``sg13g2_buf_1`` input, and runs ``check_antennas``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF
+     - input net
+     - output net
+   * - hand-off LEF
+     - ``pass: 1,000 um on cfg_address[0] violates the rule against the gate behind the pin``
+     - ``pass: ... protected by the driver behind the pin``
+   * - abstract without antenna values (as before)
+     - ``FAIL: ... reads no antenna violation, so the gate behind the pin is not seen``
+     - ``FAIL: ... violates the rule, so the driver behind the pin is not seen``
+
+OpenROAD's checker reads ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` of a macro pin and nothing else: on a
+hand-edited abstract, ``ANTENNAPARTIALMETALAREA 20`` and ``ANTENNAMAXAREACAR 150`` on an input with a 150 um top net
+(ratio 149.74) left the net clean. The two values are written for other tools. With the gate and diffusion of the
+slice pins known, the top's stage ``slice_antennas`` (a diode beside every slice input and every gate that a slice
+drives) is removed, and the ECO's antenna repair ahead of its router call covers the slice nets like any other.
+The top has not been routed this way yet.
+
+The slice's views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/view_against_flat.tcl`` times the slice's flat netlist with its SPEF in one OpenSTA session and its
+Liberty view under a wrapper in another, both as the top times the slice (clock pins driven by the top's trunk
+buffer ``sg13g2_buf_8``, 5% derates, ``sg13g2_buf_2`` on the data inputs, 10 fF on the outputs, 50 ps of hold
+uncertainty), and compares every port: earliest and latest arrival at each output, hold and setup slack from each
+input. The views that the old script wrote from the same final database were off by these causes, largest first:
+
+- ``write_timing_model`` builds every clock-to-output arc from the latest path, also in the fast view. At the fast
+  corner the top then times hold on the slice's latest arrival.
+- Its input hold constraints came out short by up to 0.157 ns at the fast corner (``table_wdata[29]``). Part was
+  the slice SDC's input delays, which count from a register's clock pin (``at_mean_arrival``), so the slice's own
+  clock tree was common to the data and the capture clock and its reconvergence credit went into the view.
+- The views were written with an ideal clock edge. The top's trunk buffer gives the slice's clock pins 0.028 ns of
+  slew at the fast corner and 0.111 ns at the slow one, which slows the first clock stages.
+- Each view's SPEF was extracted at nominal capacitance, where sign-off and the flow's extraction stage take the fast
+  corner at 0.88 and the slow at 1.12 times it.
+- The arcs leave out the output net's own load (run handoff_views_1).
+
+``flow/common/view_timing.tcl`` now measures every table of the written Liberty again in the view's own session,
+on the routed netlist and the corner's scaled SPEF: the clock ports driven by ``sg13g2_buf_8``, times counted
+from the clock's arrival behind the pin, clock-to-output without derates (the top derates the arc) at each of the
+table's seven load points, from the earliest path in the fast view and the latest in the slow and typical ones,
+and setup and hold with the slice's derates, from input delays at the clock edge. The view
+script reads the SDC's input delays without their reference pin. At the fast corner (ns, flat against the view,
+as the top times them)::
+
+   port              flat early  before  after    |  input hold slack  flat    before  after
+   result_valid      0.792       0.838   0.784    |  table_wdata[29]   -0.427  -0.268  -0.415
+   result_phase[0]   0.781       0.827   0.776    |  cfg_wdata[0]      -0.487  -0.445  -0.470
+   cfg_rdata[0]      0.862       0.917   0.855    |  cfg_address[3]    -0.362  -0.300  -0.346
+   table_rdata[27]   1.103       1.180   1.096    |
+   status_adc_reset  0.924       0.995   0.916    |
+
+and at the slow corner::
+
+   port              flat late   before  after    |  input setup slack flat    before  after
+   result_valid      2.087       2.014   2.096    |  table_wdata[29]   6.407   6.373   6.410
+   result_phase[0]   2.045       1.979   2.061    |  cfg_wdata[0]      7.426   7.540   7.420
+   cfg_rdata[0]      2.314       2.246   2.325    |  cfg_address[3]    4.606   5.030   4.599
+   table_rdata[27]   3.199       3.033   3.206    |
+   status_adc_reset  2.742       2.633   2.753    |
+
+The hold slack figures are those of the slice taken alone with the top's constraints. Over all ports, the views'
+optimism against flat in ns, with the worst port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - view
+     - outputs, early end
+     - outputs, late end
+     - inputs, hold
+     - inputs, setup
+   * - fast
+     - before
+     - 0.076 (``table_rdata[27]``)
+     - 0
+     - 0.159 (``table_wdata[29]``)
+     - 0.083
+   * - fast
+     - after
+     - 0.005 (``scan_out[3]``)
+     - 0.074, not judged
+     - 0.018 (``table_enable``)
+     - 0, not judged
+   * - slow
+     - before
+     - 0.007
+     - 0.165 (``table_rdata[27]``)
+     - 0.294
+     - 0.424 (``cfg_address[3]``)
+   * - slow
+     - after
+     - 0.087, not judged
+     - 0.005 (``cfg_rdata[5]``)
+     - 0.013, not judged
+     - 0.002 (``table_wdata[29]``)
+   * - typical
+     - after
+     - 0.053, not judged
+     - 0.010 (``capture_phase[15]``)
+     - 0.015, not judged
+     - 0
+
+The check judges the fast view at the early end and at input hold, and the slow and typical views at the late end
+and at input setup, with a limit of 0.020 ns. What stays at input hold (0.018 ns) is the clock pin: the view
+models it as a lumped capacitance, where the netlist has the port net's resistance, so the trunk buffer's delay into
+it differs. The 55 ps hold misses of the top's flat timing (run top_eco_6) are within the old fast view's error,
+but their paths were not read, since no routed top is on this machine.
+
+A single Liberty table serves both the early and the late end. Even without derates OpenSTA's earliest and latest
+arrival of one path differ (``result_valid`` falling at the slow corner: 1.937 and 1.973 ns), and combinational
+outputs (``status_*``) have several paths. So the slow view is optimistic for hold at the slow corner, by up to
+0.087 ns (``status_adc_reset``) and about 0.04 ns on registered outputs, and the fast view for setup at the fast
+corner, by up to 0.074 ns. Hold at the slow corner is judged by flat timing.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-slice`` ended with every view read back::
+
+   handoff phase_slice: LEF phase_slice, 258 signal and 2 supply pins, 879.84 x 1417.50 um, gate area at 138 pins, diffusion at 127
+   handoff phase_slice: Liberty phase_slice_fast, 260 ports, 394 timing groups
+   handoff phase_slice slow: phase_slice.synth.v linked, 36697 cells
+   handoff phase_slice slow: phase_slice.pg.v linked, 91170 cells
+   handoff phase_slice slow func: setup WNS 0.151 ns, hold WNS -0.006 ns, 2 clocks
+   handoff phase_slice typ func: setup WNS 1.308 ns, hold WNS 0.055 ns, 2 clocks
+   handoff phase_slice fast func: setup WNS 1.482 ns, hold WNS 0.031 ns, 2 clocks
+   handoff phase_slice slow shift: setup WNS 24.275 ns, hold WNS 0.122 ns, 2 clocks
+   view fast: within 0.020 ns of flat at every port
+
+The slice SDC's own figures on the handed-off netlist and SPEF read a hold miss of 6 ps at the slow corner in func
+mode. Its path was not read. The slow SPEF is now scaled by 1.12 as sign-off's is, and the rebuilt slice's
+sign-off was not run here.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- The antenna test on the abstract without antenna values: both ``FAIL`` lines above, exit 1.
+- The old fast view against flat: ``view fast failed: the view is optimistic by more than 0.020 ns``, and the same at
+  the slow and typical corners.
+- ``handoff_physical.tcl`` on a fast Liberty cut after 100 kB: ``[ERROR STA-0164] ... syntax error`` and
+  ``handoff phase_slice failed: Liberty not read``, exit 1. Its first run failed on the Liberty's ``VDD`` and ``VSS``,
+  which the LEF lists as supply pins, and now compares them so.
+- ``handoff_timing.tcl`` on a fast SPEF without 20 of its nets: ``failed: 20 driven nets without parasitics``, exit 1.
+- An SDC naming ``rst_adc_nx``: ``Warning 366: ... port 'rst_adc_nx' not found``, which the make's read-back rule
+  fails on.
+
 Open
 ----
 
-- No routed top yet: its SPEF, Liberty from extracted parasitics and GDS copy are untried, and ``make signoff`` has
-  not run whole.
-- The netlist with supply pins has not been through an LVS of our own. Sign-off's lvs compares the GDS with the
-  database.
-- The views' early clock-to-output at the slice's outputs (about 0.08 ns at the slow corner) stays in the top's
-  timing from the views. Flat timing is the measure.
+- No routed top on this machine: the top's part of ``make handoff`` (``make handoff-top``) has not run on a routed
+  top, and ``make signoff`` has not run whole.
+- The top has not been routed without the ``slice_antennas`` stage, so how many diodes its antenna repair places
+  on the slice nets, and what sign-off's antenna check and the stricter deck then read, is not known.
+- OpenROAD's checker leaves out the slice's own metal on a pin's net (``ANTENNAPARTIALMETALAREA``), so the top's
+  ratios on slice nets are short by that metal, 3.6 um2 on ``cfg_wdata[0]`` against a 0.18 um2 gate.
+- The views are written in func mode only. The shift-mode timing of the top through the slice views rests on them.
+- The slow view is optimistic for hold at the slow corner (up to 0.087 ns), and the fast view for setup at the fast
+  corner; flat timing is the measure there.
+- ``scripts/flat_timing.tcl`` reads each slice's SPEF with ``read_spef -path`` before and after the SDC. In our
+  sessions a second ``-path`` read with no timing between doubled the wire capacitance (0.0156 to 0.0313 pF on one
+  slice net); with ``report_checks`` between the reads it did not. The SDC's ``at_mean_arrival`` times the design
+  between the reads there, so flat timing is likely unaffected, but this was not checked on the top.
+- The netlist with supply pins is only linked in OpenSTA (its fill and diode cells have no supply pins in the
+  Liberty). It has not been through an LVS of our own. Sign-off's lvs compares the GDS with the database.

@@ -110,8 +110,9 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   to 55 ps at the fast corner in both modes. The clock limits are met flat (clk_dsp skew 0.686 ns, insertion at
   most 4.442 ns); on the third layout they were not (1.516 ns and 5.237 ns), and the cause of that difference
   was not traced.
-- The top places a diode beside every slice input and every gate that a slice drives, since the slice abstract
-  has no antenna values. A stricter copy of the kit's antenna deck (the kit's own deck passes gates whose driver
+- The slice abstract now carries the gate area and driver diffusion of every pin, and the top's stage that put a
+  diode beside every slice input and every gate that a slice drives is gone; the top has not been routed this way
+  yet (`runs/handoff.rst`). A stricter copy of the kit's antenna deck (the kit's own deck passes gates whose driver
   only a higher metal joins), run by hand on the GDS of run top_eco_6 (`runs/top_route.rst`), flags 179 gates over
   a ratio of 200, 157 of them over 220 and the worst at 1,414, so the top's antenna repair is not finished
   whatever sign-off's count.
@@ -127,8 +128,11 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   multiplier), and its logic band is where its routing overflows.
 - The kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes (`runs/sram_trial_drc.rst`). Sign-off's DRC treats the
   kit's SRAMs as black boxes and did not flag them in the slice.
-- The slice's views read about 0.08 ns early at its outputs, since the timing model leaves out the port net's own
-  load (`runs/handoff.rst`); flat timing does not have that error.
+- The slice's views were optimistic against flat timing of the slice by up to 0.076 ns at its outputs and 0.159 ns
+  at input hold at the fast corner, and up to 0.424 ns at input setup at the slow corner. Their tables are now
+  measured on the slice's own netlist and SPEF and come within 0.020 ns at the end that each corner serves (run
+  handoff_views_2, `runs/handoff.rst`). The slow view stays optimistic for hold at the slow corner by up to
+  0.087 ns, so flat timing is the measure there. The top has not been timed with the new views.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
 
