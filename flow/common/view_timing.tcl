@@ -34,7 +34,9 @@ proc port_clocks {} {
   set clocks [dict create]
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      dict set clocks [get_full_name $source] $clock
+      if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        dict set clocks [get_full_name $source] $clock
+      }
     }
   }
   return $clocks
@@ -97,7 +99,10 @@ proc measure_view_tables {lib corner spef clock_driver} {
   # The level above drives the clock pins from its trunk and adds its own uncertainty.
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set_driving_cell -lib_cell $clock_driver -pin X [get_ports [get_full_name $source]]
+      set port [get_ports -quiet [get_full_name $source]]
+      if {$port ne ""} {
+        set_driving_cell -lib_cell $clock_driver -pin X $port
+      }
     }
     set_clock_uncertainty -setup 0 $clock
     set_clock_uncertainty -hold 0 $clock
