@@ -156,9 +156,8 @@ input. The views that the old script wrote from the same final database were off
 
 - ``write_timing_model`` builds every clock-to-output arc from the latest path, also in the fast view. At the fast
   corner the top then times hold on the slice's latest arrival.
-- Its input hold constraints came out short by up to 0.157 ns at the fast corner (``table_wdata[29]``). Part was
-  the slice SDC's input delays, which count from a register's clock pin (``at_mean_arrival``), so the slice's own
-  clock tree was common to the data and the capture clock and its reconvergence credit went into the view.
+- Its input hold constraints came out short by up to 0.159 ns of slack at the fast corner (``table_wdata[29]``).
+  Which paths the model took for them was not traced.
 - The views were written with an ideal clock edge. The top's trunk buffer gives the slice's clock pins 0.028 ns of
   slew at the fast corner and 0.111 ns at the slow one, which slows the first clock stages.
 - Each view's SPEF was extracted at nominal capacitance, where sign-off and the flow's extraction stage take the fast
@@ -169,8 +168,9 @@ input. The views that the old script wrote from the same final database were off
 on the routed netlist and the corner's scaled SPEF: the clock ports driven by ``sg13g2_buf_8``, times counted
 from the clock's arrival behind the pin, clock-to-output without derates (the top derates the arc) at each of the
 table's seven load points, from the earliest path in the fast view and the latest in the slow and typical ones,
-and setup and hold with the slice's derates, from input delays at the clock edge. The view
-script reads the SDC's input delays without their reference pin. At the fast corner (ns, flat against the view,
+and setup and hold with the slice's derates. The view script reads the SDC's input delays without their
+reference pin, so that no reconvergence credit on the slice's own tree enters a hold constraint, and the
+constraints count from the first pin behind the input, since OpenSTA keeps a driving cell's delay on the net. At the fast corner (ns, flat against the view,
 as the top times them)::
 
    port              flat early  before  after    |  input hold slack  flat    before  after

@@ -1,7 +1,7 @@
 # TIMING VIEW FROM THE LEVEL'S OWN PATHS
 # write_timing_model builds each arc from the latest path and its constraints from paths of its own choosing, at
 # an ideal clock edge. Against flat timing of the routed slice that made the fast view's clock-to-output up to
-# about 0.05 ns late and its input hold up to about 0.15 ns short, which hides hold misses at the level above.
+# 0.076 ns late and its input hold slack up to 0.159 ns better, which hides hold misses at the level above.
 # Here every table value of the written Liberty is measured again on the level's netlist and parasitics, as the
 # level above times it: the clock ports at the slew of its clock trunk and the output loads at the table's own
 # index points. Times count from the clock's arrival at the clock pin, since the level above times its own

@@ -62,8 +62,8 @@ proc set_driving_cell {args} {
 }
 
 # Input delays count from the clock edge at the port here, not from a register's clock pin. From a register
-# inside the level they share its clock tree, and the reconvergence credit on that tree (about 0.09 ns at the
-# fast corner) went into the view's hold constraints, where the level above can never claim it.
+# inside the level they would share its clock tree with the capture clock, and the reconvergence credit on that
+# tree would go into the measured hold constraints, where the level above can never claim it.
 rename set_input_delay sdc_set_input_delay
 proc set_input_delay {args} {
   set index [lsearch -exact $args -reference_pin]
