@@ -263,6 +263,26 @@ The slice SDC's own figures on the handed-off netlist and SPEF read a hold miss 
 mode. Its path was not read. The slow SPEF is now scaled by 1.12 as sign-off's is, and the rebuilt slice's
 sign-off was not run here.
 
+Top read-back on the placed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no routed top, the top was placed in our build folder (``make top-place``, against the slice views above)
+and its views were written from ``place.odb`` with placement estimates and ideal clocks, one corner a session. The
+read-back scripts then ran on a folder put together by hand as ``mk/handoff.mk`` does, without the GDS::
+
+   antenna data: no gate behind 1 inputs: {ahb_htrans[0]}
+   antenna data: 221 pins with gate area, 187 with diffusion area, 0 with both
+   handoff phase_detector: LEF phase_detector, 409 signal and 2 supply pins, 3628.56 x 1814.40 um, gate area at 221 pins, diffusion at 187
+   handoff phase_detector: Liberty phase_detector_fast, 411 ports, 621 timing groups
+   handoff phase_detector slow: phase_detector.synth.v linked, 23814 cells
+   handoff phase_detector slow: phase_detector.pg.v linked, 29188 cells
+   handoff phase_detector slow failed: 18 driven nets without parasitics in .../phase_detector_slow.spef, first clk_adc0 clk_adc1 clk_adc2 clk_adc3 clk_dsp
+
+``ahb_htrans[0]`` is the port that the slave does not read. The estimate leaves out the clock nets while the clocks
+are ideal, so the timing sessions stop at the SPEF, as they must, and the top's SDCs were not read back. The
+measured tables are not written from placement estimates, so the top's views here are
+``write_timing_model``'s own.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -280,7 +300,8 @@ Open
 ----
 
 - No routed top on this machine: the top's part of ``make handoff`` (``make handoff-top``) has not run on a routed
-  top, and ``make signoff`` has not run whole.
+  top, its SDCs have not been read back on its netlist and SPEF, its views' measured tables have not been written,
+  and ``make signoff`` has not run whole.
 - The top has not been routed without the ``slice_antennas`` stage, so how many diodes its antenna repair places
   on the slice nets, and what sign-off's antenna check and the stricter deck then read, is not known.
 - OpenROAD's checker leaves out the slice's own metal on a pin's net (``ANTENNAPARTIALMETALAREA``), so the top's
