@@ -259,6 +259,9 @@ Read-back
    handoff phase_slice slow shift: setup WNS 24.275 ns, hold WNS 0.122 ns, 2 clocks
    view fast: within 0.020 ns of flat at every port
 
+A last ``make handoff-slice`` with the scripts as committed wrote the views again and read them back in 7 min 31 s
+on 4 threads, with the same figures.
+
 The slice SDC's own figures on the handed-off netlist and SPEF read a hold miss of 6 ps at the slow corner in func
 mode. Its path was not read. The slow SPEF is now scaled by 1.12 as sign-off's is, and the rebuilt slice's
 sign-off was not run here.
