@@ -42,3 +42,4 @@ top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing 
 sdc_scope_2,phase_slice,sign-off timing group on a copy of the routed slice (crossing exceptions at their capturing pins),0.326,,0.038,,,
 sdc_scope_3,phase_slice,place (CI flow; placed again with the new SDC),0.090,0.00,-0.202,,,496404
 sdc_scope_3,phase_detector,place (CI flow on the slice of sdc_scope_3),0.110,0.00,-0.145,,,420977
+handoff_views_2,phase_slice,views (antenna values; tables measured on the routed netlist) and hand-off read-back,0.151,0.00,0.014,,,
