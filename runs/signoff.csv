@@ -20,7 +20,7 @@ phase_slice,cell_area_um2,531888
 phase_slice,core_area_um2,1.22041e+06
 phase_slice,die_area_um2,1.24717e+06
 phase_slice,excepted_endpoints,90
-phase_slice,exceptions,11
+phase_slice,exceptions,15
 phase_slice,hold_slack_ns,0.03795
 phase_slice,max_delays_ns,7.5
 phase_slice,period_ns,7.5
