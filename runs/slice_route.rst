@@ -158,3 +158,9 @@ on commit a83561d (26 minutes), and ``signoff run signoff/phase_slice.toml -j 4`
 Every figure equals run slice_route_2's, so the slice's flow repeats exactly at a fixed thread count on this
 machine. The verdict counts 30 passed where run slice_route_2 counted 28, because the ``goals`` check now judges
 the locked limit on the die area (1,247,200 um2 against 1,250,000 um2) and ``record`` has a record to compare.
+
+With the crossing exceptions scoped to their capturing pins (``runs/crossings.rst``) the slice was rebuilt from
+its floorplan on commit 3902973 (31 minutes on 8 threads). Its ``final.odb`` and ``final.def`` are byte for byte
+those of the rebuild above. Sign-off on the new views gave every figure as before but ``exceptions=15`` against the
+recorded 11, so ``record`` failed (29 passed) until ``signoff run signoff/phase_slice.toml --only
+exceptions,sdc,constrained --record`` renewed that figure.
