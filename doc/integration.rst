@@ -151,7 +151,8 @@ Register port
 -------------
 
 The AHB-Lite slave runs on clk_fab. It serves 32-bit word accesses on a 16-bit byte address and answers OKAY or a
-two-cycle ERROR, with at most 8 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. The port budget is
+two-cycle ERROR, with at most 8 wait states outside the neutral-table write (the count for each address range
+is in the specification's access time). ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. The port budget is
 7.0 ns of input and output delay on clk_fab, with 0.5 ns minimum. Inputs are taken as driven by ``sg13g2_buf_2`` and
 outputs as loaded by 10 fF.
 
@@ -194,8 +195,8 @@ After the resets rise:
 - each slice's first valid result is block T + 2, which is complete after the first (T + 3) x 64 accepted sample
   pairs (17.3 us at the 24 taps in force).
 
-``NCO_STEP_N`` is written while slice N is in reset or its results are not used. The engine settings are written
-while the engine is disabled.
+``NCO_STEP_N`` is written while slice N is in reset or its results are not used. Each lane's engine settings
+(``ENGINE_CONTROL_N``, ``REFERENCE_AMPLITUDE_N``) can be written at any time, and a pass keeps those of its freeze.
 
 Scan and test
 -------------

@@ -240,12 +240,13 @@ An address not listed gets ERROR.
      - ``ENGINE_CONTROL``
      - RW
      - 0
-     - [3:0] engine enable per slice, [6:4] fit length code l (L = 16 << l, codes 5 to 7 act as 4), [11:8] step shift s
+     - all lanes at once: [3:0] engine enable of lane N in bit N, [6:4] fit length code l, [11:8] step shift s. A
+       write sets every ``ENGINE_CONTROL_N``. A read gives each lane's enable and the l and s last written here
    * - 0x0008
      - ``STATUS``
      - RO
      - 0
-     - [3:0] neutral table written, [7:4] status_filled, [11:8] status_adc_reset, [15:12] status_fifo_error, [19:16] capture frozen by a pass, one bit per slice
+     - [3:0] neutral table of slice N written, [7:4] status_filled, [11:8] status_adc_reset, [15:12] status_fifo_error, [19:16] capture frozen by a pass, one bit per slice
    * - 0x0010 + 4N
      - ``REFERENCE_AMPLITUDE_N``
      - RW
@@ -266,6 +267,11 @@ An address not listed gets ERROR.
      - RO
      - 0
      - [31:0] c_j of slice N, sign-extended from 24 bits
+   * - 0x0090 + 4N
+     - ``ENGINE_CONTROL_N``
+     - RW
+     - 0
+     - [0] engine enable of lane N, [6:4] fit length code l (L = 16 << l, codes 5 to 7 act as 4), [11:8] step shift s
    * - 0x1000 + 0x100N
      - ``NCO_STEP_N``
      - RW
@@ -307,12 +313,28 @@ Where requests meet
      - the lookup returns the new word
    * - capture port A write and a port B read of the same entry in one cycle
      - the read returns the new word
-   * - engine and register port on a capture buffer's port B
-     - the engine owns every fourth cycle (index modulo 4 equal to N), the register port waits for another
-   * - engine chunk write and register-port table access on one table
-     - the engine goes first, the register port waits until the chunk ends
+   * - lane N's sequencer and the register port on capture buffer N's port B
+     - the sequencer owns every cycle whose index modulo 4 is N, the register port waits for another
+   * - lane N's chunk write or neutral-table write and a register-port table access on table N
+     - the engine goes first, the register port waits until the chunk or the neutral table is written
    * - register-port table write while the slice looks up the same entry
      - the lookup sees the old or new word by cycle, as the first row says; the order is free otherwise
+   * - two register-port accesses
+     - never meet on clk_dsp: the bridge takes the next access only after the response to the last
+   * - write of lane N's settings (``ENGINE_CONTROL_N``, ``ENGINE_CONTROL``, ``REFERENCE_AMPLITUDE_N``) during a pass on slice N
+     - the pass keeps the L, s and A_ref of its freeze, the write acts from the next pass; a cleared enable lets the pass run to its end
+   * - write of ``ENGINE_CONTROL_N`` and a result of slice N captured in the cycle that station N performs it
+     - the freeze decision for that result uses the old word
+   * - write of lane N's settings while another lane holds a pass, or while clk_adcM is stopped (M not N)
+     - the write acts on lane N as above; no other lane is changed or waited for
+   * - ``rst_adcN_n`` during a pass on slice N
+     - the pass ends: a chunk whose result came before the reset is written, no later one; capture resumes, and ``PASS_COUNT_N`` is not counted
+   * - ``rst_fab_n`` while station N holds an access
+     - the master gets ERROR; station N drops the access when the abort reaches it, and a write that it performed before then stands
+   * - an answer that reaches the centre after its access was aborted
+     - dropped, by its tag or because no access is outstanding; it never completes a newer access
+   * - ``rst_dsp_n`` while station N holds an access
+     - ERROR; the centre and every station are cleared, and the access is never performed
    * - setpoint transfer and a result of the same slice
      - results whose loop_valid rises at t + 3 or later use the new setpoint
    * - two setpoint transfers for one slice in consecutive cycles
@@ -331,8 +353,8 @@ Resets alone
    * - ``rst_dsp_n`` alone
      - loop outputs go to zero and ``loop_setpoint_ready`` falls at the third clk_dsp edge after the pin falls, since the synchronizer takes two. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts.
    * - ``rst_fab_n`` alone
-     - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and its clk_dsp access, if already made, stands. clk_dsp state is kept.
+     - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and the abort drops it in the station that holds it. A write that its station performed before the abort reached it stands. Every other clk_dsp state is kept.
    * - ``rst_adcN_n`` alone
-     - slice N drops its partial block, empties its FIFO on both sides, clears its CIC, fill count and result pipeline, and restarts at sample 0. ``status_adc_reset`` is high while its clk_dsp side is held. The table, slice registers, setpoint and the other slices are kept. The capture count of slice N restarts.
+     - slice N drops its partial block, empties its FIFO on both sides, clears its CIC, fill count and result pipeline, and restarts at sample 0. ``status_adc_reset`` is high while its clk_dsp side is held. The table, slice registers, setpoint and the other slices are kept. The capture count of slice N restarts, and a pass on slice N ends as the specification's adaptation engine describes.
    * - clk_adcN stopped
-     - slice N gives no result. Every other slice, the engine's other sequencers and the register port go on.
+     - slice N gives no result, and a pass on slice N waits until ``rst_adcN_n`` or ``rst_dsp_n`` ends it. Every other slice, the other lanes' passes and settings, and the register port go on.

@@ -31,7 +31,7 @@ Levels and names
    * - top
      - ``phase_detector``
      - the block
-     - clock muxes, reset synchronizers, AHB slave, register bridge, four capture buffers, adaptation engine, loop port
+     - clock muxes, reset synchronizers, AHB slave, register bridge, register centre, four lanes, loop port
 
 ``FILTER_TAPS`` is the only sizing parameter. It is even and lies from 24 to 40. It is set in the package
 ``phase_detector_pkg`` and used by the slice and by the top's address decoder. The value in force is given in
@@ -305,8 +305,24 @@ Results follow at the block rate of 64 clk_adc cycles, 85.33 clk_dsp cycles on a
 Top level
 ---------
 
-Loop port
-~~~~~~~~~
+Lanes
+~~~~~
+
+The top's logic stands in the north strip, cut into four lanes. Lane N (``u_laneN``, module ``top_lane``) lies over
+slice N and holds everything that serves that slice alone:
+
+- register station N (``u_station``): slice N's own top registers, its setpoint register, its registered copy of the
+  register bus and its stage of the read-data return,
+- capture buffer N (``u_capture_buffer``) with its SRAM,
+- engine sequencer N (``u_sequencer``) with its own multiplier and adder,
+- slice N's table port drivers, its neutral-table writer and its status bits.
+
+The register centre (``u_centre``) stands between lanes 1 and 2 beside the AHB slave and the register bridge. It
+registers the bridge's clk_dsp outputs, launches the register bus west to stations 1 and 0 and east to stations 2
+and 3, holds ``ENGINE_CONTROL`` and checks every answer on its return. Nothing but the register bus, its return, the
+setpoint bus and the results to the loop port crosses a lane boundary, so a stopped slice can hold up only its own
+lane.
+
 
 The loop port sits at the east edge. Its outputs are registered, with nothing between the register and the pin but
 the port buffer and hold padding.
@@ -320,8 +336,9 @@ the port buffer and hold padding.
 - ``loop_setpoint_ready`` is registered. It is low while the internal clk_dsp reset is asserted and rises at the first
   clk_dsp edge after it is released, from which edge on a transfer is accepted.
 - A setpoint accepted at edge t applies to every result whose ``loop_valid`` rises at edge t + 3 or later, and to
-  none before. All setpoints are zero after reset. The top loads the slice's setpoint register at edge t + 1, and the
-  slice uses ``setpoint_phase`` at its result register with no register of its own.
+  none before. All setpoints are zero after reset. The loop port registers the transfer at edge t and drives it
+  west to the four stations as the setpoint bus (valid, slice index, phase). Station N loads slice N's setpoint
+  register at edge t + 1, and the slice uses ``setpoint_phase`` at its result register with no register of its own.
 
 Loop-port timing window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,22 +369,30 @@ address given by a write pointer that advances with each captured result, so the
 captured. Only the internal clk_dsp reset clears the write pointer, so the first result captured after it goes to
 entry 0. While a pass on slice N holds the buffer frozen, slice N's results are not captured.
 
-Port B serves the engine and register-port reads. A port B read of the entry that port A writes in the same cycle
-returns the new word.
+Port B serves lane N's sequencer and register-port reads. The sequencer owns every clk_dsp cycle whose index modulo
+4 is N, where the first cycle after the internal clk_dsp reset is released has index 0, and a register-port read
+waits for a cycle that the sequencer does not own. A port B read of the entry that port A writes in the same cycle returns the new
+word.
 
 Adaptation engine
 ~~~~~~~~~~~~~~~~~
 
-The engine refits each slice's AM-PM polynomial by LMS from its capture buffer and rewrites the slice's table. It
-has four sequencers, one per slice, sharing one 24x16 multiplier in fixed time slots: sequencer N owns every cycle
-whose index modulo 4 is N. Each slice's pass therefore runs at a fixed rate whatever the other slices do, and a
-slice whose ADC clock stops holds up only its own sequencer. Every step of a pass is fixed by slice N's own result
-count, never by cycle, so each result sees a table state that the model knows exactly.
+The engine refits each slice's AM-PM polynomial by LMS from its capture buffer and rewrites the slice's table. Every
+lane has its own sequencer with its own 24x16 multiplier, which takes one product every four cycles: sequencer N
+issues in the cycles whose index modulo 4 is N, the cycles in which it also owns port B of its capture buffer. A
+lane's pass therefore runs at a fixed rate whatever the other lanes do, and a slice whose ADC clock stops holds up
+only its own lane. Every step of a pass is fixed by slice N's own result count, never by cycle, so each result sees
+a table state that the model knows exactly.
 
-Settings, from the register ``ENGINE_CONTROL``: the enable of each slice, the fit length ``L = 16 << l`` for
-l = 0 to 4, and the step shift s. ``REFERENCE_AMPLITUDE_N`` is A_ref. A pass reads them as they stand at each of its
-steps, so they are written only while no buffer is frozen (``STATUS`` bits 19:16 low). A pass that has frozen its
-buffer runs to its end when the slice's enable is cleared.
+Settings. Lane N has its own control word ``ENGINE_CONTROL_N`` with the enable, the fit length ``L = 16 << l`` for
+l = 0 to 4 and the step shift s, and its own ``REFERENCE_AMPLITUDE_N``, which is A_ref. A write to ``ENGINE_CONTROL``
+sets the control word of every lane at once. The settings of a lane can be written at any time, and they act on
+that lane alone:
+
+- the enable and L in force when a result is captured decide whether that result freezes the buffer,
+- a pass takes L, s and A_ref as they stand at its freeze and keeps them to its end, so a write made during a pass
+  acts from the next pass,
+- a pass that has frozen its buffer runs to its end when the enable is cleared.
 
 A pass on slice N:
 
@@ -383,52 +408,147 @@ A pass on slice N:
    - ``d_j = sat(d_j + ((e * b_j) >>> (15 + s)), 24)`` for j = 0 to 3, all from the same e.
 
    The constant term d0 takes up the laser's phase offset and the drift within the capture. It is then discarded.
-   The slice's polynomial is updated as ``c_j = sat(c_j + d_j, 24)`` for j = 1, 2, 3.
+   The new polynomial is ``c'_j = sat(c_j + d_j, 24)`` for j = 1, 2, 3.
 3. Rewrite. Entry k of the table gets ``value_k = v(k)`` and ``slope_k = sat(v(k+1) - v(k), 16)`` for k below 255,
-   and ``slope_255 = slope_254``, where for ``x_k = (256k - A_ref) >>> 1``:
+   and ``slope_255 = slope_254``, where for ``x_k = (256k - A_ref) >>> 1`` each entry is evaluated on its own by
+   Horner's rule:
 
-   ``v(k) = sat(h1 >>> 8, 16)`` with ``h3 = (c3 * x_k) >>> 15``, ``h2 = (sat(h3 + c2, 24) * x_k) >>> 15``,
-   ``h1 = (sat(h2 + c1, 24) * x_k) >>> 15``.
+   ``v(k) = sat(h1 >>> 8, 16)`` with ``h3 = (c'3 * x_k) >>> 15``, ``h2 = (sat(h3 + c'2, 24) * x_k) >>> 15``,
+   ``h1 = (sat(h2 + c'1, 24) * x_k) >>> 15``.
 
    The polynomial has no constant term and is zero at A_ref. The table is written in 64 chunks of four entries.
    Chunk j writes entries 4j to 4j+3 and begins right after the result ``r_f + K + j``, with ``K = 3L/4 + 4``.
    Every chunk is written before the next result's table lookup. The fit always ends before result ``r_f + K``.
+   The slice's polynomial (``COEFFICIENT_N_j``) takes the values c'_j when chunk 0 is written.
 4. Resume. Capture resumes with result ``r_f + K + 64``, which is the first captured result of the next count.
+   ``PASS_COUNT_N`` counts the pass.
 
-Results are counted here only while they are valid. A reset of slice N stops its results but not its sequencer, so
-a pass resumes with the slice's next results. The internal clk_dsp reset ends every pass.
+Results are counted here only while they are valid. The internal clk_dsp reset ends every pass.
+
+A pass ends early when slice N's clk_dsp side enters reset (``rst_adcN_n``, seen as ``status_adc_reset``), so a slice
+whose ADC clock has stopped in mid-pass never holds its lane for good. A chunk whose result came before the reset is
+still written, and no later chunk is. The buffer is released at once and the capture count restarts, so the next
+pass fits only results from after the reset. The polynomial holds c'_j if chunk 0 was written and keeps c_j
+otherwise, and ``PASS_COUNT_N`` does not count the pass. Until the next pass the table then holds the new words in
+the chunks written and the old ones in the rest. The other lanes are not affected.
 
 We fit a constant because a fit without one turns a laser phase offset into a false correction. With an offset of
 30 degrees, amplitudes spread evenly by plus or minus a about A_ref, and only x, x2 and x3 terms, the x2 term takes
 up the offset as 30 E[x^2]/E[x^4], which is 50/a^2 degrees, and the table would apply 50 degrees at both ends.
 
-Neutral tables. After the internal clk_dsp reset ends, the engine writes zero into all 256 entries of all four
-tables at once, one entry per cycle, without waiting for results. ``loop_valid[N]`` stays low until slice N's table
-is written, and the engine's coefficients are zero. So no unknown SRAM word reaches a port.
+Neutral tables. After the internal clk_dsp reset ends, every lane writes zero into all 256 entries of its slice's
+table, one entry per cycle, without waiting for results. All four lanes start in the same cycle. ``loop_valid[N]``
+stays low until slice N's table is written, and the coefficients are zero. So no unknown SRAM word reaches a port.
 
 Register port and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AHB-Lite slave runs on clk_fab. It serves 32-bit word accesses and answers with OKAY or a two-cycle ERROR.
 Every register but ``ID`` is on clk_dsp and is reached through the register bridge, which is the only path between
-clk_fab and clk_dsp. The bridge is timed as synchronous, since the clocks are edge-aligned with a ratio of two.
+clk_fab and clk_dsp. The bridge is timed as synchronous, since the clocks are edge-aligned with a ratio of two. The
+bridge holds one access at a time and takes the next only after the response, so at most one access is
+outstanding on clk_dsp.
 
 An access gets ERROR when it is not a word access (``ahb_hsize`` other than 2 or ``ahb_haddr[1:0]`` not zero), when
 its address is not mapped, when it writes a read-only register, when the AHB slave is in reset, or when the clk_dsp
 side is in reset at any time between its address phase and its response. An outstanding bridge request is aborted
 when the clk_dsp reset reaches the clk_fab side. The reset reaches it through the synchronizer and the response is
 registered, so a response that lands at the first to fourth clk_dsp edge after ``rst_dsp_n`` falls may still be
-OKAY. From the fifth edge on it is ERROR. No register changes through an access that gets ERROR, with one exception: a write cut by rst_fab_n after the bridge has made it on clk_dsp stands, although the master sees ERROR.
-
-An access completes within 8 wait states. The one exception is a table access made while the neutral tables are
-written, which waits for them and takes up to 140 wait states. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+OKAY. From the fifth edge on it is ERROR. No register changes through an access that gets ERROR, with one exception:
+a write cut by ``rst_fab_n`` stands if its station has performed it before the abort reaches the station, although
+the master sees ERROR.
 
 After ``rst_fab_n`` rises, a transfer whose address phase is sampled at the first or second rising clk_fab edge still
 gets ERROR. From the third edge on the port serves accesses. After ``rst_dsp_n`` rises, an access to a clk_dsp
 register started within four clk_fab edges may get ERROR or be served. From the fifth edge on it is served.
 
-Table and capture-buffer accesses from the register port go through port B. A table access waits while the engine
-writes that table. A capture-buffer read waits for a cycle that the engine does not own.
+Register bus
+~~~~~~~~~~~~
+
+The register centre registers the bridge's clk_dsp outputs (start, write, address, write data and abort) at every
+clk_dsp edge, before any decode, and drives its registers west and east as the register bus. Each station registers
+the bus once and passes its copy on to the next station outwards. A request therefore reaches stations 1 and 2 one
+clk_dsp edge after the centre and stations 0 and 3 two edges after. Answers return the same way: each station
+registers the word that it answers, or merges its own bits into the word that passes, and the next station inwards
+registers it again. The centre takes an answer from the return of station 1 or 2 without a further register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - nets
+     - contents
+   * - request, centre to stations
+     - 52
+     - valid (one cycle per access), write, address[15:0], write data[31:0], tag, abort
+   * - return, stations to centre
+     - 34
+     - valid, tag, read data[31:0]
+
+Who answers:
+
+- Every register of lane N (the top registers of slice N, the slice window, ``TABLE_N_k`` and ``CAPTURE_N_k``) is
+  answered by station N alone.
+- A read of ``STATUS`` and a write of ``ENGINE_CONTROL`` reach every station. Stations 0 and 3 answer, and stations 1
+  and 2 merge their ``STATUS`` bits into the answer as it passes. The centre completes the access when both sides
+  have answered.
+- A read of ``ENGINE_CONTROL`` is answered by the centre from its own copy. It sees every write that changes an
+  enable, since every request passes it.
+
+Tag. The centre inverts a one-bit tag at every request that it launches, and each station returns the tag of the
+request that it answers. The centre takes an answer only while an access is outstanding and only with the tag of
+that access, and drops any other. A late answer is therefore never taken for a newer access.
+
+Abort. While the bridge aborts (the synchronized ``rst_fab_n`` low, sampled on clk_dsp), the centre sends abort on
+the bus at every edge and stops waiting. A station that sees abort drops the request that it holds (a table access
+waiting for the engine, a capture read waiting for a free cycle, a slice access in progress) and the answer in its
+return register. The abort reaches the centre at the first clk_dsp edge after the clk_fab edge at which the
+synchronized reset falls, stations 1 and 2 one edge later, and stations 0 and 3 two edges later. A write that
+station N has performed before then stands. A write that it still holds is never performed. The internal clk_dsp
+reset clears the centre and every station at once.
+
+Access time
+~~~~~~~~~~~
+
+A wait state is a clk_fab cycle of the data phase with ``ahb_hreadyout`` low before the response, not counting the
+first cycle of an ERROR. The counts below are exact in functional mode, with the engine away from the table for
+the lower figure of a table access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - lanes 1 and 2
+     - lanes 0 and 3
+   * - ``ID``, any ERROR, ``IDLE`` and ``BUSY``
+     - 0
+     - 0
+   * - ``ENGINE_CONTROL`` read
+     - 3
+     - 3
+   * - ``ENGINE_CONTROL`` write, ``STATUS`` read
+     - 4
+     - 4
+   * - top registers of lane N (0x0010 to 0x007C, 0x0090 to 0x009C)
+     - 3
+     - 4
+   * - ``NCO_STEP_N``, ``SLICE_STATUS_N``, ``TAP_N_k``
+     - 4
+     - 5
+   * - ``TABLE_N_k`` write
+     - 4 to 6
+     - 5 to 7
+   * - ``TABLE_N_k`` read
+     - 5 to 7
+     - 6 to 8
+   * - ``CAPTURE_N_k`` read
+     - 5
+     - 6
+
+A table access that meets a chunk write waits up to four clk_dsp cycles for it, which gives the upper figure. A
+capture read waits at most one clk_dsp cycle for a cycle that the sequencer does not own, which the count already
+holds. A table access made while the neutral tables are written waits for them and takes up to 142 wait states. In
+test mode clk_dsp runs at the clk_fab rate, and every access other than that takes at most 16 wait states.
 
 Scan
 ----
