@@ -229,7 +229,7 @@ module model_selftest;
     engine_model engine = new();
 
     engine.a_ref = 32768;
-    engine.c[1] = 65536;
+    engine.c_new[1] = 65536;
     engine.build_table();
     check_equal("linear v(0)", value_of(engine.rewrite_mem[0]), -128);
     check_equal("linear v(128)", value_of(engine.rewrite_mem[128]), 0);
@@ -237,8 +237,8 @@ module model_selftest;
     check_equal("linear slope 0", slope_of(engine.rewrite_mem[0]), 1);
     check_equal("linear slope 255", slope_of(engine.rewrite_mem[255]), 1);
 
-    engine.c[1] = 0;
-    engine.c[2] = 1 << 22;
+    engine.c_new[1] = 0;
+    engine.c_new[2] = 1 << 22;
     engine.build_table();
     check_equal("square v(0)", value_of(engine.rewrite_mem[0]), 4096);
     check_equal("square v(128)", value_of(engine.rewrite_mem[128]), 0);
@@ -246,9 +246,9 @@ module model_selftest;
     check_equal("square slope 255", slope_of(engine.rewrite_mem[255]), slope_of(engine.rewrite_mem[254]));
 
     engine.a_ref = 256 * 77;
-    engine.c[1] = 123456;
-    engine.c[2] = -2345678;
-    engine.c[3] = 3456789;
+    engine.c_new[1] = 123456;
+    engine.c_new[2] = -2345678;
+    engine.c_new[3] = 3456789;
     engine.build_table();
     check_equal("zero at A_ref", value_of(engine.rewrite_mem[77]), 0);
     check("nonzero away from A_ref", value_of(engine.rewrite_mem[200]) != 0);
@@ -282,7 +282,8 @@ module model_selftest;
       check("not frozen before L", engine.frozen == (n == 15));
     end
     check_equal("capture count at freeze", engine.capture_count, 16);
-    check("fit moved c1", engine.c[1] > 0);
+    check("fit moved c1", engine.c_new[1] > 0);
+    check_equal("c1 kept until chunk 0", engine.c[1], 0);
     check("new table differs", engine.rewrite_mem[0] != 0);
     foreach (old_table[k]) old_table[k] = engine.table_mem[k];
     pointer = engine.write_pointer;
@@ -292,6 +293,7 @@ module model_selftest;
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     check_equal("result r_f+K uses old table", capture_phase, 500);
     check_word("chunk 0 written after r_f+K", engine.table_mem[3], engine.rewrite_mem[3]);
+    check_equal("c1 taken with chunk 0", engine.c[1], engine.c_new[1]);
     check_word("chunk 1 not yet written", engine.table_mem[4], old_table[4]);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     check_equal("result r_f+K+1 sees chunk 0", capture_phase, wrap16(500 - longint'(value_of(engine.rewrite_mem[0]))));
@@ -317,6 +319,25 @@ module model_selftest;
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     engine.slice_reset();
     check_equal("slice reset restarts count", engine.capture_count, 0);
+
+    // a slice reset ends a pass after chunk 2, and one before chunk 0
+    for (int n = 0; n < 16; n++) engine.process_result(16384 + 2048 * n, 40 * n, 0, 0, capture_phase, result_phase);
+    check("frozen again", engine.frozen == 1);
+    for (int m = 0; m < delay + 2; m++) engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
+    foreach (old_table[k]) old_table[k] = engine.table_mem[k];
+    engine.slice_reset();
+    check("reset ends the pass", engine.frozen == 0);
+    check_equal("ended pass not counted", engine.pass_count, 1);
+    check_equal("ended pass takes c1 after chunk 0", engine.c[1], engine.c_new[1]);
+    pointer = engine.write_pointer;
+    engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
+    check_equal("capture after the ended pass", engine.write_pointer, (pointer + 1) & 255);
+    foreach (old_table[k]) check_word($sformatf("ended pass table entry %0d", k), engine.table_mem[k], old_table[k]);
+    for (int n = 1; n < 16; n++) engine.process_result(16384 + 4096 * (n % 8), 90 * n, 0, 0, capture_phase, result_phase);
+    check("frozen for a third pass", engine.frozen == 1);
+    pointer = engine.c[1];
+    engine.slice_reset();
+    check_equal("pass ended before chunk 0 keeps c1", engine.c[1], pointer);
 
     engine.reset();
     check_word("reset table", engine.table_mem[100], 0);

@@ -240,6 +240,7 @@ package phase_model_pkg;
     int a_ref;
     logic [31:0] table_mem[256];
     int c[4];
+    int c_new[4];                 // polynomial of the pass, taken into c when chunk 0 is written
     logic [31:0] capture_mem[256];
     int write_pointer;
     int capture_count;
@@ -263,6 +264,7 @@ package phase_model_pkg;
       foreach (table_mem[k]) table_mem[k] = 0;
       foreach (rewrite_mem[k]) rewrite_mem[k] = 0;
       foreach (c[j]) c[j] = 0;
+      foreach (c_new[j]) c_new[j] = 0;
       foreach (d[j]) d[j] = 0;
       write_pointer = 0;
       capture_count = 0;
@@ -275,8 +277,11 @@ package phase_model_pkg;
       capture_count = 0;
     endfunction
 
+    // A reset of the slice ends its pass. Chunks of results seen before it are already written.
     function void slice_reset();
       capture_count = 0;
+      frozen = 0;
+      results_since_freeze = 0;
     endfunction
 
     function int pass_delay();
@@ -319,14 +324,15 @@ package phase_model_pkg;
         for (int j = 0; j < 4; j++) d[j] = int'(sat(longint'(d[j]) + ((e * b[j]) >>> (15 + step_shift)), 24));
       end
 
-      for (int j = 1; j < 4; j++) c[j] = int'(sat(longint'(c[j]) + longint'(d[j]), 24));
+      c_new[0] = 0;
+      for (int j = 1; j < 4; j++) c_new[j] = int'(sat(longint'(c[j]) + longint'(d[j]), 24));
     endfunction
 
     function int polynomial(int k);
       longint x = (longint'(256 * k) - longint'(a_ref[15:0])) >>> 1;
-      longint h3 = (longint'(c[3]) * x) >>> 15;
-      longint h2 = (sat(h3 + longint'(c[2]), 24) * x) >>> 15;
-      longint h1 = (sat(h2 + longint'(c[1]), 24) * x) >>> 15;
+      longint h3 = (longint'(c_new[3]) * x) >>> 15;
+      longint h2 = (sat(h3 + longint'(c_new[2]), 24) * x) >>> 15;
+      longint h1 = (sat(h2 + longint'(c_new[1]), 24) * x) >>> 15;
       return int'(sat(h1 >>> 8, 16));
     endfunction
 
@@ -350,6 +356,7 @@ package phase_model_pkg;
       if (frozen) begin
         results_since_freeze++;
         chunk = results_since_freeze - pass_delay();
+        if (chunk == 0) c = c_new;
         if (chunk >= 0 && chunk < 64) begin
           for (int k = 4 * chunk; k < 4 * chunk + 4; k++) table_mem[k] = rewrite_mem[k];
         end
