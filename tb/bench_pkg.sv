@@ -162,7 +162,7 @@ package bench_pkg;
 
   typedef enum int {
     R_UNMAPPED, R_ID, R_ENGINE_CONTROL, R_STATUS, R_REFERENCE_AMPLITUDE, R_SETPOINT, R_PASS_COUNT,
-    R_COEFFICIENT, R_NCO_STEP, R_SLICE_STATUS, R_TAP, R_TABLE, R_CAPTURE
+    R_COEFFICIENT, R_LANE_CONTROL, R_NCO_STEP, R_SLICE_STATUS, R_TAP, R_TABLE, R_CAPTURE
   } register_t;
 
   typedef struct {
@@ -204,6 +204,11 @@ package bench_pkg;
       d.slice = (a - 'h40) / 16;
       d.index = ((a - 'h40) % 16) / 4 + 1;
     end
+    else if (a >= 'h0090 && a < 'h00A0) begin
+      d.kind = R_LANE_CONTROL;
+      d.slice = (a - 'h90) / 4;
+      d.writable = 1;
+    end
     else if (a >= 'h1000 && a < 'h1400) begin
       d.slice = (a - 'h1000) / 'h100;
       if ((a & 'hFF) == 0) begin
@@ -240,6 +245,7 @@ package bench_pkg;
       R_SETPOINT: return 'h0020 + 4 * slice;
       R_PASS_COUNT: return 'h0030 + 4 * slice;
       R_COEFFICIENT: return 'h0040 + 16 * slice + 4 * (index - 1);
+      R_LANE_CONTROL: return 'h0090 + 4 * slice;
       R_NCO_STEP: return 'h1000 + 'h100 * slice;
       R_SLICE_STATUS: return 'h1004 + 'h100 * slice;
       R_TAP: return 'h1040 + 'h100 * slice + 4 * index;
@@ -325,6 +331,13 @@ package bench_pkg;
   } race_t;
 
   typedef struct {
+    bit enable;
+    int code;
+    int shift;
+    int a_ref;
+  } lane_settings_t;
+
+  typedef struct {
     int address;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -343,7 +356,7 @@ package bench_pkg;
 
     int errors = 0;
     int checks = 0;
-    int wait_limit = 8;
+    bit test_mode = 0;       // scan_clk clocks every domain, so only the test-mode bound applies
 
     slice_state_t slice_state [4];
     bit locked [4];
@@ -358,11 +371,17 @@ package bench_pkg;
     uncertain_t uncertain_q [$];
     int lock_offset [4][$];
 
+    lane_settings_t lane_settings [4];
+    int global_code = 0;
+    int global_shift = 0;
+    longint pass_end_edge [4] = '{default: -1};
+
     int tap_value [4][20];
     int unsigned nco_register [4];
     logic [31:0] table_shadow [4][256];
 
     value_history h_engine_control;
+    value_history h_lane_control [4];
     value_history h_reference_amplitude [4];
     value_history h_setpoint [4];
     value_history h_pass_count [4];
@@ -408,6 +427,8 @@ package bench_pkg;
       h_engine_control = new(0);
       for (int n = 0; n < 4; n++) begin
         engine[n] = new();
+        lane_settings[n] = '{default: 0};
+        h_lane_control[n] = new(0);
         h_reference_amplitude[n] = new(0);
         h_setpoint[n] = new(0);
         h_pass_count[n] = new(0);
@@ -445,7 +466,7 @@ package bench_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= 60) $display("BENCH FAIL at %0.1f ns, clk_dsp edge %0d: %s", $realtime, dsp_edge, message);
+      if (errors <= 6000) $display("BENCH FAIL at %0.1f ns, clk_dsp edge %0d: %s", $realtime, dsp_edge, message);
     endfunction
 
     function void check_equal(string what, longint got, longint expected);
@@ -486,6 +507,7 @@ package bench_pkg;
 
     function void restart_slice(int n);
       track t;
+      if (pass_end_edge[n] >= 0) end_pass(n, dsp_edge);
       tracks[n].delete();
       for (int c = 0; c < CANDIDATES; c++) begin
         t = new(TAPS, c, position[n] + 1 + c);
@@ -540,8 +562,42 @@ package bench_pkg;
       end
       h_pass_count[n].set(e, engine[n].pass_count & 16'hFFFF, 1, 10);
       h_frozen[n].set(e, engine[n].frozen, 3, 6);
-      for (int j = 1; j < 4; j++)
-        h_coefficient[n][j].set(e, sext(engine[n].c[j], 24), 1, (3 * engine[n].fit_length / 4 + 6) * 86);
+      for (int j = 1; j < 4; j++) h_coefficient[n][j].set(e, sext(engine[n].c[j], 24), 1, 10);
+    endfunction
+
+    // LANE SETTINGS
+
+    // A pass keeps the settings of its freeze, so a write during a pass reaches the model when the pass ends.
+    function void sync_settings(int n);
+      if (engine[n].frozen) return;
+      engine[n].enable = lane_settings[n].enable;
+      engine[n].fit_length = fit_length_from_code(lane_settings[n].code);
+      engine[n].step_shift = lane_settings[n].shift;
+      engine[n].a_ref = lane_settings[n].a_ref;
+    endfunction
+
+    function logic [31:0] engine_control_word();
+      logic [31:0] w = 0;
+      for (int n = 0; n < 4; n++) w[n] = lane_settings[n].enable;
+      w[6:4] = global_code[2:0];
+      w[11:8] = global_shift[3:0];
+      return w;
+    endfunction
+
+    function logic [31:0] lane_control_word(int n);
+      logic [31:0] w = 0;
+      w[0] = lane_settings[n].enable;
+      w[6:4] = lane_settings[n].code[2:0];
+      w[11:8] = lane_settings[n].shift[3:0];
+      return w;
+    endfunction
+
+    // The clk_dsp side of slice n has entered reset, and results that raced the reset have been taken.
+    function void end_pass(int n, longint e);
+      pass_end_edge[n] = -1;
+      engine[n].slice_reset();
+      h_frozen[n].set(e, 0, 4, 2);
+      sync_settings(n);
     endfunction
 
     function void check_result(int n, longint e, expected_t x, logic [15:0] got_phase, logic [15:0] got_amplitude);
@@ -576,6 +632,7 @@ package bench_pkg;
       check_equal($sformatf("slice %0d block %0d loop_phase", n, x.r.block), got_phase, result);
       check_equal($sformatf("slice %0d block %0d loop_amplitude", n, x.r.block), got_amplitude, x.r.amplitude);
       note_engine(n, e, pointer_before);
+      sync_settings(n);
       h_filled[n].set(e, 1, 2, 2);
 
       if (last_result_edge[n] >= 0) begin
@@ -720,13 +777,19 @@ package bench_pkg;
                            n, loop_phase[16 * n +: 16], loop_amplitude[16 * n +: 16], last_phase[n], last_amplitude[n]));
         end
         expire_results(n, e);
+        if (pass_end_edge[n] >= 0 && e >= pass_end_edge[n]) end_pass(n, e);
       end
       previous_valid = loop_valid;
     endfunction
 
     function void clear_dsp_registers(longint e);
       h_engine_control.set(e, 0, 1, 1);
+      global_code = 0;
+      global_shift = 0;
       for (int n = 0; n < 4; n++) begin
+        h_lane_control[n].set(e, 0, 1, 1);
+        lane_settings[n] = '{default: 0};
+        pass_end_edge[n] = -1;
         h_reference_amplitude[n].set(e, 0, 1, 1);
         h_setpoint[n].set(e, 0, 1, 1);
         h_pass_count[n].set(e, 0, 1, 1);
@@ -770,10 +833,9 @@ package bench_pkg;
         dsp_resets[$].rise_fab = fab_edge;
         for (int n = 0; n < 4; n++) begin
           engine[n].reset();
-          engine[n].enable = 0;
-          engine[n].fit_length = 16;
-          engine[n].step_shift = 0;
-          engine[n].a_ref = 0;
+          lane_settings[n] = '{default: 0};
+          pass_end_edge[n] = -1;
+          sync_settings(n);
           setpoint[n] = 0;
           for (int k = 0; k < 256; k++) begin
             table_shadow[n][k] = 0;
@@ -805,7 +867,10 @@ package bench_pkg;
     function void adc_reset_event(int n, bit level);
       if (!level && adc_level[n] !== 1'b0) begin
         adc_level[n] = 0;
-        if (dsp_level) hold_slice(n, 4);
+        if (dsp_level) begin
+          hold_slice(n, 4);
+          pass_end_edge[n] = dsp_edge + 6;
+        end
         h_adc_reset[n].set(dsp_edge, 1, 0, 4);
         h_filled[n].set(dsp_edge, 0, 0, 6);
         h_fifo_error[n].set(dsp_edge, 0, 0, 4);
@@ -838,7 +903,9 @@ package bench_pkg;
         if (x.address_fab >= fab_resets[i].fall_fab + 3 && x.address_fab <= fab_resets[i].rise_fab + 2) must = 1;
         else if (x.address_fab >= fab_resets[i].fall_fab + 1 && x.address_fab <= fab_resets[i].fall_fab + 2) maybe = 1;
         else if (x.address_fab <= fab_resets[i].fall_fab && x.response_fab > fab_resets[i].fall_fab) begin
-          maybe = 1;
+          // still waiting when the synchronized reset reaches the slave, so the master gets ERROR
+          if (x.response_fab >= fab_resets[i].fall_fab + 4) must = 1;
+          else maybe = 1;
           in_flight = 1;
         end
       end
@@ -899,6 +966,7 @@ package bench_pkg;
         R_SETPOINT: good = h_setpoint[n].seen(low, high, data);
         R_PASS_COUNT: good = h_pass_count[n].seen(low, high, data);
         R_COEFFICIENT: good = h_coefficient[n][d.index].seen(low, high, data);
+        R_LANE_CONTROL: good = h_lane_control[n].seen(low, high, data);
         R_NCO_STEP: good = h_nco_step[n].seen(low, high, data);
         R_SLICE_STATUS: good = data[31:3] == 0 && bit_seen(h_filled[n], low, high, data[0])
                                && bit_seen(h_adc_reset[n], low, high, data[1]) && bit_seen(h_fifo_error[n], low, high, data[2]);
@@ -916,6 +984,7 @@ package bench_pkg;
       decoded_t d = decode(address, TAPS);
       case (d.kind)
         R_ENGINE_CONTROL: return h_engine_control;
+        R_LANE_CONTROL: return h_lane_control[d.slice];
         R_REFERENCE_AMPLITUDE: return h_reference_amplitude[d.slice];
         R_NCO_STEP: return h_nco_step[d.slice];
         R_TAP: return h_tap[d.slice][d.index];
@@ -942,16 +1011,29 @@ package bench_pkg;
       logic [31:0] v = q.wdata;
       case (d.kind)
         R_ENGINE_CONTROL: begin
-          h_engine_control.set(e, v & 32'hF7F, early, 2);
+          global_code = v[6:4];
+          global_shift = v[11:8];
           for (int s = 0; s < 4; s++) begin
-            engine[s].enable = v[s];
-            engine[s].fit_length = fit_length_from_code(v[6:4]);
-            engine[s].step_shift = v[11:8];
+            lane_settings[s].enable = v[s];
+            lane_settings[s].code = v[6:4];
+            lane_settings[s].shift = v[11:8];
+            h_lane_control[s].set(e, lane_control_word(s), early, 2);
+            sync_settings(s);
           end
+          h_engine_control.set(e, engine_control_word(), early, 2);
+        end
+        R_LANE_CONTROL: begin
+          lane_settings[n].enable = v[0];
+          lane_settings[n].code = v[6:4];
+          lane_settings[n].shift = v[11:8];
+          h_lane_control[n].set(e, lane_control_word(n), early, 2);
+          h_engine_control.set(e, engine_control_word(), early, 2);
+          sync_settings(n);
         end
         R_REFERENCE_AMPLITUDE: begin
           h_reference_amplitude[n].set(e, v & 32'hFFFF, early, 2);
-          engine[n].a_ref = v[15:0];
+          lane_settings[n].a_ref = v[15:0];
+          sync_settings(n);
         end
         R_NCO_STEP: begin
           h_nco_step[n].set(e, v, early, 2);
@@ -981,6 +1063,56 @@ package bench_pkg;
       return h != null && h.known();
     endfunction
 
+    // ACCESS TIME
+
+    // Wait states of a served access in functional mode, away from any reset and the neutral-table write.
+    // Lanes 0 and 3 sit two stations out, which adds one clk_fab cycle to every access that a station answers.
+    function void access_time(ahb_request_t q, output int low, output int high);
+      decoded_t d = decode(q.address, TAPS);
+      int far = (d.slice == 0 || d.slice == 3) ? 1 : 0;
+      case (d.kind)
+        R_ENGINE_CONTROL: low = q.write ? 4 : 3;
+        R_STATUS: low = 4;
+        R_REFERENCE_AMPLITUDE, R_SETPOINT, R_PASS_COUNT, R_COEFFICIENT, R_LANE_CONTROL: low = 3 + far;
+        R_NCO_STEP, R_SLICE_STATUS, R_TAP: low = 4 + far;
+        R_TABLE: low = (q.write ? 4 : 5) + far;
+        R_CAPTURE: low = 5 + far;
+        default: low = 0;
+      endcase
+      // a table access may meet a chunk write, up to four clk_dsp cycles
+      high = (d.kind == R_TABLE) ? low + 2 : low;
+    endfunction
+
+    // A table access that the neutral-table write can hold up
+    function bit in_neutral_write(ahb_request_t q, ahb_response_t x);
+      reset_interval_t r = dsp_resets[$];
+      decoded_t d = decode(q.address, TAPS);
+      return d.kind == R_TABLE && x.address_dsp >= r.fall_dsp && x.address_dsp <= r.rise_dsp + 280;
+    endfunction
+
+    function void check_access_time(ahb_request_t q, ahb_response_t x, bit bad, int need);
+      int low;
+      int high;
+      bit neutral = in_neutral_write(q, x);
+      string what = $sformatf("%s 0x%04h", q.write ? "write" : "read", q.address);
+      access_time(q, low, high);
+      checks++;
+      if (test_mode) begin
+        if (!neutral && x.waits > 16) fail($sformatf("%s took %0d wait states in test mode, limit 16", what, x.waits));
+      end
+      else if (bad) begin
+        if (x.waits != 0) fail($sformatf("%s refused after %0d wait states, expected none", what, x.waits));
+      end
+      else if (neutral) begin
+        if (x.waits > 142) fail($sformatf("%s in the neutral-table write took %0d wait states, limit 142", what, x.waits));
+      end
+      else if (need == 0) begin
+        if (x.waits < low || x.waits > high)
+          fail($sformatf("%s took %0d wait states, access time %0d to %0d", what, x.waits, low, high));
+      end
+      else if (x.waits > high) fail($sformatf("%s near a reset took %0d wait states, access time at most %0d", what, x.waits, high));
+    endfunction
+
     function void ahb_complete(ahb_request_t q, ahb_response_t x);
       decoded_t d = decode(q.address, TAPS);
       bit bad;
@@ -990,7 +1122,6 @@ package bench_pkg;
       string what;
 
       checks++;
-      if (x.waits > wait_limit) fail($sformatf("access to 0x%04h took %0d wait states", q.address, x.waits));
       if (!q.select || q.trans[1] == 0) begin
         if (x.error || x.waits != 0) fail("IDLE or BUSY transfer did not get a zero-wait OKAY");
         return;
@@ -1003,6 +1134,7 @@ package bench_pkg;
         fail($sformatf("%s got OKAY, expected ERROR (address phase at clk_dsp edge %0d, response at %0d; rst_dsp_n fell after edge %0d, rose after %0d)",
                        what, x.address_dsp, x.response_dsp, dsp_resets[$].fall_dsp, dsp_resets[$].rise_dsp));
       if (need == 0 && x.error) fail($sformatf("%s got ERROR, expected OKAY", what));
+      check_access_time(q, x, bad, need);
 
       if (q.write && d.kind == R_TABLE && !bad) begin
         foreach (race_q[d.slice][i]) if (race_q[d.slice][i].high == FAR) begin

@@ -10,6 +10,7 @@ module phase_detector_tb;
   localparam int UPSTREAM = 47 + 2 * TAPS;
   localparam logic [31:0] ID_VALUE = 32'h5044_4554;
   localparam longint FAR = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int WAIT_GIVE_UP = 300;      // past the neutral-table write in test mode
 
   // CLOCKS AND PINS
 
@@ -328,7 +329,7 @@ module phase_detector_tb;
     drive_address(request[0]);
     bus_edge();
     waits = 0;
-    while (s_hreadyout !== 1'b1 && waits < 40) begin
+    while (s_hreadyout !== 1'b1 && waits < WAIT_GIVE_UP) begin
       bus_edge();
       waits++;
     end
@@ -347,9 +348,9 @@ module phase_detector_tb;
         if (s_hreadyout === 1'b1) break;
         if (s_hresp === 1'b1) first_error = 1;
         else waits++;
-        if (waits > 40) break;
+        if (waits > WAIT_GIVE_UP) break;
       end
-      if (waits > 40) sb.fail($sformatf("access to 0x%04h never completed", request[i].address));
+      if (waits > WAIT_GIVE_UP) sb.fail($sformatf("access to 0x%04h never completed", request[i].address));
       x.error = s_hresp === 1'b1;
       x.rdata = s_hrdata;
       x.waits = waits;
@@ -944,6 +945,237 @@ module phase_detector_tb;
     read_engine_state();
   endtask
 
+  // STATION-HELD ACCESSES
+
+  // Words that differ in every register of lanes 0 and 3, so that an answer taken for the wrong access shows
+  function automatic logic [31:0] lane_word(int n, int index);
+    return 32'h0000_2400 + 32'h0000_1000 * n + 32'h0000_0013 * index;
+  endfunction
+
+  task automatic reset_after(bit fab_side, int offset);
+    @(posedge clk_fab);
+    repeat (offset) @(posedge clk_dsp);
+    #(dsp_drive_ns);
+    if (fab_side) fab_reset_pin(0);
+    else dsp_reset_pin(0);
+    wait_fab(4);
+    if (fab_side) fab_reset_pin(1);
+    else dsp_reset_pin(1);
+  endtask
+
+  // rst_dsp_n clears them, so the sweep writes them again after each
+  task automatic restore_lanes(int index);
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    for (int n = 0; n < 4; n += 3) begin
+      list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, index)));
+      list.push_back(ahb_write(address_of(R_TAP, n, index % (TAPS / 2)), lane_word(n, index + 1)));
+      list.push_back(ahb_write(address_of(R_TAP, n, (index + 1) % (TAPS / 2)), lane_word(n, index + 2)));
+    end
+    ahb_sequence(list, answers);
+  endtask
+
+  // An access of lane n held in its station while a reset starts offset clk_dsp edges after the launching
+  // clk_fab edge. Accesses follow from the first clk_fab edge after the reset ends, each to a register whose
+  // word differs from the held one's.
+  task automatic station_sweep(bit fab_side, int n, int offset);
+    ahb_request_t held;
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    ahb_response_t x;
+    int tap = offset % (TAPS / 2);
+    case ({fab_side, 2'(offset % 4)})
+      3'b100: held = ahb_read(address_of(R_NCO_STEP, n));
+      3'b101: held = ahb_read(address_of(R_TABLE, n, offset));
+      3'b110: held = ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, offset + 7));
+      3'b111: held = ahb_write(address_of(R_LANE_CONTROL, n), lane_word(n, offset + 9) & 32'hFFFF_FFF0);
+      3'b000: held = ahb_read(address_of(R_TAP, n, tap));
+      3'b001: held = ahb_read(address_of(R_REFERENCE_AMPLITUDE, n));
+      3'b010: held = ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, offset + 7));
+      default: held = ahb_write(address_of(R_TAP, n, tap), lane_word(n, offset + 9));
+    endcase
+    fork
+      ahb_one(held, x);
+      reset_after(fab_side, offset);
+    join
+    list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+    list.push_back(ahb_read(address_of(R_TAP, n, (tap + 1) % (TAPS / 2))));
+    list.push_back(ahb_read(fab_side ? address_of(R_NCO_STEP, n) : address_of(R_SETPOINT, n)));
+    list.push_back(ahb_read(address_of(R_TAP, n, tap)));
+    list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+    ahb_sequence(list, answers, 1);
+    if (!fab_side) begin
+      wait_fab(5);
+      restore_lanes(offset + 1);
+    end
+  endtask
+
+  // A table access of lane n waits in its station for the neutral-table write. rst_fab_n or rst_dsp_n starts
+  // offset clk_dsp edges after its launch. Reads of two other registers of the lane follow back to back
+  // from the first clk_fab edge after the reset until the held access would have been answered.
+  int held_edges;
+
+  task automatic neutral_hold(bit fab_side, int n, int offset, bit write, int entry);
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    ahb_response_t x;
+    ahb_request_t held;
+    logic [31:0] word = lane_word(n, entry) | 32'h0001_0000;
+    logic [31:0] data;
+    longint launch;
+    bit aborted_early;
+    pulse_dsp_reset();
+    wait_fab(5);
+    list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, entry)));
+    list.push_back(ahb_write(address_of(R_LANE_CONTROL, n), {20'd0, 4'(entry), 1'b0, 3'(entry + 1), 4'd0}));
+    ahb_sequence(list, answers);
+    held = write ? ahb_write(address_of(R_TABLE, n, entry), word) : ahb_read(address_of(R_TABLE, n, entry));
+    launch = sb.dsp_edge;
+    if (offset < 0) begin
+      ahb_one(held, x);
+      held_edges = int'(x.response_dsp - launch);
+      if (x.error) sb.fail($sformatf("table access of lane %0d in the neutral-table write got ERROR", n));
+      return;
+    end
+    fork
+      ahb_one(held, x);
+      reset_after(fab_side, offset);
+    join
+    aborted_early = offset + 24 < held_edges;
+    list.delete();
+    for (int i = 0; i < 8; i++) begin
+      list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+      list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
+    end
+    ahb_sequence(list, answers, 1);
+    while (sb.dsp_edge < launch + held_edges + 24) begin
+      list.delete();
+      list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
+      list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
+      ahb_sequence(list, answers);
+    end
+    while (sb.dsp_edge < sb.dsp_resets[$].rise_dsp + 300) wait_dsp(8);
+
+    // A write that the station still held when the abort or the reset reached it is never made
+    reg_read(address_of(R_TABLE, n, entry), data);
+    if (write && (aborted_early || !fab_side))
+      sb.check_equal($sformatf("table %0d entry %0d after a held write was aborted %0d edges after its launch", n, entry,
+                               offset), data, 0);
+  endtask
+
+  task automatic run_station_reset();
+    ahb_request_t list [$];
+    ahb_response_t answers [$];
+    int near_end [] = '{30, 22, 18, 16, 14, 12, 10, 8, 6, 4, 2, 0};
+    set_ampm(0.25, 0.2, 0.4);
+    start_block(4'h0, 0, 3);
+    restore_lanes(0);
+    for (int n = 0; n < 4; n += 3)
+      for (int k = 0; k < 24; k++) list.push_back(ahb_write(address_of(R_TABLE, n, k), lane_word(n, k + 40)));
+    ahb_sequence(list, answers);
+
+    // each reset in each cycle of an access held in station 0 or 3
+    for (int k = 0; k < 20; k++) begin
+      station_sweep(1, 0, k);
+      station_sweep(1, 3, k);
+    end
+    for (int k = 0; k < 20; k++) begin
+      station_sweep(0, 0, k);
+      station_sweep(0, 3, k);
+    end
+
+    // table accesses held by the neutral-table write, from early in the hold to its last cycles
+    neutral_hold(1, 0, -1, 0, 3);
+    $display("a table read of lane 0 in the neutral-table write took %0d clk_dsp edges", held_edges);
+    foreach (near_end[i]) neutral_hold(1, (i % 2) ? 3 : 0, held_edges - near_end[i], (i / 2) % 2, 4 + i);
+    neutral_hold(1, 0, 2, 1, 20);
+    neutral_hold(1, 3, 6, 0, 21);
+    neutral_hold(1, 3, held_edges / 2, 1, 22);
+    neutral_hold(0, 0, held_edges / 2, 1, 23);
+    neutral_hold(0, 3, held_edges / 3, 1, 24);
+  endtask
+
+  // STOPPED LANE
+
+  // Settings writes keep clear of the lanes' results, so that every freeze decision sees a known word
+  task automatic write_clear_of_results(bit [3:0] lanes, int address, logic [31:0] data);
+    bit near;
+    do begin
+      near = 0;
+      for (int n = 0; n < 4; n++)
+        if (lanes[n] && sb.locked[n] && sb.tracks[n][0].queue.size() > 0 && sb.tracks[n][0].queue[0].due < sb.dsp_edge + 40)
+          near = 1;
+      if (near) wait_dsp(2);
+    end while (near);
+    reg_write(address, data);
+  endtask
+
+  // clk_adc2 stops in the rewrite of a pass on slice 2. The other lanes take new settings and run their
+  // passes meanwhile, then rst_adc2_n ends the waiting pass and slice 2 runs on from a part-written table.
+  task automatic run_stopped_lane();
+    int chunks;
+    int pass_count;
+    set_ampm(0.25, 0.2, 0.4);
+    start_block(4'h4, 0, 3);
+    wait_results(1, 6000);
+    for (int round = 0; round < 200 && !(sb.engine[2].frozen && sb.engine[2].results_since_freeze >= sb.engine[2].pass_delay() + 3); round++) begin
+      light_reads(round);
+      wait_dsp(40);
+    end
+    if (!sb.engine[2].frozen) sb.fail("slice 2 started no pass");
+    adc_running[2] = 0;
+    wait_dsp(200);
+    chunks = sb.engine[2].results_since_freeze - sb.engine[2].pass_delay() + 1;
+    pass_count = sb.engine[2].pass_count;
+    $display("clk_adc2 stopped with %0d chunks of slice 2's table written", chunks);
+    read_engine_state();
+
+    // new settings on every lane while lane 2 waits
+    write_clear_of_results(4'hB, address_of(R_ENGINE_CONTROL), 32'h0000_0203);
+    write_clear_of_results(4'hB, address_of(R_LANE_CONTROL, 1), 32'h0000_0401);
+    write_clear_of_results(4'hB, address_of(R_LANE_CONTROL, 3), 32'h0000_0311);
+    write_clear_of_results(4'hB, address_of(R_REFERENCE_AMPLITUDE, 0), nominal_amplitude() + 1024);
+    write_clear_of_results(4'hB, address_of(R_REFERENCE_AMPLITUDE, 2), nominal_amplitude() - 2048);
+    reg_write(address_of(R_REFERENCE_AMPLITUDE, 1), nominal_amplitude() - 512);
+    begin
+      ahb_request_t list [$];
+      ahb_response_t answers [$];
+      list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
+      for (int n = 0; n < 4; n++) list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
+      ahb_sequence(list, answers);
+    end
+    for (int round = 0; round < 100 && !(sb.engine[0].frozen && sb.engine[1].frozen && sb.engine[3].frozen); round++) begin
+      light_reads(round);
+      wait_dsp(40);
+    end
+    if (!(sb.engine[0].frozen && sb.engine[1].frozen && sb.engine[3].frozen)) sb.fail("lanes 0, 1 and 3 started no pass");
+    read_engine_state();
+
+    // rst_adc2_n ends the waiting pass
+    wait_fab(1);
+    adc_reset_pin(2, 0);
+    wait_dsp(12);
+    read_engine_state();
+    read_table_range(2, 0, 4 * chunks + 3);
+    read_table_range(2, 252, 255);
+    adc_reset_pin(2, 1);
+    wait_dsp(100);
+    sb.check_equal("PASS_COUNT_2 after rst_adc2_n ended its pass", sb.engine[2].pass_count, pass_count);
+    if (sb.engine[2].frozen) sb.fail("slice 2's pass did not end at rst_adc2_n");
+    adc_running[2] = 1;
+
+    // the other lanes' passes with their new settings, and slice 2 on its part-written table
+    for (int round = 0; round < 400 && !(sb.passes_done(4'hB) && sb.result_count[2] >= 12); round++) begin
+      light_reads(round);
+      wait_dsp(60);
+    end
+    if (!sb.passes_done(4'hB)) sb.fail("lanes 0, 1 and 3 did not finish their passes");
+    read_engine_state();
+    for (int n = 0; n < 4; n++) read_table_range(n, 60, 66);
+    for (int n = 0; n < 4; n++) $display("slice %0d: %0d results, %0d passes, c = %0d %0d %0d", n, sb.result_count[n],
+                                         sb.engine[n].pass_count, sb.engine[n].c[1], sb.engine[n].c[2], sb.engine[n].c[3]);
+  endtask
+
   // A register-port write of the entry that slice n's next result looks up. With shift zero it reaches port B
   // in the cycle of that lookup or the next, by the phase of clk_fab.
   task automatic race_table_write(int n, int shift);
@@ -1072,7 +1304,7 @@ module phase_detector_tb;
     ahb_response_t x;
     ahb_request_t list [$];
     ahb_response_t answers [$];
-    int unmapped [] = '{'h000C, 'h004C, 'h005C, 'h007C, 'h0080, 'h0100, 'h0FFC, 'h1008, 'h103C,
+    int unmapped [] = '{'h000C, 'h004C, 'h005C, 'h007C, 'h0080, 'h008C, 'h00A0, 'h0100, 'h0FFC, 'h1008, 'h103C,
                         'h1040 + 2 * TAPS, 'h10FC, 'h1400, 'h1FFC, 'h3000, 'h3FFC, 'h5000, 'h8000, 'hFFFC};
     int read_only [] = '{'h0000, 'h0008, 'h0020, 'h0034, 'h0040, 'h0078, 'h1004, 'h1304, 'h4000, 'h4FFC};
     set_ampm(0.1, 0.0, 0.2);
@@ -1088,6 +1320,7 @@ module phase_detector_tb;
       list.push_back(ahb_read(address_of(R_SETPOINT, n)));
       list.push_back(ahb_read(address_of(R_PASS_COUNT, n)));
       for (int j = 1; j < 4; j++) list.push_back(ahb_read(address_of(R_COEFFICIENT, n, j)));
+      list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
       list.push_back(ahb_read(address_of(R_NCO_STEP, n)));
       list.push_back(ahb_read(address_of(R_SLICE_STATUS, n)));
       for (int k = 0; k < TAPS / 2; k++) list.push_back(ahb_read(address_of(R_TAP, n, k)));
@@ -1103,7 +1336,11 @@ module phase_detector_tb;
     list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
     list.push_back(ahb_write(address_of(R_ENGINE_CONTROL), 32'h0000_0A20));
     list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
+    for (int n = 0; n < 4; n++) list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
     for (int n = 0; n < 4; n++) begin
+      list.push_back(ahb_write(address_of(R_LANE_CONTROL, n), $urandom() & 32'hFFFF_FFFE));
+      list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
+      list.push_back(ahb_read(address_of(R_ENGINE_CONTROL)));
       list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), $urandom()));
       list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
       for (int k = 0; k < 4; k++) begin
@@ -1226,8 +1463,7 @@ module phase_detector_tb;
     bit level;
     int h [20];
 
-    // clk_dsp runs at the clk_fab rate here, so the clk_dsp half of an access takes twice as many clk_fab edges
-    sb.wait_limit = 16;
+    sb.test_mode = 1;
     wait_scan(4);
     fab_reset_pin(1);
     dsp_reset_pin(1);
@@ -1366,6 +1602,8 @@ module phase_detector_tb;
       "adc_stop": limit_cycles = 50000;
       "test_mode": limit_cycles = 10000;
       "saturation": limit_cycles = 30000;
+      "station_reset": limit_cycles = 30000;
+      "stopped_lane": limit_cycles = 30000;
       default: limit_cycles = 20000;
     endcase
     $display("test %s seed %0d period %0.3f ns, FILTER_TAPS %0d, upstream count %0d", test_name, seed, period_ns, TAPS, UPSTREAM);
@@ -1380,6 +1618,8 @@ module phase_detector_tb;
       "ahb": run_ahb();
       "test_mode": run_test_mode();
       "saturation": run_saturation();
+      "station_reset": run_station_reset();
+      "stopped_lane": run_stopped_lane();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
