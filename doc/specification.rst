@@ -490,8 +490,9 @@ Who answers:
 - Every register of lane N (the top registers of slice N, the slice window, ``TABLE_N_k`` and ``CAPTURE_N_k``) is
   answered by station N alone.
 - A read of ``STATUS`` and a write of ``ENGINE_CONTROL`` reach every station. Stations 0 and 3 answer, and stations 1
-  and 2 merge their ``STATUS`` bits into the answer as it passes. The centre completes the access when both sides
-  have answered.
+  and 2 merge their ``STATUS`` bits into the answer as it passes. Every station samples its ``STATUS`` bits at the
+  same clk_dsp edge, so one answer shows the four lanes at one edge. The centre completes the access when both
+  sides have answered.
 - A read of ``ENGINE_CONTROL`` is answered by the centre from its own copy. It sees every write that changes an
   enable, since every request passes it.
 
@@ -520,35 +521,39 @@ the lower figure of a table access.
    * - access
      - lanes 1 and 2
      - lanes 0 and 3
-   * - ``ID``, any ERROR, ``IDLE`` and ``BUSY``
+   * - ``ID``, ``IDLE`` and ``BUSY``, and an access refused for its size, address or direction
      - 0
      - 0
    * - ``ENGINE_CONTROL`` read
-     - 3
-     - 3
+     - 4
+     - 4
    * - ``ENGINE_CONTROL`` write, ``STATUS`` read
-     - 4
-     - 4
+     - 5
+     - 5
    * - top registers of lane N (0x0010 to 0x007C, 0x0090 to 0x009C)
-     - 3
-     - 4
-   * - ``NCO_STEP_N``, ``SLICE_STATUS_N``, ``TAP_N_k``
      - 4
      - 5
-   * - ``TABLE_N_k`` write
-     - 4 to 6
-     - 5 to 7
-   * - ``TABLE_N_k`` read
-     - 5 to 7
-     - 6 to 8
-   * - ``CAPTURE_N_k`` read
+   * - ``NCO_STEP_N``, ``SLICE_STATUS_N``, ``TAP_N_k``
      - 5
      - 6
+   * - ``TABLE_N_k`` write
+     - 5 to 7
+     - 6 to 8
+   * - ``TABLE_N_k`` read
+     - 6 to 8
+     - 7 to 9
+   * - ``CAPTURE_N_k`` read
+     - 6
+     - 7
 
-A table access that meets a chunk write waits up to four clk_dsp cycles for it, which gives the upper figure. A
-capture read waits at most one clk_dsp cycle for a cycle that the sequencer does not own, which the count already
-holds. A table access made while the neutral tables are written waits for them and takes up to 142 wait states. In
-test mode clk_dsp runs at the clk_fab rate, and every access other than that takes at most 16 wait states.
+Lanes 1 and 2 take one wait state more than the single register bank before the lanes, and lanes 0 and 3 two
+more. A table access that meets a chunk write waits up to four clk_dsp cycles for it, which gives the upper figure.
+A capture read waits at most one clk_dsp cycle for a cycle that the sequencer does not own, which the count
+already holds. An access cut by a reset gets its ERROR no later than the count of its range. A table access made
+while the neutral tables are written waits for them and takes up to 142 wait states.
+
+In test mode clk_dsp runs at the clk_fab rate, so every clk_dsp cycle of an access is a wait state. An access then
+takes at most 17 wait states, the most being a table read in lane 0 or 3 that meets a chunk write (13 without it).
 
 Scan
 ----
