@@ -20,7 +20,6 @@
     "rtl/slice/sine_table.sv",
     "rtl/slice/slice_registers.sv",
     "rtl/slice/slice_reset.sv",
-    "rtl/top/adaptation_engine.sv",
     "rtl/top/ahb_slave.sv",
     "rtl/top/capture_buffer.sv",
     "rtl/top/engine_arithmetic.sv",
@@ -28,9 +27,11 @@
     "rtl/top/engine_sequencer.sv",
     "rtl/top/loop_port.sv",
     "rtl/top/phase_detector.sv",
-    "rtl/top/register_bank.sv",
     "rtl/top/register_bridge.sv",
-    "rtl/top/reset_synchronizer.sv"
+    "rtl/top/register_centre.sv",
+    "rtl/top/register_station.sv",
+    "rtl/top/reset_synchronizer.sv",
+    "rtl/top/top_lane.sv"
   ],
   "inc": [],
   "clocks": [

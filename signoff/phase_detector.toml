@@ -232,19 +232,19 @@ text = ["end else if (tap_selected) begin"]
 reason = "The top's decoder passes only the mapped slice offsets (NCO_STEP, SLICE_STATUS and the taps, as in Interface, Register map), so no read reaches an unmapped offset."
 
 [[coverage.exclude]]
-module = "register_bank"
-text = ["end else if (capture_window) begin"]
-reason = "The AHB slave answers every address outside the top, slice, table and capture windows with ERROR and never passes it to the bridge, so every access that starts here lies in one of the four windows."
-
-[[coverage.exclude]]
-module = "register_bank"
+module = "register_station"
 text = ["end else if (settings_write) begin"]
 reason = "The settings gate opens only for a settings write or a reset, so the arm in which neither holds runs only while scan_en forces the gate open. That is scan shift, in which the netlist's scan flops shift their chain, and the RTL has no behaviour there to check."
 
 [[coverage.exclude]]
-module = "register_bank"
+module = "register_station"
 text = ["default: begin"]
-reason = "The access state takes only its ten coded values, so no input leads to the six other codes. The text also matches the default of the top register read, which the bench reaches."
+reason = "The access state takes only its ten coded values, so no input leads to the six other codes. The text also matches the defaults of the top register read and of the answer, which the bench reaches."
+
+[[coverage.exclude]]
+module = "register_centre"
+text = ["default: begin"]
+reason = "The AHB slave answers every address outside the top, slice, table and capture windows with ERROR and never passes it to the bridge, so no access that reaches the centre falls to the default of the window decode."
 
 [[coverage.exclude]]
 module = "engine_sequencer"

@@ -78,6 +78,9 @@ module ahb_slave
               mapped = (haddr[3:2] != 2'd3);
             end
           endcase
+        end else if ((haddr[11:7] == 5'd1) && (haddr[6:4] == 3'd1)) begin
+          mapped = 1'b1;
+          writable = 1'b1;
         end
       end
       4'h1: begin

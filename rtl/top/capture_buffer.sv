@@ -11,7 +11,7 @@ module capture_buffer (
   input  logic [8:0]  fit_length,
   input  logic        slice_held,         // slice clk_dsp side in reset
   input  logic        setpoint_transfer,  // setpoint register of this slice loaded at the last edge
-  input  logic        pass_end,
+  input  logic        pass_end,           // pass completed or ended by a slice reset
   output logic        freeze,             // the pass begins after this result
   output logic        frozen,
   output logic [7:0]  write_pointer,

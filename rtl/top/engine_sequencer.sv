@@ -1,39 +1,29 @@
-// Engine sequencer of one slice, running the LMS fit and the chunked table rewrite.
-module engine_sequencer (
+// Engine sequencer of one slice, running the LMS fit and the chunked table rewrite on its own multiplier.
+module engine_sequencer #(
+  parameter int LANE = 0
+) (
   input  logic                clk,
   input  logic                reset_n,
   input  logic                scan_en,
-  input  logic                slot_issue,       // multiplier operands and capture port B belong to us
-  input  logic                slot_consume,     // our last product and the shared arithmetic belong to us
+  // settings
   input  logic [2:0]          length_code,
+  input  logic [3:0]          step_shift,
   input  logic [15:0]         reference_amplitude,
+  // slice and capture buffer
   input  logic                result_valid,
+  input  logic                slice_held,       // slice clk_dsp side in reset
   input  logic                freeze,
   input  logic [7:0]          write_pointer,
-  // capture buffer
+  output logic                capture_slot,     // capture port B belongs to us this cycle
   output logic                capture_read,
   output logic [7:0]          capture_address,
   input  logic [31:0]         capture_rdata,
-  // multiplier
-  output logic [23:0]         operand_a,
-  output logic                operand_a_sum,    // the multiplier takes the shared adder's result instead
-  output logic [15:0]         operand_b,
-  output logic                multiplier_busy,
-  // shared arithmetic
-  output logic [3:0]          operation,
-  output logic signed [26:0]  addend,
-  output logic signed [23:0]  increment,
-  input  logic signed [26:0]  sum,
-  input  logic signed [23:0]  sum_saturated,
-  input  logic signed [15:0]  square,
-  input  logic signed [15:0]  cube,
-  input  logic signed [15:0]  value,
   // table
   output logic                table_request,
   output logic [7:0]          table_address,
   output logic [31:0]         table_wdata,
   // pass
-  output logic                pass_end,
+  output logic                pass_end,         // pass completed or ended by a slice reset
   output logic [15:0]         pass_count,
   output logic [2:0][23:0]    coefficient
 );
@@ -69,13 +59,48 @@ module engine_sequencer (
   logic [1:0] read_pipe;
   logic       first_entry;
 
-  logic [2:0] length_setting;
+  logic [1:0] slot;
+  logic [1:0] phase;
+  logic       slot_issue;                  // multiplier operands and capture port B belong to us
+  logic       slot_consume;                // our last product reaches the adder
+
+  logic [2:0]  length_setting;
+  logic [3:0]  shift_setting;
+  logic [15:0] amplitude_setting;
+  logic        ending;
+  logic        result_due;
+  logic        chunk_start;
+  logic        stop;
+  logic        pass_done;
+  logic        commit;
   logic [8:0] fit_length;
   logic [7:0] last_entry;
   logic [8:0] chunk_offset;
 
   logic datapath_clk;
   logic datapath_enable;
+  logic multiplier_clk;
+  logic multiplier_busy;
+
+  logic [23:0]        operand_a;
+  logic               operand_a_sum;
+  logic [15:0]        operand_b;
+  logic [3:0]         operation;
+  logic signed [26:0] addend;
+  logic signed [23:0] increment;
+  logic signed [39:0] product;
+  logic signed [24:0] product_scaled;
+  logic signed [24:0] product_step;
+  logic               next_select_step;
+  logic               next_select_increment;
+  logic               next_subtract;
+  logic signed [26:0] next_addend;
+  logic signed [23:0] next_increment;
+  logic signed [26:0] sum;
+  logic signed [23:0] sum_saturated;
+  logic signed [15:0] square;
+  logic signed [15:0] cube;
+  logic signed [15:0] value;
   logic coefficient_step;
   logic consume;
   logic load;
@@ -88,16 +113,34 @@ module engine_sequencer (
   // rewrite keeps the table values v(4j) to v(4j+4) in the same words.
   logic signed [4:0][15:0] word;
   logic signed [26:0]      accumulator;    // 256 (psi - psi_0) less the estimate, then e, then the Horner term
-  logic signed [3:0][23:0] delta;
-  logic signed [2:0][23:0] polynomial;
+  logic signed [3:0][23:0] delta;          // d0 to d3, then d0 and the pass's new c1 to c3
+  logic signed [2:0][23:0] polynomial;     // c1 to c3 of the slice
 
-  // FIT SETTINGS
+  // SLOTS
 
-  // The setting is held here because the register bank sits far from some sequencers. It is written only
-  // while no buffer is frozen, so a copy taken while we are idle reads as the freezing result saw it.
+  // We own the cycles whose index modulo 4 is our lane, as the capture buffer's port B arbitration expects
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (!reset_n) begin
+      slot <= 2'd0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  assign phase = slot - 2'(LANE);
+  assign slot_issue = (phase == 2'd0);
+  assign slot_consume = (phase == 2'd3);
+  assign capture_slot = slot_issue;
+
+  // PASS SETTINGS
+
+  // Taken up to the edge of the freeze, where the capture buffer decides on the same values, and kept
+  // to the end of the pass, so a write during a pass acts from the next one.
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && !freeze) begin
       length_setting <= length_code;
+      shift_setting <= step_shift;
+      amplitude_setting <= reference_amplitude;
     end
   end
 
@@ -131,9 +174,41 @@ module engine_sequencer (
   // CONTROL
 
   assign pass_start = (state == IDLE) & freeze;
-  assign pass_end = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk == 6'd63);
+  assign result_due = result_count >= (chunk_offset + 9'(chunk));
+  assign chunk_start = (state == CHUNK_WAIT) & slot_issue & result_due;
+  assign commit = chunk_start & (chunk == 6'd0);
+  assign pass_done = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk == 6'd63);
 
-  // The coefficient update uses the shared adder in our consume cycles once the last product has landed
+  // A slice reset ends the pass. A chunk whose result has come is still written, so the table follows
+  // the result index whatever cycle the reset lands in.
+  assign stop = slice_held | ending;
+
+  always_comb begin
+    case (state)
+      IDLE: begin
+        pass_end = 1'b0;
+      end
+      CHUNK_WAIT: begin
+        pass_end = stop & ~result_due;
+      end
+      CHUNK_WRITE: begin
+        pass_end = (write_index == 2'd3) & ((chunk == 6'd63) | stop);
+      end
+      default: begin
+        pass_end = stop;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || (state == IDLE)) begin
+      ending <= 1'b0;
+    end else if (slice_held) begin
+      ending <= 1'b1;
+    end
+  end
+
+  // The coefficient update uses the adder in our consume cycles once the last product has landed
   assign coefficient_step = slot_consume & (state == COEFFICIENT) & (issued_operation == OP_NONE);
 
   always_ff @(posedge clk) begin
@@ -163,14 +238,18 @@ module engine_sequencer (
           end
         end
         FIT_READ: begin
-          if (slot_issue) begin
+          if (stop) begin
+            state <= IDLE;
+          end else if (slot_issue) begin
             step <= 4'd0;
             entry <= 8'd0;
             state <= FIT;
           end
         end
         FIT: begin
-          if (slot_issue) begin
+          if (stop) begin
+            state <= IDLE;
+          end else if (slot_issue) begin
             if (step != 4'd9) begin
               step <= step + 4'd1;
             end else begin
@@ -183,7 +262,9 @@ module engine_sequencer (
           end
         end
         COEFFICIENT: begin
-          if (coefficient_step) begin
+          if (stop) begin
+            state <= IDLE;
+          end else if (coefficient_step) begin
             step <= step + 4'd1;
             if (step == 4'd2) begin
               step <= 4'd0;
@@ -194,7 +275,9 @@ module engine_sequencer (
           end
         end
         EVALUATE: begin
-          if (slot_issue) begin
+          if (stop) begin
+            state <= IDLE;
+          end else if (slot_issue) begin
             step <= step + 4'd1;
             if (step == 4'd2) begin
               step <= 4'd0;
@@ -208,16 +291,20 @@ module engine_sequencer (
         end
         CHUNK_WAIT: begin
           // Checked in our own slot only, so the last Horner product has landed
-          if (slot_issue && (result_count >= (chunk_offset + 9'(chunk)))) begin
+          if (chunk_start) begin
             write_index <= 2'd0;
             state <= CHUNK_WRITE;
+          end else if (stop && !result_due) begin
+            state <= IDLE;
           end
         end
         CHUNK_WRITE: begin
           write_index <= write_index + 2'd1;
           if (write_index == 2'd3) begin
-            if (chunk == 6'd63) begin
+            if (pass_done) begin
               pass_count <= pass_count + 16'd1;
+              state <= IDLE;
+            end else if (stop) begin
               state <= IDLE;
             end else begin
               chunk <= chunk + 6'd1;
@@ -264,7 +351,7 @@ module engine_sequencer (
   logic signed [16:0] table_difference;
   logic signed [15:0] table_amplitude;
 
-  assign table_difference = $signed({1'b0, table_entry, 8'd0}) - $signed({1'b0, reference_amplitude});
+  assign table_difference = $signed({1'b0, table_entry, 8'd0}) - $signed({1'b0, amplitude_setting});
 
   // Registered to keep the subtraction off the operand path. The entry moves only in our issue cycles
   // and is zero on entry to the rewrite, so the value is current at every issue.
@@ -285,7 +372,7 @@ module engine_sequencer (
     if (state == EVALUATE) begin
       operand_b = table_amplitude;
       if (step == 4'd0) begin
-        operand_a = polynomial[2];
+        operand_a = delta[3];
         operand_a_sum = 1'b0;
       end
     end else begin
@@ -356,10 +443,10 @@ module engine_sequencer (
     end
   end
 
-  // The shared arithmetic registers its request on the multiplier clock, so the coefficient steps keep it running
+  // The arithmetic registers its request on the multiplier clock, so the coefficient steps keep it running
   assign multiplier_busy = (state == FIT) | (state == COEFFICIENT) | (state == EVALUATE) | (issued_operation != OP_NONE);
 
-  // SHARED ARITHMETIC REQUEST
+  // ARITHMETIC REQUEST
 
   assign operation = (state == COEFFICIENT) && (issued_operation == OP_NONE) ? OP_COEFFICIENT : issued_operation;
   assign increment = delta[step[1:0] + 2'd1];
@@ -381,10 +468,10 @@ module engine_sequencer (
         addend = 27'($signed(delta[operation[1:0] - 2'd3]));
       end
       OP_HORNER3: begin
-        addend = 27'($signed(polynomial[1]));
+        addend = 27'($signed(delta[2]));
       end
       OP_HORNER2: begin
-        addend = 27'($signed(polynomial[0]));
+        addend = 27'($signed(delta[1]));
       end
       OP_COEFFICIENT: begin
         addend = 27'($signed(polynomial[step[1:0]]));
@@ -401,11 +488,11 @@ module engine_sequencer (
   logic [15:0]        entry_phase;
 
   assign consume = slot_consume & (issued_operation != OP_NONE);
-  assign amplitude_difference = $signed({1'b0, capture_rdata[31:16]}) - $signed({1'b0, reference_amplitude});
+  assign amplitude_difference = $signed({1'b0, capture_rdata[31:16]}) - $signed({1'b0, amplitude_setting});
   assign entry_phase = capture_rdata[15:0];
   assign load = read_pipe[1];
   assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
-  assign datapath_enable = consume | (pending_operation != OP_NONE) | load | chunk_shift | pass_start | ~reset_n;
+  assign datapath_enable = consume | (pending_operation != OP_NONE) | load | chunk_shift | pass_start | commit | ~reset_n;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -430,11 +517,13 @@ module engine_sequencer (
     end
   end
 
+  // The new polynomial stays in the delta words through the rewrite and becomes the slice's with chunk 0,
+  // so a pass that a slice reset ends before chunk 0 leaves the polynomial as it was.
   always_ff @(posedge datapath_clk) begin
     if (!reset_n) begin
       polynomial <= '0;
-    end else if (pending_operation == OP_COEFFICIENT) begin
-      polynomial[pending_index] <= sum_saturated;
+    end else if (commit) begin
+      polynomial <= delta[3:1];
     end
   end
 
@@ -454,6 +543,9 @@ module engine_sequencer (
         end
         OP_UPDATE3: begin
           delta[3] <= sum_saturated;
+        end
+        OP_COEFFICIENT: begin
+          delta[pending_index + 2'd1] <= sum_saturated;
         end
         default: begin
           delta <= delta;
@@ -503,6 +595,54 @@ module engine_sequencer (
       word[0] <= word[4];
     end
   end
+
+  // MULTIPLIER AND ADDER
+
+  clock_gate u_multiplier_gate (
+    .clk         (clk),
+    .enable      (multiplier_busy),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  engine_multiplier u_multiplier (
+    .clk            (multiplier_clk),
+    .phase          (phase),
+    .operand_a      (operand_a),
+    .operand_a_sum  (operand_a_sum),
+    .sum_saturated  (sum_saturated),
+    .operand_b      (operand_b),
+    .step_shift     (shift_setting),
+    .product        (product),
+    .product_scaled (product_scaled),
+    .product_step   (product_step)
+  );
+
+  // Registered a cycle ahead of the consume cycle, so the adder starts from registers
+  always_ff @(posedge multiplier_clk) begin
+    next_select_step <= (operation >= OP_UPDATE0) && (operation <= OP_UPDATE3);
+    next_select_increment <= (operation == OP_COEFFICIENT);
+    next_subtract <= (operation >= OP_ESTIMATE0) && (operation <= OP_ESTIMATE3);
+    next_addend <= addend;
+    next_increment <= increment;
+  end
+
+  engine_arithmetic u_arithmetic (
+    .clk              (multiplier_clk),
+    .select_step      (next_select_step),
+    .select_increment (next_select_increment),
+    .addend           (next_addend),
+    .increment        (next_increment),
+    .subtract         (next_subtract),
+    .product          (product),
+    .product_scaled   (product_scaled),
+    .product_step     (product_step),
+    .sum              (sum),
+    .sum_saturated    (sum_saturated),
+    .square           (square),
+    .cube             (cube),
+    .value            (value)
+  );
 
   // TABLE REWRITE
 

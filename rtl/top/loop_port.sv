@@ -6,7 +6,7 @@ module loop_port (
   input  logic [3:0]        result_valid,
   input  logic [3:0][15:0]  result_phase,
   input  logic [3:0][15:0]  result_amplitude,
-  input  logic              table_ready,
+  input  logic [3:0]        table_ready,      // slice N's neutral table is written
   // pins
   output logic [3:0]        loop_valid,
   output logic [63:0]       loop_phase,
@@ -15,14 +15,11 @@ module loop_port (
   input  logic              loop_setpoint_valid,
   input  logic [1:0]        loop_setpoint_slice,
   input  logic [15:0]       loop_setpoint_phase,
-  // setpoints
-  output logic [3:0][15:0]  setpoint,
-  output logic [3:0]        setpoint_transfer
+  // setpoint bus to the lanes
+  output logic              transfer,
+  output logic [1:0]        transfer_slice,
+  output logic [15:0]       transfer_phase
 );
-
-  logic        transfer;
-  logic [1:0]  transfer_slice;
-  logic [15:0] transfer_phase;
 
   // RESULT OUTPUTS
 
@@ -35,8 +32,8 @@ module loop_port (
         loop_phase[16*n +: 16] <= 16'd0;
         loop_amplitude[16*n +: 16] <= 16'd0;
       end else begin
-        loop_valid[n] <= result_valid[n] & table_ready;
-        if (result_valid[n] && table_ready) begin
+        loop_valid[n] <= result_valid[n] & table_ready[n];
+        if (result_valid[n] && table_ready[n]) begin
           loop_phase[16*n +: 16] <= result_phase[n];
           loop_amplitude[16*n +: 16] <= result_amplitude[n];
         end
@@ -60,27 +57,11 @@ module loop_port (
     end
   end
 
-  // SETPOINTS
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      if (!reset_n) begin
-        setpoint[n] <= 16'd0;
-        setpoint_transfer[n] <= 1'b0;
-      end else begin
-        setpoint_transfer[n] <= transfer & (transfer_slice == 2'(n));
-        if (transfer && (transfer_slice == 2'(n))) begin
-          setpoint[n] <= transfer_phase;
-        end
-      end
-    end
-  end
-
   // RESULT TIMING
 
   for (genvar n = 0; n < 4; n++) begin : g_check
     result_one_edge : assert property (@(posedge clk) disable iff (!reset_n)
-      (result_valid[n] && table_ready) |=> (loop_valid[n] && (loop_phase[16*n +: 16] == $past(result_phase[n]))
+      (result_valid[n] && table_ready[n]) |=> (loop_valid[n] && (loop_phase[16*n +: 16] == $past(result_phase[n]))
                                             && (loop_amplitude[16*n +: 16] == $past(result_amplitude[n]))));
     result_only : assert property (@(posedge clk) disable iff (!reset_n)
       loop_valid[n] |-> $past(result_valid[n]));

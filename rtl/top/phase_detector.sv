@@ -1,4 +1,4 @@
-// Phase detector top level with four slices, register port, capture buffers, engine and loop port.
+// Phase detector top level with four slices, one lane of top logic over each, register port and loop port.
 module phase_detector (
   input  logic        clk_adc0,
   input  logic        rst_adc0_n,
@@ -67,21 +67,33 @@ module phase_detector (
   logic                  access_done;
   logic [31:0]           access_rdata;
 
-  // settings and status
-  logic [3:0]            engine_enable;
-  logic [2:0]            length_code;
-  logic [3:0]            step_shift;
-  logic [3:0][15:0]      reference_amplitude;
-  logic [8:0]            fit_length;
-  logic [19:0]           status;
-  logic [3:0][15:0]      pass_count;
-  logic [3:0][2:0][23:0] coefficient;
+  // register bus, one hop a lane: [0] and [1] west of the centre, [2] and [3] east, index by lane
+  logic                  centre_valid;
+  logic                  centre_write;
+  logic [15:0]           centre_address;
+  logic [31:0]           centre_wdata;
+  logic                  centre_tag;
+  logic                  centre_abort;
+  logic [3:0]            bus_valid;
+  logic [3:0]            bus_write;
+  logic [3:0][15:0]      bus_address;
+  logic [3:0][31:0]      bus_wdata;
+  logic [3:0]            bus_tag;
+  logic [3:0]            bus_abort;
+  logic [3:0]            return_valid;
+  logic [3:0]            return_tag;
+  logic [3:0][31:0]      return_data;
+
+  // setpoint bus
+  logic                  setpoint_valid;
+  logic [1:0]            setpoint_slice;
+  logic [15:0]           setpoint_phase;
 
   // slices
   logic [3:0]            cfg_valid;
-  logic                  cfg_write;
-  logic [7:0]            cfg_address;
-  logic [31:0]           cfg_wdata;
+  logic [3:0]            cfg_write;
+  logic [3:0][7:0]       cfg_address;
+  logic [3:0][31:0]      cfg_wdata;
   logic [3:0][31:0]      cfg_rdata;
   logic [3:0]            table_enable;
   logic [3:0]            table_write;
@@ -93,27 +105,10 @@ module phase_detector (
   logic [3:0][15:0]      result_amplitude;
   logic [3:0][15:0]      capture_phase;
   logic [3:0][15:0]      setpoint;
-  logic [3:0]            setpoint_transfer;
   logic [3:0]            status_filled;
   logic [3:0]            status_adc_reset;
   logic [3:0]            status_fifo_error;
-
-  // capture buffers and engine
-  logic [3:0]            freeze;
-  logic [3:0]            frozen;
-  logic [3:0][7:0]       write_pointer;
-  logic [3:0]            capture_slot;
-  logic [3:0]            engine_capture_read;
-  logic [3:0][7:0]       engine_capture_address;
-  logic [3:0]            register_capture_read;
-  logic [7:0]            register_capture_address;
-  logic [3:0]            register_capture_grant;
-  logic [3:0][31:0]      capture_rdata;
-  logic [3:0]            engine_table_request;
-  logic [3:0][7:0]       engine_table_address;
-  logic [3:0][31:0]      engine_table_wdata;
-  logic                  neutral_done;
-  logic [3:0]            pass_end;
+  logic [3:0]            table_ready;
 
   // CLOCKS
 
@@ -222,44 +217,28 @@ module phase_detector (
     .access_rdata    (access_rdata)
   );
 
-  assign status = {frozen, status_fifo_error, status_adc_reset, status_filled, {4{neutral_done}}};
-
-  register_bank u_register_bank (
-    .clk                  (dsp_clk),
-    .reset_n              (dsp_reset_n),
-    .scan_en              (scan_en),
-    .access_start         (access_start),
-    .access_write         (access_write),
-    .access_address       (access_address),
-    .access_wdata         (access_wdata),
-    .access_abort         (access_abort),
-    .access_done          (access_done),
-    .access_rdata         (access_rdata),
-    .engine_enable        (engine_enable),
-    .length_code          (length_code),
-    .step_shift           (step_shift),
-    .reference_amplitude  (reference_amplitude),
-    .status               (status),
-    .setpoint             (setpoint),
-    .pass_count           (pass_count),
-    .coefficient          (coefficient),
-    .cfg_valid            (cfg_valid),
-    .cfg_write            (cfg_write),
-    .cfg_address          (cfg_address),
-    .cfg_wdata            (cfg_wdata),
-    .cfg_rdata            (cfg_rdata),
-    .engine_table_request (engine_table_request),
-    .engine_table_address (engine_table_address),
-    .engine_table_wdata   (engine_table_wdata),
-    .table_enable         (table_enable),
-    .table_write          (table_write),
-    .table_address        (table_address),
-    .table_wdata          (table_wdata),
-    .table_rdata          (table_rdata),
-    .capture_read         (register_capture_read),
-    .capture_address      (register_capture_address),
-    .capture_grant        (register_capture_grant),
-    .capture_rdata        (capture_rdata)
+  register_centre u_centre (
+    .clk            (dsp_clk),
+    .reset_n        (dsp_reset_n),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_wdata   (access_wdata),
+    .access_abort   (access_abort),
+    .access_done    (access_done),
+    .access_rdata   (access_rdata),
+    .bus_valid      (centre_valid),
+    .bus_write      (centre_write),
+    .bus_address    (centre_address),
+    .bus_wdata      (centre_wdata),
+    .bus_tag        (centre_tag),
+    .bus_abort      (centre_abort),
+    .west_valid     (return_valid[1]),
+    .west_tag       (return_tag[1]),
+    .west_data      (return_data[1]),
+    .east_valid     (return_valid[2]),
+    .east_tag       (return_tag[2]),
+    .east_data      (return_data[2])
   );
 
   // SLICES
@@ -272,9 +251,9 @@ module phase_detector (
     .clk_dsp           (dsp_clk),
     .rst_dsp_n         (dsp_reset_n),
     .cfg_valid         (cfg_valid[0]),
-    .cfg_write         (cfg_write),
-    .cfg_address       (cfg_address),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[0]),
+    .cfg_address       (cfg_address[0]),
+    .cfg_wdata         (cfg_wdata[0]),
     .cfg_rdata         (cfg_rdata[0]),
     .table_enable      (table_enable[0]),
     .table_write       (table_write[0]),
@@ -303,9 +282,9 @@ module phase_detector (
     .clk_dsp           (dsp_clk),
     .rst_dsp_n         (dsp_reset_n),
     .cfg_valid         (cfg_valid[1]),
-    .cfg_write         (cfg_write),
-    .cfg_address       (cfg_address),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[1]),
+    .cfg_address       (cfg_address[1]),
+    .cfg_wdata         (cfg_wdata[1]),
     .cfg_rdata         (cfg_rdata[1]),
     .table_enable      (table_enable[1]),
     .table_write       (table_write[1]),
@@ -334,9 +313,9 @@ module phase_detector (
     .clk_dsp           (dsp_clk),
     .rst_dsp_n         (dsp_reset_n),
     .cfg_valid         (cfg_valid[2]),
-    .cfg_write         (cfg_write),
-    .cfg_address       (cfg_address),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[2]),
+    .cfg_address       (cfg_address[2]),
+    .cfg_wdata         (cfg_wdata[2]),
     .cfg_rdata         (cfg_rdata[2]),
     .table_enable      (table_enable[2]),
     .table_write       (table_write[2]),
@@ -365,9 +344,9 @@ module phase_detector (
     .clk_dsp           (dsp_clk),
     .rst_dsp_n         (dsp_reset_n),
     .cfg_valid         (cfg_valid[3]),
-    .cfg_write         (cfg_write),
-    .cfg_address       (cfg_address),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[3]),
+    .cfg_address       (cfg_address[3]),
+    .cfg_wdata         (cfg_wdata[3]),
     .cfg_rdata         (cfg_rdata[3]),
     .table_enable      (table_enable[3]),
     .table_write       (table_write[3]),
@@ -388,59 +367,196 @@ module phase_detector (
     .scan_out          (scan_out[15:12])
   );
 
-  // CAPTURE BUFFERS
+  // LANES
 
-  // Codes 5 to 7 act as 4
-  assign fit_length = (length_code > 3'd4) ? 9'd256 : (9'd16 << length_code);
+  // Each station registers the bus once and hands its copy outwards, and each return comes back one hop at a
+  // time, so no register-bus net runs further than one lane.
+  top_lane #(
+    .LANE (1)
+  ) u_lane1 (
+    .clk               (dsp_clk),
+    .reset_n           (dsp_reset_n),
+    .scan_en           (scan_en),
+    .bus_valid_in      (centre_valid),
+    .bus_write_in      (centre_write),
+    .bus_address_in    (centre_address),
+    .bus_wdata_in      (centre_wdata),
+    .bus_tag_in        (centre_tag),
+    .bus_abort_in      (centre_abort),
+    .bus_valid         (bus_valid[1]),
+    .bus_write         (bus_write[1]),
+    .bus_address       (bus_address[1]),
+    .bus_wdata         (bus_wdata[1]),
+    .bus_tag           (bus_tag[1]),
+    .bus_abort         (bus_abort[1]),
+    .return_valid_in   (return_valid[0]),
+    .return_tag_in     (return_tag[0]),
+    .return_data_in    (return_data[0]),
+    .return_valid      (return_valid[1]),
+    .return_tag        (return_tag[1]),
+    .return_data       (return_data[1]),
+    .setpoint_valid    (setpoint_valid),
+    .setpoint_slice    (setpoint_slice),
+    .setpoint_phase_in (setpoint_phase),
+    .cfg_valid         (cfg_valid[1]),
+    .cfg_write         (cfg_write[1]),
+    .cfg_address       (cfg_address[1]),
+    .cfg_wdata         (cfg_wdata[1]),
+    .cfg_rdata         (cfg_rdata[1]),
+    .table_enable      (table_enable[1]),
+    .table_write       (table_write[1]),
+    .table_address     (table_address[1]),
+    .table_wdata       (table_wdata[1]),
+    .table_rdata       (table_rdata[1]),
+    .result_valid      (result_valid[1]),
+    .result_amplitude  (result_amplitude[1]),
+    .capture_phase     (capture_phase[1]),
+    .setpoint_phase    (setpoint[1]),
+    .status_filled     (status_filled[1]),
+    .status_adc_reset  (status_adc_reset[1]),
+    .status_fifo_error (status_fifo_error[1]),
+    .table_ready       (table_ready[1])
+  );
 
-  for (genvar n = 0; n < 4; n++) begin : g_capture
-    capture_buffer u_capture_buffer (
-      .clk              (dsp_clk),
-      .reset_n          (dsp_reset_n),
-      .result_valid     (result_valid[n]),
-      .result_amplitude (result_amplitude[n]),
-      .capture_phase    (capture_phase[n]),
-      .engine_enable    (engine_enable[n]),
-      .fit_length       (fit_length),
-      .slice_held       (status_adc_reset[n]),
-      .setpoint_transfer (setpoint_transfer[n]),
-      .pass_end         (pass_end[n]),
-      .freeze           (freeze[n]),
-      .frozen           (frozen[n]),
-      .write_pointer    (write_pointer[n]),
-      .engine_slot      (capture_slot[n]),
-      .engine_read      (engine_capture_read[n]),
-      .engine_address   (engine_capture_address[n]),
-      .register_read    (register_capture_read[n]),
-      .register_address (register_capture_address),
-      .register_grant   (register_capture_grant[n]),
-      .rdata            (capture_rdata[n])
-    );
-  end
+  top_lane #(
+    .LANE (0)
+  ) u_lane0 (
+    .clk               (dsp_clk),
+    .reset_n           (dsp_reset_n),
+    .scan_en           (scan_en),
+    .bus_valid_in      (bus_valid[1]),
+    .bus_write_in      (bus_write[1]),
+    .bus_address_in    (bus_address[1]),
+    .bus_wdata_in      (bus_wdata[1]),
+    .bus_tag_in        (bus_tag[1]),
+    .bus_abort_in      (bus_abort[1]),
+    .bus_valid         (bus_valid[0]),
+    .bus_write         (bus_write[0]),
+    .bus_address       (bus_address[0]),
+    .bus_wdata         (bus_wdata[0]),
+    .bus_tag           (bus_tag[0]),
+    .bus_abort         (bus_abort[0]),
+    .return_valid_in   (1'b0),
+    .return_tag_in     (1'b0),
+    .return_data_in    (32'd0),
+    .return_valid      (return_valid[0]),
+    .return_tag        (return_tag[0]),
+    .return_data       (return_data[0]),
+    .setpoint_valid    (setpoint_valid),
+    .setpoint_slice    (setpoint_slice),
+    .setpoint_phase_in (setpoint_phase),
+    .cfg_valid         (cfg_valid[0]),
+    .cfg_write         (cfg_write[0]),
+    .cfg_address       (cfg_address[0]),
+    .cfg_wdata         (cfg_wdata[0]),
+    .cfg_rdata         (cfg_rdata[0]),
+    .table_enable      (table_enable[0]),
+    .table_write       (table_write[0]),
+    .table_address     (table_address[0]),
+    .table_wdata       (table_wdata[0]),
+    .table_rdata       (table_rdata[0]),
+    .result_valid      (result_valid[0]),
+    .result_amplitude  (result_amplitude[0]),
+    .capture_phase     (capture_phase[0]),
+    .setpoint_phase    (setpoint[0]),
+    .status_filled     (status_filled[0]),
+    .status_adc_reset  (status_adc_reset[0]),
+    .status_fifo_error (status_fifo_error[0]),
+    .table_ready       (table_ready[0])
+  );
 
-  // ENGINE
+  top_lane #(
+    .LANE (2)
+  ) u_lane2 (
+    .clk               (dsp_clk),
+    .reset_n           (dsp_reset_n),
+    .scan_en           (scan_en),
+    .bus_valid_in      (centre_valid),
+    .bus_write_in      (centre_write),
+    .bus_address_in    (centre_address),
+    .bus_wdata_in      (centre_wdata),
+    .bus_tag_in        (centre_tag),
+    .bus_abort_in      (centre_abort),
+    .bus_valid         (bus_valid[2]),
+    .bus_write         (bus_write[2]),
+    .bus_address       (bus_address[2]),
+    .bus_wdata         (bus_wdata[2]),
+    .bus_tag           (bus_tag[2]),
+    .bus_abort         (bus_abort[2]),
+    .return_valid_in   (return_valid[3]),
+    .return_tag_in     (return_tag[3]),
+    .return_data_in    (return_data[3]),
+    .return_valid      (return_valid[2]),
+    .return_tag        (return_tag[2]),
+    .return_data       (return_data[2]),
+    .setpoint_valid    (setpoint_valid),
+    .setpoint_slice    (setpoint_slice),
+    .setpoint_phase_in (setpoint_phase),
+    .cfg_valid         (cfg_valid[2]),
+    .cfg_write         (cfg_write[2]),
+    .cfg_address       (cfg_address[2]),
+    .cfg_wdata         (cfg_wdata[2]),
+    .cfg_rdata         (cfg_rdata[2]),
+    .table_enable      (table_enable[2]),
+    .table_write       (table_write[2]),
+    .table_address     (table_address[2]),
+    .table_wdata       (table_wdata[2]),
+    .table_rdata       (table_rdata[2]),
+    .result_valid      (result_valid[2]),
+    .result_amplitude  (result_amplitude[2]),
+    .capture_phase     (capture_phase[2]),
+    .setpoint_phase    (setpoint[2]),
+    .status_filled     (status_filled[2]),
+    .status_adc_reset  (status_adc_reset[2]),
+    .status_fifo_error (status_fifo_error[2]),
+    .table_ready       (table_ready[2])
+  );
 
-  adaptation_engine u_adaptation_engine (
-    .clk                 (dsp_clk),
-    .reset_n             (dsp_reset_n),
-    .scan_en             (scan_en),
-    .length_code         (length_code),
-    .step_shift          (step_shift),
-    .reference_amplitude (reference_amplitude),
-    .result_valid        (result_valid),
-    .freeze              (freeze),
-    .write_pointer       (write_pointer),
-    .capture_slot        (capture_slot),
-    .capture_read        (engine_capture_read),
-    .capture_address     (engine_capture_address),
-    .capture_rdata       (capture_rdata),
-    .table_request       (engine_table_request),
-    .table_address       (engine_table_address),
-    .table_wdata         (engine_table_wdata),
-    .neutral_done        (neutral_done),
-    .pass_end            (pass_end),
-    .pass_count          (pass_count),
-    .coefficient         (coefficient)
+  top_lane #(
+    .LANE (3)
+  ) u_lane3 (
+    .clk               (dsp_clk),
+    .reset_n           (dsp_reset_n),
+    .scan_en           (scan_en),
+    .bus_valid_in      (bus_valid[2]),
+    .bus_write_in      (bus_write[2]),
+    .bus_address_in    (bus_address[2]),
+    .bus_wdata_in      (bus_wdata[2]),
+    .bus_tag_in        (bus_tag[2]),
+    .bus_abort_in      (bus_abort[2]),
+    .bus_valid         (bus_valid[3]),
+    .bus_write         (bus_write[3]),
+    .bus_address       (bus_address[3]),
+    .bus_wdata         (bus_wdata[3]),
+    .bus_tag           (bus_tag[3]),
+    .bus_abort         (bus_abort[3]),
+    .return_valid_in   (1'b0),
+    .return_tag_in     (1'b0),
+    .return_data_in    (32'd0),
+    .return_valid      (return_valid[3]),
+    .return_tag        (return_tag[3]),
+    .return_data       (return_data[3]),
+    .setpoint_valid    (setpoint_valid),
+    .setpoint_slice    (setpoint_slice),
+    .setpoint_phase_in (setpoint_phase),
+    .cfg_valid         (cfg_valid[3]),
+    .cfg_write         (cfg_write[3]),
+    .cfg_address       (cfg_address[3]),
+    .cfg_wdata         (cfg_wdata[3]),
+    .cfg_rdata         (cfg_rdata[3]),
+    .table_enable      (table_enable[3]),
+    .table_write       (table_write[3]),
+    .table_address     (table_address[3]),
+    .table_wdata       (table_wdata[3]),
+    .table_rdata       (table_rdata[3]),
+    .result_valid      (result_valid[3]),
+    .result_amplitude  (result_amplitude[3]),
+    .capture_phase     (capture_phase[3]),
+    .setpoint_phase    (setpoint[3]),
+    .status_filled     (status_filled[3]),
+    .status_adc_reset  (status_adc_reset[3]),
+    .status_fifo_error (status_fifo_error[3]),
+    .table_ready       (table_ready[3])
   );
 
   // LOOP PORT
@@ -451,7 +567,7 @@ module phase_detector (
     .result_valid        (result_valid),
     .result_phase        (result_phase),
     .result_amplitude    (result_amplitude),
-    .table_ready         (neutral_done),
+    .table_ready         (table_ready),
     .loop_valid          (loop_valid),
     .loop_phase          (loop_phase),
     .loop_amplitude      (loop_amplitude),
@@ -459,8 +575,9 @@ module phase_detector (
     .loop_setpoint_valid (loop_setpoint_valid),
     .loop_setpoint_slice (loop_setpoint_slice),
     .loop_setpoint_phase (loop_setpoint_phase),
-    .setpoint            (setpoint),
-    .setpoint_transfer   (setpoint_transfer)
+    .transfer            (setpoint_valid),
+    .transfer_slice      (setpoint_slice),
+    .transfer_phase      (setpoint_phase)
   );
 
   // SCAN
