@@ -122,7 +122,9 @@
       "+test=adc_stop +seed=6",
       "+test=ahb +seed=7",
       "+test=test_mode +seed=8",
-      "+test=saturation +seed=9"
+      "+test=saturation +seed=9",
+      "+test=station_reset +seed=10",
+      "+test=stopped_lane +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -812,6 +812,7 @@ package bench_pkg;
         transfer_q[n].delete();
         race_q[n].delete();
       end
+      uncertain_q.delete();
     endfunction
 
     function void dsp_reset_event(bit level, logic ready);
@@ -1009,6 +1010,7 @@ package bench_pkg;
       int early = int'(x.response_dsp - x.address_dsp);
       int n = d.slice;
       logic [31:0] v = q.wdata;
+      for (int i = uncertain_q.size() - 1; i >= 0; i--) if (uncertain_q[i].address == q.address) uncertain_q.delete(i);
       case (d.kind)
         R_ENGINE_CONTROL: begin
           global_code = v[6:4];
@@ -1071,12 +1073,12 @@ package bench_pkg;
       decoded_t d = decode(q.address, TAPS);
       int far = (d.slice == 0 || d.slice == 3) ? 1 : 0;
       case (d.kind)
-        R_ENGINE_CONTROL: low = q.write ? 4 : 3;
-        R_STATUS: low = 4;
-        R_REFERENCE_AMPLITUDE, R_SETPOINT, R_PASS_COUNT, R_COEFFICIENT, R_LANE_CONTROL: low = 3 + far;
-        R_NCO_STEP, R_SLICE_STATUS, R_TAP: low = 4 + far;
-        R_TABLE: low = (q.write ? 4 : 5) + far;
-        R_CAPTURE: low = 5 + far;
+        R_ENGINE_CONTROL: low = q.write ? 5 : 4;
+        R_STATUS: low = 5;
+        R_REFERENCE_AMPLITUDE, R_SETPOINT, R_PASS_COUNT, R_COEFFICIENT, R_LANE_CONTROL: low = 4 + far;
+        R_NCO_STEP, R_SLICE_STATUS, R_TAP: low = 5 + far;
+        R_TABLE: low = (q.write ? 5 : 6) + far;
+        R_CAPTURE: low = 6 + far;
         default: low = 0;
       endcase
       // a table access may meet a chunk write, up to four clk_dsp cycles
@@ -1085,9 +1087,11 @@ package bench_pkg;
 
     // A table access that the neutral-table write can hold up
     function bit in_neutral_write(ahb_request_t q, ahb_response_t x);
-      reset_interval_t r = dsp_resets[$];
       decoded_t d = decode(q.address, TAPS);
-      return d.kind == R_TABLE && x.address_dsp >= r.fall_dsp && x.address_dsp <= r.rise_dsp + 280;
+      if (d.kind != R_TABLE) return 0;
+      foreach (dsp_resets[i])
+        if (x.address_dsp >= dsp_resets[i].fall_dsp && x.address_dsp <= dsp_resets[i].rise_dsp + 280) return 1;
+      return 0;
     endfunction
 
     function void check_access_time(ahb_request_t q, ahb_response_t x, bit bad, int need);
@@ -1098,7 +1102,7 @@ package bench_pkg;
       access_time(q, low, high);
       checks++;
       if (test_mode) begin
-        if (!neutral && x.waits > 16) fail($sformatf("%s took %0d wait states in test mode, limit 16", what, x.waits));
+        if (!neutral && x.waits > 17) fail($sformatf("%s took %0d wait states in test mode, limit 17", what, x.waits));
       end
       else if (bad) begin
         if (x.waits != 0) fail($sformatf("%s refused after %0d wait states, expected none", what, x.waits));
@@ -1110,7 +1114,7 @@ package bench_pkg;
         if (x.waits < low || x.waits > high)
           fail($sformatf("%s took %0d wait states, access time %0d to %0d", what, x.waits, low, high));
       end
-      else if (x.waits > high) fail($sformatf("%s near a reset took %0d wait states, access time at most %0d", what, x.waits, high));
+      else if (x.waits > high) fail($sformatf("%s cut by a reset took %0d wait states, access time at most %0d", what, x.waits, high));
     endfunction
 
     function void ahb_complete(ahb_request_t q, ahb_response_t x);

@@ -1002,6 +1002,7 @@ module phase_detector_tb;
     list.push_back(ahb_read(address_of(R_TAP, n, (tap + 1) % (TAPS / 2))));
     list.push_back(ahb_read(fab_side ? address_of(R_NCO_STEP, n) : address_of(R_SETPOINT, n)));
     list.push_back(ahb_read(address_of(R_TAP, n, tap)));
+    list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
     list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
     ahb_sequence(list, answers, 1);
     if (!fab_side) begin
@@ -1220,6 +1221,9 @@ module phase_detector_tb;
     bit diverged = 0;
     set_ampm(0.25, 0.2, 0.4);
     source[2].mode = ZERO;
+    // The fit diverges only from a spread of captured phases. With the usual noise the reference phase of a
+    // window can stay on one code, so slice 2 gets more.
+    source[2].noise = 600;
     wait_fab(6);
     fab_reset_pin(1);
     dsp_reset_pin(1);
