@@ -633,7 +633,8 @@ package bench_pkg;
       check_equal($sformatf("slice %0d block %0d loop_amplitude", n, x.r.block), got_amplitude, x.r.amplitude);
       note_engine(n, e, pointer_before);
       sync_settings(n);
-      h_filled[n].set(e, 1, 2, 2);
+      // a result that raced a reset of the slice leaves status_filled to the reset
+      if (slice_state[n] == RUNNING) h_filled[n].set(e, 1, 2, 2);
 
       if (last_result_edge[n] >= 0) begin
         interval_sum += e - last_result_edge[n];

@@ -1059,6 +1059,8 @@ module phase_detector_tb;
 
     // A write that the station still held when the abort or the reset reached it is never made
     reg_read(address_of(R_TABLE, n, entry), data);
+    $display("lane %0d table %s held %0d edges, %s from edge %0d of it; entry %0d then 0x%08h", n, write ? "write" : "read",
+             held_edges, fab_side ? "rst_fab_n" : "rst_dsp_n", offset, entry, data);
     if (write && (aborted_early || !fab_side))
       sb.check_equal($sformatf("table %0d entry %0d after a held write was aborted %0d edges after its launch", n, entry,
                                offset), data, 0);
@@ -1076,11 +1078,11 @@ module phase_detector_tb;
     ahb_sequence(list, answers);
 
     // each reset in each cycle of an access held in station 0 or 3
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 22; k++) begin
       station_sweep(1, 0, k);
       station_sweep(1, 3, k);
     end
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 22; k++) begin
       station_sweep(0, 0, k);
       station_sweep(0, 3, k);
     end
@@ -1113,9 +1115,12 @@ module phase_detector_tb;
 
   // clk_adc2 stops in the rewrite of a pass on slice 2. The other lanes take new settings and run their
   // passes meanwhile, then rst_adc2_n ends the waiting pass and slice 2 runs on from a part-written table.
+  // Two more passes end at a reset while their clocks run: lane 3's at a chunk result in its rewrite, and
+  // slice 2's next pass in its fit.
   task automatic run_stopped_lane();
     int chunks;
     int pass_count;
+    longint due;
     set_ampm(0.25, 0.2, 0.4);
     start_block(4'h4, 0, 3);
     wait_results(1, 6000);
@@ -1132,7 +1137,7 @@ module phase_detector_tb;
     read_engine_state();
 
     // new settings on every lane while lane 2 waits
-    write_clear_of_results(4'hB, address_of(R_ENGINE_CONTROL), 32'h0000_0203);
+    write_clear_of_results(4'hB, address_of(R_ENGINE_CONTROL), 32'h0000_0207);
     write_clear_of_results(4'hB, address_of(R_LANE_CONTROL, 1), 32'h0000_0401);
     write_clear_of_results(4'hB, address_of(R_LANE_CONTROL, 3), 32'h0000_0311);
     write_clear_of_results(4'hB, address_of(R_REFERENCE_AMPLITUDE, 0), nominal_amplitude() + 1024);
@@ -1165,12 +1170,41 @@ module phase_detector_tb;
     if (sb.engine[2].frozen) sb.fail("slice 2's pass did not end at rst_adc2_n");
     adc_running[2] = 1;
 
-    // the other lanes' passes with their new settings, and slice 2 on its part-written table
-    for (int round = 0; round < 400 && !(sb.passes_done(4'hB) && sb.result_count[2] >= 12); round++) begin
+    // rst_adc3_n falls the edge before a result of lane 3's rewrite, so the reset lands in that result's chunk
+    for (int round = 0; round < 100 && !(sb.engine[3].frozen && sb.engine[3].results_since_freeze >= sb.engine[3].pass_delay() + 6); round++) begin
+      light_reads(round);
+      wait_dsp(40);
+    end
+    while (!sb.locked[3] || sb.tracks[3][0].queue.size() == 0) wait_dsp(1);
+    due = sb.tracks[3][0].queue[0].due;
+    chunks = sb.engine[3].results_since_freeze - sb.engine[3].pass_delay() + 1;
+    while (sb.dsp_edge < due - 1) wait_dsp(1);
+    adc_reset_pin(3, 0);
+    wait_adc(3, 4);
+    read_engine_state();
+    read_table_range(3, 4 * chunks - 4, 4 * chunks + 7);
+    adc_reset_pin(3, 1);
+    if (sb.engine[3].frozen || sb.engine[3].pass_count != 0) sb.fail("lane 3's pass did not end at rst_adc3_n");
+
+    // slice 2's next pass, with the settings written while it waited, ends in its fit
+    for (int round = 0; round < 200 && !sb.engine[2].frozen; round++) begin
+      light_reads(round);
+      wait_dsp(40);
+    end
+    if (!sb.engine[2].frozen) sb.fail("slice 2 started no second pass");
+    wait_dsp(60);
+    adc_reset_pin(2, 0);
+    wait_adc(2, 4);
+    adc_reset_pin(2, 1);
+    wait_dsp(20);
+    read_engine_state();
+
+    // lanes 0 and 1 finish their passes with their new settings
+    for (int round = 0; round < 400 && !sb.passes_done(4'h3); round++) begin
       light_reads(round);
       wait_dsp(60);
     end
-    if (!sb.passes_done(4'hB)) sb.fail("lanes 0, 1 and 3 did not finish their passes");
+    if (!sb.passes_done(4'h3)) sb.fail("lanes 0 and 1 did not finish their passes");
     read_engine_state();
     for (int n = 0; n < 4; n++) read_table_range(n, 60, 66);
     for (int n = 0; n < 4; n++) $display("slice %0d: %0d results, %0d passes, c = %0d %0d %0d", n, sb.result_count[n],
