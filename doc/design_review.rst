@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began. The reviewers had no part in the plan.
 They worked concrete cases through it and reported only faults that they could show. A second review followed the
-changes to the fit, the resets, the engine and the loop port (rows S1 to S5). Rows P1 to P4 are faults that we found
+changes to the fit, the resets, the engine and the loop port (rows S1 to S5), and a third followed the top's cut
+into one lane per slice (rows L1 to L5). Rows P1 to P4 are faults that we found
 ourselves while writing the :doc:`specification`, which carries every fix below.
 
 Severity is high where a fault gives wrong results or a timing failure in silicon, medium where it does so only in a
@@ -180,3 +181,48 @@ run records and the README, not here.
      - The write side starts only after it has seen the read side out of reset through a synchronizer.
      - ``test=resets`` and ``test=reset_sweeps`` (every loop word after each reset against the model),
        ``test=adc_stop``
+   * - L1
+     - The lane plan named a forward-difference table rewrite. With x stepping by 128 per entry the exact third
+       difference of the cubic is below three LSB and must be truncated, and an error of one unit grows as
+       C(k, 3), about 59 degrees at entry 255.
+     - high
+     - Every entry is evaluated on its own by Horner's rule, as in P1, now by each lane's sequencer on its own
+       multiplier.
+     - ``test=workload`` (every loop word with the engine running on all four lanes, against the model)
+   * - L2
+     - Each loop-port output needs at least 0.684 ns at the fast corner with the registers at 3.7 ns and at most
+       1.976 ns at the slow corner with them at 4.3 ns. One ``sg13g2_dlygate4sd3_1`` gives 0.25 ns fast for
+       0.74 ns slow, which leaves about 3 ps. The routed top missed 81 outputs at the early end and 14 at the late
+       end, and a 20 um band cannot hold the 15,000 um2 of registers, padding and buffers along 321 um of edge.
+     - high
+     - Padding from the cells with the lowest slow-to-fast ratio, sized for each output from its own delays at both
+       corners, in a band about 50 um deep, with about 0.1 ns at both ends on the placed top. The RTL keeps
+       nothing but the output register in front of each pin.
+     - ``make loop-window`` on the placed and on the routed top. Open: not yet run on a layout of the lanes.
+   * - L3
+     - A full copy of the engine multiplier and its adder in each lane holds about 266 flops and 1,700 other
+       cells, so three more copies add about 6,000 cells and take the top's utilization from about 55% to 62%.
+     - medium
+     - A sequencer needs one product every four cycles, so each lane's multiplier takes three Booth rows a cycle
+       into a carry-save sum and adds the last two rows and the final sum in its third cycle. The product is
+       ready when the full array's was, so the sequencer's timing is unchanged.
+     - the cell count of the top synthesis record (Top synthesis with one lane per slice) and the top's
+       utilization in the floorplan record. Open: the floorplan has not been run on the lanes.
+   * - L4
+     - The register bus carried no abort and no tag. A table read held in station 0 during a neutral-table write
+       survived a ``rst_fab_n`` pulse, was performed later, and its word completed a newer read or was merged with
+       it.
+     - medium
+     - The centre sends the bridge's abort to every station, and a station drops the request that it holds. Each
+       request carries a toggle tag, and the centre takes only an answer with the tag of the access it waits for.
+     - ``test=station_reset`` (``rst_fab_n`` and ``rst_dsp_n`` in each cycle of a station-held access, then an
+       access in the first cycle after), ``test=reset_sweeps``
+   * - L5
+     - With one ``ENGINE_CONTROL`` word writable only while every lane's pass was idle, a slice stopped in mid-pass
+       (clk_adc2 stopped after its capture froze) blocked every engine setting until ``rst_dsp_n``, which also
+       clears the other slices.
+     - medium
+     - A control word per lane (``ENGINE_CONTROL_N``) and a reference amplitude per lane, each written at any time
+       and kept by a pass from its freeze. ``rst_adcN_n`` ends slice N's pass.
+     - ``test=stopped_lane`` (clk_adc2 stopped mid-pass, then the other lanes' settings changed and their passes
+       checked), ``test=adc_stop``

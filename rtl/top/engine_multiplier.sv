@@ -7,17 +7,19 @@ module engine_multiplier (
   input  logic signed [23:0] sum_saturated,
   input  logic [15:0]        operand_b,
   input  logic [3:0]         step_shift,
-  output logic signed [39:0] product,
+  output logic signed [39:0] product,          // bits 14:0 read as zero
   output logic signed [24:0] product_scaled,   // product >>> 15
   output logic signed [24:0] product_step      // product >>> (15 + s), registered
 );
 
-  logic signed [23:0] multiplicand_now;
-  logic signed [23:0] multiplicand;
-  logic [15:0]        multiplier;
   logic               issue;
   logic               second;
   logic               third;
+  logic [23:0]        multiplicand_now;
+  logic [39:0]        multiplicand;             // the operand, moved up six bits a cycle
+  logic [15:0]        multiplier;               // the operand, moved down six bits a cycle
+  logic [39:0]        multiplicand_row;
+  logic [6:0]         multiplier_digits;
   logic [2:0][39:0]   row;
   logic [39:0]        correction;
   logic [39:0]        sum_next;
@@ -26,6 +28,7 @@ module engine_multiplier (
   logic [39:0]        carry_vector;
   logic signed [39:0] product_sum;
   logic signed [39:0] product_shifted;
+  logic signed [24:0] product_high;
 
   // OPERANDS
 
@@ -34,60 +37,53 @@ module engine_multiplier (
   assign third = (phase == 2'd2);
   assign multiplicand_now = operand_a_sum ? sum_saturated : operand_a;
 
+  // Each cycle takes the next three radix-4 digits, so the multiplicand steps up by six bits and the
+  // multiplier down by six, and the rows stay at the same three places.
+  assign multiplicand_row = issue ? 40'($signed(multiplicand_now)) : multiplicand;
+  assign multiplier_digits = issue ? {operand_b[5:0], 1'b0} : multiplier[6:0];
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      multiplicand <= multiplicand_now;
-      multiplier <= operand_b;
+      multiplicand <= 40'($signed(multiplicand_now)) << 6;
+      multiplier <= {{6{operand_b[15]}}, operand_b[15:6]} << 1 | 16'(operand_b[5]);
+    end else begin
+      multiplicand <= multiplicand << 6;
+      multiplier <= {{6{multiplier[15]}}, multiplier[15:6]};
     end
   end
 
   // BOOTH ROWS
 
-  function automatic logic [39:0] booth_row(input logic signed [23:0] a, input logic [2:0] digit, input int position);
-    logic [24:0] magnitude;
-    case (digit)
-      3'b001,
-      3'b010,
-      3'b101,
-      3'b110: begin
-        magnitude = 25'(a);
-      end
-      3'b011,
-      3'b100: begin
-        magnitude = {a, 1'b0};
-      end
-      default: begin
-        magnitude = 25'd0;
-      end
-    endcase
-    return 40'($signed(magnitude ^ {25{digit[2]}})) << (2 * position);
-  endfunction
-
-  function automatic logic [2:0] digit_of(input logic [15:0] b, input int i);
-    return {b[2 * i + 1], b[2 * i], (i == 0) ? 1'b0 : b[2 * i - 1]};
-  endfunction
-
-  // Rows 0 to 2 are formed in the issue cycle from the operands as they arrive, rows 3 to 5 in the next cycle and
-  // rows 6 and 7 in the third, from the registered operands. The ones that complete each negation are known from
-  // operand_b alone, so they all enter with the first rows.
+  // A digit selects 0, a or 2a, inverted for a negative digit. The one that completes each negation goes into
+  // a correction word at the row's own place. The third cycle takes only digits 6 and 7.
   always_comb begin
+    logic [2:0]  digit;
+    logic [39:0] magnitude;
+
     row = '0;
     correction = '0;
-    if (issue) begin
-      for (int i = 0; i < 3; i++) begin
-        row[i] = booth_row(multiplicand_now, digit_of(operand_b, i), i);
+    for (int i = 0; i < 3; i++) begin
+      digit = multiplier_digits[2 * i +: 3];
+      if (third && (i == 2)) begin
+        digit = 3'b000;
       end
-      for (int i = 0; i < 8; i++) begin
-        correction[2 * i] = operand_b[2 * i + 1];
-      end
-    end else if (second) begin
-      for (int i = 0; i < 3; i++) begin
-        row[i] = booth_row(multiplicand, digit_of(multiplier, i + 3), i + 3);
-      end
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        row[i] = booth_row(multiplicand, digit_of(multiplier, i + 6), i + 6);
-      end
+      case (digit)
+        3'b001,
+        3'b010,
+        3'b101,
+        3'b110: begin
+          magnitude = multiplicand_row;
+        end
+        3'b011,
+        3'b100: begin
+          magnitude = multiplicand_row << 1;
+        end
+        default: begin
+          magnitude = 40'd0;
+        end
+      endcase
+      row[i] = (magnitude ^ {40{digit[2]}}) << (2 * i);
+      correction[2 * i] = digit[2];
     end
   end
 
@@ -102,16 +98,21 @@ module engine_multiplier (
   endfunction
 
   always_comb begin
-    logic [39:0] level_sum;
-    logic [39:0] level_carry;
     logic [39:0] held_sum;
     logic [39:0] held_carry;
+    logic [39:0] first_sum;
+    logic [39:0] first_carry;
+    logic [39:0] second_sum;
+    logic [39:0] second_carry;
+    logic [39:0] third_sum;
+    logic [39:0] third_carry;
 
-    held_sum = issue ? correction : sum_vector;
+    held_sum = issue ? 40'd0 : sum_vector;
     held_carry = issue ? 40'd0 : carry_vector;
-    {level_carry, level_sum} = compress(row[0], row[1], row[2]);
-    {level_carry, level_sum} = compress(level_sum, level_carry, held_sum);
-    {carry_next, sum_next} = compress(level_sum, level_carry, held_carry);
+    {first_carry, first_sum} = compress(row[0], row[1], row[2]);
+    {second_carry, second_sum} = compress(correction, held_sum, held_carry);
+    {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
+    {carry_next, sum_next} = compress(third_sum, third_carry, second_carry);
   end
 
   always_ff @(posedge clk) begin
@@ -122,17 +123,18 @@ module engine_multiplier (
   // PRODUCT
 
   // The last two rows and the final addition share the third cycle, so the product is ready when the full
-  // array's was and the sequencer's timing is unchanged.
+  // array's was and the sequencer's timing is unchanged. Only bits 39:15 are used, the rest give their carry.
   assign product_sum = $signed(sum_next + carry_next);
   assign product_shifted = product_sum >>> (5'd15 + {1'b0, step_shift});
 
   always_ff @(posedge clk) begin
     if (third) begin
-      product <= product_sum;
+      product_high <= product_sum[39:15];
       product_step <= product_shifted[24:0];
     end
   end
 
-  assign product_scaled = product[39:15];
+  assign product = {product_high, 15'd0};
+  assign product_scaled = product_high;
 
 endmodule
