@@ -12,105 +12,128 @@ module engine_multiplier (
   output logic signed [24:0] product_step      // product >>> (15 + s), registered
 );
 
+  // Each Booth row is kept as a 25-bit word with its sign bit inverted, which adds 2^24 and makes every row and
+  // every partial sum positive. The eight added 2^24 terms come to BIAS, taken off at the end. Positive sums
+  // can be moved down six bits a cycle in carry-save form without error, so the sum stays 31 bits wide.
+  localparam logic [27:0] BIAS_OFF = 28'hAAAB000;    // (2^40 - 21845 * 2^24) >> 12, bits 27:0
+
   logic               issue;
-  logic               second;
   logic               third;
   logic [23:0]        multiplicand_now;
-  logic [39:0]        multiplicand;             // the operand, moved up six bits a cycle
-  logic [15:0]        multiplier;               // the operand, moved down six bits a cycle
-  logic [39:0]        multiplicand_row;
-  logic [6:0]         multiplier_digits;
-  logic [2:0][39:0]   row;
-  logic [39:0]        correction;
-  logic [39:0]        sum_next;
-  logic [39:0]        carry_next;
-  logic [39:0]        sum_vector;
-  logic [39:0]        carry_vector;
-  logic signed [39:0] product_sum;
-  logic signed [39:0] product_shifted;
+  logic [23:0]        multiplicand;
+  logic [10:0]        multiplier;                  // operand_b bits 15:5
+  logic [23:0]        multiplicand_row;
+  logic [6:0]         digits;
+  logic [2:0][30:0]   row;
+  logic [2:0]         negative;
+  logic               carry_in;
+  logic [30:0]        extra;
+  logic [30:0]        held_sum;
+  logic [30:0]        held_carry;
+  logic [30:0]        sum_next;
+  logic [30:0]        carry_next;
+  logic [30:0]        sum_vector;
+  logic [30:0]        carry_vector;
+  logic [6:0]         low_sum;
+  logic [27:0]        total;
+  logic signed [24:0] product_next;
   logic signed [24:0] product_high;
 
   // OPERANDS
 
   assign issue = (phase == 2'd0);
-  assign second = (phase == 2'd1);
   assign third = (phase == 2'd2);
   assign multiplicand_now = operand_a_sum ? sum_saturated : operand_a;
 
-  // Each cycle takes the next three radix-4 digits, so the multiplicand steps up by six bits and the
-  // multiplier down by six, and the rows stay at the same three places.
-  assign multiplicand_row = issue ? 40'($signed(multiplicand_now)) : multiplicand;
-  assign multiplier_digits = issue ? {operand_b[5:0], 1'b0} : multiplier[6:0];
-
   always_ff @(posedge clk) begin
     if (issue) begin
-      multiplicand <= 40'($signed(multiplicand_now)) << 6;
-      multiplier <= {{6{operand_b[15]}}, operand_b[15:6]} << 1 | 16'(operand_b[5]);
+      multiplicand <= multiplicand_now;
+      multiplier <= operand_b[15:5];
+    end
+  end
+
+  // Digits 0 to 2 in the issue cycle, 3 to 5 in the next and 6 and 7 in the third
+  assign multiplicand_row = issue ? multiplicand_now : multiplicand;
+
+  always_comb begin
+    if (issue) begin
+      digits = {operand_b[5:0], 1'b0};
+    end else if (third) begin
+      digits = {2'd0, multiplier[10:6]};
     end else begin
-      multiplicand <= multiplicand << 6;
-      multiplier <= {{6{multiplier[15]}}, multiplier[15:6]};
+      digits = multiplier[6:0];
     end
   end
 
   // BOOTH ROWS
 
-  // A digit selects 0, a or 2a, inverted for a negative digit. The one that completes each negation goes into
-  // a correction word at the row's own place. The third cycle takes only digits 6 and 7.
+  // The one that completes a negation goes into the next row at a place below that row, or into the extra
+  // word for the last row of the cycle.
   always_comb begin
     logic [2:0]  digit;
-    logic [39:0] magnitude;
+    logic [24:0] magnitude;
+    logic [24:0] inverted;
 
     row = '0;
-    correction = '0;
+    negative = '0;
     for (int i = 0; i < 3; i++) begin
-      digit = multiplier_digits[2 * i +: 3];
-      if (third && (i == 2)) begin
-        digit = 3'b000;
-      end
+      digit = digits[2 * i +: 3];
       case (digit)
         3'b001,
         3'b010,
         3'b101,
         3'b110: begin
-          magnitude = multiplicand_row;
+          magnitude = 25'($signed(multiplicand_row));
         end
         3'b011,
         3'b100: begin
-          magnitude = multiplicand_row << 1;
+          magnitude = {multiplicand_row, 1'b0};
         end
         default: begin
-          magnitude = 40'd0;
+          magnitude = 25'd0;
         end
       endcase
-      row[i] = (magnitude ^ {40{digit[2]}}) << (2 * i);
-      correction[2 * i] = digit[2];
+      inverted = magnitude ^ {25{digit[2]}};
+      negative[i] = digit[2];
+      row[i] = 31'({~inverted[24], inverted[23:0]}) << (2 * i);
     end
+
+    if (third) begin
+      row[2] = '0;
+      negative[2] = 1'b0;
+    end
+    row[1][0] = negative[0];
+    row[2][2] = negative[1];
   end
 
   // CARRY-SAVE SUM
 
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
+  // The six bits that leave the sum each cycle are added here only for their carry, since the product is used
+  // from bit 15 on
+  assign low_sum = {1'b0, sum_vector[5:0]} + {1'b0, carry_vector[5:0]};
+  assign carry_in = ~issue & low_sum[6];
+  assign held_sum = issue ? 31'd0 : {6'd0, sum_vector[30:6]};
+  assign held_carry = issue ? 31'd0 : {6'd0, carry_vector[30:6]};
+  assign extra = {26'd0, negative[2], 3'd0, carry_in};
+
+  function automatic logic [61:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [30:0] sum;
+    logic [30:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
   always_comb begin
-    logic [39:0] held_sum;
-    logic [39:0] held_carry;
-    logic [39:0] first_sum;
-    logic [39:0] first_carry;
-    logic [39:0] second_sum;
-    logic [39:0] second_carry;
-    logic [39:0] third_sum;
-    logic [39:0] third_carry;
+    logic [30:0] first_sum;
+    logic [30:0] first_carry;
+    logic [30:0] second_sum;
+    logic [30:0] second_carry;
+    logic [30:0] third_sum;
+    logic [30:0] third_carry;
 
-    held_sum = issue ? 40'd0 : sum_vector;
-    held_carry = issue ? 40'd0 : carry_vector;
     {first_carry, first_sum} = compress(row[0], row[1], row[2]);
-    {second_carry, second_sum} = compress(correction, held_sum, held_carry);
+    {second_carry, second_sum} = compress(extra, held_sum, held_carry);
     {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
     {carry_next, sum_next} = compress(third_sum, third_carry, second_carry);
   end
@@ -122,15 +145,16 @@ module engine_multiplier (
 
   // PRODUCT
 
-  // The last two rows and the final addition share the third cycle, so the product is ready when the full
-  // array's was and the sequencer's timing is unchanged. Only bits 39:15 are used, the rest give their carry.
-  assign product_sum = $signed(sum_next + carry_next);
-  assign product_shifted = product_sum >>> (5'd15 + {1'b0, step_shift});
+  // In the third cycle the sum stands twelve bits up, so its bits 27:3 are product bits 39:15 before the bias
+  // comes off. The final addition shares that cycle with the last two rows, so the product is ready when the
+  // full array's was and the sequencer's timing is unchanged.
+  assign total = sum_next[27:0] + carry_next[27:0] + BIAS_OFF;
+  assign product_next = total[27:3];
 
   always_ff @(posedge clk) begin
     if (third) begin
-      product_high <= product_sum[39:15];
-      product_step <= product_shifted[24:0];
+      product_high <= product_next;
+      product_step <= product_next >>> step_shift;
     end
   end
 

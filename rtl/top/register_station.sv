@@ -307,13 +307,10 @@ module register_station #(
 
   // SLICE BUS
 
-  always_ff @(posedge clk) begin
-    if (bus_valid && slice_window) begin
-      cfg_write <= bus_write;
-      cfg_address <= bus_address[7:0];
-      cfg_wdata <= bus_wdata;
-    end
-  end
+  // The bus copy is a register of this lane and holds still until the response, so it drives the slice as is
+  assign cfg_write = bus_write;
+  assign cfg_address = bus_address[7:0];
+  assign cfg_wdata = bus_wdata;
 
   // TABLE AND CAPTURE PORTS
 
