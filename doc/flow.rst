@@ -299,7 +299,7 @@ end and each capture SRAM right above its slice.
      - 1.3 ns of wire, 0.4 ns of setup, 0.225 ns of uncertainty
      - output 5.5 ns max, 0.0 ns min
    * - ``cfg_rdata``, ``table_rdata``, ``status_*``
-     - register bank and engine
+     - lane N's register station and sequencer
      - about 2.0 mm
      - 0.9 ns of wire and setup in the 4.5 ns
      - output 4.5 ns max, 0.0 ns min

@@ -568,4 +568,4 @@ Clock gates
 -----------
 
 Clock gates behind the ``clock_gate`` wrapper stop the CORDIC, the filter datapath, the CIC combs, the engine's
-arithmetic and the register banks when idle. Each gate's test enable is ``scan_en``.
+arithmetic and the register stations when idle. Each gate's test enable is ``scan_en``.

@@ -192,14 +192,14 @@ What no input reaches is excluded in a block at the end of each level's sign-off
    * - ``slice_registers``
      - read of an unmapped offset
      - the top's decoder passes only the mapped slice offsets to the slice
-   * - ``register_bank``
+   * - ``register_centre``
      - access outside the four windows
      - the AHB slave answers every other address with ERROR and never passes it to the bridge
-   * - ``register_bank``
+   * - ``register_station``
      - settings clocked with neither a write nor a reset
      - the settings clock gate opens only for these two, or when scan_en forces it open in scan shift, where the
        netlist's scan flops shift their chain and the RTL has nothing to check
-   * - ``register_bank``, ``engine_sequencer``
+   * - ``register_station``, ``engine_sequencer``
      - state defaults
      - no transition leads to a state code outside the coded states
    * - ``engine_arithmetic``
@@ -208,9 +208,9 @@ What no input reaches is excluded in a block at the end of each level's sign-off
        clamp on the same line is reached by ``test=saturation``
 
 An exclusion leaves out every point of each line that carries its text. So the covered arm on the same line drops
-out of the count too, and the ``default`` text in ``register_bank`` and ``engine_sequencer`` also takes the
-modules' other case defaults, one and five, which the bench reaches. At the top the exclusions leave out 17 branch
-points, of which 7 were not reached.
+out of the count too, and the ``default`` text in ``register_station`` and ``engine_sequencer`` also takes the
+modules' other case defaults, which the bench reaches. Before the top was cut into lanes the exclusions left out 17
+branch points at the top, of which 7 were not reached. Coverage has not been run on the lanes.
 
 Three lines that the saturation run reaches compute a value that nothing uses at that time. The engine's slope
 clamps saturate only while the datapath words hold fit terms or, after a reset in a rewrite, stale table values,
