@@ -1,7 +1,7 @@
 // Lane multiplier of the engine, 24x16 over three cycles with three Booth rows a cycle into a carry-save sum.
 module engine_multiplier (
   input  logic               clk,
-  input  logic [1:0]         phase,            // 0 in the issue cycle, when the operands are valid
+  input  logic [3:0]         phase,            // one-hot, bit 0 in the issue cycle, when the operands are valid
   input  logic [23:0]        operand_a,
   input  logic               operand_a_sum,    // take the adder's result in place of operand_a
   input  logic signed [23:0] sum_saturated,
@@ -13,8 +13,8 @@ module engine_multiplier (
 );
 
   // Each Booth row is kept as a 25-bit word with its sign bit inverted, which adds 2^24 and makes every row and
-  // every partial sum positive. The eight added 2^24 terms come to BIAS, taken off at the end. Positive sums
-  // can be moved down six bits a cycle in carry-save form without error, so the sum stays 31 bits wide.
+  // every partial sum positive. The eight added 2^24 terms are taken off at the end as one constant. Positive
+  // sums can be moved down six bits a cycle in carry-save form without error, so the sum stays 31 bits wide.
   localparam logic [27:0] BIAS_OFF = 28'hAAAB000;    // (2^40 - 21845 * 2^24) >> 12, bits 27:0
 
   logic               issue;
@@ -22,27 +22,30 @@ module engine_multiplier (
   logic [23:0]        multiplicand_now;
   logic [23:0]        multiplicand;
   logic [10:0]        multiplier;                  // operand_b bits 15:5
-  logic [23:0]        multiplicand_row;
   logic [6:0]         digits;
+  logic [2:0][30:0]   live_row;
+  logic               live_negative;
   logic [2:0][30:0]   row;
   logic [2:0]         negative;
-  logic               carry_in;
+  logic               negative_pending;            // last live row's completing one, added with the low bits
+  logic [7:0]         low_sum;
   logic [30:0]        extra;
   logic [30:0]        held_sum;
   logic [30:0]        held_carry;
+  logic [30:0]        live_sum;
+  logic [30:0]        live_carry;
   logic [30:0]        sum_next;
   logic [30:0]        carry_next;
   logic [30:0]        sum_vector;
   logic [30:0]        carry_vector;
-  logic [6:0]         low_sum;
   logic [27:0]        total;
   logic signed [24:0] product_next;
   logic signed [24:0] product_high;
 
   // OPERANDS
 
-  assign issue = (phase == 2'd0);
-  assign third = (phase == 2'd2);
+  assign issue = phase[0];
+  assign third = phase[2];
   assign multiplicand_now = operand_a_sum ? sum_saturated : operand_a;
 
   always_ff @(posedge clk) begin
@@ -52,50 +55,55 @@ module engine_multiplier (
     end
   end
 
-  // Digits 0 to 2 in the issue cycle, 3 to 5 in the next and 6 and 7 in the third
-  assign multiplicand_row = issue ? multiplicand_now : multiplicand;
-
-  always_comb begin
-    if (issue) begin
-      digits = {operand_b[5:0], 1'b0};
-    end else if (third) begin
-      digits = {2'd0, multiplier[10:6]};
-    end else begin
-      digits = multiplier[6:0];
-    end
-  end
-
   // BOOTH ROWS
 
-  // The one that completes a negation goes into the next row at a place below that row, or into the extra
-  // word for the last row of the cycle.
-  always_comb begin
-    logic [2:0]  digit;
+  // A digit selects 0, a or 2a, inverted for a negative digit, with the sign bit inverted once more
+  function automatic logic [24:0] booth_row(input logic [23:0] a, input logic [2:0] digit);
     logic [24:0] magnitude;
     logic [24:0] inverted;
+    case (digit)
+      3'b001,
+      3'b010,
+      3'b101,
+      3'b110: begin
+        magnitude = 25'($signed(a));
+      end
+      3'b011,
+      3'b100: begin
+        magnitude = {a, 1'b0};
+      end
+      default: begin
+        magnitude = 25'd0;
+      end
+    endcase
+    inverted = magnitude ^ {25{digit[2]}};
+    return {~inverted[24], inverted[23:0]};
+  endfunction
 
+  // Digits 0 to 2 come from the operands as they arrive and have generators of their own, so no path runs
+  // from the operand inputs to the product registers. The one that completes each negation goes into the next
+  // row at a place below that row.
+  always_comb begin
+    logic [6:0] live_digits;
+
+    live_digits = {operand_b[5:0], 1'b0};
+    for (int i = 0; i < 3; i++) begin
+      live_row[i] = 31'(booth_row(multiplicand_now, live_digits[2 * i +: 3])) << (2 * i);
+    end
+    live_row[1][0] = live_digits[2];
+    live_row[2][2] = live_digits[4];
+    live_negative = live_digits[6];
+  end
+
+  // Digits 3 to 5 in the second cycle and 6 and 7 in the third, from the registered operands
+  assign digits = third ? {2'd0, multiplier[10:6]} : multiplier[6:0];
+
+  always_comb begin
     row = '0;
     negative = '0;
     for (int i = 0; i < 3; i++) begin
-      digit = digits[2 * i +: 3];
-      case (digit)
-        3'b001,
-        3'b010,
-        3'b101,
-        3'b110: begin
-          magnitude = 25'($signed(multiplicand_row));
-        end
-        3'b011,
-        3'b100: begin
-          magnitude = {multiplicand_row, 1'b0};
-        end
-        default: begin
-          magnitude = 25'd0;
-        end
-      endcase
-      inverted = magnitude ^ {25{digit[2]}};
-      negative[i] = digit[2];
-      row[i] = 31'({~inverted[24], inverted[23:0]}) << (2 * i);
+      row[i] = 31'(booth_row(multiplicand, digits[2 * i +: 3])) << (2 * i);
+      negative[i] = digits[2 * i + 2];
     end
 
     if (third) begin
@@ -108,14 +116,6 @@ module engine_multiplier (
 
   // CARRY-SAVE SUM
 
-  // The six bits that leave the sum each cycle are added here only for their carry, since the product is used
-  // from bit 15 on
-  assign low_sum = {1'b0, sum_vector[5:0]} + {1'b0, carry_vector[5:0]};
-  assign carry_in = ~issue & low_sum[6];
-  assign held_sum = issue ? 31'd0 : {6'd0, sum_vector[30:6]};
-  assign held_carry = issue ? 31'd0 : {6'd0, carry_vector[30:6]};
-  assign extra = {26'd0, negative[2], 3'd0, carry_in};
-
   function automatic logic [61:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
     logic [30:0] sum;
     logic [30:0] carry;
@@ -123,6 +123,15 @@ module engine_multiplier (
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
+
+  assign {live_carry, live_sum} = compress(live_row[0], live_row[1], live_row[2]);
+
+  // The six bits that leave the sum each cycle are added here only for their carry, since the product is used
+  // from bit 15 on
+  assign low_sum = {2'd0, sum_vector[5:0]} + {2'd0, carry_vector[5:0]} + {3'd0, negative_pending, 4'd0};
+  assign held_sum = {6'd0, sum_vector[30:6]};
+  assign held_carry = {6'd0, carry_vector[30:6]};
+  assign extra = {26'd0, negative[2], 2'd0, low_sum[7:6]};
 
   always_comb begin
     logic [30:0] first_sum;
@@ -139,8 +148,15 @@ module engine_multiplier (
   end
 
   always_ff @(posedge clk) begin
-    sum_vector <= sum_next;
-    carry_vector <= carry_next;
+    if (issue) begin
+      sum_vector <= live_sum;
+      carry_vector <= live_carry;
+      negative_pending <= live_negative;
+    end else begin
+      sum_vector <= sum_next;
+      carry_vector <= carry_next;
+      negative_pending <= 1'b0;
+    end
   end
 
   // PRODUCT

@@ -59,8 +59,7 @@ module engine_sequencer #(
   logic [1:0] read_pipe;
   logic       first_entry;
 
-  logic [1:0] slot;
-  logic [1:0] phase;
+  logic [3:0] phase;                       // one-hot, bit 0 in our issue cycle
   logic       slot_issue;                  // multiplier operands and capture port B belong to us
   logic       slot_consume;                // our last product reaches the adder
 
@@ -118,18 +117,18 @@ module engine_sequencer #(
 
   // SLOTS
 
-  // We own the cycles whose index modulo 4 is our lane, as the capture buffer's port B arbitration expects
+  // We own the cycles whose index modulo 4 is our lane, as the capture buffer's port B arbitration expects. The
+  // phase is kept one-hot so that the multiplier's selects come straight from flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot <= 2'd0;
+      phase <= 4'd1 << ((4 - LANE) % 4);
     end else begin
-      slot <= slot + 2'd1;
+      phase <= {phase[2:0], phase[3]};
     end
   end
 
-  assign phase = slot - 2'(LANE);
-  assign slot_issue = (phase == 2'd0);
-  assign slot_consume = (phase == 2'd3);
+  assign slot_issue = phase[0];
+  assign slot_consume = phase[3];
   assign capture_slot = slot_issue;
 
   // PASS SETTINGS
