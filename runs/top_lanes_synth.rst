@@ -25,11 +25,11 @@ module boundary.
      - 2,983
      - 327,179
    * - one lane per slice
-     - 36,800
-     - 8,572
-     - 28,228
-     - 4,079
-     - 493,647
+     - 38,435
+     - 8,957
+     - 29,478
+     - 4,099
+     - 502,413
 
 .. list-table:: Hierarchy kept, cells by unit (all instances of a module together)
    :header-rows: 1
@@ -39,13 +39,13 @@ module boundary.
      - lanes
    * - engine multipliers
      - 2,850 (one, shared)
-     - 7,520 (four, 1,880 each)
+     - 9,064 (four, 2,266 each)
    * - engine adders (``engine_arithmetic``)
      - 573 (one)
      - 2,292 (four)
    * - engine sequencers
      - 14,558
-     - 15,686
+     - 15,610
    * - slot arbiter and neutral tables (``adaptation_engine``)
      - 551
      - (in the lanes)
@@ -54,7 +54,7 @@ module boundary.
      - 3,819 stations, 486 centre, 1,524 lane logic (table port, neutral table)
    * - capture buffers
      - 1,322
-     - 1,323
+     - 1,312
    * - loop port
      - 1,007
      - 884 (setpoints moved to the stations)
@@ -63,10 +63,12 @@ module boundary.
      - 713
    * - whole top
      - 24,297
-     - 34,247
+     - 35,704
 
-The lane multiplier decided the size, and took three tries, each checked with all nine bench runs (workload
-bit-exact against the model, loop latency 5, output interval 85.33):
+The lane multiplier decided the size, and took four tries, each checked with all nine bench runs (workload
+bit-exact against the model, loop latency 5, output interval 85.33) and the last two also timed on their own
+(the sequencer with its multiplier and adder synthesized alone, OpenSTA at the slow corner, ideal clocks, 3%
+uncertainty, no wires):
 
 .. list-table:: Lane multiplier, hierarchy kept
    :header-rows: 1
@@ -84,21 +86,32 @@ bit-exact against the model, loop latency 5, output interval 85.33):
        six bits a cycle and kept 31 bits wide, 25 product bits stored
      - 1,880
      - 139
+   * - as the third, with row generators of their own for digits 0 to 2 on the arriving operands, and the phase
+       one-hot in flops
+     - 2,266
+     - 142
 
 The first try muxed whole rows, which left all eight row generators in place, so it came out larger than the
 shared full array (2,850). The third keeps every row and partial sum positive, so the carry-save sum can drop its
 six low bits each cycle after adding them for their carry, and the bias of the eight inverted sign bits comes off
 as one constant in the final addition. The product reaches the adder in the same cycle as before, so the
-sequencer's timing did not change.
+sequencer's timing did not change. Its row generators served the arriving operands in the issue cycle and the
+registered ones later, which left a path from the sequencer's operand selection through the rows, the sum and the
+final addition to the product registers: 6.73 ns against 7.07 ns required. That path is never exercised, since
+the product registers load only in the third cycle, but it would need a timing exception. The fourth gives the
+first three digits generators of their own, which end at the sum registers, and takes the phase from one-hot
+flops: its worst path is 5.89 ns, from the phase flop through the last two rows, the final addition and the step
+shifter.
 
-Four lane multipliers still cost 7,520 cells against 2,850 for the shared one, not about as much, as the plan
-expected from a third of the array each. The fixed parts of each multiplier (the final 28-bit addition, the step
-shifter and the 50 product flops, about 600 cells) do not shrink with the row count. Against four full copies
-(11,400 cells) the lane multipliers save about 3,900 cells. The stations, the centre and the lane logic take 5,829
+Four lane multipliers cost 9,064 cells against 2,850 for the shared one, not about as much, as the plan expected
+from a third of the array each. The fixed parts of each multiplier (the final 28-bit addition, the step shifter
+and the 50 product flops, about 600 cells) do not shrink with the row count, and the separate generators for the
+first digits cost about 390 cells a lane. Against four full copies (11,400 cells) the lane multipliers save about
+2,300 cells. The stations, the centre and the lane logic take 5,829
 cells against 3,266 for the register bank and the slot arbiter, mostly each lane's registered bus copy, its
 read-data return and its own table port.
 
 Not checked here: timing of the synthesized top (the floorplan and placement need the slice's views, which this
 build did not make), and the top's utilization at the floorplan, where the plan's 52% start is at risk from the
-166,468 um2 of added cell area (113,293 um2 without the buffers, which the floorplan removes and placement puts
+175,234 um2 of added cell area (126,520 um2 without the buffers, which the floorplan removes and placement puts
 back where they are needed).
