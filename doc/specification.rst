@@ -504,9 +504,10 @@ Abort. While the bridge aborts (the synchronized ``rst_fab_n`` low, sampled on c
 the bus at every edge and stops waiting. A station that sees abort drops the request that it holds (a table access
 waiting for the engine, a capture read waiting for a free cycle, a slice access in progress) and the answer in its
 return register. The abort reaches the centre at the first clk_dsp edge after the clk_fab edge at which the
-synchronized reset falls, stations 1 and 2 one edge later, and stations 0 and 3 two edges later. A write that
-station N has performed before then stands. A write that it still holds is never performed. The internal clk_dsp
-reset clears the centre and every station at once.
+synchronized reset falls, stations 1 and 2 one edge later, and stations 0 and 3 two edges later. From the cycle
+that follows that edge, station N sends nothing more of the access that it holds to the table, the capture buffer
+or the slice. A write that it sent before then stands, and one that it still holds is never performed. The
+internal clk_dsp reset clears the centre and every station at once.
 
 Access time
 ~~~~~~~~~~~

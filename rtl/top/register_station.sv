@@ -314,9 +314,10 @@ module register_station #(
 
   // TABLE AND CAPTURE PORTS
 
-  assign table_pending = (state == TABLE_PENDING);
+  // Nothing of a held access goes out once the abort is here, so it is dropped whole
+  assign table_pending = (state == TABLE_PENDING) & ~bus_abort;
   assign table_address = bus_address[9:2];
-  assign capture_read = (state == CAPTURE_PENDING);
+  assign capture_read = (state == CAPTURE_PENDING) & ~bus_abort;
   assign capture_address = bus_address[9:2];
 
   // ANSWER
