@@ -151,7 +151,7 @@ Register port
 -------------
 
 The AHB-Lite slave runs on clk_fab. It serves 32-bit word accesses on a 16-bit byte address and answers OKAY or a
-two-cycle ERROR, with at most 8 wait states outside the neutral-table write (the count for each address range
+two-cycle ERROR, with at most 9 wait states outside the neutral-table write (the count for each address range
 is in the specification's access time). ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY. The port budget is
 7.0 ns of input and output delay on clk_fab, with 0.5 ns minimum. Inputs are taken as driven by ``sg13g2_buf_2`` and
 outputs as loaded by 10 fF.
