@@ -288,6 +288,9 @@ module model_selftest;
     foreach (old_table[k]) old_table[k] = engine.table_mem[k];
     pointer = engine.write_pointer;
 
+    // a new fit length written during the pass acts from the next pass
+    engine.fit_length = fit_length_from_code(4);
+
     // old table until chunk 0
     for (int m = 1; m < delay; m++) engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
@@ -305,6 +308,7 @@ module model_selftest;
     check_equal("pass count before end", engine.pass_count, 0);
     engine.process_result(0, 500, 0, 0, capture_phase, result_phase);
     check("resumed after last chunk", engine.frozen == 0);
+    engine.fit_length = fit_length_from_code(0);
     check_equal("pass count", engine.pass_count, 1);
     check_equal("count restarts", engine.capture_count, 0);
     check_equal("no capture while frozen", engine.write_pointer, pointer);

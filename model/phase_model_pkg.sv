@@ -236,6 +236,7 @@ package phase_model_pkg;
   class engine_model;
     bit enable;
     int fit_length;
+    int pass_length;              // L of the pass in progress, kept from its freeze
     int step_shift;
     int a_ref;
     logic [31:0] table_mem[256];
@@ -254,6 +255,7 @@ package phase_model_pkg;
     function new();
       enable = 0;
       fit_length = 16;
+      pass_length = 16;
       step_shift = 0;
       a_ref = 0;
       foreach (capture_mem[k]) capture_mem[k] = 'x;
@@ -285,7 +287,7 @@ package phase_model_pkg;
     endfunction
 
     function int pass_delay();
-      return 3 * fit_length / 4 + 4;
+      return 3 * pass_length / 4 + 4;
     endfunction
 
     function longint basis_x(int amplitude);
@@ -375,6 +377,7 @@ package phase_model_pkg;
 
       // freeze and fit
       if (enable && capture_count >= fit_length) begin
+        pass_length = fit_length;
         frozen = 1;
         results_since_freeze = 0;
         fit();

@@ -233,6 +233,8 @@ module engine_sequencer #(
             base <= write_pointer - 8'(fit_length);
             result_count <= 9'd0;
             chunk <= 6'd0;
+            table_entry <= 8'd0;
+            evaluation_index <= 3'd0;
             state <= FIT_READ;
           end
         end
