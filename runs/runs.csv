@@ -39,4 +39,4 @@ top_route_5,phase_detector,detailed route (CUGR guides; 15 passes; no antenna ro
 top_eco_5,phase_detector,ECO (diodes and sizing) and GDS; sign-off run,-1.279,-31.86,0.005,,89,481100
 top_route_6,phase_detector,detailed route (obstructions beside wide slice shapes; CUGR; 15 passes; routed extraction),-3.323,-472.55,-0.005,7664,5,466939
 top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing DRC LVS pass),-1.731,-177.6,0.007,,0,481140
-top_lanes_synth,phase_detector,synth,,,,,,502413
+top_lanes_synth,phase_detector,synth,,,,,,504610

@@ -25,11 +25,11 @@ module boundary.
      - 2,983
      - 327,179
    * - one lane per slice
-     - 38,435
-     - 8,957
-     - 29,478
+     - 38,499
+     - 9,002
+     - 29,497
      - 4,099
-     - 502,413
+     - 504,610
 
 .. list-table:: Hierarchy kept, cells by unit (all instances of a module together)
    :header-rows: 1
@@ -45,13 +45,13 @@ module boundary.
      - 2,292 (four)
    * - engine sequencers
      - 14,558
-     - 15,610
+     - 15,756
    * - slot arbiter and neutral tables (``adaptation_engine``)
      - 551
      - (in the lanes)
    * - register bank, or stations, centre and lane logic
      - 2,715
-     - 3,819 stations, 486 centre, 1,524 lane logic (table port, neutral table)
+     - 3,759 stations, 486 centre, 1,524 lane logic (table port, neutral table)
    * - capture buffers
      - 1,322
      - 1,312
@@ -63,7 +63,7 @@ module boundary.
      - 713
    * - whole top
      - 24,297
-     - 35,704
+     - 35,790
 
 The lane multiplier decided the size, and took four tries, each checked with all nine bench runs (workload
 bit-exact against the model, loop latency 5, output interval 85.33) and the last two also timed on their own
@@ -100,18 +100,17 @@ registered ones later, which left a path from the sequencer's operand selection 
 final addition to the product registers: 6.73 ns against 7.07 ns required. That path is never exercised, since
 the product registers load only in the third cycle, but it would need a timing exception. The fourth gives the
 first three digits generators of their own, which end at the sum registers, and takes the phase from one-hot
-flops: its worst path is 5.89 ns, from the phase flop through the last two rows, the final addition and the step
-shifter.
+flops: its worst path is 5.43 ns on the final RTL (5.89 ns on the first synthesis of this structure), from the
+phase flop through the last two rows, the final addition and the step shifter into ``product_step``.
 
 Four lane multipliers cost 9,064 cells against 2,850 for the shared one, not about as much, as the plan expected
 from a third of the array each. The fixed parts of each multiplier (the final 28-bit addition, the step shifter
 and the 50 product flops, about 600 cells) do not shrink with the row count, and the separate generators for the
 first digits cost about 390 cells a lane. Against four full copies (11,400 cells) the lane multipliers save about
-2,300 cells. The stations, the centre and the lane logic take 5,829
-cells against 3,266 for the register bank and the slot arbiter, mostly each lane's registered bus copy, its
-read-data return and its own table port.
+2,300 cells. The stations, the centre and the lane logic take 5,769 cells against 3,266 for the register bank and
+the slot arbiter, mostly each lane's registered bus copy, its read-data return and its own table port.
 
 Not checked here: timing of the synthesized top (the floorplan and placement need the slice's views, which this
 build did not make), and the top's utilization at the floorplan, where the plan's 52% start is at risk from the
-175,234 um2 of added cell area (126,520 um2 without the buffers, which the floorplan removes and placement puts
+177,431 um2 of added cell area (126,682 um2 without the buffers, which the floorplan removes and placement puts
 back where they are needed).

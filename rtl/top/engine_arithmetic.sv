@@ -1,4 +1,4 @@
-// Shared adder and saturation stage of the engine, serving the sequencer whose product is ready.
+// Adder and saturation stage of a lane's engine, taking the product in its consume cycle.
 module engine_arithmetic (
   input  logic                clk,
   input  logic                select_step,       // d update, term is the product scaled by the step

@@ -1,4 +1,4 @@
-// Operation codes passed from the engine sequencers to the shared arithmetic.
+// Operation codes passed from an engine sequencer to its adder.
 package engine_operation_pkg;
 
   localparam logic [3:0] OP_NONE = 4'd0;

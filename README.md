@@ -125,7 +125,7 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   fast corner, so both ends cannot be met for every output with the kit's cells (`runs/top_hold.rst`).
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
   multiplier), and its logic band is where its routing overflows. The RTL now cuts the north strip into one lane
-  per slice, with a multiplier in each lane, and synthesizes to 29,478 cells without buffers against 20,384 before
+  per slice, with a multiplier in each lane, and synthesizes to 29,497 cells without buffers against 20,384 before
   (`runs/top_lanes_synth.rst`). Every layout figure in this README is from the RTL before that cut, and the lanes
   have not been taken through the floorplan yet.
 - The kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes (`runs/sram_trial_drc.rst`). Sign-off's DRC treats the
