@@ -307,19 +307,17 @@ module register_station #(
 
   // SLICE BUS
 
-  always_ff @(posedge clk) begin
-    if (bus_valid && slice_window) begin
-      cfg_write <= bus_write;
-      cfg_address <= bus_address[7:0];
-      cfg_wdata <= bus_wdata;
-    end
-  end
+  // The bus copy is a register of this lane and holds still until the response, so it drives the slice as is
+  assign cfg_write = bus_write;
+  assign cfg_address = bus_address[7:0];
+  assign cfg_wdata = bus_wdata;
 
   // TABLE AND CAPTURE PORTS
 
-  assign table_pending = (state == TABLE_PENDING);
+  // Nothing of a held access goes out once the abort is here, so it is dropped whole
+  assign table_pending = (state == TABLE_PENDING) & ~bus_abort;
   assign table_address = bus_address[9:2];
-  assign capture_read = (state == CAPTURE_PENDING);
+  assign capture_read = (state == CAPTURE_PENDING) & ~bus_abort;
   assign capture_address = bus_address[9:2];
 
   // ANSWER
