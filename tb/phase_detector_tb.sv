@@ -963,15 +963,13 @@ module phase_detector_tb;
     else dsp_reset_pin(1);
   endtask
 
-  // rst_dsp_n clears them, so the sweep writes them again after each
-  task automatic restore_lanes(int index);
+  // rst_dsp_n clears them, so the sweep writes them again for the next access of the lane
+  task automatic restore_lane(int n, int index);
     ahb_request_t list [$];
     ahb_response_t answers [$];
-    for (int n = 0; n < 4; n += 3) begin
-      list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, index)));
-      list.push_back(ahb_write(address_of(R_TAP, n, index % (TAPS / 2)), lane_word(n, index + 1)));
-      list.push_back(ahb_write(address_of(R_TAP, n, (index + 1) % (TAPS / 2)), lane_word(n, index + 2)));
-    end
+    list.push_back(ahb_write(address_of(R_REFERENCE_AMPLITUDE, n), lane_word(n, index)));
+    list.push_back(ahb_write(address_of(R_TAP, n, index % (TAPS / 2)), lane_word(n, index + 1)));
+    list.push_back(ahb_write(address_of(R_TAP, n, (index + 1) % (TAPS / 2)), lane_word(n, index + 2)));
     ahb_sequence(list, answers);
   endtask
 
@@ -1005,9 +1003,10 @@ module phase_detector_tb;
     list.push_back(ahb_read(address_of(R_LANE_CONTROL, n)));
     list.push_back(ahb_read(address_of(R_REFERENCE_AMPLITUDE, n)));
     ahb_sequence(list, answers, 1);
+    // lane 3 is next at this offset, lane 0 at the next
     if (!fab_side) begin
       wait_fab(5);
-      restore_lanes(offset + 1);
+      restore_lane(3 - n, (n == 0) ? offset : offset + 1);
     end
   endtask
 
@@ -1072,7 +1071,8 @@ module phase_detector_tb;
     int near_end [] = '{30, 22, 18, 16, 14, 12, 10, 8, 6, 4, 2, 0};
     set_ampm(0.25, 0.2, 0.4);
     start_block(4'h0, 0, 3);
-    restore_lanes(0);
+    restore_lane(0, 0);
+    restore_lane(3, 0);
     for (int n = 0; n < 4; n += 3)
       for (int k = 0; k < 24; k++) list.push_back(ahb_write(address_of(R_TABLE, n, k), lane_word(n, k + 40)));
     ahb_sequence(list, answers);
