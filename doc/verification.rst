@@ -61,11 +61,24 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
    * - ``test=test_mode``
      - test_mode high with scan_en low and scan_clk the only clock: every reset pin acts at once with no synchronizer,
        register writes, reads and ERROR cases, a setpoint transfer, the neutral tables and table accesses behave as in
-       functional mode, and all four ADC-side resets change STATUS at one edge. The wait-state bound is 16 here,
+       functional mode, and all four ADC-side resets change STATUS at one edge. The wait-state bound is 17 here,
        since clk_dsp runs at the clk_fab rate
    * - ``test=ahb``
-     - every register, ERROR for size, alignment, unmapped addresses and writes to read-only registers, IDLE and BUSY,
-       wait states, back-to-back transfers
+     - every register, ``ENGINE_CONTROL_N`` written and read beside ``ENGINE_CONTROL``, ERROR for size, alignment,
+       unmapped addresses and writes to read-only registers, IDLE and BUSY, wait states, back-to-back transfers
+   * - ``test=station_reset``
+     - ``rst_fab_n``, then ``rst_dsp_n``, asserted at each of 22 clk_dsp edges from the launch of an access to lane 0
+       or 3 (reads and writes of top registers, the lane's control word, slice registers and the table). From the
+       first clk_fab edge after each reset, reads of the lane's other registers follow, each holding a word that
+       differs from the held one's. Then table accesses held in station 0 or 3 by the neutral-table write, with
+       ``rst_fab_n`` at 15 points from the launch to the last cycles of the hold and ``rst_dsp_n`` at two, each
+       followed by back-to-back reads until the held access would have been answered
+   * - ``test=stopped_lane``
+     - lane 2 alone enabled, clk_adc2 stopped in the rewrite of its pass. While lane 2 waits, ``ENGINE_CONTROL``,
+       ``ENGINE_CONTROL_N`` and ``REFERENCE_AMPLITUDE_N`` are written for every lane, and lanes 0, 1 and 3 freeze
+       and run with their new L, s and A_ref. ``rst_adc2_n`` then ends the waiting pass, and slice 2 runs on from
+       its part-written table once its clock runs. ``rst_adc3_n`` falls the edge before a result of lane 3's
+       rewrite, and ``rst_adc2_n`` ends slice 2's next pass in its fit. Lanes 0 and 1 must finish their passes
 
 The latency figure is the least number of clk_dsp edges over the workload run from the capturing clk_adc edge of a
 block's 64th pair to the edge at which ``loop_valid`` rises, less the upstream count U = 47 + 2T. The bench also
@@ -74,6 +87,44 @@ checks that this least total is exactly U + 5, and that every result arrives at 
 Each check of the bench was seen to fail on a bad input: the expected latency moved by one edge, one expected phase
 bit changed, and AM-PM injected into the setpoint run (the coefficient bound catches it, the table bound alone does
 not after one pass with L = 16).
+
+Register access time
+~~~~~~~~~~~~~~~~~~~~
+
+The bench counts the wait states of every access and holds them to the specification's access time for the
+address range and the lane:
+
+- exactly the count of the range, or within the range of a table access, when no reset meets the access,
+- at most 142 for a table access that starts from the fall of ``rst_dsp_n`` to 280 clk_dsp edges after its rise,
+  where the neutral-table write can hold it,
+- at most the count of the range for an access that a reset cuts, or that starts in the edges after a reset
+  where the specification lets it be refused or served,
+- none for an access refused for its size, address or direction, and at most 17 in test mode.
+
+Lanes and stations
+~~~~~~~~~~~~~~~~~~
+
+The model takes a lane's enable, L, s and A_ref as they stand at each result. The bench keeps each lane's written
+settings apart and hands them to the model only while the lane has no pass, so a pass runs with the settings of its
+freeze. ``ENGINE_CONTROL`` reads back each lane's enable with the l and s last written to it. When ``rst_adcN_n``
+falls, the bench ends slice N's pass six clk_dsp edges later, once a result that raced the reset has been taken,
+and ``STATUS`` may drop the frozen bit from two edges after the pin. The coefficients must show the new polynomial
+within ten edges of the result after which chunk 0 is written.
+
+An access still waiting when the synchronized ``rst_fab_n`` reaches the slave (a response at the fourth clk_fab
+edge after the pin falls or later) must get ERROR. A write that ``rst_fab_n`` cuts may stand or not, so the next
+read of that register takes the old or the new word, until the register is written again or ``rst_dsp_n`` clears
+it. A table write held by the neutral-table write must never be made if ``rst_dsp_n`` cuts it, or if
+``rst_fab_n`` starts at least 24 clk_dsp edges before the held access would have been answered. The entry must
+then read zero.
+
+The new checks were seen to fail on bad inputs: on the RTL before the lanes (access times in lanes 0 and 3 one wait
+state short, ``ENGINE_CONTROL_N`` refused, coefficients taken at the end of the fit), on a station that ignores
+the abort (``test=station_reset``: a read of ``ENGINE_CONTROL_0`` returned zero after 105 wait states against
+5), and on a sequencer whose pass a slice reset does not end (``test=stopped_lane``: ``STATUS`` kept
+lane 2's frozen bit). The check that a held table write is never made was not seen to fail on its own. In the two
+faulty stations that we tried, the next request overwrote the held one, and the run failed on read words and wait
+states instead.
 
 Sign-off also runs the bench on the netlists, where every flop and SRAM word starts at a random value. So the
 bench expects a value only where the specification defines one, and takes everything else as unknown:
@@ -151,6 +202,11 @@ line and branch that an input can reach:
 
 Each of the saturation run's own checks was seen to fail on a bad input: clk_adc3 left at its rate (the status
 reads fail), ordinary taps on slices 0 and 1, and a step shift of 3 on slice 2.
+
+The fit of slice 2 diverges only from a spread of captured phases, which the reference noise gives. On the lanes'
+RTL the longer register accesses moved the stimulus, and with the usual noise (uniform, plus or minus 24 LSB) all
+32 captured phases of the first window came out as one code (0x2736), so the coefficients stayed at zero and the
+run failed. Slice 2's reference now carries plus or minus 600 LSB in this run, and the window spreads.
 
 .. list-table::
    :header-rows: 1

@@ -804,9 +804,9 @@ module phase_detector_tb;
         wait_dsp(10);
         continue;
       end
-      // A table write reaches port B about six edges after a capture read would, so it starts earlier to
-      // meet the lookup of the result it races
-      lead = (round % 2 == 1 && n >= 2) ? 6 : 0;
+      // A table write reaches port B about six edges after a capture read would, and the stations add two
+      // edges in lanes 1 and 2 and four in lanes 0 and 3, so it starts earlier to meet the lookup it races
+      lead = (round % 2 == 1 && n >= 2) ? 6 + station_lead(n) : 0;
       target = sb.tracks[n][0].queue[0].due + shift - lead;
       while (sb.dsp_edge < target - 2) wait_dsp(1);
       if (round % 2 == 0) begin
@@ -1211,6 +1211,10 @@ module phase_detector_tb;
                                          sb.engine[n].pass_count, sb.engine[n].c[1], sb.engine[n].c[2], sb.engine[n].c[3]);
   endtask
 
+  function automatic int station_lead(int n);
+    return (n == 0 || n == 3) ? 4 : 2;
+  endfunction
+
   // A register-port write of the entry that slice n's next result looks up. With shift zero it reaches port B
   // in the cycle of that lookup or the next, by the phase of clk_fab.
   task automatic race_table_write(int n, int shift);
@@ -1219,7 +1223,7 @@ module phase_detector_tb;
     int entry;
     logic [31:0] word;
     if (!sb.locked[n] || sb.tracks[n][0].queue.size() == 0) return;
-    target = sb.tracks[n][0].queue[0].due + shift - 11;
+    target = sb.tracks[n][0].queue[0].due + shift - 11 - station_lead(n);
     if (sb.dsp_edge > target - 2) return;
     while (sb.dsp_edge < target - 2) wait_dsp(1);
     entry = (sb.tracks[n][0].queue[0].r.amplitude >> 8) & 255;
