@@ -174,6 +174,17 @@ specification defines and that the survivors change:
 
 These verdicts rest on our reading of the RTL. The prover did not decide them.
 
+On the lanes' RTL the top's eleven runs catch 28 of 30 drawn mutants and 17 of 20 control mutants (93% and 85%,
+``signoff run signoff/phase_detector.toml --only bench,coverage,mutants``). The same command on the RTL before the
+lanes, with nine runs, gave 28 of 30 and 15 of 20. The survivors are the filter's accumulator clear (two, as above), its
+last-product flag stuck at one (as at the slice level), and two more that we read as invisible at the pins:
+
+- the CIC integrators cleared to all ones instead of zero. A constant in every integrator adds a polynomial of
+  degree three or less in the sample index, which the fourth-order combs remove within four blocks, long before
+  block T + 2,
+- the history SRAM's read enable held on during writes. The filter loads the macro's output into its operands
+  only after its own reads.
+
 Coverage
 --------
 
@@ -198,7 +209,10 @@ line and branch that an input can reach:
   synchronizers,
 - in ``test=collisions`` the register-port table writes start six edges earlier than the capture reads, so that
   some reach port B in the cycle of the lookup of the same entry. The bench cannot see that cycle at the pins, so
-  it accepts the old or the new word there, as :doc:`interface` allows.
+  it accepts the old or the new word there, as :doc:`interface` allows. On the lanes' RTL the writes of this run
+  and of ``test=saturation`` start two edges earlier again in lanes 1 and 2 and four in lanes 0 and 3, the
+  stations' share of the access time. Without that no write met its lookup, and a corrector whose bypass word
+  never loads passed both runs.
 
 Each of the saturation run's own checks was seen to fail on a bad input: clk_adc3 left at its rate (the status
 reads fail), ordinary taps on slices 0 and 1, and a step shift of 3 on slice 2.
@@ -266,7 +280,17 @@ What no input reaches is excluded in a block at the end of each level's sign-off
 An exclusion leaves out every point of each line that carries its text. So the covered arm on the same line drops
 out of the count too, and the ``default`` text in ``register_station`` and ``engine_sequencer`` also takes the
 modules' other case defaults, which the bench reaches. Before the top was cut into lanes the exclusions left out 17
-branch points at the top, of which 7 were not reached. Coverage has not been run on the lanes.
+branch points at the top, of which 7 were not reached.
+
+On the lanes' RTL the eleven runs reach 99.47% of the top's lines (1510 of 1518) and 99.36% of its branches (781
+of 786), with the exclusions in force (the same command). Not reached:
+
+- the end of a pass at a slice reset in three short states of the sequencer: the first cycles after the freeze,
+  the coefficient update after the fit, and the evaluation of a chunk's entries. ``test=stopped_lane`` ends
+  passes while the sequencer waits for a chunk's result, in a chunk write and in the fit,
+- the slope clamp of the table rewrite (``slope_wide[16]``),
+- the arm of the centre's lane decode for a top-window address outside the mapped registers, which the AHB slave
+  refuses before the bridge.
 
 Three lines that the saturation run reaches compute a value that nothing uses at that time. The engine's slope
 clamps saturate only while the datapath words hold fit terms or, after a reset in a rewrite, stale table values,

@@ -1010,11 +1010,11 @@ module phase_detector_tb;
     end
   endtask
 
+  int held_edges;                        // launch to answer of a table read held by the neutral-table write
+
   // A table access of lane n waits in its station for the neutral-table write. rst_fab_n or rst_dsp_n starts
   // offset clk_dsp edges after its launch. Reads of two other registers of the lane follow back to back
   // from the first clk_fab edge after the reset until the held access would have been answered.
-  int held_edges;
-
   task automatic neutral_hold(bit fab_side, int n, int offset, bit write, int entry);
     ahb_request_t list [$];
     ahb_response_t answers [$];
