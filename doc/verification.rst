@@ -118,8 +118,8 @@ it. A table write held by the neutral-table write must never be made if ``rst_ds
 ``rst_fab_n`` starts at least 24 clk_dsp edges before the held access would have been answered. The entry must
 then read zero.
 
-The new checks were seen to fail on bad inputs: on the RTL before the lanes (access times in lanes 0 and 3 one wait
-state short, ``ENGINE_CONTROL_N`` refused, coefficients taken at the end of the fit), on a station that ignores
+The new checks were seen to fail on bad inputs: on the RTL before the lanes (access times short of the counts,
+``ENGINE_CONTROL_N`` refused, coefficients taken at the end of the fit), on a station that ignores
 the abort (``test=station_reset``: a read of ``ENGINE_CONTROL_0`` returned zero after 105 wait states against
 5), and on a sequencer whose pass a slice reset does not end (``test=stopped_lane``: ``STATUS`` kept
 lane 2's frozen bit). The check that a held table write is never made was not seen to fail on its own. In the two
