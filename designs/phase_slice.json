@@ -49,7 +49,6 @@
     "top": "phase_detector_tb",
     "files": [
       "rtl/top/engine_operation_pkg.sv",
-      "rtl/top/adaptation_engine.sv",
       "rtl/top/ahb_slave.sv",
       "rtl/top/capture_buffer.sv",
       "rtl/top/engine_arithmetic.sv",
@@ -57,9 +56,11 @@
       "rtl/top/engine_sequencer.sv",
       "rtl/top/loop_port.sv",
       "rtl/top/phase_detector.sv",
-      "rtl/top/register_bank.sv",
       "rtl/top/register_bridge.sv",
+      "rtl/top/register_centre.sv",
+      "rtl/top/register_station.sv",
       "rtl/top/reset_synchronizer.sv",
+      "rtl/top/top_lane.sv",
       "model/phase_model_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/phase_detector_tb.sv"
