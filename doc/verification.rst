@@ -61,11 +61,24 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
    * - ``test=test_mode``
      - test_mode high with scan_en low and scan_clk the only clock: every reset pin acts at once with no synchronizer,
        register writes, reads and ERROR cases, a setpoint transfer, the neutral tables and table accesses behave as in
-       functional mode, and all four ADC-side resets change STATUS at one edge. The wait-state bound is 16 here,
+       functional mode, and all four ADC-side resets change STATUS at one edge. The wait-state bound is 17 here,
        since clk_dsp runs at the clk_fab rate
    * - ``test=ahb``
-     - every register, ERROR for size, alignment, unmapped addresses and writes to read-only registers, IDLE and BUSY,
-       wait states, back-to-back transfers
+     - every register, ``ENGINE_CONTROL_N`` written and read beside ``ENGINE_CONTROL``, ERROR for size, alignment,
+       unmapped addresses and writes to read-only registers, IDLE and BUSY, wait states, back-to-back transfers
+   * - ``test=station_reset``
+     - ``rst_fab_n``, then ``rst_dsp_n``, asserted at each of 22 clk_dsp edges from the launch of an access to lane 0
+       or 3 (reads and writes of top registers, the lane's control word, slice registers and the table). From the
+       first clk_fab edge after each reset, reads of the lane's other registers follow, each holding a word that
+       differs from the held one's. Then table accesses held in station 0 or 3 by the neutral-table write, with
+       ``rst_fab_n`` at 15 points from the launch to the last cycles of the hold and ``rst_dsp_n`` at two, each
+       followed by back-to-back reads until the held access would have been answered
+   * - ``test=stopped_lane``
+     - lane 2 alone enabled, clk_adc2 stopped in the rewrite of its pass. While lane 2 waits, ``ENGINE_CONTROL``,
+       ``ENGINE_CONTROL_N`` and ``REFERENCE_AMPLITUDE_N`` are written for every lane, and lanes 0, 1 and 3 freeze
+       and run with their new L, s and A_ref. ``rst_adc2_n`` then ends the waiting pass, and slice 2 runs on from
+       its part-written table once its clock runs. ``rst_adc3_n`` falls the edge before a result of lane 3's
+       rewrite, and ``rst_adc2_n`` ends slice 2's next pass in its fit. Lanes 0 and 1 must finish their passes
 
 The latency figure is the least number of clk_dsp edges over the workload run from the capturing clk_adc edge of a
 block's 64th pair to the edge at which ``loop_valid`` rises, less the upstream count U = 47 + 2T. The bench also
@@ -74,6 +87,44 @@ checks that this least total is exactly U + 5, and that every result arrives at 
 Each check of the bench was seen to fail on a bad input: the expected latency moved by one edge, one expected phase
 bit changed, and AM-PM injected into the setpoint run (the coefficient bound catches it, the table bound alone does
 not after one pass with L = 16).
+
+Register access time
+~~~~~~~~~~~~~~~~~~~~
+
+The bench counts the wait states of every access and holds them to the specification's access time for the
+address range and the lane:
+
+- exactly the count of the range, or within the range of a table access, when no reset meets the access,
+- at most 142 for a table access that starts from the fall of ``rst_dsp_n`` to 280 clk_dsp edges after its rise,
+  where the neutral-table write can hold it,
+- at most the count of the range for an access that a reset cuts, or that starts in the edges after a reset
+  where the specification lets it be refused or served,
+- none for an access refused for its size, address or direction, and at most 17 in test mode.
+
+Lanes and stations
+~~~~~~~~~~~~~~~~~~
+
+The model takes a lane's enable, L, s and A_ref as they stand at each result. The bench keeps each lane's written
+settings apart and hands them to the model only while the lane has no pass, so a pass runs with the settings of its
+freeze. ``ENGINE_CONTROL`` reads back each lane's enable with the l and s last written to it. When ``rst_adcN_n``
+falls, the bench ends slice N's pass six clk_dsp edges later, once a result that raced the reset has been taken,
+and ``STATUS`` may drop the frozen bit from two edges after the pin. The coefficients must show the new polynomial
+within ten edges of the result after which chunk 0 is written.
+
+An access still waiting when the synchronized ``rst_fab_n`` reaches the slave (a response at the fourth clk_fab
+edge after the pin falls or later) must get ERROR. A write that ``rst_fab_n`` cuts may stand or not, so the next
+read of that register takes the old or the new word, until the register is written again or ``rst_dsp_n`` clears
+it. A table write held by the neutral-table write must never be made if ``rst_dsp_n`` cuts it, or if
+``rst_fab_n`` starts at least 24 clk_dsp edges before the held access would have been answered. The entry must
+then read zero.
+
+The new checks were seen to fail on bad inputs: on the RTL before the lanes (access times short of the counts,
+``ENGINE_CONTROL_N`` refused, coefficients taken at the end of the fit), on a station that ignores
+the abort (``test=station_reset``: a read of ``ENGINE_CONTROL_0`` returned zero after 105 wait states against
+5), and on a sequencer whose pass a slice reset does not end (``test=stopped_lane``: ``STATUS`` kept
+lane 2's frozen bit). The check that a held table write is never made was not seen to fail on its own. In the two
+faulty stations that we tried, the next request overwrote the held one, and the run failed on read words and wait
+states instead.
 
 Sign-off also runs the bench on the netlists, where every flop and SRAM word starts at a random value. So the
 bench expects a value only where the specification defines one, and takes everything else as unknown:
@@ -123,6 +174,17 @@ specification defines and that the survivors change:
 
 These verdicts rest on our reading of the RTL. The prover did not decide them.
 
+On the lanes' RTL the top's eleven runs catch 28 of 30 drawn mutants and 17 of 20 control mutants (93% and 85%,
+``signoff run signoff/phase_detector.toml --only bench,coverage,mutants``). The same command on the RTL before the
+lanes, with nine runs, gave 28 of 30 and 15 of 20. The survivors are the filter's accumulator clear (two, as above), its
+last-product flag stuck at one (as at the slice level), and two more that we read as invisible at the pins:
+
+- the CIC integrators cleared to all ones instead of zero. A constant in every integrator adds a polynomial of
+  degree three or less in the sample index, which the fourth-order combs remove within four blocks, long before
+  block T + 2,
+- the history SRAM's read enable held on during writes. The filter loads the macro's output into its operands
+  only after its own reads.
+
 Coverage
 --------
 
@@ -147,10 +209,18 @@ line and branch that an input can reach:
   synchronizers,
 - in ``test=collisions`` the register-port table writes start six edges earlier than the capture reads, so that
   some reach port B in the cycle of the lookup of the same entry. The bench cannot see that cycle at the pins, so
-  it accepts the old or the new word there, as :doc:`interface` allows.
+  it accepts the old or the new word there, as :doc:`interface` allows. On the lanes' RTL the writes of this run
+  and of ``test=saturation`` start two edges earlier again in lanes 1 and 2 and four in lanes 0 and 3, the
+  stations' share of the access time. Without that no write met its lookup, and a corrector whose bypass word
+  never loads passed both runs.
 
 Each of the saturation run's own checks was seen to fail on a bad input: clk_adc3 left at its rate (the status
 reads fail), ordinary taps on slices 0 and 1, and a step shift of 3 on slice 2.
+
+The fit of slice 2 diverges only from a spread of captured phases, which the reference noise gives. On the lanes'
+RTL the longer register accesses moved the stimulus, and with the usual noise (uniform, plus or minus 24 LSB) all
+32 captured phases of the first window came out as one code (0x2736), so the coefficients stayed at zero and the
+run failed. Slice 2's reference now carries plus or minus 600 LSB in this run, and the window spreads.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +262,14 @@ What no input reaches is excluded in a block at the end of each level's sign-off
    * - ``slice_registers``
      - read of an unmapped offset
      - the top's decoder passes only the mapped slice offsets to the slice
-   * - ``register_bank``
+   * - ``register_centre``
      - access outside the four windows
      - the AHB slave answers every other address with ERROR and never passes it to the bridge
-   * - ``register_bank``
+   * - ``register_station``
      - settings clocked with neither a write nor a reset
      - the settings clock gate opens only for these two, or when scan_en forces it open in scan shift, where the
        netlist's scan flops shift their chain and the RTL has nothing to check
-   * - ``register_bank``, ``engine_sequencer``
+   * - ``register_station``, ``engine_sequencer``
      - state defaults
      - no transition leads to a state code outside the coded states
    * - ``engine_arithmetic``
@@ -208,9 +278,19 @@ What no input reaches is excluded in a block at the end of each level's sign-off
        clamp on the same line is reached by ``test=saturation``
 
 An exclusion leaves out every point of each line that carries its text. So the covered arm on the same line drops
-out of the count too, and the ``default`` text in ``register_bank`` and ``engine_sequencer`` also takes the
-modules' other case defaults, one and five, which the bench reaches. At the top the exclusions leave out 17 branch
-points, of which 7 were not reached.
+out of the count too, and the ``default`` text in ``register_station`` and ``engine_sequencer`` also takes the
+modules' other case defaults, which the bench reaches. Before the top was cut into lanes the exclusions left out 17
+branch points at the top, of which 7 were not reached.
+
+On the lanes' RTL the eleven runs reach 99.47% of the top's lines (1510 of 1518) and 99.36% of its branches (781
+of 786), with the exclusions in force (the same command). Not reached:
+
+- the end of a pass at a slice reset in three short states of the sequencer: the first cycles after the freeze,
+  the coefficient update after the fit, and the evaluation of a chunk's entries. ``test=stopped_lane`` ends
+  passes while the sequencer waits for a chunk's result, in a chunk write and in the fit,
+- the slope clamp of the table rewrite (``slope_wide[16]``),
+- the arm of the centre's lane decode for a top-window address outside the mapped registers, which the AHB slave
+  refuses before the bridge.
 
 Three lines that the saturation run reaches compute a value that nothing uses at that time. The engine's slope
 clamps saturate only while the datapath words hold fit terms or, after a reset in a rewrite, stale table values,

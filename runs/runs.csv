@@ -43,3 +43,4 @@ sdc_scope_2,phase_slice,sign-off timing group on a copy of the routed slice (cro
 sdc_scope_3,phase_slice,place (CI flow; placed again with the new SDC),0.090,0.00,-0.202,,,496404
 sdc_scope_3,phase_detector,place (CI flow on the slice of sdc_scope_3),0.110,0.00,-0.145,,,420977
 handoff_views_2,phase_slice,views (antenna values; tables measured on the routed netlist) and hand-off read-back,0.151,0.00,0.014,,,
+top_lanes_synth,phase_detector,synth,,,,,,504610

@@ -1,111 +1,180 @@
-// Shared 24x16 multiplier of the adaptation engine, three register stages.
+// Lane multiplier of the engine, 24x16 over three cycles with three Booth rows a cycle into a carry-save sum.
 module engine_multiplier (
-  input  logic                     clk,
-  input  logic [1:0]               slot,
-  input  logic [3:0][23:0]         operand_a,
-  input  logic [3:0]               operand_a_sum,    // take the shared adder's result in place of operand_a
-  input  logic signed [23:0]       sum_saturated,
-  input  logic [3:0][15:0]         operand_b,
-  input  logic [3:0]               step_shift,
-  output logic signed [39:0]       product,
-  output logic signed [24:0]       product_scaled,   // product >>> 15
-  output logic signed [24:0]       product_step      // product >>> (15 + s), registered
+  input  logic               clk,
+  input  logic [3:0]         phase,            // one-hot, bit 0 in the issue cycle, when the operands are valid
+  input  logic [23:0]        operand_a,
+  input  logic               operand_a_sum,    // take the adder's result in place of operand_a
+  input  logic signed [23:0] sum_saturated,
+  input  logic [15:0]        operand_b,
+  input  logic [3:0]         step_shift,
+  output logic signed [39:0] product,          // bits 14:0 read as zero
+  output logic signed [24:0] product_scaled,   // product >>> 15
+  output logic signed [24:0] product_step      // product >>> (15 + s), registered
 );
 
-  logic signed [23:0]  multiplicand;
-  logic signed [15:0]  multiplier;
-  logic [8:0][39:0]    row;
-  logic [5:0][39:0]    level_one;
-  logic [3:0][39:0]    level_two;
-  logic [2:0][39:0]    level_three;
-  logic [39:0]         sum_next;
-  logic [39:0]         carry_next;
-  logic [39:0]         sum_vector;
-  logic [39:0]         carry_vector;
-  logic signed [39:0]  product_sum;
-  logic signed [39:0]  product_shifted;
+  // Each Booth row is kept as a 25-bit word with its sign bit inverted, which adds 2^24 and makes every row and
+  // every partial sum positive. The eight added 2^24 terms are taken off at the end as one constant. Positive
+  // sums can be moved down six bits a cycle in carry-save form without error, so the sum stays 31 bits wide.
+  localparam logic [27:0] BIAS_OFF = 28'hAAAB000;    // (2^40 - 21845 * 2^24) >> 12, bits 27:0
+
+  logic               issue;
+  logic               third;
+  logic [23:0]        multiplicand_now;
+  logic [23:0]        multiplicand;
+  logic [10:0]        multiplier;                  // operand_b bits 15:5
+  logic [6:0]         digits;
+  logic [2:0][30:0]   live_row;
+  logic               live_negative;
+  logic [2:0][30:0]   row;
+  logic [2:0]         negative;
+  logic               negative_pending;            // last live row's completing one, added with the low bits
+  logic [7:0]         low_sum;
+  logic [30:0]        extra;
+  logic [30:0]        held_sum;
+  logic [30:0]        held_carry;
+  logic [30:0]        live_sum;
+  logic [30:0]        live_carry;
+  logic [30:0]        sum_next;
+  logic [30:0]        carry_next;
+  logic [30:0]        sum_vector;
+  logic [30:0]        carry_vector;
+  logic [27:0]        total;
+  logic signed [24:0] product_next;
+  logic signed [24:0] product_high;
 
   // OPERANDS
 
-  // Sequencer N owns every cycle whose slot index is N. A result that it needs at once is selected
-  // here, next to the adder, so it does not travel to the sequencer and back within the cycle.
+  assign issue = phase[0];
+  assign third = phase[2];
+  assign multiplicand_now = operand_a_sum ? sum_saturated : operand_a;
+
   always_ff @(posedge clk) begin
-    multiplicand <= operand_a_sum[slot] ? sum_saturated : operand_a[slot];
-    multiplier <= operand_b[slot];
+    if (issue) begin
+      multiplicand <= multiplicand_now;
+      multiplier <= operand_b[15:5];
+    end
   end
 
   // BOOTH ROWS
 
-  // Radix-4 digits of the multiplier select 0, a or 2a, inverted for a negative digit. The one that
-  // completes each negation goes into a row of its own.
-  always_comb begin
-    logic [2:0]  digit;
+  // A digit selects 0, a or 2a, inverted for a negative digit, with the sign bit inverted once more
+  function automatic logic [24:0] booth_row(input logic [23:0] a, input logic [2:0] digit);
     logic [24:0] magnitude;
-    logic        negative;
+    logic [24:0] inverted;
+    case (digit)
+      3'b001,
+      3'b010,
+      3'b101,
+      3'b110: begin
+        magnitude = 25'($signed(a));
+      end
+      3'b011,
+      3'b100: begin
+        magnitude = {a, 1'b0};
+      end
+      default: begin
+        magnitude = 25'd0;
+      end
+    endcase
+    inverted = magnitude ^ {25{digit[2]}};
+    return {~inverted[24], inverted[23:0]};
+  endfunction
 
-    row[8] = '0;
-    for (int i = 0; i < 8; i++) begin
-      digit = {multiplier[2 * i + 1], multiplier[2 * i], (i == 0) ? 1'b0 : multiplier[2 * i - 1]};
-      negative = digit[2];
-      case (digit)
-        3'b001,
-        3'b010,
-        3'b101,
-        3'b110: begin
-          magnitude = 25'($signed(multiplicand));
-        end
-        3'b011,
-        3'b100: begin
-          magnitude = {multiplicand, 1'b0};
-        end
-        default: begin
-          magnitude = 25'd0;
-        end
-      endcase
-      row[i] = 40'($signed(magnitude ^ {25{negative}})) << (2 * i);
-      row[8][2 * i] = negative;
+  // Digits 0 to 2 come from the operands as they arrive and have generators of their own, so no path runs
+  // from the operand inputs to the product registers. The one that completes each negation goes into the next
+  // row at a place below that row.
+  always_comb begin
+    logic [6:0] live_digits;
+
+    live_digits = {operand_b[5:0], 1'b0};
+    for (int i = 0; i < 3; i++) begin
+      live_row[i] = 31'(booth_row(multiplicand_now, live_digits[2 * i +: 3])) << (2 * i);
     end
+    live_row[1][0] = live_digits[2];
+    live_row[2][2] = live_digits[4];
+    live_negative = live_digits[6];
   end
 
-  // CARRY-SAVE TREE
+  // Digits 3 to 5 in the second cycle and 6 and 7 in the third, from the registered operands
+  assign digits = third ? {2'd0, multiplier[10:6]} : multiplier[6:0];
 
-  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
+  always_comb begin
+    row = '0;
+    negative = '0;
+    for (int i = 0; i < 3; i++) begin
+      row[i] = 31'(booth_row(multiplicand, digits[2 * i +: 3])) << (2 * i);
+      negative[i] = digits[2 * i + 2];
+    end
+
+    if (third) begin
+      row[2] = '0;
+      negative[2] = 1'b0;
+    end
+    row[1][0] = negative[0];
+    row[2][2] = negative[1];
+  end
+
+  // CARRY-SAVE SUM
+
+  function automatic logic [61:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [30:0] sum;
+    logic [30:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
+  assign {live_carry, live_sum} = compress(live_row[0], live_row[1], live_row[2]);
+
+  // The six bits that leave the sum each cycle are added here only for their carry, since the product is used
+  // from bit 15 on
+  assign low_sum = {2'd0, sum_vector[5:0]} + {2'd0, carry_vector[5:0]} + {3'd0, negative_pending, 4'd0};
+  assign held_sum = {6'd0, sum_vector[30:6]};
+  assign held_carry = {6'd0, carry_vector[30:6]};
+  assign extra = {26'd0, negative[2], 2'd0, low_sum[7:6]};
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      {level_one[2 * i + 1], level_one[2 * i]} = compress(row[3 * i], row[3 * i + 1], row[3 * i + 2]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      {level_two[2 * i + 1], level_two[2 * i]} = compress(level_one[3 * i], level_one[3 * i + 1], level_one[3 * i + 2]);
-    end
-    {level_three[1], level_three[0]} = compress(level_two[0], level_two[1], level_two[2]);
-    level_three[2] = level_two[3];
-    {carry_next, sum_next} = compress(level_three[0], level_three[1], level_three[2]);
+    logic [30:0] first_sum;
+    logic [30:0] first_carry;
+    logic [30:0] second_sum;
+    logic [30:0] second_carry;
+    logic [30:0] third_sum;
+    logic [30:0] third_carry;
+
+    {first_carry, first_sum} = compress(row[0], row[1], row[2]);
+    {second_carry, second_sum} = compress(extra, held_sum, held_carry);
+    {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
+    {carry_next, sum_next} = compress(third_sum, third_carry, second_carry);
   end
 
   always_ff @(posedge clk) begin
-    sum_vector <= sum_next;
-    carry_vector <= carry_next;
+    if (issue) begin
+      sum_vector <= live_sum;
+      carry_vector <= live_carry;
+      negative_pending <= live_negative;
+    end else begin
+      sum_vector <= sum_next;
+      carry_vector <= carry_next;
+      negative_pending <= 1'b0;
+    end
   end
 
   // PRODUCT
 
-  assign product_sum = $signed(sum_vector + carry_vector);
-
-  // The step shift is a setting, so the scaled update term is formed here rather than after the register
-  assign product_shifted = product_sum >>> (5'd15 + {1'b0, step_shift});
+  // In the third cycle the sum stands twelve bits up, so its bits 27:3 are product bits 39:15 before the bias
+  // comes off. The final addition shares that cycle with the last two rows, so the product is ready when the
+  // full array's was and the sequencer's timing is unchanged.
+  assign total = sum_next[27:0] + carry_next[27:0] + BIAS_OFF;
+  assign product_next = total[27:3];
 
   always_ff @(posedge clk) begin
-    product <= product_sum;
-    product_step <= product_shifted[24:0];
+    if (third) begin
+      product_high <= product_next;
+      product_step <= product_next >>> step_shift;
+    end
   end
 
-  assign product_scaled = product[39:15];
+  assign product = {product_high, 15'd0};
+  assign product_scaled = product_high;
 
 endmodule
