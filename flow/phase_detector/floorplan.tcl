@@ -64,8 +64,43 @@ for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
   $channel setSoft
 }
 
+# LANES
+# Lane N stands over slice N and is as wide as the slice pitch, from the middle of one channel to the next.
+set lane_edges [list [$core xMin]]
+for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
+  lappend lane_edges [expr {([lindex $slice_boxes [expr {$index - 1}] 1] + [lindex $slice_boxes $index 0]) / 2}]
+}
+lappend lane_edges [$core xMax]
+
+proc lane_members {lane} {
+  return [lmap prefix $::lane_prefixes {format $prefix $lane}]
+}
+
+proc has_prefix {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CAPTURE SRAMS
-set captures [instances_of $block $capture_master]
+# Capture SRAM N is the one inside lane N's hierarchy, centred over slice N.
+set captures {}
+foreach box $slice_boxes {
+  set lane [llength $captures]
+  set found {}
+  foreach name [instances_of $block $capture_master] {
+    if {[has_prefix $name [lane_members $lane]]} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: lane $lane holds [llength $found] capture SRAMs"
+  }
+  lappend captures [lindex $found 0]
+}
 set capture_master_db [[ord::get_db] findMaster $capture_master]
 set capture_width [$capture_master_db getWidth]
 set capture_height [$capture_master_db getHeight]
@@ -141,6 +176,88 @@ foreach port [get_ports {clk_dsp clk_fab clk_adc*}] {
 
 # SCAN
 source flow/common/scan_swap.tcl
+
+# FENCES
+# The registers of each lane, of the centre and of the loop port are fenced, and the placer draws their logic
+# after them. Synthesis is flat and ABC's cells carry no hierarchy, so only registers and clock gates can be
+# found by name. Each fence is sized for its registers at the fence density, and the placer keeps every other
+# cell out of it, so the fences take a strip through the middle of the logic band and leave room around them.
+set row_top [expr {$slice_y + $slice_height}]
+set band_bottom [snap [expr {$row_top + $fence_clearance * $dbu}] $row_height]
+set band_top [expr {[[[$block findInst [lindex $captures 0]] getBBox] yMin] - int($pin_band_width * $dbu)}]
+
+# Flops and clock gates; the SRAMs are fixed already
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock]}]
+}
+
+proc fence {block name prefixes boxes} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [has_prefix [$inst getName] $prefixes]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no registers under [join $prefixes {, }] for the fence $name"
+  }
+  return $members
+}
+
+proc register_area {block prefixes} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_register $inst] && [has_prefix [$inst getName] $prefixes]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  return $area
+}
+
+# Loop-port band along the east pins, as deep as the band that the padding will need
+set loop_west [snap [expr {[$core xMax] - $loop_band_depth * $dbu}] $site_width]
+set members [fence $block loop_port $loop_port_prefixes [list [list $loop_west $band_bottom [$core xMax] [$core yMax]]]]
+puts [format "fence loop_port: %d registers, x %.1f to %.1f um" $members [expr {$loop_west / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}]]
+
+# Centre between the middle capture SRAMs, from the north edge down
+set halo [expr {int($macro_halo * $dbu)}]
+set centre_west [expr {[[[$block findInst [lindex $captures 1]] getBBox] xMax] + $halo}]
+set centre_east [expr {[[[$block findInst [lindex $captures 2]] getBBox] xMin] - $halo}]
+set centre_height [snap [expr {[register_area $block $centre_prefixes] / $fence_density / ($centre_east - $centre_west)}] $row_height]
+set centre_bottom [expr {[$core yMax] - $centre_height - $row_height}]
+if {$centre_bottom < $band_top} {
+  error "floorplan: the centre's registers reach below the capture SRAMs' hold bands"
+}
+set members [fence $block centre $centre_prefixes [list [list $centre_west $centre_bottom $centre_east [$core yMax]]]]
+puts [format "fence centre: %d registers, y %.1f to %.1f um" $members [expr {$centre_bottom / double($dbu)}] \
+  [expr {[$core yMax] / double($dbu)}]]
+
+# Lanes, each a strip in the middle of the logic band, clear of the channels and of the loop-port band
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
+  set prefixes [lane_members $lane]
+  set west [snap [expr {[lindex $lane_edges $lane] + $fence_clearance * $dbu}] $site_width]
+  set east [snap [expr {[lindex $lane_edges [expr {$lane + 1}]] - $fence_clearance * $dbu}] $site_width]
+  if {$east > $loop_west - $fence_clearance * $dbu} {
+    set east [snap [expr {$loop_west - $fence_clearance * $dbu}] $site_width]
+  }
+  set height [snap [expr {[register_area $block $prefixes] / $fence_density / ($east - $west)}] $row_height]
+  set bottom [snap [expr {$band_middle - $height / 2}] $row_height]
+  set top [expr {$bottom + $height + $row_height}]
+  set members [fence $block lane$lane $prefixes [list [list $west $bottom $east $top]]]
+  puts [format "fence lane%d: %d registers, x %.1f to %.1f um, y %.1f to %.1f um" $lane $members \
+    [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+}
 
 # REPORT
 # Utilization counts cells and macros outside the slice outlines and their channels.

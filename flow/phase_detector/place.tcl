@@ -3,10 +3,57 @@ source flow/phase_detector/setup.tcl
 load_stage $::env(IN)
 source flow/common/report.tcl
 
+# BLOCKAGES
+# The placer counts every placement blockage as fixed area inside every fence, wherever the two stand (GPL-0305
+# on the lanes' fences), and a fence without members stops it (GPL-0304). So the blockages of the channels and
+# hold bands are taken out while the placer runs and put back afterwards. The channels' rows go with them,
+# since the placer leaves an area without rows empty, and it filled the channels otherwise.
+set block [ord::get_db_block]
+set blockages {}
+set channel_rows {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+  if {[$blockage isSoft]} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
+          [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+        lappend channel_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+          [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+        odb::dbRow_destroy $row
+      }
+    }
+  }
+  odb::dbBlockage_destroy $blockage
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Not routability-driven: the slices block every layer, so the placer's congestion map reads them as overflow.
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# FENCES
+# The fences have placed their registers. Repeaters, repair buffers, the clock tree and the loop-port padding
+# join no group and must be free to stand beside those registers, so the fences go before legalization.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+foreach saved $blockages {
+  lassign $saved x0 y0 x1 y1 soft density
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $density
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+foreach saved $channel_rows {
+  odb::dbRow_create $block {*}$saved
+}
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
@@ -26,6 +73,38 @@ repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# REPEATERS
+# Long nets are cut every max_wire_length by sg13g2_buf_8, whose input carries that much wire within the
+# antenna ratio (derived in the flow note), so every other buffer and delay cell is kept out of this repair.
+# scan_en and test_mode are constant under the functional case analysis, which repair_design passes over, so
+# the case is lifted while they are repeated.
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] 1
+}
+set other_buffers {}
+foreach cell [get_lib_cells {*/sg13g2_buf_* */sg13g2_dlygate*}] {
+  if {[get_name $cell] ne $repeater_cell} {
+    lappend other_buffers $cell
+  }
+}
+set_dont_use $other_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_use $other_buffers
+
+set repeaters [dict create]
+set count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $instances_before [$inst getName]]} {
+    $inst rename repeater_[incr count]
+    dict incr repeaters [[$inst getMaster] getName]
+  }
+}
+puts "repeater_: $count cells, $repeaters"
 detailed_placement
 
 # SETUP REPAIR
@@ -42,5 +121,25 @@ global_connect
 # REPORT
 estimate_parasitics -placement
 stage_report place
+report_long_wires 10
+
+# Utilization outside the slice row, as at the floorplan
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+set row_x0 [[$block getCoreArea] xMax]
+set row_x1 [[$block getCoreArea] xMin]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $slice_master} {
+    set row_x0 [expr {min($row_x0, [[$inst getBBox] xMin])}]
+    set row_x1 [expr {max($row_x1, [[$inst getBBox] xMax])}]
+    set row_height [$master getHeight]
+  } else {
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set core [$block getCoreArea]
+set outside [expr {[$core dx] * double([$core dy]) - ($row_x1 - $row_x0) * double($row_height)}]
+puts [format "place: utilization outside the slice row %.1f%%" [expr {100 * $used / $outside}]]
 
 write_db $out/place.odb

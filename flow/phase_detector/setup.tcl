@@ -18,8 +18,20 @@ set pin_band_width 20.0
 set pin_band_density 40
 set macro_halo 4.8
 
+# FENCES
+# Instance prefixes of the fenced registers; %d stands for the lane.
+set lane_prefixes {u_lane%d.}
+set centre_prefixes {u_centre. u_ahb_slave. u_register_bridge.}
+set loop_port_prefixes {u_loop_port.}
+set fence_density 0.55
+set fence_clearance 15.0
+set loop_band_depth 50.0
+
 # PLACEMENT
 set place_density 0.60
+# Repeaters and the longest wire between them, in um, derived in the flow note
+set repeater_cell sg13g2_buf_8
+set max_wire_length 700
 
 # SCAN
 set scan_chains {clk_dsp {16 17 18} clk_fab {19}}
