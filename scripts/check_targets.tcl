@@ -495,6 +495,82 @@ verdict "top pin sides" \
   "S [dict get $counts south] N [dict get $counts north] E [dict get $counts east] W [dict get $counts west], off [llength $misplaced] [lrange $misplaced 0 0]" \
   "ADC under slice, N gap, loop E, test W" [expr {[llength $misplaced] == 0}]
 
+# Registers by lane: each lane's within its lane, the centre's between the middle capture SRAMs, the loop
+# port's along the east edge. Legalization and the repair after the fences may push a register a little out
+# of its fence, so the loop-port band is allowed half its depth again.
+source flow/phase_detector/setup.tcl
+proc register_span {block prefixes} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [expr {[llength $xs] / 2}]]
+}
+set lane_west [$core xMin]
+for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
+  if {$lane + 1 < [llength $slice_boxes]} {
+    set lane_east [expr {([[lindex $slice_boxes $lane] xMax] + [[lindex $slice_boxes [expr {$lane + 1}]] xMin]) / 2}]
+  } else {
+    set lane_east [$core xMax]
+  }
+  set span [register_span $placed [lmap prefix $lane_prefixes {format $prefix $lane}]]
+  if {$span eq ""} {
+    verdict "top lane $lane registers" none "x [um $lane_west $dbu] to [um $lane_east $dbu]" 0
+  } else {
+    lassign $span west east count
+    verdict "top lane $lane registers" "$count, x [um $west $dbu] to [um $east $dbu]" "x [um $lane_west $dbu] to [um $lane_east $dbu]" \
+      [expr {$west >= $lane_west && $east <= $lane_east}]
+  }
+  set lane_west $lane_east
+}
+set span [register_span $placed $centre_prefixes]
+if {$span eq ""} {
+  verdict "top centre registers" none "between the middle SRAMs" 0
+} else {
+  lassign $span west east count
+  verdict "top centre registers" "$count, x [um $west $dbu] to [um $east $dbu]" "x [um $gap_west $dbu] to [um $gap_east $dbu]" \
+    [expr {$west >= $gap_west && $east <= $gap_east}]
+}
+set span [register_span $placed $loop_port_prefixes]
+set limit [expr {1.5 * $loop_band_depth}]
+if {$span eq ""} {
+  verdict "top loop-port registers" none "within $limit um of the east core edge" 0
+} else {
+  lassign $span west east count
+  set depth [expr {([$core xMax] - $west) / double($dbu)}]
+  verdict "top loop-port registers" [format "%d, up to %.1f um from the east core edge" $count $depth] \
+    "band $loop_band_depth um, at most $limit" [expr {$depth <= $limit}]
+}
+set buffers 0
+set ports 0
+set west [$core xMax]
+foreach bterm [$placed getBTerms] {
+  if {![string match loop_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  incr ports
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+      set west [expr {min($west, [[[$iterm getInst] getBBox] xMin])}]
+    }
+  }
+}
+set depth [expr {([$core xMax] - $west) / double($dbu)}]
+verdict "top loop-port port buffers" [format "%d, up to %.1f um from the east core edge" $buffers $depth] \
+  "one for each of $ports ports, at most $limit um" [expr {$buffers == $ports && $depth <= $limit}]
+
 # Scan chains of the top's own flops
 check_chains $placed top {16 clk_dsp 17 clk_dsp 18 clk_dsp 19 clk_fab}
 
