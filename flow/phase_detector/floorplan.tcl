@@ -177,86 +177,179 @@ foreach port [get_ports {clk_dsp clk_fab clk_adc*}] {
 # SCAN
 source flow/common/scan_swap.tcl
 
-# FENCES
-# The registers of each lane, of the centre and of the loop port are fenced, and the placer draws their logic
-# after them. Synthesis is flat and ABC's cells carry no hierarchy, so only registers and clock gates can be
-# found by name. Each fence is sized for its registers at the fence density, and the placer keeps every other
-# cell out of it, so the fences take a strip through the middle of the logic band and leave room around them.
-set row_top [expr {$slice_y + $slice_height}]
-set band_bottom [snap [expr {$row_top + $fence_clearance * $dbu}] $row_height]
-set band_top [expr {[[[$block findInst [lindex $captures 0]] getBBox] yMin] - int($pin_band_width * $dbu)}]
+# GROUPS
+# Registers, clock gates and SRAMs belong to a lane, the centre or the loop port by their instance names, and
+# slice N belongs to lane N. Synthesis is flat and ABC's cells carry no hierarchy, so a combinational cell
+# joins the group of the registers that its outputs reach through other combinational cells, if they all
+# belong to one. Logic that feeds several groups stays outside every fence.
+dict set group_prefixes centre $centre_prefixes
+dict set group_prefixes loop_port $loop_port_prefixes
+for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
+  dict set group_prefixes lane$lane [lane_members $lane]
+}
 
-# Flops and clock gates; the SRAMs are fixed already
-proc is_register {inst} {
+# Group of a sequential cell or macro by name, none for one outside every group, "" for a logic cell
+proc named_group {inst} {
   set master [$inst getMaster]
-  return [expr {[$master isSequential] && ![$master isBlock]}]
-}
-
-proc fence {block name prefixes boxes} {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
+  if {[$master getName] eq $::slice_master} {
+    regexp {(\d+)$} [$inst getName] -> index
+    return lane$index
   }
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[is_register $inst] && [has_prefix [$inst getName] $prefixes]} {
-      $group addInst $inst
-      incr members
+  if {![$master isSequential] && ![$master isBlock]} {
+    return ""
+  }
+  dict for {group prefixes} $::group_prefixes {
+    if {[has_prefix [$inst getName] $prefixes]} {
+      return $group
     }
   }
-  if {$members == 0} {
-    error "floorplan: no registers under [join $prefixes {, }] for the fence $name"
-  }
-  return $members
+  return none
 }
 
-proc register_area {block prefixes} {
+# Groups of the registers and macros that a logic cell's outputs reach
+proc reached_groups {inst} {
+  global reached
+  set id [$inst getId]
+  if {[info exists reached($id)]} {
+    return $reached($id)
+  }
+  set found [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set group [named_group [$load getInst]]
+      if {$group eq ""} {
+        foreach reached_group [reached_groups [$load getInst]] {
+          dict set found $reached_group 1
+        }
+      } elseif {$group ne "none"} {
+        dict set found $group 1
+      }
+    }
+  }
+  set reached($id) [dict keys $found]
+  return $reached($id)
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set group [named_group $inst]
+  if {$group eq ""} {
+    set groups [reached_groups $inst]
+    # The loop-port band holds its registers, their port buffers and padding; its logic stands west of it.
+    if {[llength $groups] == 1 && $groups ne "loop_port"} {
+      set group [lindex $groups 0]
+    }
+  }
+  if {$group ne "" && $group ne "none"} {
+    dict lappend members $group $inst
+  }
+}
+
+proc group_area {insts} {
   set area 0.0
-  foreach inst [$block getInsts] {
+  foreach inst $insts {
     set master [$inst getMaster]
-    if {[is_register $inst] && [has_prefix [$inst getName] $prefixes]} {
-      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
   return $area
 }
 
-# Loop-port band along the east pins, as deep as the band that the padding will need
-set loop_west [snap [expr {[$core xMax] - $loop_band_depth * $dbu}] $site_width]
-set members [fence $block loop_port $loop_port_prefixes [list [list $loop_west $band_bottom [$core xMax] [$core yMax]]]]
-puts [format "fence loop_port: %d registers, x %.1f to %.1f um" $members [expr {$loop_west / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}]]
+# FENCES
+# Each group is fenced, and the placer keeps every other cell out of its fence. A lane takes its part of the
+# north strip round its capture SRAM, clear of the hold band, the centre and the loop-port band; the gaps at
+# the lane boundaries take the shared logic.
+proc subtract {boxes cut} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+      lappend pieces $box
+      continue
+    }
+    if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+    if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+    set mx0 [expr {max($x0, $cx0)}]
+    set mx1 [expr {min($x1, $cx1)}]
+    if {$cy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
+    if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
+  }
+  return $pieces
+}
 
-# Centre between the middle capture SRAMs, from the north edge down
+proc fence {block name insts boxes} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * double($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.0f um2 of cells in %.0f um2" $name [llength $insts] \
+    [expr {[group_area $insts] / $::dbu / $::dbu}] [expr {$area / $::dbu / $::dbu}]]
+}
+
+set clearance [expr {int($fence_clearance * $dbu)}]
+set row_top [expr {$slice_y + $slice_height}]
 set halo [expr {int($macro_halo * $dbu)}]
+set reserved {}
+foreach name $captures {
+  set box [[$block findInst $name] getBBox]
+  lappend reserved [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - int($pin_band_width * $dbu)}] \
+    [expr {[$box xMax] + $halo}] [$core yMax]]
+}
+
+# Loop-port registers in a band along the east pins
+set loop_west [snap [expr {[$core xMax] - $loop_band_depth * $dbu}] $site_width]
+set loop_insts {}
+foreach inst [dict get $members loop_port] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend loop_insts $inst
+  }
+}
+fence $block loop_port $loop_insts [list [list $loop_west $row_top [$core xMax] [$core yMax]]]
+lappend reserved [list [expr {$loop_west - $clearance}] $row_top [$core xMax] [$core yMax]]
+
+# Centre between the middle capture SRAMs, from the north edge down as far as its cells need
 set centre_west [expr {[[[$block findInst [lindex $captures 1]] getBBox] xMax] + $halo}]
 set centre_east [expr {[[[$block findInst [lindex $captures 2]] getBBox] xMin] - $halo}]
-set centre_height [snap [expr {[register_area $block $centre_prefixes] / $fence_density / ($centre_east - $centre_west)}] $row_height]
-set centre_bottom [expr {[$core yMax] - $centre_height - $row_height}]
-if {$centre_bottom < $band_top} {
-  error "floorplan: the centre's registers reach below the capture SRAMs' hold bands"
-}
-set members [fence $block centre $centre_prefixes [list [list $centre_west $centre_bottom $centre_east [$core yMax]]]]
-puts [format "fence centre: %d registers, y %.1f to %.1f um" $members [expr {$centre_bottom / double($dbu)}] \
-  [expr {[$core yMax] / double($dbu)}]]
+set centre_height [expr {[group_area [dict get $members centre]] / $centre_density / ($centre_east - $centre_west)}]
+set centre_bottom [snap [expr {[$core yMax] - $centre_height}] $row_height]
+fence $block centre [dict get $members centre] [list [list $centre_west $centre_bottom $centre_east [$core yMax]]]
+lappend reserved [list [expr {$centre_west - $clearance}] [expr {$centre_bottom - $clearance}] \
+  [expr {$centre_east + $clearance}] [$core yMax]]
 
-# Lanes, each a strip in the middle of the logic band, clear of the channels and of the loop-port band
-set band_middle [expr {($band_bottom + $band_top) / 2}]
+# Lanes
 for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
-  set prefixes [lane_members $lane]
-  set west [snap [expr {[lindex $lane_edges $lane] + $fence_clearance * $dbu}] $site_width]
-  set east [snap [expr {[lindex $lane_edges [expr {$lane + 1}]] - $fence_clearance * $dbu}] $site_width]
-  if {$east > $loop_west - $fence_clearance * $dbu} {
-    set east [snap [expr {$loop_west - $fence_clearance * $dbu}] $site_width]
+  set west [snap [expr {[lindex $lane_edges $lane] + $clearance}] $site_width]
+  set east [snap [expr {[lindex $lane_edges [expr {$lane + 1}]] - $clearance}] $site_width]
+  set boxes [list [list $west $row_top $east [$core yMax]]]
+  foreach cut $reserved {
+    set boxes [subtract $boxes $cut]
   }
-  set height [snap [expr {[register_area $block $prefixes] / $fence_density / ($east - $west)}] $row_height]
-  set bottom [snap [expr {$band_middle - $height / 2}] $row_height]
-  set top [expr {$bottom + $height + $row_height}]
-  set members [fence $block lane$lane $prefixes [list [list $west $bottom $east $top]]]
-  puts [format "fence lane%d: %d registers, x %.1f to %.1f um, y %.1f to %.1f um" $lane $members \
-    [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+  set kept {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 >= $clearance && $y1 - $y0 >= $clearance} {
+      lappend kept $box
+    }
+  }
+  fence $block lane$lane [dict get $members lane$lane] $kept
 }
 
 # REPORT

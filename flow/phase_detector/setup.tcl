@@ -18,13 +18,14 @@ set pin_band_width 20.0
 set pin_band_density 40
 set macro_halo 4.8
 
-# FENCES
-# Instance prefixes of the fenced registers; %d stands for the lane.
+# GROUPS
+# Instance prefixes of the registers of each group; %d stands for the lane.
 set lane_prefixes {u_lane%d.}
 set centre_prefixes {u_centre. u_ahb_slave. u_register_bridge.}
 set loop_port_prefixes {u_loop_port.}
-set fence_density 0.55
 set fence_clearance 15.0
+# The centre's fence is sized from its cells, with room for the placer's padding and the timing repair's cells.
+set centre_density 0.45
 set loop_band_depth 50.0
 
 # PLACEMENT
