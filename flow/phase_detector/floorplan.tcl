@@ -181,7 +181,8 @@ source flow/common/scan_swap.tcl
 # Registers, clock gates and SRAMs belong to a lane, the centre or the loop port by their instance names, and
 # slice N belongs to lane N. Synthesis is flat and ABC's cells carry no hierarchy, so a combinational cell
 # joins the group of the registers that its outputs reach through other combinational cells, if they all
-# belong to one. Logic that feeds several groups stays outside every fence.
+# belong to one, or else the one group whose registers drive it. Logic shared by several groups both ways
+# stays outside every fence.
 dict set group_prefixes centre $centre_prefixes
 dict set group_prefixes loop_port $loop_port_prefixes
 for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
@@ -206,37 +207,54 @@ proc named_group {inst} {
   return none
 }
 
-# Groups of the registers and macros that a logic cell's outputs reach
-proc reached_groups {inst} {
-  global reached
-  set id [$inst getId]
-  if {[info exists reached($id)]} {
-    return $reached($id)
+# Groups of the registers and macros that a logic cell's outputs reach (forward) or that drive its inputs
+proc cone_groups {inst direction} {
+  global cone
+  set key $direction,[$inst getId]
+  if {[info exists cone($key)]} {
+    return $cone($key)
   }
   set found [dict create]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
+    if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
         continue
       }
-      set group [named_group [$load getInst]]
+      set group [named_group [$other getInst]]
       if {$group eq ""} {
-        foreach reached_group [reached_groups [$load getInst]] {
-          dict set found $reached_group 1
+        foreach reached [cone_groups [$other getInst] $direction] {
+          dict set found $reached 1
         }
       } elseif {$group ne "none"} {
         dict set found $group 1
       }
     }
   }
-  set reached($id) [dict keys $found]
-  return $reached($id)
+  set cone($key) [dict keys $found]
+  return $cone($key)
 }
 
+# The loop-port band holds only its registers, their port buffers and padding. The logic in front of the
+# registers goes to the lane beside the band.
+set east_lane lane[expr {[llength $slice_boxes] - 1}]
+proc logic_group {groups} {
+  if {[llength $groups] != 1} {
+    return ""
+  }
+  if {$groups eq "loop_port"} {
+    return $::east_lane
+  }
+  return $groups
+}
+
+# A logic cell goes with the one group that its outputs reach, or else with the one group that drives it.
 set members [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -244,10 +262,9 @@ foreach inst [$block getInsts] {
   }
   set group [named_group $inst]
   if {$group eq ""} {
-    set groups [reached_groups $inst]
-    # The loop-port band holds its registers, their port buffers and padding; its logic stands west of it.
-    if {[llength $groups] == 1 && $groups ne "loop_port"} {
-      set group [lindex $groups 0]
+    set group [logic_group [cone_groups $inst forward]]
+    if {$group eq ""} {
+      set group [logic_group [cone_groups $inst backward]]
     }
   }
   if {$group ne "" && $group ne "none"} {
@@ -336,7 +353,7 @@ lappend reserved [list [expr {$centre_west - $clearance}] [expr {$centre_bottom 
 
 # Lanes
 for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
-  set west [snap [expr {[lindex $lane_edges $lane] + $clearance}] $site_width]
+  set west [snap [expr {[lindex $lane_edges $lane] + ($lane > 0 ? $clearance : 0)}] $site_width]
   set east [snap [expr {[lindex $lane_edges [expr {$lane + 1}]] - $clearance}] $site_width]
   set boxes [list [list $west $row_top $east [$core yMax]]]
   foreach cut $reserved {

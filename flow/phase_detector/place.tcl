@@ -3,29 +3,32 @@ source flow/phase_detector/setup.tcl
 load_stage $::env(IN)
 source flow/common/report.tcl
 
-# BLOCKAGES
+# BLOCKAGES AND SOUTH ROWS
 # The placer counts every placement blockage as fixed area inside every fence, wherever the two stand (GPL-0305
 # on the lanes' fences), and a fence without members stops it (GPL-0304). So the blockages of the channels and
-# hold bands are taken out while the placer runs and put back afterwards. The channels' rows go with them,
-# since the placer leaves an area without rows empty, and it filled the channels otherwise.
+# hold bands are taken out while the placer runs and put back afterwards. The rows south of the north strip (the
+# channels and the south strip) go with them, since nothing that the placer moves belongs there: it filled them
+# with logic otherwise, and the repeaters of that logic's nets over the slices could not be legalized (DPL-0036).
 set block [ord::get_db_block]
 set blockages {}
-set channel_rows {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
-  if {[$blockage isSoft]} {
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax] &&
-          [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
-        lappend channel_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
-          [$row getDirection] [$row getSiteCount] [$row getSpacing]]
-        odb::dbRow_destroy $row
-      }
-    }
-  }
   odb::dbBlockage_destroy $blockage
+}
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set south_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $strip_bottom} {
+    lappend south_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getDirection] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
 }
 
 # GLOBAL PLACEMENT
@@ -53,7 +56,7 @@ foreach saved $blockages {
     $blockage setSoft
   }
 }
-foreach saved $channel_rows {
+foreach saved $south_rows {
   odb::dbRow_create $block {*}$saved
 }
 
@@ -77,7 +80,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # REPEATERS
-# Long nets are cut every max_wire_length by sg13g2_buf_8, whose input carries that much wire within the
+# Long nets are cut every max_wire_length by sg13g2_buf_16, whose input carries that much wire within the
 # antenna ratio (derived in the flow note), so every other buffer and delay cell is kept out of this repair.
 # scan_en and test_mode are constant under the functional case analysis, which repair_design passes over, so
 # the case is lifted while they are repeated.

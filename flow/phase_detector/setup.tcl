@@ -31,8 +31,8 @@ set loop_band_depth 50.0
 # PLACEMENT
 set place_density 0.60
 # Repeaters and the longest wire between them, in um, derived in the flow note
-set repeater_cell sg13g2_buf_8
-set max_wire_length 700
+set repeater_cell sg13g2_buf_16
+set max_wire_length 1400
 
 # SCAN
 set scan_chains {clk_dsp {16 17 18} clk_fab {19}}
