@@ -282,9 +282,9 @@ proc group_area {insts} {
 }
 
 # FENCES
-# Each group is fenced, and the placer keeps every other cell out of its fence. A lane takes its part of the
-# north strip round its capture SRAM, clear of the hold band, the centre and the loop-port band; the gaps at
-# the lane boundaries take the shared logic.
+# The placer keeps every other cell out of a fence. A lane's fence, when lane_fences is set, takes its part of
+# the north strip round its capture SRAM, from one lane boundary to the next, clear of the hold band, the centre
+# and the loop-port band.
 proc subtract {boxes cut} {
   lassign $cut cx0 cy0 cx1 cy1
   set pieces {}
@@ -352,9 +352,9 @@ lappend reserved [list [expr {$centre_west - $clearance}] [expr {$centre_bottom 
   [expr {$centre_east + $clearance}] [$core yMax]]
 
 # Lanes
-for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
-  set west [snap [expr {[lindex $lane_edges $lane] + ($lane > 0 ? $clearance : 0)}] $site_width]
-  set east [snap [expr {[lindex $lane_edges [expr {$lane + 1}]] - $clearance}] $site_width]
+for {set lane 0} {$lane_fences && $lane < [llength $slice_boxes]} {incr lane} {
+  set west [snap [lindex $lane_edges $lane] $site_width]
+  set east [snap [lindex $lane_edges [expr {$lane + 1}]] $site_width]
   set boxes [list [list $west $row_top $east [$core yMax]]]
   foreach cut $reserved {
     set boxes [subtract $boxes $cut]
