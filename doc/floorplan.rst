@@ -132,14 +132,92 @@ aspect. The first synthesis count decides.
 Placement
 ~~~~~~~~~
 
-- The slices ``u_slice0`` to ``u_slice3`` stand west to east in R0, from x = 25 um in steps of 830 um, just north of
-  the south strip. The channels between them are plain, with no cells.
+- The slices ``u_slice0`` to ``u_slice3`` stand west to east in R0, from x = 9.6 um in steps of 909.6 um, just north
+  of the south strip. The channels between them are plain, with no cells.
 - The south strip holds the ADC input buffers, the four clk_adc muxes (each under its slice, beside its pins) and
   the ring.
-- The four capture SRAMs stand flat against the north edge in R0, one centred above each slice, with their pins
-  facing south into the logic band.
-- The logic band holds the register port and bridge in the centre under the clock entries, the engine east of the
-  centre, and the loop port at the east end.
+- The north strip is cut into four lanes. Lane N stands directly over slice N and is as wide as the slice pitch,
+  from the middle of one channel to the next (the outer lanes end at the core). It holds everything that serves
+  its slice alone: engine sequencer N with its own multiplier, register station N and capture buffer N.
+- Capture SRAM N stands flat against the north edge in R0, centred on lane N, with its pins facing south into the
+  lane's logic band.
+- The centre (``u_centre`` with the global registers, ``u_ahb_slave`` and ``u_register_bridge``) stands between
+  the capture SRAMs of lanes 1 and 2, under the north pins, from the north edge down.
+- The loop-port registers (``u_loop_port``) stand in a band 50 um deep along their east pins, with nothing between
+  them and the pins but their port buffers and, after the clock tree, their hold padding.
+
+The first routed tops, with the register bank in the centre and the four sequencers on one shared multiplier,
+had about 1,270 nets across the die's centre line at placement against about 1,400 horizontal tracks in the
+north strip, and could not be routed inside it. With one lane per slice only the traffic planned below crosses a
+lane boundary, and every boundary falls in a gap between two capture SRAMs, where the strip has its full height.
+
+Registers, clock gates and SRAMs belong to a lane, to the centre or to the loop port by their instance names,
+and slice N belongs to lane N. Flat synthesis leaves the combinational cells without hierarchy, so a logic cell
+joins the group of the registers that its outputs reach, if they all belong to one group, or else the one group
+whose registers drive it. Logic that is shared both ways (about 100 cells on the lanes RTL) belongs to none.
+
+The centre and the loop port are fenced at global placement. The centre's fence stands between the middle
+capture SRAMs from the north edge down, sized for its cells at 45%. The loop-port fence is the 50 um band along
+the east pins and holds only the registers; the logic in front of them is left to the placer. The lanes are not
+fenced. Whole-lane fences, each covering its lane's part of the strip round its capture SRAM, were tried: they
+cost about 5.7 ns of setup at placement and did not lower the crossings (``runs/top_lanes_place.rst``). Each
+lane's logic hangs between its capture SRAM and its slice's north pins, which hold it in its lane. The fences
+serve the global placer alone, and the placement stage removes them before repair and legalization.
+
+Crossing budget
+~~~~~~~~~~~~~~~
+
+The nets across a vertical line are counted at placement over the whole height of the die. The boundary
+between lanes 1 and 2 is the die's centre line. The planned traffic is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - lanes 0 and 1
+     - centre line
+     - lanes 2 and 3
+   * - register bus and read-data return, with abort and tag, one hop
+     - 80
+     - 80
+     - 80
+   * - results of the slices west of the line, on their way to the loop port
+     - 33
+     - 66
+     - 99
+   * - setpoint bus (slice index, phase, valid) from the east edge
+     - 19
+     - 19
+     - 19
+   * - slice scan ports from the west test pins
+     - 24
+     - 16
+     - 8
+   * - top scan chains, scan_en, test_mode
+     - 10
+     - 10
+     - 10
+   * - clocks and resets
+     - 10
+     - 10
+     - 10
+   * - AHB pins' fan-in, centre and bridge
+     -
+     - about 250
+     -
+   * - planned
+     - 176
+     - about 450
+     - 226
+   * - budget
+     - 240
+     - 450
+     - 300
+
+The centre's budget is the plan's, under a third of the strip's horizontal tracks. The budgets at the other two
+boundaries are the planned traffic and a third more, for the logic that synthesis shares across a boundary and
+for the scan links, which follow placement. ``scripts/check_crossings.tcl`` counts a net as crossing a line when
+its pins stand on both sides of it, and fails over budget. It runs in CI with the floorplan targets.
 
 Pins
 ~~~~

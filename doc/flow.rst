@@ -164,6 +164,55 @@ The top keeps Metal1 rails, sparse TopMetal1 straps (75.6 um pitch) and TopMetal
 supply pins. A macro grid joins the slices' TopMetal1 pins from the TopMetal2 straps, and the upright capture SRAMs
 get Metal5 stripes at a 9 um pitch across their Metal4 pins, joined to TopMetal1.
 
+Top placement
+-------------
+
+The top's groups and fences are made at the floorplan, after the scan swap, as the floorplan note describes
+(``flow/phase_detector/floorplan.tcl``): the centre and the loop port are fenced, and whole-lane fences can be
+set with ``lane_fences``. The global placer counts every placement blockage as fixed area inside every fence,
+wherever the two stand: with the channels and hold bands in place each fence read about 165,000 um2 of fixed
+area, which left it a negative free area and stopped the placer (``GPL-0305``, the same failure as in the first
+trial of regions in ``runs/top_route.rst``). A fence without members stops it too (``GPL-0304``). The placement
+stage therefore takes the blockages out while the global placer runs, together with the rows south of the north
+strip (the channels and the south strip), since nothing that the placer moves belongs there and it filled them
+otherwise. Both come back right after global placement, and the fences are removed then, so that repair buffers,
+the clock tree and the loop-port padding may stand beside the fenced cells. The hold bands are therefore not held
+at 40% while the global placer runs. The timing-driven passes of the placer keep none of their repair cells
+(``-keep_resize_below_overflow 0``), because with whole-lane fences those cells piled up outside the fences and
+the placer diverged (``GPL-0307``).
+
+Long nets get repeaters at placement, on placement parasitics, so that no net reaches routing over its slew, load
+or antenna limit. ``repair_design -max_wire_length`` cuts every net longer than the limit, with
+``sg13g2_buf_16`` alone allowed for this repair, and ``scan_en`` and ``test_mode`` are freed of their case
+analysis for it, so that they are repeated and buffered to the fanout limit too. The repeaters are named
+``repeater_N``. The limit follows from the kit's views for a ``sg13g2_buf_16`` that drives the wire and another
+at its end, with the flow's wire estimate of 2.07 ohm and 0.173 fF per um, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - kit's figure
+     - longest wire
+   * - load
+     - 4.8 pF at the buf_16 output, 16 fF at its input
+     - about 27,000 um
+   * - slew at the far end, against the capture SRAM inputs' 0.595 ns (2.507 ns at the cells)
+     - at 1,400 um, buf_16 output 0.13 ns at 0.26 pF and wire 0.49 ns (0.69 of the RC product), added as squares,
+       give 0.50 ns
+     - about 1,500 um
+   * - antenna, cumulative ratio 200 on every metal, no driver diffusion counted, 0.20 um wires
+     - 1.451 um2 of gate at the buf_16 input
+     - 1,451 um
+
+The antenna limit binds, so the flow sets 1,400 um. It counts no diffusion, because a driver that only a higher
+metal joins protects nothing while the lower metals are etched, which is the case that the stricter antenna deck
+found at 179 gates of the routed top. A smaller buffer holds less wire at its input (725 um for buf_8, 315 um for
+buf_4), and a net's own last gate is left to the antenna diodes of the routing stages. A 1,400 um stage takes about
+0.69 ns at the slow corner (0.30 ns in the buf_16, 0.40 ns in the wire), about 0.49 ns a millimetre, as a chain
+of buf_8 every 700 um does. With buf_8 every 700 um the lanes' own nets were cut too: 2,508 nets took 4,497
+repeaters, about 106,000 um2 (run top_lanes_place_4 in ``runs/top_lanes_place.rst``).
+
 Routing
 -------
 

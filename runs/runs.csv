@@ -40,3 +40,11 @@ top_eco_5,phase_detector,ECO (diodes and sizing) and GDS; sign-off run,-1.279,-3
 top_route_6,phase_detector,detailed route (obstructions beside wide slice shapes; CUGR; 15 passes; routed extraction),-3.323,-472.55,-0.005,7664,5,466939
 top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing DRC LVS pass),-1.731,-177.6,0.007,,0,481140
 top_lanes_synth,phase_detector,synth,,,,,,504610
+top_lanes_place_1,phase_detector,place (RTL a83561d; flow before the lanes; crossing check fails),0.110,0.00,-0.145,,,420977
+top_lanes_place_2,phase_detector,place (first lanes RTL; flow before the lanes),-4.832,-451.73,-0.143,,,643880
+top_lanes_place_3,phase_detector,place (first lanes RTL; register strips fenced),-6.513,-1064.30,-0.142,,,688398
+top_lanes_place_4,phase_detector,global placement (GPL-0307) then legalization (DPL-0036),,,,,,
+top_lanes_place_5,phase_detector,place (lanes RTL; whole lanes fenced with gaps),-7.738,-4748.21,-0.147,,,612890
+top_lanes_place_6,phase_detector,place (lanes RTL; flow before the lanes),-1.843,-78.95,-0.134,,,580104
+top_lanes_place_7,phase_detector,place (lanes RTL; whole lanes fenced and abutting),-7.501,-4086.37,-0.146,,,611063
+top_lanes_place_8,phase_detector,place (lanes RTL; centre and loop port fenced),-2.478,-342.56,-0.145,,,608700
