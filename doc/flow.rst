@@ -177,9 +177,10 @@ stage therefore takes the blockages out while the global placer runs, together w
 strip (the channels and the south strip), since nothing that the placer moves belongs there and it filled them
 otherwise. Both come back right after global placement, and the fences are removed then, so that repair buffers,
 the clock tree and the loop-port padding may stand beside the fenced cells. The hold bands are therefore not held
-at 40% while the global placer runs. The timing-driven passes of the placer keep none of their repair cells
-(``-keep_resize_below_overflow 0``), because with whole-lane fences those cells piled up outside the fences and
-the placer diverged (``GPL-0307``).
+at 40% while the global placer runs. With whole-lane fences the timing-driven passes of the placer must keep none of their repair cells
+(``-keep_resize_below_overflow 0``), since those cells piled up outside the fences and the placer diverged
+(``GPL-0307``). Without them the passes keep their cells, which took TNS at placement from -342.56 to -139.26 ns
+(runs top_lanes_place_8 and 9).
 
 Long nets get repeaters at placement, on placement parasitics, so that no net reaches routing over its slew, load
 or antenna limit. ``repair_design -max_wire_length`` cuts every net longer than the limit, with

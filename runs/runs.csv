@@ -48,3 +48,4 @@ top_lanes_place_5,phase_detector,place (lanes RTL; whole lanes fenced with gaps)
 top_lanes_place_6,phase_detector,place (lanes RTL; flow before the lanes),-1.843,-78.95,-0.134,,,580104
 top_lanes_place_7,phase_detector,place (lanes RTL; whole lanes fenced and abutting),-7.501,-4086.37,-0.146,,,611063
 top_lanes_place_8,phase_detector,place (lanes RTL; centre and loop port fenced),-2.478,-342.56,-0.145,,,608700
+top_lanes_place_9,phase_detector,place (lanes RTL; centre and loop port fenced; timing-driven repair cells kept),-2.371,-139.26,-0.143,,,613015

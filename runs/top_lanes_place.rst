@@ -58,6 +58,11 @@ Runs
      - centre and loop port fenced, lanes free; buf_16 every 1,400 um
      - -2.478 / -342.56
      - 493, 519, 418
+   * - top_lanes_place_9
+     - lanes RTL complete
+     - as run 8, with the timing-driven passes keeping their repair cells
+     - -2.371 / -139.26
+     - 549, 513, 478
 
 Hold at the fast corner was -0.13 to -0.15 ns in every run, on the loop-port outputs (``loop_valid[2]``), which
 the loop-port padding after the clock tree pads. The crossing budgets are 240, 450 and 300.
@@ -107,12 +112,14 @@ cells on both sides of a gap were counted) but left the centre line at 749. With
 local by themselves, since each lane's logic hangs between its capture SRAM and its slice's north pins, but the
 placer spread the loop-port registers from x = 781 um to the east edge, and a few registers of lanes 0 and 3
 stood two lanes away. The flow therefore fences the centre and the loop port and leaves the lanes free
-(``lane_fences`` in ``flow/phase_detector/setup.tcl``), which is run 8.
+(``lane_fences`` in ``flow/phase_detector/setup.tcl``), which is run 8. Run 9 lets the timing-driven passes keep
+their repair cells again, which only the whole-lane fences had ruled out, on the same power-grid database
+(openroad run by hand with the stage's script, not by make): TNS went from -342.56 to -139.26 ns.
 
-Run 8
------
+Runs 8 and 9
+------------
 
-``make top-place SLICE_VIEW_STAGE=place THREADS=4`` on the merged branch::
+Run 8, ``make top-place SLICE_VIEW_STAGE=place THREADS=4`` on the merged branch::
 
    fence loop_port: 152 cells, 9653 um2 of cells in 17926 um2
    fence centre: 838 cells, 21526 um2 of cells in 47699 um2
@@ -127,31 +134,47 @@ Run 8
    * - figure
      - run 6 (no fences)
      - run 8
+     - run 9
    * - setup WNS / TNS at placement (ns)
      - -1.843 / -78.95
      - -2.478 / -342.56
+     - -2.371 / -139.26
    * - hold WNS (ns)
      - -0.134
      - -0.145
+     - -0.143
    * - nets across boundary 0|1, centre line, boundary 2|3
      - 371, 467, 469
      - 493, 519, 418
+     - 549, 513, 478
    * - loop-port registers from the east core edge
      - up to 2,838 um
      - up to 49.0 um
+     - up to 49.0 um
    * - lane registers outside their lane
      -
-     - 405 of 3,639 (stations of lanes 0, 2, 3 towards the centre, sequencers of lanes 1 to 3)
+     - 405 of 3,639
+     - 449 of 3,639
+   * - repeaters (buf_16)
+     -
+     - 898
+     - 798
    * - cells, cell area (um2)
      - 41,344, 580,104
      - 39,819, 608,700
+     - 41,846, 613,015
    * - utilization outside the slice row, floorplan and placement
      - 64.5%, 71.4%
      - 64.5%, 73.5%
+     - 64.5%, 73.9%
+
+The lane registers outside their lanes are mostly the stations of lanes 0, 2 and 3, drawn towards the centre,
+and sequencer registers of lanes 1 to 3.
 
 The worst setup paths are inside the lane multipliers, from ``u_lane0.u_sequencer.phase[2]`` into
-``u_multiplier.sum_vector[6]`` (-2.478 ns), so global routing will not come within 5% of the period from this
-placement. The target check (``scripts/check_targets.tcl``) fails on the utilization at the floorplan (64.5%
+``u_multiplier.sum_vector[6]`` (-2.478 ns, run 8) and from ``u_lane1.u_sequencer.phase[2]`` into
+``u_multiplier.product_step[2]`` (-2.371 ns, run 9), so global routing will not come within 5% of the period from
+this placement. The target check (``scripts/check_targets.tcl``) fails on the utilization at the floorplan (64.5%
 against 52% plus or minus 2, from the lanes RTL's 486,080 um2 of cells) and on the four lanes' register spans,
 and passes the centre and the loop port::
 
@@ -161,7 +184,8 @@ and passes the centre and the loop port::
    top loop-port registers                  152, up to 49.0 um from the east core edge   band 50.0 um, at most 75.0   PASS
    top loop-port port buffers               152, up to 35.5 um from the east core edge   one for each of 152 ports    PASS
 
-The crossing check fails at every line (493, 519 and 418 against 240, 450 and 300).
+The crossing check fails at every line (493, 519 and 418 in run 8, 549, 513 and 478 in run 9, against 240, 450
+and 300).
 
 Repeaters
 ---------
@@ -197,6 +221,6 @@ Not checked
 
 - No clock tree, loop-port padding, hold repair or routing on the lanes placement, so the overflow that the
   crossing counts are meant to predict is not measured.
-- The early sign-off run (``signoff run --early``) and the rest of ``make ci`` were not run on run 8.
+- The early sign-off run (``signoff run --early``) and the rest of ``make ci`` were not run on runs 8 or 9.
 - Antenna ratios and slews on routed wires. The repeater spacing rests on the placement estimate of the wires.
-- Whether a repeater is later sized down by the timing repair at placement; run 8 left all 898 as buf_16.
+- Whether a repeater is sized down later: the timing repair at placement left all 898 of run 8 as buf_16.

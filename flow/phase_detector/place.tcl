@@ -34,9 +34,11 @@ foreach row [$block getRows] {
 # GLOBAL PLACEMENT
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Not routability-driven: the slices block every layer, so the placer's congestion map reads them as overflow.
-# The timing-driven passes keep none of their repair cells, since those join no fence and piled up in the gaps
-# between fences (GPL-0307, target density 1.72 outside them); repair_design runs after the fences are gone.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+# The timing-driven passes keep their repair cells unless the lanes are fenced. Those cells join no fence, and
+# with whole-lane fences they piled up outside them (GPL-0307, target density 1.72 there).
+set keep_resize [expr {$lane_fences ? 0 : 1}]
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow $keep_resize \
+  -pad_left 1 -pad_right 1
 
 # FENCES
 # The fences have placed their registers. Repeaters, repair buffers, the clock tree and the loop-port padding
