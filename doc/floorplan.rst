@@ -148,8 +148,9 @@ Placement
 
 The first routed tops, with the register bank in the centre and the four sequencers on one shared multiplier,
 had about 1,270 nets across the die's centre line at placement against about 1,400 horizontal tracks in the
-north strip, and could not be routed inside it. With one lane per slice only the traffic planned below crosses a
-lane boundary, and every boundary falls in a gap between two capture SRAMs, where the strip has its full height.
+north strip, and could not be routed inside it. With one lane per slice only the traffic planned below should
+cross a lane boundary, and every boundary falls in a gap between two capture SRAMs, where the strip has its full
+height.
 
 Registers, clock gates and SRAMs belong to a lane, to the centre or to the loop port by their instance names,
 and slice N belongs to lane N. Flat synthesis leaves the combinational cells without hierarchy, so a logic cell
@@ -160,9 +161,10 @@ The centre and the loop port are fenced at global placement. The centre's fence 
 capture SRAMs from the north edge down, sized for its cells at 45%. The loop-port fence is the 50 um band along
 the east pins and holds only the registers; the logic in front of them is left to the placer. The lanes are not
 fenced. Whole-lane fences, each covering its lane's part of the strip round its capture SRAM, were tried: they
-cost about 5.7 ns of setup at placement and did not lower the crossings (``runs/top_lanes_place.rst``). Each
-lane's logic hangs between its capture SRAM and its slice's north pins, which hold it in its lane. The fences
-serve the global placer alone, and the placement stage removes them before repair and legalization.
+cost about 5 ns of setup at placement and did not lower the crossings (``runs/top_lanes_place.rst``). Each
+lane's logic hangs between its capture SRAM and its slice's north pins, which hold most of it in its lane, but
+449 of the 3,639 lane registers stood outside their lane in run top_lanes_place_9. The fences serve the global
+placer alone, and the placement stage removes them before repair and legalization.
 
 Crossing budget
 ~~~~~~~~~~~~~~~

@@ -26,7 +26,7 @@ set loop_port_prefixes {u_loop_port.}
 set fence_clearance 15.0
 # The centre's fence is sized from its cells, with room for the placer's padding and the timing repair's cells.
 set centre_density 0.45
-# Whole-lane fences cost about 5.7 ns of setup at placement and did not lower the crossings, so the lanes are
+# Whole-lane fences cost about 5 ns of setup at placement and did not lower the crossings, so the lanes are
 # left to the placer (runs top_lanes_place_5 to 9).
 set lane_fences 0
 set loop_band_depth 50.0
