@@ -2,7 +2,8 @@ Top placement in lanes
 ======================
 
 The top's north strip was re-planned as one lane per slice, and the floorplan and placement scripts were changed
-to fence each lane, the centre and the loop port (``flow/phase_detector/floorplan.tcl``, ``place.tcl``). Every run
+to group the top's cells by lane and to fence the centre and the loop port, and in runs 3, 4, 5 and 7 the lanes
+too (``flow/phase_detector/floorplan.tcl``, ``place.tcl``). Every run
 below is the flow's floorplan, power grid and placement stages on the slice's placed views (as CI builds them,
 ``SLICE_VIEW_STAGE=place``), with placement parasitics, ideal clocks, setup at the slow corner and hold at the
 fast corner, 4 threads. Crossings are counted by ``scripts/check_crossings.tcl`` on each ``place.odb``.
@@ -89,10 +90,12 @@ blockages and the rows south of the north strip out while the global placer runs
 
 On the first lanes commit the register strips placed, but each lane's 940 registers were spread evenly over the
 870 um strip, far from the multiplier's logic: setup before repair was -7.42 ns against -3.73 ns without fences
-(run 2), and the count across the centre line was 1,046 against 514. The fences now hold whole lanes: each logic
-cell joins the group of the registers that its outputs reach, if they all belong to one, and each lane's fence
-covers its part of the strip round its capture SRAM. On the lanes RTL that assigns all but about 900 of 29,500
-cells (``fence lane0: 6887 cells, 109071 um2 of cells in 198949 um2``).
+(run 2), and the count across the centre line was 1,046 against 514. The next fences held whole lanes: each logic
+cell joined the group of the registers that its outputs reach, if they all belong to one, and each lane's fence
+covered its part of the strip round its capture SRAM. That left about 900 of 32,247 cells outside every fence,
+and the placer put them into slivers far from their nets (960 nets with a load over 1.4 mm from its driver after
+global placement). A cell whose outputs reach several groups now joins the one group that drives it, and the
+loop port's logic joins lane 3, which leaves about 100 cells outside (221 such nets).
 
 The timing-driven passes of the global placer then kept their repair buffers, which join no fence::
 
