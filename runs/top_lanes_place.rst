@@ -92,9 +92,9 @@ On the first lanes commit the register strips placed, but each lane's 940 regist
 870 um strip, far from the multiplier's logic: setup before repair was -7.42 ns against -3.73 ns without fences
 (run 2), and the count across the centre line was 1,046 against 514. The next fences held whole lanes: each logic
 cell joined the group of the registers that its outputs reach, if they all belong to one, and each lane's fence
-covered its part of the strip round its capture SRAM. That left about 900 of 32,247 cells outside every fence,
-and the placer put them into slivers far from their nets (960 nets with a load over 1.4 mm from its driver after
-global placement). A cell whose outputs reach several groups now joins the one group that drives it, and the
+covered its part of the strip round its capture SRAM. That left about 900 of 32,247 cells outside every fence
+on the first lanes commit, and on the complete RTL the placer put such cells into slivers far from their nets
+(960 nets with a load over 1.4 mm from its driver after a global placement without timing). A cell whose outputs reach several groups now joins the one group that drives it, and the
 loop port's logic joins lane 3, which leaves about 100 cells outside (221 such nets).
 
 The timing-driven passes of the global placer then kept their repair buffers, which join no fence::
