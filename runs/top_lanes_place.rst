@@ -187,6 +187,15 @@ and passes the centre and the loop port::
    top loop-port registers                  152, up to 49.0 um from the east core edge   band 50.0 um, at most 75.0   PASS
    top loop-port port buffers               152, up to 35.5 um from the east core edge   one for each of 152 ports    PASS
 
+The make run of the final scripts (``make top-place SLICE_VIEW_STAGE=place THREADS=4``, after run 9's change)
+gave run 9's figures exactly. ``signoff run signoff/phase_detector.toml --early build/phase_detector/place.odb``
+on it::
+
+   PASS  constrained  19 of 19 items passed, 45 s
+   PASS  exceptions   3 of 3 items passed, 45 s
+   PASS  sdc          26 of 26 items passed, 45 s
+   SIGNOFF PARTIAL phase_detector (not signed off): 3 passed; not applicable: lock, placement; ...
+
 The crossing check fails at every line (493, 519 and 418 in run 8, 549, 513 and 478 in run 9, against 240, 450
 and 300).
 
@@ -224,6 +233,6 @@ Not checked
 
 - No clock tree, loop-port padding, hold repair or routing on the lanes placement, so the overflow that the
   crossing counts are meant to predict is not measured.
-- The early sign-off run (``signoff run --early``) and the rest of ``make ci`` were not run on runs 8 or 9.
+- ``make ci`` as a whole (function steps, the slice's checks and the four-state run) was not run on this branch.
 - Antenna ratios and slews on routed wires. The repeater spacing rests on the placement estimate of the wires.
 - Whether a repeater is sized down later: the timing repair at placement left all 898 of run 8 as buf_16.
