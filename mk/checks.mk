@@ -55,22 +55,32 @@ flat-timing:
 
 # LOOP-PORT WINDOW
 # Both ends of the 4.0 +/- 0.3 ns clk_dsp window at the loop-port registers: setup at the slow corner and hold
-# at the fast corner, one corner a session. Leave the parasitics folder empty to estimate from placement, and
-# set LOOP_WINDOW_IDEAL_LATENCY for a database without a clock tree.
+# at the fast corner, one corner a session, worst per port group. loop-window times the routed top with sign-off's
+# SPEF, loop-window-placed the padded top before routing with placement estimates. Leave the parasitics folder
+# empty to estimate from placement, and set LOOP_WINDOW_IDEAL_LATENCY for a database without a clock tree.
 LOOP_WINDOW_DB ?= $(TOP)/final.odb
 LOOP_WINDOW_PARASITICS ?= $(SIGNOFF_OUT)/phase_detector/parasitics
+LOOP_WINDOW_PLACED_DB ?= $(TOP)/hold.odb
 LOOP_WINDOW_IDEAL_LATENCY ?=
 LOOP_WINDOW_REGISTER_LATENCY ?=
 
-.PHONY: loop-window
-loop-window:
+# Report name, database and parasitics folder
+define loop_window
 	mkdir -p $(CHECKS)
-	rm -f $(CHECKS)/loop_window.rpt; failed=0; \
+	rm -f $(CHECKS)/$(1).rpt; failed=0; \
 	for corner in slow fast; do \
-	  $(TOP_ENV) OUT=$(CHECKS) CORNERS=$$corner IN=$(LOOP_WINDOW_DB) \
-	    SPEF=$(if $(LOOP_WINDOW_PARASITICS),$(call spef_file,$(LOOP_WINDOW_PARASITICS))) \
+	  $(TOP_ENV) OUT=$(CHECKS) CORNERS=$$corner IN=$(2) \
+	    SPEF=$(if $(3),$(call spef_file,$(3))) \
 	    IDEAL_LATENCY=$(LOOP_WINDOW_IDEAL_LATENCY) REGISTER_LATENCY=$(LOOP_WINDOW_REGISTER_LATENCY) \
-	    $(OPENROAD) scripts/loop_window.tcl > $(CHECKS)/loop_window_$$corner.log 2>&1 || failed=1; \
-	  grep "^loop window" $(CHECKS)/loop_window_$$corner.log >> $(CHECKS)/loop_window.rpt || failed=1; \
+	    $(OPENROAD) scripts/loop_window.tcl > $(CHECKS)/$(1)_$$corner.log 2>&1 || failed=1; \
+	  grep "^loop window" $(CHECKS)/$(1)_$$corner.log >> $(CHECKS)/$(1).rpt || failed=1; \
 	done; \
-	cat $(CHECKS)/loop_window.rpt; [ $$failed -eq 0 ]
+	cat $(CHECKS)/$(1).rpt; [ $$failed -eq 0 ]
+endef
+
+.PHONY: loop-window loop-window-placed
+loop-window:
+	$(call loop_window,loop_window,$(LOOP_WINDOW_DB),$(LOOP_WINDOW_PARASITICS))
+
+loop-window-placed:
+	$(call loop_window,loop_window_placed,$(LOOP_WINDOW_PLACED_DB),)

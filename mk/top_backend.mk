@@ -52,7 +52,8 @@ $(TOP)/cts.clock.rpt: $(TOP)/cts.odb scripts/top_clock_report.tcl $(TOP_SHIFT_SD
 	mv $@.part $@
 
 # Loop-port output padding, ahead of hold repair so that hold repair leaves those outputs alone
-inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl $(TOP_TREE_INPUTS)
+inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl \
+  flow/phase_detector/padding_cells.tcl $(TOP_TREE_INPUTS)
 $(TOP)/loop_padding.stamp: $(inputs.phase_detector/loop_padding)
 
 $(TOP)/loop_padding.odb: $(TOP)/loop_padding.stamp

@@ -100,6 +100,7 @@ foreach {check side} $checks {
 
   set worst ""
   set count 0
+  set port_worst [dict create]
   foreach end $ends {
     set slack [$end slack]
     if {[string match output* $check]} {
@@ -111,10 +112,12 @@ foreach {check side} $checks {
       set register [expr {$ideal ? [$end source_clk_latency] : [arrival $clock_pin $side]}]
       set outside [$end target_clk_delay]
       set name [get_full_name $launch]
+      set port [get_full_name [$end pin]]
     } else {
       set register [$end target_clk_delay]
       set outside [expr {$ideal ? [$end source_clk_latency] : [arrival $reference $side]}]
       set name [get_full_name [get_cells -of_objects [$end pin]]]
+      set port [get_full_name [[[$end path] start_path] pin]]
     }
     set offset [expr {($register - $outside) * 1e9}]
     set reported [expr {$slack * 1e9}]
@@ -127,15 +130,39 @@ foreach {check side} $checks {
     if {$worst eq "" || $moved < [lindex $worst 0]} {
       set worst [list $moved $reported $offset $name [get_full_name [$end pin]]]
     }
+    if {![dict exists $port_worst $port] || $moved < [dict get $port_worst $port]} {
+      dict set port_worst $port $moved
+    }
     if {$moved < 0} {
       puts [format "loop window %s %s: %s to %s, slack %.3f ns, offset %+.3f ns, in the window %.3f ns" \
         $corner $check [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]] $reported $offset $moved]
       set failed 1
     }
   }
+  foreach port [expr {[string match output* $check] ? $outputs : $inputs}] {
+    if {![dict exists $port_worst [get_full_name $port]]} {
+      fail "$check: no timed path through [get_full_name $port]"
+    }
+  }
   lassign $worst moved reported offset name endpoint
   puts [format "loop window %s %s: %d paths, worst %.3f ns at %s (reported %.3f ns, register %s %+.3f ns from the reference)" \
     $corner $check $count $moved $endpoint $reported $name $offset]
+
+  # Port groups, by bus
+  set groups [dict create]
+  dict for {port moved} $port_worst {
+    dict lappend groups [regsub {\[[0-9]+\]$} $port ""] [list $port $moved]
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set members [lsort -real -index 1 [dict get $groups $group]]
+    set short 0
+    foreach member $members {
+      incr short [expr {[lindex $member 1] < 0}]
+    }
+    lassign [lindex $members 0] group_port group_worst
+    puts [format "loop window %s %s %s: %d ports, worst %.3f ns at %s, %d short" \
+      $corner $check $group [llength $members] $group_worst $group_port $short]
+  }
 }
 
 if {$failed} {
