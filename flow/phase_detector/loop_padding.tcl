@@ -475,6 +475,26 @@ for {set round 0} {$round < 8} {incr round} {
   window_figures "round [expr {$round + 1}]" $padded
 }
 
+# Later legalization pushed the chains apart (hold repair took the worst output's setup end from -0.020 to
+# -0.196 ns), so the padding and the split buffers are fixed where they stand and kept from resizing, and each
+# output's register and port buffer are fixed too.
+foreach inst [$block getInsts] {
+  if {[string match loop_pad_* [$inst getName]] || [string match loop_split_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+}
+foreach port $outputs {
+  set buffer [port_buffer $port]
+  if {$buffer eq ""} continue
+  $buffer setPlacementStatus FIRM
+  set inst $buffer
+  while {[set driver [[[$inst findITerm A] getNet] getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match loop_pad_* [$inst getName]]} break
+  }
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # SUPPLY PINS

@@ -5,9 +5,9 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 
 # PORT NETS
-# Loop-port padding moves each output pin onto a new net behind its delay cells, and the net that the pin left
-# keeps the port's name. Written out as Verilog, both then carry that name and the padding closes a loop, so each
-# pin's net and the net holding its name swap names here. No shape changes.
+# A pin whose net has another name is written out as an assign (scan_out[16] leaves placement on
+# scan_out[16]12453), and where another net holds the pin's name the written netlist joins the two. Each pin's net
+# takes the pin's name here, swapping with the net that holds it. No shape changes.
 set swapped 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
