@@ -359,18 +359,67 @@ chip's tree reaches at 4.0 ns, while our loop-port registers see clk_dsp anywher
      -
      - about 0.3
 
-The loop-port registers sit at the east edge, with nothing between them and the pins but the port buffer and the
-hold padding. Sized from the early case, the padding needs at least 0.43 ns at the fast corner, so we plan about
-0.45 ns. Its delay is about 2.5 times larger at the slow corner. With 0.4 ns of padding about 0.6 ns of output setup
-was left with the registers late, and the extra 0.05 ns takes about 0.13 ns of that.
+The loop-port registers sit at the east edge, with nothing between them and the pins but the hold padding and the
+port buffer. With the 5% OCV derates each output needs at least 0.684 ns from its register's clock to the pin at
+the fast corner with the registers early, and at most 1.976 ns at the slow corner with them late. The register
+and the port buffer take about 0.22 ns and 0.60 ns, so the padding must give at least 0.46 ns fast and at most
+1.38 ns slow, a slow-to-fast ratio of 2.97. A padding of ratio R, sized so that both ends are equal, leaves
+(1.38 - 0.46 R) / (1 + R) at each end. The cells are therefore chosen by their ratio, measured from the kit's
+Liberty at both corners with the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - padding unit
+     - fast (ns)
+     - slow (ns)
+     - ratio
+     - area (um2)
+     - margin at each end (ns)
+   * - two ``sg13g2_inv_2``
+     - 0.034
+     - 0.079
+     - 2.34
+     - 14.5
+     - 0.09
+   * - two ``sg13g2_inv_1``
+     - 0.035
+     - 0.085
+     - 2.39
+     - 10.9
+     - 0.08
+   * - ``sg13g2_buf_1``
+     - 0.036
+     - 0.093
+     - 2.60
+     - 7.3
+     - 0.05
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.231
+     - 0.620
+     - 2.69
+     - 16.3
+     - 0.03
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.075
+     - 0.227
+     - 3.04
+     - 14.5
+     - none
+
+Each unit is timed in a chain of its own kind ending on the port buffer. Every wire between padding cells adds
+delay at about the driving cell's ratio or worse, so inverter pairs pay for their ratio with twice the cells, and
+the chains must stay short and close to the pins. The padding is sized for each output from its own delays at
+both ends (:doc:`flow`). We aim at 0.1 ns at both ends on the placed top, which the table shows to be within reach
+only for short wires.
 
 The inputs need almost no padding. Their data changes at least 0.3 ns after the controller's edge, so with our
 registers 0.3 ns late the path from the pin must cover only the 50 ps of hold uncertainty and the register's hold
 time, which is about what the input buffer and its wire give. Input padding is capped by its slow-corner delay, about 0.3 ns, so that it cannot take the input setup with the
 registers early.
 
-These figures leave out OCV, which sign-off applies. Outputs carry 20 fF, and every input is driven by
-``sg13g2_buf_2``.
+The figures of the first table leave out OCV, which sign-off applies. Outputs carry 20 fF, and every input is
+driven by ``sg13g2_buf_2``.
 
 Latency budget
 --------------

@@ -29,8 +29,8 @@ constraints, RTL and input database, and the stamp is rewritten only when one of
      - ``flow/phase_slice/clock.tcl``
      - ``cts.odb``
    * - clock tree, hold repair, loop-port padding (top)
-     - ``flow/phase_detector/clock.tcl``, ``hold.tcl``, ``loop_padding.tcl``
-     - ``cts.odb``, ``hold.odb``
+     - ``flow/phase_detector/clock.tcl``, ``loop_padding.tcl`` (with ``padding_cells.tcl``), ``hold.tcl``
+     - ``cts.odb``, ``loop_padding.odb``, ``hold.odb``
    * - hold repair, functional then shift mode (slice)
      - ``flow/phase_slice/hold.tcl``, ``hold_shift.tcl``
      - ``hold_func.odb``, ``hold.odb``
@@ -211,9 +211,36 @@ The slice's abstract carries no antenna values, so the top's antenna check canno
 pins. Before global routing the top places a diode (``sg13g2_antennanp``, named ``slice_antenna_input_N``) beside
 every slice input and one (``slice_antenna_gate_N``) beside every top-level gate that a slice drives, with every
 placed cell held where it is. After the ECO the top's pins get their own names back on their nets
-(``flow/phase_detector/port_names.tcl``), since loop-port padding leaves each output port's name on the net behind
-its delay cells. Sign-off and the top's views read that database. Every signal port meets a buffer of
+(``flow/phase_detector/port_names.tcl``). The loop-port padding keeps each port's net and its name, but the net of
+``scan_out[16]`` leaves placement as ``scan_out[16]12453``, which the written netlist joins to its pin by an assign.
+Sign-off and the top's views read that database. Every signal port meets a buffer of
 its own, inserted at placement by ``buffer_ports``, so the level above sees a known drive and load at each pin.
+
+Loop-port padding
+-----------------
+
+The loop-port outputs get their hold padding in a stage of its own after the top's clock tree, so that hold repair
+leaves them alone and the hold table finds the cells by their prefix (``loop_pad_N``). The floorplan note derives
+the window that each output must meet and the ratio that the padding needs. The stage works on both ends of that
+window at once, as ``make loop-window`` counts them: output hold at the fast corner with the registers 0.3 ns early
+and output setup at the slow corner with them 0.3 ns late.
+
+- Each output register's other loads (its enable mux and the next scan flop) go behind one ``sg13g2_buf_2`` at the
+  register (``loop_split_N``), so the register drives only the port path. On the placed top its Q net had carried
+  up to 157 fF.
+- The candidate cells are timed from the kit's Liberty at both corners by ``padding_cells.tcl`` (OpenSTA), each in a
+  chain of its own kind ending on the port buffer, and an inverter counts as a pair.
+- Each output gets the mix of cells that brings both ends to 0.1 ns with the least area, or failing that, the mix
+  whose worse end is best, within 90 um2 an output. Each cell is charged with a wire to the next one.
+- The chain goes between the register and the port buffer, so the port buffer keeps driving the pin and the pin's
+  net keeps the port's name. The stage fails if any loop-port pin ends on a net of another name.
+- After legalization every output still under 0.1 ns at either end is sized again from its measured ends, with the
+  wire per cell that its own chain showed, in rounds of up to three added or swapped cells. Cells are never taken
+  out, since the timer crashed on a later query after ``dbInst_destroy``.
+- The padding and split buffers are then fixed and set dont_touch, and each output's register and port buffer are
+  fixed, because the legalization in hold repair had otherwise moved them and cost 0.18 ns at the setup end.
+
+Inputs take padding by the same rule, capped at 0.3 ns of slow-corner delay.
 
 Scan
 ----

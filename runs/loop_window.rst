@@ -129,3 +129,102 @@ Routed top (run top_eco_6)
 
 On the fourth routed top 14 outputs miss the late end, by up to 0.354 ns (``loop_amplitude[11]``), and 81 the
 early end, by up to 0.229 ns (``loop_amplitude[25]``); the inputs meet both ends (0.707 ns and 0.153 ns).
+
+Padding sized from both corners (runs top_cts_4, top_pad_1, top_hold_3)
+-----------------------------------------------------------------------
+
+The padding stage chose its cells from a table of fast delays and counted 2.5 times as much at the slow corner,
+which the cells and their wires exceeded, so a cell chosen for the hold end took more of the setup end than
+planned. It also put its chain between the port buffer and the pin, which left each pin on a new net and the
+port's name on the net behind the delay cells. On the placed top of this section, the output registers' Q nets
+further carried the enable mux and the next scan flop, up to 157 fF at 1 ns of slew::
+
+   u_loop_port.loop_amplitude[60]$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   3  0.157 pF  0.987 ns slew  0.999 ns (slow)
+   u_loop_port.loop_amplitude[60]$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_1)      0.156 pF  0.318 ns slew  0.312 ns (fast)
+
+``flow/phase_detector/loop_padding.tcl`` was rewritten (the method is in the flow note). Each register's other
+loads go behind one buffer (``loop_split_N``), the candidate cells are timed from the kit's Liberty at both
+corners (``padding_cells.tcl``), each output gets the mix that is best at its worse end, the chain stands between
+register and port buffer, and correction rounds work from each chain's measured wire. The measured units, with the
+derates, ranked by ratio::
+
+   padding unit sg13g2_inv_2           fast 0.0338 ns, slow 0.0790 ns, ratio 2.335, 14.5 um2
+   padding unit sg13g2_inv_1           fast 0.0354 ns, slow 0.0847 ns, ratio 2.391, 10.9 um2
+   padding unit sg13g2_buf_1           fast 0.0356 ns, slow 0.0927 ns, ratio 2.603, 7.3 um2
+   padding unit sg13g2_dlygate4sd3_1   fast 0.2306 ns, slow 0.6204 ns, ratio 2.691, 16.3 um2
+   padding unit sg13g2_buf_2           fast 0.0385 ns, slow 0.1038 ns, ratio 2.699, 9.1 um2
+   padding unit sg13g2_dlygate4sd2_1   fast 0.1104 ns, slow 0.3183 ns, ratio 2.883, 14.5 um2
+   padding unit sg13g2_dlygate4sd1_1   fast 0.0746 ns, slow 0.2266 ns, ratio 3.038, 14.5 um2
+
+The top was built with the present RTL and floorplan through its clock tree (run top_cts_4), padded (top_pad_1) and
+hold-repaired (top_hold_3), against the placed slice's views, with ``make top-hold SLICE_VIEW_STAGE=place``.
+``make loop-window-placed`` then timed ``hold.odb`` with placement estimates, one corner a session::
+
+   loop window slow output setup: 133 paths, worst -0.020 ns at loop_phase[13] (reported 0.318 ns, register u_loop_port.loop_phase[13]$_SDFFE_PN0P_ -0.038 ns from the reference)
+   loop window slow output setup loop_amplitude: 64 ports, worst 0.044 ns at loop_amplitude[57], 0 short
+   loop window slow output setup loop_phase: 64 ports, worst -0.020 ns at loop_phase[13], 2 short
+   loop window slow output setup loop_setpoint_ready: 1 ports, worst -0.004 ns at loop_setpoint_ready, 1 short
+   loop window slow output setup loop_valid: 4 ports, worst 0.068 ns at loop_valid[2], 0 short
+   loop window fast output hold: 133 paths, worst 0.045 ns at loop_amplitude[56] (reported 0.360 ns, register u_loop_port.loop_amplitude[56]$_SDFFE_PN0P_ +0.015 ns from the reference)
+   loop window fast output hold loop_amplitude: 64 ports, worst 0.045 ns at loop_amplitude[56], 0 short
+   loop window fast output hold loop_phase: 64 ports, worst 0.047 ns at loop_phase[2], 0 short
+   loop window fast output hold loop_setpoint_ready: 1 ports, worst 0.098 ns at loop_setpoint_ready, 0 short
+   loop window fast output hold loop_valid: 4 ports, worst 0.076 ns at loop_valid[2], 0 short
+
+The same check on the unpadded ``cts.odb`` failed, as it must, with all 133 outputs short at the hold end (worst
+-0.435 ns at ``loop_valid[1]``) and make stopped with ``loop-window-placed Error 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, old padding (top_eco_6)
+     - unpadded, placed (top_cts_4)
+     - padded, after hold repair (top_hold_3)
+   * - output hold end, worst (ns)
+     - -0.229
+     - -0.435
+     - +0.045
+   * - outputs short at the hold end
+     - 81
+     - 133
+     - 0
+   * - output setup end, worst (ns)
+     - -0.354
+     - +0.635
+     - -0.020
+   * - outputs short at the setup end
+     - 14
+     - 0
+     - 3
+   * - inputs, hold and setup end, worst (ns)
+     - +0.153, +0.707
+     - +0.157, +1.001
+     - +0.149, +0.987
+   * - padding cells, area (um2)
+     - not read
+     - 
+     - 537, 6,249
+   * - hold cells and padding, share of cell area
+     - 
+     - 
+     - 2.56%
+
+The padding is 130 ``sg13g2_dlygate4sd3_1``, 82 ``sd2_1``, 77 ``sd1_1``, 76 ``sg13g2_buf_1``, 62 ``buf_2``, 52
+``sg13g2_inv_1`` and 58 ``inv_2``, with 133 ``sg13g2_buf_2`` split buffers (1,207 um2) besides. Across the 133
+outputs the worse end lies between -0.020 and +0.087 ns (median +0.067 ns), so the aim of 0.1 ns is not met: 125
+outputs are under it at the hold end and 56 at the setup end. Legalization spread the padding over the crowded
+east end of the strip, and the nets between padding cells carry 6 to 43 fF. On a ``sg13g2_buf_1`` 18 fF took
+0.12 ns at the slow corner and 0.03 ns at the fast corner above its delay in a chain, a worse ratio than any
+cell's. The port buffers stood 40 to 190 um and the registers 47 to 112 um (Manhattan) from their pins. The three
+short outputs have their hold end at 0.10 to 0.11 ns, and the last correction rounds swapped their cells back and
+forth without lifting them.
+
+Hold repair's own legalization moved the port buffers and pads of the first version and took the worst setup end
+from -0.020 to -0.196 ns, so the padding, split buffers, registers and port buffers on the output paths are now
+fixed after the stage. Setup of the top in hold.odb is -0.301 ns (TNS -1.30 ns), against -0.215 ns before
+padding; its worst paths run from the clk_dsp reset synchronizer to the loop-port registers.
+
+Unchecked: the routed top with this padding and sign-off on it; the lane floorplan and lane RTL, which were not
+merged in time; whether later repairs behave with the fixed and dont_touch cells; the figures rest on placement
+estimates and on the placed slice's views.

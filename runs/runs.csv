@@ -39,3 +39,6 @@ top_route_5,phase_detector,detailed route (CUGR guides; 15 passes; no antenna ro
 top_eco_5,phase_detector,ECO (diodes and sizing) and GDS; sign-off run,-1.279,-31.86,0.005,,89,481100
 top_route_6,phase_detector,detailed route (obstructions beside wide slice shapes; CUGR; 15 passes; routed extraction),-3.323,-472.55,-0.005,7664,5,466939
 top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing DRC LVS pass),-1.731,-177.6,0.007,,0,481140
+top_cts_4,phase_detector,cts (present RTL and floorplan; placed slice views),-0.215,-0.21,-0.304,,,449443
+top_pad_1,phase_detector,loop padding sized from both corners (output window: hold +0.045 ns; setup -0.020 ns at 3 outputs),-0.215,-0.65,-0.304,,,456899
+top_hold_3,phase_detector,hold after top_pad_1 (make loop-window-placed: 3 outputs short at the setup end),-0.301,-1.30,0.049,,,466515

@@ -411,7 +411,7 @@ proc chain_wire {name} {
     [expr {max(0.0, ($setup_before - $setup - $slow) / $count)}]]
 }
 
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   set changed 0
   foreach port [concat $outputs $inputs] {
     set name [get_full_name $port]
@@ -465,6 +465,8 @@ for {set round 0} {$round < 8} {incr round} {
       }
       set hold [expr {$hold + $best_fast}]
       set setup [expr {$setup - $best_slow}]
+      puts [format "padding change %s: %s, expect hold %.3f ns, setup %.3f ns" $name \
+        [lmap item $best_move {expr {[string match _* $item] ? [[$item getMaster] getName] : $item}}] $hold $setup]
       incr changed
     }
   }
