@@ -220,6 +220,12 @@ cell's. The port buffers stood 40 to 190 um and the registers 47 to 112 um (Manh
 short outputs have their hold end at 0.10 to 0.11 ns, and the last correction rounds swapped their cells back and
 forth without lifting them.
 
+The hold table traces the padding by its prefix. ``make hold-table`` with ``HOLD_TABLE_TOP_DB`` set to this
+``hold.odb`` (and the slice's ``hold.odb``) gives::
+
+   phase_detector  loop port             556       152     6354.9    1.362       2.5
+   phase_detector  total                 887       924    11964.2    2.565       8.0
+
 Hold repair's own legalization moved the port buffers and pads of the first version and took the worst setup end
 from -0.020 to -0.196 ns, so the padding, split buffers, registers and port buffers on the output paths are now
 fixed after the stage. Setup of the top in hold.odb is -0.301 ns (TNS -1.30 ns), against -0.215 ns before
