@@ -234,11 +234,14 @@ and output setup at the slow corner with them 0.3 ns late.
   whose worse end is best, within 90 um2 an output. Each cell is charged with a wire to the next one.
 - The chain goes between the register and the port buffer, so the port buffer keeps driving the pin and the pin's
   net keeps the port's name. The stage fails if any loop-port pin ends on a net of another name.
+- Each padding cell is put on the nearest free site to the line from its register to its port buffer and held
+  there, and the other cells are legalized around it. Legalized with the rest, the cells of one chain had stood up
+  to 150 um apart, with 10 to 50 fF between them.
 - After legalization every output still under 0.1 ns at either end is sized again from its measured ends, with the
   wire per cell that its own chain showed, in rounds of up to three added or swapped cells. Cells are never taken
   out, since the timer crashed on a later query after ``dbInst_destroy``.
-- The padding and split buffers are then fixed and set dont_touch, and each output's register and port buffer are
-  fixed, because the legalization in hold repair had otherwise moved them and cost 0.18 ns at the setup end.
+- The padding and split buffers stay fixed and are set dont_touch, and each output's register and port buffer are
+  fixed too, because the legalization in hold repair had otherwise moved them and cost 0.18 ns at the setup end.
 
 Inputs take padding by the same rule, capped at 0.3 ns of slow-corner delay.
 

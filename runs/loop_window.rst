@@ -130,8 +130,8 @@ Routed top (run top_eco_6)
 On the fourth routed top 14 outputs miss the late end, by up to 0.354 ns (``loop_amplitude[11]``), and 81 the
 early end, by up to 0.229 ns (``loop_amplitude[25]``); the inputs meet both ends (0.707 ns and 0.153 ns).
 
-Padding sized from both corners (runs top_cts_4, top_pad_1, top_hold_3)
------------------------------------------------------------------------
+Padding sized from both corners (runs top_cts_4 to top_hold_4)
+---------------------------------------------------------------
 
 The padding stage chose its cells from a table of fast delays and counted 2.5 times as much at the slow corner,
 which the cells and their wires exceeded, so a cell chosen for the hold end took more of the setup end than
@@ -145,8 +145,8 @@ further carried the enable mux and the next scan flop, up to 157 fF at 1 ns of s
 ``flow/phase_detector/loop_padding.tcl`` was rewritten (the method is in the flow note). Each register's other
 loads go behind one buffer (``loop_split_N``), the candidate cells are timed from the kit's Liberty at both
 corners (``padding_cells.tcl``), each output gets the mix that is best at its worse end, the chain stands between
-register and port buffer, and correction rounds work from each chain's measured wire. The measured units, with the
-derates, ranked by ratio::
+register and port buffer on sites of its own, and correction rounds work from each chain's measured wire. The
+measured units, with the derates, ranked by ratio::
 
    padding unit sg13g2_inv_2           fast 0.0338 ns, slow 0.0790 ns, ratio 2.335, 14.5 um2
    padding unit sg13g2_inv_1           fast 0.0354 ns, slow 0.0847 ns, ratio 2.391, 10.9 um2
@@ -156,81 +156,93 @@ derates, ranked by ratio::
    padding unit sg13g2_dlygate4sd2_1   fast 0.1104 ns, slow 0.3183 ns, ratio 2.883, 14.5 um2
    padding unit sg13g2_dlygate4sd1_1   fast 0.0746 ns, slow 0.2266 ns, ratio 3.038, 14.5 um2
 
-The top was built with the present RTL and floorplan through its clock tree (run top_cts_4), padded (top_pad_1) and
-hold-repaired (top_hold_3), against the placed slice's views, with ``make top-hold SLICE_VIEW_STAGE=place``.
-``make loop-window-placed`` then timed ``hold.odb`` with placement estimates, one corner a session::
+The top was built with the present RTL and floorplan through its clock tree (run top_cts_4), then padded and
+hold-repaired, against the placed slice's views, with ``make top-hold SLICE_VIEW_STAGE=place``.
+``make loop-window-placed`` timed each ``hold.odb`` with placement estimates, one corner a session. The first
+version let legalization place the padding (runs top_pad_1, top_hold_3). It spread each chain over the crowded
+east end of the strip, with 6 to 43 fF between padding cells, and on a ``sg13g2_buf_1`` 18 fF took 0.12 ns at the
+slow corner and 0.03 ns at the fast corner above its delay in a chain, a worse ratio than any cell's. Three
+outputs stayed short at the setup end (worst -0.020 ns at ``loop_phase[13]``). Hold repair's own legalization
+then moved port buffers and pads, which took the worst setup end to -0.196 ns, so the padding, split buffers,
+registers and port buffers on the output paths are fixed after the stage.
 
-   loop window slow output setup: 133 paths, worst -0.020 ns at loop_phase[13] (reported 0.318 ns, register u_loop_port.loop_phase[13]$_SDFFE_PN0P_ -0.038 ns from the reference)
-   loop window slow output setup loop_amplitude: 64 ports, worst 0.044 ns at loop_amplitude[57], 0 short
-   loop window slow output setup loop_phase: 64 ports, worst -0.020 ns at loop_phase[13], 2 short
-   loop window slow output setup loop_setpoint_ready: 1 ports, worst -0.004 ns at loop_setpoint_ready, 1 short
-   loop window slow output setup loop_valid: 4 ports, worst 0.068 ns at loop_valid[2], 0 short
-   loop window fast output hold: 133 paths, worst 0.045 ns at loop_amplitude[56] (reported 0.360 ns, register u_loop_port.loop_amplitude[56]$_SDFFE_PN0P_ +0.015 ns from the reference)
-   loop window fast output hold loop_amplitude: 64 ports, worst 0.045 ns at loop_amplitude[56], 0 short
-   loop window fast output hold loop_phase: 64 ports, worst 0.047 ns at loop_phase[2], 0 short
-   loop window fast output hold loop_setpoint_ready: 1 ports, worst 0.098 ns at loop_setpoint_ready, 0 short
-   loop window fast output hold loop_valid: 4 ports, worst 0.076 ns at loop_valid[2], 0 short
+The second version puts each padding cell on the nearest free site to its chain's line and holds it there while
+the other cells are legalized (runs top_pad_2, top_hold_4). Its chains have 3 to 20 fF between cells, and every
+end is met::
+
+   loop window slow output setup: 133 paths, worst 0.007 ns at loop_phase[19] (reported 0.344 ns, register u_loop_port.loop_phase[19]$_SDFFE_PN0P_ -0.037 ns from the reference)
+   loop window slow output setup loop_amplitude: 64 ports, worst 0.051 ns at loop_amplitude[48], 0 short
+   loop window slow output setup loop_phase: 64 ports, worst 0.007 ns at loop_phase[19], 0 short
+   loop window slow output setup loop_setpoint_ready: 1 ports, worst 0.052 ns at loop_setpoint_ready, 0 short
+   loop window slow output setup loop_valid: 4 ports, worst 0.108 ns at loop_valid[2], 0 short
+   loop window fast output hold: 133 paths, worst 0.031 ns at loop_amplitude[43] (reported 0.338 ns, register u_loop_port.loop_amplitude[43]$_SDFFE_PN0P_ +0.007 ns from the reference)
+   loop window fast output hold loop_amplitude: 64 ports, worst 0.031 ns at loop_amplitude[43], 0 short
+   loop window fast output hold loop_phase: 64 ports, worst 0.046 ns at loop_phase[48], 0 short
+   loop window fast output hold loop_setpoint_ready: 1 ports, worst 0.083 ns at loop_setpoint_ready, 0 short
+   loop window fast output hold loop_valid: 4 ports, worst 0.036 ns at loop_valid[0], 0 short
 
 The same check on the unpadded ``cts.odb`` failed, as it must, with all 133 outputs short at the hold end (worst
--0.435 ns at ``loop_valid[1]``) and make stopped with ``loop-window-placed Error 1``.
+-0.435 ns at ``loop_valid[1]``), and make stopped with ``loop-window-placed Error 1``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - routed, old padding (top_eco_6)
-     - unpadded, placed (top_cts_4)
-     - padded, after hold repair (top_hold_3)
+     - unpadded (top_cts_4)
+     - legalized padding (top_hold_3)
+     - held padding (top_hold_4)
    * - output hold end, worst (ns)
      - -0.229
      - -0.435
      - +0.045
+     - +0.031
    * - outputs short at the hold end
      - 81
      - 133
+     - 0
      - 0
    * - output setup end, worst (ns)
      - -0.354
      - +0.635
      - -0.020
+     - +0.007
    * - outputs short at the setup end
      - 14
      - 0
      - 3
-   * - inputs, hold and setup end, worst (ns)
+     - 0
+   * - inputs, worst hold and setup end (ns)
      - +0.153, +0.707
      - +0.157, +1.001
      - +0.149, +0.987
+     - +0.159, +0.949
    * - padding cells, area (um2)
      - not read
      - 
      - 537, 6,249
-   * - hold cells and padding, share of cell area
-     - 
-     - 
-     - 2.56%
+     - 562, 6,492
+   * - top setup WNS / TNS at the stage (ns)
+     - -1.731 / -177.6
+     - -0.215 / -0.21
+     - -0.301 / -1.30
+     - -0.514 / -6.22
 
-The padding is 130 ``sg13g2_dlygate4sd3_1``, 82 ``sd2_1``, 77 ``sd1_1``, 76 ``sg13g2_buf_1``, 62 ``buf_2``, 52
-``sg13g2_inv_1`` and 58 ``inv_2``, with 133 ``sg13g2_buf_2`` split buffers (1,207 um2) besides. Across the 133
-outputs the worse end lies between -0.020 and +0.087 ns (median +0.067 ns), so the aim of 0.1 ns is not met: 125
-outputs are under it at the hold end and 56 at the setup end. Legalization spread the padding over the crowded
-east end of the strip, and the nets between padding cells carry 6 to 43 fF. On a ``sg13g2_buf_1`` 18 fF took
-0.12 ns at the slow corner and 0.03 ns at the fast corner above its delay in a chain, a worse ratio than any
-cell's. The port buffers stood 40 to 190 um and the registers 47 to 112 um (Manhattan) from their pins. The three
-short outputs have their hold end at 0.10 to 0.11 ns, and the last correction rounds swapped their cells back and
-forth without lifting them.
+The held padding is 136 ``sg13g2_dlygate4sd3_1``, 87 ``sd2_1``, 73 ``sd1_1``, 86 ``sg13g2_buf_1``, 64 ``buf_2``,
+54 ``sg13g2_inv_1`` and 62 ``inv_2``, with 133 ``sg13g2_buf_2`` split buffers (1,207 um2) besides. The hold
+table traces it by its prefix. ``make hold-table`` with ``HOLD_TABLE_TOP_DB`` set to this ``hold.odb`` (and the
+slice's ``hold.odb``) gives::
 
-The hold table traces the padding by its prefix. ``make hold-table`` with ``HOLD_TABLE_TOP_DB`` set to this
-``hold.odb`` (and the slice's ``hold.odb``) gives::
+   phase_detector  loop port             581       152     6598.1    1.414       2.5
+   phase_detector  total                 913      1136    12223.6    2.619       8.0
 
-   phase_detector  loop port             556       152     6354.9    1.362       2.5
-   phase_detector  total                 887       924    11964.2    2.565       8.0
+Across the 133 outputs the worse end lies between +0.007 and +0.089 ns (median +0.069 ns), so the aim of 0.1 ns
+is not met: 128 outputs are under it at the hold end and 55 at the setup end. The rest of each path is the
+floorplan's: the port buffers (``sg13g2_buf_1``) stand 40 to 190 um and the registers 47 to 112 um (Manhattan)
+from their pins, and a port buffer drives 30 to 43 fF. The held cells push other logic aside, and the top's setup
+at the hold stage fell from -0.301 to -0.514 ns, on the clk_dsp reset synchronizer to the loop-port registers and
+on register-bank reads.
 
-Hold repair's own legalization moved the port buffers and pads of the first version and took the worst setup end
-from -0.020 to -0.196 ns, so the padding, split buffers, registers and port buffers on the output paths are now
-fixed after the stage. Setup of the top in hold.odb is -0.301 ns (TNS -1.30 ns), against -0.215 ns before
-padding; its worst paths run from the clk_dsp reset synchronizer to the loop-port registers.
-
-Unchecked: the routed top with this padding and sign-off on it; the lane floorplan and lane RTL, which were not
-merged in time; whether later repairs behave with the fixed and dont_touch cells; the figures rest on placement
+Unchecked: the routed top with this padding and sign-off on it; the lane floorplan and lane RTL, which the record
+does not cover; whether later repairs behave with the fixed and dont_touch cells; the figures rest on placement
 estimates and on the placed slice's views.

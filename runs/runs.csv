@@ -42,3 +42,5 @@ top_eco_6,phase_detector,ECO (diodes and sizing) and GDS; sign-off run (routing 
 top_cts_4,phase_detector,cts (present RTL and floorplan; placed slice views),-0.215,-0.21,-0.304,,,449443
 top_pad_1,phase_detector,loop padding sized from both corners (output window: hold +0.045 ns; setup -0.020 ns at 3 outputs),-0.215,-0.65,-0.304,,,456899
 top_hold_3,phase_detector,hold after top_pad_1 (make loop-window-placed: 3 outputs short at the setup end),-0.301,-1.30,0.049,,,466515
+top_pad_2,phase_detector,loop padding on held sites (output window: hold +0.031 ns; setup +0.007 ns),-0.489,-2.15,-0.304,,,457142
+top_hold_4,phase_detector,hold after top_pad_2 (make loop-window-placed passes),-0.514,-6.22,0.049,,,466782

@@ -107,10 +107,116 @@ foreach port [concat $outputs $inputs] {
 puts "loop-port buffers: $buffered"
 set port_buffer_cell [lindex [lsort -stride 2 -index 1 -integer -decreasing $buffered] 0]
 
+# SITES
+# Each padding cell gets a free site of its own near the line from its register to its port buffer and is held
+# there while the cells around it are legalized, so that the chain's wires stay short. Legalized with the others,
+# the cells of one chain stood up to 150 um apart in the crowded east end of the strip. Fixed cells, hard
+# blockages, the loop-port registers, their port buffers and every held cell are taken as occupied.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set rows [lsort -integer -index 0 $rows]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set taken [dict create]
+
+proc take {x0 y0 x1 y1} {
+  foreach row $::rows {
+    set row_y [lindex $row 0]
+    if {$row_y >= $y1 || $row_y + $::row_height <= $y0} continue
+    dict lappend ::taken $row_y [list $x0 $x1]
+  }
+}
+
+proc free {x0 x1 row_y} {
+  if {![dict exists $::taken $row_y]} {
+    return 1
+  }
+  foreach span [dict get $::taken $row_y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc release {inst} {
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  if {![dict exists $::taken $row_y]} return
+  set spans [dict get $::taken $row_y]
+  set index [lsearch -exact $spans [list [$box xMin] [$box xMax]]]
+  if {$index >= 0} {
+    dict set ::taken $row_y [lreplace $spans $index $index]
+  }
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Puts an instance on the nearest free site to x y and holds it there
+proc hold_near {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row $::rows {
+    lassign $row row_y row_x0 row_x1 site orient
+    set dy [expr {abs($row_y - $y)}]
+    if {[llength $best] && $dy >= [lindex $best 0]} continue
+    set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+      set x0 [expr {$start + $offset}]
+      set cost [expr {$dy + abs($x0 - $x)}]
+      if {[llength $best] && $cost >= [lindex $best 0]} break
+      if {$x0 < $row_x0 || $x0 + $width > $row_x1} continue
+      if {[free $x0 [expr {$x0 + $width}] $row_y]} {
+        set best [list $cost $x0 $row_y $orient]
+        break
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "loop padding: no free site near [$inst getName]"
+  }
+  lassign $best cost x0 row_y orient
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $x0 $row_y
+  $inst setPlacementStatus FIRM
+  take $x0 $row_y [expr {$x0 + $width}] [expr {$row_y + $::row_height}]
+}
+
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {FIRM FIXED LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    take {*}[box_of $inst]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # REGISTER LOADS
 # An output register's Q also feeds its enable mux and the next scan flop, which can lie far from the pin, and a
 # heavy Q net slows the port path about three times as much at the slow corner as at the fast one. Those loads go
 # behind one buffer at the register (loop_split_N), so that the register drives only the port path.
+foreach port [concat $outputs $inputs] {
+  set buffer [port_buffer $port]
+  if {$buffer eq ""} continue
+  take {*}[box_of $buffer]
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set register [$driver getInst]
+    take {*}[box_of $register]
+  }
+}
+
 set split_count 0
 foreach port $outputs {
   set buffer [port_buffer $port]
@@ -126,8 +232,7 @@ foreach port $outputs {
   if {![llength $others] || $driver eq "NULL"} continue
   set split [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] loop_split_[incr split_count]]
   set split_net [odb::dbNet_create $block loop_split_net_$split_count]
-  $split setLocation {*}[[$driver getInst] getLocation]
-  $split setPlacementStatus PLACED
+  hold_near $split {*}[[$driver getInst] getLocation]
   [$split findITerm A] connect $net
   [$split findITerm X] connect $split_net
   foreach iterm $others {
@@ -257,8 +362,7 @@ proc pad_loads {net loads cells x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] loop_pad_[incr ::pad_count]]
     set to [odb::dbNet_create $::block loop_pad_net_$::pad_count]
     set share [expr {double([incr step]) / ([llength $cells] + 1)}]
-    $inst setLocation [expr {round($start_x + $share * ($x - $start_x))}] [expr {round($start_y + $share * ($y - $start_y))}]
-    $inst setPlacementStatus PLACED
+    hold_near $inst [expr {round($start_x + $share * ($x - $start_x))}] [expr {round($start_y + $share * ($y - $start_y))}]
     set output_pin [expr {[string match *_inv_* $cell] ? "Y" : "X"}]
     [$inst findITerm A] connect $from
     [$inst findITerm $output_pin] connect $to
@@ -461,7 +565,12 @@ for {set round 0} {$round < 12} {incr round} {
         set cells [expr {[string match *_inv_* $cell] ? [list $cell $cell] : [list $cell]}]
         dict lappend chains $name {*}[pad_port $port $cells]
       } else {
-        [lindex $best_move 1] swapMaster [[ord::get_db] findMaster [lindex $best_move 2]]
+        set inst [lindex $best_move 1]
+        lassign [$inst getLocation] x y
+        release $inst
+        $inst setPlacementStatus PLACED
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best_move 2]]
+        hold_near $inst $x $y
       }
       set hold [expr {$hold + $best_fast}]
       set setup [expr {$setup - $best_slow}]
@@ -477,9 +586,9 @@ for {set round 0} {$round < 12} {incr round} {
   window_figures "round [expr {$round + 1}]" $padded
 }
 
-# Later legalization pushed the chains apart (hold repair took the worst output's setup end from -0.020 to
-# -0.196 ns), so the padding and the split buffers are fixed where they stand and kept from resizing, and each
-# output's register and port buffer are fixed too.
+# Later legalization moved the port buffers (hold repair took the worst output's setup end from -0.020 to
+# -0.196 ns), so the padding and the split buffers stay fixed and are kept from resizing, and each output's
+# register and port buffer are fixed too.
 foreach inst [$block getInsts] {
   if {[string match loop_pad_* [$inst getName]] || [string match loop_split_* [$inst getName]]} {
     $inst setPlacementStatus FIRM

@@ -41,7 +41,7 @@ top's fourth layout, run top_eco_6 (`runs/top_route.rst`), and clock figures of 
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_6 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.74 to 3.83 ns routed, flat | top_cts_2; `make flat-timing` on top_eco_6 |
 | skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 0.69 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_6 |
-| loop-port window, both ends | no negative slack | routed, old padding: 14 of 133 outputs short at the setup end by up to 0.354 ns, 81 at the hold end by up to 0.229 ns; padded from both corners, before routing: 3 short at the setup end by up to 0.020 ns, hold end at least +0.045 ns | `make loop-window` on top_eco_6; `make loop-window-placed` on top_hold_3 |
+| loop-port window, both ends | no negative slack | routed, old padding: 14 of 133 outputs short at the setup end by up to 0.354 ns, 81 at the hold end by up to 0.229 ns; padded from both corners, before routing: every end met, worst +0.007 ns at the setup end and +0.031 ns at the hold end | `make loop-window` on top_eco_6; `make loop-window-placed` on top_hold_4 |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.55% (worst rail) | slice_route_2, top_eco_6 |
 | DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top DRC and LVS clean in sign-off (slices and the kit's SRAMs as black boxes, extra rules and density not run) | slice_route_2, top_eco_6 |
 | cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
@@ -121,11 +121,10 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   changed (GNU Make 4.4.1); the cause was not found, and runs in this state pass `-o` for the slice's files
   (`runs/clean_rebuild.rst`). A clean `make signoff` is not affected.
 - The loop-port window. The padding is now sized for each output from its own delays at both corners, with the
-  kit's cells of the lowest slow-to-fast ratio, and on the placed top with the present floorplan (run top_hold_3)
-  3 of 133 outputs miss the setup end by up to 0.020 ns while every hold end has at least 0.045 ns. Neither end
-  reaches the aim of 0.1 ns for most outputs, because the registers, padding and port buffers stand up to 190 um
-  from their pins and the wires between them cost more setup than the cells (`runs/loop_window.rst`). The routed
-  top has not been built with this padding.
+  kit's cells of the lowest slow-to-fast ratio, and on the placed top with the present floorplan (run top_hold_4)
+  every end is met, the worst by 0.007 ns. Most outputs stay under the aim of 0.1 ns at one end (median of the
+  worse end 0.069 ns), because the registers and port buffers stand up to 190 um from their pins and their wires
+  cost more setup than the cells (`runs/loop_window.rst`). The routed top has not been built with this padding.
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
   multiplier), and its logic band is where its routing overflows.
 - The kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes (`runs/sram_trial_drc.rst`). Sign-off's DRC treats the
