@@ -44,3 +44,4 @@ top_pad_1,phase_detector,loop padding sized from both corners (output window: ho
 top_hold_3,phase_detector,hold after top_pad_1 (make loop-window-placed: 3 outputs short at the setup end),-0.301,-1.30,0.049,,,466515
 top_pad_2,phase_detector,loop padding on held sites (output window: hold +0.031 ns; setup +0.007 ns),-0.489,-2.15,-0.304,,,457142
 top_hold_4,phase_detector,hold after top_pad_2 (make loop-window-placed passes),-0.514,-6.22,0.049,,,466782
+top_lanes_synth,phase_detector,synth,,,,,,504610
