@@ -43,6 +43,11 @@ sdc_scope_2,phase_slice,sign-off timing group on a copy of the routed slice (cro
 sdc_scope_3,phase_slice,place (CI flow; placed again with the new SDC),0.090,0.00,-0.202,,,496404
 sdc_scope_3,phase_detector,place (CI flow on the slice of sdc_scope_3),0.110,0.00,-0.145,,,420977
 handoff_views_2,phase_slice,views (antenna values; tables measured on the routed netlist) and hand-off read-back,0.151,0.00,0.014,,,
+top_cts_4,phase_detector,cts (present RTL and floorplan; placed slice views),-0.215,-0.21,-0.304,,,449443
+top_pad_1,phase_detector,loop padding sized from both corners (output window: hold +0.045 ns; setup -0.020 ns at 3 outputs),-0.215,-0.65,-0.304,,,456899
+top_hold_3,phase_detector,hold after top_pad_1 (make loop-window-placed: 3 outputs short at the setup end),-0.301,-1.30,0.049,,,466515
+top_pad_2,phase_detector,loop padding on held sites (output window: hold +0.031 ns; setup +0.007 ns),-0.489,-2.15,-0.304,,,457142
+top_hold_4,phase_detector,hold after top_pad_2 (make loop-window-placed passes),-0.514,-6.22,0.049,,,466782
 top_lanes_synth,phase_detector,synth,,,,,,504610
 top_lanes_place_1,phase_detector,place (RTL a83561d; flow before the lanes; crossing check fails),0.110,0.00,-0.145,,,420977
 top_lanes_place_2,phase_detector,place (first lanes RTL; flow before the lanes),-4.832,-451.73,-0.143,,,643880
