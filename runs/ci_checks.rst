@@ -139,3 +139,21 @@ The top is placed in CI but only the slice goes through ``ci-place-check``. Run 
 script finds 22,848 unconnected supply pins and ``u_slice3`` 0.24 um past the east core edge (3,618.96 against
 3,618.72 um), because the core is cut to whole sites and comes out 0.24 um narrower than the slice row. The top's
 utilization of 54.0% is at the edge of its band.
+
+Listed misses
+-------------
+
+With one lane per slice the top misses three of its own targets at placement: utilization at the floorplan,
+lane registers outside their lane, and the net counts across the centre line and the lane boundaries
+(``runs/top_lanes_place.rst``). Each stands in ``signoff/pending`` under a key of the project's own
+(``top-utilization``, ``top-lanes``, ``crossings``). ``scripts/check_targets.tcl`` and
+``scripts/check_crossings.tcl`` print such a miss as listed and do not fail on it; any other miss still fails them.
+Run on the placed top of run top_lanes_place_9 with those rows, they ended::
+
+   check_targets: all passed but 5 misses that signoff/pending lists
+   check_crossings: all passed but 4 misses that signoff/pending lists
+
+and from a folder whose ``signoff/pending`` lacks the three rows, on the same database::
+
+   check_targets: 5 failed
+   check_crossings: 4 failed

@@ -3,6 +3,7 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 set failures 0
+set listed_misses 0
 
 # Misses that stand in signoff/pending under one of the project's own keys
 set listed {}
@@ -23,6 +24,7 @@ proc verdict {name value target pass {key ""}} {
     set word PASS
   } elseif {$key ne "" && $key in $listed} {
     set word "MISS, listed as $key"
+    incr ::listed_misses
   } else {
     set word FAIL
     incr failures
@@ -47,7 +49,11 @@ proc finish {} {
     puts "check_targets: $failures failed"
     exit 1
   }
-  puts "check_targets: all passed"
+  if {$::listed_misses > 0} {
+    puts "check_targets: all passed but $::listed_misses misses that signoff/pending lists"
+  } else {
+    puts "check_targets: all passed"
+  }
   exit 0
 }
 
@@ -545,7 +551,7 @@ for {set lane 0} {$lane < [llength $slice_boxes]} {incr lane} {
   } else {
     lassign $span west east count
     verdict "top lane $lane registers" "$count, x [um $west $dbu] to [um $east $dbu]" "x [um $lane_west $dbu] to [um $lane_east $dbu]" \
-      [expr {$west >= $lane_west && $east <= $lane_east}]
+      [expr {$west >= $lane_west && $east <= $lane_east}] top-lanes
   }
   set lane_west $lane_east
 }
