@@ -240,8 +240,9 @@ and output setup at the slow corner with them 0.3 ns late.
 - After legalization every output still under 0.1 ns at either end is sized again from its measured ends, with the
   wire per cell that its own chain showed, in rounds of up to three added or swapped cells. Cells are never taken
   out, since the timer crashed on a later query after ``dbInst_destroy``.
-- The padding and split buffers stay fixed and are set dont_touch, and each output's register and port buffer are
-  fixed too, because the legalization in hold repair had otherwise moved them and cost 0.18 ns at the setup end.
+- The padding and split buffers stay fixed, and each output's register and port buffer are fixed too, because the
+  legalization in hold repair had otherwise moved them and cost 0.18 ns at the setup end. The padding is also set
+  dont_touch. The split buffers are not, since hold repair stopped (RSZ-3009) on a register whose every load was.
 
 Inputs take padding by the same rule, capped at 0.3 ns of slow-corner delay.
 

@@ -246,3 +246,30 @@ on register-bank reads.
 Unchecked: the routed top with this padding and sign-off on it; the lane floorplan and lane RTL, which the record
 does not cover; whether later repairs behave with the fixed and dont_touch cells; the figures rest on placement
 estimates and on the placed slice's views.
+
+Lane top (runs top_lanes_cts_1, top_lanes_pad_1, top_lanes_hold_1)
+------------------------------------------------------------------
+
+With the lane RTL and the lane floorplan merged (the loop-port registers fenced in a 50 um band along the east
+pins), the same stages ran through hold repair. Hold repair first stopped on the padding::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_loop_port.loop_setpoint_ready$_DFF_P_/Q'.
+
+Every load of that register was dont_touch (its first padding cell and its split buffer), so the split buffers are
+no longer set dont_touch, and hold repair then passed (hold +0.028 ns). ``make loop-window-placed`` on that
+``hold.odb``::
+
+   loop window slow output setup: 133 paths, worst -0.006 ns at loop_amplitude[13] (reported 0.206 ns, register u_loop_port.loop_amplitude[13]$_SDFFE_PN0P_ +0.088 ns from the reference)
+   loop window slow output setup loop_amplitude: 64 ports, worst -0.006 ns at loop_amplitude[13], 2 short
+   loop window slow output setup loop_phase: 64 ports, worst 0.007 ns at loop_phase[46], 0 short
+   loop window fast output hold: 133 paths, worst 0.037 ns at loop_phase[33] (reported 0.536 ns, register u_loop_port.loop_phase[33]$_SDFFE_PN0P_ +0.199 ns from the reference)
+   loop window slow input setup: 19 paths, worst 0.922 ns at u_loop_port.transfer_phase[12]$_SDFF_PN0_/D
+   loop window fast input hold: 19 paths, worst 0.171 ns at u_loop_port.transfer_phase[11]$_SDFF_PN0_/D
+
+Two outputs miss the setup end by up to 0.006 ns and every hold end is met. The worse end lies between -0.006 and
++0.093 ns (median +0.069 ns), as on the first floorplan. The padding is 595 cells (6,354 um2), and the hold table
+gives the loop port 0.976% of the top's cell area (651 cells with the hold cells at loop-port endpoints) and
+1.991% for all hold fixing. Held padding pushed the other cells aside by up to 358 um, and the top's setup went
+from -9.190 ns after the tree to -12.075 ns after padding, worst in lane 3's sequencer beside the band. The lane
+top misses setup by 9 ns before padding, so its figures are not final.

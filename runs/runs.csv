@@ -45,3 +45,6 @@ top_hold_3,phase_detector,hold after top_pad_1 (make loop-window-placed: 3 outpu
 top_pad_2,phase_detector,loop padding on held sites (output window: hold +0.031 ns; setup +0.007 ns),-0.489,-2.15,-0.304,,,457142
 top_hold_4,phase_detector,hold after top_pad_2 (make loop-window-placed passes),-0.514,-6.22,0.049,,,466782
 top_lanes_synth,phase_detector,synth,,,,,,504610
+top_lanes_cts_1,phase_detector,cts (lane RTL and floorplan; placed slice views),-9.190,-6992.66,-0.269,,,667574
+top_lanes_pad_1,phase_detector,loop padding on held sites (output window: hold +0.037 ns; setup -0.006 ns at 2 outputs),-12.075,-7225.10,-0.269,,,675135
+top_lanes_hold_1,phase_detector,hold after top_lanes_pad_1 (make loop-window-placed: 2 outputs short at the setup end),-11.770,-7809.29,0.028,,,682512

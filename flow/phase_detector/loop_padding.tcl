@@ -587,11 +587,14 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Later legalization moved the port buffers (hold repair took the worst output's setup end from -0.020 to
-# -0.196 ns), so the padding and the split buffers stay fixed and are kept from resizing, and each output's
-# register and port buffer are fixed too.
+# -0.196 ns), so the padding and the split buffers stay fixed, the padding is kept from resizing, and each
+# output's register and port buffer are fixed too. The split buffers stay free to resize, since hold repair
+# stopped (RSZ-3009) on a register whose every load was dont_touch.
 foreach inst [$block getInsts] {
   if {[string match loop_pad_* [$inst getName]] || [string match loop_split_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
+  }
+  if {[string match loop_pad_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

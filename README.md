@@ -124,7 +124,9 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's cells of the lowest slow-to-fast ratio, and on the placed top with the present floorplan (run top_hold_4)
   every end is met, the worst by 0.007 ns. Most outputs stay under the aim of 0.1 ns at one end (median of the
   worse end 0.069 ns), because the registers and port buffers stand up to 190 um from their pins and their wires
-  cost more setup than the cells (`runs/loop_window.rst`). The routed top has not been built with this padding.
+  cost more setup than the cells (`runs/loop_window.rst`). On the lane top before its setup is closed (run
+  top_lanes_hold_1) 2 outputs miss the setup end by up to 0.006 ns. The held padding pushes other cells up to
+  358 um aside there. The routed top has not been built with this padding.
 - The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
   multiplier), and its logic band is where its routing overflows. The RTL now cuts the north strip into one lane
   per slice, with a multiplier in each lane, and synthesizes to 29,497 cells without buffers against 20,384 before
