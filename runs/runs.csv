@@ -58,3 +58,6 @@ top_lanes_place_6,phase_detector,place (lanes RTL; flow before the lanes),-1.843
 top_lanes_place_7,phase_detector,place (lanes RTL; whole lanes fenced and abutting),-7.501,-4086.37,-0.146,,,611063
 top_lanes_place_8,phase_detector,place (lanes RTL; centre and loop port fenced),-2.478,-342.56,-0.145,,,608700
 top_lanes_place_9,phase_detector,place (lanes RTL; centre and loop port fenced; timing-driven repair cells kept),-2.371,-139.26,-0.143,,,613015
+top_lanes_cts_1,phase_detector,cts (lane RTL and floorplan; placed slice views),-9.190,-6992.66,-0.269,,,667574
+top_lanes_pad_1,phase_detector,loop padding on held sites (output window: hold +0.037 ns; setup -0.006 ns at 2 outputs),-12.075,-7225.10,-0.269,,,675135
+top_lanes_hold_1,phase_detector,hold after top_lanes_pad_1 (make loop-window-placed: 2 outputs short at the setup end),-11.770,-7809.29,0.028,,,682512
