@@ -1,4 +1,4 @@
-// Lane multiplier of the engine, 24x16 over three cycles with three Booth rows a cycle into a carry-save sum.
+// Lane multiplier of the engine, 24x16 in Booth rows over two cycles with the final addition in the third.
 module engine_multiplier (
   input  logic               clk,
   input  logic [3:0]         phase,            // one-hot, bit 0 in the issue cycle, when the operands are valid
@@ -14,31 +14,30 @@ module engine_multiplier (
 
   // Each Booth row is kept as a 25-bit word with its sign bit inverted, which adds 2^24 and makes every row and
   // every partial sum positive. The eight added 2^24 terms are taken off at the end as one constant. Positive
-  // sums can be moved down six bits a cycle in carry-save form without error, so the sum stays 31 bits wide.
-  localparam logic [27:0] BIAS_OFF = 28'hAAAB000;    // (2^40 - 21845 * 2^24) >> 12, bits 27:0
+  // sums can be moved down six bits in carry-save form without error.
+  localparam logic [33:0] BIAS_OFF = 34'h2AAAC0000;    // (2^40 - 21845 * 2^24) >> 6
 
   logic               issue;
   logic               third;
   logic [23:0]        multiplicand_now;
   logic [23:0]        multiplicand;
   logic [10:0]        multiplier;                  // operand_b bits 15:5
-  logic [6:0]         digits;
   logic [2:0][30:0]   live_row;
   logic               live_negative;
-  logic [2:0][30:0]   row;
-  logic [2:0]         negative;
+  logic [4:0][33:0]   row;
+  logic [4:0]         negative;
   logic               negative_pending;            // last live row's completing one, added with the low bits
   logic [7:0]         low_sum;
-  logic [30:0]        extra;
-  logic [30:0]        held_sum;
-  logic [30:0]        held_carry;
-  logic [30:0]        live_sum;
-  logic [30:0]        live_carry;
-  logic [30:0]        sum_next;
-  logic [30:0]        carry_next;
-  logic [30:0]        sum_vector;
-  logic [30:0]        carry_vector;
-  logic [27:0]        total;
+  logic [33:0]        extra;
+  logic [33:0]        held_sum;
+  logic [33:0]        held_carry;
+  logic [33:0]        live_sum;
+  logic [33:0]        live_carry;
+  logic [33:0]        sum_next;
+  logic [33:0]        carry_next;
+  logic [33:0]        sum_vector;
+  logic [33:0]        carry_vector;
+  logic [33:0]        total;
   logic signed [24:0] product_next;
   logic signed [24:0] product_high;
 
@@ -95,56 +94,54 @@ module engine_multiplier (
     live_negative = live_digits[6];
   end
 
-  // Digits 3 to 5 in the second cycle and 6 and 7 in the third, from the registered operands
-  assign digits = third ? {2'd0, multiplier[10:6]} : multiplier[6:0];
-
+  // Digits 3 to 7 in the second cycle, selected straight from the registered multiplier
   always_comb begin
-    row = '0;
-    negative = '0;
-    for (int i = 0; i < 3; i++) begin
-      row[i] = 31'(booth_row(multiplicand, digits[2 * i +: 3])) << (2 * i);
-      negative[i] = digits[2 * i + 2];
+    for (int i = 0; i < 5; i++) begin
+      row[i] = 34'(booth_row(multiplicand, multiplier[2 * i +: 3])) << (2 * i);
+      negative[i] = multiplier[2 * i + 2];
     end
-
-    if (third) begin
-      row[2] = '0;
-      negative[2] = 1'b0;
+    for (int i = 1; i < 5; i++) begin
+      row[i][2 * i - 2] = negative[i - 1];
     end
-    row[1][0] = negative[0];
-    row[2][2] = negative[1];
   end
 
   // CARRY-SAVE SUM
 
-  function automatic logic [61:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    logic [30:0] sum;
-    logic [30:0] carry;
+  function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    logic [33:0] sum;
+    logic [33:0] carry;
     sum = a ^ b ^ c;
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
 
-  assign {live_carry, live_sum} = compress(live_row[0], live_row[1], live_row[2]);
+  assign {live_carry, live_sum} = compress(34'(live_row[0]), 34'(live_row[1]), 34'(live_row[2]));
 
-  // The six bits that leave the sum each cycle are added here only for their carry, since the product is used
-  // from bit 15 on
+  // The six bits that leave the sum are added here only for their carry, since the product is used from
+  // bit 15 on
   assign low_sum = {2'd0, sum_vector[5:0]} + {2'd0, carry_vector[5:0]} + {3'd0, negative_pending, 4'd0};
-  assign held_sum = {6'd0, sum_vector[30:6]};
-  assign held_carry = {6'd0, carry_vector[30:6]};
-  assign extra = {26'd0, negative[2], 2'd0, low_sum[7:6]};
+  assign held_sum = {6'd0, sum_vector[33:6]};
+  assign held_carry = {6'd0, carry_vector[33:6]};
+  assign extra = {25'd0, negative[4], 6'd0, low_sum[7:6]};
 
   always_comb begin
-    logic [30:0] first_sum;
-    logic [30:0] first_carry;
-    logic [30:0] second_sum;
-    logic [30:0] second_carry;
-    logic [30:0] third_sum;
-    logic [30:0] third_carry;
+    logic [33:0] first_sum;
+    logic [33:0] first_carry;
+    logic [33:0] second_sum;
+    logic [33:0] second_carry;
+    logic [33:0] third_sum;
+    logic [33:0] third_carry;
+    logic [33:0] fourth_sum;
+    logic [33:0] fourth_carry;
+    logic [33:0] fifth_sum;
+    logic [33:0] fifth_carry;
 
     {first_carry, first_sum} = compress(row[0], row[1], row[2]);
-    {second_carry, second_sum} = compress(extra, held_sum, held_carry);
+    {second_carry, second_sum} = compress(row[3], row[4], extra);
     {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
-    {carry_next, sum_next} = compress(third_sum, third_carry, second_carry);
+    {fourth_carry, fourth_sum} = compress(second_carry, held_sum, held_carry);
+    {fifth_carry, fifth_sum} = compress(third_sum, third_carry, fourth_sum);
+    {carry_next, sum_next} = compress(fifth_sum, fifth_carry, fourth_carry);
   end
 
   always_ff @(posedge clk) begin
@@ -161,11 +158,11 @@ module engine_multiplier (
 
   // PRODUCT
 
-  // In the third cycle the sum stands twelve bits up, so its bits 27:3 are product bits 39:15 before the bias
-  // comes off. The final addition shares that cycle with the last two rows, so the product is ready when the
-  // full array's was and the sequencer's timing is unchanged.
-  assign total = sum_next[27:0] + carry_next[27:0] + BIAS_OFF;
-  assign product_next = total[27:3];
+  // In the third cycle the sum holds every row and stands six bits up, so its bits 33:9 are product bits 39:15
+  // before the bias comes off. The final addition and the step shift have that cycle to themselves, and the
+  // product is ready in the same cycle as before, so the sequencer's timing is unchanged.
+  assign total = sum_vector + carry_vector + BIAS_OFF;
+  assign product_next = total[33:9];
 
   always_ff @(posedge clk) begin
     if (third) begin
