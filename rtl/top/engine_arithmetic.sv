@@ -1,13 +1,11 @@
 // Adder and saturation stage of a lane's engine, taking the product in its consume cycle.
 module engine_arithmetic (
   input  logic                clk,
-  input  logic                select_step,       // d update, term is the product scaled by the step
   input  logic                select_increment,  // coefficient update, term is the increment
   input  logic                subtract,          // estimate, term is taken off the addend
   input  logic signed [26:0]  addend,
   input  logic signed [23:0]  increment,
   input  logic signed [39:0]  product,
-  input  logic signed [24:0]  product_scaled,
   input  logic signed [24:0]  product_step,
   output logic signed [26:0]  sum,              // registered, for the write one cycle after the product
   output logic signed [23:0]  sum_saturated,
@@ -17,26 +15,25 @@ module engine_arithmetic (
 );
 
   logic signed [26:0] term;
-  logic signed [26:0] sum_next;
+  logic signed [26:0] addend_held;
+  logic signed [26:0] term_held;
+  logic               carry_held;
   logic signed [16:0] value_wide;
 
   // SUM
 
-  always_comb begin
-    if (select_increment) begin
-      term = 27'(increment);
-    end else if (select_step) begin
-      term = 27'(product_step);
-    end else begin
-      term = 27'(product_scaled);
-    end
+  // The request and the product are taken a cycle ahead of the consume cycle, with the term selected and
+  // inverted for a subtraction, so the consume cycle holds the carry chain alone.
+  assign term = select_increment ? 27'(increment) : 27'(product_step);
+
+  always_ff @(posedge clk) begin
+    addend_held <= addend;
+    term_held <= subtract ? ~term : term;
+    carry_held <= subtract;
   end
 
-  assign sum_next = subtract ? (addend - term) : (addend + term);
-
-  // The adder fills the cycle, so the sum is registered and saturated on the way to the sequencer
   always_ff @(posedge clk) begin
-    sum <= sum_next;
+    sum <= addend_held + term_held + 27'(carry_held);
   end
 
   // Saturation by the bits above the result, which is shorter than a comparison with the limits

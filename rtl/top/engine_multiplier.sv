@@ -8,8 +8,7 @@ module engine_multiplier (
   input  logic [15:0]        operand_b,
   input  logic [3:0]         step_shift,
   output logic signed [39:0] product,          // bits 14:0 read as zero
-  output logic signed [24:0] product_scaled,   // product >>> 15
-  output logic signed [24:0] product_step      // product >>> (15 + s), registered
+  output logic signed [24:0] product_step      // next product >>> (15 + s), valid in the third cycle
 );
 
   // Each Booth row is kept as a 25-bit word with its sign bit inverted, which adds 2^24 and makes every row and
@@ -160,18 +159,17 @@ module engine_multiplier (
 
   // In the third cycle the sum holds every row and stands six bits up, so its bits 33:9 are product bits 39:15
   // before the bias comes off. The final addition and the step shift have that cycle to themselves, and the
-  // product is ready in the same cycle as before, so the sequencer's timing is unchanged.
+  // adder registers the shifted product at its end, so the sequencer's timing is unchanged.
   assign total = sum_vector + carry_vector + BIAS_OFF;
   assign product_next = total[33:9];
+  assign product_step = product_next >>> step_shift;
 
   always_ff @(posedge clk) begin
     if (third) begin
       product_high <= product_next;
-      product_step <= product_next >>> step_shift;
     end
   end
 
   assign product = {product_high, 15'd0};
-  assign product_scaled = product_high;
 
 endmodule

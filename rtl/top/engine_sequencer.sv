@@ -56,7 +56,8 @@ module engine_sequencer #(
   logic [1:0] write_index;
   logic [7:0] table_entry;
   logic [2:0] evaluation_index;
-  logic [1:0] read_pipe;
+  logic [2:0] read_pipe;
+  logic [31:0] capture_word;
   logic       first_entry;
 
   logic [3:0] phase;                       // one-hot, bit 0 in our issue cycle
@@ -88,13 +89,10 @@ module engine_sequencer #(
   logic signed [26:0] addend;
   logic signed [23:0] increment;
   logic signed [39:0] product;
-  logic signed [24:0] product_scaled;
   logic signed [24:0] product_step;
-  logic               next_select_step;
-  logic               next_select_increment;
-  logic               next_subtract;
-  logic signed [26:0] next_addend;
-  logic signed [23:0] next_increment;
+  logic [3:0]         product_shift;
+  logic               select_increment;
+  logic               subtract;
   logic signed [26:0] sum;
   logic signed [23:0] sum_saturated;
   logic signed [15:0] square;
@@ -333,13 +331,23 @@ module engine_sequencer #(
     end
   end
 
+  // The read word is registered before the subtractions, because the buffer's bypass select fans out to all
+  // 32 bits. The load still lands before the next issue that uses the words. A read left over from a pass
+  // that a slice reset ended is dropped at the next pass start, so it cannot clear the first entry.
+  always_ff @(posedge clk) begin
+    if (read_pipe[1]) begin
+      capture_word <= capture_rdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pipe <= 2'd0;
+      read_pipe <= 3'd0;
       first_entry <= 1'b0;
     end else begin
-      read_pipe <= {read_pipe[0], capture_read};
+      read_pipe <= {read_pipe[1:0], capture_read};
       if (pass_start) begin
+        read_pipe <= 3'd0;
         first_entry <= 1'b1;
       end else if (load) begin
         first_entry <= 1'b0;
@@ -489,9 +497,9 @@ module engine_sequencer #(
   logic [15:0]        entry_phase;
 
   assign consume = slot_consume & (issued_operation != OP_NONE);
-  assign amplitude_difference = $signed({1'b0, capture_rdata[31:16]}) - $signed({1'b0, amplitude_setting});
-  assign entry_phase = capture_rdata[15:0];
-  assign load = read_pipe[1];
+  assign amplitude_difference = $signed({1'b0, capture_word[31:16]}) - $signed({1'b0, amplitude_setting});
+  assign entry_phase = capture_word[15:0];
+  assign load = read_pipe[2];
   assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
   assign datapath_enable = consume | (pending_operation != OP_NONE) | load | chunk_shift | pass_start | commit | ~reset_n;
 
@@ -606,37 +614,31 @@ module engine_sequencer #(
     .gated_clk   (multiplier_clk)
   );
 
-  engine_multiplier u_multiplier (
-    .clk            (multiplier_clk),
-    .phase          (phase),
-    .operand_a      (operand_a),
-    .operand_a_sum  (operand_a_sum),
-    .sum_saturated  (sum_saturated),
-    .operand_b      (operand_b),
-    .step_shift     (shift_setting),
-    .product        (product),
-    .product_scaled (product_scaled),
-    .product_step   (product_step)
-  );
+  // The request goes to the adder in the cycle before the consume cycle, the multiplier's third. Products
+  // other than the d updates are taken unshifted.
+  assign product_shift = ((operation >= OP_UPDATE0) && (operation <= OP_UPDATE3)) ? shift_setting : 4'd0;
+  assign select_increment = (operation == OP_COEFFICIENT);
+  assign subtract = (operation >= OP_ESTIMATE0) && (operation <= OP_ESTIMATE3);
 
-  // Registered a cycle ahead of the consume cycle, so the adder starts from registers
-  always_ff @(posedge multiplier_clk) begin
-    next_select_step <= (operation >= OP_UPDATE0) && (operation <= OP_UPDATE3);
-    next_select_increment <= (operation == OP_COEFFICIENT);
-    next_subtract <= (operation >= OP_ESTIMATE0) && (operation <= OP_ESTIMATE3);
-    next_addend <= addend;
-    next_increment <= increment;
-  end
+  engine_multiplier u_multiplier (
+    .clk           (multiplier_clk),
+    .phase         (phase),
+    .operand_a     (operand_a),
+    .operand_a_sum (operand_a_sum),
+    .sum_saturated (sum_saturated),
+    .operand_b     (operand_b),
+    .step_shift    (product_shift),
+    .product       (product),
+    .product_step  (product_step)
+  );
 
   engine_arithmetic u_arithmetic (
     .clk              (multiplier_clk),
-    .select_step      (next_select_step),
-    .select_increment (next_select_increment),
-    .addend           (next_addend),
-    .increment        (next_increment),
-    .subtract         (next_subtract),
+    .select_increment (select_increment),
+    .subtract         (subtract),
+    .addend           (addend),
+    .increment        (increment),
     .product          (product),
-    .product_scaled   (product_scaled),
     .product_step     (product_step),
     .sum              (sum),
     .sum_saturated    (sum_saturated),
