@@ -203,9 +203,10 @@ run records and the README, not here.
      - A full copy of the engine multiplier and its adder in each lane holds about 266 flops and 1,700 other
        cells, so three more copies add about 6,000 cells and take the top's utilization from about 55% to 62%.
      - medium
-     - A sequencer needs one product every four cycles, so each lane's multiplier takes three Booth rows a cycle
-       into a carry-save sum and adds the last two rows and the final sum in its third cycle. The product is
-       ready when the full array's was, so the sequencer's timing is unchanged.
+     - A sequencer needs one product every four cycles, so each lane's multiplier takes three Booth rows in its
+       issue cycle and the other five in the next into a carry-save sum, and makes the final addition and the
+       step shift in its third cycle. The product is ready when the full array's was, so the sequencer's timing
+       is unchanged.
      - the cell count of the top synthesis record (Top synthesis with one lane per slice) and the top's
        utilization in the floorplan record. Open: the floorplan has not been run on the lanes.
    * - L4

@@ -1,4 +1,4 @@
-// Adder and saturation stage of a lane's engine, taking the product in its consume cycle.
+// Adder and saturation stage of a lane's engine, taking its term a cycle ahead of the consume cycle.
 module engine_arithmetic (
   input  logic                clk,
   input  logic                select_increment,  // coefficient update, term is the increment
