@@ -80,6 +80,41 @@ timing run without that helper needs a procedure of the same name.
 
 If a level is not signed off, the views are written from its best routed database, and the README says so.
 
+Pins
+----
+
+The block's pins are placed by the floorplan script on the routing grid at least 0.96 um apart: pins on the north
+and south edges on Metal2, pins on the east and west edges on Metal3. The slices' pins inside the block are their
+own and do not reach the block's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - where
+   * - north
+     - Metal2
+     - ``clk_dsp``, ``clk_fab``, ``scan_clk``, ``rst_dsp_n``, ``rst_fab_n``, ``ahb_*``
+     - between the two middle capture SRAMs, over the register centre
+   * - south
+     - Metal2
+     - ``clk_adcN``, ``rst_adcN_n``, ``adcN_pulse``, ``adcN_reference``
+     - under slice N, 250 um in from each side of it
+   * - east
+     - Metal3
+     - ``loop_*``
+     - beside the north strip, above the slice row
+   * - west
+     - Metal3
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - beside the north strip, above the slice row
+
+Every signal port meets one buffer of its own inside the block, so the chip sees one known load at each input and
+one known drive at each output (inputs are constrained as driven by ``sg13g2_buf_2``, outputs as loaded by 10 fF,
+loop-port outputs by 20 fF).
+
 Clocks
 ------
 
@@ -259,3 +294,16 @@ The slice takes 32.17 mW at the workload's activity (typical corner) with a wors
 sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The top's power and drop are not
 measured yet. A hand estimate of the slices' current alone along the straps gives about 0.7%, so the top's 1.5%
 share may be tight.
+
+What was not run
+----------------
+
+- DRC ran without the kit's extra rules and without density rules, and it treats the kit's SRAMs (and, at the top,
+  the slices) as black boxes. The kit's SRAM layout carries 1,024 off-grid Metal1 pin shapes that no run here
+  judged. No fill was inserted, so the chip's fill must meet the density rules over the block.
+- LVS treats the SRAMs as black boxes.
+- The SRAMs' Liberty views come from the kit. Every timing figure through an SRAM pin rests on them, and the
+  block's power rests on the typical corner only.
+- The top's antenna figures are sign-off's check on the top with the slices as abstracts, whose pins carry the
+  antenna values above.
+
