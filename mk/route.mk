@@ -19,8 +19,15 @@ inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/phase_detec
 $(TOP)/groute.stamp: | $(inputs.phase_detector/groute)
 $(TOP)/droute.stamp: | $(inputs.phase_detector/droute)
 
+# The CUGR engine ends without an error whatever its overflow, so the stage fails here on any overflow or on a log
+# without the figure, and detailed routing never starts from an overflowing route. The database is kept under
+# another name for the diagnosis.
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/phase_detector/groute.tcl > $(TOP)/groute.log
+	overflow=$$(sed -n 's/^Total wire overflow: *//p' $(TOP)/groute.log | tail -1); \
+	if [ -z "$$overflow" ] || [ "$$overflow" != 0 ]; then \
+	  mv $@ $(TOP)/groute_overflow.odb; echo "top groute: wire overflow '$$overflow', detailed routing not started"; exit 1; \
+	fi
 
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/droute.stamp
 	$(TOP_ENV) IN=$(TOP)/groute.odb $(OPENROAD) flow/phase_detector/droute.tcl > $(TOP)/droute.log

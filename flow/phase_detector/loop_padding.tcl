@@ -586,6 +586,24 @@ for {set round 0} {$round < 12} {incr round} {
   window_figures "round [expr {$round + 1}]" $padded
 }
 
+# SUPPLY PINS
+# Joined before the padding is set dont_touch, since global_connect skips a dont_touch cell (ODB-0383); run
+# top_lanes_route_2 left all 1,098 supply pins of its padding open that way.
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  if {![string match loop_pad_* [$inst getName]] && ![string match loop_split_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  puts "loop padding: $open_supplies supply pins of padding and split buffers are not connected"
+  exit 1
+}
+
 # Later legalization moved the port buffers (hold repair took the worst output's setup end from -0.020 to
 # -0.196 ns), so the padding and the split buffers stay fixed, the padding is kept from resizing, and each
 # output's register and port buffer are fixed too. The split buffers stay free to resize, since hold repair
@@ -610,9 +628,6 @@ foreach port $outputs {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
-
-# SUPPLY PINS
-global_connect
 
 # REPORT
 set masters [dict create]

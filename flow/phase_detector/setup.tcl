@@ -29,7 +29,10 @@ set centre_density 0.45
 # Whole-lane fences cost about 5 ns of setup at placement and did not lower the crossings, so the lanes are
 # left to the placer (runs top_lanes_place_5 to 9).
 set lane_fences 0
-set loop_band_depth 50.0
+# The band holds the loop-port registers, port buffers, split buffers and padding, about 18,000 um2 along the
+# strip's 367 um of east edge. At 50 um deep it was full once padded, and the padding stage pushed 975 cells up to
+# 227 um aside (run top_lanes_route_2), so it is 80 um deep.
+set loop_band_depth 80.0
 
 # PLACEMENT
 set place_density 0.60
