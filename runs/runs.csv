@@ -61,3 +61,5 @@ top_lanes_place_9,phase_detector,place (lanes RTL; centre and loop port fenced; 
 top_lanes_cts_1,phase_detector,cts (lane RTL and floorplan; placed slice views),-9.190,-6992.66,-0.269,,,667574
 top_lanes_pad_1,phase_detector,loop padding on held sites (output window: hold +0.037 ns; setup -0.006 ns at 2 outputs),-12.075,-7225.10,-0.269,,,675135
 top_lanes_hold_1,phase_detector,hold after top_lanes_pad_1 (make loop-window-placed: 2 outputs short at the setup end),-11.770,-7809.29,0.028,,,682512
+top_lanes_route_1,phase_detector,clock tree (lane RTL before pipelining; stopped in loop-port padding),-7.731,-504.08,-0.334,,,656292
+top_lanes_route_2,phase_detector,global route (CUGR overflow; detailed route stopped by hand),-5.278,-536.83,-0.291,12277,,658985
