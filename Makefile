@@ -202,12 +202,13 @@ fourstate: $(TOP)/synth.v $(SLICE)/synth.v
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FOURSTATE)/run.log
 
 # LAYOUT PICTURES
-# The README's pictures of the placed levels, drawn by KLayout from a DEF of each placed database
+# Pictures of the placed slice, drawn by KLayout from a DEF of its placed database. The top's picture is the
+# lane picture (make lane-picture).
 PICTURE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 .PHONY: pictures
-pictures: doc/images/phase_slice_place.png doc/images/phase_detector_place.png
+pictures: doc/images/phase_slice_place.png
 
 $(BUILD)/pictures/%_place.def: $(BUILD)/%/place.odb scripts/write_def.tcl
 	mkdir -p $(@D)
@@ -216,10 +217,6 @@ $(BUILD)/pictures/%_place.def: $(BUILD)/%/place.odb scripts/write_def.tcl
 doc/images/phase_slice_place.png: $(BUILD)/pictures/phase_slice_place.def scripts/layout_picture.py
 	mkdir -p $(@D)
 	PNG_WIDTH=400 PNG_HEIGHT=645 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS)
-
-doc/images/phase_detector_place.png: $(BUILD)/pictures/phase_detector_place.def scripts/layout_picture.py $(SLICE_VIEWS)/phase_slice.lef
-	mkdir -p $(@D)
-	PNG_WIDTH=800 PNG_HEIGHT=400 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(SLICE_VIEWS)/phase_slice.lef
 
 # SLICE CLOCK TREE
 SLICE_SHIFT_SDC := constraints/phase_slice.shift.sdc

@@ -109,19 +109,15 @@ top-gds: $(TOP)/final.gds
 
 # ROUTED PICTURES
 .PHONY: route-pictures
-route-pictures: doc/images/phase_slice_route.png doc/images/phase_detector_route.png
+route-pictures: doc/images/phase_slice_route.png
 
 doc/images/phase_slice_route.png: $(SLICE)/final.def scripts/layout_picture.py
 	mkdir -p $(@D)
 	PICTURE_DEPTH=1 PNG_WIDTH=400 PNG_HEIGHT=645 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS)
 
-doc/images/phase_detector_route.png: $(TOP)/final.def scripts/layout_picture.py $(SLICE_VIEWS)/phase_slice.lef
-	mkdir -p $(@D)
-	PICTURE_DEPTH=1 PNG_WIDTH=800 PNG_HEIGHT=400 $(PYTHON) scripts/layout_picture.py $< $@ $(PICTURE_LEFS) $(SLICE_VIEWS)/phase_slice.lef
-
 # The README's picture of the top: outlines of the die, slices and SRAMs, the lane boundaries, and the cells that
 # keep their unit's name coloured by lane, centre and loop port
-LANE_PICTURE_DB ?= $(TOP)/final.odb
+LANE_PICTURE_DB ?= $(TOP)/hold.odb
 
 doc/images/phase_detector_lanes.png: $(LANE_PICTURE_DB) scripts/lane_picture.tcl scripts/lane_picture.py
 	mkdir -p $(@D) $(BUILD)/pictures

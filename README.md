@@ -7,48 +7,52 @@ amplitude and phase with two CORDICs. A table corrects the pulse phase for the a
 phase is subtracted for drift. The top level holds the AHB-Lite register port, a capture buffer per slice, an
 adaptation engine that refits each slice's AM-PM table by LMS, and the loop port to the laser-lock controller. The
 slice `phase_slice` is hardened once and placed four times in the top `phase_detector`. The block has 12 SRAMs.
+The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
+register station, and a centre with the register port.
 
-The slice `phase_slice` is **signed off**: `signoff run signoff/phase_slice.toml` gave SIGNOFF PASS on its routed
-layout, with 28 checks passed and the rest not applicable (run slice_route_2). The top `phase_detector`, and with it
-the block, is **not signed off**. Its fourth complete layout and GDS (run top_eco_6) pass routing, DRC, LVS and
-hold in sign-off, which ends SIGNOFF OPEN with 27 checks passed; antenna (61 nets), setup (-1.731 ns), clock slew
-and electrical checks stay open (see Open items). `make signoff` from a clean checkout rebuilt both levels in 2 hours 15 minutes
-on 8 threads and gave the same verdicts and figures as the working build, for the first routed top
-(`runs/clean_rebuild.rst`); it has not been run since the top's routing changed.
+The slice `phase_slice` is **signed off**: rebuilt from synthesis on this machine, `signoff run
+signoff/phase_slice.toml` gave SIGNOFF PASS with every figure of run slice_route_2 (`runs/slice_route.rst`). The top
+`phase_detector`, and with it the block, is **not signed off**. The top in lanes has been taken through global
+routing (`runs/top_lanes_route.rst`), where it still overflows at its east end, and it has no routed layout yet. The
+routed figures of the top below come from the first plan's top (run top_eco_6, commit bb69870), whose RTL the lanes
+replaced, and are kept only as the last routed reference.
 
-![Routed top, run top_eco_6: capture SRAMs along the north edge, the four slices in a row under the top's routing obstructions and long Metal5 wires](doc/images/phase_detector_route.png)
+![The top after hold repair (run top_lanes_route_2): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
-Each figure names the run that gave it. Slice figures come from the sign-off run on the final slice
-(`runs/slice_route.rst`), function figures from that run's bench, routed top figures from the sign-off run on the
-top's fourth layout, run top_eco_6 (`runs/top_route.rst`), and clock figures of the top from its tree stage (`runs/top_cts.rst`,
-`runs/top_hold.rst`), at the slow corner with 5% OCV.
+Each figure names its run and the commit it comes from. Function figures come from sign-off's function checks on
+the lane RTL (commit 42f0cc0), slice figures from the slice's sign-off run on commit 3902973, and the top's layout
+figures from run top_lanes_route_2 (commit 42f0cc0) unless the row says run top_eco_6, the first plan's routed top
+(commit bb69870). Timing is at the slow corner with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, slice sign-off run |
-| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, slice sign-off run |
-| bench runs on RTL | all pass | 9 of 9 runs at the top, 9 of 9 at the slice | slice sign-off run, `runs/gatesim.rst` |
-| bench on the slice's synthesized and final netlists, from random and all-ones starts | all pass | 18 of 18 items | slice sign-off run (gatesim) |
-| coverage, lines and branches | 90% | 100% and 100% at both levels, with reasoned exclusions | `runs/coverage.rst` |
-| mutants caught | 85% of 30, 70% of 20 control | slice 27 of 30, 17 of 20; top 28 of 30, 15 of 20 | slice sign-off run, `runs/gatesim.rst` |
-| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | slice_route_2 |
-| setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice_route_2 |
-| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF OPEN: antenna, slack, clocks and electrical open, 27 checks passed (routing, drc and lvs among them) | top_eco_6 |
-| setup and hold, top | no negative slack | routed: setup -1.731 ns (slow, 256 endpoints), hold +0.007 ns; after hold repair, before routing: setup -0.209 ns, hold +0.050 ns | top_eco_6 sign-off run; `make top-hold` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%, top 1.933%, both from the final layouts | `make hold-table` on top_eco_6 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | tree stage: clk_dsp 3.94 to 4.55 ns at the top's registers, 3.99 to 4.45 ns at the slices', scan_clk at most 4.73 ns, clk_adc capture 0.91 ns; routed, flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns | top_cts_3; `make flat-timing` on slice_route_2 and top_eco_6 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | 3.90 to 4.11 ns at the tree stage; 3.74 to 3.83 ns routed, flat | top_cts_2; `make flat-timing` on top_eco_6 |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns (sign-off, registers); block 0.615 ns among registers and 0.766 ns among all sinks at the tree stage, 0.69 ns routed and flat (clk_dsp, slow) | slice_route_2, top_cts_3, `make flat-timing` on top_eco_6 |
-| loop-port window, both ends | no negative slack | routed, old padding: 14 of 133 outputs short at the setup end by up to 0.354 ns, 81 at the hold end by up to 0.229 ns; padded from both corners, before routing: every end met, worst +0.007 ns at the setup end and +0.031 ns at the hold end | `make loop-window` on top_eco_6; `make loop-window-placed` on top_hold_4 |
-| static IR drop | 1.5% per level | slice 0.044%; top 0.55% (worst rail) | slice_route_2, top_eco_6 |
-| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run); top DRC and LVS clean in sign-off (slices and the kit's SRAMs as black boxes, extra rules and density not run) | slice_route_2, top_eco_6 |
-| cells, slice | planned 36,000 synthesized | 36,695 synthesized (28,357 without ABC buffers), 37,778 placed | slice_route_2 |
-| cells, top of its own | planned 10,000 (20,000 in its sign-off limits) | 31,286 placed after hold repair | `make top-hold` |
-| starting utilization | 52% | 51.8% slice, 53.9% top outside the slice row | floorplan stage |
-| scan shift through every chain | every chain intact | all 20 chains pass through the routed top and the four routed slices | `make scan-shift` on slice_route_2 and top_eco_6, `runs/scan_shift.rst` |
-| four-state simulation of both netlists | no unknown control output after reset | 9037 checks pass | `make fourstate` |
+| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, 42f0cc0 |
+| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, 42f0cc0 |
+| bench runs on RTL | all pass | 11 of 11 at the top, 9 of 9 at the slice | `signoff --only bench`, 42f0cc0 |
+| bench on the slice's synthesized and final netlists | all pass | 18 of 18 items | slice sign-off run, 3902973 |
+| coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | `signoff --only coverage`, 42f0cc0; `runs/coverage.rst` |
+| mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | `signoff --only mutants`, 42f0cc0 |
+| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS | slice sign-off run, 3902973 |
+| setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice sign-off run, 3902973 |
+| sign-off, top, both modes | SIGNOFF PASS | not run on the lane top, which has no routed layout; the first plan's top ended SIGNOFF OPEN (antenna, slack, clocks, electrical) | top_eco_6 |
+| setup and hold, top | no negative slack | lane top: +0.122 ns at placement, -0.681 ns after the clock tree, -3.640 ns after loop-port padding and hold repair (hold +0.050 ns), -5.278 ns at global route | top_lanes_route_2 |
+| global route of the top | no overflow | 12,277 of wire overflow (CUGR), nearly all at the east end of the north strip | top_lanes_route_2 |
+| nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 546, 439 and 366 | top_lanes_route_2, `scripts/check_crossings.tcl` |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149% (final layout); lane top 2.10% after hold repair (hold cells 1.16%, loop-port padding 0.94%) | slice_route_2; top_lanes_route_2 |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | first plan's top, routed and flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns; not measured on the lane top | top_eco_6 |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | first plan's top, routed and flat: 3.74 to 3.83 ns | top_eco_6 |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; first plan's top, routed and flat, 0.69 ns | slice_route_2; top_eco_6 |
+| loop-port window, both ends | no negative slack | lane top after padding, before routing: hold end +0.017 ns, setup end +0.009 ns, 130 and 67 outputs under the 0.1 ns aim | top_lanes_route_2 |
+| static IR drop | 1.5% per level | slice 0.044%; first plan's top 0.55% (worst rail) | slice_route_2; top_eco_6 |
+| DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run) | slice_route_2 |
+| cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
+| cells, top of its own | estimate 10,000 | 32,726 by unit, 43,291 placed after hold repair | `make cells-by-unit`; top_lanes_route_2 |
+| starting utilization | 52% | slice 51.5%; top 65.6% outside the slice row (listed miss) | floorplan stages, 3902973 and 42f0cc0 |
+| die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | slice sign-off run; floorplan |
+| scan shift through every chain | every chain intact | 20 chains intact through the first plan's routed top and the routed slices | `make scan-shift` on top_eco_6 |
+| four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass on the lane top | `make fourstate`, f5886fc |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
 24 to 40 (`runs/filter_taps.rst`).
@@ -58,7 +62,10 @@ top's fourth layout, run top_eco_6 (`runs/top_route.rst`), and clock figures of 
 The RTL is frozen from the commit that declares it in this section. Every later RTL change needs a reason from a
 report, a review or a failing test, written in its commit. The last changes before the freeze were the packed CIC
 arrays (sign-off's rtl check could not pair the merged memory words by name) and the AHB slave's state encoding
-(the four-state simulation).
+(the four-state simulation). After the freeze the top was re-planned in one lane per slice, because the routed
+tops of the first plan (`runs/top_route.rst`) showed about 1,300 nets across the centre line against some 1,400
+tracks, and the lanes' engine was then pipelined, because the placed lane top missed setup by up to 3.7 ns inside
+it (`runs/top_lanes_synth.rst`). The slice's RTL has not changed since the freeze.
 
 ## Tools
 
@@ -73,7 +80,8 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make slice-views             # the slice's abstract, Liberty per corner, netlists and SPEF for the top
     make top-hold                # the top through its clock tree, loop-port padding and hold repair
     make top-route top-gds       # the top's routing, ECO and GDS
-    make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDCs of both levels, and the hold table
+    make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDCs of both levels, each read back
+    make handoff-slice           # the same for the slice alone
     make signoff                 # every level from a clean checkout, sign-off at both levels and the own checks
     make hold-table              # hold-fixing cells by level and cause
     make flat-timing             # both levels' netlists and parasitics timed flat, every mode and corner
@@ -81,6 +89,8 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make loop-window-placed      # the same on the padded top before routing
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
+    make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
+    make lane-picture            # the README's picture of the top, coloured by lane
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs changes.
 `build/` is not part of the repository; `make` rebuilds it from the committed files. The stages and their scripts
@@ -90,7 +100,9 @@ are listed in the flow note.
 
 CI runs the test command below, which holds the RTL, the bench, coverage and mutants to sign-off's function checks
 at both levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks
-on both levels, checks the floorplan and scan targets, and runs the four-state simulation of both netlists:
+on both levels, checks the floorplan and scan targets and the nets across the top's centre line and lane
+boundaries, and runs the four-state simulation of both netlists. A miss of our own checks that `signoff/pending`
+lists is printed as listed and does not fail them:
 
     make ci
 
@@ -98,51 +110,38 @@ on both levels, checks the floorplan and scan targets, and runs the four-state s
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- The top's routing. Its north strip holds about 1,300 nets across the centre line against some 1,400 horizontal
-  tracks. The top now routes globally with the CUGR engine, whose guides the detailed router closes (the stock
-  engine's passes drew nets round the congested band), keeps 0.26 um from the slice abstract's wide shapes, and
-  places its antenna diodes in the ECO ahead of one router call (`runs/top_route.rst`). Its fourth layout (run
-  top_eco_6) still has 61 nets over the antenna rule, rerouted by the ECO's router call after its diodes went in;
-  setup of -1.731 ns on clk_fab-to-clk_dsp register writes and on paths from the slices' `result_valid` to the
-  loop-port registers (-1.279 ns on the third layout, before the obstructions); clock slew of 301 ps at four
-  register clock pins at the typical corner; and 48 slew and 11 load misses, mostly on the register bank's
-  broadcast to all four slices, which runs about 3 mm with one buffer and needs repeaters.
-- Flat timing of the routed levels (`runs/flat_timing.rst`, run top_eco_6): setup -1.874 ns and hold misses by up
-  to 55 ps at the fast corner in both modes. The clock limits are met flat (clk_dsp skew 0.686 ns, insertion at
-  most 4.442 ns); on the third layout they were not (1.516 ns and 5.237 ns), and the cause of that difference
-  was not traced.
-- The slice abstract now carries the gate area and driver diffusion of every pin, and the top's stage that put a
-  diode beside every slice input and every gate that a slice drives is gone; the top has not been routed this way
-  yet (`runs/handoff.rst`). A stricter copy of the kit's antenna deck (the kit's own deck passes gates whose driver
-  only a higher metal joins), run by hand on the GDS of run top_eco_6 (`runs/top_route.rst`), flags 179 gates over
-  a ratio of 200, 157 of them over 220 and the worst at 1,414, so the top's antenna repair is not finished
-  whatever sign-off's count.
+- The lane top's routing (`runs/top_lanes_route.rst`). The lanes met setup at placement once their engine was
+  pipelined, but the loop-port padding filled its 50 um band and pushed 975 cells aside, which cost lane 3's paths
+  3.5 ns, and the global route overflowed by 12,277, nearly all at the east end of the north strip. The band is now
+  80 um deep, the padding's supply pins are joined (all were open), and the global-route stage fails on any
+  overflow, so that detailed routing never starts from one. The next run's result is not in this README.
+- The top's size. Its own logic is 32,726 cells by unit against the estimate of 10,000, and 65.6% of the area outside
+  the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). The lane multipliers take 90% of
+  the shared array's cells each, not the third that the design review planned, since their final adder, shifter
+  and registers do not shrink with the issue rate. Lanes are not fenced, since whole-lane fences cost about 5 ns of
+  setup at placement, so some lane registers stand outside their lane, and the nets across the centre line and the
+  lane boundaries are over their budgets (`runs/top_lanes_place.rst`).
+- The top's sign-off items of the first plan (antenna, slack, clocks, electrical, `runs/top_route.rst`) and its flat
+  timing (`runs/flat_timing.rst`) stay listed with their figures from run top_eco_6 until a lane top is routed.
+  Neither the top's clock reports, the hold table of a routed top, the scan shift nor the flat timing has been run
+  on the lanes.
+- The slice's views were optimistic against flat timing of the slice by up to 0.076 ns at its outputs and 0.159 ns
+  at input hold at the fast corner, and up to 0.424 ns at input setup at the slow corner. Their tables are now
+  measured on the slice's own netlist and SPEF and come within 0.020 ns at the end that each corner serves (run
+  handoff_views_2, `runs/handoff.rst`). The slow view stays optimistic for hold at the slow corner by up to
+  0.087 ns, so flat timing is the measure there. The slice's abstract now carries the antenna values of its pins,
+  and the top's stage that put a diode beside every slice pin is gone; no lane top has been routed with them.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - `make top-route` in an existing build once began to rebuild the slice from synthesis although no slice stamp had
   changed (GNU Make 4.4.1). A copy of the build did not repeat it, but showed dry runs planning every stage from
   synthesis and a few stages judged on file dates; stages now rerun on content alone, `make -n` included
   (`runs/clean_rebuild.rst`). The trigger of that one rebuild is not known.
-- The loop-port window. The padding is now sized for each output from its own delays at both corners, with the
-  kit's cells of the lowest slow-to-fast ratio, and on the placed top with the present floorplan (run top_hold_4)
-  every end is met, the worst by 0.007 ns. Most outputs stay under the aim of 0.1 ns at one end (median of the
-  worse end 0.069 ns), because the registers and port buffers stand up to 190 um from their pins and their wires
-  cost more setup than the cells (`runs/loop_window.rst`). On the lane top before its setup is closed (run
-  top_lanes_hold_1) 2 outputs miss the setup end by up to 0.006 ns. The held padding pushes other cells up to
-  358 um aside there. The routed top has not been built with this padding.
-- The top holds about three times the planned 10,000 cells of its own (the four engine sequencers and the shared
-  multiplier), and its logic band is where its routing overflows. The RTL now cuts the north strip into one lane
-  per slice, with a multiplier in each lane, and synthesizes to 29,497 cells without buffers against 20,384 before
-  (`runs/top_lanes_synth.rst`). Every layout figure in this README is from the RTL before that cut, and the lanes
-  have not been taken through the floorplan yet.
 - The kit's SRAM GDS carries 1,024 off-grid Metal1 pin shapes (`runs/sram_trial_drc.rst`). Sign-off's DRC treats the
   kit's SRAMs as black boxes and did not flag them in the slice.
-- The slice's views were optimistic against flat timing of the slice by up to 0.076 ns at its outputs and 0.159 ns
-  at input hold at the fast corner, and up to 0.424 ns at input setup at the slow corner. Their tables are now
-  measured on the slice's own netlist and SPEF and come within 0.020 ns at the end that each corner serves (run
-  handoff_views_2, `runs/handoff.rst`). The slow view stays optimistic for hold at the slow corner by up to
-  0.087 ns, so flat timing is the measure there. The top has not been timed with the new views.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
+- `make signoff` from a clean checkout has not been run on the lane top. The hand-off (`make handoff`) has been built
+  and read back for the slice only (`runs/handoff.rst`).
 
 ## Documents
 
