@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``phase_detector`` is delivered as one hard block of about 3,340 x 1,670 um, with the four hardened slices inside
+``phase_detector`` is delivered as one hard block of 3,628.56 x 1,814.40 um, with the four hardened slices inside
 it. The ADC inputs are on the south edge, the clocks, resets and register port on the north edge, the loop port to
 the laser-lock controller on the east edge and the test ports on the west edge. Port functions and the register map
 are given in :doc:`interface`, and the floorplan behind these figures in :doc:`floorplan`.
