@@ -143,8 +143,10 @@ Placement
   lane's logic band.
 - The centre (``u_centre`` with the global registers, ``u_ahb_slave`` and ``u_register_bridge``) stands between
   the capture SRAMs of lanes 1 and 2, under the north pins, from the north edge down.
-- The loop-port registers (``u_loop_port``) stand in a band 50 um deep along their east pins, with nothing between
-  them and the pins but their port buffers and, after the clock tree, their hold padding.
+- The loop-port registers (``u_loop_port``) stand in a band 80 um deep along their east pins, with nothing between
+  them and the pins but their port buffers and, after the clock tree, their hold padding. The band takes the
+  registers, port buffers, split buffers and padding, about 18,000 um2 along the strip's 367 um of edge. At 50 um
+  deep it was full once padded, and the padding pushed 975 cells aside (``runs/top_lanes_route.rst``).
 
 The first routed tops, with the register bank in the centre and the four sequencers on one shared multiplier,
 had about 1,270 nets across the die's centre line at placement against about 1,400 horizontal tracks in the
@@ -158,7 +160,7 @@ joins the group of the registers that its outputs reach, if they all belong to o
 whose registers drive it. Logic that is shared both ways (about 100 cells on the lanes RTL) belongs to none.
 
 The centre and the loop port are fenced at global placement. The centre's fence stands between the middle
-capture SRAMs from the north edge down, sized for its cells at 45%. The loop-port fence is the 50 um band along
+capture SRAMs from the north edge down, sized for its cells at 45%. The loop-port fence is the 80 um band along
 the east pins and holds only the registers; the logic in front of them is left to the placer. The lanes are not
 fenced. Whole-lane fences, each covering its lane's part of the strip round its capture SRAM, were tried: they
 cost about 5 ns of setup at placement and did not lower the crossings (``runs/top_lanes_place.rst``). Each
