@@ -164,3 +164,8 @@ its floorplan on commit 3902973 (31 minutes on 8 threads). Its ``final.odb`` and
 those of the rebuild above. Sign-off on the new views gave every figure as before but ``exceptions=15`` against the
 recorded 11, so ``record`` failed (29 passed) until ``signoff run signoff/phase_slice.toml --only
 exceptions,sdc,constrained --record`` renewed that figure.
+
+A whole ``signoff run signoff/phase_slice.toml -j 4`` on commit 6b5f50b, with the top's RTL in lanes and its bench
+(through which the slice's bench runs), gave ``SIGNOFF PASS phase_slice: 30 passed``, with setup +0.32649 ns,
+hold +0.03795 ns and 15 exceptions as recorded. Power at the workload's activity read 32.37 mW against 32.18 mW,
+since the bench's activity changed with the top's RTL.

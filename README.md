@@ -22,7 +22,7 @@ replaced, and are kept only as the last routed reference.
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Function figures come from sign-off's function checks on
-the lane RTL (commit 42f0cc0), slice figures from the slice's sign-off run on commit 3902973, and the top's layout
+the lane RTL (commit 42f0cc0), slice figures from the slice's sign-off run on commit 6b5f50b, and the top's layout
 figures from run top_lanes_route_2 (commit 42f0cc0) unless the row says run top_eco_6, the first plan's routed top
 (commit bb69870). Timing is at the slow corner with 5% OCV for setup and at the fast corner for hold.
 
@@ -31,11 +31,11 @@ figures from run top_lanes_route_2 (commit 42f0cc0) unless the row says run top_
 | loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, 42f0cc0 |
 | output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, 42f0cc0 |
 | bench runs on RTL | all pass | 11 of 11 at the top, 9 of 9 at the slice | `signoff --only bench`, 42f0cc0 |
-| bench on the slice's synthesized and final netlists | all pass | 18 of 18 items | slice sign-off run, 3902973 |
+| bench on the slice's synthesized and final netlists | all pass | 18 of 18 items | slice sign-off run, 6b5f50b |
 | coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | `signoff --only coverage`, 42f0cc0; `runs/coverage.rst` |
 | mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | `signoff --only mutants`, 42f0cc0 |
-| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS | slice sign-off run, 3902973 |
-| setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice sign-off run, 3902973 |
+| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS | slice sign-off run, 6b5f50b |
+| setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice sign-off run, 6b5f50b |
 | sign-off, top, both modes | SIGNOFF PASS | not run on the lane top, which has no routed layout; the first plan's top ended SIGNOFF OPEN (antenna, slack, clocks, electrical) | top_eco_6 |
 | setup and hold, top | no negative slack | lane top: +0.122 ns at placement, -0.681 ns after the clock tree, -3.640 ns after loop-port padding and hold repair (hold +0.050 ns), -5.278 ns at global route | top_lanes_route_2 |
 | global route of the top | no overflow | 12,277 of wire overflow (CUGR), nearly all at the east end of the north strip | top_lanes_route_2 |
