@@ -87,3 +87,52 @@ Fixes for the next run
 Not checked: the overflow of the centre and the lanes away from the east end is small in the stock router's map,
 but the CUGR engine's own map was not read. The utilization of the north strip after placement (73.8%) is far
 over the plan's 52% start (``signoff/pending``, ``top-utilization``).
+
+Run top_lanes_route_3
+---------------------
+
+Commit 00b715c, with those three fixes, 10 threads. The global-route stage stopped on its overflow, as it now must::
+
+   Total wire overflow:   12837
+   top groute: wire overflow '12837', detailed routing not started
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - place
+     - 40,883, 73.7% outside the slice row
+     - +0.001 / 0
+     - -0.657
+   * - clock tree
+     - 42,641
+     - -1.032 / -6.30
+     - -0.249
+   * - loop-port padding
+     - 43,413
+     - -1.032 / -11.52
+     - -0.249
+   * - hold repair
+     - 43,953
+     - -1.043 / -42.75
+     - +0.050
+   * - global route (CUGR)
+     - 43,981
+     - -3.545 / -274.26
+     - -1.106
+
+The deeper band kept the padding from pushing the lanes aside: setup after the padding stayed at the clock tree's
+-1.032 ns, where run top_lanes_route_2 lost 2.9 ns. The padding left the loop-port window at +0.046 ns at the
+hold end and -0.018 ns at the setup end, with 124 and 78 outputs under the 0.1 ns aim. Hold cells and padding
+together take 2.34% of the standard-cell area (8,753 um2 and 6,799 um2 of 664,586 um2).
+
+The stock router's map (three passes, same database) fell from 4,408 to 1,039 of overflow (Metal5 623, Metal4 219,
+Metal3 103, Metal2 43, TopMetal1 51). The east end now holds 330 of it, and 670 lie at x of 1,250 to 1,750 um, in
+lane 1 beside the centre, partly over slice 1 at y of 1,200 to 1,400 um, where the top routes on Metal5 over the
+slice's own wiring. Every one of the 25 worst setup paths at global route is in lane 1 (from
+``u_lane1.u_sequencer.phase[0]`` to its capture SRAM, -3.545 ns, and from ``pending_operation[0]`` to the
+accumulator, -2.56 ns), so those are detours round that congestion. The CUGR engine's overflow figure (12,837) and
+the stock engine's (1,039) count differently and were not compared gcell by gcell.
