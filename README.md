@@ -17,13 +17,13 @@ routing (`runs/top_lanes_route.rst`), where it still overflows at its east end, 
 routed figures of the top below come from the first plan's top (run top_eco_6, commit bb69870), whose RTL the lanes
 replaced, and are kept only as the last routed reference.
 
-![The top after hold repair (run top_lanes_route_2): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
+![The top after hold repair (run top_lanes_route_3): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Function figures come from sign-off's function checks on
 the lane RTL (commit 42f0cc0), slice figures from the slice's sign-off run on commit 6b5f50b, and the top's layout
-figures from run top_lanes_route_2 (commit 42f0cc0) unless the row says run top_eco_6, the first plan's routed top
+figures from run top_lanes_route_3 (commit 00b715c) unless the row says run top_eco_6, the first plan's routed top
 (commit bb69870). Timing is at the slow corner with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | measured | run |
@@ -37,18 +37,18 @@ figures from run top_lanes_route_2 (commit 42f0cc0) unless the row says run top_
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS | slice sign-off run, 6b5f50b |
 | setup and hold, slice, both modes, all corners | no negative slack | setup +0.326 ns, hold +0.038 ns | slice sign-off run, 6b5f50b |
 | sign-off, top, both modes | SIGNOFF PASS | not run on the lane top, which has no routed layout; the first plan's top ended SIGNOFF OPEN (antenna, slack, clocks, electrical) | top_eco_6 |
-| setup and hold, top | no negative slack | lane top: +0.122 ns at placement, -0.681 ns after the clock tree, -3.640 ns after loop-port padding and hold repair (hold +0.050 ns), -5.278 ns at global route | top_lanes_route_2 |
-| global route of the top | no overflow | 12,277 of wire overflow (CUGR), nearly all at the east end of the north strip | top_lanes_route_2 |
+| setup and hold, top | no negative slack | lane top: +0.001 ns at placement, -1.032 ns after the clock tree and loop-port padding, -1.043 ns after hold repair (hold +0.050 ns), -3.545 ns at global route | top_lanes_route_3 |
+| global route of the top | no overflow | 12,837 of wire overflow (CUGR); the stock router's map puts most of it in lane 1 beside the centre | top_lanes_route_3 |
 | nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 546, 439 and 366 | top_lanes_route_2, `scripts/check_crossings.tcl` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149% (final layout); lane top 2.10% after hold repair (hold cells 1.16%, loop-port padding 0.94%) | slice_route_2; top_lanes_route_2 |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149% (final layout); lane top 2.34% after hold repair, before routing (hold cells 1.32%, loop-port padding 1.02%) | slice_route_2; top_lanes_route_3 |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | first plan's top, routed and flat: clk_dsp 3.76 to 4.44 ns, scan_clk up to 4.69 ns, clk_adc capture at most 1.0 ns; not measured on the lane top | top_eco_6 |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | first plan's top, routed and flat: 3.74 to 3.83 ns | top_eco_6 |
 | skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; first plan's top, routed and flat, 0.69 ns | slice_route_2; top_eco_6 |
-| loop-port window, both ends | no negative slack | lane top after padding, before routing: hold end +0.017 ns, setup end +0.009 ns, 130 and 67 outputs under the 0.1 ns aim | top_lanes_route_2 |
+| loop-port window, both ends | no negative slack | lane top after padding, before routing: hold end +0.046 ns, setup end -0.018 ns, 124 and 78 outputs under the 0.1 ns aim | top_lanes_route_3 |
 | static IR drop | 1.5% per level | slice 0.044%; first plan's top 0.55% (worst rail) | slice_route_2; top_eco_6 |
 | DRC and LVS | clean | slice clean (the kit's SRAMs as black boxes, extra rules and density not run) | slice_route_2 |
 | cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
-| cells, top of its own | estimate 10,000 | 32,726 by unit, 43,291 placed after hold repair | `make cells-by-unit`; top_lanes_route_2 |
+| cells, top of its own | estimate 10,000 | 32,726 by unit, 43,953 placed after hold repair | `make cells-by-unit`; top_lanes_route_3 |
 | starting utilization | 52% | slice 51.5%; top 65.6% outside the slice row (listed miss) | floorplan stages, 3902973 and 42f0cc0 |
 | die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | slice sign-off run; floorplan |
 | scan shift through every chain | every chain intact | 20 chains intact through the first plan's routed top and the routed slices | `make scan-shift` on top_eco_6 |
@@ -111,10 +111,10 @@ lists is printed as listed and does not fail them:
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
 - The lane top's routing (`runs/top_lanes_route.rst`). The lanes met setup at placement once their engine was
-  pipelined, but the loop-port padding filled its 50 um band and pushed 975 cells aside, which cost lane 3's paths
-  3.5 ns, and the global route overflowed by 12,277, nearly all at the east end of the north strip. The band is now
-  80 um deep, the padding's supply pins are joined (all were open), and the global-route stage fails on any
-  overflow, so that detailed routing never starts from one. The next run's result is not in this README.
+  pipelined. With a 50 um loop-port band the padding pushed 975 cells aside and the overflow sat at the east end;
+  with the band 80 um deep (run top_lanes_route_3) setup holds through the padding at -1.04 ns, but the global
+  route still overflows, now mostly in lane 1 beside the centre, and reads -3.545 ns there. The global-route stage
+  fails on any overflow, so detailed routing has not started, and the lane top has no routed layout.
 - The top's size. Its own logic is 32,726 cells by unit against the estimate of 10,000, and 65.6% of the area outside
   the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). The lane multipliers take 90% of
   the shared array's cells each, not the third that the design review planned, since their final adder, shifter
