@@ -136,3 +136,10 @@ slice's own wiring. Every one of the 25 worst setup paths at global route is in 
 ``u_lane1.u_sequencer.phase[0]`` to its capture SRAM, -3.545 ns, and from ``pending_operation[0]`` to the
 accumulator, -2.56 ns), so those are detours round that congestion. The CUGR engine's overflow figure (12,837) and
 the stock engine's (1,039) count differently and were not compared gcell by gcell.
+
+At placement in this run the nets across the lane boundaries and the centre line were 448 (0|1), 589 (centre) and
+519 (2|3), against 240, 450 and 300. Registers outside their own lane (more than 20 um past its boundary) include
+lane 3's station bus copy (``bus_wdata``, 32; ``bus_address``, 16), lane 2's station bus address (16), lane 0's
+return data (13) and setpoint registers (12), and multiplier and adder registers of lanes 1 to 3 near their
+boundaries. The stations' bus copies are pulled towards the station that feeds them and lane 0's setpoint towards
+the east edge, since the lanes are not fenced. Fences round the stations alone were not tried.
