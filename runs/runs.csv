@@ -64,3 +64,4 @@ top_lanes_hold_1,phase_detector,hold after top_lanes_pad_1 (make loop-window-pla
 top_lanes_route_1,phase_detector,clock tree (lane RTL before pipelining; stopped in loop-port padding),-7.731,-504.08,-0.334,,,656292
 top_lanes_route_2,phase_detector,global route (CUGR overflow; detailed route stopped by hand),-5.278,-536.83,-0.291,12277,,658985
 top_lanes_route_3,phase_detector,global route (CUGR overflow; stage stopped before detailed routing),-3.545,-274.26,-1.106,12837,,664738
+top_lanes_route_4,phase_detector,global route (station fences trial; CUGR overflow; not adopted),-2.586,-450.74,-0.571,12862,,663428

@@ -143,3 +143,39 @@ lane 3's station bus copy (``bus_wdata``, 32; ``bus_address``, 16), lane 2's sta
 return data (13) and setpoint registers (12), and multiplier and adder registers of lanes 1 to 3 near their
 boundaries. The stations' bus copies are pulled towards the station that feeds them and lane 0's setpoint towards
 the east edge, since the lanes are not fenced. Fences round the stations alone were not tried.
+
+Run top_lanes_route_4 (station fences, not adopted)
+---------------------------------------------------
+
+On a copy of commit 6b5f50b, each lane's station registers were fenced in a box 240 um wide at 50% density at the
+middle of their lane above the slice row (87 to 147 registers a box), everything else as in run
+top_lanes_route_3, 8 threads. The global-route stage stopped on 12,862 of overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_lanes_route_3
+     - top_lanes_route_4
+   * - setup at placement / clock tree / hold repair / global route (ns)
+     - +0.001 / -1.032 / -1.043 / -3.545
+     - +0.039 / -0.438 / -1.261 / -2.586
+   * - TNS at global route (ns)
+     - -274.26
+     - -450.74
+   * - nets across 0|1, centre line, 2|3
+     - 448, 589, 519
+     - 516, 715, 567
+   * - overflow, CUGR / stock router's map after three passes
+     - 12,837 / 1,039
+     - 12,862 / 823
+   * - loop-port window after padding, hold / setup end (ns)
+     - +0.046 / -0.018
+     - +0.039 / -0.009
+
+The stock router's map moved most of its overflow from lane 1 to lane 2 (x of 2,000 to 2,750 um, 665 of 823), and
+the crossings rose at every line, so the fences pulled the lanes' other logic towards the stations across the
+boundaries rather than keeping the bus local. The change was not kept.
+
+The stock router alone, given 30 passes on the database of run top_lanes_route_3, ended at 822 of overflow after
+14 minutes, with setup at -11.400 ns on its detours, so it is no way round the CUGR engine's overflow either.
