@@ -92,7 +92,7 @@ inputs.phase_detector/synth := flow/common/synth.tcl flow/common/abc.script $(TO
 $(TOP)/synth.stamp: | $(inputs.phase_detector/synth)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
+	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
 	  yosys -c flow/common/synth.tcl > $(TOP)/synth.log
 
 TOP_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \
@@ -103,6 +103,7 @@ inputs.phase_detector/floorplan := $(TOP)/synth.v $(SLICE_VIEWS)/phase_slice.lef
 inputs.phase_detector/pdn := $(TOP)/floorplan.odb flow/phase_detector/pdn.tcl $(COMMON_FLOW) $(TOP_SDC)
 SLICE_LIBS := $(SLICE_VIEWS)/phase_slice_slow.lib $(SLICE_VIEWS)/phase_slice_fast.lib
 inputs.phase_detector/place := $(TOP)/pdn.odb $(SLICE_LIBS) flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
+  flow/phase_detector/tie_share.tcl flow/phase_detector/pin_order.tcl \
   flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 $(TOP)/floorplan.stamp: | $(inputs.phase_detector/floorplan)

@@ -56,7 +56,7 @@ $(TOP)/cts.clock.rpt: $(TOP)/cts_report.stamp
 	mv $@.part $@
 
 # Loop-port output padding, ahead of hold repair so that hold repair leaves those outputs alone
-inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl \
+inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl flow/phase_detector/pin_order.tcl \
   flow/phase_detector/padding_cells.tcl $(TOP_TREE_INPUTS)
 $(TOP)/loop_padding.stamp: | $(inputs.phase_detector/loop_padding)
 

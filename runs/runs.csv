@@ -65,3 +65,5 @@ top_lanes_route_1,phase_detector,clock tree (lane RTL before pipelining; stopped
 top_lanes_route_2,phase_detector,global route (CUGR overflow; detailed route stopped by hand),-5.278,-536.83,-0.291,12277,,658985
 top_lanes_route_3,phase_detector,global route (CUGR overflow; stage stopped before detailed routing),-3.545,-274.26,-1.106,12837,,664738
 top_lanes_route_4,phase_detector,global route (station fences trial; CUGR overflow; not adopted),-2.586,-450.74,-0.571,12862,,663428
+top_lanes_route_5,phase_detector,global route (stations' bus copies kept apart; ties shared; scan_en tree; pins ordered after placement; CUGR overflow),-0.693,-24.79,-0.227,862,,621292
+top_lanes_route_6,phase_detector,global route (as 5; pins ordered again in the padding stage; CUGR overflow),-0.466,-10.83,-0.250,477,,621345

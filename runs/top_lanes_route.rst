@@ -179,3 +179,91 @@ boundaries rather than keeping the bus local. The change was not kept.
 
 The stock router alone, given 30 passes on the database of run top_lanes_route_3, ended at 822 of overflow after
 14 minutes, with setup at -11.400 ns on its detours, so it is no way round the CUGR engine's overflow either.
+
+Cause found: the stations' bus copies merged by synthesis
+---------------------------------------------------------
+
+A count of wire by the register that drives it (through its buffers), on the hold database of run
+top_lanes_route_3, gave 3.1 m of half-perimeter wire, 1.2 m of it on 1,880 nets longer than 300 um. Of that,
+372 mm came from register stations, 240 mm from the slices' loop outputs to the east edge, 79 mm from the
+sequencers and 35 mm from the clock tree. The station nets were the registered bus copies of lanes 2 and 3, each
+with loads in two lanes: ``bus_wdata[126]`` (lane 3's copy of bit 30) drove a register of lane 1, a pin of slice 0
+and, through a buffer, a pin of slice 3. The flat netlist had no bus copy in lanes 0 and 1 at all: synthesis had
+merged each with the copy that holds the same value one hop further on (lane 1 with lane 2, both one hop from the
+centre; lane 0 with lane 3, both two hops), 104 flops in all (4,163 flops flat against 4,270 in the hierarchical
+count). So two registers served the whole die twice over, across every lane boundary, which is why fences round the
+stations only moved the congestion (run top_lanes_route_4).
+
+The same count found 738 of the 809 ``sg13g2_buf_16`` repeaters on ``scan_en`` (33,500 um2): the first
+``repair_design`` ran under the functional case analysis, which holds ``scan_en`` constant, so its fanout was first
+repaired by the repeater step, which allows only ``sg13g2_buf_16``. Tie cells took 37,600 um2 (4,427
+``sg13g2_tiehi``, 752 ``sg13g2_tielo``), one for each tied pin. And the loop-port pins stood bunched at the south
+end of their span (1,464 to 1,655 um of 1,462 to 1,785 um) while their port buffers stood on average 125 um
+further north, so the router's guides ran 1.7 times the Metal4 tracks in the east edge's last gcell column
+(CUGR's bottleneck, gcell (3, 502, 229)).
+
+Fixes:
+
+- Synthesis keeps the stations' bus registers apart (``KEEP_REGISTERS`` in ``flow/common/synth.tcl``, set for the
+  top only): 4,270 flops flat, each station with its own 52 bus flops. The slice's netlist is unchanged.
+- ``repair_design`` at placement runs with the case on ``scan_en`` and ``test_mode`` lifted, so their trees are
+  built from the small buffers before the repeater step.
+- Ties in one 20 um square share one cell, up to eight pins (``flow/phase_detector/tie_share.tcl``).
+- The loop-port pins move along the east edge to face their cells, inside the floorplan's span, after global
+  placement, before the padding and once the port buffers are fixed (``flow/phase_detector/pin_order.tcl``).
+
+Runs top_lanes_route_5 and 6
+----------------------------
+
+Run top_lanes_route_5 had the first three fixes and the pin order after global placement only; run
+top_lanes_route_6 added the pin order in the padding stage (8 threads, 17 minutes from synthesis to global
+route each). Both stopped at the global-route gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_lanes_route_3
+     - top_lanes_route_5
+     - top_lanes_route_6
+   * - cells / cell area at placement
+     - 40,883 / 610,696 um2
+     - 37,427 / 561,009 um2
+     - 37,427 / 561,009 um2
+   * - utilization outside the slice row at placement
+     - 73.7%
+     - 70.0%
+     - 70.0%
+   * - repeaters; tie cells after sharing
+     - 809; 5,179
+     - 28; 1,761 + 137
+     - 28; 1,761 + 137
+   * - setup at placement / clock tree / hold repair (ns)
+     - +0.001 / -1.032 / -1.043
+     - +0.139 / -0.079 / -0.118
+     - +0.139 / -0.079 / -0.118
+   * - setup at global route, WNS / TNS (ns)
+     - -3.545 / -274.26
+     - -0.693 / -24.79
+     - -0.466 / -10.83
+   * - CUGR wire overflow
+     - 12,837
+     - 862
+     - 477
+   * - CUGR bottleneck gcell (layer, x, y)
+     - (3, 502, 229)
+     - (3, 502, 228)
+     - (3, 159, 225)
+   * - loop-port pins, distance to their port buffers along the edge
+     - 19,077 um
+     - 13,136 um
+     - 686 um
+
+At placement in run top_lanes_route_5 the nets across the centre line fell from 589 to 437 (budget 450); across
+boundary 0|1 448 to 432 and across 2|3 519 to 457 (budgets 240 and 300).
+
+In run top_lanes_route_5 the port buffers had been legalized up to 87 um away from the pins that faced their
+registers after global placement, so the east column stayed the bottleneck; with the pins moved again in the padding
+stage it left the east edge. The worst setup paths at global route in run top_lanes_route_6 are lane 0's 27-bit
+engine adder (``u_arithmetic.term_held[0]`` to ``sum[26]``, 7.35 ns of logic in 30 cells, -0.466 ns) and lane 2's
+multiplier rows from ``step[0]``; at placement the same paths had +0.139 ns.

@@ -37,6 +37,17 @@ foreach module $::env(BLACKBOX) {
   setparam -unset FILTER_TAPS t:$module
 }
 
+# KEPT REGISTERS
+# Flat synthesis merges registers that hold the same value, wherever they stand. The register stations' copies of
+# the register bus are such registers on purpose (one hop a lane), and merged they made one station's copy drive two
+# lanes across the die. KEEP_REGISTERS names the wires of registers that stay apart, as wildcard patterns.
+foreach pattern [split [string trim [expr {[info exists ::env(KEEP_REGISTERS)] ? $::env(KEEP_REGISTERS) : ""}]]] {
+  select -set kept w:$pattern %ci1 t:\$*dff* %i
+  select -assert-min 1 @kept
+  setattr -set keep 1 @kept
+  select -count @kept
+}
+
 # GENERIC
 synth -top $top -flatten -booth -extra-map +/choices/kogge-stone.v
 renames -wire

@@ -75,6 +75,12 @@ proc window_slacks {} {
   return $found
 }
 
+# PIN ORDER
+# Legalization after global placement and the clock tree moved the port buffers along the crowded band, so each
+# pin again moves to face its port buffer, before the padding is sized and once more when the buffers are fixed.
+source flow/phase_detector/pin_order.tcl
+order_pins y {loop_*} 1.26 0.42 {*}[loop_pin_span]
+
 # PORT BUFFERS
 # Padding goes between the register and the port buffer, so the buffer keeps driving the pin and the port's net
 # keeps the port's name. A port that buffer_ports left without a buffer is padded at its pin instead, with the
@@ -628,6 +634,7 @@ foreach port $outputs {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
+order_pins y {loop_*} 1.26 0.42 {*}[loop_pin_span]
 
 # REPORT
 set masters [dict create]

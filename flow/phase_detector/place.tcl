@@ -62,6 +62,11 @@ foreach saved $south_rows {
   odb::dbRow_create $block {*}$saved
 }
 
+# PIN ORDER
+# Only the east edge's loop-port pins move, at the floorplan's spacing rounded up to Metal3's track pitch.
+source flow/phase_detector/pin_order.tcl
+order_pins y {loop_*} 1.26 0.42 {*}[loop_pin_span]
+
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
@@ -76,10 +81,18 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Synthesis left one tie cell for the reset pin of every flop without a reset; it is split near its loads.
 repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+source flow/phase_detector/tie_share.tcl
+share_ties sg13g2_tiehi
+share_ties sg13g2_tielo
 
 # REPAIR AND LEGALIZE
+# scan_en and test_mode are constant under the functional case analysis, which repair_design passes over, so the
+# case is lifted here too. Left in place, their fanout was first repaired by the repeater step below, which allows
+# only sg13g2_buf_16: scan_en took 738 of them (33,500 um2) in run top_lanes_route_3.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # REPEATERS
 # Long nets are cut every max_wire_length by sg13g2_buf_16, whose input carries that much wire within the
