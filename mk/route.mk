@@ -19,14 +19,20 @@ inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/phase_detec
 $(TOP)/groute.stamp: | $(inputs.phase_detector/groute)
 $(TOP)/droute.stamp: | $(inputs.phase_detector/droute)
 
-# The CUGR engine ends without an error whatever its overflow, so the stage fails here on any overflow or on a log
-# without the figure, and detailed routing never starts from an overflowing route. The database is kept under
-# another name for the diagnosis.
+# Detailed routing starts only with setup at global route within 5% of the 7.5 ns period.
+GROUTE_SETUP_LIMIT := -0.375
+# The global route runs with -allow_congestion, so the stage fails here on any overflow in the router's last final
+# congestion report or on a log without one, and detailed routing never starts from an overflowing route.
+# The database is kept under another name for the diagnosis.
 $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(TOP_ENV) IN=$(TOP)/hold.odb $(OPENROAD) flow/phase_detector/groute.tcl > $(TOP)/groute.log
-	overflow=$$(sed -n 's/^Total wire overflow: *//p' $(TOP)/groute.log | tail -1); \
+	overflow=$$(awk '/Final congestion report/ {found = 1} found && $$1 == "Total" {last = $$NF; found = 0} END {print last}' $(TOP)/groute.log); \
 	if [ -z "$$overflow" ] || [ "$$overflow" != 0 ]; then \
 	  mv $@ $(TOP)/groute_overflow.odb; echo "top groute: wire overflow '$$overflow', detailed routing not started"; exit 1; \
+	fi
+	wns=$$(sed -n 's/^groute: .* setup WNS \([-0-9.]*\) ns .*/\1/p' $(TOP)/groute.log | tail -1); \
+	if [ -z "$$wns" ] || awk -v wns="$$wns" -v limit=$(GROUTE_SETUP_LIMIT) 'BEGIN {exit !(wns < limit)}'; then \
+	  mv $@ $(TOP)/groute_setup.odb; echo "top groute: setup WNS '$$wns' ns below $(GROUTE_SETUP_LIMIT) ns, detailed routing not started"; exit 1; \
 	fi
 
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/droute.stamp

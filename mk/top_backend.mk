@@ -31,7 +31,7 @@ $(SLICE_TREE_LATENCY): $(SLICE)/tree_latency.stamp
 	done
 	mv $@.part $@
 
-TOP_TREE_INPUTS := $(SLICE_TREE_VIEWS)/phase_slice_slow.lib $(SLICE_TREE_VIEWS)/phase_slice_fast.lib $(SLICE_TREE_LATENCY) \
+TOP_TREE_INPUTS := flow/phase_detector/rebuffer_chains.tcl $(SLICE_TREE_VIEWS)/phase_slice_slow.lib $(SLICE_TREE_VIEWS)/phase_slice_fast.lib $(SLICE_TREE_LATENCY) \
   flow/phase_detector/setup.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 # Clock trees, trunks and the scan_clk branch

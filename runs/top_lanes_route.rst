@@ -267,3 +267,21 @@ registers after global placement, so the east column stayed the bottleneck; with
 stage it left the east edge. The worst setup paths at global route in run top_lanes_route_6 are lane 0's 27-bit
 engine adder (``u_arithmetic.term_held[0]`` to ``sum[26]``, 7.35 ns of logic in 30 cells, -0.466 ns) and lane 2's
 multiplier rows from ``step[0]``; at placement the same paths had +0.139 ns.
+
+Run top_lanes_route_7: stock global router, repairs aimed 0.4 ns high
+---------------------------------------------------------------------
+
+The stock engine, run for its map on run top_lanes_route_6's database, routed it with no overflow in three passes
+(setup -0.580 ns, TNS -25.49 ns), where CUGR had left 477. Its map used 38% of Metal2, 34% of Metal3, 4% of Metal4
+and 10% of Metal5. Run top_lanes_route_7 (commit after dd21759, 8 threads) therefore routes with the stock engine,
+holds back 50% of Metal2 and 40% of Metal3 (was 30% each) to move wires to the free layers, and aims the setup
+repairs at placement and after the clock tree 0.4 ns high (was 0.1 and 0.05), since setup read 0.35 to 0.46 ns
+worse at global route than at the hold stage in runs 5 and 6.
+
+The global route had no overflow (Metal2 44%, Metal3 36%, Metal4 7%, Metal5 11% used), but setup fell to
+-1.181 ns after the clock tree (TNS -2.43 ns) and read -1.472 ns at global route. The repair after the clock tree
+had strung 34 ``sg13g2_buf_1`` rebuffer cells in a row on lane 0's adder path (``term_held[0]`` to ``sum[26]``),
+which ran through 25 of them once legalized. On the clock-tree database, taking out every chain of four rebuffer
+cells or more (one chain, 34 cells) gave +0.109 ns, and a repair by sizing and pin swaps alone +0.364 ns. That is
+now the clock-tree stage's repair (``flow/phase_detector/rebuffer_chains.tcl``). The global-route stage now also
+stops with setup below -0.375 ns, 5% of the period, ahead of detailed routing.

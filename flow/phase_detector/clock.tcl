@@ -259,7 +259,7 @@ puts "loop-port registers: $moved moved beside their pins, $removed repeaters ta
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100
 detailed_placement
 
 # CLOCK MUXES AND SINKS
@@ -536,7 +536,12 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # SETUP REPAIR
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Rebuffer chains go, and their paths are sized again without new buffers.
+source flow/phase_detector/rebuffer_chains.tcl
+repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100
+remove_rebuffer_chains 4
+estimate_parasitics -placement
+repair_timing -setup -sequence sizeup,swap -setup_margin $setup_margin_before_route -repair_tns 100
 detailed_placement
 
 # SCAN_CLK BRANCH

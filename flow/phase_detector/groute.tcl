@@ -21,10 +21,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# From the same placement of the first plan the CUGR engine read setup at -0.947 ns where the stock engine's
-# detours read -3.045 ns (runs top_route_4 and 5), and its guides closed in the detailed router. No
-# -allow_congestion: a route with overflow stops here, with its congestion report, ahead of detailed routing.
-global_route -use_cugr -guide_file $out/route.guide -congestion_iterations 50 \
+# The stock engine. On the first plan's congested tops the CUGR engine read setup at -0.947 ns where the stock
+# engine's detours read -3.045 ns (runs top_route_4 and 5). On the lane top of run top_lanes_route_6 the stock
+# engine routed the same database with no overflow in three passes (setup -0.580 ns), where CUGR left 477 of overflow
+# (-0.466 ns). -allow_congestion only keeps the database for the diagnosis: the make rule stops on any overflow in
+# the final congestion report, ahead of detailed routing.
+global_route -guide_file $out/route.guide -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $out/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 stage_report groute_first

@@ -129,8 +129,10 @@ detailed_placement
 
 # SETUP REPAIR
 # Synthesis maps without a delay target, so the longest adders and decoders are sized here, on placed wires.
+# Setup read 0.35 to 0.46 ns worse at global route than on placement parasitics at the hold stage, on the same
+# lane adder and multiplier paths (runs top_lanes_route_5 and 6), so every repair before routing aims 0.4 ns high.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_before_route -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,10 @@
 # The top routes over the slices on Metal5 and TopMetal1, where the slices leave them free. With 65% of Metal2 and
-# 50% of Metal3 held back, a trial global route overflowed by 17,832 over the centre slices of the first plan.
+# 50% of Metal3 held back, a trial global route overflowed by 17,832 over the centre slices of the first plan. On
+# the lane top the stock engine with 30% held back on both used 38% of Metal2 and 34% of Metal3 but 4% of Metal4
+# and 10% of Metal5 (run top_lanes_route_6); crowding Metal2 slows the detailed router, so half of Metal2 and 40% of
+# Metal3 are held back, which moves wires up to the free layers.
 set route_top_layer TopMetal1
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # Every detailed-router call at this level reroutes the whole top from its guides. The routing stage ends after
 # 15 passes and the ECO's call after 10, so that each writes a layout within its session (runs top_route_3 to 6).
