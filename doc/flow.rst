@@ -87,6 +87,13 @@ Yosys reads the RTL with ``read_slang`` and flattens each level. At the top the 
 the top's netlist holds the four slice instances and the slice is hardened once. The parameter override on the
 slice instances is removed, since the slice is built with the package's ``FILTER_TAPS``.
 
+Flat synthesis merges registers that hold the same value wherever they stand. The register stations' copies of the
+register bus are such registers on purpose: lanes 1 and 2 each register the centre's bus, and lanes 0 and 3 each
+register their neighbour's copy. Merged, lane 2's copy served lane 1 and lane 3's served lane 0, so each drove loads
+in two lanes across the die (run top_lanes_route_3 in ``runs/top_lanes_route.rst``). ``KEEP_REGISTERS`` names
+the wires of registers that stay apart (``u_lane*.u_station.bus_*`` at the top, none in the slice); the synthesis
+script marks their registers ``keep`` before the first optimization, and fails if a pattern finds none.
+
 Cells are mapped at the slow corner with an ABC script that maps for delay (``map`` with buffering and sizing,
 ``flow/common/abc.script``) and Kogge-Stone adders. Scan flops, clock-gating cells, delay cells and tristate cells
 are not used by synthesis: scan flops come only from the scan swap, clock gates only from the ``clock_gate``
@@ -184,8 +191,10 @@ at 40% while the global placer runs. With whole-lane fences the timing-driven pa
 
 Long nets get repeaters at placement, on placement parasitics, so that no net reaches routing over its slew, load
 or antenna limit. ``repair_design -max_wire_length`` cuts every net longer than the limit, with
-``sg13g2_buf_16`` alone allowed for this repair, and ``scan_en`` and ``test_mode`` are freed of their case
-analysis for it, so that they are repeated and buffered to the fanout limit too. The repeaters are named
+``sg13g2_buf_16`` alone allowed for this repair. ``scan_en`` and ``test_mode`` are freed of their case analysis
+for the placement stage's first ``repair_design`` too, so that their fanout is buffered there with the small
+buffers; freed only for the repeater step, ``scan_en`` took 738 ``sg13g2_buf_16`` for its fanout (run
+top_lanes_route_3). The repeaters are named
 ``repeater_N``. The limit follows from the kit's views for a ``sg13g2_buf_16`` that drives the wire and another
 at its end, with the flow's wire estimate of 2.07 ohm and 0.173 fF per um, at the slow corner:
 
@@ -214,6 +223,25 @@ buf_4), and a net's own last gate is left to the antenna diodes of the routing s
 of buf_8 every 700 um does. With buf_8 every 700 um the lanes' own nets were cut too: 2,508 nets took 4,497
 repeaters, about 106,000 um2 (run top_lanes_place_4 in ``runs/top_lanes_place.rst``).
 
+Synthesis leaves one tie cell on the reset pin of every flop without a reset, and ``repair_tie_fanout`` splits it
+into one cell a pin. At the top, ties within one 20 um square then share one cell, up to eight pins
+(``flow/phase_detector/tie_share.tcl``): 4,534 ``sg13g2_tiehi`` became 1,761 and 752 ``sg13g2_tielo`` 137 (run
+top_lanes_route_5).
+
+The top's pins are placed at the floorplan, before any cell, and ``place_pins`` put the loop-port pins at the south
+end of their span, below most of their registers. After global placement, and again in the loop-port padding stage
+before the padding is sized and once the port buffers are fixed, each loop-port pin moves along the east edge to
+face its own cells, on Metal3's track grid, at least 1.26 um from the next, inside the floorplan's span
+(``flow/phase_detector/pin_order.tcl``). That took the pins' distance from their port buffers along the edge from
+19,077 um in all to 686 um, and the guides' Metal4 demand in the edge's last gcell column from 1.7 times its tracks
+to under one (runs top_lanes_route_3 and 6).
+
+The setup repairs at the top's placement and after its clock tree aim 0.4 ns above zero, since setup read 0.35 to
+0.46 ns worse at global route than on placement parasitics at the hold stage (runs top_lanes_route_5 and 6). The
+repair after the tree can string rebuffer cells in a chain on one path and then fail on it (34 ``sg13g2_buf_1`` in
+run top_lanes_route_7, -1.181 ns), so chains of four rebuffer cells or more are taken out and their paths sized
+again without buffers (``flow/phase_detector/rebuffer_chains.tcl``).
+
 Routing
 -------
 
@@ -239,14 +267,18 @@ layout for the views and the stage report.
 
 The slice routes signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The slice's abstract gives its
 own shapes grown by 1 um rather than whole blocked layers, so the top can route over the slices wherever Metal5
-and TopMetal1 are free. The top keeps lighter layer reserves (30% on Metal2 and Metal3, 10% above), drops the clock
-roots' non-default rule, and bounds its detailed router to 15 passes a call (10 in the ECO), because its global
-route overflows over the centre slices (``runs/top_route.rst``). Before its first global route every wide Metal4 and Metal5 shape of the slice abstract gets a routing
+and TopMetal1 are free. The top keeps lighter layer reserves (50% on Metal2, 40% on Metal3, 10% above), drops the
+clock roots' non-default rule, and bounds its detailed router to 15 passes a call (10 in the ECO). With 30% on
+Metal2 and Metal3 the stock engine used 38% of Metal2 and 34% of Metal3 on the lane top but 4% of Metal4, and a
+crowded Metal2 slows the detailed router, so the reserves move wires to the free layers (run top_lanes_route_7).
+Before its first global route every wide Metal4 and Metal5 shape of the slice abstract gets a routing
 obstruction 0.05 um larger on every side, since the detailed router keeps only the minimum spacing of 0.21 um to
-the abstract and skips the kit's wide-metal rule (0.24 um, M4.e and M5.e). Its full global routes take the CUGR engine
-(``global_route -use_cugr``): the stock engine's passes against the overflow drew some nets round the congested
-band, up to 1.37 pF, and read setup 2.1 ns worse at global route. For the same reason the top's global-route
-stage only routes and writes its guides, since repair on the detours stalled there. Slew, capacitance and hold are
+the abstract and skips the kit's wide-metal rule (0.24 um, M4.e and M5.e). Its global route takes the stock engine. On the first
+plan's congested tops the CUGR engine's guides read setup 2.1 ns better than the stock engine's detours, but on the
+lane top the stock engine routes without overflow where CUGR left 477 (run top_lanes_route_6). The stage runs with
+``-allow_congestion`` only to keep its database, and make stops it on any overflow in the router's final congestion
+report and on setup below -0.375 ns, 5% of the period, ahead of detailed routing. The top's global-route stage
+only routes, puts in antenna diodes and writes its guides. Slew, capacitance and hold are
 left to the ECO. Every router call at the top reroutes the whole layout from its guides, and a call after an
 antenna round ran for hours on the last congested region, so the top takes no antenna round after a router call.
 The ECO instead checks the antennas of the routed layout first and inserts their diodes together with its own
