@@ -7,9 +7,11 @@ set route_top_layer TopMetal1
 set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # Every detailed-router call at this level reroutes the whole top from its guides. The routing stage ends after
-# 15 passes and the ECO's call after 10, so that each writes a layout within its session (runs top_route_3 to 6).
+# 15 passes and the ECO's call after 20, so that each writes a layout within its session (runs top_route_3 to 6).
+# On the lane top the routing stage reached no violation in 7 passes, and the ECO's call left 77 in one dense spot
+# of lane 0 after 10, still falling (run top_lanes_route_8).
 set droute_last_pass 14
-set eco_droute_last_pass 9
+set eco_droute_last_pass 19
 
 # WIDE SLICE SHAPES
 # The detailed router skips the kit's wide-metal spacing (0.24 um beside a line wider than 0.195 um with a

@@ -37,8 +37,9 @@ set loop_band_depth 80.0
 # PLACEMENT
 set place_density 0.60
 # Setup margin of the repairs at placement and at the clock tree: setup read 0.35 to 0.46 ns worse at global route
-# than at the hold stage on the same paths (runs top_lanes_route_5 and 6).
-set setup_margin_before_route 0.4
+# than at the hold stage on the same paths (runs top_lanes_route_5 and 6), and 0.72 ns worse on the extracted
+# routed wires than at the hold stage (-0.079 to -0.799 ns, run top_lanes_route_8).
+set setup_margin_before_route 0.7
 # Repeaters and the longest wire between them, in um, derived in the flow note
 set repeater_cell sg13g2_buf_16
 set max_wire_length 1400
