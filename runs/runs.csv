@@ -68,3 +68,4 @@ top_lanes_route_4,phase_detector,global route (station fences trial; CUGR overfl
 top_lanes_route_5,phase_detector,global route (stations' bus copies kept apart; ties shared; scan_en tree; pins ordered after placement; CUGR overflow),-0.693,-24.79,-0.227,862,,621292
 top_lanes_route_6,phase_detector,global route (as 5; pins ordered again in the padding stage; CUGR overflow),-0.466,-10.83,-0.250,477,,621345
 top_lanes_route_7,phase_detector,global route (stock engine; no overflow; rebuffer chain after the clock tree),-1.472,-11.17,-0.222,0,,622009
+top_lanes_route_8,phase_detector,final (first routed lane top; ECO router left 77 violations),-1.016,-8.79,0.019,0,77,621740

@@ -285,3 +285,67 @@ which ran through 25 of them once legalized. On the clock-tree database, taking 
 cells or more (one chain, 34 cells) gave +0.109 ns, and a repair by sizing and pin swaps alone +0.364 ns. That is
 now the clock-tree stage's repair (``flow/phase_detector/rebuffer_chains.tcl``). The global-route stage now also
 stops with setup below -0.375 ns, 5% of the period, ahead of detailed routing.
+
+Run top_lanes_route_8: the first routed lane top
+------------------------------------------------
+
+Commit 5abeffa, 8 threads, from the clock tree on (placement as in run top_lanes_route_7). The clock tree's repair
+took out one chain of 34 rebuffer cells. Global routing (stock engine) had no overflow and setup at -0.358 ns,
+inside the 5% gate, so detailed routing ran: 18,807 violations after pin access, then 6,979, 6,393, 420, 96, 22,
+22 and none after the seventh pass (31 minutes). The ECO then took the 13 antenna nets of the routed layout, sized
+up 128 cells for setup, put 9 repeaters on slew and load misses (SRAM address and data pins among them) and 100
+hold cells in, held the other 39,892 cells in place and rerouted 566 nets; its detailed-router call ended after its
+10 passes with 77 violations (4,885, 1,795, 1,603, 905, 564, 331, 171, 122, 122, 77), all 43 shorts and 34 spacing
+misses on Metal2 and Metal3 in one spot of lane 0 (x 300 to 400 um, y 1,600 to 1,650 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - place (as run 7)
+     - 37,429 (561,034 um2, 70.0% outside the slice row)
+     - +0.287 / 0
+     - -0.646
+   * - clock tree
+     - 39,638
+     - -0.079 / -0.08
+     - -0.295
+   * - loop-port padding
+     - 40,372
+     - -0.079 / -0.08
+     - -0.295
+   * - hold repair
+     - 41,010 (621,653 um2)
+     - -0.079 / -0.08
+     - +0.050
+   * - global route (no overflow)
+     - 41,026
+     - -0.358 / -8.18
+     - -0.237
+   * - detailed route, extracted
+     - 79,182 with fillers
+     - -0.799 / -59.46
+     - -0.108
+   * - ECO, extracted (``final``)
+     - 79,187 with fillers
+     - -1.016 / -8.79
+     - +0.019
+
+After the padding the loop-port window was met at both ends on the placed top: +0.038 ns at the hold end and
++0.015 ns at the setup end, with 128 and 60 outputs under the 0.1 ns aim. Hold cells and padding took 2.77% of the
+standard-cell area before routing (638 cells, 10,418 um2, and 601 cells, 6,826 um2).
+
+The worst setup paths of the final layout are lane 0's engine adder (``u_arithmetic.term_held[0]`` to ``sum[23]``,
+-1.016 ns; the same endpoint reads -0.006 ns in lane 2 and +1.454 ns in lane 1), lane 0's multiplier into the
+adder's operand register (-0.404 ns), lane 0's station into its capture buffer (-0.292 ns) and lane 1's length
+setting into its polynomial registers (-0.179 ns). Lane 0's adder path holds 30 cells and 7.45 ns of data delay,
+its cells spread over x = 250 to 540 um at y = 1,530 to 1,640 um, the spot where the ECO's router left its
+violations; lane 1's holds 25 cells and 4.99 ns. The same RTL maps to different gate structures in each lane,
+since the top is synthesized flat, and the synthesis script's ABC run has no delay target (the ``-D`` value
+reaches only ABC's default script).
+
+Setup read 0.28 ns worse at global route than at the hold stage and 0.44 ns worse again on the extracted wires, so
+run top_lanes_route_9 aims the repairs before routing 0.7 ns high and gives the ECO's router 20 passes.
