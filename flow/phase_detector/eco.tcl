@@ -45,6 +45,22 @@ if {[check_antennas -report_file $out/eco_antennas_routed.rpt]} {
   repair_antennas -ratio_margin 10
 }
 
+# CLOCK LEAVES
+# The clock-tree stage gives an early register a sg13g2_buf_2 of its own (skew_trim_N), and its second pass may then
+# hang up to eight registers of a nearby leaf on it: one drove eight registers over 110 um, and their clock slew
+# read 162.86 ps at the typical corner, over the 150 ps limit (run top_lanes_route_8). Each such trim buffer with
+# more than one register becomes a sg13g2_buf_4; the routed wires stay, and its nets are routed again.
+set trim_master [[ord::get_db] findMaster sg13g2_buf_4]
+set trims_sized 0
+foreach inst [$block getInsts] {
+  if {![string match skew_trim_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+  if {[llength [[[$inst findITerm X] getNet] getITerms]] > 2} {
+    $inst swapMaster $trim_master
+    incr trims_sized
+  }
+}
+puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
+
 # SETUP BY SIZING
 # On the extracted wires a failing path is mended by sizing its drivers up and nothing else: a larger cell keeps its
 # nets and their extracted wires, where a new buffer would see only wire-load estimates. The resizer wants wire RC
