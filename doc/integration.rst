@@ -84,8 +84,11 @@ Pins
 ----
 
 The block's pins are placed by the floorplan script on the routing grid at least 0.96 um apart: pins on the north
-and south edges on Metal2, pins on the east and west edges on Metal3. The slices' pins inside the block are their
-own and do not reach the block's edge.
+and south edges on Metal2, pins on the east and west edges on Metal3. The loop-port pins on the east edge then move
+along that edge during placement, each to face its own port buffer, on Metal3's track grid at least 1.26 um apart
+and inside the span that the floorplan gives them (20 um in from the north strip's ends), so their order and places
+are those of the block's LEF and are not fixed ahead of layout. The slices' pins inside the block are their own and
+do not reach the block's edge.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +155,12 @@ register bridge tolerates.
 The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
 route each clk_adcN with its own data so that this window holds at our pins.
 
-Insertion delay inside the block is about 4.0 ns for clk_dsp and clk_fab at the slow corner (the top's own
-registers 3.82 to 4.42 ns, the slice registers 3.91 to 4.36 ns, clk_fab within 0.014 ns of clk_dsp), and 0.91 ns
-from a clk_adcN pin to its capture registers. In shift mode scan_clk reaches every flop at about 4.0 ns, 4.60 ns at
-most. These are the top's clock report on its placed tree (run top_cts_2), not measured on the routed block.
+Insertion delay inside the block, measured flat on the routed levels at the slow corner (run top_lanes_route_9,
+``runs/flat_timing.rst``): clk_dsp 3.60 to 4.38 ns (mean 4.01 ns, 0.784 ns of skew over all its sinks, the slices'
+included), clk_fab 4.20 to 4.21 ns, and 0.92 to 1.02 ns from a clk_adcN pin to its capture registers. In shift mode
+scan_clk reaches every flop between 3.77 and 4.55 ns. At the fast corner clk_dsp reaches its sinks between 1.56
+and 1.86 ns. The loop-port registers see clk_dsp at 3.699 to 3.812 ns at the slow corner, 1 ps before the window
+of 4.0 +/- 0.3 ns at the earliest (listed as a miss).
 
 Loop port
 ---------
@@ -185,6 +190,13 @@ clk_dsp within 3.7 to 4.3 ns.
 
 The block keeps 2.6 ns of the 7.5 ns period for itself. Output hold padding is about 0.45 ns at the fast corner
 (planned).
+
+As built (run top_lanes_route_9, sign-off's SPEF, ``runs/loop_window.rst``), measured against the worst end of
+the 3.7 to 4.3 ns window of our registers: ``loop_amplitude`` keeps -0.013 ns at its setup end and -0.018 ns at its
+hold end, ``loop_phase`` -0.012 and +0.009 ns, ``loop_valid`` +0.068 and +0.027 ns, ``loop_setpoint_ready`` +0.069
+and +0.062 ns; the inputs keep at least 1.091 ns at the setup end and 0.149 ns at the hold end. Three outputs miss
+the setup end and one the hold end by the margins shown, so the block does not yet give the full 2.6 ns and 0.3 ns
+on every output (listed as a miss).
 
 In normal operation ``loop_valid[N]`` is high for one cycle with each result of slice N, and ``loop_phase`` and
 ``loop_amplitude`` hold that result until the slice's next one. Results of one slice come every 85.33 clk_dsp cycles on
@@ -291,9 +303,9 @@ strap at both its west and east ends, and sign-off feeds them there and nowhere 
 TopMetal2 straps join each slice's TopMetal1 straps (2.2 um wide at a 37.8 um pitch) at every crossing.
 
 The slice takes 32.17 mW at the workload's activity (typical corner) with a worst static drop of 0.044%, from
-sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The top's power and drop are not
-measured yet. A hand estimate of the slices' current alone along the straps gives about 0.7%, so the top's 1.5%
-share may be tight.
+sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The whole block takes 163.33 mW at
+the workload's activity, the four slices included, and the top's worst static drop is 0.66% on VSS and 0.62% on VDD
+against its 1.5% share, with the straps fed at their ends as above (sign-off run of run top_lanes_route_9).
 
 What was not run
 ----------------

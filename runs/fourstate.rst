@@ -84,3 +84,6 @@ After the fix
   keeps (commit 66bd14e). On the netlists of that RTL the run ends ``9037 passed, 0 failed``.
 - scan_out is checked only as the tie-low of the unscanned netlists. The scanned netlist comes later in the flow.
 - The probe and the cut-reset netlist were made by hand under ``build/fourstate/`` and are not in the target.
+
+On the lane top synthesized with the stations' bus registers kept apart (commit 90a23b2), ``make fourstate`` gave
+``9229 passed, 0 failed`` again.

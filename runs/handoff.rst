@@ -299,6 +299,36 @@ Checks seen to fail
 - An SDC naming ``rst_adc_nx``: ``Warning 366: ... port 'rst_adc_nx' not found``, which the make's read-back rule
   fails on.
 
+Top hand-off (run handoff_top_1)
+--------------------------------
+
+``make handoff`` (4 threads) on the routed lane top of run top_lanes_route_9 (commit 90a23b2) and the routed
+slice: the top's views were written from ``final_named.odb`` one corner a session, and every file of both levels was
+read back. The hold table went in as it stands (``runs/hold_table.rst``). The top's read-back::
+
+   handoff phase_detector slow: phase_detector.pg.v linked, 79187 cells
+   handoff phase_detector slow: phase_detector.synth.v linked, 39827 cells
+   handoff phase_detector: LEF phase_detector, 409 signal and 2 supply pins, 3628.56 x 1814.40 um, gate area at 221 pins, diffusion at 195
+   handoff phase_detector: Liberty phase_detector_slow, 411 ports, 621 timing groups
+   handoff phase_detector: Liberty phase_detector_typ, 411 ports, 621 timing groups
+   handoff phase_detector: Liberty phase_detector_fast, 411 ports, 621 timing groups
+   handoff phase_detector: LEF and Liberty read back
+   handoff phase_detector fast: phase_detector.v linked, 41223 cells
+   handoff phase_detector fast func: setup WNS 1.532 ns, hold WNS 0.017 ns, 6 clocks
+   handoff phase_detector slow: phase_detector.v linked, 41223 cells
+   handoff phase_detector slow func: setup WNS -1.207 ns, hold WNS 0.048 ns, 6 clocks
+   handoff phase_detector typ: phase_detector.v linked, 41223 cells
+   handoff phase_detector typ func: setup WNS 1.109 ns, hold WNS 0.036 ns, 6 clocks
+   handoff phase_detector fast: phase_detector.v linked, 41223 cells
+   handoff phase_detector fast shift: setup WNS 26.877 ns, hold WNS 0.017 ns, 1 clocks
+   handoff phase_detector slow: phase_detector.v linked, 41223 cells
+   handoff phase_detector slow shift: setup WNS 23.973 ns, hold WNS 0.047 ns, 1 clocks
+   handoff phase_detector typ: phase_detector.v linked, 41223 cells
+   handoff phase_detector typ shift: setup WNS 25.815 ns, hold WNS 0.036 ns, 1 clocks
+
+The top's views come from a layout that is not signed off (setup -1.013 ns in sign-off at the slow corner, lane 0's
+engine adder); the timing views carry that miss as it stands.
+
 Open
 ----
 

@@ -141,6 +141,30 @@ On the fourth routed top (top_eco_6) the top's total is 636 cells and 9,130.1 um
 area (loop port 0.783%, scan 0.499%, SRAM pins 0.360%, other 0.275%, clk_fab crossings 0.017%). Flat timing of
 those levels misses hold by up to 55 ps.
 
+On the routed lane top (run top_lanes_route_9, commit fe1a5ee with the ECO of the commit after it), from its
+``final.odb``, beside the routed slice (slice_route_2)::
+
+   phase_slice     clk_fab crossings       0         0        0.0    0.000          
+   phase_slice     SRAM pins             105        93     1049.2    0.197       1.5
+   phase_slice     scan                  107       107     1681.9    0.316       1.5
+   phase_slice     loop port               0         0        0.0    0.000          
+   phase_slice     ADC capture            71        33     1159.4    0.218       0.5
+   phase_slice     other                 176       143     2216.7    0.417       1.0
+   phase_slice     total                 374       376     6107.3    1.149       8.0
+   phase_slice     standard cells      37734             531648.2  100.000          
+   phase_detector  clk_fab crossings      98        54     1600.3    0.256       1.0
+   phase_detector  SRAM pins             143       143     2272.1    0.364       1.5
+   phase_detector  scan                  365       353     5621.7    0.900       1.0
+   phase_detector  loop port             606       138     6858.4    1.098       2.5
+   phase_detector  ADC capture             0         0        0.0    0.000          
+   phase_detector  other                 153       178     2263.2    0.362       1.0
+   phase_detector  total                1323       866    18615.7    2.980       8.0
+   phase_detector  standard cells      41160             624730.6  100.000          
+
+The lane top's total is 2.980% of its standard-cell area against 8%, every cause under its planned share. Its loop
+port's share (1.098%) holds the padding of both window ends. The causes of the scan share (0.900% against 1.0%)
+were not traced further.
+
 Open
 ----
 

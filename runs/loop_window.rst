@@ -273,3 +273,35 @@ gives the loop port 0.976% of the top's cell area (651 cells with the hold cells
 1.991% for all hold fixing. Held padding pushed the other cells aside by up to 358 um, and the top's setup went
 from -9.190 ns after the tree to -12.075 ns after padding, worst in lane 3's sequencer beside the band. The lane
 top misses setup by 9 ns before padding, so its figures are not final.
+
+Routed lane top (run top_lanes_route_9)
+---------------------------------------
+
+``make loop-window`` on the final layout of run top_lanes_route_9 (commit 90a23b2) with sign-off's SPEF, one corner a
+session::
+
+   loop window slow output setup: 133 paths, worst -0.013 ns at loop_amplitude[10] (reported 0.334 ns, register u_loop_port.loop_amplitude[10]$_SDFFE_PN0P_ -0.047 ns from the reference)
+   loop window slow output setup loop_amplitude: 64 ports, worst -0.013 ns at loop_amplitude[10], 2 short
+   loop window slow output setup loop_phase: 64 ports, worst -0.012 ns at loop_phase[46], 1 short
+   loop window slow output setup loop_setpoint_ready: 1 ports, worst 0.069 ns at loop_setpoint_ready, 0 short
+   loop window slow output setup loop_valid: 4 ports, worst 0.068 ns at loop_valid[3], 0 short
+   loop window slow input setup: 19 paths, worst 1.091 ns at u_loop_port.transfer_phase[4]$_SDFF_PN0_/D (reported 0.925 ns, register u_loop_port.transfer_phase[4]$_SDFF_PN0_ -0.466 ns from the reference)
+   loop window slow input setup loop_setpoint_phase: 16 ports, worst 1.091 ns at loop_setpoint_phase[4], 0 short
+   loop window slow input setup loop_setpoint_slice: 2 ports, worst 1.149 ns at loop_setpoint_slice[0], 0 short
+   loop window slow input setup loop_setpoint_valid: 1 ports, worst 1.356 ns at loop_setpoint_valid, 0 short
+   loop window slow: a window end is negative
+   loop window fast output hold: 133 paths, worst -0.018 ns at loop_amplitude[23] (reported 0.320 ns, register u_loop_port.loop_amplitude[23]$_SDFFE_PN0P_ +0.038 ns from the reference)
+   loop window fast output hold loop_amplitude: 64 ports, worst -0.018 ns at loop_amplitude[23], 1 short
+   loop window fast output hold loop_phase: 64 ports, worst 0.009 ns at loop_phase[36], 0 short
+   loop window fast output hold loop_setpoint_ready: 1 ports, worst 0.062 ns at loop_setpoint_ready, 0 short
+   loop window fast output hold loop_valid: 4 ports, worst 0.027 ns at loop_valid[0], 0 short
+   loop window fast input hold: 19 paths, worst 0.149 ns at u_loop_port.transfer$_SDFF_PN0_/D (reported 0.213 ns, register u_loop_port.transfer$_SDFF_PN0_ +0.237 ns from the reference)
+   loop window fast input hold loop_setpoint_phase: 16 ports, worst 0.151 ns at loop_setpoint_phase[15], 0 short
+   loop window fast input hold loop_setpoint_slice: 2 ports, worst 0.180 ns at loop_setpoint_slice[1], 0 short
+   loop window fast input hold loop_setpoint_valid: 1 ports, worst 0.149 ns at loop_setpoint_valid, 0 short
+   loop window fast: a window end is negative
+
+The padding was sized on the padded top before routing, where both ends were met (+0.015 ns at the setup end and
++0.038 ns at the hold end, 60 and 128 outputs under the 0.1 ns aim). On the routed wires three outputs fall short
+at the setup end by up to 0.013 ns and one at the hold end by 0.018 ns; the inputs keep 1.09 ns and 0.149 ns. The
+ECO does not size the padding again on the extracted wires.

@@ -138,3 +138,7 @@ The same run on the third routed top (``final_named.odb`` of run top_eco_5, with
 and ECO buffers) gave ``21 passed, 0 failed`` again, with every chain at its expected length.
 Flat timing of that layout misses shift-mode hold by up to 69 ps (``runs/flat_timing.rst``).
 On the fourth routed top (``final_named.odb`` of run top_eco_6) the run gave ``21 passed, 0 failed`` as well.
+On the routed lane top (``final_named.odb`` of run top_lanes_route_9, commit 90a23b2) the run gave
+``21 passed, 0 failed``, every chain at its expected length (chains 16 to 18 of the top's own clk_dsp flops 1,388,
+1,388 and 1,387 flops, chain 19 of its clk_fab flops 107). Flat timing of that layout meets shift-mode hold at both
+corners (+0.017 ns at the fast corner, ``runs/flat_timing.rst``).

@@ -349,3 +349,90 @@ reaches only ABC's default script).
 
 Setup read 0.28 ns worse at global route than at the hold stage and 0.44 ns worse again on the extracted wires, so
 run top_lanes_route_9 aims the repairs before routing 0.7 ns high and gives the ECO's router 20 passes.
+
+Run top_lanes_route_9: the lane top taken to its final layout
+-------------------------------------------------------------
+
+Commit fe1a5ee (repairs before routing aimed 0.7 ns high, 20 passes for the ECO's router) with the ECO of the
+commit after it (clock trim buffers with more than one register sized to ``sg13g2_buf_4``), 8 threads, from
+placement on; about 85 minutes from placement to the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - place
+     - 37,437 (561,192 um2, 70.0% outside the slice row)
+     - +0.579 / 0
+     - -0.648
+   * - clock tree (6 rebuffer chains, 158 cells, taken out)
+     - 39,693
+     - -0.079 / -0.08
+     - -0.295
+   * - loop-port padding
+     - 40,427
+     - -0.079 / -0.08
+     - -0.295
+   * - hold repair
+     - 41,063 (622,717 um2)
+     - -0.079 / -0.08
+     - +0.050
+   * - global route (no overflow)
+     - 41,077
+     - -0.285 / -1.97
+     - -0.261
+   * - detailed route, extracted
+     - 79,134 with fillers
+     - -1.022 / -48.49
+     - -0.113
+   * - ECO, extracted (``final``)
+     - 79,179 with fillers
+     - -1.207 / -17.33
+     - +0.020
+
+Detailed routing ended with no violation after its ninth pass (19,277, 6,741, 6,403, 554, 129, 61, 11, 11, 0;
+24 minutes). The ECO sized 12 clock trim buffers and 110 cells on setup paths, put in 86 hold cells and its
+repeaters, held 39,949 cells in place and rerouted 503 nets; its router ended with no violation after its tenth
+pass (4,018, 1,294, 1,066, 651, 312, 81, 8, 4, 4, 0). Hold cells and padding took 2.76% of the standard-cell area
+before routing, and the loop-port window after the padding was +0.038 ns at the hold end and +0.015 ns at the
+setup end, as in run 8.
+
+The larger margin raised setup at placement from +0.287 to +0.579 ns and at global route from -0.358 to -0.285 ns,
+but not on the extracted wires: lane 0's engine adder again sets the worst path (``addend_held[0]`` to
+``sum[23]``, -1.207 ns), with lane 0's multiplier into the adder's operand register next (-0.570 ns). Its cells
+stand at 89% of their area's sites in the routed layout (x 250 to 540 um, y 1,530 to 1,640 um; 96% at x 320 to
+410 um, y 1,600 to 1,640 um) against 83 to 84% in the same area of lanes 1 and 2, and the adder's flat-synthesized
+structure is 30 cells deep in lane 0 against 25 in lane 1. Margins before routing do not reach a path whose delay
+comes from its gate structure and its crowding; the next step is a delay target for the lanes' datapaths in
+synthesis (the synthesis script's ABC run has none, see run 8) and a lower local density there.
+
+Sign-off of run top_lanes_route_9
+---------------------------------
+
+``signoff run signoff/phase_detector.toml -j 8 --record --out build/signoff/phase_detector`` on the final layout
+(``final_named.odb``, ``final.gds``, commit 90a23b2), 8 threads, about 20 minutes, with ``signoff/pending`` as it
+stood from run top_lanes_route_8 (rows of the first plan's top). It ended::
+
+   SIGNOFF FAIL phase_detector (not signed off): 25 passed; failed: size, clocks; open: antenna, slack, electrical;
+   not applicable: frozen, rebuilt, faults, record
+
+Passed: lock, design, placement, structure, crossings, equiv, bench, grid, parasitics, corners, coverage,
+constrained, exceptions, sdc, macros, power (163.33 mW at the workload, each slice with its own 32.37 mW), drc,
+lvs, gatesim (22 of 22), ir (worst static drop 0.66% on VSS and 0.62% on VDD against 1.5%), mutants, rtl, routing,
+levels and goals. The record was rewritten with this run's figures (``runs/signoff.csv``): setup -1.01257 ns, hold
++0.054662 ns, 18,956 timed endpoints, wire length 2.729 m (5.275 m on the first plan's top).
+
+- clocks failed only on its pending row: the clock slew that the first plan's row listed is met at every pin now
+  (the ECO's trim-buffer sizing took the 162.86 ps of run 8 under 150 ps), so the row goes.
+- size: 30,753 cells against the 30,000 that the check allows (20,000 planned), buffers and ties aside. Listed.
+- antenna: 6 nets (worst ratio 701.34 on Metal3 at ``place9172/A``). Listed.
+- slack: setup -1.0126 ns in func mode at the slow corner, 31 of 9,298 endpoints, all in lane 0's engine. Listed.
+- electrical: one pin, ``u_lane0.u_capture_buffer.u_sram.u_macro/A_ADDR[0]``, at 0.6594 ns of slew against
+  0.5952 ns at the slow corner. Listed.
+
+The first routed lane top (run top_lanes_route_8) had also failed routing, drc and lvs, all in the lane 0 spot
+where its ECO's router stopped with 77 violations; with 20 passes the ECO's router ended clean in run 9, and those
+three checks pass.
