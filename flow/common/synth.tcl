@@ -29,8 +29,21 @@ set blackbox_args {}
 foreach module $::env(BLACKBOX) {
   lappend blackbox_args --blackboxed-module $module
 }
-read_slang --ignore-assertions {*}$blackbox_args --top $top {*}$::env(RTL)
+# SEPARATE MODULES
+# ABC maps a module against its longest path and recovers area on every shorter one. In the flat top that path is
+# a deep table write of the engine, and the engines' adders came out nearly ripple (30 cells deep in run
+# top_lanes_route_9). Instances of SEPARATE_MODULES are mapped as modules of their own and flattened after ABC.
+set separate [expr {[info exists ::env(SEPARATE_MODULES)] ? $::env(SEPARATE_MODULES) : ""}]
+set hierarchy_args [expr {[llength $separate] > 0 ? "--keep-hierarchy" : ""}]
+read_slang --ignore-assertions {*}$hierarchy_args {*}$blackbox_args --top $top {*}$::env(RTL)
 hierarchy -check -top $top
+foreach module $separate {
+  select -assert-min 1 =${module}\$*
+  setattr -mod -set keep_hierarchy 1 =${module}\$*
+}
+if {[llength $separate] > 0} {
+  flatten
+}
 
 # The hardened slice is built with the package's FILTER_TAPS; OpenSTA reads no parameter on an instance.
 foreach module $::env(BLACKBOX) {
@@ -66,6 +79,14 @@ puts $file "set_driving_cell sg13g2_buf_2"
 puts $file "set_load 10.0"
 close $file
 abc -script $::env(ABC_SCRIPT) -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $period_ps
+if {[llength $separate] > 0} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+  hierarchy -top $top
+  foreach module $separate {
+    select -assert-none =${module}\$*
+  }
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
