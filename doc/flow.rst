@@ -99,6 +99,16 @@ Cells are mapped at the slow corner with an ABC script that maps for delay (``ma
 are not used by synthesis: scan flops come only from the scan swap, clock gates only from the ``clock_gate``
 wrapper. The buffers that ABC inserts are removed at the floorplan, and all counts below are taken without them.
 
+ABC maps each module against that module's longest path and then recovers area on every shorter path up to it.
+In the flat top the longest path is the engine's table write (about 50 cells deep), so the engines' 27-bit adders
+came out close to ripple adders, 30 cells deep in lane 0 and 25 in lane 1, and lane 0's adder missed setup by
+1.013 ns at sign-off (run top_lanes_route_9). ``SEPARATE_MODULES`` names modules whose instances ABC maps on
+their own: the top reads its RTL with its hierarchy, flattens everything but those modules, maps, and then
+flattens them too, so the netlist and its register names stay flat. At the top these are ``engine_arithmetic``
+and ``engine_multiplier``. On the synthesized netlist with ideal clocks and no wires, the adder's path fell from
+4.94 to 2.83 ns and the engines' worst slack rose from +1.88 to +2.56 ns. The slice sets none, and its netlist
+is unchanged by the option.
+
 Outline
 -------
 

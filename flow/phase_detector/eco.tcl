@@ -87,12 +87,28 @@ puts "eco: $sized cells sized up for setup"
 with_output_to_variable report_text {
   report_check_types -max_slew -max_capacitance -violators -corner slow
 }
-set repaired_nets {}
-set pin_fixes 0
+set slew_pins {}
 foreach line [split $report_text \n] {
   if {![string match "*VIOLATED*" $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin eq ""} continue
+  if {$pin ne ""} {
+    lappend slew_pins $pin
+  }
+}
+
+# The SRAMs' inputs allow 0.595 ns of slew at the slow corner. Sign-off's extraction read 0.659 ns at one address
+# pin that the ECO's extraction had read within the limit, behind a sg13g2_buf_1 whose net had gained an antenna
+# diode (run top_lanes_route_9), so an SRAM input over 0.53 ns is repaired like a miss.
+set sram_slew_limit 0.53
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+  if {[get_property $pin slew_max] > $sram_slew_limit} {
+    lappend slew_pins $pin
+  }
+}
+
+set repaired_nets {}
+set pin_fixes 0
+foreach pin $slew_pins {
   set net [get_nets -of_objects $pin]
   if {[get_full_name $net] in $repaired_nets} continue
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -181,6 +197,18 @@ global_route -end_incremental
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+
+# ANTENNA ROUNDS
+# The router call above reroutes every changed net, and six of them broke the antenna rule again (run
+# top_lanes_route_9). Up to two more rounds of diodes follow, each with a router call that routes the diodes' nets.
+set antenna_round 0
+while {[check_antennas -report_file $out/eco_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
+  incr antenna_round
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement $fill_cells
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+}
 check_antennas -report_file $out/eco_antennas.rpt
 global_connect
 
