@@ -325,6 +325,9 @@ proc trim_skew {clock_name threshold split_late} {
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
     if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    # An early register's own sg13g2_buf_2 takes no more registers: one that took eight in the second pass drove
+    # them at 162.86 ps of clock slew at the typical corner (run top_lanes_route_8).
+    if {[string match skew_trim_* [$leaf getName]] && [[$leaf getMaster] getName] eq "sg13g2_buf_2"} continue
     dict lappend leaves [$leaf getName] $time
   }
   set leaf_data {}
@@ -395,6 +398,9 @@ proc trim_skew {clock_name threshold split_late} {
       }
       set pending $rest
       if {[dict exists $added [$above getName]] && [dict get $added [$above getName]] >= 2} continue
+      # The net above keeps to the fanout limit of 8 too: two new leaves on a net of eight loads left ten in run
+      # top_lanes_route_10.
+      if {[llength [$above getITerms]] - 1 >= 8} continue
       lassign [[[$above getFirstOutput] getInst] getLocation] above_x above_y
       set group_x 0
       set group_y 0
