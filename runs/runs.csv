@@ -70,3 +70,5 @@ top_lanes_route_6,phase_detector,global route (as 5; pins ordered again in the p
 top_lanes_route_7,phase_detector,global route (stock engine; no overflow; rebuffer chain after the clock tree),-1.472,-11.17,-0.222,0,,622009
 top_lanes_route_8,phase_detector,final (first routed lane top; ECO router left 77 violations),-1.016,-8.79,0.019,0,77,621740
 top_lanes_route_9,phase_detector,final (margin 0.7 ns; ECO router clean in 10 passes),-1.207,-17.33,0.020,0,0,622793
+top_lanes_route_10,phase_detector,final (engines mapped apart; ECO antenna rounds),0.031,0.00,0.009,0,0,619229
+top_lanes_route_11,phase_detector,final (as 10; skew trim keeps the fanout limit),-0.100,-0.10,0.008,0,0,619182

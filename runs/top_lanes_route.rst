@@ -436,3 +436,142 @@ levels and goals. The record was rewritten with this run's figures (``runs/signo
 The first routed lane top (run top_lanes_route_8) had also failed routing, drc and lvs, all in the lane 0 spot
 where its ECO's router stopped with 77 violations; with 20 passes the ECO's router ended clean in run 9, and those
 three checks pass.
+
+Cause found: ABC's global delay target
+--------------------------------------
+
+ABC maps a module against the module's longest path and then recovers area on every shorter path up to it. Its
+map of the flat top ended at 10,624 ps in its own delay model, set by the engines' table write (``chunk`` to
+``table_wdata``, about 50 cells deep), so every engine adder and multiplier path was relaxed towards that depth.
+On the synthesized netlist alone (ideal clocks, no wires, slow corner) lane 0's adder took 4.94 ns from
+``addend_held[0]`` to ``sum[26]`` through 30 logic cells and 10 of ABC's buffers.
+
+The synthesis script now reads the top with its hierarchy and keeps ``engine_arithmetic`` and
+``engine_multiplier`` apart until ABC has mapped each instance against its own paths, then flattens them
+(``SEPARATE_MODULES``). The register names are unchanged apart from the suffixes of the adder's operand registers,
+whose reset mux no longer merges into the flop, and the slice's netlist is byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesized top (ideal clocks, no wires)
+     - run top_lanes_route_9
+     - run top_lanes_route_10
+   * - lane 0 adder, ``addend_held[0]`` to ``sum[26]``
+     - 4.94 ns
+     - 2.83 ns
+   * - worst slack into the engines' registers, lanes 0 to 3
+     - +2.13, +1.90, +1.88, +2.02 ns
+     - +2.65, +2.67, +2.67, +2.56 ns
+   * - cells, all / buffers and ties aside
+     - 39,827 / 30,761
+     - 35,664 / 31,303
+
+Sign-off counts 31,295 cells (buffers and ties aside) on the new netlist against 30,753, 542 more, since the
+separate maps keep delay-optimal adders and multipliers. A synthesis trial that kept Kogge-Stone adders for the
+separate modules only, and the default adders elsewhere, counted 30,829; it was not taken into a run.
+
+The ECO gained two fixes from run 9's sign-off. An SRAM input above 0.53 ns of slew at the slow corner is now
+repaired like a miss (one address pin read 0.659 ns at sign-off behind a ``sg13g2_buf_1`` whose net had gained an
+antenna diode), and up to two more rounds of antenna diodes and detailed routing follow the ECO's router call.
+
+Run top_lanes_route_10
+----------------------
+
+Commit 6a92446, 8 threads, from synthesis; about 100 minutes to the final layout (detailed route 21 minutes, ECO
+22 minutes with its antenna rounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - floorplan
+     - 31,305 without ABC's buffers (514,952 um2, 66.6% outside the slice row)
+     -
+     -
+   * - place
+     - 38,128 (569,199 um2, 70.6% outside the slice row)
+     - +0.597 / 0
+     - -0.661
+   * - clock tree
+     - 39,531
+     - +0.178 / 0
+     - -0.330
+   * - hold repair
+     - 40,707 (619,229 um2)
+     - +0.077 / 0
+     - +0.049
+   * - global route (no overflow)
+     - 40,720
+     - -0.345 / -1.67
+     - -0.126
+   * - detailed route, extracted
+     - 79,298 with fillers
+     - -0.350 / -5.79
+     - -0.139
+   * - ECO, extracted (``final``)
+     - 79,300 with fillers
+     - +0.031 / 0
+     - +0.009
+
+Hold cells fell from 636 to 465 and hold cells with the padding took 2.30% of the standard-cell area (2.76% in
+run 9). Detailed routing ended clean after its eighth pass. The ECO's first router call left 11 antenna nets, the
+first extra round 1 and the second none. Setup on the extracted wires no longer falls in the engines: the worst
+routed paths were lane 3's station read (``bus_address`` to ``return_data``) and lane 1's length setting into
+its polynomial registers, each with 0.35 to 0.43 ns of clock skew against it.
+
+A sign-off run on this layout (in a scratch checkout, without the lock and the slice's report, so DRC, LVS, power,
+IR and levels could not run) gave setup +0.163 ns and hold +0.047 ns, passed antenna, routing, clocks and slack,
+and failed electrical on one clock net only: ``clkbuf_6_53__f_dsp_clk_regs`` drove 10 loads against the kit's 8.
+The clock stage's skew trim had hung two new leaves on that net, which already had eight. The trim now leaves a
+net of eight loads alone, and takes no register onto an early register's own ``sg13g2_buf_2`` (which the ECO had
+sized up since run 8).
+
+Run top_lanes_route_11
+----------------------
+
+Commit c1d36ba, 8 threads, from the clock tree on the placement of run 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - clock tree (13 late groups on leaves of their own, against 15)
+     - 39,529
+     - +0.178 / 0
+     - -0.324
+   * - hold repair
+     - 40,705 (619,182 um2)
+     - +0.077 / 0
+     - +0.049
+   * - global route (no overflow)
+     - 40,724
+     - -0.363 / -1.91
+     - -0.129
+   * - detailed route, extracted
+     - 79,306 with fillers
+     - -0.629 / -5.44
+     - -0.129
+   * - ECO, extracted (``final``)
+     - 79,317 with fillers
+     - -0.100 / -0.10
+     - +0.008
+
+Detailed routing ended clean after its eighth pass (19,776, 6,993, 6,593, 497, 49, 8, 3, 0). The ECO sized 13
+cells, put in 54 hold cells and its repeaters, rerouted 183 nets, and its antenna rounds went from 11 nets to 1 to
+none. Our own worst path of the final layout is lane 2's station read (``bus_address[4]`` to
+``return_data[20]``, -0.100 ns), launched 0.50 ns after its capture register's clock.
+
+Sign-off of run top_lanes_route_11 was started with ``signoff run signoff/phase_detector.toml -j 8 --record`` on
+commit c1d36ba. When this record was written it had passed lock, design, structure, crossings, grid, bench, equiv,
+parasitics, corners, clocks, constrained and exceptions, and antenna, electrical and slack had passed with nothing
+failing under their pending rows, which were then removed. Size stays open on its row. DRC, LVS, routing, IR,
+power, gatesim, rtl, mutants, levels, goals and record had not yet reported, and our own checks (hold table, flat
+timing, loop window, scan shift) had not yet been run on this layout, so the README's figures for them still
+come from run top_lanes_route_9.

@@ -12,14 +12,12 @@ register station, and a centre with the register port.
 
 The slice `phase_slice` is **signed off**: rebuilt from synthesis on this machine, `signoff run
 signoff/phase_slice.toml` gave SIGNOFF PASS with every figure of run slice_route_2 (`runs/slice_route.rst`). The top
-`phase_detector`, and with it the block, is **not signed off**. The top in lanes is routed to a final layout (run
-top_lanes_route_9, commit 90a23b2, `runs/top_lanes_route.rst`): global route without overflow, detailed route and
-ECO without a router violation, sign-off's DRC, LVS, routing, IR, power, clocks, crossings and the bench on its
-netlists pass. Sign-off ended SIGNOFF FAIL there (25 passed; failed: size, and clocks on a stale row of the first plan's top;
-open: antenna, slack, electrical); with `signoff/pending` restated, the checks concerned give SIGNOFF OPEN on size,
-antenna, slack and electrical and pass clocks. Setup misses by 1.013 ns in lane 0's engine adder, 6 nets break the
-antenna rule, one SRAM address pin is 0.064 ns over its slew limit, and the top has 30,753 cells against the 30,000
-that the size check allows.
+`phase_detector`, and with it the block, is **not signed off**. Its latest layout is run top_lanes_route_11 (commit
+c1d36ba, `runs/top_lanes_route.rst`), in which the engines' adders and multipliers are mapped by ABC apart from the
+flat top. On that layout sign-off passed antenna, electrical, slack and clocks, and the size check stays open on
+its listed row (31,295 cells against 30,000). Its DRC, LVS, IR, power and record checks and our own checks had not
+reported when this was written. The table below still gives run top_lanes_route_9 (commit 90a23b2), whose
+sign-off failed slack (-1.013 ns in lane 0's engine adder), antenna (6 nets) and electrical (one SRAM pin's slew).
 
 ![The top after hold repair (run top_lanes_route_9): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
