@@ -77,8 +77,16 @@ module engine_sequencer #(
   logic [7:0] last_entry;
   logic [8:0] chunk_offset;
 
-  logic datapath_clk;
-  logic datapath_enable;
+  logic       settings_clk;
+  logic       capture_clk;
+  logic       polynomial_clk;
+  logic [3:0] delta_clk;
+  logic [3:0] delta_write;
+  logic       accumulator_clk;
+  logic       accumulator_write;
+  logic [4:0] word_clk;
+  logic [4:0] word_write;
+  logic [4:0] value_write;                 // a Horner value for word N
   logic multiplier_clk;
   logic multiplier_busy;
 
@@ -133,12 +141,17 @@ module engine_sequencer #(
 
   // Taken up to the edge of the freeze, where the capture buffer decides on the same values, and kept
   // to the end of the pass, so a write during a pass acts from the next one.
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && !freeze) begin
-      length_setting <= length_code;
-      shift_setting <= step_shift;
-      amplitude_setting <= reference_amplitude;
-    end
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE) & ~freeze),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    length_setting <= length_code;
+    shift_setting <= step_shift;
+    amplitude_setting <= reference_amplitude;
   end
 
   always_comb begin
@@ -334,10 +347,15 @@ module engine_sequencer #(
   // The read word is registered before the subtractions, because the buffer's bypass select fans out to all
   // 32 bits. The load still lands before the next issue that uses the words. A read left over from a pass
   // that a slice reset ended is dropped at the next pass start, so it cannot clear the first entry.
-  always_ff @(posedge clk) begin
-    if (read_pipe[1]) begin
-      capture_word <= capture_rdata;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_word <= capture_rdata;
   end
 
   always_ff @(posedge clk) begin
@@ -501,14 +519,6 @@ module engine_sequencer #(
   assign entry_phase = capture_word[15:0];
   assign load = read_pipe[2];
   assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
-  assign datapath_enable = consume | (pending_operation != OP_NONE) | load | chunk_shift | pass_start | commit | ~reset_n;
-
-  clock_gate u_datapath_gate (
-    .clk         (clk),
-    .enable      (datapath_enable),
-    .test_enable (scan_en),
-    .gated_clk   (datapath_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -526,82 +536,139 @@ module engine_sequencer #(
     end
   end
 
+  // Each datapath register below has a clock gate of its own in place of a hold multiplexer. The gate's enable
+  // is exactly the condition under which the register takes a new value.
+
+  // POLYNOMIAL
+
   // The new polynomial stays in the delta words through the rewrite and becomes the slice's with chunk 0,
   // so a pass that a slice reset ends before chunk 0 leaves the polynomial as it was.
-  always_ff @(posedge datapath_clk) begin
+  clock_gate u_polynomial_gate (
+    .clk         (clk),
+    .enable      (commit | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (polynomial_clk)
+  );
+
+  always_ff @(posedge polynomial_clk) begin
     if (!reset_n) begin
       polynomial <= '0;
-    end else if (commit) begin
+    end else begin
       polynomial <= delta[3:1];
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (pass_start) begin
-      delta <= '0;
-    end else begin
-      case (pending_operation)
-        OP_UPDATE0: begin
-          delta[0] <= sum_saturated;
-        end
-        OP_UPDATE1: begin
-          delta[1] <= sum_saturated;
-        end
-        OP_UPDATE2: begin
-          delta[2] <= sum_saturated;
-        end
-        OP_UPDATE3: begin
-          delta[3] <= sum_saturated;
-        end
-        OP_COEFFICIENT: begin
-          delta[pending_index + 2'd1] <= sum_saturated;
-        end
-        default: begin
-          delta <= delta;
-        end
-      endcase
+  // DELTA WORDS
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      delta_write[i] = (pending_operation == OP_UPDATE0 + 4'(i))
+        | ((pending_operation == OP_COEFFICIENT) && ((pending_index + 2'd1) == 2'(i)));
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    case (pending_operation)
-      OP_ESTIMATE0,
-      OP_ESTIMATE1,
-      OP_ESTIMATE2: begin
-        accumulator <= sum;
-      end
-      OP_ESTIMATE3,
-      OP_HORNER3,
-      OP_HORNER2: begin
-        accumulator <= 27'(sum_saturated);
-      end
-      default: begin
-        accumulator <= accumulator;
-      end
-    endcase
-  end
+  for (genvar i = 0; i < 4; i++) begin : g_delta
+    clock_gate u_delta_gate (
+      .clk         (clk),
+      .enable      (pass_start | delta_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (delta_clk[i])
+    );
 
-  always_ff @(posedge datapath_clk) begin
-    if (consume && (issued_operation == OP_SQUARE)) begin
-      word[1] <= square;
-    end else if (consume && (issued_operation == OP_CUBE)) begin
-      word[2] <= cube;
-    end else if (consume && (issued_operation == OP_HORNER1)) begin
-      word[issued_index] <= value;
-    end
-
-    if (load) begin
-      word[0] <= amplitude_difference[16:1];
-      if (first_entry) begin
-        word[4] <= entry_phase;
-        word[3] <= 16'sd0;
+    always_ff @(posedge delta_clk[i]) begin
+      if (pass_start) begin
+        delta[i] <= '0;
       end else begin
-        word[3] <= entry_phase - word[4];
+        delta[i] <= sum_saturated;
       end
     end
+  end
 
+  // ACCUMULATOR
+
+  assign accumulator_write = (pending_operation >= OP_ESTIMATE0) && (pending_operation <= OP_ESTIMATE3)
+    || (pending_operation == OP_HORNER3) || (pending_operation == OP_HORNER2);
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_write),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    if (pending_operation <= OP_ESTIMATE2) begin
+      accumulator <= sum;
+    end else begin
+      accumulator <= 27'(sum_saturated);
+    end
+  end
+
+  // FIT AND TABLE WORDS
+
+  // A load overrides a Horner value in the same cycle, and a chunk shift overrides both in word 0
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      value_write[i] = consume && (issued_operation == OP_HORNER1) && (issued_index == 3'(i));
+    end
+  end
+
+  assign word_write[0] = value_write[0] | load | chunk_shift;
+  assign word_write[1] = value_write[1] | (consume & (issued_operation == OP_SQUARE));
+  assign word_write[2] = value_write[2] | (consume & (issued_operation == OP_CUBE));
+  assign word_write[3] = value_write[3] | load;
+  assign word_write[4] = value_write[4] | (load & first_entry);
+
+  for (genvar i = 0; i < 5; i++) begin : g_word
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[i])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
     if (chunk_shift) begin
       word[0] <= word[4];
+    end else if (load) begin
+      word[0] <= amplitude_difference[16:1];
+    end else begin
+      word[0] <= value;
+    end
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    if (issued_operation == OP_SQUARE) begin
+      word[1] <= square;
+    end else begin
+      word[1] <= value;
+    end
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    if (issued_operation == OP_CUBE) begin
+      word[2] <= cube;
+    end else begin
+      word[2] <= value;
+    end
+  end
+
+  always_ff @(posedge word_clk[3]) begin
+    if (!load) begin
+      word[3] <= value;
+    end else if (first_entry) begin
+      word[3] <= 16'sd0;
+    end else begin
+      word[3] <= entry_phase - word[4];
+    end
+  end
+
+  always_ff @(posedge word_clk[4]) begin
+    if (load && first_entry) begin
+      word[4] <= entry_phase;
+    end else begin
+      word[4] <= value;
     end
   end
 
