@@ -210,7 +210,9 @@ run records and the README, not here.
      - the cell count of the top synthesis record (Top synthesis with one lane per slice) and the top's
        utilization in the placement record of the lanes. Open: each lane's multiplier takes 2,347 cells against
        2,615 for the shared array, since its final adder, step shifter and registers do not shrink with the issue
-       rate, and the top's utilization at the floorplan is 65.6% (run top_lanes_route_2), a listed miss.
+       rate. The sequencers' datapath registers were then given clock gates of their own in place of their hold
+       multiplexers, which took the top's synthesized count from 31,295 to 28,465 cells, under the 30,000 that
+       sign-off allows. The top's utilization at the floorplan is 65.0% (run top_lanes_route_12), a listed miss.
    * - L4
      - The register bus carried no abort and no tag. A table read held in station 0 during a neutral-table write
        survived a ``rst_fab_n`` pulse, was performed later, and its word completed a newer read or was merged with

@@ -330,7 +330,8 @@ the slow corner) and adds the same time to the read path. Note that the lead add
 SRAM pins within 0.6 ns of the latest flop in the slice, and within 0.8 ns across the block.
 
 Clock gates on ``sg13g2_slgcp_1`` (``clock_gate`` wrapper) stop the CORDIC, the filter datapath, the CIC combs, the
-engine's arithmetic and the register stations when idle. Their test enable is ``scan_en``, so every gate is open in
+engine's arithmetic and the register stations when idle. Each engine sequencer has 14 gates, one for each group of
+registers that load together, and the top holds 60 gates in all. Their test enable is ``scan_en``, so every gate is open in
 shift mode.
 
 Power

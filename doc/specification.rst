@@ -569,4 +569,7 @@ Clock gates
 -----------
 
 Clock gates behind the ``clock_gate`` wrapper stop the CORDIC, the filter datapath, the CIC combs, the engine's
-arithmetic and the register stations when idle. Each gate's test enable is ``scan_en``.
+arithmetic and the register stations when idle. In each engine sequencer every datapath register (the five words,
+the four deltas, the accumulator and the polynomial), the pass settings and the capture word has a gate of its own,
+opened only in the cycles where that register takes a new value, so these registers need no hold multiplexer.
+Each gate's test enable is ``scan_en``.

@@ -568,10 +568,16 @@ cells, put in 54 hold cells and its repeaters, rerouted 183 nets, and its antenn
 none. Our own worst path of the final layout is lane 2's station read (``bus_address[4]`` to
 ``return_data[20]``, -0.100 ns), launched 0.50 ns after its capture register's clock.
 
-Sign-off of run top_lanes_route_11 was started with ``signoff run signoff/phase_detector.toml -j 8 --record`` on
-commit c1d36ba. When this record was written it had passed lock, design, structure, crossings, grid, bench, equiv,
-parasitics, corners, clocks, constrained and exceptions, and antenna, electrical and slack had passed with nothing
-failing under their pending rows, which were then removed. Size stays open on its row. DRC, LVS, routing, IR,
-power, gatesim, rtl, mutants, levels, goals and record had not yet reported, and our own checks (hold table, flat
-timing, loop window, scan shift) had not yet been run on this layout, so the README's figures for them still
-come from run top_lanes_route_9.
+Sign-off of run top_lanes_route_11 (``signoff run signoff/phase_detector.toml -j 8 --record`` on commit c1d36ba,
+20 minutes) ended SIGNOFF OPEN with 29 checks passed and size the only open item. DRC, LVS, IR, routing, antenna,
+electrical and slack passed, with setup +0.040 ns and hold +0.041 ns over both modes and every corner. Our own
+checks (hold table, flat timing, loop window, scan shift) were not run on this layout.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 9 s
+           fail cells: 31295 cells (at most 30000), buffers and ties aside; 20000 planned
+   PASS  drc          3 of 3 items passed, 596 s
+   PASS  lvs          11 of 11 items passed, 623 s
+   PASS  slack        30 of 30 items passed, 149 s
+   SIGNOFF OPEN phase_detector (not signed off): 29 passed; open: size; not applicable: frozen, rebuilt, faults, record
