@@ -87,3 +87,6 @@ After the fix
 
 On the lane top synthesized with the stations' bus registers kept apart (commit 90a23b2), ``make fourstate`` gave
 ``9229 passed, 0 failed`` again.
+
+On the lane top with the sequencers' per-register clock gates (commit 6f59388, run top_lanes_route_12's netlist),
+``make fourstate`` gave ``9229 passed, 0 failed``.
