@@ -295,6 +295,38 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# FANOUT SPLIT
+# On a gated net whose registers lie close together the tree builder can hang all its level-4 buffers on the
+# root (16 on lane 0's polynomial clock in run top_lanes_route_12). Any clock net over the fanout limit has its
+# loads cut into groups of at most eight along the net's longer side, each behind a buffer of its own.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [location_of $iterm] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    buffer_pins [lrange $sorted $first [expr {$first + $size - 1}]] sg13g2_buf_16 clock_split_[incr split_count]
+  }
+}
+puts "fanout split: $split_count buffers"
+
 # SKEW TRIM
 # A register more than the threshold off the mean moves to the nearest leaf of its own clock gate, within 80 um
 # and with room for a load, whose registers lie nearer the mean. An early register with no such leaf gets a
