@@ -334,6 +334,10 @@ engine's arithmetic and the register stations when idle. Each engine sequencer h
 registers that load together, and the top holds 60 gates in all. Their test enable is ``scan_en``, so every gate is open in
 shift mode.
 
+The kit's fanout limit of 8 binds clock buffers too. After the tree is built, any clock net with more than eight loads
+has them split into groups of at most eight, each behind its own ``sg13g2_buf_16``. The tree builder had hung
+16 buffers on the root of lane 0's polynomial clock, whose 72 registers lie within 160 um (run top_lanes_route_12).
+
 Power
 -----
 

@@ -100,12 +100,14 @@ are not used by synthesis: scan flops come only from the scan swap, clock gates 
 wrapper. The buffers that ABC inserts are removed at the floorplan, and all counts below are taken without them.
 
 ABC maps each module against that module's longest path and then recovers area on every shorter path up to it.
-In the flat top the longest path is the engine's table write (about 50 cells deep), so the engines' 27-bit adders
+In the flat top ABC's own estimate of the longest path is 360 ns (run top_lanes_route_12), so the engines' 27-bit adders
 came out close to ripple adders, 30 cells deep in lane 0 and 25 in lane 1, and lane 0's adder missed setup by
 1.013 ns at sign-off (run top_lanes_route_9). ``SEPARATE_MODULES`` names modules whose instances ABC maps on
 their own: the top reads its RTL with its hierarchy, flattens everything but those modules, maps, and then
-flattens them too, so the netlist and its register names stay flat. At the top these are ``engine_arithmetic``
-and ``engine_multiplier``. On the synthesized netlist with ideal clocks and no wires, the adder's path fell from
+flattens them too, so the netlist and its register names stay flat. At the top these are ``engine_arithmetic``,
+``engine_multiplier`` and ``engine_difference``, the last holding the two subtractions from the sequencer's capture
+word into its words. Mapped flat, lane 0's phase difference came out 24 cells deep and missed setup by 0.28 ns at
+sign-off (run top_lanes_route_12), although lanes 1 to 3 met the same path by 0.44 to 1.56 ns. On the synthesized netlist with ideal clocks and no wires, the adder's path fell from
 4.94 to 2.83 ns and the engines' worst slack rose from +1.88 to +2.56 ns. The slice sets none, and its netlist
 is unchanged by the option.
 
@@ -246,8 +248,9 @@ face its own cells, on Metal3's track grid, at least 1.26 um from the next, insi
 19,077 um in all to 686 um, and the guides' Metal4 demand in the edge's last gcell column from 1.7 times its tracks
 to under one (runs top_lanes_route_3 and 6).
 
-The setup repairs at the top's placement and after its clock tree aim 0.4 ns above zero, since setup read 0.35 to
-0.46 ns worse at global route than on placement parasitics at the hold stage (runs top_lanes_route_5 and 6). The
+The setup repairs at the top's placement and after its clock tree aim 0.7 ns above zero, since setup read 0.35 to
+0.46 ns worse at global route than on placement parasitics at the hold stage (runs top_lanes_route_5 and 6), and
+0.72 ns worse on the extracted wires (run top_lanes_route_8). The
 repair after the tree can string rebuffer cells in a chain on one path and then fail on it (34 ``sg13g2_buf_1`` in
 run top_lanes_route_7, -1.181 ns), so chains of four rebuffer cells or more are taken out and their paths sized
 again without buffers (``flow/phase_detector/rebuffer_chains.tcl``).

@@ -581,3 +581,71 @@ checks (hold table, flat timing, loop window, scan shift) were not run on this l
    PASS  lvs          11 of 11 items passed, 623 s
    PASS  slack        30 of 30 items passed, 149 s
    SIGNOFF OPEN phase_detector (not signed off): 29 passed; open: size; not applicable: frozen, rebuilt, faults, record
+
+Run top_lanes_route_12: the sequencers' datapath registers gated
+-----------------------------------------------------------------
+
+Commit 6f59388, 8 threads, from synthesis. Run 11's only open item was the size check (31,295 synthesized cells
+against 30,000). Of the top's 4,270 flops, 2,614 had a load enable, and each enable costs a hold multiplexer or
+its equal in every bit. Each sequencer's five words, four deltas, accumulator, polynomial, pass settings and
+capture word (330 bits a lane) now sit behind clock gates of their own, one for each group that loads together,
+in place of those multiplexers. A simulation of the previous and the new sequencer side by side on 3 million
+random cycles (140 passes, 35,792 table writes) gave equal outputs in every cycle, and it flagged each of three
+mutations of the new gate enables. The bench, coverage (99.47% lines, 99.36% branches) and mutants (28 of 30,
+17 of 20) gave the same figures as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 11
+     - run 12
+   * - synthesized cells, buffers and ties aside
+     - 31,295
+     - 28,465
+   * - utilization at the floorplan, outside the slice row
+     - 66.6%
+     - 65.0%
+   * - placement, setup WNS (slow)
+     - +0.597
+     - +0.703
+   * - hold repair, setup / hold WNS
+     - +0.077 / +0.049
+     - -0.081 / +0.049
+   * - global route, setup WNS (no overflow in either)
+     - -0.363
+     - -0.191
+   * - detailed route, extracted, setup WNS / TNS
+     - -0.629 / -5.44
+     - -0.646 / -5.41
+   * - ECO, extracted (``final``), setup / hold WNS
+     - -0.100 / +0.008
+     - -0.501 / +0.014
+   * - sign-off setup
+     - +0.040
+     - -0.280 (2 endpoints)
+
+The size check passed (28,465 against 30,000), and sign-off passed DRC, LVS, clocks, gatesim, power and 20 other
+checks. It failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 114 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_lane0.u_sequencer.polynomial_clk/X 16 (at most 8)
+   FAIL  slack        29 of 30 items passed, 122 s
+           fail setup/func/slow_1p08V_125C: -0.28034 ns (at least 0), u_lane0.u_sequencer.capture_word[0]$_DFF_P_/Q
+           to u_lane0.u_sequencer.word[62]$_DFF_P_/D; 2 of 9346 endpoints miss, by 0.3532 ns in all
+
+Both are lane 0's. The setup miss is the phase difference ``entry_phase - word[4]`` into word 3. ABC mapped it 24
+cells deep in lane 0, nearly all of them one-size cells (``sg13g2_o21ai_1``, ``sg13g2_nand3_1``), and the path
+read +1.40 ns at global route but -0.646 ns on the extracted wires, where a 30% rise in load capacitance
+doubled those cells' delays. The same endpoint met by +0.44, +0.83 and +1.56 ns in lanes 1 to 3. The ECO cannot
+size one-size cells, and the three cells that it did size on the path moved up to 64 um in legalization, which
+lengthened the nets that they load. ABC's own estimate of the flat top's longest path is 360 ns, so every path
+of the flat top is mapped for area. The two subtractions from the capture word now sit in a module of their own,
+``engine_difference``, which ``SEPARATE_MODULES`` maps apart: on the synthesized netlist with ideal clocks the
+words' worst arrival fell from 3.43 to 2.83 ns, and the count fell to 28,282.
+
+The fanout miss is the tree builder's: on a gated net whose 72 registers lie within 160 um it hung all 16 of its
+last-level buffers on the root. The clock stage now splits any clock net with more than eight loads into groups
+of at most eight behind buffers of their own.
