@@ -92,7 +92,7 @@ inputs.phase_detector/synth := flow/common/synth.tcl flow/common/abc.script $(TO
 $(TOP)/synth.stamp: | $(inputs.phase_detector/synth)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" SEPARATE_MODULES="engine_arithmetic engine_multiplier engine_difference" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
+	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" SEPARATE_MODULES="engine_arithmetic engine_multiplier" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
 	  yosys -c flow/common/synth.tcl > $(TOP)/synth.log
 
 TOP_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \

@@ -23,7 +23,6 @@
     "rtl/top/ahb_slave.sv",
     "rtl/top/capture_buffer.sv",
     "rtl/top/engine_arithmetic.sv",
-    "rtl/top/engine_difference.sv",
     "rtl/top/engine_multiplier.sv",
     "rtl/top/engine_sequencer.sv",
     "rtl/top/loop_port.sv",

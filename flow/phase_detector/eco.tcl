@@ -164,6 +164,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $held] unchanged cells held in place"
 detailed_placement
+
+# A cell sized up for setup that legalization moved far away lengthens every net it sits on, which cost lane 0's
+# phase difference more than its sizing gained (a nand2 moved 64 um, run top_lanes_route_12). Such a cell goes
+# back to its old size and place, and the cells still to be placed are legalized once more.
+set displacement_limit [expr {10 * $dbu}]
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $sizes_before $name] || ![dict exists $before $name]} continue
+  lassign [dict get $before $name] master location
+  if {[[$inst getMaster] getName] eq $master} continue
+  lassign [$inst getLocation] x y
+  if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= $displacement_limit} continue
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+  incr reverted
+}
+puts "eco: $reverted sized cells moved more than 10 um, put back to their old size and place"
+if {$reverted > 0} {
+  detailed_placement
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -513,24 +513,10 @@ module engine_sequencer #(
 
   logic signed [16:0] amplitude_difference;
   logic [15:0]        entry_phase;
-  logic [15:0]        phase_difference;
 
   assign consume = slot_consume & (issued_operation != OP_NONE);
+  assign amplitude_difference = $signed({1'b0, capture_word[31:16]}) - $signed({1'b0, amplitude_setting});
   assign entry_phase = capture_word[15:0];
-
-  // Both differences run from the capture word to the words in one cycle. Mapped inside the flat top they came
-  // out nearly ripple and missed setup on the routed top (run top_lanes_route_12), so each is a module of its own.
-  engine_difference #(.WIDTH(17)) u_amplitude_difference (
-    .minuend    ({1'b0, capture_word[31:16]}),
-    .subtrahend ({1'b0, amplitude_setting}),
-    .difference (amplitude_difference)
-  );
-
-  engine_difference #(.WIDTH(16)) u_phase_difference (
-    .minuend    (entry_phase),
-    .subtrahend (word[4]),
-    .difference (phase_difference)
-  );
   assign load = read_pipe[2];
   assign chunk_shift = (state == CHUNK_WRITE) & (write_index == 2'd3) & (chunk != 6'd63);
 
@@ -674,7 +660,7 @@ module engine_sequencer #(
     end else if (first_entry) begin
       word[3] <= 16'sd0;
     end else begin
-      word[3] <= phase_difference;
+      word[3] <= entry_phase - word[4];
     end
   end
 
