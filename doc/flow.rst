@@ -104,10 +104,8 @@ In the flat top ABC's own estimate of the longest path is 360 ns (run top_lanes_
 came out close to ripple adders, 30 cells deep in lane 0 and 25 in lane 1, and lane 0's adder missed setup by
 1.013 ns at sign-off (run top_lanes_route_9). ``SEPARATE_MODULES`` names modules whose instances ABC maps on
 their own: the top reads its RTL with its hierarchy, flattens everything but those modules, maps, and then
-flattens them too, so the netlist and its register names stay flat. At the top these are ``engine_arithmetic``,
-``engine_multiplier`` and ``engine_difference``, the last holding the two subtractions from the sequencer's capture
-word into its words. Mapped flat, lane 0's phase difference came out 24 cells deep and missed setup by 0.28 ns at
-sign-off (run top_lanes_route_12), although lanes 1 to 3 met the same path by 0.44 to 1.56 ns. On the synthesized netlist with ideal clocks and no wires, the adder's path fell from
+flattens them too, so the netlist and its register names stay flat. At the top these are ``engine_arithmetic``
+and ``engine_multiplier``. On the synthesized netlist with ideal clocks and no wires, the adder's path fell from
 4.94 to 2.83 ns and the engines' worst slack rose from +1.88 to +2.56 ns. The slice sets none, and its netlist
 is unchanged by the option.
 
@@ -299,7 +297,10 @@ cells, ahead of its one router call. At the top the ECO leaves out ``repair_desi
 models there, mends the slew and load misses pin by pin from the extracted wires, with a slew miss at a load pin
 mended by one ``sg13g2_buf_8`` beside the net's driver, sizes up drivers on failing setup paths before hold repair
 (no new buffers, no pin swaps), and holds every unchanged cell in place while the new cells are legalized, so that
-only the nets of new and resized cells are routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
+only the nets of new and resized cells are routed again. A sized cell that legalization moves more than 10 um goes
+back to its old size and place, since the longer wires on its nets cost more than its size gained (a ``nand2``
+moved 64 um on lane 0's phase difference in run top_lanes_route_12, where the ECO's own timing read -0.166 ns and
+the extracted layout -0.501 ns). These wrappers are in ``flow/phase_detector/eco.tcl``,
 an input of the ECO stage alone.
 
 The slice's abstract carries antenna values at its pins (``flow/common/antenna_pins.tcl``): each input has the

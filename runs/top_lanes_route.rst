@@ -642,10 +642,27 @@ read +1.40 ns at global route but -0.646 ns on the extracted wires, where a 30% 
 doubled those cells' delays. The same endpoint met by +0.44, +0.83 and +1.56 ns in lanes 1 to 3. The ECO cannot
 size one-size cells, and the three cells that it did size on the path moved up to 64 um in legalization, which
 lengthened the nets that they load. ABC's own estimate of the flat top's longest path is 360 ns, so every path
-of the flat top is mapped for area. The two subtractions from the capture word now sit in a module of their own,
-``engine_difference``, which ``SEPARATE_MODULES`` maps apart: on the synthesized netlist with ideal clocks the
-words' worst arrival fell from 3.43 to 2.83 ns, and the count fell to 28,282.
+of the flat top is mapped for area. For run 13 the two subtractions from the capture word were put in a module of
+their own, ``engine_difference``, which ``SEPARATE_MODULES`` mapped apart: on the synthesized netlist with ideal
+clocks the words' worst arrival fell from 3.43 to 2.83 ns, and the count fell to 28,282.
 
 The fanout miss is the tree builder's: on a gated net whose 72 registers lie within 160 um it hung all 16 of its
 last-level buffers on the root. The clock stage now splits any clock net with more than eight loads into groups
 of at most eight behind buffers of their own.
+
+Run top_lanes_route_13 (not adopted)
+------------------------------------
+
+Commit 59be830, 8 threads, from synthesis, with ``engine_difference`` mapped apart and the clock fanout split. The
+fanout split put 4 buffers in (lane 0's polynomial clock among them), and the floorplan stood at 65.1%. The new
+netlist placed each lane's engine differently: lane 2's multiplier registers sat at x = 2,586 um (median) and its
+adder's at 1,703 um, and setup read -1.573 ns at placement (a chain of 25 rebuffer cells), -0.763 ns after the
+clock tree (once 11 chains, 184 cells, were taken out) and -0.785 ns at global route, on lane 2's multiplier into
+its adder. make stopped ahead of detailed routing, at the -0.375 ns limit.
+
+The multiplier and the adder of a lane stand 400 to 900 um apart in runs 11, 12 and 13 alike (medians of their
+registers' x), with the sequencer's own registers spread between them, so their path meets or misses with each
+new placement. Lane fences cost about 5 ns at placement (run top_lanes_place_7), and no finer grouping was tried.
+Run 14 therefore goes back to run 12's netlist, whose placement is then repeated exactly, keeps the clock fanout
+split, and mends lane 0's phase difference in the ECO: a sized cell that legalization moved more than 10 um goes
+back to its old size and place.
