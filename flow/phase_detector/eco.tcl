@@ -35,6 +35,20 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Each net's pins, so that a net whose pins change (a new buffer's loads, a pin swap) is routed again too
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
 remove_fillers
 global_route -start_incremental
 
@@ -61,16 +75,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
 
-# SETUP BY SIZING
-# On the extracted wires a failing path is mended by sizing its drivers up and nothing else: a larger cell keeps its
-# nets and their extracted wires, where a new buffer would see only wire-load estimates. The resizer wants wire RC
-# for its length limits (RSZ-0089), though the timing reads the extracted wires.
+# SETUP
+# On the extracted wires a failing path is mended first by sizing its drivers up, pin swaps and buffers, but no
+# clones. Many of the kit's cells come in one size only (sg13g2_o21ai_1, sg13g2_nand3_1), and lane 0's phase
+# difference, 24 such cells deep, stayed 0.5 ns short with sizing alone (run top_lanes_route_12). A new buffer sees
+# only wire RC estimates here, so the final extraction judges the result. The resizer wants wire RC for its length
+# limits (RSZ-0089), though the timing of unchanged nets reads the extracted wires.
 source flow/common/rc.tcl
 set sizes_before [dict create]
 foreach inst [$block getInsts] {
   dict set sizes_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+repair_timing -setup -sequence sizeup,swap,buffer -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
 set sized 0
 foreach inst [$block getInsts] {
@@ -152,16 +168,46 @@ foreach inst [$block getInsts] {
 puts "hold_eco_: $count cells"
 
 # LEGALIZATION
-# Every unchanged cell is locked while the new and resized ones are legalized, so that only their nets are routed
-# again.
+# Unchanged cells are locked while the new and resized ones are legalized, so that only their nets are routed again.
+# Logic cells in the 20 um tile of a new or resized cell, or in a tile next to it, stay free, so that the legalizer
+# can make room beside it instead of moving it far away. Clock cells stay locked.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set tile [expr {20 * $dbu}]
+set near_changes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lassign [$inst getLocation] x y
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      dict set near_changes "[expr {$x / $tile + $i}],[expr {$y / $tile + $j}]" 1
+    }
+  }
+}
 set held {}
+set freed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
   if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lassign [$inst getLocation] x y
+  if {[dict exists $near_changes "[expr {$x / $tile}],[expr {$y / $tile}]"] && [[$inst getMaster] getType] eq "CORE"
+      && ![on_clock_net $inst]} {
+    incr freed
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
+puts "eco: $freed unchanged cells near new or resized cells left free"
 puts "eco: [llength $held] unchanged cells held in place"
 detailed_placement
 
@@ -205,6 +251,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set changed_nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
   }
 }
 dict for {name net} $changed_nets {
