@@ -89,13 +89,17 @@ foreach inst [$block getInsts] {
 repair_timing -setup -sequence sizeup,swap,buffer -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
 set sized 0
+set setup_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $sizes_before $name]} {
+    lappend setup_cells $inst
+  } elseif {[dict get $sizes_before $name] ne [[$inst getMaster] getName]} {
+    lappend setup_cells $inst
     incr sized
   }
 }
-puts "eco: $sized cells sized up for setup"
+puts "eco: $sized cells sized up and [expr {[llength $setup_cells] - $sized}] buffers put in for setup"
 
 # SLEW AND CAPACITANCE
 # A miss left on the extracted wires is a long net. Its driver's net gets one repeater halfway between the driver
@@ -169,8 +173,10 @@ puts "hold_eco_: $count cells"
 
 # LEGALIZATION
 # Unchanged cells are locked while the new and resized ones are legalized, so that only their nets are routed again.
-# Logic cells in the 20 um tile of a new or resized cell, or in a tile next to it, stay free, so that the legalizer
-# can make room beside it instead of moving it far away. Clock cells stay locked.
+# Logic cells in the 20 um tile of a cell that setup repair sized or put in, or in a tile next to it, stay free, so
+# that the legalizer can make room beside it instead of moving it far away. Freeing the cells near every new cell
+# (hold cells and repeaters too) had 1,811 nets routed again, and two SRAM pins broke their slew and antenna limits
+# in sign-off (run top_lanes_route_14). Clock cells stay locked.
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -182,9 +188,7 @@ proc on_clock_net {inst} {
 }
 set tile [expr {20 * $dbu}]
 set near_changes [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+foreach inst $setup_cells {
   lassign [$inst getLocation] x y
   for {set i -1} {$i <= 1} {incr i} {
     for {set j -1} {$j <= 1} {incr j} {
@@ -207,7 +211,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-puts "eco: $freed unchanged cells near new or resized cells left free"
+puts "eco: $freed unchanged cells near setup repairs left free"
 puts "eco: [llength $held] unchanged cells held in place"
 detailed_placement
 
