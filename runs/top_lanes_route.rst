@@ -666,3 +666,54 @@ new placement. Lane fences cost about 5 ns at placement (run top_lanes_place_7),
 Run 14 therefore goes back to run 12's netlist, whose placement is then repeated exactly, keeps the clock fanout
 split, and mends lane 0's phase difference in the ECO: a sized cell that legalization moved more than 10 um goes
 back to its old size and place.
+
+Run top_lanes_route_14: run 12 repeated, with a fuller ECO
+----------------------------------------------------------
+
+Commit 6cf3bd5 with the ECO of commit 11917a1, 8 threads, from synthesis. The netlist is run 12's, and placement
+repeated it exactly (setup +0.703 ns, 34,676 cells). The clock stage split one clock net (lane 0's polynomial
+clock, 16 loads into two buffers of 8). A first ECO trial on run 12's routed layout showed that putting moved
+cells back to their old size and place alone did not help: 23 of the 40 cells that it sized had moved more than
+10 um, and the final setup stayed at -0.521 ns. The ECO then got pin swaps and buffers in its setup repair, routed
+again every net whose pins changed, and left the cells near every new or resized cell free in legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns, slow)
+     - hold WNS (ns, fast)
+   * - clock tree
+     - -0.081 / -0.08
+     - -0.235
+   * - hold repair (511 hold cells, 650 padding cells, 2.53%)
+     - -0.081 / -0.08
+     - +0.049
+   * - global route (no overflow)
+     - -0.090 / -0.09
+     - -0.144
+   * - detailed route, extracted
+     - -0.621
+     - -0.111
+   * - ECO, extracted (``final``)
+     - -0.322 / -2.04
+     - +0.013
+
+The ECO sized 29 cells, swapped pins, freed 9,018 cells near its changes and routed 1,811 nets again. Lane 0's
+phase difference met. Sign-off on this layout was stopped after its first 20 checks, when three had failed:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 122 s
+           fail nets: 1 nets break an antenna rule: net5890 on Metal3 at u_lane0.u_capture_buffer.u_sram.u_macro/B_ADDR[6] (ratio 334.70, at most 200.00)
+   FAIL  electrical   17 of 19 items passed, 140 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane3.u_capture_buffer.u_sram.u_macro/A_ADDR[4] 0.6358 ns (at most 0.5952)
+   FAIL  slack        29 of 30 items passed, 143 s
+           fail setup/func/slow_1p08V_125C: -0.14044 ns (at least 0), u_slice1/result_valid to u_lane1.u_capture_buffer.frozen$_SDFFE_PP0P_/D; 2 of 9346 endpoints miss, by 0.1934 ns in all
+
+The clock fanout, the size check and the other 15 checks passed. The SRAM pin was within the limit before the ECO
+and was routed again only because a freed neighbour moved; our own timing of the final layout read the same
+0.638 ns there. The ECO now frees only the cells near its setup repairs. On this layout ``make hold-table`` gave
+2.764% at the top (loop port 1.159%, scan 0.872%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.084%) and
+1.149% in the slice, and ``make loop-window-placed`` met both ends of the window on the padded top (setup end
++0.012 ns, hold end +0.007 ns).
