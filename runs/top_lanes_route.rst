@@ -711,9 +711,9 @@ phase difference met. Sign-off on this layout was stopped after its first 20 che
    FAIL  slack        29 of 30 items passed, 143 s
            fail setup/func/slow_1p08V_125C: -0.14044 ns (at least 0), u_slice1/result_valid to u_lane1.u_capture_buffer.frozen$_SDFFE_PP0P_/D; 2 of 9346 endpoints miss, by 0.1934 ns in all
 
-The clock fanout, the size check and the other 15 checks passed. The SRAM pin was within the limit before the ECO
-and was routed again only because a freed neighbour moved; our own timing of the final layout read the same
-0.638 ns there. The ECO now frees only the cells near its setup repairs. On this layout ``make hold-table`` gave
+The clock fanout, the size check and the other 15 checks passed. The ECO's own check of the routed wires had not
+listed that SRAM pin, so its net went over the limit in the ECO's reroute; our own timing of the final layout read
+0.638 ns there too. The ECO now frees only the cells near its setup repairs. On this layout ``make hold-table`` gave
 2.764% at the top (loop port 1.159%, scan 0.872%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.084%) and
 1.149% in the slice, and ``make loop-window-placed`` met both ends of the window on the padded top (setup end
 +0.012 ns, hold end +0.007 ns).
