@@ -126,6 +126,20 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
   }
 }
 
+# A diode cannot stand beside an SRAM pin under the macro's halo, and one Metal3 wire into B_ADDR[6] kept a ratio
+# of 335 through every antenna round (runs top_lanes_route_14 and 15). An SRAM input that the routed wires' check
+# lists gets a repeater halfway along its net, like a slew miss, which halves the wire on the pin's gate.
+set antenna_net ""
+set file [open $out/eco_antennas_routed.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Net: (\S+)} $line -> antenna_net]} continue
+  if {[regexp {^\s+Pin: (\S+) \(RM_IHPSG13_} $line -> pin_name]} {
+    lappend slew_pins [get_pins $pin_name]
+    puts "eco: SRAM pin $pin_name on $antenna_net over the antenna rule"
+  }
+}
+close $file
+
 set repaired_nets {}
 set pin_fixes 0
 foreach pin $slew_pins {
