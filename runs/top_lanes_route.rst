@@ -717,3 +717,25 @@ listed that SRAM pin, so its net went over the limit in the ECO's reroute; our o
 2.764% at the top (loop port 1.159%, scan 0.872%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.084%) and
 1.149% in the slice, and ``make loop-window-placed`` met both ends of the window on the padded top (setup end
 +0.012 ns, hold end +0.007 ns).
+
+Run top_lanes_route_15: the ECO of run 14 with fewer cells freed
+-----------------------------------------------------------------
+
+Commit 9900452, 8 threads, the ECO stage alone on run 14's routed layout. The ECO freed only the 2,554 cells near
+its setup repairs (29 cells sized, pin swaps), changed 441 cells and routed 878 nets again. Its extracted result
+read setup -0.274 ns (TNS -1.09) and hold +0.018 ns. Sign-off passed electrical, DRC, LVS, IR, clocks, gatesim,
+size and 20 other checks, and failed two:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 52 s
+           fail nets: 1 nets break an antenna rule: net5890 on Metal3 at u_lane0.u_capture_buffer.u_sram.u_macro/B_ADDR[6] (ratio 335.73, at most 200.00)
+   FAIL  slack        29 of 30 items passed, 134 s
+           fail setup/func/slow_1p08V_125C: -0.11516 ns (at least 0), u_lane0.u_sequencer.u_multiplier.sum_vector[5]$_DFF_P_/Q
+           to u_lane0.u_sequencer.u_arithmetic.term_held[2]$_DFF_P_/D; 2 of 9346 endpoints miss, by 0.1305 ns in all
+
+The antenna net is the same as in run 14. It was listed by the ECO's check of the routed wires and by each of its
+antenna rounds, and no diode went in beside the SRAM pin. Such an SRAM input now gets a halfway repeater, as a slew
+miss does. The setup miss is lane 0's multiplier into its adder, whose registers stand about 450 um apart in this
+placement; the ECO's sizing, swaps and buffering took it from -0.62 to -0.27 ns in our own timing, and its
+``makeBufferedNet`` failed on the path's driver.
