@@ -736,6 +736,6 @@ size and 20 other checks, and failed two:
 
 The antenna net is the same as in run 14. It was listed by the ECO's check of the routed wires and by each of its
 antenna rounds, and no diode went in beside the SRAM pin. Such an SRAM input now gets a halfway repeater, as a slew
-miss does. The setup miss is lane 0's multiplier into its adder, whose registers stand about 450 um apart in this
-placement; the ECO's sizing, swaps and buffering took it from -0.62 to -0.27 ns in our own timing, and its
-``makeBufferedNet`` failed on the path's driver.
+miss does. The setup miss is lane 0's multiplier into its adder, whose registers stand about 550 um apart in this
+placement (medians of x). The ECO's sizing and swaps took the layout's worst setup from -0.62 to -0.27 ns in our
+own timing, and sign-off read the path 0.16 ns better than ours.
