@@ -295,12 +295,18 @@ antenna round ran for hours on the last congested region, so the top takes no an
 The ECO instead checks the antennas of the routed layout first and inserts their diodes together with its own
 cells, ahead of its one router call. At the top the ECO leaves out ``repair_design``, which has only wire-load
 models there, mends the slew and load misses pin by pin from the extracted wires, with a slew miss at a load pin
-mended by one ``sg13g2_buf_8`` beside the net's driver, sizes up drivers on failing setup paths before hold repair
-(no new buffers, no pin swaps), and holds every unchanged cell in place while the new cells are legalized, so that
-only the nets of new and resized cells are routed again. A sized cell that legalization moves more than 10 um goes
-back to its old size and place, since the longer wires on its nets cost more than its size gained (a ``nand2``
+mended by one ``sg13g2_buf_8`` beside the net's driver, and repairs failing setup paths before hold repair with
+sizing, pin swaps and buffers but no clones. Many of the kit's cells come in one size only, and sizing alone left
+lane 0's phase difference 0.5 ns short (run top_lanes_route_12). An SRAM input whose net breaks the antenna rule on
+the routed wires gets a repeater halfway along the net, since no diode fits beside the pin under the macro's halo
+(runs top_lanes_route_14 and 15). Unchanged cells are held in place while the new cells are legalized, except the
+logic cells within about 20 um of a setup repair, which stay free so that the legalizer makes room beside the
+repair. Freeing the cells near every new cell (hold cells and repeaters too) had 1,811 nets routed again in run
+top_lanes_route_14 and broke an SRAM pin's slew limit. A sized cell that legalization still moves more than 10 um
+goes back to its old size and place, since the longer wires on its nets cost more than its size gains (a ``nand2``
 moved 64 um on lane 0's phase difference in run top_lanes_route_12, where the ECO's own timing read -0.166 ns and
-the extracted layout -0.501 ns). These wrappers are in ``flow/phase_detector/eco.tcl``,
+the extracted layout -0.501 ns). Every net whose pins changed, and every net on a new, resized or moved cell, is
+routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
 an input of the ECO stage alone.
 
 The slice's abstract carries antenna values at its pins (``flow/common/antenna_pins.tcl``): each input has the
