@@ -133,7 +133,7 @@ set antenna_net ""
 set file [open $out/eco_antennas_routed.rpt]
 foreach line [split [read $file] \n] {
   if {[regexp {^Net: (\S+)} $line -> antenna_net]} continue
-  if {[regexp {^\s+Pin: (\S+) \(RM_IHPSG13_} $line -> pin_name]} {
+  if {[regexp {^\s+Pin:\s+(\S+)\s+\(RM_IHPSG13_} $line -> pin_name]} {
     lappend slew_pins [get_pins $pin_name]
     puts "eco: SRAM pin $pin_name on $antenna_net over the antenna rule"
   }
