@@ -24,7 +24,7 @@ phase_slice,exceptions,15
 phase_slice,hold_slack_ns,0.03795
 phase_slice,max_delays_ns,7.5
 phase_slice,period_ns,7.5
-phase_slice,power_mw,32.1754
+phase_slice,power_mw,32.372
 phase_slice,setup_slack_ns,0.326486
 phase_slice,synth_cells,36695
 phase_slice,timed_endpoints,14371
