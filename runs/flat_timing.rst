@@ -205,3 +205,9 @@ registers (at most 1.022 ns) and its skew across the block (0.784 ns against 0.8
 the slow corner (-1.207 ns, lane 0's engine adder) and the loop-port registers' clk_dsp arrival (3.699 ns at the
 earliest, 1 ps under the window's 3.7 ns) are missed. The first plan's skew figures above (1.516 and 0.686 ns) are
 not quoted anywhere else, since that top was replaced; why they differed was not traced.
+
+On the routed lane top of run top_lanes_route_17 (commit 6684b0d) with the slice of run slice_route_2, ``make
+flat-timing`` met every limit but func setup at the slow corner, -0.232 ns (TNS -0.88 ns) on lane 0's multiplier
+into its adder. Hold: +0.065 ns (func slow), +0.022 ns (func fast), +0.069 and +0.022 ns in shift. clk_dsp
+insertion 3.675 to 4.429 ns with 0.754 ns of skew at the slow corner; scan_clk up to 4.599 ns; clk_adc capture
+registers at most 1.022 ns; loop-port registers 3.792 to 3.890 ns.

@@ -172,3 +172,6 @@ Open
   is shared among all of them, although only some may have needed the delay.
 - Tracing uses the func constraints. Hold cells that pad only shift paths are traced through the same netlist, so
   their endpoints are found, but the clocks of their startpoints are the func clocks.
+
+On run top_lanes_route_17 (commit 6684b0d), ``make hold-table`` gave 2.763% at the top (1,251 cells, 16,776 um2:
+loop port 1.159%, scan 0.872%, SRAM pins 0.381%, clk_fab crossings 0.267%, other 0.084%) and 1.149% in the slice.

@@ -305,3 +305,9 @@ The padding was sized on the padded top before routing, where both ends were met
 +0.038 ns at the hold end, 60 and 128 outputs under the 0.1 ns aim). On the routed wires three outputs fall short
 at the setup end by up to 0.013 ns and one at the hold end by 0.018 ns; the inputs keep 1.09 ns and 0.149 ns. The
 ECO does not size the padding again on the extracted wires.
+
+On run top_lanes_route_17 (commit 6684b0d), ``make loop-window`` gave -0.036 ns at the setup end
+(``loop_amplitude[43]``) and -0.007 ns at the hold end (``loop_phase[42]``), with the inputs met at both ends
+(+0.629 and +0.155 ns). ``make loop-window-placed`` on the same placement (run top_lanes_route_14) met both ends
+(+0.012 and +0.007 ns). The padding is sized on placement estimates, and the routed wires take about 0.05 ns more
+at the setup end.

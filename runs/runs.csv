@@ -76,3 +76,4 @@ top_lanes_route_12,phase_detector,final (sequencer registers gated),-0.501,-1.39
 top_lanes_route_13,phase_detector,groute (differences mapped apart; stopped below -0.375 ns),-0.785,-11.51,-0.170,0,,605803
 top_lanes_route_14,phase_detector,final (run 12 repeated; ECO with swaps and buffers),-0.322,-2.04,0.013,0,0,605173
 top_lanes_route_15,phase_detector,final (ECO of 14 freeing fewer cells),-0.274,-1.09,0.018,0,0,605173
+top_lanes_route_17,phase_detector,final (ECO of 14; SRAM antenna repeaters),-0.232,-0.88,0.018,0,0,605173

@@ -142,3 +142,6 @@ On the routed lane top (``final_named.odb`` of run top_lanes_route_9, commit 90a
 ``21 passed, 0 failed``, every chain at its expected length (chains 16 to 18 of the top's own clk_dsp flops 1,388,
 1,388 and 1,387 flops, chain 19 of its clk_fab flops 107). Flat timing of that layout meets shift-mode hold at both
 corners (+0.017 ns at the fast corner, ``runs/flat_timing.rst``).
+
+On the placed netlist of runs top_lanes_route_14 to 17 (commit 6684b0d), with the gated sequencers, ``make
+scan-shift`` gave ``21 passed, 0 failed``: chains 16 to 18 of 1,388, 1,388 and 1,387 flops and chain 19 of 107.

@@ -739,3 +739,33 @@ antenna rounds, and no diode went in beside the SRAM pin. Such an SRAM input now
 miss does. The setup miss is lane 0's multiplier into its adder, whose registers stand about 550 um apart in this
 placement (medians of x). The ECO's sizing and swaps took the layout's worst setup from -0.62 to -0.27 ns in our
 own timing, and sign-off read the path 0.16 ns better than ours.
+
+Runs top_lanes_route_16 and 17: SRAM antenna repeaters
+------------------------------------------------------
+
+The ECO stage alone on run 14's routed layout, 8 threads. Run 16 (commit 7d0aa95) was stopped in its ECO: the
+pattern that picks SRAM pins from the antenna report expected one space after ``Pin:`` and matched none. Run 17
+(commit 6684b0d) matched two (``B_ADDR[6]`` of lane 0 and ``B_ADDR[7]`` of lane 3), put a repeater halfway along
+each net, and ended with no antenna net in the ECO's own check. Its extracted layout read setup -0.232 ns (TNS
+-0.88) and hold +0.018 ns.
+
+Sign-off (``signoff run signoff/phase_detector.toml -j 8 --record``, 17 minutes) passed 29 checks, antenna and
+electrical among them, and failed only slack:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 101 s
+           fail setup/func/slow_1p08V_125C: -0.072454 ns (at least 0), u_lane0.u_sequencer.u_multiplier.sum_vector[5]$_DFF_P_/Q
+           to u_lane0.u_sequencer.u_arithmetic.term_held[2]$_DFF_P_/D; 1 of 9346 endpoints miss, by 0.07245 ns in all
+   SIGNOFF FAIL phase_detector (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+The miss now stands in ``signoff/pending`` as ``phase_detector:slack``, and ``--only slack`` reads it as open. Our
+own checks on this layout:
+
+- ``make flat-timing``: func slow setup -0.232 ns on the same path, every other limit met (hold +0.022 ns, clk_dsp
+  insertion 3.675 to 4.429 ns, skew 0.754 ns, loop-port registers 3.792 to 3.890 ns, clk_adc capture 1.022 ns).
+- ``make loop-window``: setup end -0.036 ns (``loop_amplitude[43]``), hold end -0.007 ns (``loop_phase[42]``).
+- ``make hold-table``: top 2.763%, slice 1.149%.
+- ``make scan-shift``: 21 passed, 0 failed (20 chains on the placed netlist, shared with runs 14 to 16).
+
+``make handoff`` was not run on this layout.
