@@ -266,8 +266,11 @@ Filler cells are placed before detailed routing, so that the router sees them. D
 break Metal1 spacing on this kit. After the router, any antenna violation that is left gets diodes in up to three
 rounds, each with the fillers taken out and put back and an incremental route. The stage writes ``route.odb`` and
 ``route.def``. Extraction runs in a session of its own, because it drops the router's patches from the database
-in memory. It scales the platform's one nominal model by 1.12 for the slow corner and 0.88 for the fast corner,
-as sign-off does.
+in memory. It scales the platform's one nominal model by 1.12 for the slow corner and 0.88 for the fast corner.
+Sign-off (version 1.6d) reads the same rules unscaled at every corner: its three SPEF files of run
+top_lanes_route_17 carry equal net totals (0.0635 pF on the net behind lane 0's ``_45483_``, where our slow SPEF
+has 0.0711 pF). The scaled files are kept as a margin for the repairs, so our own timing of a routed level reads
+slower at the slow corner than sign-off's (-0.232 against -0.072 ns on the same path in run top_lanes_route_17).
 
 The last misses are mended by an ECO on the routed layout (``flow/common/eco.tcl``), which writes ``final.odb``.
 Placement estimates and global-route parasitics both miss a few long nets at the SRAM pins, whose Liberty limits
@@ -308,6 +311,21 @@ moved 64 um on lane 0's phase difference in run top_lanes_route_12, where the EC
 the extracted layout -0.501 ns). Every net whose pins changed, and every net on a new, resized or moved cell, is
 routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
 an input of the ECO stage alone.
+
+Ahead of that setup repair the top's ECO lends clock time to registers that miss setup on the extracted wires.
+Lane 0's adder input registers (``term_held``) missed by up to 0.31 ns after sizing, with about 3 ns to spare
+on every path out of them (run top_lanes_route_17), and the resizer's estimates of its own rerouted nets read
+short, so sizing alone left them 0.07 ns short in sign-off. Each register below 0.05 ns of setup slack, taken worst
+first, gets one to three ``sg13g2_buf_2`` in series at its clock pin (about 0.12 ns each at the slow corner and
+0.06 ns at the fast one), as many as its miss needs and its outputs (0.2 ns kept above the added delay) and its
+data input's hold (0.03 ns kept) allow. Each register's slacks are read after the buffers of those before it, so a
+path between two delayed registers is not counted twice. The hold repair then sees the new arrivals and pads a
+scan input that falls short on the scan path alone. The buffers are named ``useful_skew_N`` with the resizer's
+counter appended. Cells on an SRAM input's net stay locked in the ECO's legalization even near a setup repair.
+In run top_lanes_route_18 the legalizer moved lane 1's ``B_ADDR[4]`` driver by 3 um, the net was routed again,
+the antenna rounds after the router put four diodes on it, and its slew read 0.682 ns in sign-off (0.595 ns
+allowed) behind a ``sg13g2_buf_1``. Sizing such drivers up instead (run top_lanes_route_19) had their nets routed
+again too, and a new Metal3 wire into lane 0's ``A_ADDR[3]`` broke the antenna rule beside the pin.
 
 The slice's abstract carries antenna values at its pins (``flow/common/antenna_pins.tcl``): each input has the
 gate area behind it and each output the diffusion of its driver, summed from the kit's LEF values of the cells on

@@ -187,6 +187,10 @@ if {$top_spef ne ""} {
 }
 
 # SLACK
+# Worst paths, for the log
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]

@@ -75,6 +75,49 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
 
+# USEFUL SKEW
+# Lane 0's adder input registers (term_held) missed setup by up to 0.31 ns on the extracted wires, with about 3 ns
+# to spare on every path out of them and 0.17 ns of hold at their inputs (run top_lanes_route_17). Sizing reached
+# only part of it, since the estimates of rerouted nets read short. A register that misses setup here, with room
+# on its own outputs and its hold, gets its clock later by one to three sg13g2_buf_2 in series at its clock pin,
+# about 0.12 ns each at the slow corner and 0.06 ns at the fast one. Registers are taken worst first, and each one's
+# slacks are read after the buffers of those before it. Only the data input's hold limits the delay: a hold miss
+# at the scan input is padded by the hold repair below, on the scan path alone.
+source flow/common/rc.tcl
+set skew_stage_slow 0.12
+set skew_stage_fast 0.06
+set skew_setup_margin 0.05
+# The report's body runs inside a procedure, so the margin goes in by value.
+with_output_to_variable report_text [list report_checks -path_delay max -corner slow \
+  -slack_max $skew_setup_margin -group_path_count 200 -endpoint_path_count 1 -format end]
+set skew_buffers 0
+foreach line [split $report_text \n] {
+  if {![regexp {^(\S+)/(D|SCD) \(} $line -> register data_pin]} continue
+  set clock_pin [get_pins -quiet $register/CLK]
+  set output_pin [get_pins -quiet $register/Q]
+  if {$clock_pin eq "" || $output_pin eq ""} continue
+  set setup_slack [get_property [get_pins $register/$data_pin] slack_max]
+  set output_slack [get_property $output_pin slack_max]
+  set hold_slack [get_property [get_pins $register/D] slack_min]
+  set stages [expr {min(3, int(ceil(($skew_setup_margin - $setup_slack) / $skew_stage_slow)))}]
+  while {$stages > 0 && ($output_slack < $stages * $skew_stage_slow + 0.2 || $hold_slack < $stages * $skew_stage_fast + 0.03)} {
+    incr stages -1
+  }
+  lassign [pin_location $clock_pin] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr skew_buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location [list $x $y] \
+      -buffer_name useful_skew_$skew_buffers -net_name useful_skew_net_$skew_buffers
+    set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+    $clock_net setSigType CLOCK
+    puts "eco: [[[$clock_net getFirstOutput] getInst] getName] drives [$clock_net getName]"
+  }
+  puts [format "eco: %s setup %.3f ns, outputs %.3f ns, hold %.3f ns: %d useful-skew buffers" \
+    $register $setup_slack $output_slack $hold_slack $stages]
+}
+puts "eco: $skew_buffers useful-skew buffers"
+eco_figures "useful skew"
+
 # SETUP
 # On the extracted wires a failing path is mended first by sizing its drivers up, pin swaps and buffers, but no
 # clones. Many of the kit's cells come in one size only (sg13g2_o21ai_1, sg13g2_nand3_1), and lane 0's phase
@@ -191,6 +234,31 @@ puts "hold_eco_: $count cells"
 # that the legalizer can make room beside it instead of moving it far away. Freeing the cells near every new cell
 # (hold cells and repeaters too) had 1,811 nets routed again, and two SRAM pins broke their slew and antenna limits
 # in sign-off (run top_lanes_route_14). Clock cells stay locked.
+# Cells on an SRAM input's net stay locked too. A nearby setup repair let the legalizer move lane 1's B_ADDR[4]
+# driver by 3 um, its net was routed again, the antenna rounds put four diodes on it, and its slew read 0.682 ns in
+# sign-off against 0.595 ns behind a sg13g2_buf_1 (run top_lanes_route_18). Sizing such drivers up instead had
+# their nets routed again, and one new Metal3 wire into A_ADDR[3] broke the antenna rule beside the pin (run
+# top_lanes_route_19).
+set sram_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      dict set sram_nets [$net getName] 1
+    }
+  }
+}
+puts "eco: [dict size $sram_nets] SRAM input nets"
+proc on_sram_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::sram_nets [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -218,7 +286,7 @@ foreach inst [$block getInsts] {
   if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   lassign [$inst getLocation] x y
   if {[dict exists $near_changes "[expr {$x / $tile}],[expr {$y / $tile}]"] && [[$inst getMaster] getType] eq "CORE"
-      && ![on_clock_net $inst]} {
+      && ![on_clock_net $inst] && ![on_sram_net $inst]} {
     incr freed
     continue
   }
