@@ -266,11 +266,12 @@ Filler cells are placed before detailed routing, so that the router sees them. D
 break Metal1 spacing on this kit. After the router, any antenna violation that is left gets diodes in up to three
 rounds, each with the fillers taken out and put back and an incremental route. The stage writes ``route.odb`` and
 ``route.def``. Extraction runs in a session of its own, because it drops the router's patches from the database
-in memory. It scales the platform's one nominal model by 1.12 for the slow corner and 0.88 for the fast corner.
-Sign-off (version 1.6d) reads the same rules unscaled at every corner: its three SPEF files of run
-top_lanes_route_17 carry equal net totals (0.0635 pF on the net behind lane 0's ``_45483_``, where our slow SPEF
-has 0.0711 pF). The scaled files are kept as a margin for the repairs, so our own timing of a routed level reads
-slower at the slow corner than sign-off's (-0.232 against -0.072 ns on the same path in run top_lanes_route_17).
+in memory. It scales the platform's one nominal model by 1.12 for the slow corner and 0.88 for the fast corner,
+as sign-off does (sign-off writes the factor into its SPEF's capacitance unit). Sign-off times the cells with the
+flow platform's copy of the kit's Liberty (revision 0.1.3), while this flow and our own checks read the kit's own
+files under ``$PDK_ROOT`` (revision 0.1.4). On sign-off's own netlist and SPEF of run top_lanes_route_17, our flat
+timing read lane 0's multiplier path at -0.232 ns and sign-off at -0.072 ns, so our timing runs about 0.16 ns
+slower on such paths.
 
 The last misses are mended by an ECO on the routed layout (``flow/common/eco.tcl``), which writes ``final.odb``.
 Placement estimates and global-route parasitics both miss a few long nets at the SRAM pins, whose Liberty limits

@@ -68,10 +68,8 @@ output, so that hold at the level above is not hidden. The slow and typical view
 Where an output has several paths (combinational outputs, such as ``status_*``), the slow view is optimistic for
 hold by their spread, and the fast view for setup.
 
-The platform has one set of extraction rules for IHP SG13G2, with a single model. The views take the slow corner
-at 1.12 and the fast corner at 0.88 times its capacitance, and the typical corner as extracted. Sign-off reads the
-same model unscaled at every corner, so the views are slower than sign-off at the slow corner and faster at the
-fast one, both on the safe side for the level above.
+The platform has one set of extraction rules for IHP SG13G2, with a single model. Like sign-off, the views take
+the slow corner at 1.12 and the fast corner at 0.88 times its capacitance, and the typical corner as extracted.
 
 For flat timing the top's netlist is read with the slice's netlist and linked, the top's SPEF is read, and each
 slice instance gets the slice's SPEF (``read_spef -path u_sliceN``).

@@ -77,3 +77,6 @@ top_lanes_route_13,phase_detector,groute (differences mapped apart; stopped belo
 top_lanes_route_14,phase_detector,final (run 12 repeated; ECO with swaps and buffers),-0.322,-2.04,0.013,0,0,605173
 top_lanes_route_15,phase_detector,final (ECO of 14 freeing fewer cells),-0.274,-1.09,0.018,0,0,605173
 top_lanes_route_17,phase_detector,final (ECO of 14; SRAM antenna repeaters),-0.232,-0.88,0.018,0,0,605173
+top_lanes_route_18,phase_detector,final (ECO of 14; useful skew bounded by both hold inputs),-0.220,-0.37,0.021,0,0,605173
+top_lanes_route_19,phase_detector,final (ECO of 14; useful skew; SRAM drivers sized),-0.337,-0.63,0.022,0,0,605173
+top_lanes_route_20,phase_detector,final (ECO of 14; useful skew; SRAM-net cells locked),-0.152,-0.15,0.020,0,0,605173

@@ -769,3 +769,81 @@ own checks on this layout:
 - ``make scan-shift``: 21 passed, 0 failed (20 chains on the placed netlist, shared with runs 14 to 16).
 
 ``make handoff`` was not run on this layout.
+
+Runs top_lanes_route_18 to 20: clock time lent to the registers that miss setup
+-------------------------------------------------------------------------------
+
+The ECO stage alone on run 14's routed layout, 8 threads, each run a new version of ``flow/phase_detector/eco.tcl``
+(the third is commit 7758371). In run 17 the ECO's sizing had read lane 0's adder input registers (``term_held``) at
+-0.093 ns, while its extracted result read -0.232 ns: the resizer estimates its own rerouted nets from placement,
+and those read short. On the routed wires the registers had plenty of room on the far side:
+
+.. code-block:: text
+
+   u_lane0.u_sequencer.u_arithmetic.term_held[2]$_DFF_P_   setup -0.232  Q 2.965  hold D 0.388 SCD 0.180
+   u_lane0.u_sequencer.u_arithmetic.term_held[7]$_DFF_P_   setup -0.189  Q 3.563  hold D 0.391 SCD 0.189
+   u_lane0.u_sequencer.word[62]$_DFF_P_                    setup -0.169  Q 3.558  hold D 0.253 SCD 0.179
+
+The ECO now puts one to three ``sg13g2_buf_2`` in series at the clock pin of each register below 0.05 ns of setup
+slack before its sizing, as many as the miss needs and as its outputs and hold allow (the flow note gives the
+rule). Run 18 bounded the count by the hold of both data inputs, 43 registers took 59 buffers, and sign-off's setup
+came to +0.003 ns (``capture_word[0]`` to ``word[62]``, lane 0). Its electrical check failed at one SRAM pin:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 58 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane1.u_capture_buffer.u_sram.u_macro/B_ADDR[4] 0.6819 ns (at most 0.5952)
+
+Its driver, a ``sg13g2_buf_1`` beside a setup repair, had been moved 3 um, its net routed again, and four antenna
+diodes joined it in the rounds after the router (0.478 ns before the ECO). Run 19 took the hold of the data input
+alone as the bound, since the hold repair pads a scan input on the scan path alone, and sized every
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drove an SRAM input over 0.40 ns up to ``sg13g2_buf_4`` (24 drivers).
+Those nets were routed again as well, and one failed the antenna rule beside its pin:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 27 s
+           fail nets: 1 nets break an antenna rule: net8755 on Metal3 at u_lane0.u_capture_buffer.u_sram.u_macro/A_ADDR[3] (ratio 452.47, at most 200.00)
+   OPEN  slack        29 of 30 items passed, 105 s
+           fail setup/func/slow_1p08V_125C: -0.1129 ns (at least 0), u_lane0.u_sequencer.capture_word[0]$_DFF_P_/Q to u_lane0.u_sequencer.word[62]$_DFF_P_/D
+
+Run 20 drops the driver sizing and keeps every cell on an SRAM input's net locked in the ECO's legalization. 42
+registers took 65 buffers, the resizer sized 12 cells, and 409 cells changed with 744 nets routed again. The ECO's
+own check found no antenna net after two rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - our timing, setup / TNS / hold (ns)
+     - sign-off setup (ns)
+     - sign-off hold (ns)
+     - other sign-off misses
+   * - 17
+     - -0.232 / -0.88 / +0.018
+     - -0.072
+     - +0.055
+     - none
+   * - 18
+     - -0.220 / -0.37 / +0.021
+     - +0.003
+     - +0.059
+     - SRAM pin slew
+   * - 19
+     - -0.337 / -0.63 / +0.022
+     - -0.113
+     - +0.053
+     - SRAM pin antenna
+   * - 20
+     - -0.152 / -0.15 / +0.020
+     - +0.071
+     - +0.055
+     - none in slack, electrical, antenna and clocks
+
+Our timing runs about 0.15 ns slower than sign-off's on these paths. Both scale the extracted capacitance by 1.12
+at the slow corner (sign-off through its SPEF's capacitance unit), but sign-off reads the flow platform's copy of
+the kit's Liberty (revision 0.1.3) and we read the kit's own files (revision 0.1.4): our flat timing of run 17 on
+sign-off's own netlist and SPEF read the multiplier path at -0.232 ns, where sign-off read -0.072 ns. The worst hold in sign-off is now at ``term_held[2]``'s scan input (+0.055 ns
+in both modes), which the hold repair padded after the register's clock moved. Sign-off's figures of runs 18 to 20
+come from ``signoff run signoff/phase_detector.toml --only`` with slack and electrical on each layout, antenna on
+runs 19 and 20, and clocks on runs 18 and 20.
