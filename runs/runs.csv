@@ -80,3 +80,4 @@ top_lanes_route_17,phase_detector,final (ECO of 14; SRAM antenna repeaters),-0.2
 top_lanes_route_18,phase_detector,final (ECO of 14; useful skew bounded by both hold inputs),-0.220,-0.37,0.021,0,0,605173
 top_lanes_route_19,phase_detector,final (ECO of 14; useful skew; SRAM drivers sized),-0.337,-0.63,0.022,0,0,605173
 top_lanes_route_20,phase_detector,final (ECO of 14; useful skew; SRAM-net cells locked),-0.152,-0.15,0.020,0,0,605173
+release_1_0,phase_detector,final (clean clone; c14f5bc then 7758371; equals run 20),-0.152,-0.15,0.020,0,0,605173

@@ -10,55 +10,56 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
 register station, and a centre with the register port.
 
-The slice `phase_slice` is **signed off**: rebuilt from synthesis on this machine, `signoff run
-signoff/phase_slice.toml` gave SIGNOFF PASS with every figure of run slice_route_2 (`runs/slice_route.rst`), and
-again on the current design files (commit 6684b0d). The top `phase_detector`, and with it the block, is **not
-signed off**. Its latest layout is run top_lanes_route_17 (commit 6684b0d, `runs/top_lanes_route.rst`), in which
-the engine sequencers' datapath registers have clock gates of their own in place of their hold multiplexers. On
-that layout sign-off passed 29 checks (size at 28,465 cells against 30,000, DRC, LVS, antenna, electrical, IR,
-clocks, gatesim and the rest) and failed slack at one endpoint by 0.072 ns, in lane 0's multiplier into its adder.
-That miss is listed in `signoff/pending`, so the verdict with the list is SIGNOFF OPEN.
+Both levels pass the `signoff` command. In the release run (`runs/release.rst`), `make signoff` in a fresh clone
+with an empty build folder, brought from commit c14f5bc to 7758371 between two calls, gave SIGNOFF PASS for the
+slice `phase_slice` (30 checks) and for the top `phase_detector` (31 checks, both modes, every corner), with the
+top's layout of run top_lanes_route_20. The block is **not signed off in full** by the project's own rule, since two
+of our own checks still miss on that layout: flat timing at the slow corner reads -0.152 ns on lane 0's
+`capture_word` to `word` path, where sign-off reads +0.071 ns (our checks take the kit's Liberty revision 0.1.4,
+sign-off the flow platform's copy, revision 0.1.3), and the loop-port window on the routed top misses by 0.036 ns at
+its setup end and 0.007 ns at its hold end. Both stand in `signoff/pending`.
 
-![The top after hold repair (runs top_lanes_route_14 to 17): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
+![The top after hold repair (runs top_lanes_route_14 to 20): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
-Each figure names its run and the commit it comes from. Function, slice and top figures come from the sign-off
-runs on commit 6684b0d (the top's on its layout of run top_lanes_route_17) and the own checks run on that layout.
-Timing is at the slow corner with 5% OCV for setup and at the fast corner for hold.
+Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
+of commit 7758371 (`runs/release.rst`): both sign-off runs, the top's layout of run top_lanes_route_20, and the own
+checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
+hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, top sign-off run, 6684b0d |
-| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, top sign-off run, 6684b0d |
-| bench on RTL | all pass | top 20 of 20 items, slice 13 of 13 items | sign-off runs, 6684b0d |
-| bench on the synthesized and final netlists | all pass | top 22 of 22 items, slice 18 of 18 items (gatesim) | sign-off runs, 6684b0d |
-| coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | `signoff --only coverage`, 6f59388 (same RTL); `runs/coverage.rst` |
-| mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | sign-off runs, 6684b0d |
-| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS | slice sign-off run, 6684b0d |
-| sign-off, top, both modes | SIGNOFF PASS | not signed off: 29 checks pass, slack fails at one endpoint (listed) | top sign-off run, top_lanes_route_17, 6684b0d |
-| setup and hold, slice | no negative slack | setup +0.326 ns, hold +0.038 ns | slice sign-off run, 6684b0d |
-| setup and hold, top | no negative slack | setup -0.072 ns (1 of 9,346 endpoints, lane 0's multiplier into its adder), hold +0.055 ns | top sign-off run, top_lanes_route_17 |
-| flat timing, both levels linked | no negative slack | setup -0.232 ns (func, slow, the same path); hold +0.022 ns (fast, both modes) | `make flat-timing`, top_lanes_route_17 |
-| global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14 (shared by runs 15 to 17) |
+| loop latency, CORDIC result to loop-port register | at most 8 clk_dsp cycles | 5 | bench `test=workload`, release run |
+| output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, release run |
+| bench on RTL | all pass | top 20 of 20 items, slice 13 of 13 items | release run |
+| bench on the synthesized and final netlists | all pass | top 22 of 22 items, slice 18 of 18 items (gatesim) | release run |
+| coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | release run; `runs/coverage.rst` |
+| mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | release run |
+| sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release run |
+| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_20 |
+| setup and hold, slice | no negative slack | setup +0.326 ns, hold +0.038 ns | release run |
+| setup and hold, top | no negative slack | setup +0.071 ns (lane 0's `capture_word` to `word`), hold +0.055 ns | release run, top_lanes_route_20 |
+| flat timing, both levels linked | no negative slack | setup -0.152 ns (func, slow, the same path; listed miss); hold +0.026 ns (fast, both modes) | `make flat-timing`, release run |
+| global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14, repeated exactly in the release run |
 | nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 430 at the centre line; 402 and 406 at the boundaries (listed miss) | top_lanes_route_12 and 14, `scripts/check_crossings.tcl` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.763% (loop port 1.159%, scan 0.872%, SRAM pins 0.381%, clk_fab crossings 0.267%, other 0.084%) | `make hold-table`: slice_route_2, top_lanes_route_17 |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.429 ns, scan_clk up to 4.599 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, top_lanes_route_17 |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.792 to 3.890 ns | `make flat-timing`, top_lanes_route_17 |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.754 ns flat | slice_route_2; top_lanes_route_17 |
-| clock slew | 150 ps at the typical corner | met at every clock pin of the top | top sign-off run, top_lanes_route_17 |
-| loop-port window, both ends | no negative slack | routed: setup end -0.036 ns, hold end -0.007 ns (listed miss); padded before routing +0.012 and +0.007 ns | `make loop-window`, top_lanes_route_17; `make loop-window-placed`, top_lanes_route_14 |
-| static IR drop | 1.5% per level | slice 0.044%; top 0.63% (VSS), 0.62% (VDD) | sign-off runs, 6684b0d |
-| DRC and LVS | clean | slice and top clean (the kit's SRAMs and, at the top, the slices as black boxes; extra rules and density not run) | sign-off runs, 6684b0d |
-| antennas | no net over the rule | slice and top clean | sign-off runs, 6684b0d |
-| power at the workload | none given | top 162 mW with the four slices (32.4 mW each) | top sign-off run, top_lanes_route_17 |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.766% (loop port 1.158%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.424 ns, scan_clk up to 4.595 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, release run |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.791 to 3.890 ns | `make flat-timing`, release run |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.750 ns flat | release run |
+| clock slew | 150 ps at the typical corner | 97.6 ps at worst over the top's clock pins | release run |
+| loop-port window, both ends | no negative slack | routed: setup end -0.036 ns, hold end -0.007 ns (listed miss); padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
+| static IR drop | 1.5% per level | slice 0.044%; top 0.63% (VSS), 0.62% (VDD) | release run |
+| DRC and LVS | clean | slice and top clean (the kit's SRAMs and, at the top, the slices as black boxes; extra rules and density not run) | release run |
+| antennas | no net over the rule | slice and top clean | release run |
+| power at the workload | none given | top 162.3 mW with the four slices (32.4 mW each) | release run |
 | cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
-| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,685 standard cells in the final layout | `make cells-by-unit`, 6f59388; top sign-off run; hold table, top_lanes_route_17 |
+| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,753 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
 | starting utilization | 52% | slice 51.5%; top 65.0% outside the slice row (listed miss) | floorplan stages, 3902973 and top_lanes_route_14 |
 | die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | sign-off runs; floorplan |
-| scan shift through every chain | every chain intact | 20 chains intact through the placed lane top and the slices (21 checks pass) | `make scan-shift`, top_lanes_route_17 |
-| four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass on the gated lane top | `make fourstate`, 6f59388 |
-| hand-off views | every view read back | both levels built and read back for an earlier layout; not rebuilt for run top_lanes_route_17 | `make handoff`, handoff_top_1 (`runs/handoff.rst`) |
+| scan shift through every chain | every chain intact | 20 chains intact through the placed lane top and the slices (21 checks pass) | `make scan-shift`, release run |
+| four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass | `make fourstate`, release run |
+| hand-off views | every view read back | both levels built from the final layouts and read back (LEF, Liberty at three corners, netlists, SPEF, SDCs) | `make handoff`, release run |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
 24 to 40 (`runs/filter_taps.rst`).
@@ -118,15 +119,16 @@ lists is printed as listed and does not fail them:
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- Setup in lane 0's engine. The routed lane top misses setup by 0.072 ns at one endpoint in sign-off (0.232 ns in
-  flat timing), on lane 0's multiplier into its adder. Each lane's multiplier and adder stand 400 to 900 um apart
-  in every placement so far, with the sequencer's registers between them, so the path meets or misses with each
-  placement. The ECO's sizing, pin swaps and buffers took the layout from -0.621 to -0.232 ns in our own timing
-  (runs top_lanes_route_14, 15 and 17). Run 13, with a different netlist, stopped at global route on the same path
-  class in lane 2 (-0.785 ns). Next: keep each lane's engine together in placement.
+- Flat timing at the slow corner. Our flat timing of both levels reads lane 0's `capture_word` to `word[62]` path
+  at -0.152 ns, where sign-off passes it at +0.071 ns. Our checks and the flow read the kit's Liberty under
+  `$PDK_ROOT` (revision 0.1.4), and sign-off the flow platform's copy (revision 0.1.3), which reads about 0.16 ns
+  faster on such paths (`doc/flow.rst`). Each lane's multiplier, adder and sequencer registers stand 400 to 900 um
+  apart in the placement; the ECO's clock time lent to the registers that miss (runs top_lanes_route_18 to 20)
+  closed sign-off but not our own margin. Next: keep each lane's engine together in placement.
 - The loop-port window on the routed top misses by 0.036 ns at the setup end (`loop_amplitude[43]`) and 0.007 ns at
   the hold end (`loop_phase[42]`). On the padded top before routing both ends are met (+0.012 and +0.007 ns), and
-  the registers' flat clock arrival (3.792 to 3.890 ns) is inside its window.
+  the registers' flat clock arrival (3.791 to 3.890 ns) is inside its window. The ECO does not touch the padding,
+  which was sized on placement estimates.
 - The top's size. Its own logic is 30,461 cells by unit against the estimate of 10,000, and 65.0% of the area outside
   the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). Sign-off's count (28,465 against
   30,000) passes since the sequencers' datapath registers got clock gates of their own. The lane multipliers take
@@ -149,10 +151,10 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's SRAMs as black boxes and did not flag them in the slice or the top.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
-- `make signoff` from a clean checkout has not been run on the lane top; the runs above were made stage by stage in
-  one build (the top's layout of run top_lanes_route_17 from synthesis in run 14, then its ECO stage again). The
-  hand-off (`make handoff`) has been built and read back for both levels for an earlier layout (run
-  handoff_top_1), not for run top_lanes_route_17. No release has been tagged.
+- The release run (`runs/release.rst`) built the layouts in one build folder in two calls of `make signoff`: the
+  first from an empty folder on commit c14f5bc, the second after the checkout was brought to commit 7758371, whose
+  only change to a stage input was the top's ECO script, so make reran the top from its ECO on. Every stage before
+  the ECO gave the same figures as runs top_lanes_route_14 and 17.
 
 ## Documents
 
