@@ -46,8 +46,8 @@ once it has run and its output is known.
    * - extraction at the slow, typical and fast scalings, timing report
      - ``flow/common/extract.tcl``
      - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
-   * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes (top)
-     - ``flow/common/eco.tcl``
+   * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes, and at the top clock time lent to registers that miss setup
+     - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top)
      - ``final.odb``, ``final.def``
    * - port net names (top)
      - ``flow/phase_detector/port_names.tcl``
