@@ -17,7 +17,7 @@ top's layout of run top_lanes_route_20. The block is **not signed off in full** 
 of our own checks still miss on that layout: flat timing at the slow corner reads -0.152 ns on lane 0's
 `capture_word` to `word` path, where sign-off reads +0.071 ns (our checks take the kit's Liberty revision 0.1.4,
 sign-off the flow platform's copy, revision 0.1.3), and the loop-port window on the routed top misses by 0.036 ns at
-its setup end and 0.007 ns at its hold end. Both stand in `signoff/pending`.
+its setup end and 0.007 ns at its hold end. Both stand in `signoff/pending`. Release 1.0 is this state, tagged `v1.0`.
 
 ![The top after hold repair (runs top_lanes_route_14 to 20): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
