@@ -63,19 +63,31 @@ $(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/eco.stamp
 $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
 
+# The top's ECO runs twice, the second round on the first round's layout and a new extraction of it.
 inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/phase_detector/eco.tcl \
+  flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco_extract := $(TOP)/eco.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco2 := $(TOP)/eco.odb $(TOP)/eco_slow.spef $(SLICE_LIBS) flow/phase_detector/eco.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/route_extract.stamp: | $(inputs.phase_detector/route_extract)
 $(TOP)/eco.stamp: | $(inputs.phase_detector/eco)
+$(TOP)/eco_extract.stamp: | $(inputs.phase_detector/eco_extract)
+$(TOP)/eco2.stamp: | $(inputs.phase_detector/eco2)
 $(TOP)/final_extract.stamp: | $(inputs.phase_detector/final_extract)
 
 $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco.stamp
-	$(TOP_ENV) IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco.log
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.stamp
+	$(TOP_ENV) ROUND=1 IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco.log
+
+$(TOP)/eco_slow.spef: $(TOP)/eco_extract.stamp
+	$(call extract_stage,$(TOP_ENV),$(TOP)/eco,eco)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco2.stamp
+	$(TOP_ENV) ROUND=2 IN=$(TOP)/eco.odb SPEF_PREFIX=$(TOP)/eco $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco2.log
 
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)

@@ -81,3 +81,4 @@ top_lanes_route_18,phase_detector,final (ECO of 14; useful skew bounded by both 
 top_lanes_route_19,phase_detector,final (ECO of 14; useful skew; SRAM drivers sized),-0.337,-0.63,0.022,0,0,605173
 top_lanes_route_20,phase_detector,final (ECO of 14; useful skew; SRAM-net cells locked),-0.152,-0.15,0.020,0,0,605173
 release_1_0,phase_detector,final (clean clone; c14f5bc then 7758371; equals run 20),-0.152,-0.15,0.020,0,0,605173
+top_lanes_route_21,phase_detector,final (ECO of 14 in two rounds; padding sized again),0.045,0.00,0.021,0,0,607851

@@ -847,3 +847,95 @@ sign-off's own netlist and SPEF read the multiplier path at -0.232 ns, where sig
 in both modes), which the hold repair padded after the register's clock moved. Sign-off's figures of runs 18 to 20
 come from ``signoff run signoff/phase_detector.toml --only`` with slack and electrical on each layout, antenna on
 runs 19 and 20, and clocks on runs 18 and 20.
+
+Run top_lanes_route_21: two ECO rounds, and the loop-port padding sized again on the routed wires
+--------------------------------------------------------------------------------------------------
+
+The release run left two of our own checks short on the layout of run 20. Flat timing read lane 0's
+``capture_word[0]`` to ``word[62]`` at -0.152 ns, where the ECO's own repair had stopped at -0.077 ns, and the routed
+loop-port window missed by 0.036 ns at the setup end and 0.007 ns at the hold end, on padding that was sized on
+placement estimates. Two causes were read from the ECO's log and a probe on the final layout:
+
+- A net on a resized cell loses its extracted wires in the ECO's timing and reads as pins alone (EST-0027), so the
+  repair saw its own result about 0.075 ns too well. A repair started again on the final layout with its new
+  extraction found another 0.2 ns on the same path with eight resizes and eight pin swaps.
+- More clock time is no way out: the block's flat clock skew was 0.750 ns against 0.8 ns, and ``word[62]`` already
+  had the latest clock of the block.
+
+The ECO of ``flow/phase_detector/eco.tcl`` now runs twice, the second round on the first round's layout and a new
+extraction of it (``eco.odb``, ``eco_*.spef``), with setup repair aimed at 0.1 ns, and both rounds size the
+loop-port padding again (the flow note gives the rules). The run took run 14's routed layout as before, 8 threads.
+The first version let the legalizer place wider padding cells among the locked ones and stopped when a cell moved
+130 um could not be put back (ODB-0368 on a dont_touch cell); the second kept every swap on its own sites and could
+not mend ``loop_phase[42]``, so the third looks for free sites within 10 um, takes the register and the port buffer
+as candidates too, and puts back only the cells that setup repair sized. In the second round the resizer stopped
+while building a buffer tree from the stored guides:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_43338_/Y' and net '_17697_' at grid (716400, 1638000): found route to 1 pins, expected 2
+
+so the second round repairs setup with sizing and pin swaps alone. That round was run by hand with the same
+command as make's, and the stamps were then brought up to date; make repeated the first round once on the way
+(4 threads), with the same counts.
+
+.. code-block:: text
+
+   round 1, routed: setup WNS -0.621 ns (slow), hold WNS -0.111 ns (fast), 10 slew, 3 capacitance misses
+       final |   0 |  21 |   0 |   0 |   6 |  +0.0% |  0.083 | ... | u_lane0.u_sequencer.word\[62\]$_DFF_P_/D
+   eco: 73 cells swapped on loop-port outputs
+   eco: 533 cells changed, 1031 nets rerouted
+   round 2, routed: setup WNS -0.100 ns (slow), hold WNS 0.019 ns (fast), 0 slew, 0 capacitance misses
+       final |   0 |   6 |   0 |   0 |   9 |  +0.0% |  0.106 | ... | u_lane1.u_sequencer.u_polynomial_gate.u_cell/GATE
+   eco: 18 cells swapped on loop-port outputs
+   eco: 59 cells changed, 162 nets rerouted
+   final: ... setup WNS 0.045 ns TNS 0.00 ns (slow), hold WNS 0.021 ns (fast)
+
+Sign-off (``signoff run signoff/phase_detector.toml``, the slice's report of the release run beside it) passed 29
+checks. The record check failed, because setup had moved by more than its tolerance from the recorded figure:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 136 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.22295, recorded as 0.070544 (within 0.15)
+
+A second run with ``--record`` (its own output folder) wrote the new figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (layout of run 20)
+     - run 21
+   * - our final timing, top with the slice views: setup / hold (ns)
+     - -0.15 / +0.020
+     - +0.045 / +0.021
+   * - sign-off setup (ns)
+     - +0.071, lane 0 ``capture_word[0]`` to ``word[62]``
+     - +0.223, lane 1 ``step[1]`` to ``sum_vector[3]``
+   * - sign-off hold (ns)
+     - +0.055
+     - +0.052, ``term_held[2]``'s scan input
+   * - flat timing, func slow setup / fast hold (ns)
+     - -0.152 / +0.026
+     - +0.045 / +0.023 (every mode and corner met)
+   * - flat clk_dsp insertion and skew, slow (ns)
+     - 3.675 to 4.424, 0.750
+     - 3.676 to 4.440, 0.764
+   * - loop-port window on the routed top, setup end / hold end (ns)
+     - -0.036 / -0.007, six outputs short
+     - -0.018 (``loop_phase[45]``) / -0.010 (``loop_amplitude[43]``), three outputs short
+   * - hold-fixing cells, top
+     - 2.766%
+     - 2.771%
+
+Flat timing now passes. The window still misses at three outputs. The second round had predicted
+``loop_phase[45]`` at +0.034 ns and ``loop_amplitude[37]`` at +0.015 ns at the setup end, and they came out at
+-0.018 and -0.001 ns: each had a cell swapped in that round, and a swapped cell's nets read without their wires in
+the ECO's timing, as with the resized cells above. The ECO now times its trial swaps on placement estimates
+corrected per output to the extracted wires, and sizes the padding after every other repair. The same section,
+run alone on this final layout, read those two outputs at -0.018 and -0.001 ns before any swap, as the check did,
+mended ``loop_phase[45]`` (+0.015 ns) and ``loop_amplitude[43]`` (+0.050 ns), and found no swap for
+``loop_amplitude[37]``, whose chain runs 85 um back and forth between its register and port buffer in a band with
+no free site beside it. The release run below is the test of that version on the routed wires.

@@ -6,6 +6,8 @@ read_views
 read_db $::env(IN)
 read_sdc $::env(SDC)
 source flow/common/report.tcl
+# Two rounds: the first on the routed layout, the second on the first round's layout and its own extraction
+set round $::env(ROUND)
 foreach corner $corner_names {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
@@ -22,7 +24,7 @@ proc eco_figures {label} {
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-eco_figures "routed"
+eco_figures "round $round, routed"
 
 proc pin_location {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -55,7 +57,7 @@ global_route -start_incremental
 # ANTENNA DIODES
 # The routed wires decide the antenna ratios, so the diodes that they still need go in here, ahead of the one
 # router call.
-if {[check_antennas -report_file $out/eco_antennas_routed.rpt]} {
+if {[check_antennas -report_file $out/eco${round}_antennas_routed.rpt]} {
   repair_antennas -ratio_margin 10
 }
 
@@ -83,40 +85,44 @@ puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
 # about 0.12 ns each at the slow corner and 0.06 ns at the fast one. Registers are taken worst first, and each one's
 # slacks are read after the buffers of those before it. Only the data input's hold limits the delay: a hold miss
 # at the scan input is padded by the hold repair below, on the scan path alone.
-source flow/common/rc.tcl
-set skew_stage_slow 0.12
-set skew_stage_fast 0.06
-set skew_setup_margin 0.05
-# The report's body runs inside a procedure, so the margin goes in by value.
-with_output_to_variable report_text [list report_checks -path_delay max -corner slow \
-  -slack_max $skew_setup_margin -group_path_count 200 -endpoint_path_count 1 -format end]
-set skew_buffers 0
-foreach line [split $report_text \n] {
-  if {![regexp {^(\S+)/(D|SCD) \(} $line -> register data_pin]} continue
-  set clock_pin [get_pins -quiet $register/CLK]
-  set output_pin [get_pins -quiet $register/Q]
-  if {$clock_pin eq "" || $output_pin eq ""} continue
-  set setup_slack [get_property [get_pins $register/$data_pin] slack_max]
-  set output_slack [get_property $output_pin slack_max]
-  set hold_slack [get_property [get_pins $register/D] slack_min]
-  set stages [expr {min(3, int(ceil(($skew_setup_margin - $setup_slack) / $skew_stage_slow)))}]
-  while {$stages > 0 && ($output_slack < $stages * $skew_stage_slow + 0.2 || $hold_slack < $stages * $skew_stage_fast + 0.03)} {
-    incr stages -1
+# The block's clock skew stands at 0.75 ns against its limit of 0.8 ns after the first round, so the second
+# round lends no more clock time.
+if {$round == 1} {
+  source flow/common/rc.tcl
+  set skew_stage_slow 0.12
+  set skew_stage_fast 0.06
+  set skew_setup_margin 0.05
+  # The report's body runs inside a procedure, so the margin goes in by value.
+  with_output_to_variable report_text [list report_checks -path_delay max -corner slow \
+    -slack_max $skew_setup_margin -group_path_count 200 -endpoint_path_count 1 -format end]
+  set skew_buffers 0
+  foreach line [split $report_text \n] {
+    if {![regexp {^(\S+)/(D|SCD) \(} $line -> register data_pin]} continue
+    set clock_pin [get_pins -quiet $register/CLK]
+    set output_pin [get_pins -quiet $register/Q]
+    if {$clock_pin eq "" || $output_pin eq ""} continue
+    set setup_slack [get_property [get_pins $register/$data_pin] slack_max]
+    set output_slack [get_property $output_pin slack_max]
+    set hold_slack [get_property [get_pins $register/D] slack_min]
+    set stages [expr {min(3, int(ceil(($skew_setup_margin - $setup_slack) / $skew_stage_slow)))}]
+    while {$stages > 0 && ($output_slack < $stages * $skew_stage_slow + 0.2 || $hold_slack < $stages * $skew_stage_fast + 0.03)} {
+      incr stages -1
+    }
+    lassign [pin_location $clock_pin] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr skew_buffers
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location [list $x $y] \
+        -buffer_name useful_skew_$skew_buffers -net_name useful_skew_net_$skew_buffers
+      set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+      $clock_net setSigType CLOCK
+      puts "eco: [[[$clock_net getFirstOutput] getInst] getName] drives [$clock_net getName]"
+    }
+    puts [format "eco: %s setup %.3f ns, outputs %.3f ns, hold %.3f ns: %d useful-skew buffers" \
+      $register $setup_slack $output_slack $hold_slack $stages]
   }
-  lassign [pin_location $clock_pin] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    incr skew_buffers
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location [list $x $y] \
-      -buffer_name useful_skew_$skew_buffers -net_name useful_skew_net_$skew_buffers
-    set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
-    $clock_net setSigType CLOCK
-    puts "eco: [[[$clock_net getFirstOutput] getInst] getName] drives [$clock_net getName]"
-  }
-  puts [format "eco: %s setup %.3f ns, outputs %.3f ns, hold %.3f ns: %d useful-skew buffers" \
-    $register $setup_slack $output_slack $hold_slack $stages]
+  puts "eco: $skew_buffers useful-skew buffers"
+  eco_figures "useful skew"
 }
-puts "eco: $skew_buffers useful-skew buffers"
-eco_figures "useful skew"
 
 # SETUP
 # On the extracted wires a failing path is mended first by sizing its drivers up, pin swaps and buffers, but no
@@ -124,13 +130,19 @@ eco_figures "useful skew"
 # difference, 24 such cells deep, stayed 0.5 ns short with sizing alone (run top_lanes_route_12). A new buffer sees
 # only wire RC estimates here, so the final extraction judges the result. The resizer wants wire RC for its length
 # limits (RSZ-0089), though the timing of unchanged nets reads the extracted wires.
+# A net on a resized cell loses its extracted wires here and reads as pins alone (EST-0027), so repair saw lane 0's
+# word[62] 0.075 ns better than the final extraction did (release run, layout top_lanes_route_20). Repair aims at
+# 0.1 ns for that reason, and the second round starts again from a new extraction.
 source flow/common/rc.tcl
 set sizes_before [dict create]
 foreach inst [$block getInsts] {
   dict set sizes_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -sequence sizeup,swap,buffer -skip_gate_cloning -skip_buffer_removal \
-  -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.05 -repair_tns 100
+# The second round leaves buffers out: on the first round's layout the resizer stopped while building a buffer tree
+# from the stored guides (RSZ-0074, route found to 1 of 2 pins).
+set setup_moves [expr {$round == 1 ? "sizeup,swap,buffer" : "sizeup,swap"}]
+repair_timing -setup -sequence $setup_moves -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.1 -repair_tns 100
 set sized 0
 set setup_cells {}
 foreach inst [$block getInsts] {
@@ -173,7 +185,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 # of 335 through every antenna round (runs top_lanes_route_14 and 15). An SRAM input that the routed wires' check
 # lists gets a repeater halfway along its net, like a slew miss, which halves the wire on the pin's gate.
 set antenna_net ""
-set file [open $out/eco_antennas_routed.rpt]
+set file [open $out/eco${round}_antennas_routed.rpt]
 foreach line [split [read $file] \n] {
   if {[regexp {^Net: (\S+)} $line -> antenna_net]} continue
   if {[regexp {^\s+Pin:\s+(\S+)\s+\(RM_IHPSG13_} $line -> pin_name]} {
@@ -198,9 +210,9 @@ foreach pin $slew_pins {
   set location [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]]
   incr pin_fixes
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
-    -buffer_name eco_repeater_$pin_fixes -net_name eco_repeater_net_$pin_fixes
+    -buffer_name eco${round}_repeater_$pin_fixes -net_name eco${round}_repeater_net_$pin_fixes
   lappend repaired_nets [get_full_name $net]
-  puts "eco: repeater eco_repeater_$pin_fixes on [get_full_name $net] for [get_full_name $pin]"
+  puts "eco: repeater eco${round}_repeater_$pin_fixes on [get_full_name $net] for [get_full_name $pin]"
 }
 
 # HOLD
@@ -223,10 +235,229 @@ unset_dont_use $other_buffers
 set count 0
 foreach inst [$block getInsts] {
   if {![dict exists $hold_before [$inst getName]]} {
-    $inst rename hold_eco_[incr count]
+    $inst rename hold_eco${round}_[incr count]
   }
 }
-puts "hold_eco_: $count cells"
+puts "hold_eco${round}_: $count cells"
+
+# LOOP-PORT PADDING
+# The padding stage sizes each output's chain on placement estimates, and the routed wires moved the window ends
+# by up to 0.05 ns: three outputs fell short at the setup end (-0.036 ns at loop_amplitude[43]) and three at the
+# hold end (-0.007 ns at loop_phase[42]) in the release run of layout top_lanes_route_20. Each output whose worse
+# end is under 0.03 ns is sized again here on the extracted wires. One cell of its path at a time, the register
+# and the port buffer included, is swapped for another of its kind, both ends are timed again, and the swap that
+# gains most on the worse end is kept. A cell stays within 10 um of its place, in its row or a row beside it, on
+# free sites found here, since legalization among the locked cells of the crowded east band moved one such cell
+# 130 um. The window ends are computed as the padding stage and the loop-port window check compute them.
+# A swapped cell's nets lose their extracted wires in this session, which read two outputs 0.02 and 0.05 ns better
+# at the setup end than the final extraction did. Trial swaps are therefore timed on placement estimates, each end
+# corrected by its own difference between the extracted wires and the estimates before any swap. The section runs
+# last among the repairs, since the estimates replace the extracted wires for the rest of the session.
+set window 0.3
+set padding_aim 0.03
+set padding_kinds {{sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+  {sg13g2_inv_1 sg13g2_inv_2}}
+set port_buffer_kind {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set register_kind {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set reference ""
+foreach key [array names ::clock_arrival::chosen clk_dsp,*] {
+  set reference $::clock_arrival::chosen($key)
+}
+if {$reference eq ""} {
+  puts "eco: the SDC set no reference register for clk_dsp"
+  exit 1
+}
+
+# Window ends of one output, {hold setup} in ns
+proc output_window {port} {
+  set ends {}
+  foreach {side corner late} {min fast 0 max slow 1} {
+    set end [lindex [find_timing_paths -to $port -path_delay $side -corner $corner] 0]
+    if {$end eq ""} {
+      puts "eco: no timed path to [get_full_name $port]"
+      exit 1
+    }
+    set launch [get_cells -of_objects [[[$end path] start_path] pin]]
+    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side]
+    set offset [expr {([$path arrival] - [$end target_clk_delay]) * 1e9}]
+    lappend ends [expr {[$end slack] * 1e9 - $::window + ($late ? $offset : -$offset)}]
+  }
+  return $ends
+}
+
+# Cells of one output's path with the masters each may take, from the port buffer back to the register
+proc padding_chain {port} {
+  set chain {}
+  set net [[$::block findBTerm [get_full_name $port]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match loop_pad_* [$inst getName]]} {
+      foreach kind $::padding_kinds {
+        if {$master in $kind} {
+          lappend chain $inst $kind
+        }
+      }
+    } elseif {![llength $chain] && $master in $::port_buffer_kind} {
+      lappend chain $inst $::port_buffer_kind
+    } elseif {$master in $::register_kind} {
+      lappend chain $inst $::register_kind
+      break
+    } else {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Cells in the rows of the east band, by row, so that a wider master is taken only onto free sites
+set band_x0 1e12
+foreach inst [$block getInsts] {
+  if {[string match loop_pad_* [$inst getName]]} {
+    set band_x0 [expr {min($band_x0, [[$inst getBBox] xMin])}]
+  }
+}
+set band_x0 [expr {$band_x0 - 20 * $dbu}]
+set band_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $band_x0} continue
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [expr {round(3.78 * $dbu)}]} {
+    dict lappend band_cells $y $inst
+  }
+}
+
+set band_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend band_blockages [$blockage getBBox]
+  }
+}
+
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Place {x y orient} for an instance that takes a master: its own sites or the nearest free ones within 10 um in
+# its row or the rows beside it, or "" where none is free
+proc padding_site {inst master} {
+  set box [$inst getBBox]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set core [$::block getCoreArea]
+  set site [expr {round(0.48 * $::dbu)}]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  set candidates {}
+  foreach row_y [list [$box yMin] [expr {[$box yMin] - $row_height}] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $::row_orients $row_y] || ![dict exists $::band_cells $row_y]} continue
+    for {set step [expr {-round(10.0 / 0.48)}]} {$step <= round(10.0 / 0.48)} {incr step} {
+      set x0 [expr {[$box xMin] + $step * $site}]
+      lappend candidates [list [expr {abs($step * $site) + abs($row_y - [$box yMin])}] $x0 $row_y]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost x0 row_y
+    set x1 [expr {$x0 + $width}]
+    set y1 [expr {$row_y + $row_height}]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
+    set free 1
+    foreach other [dict get $::band_cells $row_y] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {$x0 < [$other_box xMax] && $x1 > [$other_box xMin] && [$other_box yMin] < $y1 && [$other_box yMax] > $row_y} {
+        set free 0
+        break
+      }
+    }
+    foreach blockage $::band_blockages {
+      if {$x0 < [$blockage xMax] && $x1 > [$blockage xMin] && $row_y < [$blockage yMax] && $y1 > [$blockage yMin]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      return [list $x0 $row_y [dict get $::row_orients $row_y]]
+    }
+  }
+  return ""
+}
+
+proc swap_padding {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $kept
+}
+
+set padding_ports {}
+set extracted_ends [dict create]
+foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
+  set ends [output_window $port]
+  if {[tcl::mathfunc::min {*}$ends] < $padding_aim} {
+    lappend padding_ports $port
+    dict set extracted_ends [get_full_name $port] $ends
+  }
+}
+estimate_parasitics -placement
+set window_corrections [dict create]
+foreach port $padding_ports {
+  set name [get_full_name $port]
+  dict set window_corrections $name [lmap extracted [dict get $extracted_ends $name] estimated [output_window $port] {
+    expr {$extracted - $estimated}
+  }]
+}
+
+# Ends on the placement estimates, corrected to the extracted wires
+proc corrected_window {port} {
+  return [lmap estimated [output_window $port] correction [dict get $::window_corrections [get_full_name $port]] {
+    expr {$estimated + $correction}
+  }]
+}
+
+set padding_swaps 0
+foreach port $padding_ports {
+  set name [get_full_name $port]
+  lassign [corrected_window $port] hold setup
+  set first [list $hold $setup]
+  for {set move 0} {$move < 4 && min($hold, $setup) < $padding_aim} {incr move} {
+    set best [list [expr {min($hold, $setup) + 0.002}] {} {} {}]
+    foreach {inst kind} [padding_chain $port] {
+      set master [[$inst getMaster] getName]
+      foreach other $kind {
+        if {$other eq $master} continue
+        set place [padding_site $inst $other]
+        if {$place eq ""} continue
+        swap_padding $inst $other
+        lassign [corrected_window $port] trial_hold trial_setup
+        if {min($trial_hold, $trial_setup) > [lindex $best 0]} {
+          set best [list [expr {min($trial_hold, $trial_setup)}] $inst $other $place]
+        }
+        swap_padding $inst $master
+      }
+    }
+    lassign $best worse inst other place
+    if {$inst eq ""} break
+    puts "eco: [$inst getName] on $name from [[$inst getMaster] getName] to $other"
+    set status [$inst getPlacementStatus]
+    set row_y [[$inst getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    swap_padding $inst $other
+    lassign $place x0 y0 orient
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus $status
+    if {$y0 != $row_y} {
+      dict set band_cells $row_y [lsearch -all -inline -not -exact [dict get $band_cells $row_y] $inst]
+      dict lappend band_cells $y0 $inst
+    }
+    incr padding_swaps
+    lassign [corrected_window $port] hold setup
+  }
+  puts [format "eco: %s window hold %.3f setup %.3f ns, after %d swaps hold %.3f setup %.3f ns" $name \
+    {*}$first $move $hold $setup]
+}
+puts "eco: $padding_swaps cells swapped on loop-port outputs"
 
 # LEGALIZATION
 # Unchanged cells are locked while the new and resized ones are legalized, so that only their nets are routed again.
@@ -302,9 +533,9 @@ detailed_placement
 # back to its old size and place, and the cells still to be placed are legalized once more.
 set displacement_limit [expr {10 * $dbu}]
 set reverted 0
-foreach inst [$block getInsts] {
+foreach inst $setup_cells {
   set name [$inst getName]
-  if {![dict exists $sizes_before $name] || ![dict exists $before $name]} continue
+  if {![dict exists $before $name]} continue
   lassign [dict get $before $name] master location
   if {[[$inst getMaster] getName] eq $master} continue
   lassign [$inst getLocation] x y
@@ -358,21 +589,22 @@ global_route -end_incremental
 # ROUTE
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+detailed_route -output_drc $out/eco${round}_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
 
 # ANTENNA ROUNDS
 # The router call above reroutes every changed net, and six of them broke the antenna rule again (run
 # top_lanes_route_9). Up to two more rounds of diodes follow, each with a router call that routes the diodes' nets.
 set antenna_round 0
-while {[check_antennas -report_file $out/eco_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
+while {[check_antennas -report_file $out/eco${round}_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
   incr antenna_round
   remove_fillers
   repair_antennas -ratio_margin 10
   filler_placement $fill_cells
-  detailed_route -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+  detailed_route -output_drc $out/eco${round}_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
 }
-check_antennas -report_file $out/eco_antennas.rpt
+check_antennas -report_file $out/eco${round}_antennas.rpt
 global_connect
 
-write_db $out/final.odb
-write_def $out/final.def
+set written [expr {$round == 1 ? "eco" : "final"}]
+write_db $out/$written.odb
+write_def $out/$written.def
