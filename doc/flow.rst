@@ -46,9 +46,9 @@ once it has run and its output is known.
    * - extraction at the slow, typical and fast scalings, timing report
      - ``flow/common/extract.tcl``
      - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
-   * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes; at the top also setup, clock time lent to registers that miss it, and the loop-port padding sized again, in two rounds
+   * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes; at the top also setup, clock time lent to registers that miss it, and the loop-port padding sized again, in three rounds
      - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top)
-     - ``final.odb``, ``final.def``; at the top ``eco.odb`` and ``eco*.spef`` from the first round
+     - ``final.odb``, ``final.def``; at the top ``eco.odb``, ``eco2.odb`` and their SPEF from the first two rounds
    * - port net names (top)
      - ``flow/phase_detector/port_names.tcl``
      - ``final_named.odb``
@@ -274,11 +274,11 @@ timing read lane 0's multiplier path at -0.232 ns and sign-off at -0.072 ns, so 
 slower on such paths.
 
 The last misses are mended by an ECO on the routed layout (``flow/common/eco.tcl``), which writes ``final.odb``
-(at the top in two rounds, below).
+(at the top in three rounds, below).
 Placement estimates and global-route parasitics both miss a few long nets at the SRAM pins, whose Liberty limits
 are tight (0.6 ns of slew, 64 fF of load). The ECO puts a buffer beside each pin that the extracted wires show over
 its limit, repairs hold with a margin of 20 ps on the extracted wires (cells named ``hold_eco_N``, at the top
-``hold_eco1_N`` and ``hold_eco2_N``), destroys the
+``hold_eco1_N`` to ``hold_eco3_N``), destroys the
 wires of every net on a new, resized or moved cell, and routes those nets again. The ECO then extracts the final
 layout for the views and the stage report.
 
@@ -330,14 +330,19 @@ the antenna rounds after the router put four diodes on it, and its slew read 0.6
 allowed) behind a ``sg13g2_buf_1``. Sizing such drivers up instead (run top_lanes_route_19) had their nets routed
 again too, and a new Metal3 wire into lane 0's ``A_ADDR[3]`` broke the antenna rule beside the pin.
 
-The top's ECO runs twice. The second round starts from the first round's layout (``eco.odb``) and a new
-extraction of it, and repeats every step but the clock time lent, since the block's flat clock skew stood at
-0.75 ns against 0.8 ns after the first. A net on a resized cell loses its extracted wires in the ECO's timing and
+The top's ECO runs three times. Each later round starts from the layout of the round before (``eco.odb``,
+``eco2.odb``) and a new extraction of it, and repeats every step but the clock time lent, since the block's flat
+clock skew stood at 0.75 ns against 0.8 ns after the first. A net on a resized cell loses its extracted wires in the ECO's timing and
 reads as pins alone (EST-0027), so the repair of the release run saw lane 0's ``word[62]`` at -0.077 ns where the
-final extraction read -0.152 ns. Setup repair therefore aims at 0.1 ns, and the second round mends what is left
+final extraction read -0.152 ns. Setup repair therefore aims at 0.1 ns, and the later rounds mend what is left
 from extracted wires, with sizing and pin swaps only: on the first round's layout the resizer stopped while it
-built a buffer tree from the stored guides (RSZ-0074, a route to one of two pins). Each round's cells and reports
-carry the round's number (``hold_eco1_N``, ``eco2_repeater_N``, ``eco1_antennas.rpt``).
+built a buffer tree from the stored guides (RSZ-0074, a route to one of two pins). The fixed cells of the loop port
+are kept from sizing, since the resizer cannot move them and stopped on a port buffer (ODB-0359). Lane 0's
+``word[62]`` came out of the first round at -0.100 ns in run top_lanes_route_21 and at -0.190 ns in the first try
+of the next release run, whose first rounds differed only in the loop-port padding, as the rerouted nets fell. One
+later round gained about 0.15 ns on it (run top_lanes_route_21), hence three rounds.
+Each round's cells and reports carry the round's number (``hold_eco1_N``, ``eco2_repeater_N``,
+``eco1_antennas.rpt``).
 
 The slice's abstract carries antenna values at its pins (``flow/common/antenna_pins.tcl``): each input has the
 gate area behind it and each output the diffusion of its driver, summed from the kit's LEF values of the cells on
@@ -388,9 +393,10 @@ the top's ECO sizes it again on the extracted wires in both of its rounds. Every
 port buffer) and every other master of that cell's kind as the one that gains most on the worse end, with both ends
 timed after each trial swap. The kinds are the delay cells and non-inverting buffers of the padding, the inverters,
 the port buffers (``sg13g2_buf_1``, ``_2``, ``_4``) and the scan flops (``sg13g2_sdfrbpq_1`` and ``_2``). The east
-band is nearly full, so a cell keeps its site or moves to free sites within 10 um in its row or a row beside it,
-found by the ECO itself. In the first version, which let the legalizer place the wider cells among the locked ones,
-one cell moved 130 um. A swapped cell's nets lose their extracted wires in the ECO's timing, and in run
+band is nearly full, so a cell keeps its sites, and a wider master is taken only where the sites beside the cell
+are free. In the first version, which let the legalizer place the wider cells among the locked ones, one cell moved
+130 um, and in a later one, which moved cells to free sites up to 10 um away, two outputs read 0.1 ns off on the
+new wires (release run of commit 775cd0d). A swapped cell's nets lose their extracted wires in the ECO's timing, and in run
 top_lanes_route_21 two outputs came out 0.02 and 0.05 ns worse at the setup end than the ECO had predicted. The
 trial swaps are therefore timed on placement estimates, each end corrected by its own difference between the
 extracted wires and the estimates before any swap, and the padding is sized last among the ECO's repairs, since the

@@ -63,18 +63,23 @@ $(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/eco.stamp
 $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
 
-# The top's ECO runs twice, the second round on the first round's layout and a new extraction of it.
+# The top's ECO runs three times, each later round on the layout of the round before and a new extraction of it.
 inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(SLICE_LIBS) flow/phase_detector/eco.tcl \
-  flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+eco_inputs := $(SLICE_LIBS) flow/phase_detector/eco.tcl flow/phase_detector/padding_cells.tcl flow/phase_detector/setup.tcl \
+  flow/phase_detector/route.tcl \
+  $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(eco_inputs)
 inputs.phase_detector/eco_extract := $(TOP)/eco.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco2 := $(TOP)/eco.odb $(TOP)/eco_slow.spef $(SLICE_LIBS) flow/phase_detector/eco.tcl \
-  flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco2 := $(TOP)/eco.odb $(TOP)/eco_slow.spef $(eco_inputs)
+inputs.phase_detector/eco2_extract := $(TOP)/eco2.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.phase_detector/eco3 := $(TOP)/eco2.odb $(TOP)/eco2_slow.spef $(eco_inputs)
 inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/route_extract.stamp: | $(inputs.phase_detector/route_extract)
 $(TOP)/eco.stamp: | $(inputs.phase_detector/eco)
 $(TOP)/eco_extract.stamp: | $(inputs.phase_detector/eco_extract)
 $(TOP)/eco2.stamp: | $(inputs.phase_detector/eco2)
+$(TOP)/eco2_extract.stamp: | $(inputs.phase_detector/eco2_extract)
+$(TOP)/eco3.stamp: | $(inputs.phase_detector/eco3)
 $(TOP)/final_extract.stamp: | $(inputs.phase_detector/final_extract)
 
 $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
@@ -86,8 +91,14 @@ $(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.stamp
 $(TOP)/eco_slow.spef: $(TOP)/eco_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/eco,eco)
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco2.stamp
+$(TOP)/eco2.odb $(TOP)/eco2.def &: $(TOP)/eco2.stamp
 	$(TOP_ENV) ROUND=2 IN=$(TOP)/eco.odb SPEF_PREFIX=$(TOP)/eco $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco2.log
+
+$(TOP)/eco2_slow.spef: $(TOP)/eco2_extract.stamp
+	$(call extract_stage,$(TOP_ENV),$(TOP)/eco2,eco2)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/eco3.stamp
+	$(TOP_ENV) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
 
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)

@@ -6,7 +6,8 @@ read_views
 read_db $::env(IN)
 read_sdc $::env(SDC)
 source flow/common/report.tcl
-# Two rounds: the first on the routed layout, the second on the first round's layout and its own extraction
+# Three rounds: the first on the routed layout, each later one on the layout of the round before and its own
+# extraction
 set round $::env(ROUND)
 foreach corner $corner_names {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
@@ -85,8 +86,8 @@ puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
 # about 0.12 ns each at the slow corner and 0.06 ns at the fast one. Registers are taken worst first, and each one's
 # slacks are read after the buffers of those before it. Only the data input's hold limits the delay: a hold miss
 # at the scan input is padded by the hold repair below, on the scan path alone.
-# The block's clock skew stands at 0.75 ns against its limit of 0.8 ns after the first round, so the second
-# round lends no more clock time.
+# The block's clock skew stands at 0.75 ns against its limit of 0.8 ns after the first round, so the later rounds
+# lend no more clock time.
 if {$round == 1} {
   source flow/common/rc.tcl
   set skew_stage_slow 0.12
@@ -138,9 +139,17 @@ set sizes_before [dict create]
 foreach inst [$block getInsts] {
   dict set sizes_before [$inst getName] [[$inst getMaster] getName]
 }
-# The second round leaves buffers out: on the first round's layout the resizer stopped while building a buffer tree
-# from the stored guides (RSZ-0074, route found to 1 of 2 pins).
+# The later rounds leave buffers out: on the first round's layout the resizer stopped while building a buffer tree
+# from the stored guides (RSZ-0074, route found to 1 of 2 pins). Fixed cells (loop-port registers, port buffers,
+# padding) are kept from sizing, since the resizer cannot move them and stopped on one (ODB-0359).
 set setup_moves [expr {$round == 1 ? "sizeup,swap,buffer" : "sizeup,swap"}]
+set held_fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED} && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+    lappend held_fixed $inst
+  }
+}
 repair_timing -setup -sequence $setup_moves -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -setup_margin 0.1 -repair_tns 100
 set sized 0
@@ -153,6 +162,9 @@ foreach inst [$block getInsts] {
     lappend setup_cells $inst
     incr sized
   }
+}
+foreach inst $held_fixed {
+  $inst setDoNotTouch 0
 }
 puts "eco: $sized cells sized up and [expr {[llength $setup_cells] - $sized}] buffers put in for setup"
 
@@ -244,21 +256,19 @@ puts "hold_eco${round}_: $count cells"
 # The padding stage sizes each output's chain on placement estimates, and the routed wires moved the window ends
 # by up to 0.05 ns: three outputs fell short at the setup end (-0.036 ns at loop_amplitude[43]) and three at the
 # hold end (-0.007 ns at loop_phase[42]) in the release run of layout top_lanes_route_20. Each output whose worse
-# end is under 0.03 ns is sized again here on the extracted wires. One cell of its path at a time, the register
-# and the port buffer included, is swapped for another of its kind, both ends are timed again, and the swap that
-# gains most on the worse end is kept. A cell stays within 10 um of its place, in its row or a row beside it, on
-# free sites found here, since legalization among the locked cells of the crowded east band moved one such cell
-# 130 um. The window ends are computed as the padding stage and the loop-port window check compute them.
-# A swapped cell's nets lose their extracted wires in this session, which read two outputs 0.02 and 0.05 ns better
-# at the setup end than the final extraction did. Trial swaps are therefore timed on placement estimates, each end
-# corrected by its own difference between the extracted wires and the estimates before any swap. The section runs
-# last among the repairs, since the estimates replace the extracted wires for the rest of the session.
+# end is under 0.03 ns on the extracted wires is sized again here, one padding cell at a time, each swapped for
+# another of its kind where that gains most on the worse end, up to four swaps an output. The window ends are
+# timed once, as the padding stage and the loop-port window check compute them, and each swap is judged by the
+# difference of the two cells' delays at both corners, measured from the kit's Liberty as in the padding stage.
+# Timing the swaps here misled: a swapped cell's nets lose their wires in this session, extracted or estimated,
+# and two outputs came out 0.02 and 0.05 ns worse at the setup end than predicted (run top_lanes_route_21), while a
+# new estimate of the whole layout after the swaps read some outputs 0.3 ns apart from the session's own figures.
+# A cell keeps its sites, and a wider one is taken only where the sites beside it are free, since legalization
+# among the locked cells of the crowded east band moved one such cell 130 um.
 set window 0.3
 set padding_aim 0.03
 set padding_kinds {{sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
   {sg13g2_inv_1 sg13g2_inv_2}}
-set port_buffer_kind {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set register_kind {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set reference ""
 foreach key [array names ::clock_arrival::chosen clk_dsp,*] {
   set reference $::clock_arrival::chosen($key)
@@ -286,30 +296,46 @@ proc output_window {port} {
   return $ends
 }
 
-# Cells of one output's path with the masters each may take, from the port buffer back to the register
+# Padding cells of one output, from its port buffer back to the register
 proc padding_chain {port} {
   set chain {}
   set net [[$::block findBTerm [get_full_name $port]] getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
     if {[string match loop_pad_* [$inst getName]]} {
-      foreach kind $::padding_kinds {
-        if {$master in $kind} {
-          lappend chain $inst $kind
-        }
-      }
-    } elseif {![llength $chain] && $master in $::port_buffer_kind} {
-      lappend chain $inst $::port_buffer_kind
-    } elseif {$master in $::register_kind} {
-      lappend chain $inst $::register_kind
-      break
-    } else {
+      lappend chain $inst
+    } elseif {[llength $chain] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       break
     }
     set net [[$inst findITerm A] getNet]
   }
   return $chain
+}
+
+# Unit delays of the padding cells with the SDC's derates, early at the fast corner and late at the slow one, as
+# the padding stage takes them. An inverter's unit is a pair.
+set port_buffer_cell sg13g2_buf_1
+set ::env(PADDING_CELLS) [concat {*}$padding_kinds]
+set ::env(PORT_BUFFER) $port_buffer_cell
+set ::env(WORK) $out
+foreach corner {slow fast} {
+  set ::env(CORNER) $corner
+  foreach line [split [exec sta -no_init -no_splash -exit flow/phase_detector/padding_cells.tcl 2>@1] \n] {
+    if {![string match "padding cell *" $line]} continue
+    lassign [lrange $line 2 end] cell row_corner - chain_rise chain_fall - last_rise last_fall
+    set width [expr {[string match *_inv_* $cell] ? 2.0 : 1.0}]
+    if {$corner eq "fast"} {
+      set cell_fast($cell) [expr {0.95 * min($chain_rise, $chain_fall) / $width}]
+    } else {
+      set cell_slow($cell) [expr {1.05 * max($chain_rise, $chain_fall) / $width}]
+    }
+  }
+}
+foreach cell [concat {*}$padding_kinds] {
+  if {![info exists cell_fast($cell)] || ![info exists cell_slow($cell)]} {
+    puts "eco: no delay measured for $cell"
+    exit 1
+  }
 }
 
 # Cells in the rows of the east band, by row, so that a wider master is taken only onto free sites
@@ -336,48 +362,33 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-set row_orients [dict create]
-foreach row [$block getRows] {
-  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
-}
-
-# Place {x y orient} for an instance that takes a master: its own sites or the nearest free ones within 10 um in
-# its row or the rows beside it, or "" where none is free
+# New x of an instance that takes a master on its own sites, widened over free ones beside it, or "" where it does
+# not fit
 proc padding_site {inst master} {
   set box [$inst getBBox]
   set width [[[ord::get_db] findMaster $master] getWidth]
   set core [$::block getCoreArea]
-  set site [expr {round(0.48 * $::dbu)}]
-  set row_height [expr {[$box yMax] - [$box yMin]}]
-  set candidates {}
-  foreach row_y [list [$box yMin] [expr {[$box yMin] - $row_height}] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $::row_orients $row_y] || ![dict exists $::band_cells $row_y]} continue
-    for {set step [expr {-round(10.0 / 0.48)}]} {$step <= round(10.0 / 0.48)} {incr step} {
-      set x0 [expr {[$box xMin] + $step * $site}]
-      lappend candidates [list [expr {abs($step * $site) + abs($row_y - [$box yMin])}] $x0 $row_y]
-    }
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate cost x0 row_y
+  foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
     set x1 [expr {$x0 + $width}]
-    set y1 [expr {$row_y + $row_height}]
     if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
     set free 1
-    foreach other [dict get $::band_cells $row_y] {
+    foreach other [dict get $::band_cells [$box yMin]] {
       if {$other eq $inst} continue
       set other_box [$other getBBox]
-      if {$x0 < [$other_box xMax] && $x1 > [$other_box xMin] && [$other_box yMin] < $y1 && [$other_box yMax] > $row_y} {
+      if {$x0 < [$other_box xMax] && $x1 > [$other_box xMin] && [$other_box yMin] < [$box yMax]
+          && [$other_box yMax] > [$box yMin]} {
         set free 0
         break
       }
     }
     foreach blockage $::band_blockages {
-      if {$x0 < [$blockage xMax] && $x1 > [$blockage xMin] && $row_y < [$blockage yMax] && $y1 > [$blockage yMin]} {
+      if {$x0 < [$blockage xMax] && $x1 > [$blockage xMin] && [$box yMin] < [$blockage yMax]
+          && [$box yMax] > [$blockage yMin]} {
         set free 0
       }
     }
     if {$free} {
-      return [list $x0 $row_y [dict get $::row_orients $row_y]]
+      return $x0
     }
   }
   return ""
@@ -390,74 +401,47 @@ proc swap_padding {inst master} {
   $inst setDoNotTouch $kept
 }
 
-set padding_ports {}
-set extracted_ends [dict create]
-foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
-  set ends [output_window $port]
-  if {[tcl::mathfunc::min {*}$ends] < $padding_aim} {
-    lappend padding_ports $port
-    dict set extracted_ends [get_full_name $port] $ends
-  }
-}
-estimate_parasitics -placement
-set window_corrections [dict create]
-foreach port $padding_ports {
-  set name [get_full_name $port]
-  dict set window_corrections $name [lmap extracted [dict get $extracted_ends $name] estimated [output_window $port] {
-    expr {$extracted - $estimated}
-  }]
-}
-
-# Ends on the placement estimates, corrected to the extracted wires
-proc corrected_window {port} {
-  return [lmap estimated [output_window $port] correction [dict get $::window_corrections [get_full_name $port]] {
-    expr {$estimated + $correction}
-  }]
-}
-
 set padding_swaps 0
-foreach port $padding_ports {
+foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
   set name [get_full_name $port]
-  lassign [corrected_window $port] hold setup
+  lassign [output_window $port] hold setup
+  if {min($hold, $setup) >= $padding_aim} continue
   set first [list $hold $setup]
   for {set move 0} {$move < 4 && min($hold, $setup) < $padding_aim} {incr move} {
     set best [list [expr {min($hold, $setup) + 0.002}] {} {} {}]
-    foreach {inst kind} [padding_chain $port] {
+    foreach inst [padding_chain $port] {
       set master [[$inst getMaster] getName]
-      foreach other $kind {
-        if {$other eq $master} continue
-        set place [padding_site $inst $other]
-        if {$place eq ""} continue
-        swap_padding $inst $other
-        lassign [corrected_window $port] trial_hold trial_setup
-        if {min($trial_hold, $trial_setup) > [lindex $best 0]} {
-          set best [list [expr {min($trial_hold, $trial_setup)}] $inst $other $place]
+      foreach kind $padding_kinds {
+        if {$master ni $kind} continue
+        foreach other $kind {
+          if {$other eq $master} continue
+          set place [padding_site $inst $other]
+          if {$place eq ""} continue
+          set trial_hold [expr {$hold + $cell_fast($other) - $cell_fast($master)}]
+          set trial_setup [expr {$setup - ($cell_slow($other) - $cell_slow($master))}]
+          if {min($trial_hold, $trial_setup) > [lindex $best 0]} {
+            set best [list [expr {min($trial_hold, $trial_setup)}] $inst $other $place $trial_hold $trial_setup]
+          }
         }
-        swap_padding $inst $master
       }
     }
-    lassign $best worse inst other place
+    lassign $best worse inst other place trial_hold trial_setup
     if {$inst eq ""} break
     puts "eco: [$inst getName] on $name from [[$inst getMaster] getName] to $other"
     set status [$inst getPlacementStatus]
-    set row_y [[$inst getBBox] yMin]
+    set shift [expr {$place - [[$inst getBBox] xMin]}]
     $inst setPlacementStatus PLACED
     swap_padding $inst $other
-    lassign $place x0 y0 orient
-    $inst setOrient $orient
-    $inst setLocation $x0 $y0
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
     $inst setPlacementStatus $status
-    if {$y0 != $row_y} {
-      dict set band_cells $row_y [lsearch -all -inline -not -exact [dict get $band_cells $row_y] $inst]
-      dict lappend band_cells $y0 $inst
-    }
     incr padding_swaps
-    lassign [corrected_window $port] hold setup
+    lassign [list $trial_hold $trial_setup] hold setup
   }
-  puts [format "eco: %s window hold %.3f setup %.3f ns, after %d swaps hold %.3f setup %.3f ns" $name \
+  puts [format "eco: %s window hold %.3f setup %.3f ns, after %d swaps expected hold %.3f setup %.3f ns" $name \
     {*}$first $move $hold $setup]
 }
-puts "eco: $padding_swaps cells swapped on loop-port outputs"
+puts "eco: $padding_swaps padding cells swapped"
 
 # LEGALIZATION
 # Unchanged cells are locked while the new and resized ones are legalized, so that only their nets are routed again.
@@ -605,6 +589,6 @@ while {[check_antennas -report_file $out/eco${round}_antennas_round$antenna_roun
 check_antennas -report_file $out/eco${round}_antennas.rpt
 global_connect
 
-set written [expr {$round == 1 ? "eco" : "final"}]
+set written [dict get {1 eco 2 eco2 3 final} $round]
 write_db $out/$written.odb
 write_def $out/$written.def
