@@ -388,19 +388,17 @@ and output setup at the slow corner with them 0.3 ns late.
 Inputs take padding by the same rule, capped at 0.3 ns of slow-corner delay.
 
 The padding is sized on placement estimates, and the routed wires move each end by a few tens of picoseconds, so
-the top's ECO sizes it again on the extracted wires in both of its rounds. Every output whose worse end is under
-0.03 ns gets up to four swaps, one cell at a time, each chosen from every cell of its path (register, padding and
-port buffer) and every other master of that cell's kind as the one that gains most on the worse end, with both ends
-timed after each trial swap. The kinds are the delay cells and non-inverting buffers of the padding, the inverters,
-the port buffers (``sg13g2_buf_1``, ``_2``, ``_4``) and the scan flops (``sg13g2_sdfrbpq_1`` and ``_2``). The east
-band is nearly full, so a cell keeps its sites, and a wider master is taken only where the sites beside the cell
-are free. In the first version, which let the legalizer place the wider cells among the locked ones, one cell moved
-130 um, and in a later one, which moved cells to free sites up to 10 um away, two outputs read 0.1 ns off on the
-new wires (release run of commit 775cd0d). A swapped cell's nets lose their extracted wires in the ECO's timing, and in run
-top_lanes_route_21 two outputs came out 0.02 and 0.05 ns worse at the setup end than the ECO had predicted. The
-trial swaps are therefore timed on placement estimates, each end corrected by its own difference between the
-extracted wires and the estimates before any swap, and the padding is sized last among the ECO's repairs, since the
-estimates replace the extracted wires for the rest of the session.
+the top's ECO sizes it again in each of its rounds. Every output whose worse end on the extracted wires is under
+0.03 ns gets up to four swaps, one padding cell at a time, each the swap to another master of the cell's kind (the
+delay cells and non-inverting buffers, or the inverters) that gains most on the worse end. The ends are timed once
+on the extracted wires, and each swap is judged by the difference of the two cells' delays at both corners,
+measured from the kit's Liberty by ``padding_cells.tcl`` as in the padding stage. Timing the swaps in the ECO's own
+session misled: a swapped cell's nets lose their wires there, extracted or estimated, so in run
+top_lanes_route_21 two outputs came out 0.02 and 0.05 ns worse at the setup end than the session had predicted, and
+a new estimate of the whole layout after such swaps read some outputs 0.3 ns away from the session's figures. The
+east band is nearly full, so a cell keeps its sites, and a wider master is taken only where the sites beside the
+cell are free. In a first version, which let the legalizer place the wider cells among the locked ones, one cell
+moved 130 um.
 
 Scan
 ----

@@ -211,3 +211,20 @@ flat-timing`` met every limit but func setup at the slow corner, -0.232 ns (TNS 
 into its adder. Hold: +0.065 ns (func slow), +0.022 ns (func fast), +0.069 and +0.022 ns in shift. clk_dsp
 insertion 3.675 to 4.429 ns with 0.754 ns of skew at the slow corner; scan_clk up to 4.599 ns; clk_adc capture
 registers at most 1.022 ns; loop-port registers 3.792 to 3.890 ns.
+
+Release 1.1 (run top_lanes_route_22)
+------------------------------------
+
+With the top's ECO in three rounds (``runs/top_lanes_route.rst``, runs 21 and 22), ``make flat-timing`` in the
+release run of commit 1a4ccde passed in every mode and corner::
+
+   func slow: setup WNS 0.058 ns TNS 0.00 ns, hold WNS 0.062 ns TNS 0.00 ns
+   func slow clk_dsp: sinks 16691 (SRAM 20), insertion min 3.675 mean 4.125 max 4.437 ns, skew 0.762 ns
+   func slow clk_dsp: loop-port registers 152, arrival min 3.791 mean 3.842 max 3.889 ns (window 4.0 +/- 0.3)
+   func fast: setup WNS 1.511 ns TNS 0.00 ns, hold WNS 0.023 ns TNS 0.00 ns
+   shift slow scan_clk: sinks 17886 (SRAM 20), insertion min 3.846 mean 4.304 max 4.608 ns, skew 0.762 ns
+   shift fast: setup WNS 26.985 ns TNS 0.00 ns, hold WNS 0.023 ns TNS 0.00 ns
+
+The path that had missed (lane 0's ``capture_word[0]`` to ``word[62]``, -0.152 ns in release 1.0) was mended by
+sizing and pin swaps over the ECO's three rounds. More clock time at ``word[62]``, which has two buffers at its
+clock pin from the first round, was left out, since the skew across the block stands at 0.762 ns against 0.8 ns.

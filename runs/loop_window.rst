@@ -311,3 +311,40 @@ On run top_lanes_route_17 (commit 6684b0d), ``make loop-window`` gave -0.036 ns 
 (+0.629 and +0.155 ns). ``make loop-window-placed`` on the same placement (run top_lanes_route_14) met both ends
 (+0.012 and +0.007 ns). The padding is sized on placement estimates, and the routed wires take about 0.05 ns more
 at the setup end.
+
+ECO sizing of the padding (runs top_lanes_route_21 and 22)
+----------------------------------------------------------
+
+The top's ECO now sizes the padding again on the routed wires in each of its rounds (the flow note gives the
+rules). ``make loop-window`` on the two layouts, with sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup end, worst (ns)
+     - hold end, worst (ns)
+     - outputs short
+   * - run 20 (release 1.0), padding as placed
+     - -0.036 (``loop_amplitude[43]``)
+     - -0.007 (``loop_phase[42]``)
+     - 6
+   * - run 21, swaps timed in the ECO's session
+     - -0.018 (``loop_phase[45]``)
+     - -0.010 (``loop_amplitude[43]``)
+     - 3
+   * - run 22 (release 1.1), swaps judged by the cells' measured delays
+     - -0.038 (``loop_phase[33]``)
+     - -0.006 (``loop_amplitude[43]``)
+     - 3
+
+The inputs keep +0.629 and +0.156 ns in run 22, and the padded top before routing meets both ends (+0.012 and
++0.007 ns). Neither way of judging a swap holds on the routed wires. In the ECO's own session a swapped cell's
+nets lose their wires, so run 21's second round expected ``loop_phase[45]`` at +0.034 ns and got -0.018 ns. Unit
+delays from chains of one kind miss the wire that a weaker buffer drives, so run 22's third round expected
+``loop_phase[33]`` at +0.035 ns after two ``sg13g2_buf_2`` became ``sg13g2_buf_1``, and got -0.038 ns.
+``loop_amplitude[43]`` has no swap that helps: its two ``sg13g2_dlygate4sd3_1`` give 0.105 ns of hold room and
+-0.036 ns of setup, one ``sg13g2_dlygate4sd2_1`` in their place turns that into -0.017 and +0.275 ns, and no site
+is free for a wider cell beside its chain. The band holds the registers, padding and port buffers at nearly full
+density, and some chains run up to 85 um back and forth between register and port buffer
+(``loop_amplitude[37]``). This stays listed in ``signoff/pending`` as a miss that three attempts have not closed.

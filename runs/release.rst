@@ -1,5 +1,133 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 was built in the clone of release 1.0 at ``/work/rel1``, in the same environment (``env -i`` with only
+``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the reference folder beside the clone). Its build
+folder held the layouts of release 1.0, made from an empty folder in that run's first pass, and the clone was
+brought to each new commit by ``git pull`` before ``make signoff THREADS=8``. The only stage inputs that changed
+were the top's ECO script, ``mk/route.mk`` and, in the last pass, ``flow/phase_detector/padding_cells.tcl`` as an
+input of the ECO, so make reran the top from its ECO on.
+
+- Pass 3, commit 775cd0d (two ECO rounds), 03:24 to 03:56. The top's build failed in the second round:
+
+  .. code-block:: text
+
+     [ERROR ODB-0359] Attempt to change the origin of FIRM instance output9136
+
+  Setup repair had tried to size a fixed port buffer, since the first round's padding swaps, timed in the ECO's
+  own session, had made ``loop_valid[3]`` miss output setup (-0.120 ns) and left lane 0's ``word[62]`` at
+  -0.190 ns on the extracted wires (run top_lanes_route_21 had -0.100 ns there). The session's timing after a
+  swap is not to be trusted (``runs/top_lanes_route.rst``, run 21).
+- Pass 4, commit 1a4ccde (three ECO rounds, fixed cells kept from sizing, padding swaps judged by the cells'
+  measured delays), 04:12:14 to 05:30:27 (1 h 18 min). Its layout is run top_lanes_route_22.
+
+.. code-block:: text
+
+   slice-build        pass           0 s
+   slice-signoff      pass         621 s  SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top-build          pass        1687 s
+   top-signoff        pass        1090 s  SIGNOFF PASS phase_detector: 31 passed; not applicable: frozen, rebuilt, faults
+   hold-table         pass           9 s
+   flat-timing        pass         303 s
+   loop-window-placed pass          21 s
+   loop-window        FAIL          34 s
+   scan-shift         pass         104 s
+   fourstate          pass         314 s
+   slice-cts          pass           0 s
+   top-cts            pass           1 s
+   handoff            pass         510 s
+   make signoff: FAIL
+
+The ECO's three rounds, from our extraction of each round's layout with the slice views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells sized for setup
+     - padding cells swapped
+     - cells changed, nets rerouted
+     - setup / hold after the round (ns)
+   * - before (route of run 14)
+     -
+     -
+     -
+     - -0.621 / -0.111
+   * - 1
+     - 21 (and 65 useful-skew buffers)
+     - 64
+     - 524, 969
+     - -0.107 / +0.021
+   * - 2
+     - 6
+     - 23
+     - 62, 154
+     - +0.020 / +0.021
+   * - 3
+     - 1
+     - 11
+     - 14, 37
+     - +0.058 / +0.021
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - sign-off verdict
+     - SIGNOFF PASS (30)
+     - SIGNOFF PASS (31), record check passed against run 21's figures
+   * - setup, hold (sign-off)
+     - +0.326, +0.038 ns
+     - +0.241 ns (lane 1's ``length_setting[2]`` to its polynomial clock gate), +0.052 ns (``term_held[2]``'s
+       scan input)
+   * - static IR drop
+     - 0.044%
+     - 0.63% (VSS), 0.62% (VDD)
+   * - power at the workload
+     - 32.37 mW
+     - 162.3 mW, slices included
+   * - clock slew, typical corner
+     - met
+     - 97.6 ps at worst
+   * - DRC, LVS, antenna, router
+     - clean
+     - clean, 0 router violations
+   * - hold-fixing cells
+     - 1.149%
+     - 2.780% (loop port 1.172%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%)
+   * - flat timing
+     - (one session with both levels)
+     - met in every mode and corner: func slow setup +0.058 ns, hold +0.023 ns at the fast corner; clk_dsp
+       insertion 3.675 to 4.437 ns, skew 0.762 ns, scan_clk up to 4.608 ns, clk_adc capture at most 1.022 ns,
+       loop-port registers 3.791 to 3.889 ns
+   * - loop-port window, routed
+     -
+     - setup end -0.038 ns (``loop_phase[33]``) and -0.003 ns (``loop_phase[43]``), hold end -0.006 ns
+       (``loop_amplitude[43]``); inputs +0.629 and +0.156 ns
+   * - loop-port window, padded before routing
+     -
+     - +0.012 and +0.007 ns
+   * - scan shift, four-state simulation
+     - 21 checks on all 20 chains; 9,229 checks
+     -
+   * - hand-off
+     - both levels written and read back
+     -
+
+The window's misses come from the third round. It swapped two ``sg13g2_buf_2`` of ``loop_phase[33]``'s chain for
+``sg13g2_buf_1`` to lift its hold end from 0.051 ns and expected +0.035 ns at the setup end from the cells'
+delays in a chain of their own kind, but on the chain's real wires the weaker buffers cost 0.073 ns more than that.
+
+Not run: sign-off's DRC with the kit's extra and density rules, ``make model``, ``make cells-by-unit`` (commit
+6f59388, same RTL) and ``make lane-picture`` (the picture is of the hold database, which this run did not change).
+
+Release 1.0
+-----------
 
 The release run was made in a fresh clone of the repository at ``/work/rel1``, with the reference folder beside it
 for sign-off's lock check, ``build/`` a link to an empty folder under ``/var/cache``, and ``env -i`` with only

@@ -860,7 +860,7 @@ placement estimates. Two causes were read from the ECO's log and a probe on the 
   repair saw its own result about 0.075 ns too well. A repair started again on the final layout with its new
   extraction found another 0.2 ns on the same path with eight resizes and eight pin swaps.
 - More clock time is no way out: the block's flat clock skew was 0.750 ns against 0.8 ns, and ``word[62]`` already
-  had the latest clock of the block.
+  had two buffers at its clock pin.
 
 The ECO of ``flow/phase_detector/eco.tcl`` now runs twice, the second round on the first round's layout and a new
 extraction of it (``eco.odb``, ``eco_*.spef``), with setup repair aimed at 0.1 ns, and both rounds size the
@@ -933,9 +933,23 @@ A second run with ``--record`` (its own output folder) wrote the new figures to 
 Flat timing now passes. The window still misses at three outputs. The second round had predicted
 ``loop_phase[45]`` at +0.034 ns and ``loop_amplitude[37]`` at +0.015 ns at the setup end, and they came out at
 -0.018 and -0.001 ns: each had a cell swapped in that round, and a swapped cell's nets read without their wires in
-the ECO's timing, as with the resized cells above. The ECO now times its trial swaps on placement estimates
-corrected per output to the extracted wires, and sizes the padding after every other repair. The same section,
-run alone on this final layout, read those two outputs at -0.018 and -0.001 ns before any swap, as the check did,
-mended ``loop_phase[45]`` (+0.015 ns) and ``loop_amplitude[43]`` (+0.050 ns), and found no swap for
-``loop_amplitude[37]``, whose chain runs 85 um back and forth between its register and port buffer in a band with
-no free site beside it. The release run below is the test of that version on the routed wires.
+the ECO's timing, as with the resized cells above. A version that timed its trial swaps on placement estimates,
+corrected per output to the extracted wires, was run alone on this final layout. After its swaps, a new estimate
+of the whole layout read outputs that it had not touched up to 0.2 ns away from the session's own figures
+(``loop_amplitude[37]`` at -0.186 ns at the hold end in the session, +0.021 ns after the new estimate), so the
+session's timing after a swap is not to be trusted. The ECO now judges each swap by the two cells' delays measured
+from the kit's Liberty, as the padding stage does. Run alone on this final layout, that version swaps 15 cells and
+expects ``loop_phase[45]`` at +0.036 / +0.073 ns, and it finds no swap for ``loop_amplitude[43]`` (hold end
+-0.018 ns, every lighter chain costs more than it gains) or ``loop_amplitude[37]`` (setup end -0.001 ns), whose
+chain runs 85 um back and forth between its register and port buffer in a band with no free site beside it.
+
+Run top_lanes_route_22: three ECO rounds (release 1.1)
+------------------------------------------------------
+
+The ECO of commit 1a4ccde on run 14's routed layout, run by ``make signoff`` in the release clone
+(``runs/release.rst``, release 1.1). Lane 0's ``word[62]`` read -0.107 ns after the first round, +0.020 ns after the
+second and +0.058 ns after the third on our extraction, and flat timing passed in every mode and corner
+(+0.058 ns setup at the slow corner). Sign-off passed at both levels with setup +0.241 ns and hold +0.052 ns at the
+top. The routed loop-port window missed at three outputs by up to 0.038 ns (``loop_phase[33]``, setup end), a
+result of the third round's padding swaps, judged by cell delays from chains of one kind, which read a weaker
+buffer's cost on the chain's real wires 0.073 ns short.

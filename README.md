@@ -10,22 +10,21 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
 register station, and a centre with the register port.
 
-Both levels pass the `signoff` command. In the release run (`runs/release.rst`), `make signoff` in a fresh clone
-with an empty build folder, brought from commit c14f5bc to 7758371 between two calls, gave SIGNOFF PASS for the
-slice `phase_slice` (30 checks) and for the top `phase_detector` (31 checks, both modes, every corner), with the
-top's layout of run top_lanes_route_20. The block is **not signed off in full** by the project's own rule, since two
-of our own checks still miss on that layout: flat timing at the slow corner reads -0.152 ns on lane 0's
-`capture_word` to `word` path, where sign-off reads +0.071 ns (our checks take the kit's Liberty revision 0.1.4,
-sign-off the flow platform's copy, revision 0.1.3), and the loop-port window on the routed top misses by 0.036 ns at
-its setup end and 0.007 ns at its hold end. Both stand in `signoff/pending`. Release 1.0 is this state, tagged `v1.0`.
+Both levels pass the `signoff` command. In the release run of release 1.1 (`runs/release.rst`), `make signoff` in
+the release clone, at commit 1a4ccde, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
+`phase_detector` (31 checks, both modes, every corner), with the top's layout of run top_lanes_route_22. Our flat
+timing, hold table, scan shift, four-state simulation, clock reports and hand-off pass on it too. The block is
+**not signed off in full** by the project's own rule, since the loop-port window on the routed top still misses at
+three of its 133 outputs, by up to 0.038 ns, after three attempts (`signoff/pending`). Release 1.1 is tagged
+`v1.1`, release 1.0 `v1.0`.
 
-![The top after hold repair (runs top_lanes_route_14 to 20): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
+![The top after hold repair (runs top_lanes_route_14 to 22): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
-of commit 7758371 (`runs/release.rst`): both sign-off runs, the top's layout of run top_lanes_route_20, and the own
-checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
+of release 1.1, commit 1a4ccde (`runs/release.rst`): both sign-off runs, the top's layout of run
+top_lanes_route_22, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
 hold.
 
 | target | limit | measured | run |
@@ -37,24 +36,24 @@ hold.
 | coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | release run; `runs/coverage.rst` |
 | mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | release run |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release run |
-| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_20 |
+| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_22 |
 | setup and hold, slice | no negative slack | setup +0.326 ns, hold +0.038 ns | release run |
-| setup and hold, top | no negative slack | setup +0.071 ns (lane 0's `capture_word` to `word`), hold +0.055 ns | release run, top_lanes_route_20 |
-| flat timing, both levels linked | no negative slack | setup -0.152 ns (func, slow, the same path; listed miss); hold +0.026 ns (fast, both modes) | `make flat-timing`, release run |
+| setup and hold, top | no negative slack | setup +0.241 ns (lane 1's `length_setting` to its polynomial clock gate), hold +0.052 ns | release run, top_lanes_route_22 |
+| flat timing, both levels linked | no negative slack | met in every mode and corner: setup +0.058 ns (func, slow), hold +0.023 ns (fast, both modes) | `make flat-timing`, release run |
 | global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14, repeated exactly in the release run |
 | nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 430 at the centre line; 402 and 406 at the boundaries (listed miss) | top_lanes_route_12 and 14, `scripts/check_crossings.tcl` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.766% (loop port 1.158%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.424 ns, scan_clk up to 4.595 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, release run |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.791 to 3.890 ns | `make flat-timing`, release run |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.750 ns flat | release run |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.780% (loop port 1.172%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
+| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.437 ns, scan_clk up to 4.608 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, release run |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.791 to 3.889 ns | `make flat-timing`, release run |
+| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.762 ns flat | release run |
 | clock slew | 150 ps at the typical corner | 97.6 ps at worst over the top's clock pins | release run |
-| loop-port window, both ends | no negative slack | routed: setup end -0.036 ns, hold end -0.007 ns (listed miss); padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
+| loop-port window, both ends | no negative slack | routed: setup end -0.038 ns, hold end -0.006 ns, three of 133 outputs short (listed miss); padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.63% (VSS), 0.62% (VDD) | release run |
 | DRC and LVS | clean | slice and top clean (the kit's SRAMs and, at the top, the slices as black boxes; extra rules and density not run) | release run |
 | antennas | no net over the rule | slice and top clean | release run |
 | power at the workload | none given | top 162.3 mW with the four slices (32.4 mW each) | release run |
 | cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
-| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,753 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
+| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,754 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
 | starting utilization | 52% | slice 51.5%; top 65.0% outside the slice row (listed miss) | floorplan stages, 3902973 and top_lanes_route_14 |
 | die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | sign-off runs; floorplan |
 | scan shift through every chain | every chain intact | 20 chains intact through the placed lane top and the slices (21 checks pass) | `make scan-shift`, release run |
@@ -119,16 +118,12 @@ lists is printed as listed and does not fail them:
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- Flat timing at the slow corner. Our flat timing of both levels reads lane 0's `capture_word` to `word[62]` path
-  at -0.152 ns, where sign-off passes it at +0.071 ns. Our checks and the flow read the kit's Liberty under
-  `$PDK_ROOT` (revision 0.1.4), and sign-off the flow platform's copy (revision 0.1.3), which reads about 0.16 ns
-  faster on such paths (`doc/flow.rst`). Each lane's multiplier, adder and sequencer registers stand 400 to 900 um
-  apart in the placement; the ECO's clock time lent to the registers that miss (runs top_lanes_route_18 to 20)
-  closed sign-off but not our own margin. Next: keep each lane's engine together in placement.
-- The loop-port window on the routed top misses by 0.036 ns at the setup end (`loop_amplitude[43]`) and 0.007 ns at
-  the hold end (`loop_phase[42]`). On the padded top before routing both ends are met (+0.012 and +0.007 ns), and
-  the registers' flat clock arrival (3.791 to 3.890 ns) is inside its window. The ECO does not touch the padding,
-  which was sized on placement estimates.
+- The loop-port window on the routed top misses at three outputs: by 0.038 ns at the setup end (`loop_phase[33]`)
+  and 0.006 ns at the hold end (`loop_amplitude[43]`). On the padded top before routing both ends are met (+0.012
+  and +0.007 ns), and the registers' flat clock arrival (3.791 to 3.889 ns) is inside its window. The padding was
+  sized from both corners and held on its sites, and the ECO sizes it again on the routed wires, first timed in its
+  own session and then from the cells' measured delays (runs top_lanes_route_21 and 22). The 50 um band is full, so
+  chains that run back and forth cannot be shortened or widened.
 - The top's size. Its own logic is 30,461 cells by unit against the estimate of 10,000, and 65.0% of the area outside
   the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). Sign-off's count (28,465 against
   30,000) passes since the sequencers' datapath registers got clock gates of their own. The lane multipliers take
@@ -151,10 +146,14 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's SRAMs as black boxes and did not flag them in the slice or the top.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
-- The release run (`runs/release.rst`) built the layouts in one build folder in two calls of `make signoff`: the
-  first from an empty folder on commit c14f5bc, the second after the checkout was brought to commit 7758371, whose
-  only change to a stage input was the top's ECO script, so make reran the top from its ECO on. Every stage before
-  the ECO gave the same figures as runs top_lanes_route_14 and 17.
+- The release runs (`runs/release.rst`) built the layouts in one build folder in several calls of `make signoff`:
+  the first from an empty folder on commit c14f5bc, the later ones after the checkout was brought to a newer commit,
+  whose only changes to stage inputs were the top's ECO script, its make rules and the padding cell measurement, so
+  make reran the top from its ECO on. Every stage before the ECO gave the same figures as runs top_lanes_route_14 and
+  17.
+- Sign-off reads the flow platform's copy of the kit's Liberty (revision 0.1.3) and our flow and checks the kit's own
+  files (revision 0.1.4), which read about 0.16 ns slower on lane 0's long adder paths (`doc/flow.rst`). The flow
+  closes against the slower revision.
 
 ## Documents
 
