@@ -25,7 +25,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# Left out when the block's timing views are written, since a clock's driver is counted into every arc of a view
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {clk_dsp clk_fab clk_adc0 clk_adc1 clk_adc2 clk_adc3}]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}]
 

@@ -329,6 +329,40 @@ read back. The hold table went in as it stands (``runs/hold_table.rst``). The to
 The top's views come from a layout that is not signed off (setup -1.013 ns in sign-off at the slow corner, lane 0's
 engine adder); the timing views carry that miss as it stands.
 
+Views' constraints without wrapped commands (run handoff_views_3)
+-----------------------------------------------------------------
+
+``flow/common/views.tcl`` used to read each level's SDC with ``set_driving_cell`` and ``set_input_delay``
+replaced by procedures of its own, which dropped the clock ports' driving cell and the ``-reference_pin`` of
+every input delay. It now calls only the tool's commands. The SDC is read with ``::clock_tree_built`` at 0, so
+that ``at_mean_arrival`` gives ``-clock`` alone and every port budget counts from the clock edge at the port, and
+the clocks are propagated after it. The top's SDC now leaves its six clock ports without a driving cell under
+``TIMING_VIEWS``, as the slice's did already.
+
+Both levels' views were written again from the final databases of release 1.1 (the top's layout of run
+top_lanes_route_22), in a copy of that build folder, 4 threads, one corner a session, and compared with the views
+of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.1
+   * - ``phase_slice`` slow, fast, typ Liberty
+     - identical but for the generator comment
+   * - ``phase_detector`` fast and typ Liberty
+     - identical but for the generator comment
+   * - ``phase_detector`` slow Liberty
+     - the same timing groups, two of them on one pin in the other order (16 lines)
+   * - SPEF of both levels
+     - identical but for the ``*DATE`` line
+
+The written ``views_CORNER.sdc`` differs in its output delays, which no longer name a reference pin. They do not
+enter the timing views.
+
+The check on the written constraints was seen to fail on the top's SDC of release 1.1, which still drove the clock
+ports: ``error: clock port clk_dsp has a driving cell in the views' constraints``, exit 1.
+
 Open
 ----
 

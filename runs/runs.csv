@@ -84,3 +84,4 @@ release_1_0,phase_detector,final (clean clone; c14f5bc then 7758371; equals run 
 top_lanes_route_21,phase_detector,final (ECO of 14 in two rounds; padding sized again),0.045,0.00,0.021,0,0,607851
 top_lanes_route_22,phase_detector,final (ECO of 14 in three rounds; padding swaps by measured cell delays),0.058,0.00,0.021,0,0,607813
 release_1_1,phase_detector,final (clone of release 1.0; 775cd0d failed in the ECO then 1a4ccde; equals run 22),0.058,0.00,0.021,0,0,607813
+handoff_views_3,both,views of release 1.1's final databases (constraints read without wrapped commands),,,,,,

@@ -42,44 +42,17 @@ if {$corner eq "slow"} {
 }
 
 # CONSTRAINTS
-# write_timing_model counts a clock port's driving cell into every arc of the view, so the SDC is read with
-# set_driving_cell kept off the clock ports. The committed SDC stays unchanged.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    lappend inputs [get_full_name $port]
-  }
-  set kept {}
-  foreach port [get_ports [lindex $args end]] {
-    if {[get_full_name $port] in $inputs} {
-      lappend kept [get_full_name $port]
-    }
-  }
-  if {$kept ne ""} {
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] [get_ports $kept]
-  }
-}
-
-# Input delays count from the clock edge at the port here, not from a register's clock pin. From a register
-# inside the level they would share its clock tree with the capture clock, and the reconvergence credit on that
-# tree would go into the measured hold constraints, where the level above can never claim it.
-rename set_input_delay sdc_set_input_delay
-proc set_input_delay {args} {
-  set index [lsearch -exact $args -reference_pin]
-  if {$index >= 0} {
-    set args [lreplace $args $index [expr {$index + 1}]]
-  }
-  sdc_set_input_delay {*}$args
-}
-
-# Clocks are propagated through the built tree. CLOCKS=ideal keeps them ideal for a placed database.
-set ::clock_tree_built [expr {[env_or_empty CLOCKS] ne "ideal"}]
+# Read as before the tree, so that at_mean_arrival gives the port budgets against the clock edge at the port and
+# not against a register inside the level. From a register they would share its tree with the capture clock, and
+# the reconvergence credit on that tree would go into the measured hold constraints, where the level above can
+# never claim it. Clocks are then propagated through the built tree, unless CLOCKS=ideal keeps them ideal for a
+# placed database. Under TIMING_VIEWS the SDC leaves the clock ports without a driving cell, since
+# write_timing_model counts a clock port's driver into every arc of the view.
+set ::clock_tree_built 0
 read_sdc $::env(SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-rename set_input_delay {}
-rename sdc_set_input_delay set_input_delay
+if {[env_or_empty CLOCKS] ne "ideal"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Held to no driving cell on a clock port, as the constraints were read
 write_sdc $out/views_$corner.sdc
