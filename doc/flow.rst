@@ -388,17 +388,20 @@ and output setup at the slow corner with them 0.3 ns late.
 Inputs take padding by the same rule, capped at 0.3 ns of slow-corner delay.
 
 The padding is sized on placement estimates, and the routed wires move each end by a few tens of picoseconds, so
-the top's ECO sizes it again in each of its rounds. Every output whose worse end on the extracted wires is under
-0.03 ns gets up to four swaps, one padding cell at a time, each the swap to another master of the cell's kind (the
-delay cells and non-inverting buffers, or the inverters) that gains most on the worse end. The ends are timed once
-on the extracted wires, and each swap is judged by the difference of the two cells' delays at both corners,
-measured from the kit's Liberty by ``padding_cells.tcl`` as in the padding stage. Timing the swaps in the ECO's own
-session misled: a swapped cell's nets lose their wires there, extracted or estimated, so in run
-top_lanes_route_21 two outputs came out 0.02 and 0.05 ns worse at the setup end than the session had predicted, and
-a new estimate of the whole layout after such swaps read some outputs 0.3 ns away from the session's figures. The
-east band is nearly full, so a cell keeps its sites, and a wider master is taken only where the sites beside the
-cell are free. In a first version, which let the legalizer place the wider cells among the locked ones, one cell
-moved 130 um.
+the top's ECO sizes it again at the start of each round, before any other change and before the incremental
+router starts. Every net there reads its extracted wires, and a swapped cell's nets keep them, so each candidate
+swap is timed in the session and undone. On the final layout of run top_lanes_route_22, putting two buffers of
+``loop_phase[33]``'s chain back to ``sg13g2_buf_2`` read exactly the ends that the third round had measured before
+it swapped them (0.051 and 0.012 ns). Every output whose worse end is under 0.03 ns gets up to four swaps, one
+padding cell at a time, each the swap to another master of the cell's kind (the delay cells and non-inverting
+buffers, or the inverters) that gains most on the worse end. Two earlier ways of judging a swap misled. In run
+top_lanes_route_21 the swaps were timed late in the session, after setup repair and with the incremental router
+running, where a swapped cell's nets read without their wires. In run top_lanes_route_22 they were judged by the
+cells' delays in chains of their own kind, which miss the wire that a weaker buffer drives (0.073 ns on
+``loop_phase[33]``). The east band is nearly full, so a cell keeps its sites where it can, and a wider master takes
+the free sites beside it or the nearest free sites within 5 um in its own row or the rows above and below, whose
+few um of new wire the trial does not see. In a first version, which let the legalizer place the wider cells among
+the locked ones, one cell moved 130 um.
 
 Scan
 ----

@@ -52,6 +52,214 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# LOOP-PORT PADDING
+# The padding stage sizes each output's chain on placement estimates, and the routed wires move the window ends by
+# up to 0.05 ns. Each output whose worse end is under 0.03 ns on the extracted wires is sized again here, one
+# padding cell at a time, up to four swaps an output. Every candidate swap is timed in this session and undone,
+# and the one that gains most on the worse end is kept. This runs ahead of the incremental router and of any
+# other change, while every net still reads its extracted wires: a swapped cell keeps its nets' SPEF here, so a
+# trial reads the wires that the chain really drives. Later in the session a swapped cell's nets lose their wires
+# (run top_lanes_route_21), and delays from chains of one kind miss the wire that a weaker buffer drives, which
+# cost loop_phase[33] 0.073 ns more than expected (run top_lanes_route_22).
+# A cell keeps its sites where it can, and a wider one is taken onto free sites beside it. Where none are free, it
+# may go to the nearest free sites within 5 um in its own row or the row above or below, whose few um of new wire
+# the trial does not see. Legalization among the locked cells of the crowded east band once moved such a cell
+# 130 um, so the sites are found here.
+set window 0.3
+set padding_aim 0.03
+set padding_reach [expr {5 * $dbu}]
+set padding_kinds {{sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+  {sg13g2_inv_1 sg13g2_inv_2}}
+set reference ""
+foreach key [array names ::clock_arrival::chosen clk_dsp,*] {
+  set reference $::clock_arrival::chosen($key)
+}
+if {$reference eq ""} {
+  puts "eco: the SDC set no reference register for clk_dsp"
+  exit 1
+}
+
+# Window ends of one output, {hold setup} in ns
+proc output_window {port} {
+  set ends {}
+  foreach {side corner late} {min fast 0 max slow 1} {
+    set end [lindex [find_timing_paths -to $port -path_delay $side -corner $corner] 0]
+    if {$end eq ""} {
+      puts "eco: no timed path to [get_full_name $port]"
+      exit 1
+    }
+    set launch [get_cells -of_objects [[[$end path] start_path] pin]]
+    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side]
+    set offset [expr {([$path arrival] - [$end target_clk_delay]) * 1e9}]
+    lappend ends [expr {[$end slack] * 1e9 - $::window + ($late ? $offset : -$offset)}]
+  }
+  return $ends
+}
+
+# Padding cells of one output, from its port buffer back to the register
+proc padding_chain {port} {
+  set chain {}
+  set net [[$::block findBTerm [get_full_name $port]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match loop_pad_* [$inst getName]]} {
+      lappend chain $inst
+    } elseif {[llength $chain] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Cells in the rows of the east band, by row, fill left out, so that a master is taken only onto free sites
+set band_x0 1e12
+foreach inst [$block getInsts] {
+  if {[string match loop_pad_* [$inst getName]]} {
+    set band_x0 [expr {min($band_x0, [[$inst getBBox] xMin])}]
+  }
+}
+set band_x0 [expr {$band_x0 - 20 * $dbu}]
+set row_height [expr {round(3.78 * $dbu)}]
+set band_cells [dict create]
+proc occupy {inst} {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+    dict lappend ::band_cells $y $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getBBox] xMax] < $band_x0} continue
+  occupy $inst
+}
+set band_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] < $band_x0} continue
+  dict set band_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set band_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend band_blockages [$blockage getBBox]
+  }
+}
+
+proc sites_free {inst x0 x1 y} {
+  lassign [dict get $::band_rows $y] row_x0 row_x1
+  if {$x0 < $row_x0 || $x1 > $row_x1} {
+    return 0
+  }
+  set y1 [expr {$y + $::row_height}]
+  if {[dict exists $::band_cells $y]} {
+    foreach other [dict get $::band_cells $y] {
+      if {$other eq $inst} continue
+      set box [$other getBBox]
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && [$box yMin] < $y1 && [$box yMax] > $y} {
+        return 0
+      }
+    }
+  }
+  foreach box $::band_blockages {
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y < [$box yMax] && $y1 > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Place {x y orient} for an instance that takes a master: its own sites, widened over free ones beside it, or the
+# nearest free sites within reach; "" where none is free
+proc padding_site {inst master} {
+  set box [$inst getBBox]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set y [$box yMin]
+  set orient [$inst getOrient]
+  foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+    if {[sites_free $inst $x0 [expr {$x0 + $width}] $y]} {
+      return [list $x0 $y $orient]
+    }
+  }
+  set best ""
+  foreach row_y [list $y [expr {$y - $::row_height}] [expr {$y + $::row_height}]] {
+    if {![dict exists $::band_rows $row_y]} continue
+    lassign [dict get $::band_rows $row_y] row_x0 row_x1 row_orient site
+    set step [expr {($row_x0 - [$box xMin]) % $site}]
+    set start [expr {[$box xMin] + $step - ($::padding_reach / $site + 1) * $site}]
+    for {set x0 $start} {$x0 <= [$box xMin] + $::padding_reach} {incr x0 $site} {
+      set distance [expr {abs($x0 - [$box xMin]) + abs($row_y - $y)}]
+      if {$distance > $::padding_reach || ($best ne "" && $distance >= [lindex $best 0])} continue
+      if {[sites_free $inst $x0 [expr {$x0 + $width}] $row_y]} {
+        set best [list $distance $x0 $row_y $row_orient]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [lrange $best 1 end]
+}
+
+proc place_padding {inst master place} {
+  lassign $place x y orient
+  set kept [$inst isDoNotTouch]
+  set status [$inst getPlacementStatus]
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch $kept
+}
+
+set padding_swaps 0
+set padding_moves 0
+set padding_trials 0
+foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
+  set name [get_full_name $port]
+  lassign [output_window $port] hold setup
+  if {min($hold, $setup) >= $padding_aim} continue
+  set first [list $hold $setup]
+  for {set move 0} {$move < 4 && min($hold, $setup) < $padding_aim} {incr move} {
+    set best [list [expr {min($hold, $setup) + 0.002}] {} {} {}]
+    foreach inst [padding_chain $port] {
+      set master [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set home [list [$box xMin] [$box yMin] [$inst getOrient]]
+      foreach kind $padding_kinds {
+        if {$master ni $kind} continue
+        foreach other $kind {
+          if {$other eq $master} continue
+          set place [padding_site $inst $other]
+          if {$place eq ""} continue
+          place_padding $inst $other $place
+          lassign [output_window $port] trial_hold trial_setup
+          place_padding $inst $master $home
+          incr padding_trials
+          if {min($trial_hold, $trial_setup) > [lindex $best 0]} {
+            set best [list [expr {min($trial_hold, $trial_setup)}] $inst $other $place $trial_hold $trial_setup]
+          }
+        }
+      }
+    }
+    lassign $best worse inst other place trial_hold trial_setup
+    if {$inst eq ""} break
+    set moved [expr {[lrange $place 0 1] ne [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]}]
+    puts "eco: [$inst getName] on $name from [[$inst getMaster] getName] to $other[expr {$moved ? " at $place" : ""}]"
+    place_padding $inst $other $place
+    occupy $inst
+    incr padding_swaps
+    incr padding_moves $moved
+    lassign [list $trial_hold $trial_setup] hold setup
+  }
+  puts [format "eco: %s window hold %.3f setup %.3f ns, after %d swaps hold %.3f setup %.3f ns" $name {*}$first \
+    $move $hold $setup]
+}
+puts "eco: $padding_swaps padding cells swapped ($padding_moves onto other sites) after $padding_trials trials"
+
 remove_fillers
 global_route -start_incremental
 
@@ -251,197 +459,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco${round}_: $count cells"
-
-# LOOP-PORT PADDING
-# The padding stage sizes each output's chain on placement estimates, and the routed wires moved the window ends
-# by up to 0.05 ns: three outputs fell short at the setup end (-0.036 ns at loop_amplitude[43]) and three at the
-# hold end (-0.007 ns at loop_phase[42]) in the release run of layout top_lanes_route_20. Each output whose worse
-# end is under 0.03 ns on the extracted wires is sized again here, one padding cell at a time, each swapped for
-# another of its kind where that gains most on the worse end, up to four swaps an output. The window ends are
-# timed once, as the padding stage and the loop-port window check compute them, and each swap is judged by the
-# difference of the two cells' delays at both corners, measured from the kit's Liberty as in the padding stage.
-# Timing the swaps here misled: a swapped cell's nets lose their wires in this session, extracted or estimated,
-# and two outputs came out 0.02 and 0.05 ns worse at the setup end than predicted (run top_lanes_route_21), while a
-# new estimate of the whole layout after the swaps read some outputs 0.3 ns apart from the session's own figures.
-# A cell keeps its sites, and a wider one is taken only where the sites beside it are free, since legalization
-# among the locked cells of the crowded east band moved one such cell 130 um.
-set window 0.3
-set padding_aim 0.03
-set padding_kinds {{sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
-  {sg13g2_inv_1 sg13g2_inv_2}}
-set reference ""
-foreach key [array names ::clock_arrival::chosen clk_dsp,*] {
-  set reference $::clock_arrival::chosen($key)
-}
-if {$reference eq ""} {
-  puts "eco: the SDC set no reference register for clk_dsp"
-  exit 1
-}
-
-# Window ends of one output, {hold setup} in ns
-proc output_window {port} {
-  set ends {}
-  foreach {side corner late} {min fast 0 max slow 1} {
-    set end [lindex [find_timing_paths -to $port -path_delay $side -corner $corner] 0]
-    if {$end eq ""} {
-      puts "eco: no timed path to [get_full_name $port]"
-      exit 1
-    }
-    set launch [get_cells -of_objects [[[$end path] start_path] pin]]
-    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock"]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side]
-    set offset [expr {([$path arrival] - [$end target_clk_delay]) * 1e9}]
-    lappend ends [expr {[$end slack] * 1e9 - $::window + ($late ? $offset : -$offset)}]
-  }
-  return $ends
-}
-
-# Padding cells of one output, from its port buffer back to the register
-proc padding_chain {port} {
-  set chain {}
-  set net [[$::block findBTerm [get_full_name $port]] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {[string match loop_pad_* [$inst getName]]} {
-      lappend chain $inst
-    } elseif {[llength $chain] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
-# Unit delays of the padding cells with the SDC's derates, early at the fast corner and late at the slow one, as
-# the padding stage takes them. An inverter's unit is a pair.
-set port_buffer_cell sg13g2_buf_1
-set ::env(PADDING_CELLS) [concat {*}$padding_kinds]
-set ::env(PORT_BUFFER) $port_buffer_cell
-set ::env(WORK) $out
-foreach corner {slow fast} {
-  set ::env(CORNER) $corner
-  foreach line [split [exec sta -no_init -no_splash -exit flow/phase_detector/padding_cells.tcl 2>@1] \n] {
-    if {![string match "padding cell *" $line]} continue
-    lassign [lrange $line 2 end] cell row_corner - chain_rise chain_fall - last_rise last_fall
-    set width [expr {[string match *_inv_* $cell] ? 2.0 : 1.0}]
-    if {$corner eq "fast"} {
-      set cell_fast($cell) [expr {0.95 * min($chain_rise, $chain_fall) / $width}]
-    } else {
-      set cell_slow($cell) [expr {1.05 * max($chain_rise, $chain_fall) / $width}]
-    }
-  }
-}
-foreach cell [concat {*}$padding_kinds] {
-  if {![info exists cell_fast($cell)] || ![info exists cell_slow($cell)]} {
-    puts "eco: no delay measured for $cell"
-    exit 1
-  }
-}
-
-# Cells in the rows of the east band, by row, so that a wider master is taken only onto free sites
-set band_x0 1e12
-foreach inst [$block getInsts] {
-  if {[string match loop_pad_* [$inst getName]]} {
-    set band_x0 [expr {min($band_x0, [[$inst getBBox] xMin])}]
-  }
-}
-set band_x0 [expr {$band_x0 - 20 * $dbu}]
-set band_cells [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] < $band_x0} continue
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [expr {round(3.78 * $dbu)}]} {
-    dict lappend band_cells $y $inst
-  }
-}
-
-set band_blockages {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend band_blockages [$blockage getBBox]
-  }
-}
-
-# New x of an instance that takes a master on its own sites, widened over free ones beside it, or "" where it does
-# not fit
-proc padding_site {inst master} {
-  set box [$inst getBBox]
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set core [$::block getCoreArea]
-  foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
-    set x1 [expr {$x0 + $width}]
-    if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
-    set free 1
-    foreach other [dict get $::band_cells [$box yMin]] {
-      if {$other eq $inst} continue
-      set other_box [$other getBBox]
-      if {$x0 < [$other_box xMax] && $x1 > [$other_box xMin] && [$other_box yMin] < [$box yMax]
-          && [$other_box yMax] > [$box yMin]} {
-        set free 0
-        break
-      }
-    }
-    foreach blockage $::band_blockages {
-      if {$x0 < [$blockage xMax] && $x1 > [$blockage xMin] && [$box yMin] < [$blockage yMax]
-          && [$box yMax] > [$blockage yMin]} {
-        set free 0
-      }
-    }
-    if {$free} {
-      return $x0
-    }
-  }
-  return ""
-}
-
-proc swap_padding {inst master} {
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $kept
-}
-
-set padding_swaps 0
-foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
-  set name [get_full_name $port]
-  lassign [output_window $port] hold setup
-  if {min($hold, $setup) >= $padding_aim} continue
-  set first [list $hold $setup]
-  for {set move 0} {$move < 4 && min($hold, $setup) < $padding_aim} {incr move} {
-    set best [list [expr {min($hold, $setup) + 0.002}] {} {} {}]
-    foreach inst [padding_chain $port] {
-      set master [[$inst getMaster] getName]
-      foreach kind $padding_kinds {
-        if {$master ni $kind} continue
-        foreach other $kind {
-          if {$other eq $master} continue
-          set place [padding_site $inst $other]
-          if {$place eq ""} continue
-          set trial_hold [expr {$hold + $cell_fast($other) - $cell_fast($master)}]
-          set trial_setup [expr {$setup - ($cell_slow($other) - $cell_slow($master))}]
-          if {min($trial_hold, $trial_setup) > [lindex $best 0]} {
-            set best [list [expr {min($trial_hold, $trial_setup)}] $inst $other $place $trial_hold $trial_setup]
-          }
-        }
-      }
-    }
-    lassign $best worse inst other place trial_hold trial_setup
-    if {$inst eq ""} break
-    puts "eco: [$inst getName] on $name from [[$inst getMaster] getName] to $other"
-    set status [$inst getPlacementStatus]
-    set shift [expr {$place - [[$inst getBBox] xMin]}]
-    $inst setPlacementStatus PLACED
-    swap_padding $inst $other
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus $status
-    incr padding_swaps
-    lassign [list $trial_hold $trial_setup] hold setup
-  }
-  puts [format "eco: %s window hold %.3f setup %.3f ns, after %d swaps expected hold %.3f setup %.3f ns" $name \
-    {*}$first $move $hold $setup]
-}
-puts "eco: $padding_swaps padding cells swapped"
 
 # LEGALIZATION
 # Unchanged cells are locked while the new and resized ones are legalized, so that only their nets are routed again.
