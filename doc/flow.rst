@@ -47,7 +47,7 @@ once it has run and its output is known.
      - ``flow/common/extract.tcl``
      - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
    * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes; at the top also setup, clock time lent to registers that miss it, and the loop-port padding sized again, in three rounds
-     - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top)
+     - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top, with ``padding_sites.tcl`` and ``padding_far.tcl``)
      - ``final.odb``, ``final.def``; at the top ``eco.odb``, ``eco2.odb`` and their SPEF from the first two rounds
    * - port net names (top)
      - ``flow/phase_detector/port_names.tcl``
@@ -402,6 +402,16 @@ cells' delays in chains of their own kind, which miss the wire that a weaker buf
 the free sites beside it or the nearest free sites within 5 um in its own row or the rows above and below, whose
 few um of new wire the trial does not see. In a first version, which let the legalizer place the wider cells among
 the locked ones, one cell moved 130 um.
+
+An output still short at either end after the swaps gets one padding cell moved onto free sites up to 40 um away,
+west of the band where the rows have room, with the master of its kind that does best there. A move that far
+changes the cell's wires, so the trials run in a session of their own (``flow/phase_detector/padding_far.tcl``,
+started by the ECO on a copy of its database). Each trial is judged by the change in the window ends that placement
+estimates of the whole layout show, added to the ends on the extracted wires, and the ECO's own session keeps its
+extracted wires for the repairs that follow. On run top_lanes_route_23, ``loop_amplitude[43]`` was 0.017 ns short
+at the hold end with 0.27 ns to spare at the setup end. Its chain (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_1``) had no swap on its own sites that met both ends, and no free sites
+within 20 um.
 
 Scan
 ----

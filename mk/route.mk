@@ -65,7 +65,8 @@ $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 
 # The top's ECO runs three times, each later round on the layout of the round before and a new extraction of it.
 inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-eco_inputs := $(SLICE_LIBS) flow/phase_detector/eco.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl \
+eco_inputs := $(SLICE_LIBS) flow/phase_detector/eco.tcl flow/phase_detector/padding_sites.tcl flow/phase_detector/padding_far.tcl \
+  flow/phase_detector/setup.tcl flow/phase_detector/route.tcl \
   $(COMMON_FLOW) $(TOP_SDC)
 inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(eco_inputs)
 inputs.phase_detector/eco_extract := $(TOP)/eco.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)

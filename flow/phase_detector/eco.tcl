@@ -66,11 +66,8 @@ foreach net [$block getNets] {
 # may go to the nearest free sites within 5 um in its own row or the row above or below, whose few um of new wire
 # the trial does not see. Legalization among the locked cells of the crowded east band once moved such a cell
 # 130 um, so the sites are found here.
-set window 0.3
 set padding_aim 0.03
 set padding_reach [expr {5 * $dbu}]
-set padding_kinds {{sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
-  {sg13g2_inv_1 sg13g2_inv_2}}
 set reference ""
 foreach key [array names ::clock_arrival::chosen clk_dsp,*] {
   set reference $::clock_arrival::chosen($key)
@@ -80,140 +77,7 @@ if {$reference eq ""} {
   exit 1
 }
 
-# Window ends of one output, {hold setup} in ns
-proc output_window {port} {
-  set ends {}
-  foreach {side corner late} {min fast 0 max slow 1} {
-    set end [lindex [find_timing_paths -to $port -path_delay $side -corner $corner] 0]
-    if {$end eq ""} {
-      puts "eco: no timed path to [get_full_name $port]"
-      exit 1
-    }
-    set launch [get_cells -of_objects [[[$end path] start_path] pin]]
-    set clock_pin [get_pins -of_objects $launch -filter "is_register_clock"]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side]
-    set offset [expr {([$path arrival] - [$end target_clk_delay]) * 1e9}]
-    lappend ends [expr {[$end slack] * 1e9 - $::window + ($late ? $offset : -$offset)}]
-  }
-  return $ends
-}
-
-# Padding cells of one output, from its port buffer back to the register
-proc padding_chain {port} {
-  set chain {}
-  set net [[$::block findBTerm [get_full_name $port]] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {[string match loop_pad_* [$inst getName]]} {
-      lappend chain $inst
-    } elseif {[llength $chain] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
-# Cells in the rows of the east band, by row, fill left out, so that a master is taken only onto free sites
-set band_x0 1e12
-foreach inst [$block getInsts] {
-  if {[string match loop_pad_* [$inst getName]]} {
-    set band_x0 [expr {min($band_x0, [[$inst getBBox] xMin])}]
-  }
-}
-set band_x0 [expr {$band_x0 - 20 * $dbu}]
-set row_height [expr {round(3.78 * $dbu)}]
-set band_cells [dict create]
-proc occupy {inst} {
-  set box [$inst getBBox]
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
-    dict lappend ::band_cells $y $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getBBox] xMax] < $band_x0} continue
-  occupy $inst
-}
-set band_rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] < $band_x0} continue
-  dict set band_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
-}
-set band_blockages {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend band_blockages [$blockage getBBox]
-  }
-}
-
-proc sites_free {inst x0 x1 y} {
-  lassign [dict get $::band_rows $y] row_x0 row_x1
-  if {$x0 < $row_x0 || $x1 > $row_x1} {
-    return 0
-  }
-  set y1 [expr {$y + $::row_height}]
-  if {[dict exists $::band_cells $y]} {
-    foreach other [dict get $::band_cells $y] {
-      if {$other eq $inst} continue
-      set box [$other getBBox]
-      if {$x0 < [$box xMax] && $x1 > [$box xMin] && [$box yMin] < $y1 && [$box yMax] > $y} {
-        return 0
-      }
-    }
-  }
-  foreach box $::band_blockages {
-    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y < [$box yMax] && $y1 > [$box yMin]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Place {x y orient} for an instance that takes a master: its own sites, widened over free ones beside it, or the
-# nearest free sites within reach; "" where none is free
-proc padding_site {inst master} {
-  set box [$inst getBBox]
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set y [$box yMin]
-  set orient [$inst getOrient]
-  foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
-    if {[sites_free $inst $x0 [expr {$x0 + $width}] $y]} {
-      return [list $x0 $y $orient]
-    }
-  }
-  set best ""
-  foreach row_y [list $y [expr {$y - $::row_height}] [expr {$y + $::row_height}]] {
-    if {![dict exists $::band_rows $row_y]} continue
-    lassign [dict get $::band_rows $row_y] row_x0 row_x1 row_orient site
-    set step [expr {($row_x0 - [$box xMin]) % $site}]
-    set start [expr {[$box xMin] + $step - ($::padding_reach / $site + 1) * $site}]
-    for {set x0 $start} {$x0 <= [$box xMin] + $::padding_reach} {incr x0 $site} {
-      set distance [expr {abs($x0 - [$box xMin]) + abs($row_y - $y)}]
-      if {$distance > $::padding_reach || ($best ne "" && $distance >= [lindex $best 0])} continue
-      if {[sites_free $inst $x0 [expr {$x0 + $width}] $row_y]} {
-        set best [list $distance $x0 $row_y $row_orient]
-      }
-    }
-  }
-  if {$best eq ""} {
-    return ""
-  }
-  return [lrange $best 1 end]
-}
-
-proc place_padding {inst master place} {
-  lassign $place x y orient
-  set kept [$inst isDoNotTouch]
-  set status [$inst getPlacementStatus]
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  $inst setDoNotTouch $kept
-}
+source flow/phase_detector/padding_sites.tcl
 
 set padding_swaps 0
 set padding_moves 0
@@ -233,7 +97,7 @@ foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setp
         if {$master ni $kind} continue
         foreach other $kind {
           if {$other eq $master} continue
-          set place [padding_site $inst $other]
+          set place [padding_site $inst $other $padding_reach]
           if {$place eq ""} continue
           place_padding $inst $other $place
           lassign [output_window $port] trial_hold trial_setup
@@ -259,6 +123,40 @@ foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setp
     $move $hold $setup]
 }
 puts "eco: $padding_swaps padding cells swapped ($padding_moves onto other sites) after $padding_trials trials"
+
+# An output still short after the swaps gets one padding cell, sized or not, moved onto free sites up to 40 um
+# away, where the band has room. loop_amplitude[43] had no swap on its own sites that met both ends, and no free
+# sites within 20 um (run top_lanes_route_23). Such a move's new wires decide the result, so the moves are timed in
+# a session of their own (flow/phase_detector/padding_far.tcl), by the change that placement estimates of the
+# whole layout show, and this session keeps its extracted wires for the repairs below.
+set padding_far_reach 40
+set short {}
+foreach port [get_ports {loop_valid[*] loop_phase[*] loop_amplitude[*] loop_setpoint_ready}] {
+  lassign [output_window $port] hold setup
+  if {min($hold, $setup) < 0} {
+    lappend short [get_full_name $port]
+  }
+}
+set padding_far_moves 0
+if {[llength $short]} {
+  write_db $out/eco${round}_padding.odb
+  exec env IN=$out/eco${round}_padding.odb PADDING_PORTS=$short PADDING_REACH=$padding_far_reach \
+    openroad -exit -no_init -threads [sta::thread_count] flow/phase_detector/padding_far.tcl \
+    > $out/eco${round}_padding.log 2>@1
+  set channel [open $out/eco${round}_padding.log]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^padding move (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) hold (\S+) setup (\S+)$} $line -> name master x y \
+        orient port hold setup]} continue
+    set inst [$block findInst $name]
+    puts "eco: $name on $port from [[$inst getMaster] getName] to $master at $x $y, expected hold $hold setup $setup ns"
+    place_padding $inst $master [list $x $y $orient]
+    occupy $inst
+    incr padding_far_moves
+  }
+  close $channel
+  file delete $out/eco${round}_padding.odb
+}
+puts "eco: [llength $short] outputs short after the swaps, $padding_far_moves padding cells moved up to 40 um"
 
 remove_fillers
 global_route -start_incremental
