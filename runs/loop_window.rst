@@ -348,3 +348,55 @@ delays from chains of one kind miss the wire that a weaker buffer drives, so run
 is free for a wider cell beside its chain. The band holds the registers, padding and port buffers at nearly full
 density, and some chains run up to 85 um back and forth between register and port buffer
 (``loop_amplitude[37]``). This stays listed in ``signoff/pending`` as a miss that three attempts have not closed.
+
+Padding timed on the extracted wires (runs top_lanes_route_23 and 24)
+---------------------------------------------------------------------
+
+On the final layout of run 22 with our extraction, ``loop_phase[33]`` read -0.038 ns at the setup end, as in
+sign-off's SPEF. Two of its buffers put back to ``sg13g2_buf_2`` in an ECO session that had read the SPEF and done
+nothing else read 0.051 ns and 0.012 ns, exactly the ends that the third round had measured before it swapped them,
+and the session's count of unannotated drivers stayed at 273. So a swap timed at the start of a round reads the
+wires that the chain really drives. The ECO now sizes the padding there, ahead of every other change, and times
+each candidate swap before it keeps one (``doc/flow.rst``). That left one output:
+
+- ``loop_amplitude[43]``, 0.017 ns short at the hold end with 0.27 ns to spare at the setup end. Its chain
+  (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_1``) had no swap on its own sites that met both
+  ends (the next heavier cell gave +0.108 and -0.046 ns), and the rows beside it had no free sites of 1.92 um or
+  more within 20 um.
+
+A move onto free sites up to 40 um away is therefore tried for an output still short after the swaps, judged by the
+change that placement estimates of the whole layout show. For ``loop_amplitude[43]`` the best was its
+``sg13g2_buf_1`` as a ``sg13g2_dlygate4sd1_1`` 33 um west, expected at +0.029 and +0.124 ns.
+
+Both versions ran the three ECO rounds on run 14's routed layout in a copy of the release 1.1 build folder,
+6 threads, and were timed with our own extraction of their final layouts (``scripts/loop_window.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - padding swaps by round
+     - setup end, worst (ns)
+     - hold end, worst (ns)
+     - outputs short
+   * - 22 (release 1.1), cells' delays from chains of one kind
+     - 64, 23, 11
+     - -0.038 (``loop_phase[33]``)
+     - -0.006 (``loop_amplitude[43]``)
+     - 3
+   * - 23, swaps timed on the extracted wires
+     - 58, 9, 6
+     - +0.009 (``loop_amplitude[9]``)
+     - -0.017 (``loop_amplitude[43]``)
+     - 1
+   * - 24, and one move up to 40 um
+     - 58 and one move, 11, 7
+     - +0.010 (``loop_phase[0]``)
+     - +0.011 (``loop_amplitude[34]``)
+     - 0
+
+Run 22's figures are from sign-off's SPEF. Our extraction of the same layout reads -0.038 and -0.015 ns. The
+predictions held within about 0.01 ns for most outputs, but a swap on a cell that drives a long net can still be
+undone by the router: in run 23, ``loop_amplitude[26]``'s ``sg13g2_buf_1`` net grew from 32.4 to 43.8 fF when it
+was routed again, and the output came out 0.09 ns worse at the setup end than expected, which the next round
+mended. The ends after the last round are therefore only as good as that round's reroute.

@@ -85,3 +85,5 @@ top_lanes_route_21,phase_detector,final (ECO of 14 in two rounds; padding sized 
 top_lanes_route_22,phase_detector,final (ECO of 14 in three rounds; padding swaps by measured cell delays),0.058,0.00,0.021,0,0,607813
 release_1_1,phase_detector,final (clone of release 1.0; 775cd0d failed in the ECO then 1a4ccde; equals run 22),0.058,0.00,0.021,0,0,607813
 handoff_views_3,both,views of release 1.1's final databases (constraints read without wrapped commands),,,,,,
+top_lanes_route_23,phase_detector,final (ECO of 14 in three rounds; padding swaps timed on the extracted wires; our extraction),0.034,0.00,0.021,0,0,
+top_lanes_route_24,phase_detector,final (as 23 and one padding cell moved up to 40 um; our extraction),0.022,0.00,0.021,0,0,
