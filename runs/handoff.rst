@@ -366,11 +366,6 @@ ports: ``error: clock port clk_dsp has a driving cell in the views' constraints`
 Open
 ----
 
-- No routed top on this machine: the top's part of ``make handoff`` (``make handoff-top``) has not run on a routed
-  top, its SDCs have not been read back on its netlist and SPEF, its views' measured tables have not been written,
-  and ``make signoff`` has not run whole.
-- The top has not been routed without the ``slice_antennas`` stage, so how many diodes its antenna repair places
-  on the slice nets, and what sign-off's antenna check and the stricter deck then read, is not known.
 - OpenROAD's checker leaves out the slice's own metal on a pin's net (``ANTENNAPARTIALMETALAREA``), so the top's
   ratios on slice nets are short by that metal, 3.6 um2 on ``cfg_wdata[0]`` against a 0.18 um2 gate.
 - The views are written in func mode only. The shift-mode timing of the top through the slice views rests on them.
