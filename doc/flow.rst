@@ -312,7 +312,7 @@ top_lanes_route_14 and broke an SRAM pin's slew limit. A sized cell that legaliz
 goes back to its old size and place, since the longer wires on its nets cost more than its size gains (a ``nand2``
 moved 64 um on lane 0's phase difference in run top_lanes_route_12, where the ECO's own timing read -0.166 ns and
 the extracted layout -0.501 ns). Every net whose pins changed, and every net on a new, resized or moved cell, is
-routed again. These wrappers are in ``flow/phase_detector/eco.tcl``,
+routed again. These steps are in ``flow/phase_detector/eco.tcl``,
 an input of the ECO stage alone.
 
 Ahead of that setup repair the top's ECO lends clock time to registers that miss setup on the extracted wires.

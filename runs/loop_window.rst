@@ -400,3 +400,16 @@ predictions held within about 0.01 ns for most outputs, but a swap on a cell tha
 undone by the router: in run 23, ``loop_amplitude[26]``'s ``sg13g2_buf_1`` net grew from 32.4 to 43.8 fF when it
 was routed again, and the output came out 0.09 ns worse at the setup end than expected, which the next round
 mended. The ends after the last round are therefore only as good as that round's reroute.
+
+In the release run of release 1.2 (run 24's layout, ``runs/release.rst``), ``make loop-window`` with sign-off's SPEF
+met both ends of every output:
+
+.. code-block:: text
+
+   loop window slow output setup: 133 paths, worst 0.010 ns at loop_phase[0] (reported 0.453 ns, register u_loop_port.loop_phase[0]$_SDFFE_PN0P_ -0.143 ns from the reference)
+   loop window slow input setup: 19 paths, worst 0.628 ns at u_loop_port.transfer_phase[14]$_SDFF_PN0_/D (reported 0.402 ns, register u_loop_port.transfer_phase[14]$_SDFF_PN0_ -0.526 ns from the reference)
+   loop window fast output hold: 133 paths, worst 0.023 ns at loop_amplitude[34] (reported 0.302 ns, register u_loop_port.loop_amplitude[34]$_SDFFE_PN0P_ -0.021 ns from the reference)
+   loop window fast input hold: 19 paths, worst 0.155 ns at u_loop_port.transfer_phase[4]$_SDFF_PN0_/D (reported 0.270 ns, register u_loop_port.transfer_phase[4]$_SDFF_PN0_ +0.186 ns from the reference)
+
+The margins are thin (0.010 ns at the setup end against the ECO's aim of 0.03 ns), so a later change to the top's
+routed layout can break the window again.

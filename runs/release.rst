@@ -1,6 +1,94 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 was built in the same clone and build folder as release 1.1 (``/work/rel1``, ``env -i`` with only
+``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the reference folder beside the clone), each pass after
+``git pull``, 8 threads:
+
+- Pass 5, commit b5babba (views read their SDC with the tool's own commands; the top's SDC leaves its clock ports
+  undriven under ``TIMING_VIEWS``), 06:21 to 06:52, ``make build/phase_detector/route_slow.spef``. The slice's views
+  were written again and came out the same but for their generator lines, so the slice went no further. The top's
+  SDC had changed, so the top was built again from its floorplan to its routed layout and extraction. Every timing
+  report from placement to global and detailed routing equalled run top_lanes_route_14's to the byte, and the
+  routed layout read setup -0.621 ns and hold -0.111 ns as before.
+- Pass 6, commit a71a85a (padding swaps timed on the extracted wires), ``make signoff`` from 07:01. It was stopped
+  during the top's sign-off, once run top_lanes_route_24 had met the loop-port window in a copy of the build folder.
+- Pass 7, commit 77e32e9 (and one padding cell moved up to 40 um), ``make signoff`` 07:45:30 to 08:53:39
+  (1 h 8 min). The ECO's three rounds gave the same layout as run top_lanes_route_24 (the same final DEF, though
+  that run used 6 threads), so the release layout is run 24's.
+
+.. code-block:: text
+
+   slice-build        pass           0 s
+   slice-signoff      pass         478 s  SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top-build          pass        1474 s
+   top-signoff        pass         961 s  SIGNOFF PASS phase_detector: 31 passed; not applicable: frozen, rebuilt, faults
+   hold-table         pass           7 s
+   flat-timing        pass         257 s
+   loop-window-placed pass          16 s
+   loop-window        pass          26 s
+   scan-shift         pass          66 s
+   fourstate          pass         238 s
+   slice-cts          pass           0 s
+   top-cts            pass          30 s
+   handoff            pass         536 s
+   make signoff: every step passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - sign-off verdict
+     - SIGNOFF PASS (30)
+     - SIGNOFF PASS (31), record check passed against run 21's figures
+   * - setup, hold (sign-off)
+     - +0.326, +0.038 ns
+     - +0.225 ns (lane 1's ``length_setting[2]`` to its polynomial clock gate), +0.052 ns (``term_held[2]``'s
+       scan input)
+   * - static IR drop, power at the workload
+     - 0.044%, 32.37 mW
+     - 0.63%, 162.3 mW with the slices
+   * - clock slew at the typical corner, port skew
+     - met
+     - 97.6 ps at worst; clk_dsp port registers 0.115 ns from their mean
+   * - DRC, LVS, antenna, router
+     - clean
+     - clean, 0 router violations
+   * - hold-fixing cells
+     - 1.149%
+     - 2.769% (loop port 1.161%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%)
+   * - flat timing
+     - (one session with both levels)
+     - met in every mode and corner: func slow setup +0.022 ns, hold +0.059 ns; fast hold +0.022 ns; clk_dsp
+       insertion 3.675 to 4.437 ns, skew 0.762 ns, scan_clk up to 4.608 ns, clk_adc capture at most 1.022 ns,
+       loop-port registers 3.791 to 3.889 ns
+   * - loop-port window, routed (sign-off's SPEF)
+     -
+     - setup end +0.010 ns (``loop_phase[0]``), hold end +0.023 ns (``loop_amplitude[34]``); inputs +0.628 and
+       +0.155 ns
+   * - loop-port window, padded before routing
+     -
+     - +0.012 and +0.007 ns
+   * - scan shift, four-state simulation
+     - 21 checks on all 20 chains; 9,229 checks
+     -
+   * - hand-off
+     - both levels written and read back
+     -
+
+Every step of ``make signoff`` passed, so the only items left in ``signoff/pending`` are the three planning targets
+of the top (utilization, lane fences, lane-boundary crossings), which no check of this run measures. The flat
+setup slack is thin (+0.022 ns), 0.036 ns less than in release 1.1, and the window's worst ends are +0.010 and
++0.023 ns.
+
+Not run: sign-off's DRC with the kit's extra and density rules, ``make model``, ``make cells-by-unit`` and
+``make lane-picture`` (the picture is of the hold database, which this run did not change).
+
 Release 1.1
 -----------
 

@@ -10,21 +10,21 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
 register station, and a centre with the register port.
 
-Both levels pass the `signoff` command. In the release run of release 1.1 (`runs/release.rst`), `make signoff` in
-the release clone, at commit 1a4ccde, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
-`phase_detector` (31 checks, both modes, every corner), with the top's layout of run top_lanes_route_22. Our flat
-timing, hold table, scan shift, four-state simulation, clock reports and hand-off pass on it too. The block is
-**not signed off in full** by the project's own rule, since the loop-port window on the routed top still misses at
-three of its 133 outputs, by up to 0.038 ns, after three attempts (`signoff/pending`). Release 1.1 is tagged
-`v1.1`, release 1.0 `v1.0`.
+Both levels pass the `signoff` command. In the release run of release 1.2 (`runs/release.rst`), `make signoff` in
+the release clone, at commit 77e32e9, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
+`phase_detector` (31 checks, both modes, every corner), with the top's layout of run top_lanes_route_24, and every
+own check that it runs passed: flat timing, the loop-port window on the placed and on the routed top, the hold
+table, scan shift, the four-state simulation, the clock reports and the hand-off. Three planning targets stay
+listed as missed in `signoff/pending`: the top's starting utilization, its unfenced lanes and the nets across two
+lane boundaries (see open items). Release 1.2 is tagged `v1.2`, the earlier releases `v1.1` and `v1.0`.
 
-![The top after hold repair (runs top_lanes_route_14 to 22): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
+![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
-of release 1.1, commit 1a4ccde (`runs/release.rst`): both sign-off runs, the top's layout of run
-top_lanes_route_22, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
+of release 1.2, commit 77e32e9 (`runs/release.rst`): both sign-off runs, the top's layout of run
+top_lanes_route_24, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
 hold.
 
 | target | limit | measured | run |
@@ -36,19 +36,19 @@ hold.
 | coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | release run; `runs/coverage.rst` |
 | mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | release run |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release run |
-| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_22 |
+| sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_24 |
 | setup and hold, slice | no negative slack | setup +0.326 ns, hold +0.038 ns | release run |
-| setup and hold, top | no negative slack | setup +0.241 ns (lane 1's `length_setting` to its polynomial clock gate), hold +0.052 ns | release run, top_lanes_route_22 |
-| flat timing, both levels linked | no negative slack | met in every mode and corner: setup +0.058 ns (func, slow), hold +0.023 ns (fast, both modes) | `make flat-timing`, release run |
+| setup and hold, top | no negative slack | setup +0.225 ns (lane 1's `length_setting` to its polynomial clock gate), hold +0.052 ns | release run, top_lanes_route_24 |
+| flat timing, both levels linked | no negative slack | met in every mode and corner: setup +0.022 ns (func, slow), hold +0.022 ns (fast, both modes) | `make flat-timing`, release run |
 | global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14, repeated exactly in the release run |
 | nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 430 at the centre line; 402 and 406 at the boundaries (listed miss) | top_lanes_route_12 and 14, `scripts/check_crossings.tcl` |
-| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.780% (loop port 1.172%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
+| hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.769% (loop port 1.161%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
 | clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.437 ns, scan_clk up to 4.608 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, release run |
 | loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.791 to 3.889 ns | `make flat-timing`, release run |
 | skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.762 ns flat | release run |
 | clock slew | 150 ps at the typical corner | 97.6 ps at worst over the top's clock pins | release run |
-| loop-port window, both ends | no negative slack | routed: setup end -0.038 ns, hold end -0.006 ns, three of 133 outputs short (listed miss); padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
-| static IR drop | 1.5% per level | slice 0.044%; top 0.63% (VSS), 0.62% (VDD) | release run |
+| loop-port window, both ends | no negative slack | routed: setup end +0.010 ns (`loop_phase[0]`), hold end +0.023 ns (`loop_amplitude[34]`), inputs +0.628 and +0.155 ns; padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
+| static IR drop | 1.5% per level | slice 0.044%; top 0.63% | release run |
 | DRC and LVS | clean | slice and top clean (the kit's SRAMs and, at the top, the slices as black boxes; extra rules and density not run) | release run |
 | antennas | no net over the rule | slice and top clean | release run |
 | power at the workload | none given | top 162.3 mW with the four slices (32.4 mW each) | release run |
@@ -118,12 +118,6 @@ lists is printed as listed and does not fail them:
 
 These stand in `signoff/pending` where a check of the command or of our own fails:
 
-- The loop-port window on the routed top misses at three outputs: by 0.038 ns at the setup end (`loop_phase[33]`)
-  and 0.006 ns at the hold end (`loop_amplitude[43]`). On the padded top before routing both ends are met (+0.012
-  and +0.007 ns), and the registers' flat clock arrival (3.791 to 3.889 ns) is inside its window. The padding was
-  sized from both corners and held on its sites, and the ECO sizes it again on the routed wires, first timed in its
-  own session and then from the cells' measured delays (runs top_lanes_route_21 and 22). The 50 um band is full, so
-  chains that run back and forth cannot be shortened or widened.
 - The top's size. Its own logic is 30,461 cells by unit against the estimate of 10,000, and 65.0% of the area outside
   the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). Sign-off's count (28,465 against
   30,000) passes since the sequencers' datapath registers got clock gates of their own. The lane multipliers take
@@ -146,11 +140,12 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's SRAMs as black boxes and did not flag them in the slice or the top.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
-- The release runs (`runs/release.rst`) built the layouts in one build folder in several calls of `make signoff`:
-  the first from an empty folder on commit c14f5bc, the later ones after the checkout was brought to a newer commit,
-  whose only changes to stage inputs were the top's ECO script, its make rules and the padding cell measurement, so
-  make reran the top from its ECO on. Every stage before the ECO gave the same figures as runs top_lanes_route_14 and
-  17.
+- The release runs (`runs/release.rst`) built the layouts in one build folder in several calls of `make`: the
+  first from an empty folder on commit c14f5bc, the later ones after the checkout was brought to a newer commit.
+  For release 1.2 the top's SDC changed (its clock ports' driving cell under `TIMING_VIEWS`), so the top was built
+  again from its floorplan to its routed layout, and every report up to global routing came out the same as in run
+  top_lanes_route_14. The slice was not built again after commit c14f5bc; its views were written again and came
+  out the same.
 - Sign-off reads the flow platform's copy of the kit's Liberty (revision 0.1.3) and our flow and checks the kit's own
   files (revision 0.1.4), which read about 0.16 ns slower on lane 0's long adder paths (`doc/flow.rst`). The flow
   closes against the slower revision.
