@@ -155,11 +155,11 @@ register bridge tolerates.
 The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
 route each clk_adcN with its own data so that this window holds at our pins.
 
-Insertion delay inside the block, measured flat on the routed levels at the slow corner (release 1.1, layout
-top_lanes_route_22, ``runs/release.rst``): clk_dsp 3.675 to 4.437 ns (mean 4.125 ns, 0.762 ns of skew over all its
+Insertion delay inside the block, measured flat on the routed levels at the slow corner (release 1.2, layout
+top_lanes_route_24, ``runs/release.rst``): clk_dsp 3.675 to 4.437 ns (mean 4.121 ns, 0.762 ns of skew over all its
 sinks, the slices' included), clk_fab 4.341 to 4.352 ns, and at most 1.022 ns from a clk_adcN pin to its capture
 registers. In shift mode scan_clk reaches every flop between 3.846 and 4.608 ns. At the fast corner clk_dsp reaches
-its sinks between 1.597 and 1.914 ns. The loop-port registers see clk_dsp at 3.791 to 3.889 ns at the slow corner,
+its sinks between 1.598 and 1.913 ns. The loop-port registers see clk_dsp at 3.791 to 3.889 ns at the slow corner,
 inside the window of 4.0 +/- 0.3 ns. The ECO delays the clock of 42 registers inside the lanes by one to three
 buffers (``useful_skew_*``), which these figures include.
 
@@ -192,13 +192,12 @@ clk_dsp within 3.7 to 4.3 ns.
 The block keeps 2.6 ns of the 7.5 ns period for itself. Output hold padding is about 0.45 ns at the fast corner
 (planned).
 
-As built (release 1.1, layout top_lanes_route_22, sign-off's SPEF, ``runs/loop_window.rst``), measured against
-the worst end of the 3.7 to 4.3 ns window of our registers: ``loop_amplitude`` keeps +0.018 ns at its setup end and
--0.006 ns at its hold end, ``loop_phase`` -0.038 and +0.008 ns, ``loop_valid`` +0.048 and +0.018 ns,
-``loop_setpoint_ready`` +0.218 and +0.011 ns; the inputs keep at least 0.629 ns at the setup end and 0.156 ns at
-the hold end. Two outputs miss the setup end and one the hold end by the margins shown, so the block does not
-yet give the full 2.6 ns and 0.3 ns on every output (listed as a miss). Sign-off's own port checks, which count
-from the registers' mean arrival, pass on every output.
+As built (release 1.2, layout top_lanes_route_24, sign-off's SPEF, ``runs/loop_window.rst``), measured against
+the worst end of the 3.7 to 4.3 ns window of our registers: ``loop_amplitude`` keeps +0.019 ns at its setup end and
++0.023 ns at its hold end, ``loop_phase`` +0.010 and +0.027 ns, ``loop_valid`` +0.024 and +0.031 ns,
+``loop_setpoint_ready`` +0.106 and +0.049 ns. The inputs keep at least 0.628 ns at the setup end and 0.155 ns at
+the hold end. So every output gives the controller its full 2.6 ns and 0.3 ns, with 10 ps to spare at the least.
+Sign-off's own port checks, which count from the registers' mean arrival, pass on every output too.
 
 In normal operation ``loop_valid[N]`` is high for one cycle with each result of slice N, and ``loop_phase`` and
 ``loop_amplitude`` hold that result until the slice's next one. Results of one slice come every 85.33 clk_dsp cycles on
@@ -306,8 +305,8 @@ TopMetal2 straps join each slice's TopMetal1 straps (2.2 um wide at a 37.8 um pi
 
 The slice takes 32.37 mW at the workload's activity (typical corner) with a worst static drop of 0.044%, from
 sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The whole block takes 162.3 mW at
-the workload's activity, the four slices included, and the top's worst static drop is 0.63% on VSS and 0.62% on VDD
-against its 1.5% share, with the straps fed at their ends as above (release 1.1, layout top_lanes_route_22).
+the workload's activity, the four slices included, and the top's worst static drop is 0.63%
+against its 1.5% share, with the straps fed at their ends as above (release 1.2, layout top_lanes_route_24).
 
 What was not run
 ----------------
