@@ -45,7 +45,7 @@ Release 1.2 was built in the same clone and build folder as release 1.1 (``/work
      - top
    * - sign-off verdict
      - SIGNOFF PASS (30)
-     - SIGNOFF PASS (31), record check passed against run 21's figures
+     - SIGNOFF PASS (31), record check passed against run 21's figures, then renewed from this run
    * - setup, hold (sign-off)
      - +0.326, +0.038 ns
      - +0.225 ns (lane 1's ``length_setting[2]`` to its polynomial clock gate), +0.052 ns (``term_held[2]``'s
@@ -80,6 +80,11 @@ Release 1.2 was built in the same clone and build folder as release 1.1 (``/work
    * - hand-off
      - both levels written and read back
      -
+
+After the run, ``signoff run --record`` on the release layout (its own output folder) wrote the top's figures to
+``runs/signoff.csv`` in place of run 21's: setup 0.224503 ns, power 162.298 mW, cell area 607,996 um2, wire length
+2,596,870 um, the rest unchanged. ``signoff run --release`` on the slice passed (SIGNOFF PASS, 30 checks, record
+check against the committed figures).
 
 Every step of ``make signoff`` passed, so the only items left in ``signoff/pending`` are the three planning targets
 of the top (utilization, lane fences, lane-boundary crossings), which no check of this run measures. The flat
