@@ -83,8 +83,8 @@ Release 1.2 was built in the same clone and build folder as release 1.1 (``/work
 
 After the run, ``signoff run --record`` on the release layout (its own output folder) wrote the top's figures to
 ``runs/signoff.csv`` in place of run 21's: setup 0.224503 ns, power 162.298 mW, cell area 607,996 um2, wire length
-2,596,870 um, the rest unchanged. ``signoff run --release`` on the slice passed (SIGNOFF PASS, 30 checks, record
-check against the committed figures).
+2,596,870 um, the rest unchanged. ``signoff run --release`` then passed at both levels (SIGNOFF PASS, 30 checks for
+the slice and 31 for the top, each record check against the committed figures).
 
 Every step of ``make signoff`` passed, so the only items left in ``signoff/pending`` are the three planning targets
 of the top (utilization, lane fences, lane-boundary crossings), which no check of this run measures. The flat
