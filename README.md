@@ -145,7 +145,10 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   For release 1.2 the top's SDC changed (its clock ports' driving cell under `TIMING_VIEWS`), so the top was built
   again from its floorplan to its routed layout, and every report up to global routing came out the same as in run
   top_lanes_route_14. The slice was not built again after commit c14f5bc; its views were written again and came
-  out the same.
+  out the same. No single `make signoff` from an empty build folder has been run on release 1.2 itself.
+- The routed loop-port window is met with little to spare: 0.010 ns at the setup end (`loop_phase[0]`) and
+  0.023 ns at the hold end, so a later change to the top's routed layout can break it again (`runs/loop_window.rst`).
+  Flat setup at the slow corner is +0.022 ns.
 - Sign-off reads the flow platform's copy of the kit's Liberty (revision 0.1.3) and our flow and checks the kit's own
   files (revision 0.1.4), which read about 0.16 ns slower on lane 0's long adder paths (`doc/flow.rst`). The flow
   closes against the slower revision.
