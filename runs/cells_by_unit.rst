@@ -133,4 +133,4 @@ utilization at the floorplan fell from 66.6% to 65.0% (run top_lanes_route_12).
 
 The slice fits its outline at 52% (1,247,200 um2 against the specification's goal of 1,250,000 um2). The top does
 not: the die is fixed at 3,628.56 x 1,814.40 um by the 2:1 aspect and the slice row, so the lanes' growth goes into
-utilization, which stands as a listed miss.
+utilization, which stands as a listed miss. A third attempt, the top mapped for area, is in ``runs/top_utilization.rst``.

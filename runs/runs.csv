@@ -88,3 +88,4 @@ handoff_views_3,both,views of release 1.1's final databases (constraints read wi
 top_lanes_route_23,phase_detector,final (ECO of 14 in three rounds; padding swaps timed on the extracted wires; our extraction),0.034,0.00,0.021,0,0,
 top_lanes_route_24,phase_detector,final (as 23 and one padding cell moved up to 40 um; our extraction),0.022,0.00,0.021,0,0,
 release_1_2,phase_detector,final (clone of release 1.1; top from floorplan at b5babba then ECO at 77e32e9; equals run 24),0.022,0.00,0.022,0,0,607996
+top_utilization_1,phase_detector,place (top mapped for area; release 1.2 slice views),-4.110,-224.73,-0.632,,,534686

@@ -16,7 +16,8 @@ the release clone, at commit 77e32e9, gave SIGNOFF PASS for the slice `phase_sli
 own check that it runs passed: flat timing, the loop-port window on the placed and on the routed top, the hold
 table, scan shift, the four-state simulation, the clock reports and the hand-off. Three planning targets stay
 listed as missed in `signoff/pending`: the top's starting utilization, its unfenced lanes and the nets across two
-lane boundaries (see open items). Release 1.2 is tagged `v1.2`, the earlier releases `v1.1` and `v1.0`.
+lane boundaries (see open items). Each has been missed by three or more different attempts, but our own checks of
+them fail, so the design is not signed off. Release 1.2 is tagged `v1.2`, the earlier releases `v1.1` and `v1.0`.
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
@@ -122,7 +123,10 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   the slice row at the floorplan against the 52% start (`runs/cells_by_unit.rst`). Sign-off's count (28,465 against
   30,000) passes since the sequencers' datapath registers got clock gates of their own. The lane multipliers take
   90% of the shared array's cells each, not the third that the design review planned, since their final adder,
-  shifter and registers do not shrink with the issue rate.
+  shifter and registers do not shrink with the issue rate. A third attempt mapped the top for area and started at
+  63.3%, at a cost of 4.8 ns of setup at placement (run top_utilization_1). The capture SRAMs and the 4,270 scan
+  flops alone fill 48.6% of that area, so 52% is out of reach without removing registers that the specification
+  asks for (`runs/top_utilization.rst`).
 - Lanes are not fenced, since whole-lane fences cost about 5 ns of setup at placement, so some lane registers stand
   outside their lane, and the nets across lane boundaries 0|1 and 2|3 are over their budgets (402 and 406 against 240
   and 300); the centre line holds 430 against 450.
