@@ -2,10 +2,11 @@ Stricter antenna deck on release 1.2
 ====================================
 
 Sign-off's antenna check and the flow's ``check_antennas`` count a driver's diffusion as protection for a gate even
-where only a higher metal joins the two, so a gate that the lower metals reach first can be charged without a
-diode while they are etched. We ran the kit's antenna deck, edited at run time into a stricter copy that counts no
-protection except a diode (the substitutions in the stricter antenna section of ``runs/top_route.rst``), on the
-GDS of both levels of release 1.2 (layout top_lanes_route_24 and the slice of slice_route_2). The copy is not part
+where only a higher metal joins the two, so a gate that the lower metals reach first can be charged without
+protection while they are etched. We ran the kit's antenna deck, edited at run time into a stricter copy that
+counts a driver's diffusion or a diode only on the metals that join it to the gate so far (the substitutions in the
+stricter antenna section of ``runs/top_route.rst``), on the GDS of both levels of release 1.2 (layout
+top_lanes_route_24 and the slice of slice_route_2). The copy is not part
 of the flow or of ``make``. The ratio that may stand against the rule's 200 is 220 (the deck's cumulative ratio
 over Metal1 to the given layer).
 
@@ -75,3 +76,63 @@ of them behind capture SRAM pins on port A's address and control, one behind a s
 register that stands in the next lane. Against the routed tops of the first plan (155 gates over 200, 121 over 220,
 the worst at 3,191 on run top_eco_5) the slice LEF's antenna areas and the repeaters at placement have removed most
 of them, but not these.
+
+Diodes on the routed top, two trials
+------------------------------------
+
+Each trial read release 1.2's ``final.odb`` in a scratch build, put one ``sg13g2_antennanp`` on the net of each
+listed pin, legalized the diodes alone (every other cell locked), destroyed the wires of their nets, and routed
+them again (incremental global route, then ``detailed_route`` with 19 passes at most, 4 threads, 8 minutes). The
+deck then ran on the new GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate (ratio)
+     - trial 1
+     - trial 2
+     - after
+   * - slice 3 output into ``sg13g2_inv_1`` (271.7)
+     - ``A``
+     - ``A``
+     - cleared
+   * - lane 0's station register (224.3)
+     - ``D`` and ``SCD``
+     - ``D`` and ``SCD``
+     - cleared
+   * - lane 0's SRAM at x 451.28 (242.4)
+     - ``A_ADDR[5]``
+     - ``A_ADDR[5]``
+     - cleared
+   * - lane 1's SRAM at x 1360.88 (256.0)
+     - ``A_ADDR[5]``
+     - ``A_ADDR[5]``
+     - cleared
+   * - lane 0's SRAM at x 475.25 (279.7)
+     - ``A_ADDR[2]``
+     - ``A_ADDR[7]``
+     - unchanged
+   * - lane 3's SRAM at x 3204.05 (262.3)
+     - ``A_ADDR[2]``
+     - ``A_ADDR[7]``
+     - unchanged
+   * - lane 3's SRAM at x 3192.83 (239.7)
+     - ``A_CLK``, ``A_MEN``
+     - ``A_ADDR[0]``, ``A_ADDR[1]``
+     - unchanged
+
+The routed top's own check found no antenna violation after either trial, and the first trial's extraction read
+setup +0.021 ns and hold +0.021 ns against +0.022 and +0.021 ns on the release layout.
+
+To name the SRAM gates, the kit's SRAM layout was extracted in KLayout from GatPoly to Metal3 and each gate probed:
+the gate at x 376.85 um from the macro's origin belongs to ``A_ADDR<7>``, the one at 352.94 um to ``A_ADDR<5>`` and
+the one at 365.70 um to ``A_ADDR<0>``, each over 9 to 16 um2 of the macro's own Metal2. So trial 2 had the right
+pins for all three, and its diodes still did not clear them. The deck's ratios show why. Up to Metal3 the lane 0
+gate reads 96.9 on Metal2 and 181.9 on Metal3, and nothing above, since its driver joins the net once Metal4 is
+made. The pin's net reaches the gate over the macro's Metal2 and about 220 um of the top's Metal3. A diode cannot
+stand within the SRAM's halo, so it landed 50 to 100 um south of the pin. On these three nets the ratios stayed
+exactly as before, so their diodes joined the gate only from Metal4 up, as the driver does. The remedy that the ECO already uses
+for SRAM pins that OpenROAD's own check lists, a repeater next to the pin, which leaves a short net on the gate,
+was not tried on these three.
+
+The last stage of the top (``flow/phase_detector/antenna_diodes.tcl``) takes the five pins that cleared a gate.
