@@ -131,8 +131,34 @@ pins for all three, and its diodes still did not clear them. The deck's ratios s
 gate reads 96.9 on Metal2 and 181.9 on Metal3, and nothing above, since its driver joins the net once Metal4 is
 made. The pin's net reaches the gate over the macro's Metal2 and about 220 um of the top's Metal3. A diode cannot
 stand within the SRAM's halo, so it landed 50 to 100 um south of the pin. On these three nets the ratios stayed
-exactly as before, so their diodes joined the gate only from Metal4 up, as the driver does. The remedy that the ECO already uses
-for SRAM pins that OpenROAD's own check lists, a repeater next to the pin, which leaves a short net on the gate,
-was not tried on these three.
+exactly as before, so their diodes joined the gate only from Metal4 up, as the driver does. 
+A third trial kept the five diodes that had cleared a gate and gave each of lane 0's ``A_ADDR[7]``, lane 3's
+``A_ADDR[7]`` and lane 3's ``A_ADDR[0]`` a ``sg13g2_buf_2`` of its own, which takes the pin onto a short net (the
+remedy that the ECO already uses for SRAM pins that OpenROAD's check lists). The buffers landed 70 to 86 um south
+of the pins, the routed top's check found no violation, and the deck left one gate over 220: lane 3's at x
+3204.05 um, unchanged at 262.3. Its position inside the macro differs from lane 0's gate by 4 um in y, and the
+SRAM layout puts it on ``A_ADDR<6>``, which had no buffer. The three gates inside SRAMs therefore need a repeater
+on lane 0's ``A_ADDR[7]`` and lane 3's ``A_ADDR[0]`` (both cleared in trial 3) and on lane 3's ``A_ADDR[6]`` (not
+tried). The timing of trial 3's layout was not extracted.
 
-The last stage of the top (``flow/phase_detector/antenna_diodes.tcl``) takes the five pins that cleared a gate.
+.. list-table::
+   :header-rows: 1
+
+   * - gates over 220 in the top's GDS
+     - count
+     - worst
+   * - release 1.2
+     - 7
+     - 279.7
+   * - trial 1 (nine diodes)
+     - 3
+     - 279.7
+   * - trial 2 (nine diodes)
+     - 3
+     - 279.7
+   * - trial 3 (five diodes, three repeaters)
+     - 1
+     - 262.3
+
+The last stage of the top (``flow/phase_detector/antenna_diodes.tcl``) takes the five pins whose diodes cleared a
+gate. The repeaters are not in it yet.
