@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Release 1.2 from an empty build folder
+--------------------------------------
+
+Release 1.2 (tag ``v1.2``, commit b2c02c6) was then built again in a fresh clone with an empty build folder, by one
+call of ``make signoff THREADS=8`` (``env -i`` with only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty
+``HOME``), 10:24:59 to 12:59:21 (2 h 34 min), beside other runs:
+
+.. code-block:: text
+
+   slice-build        pass        1770 s
+   slice-signoff      pass         599 s  SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top-build          pass        4257 s
+   top-signoff        pass        1296 s  SIGNOFF PASS phase_detector: 31 passed; not applicable: frozen, rebuilt, faults
+   hold-table         pass          10 s
+   flat-timing        pass         295 s
+   loop-window-placed pass          19 s
+   loop-window        pass          34 s
+   scan-shift         pass          84 s
+   fourstate          pass         286 s
+   slice-cts          pass          26 s
+   top-cts            pass          40 s
+   handoff            pass         546 s
+   make signoff: every step passed
+
+The final DEF of each level equals the release build's byte for byte, and so do the flat-timing, loop-window and
+hold-table reports and both sign-off runs' figures (top setup 0.2245 ns, hold 0.0519 ns, 162.3 mW). Every
+figure of release 1.2 below therefore also comes from one clean rebuild.
+
 Release 1.2
 -----------
 

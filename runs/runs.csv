@@ -89,3 +89,4 @@ top_lanes_route_23,phase_detector,final (ECO of 14 in three rounds; padding swap
 top_lanes_route_24,phase_detector,final (as 23 and one padding cell moved up to 40 um; our extraction),0.022,0.00,0.021,0,0,
 release_1_2,phase_detector,final (clone of release 1.1; top from floorplan at b5babba then ECO at 77e32e9; equals run 24),0.022,0.00,0.022,0,0,607996
 top_utilization_1,phase_detector,place (top mapped for area; release 1.2 slice views),-4.110,-224.73,-0.632,,,534686
+release_1_2_clean,both,final (one make signoff from an empty build folder at b2c02c6; equals release 1.2 byte for byte),0.022,0.00,0.022,0,0,607996

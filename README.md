@@ -11,7 +11,8 @@ The top's north strip is cut into one lane per slice, each with its own capture 
 register station, and a centre with the register port.
 
 Both levels pass the `signoff` command. In the release run of release 1.2 (`runs/release.rst`), `make signoff` in
-the release clone, at commit 77e32e9, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
+the release clone, at commit 77e32e9, and again in one call from an empty build folder at the tagged commit
+b2c02c6, which gave the same layouts byte for byte, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
 `phase_detector` (31 checks, both modes, every corner), with the top's layout of run top_lanes_route_24, and every
 own check that it runs passed: flat timing, the loop-port window on the placed and on the routed top, the hold
 table, scan shift, the four-state simulation, the clock reports and the hand-off. Three planning targets stay
@@ -144,12 +145,6 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's SRAMs as black boxes and did not flag them in the slice or the top.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
-- The release runs (`runs/release.rst`) built the layouts in one build folder in several calls of `make`: the
-  first from an empty folder on commit c14f5bc, the later ones after the checkout was brought to a newer commit.
-  For release 1.2 the top's SDC changed (its clock ports' driving cell under `TIMING_VIEWS`), so the top was built
-  again from its floorplan to its routed layout, and every report up to global routing came out the same as in run
-  top_lanes_route_14. The slice was not built again after commit c14f5bc; its views were written again and came
-  out the same. No single `make signoff` from an empty build folder has been run on release 1.2 itself.
 - The routed loop-port window is met with little to spare: 0.010 ns at the setup end (`loop_phase[0]`) and
   0.023 ns at the hold end, so a later change to the top's routed layout can break it again (`runs/loop_window.rst`).
   Flat setup at the slow corner is +0.022 ns.
