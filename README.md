@@ -145,6 +145,11 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   kit's SRAMs as black boxes and did not flag them in the slice or the top.
 - The clock-domain crossings into the slice macro pins at the top are listed with the scheme `other` and rest on the
   slice's own crossings check (`runs/crossings.rst`).
+- Sign-off's antenna check passes both levels, but it counts a net's driver as protection whatever metal joins it.
+  The kit's antenna deck, edited to count a driver or a diode only on the metals that join it so far, found seven
+  gates over a ratio of 220 in release 1.2's top (worst 279.7, five inside capture SRAMs) and none in the slice
+  (`runs/antenna_strict.rst`). Trials on the routed top cleared all of them with five diodes and three repeaters
+  in front of SRAM address pins. That deck is not part of `make`.
 - The routed loop-port window is met with little to spare: 0.010 ns at the setup end (`loop_phase[0]`) and
   0.023 ns at the hold end, so a later change to the top's routed layout can break it again (`runs/loop_window.rst`).
   Flat setup at the slow corner is +0.022 ns.
