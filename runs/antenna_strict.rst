@@ -159,6 +159,26 @@ tried). The timing of trial 3's layout was not extracted.
    * - trial 3 (five diodes, three repeaters)
      - 1
      - 262.3
+   * - trial 4 (five diodes, three repeaters on the traced pins)
+     - 0
+     - 212.0 (within 220)
 
-The last stage of the top (``flow/phase_detector/antenna_diodes.tcl``) takes the five pins whose diodes cleared a
-gate. The repeaters are not in it yet.
+Trial 4 ran the top's new last stage, ``flow/phase_detector/antenna_repair.tcl``, on release 1.2's routed layout
+(4 threads): diodes on the five pins that had cleared a gate, and repeaters in front of lane 0's ``A_ADDR[7]`` and
+lane 3's ``A_ADDR[0]`` and ``A_ADDR[6]``. The routed top's check found no violation, our extraction read setup
++0.021 ns and hold +0.021 ns, and the deck found no gate over 220 in the top. What it still lists stands within
+220: the slice's three gates inside its history SRAM (212.0, 209.1, 204.9) and one gate inside slice 1 behind a
+north pin (204.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial 4
+     - count
+     - worst
+   * - gates over 220 in the top's GDS
+     - 0
+     -
+   * - gates over 200, all within 220
+     - 4
+     - 212.0
