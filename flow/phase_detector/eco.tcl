@@ -504,6 +504,6 @@ while {[check_antennas -report_file $out/eco${round}_antennas_round$antenna_roun
 check_antennas -report_file $out/eco${round}_antennas.rpt
 global_connect
 
-set written [dict get {1 eco 2 eco2 3 final} $round]
+set written [dict get {1 eco 2 eco2 3 eco3} $round]
 write_db $out/$written.odb
 write_def $out/$written.def
