@@ -49,8 +49,8 @@ once it has run and its output is known.
    * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes; at the top also setup, clock time lent to registers that miss it, and the loop-port padding sized again, in three rounds
      - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top, with ``padding_sites.tcl`` and ``padding_far.tcl``)
      - ``final.odb``, ``final.def`` (slice); at the top ``eco.odb``, ``eco2.odb``, ``eco3.odb`` and the SPEF of the first two rounds
-   * - diodes at the gates that the stricter antenna deck finds (top)
-     - ``flow/phase_detector/antenna_diodes.tcl``
+   * - diodes and repeaters at the gates that the stricter antenna deck finds (top)
+     - ``flow/phase_detector/antenna_repair.tcl``
      - ``final.odb``, ``final.def``
    * - port net names (top)
      - ``flow/phase_detector/port_names.tcl``
@@ -356,15 +356,16 @@ antenna repair as on every other net of the top, in the ECO ahead of its router 
 the gate and diffusion areas of a macro pin but not its partial metal area or cumulative ratio, so the slice's
 own metal on a pin's net is not added to the top's ratios.
 
-OpenROAD's checker and sign-off's antenna check count each net's driver diffusion as protection. The kit's antenna
-deck, edited to count no protection but a diode, found seven gates of the routed top over a ratio of 220 (five
-inside capture SRAMs, one behind a slice output, one at a lane register), where their metal up to Metal3 is long
-(``runs/antenna_strict.rst``). The last stage of the top puts a ``sg13g2_antennanp`` beside the pins that cleared
-four of them in a trial, legalizes the diodes alone and routes their nets again
-(``flow/phase_detector/antenna_diodes.tcl``). Three gates inside capture SRAMs stay over 220, since the pins behind
-them are not known. The pin list belongs to the layout of run top_lanes_route_24 and stops the stage if a pin is
-gone. The deck is not part of the flow, since it takes 20 minutes on the top's GDS, so a changed layout needs the
-deck run again by hand. The loop-port padding keeps each port's net and its name, but the net of ``scan_out[16]`` leaves placement as
+OpenROAD's checker and sign-off's antenna check count each net's driver diffusion as protection, whatever metal
+joins it to the gate. The kit's antenna deck, edited to count a driver or a diode only on the metals that join it
+to the gate so far, found seven gates of the routed top over a ratio of 220 (five inside capture SRAMs, one behind
+a slice output, one at a lane register), where their metal up to Metal3 is long (``runs/antenna_strict.rst``). The
+last stage of the top puts a ``sg13g2_antennanp`` on five of their pins and a ``sg13g2_buf_2`` in front of three SRAM
+address pins, legalizes the new cells alone and routes their nets again
+(``flow/phase_detector/antenna_repair.tcl``). A diode cannot stand within an SRAM's halo, and on three address nets
+it joined the gate only from Metal4 up, hence the repeaters, which leave each pin a short net of its own. The pin
+lists belong to the layout of run top_lanes_route_24 and stop the stage if a pin is gone. The deck is not part of
+the flow, since it takes 20 minutes on the top's GDS, so a changed layout needs the deck run again by hand. The loop-port padding keeps each port's net and its name, but the net of ``scan_out[16]`` leaves placement as
 ``scan_out[16]12453``, which the written netlist joins to its pin by an assign, so after the ECO the top's pins get
 their own names back on their nets (``flow/phase_detector/port_names.tcl``). Sign-off and the top's views read that
 database. Every signal port meets a buffer of

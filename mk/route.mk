@@ -100,13 +100,13 @@ $(TOP)/eco2_slow.spef: $(TOP)/eco2_extract.stamp
 $(TOP)/eco3.odb $(TOP)/eco3.def &: $(TOP)/eco3.stamp
 	$(TOP_ENV) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
 
-# Diodes at the gates that the stricter antenna deck finds over the rule, on the layout of the last round
-inputs.phase_detector/antenna_diodes := $(TOP)/eco3.odb flow/phase_detector/antenna_diodes.tcl \
+# Diodes and repeaters at the gates that the stricter antenna deck finds over the rule, on the last round's layout
+inputs.phase_detector/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(SLICE_LIBS) $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/antenna_diodes.stamp: | $(inputs.phase_detector/antenna_diodes)
+$(TOP)/antenna_repair.stamp: | $(inputs.phase_detector/antenna_repair)
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/antenna_diodes.stamp
-	$(TOP_ENV) IN=$(TOP)/eco3.odb $(OPENROAD) flow/phase_detector/antenna_diodes.tcl > $(TOP)/antenna_diodes.log
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/antenna_repair.stamp
+	$(TOP_ENV) IN=$(TOP)/eco3.odb $(OPENROAD) flow/phase_detector/antenna_repair.tcl > $(TOP)/antenna_repair.log
 
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)
