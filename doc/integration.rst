@@ -155,7 +155,7 @@ register bridge tolerates.
 The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
 route each clk_adcN with its own data so that this window holds at our pins.
 
-Insertion delay inside the block, measured flat on the routed levels at the slow corner (release 1.2, layout
+Insertion delay inside the block, measured flat on the routed levels at the slow corner (releases 1.2 and 1.3, layout
 top_lanes_route_24, ``runs/release.rst``): clk_dsp 3.675 to 4.437 ns (mean 4.121 ns, 0.762 ns of skew over all its
 sinks, the slices' included), clk_fab 4.341 to 4.352 ns, and at most 1.022 ns from a clk_adcN pin to its capture
 registers. In shift mode scan_clk reaches every flop between 3.846 and 4.608 ns. At the fast corner clk_dsp reaches
@@ -192,7 +192,7 @@ clk_dsp within 3.7 to 4.3 ns.
 The block keeps 2.6 ns of the 7.5 ns period for itself. Output hold padding is about 0.45 ns at the fast corner
 (planned).
 
-As built (release 1.2, layout top_lanes_route_24, sign-off's SPEF, ``runs/loop_window.rst``), measured against
+As built (releases 1.2 and 1.3, layout top_lanes_route_24, sign-off's SPEF, ``runs/loop_window.rst``), measured against
 the worst end of the 3.7 to 4.3 ns window of our registers: ``loop_amplitude`` keeps +0.019 ns at its setup end and
 +0.023 ns at its hold end, ``loop_phase`` +0.010 and +0.027 ns, ``loop_valid`` +0.024 and +0.031 ns,
 ``loop_setpoint_ready`` +0.106 and +0.049 ns. The inputs keep at least 0.628 ns at the setup end and 0.155 ns at
@@ -306,7 +306,7 @@ TopMetal2 straps join each slice's TopMetal1 straps (2.2 um wide at a 37.8 um pi
 The slice takes 32.37 mW at the workload's activity (typical corner) with a worst static drop of 0.044%, from
 sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The whole block takes 162.3 mW at
 the workload's activity, the four slices included, and the top's worst static drop is 0.63%
-against its 1.5% share, with the straps fed at their ends as above (release 1.2, layout top_lanes_route_24).
+against its 1.5% share, with the straps fed at their ends as above (releases 1.2 and 1.3, layout top_lanes_route_24).
 
 What was not run
 ----------------

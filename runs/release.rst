@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the top's last stage, ``flow/phase_detector/antenna_repair.tcl``, which puts five diodes and
+three repeaters at the gates that the stricter antenna deck found over 220 in release 1.2's top
+(``runs/antenna_strict.rst``). It was built in a fresh clone of commit f8c8b8f with an empty build folder, by one
+call of ``make signoff THREADS=8`` (``env -i`` with only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty
+``HOME``), 12:43:08 to 14:59:08 (2 h 16 min):
+
+.. code-block:: text
+
+   slice-build        pass        1506 s
+   slice-signoff      pass         492 s  SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top-build          pass        3800 s
+   top-signoff        pass        1041 s  SIGNOFF PASS phase_detector: 31 passed; not applicable: frozen, rebuilt, faults
+   hold-table         pass           9 s
+   flat-timing        pass         291 s
+   loop-window-placed pass          18 s
+   loop-window        pass          29 s
+   scan-shift         pass          78 s
+   fourstate          pass         266 s
+   slice-cts          pass          25 s
+   top-cts            pass          30 s
+   handoff            pass         574 s
+   make signoff: every step passed
+
+The slice's final DEF equals release 1.2's byte for byte, and so does the DEF that the top's third ECO round wrote
+(``eco3.def``) against release 1.2's final one. The new stage then placed its eight cells where trial 4 had, those
+on SRAM nets 52 to 97 um south of the pins. Figures that moved against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - top setup (sign-off, lane 1's ``length_setting[2]`` to its polynomial clock gate)
+     - +0.2245 ns
+     - +0.2247 ns
+   * - top cell area, wire length (sign-off)
+     - 607,996 um2, 2,596,870 um
+     - 608,050 um2, 2,597,126 um
+   * - flat timing, func slow setup and hold
+     - +0.022 ns, +0.059 ns
+     - +0.021 ns, +0.058 ns
+   * - standard cells in the top's final layout
+     - 37,754
+     - 37,757
+   * - gates over 220 in the top's GDS (stricter antenna deck, 17 min, 3.6 GB)
+     - 7, worst 279.7
+     - none; 4 over 200, worst 212.0 (inside the slice's history SRAM)
+
+Everything else equals release 1.2: top hold +0.052 ns, 162.3 mW, IR 0.63%, clock slew 97.6 ps, the hold table
+(slice 1.149%, top 2.769%), flat fast hold +0.022 ns and every clock figure, both loop-port window reports, scan
+shift (21 checks) and the four-state simulation (9,229 checks).
+
 Release 1.2 from an empty build folder
 --------------------------------------
 

@@ -91,3 +91,4 @@ release_1_2,phase_detector,final (clone of release 1.1; top from floorplan at b5
 top_utilization_1,phase_detector,place (top mapped for area; release 1.2 slice views),-4.110,-224.73,-0.632,,,534686
 release_1_2_clean,both,final (one make signoff from an empty build folder at b2c02c6; equals release 1.2 byte for byte),0.022,0.00,0.022,0,0,607996
 antenna_trial_4,phase_detector,final (release 1.2 layout and the antenna_repair stage; our extraction; stricter antenna deck 0 gates over 220),0.021,0.00,0.021,0,0,
+release_1_3,both,final (one make signoff from an empty build folder at f8c8b8f; top_lanes_route_24 and the antenna_repair stage),0.021,0.00,0.022,0,0,608050

@@ -10,23 +10,23 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
 register station, and a centre with the register port.
 
-Both levels pass the `signoff` command. In the release run of release 1.2 (`runs/release.rst`), `make signoff` in
-the release clone, at commit 77e32e9, and again in one call from an empty build folder at the tagged commit
-b2c02c6, which gave the same layouts byte for byte, gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
-`phase_detector` (31 checks, both modes, every corner), with the top's layout of run top_lanes_route_24, and every
-own check that it runs passed: flat timing, the loop-port window on the placed and on the routed top, the hold
-table, scan shift, the four-state simulation, the clock reports and the hand-off. Three planning targets stay
-listed as missed in `signoff/pending`: the top's starting utilization, its unfenced lanes and the nets across two
-lane boundaries (see open items). Each has been missed by three or more different attempts, but our own checks of
-them fail, so the design is not signed off. Release 1.2 is tagged `v1.2`, the earlier releases `v1.1` and `v1.0`.
+Both levels pass the `signoff` command. In the release run of release 1.3 (`runs/release.rst`), one call of
+`make signoff` in a fresh clone with an empty build folder, at commit f8c8b8f, gave SIGNOFF PASS for the slice
+`phase_slice` (30 checks) and for the top `phase_detector` (31 checks, both modes, every corner), with the top's
+layout of run top_lanes_route_24 and its last antenna stage, and every own check that it runs passed: flat timing,
+the loop-port window on the placed and on the routed top, the hold table, scan shift, the four-state simulation,
+the clock reports and the hand-off. Three planning targets stay listed as missed in `signoff/pending`: the top's
+starting utilization, its unfenced lanes and the nets across two lane boundaries (see open items). Each has been
+missed by three or more different attempts, but our own checks of them fail, so the design is not signed off.
+Release 1.3 is tagged `v1.3`, the earlier releases `v1.2`, `v1.1` and `v1.0`.
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
-of release 1.2, commit 77e32e9 (`runs/release.rst`): both sign-off runs, the top's layout of run
-top_lanes_route_24, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
+of release 1.3, commit f8c8b8f (`runs/release.rst`): both sign-off runs, the top's layout of run
+top_lanes_route_24 with its last antenna stage, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
 hold.
 
 | target | limit | measured | run |
@@ -41,7 +41,7 @@ hold.
 | sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_24 |
 | setup and hold, slice | no negative slack | setup +0.326 ns, hold +0.038 ns | release run |
 | setup and hold, top | no negative slack | setup +0.225 ns (lane 1's `length_setting` to its polynomial clock gate), hold +0.052 ns | release run, top_lanes_route_24 |
-| flat timing, both levels linked | no negative slack | met in every mode and corner: setup +0.022 ns (func, slow), hold +0.022 ns (fast, both modes) | `make flat-timing`, release run |
+| flat timing, both levels linked | no negative slack | met in every mode and corner: setup +0.021 ns (func, slow), hold +0.022 ns (fast, both modes) | `make flat-timing`, release run |
 | global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14, repeated exactly in the release run |
 | nets across the centre line and the lane boundaries at placement | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 430 at the centre line; 402 and 406 at the boundaries (listed miss) | top_lanes_route_12 and 14, `scripts/check_crossings.tcl` |
 | hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.769% (loop port 1.161%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
@@ -52,10 +52,10 @@ hold.
 | loop-port window, both ends | no negative slack | routed: setup end +0.010 ns (`loop_phase[0]`), hold end +0.023 ns (`loop_amplitude[34]`), inputs +0.628 and +0.155 ns; padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.63% | release run |
 | DRC and LVS | clean | slice and top clean (the kit's SRAMs and, at the top, the slices as black boxes; extra rules and density not run) | release run |
-| antennas | no net over the rule | slice and top clean | release run |
+| antennas | no net over the rule | slice and top clean; with the stricter deck no gate over 220 (slice 212.0, top 204.7 at worst) | release run; `runs/antenna_strict.rst` |
 | power at the workload | none given | top 162.3 mW with the four slices (32.4 mW each) | release run |
 | cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
-| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,754 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
+| cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,757 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
 | starting utilization | 52% | slice 51.5%; top 65.0% outside the slice row (listed miss) | floorplan stages, 3902973 and top_lanes_route_14 |
 | die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | sign-off runs; floorplan |
 | scan shift through every chain | every chain intact | 20 chains intact through the placed lane top and the slices (21 checks pass) | `make scan-shift`, release run |
@@ -147,12 +147,13 @@ These stand in `signoff/pending` where a check of the command or of our own fail
   slice's own crossings check (`runs/crossings.rst`).
 - Sign-off's antenna check passes both levels, but it counts a net's driver as protection whatever metal joins it.
   The kit's antenna deck, edited to count a driver or a diode only on the metals that join it so far, found seven
-  gates over a ratio of 220 in release 1.2's top (worst 279.7, five inside capture SRAMs) and none in the slice
-  (`runs/antenna_strict.rst`). Trials on the routed top cleared all of them with five diodes and three repeaters
-  in front of SRAM address pins. That deck is not part of `make`.
+  gates over a ratio of 220 in release 1.2's top (worst 279.7, five inside capture SRAMs) and none in the slice. The
+  top's last stage (`flow/phase_detector/antenna_repair.tcl`) now puts five diodes and three repeaters at those
+  gates, and the deck found none over 220 in release 1.3 (`runs/antenna_strict.rst`). The deck is run by hand and
+  is not part of `make`, and the stage's pin lists belong to this layout, so a changed top needs the deck again.
 - The routed loop-port window is met with little to spare: 0.010 ns at the setup end (`loop_phase[0]`) and
   0.023 ns at the hold end, so a later change to the top's routed layout can break it again (`runs/loop_window.rst`).
-  Flat setup at the slow corner is +0.022 ns.
+  Flat setup at the slow corner is +0.021 ns.
 - Sign-off reads the flow platform's copy of the kit's Liberty (revision 0.1.3) and our flow and checks the kit's own
   files (revision 0.1.4), which read about 0.16 ns slower on lane 0's long adder paths (`doc/flow.rst`). The flow
   closes against the slower revision.
