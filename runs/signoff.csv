@@ -1,7 +1,7 @@
 name,figure,value
 phase_detector,bench_loop_latency_cycles,5
 phase_detector,bench_output_interval_cycles,85.33
-phase_detector,cell_area_um2,607996
+phase_detector,cell_area_um2,608051
 phase_detector,core_area_um2,6.46653e+06
 phase_detector,die_area_um2,6.58366e+06
 phase_detector,excepted_endpoints,24
@@ -10,10 +10,10 @@ phase_detector,hold_slack_ns,0.051933
 phase_detector,max_delays_ns,7.5
 phase_detector,period_ns,7.5
 phase_detector,power_mw,162.298
-phase_detector,setup_slack_ns,0.224503
+phase_detector,setup_slack_ns,0.224685
 phase_detector,synth_cells,31948
 phase_detector,timed_endpoints,19052
-phase_detector,wire_length_um,2.59687e+06
+phase_detector,wire_length_um,2.59713e+06
 phase_slice,bench_loop_latency_cycles,5
 phase_slice,bench_output_interval_cycles,85.33
 phase_slice,cell_area_um2,531888
