@@ -57,6 +57,11 @@ Everything else equals release 1.2: top hold +0.052 ns, 162.3 mW, IR 0.63%, cloc
 (slice 1.149%, top 2.769%), flat fast hold +0.022 ns and every clock figure, both loop-port window reports, scan
 shift (21 checks) and the four-state simulation (9,229 checks).
 
+After the run, ``signoff run --record`` on the release layout (its own output folder) wrote the top's figures to
+``runs/signoff.csv``: setup 0.224685 ns, cell area 608,051 um2, wire length 2,597,130 um, the rest unchanged.
+``signoff run --release`` then passed at both levels (SIGNOFF PASS, 30 checks for the slice and 31 for the top,
+each record check against the committed figures). Release 1.3 is tagged ``v1.3`` on commit f8c8b8f.
+
 Release 1.2 from an empty build folder
 --------------------------------------
 
