@@ -172,11 +172,18 @@ ci-early-phase_detector: ci-top-flow
 	@$(CI_TIMED) signoff run signoff/phase_detector.toml --early $(TOP)/place.odb -j $(THREADS) \
 	  --out $(CI_OUT)/early_phase_detector 2>&1 | tee $(CI_OUT)/early_phase_detector.log
 
-# Floorplan and scan targets, then the nets across the centre line and the lane boundaries of the placed top
 ci-targets: ci-slice-flow ci-top-flow
-	@$(CI_TIMED) failed=0; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(CI_OUT)/targets.log || failed=1; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_crossings.tcl 2>&1 | tee $(CI_OUT)/crossings.log || failed=1; \
+	@$(CI_TIMED) $(MAKE) --no-print-directory targets TARGETS_OUT=$(CI_OUT)
+
+# Floorplan and scan targets of both levels and the block, then the nets across the centre line and the lane
+# boundaries of the placed top. Both read the floorplan and placement databases, which make signoff builds too.
+TARGETS_OUT ?= $(BUILD)/checks
+.PHONY: targets
+targets:
+	mkdir -p $(TARGETS_OUT)
+	failed=0; \
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_OUT)/targets.log || failed=1; \
+	BUILD=$(BUILD) $(OPENROAD) scripts/check_crossings.tcl 2>&1 | tee $(TARGETS_OUT)/crossings.log || failed=1; \
 	[ $$failed -eq 0 ]
 
 # After the flow, which builds both netlists, so that two makes never write one file

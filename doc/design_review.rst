@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began. The reviewers had no part in the plan.
 They worked concrete cases through it and reported only faults that they could show. A second review followed the
-changes to the fit, the resets, the engine and the loop port (rows S1 to S5), and a third followed the top's cut
-into one lane per slice (rows L1 to L5). Rows P1 to P4 are faults that we found
+changes to the fit, the resets, the engine and the loop port (rows S1 to S5), a third followed the top's cut
+into one lane per slice (rows L1 to L5), and a fourth read a proposal to grow the die after release 1.3 (rows O1
+to O4). Its findings kept the die and moved the 52% starting utilization from the top's own region to the block. Rows P1 to P4 are faults that we found
 ourselves while writing the :doc:`specification`, which carries every fix below.
 
 Severity is high where a fault gives wrong results or a timing failure in silicon, medium where it does so only in a
@@ -198,7 +199,7 @@ run records and the README, not here.
      - Padding from the cells with the lowest slow-to-fast ratio, sized for each output from its own delays at both
        corners, in a band about 50 um deep, with about 0.1 ns at both ends on the placed top. The RTL keeps
        nothing but the output register in front of each pin.
-     - ``make loop-window`` on the placed and on the routed top. Open: not yet run on a layout of the lanes.
+     - ``make loop-window`` on the placed and on the routed top
    * - L3
      - A full copy of the engine multiplier and its adder in each lane holds about 266 flops and 1,700 other
        cells, so three more copies add about 6,000 cells and take the top's utilization from about 55% to 62%.
@@ -212,7 +213,8 @@ run records and the README, not here.
        2,615 for the shared array, since its final adder, step shifter and registers do not shrink with the issue
        rate. The sequencers' datapath registers were then given clock gates of their own in place of their hold
        multiplexers, which took the top's synthesized count from 31,295 to 28,465 cells, under the 30,000 that
-       sign-off allows. The top's utilization at the floorplan is 65.0% (run top_lanes_route_12), a listed miss.
+       sign-off allows. The top's own region starts at 65.0% at the floorplan (run top_lanes_route_12), a missed
+       plan budget (row O3).
    * - L4
      - The register bus carried no abort and no tag. A table read held in station 0 during a neutral-table write
        survived a ``rst_fab_n`` pulse, was performed later, and its word completed a newer read or was merged with
@@ -231,3 +233,36 @@ run records and the README, not here.
        and kept by a pass from its freeze. ``rst_adcN_n`` ends slice N's pass.
      - ``test=stopped_lane`` (clk_adc2 stopped mid-pass, then the other lanes' settings changed and their passes
        checked), ``test=adc_stop``
+   * - O1
+     - A die grown to about 3,720 x 1,860 um with the slice row centred moves the east edge about 46 um further
+       from slice 0. Its 33 result nets already run about 3.2 mm to the loop port in one cycle and cannot be
+       pipelined, since the latency is fixed. At the flat setup margin of +0.021 ns that can cost up to 0.08 ns.
+     - high
+     - None needed, because the die stays at 3,628.56 x 1,814.40 um (row O3).
+     - ``make flat-timing`` on the release layout (func, slow corner)
+   * - O2
+     - With the loop-port budgets counted from the mean clock arrival at the port registers, a mean of 4.05 ns
+       would make the output setup end read 0.05 ns better than against the controller at 4.0 ns.
+     - high
+     - No fault. The loop-window script replaces each path's own register offset by the worst that the window of
+       4.0 plus or minus 0.3 ns allows, so both ends are timed against the controller at 4.0 ns whatever the
+       tree's mean.
+     - ``make loop-window`` and ``make loop-window-placed``, and the loop-port registers' arrival in the clock
+       reports of the routed top and of flat timing
+   * - O3
+     - Of the about 333,000 um2 that the grown die adds, about 130,000 um2 lie in two 46 um columns beside slices
+       0 and 3, up to 1.4 mm south of the lanes. The north strip would still start near 63%, and the block near
+       50%.
+     - medium
+     - Adopted. The die stays, and the 52% applies to the block, every level's cells and macros over the block's
+       core (52.5% in release 1.3). The top's own region (65.0%) is a plan figure, reported beside the block's,
+       and its first budget stays listed as missed.
+     - ``make targets``, in CI and in ``make signoff`` (block utilization against 52% plus or minus 2, the
+       region's figure beside it)
+   * - O4
+     - With clk_fab built to about 4.0 ns and the AHB budgets taken at the pins, each of the 56 AHB inputs would
+       need about 3.9 ns of hold padding.
+     - medium
+     - No fault. The SDC counts the AHB budgets from the mean clk_fab arrival at the port registers, so no such
+       padding arises.
+     - ``make hold-table`` (top 2.769% in release 1.3, of which clk_fab crossings 0.267%)

@@ -123,11 +123,57 @@ Outline
      - 136.97 capture SRAM row + about 193 logic band
      - 330
 
-The die is 5.58 mm2. At the top, utilization is counted over the area outside the slice outlines and their
-channels, which is 1,383,050 um2. The four capture SRAMs take 385,067 um2 of it, so 52% leaves about 334,000 um2 for
-the top's own cells. The estimate of 10,000 cells at the slice's mean of about 19 um2 gives about 190,000 um2, which
-would start the top near 42%. The outline is kept in that case, because it is set by the slice row and the 2:1
-aspect. The first synthesis count decides.
+The die is 5.58 mm2. The first cut also planned the top's own region, the area outside the slice outlines and
+their channels, at 52%. That region is 1,383,050 um2. The four capture SRAMs take 385,067 um2 of it, so 52% leaves
+about 334,000 um2 for the top's own cells. The estimate of 10,000 cells at the slice's mean of about 19 um2 gives
+about 190,000 um2, which would start the region near 42%. The outline is kept in that case, because it is set by
+the slice row and the 2:1 aspect. The first synthesis count decides.
+
+Utilization at the corrected size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives one starting utilization, 52%, and one outline for the block, so the 52% is the block's:
+the standard cells and macros of every level over the block's core at the floorplan. Each slice, as a hardened
+level, also starts at 52% over its own core. The figures below are measured at the floorplan stage of each level,
+after the scan swap, by ``scripts/check_targets.tcl`` (release 1.3 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cells and macros (um2)
+     - core (um2)
+     - utilization
+   * - one slice, cells and its two SRAMs
+     - 628,467
+     - 1,220,407
+     - 51.5%
+   * - four slices
+     - 2,513,867
+     -
+     -
+   * - the top's own cells and the four capture SRAMs
+     - 878,097
+     -
+     -
+   * - block
+     - 3,391,964
+     - 6,466,532
+     - 52.5%
+   * - the top's own region, outside the slice row
+     - 878,097
+     - 1,351,285
+     - 65.0%
+
+The block starts at 52.5%, inside the target's band of 2 points, so the die of 3,628.56 x 1,814.40 um is the outline
+that 52% and the 2:1 aspect give for the measured cells. The top's own region takes whatever the slice row leaves,
+which is 65.0% at the floorplan and 68.6% after placement. We report it as the plan's figure, not as a target. Its
+first budget of 52% was an over-constraint. A die grown until the region read 52% (about 3,720 x 1,860 um) would
+put the block near 50%, and about two fifths of the new area would fall in end columns beside the slice row that no
+lane can use, so the north strip would still start near 63%. A north strip at 52% would need a die of about
+3,850 x 1,925 um and put the block near 46%. The region's first budget stays listed as a missed plan budget
+(``signoff/pending``, key ``top-utilization``), beside the lane fences and the lane-boundary crossings, which were
+also means to routability. Global routing of the top had no overflow (run top_lanes_route_14).
 
 Placement
 ~~~~~~~~~

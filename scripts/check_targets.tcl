@@ -342,6 +342,7 @@ set tech [[$placed getDataBase] getTech]
 set core [$floorplan getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set used [utilization $floorplan ""]
+set slice_used $used
 set percent [expr {100.0 * $used / $core_area}]
 verdict "slice utilization at floorplan" [format "%.1f%% (%.0f of %.0f um2)" $percent $used $core_area] "52% +- 2" \
   [expr {abs($percent - 52.0) <= 2.0}]
@@ -413,25 +414,64 @@ set tech [[$placed getDataBase] getTech]
 set slice_master phase_slice
 set capture_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Utilization counts cells and macros outside the slice row (slices and the channels between them).
-# The band is the slice's. Repair grew the top by 8.5 points in its sixth placement run, so the upper
-# bound is no looser here.
-set core [$floorplan getCoreArea]
+# Outline: a 2:1 landscape die with the four slices in one row
+set die [$floorplan getDieArea]
+set aspect [expr {[$die dx] / double([$die dy])}]
 set slices [macros_of $floorplan $slice_master]
-set row_x0 [$core xMax]
-set row_x1 [$core xMin]
-set row_height 0
+verdict "top outline" [format "%s x %s um, aspect %.3f" [um [$die dx] $dbu] [um [$die dy] $dbu] $aspect] "2:1 landscape" \
+  [expr {abs($aspect - 2.0) <= 0.01}]
+set rows {}
 foreach inst $slices {
-  set box [$inst getBBox]
-  set row_x0 [expr {min($row_x0, [$box xMin])}]
-  set row_x1 [expr {max($row_x1, [$box xMax])}]
-  set row_height [$box getDY]
+  dict incr rows [[$inst getBBox] yMin]
 }
-set outside [expr {([$core dx] * double([$core dy]) - ($row_x1 - $row_x0) * double($row_height)) / ($dbu * $dbu)}]
-set used [utilization $floorplan $slice_master]
-set percent [expr {100.0 * $used / $outside}]
-verdict "top utilization at floorplan" [format "%.1f%% (%.0f of %.0f um2)" $percent $used $outside] "52% +- 2" \
+verdict "top slice row" "[llength $slices] slices on [dict size $rows] rows" "4 slices in one row" \
+  [expr {[llength $slices] == 4 && [dict size $rows] == 1}]
+
+# Plain channels between neighbouring slices
+set ordered [lsort -integer -index 0 [lmap inst $slices {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+set widths {}
+for {set index 1} {$index < [llength $ordered]} {incr index} {
+  lappend widths [expr {([lindex $ordered $index 0] - [lindex $ordered [expr {$index - 1}] 1]) / double($dbu)}]
+}
+set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0}]
+verdict "top channels between slices" "[join [lmap width $widths {format %.2f $width}] {, }] um" "30 um at most" \
+  [expr {[llength $widths] == 3 && $widest <= 30.0}]
+
+# Utilization of the block: every level's cells and macros over the block's core at the floorplan, each
+# slice instance counted with its own floorplan's cells and SRAMs after the scan swap. The band is the
+# slice's.
+set core [$floorplan getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set top_used [utilization $floorplan $slice_master]
+set block_used [expr {$top_used + [llength $slices] * $slice_used}]
+set percent [expr {100.0 * $block_used / $core_area}]
+verdict "block utilization at floorplan" [format "%.1f%% (%.0f of %.0f um2)" $percent $block_used $core_area] "52% +- 2" \
+  [expr {[llength $slices] == 4 && abs($percent - 52.0) <= 2.0}]
+
+# The top's own region, outside the slice row (slices and the channels between them), is the plan's
+# figure, held to the plan's first budget of 52% and listed where it misses.
+proc region_outside_row {block core slices} {
+  set row_x0 [$core xMax]
+  set row_x1 [$core xMin]
+  set row_height 0
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin])}]
+    set row_x1 [expr {max($row_x1, [$box xMax])}]
+    set row_height [$box getDY]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {([$core dx] * double([$core dy]) - ($row_x1 - $row_x0) * double($row_height)) / ($dbu * $dbu)}]
+}
+set outside [region_outside_row $floorplan $core $slices]
+set percent [expr {100.0 * $top_used / $outside}]
+verdict "top region at floorplan, plan budget" [format "%.1f%% (%.0f of %.0f um2)" $percent $top_used $outside] "52% +- 2" \
   [expr {[llength $slices] == 4 && abs($percent - 52.0) <= 2.0}] top-utilization
+set placed_slices [macros_of $placed $slice_master]
+set outside [region_outside_row $placed [$placed getCoreArea] $placed_slices]
+set placed_used [utilization $placed $slice_master]
+puts [format "%-40s %-44s %-36s %s" "top region at placement, plan figure" \
+  [format "%.1f%% (%.0f of %.0f um2)" [expr {100.0 * $placed_used / $outside}] $placed_used $outside] "no target" reported]
 
 # Slices in R0 in one row, capture SRAMs in R0 against the north edge, pins south, one above each slice
 set core [$placed getCoreArea]
