@@ -93,8 +93,8 @@ figure of release 1.2 below therefore also comes from one clean rebuild.
 Release 1.2
 -----------
 
-Release 1.2 was built in the same clone and build folder as release 1.1 (``/work/rel1``, ``env -i`` with only
-``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the reference folder beside the clone), each pass after
+Release 1.2 was built in the same clone and build folder as release 1.1 (``env -i`` with only ``PATH``,
+``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the locked limits beside the clone), each pass after
 ``git pull``, 8 threads:
 
 - Pass 5, commit b5babba (views read their SDC with the tool's own commands; the top's SDC leaves its clock ports
@@ -186,8 +186,8 @@ Not run: sign-off's DRC with the kit's extra and density rules, ``make model``, 
 Release 1.1
 -----------
 
-Release 1.1 was built in the clone of release 1.0 at ``/work/rel1``, in the same environment (``env -i`` with only
-``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the reference folder beside the clone). Its build
+Release 1.1 was built in the clone of release 1.0, in the same environment (``env -i`` with only ``PATH``,
+``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the locked limits beside the clone). Its build
 folder held the layouts of release 1.0, made from an empty folder in that run's first pass, and the clone was
 brought to each new commit by ``git pull`` before ``make signoff THREADS=8``. The only stage inputs that changed
 were the top's ECO script, ``mk/route.mk`` and, in the last pass, ``flow/phase_detector/padding_cells.tcl`` as an
@@ -311,10 +311,9 @@ Not run: sign-off's DRC with the kit's extra and density rules, ``make model``, 
 Release 1.0
 -----------
 
-The release run was made in a fresh clone of the repository at ``/work/rel1``, with the reference folder beside it
-for sign-off's lock check, ``build/`` a link to an empty folder under ``/var/cache``, and ``env -i`` with only
-``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME`` set. ``make signoff THREADS=8`` was called twice in
-that clone:
+The release run was made in a fresh clone of the repository, with the locked limits beside it for sign-off's lock
+check, an empty build folder, and ``env -i`` with only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``
+set. ``make signoff THREADS=8`` was called twice in that clone:
 
 - Pass 1, commit c14f5bc, from the empty build folder, 21:14 to 23:15. It built both levels from synthesis, ran
   both sign-offs and the first own checks, and was stopped during the loop-port window checks, once the top's ECO
