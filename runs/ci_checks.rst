@@ -26,14 +26,14 @@ step runs even when another has failed, so that one landing shows all that is wr
      - ``signoff run --early`` on each level's placed database
      - SIGNOFF FAIL or ERROR
    * - ``ci-targets``
-     - ``scripts/check_targets.tcl`` on the floorplan and placed databases of both levels and on the flow's routing
-       settings
+     - ``make targets``: ``scripts/check_targets.tcl`` on the floorplan and placed databases of both levels and on
+       the flow's routing settings, then ``scripts/check_crossings.tcl`` on the placed top
      - a target of the floorplan note missed
 
 An endpoint that OpenSTA lists as unconstrained but that has a timed setup path is counted as constrained. This is
 the D pin of ``u_reset.u_dsp_hold.stage1``, reached only from ``rst_adc_n`` and bounded by its set_max_delay.
 
-The utilization target is 52% with 2 points either way, at the floorplan. The slice's second placement run grew by
+The utilization target is 52% with 2 points either way, at the floorplan, for the block and for each slice. The slice's second placement run grew by
 4.4 points in repair, and its hold budget is 1.8 points of the core, so above 54% the slice no longer fits under
 the 60% placement density.
 
@@ -157,3 +157,36 @@ and from a folder whose ``signoff/pending`` lacks the three rows, on the same da
 
    check_targets: 5 failed
    check_crossings: 4 failed
+
+Block utilization and outline
+-----------------------------
+
+The specification's 52% starting utilization applies to the block (see the floorplan note, Utilization at the
+corrected size). ``scripts/check_targets.tcl`` therefore measures every level's cells and macros over the block's
+core at the floorplan: the top's own cells and capture SRAMs from the top's floorplan database, and each slice
+instance with the cells and SRAMs of the slice's floorplan database after its scan swap. It also checks the
+outline (2:1 landscape), the four slices in one row and the width of each channel between them (30 um at most).
+The top's own region keeps its line, now marked as the plan's budget and listed, and its figure after placement
+is printed beside it without a target. ``make targets`` runs both scripts, and ``make signoff`` runs it as a step
+of its own. On the release 1.3 build (commit 1bd49dc of the check):
+
+.. code-block:: text
+
+   top outline                              3628.56 x 1814.40 um, aspect 2.000           2:1 landscape                        PASS
+   top slice row                            4 slices on 1 rows                           4 slices in one row                  PASS
+   top channels between slices              29.76, 29.76, 29.76 um                       30 um at most                        PASS
+   block utilization at floorplan           52.5% (3391964 of 6466532 um2)               52% +- 2                             PASS
+   top region at floorplan, plan budget     65.0% (878097 of 1351285 um2)                52% +- 2                             MISS, listed as top-utilization
+   top region at placement, plan figure     68.6% (926875 of 1351285 um2)                no target                            reported
+   check_targets: all passed but 5 misses that signoff/pending lists
+
+The check was run once on a bad input: a copy of the top's floorplan database with ``u_slice3`` deleted, beside
+the same slice and placed databases. It failed with exit status 1:
+
+.. code-block:: text
+
+   top slice row                            3 slices on 1 rows                           4 slices in one row                  FAIL
+   top channels between slices              29.76, 29.76 um                              30 um at most                        FAIL
+   block utilization at floorplan           42.7% (2763497 of 6466532 um2)               52% +- 2                             FAIL
+   check_targets: 3 failed
+
