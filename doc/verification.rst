@@ -307,5 +307,7 @@ Not run yet:
 
 - the scan shift simulation on the final, routed netlists (``make scan-shift`` runs it on the placed ones, where all
   twenty chains pass, ``runs/scan_shift.rst``),
-- flat timing (``make flat-timing``) and the loop-port window check (``make loop-window``) on the routed top. Both
-  are written and were run on placed and hold-stage databases (``runs/flat_timing.rst``, ``runs/loop_window.rst``).
+- the four-state simulation on the final netlists (``make fourstate`` runs it on the synthesized ones).
+
+Flat timing, the loop-port window on the placed and on the routed top, the target check and the clock reports run in
+every ``make signoff`` on the final layouts (``runs/release.rst``).
