@@ -41,29 +41,64 @@ $(TOP_VIEWS)/phase_detector.lef $(call view_files,$(TOP_VIEWS),phase_detector) &
 slice-routed-views: $(SLICE_VIEWS)/phase_slice.lef
 top-views: $(TOP_VIEWS)/phase_detector.lef
 
+# HAND-OFF CONSTRAINTS
+# Each committed SDC resolved on the level's final database with its tree built and written back by the timer, one
+# mode and corner a session, since the reference registers of the port budgets and the slice's clk_adc offset in
+# shift mode are measured at the corner loaded.
+HANDOFF_MODES := func shift
+sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(2).$(mode).$(corner).sdc))
+SDC_FLOW := scripts/handoff_sdc.tcl flow/common/load.tcl flow/common/kit.tcl /opt/signoff/sdc.tcl
+
+# Level, its environment, database, views folder and output folder
+define write_handoff_sdc
+	mkdir -p $(5)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(2) IN=$(3) CORNERS=$$corner MODE=$$mode SPEF=$(4)/$(1)_$$corner.spef SDC_OUT=$(5)/$(1).$$mode.$$corner.sdc \
+	      $(OPENROAD) scripts/handoff_sdc.tcl > $(5)/$${mode}_$$corner.log 2>&1 || { tail -3 $(5)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+endef
+
+SLICE_SDC_OUT := $(SLICE)/sdc
+inputs.phase_slice/sdc := $(SLICE)/final.odb $(call view_files,$(SLICE_VIEWS),phase_slice) $(SDC_FLOW) \
+  constraints/phase_slice.func.sdc constraints/phase_slice.shift.sdc
+$(SLICE)/sdc.stamp: | $(inputs.phase_slice/sdc)
+
+$(call sdc_files,$(SLICE_SDC_OUT),phase_slice) &: $(SLICE)/sdc.stamp
+	$(call write_handoff_sdc,phase_slice,$(SLICE_ENV),$(SLICE)/final.odb,$(SLICE_VIEWS),$(SLICE_SDC_OUT))
+
+TOP_SDC_OUT := $(TOP)/sdc
+inputs.phase_detector/sdc := $(TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(call view_files,$(TOP_VIEWS),phase_detector) \
+  $(SDC_FLOW) constraints/phase_detector.func.sdc constraints/phase_detector.shift.sdc
+$(TOP)/sdc.stamp: | $(inputs.phase_detector/sdc)
+
+$(call sdc_files,$(TOP_SDC_OUT),phase_detector) &: $(TOP)/sdc.stamp
+	$(call write_handoff_sdc,phase_detector,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(TOP_VIEWS),$(TOP_SDC_OUT))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(call sdc_files,$(SLICE_SDC_OUT),phase_slice) $(call sdc_files,$(TOP_SDC_OUT),phase_detector)
+
 # HAND-OFF
 # One folder a level with its GDS, views, both netlists and SDCs, a list of which script wrote each file, and a
-# list of their checksums. The SDCs go as committed, under a line that names their source.
+# list of their checksums.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECKS := scripts/handoff_physical.tcl scripts/handoff_timing.tcl scripts/view_against_flat.tcl \
-  tests/antenna/slice_pins.tcl flow/common/kit.tcl
+HANDOFF_CHECKS := scripts/handoff_physical.tcl scripts/handoff_timing.tcl scripts/compare_sdc_timing.tcl \
+  scripts/view_against_flat.tcl tests/antenna/slice_pins.tcl flow/common/kit.tcl
 
-# Level and its views folder
+# Level, its views folder and its SDC folder
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/$(1).lef $(call view_files,$(2),$(1)) $(HANDOFF)/$(1)/
 	{ echo "// $(1), written by flow/common/synth.tcl"; cat $(BUILD)/$(1)/synth.v; } > $(HANDOFF)/$(1)/$(1).synth.v
-	for mode in func shift; do \
-	  { echo "# $(1), $$mode mode, as committed in constraints/$(1).$$mode.sdc"; cat constraints/$(1).$$mode.sdc; } \
-	    > $(HANDOFF)/$(1)/$(1).$$mode.sdc; \
-	done
+	cp $(call sdc_files,$(3),$(1)) $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && for file in *; do \
 	  case $$file in \
 	    *.gds) echo "$$file scripts/stream_gds.py" ;; \
 	    *.synth.v) echo "$$file flow/common/synth.tcl" ;; \
-	    *.sdc) echo "$$file constraints/$$file" ;; \
+	    *.sdc) echo "$$file scripts/handoff_sdc.tcl" ;; \
 	    *) echo "$$file flow/common/views.tcl" ;; \
 	  esac; \
 	done > ../$(1).generators
@@ -71,19 +106,20 @@ define handoff_level
 endef
 
 $(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE_VIEWS)/phase_slice.lef \
-  constraints/phase_slice.func.sdc constraints/phase_slice.shift.sdc
-	$(call handoff_level,phase_slice,$(SLICE_VIEWS))
+  $(call sdc_files,$(SLICE_SDC_OUT),phase_slice)
+	$(call handoff_level,phase_slice,$(SLICE_VIEWS),$(SLICE_SDC_OUT))
 
 $(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP)/synth.v $(TOP_VIEWS)/phase_detector.lef \
-  constraints/phase_detector.func.sdc constraints/phase_detector.shift.sdc
-	$(call handoff_level,phase_detector,$(TOP_VIEWS))
+  $(call sdc_files,$(TOP_SDC_OUT),phase_detector)
+	$(call handoff_level,phase_detector,$(TOP_VIEWS),$(TOP_SDC_OUT))
 
 # READ-BACK
 # Each view once into the tool that will use it: LEF and Liberty into OpenROAD, the netlists, SPEF and SDCs
 # into OpenSTA, one session a mode and corner. A view that is not read, a pin list that differs between LEF and
 # Liberty, a cell without a model, a driven net without parasitics or an SDC object that matches nothing fails
-# the level. The slice's LEF goes through the antenna test, and its Liberty is timed against its flat netlist at
-# every corner.
+# the level. Each hand-off SDC is read in plain sta and its slacks are held within 1 ps of the committed SDC's,
+# timed on the same netlist and SPEF as sign-off reads it. The slice's LEF goes through the antenna test, and its
+# Liberty is timed against its flat netlist at every corner.
 
 # Level, its folder, the LEFs and Liberty (by corner) of the levels inside it
 define handoff_readback
@@ -97,13 +133,18 @@ define handoff_readback
 	done; \
 	for corner in slow typ fast; do \
 	  libs=$$(case $$corner in slow) echo "$(call $(3),slow)";; typ) echo "$(call $(3),typ)";; fast) echo "$(call $(3),fast)";; esac); \
-	  for mode in func shift; do \
+	  for mode in $(HANDOFF_MODES); do \
 	    LEVEL=$(1) FOLDER=$$folder CORNER=$$corner NETLIST=$(1).v MODE=$$mode MACRO_LIBS="$$libs" THREADS=$(THREADS) \
 	      sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$logs/timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    LEVEL=$(1) FOLDER=$$folder CORNER=$$corner NETLIST=$(1).v MODE=$$mode MACRO_LIBS="$$libs" MACRO_LEFS="$(2)" \
+	      CONSTRAINTS=committed THREADS=$(THREADS) $(OPENROAD) scripts/handoff_timing.tcl \
+	      > $$logs/timing_$${mode}_$${corner}_committed.log 2>&1 || failed=1; \
+	    tclsh scripts/compare_sdc_timing.tcl $$logs/timing_$${mode}_$${corner}_committed.log \
+	      $$logs/timing_$${mode}_$$corner.log > $$logs/sdc_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  done; \
 	done; \
 	$(4) \
-	if grep -H 'Warning.*not found' $$logs/timing_*.log; then echo "handoff $(1): objects that match nothing"; failed=1; fi; \
+	if grep -iH 'warning.*not found' $$logs/timing_*.log; then echo "handoff $(1): objects that match nothing"; failed=1; fi; \
 	grep -h "^handoff \|^view \|^pass\|^FAIL" $$logs/*.log | tee $@.part; \
 	[ $$failed -eq 0 ]
 	mv $@.part $@
@@ -124,10 +165,12 @@ define slice_handoff_checks
 	done;
 endef
 
-$(HANDOFF)/phase_slice.readback: $(HANDOFF)/phase_slice.sha256 $(HANDOFF_CHECKS)
+$(HANDOFF)/phase_slice.readback: $(HANDOFF)/phase_slice.sha256 $(HANDOFF_CHECKS) constraints/phase_slice.func.sdc \
+  constraints/phase_slice.shift.sdc
 	$(call handoff_readback,phase_slice,,no_libs,$(slice_handoff_checks))
 
-$(HANDOFF)/phase_detector.readback: $(HANDOFF)/phase_detector.sha256 $(HANDOFF)/phase_slice.readback $(HANDOFF_CHECKS)
+$(HANDOFF)/phase_detector.readback: $(HANDOFF)/phase_detector.sha256 $(HANDOFF)/phase_slice.readback $(HANDOFF_CHECKS) \
+  constraints/phase_detector.func.sdc constraints/phase_detector.shift.sdc
 	$(call handoff_readback,phase_detector,$(HANDOFF)/phase_slice/phase_slice.lef,slice_handoff_lib,)
 
 .PHONY: handoff-slice handoff-top
