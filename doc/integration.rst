@@ -42,13 +42,14 @@ go with them.
      - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
      - parasitics for flat timing
    * - SDC
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - the constraints that the level was signed off with, as committed
+     - ``<level>.<mode>.<corner>.sdc``, modes ``func`` and ``shift``, corners ``slow``, ``typ`` and ``fast``
+     - the constraints that the level was signed off with, resolved on its routed layout for one corner
 
 Each view is read back once by the tool that uses it before the make ends: LEF and Liberty into OpenROAD, with the
 LEF's pins against the Liberty ports at every corner; the three netlists into OpenSTA, and the final netlist with
 the SPEF and the SDC of each mode at every corner. The slice's LEF goes through a small antenna test, and its
-Liberty is timed against its own flat netlist and SPEF at every corner.
+Liberty is timed against its own flat netlist and SPEF at every corner. How the SDCs are read back is given under
+hand-off constraints below.
 
 The block's supply pins are its TopMetal2 straps. Its LEF blocks every routing layer up to TopMetal2, so no chip
 wiring may cross it. The slice's LEF blocks Metal1 to TopMetal1, which leaves TopMetal2 free above the slices.
@@ -74,11 +75,85 @@ the slow corner at 1.12 and the fast corner at 0.88 times its capacitance, and t
 For flat timing the top's netlist is read with the slice's netlist and linked, the top's SPEF is read, and each
 slice instance gets the slice's SPEF (``read_spef -path u_sliceN``).
 
-The SDCs set propagated clocks only when ``::clock_tree_built`` is 1, and they read the sign-off tool's SDC helper
-for ``at_mean_arrival``, which places each port budget at the mean clock arrival at the port registers. A chip
-timing run without that helper needs a procedure of the same name.
-
 If a level is not signed off, the views are written from its best routed database, and the README says so.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed SDCs (``constraints/<level>.<mode>.sdc``) source the sign-off tool's SDC helper and branch on
+``::clock_tree_built``, so a chip timing run cannot read them as they stand. The hand-off carries them resolved
+instead. ``scripts/handoff_sdc.tcl`` loads the level's final database and the corner's extracted SPEF in
+OpenROAD, reads the committed SDC with the clock tree marked as built, and writes what the timer then holds with
+``write_sdc``. The first line of each file names the script, the database and the corner. The files contain only
+SDC commands on explicit ports, pins and clocks, with no procedure, variable, branch or ``source``.
+
+Each file holds:
+
+- the clocks of its mode, propagated, with 3% of the period as setup uncertainty and 50 ps as hold uncertainty,
+- the case analysis of the mode: ``test_mode`` and ``scan_en`` at 0 in ``func``, and at 1 in ``shift`` with every
+  reset pin held at 1,
+- 5% early and late derates on every cell and net,
+- ``sg13g2_buf_2`` driving every input (the clock ports included), 10 fF on every output and 20 fF on the loop
+  port's outputs,
+- every port budget as a number with its clock, and a ``-reference_pin`` where the committed SDC counts it from
+  the mean clock arrival at the registers,
+- the exceptions on explicit objects: the bounds of one clk_dsp period with hold cut on the resets and the
+  clock-domain crossings. ``write_sdc`` keeps no comments, so the reason for each stays in the committed SDC.
+
+The ADC budgets count from the clk_adcN pin, since that clock is forwarded with the data, and carry no reference
+pin. At the top the same holds for ``scan_in`` and ``scan_out`` bits 4N + 3 on clk_adcN, because no register of
+the top's own is on that clock. In ``shift`` mode the slice's file also gives scan_clk_adc the source latency by
+which the top brings scan_clk to the slice's clk_adc pin later than to its clk_dsp pin. It is the difference of the
+slice's two trees at the corner: 1.112 ns slow, 0.699 ns typical and 0.468 ns fast on release 1.3.
+
+A reference pin is the clock pin of the register whose arrival at that corner lies nearest the mean over the
+level's registers (SRAMs and slices left out). A run that times the block flat with our netlist and SPEF finds
+that pin and gets its arrival from our tree. A run that times the block from its Liberty view has no such pin. The
+view's arcs count from our clock pin, so there a budget with a reference pin stands at the SDC's figure plus the
+mean insertion delay of its clock, from the table below (release 1.3, ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - slow
+     - typical
+     - fast
+   * - ``phase_detector``
+     - ``clk_dsp``
+     - 3.904
+     - 2.463
+     - 1.677
+   * - ``phase_detector``
+     - ``clk_fab``
+     - 4.115
+     - 2.546
+     - 1.713
+   * - ``phase_detector``
+     - ``scan_clk`` (shift)
+     - 4.068
+     - 2.561
+     - 1.745
+   * - ``phase_slice``
+     - ``clk_dsp``, and ``scan_clk`` in shift
+     - 1.736
+     - 1.101
+     - 0.740
+
+There is one file for each corner because the reference register is measured at the corner that a session loads.
+On release 1.3 the slow, typical and fast corners pick different registers for every budget clock, and a session
+with both the slow and the fast corner picks yet another one and gives the slice's shift mode a span of 0.3 to
+1.35 ns in place of its measured offset. Sign-off times each corner in a session of its own, so a file for each
+corner is what gives sign-off's slack at every corner.
+
+``make handoff`` reads each file back in plain ``sta``, with nothing loaded but the final netlist, the corner's
+SPEF and Liberty (at the top the slice's hand-off Liberty of that corner) and the file itself. It times the
+committed SDC on the same netlist and SPEF in OpenROAD with the LEFs read, as sign-off reads it, and compares the
+two sessions. The read-back fails when the worst setup or hold slack or its total negative slack differs by more
+than 1 ps or the count of failing endpoints differs, when a file contains ``source``, ``proc``, ``if``, a ``$``
+outside braces, ``::`` or a name of the helper, when an SDC object matches nothing, or when a slack line can't be
+parsed. On release 1.3 all twelve files give the committed SDC's slacks (``runs/handoff.rst``).
 
 Pins
 ----

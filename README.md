@@ -92,6 +92,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make top-route top-gds       # the top's routing, ECO and GDS
     make handoff                 # GDS, LEF, Liberty, netlists, SPEF and SDCs of both levels, each read back
     make handoff-slice           # the same for the slice alone
+    make handoff-sdc             # each level's committed SDCs resolved on its final layout, one mode and corner a file
     make signoff                 # every level from a clean checkout, sign-off at both levels and the own checks
     make hold-table              # hold-fixing cells by level and cause
     make flat-timing             # both levels' netlists and parasitics timed flat, every mode and corner
