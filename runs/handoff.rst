@@ -363,6 +363,190 @@ enter the timing views.
 The check on the written constraints was seen to fail on the top's SDC of release 1.1, which still drove the clock
 ports: ``error: clock port clk_dsp has a driving cell in the views' constraints``, exit 1.
 
+Hand-off constraints resolved (run handoff_sdc_1)
+-------------------------------------------------
+
+The hand-off used to carry the committed SDCs as they are. They source sign-off's SDC helper and branch on
+``::clock_tree_built`` and ``TIMING_VIEWS``, so a chip timing run could not read them. ``scripts/handoff_sdc.tcl``
+now reads each committed SDC on the level's final database (the top's ``final_named.odb``, from which its hand-off
+netlist comes) with the hand-off SPEF of one corner and the tree marked as built, and writes it back with
+``write_sdc -no_timestamp -digits 6``. All runs below are on the release 1.3 layouts in the current build folder.
+
+Reference registers by corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``at_mean_arrival`` picks the register nearest the mean arrival at the corners that the session has loaded. We
+read each committed SDC in sessions of our own with one corner, and with the slow and fast corners together, and
+printed the register that it chose. In OpenROAD on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typical
+     - fast
+     - slow and fast
+   * - slice, ``clk_dsp``
+     - ``u_demodulator.pulse[10]``
+     - ``u_cic.delay[310]``
+     - ``u_cic.delay[51]``
+     - ``u_cordic.u_pulse.angle[11]``
+   * - top, ``clk_dsp``
+     - ``u_lane1.u_station.merge_word[17]``
+     - ``u_lane0.u_station.bus_write``
+     - ``u_lane1.u_sequencer.u_multiplier.multiplicand[7]``
+     - ``u_lane0.table_wdata[23]``
+   * - top, ``clk_fab``
+     - ``u_reset_fab.u_synchronizer.stage1``
+     - ``u_ahb_slave.hrdata[11]``
+     - ``u_ahb_slave.request_address[2]``
+     - ``u_ahb_slave.request_address[7]``
+   * - top, ``scan_clk``
+     - ``u_lane1.u_sequencer.u_arithmetic.addend_held[11]``
+     - ``u_lane3.u_capture_buffer.bypass_word[31]``
+     - ``u_lane1.u_sequencer.table_entry[6]``
+     - ``u_lane0.u_station.return_data[28]``
+
+The slice's shift SDC uses the same registers for scan_clk and measures its clk_adc offset only with one corner
+loaded (1.112 ns slow, 0.699 ns typical, 0.468 ns fast). With two corners it falls back to a span of 0.3 to
+1.35 ns. The session with both corners read top shift setup at 24.2427 ns against 24.2301 ns with the slow corner
+alone, and slice shift hold at -0.0786 ns (TNS -0.1166 ns) against +0.1217 ns slow and +0.0307 ns fast. One file
+for all corners would therefore not give sign-off's slack, which is taken one corner a session. The hand-off gets
+one file a mode and corner, ``<level>.<mode>.<corner>.sdc``.
+
+The same sessions in plain ``sta`` on the hand-off netlist chose other registers again at the slow and fast
+corners (slice ``u_demodulator.pulse[1]`` and ``u_cic.delay[37]``), and at the top they took the slice's clock
+pin ``u_sliceN/clk_adc`` as the reference for clk_adcN. Without a database the helper cannot tell a macro from a
+register, so it counts the SRAM clock pins and, at the top, the slice pins among the sinks (3,130 against 3,127 in
+the slice, 4,175 against 4,163 for the top's clk_dsp). The read-back's committed session therefore runs in
+OpenROAD with the LEFs read, as sign-off's does. In ``sta`` it read the top's shift setup 4.6 ps apart at the slow
+corner (24.2347 against 24.2301 ns) and func setup 1.4 ps apart at the fast corner (1.5301 against 1.5315 ns).
+
+Read-back
+~~~~~~~~~
+
+``make -n handoff THREADS=4`` planned no layout stage. ``make handoff-top THREADS=4`` then wrote the twelve SDCs
+(69 s for the top's six, 48 s for the slice's), rebuilt both hand-off folders and read them back, in 8 min 19 s
+on 4 threads. Each hand-off SDC was timed in plain ``sta`` and the committed SDC in OpenROAD, on the same final
+netlist and SPEF (ns)::
+
+   handoff sdc phase_slice slow func: hand-off SDC as committed within 1 ps, setup WNS 0.1513 ns, TNS 0.0000 ns; hold WNS -0.0062 ns, TNS -0.0062 ns
+   handoff sdc phase_detector slow shift: hand-off SDC as committed within 1 ps, setup WNS 24.2301 ns, TNS 0.0000 ns; hold WNS 0.0583 ns, TNS 0.0000 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - corner
+     - setup WNS, committed and hand-off
+     - hold WNS, committed and hand-off
+     - TNS and failing endpoints, both
+   * - ``phase_slice``
+     - func
+     - slow
+     - 0.1513, 0.1513
+     - -0.0062, -0.0062
+     - setup 0, hold -0.0062 at 1 endpoint
+   * - ``phase_slice``
+     - func
+     - typ
+     - 1.3085, 1.3085
+     - 0.0550, 0.0550
+     - 0
+   * - ``phase_slice``
+     - func
+     - fast
+     - 1.4828, 1.4828
+     - 0.0306, 0.0306
+     - 0
+   * - ``phase_slice``
+     - shift
+     - slow
+     - 24.2752, 24.2752
+     - 0.1217, 0.1217
+     - 0
+   * - ``phase_slice``
+     - shift
+     - typ
+     - 25.9692, 25.9692
+     - 0.0700, 0.0700
+     - 0
+   * - ``phase_slice``
+     - shift
+     - fast
+     - 26.9490, 26.9490
+     - 0.0307, 0.0307
+     - 0
+   * - ``phase_detector``
+     - func
+     - slow
+     - 0.0213, 0.0213
+     - 0.0582, 0.0582
+     - 0
+   * - ``phase_detector``
+     - func
+     - typ
+     - 1.1139, 1.1139
+     - 0.0323, 0.0323
+     - 0
+   * - ``phase_detector``
+     - func
+     - fast
+     - 1.5315, 1.5315
+     - 0.0219, 0.0219
+     - 0
+   * - ``phase_detector``
+     - shift
+     - slow
+     - 24.2301, 24.2301
+     - 0.0583, 0.0583
+     - 0
+   * - ``phase_detector``
+     - shift
+     - typ
+     - 25.9605, 25.9605
+     - 0.0323, 0.0323
+     - 0
+   * - ``phase_detector``
+     - shift
+     - fast
+     - 26.9668, 26.9668
+     - 0.0219, 0.0219
+     - 0
+
+No session warned of an object that matches nothing. The slice's hold miss of 6.2 ps at the slow corner in func
+mode is the one that the read-back showed before with the committed SDC (6 ps, read-back above). Its endpoint is
+the table SRAM's input ``u_corrector.u_table.u_macro/B_DIN[16]``, and it stands with either SDC.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+On copies in a scratch folder, against the committed session's log of the slice at the slow corner in func mode:
+
+- The committed SDC put in place of the hand-off SDC: ``handoff phase_slice slow failed: phase_slice.func.slow.sdc
+  holds {$} :: TIMING_VIEWS at_mean_arrival clock_tree_built if set source``, exit 1, and the comparison then
+  ``handoff sdc failed: 0 slack lines with the hand-off SDC``, exit 1.
+- The ``-max`` output budget of ``result_phase[5]`` raised from 5.5 to 6.5 ns: ``handoff sdc phase_slice slow func:
+  FAIL, setup WNS 0.1513 committed, -0.0308 hand-off; setup TNS 0.0000 committed, -0.0308 hand-off; setup failing 0
+  committed, 1 hand-off``, exit 1. The same edit in the build's hand-off folder, with the read-back rerun
+  (``make -W scripts/compare_sdc_timing.tcl build/handoff/phase_slice.readback``), printed that line and ended in
+  ``make: *** [mk/handoff.mk:170: build/handoff/phase_slice.readback] Error 1``. The file was then put back and
+  its checksum matched the list again.
+- ``result_phase[5]`` renamed ``result_phase[55]``: ``Warning 366: phase_slice.func.slow.sdc line 433, port
+  'result_phase[55]' not found``, which the make's log search fails on.
+- A committed log with ``setup WNS nan ns``: ``handoff sdc failed: line not parsed``, exit 1.
+
+Not checked
+~~~~~~~~~~~
+
+- The comparison holds the worst slack, TNS and failing count of each session, not each endpoint, so a budget
+  changed on a path with slack to spare would pass. The edited budget above fails because its path becomes the
+  worst.
+- No chip timing run has read the files, and the mean insertion delays that the integration notes give for timing
+  from the Liberty view were read from these sessions, not checked in such a run.
+
 Open
 ----
 

@@ -92,3 +92,4 @@ top_utilization_1,phase_detector,place (top mapped for area; release 1.2 slice v
 release_1_2_clean,both,final (one make signoff from an empty build folder at b2c02c6; equals release 1.2 byte for byte),0.022,0.00,0.022,0,0,607996
 antenna_trial_4,phase_detector,final (release 1.2 layout and the antenna_repair stage; our extraction; stricter antenna deck 0 gates over 220),0.021,0.00,0.021,0,0,
 release_1_3,both,final (one make signoff from an empty build folder at f8c8b8f; top_lanes_route_24 and the antenna_repair stage),0.021,0.00,0.022,0,0,608050
+handoff_sdc_1,both,hand-off SDCs resolved per mode and corner; each within 1 ps of the committed SDC at every corner,,,,,,
