@@ -516,7 +516,8 @@ netlist and SPEF (ns)::
      - 0.0219, 0.0219
      - 0
 
-No session warned of an object that matches nothing. The slice's hold miss of 6.2 ps at the slow corner in func
+A last ``make handoff THREADS=4``, with the SDCs already written, read both levels back again and rebuilt the hold
+table in 6 min 14 s, with the same figures. No session warned of an object that matches nothing. The slice's hold miss of 6.2 ps at the slow corner in func
 mode is the one that the read-back showed before with the committed SDC (6 ps, read-back above). Its endpoint is
 the table SRAM's input ``u_corrector.u_table.u_macro/B_DIN[16]``, and it stands with either SDC.
 
