@@ -155,6 +155,12 @@ Other open items:
   measured on the slice's own netlist and SPEF and come within 0.020 ns at the end that each corner serves (run
   handoff_views_2, `runs/handoff.rst`). The slow view stays optimistic for hold at the slow corner by up to
   0.087 ns, so flat timing is the measure there. Each view is written in a session with its one corner loaded.
+- The hand-off read-back times the slice alone with its own SDC on the kit's Liberty (revision 0.1.4) and reads a
+  hold miss of 6.2 ps at the slow corner in func mode, at the table SRAM's input
+  `u_corrector.u_table.u_macro/B_DIN[16]`, with the committed and with the hand-off SDC alike (`runs/handoff.rst`).
+  Sign-off, on the flow platform's copy of the Liberty, reads the slice's hold at +0.038 ns, and flat timing of the
+  block, where the top's registers drive that pin, reads hold +0.058 ns at the slow corner. The path was not traced
+  further.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - `make top-route` in an existing build once began to rebuild the slice from synthesis although no slice stamp had
   changed (GNU Make 4.4.1). A copy of the build did not repeat it, but showed dry runs planning every stage from
