@@ -228,7 +228,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 	$(SLICE_ENV) IN=$(SLICE)/place.odb $(OPENROAD) flow/phase_slice/clock.tcl > $(SLICE)/cts.log
 
 # Insertion, skew and SRAM lead in both modes, one corner a session; fails on a missed limit
-inputs.phase_slice/cts_report := $(SLICE)/cts.odb scripts/clock_report.tcl $(COMMON_FLOW) $(SLICE_SDC) $(SLICE_SHIFT_SDC)
+inputs.phase_slice/cts_report := $(SLICE)/cts.odb scripts/clock_report.tcl scripts/clock_load.tcl $(COMMON_FLOW) $(SLICE_SDC) $(SLICE_SHIFT_SDC)
 $(SLICE)/cts_report.stamp: | $(inputs.phase_slice/cts_report)
 
 $(SLICE)/cts.clock.rpt: $(SLICE)/cts_report.stamp

@@ -20,7 +20,7 @@ $(SLICE_TREE_VIEWS)/phase_slice_slow.lib $(SLICE_TREE_VIEWS)/phase_slice_fast.li
 	done
 
 # The slice's register latency from its pins at the slow and fast corners
-inputs.phase_slice/tree_latency := $(SLICE)/hold.odb scripts/top_clock_report.tcl $(COMMON_FLOW) $(SLICE_SDC)
+inputs.phase_slice/tree_latency := $(SLICE)/hold.odb scripts/top_clock_report.tcl scripts/clock_load.tcl $(COMMON_FLOW) $(SLICE_SDC)
 $(SLICE)/tree_latency.stamp: | $(inputs.phase_slice/tree_latency)
 
 $(SLICE_TREE_LATENCY): $(SLICE)/tree_latency.stamp
@@ -42,7 +42,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/place.odb $(OPENROAD) flow/phase_detector/clock.tcl > $(TOP)/cts.log
 
 # Insertion, skew and loop-port arrival in both modes, one corner a session; fails on a missed limit
-inputs.phase_detector/cts_report := $(TOP)/cts.odb scripts/top_clock_report.tcl $(TOP_SHIFT_SDC) $(TOP_TREE_INPUTS)
+inputs.phase_detector/cts_report := $(TOP)/cts.odb scripts/top_clock_report.tcl scripts/clock_load.tcl $(TOP_SHIFT_SDC) $(TOP_TREE_INPUTS)
 $(TOP)/cts_report.stamp: | $(inputs.phase_detector/cts_report)
 
 $(TOP)/cts.clock.rpt: $(TOP)/cts_report.stamp

@@ -1,12 +1,14 @@
-set ::clock_tree_built 1
-source flow/common/load.tcl
-load_stage $::env(IN)
-estimate_parasitics -placement
-# Arrivals are read from the timer only once it has been updated
-sta::worst_slack -max
+source scripts/clock_load.tcl
 
 set mode $::env(MODE)
 set corner [lindex $corner_names 0]
+if {$spef eq ""} {
+  puts "$mode $corner: $::env(IN) on placement estimates"
+} else {
+  puts "$mode $corner: $::env(IN) with $spef"
+}
+puts "$mode $corner: insertion is the late arrival of the rising clock at each clock pin from the clock's port,\
+  with the late derate; skew is the spread of that arrival over the named sinks"
 
 # LIMITS
 # Skew within the slice, flops and SRAM clock pins alike, and the insertion at the ADC capture registers
@@ -14,6 +16,8 @@ set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_
 set capture_limit [expr {[info exists ::env(CAPTURE_INSERTION_LIMIT)] ? $::env(CAPTURE_INSERTION_LIMIT) : 1.2}]
 set lead_aim 0.4
 set missed {}
+set slice_flop_times {}
+set slice_sink_times {}
 
 # Late latency of the rising clock at a register pin, in ns
 proc latency {pin clock} {
@@ -69,6 +73,8 @@ foreach clock [all_clocks] {
     lappend missed "$name: no registers"
     continue
   }
+  lappend slice_flop_times {*}$flop_times
+  lappend slice_sink_times {*}$flop_times {*}$sram_times
 
   # Insertion and skew
   lassign [spread $flop_times] low mean high flop_skew
@@ -133,6 +139,23 @@ foreach clock [all_clocks] {
   }
   array unset sram_time
   array unset flop_time
+}
+
+# BOTH TREES IN SHIFT MODE
+# scan_clk reaches both of the slice's trees, so its skew within the slice spans them. The clk_adc leg's offset
+# is the SDC's model of the top's delay, measured when the SDC is read, so the figure is taken only with SPEF,
+# which is read ahead of the SDC. Flat timing gives the figure of record.
+if {$mode eq "shift" && $spef ne "" && [llength $slice_flop_times]} {
+  lassign [spread $slice_flop_times] low mean high flop_skew
+  lassign [spread $slice_sink_times] sink_low sink_mean sink_high sink_skew
+  puts [format "%s %s both trees: registers %d, insertion min %.3f max %.3f ns, skew %.3f ns;\
+    all sinks %d, skew %.3f ns (clk_adc leg at its modelled offset)" $mode $corner [llength $slice_flop_times] \
+    $low $high $flop_skew [llength $slice_sink_times] $sink_skew]
+  foreach {what skew} [list registers $flop_skew "all sinks" $sink_skew] {
+    if {$skew > $skew_limit} {
+      lappend missed [format "both trees: skew among %s %.3f ns over %.3f ns" $what $skew $skew_limit]
+    }
+  }
 }
 
 # VERDICT

@@ -1,9 +1,4 @@
-set ::clock_tree_built 1
-source flow/common/load.tcl
-load_stage $::env(IN)
-estimate_parasitics -placement
-# Arrivals are read from the timer only once it has been updated
-sta::worst_slack -max
+source scripts/clock_load.tcl
 
 set corner [lindex $corner_names 0]
 
@@ -73,6 +68,7 @@ if {$level eq "phase_slice"} {
 # LIMITS
 set mode $::env(MODE)
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.8}]
+set slice_skew_limit [expr {[info exists ::env(SLICE_SKEW_LIMIT)] ? $::env(SLICE_SKEW_LIMIT) : 0.6}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 5.1}]
 set capture_limit [expr {[info exists ::env(CAPTURE_INSERTION_LIMIT)] ? $::env(CAPTURE_INSERTION_LIMIT) : 1.2}]
 set loop_window [expr {[info exists ::env(LOOP_WINDOW)] ? $::env(LOOP_WINDOW) : 0.3}]
@@ -93,6 +89,16 @@ if {![dict exists $slice_tree clk_dsp registers] || ![dict exists $slice_tree cl
   lappend missed "no slice tree figures for the $corner corner in $::env(SLICE_LATENCY)"
 }
 
+# MEASURES
+if {$spef eq ""} {
+  puts "$mode $corner: $::env(IN) on placement estimates, slice trees from $::env(SLICE_LATENCY)"
+} else {
+  puts "$mode $corner: $::env(IN) with $spef, slice trees from $::env(SLICE_LATENCY)"
+}
+puts "$mode $corner: insertion is the late arrival of the rising clock from the clock's port, with the late derate.\
+  The slice is a Liberty view here, so its registers and SRAM clock pins are taken at its clock pin's arrival plus\
+  the slice's own tree from an ideal edge at that pin. Skew is the spread of the arrival over the named sinks."
+
 # SINKS BY CLOCK
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -101,6 +107,8 @@ foreach clock [all_clocks] {
   set sram_times {}
   set slice_low {}
   set slice_high {}
+  set slice_sram_low {}
+  set slice_sram_high {}
   set pins_seen 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set time [latency $pin $name]
@@ -115,13 +123,24 @@ foreach clock [all_clocks] {
         [expr {$time + $low}] [expr {$time + $high}]]
       lappend slice_low [expr {$time + $low}]
       lappend slice_high [expr {$time + $high}]
-      set slice_pin($slice_clock,[get_full_name [get_cells -of_objects $pin]]) $time
+      set instance [get_full_name [get_cells -of_objects $pin]]
+      set slice_pin($slice_clock,$instance) $time
+      set slice_registers($slice_clock,$instance) [list [expr {$time + $low}] [expr {$time + $high}]]
+      set slice_sinks($slice_clock,$instance) $slice_registers($slice_clock,$instance)
+      if {[dict exists $slice_tree $slice_clock sram]} {
+        lassign [dict get $slice_tree $slice_clock sram] sram_low sram_mean sram_high
+        set slice_sinks($slice_clock,$instance) [list [expr {min($time + $low, $time + $sram_low)}] \
+          [expr {max($time + $high, $time + $sram_high)}]]
+        lappend slice_sram_low [expr {$time + $sram_low}]
+        lappend slice_sram_high [expr {$time + $sram_high}]
+      }
       incr pins_seen
-      if {$mode eq "func" && $slice_clock eq "clk_adc" && [dict exists $slice_tree clk_adc capture]} {
+      if {$slice_clock eq "clk_adc" && [dict exists $slice_tree clk_adc capture]} {
         set capture [expr {$time + [lindex [dict get $slice_tree clk_adc capture] 2]}]
-        puts [format "%s %s %s: ADC capture registers of %s up to %.3f ns (limit %.3f)" $mode $corner $name \
-          [get_full_name [get_cells -of_objects $pin]] $capture $capture_limit]
-        if {$capture > $capture_limit} {
+        set limit_text [expr {$mode eq "func" ? [format "limit %.3f" $capture_limit] : "no limit in shift mode"}]
+        puts [format "%s %s %s: ADC capture registers of %s up to %.3f ns (%s)" $mode $corner $name $instance \
+          $capture $limit_text]
+        if {$mode eq "func" && $capture > $capture_limit} {
           lappend missed [format "%s: ADC capture insertion %.3f ns over %.3f ns" $name $capture $capture_limit]
         }
       }
@@ -167,8 +186,8 @@ foreach clock [all_clocks] {
   }
 
   # Block-wide, with each slice's registers taken as its pin plus its own tree
-  set all_low [concat $flop_times $sram_times $slice_low]
-  set all_high [concat $flop_times $sram_times $slice_high]
+  set all_low [concat $flop_times $sram_times $slice_low $slice_sram_low]
+  set all_high [concat $flop_times $sram_times $slice_high $slice_sram_high]
   set flop_low [concat $flop_times $slice_low]
   set flop_high [concat $flop_times $slice_high]
   set block_skew [expr {[tcl::mathfunc::max {*}$flop_high] - [tcl::mathfunc::min {*}$flop_low]}]
@@ -185,6 +204,48 @@ foreach clock [all_clocks] {
     lappend missed [format "%s: insertion %.3f ns over %.3f ns" $name $longest $insertion_limit]
   }
   array unset sram_time
+}
+
+# WITHIN EACH SLICE
+# From the slice's pin arrivals and its own tree. In func mode each slice clock is its own clock. In shift mode
+# scan_clk reaches both of a slice's pins, so its skew within the slice spans both trees.
+proc slice_spread {keys table} {
+  upvar $table ranges
+  set lows {}
+  set highs {}
+  foreach key $keys {
+    lappend lows [lindex $ranges($key) 0]
+    lappend highs [lindex $ranges($key) 1]
+  }
+  set low [tcl::mathfunc::min {*}$lows]
+  set high [tcl::mathfunc::max {*}$highs]
+  return [list $low $high [expr {$high - $low}]]
+}
+
+set instances [lsort -unique [lmap key [array names slice_registers] {lindex [split $key ,] 1}]]
+if {[llength $instances] == 0} {
+  lappend missed "no slice clock pins"
+}
+foreach instance $instances {
+  if {$mode eq "shift"} {
+    set groups [list "both trees" [array names slice_registers *,$instance]]
+  } else {
+    set groups {}
+    foreach key [lsort [array names slice_registers *,$instance]] {
+      lappend groups [lindex [split $key ,] 0] [list $key]
+    }
+  }
+  foreach {group keys} $groups {
+    lassign [slice_spread $keys slice_registers] low high register_skew
+    lassign [slice_spread $keys slice_sinks] sink_low sink_high sink_skew
+    puts [format "%s %s: %s %s registers %.3f to %.3f ns, skew %.3f ns; all sinks %.3f to %.3f ns, skew %.3f ns" \
+      $mode $corner $instance $group $low $high $register_skew $sink_low $sink_high $sink_skew]
+    foreach {what skew} [list registers $register_skew "all sinks" $sink_skew] {
+      if {$skew > $slice_skew_limit} {
+        lappend missed [format "%s %s: skew among %s %.3f ns over %.3f ns" $instance $group $what $skew $slice_skew_limit]
+      }
+    }
+  }
 }
 
 # CLOCK RELATIONS
