@@ -53,6 +53,68 @@ flat-timing:
 	done; done; \
 	cat $(CHECKS)/flat_timing.rpt; [ $$failed -eq 0 ]
 
+# ROUTED CLOCK REPORTS
+# The clock-tree stage's reports run again on each level's final database with that level's extraction, both
+# modes, one corner a session. The top takes the routed slice's own tree from an ideal edge at its pins, measured
+# first in sessions of its own, and adds it to each slice pin's arrival. Each fails on a missed limit, a file that
+# cannot be read or a line that a session did not print.
+CLOCK_SLICE_DB ?= $(SLICE)/final.odb
+CLOCK_SLICE_PARASITICS ?= $(SLICE)/final
+CLOCK_TOP_DB ?= $(TOP)/final.odb
+CLOCK_TOP_PARASITICS ?= $(TOP)/final
+CLOCK_SLICE_TREE := $(CHECKS)/clock_slice_tree.txt
+
+# Lines that every corner must hold, by level and mode, with a dot for each space
+CLOCK_LINES.phase_slice.func := clk_dsp:.registers clk_dsp:.SRAM.clock.pins clk_dsp:.all.sinks clk_adc:.registers \
+  clk_adc:.ADC.capture.registers :.clock.limits.met
+CLOCK_LINES.phase_slice.shift := scan_clk:.registers scan_clk:.SRAM.clock.pins scan_clk:.all.sinks \
+  scan_clk_adc:.registers scan_clk_adc:.ADC.capture.registers both.trees:.registers :.clock.limits.met
+CLOCK_LINES.phase_detector.func := clk_dsp:.top.registers clk_dsp:.loop-port.registers clk_dsp:.SRAM.clock.pins \
+  clk_dsp:.block.registers clk_fab:.top.registers clk_fab:.block.registers \
+  $(foreach n,0 1 2 3,clk_dsp:.u_slice$(n)/clk_dsp.at clk_adc$(n):.u_slice$(n)/clk_adc.at \
+    clk_adc$(n):.ADC.capture.registers.of.u_slice$(n) clk_adc$(n):.block.registers \
+    :.u_slice$(n).clk_dsp.registers :.u_slice$(n).clk_adc.registers) :.clock.limits.met
+CLOCK_LINES.phase_detector.shift := scan_clk:.top.registers scan_clk:.loop-port.registers scan_clk:.SRAM.clock.pins \
+  scan_clk:.block.registers \
+  $(foreach n,0 1 2 3,scan_clk:.u_slice$(n)/clk_dsp.at scan_clk:.u_slice$(n)/clk_adc.at \
+    scan_clk:.ADC.capture.registers.of.u_slice$(n) :.u_slice$(n).both.trees.registers) :.clock.limits.met
+
+# Level, environment, database and parasitics prefix
+define routed_clock_report
+	rm -f $(CHECKS)/clock_$(1).rpt; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(2) SDC=constraints/$(1).$$mode.sdc MODE=$$mode CORNERS=$$corner IN=$(3) SPEF=$(4)_$$corner.spef \
+	    $(OPENROAD) $(if $(filter phase_slice,$(1)),scripts/clock_report.tcl,scripts/top_clock_report.tcl) \
+	    > $(CHECKS)/clock_$(1)_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep "^$$mode $$corner" $(CHECKS)/clock_$(1)_$${mode}_$$corner.log >> $(CHECKS)/clock_$(1).rpt || failed=1; \
+	  grep -h "failed" $(CHECKS)/clock_$(1)_$${mode}_$$corner.log || true; \
+	done; done; \
+	for mode in func shift; do for corner in slow fast; do \
+	  lines="$(CLOCK_LINES.$(1).func)"; [ $$mode = func ] || lines="$(CLOCK_LINES.$(1).shift)"; \
+	  for line in $$lines; do \
+	    grep -q "^$$mode $$corner.*$$line" $(CHECKS)/clock_$(1).rpt 2>/dev/null \
+	      || { echo "clock_$(1).rpt: no line \"$$mode $$corner ... $$line\""; failed=1; }; \
+	  done; \
+	done; done; \
+	cat $(CHECKS)/clock_$(1).rpt 2>/dev/null || true; [ $$failed -eq 0 ]
+endef
+
+.PHONY: slice-clock top-clock
+slice-clock:
+	mkdir -p $(CHECKS)
+	failed=0; \
+	$(call routed_clock_report,phase_slice,$(SLICE_ENV),$(CLOCK_SLICE_DB),$(CLOCK_SLICE_PARASITICS))
+
+top-clock:
+	mkdir -p $(CHECKS)
+	rm -f $(CLOCK_SLICE_TREE); failed=0; \
+	for corner in slow fast; do \
+	  $(SLICE_ENV) TIMING_VIEWS=1 CORNERS=$$corner IN=$(CLOCK_SLICE_DB) SPEF=$(CLOCK_SLICE_PARASITICS)_$$corner.spef \
+	    $(OPENROAD) scripts/top_clock_report.tcl > $(CHECKS)/clock_slice_tree_$$corner.log 2>&1 || failed=1; \
+	  grep '^slice ' $(CHECKS)/clock_slice_tree_$$corner.log >> $(CLOCK_SLICE_TREE) || failed=1; \
+	done; \
+	$(call routed_clock_report,phase_detector,$(TOP_ENV) SLICE_LATENCY=$(CLOCK_SLICE_TREE),$(CLOCK_TOP_DB),$(CLOCK_TOP_PARASITICS))
+
 # LOOP-PORT WINDOW
 # Both ends of the 4.0 +/- 0.3 ns clk_dsp window at the loop-port registers: setup at the slow corner and hold
 # at the fast corner, one corner a session, worst per port group. loop-window times the routed top with sign-off's
