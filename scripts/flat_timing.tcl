@@ -7,6 +7,7 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set insertion_limit 5.1
 set capture_limit 1.2
 set skew_limit 0.8
+set slice_skew_limit [expr {[info exists ::env(SLICE_SKEW_LIMIT)] ? $::env(SLICE_SKEW_LIMIT) : 0.6}]
 set loop_arrival 4.0
 set loop_window 0.3
 set missed {}
@@ -243,8 +244,15 @@ foreach clock [all_clocks] {
     }
     lappend times $time
     set late([get_full_name $pin]) $time
-    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set is_sram [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$is_sram} {
       incr sram_count
+    }
+    if {[regexp {^(u_slice\d)/} [get_full_name $pin] -> slice]} {
+      lappend slice_sinks($slice) $time
+      if {!$is_sram} {
+        lappend slice_registers($slice) $time
+      }
     }
   }
   if {[llength $times] == 0} {
@@ -261,7 +269,45 @@ foreach clock [all_clocks] {
     lappend missed [format "%s: skew %.3f ns over %.1f ns" $name $skew $skew_limit]
   }
 
+  # Within each slice
+  foreach slice $slices {
+    if {![info exists slice_registers($slice)]} continue
+    lassign [spread $slice_registers($slice)] low mean high register_skew
+    lassign [spread $slice_sinks($slice)] sink_low sink_mean sink_high sink_skew
+    puts [format "%s %s %s: %s registers %d, insertion min %.3f max %.3f ns, skew %.3f ns;\
+      all sinks %d (SRAM %d), skew %.3f ns" $mode $corner $name $slice [llength $slice_registers($slice)] $low $high \
+      $register_skew [llength $slice_sinks($slice)] [expr {[llength $slice_sinks($slice)] - [llength $slice_registers($slice)]}] \
+      $sink_skew]
+    foreach {what skew} [list registers $register_skew "all sinks" $sink_skew] {
+      if {$skew > $slice_skew_limit} {
+        lappend missed [format "%s: skew among the %s of %s %.3f ns over %.1f ns" $name $what $slice $skew $slice_skew_limit]
+      }
+    }
+  }
+  array unset slice_registers
+  array unset slice_sinks
+
   # ADC capture registers
+  # In shift mode scan_clk reaches them through each slice's clk_adc leg, which has no limit of its own.
+  if {$mode eq "shift"} {
+    foreach slice $slices {
+      set index [string index $slice end]
+      set capture {}
+      set ports [get_ports "adc${index}_pulse\[*\] adc${index}_reference\[*\]"]
+      foreach pin [clock_pins_of [get_fanout -from $ports -endpoints_only -flat]] {
+        if {[info exists late($pin)]} {
+          lappend capture $late($pin)
+        }
+      }
+      if {[llength $capture] == 0} {
+        lappend missed "$name: no ADC capture registers in $slice"
+        continue
+      }
+      lassign [spread $capture] low mean high skew
+      puts [format "%s %s %s: ADC capture registers of %s %d, insertion min %.3f max %.3f ns (no limit in shift mode)" \
+        $mode $corner $name $slice [llength $capture] $low $high]
+    }
+  }
   if {[regexp {^clk_adc(\d)$} $name -> slice]} {
     set capture {}
     set ports [get_ports "adc${slice}_pulse\[*\] adc${slice}_reference\[*\]"]
