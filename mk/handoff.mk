@@ -158,7 +158,8 @@ handoff: handoff-stage $(HANDOFF)/phase_slice.readback $(HANDOFF)/phase_detector
 # needs failed, and the summary counts a step that did not run as failed.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_STEPS_LOG := $(BUILD)/signoff_steps
-SIGNOFF_CHECKS ?= hold-table flat-timing loop-window-placed loop-window scan-shift fourstate slice-cts top-cts
+SIGNOFF_CHECKS ?= hold-table flat-timing loop-window-placed loop-window scan-shift fourstate slice-cts top-cts slice-clock \
+  top-clock
 SIGNOFF_STEPS := slice-build slice-signoff top-build top-signoff $(SIGNOFF_CHECKS) handoff
 
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -S
