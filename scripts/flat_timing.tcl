@@ -278,7 +278,7 @@ foreach clock [all_clocks] {
       all sinks %d (SRAM %d), skew %.3f ns" $mode $corner $name $slice [llength $slice_registers($slice)] $low $high \
       $register_skew [llength $slice_sinks($slice)] [expr {[llength $slice_sinks($slice)] - [llength $slice_registers($slice)]}] \
       $sink_skew]
-    foreach {what skew} [list registers $register_skew "all sinks" $sink_skew] {
+    foreach {what skew} [list registers $register_skew "registers and SRAM clock pins" $sink_skew] {
       if {$skew > $slice_skew_limit} {
         lappend missed [format "%s: skew among the %s of %s %.3f ns over %.1f ns" $name $what $slice $skew $slice_skew_limit]
       }
