@@ -79,9 +79,18 @@ once it has run and its output is known.
      - the top's later stages
    * - ``drc-trial``
      - the turned-SRAM DRC trial
+   * - ``slice-clock``, ``top-clock``
+     - the clock reports of ``slice-cts`` and ``top-cts`` on each level's final database with its own extraction
+       (``final_slow.spef``, ``final_fast.spef``) in both modes, one corner a session. The top adds the routed
+       slice's own tree to each slice pin. ``make signoff`` runs both.
 
 Tools use four threads. Timing in the flow loads the slow and fast corners together, with 5% OCV derates from the
 SDC and layer RC from the platform's correlation for estimates.
+
+The clock reports at the tree stages time the trees on placement estimates, so they are a forecast. The figures of
+record for insertion and skew come from ``make slice-clock``, ``make top-clock`` and ``make flat-timing`` on the
+routed levels, each with one corner loaded, since a session with both corners mixes their clock latencies (run
+record "Clock figures from the routed layouts").
 
 Synthesis
 ---------

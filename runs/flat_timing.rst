@@ -28,6 +28,9 @@ Each session reports and checks:
      - 1.2 ns
    * - skew of each clock over all its registers and SRAM clock pins, block-wide
      - 0.8 ns
+   * - skew of each clock within each slice instance, over its registers and over all its sinks with the SRAM clock
+       pins (added after release 1.3, see the run record "Clock figures from the routed layouts")
+     - 0.6 ns
    * - clk_dsp at the loop-port registers (midpoint of early and late arrival, as the port budgets count it)
      - 4.0 +/- 0.3 ns, func mode at the slow corner
 
