@@ -61,15 +61,14 @@ Report lines
 
    func slow clk_dsp: top registers 4163, insertion min 3.979 mean 4.136 max 4.437 ns, skew 0.458 ns
    func slow clk_dsp: loop-port registers 152, min 4.014 mean 4.068 max 4.117 ns
-   func slow clk_dsp: SRAM clock pins 8, insertion min 3.675 max 3.791 ns, lead up to 0.461 ns over the top registers' mean
+   func slow clk_dsp: SRAM clock pins 8, insertion min 3.675 max 3.791 ns, 0.461 ns before the top registers' mean
+   func slow clk_dsp: u_lane1.u_capture_buffer.u_sram.u_macro/A_CLK at 3.675 ns, 9 driving flops 4.032 to 4.160 ns, lead 0.398 ns over their mean (plan up to 0.4)
    func slow clk_dsp: block registers 3.966 to 4.437 ns, skew 0.471 ns; all sinks skew 0.762 ns; insertion max 4.437 ns
    func slow clk_fab: block registers 4.341 to 4.352 ns, skew 0.011 ns; all sinks skew 0.011 ns; insertion max 4.352 ns
    func slow clk_adc1: ADC capture registers of u_slice1 up to 0.882 ns (limit 1.200)
    func slow: u_slice0 clk_dsp registers 4.022 to 4.266 ns, skew 0.244 ns; all sinks 3.923 to 4.266 ns, skew 0.343 ns
-   func slow limit missed: clk_dsp: SRAM clock pin 0.461 ns ahead of the registers' mean, over 0.4 ns
    shift slow scan_clk: block registers 4.137 to 4.608 ns, skew 0.471 ns; all sinks skew 0.762 ns; insertion max 4.608 ns
    shift slow: u_slice1 both trees registers 4.173 to 4.447 ns, skew 0.274 ns; all sinks 4.074 to 4.447 ns, skew 0.373 ns
-   shift slow limit missed: scan_clk: SRAM clock pin 0.466 ns ahead of the registers' mean, over 0.4 ns
    func fast clk_dsp: block registers 1.666 to 1.889 ns, skew 0.223 ns; all sinks skew 0.313 ns; insertion max 1.889 ns
    shift fast scan_clk: block registers 1.704 to 1.961 ns, skew 0.257 ns; all sinks skew 0.313 ns; insertion max 1.961 ns
 
@@ -82,8 +81,15 @@ Report lines
    shift fast scan_clk: u_slice0 registers 3399, insertion min 1.761 max 1.926 ns, skew 0.165 ns; all sinks 3402 (SRAM 3), skew 0.172 ns
 
 Flat timing passed in every mode and corner, and its earlier lines are the same as in the release run.
-``slice-clock`` passed. ``top-clock`` fails on one check, the capture SRAMs' lead, and meets every limit of the
-specification.
+``slice-clock`` and ``top-clock`` passed.
+
+The first version of ``top-clock`` held the capture SRAMs' clock to at most 0.4 ns before the mean of all the top's
+registers, and failed at 0.461 ns (func) and 0.466 ns (shift) at the slow corner. The floorplan note's 0.4 ns is the
+lead over the flops that drive each SRAM, which the slice's report already measures. The top's report now measures
+it in the same way, per SRAM port, and keeps the lead over all the top's registers as a printed figure. The worst
+lead is 0.398 ns, at lane 1's port A (9 driving flops), and lane 1's port B reads 0.387 ns, so the top meets the
+plan's 0.4 ns with 2 ps to spare. ``SRAM_LEAD_LIMIT=0.3 make top-clock`` failed with four ports over 0.3 ns at the
+slow corner in func mode (``u_lane1...A_CLK 0.398 ns ahead of its driving flops' mean, over 0.3 ns``).
 
 Before and after
 ----------------
@@ -142,6 +148,10 @@ Slow corner unless marked, in ns. The cts-stage figures are from ``build/phase_s
      - 0.375
      - 0.461
      -
+   * - capture SRAM lead over its driving flops' mean, worst port
+     -
+     - 0.398 (lane 1, port A)
+     -
    * - scan_clk at a slice's clk_adc pin after its clk_dsp pin
      - 1.279 to 1.389
      - 0.889 to 1.141
@@ -190,10 +200,8 @@ sessions), ``make flat-timing`` 264 to 275 s.
 Open
 ----
 
-- ``top-clock`` fails on the capture SRAMs' lead over the mean of the top's registers, 0.461 ns in func and
-  0.466 ns in shift mode at the slow corner, against the floorplan note's 0.4 ns. At the cts stage it read 0.375 ns.
-  The lead is measured against the mean of all the top's clk_dsp registers, not against the registers that drive
-  each SRAM as in the slice's report, and the SRAM paths pass sign-off's setup and hold. The limit was left as it is.
+- The capture SRAMs' lead over their driving flops is 0.398 ns at worst against the plan's 0.4 ns, so a later
+  change to the top's tree can break it. The SRAM paths pass sign-off's setup and hold.
 - The skew within a slice in shift mode reaches 0.391 ns over registers and 0.489 ns over all sinks in u_slice1
   (flat, slow corner), where scan_clk reaches the slice's clk_adc pin latest. The view-based report reads 0.274 ns
   there.

@@ -72,7 +72,7 @@ set slice_skew_limit [expr {[info exists ::env(SLICE_SKEW_LIMIT)] ? $::env(SLICE
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 5.1}]
 set capture_limit [expr {[info exists ::env(CAPTURE_INSERTION_LIMIT)] ? $::env(CAPTURE_INSERTION_LIMIT) : 1.2}]
 set loop_window [expr {[info exists ::env(LOOP_WINDOW)] ? $::env(LOOP_WINDOW) : 0.3}]
-set sram_lead_limit 0.4
+set sram_lead_limit [expr {[info exists ::env(SRAM_LEAD_LIMIT)] ? $::env(SRAM_LEAD_LIMIT) : 0.4}]
 set loop_target 4.0
 set missed {}
 
@@ -149,6 +149,7 @@ foreach clock [all_clocks] {
       set sram_time($pin_name) $time
     } else {
       lappend flop_times $time
+      set flop_time($pin_name) $time
       if {[string match u_loop_port.* $pin_name]} {
         lappend loop_times $time
       }
@@ -177,13 +178,42 @@ foreach clock [all_clocks] {
   }
   if {[llength $sram_times]} {
     lassign [spread $sram_times] low mean high
-    puts [format "%s %s %s: SRAM clock pins %d, insertion min %.3f max %.3f ns, lead up to %.3f ns over the top registers' mean" \
+    puts [format "%s %s %s: SRAM clock pins %d, insertion min %.3f max %.3f ns, %.3f ns before the top registers' mean" \
       $mode $corner $name [llength $sram_times] $low $high [expr {$top_mean($name) - $low}]]
-    if {$top_mean($name) - $low > $sram_lead_limit} {
-      lappend missed [format "%s: SRAM clock pin %.3f ns ahead of the registers' mean, over %.1f ns" $name \
-        [expr {$top_mean($name) - $low}] $sram_lead_limit]
+  }
+
+  # SRAM lead over the flops that drive each SRAM port, held to the plan's 0.4 ns
+  foreach pin_name [lsort [array names sram_time]] {
+    set pin [get_pins $pin_name]
+    set port [string index [get_name $pin] 0]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+      set input_name [get_name $input]
+      if {[string match ${port}_* $input_name] && ![string match *BIST* $input_name] && ![string match *CLK $input_name]} {
+        lappend inputs $input
+      }
+    }
+    set driver_times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_register_clock] && [info exists flop_time([get_full_name $start])]} {
+        lappend driver_times $flop_time([get_full_name $start])
+      }
+    }
+    if {[llength $driver_times] == 0} {
+      puts [format "%s %s %s: %s at %.3f ns, no driving flops of the top on this clock" $mode $corner $name $pin_name \
+        $sram_time($pin_name)]
+      continue
+    }
+    lassign [spread $driver_times] low mean high
+    set lead [expr {$mean - $sram_time($pin_name)}]
+    puts [format "%s %s %s: %s at %.3f ns, %d driving flops %.3f to %.3f ns, lead %.3f ns over their mean (plan up to %.1f)" \
+      $mode $corner $name $pin_name $sram_time($pin_name) [llength $driver_times] $low $high $lead $sram_lead_limit]
+    if {$lead > $sram_lead_limit} {
+      lappend missed [format "%s: %s %.3f ns ahead of its driving flops' mean, over %.1f ns" $name $pin_name $lead \
+        $sram_lead_limit]
     }
   }
+  array unset flop_time
 
   # Block-wide, with each slice's registers taken as its pin plus its own tree
   set all_low [concat $flop_times $sram_times $slice_low $slice_sram_low]
