@@ -235,8 +235,10 @@ top_lanes_route_24, ``runs/release.rst``): clk_dsp 3.675 to 4.437 ns (mean 4.121
 sinks, the slices' included), clk_fab 4.341 to 4.352 ns, and at most 1.022 ns from a clk_adcN pin to its capture
 registers. In shift mode scan_clk reaches every flop between 3.846 and 4.608 ns. At the fast corner clk_dsp reaches
 its sinks between 1.598 and 1.913 ns. The loop-port registers see clk_dsp at 3.791 to 3.889 ns at the slow corner,
-inside the window of 4.0 +/- 0.3 ns. The ECO delays the clock of 42 registers inside the lanes by one to three
-buffers (``useful_skew_*``), which these figures include.
+inside the window of 4.0 +/- 0.3 ns. Within each slice the skew is 0.242 ns over its registers and 0.341 ns over
+all its sinks in func mode at the slow corner, and up to 0.391 and 0.489 ns in shift mode (``u_slice1``), from the
+same flat timing (``runs/clock_routed.rst``). The ECO delays the clock of 42 registers inside the lanes by one to
+three buffers (``useful_skew_*``), which these figures include.
 
 Loop port
 ---------

@@ -45,9 +45,10 @@ hold.
 | global route of the top | no overflow | none; setup -0.090 ns there | top_lanes_route_14, repeated exactly in the release run |
 | nets across the centre line and the lane boundaries at placement (plan budget) | 450, and 240 and 300 at boundaries 0/1 and 2/3 | 430 at the centre line; 402 and 406 at the boundaries (missed plan budget, listed) | top_lanes_route_12 and 14, `make targets` |
 | hold-fixing cells | under 8% of cell area at each level | slice 1.149%; top 2.769% (loop port 1.161%, scan 0.876%, SRAM pins 0.382%, clk_fab crossings 0.267%, other 0.083%) | `make hold-table`, release run |
-| clock insertion delay | at most 5.1 ns, clk_adc capture 1.2 ns | flat, slow corner: clk_dsp 3.675 to 4.437 ns, scan_clk up to 4.608 ns, clk_adc capture at most 1.022 ns | `make flat-timing`, release run |
-| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner: 3.791 to 3.889 ns | `make flat-timing`, release run |
-| skew | 0.6 ns in a slice, 0.8 ns across the block | slice 0.220 ns; block 0.762 ns flat | release run |
+| clock insertion delay, func mode | at most 5.1 ns; clk_adc at its capture registers within 1.2 ns | flat, latest sink at the slow / fast corner: clk_dsp 4.437 / 1.913 ns (earliest 3.675 / 1.598), clk_fab 4.352 / 1.814 ns, clk_adc0 0.941 / 0.416, clk_adc1 1.022 / 0.441, clk_adc2 0.937 / 0.415, clk_adc3 0.936 / 0.415 ns over all sinks, and the same at the capture registers | `make flat-timing`, release run |
+| clock insertion delay, shift mode | at most 5.1 ns | flat, scan_clk on every tree: 3.846 to 4.608 ns slow, 1.670 to 1.986 ns fast; at the ADC capture registers up to 4.587 / 1.919 ns (no 1.2 ns limit in shift mode) | `make flat-timing`, release run |
+| loop-port registers' clk_dsp arrival | 4.0 plus or minus 0.3 ns | flat, slow corner, midpoint of early and late arrival: 3.791 to 3.889 ns (late arrival 4.014 to 4.117 ns) | `make flat-timing` and `make top-clock`, release run |
+| skew | 0.6 ns within a slice, 0.8 ns across the block, flops and SRAM clock pins alike | within a slice, flat at the slow corner: 0.242 ns over registers and 0.341 ns over all sinks in func mode in every slice, up to 0.391 and 0.489 ns in shift mode (u_slice1); the routed slice alone 0.236 and 0.335 ns (func), 0.248 and 0.335 ns over both trees (shift); across the block 0.762 ns over all sinks flat (0.471 ns over registers), slow corner, both modes | `make flat-timing`, `make slice-clock`, `make top-clock`, release run |
 | clock slew | 150 ps at the typical corner | 97.6 ps at worst over the top's clock pins | release run |
 | loop-port window, both ends | no negative slack | routed: setup end +0.010 ns (`loop_phase[0]`), hold end +0.023 ns (`loop_amplitude[34]`), inputs +0.628 and +0.155 ns; padded before routing +0.012 and +0.007 ns | `make loop-window` and `make loop-window-placed`, release run |
 | static IR drop | 1.5% per level | slice 0.044%; top 0.63% | release run |
@@ -96,6 +97,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make signoff                 # every level from a clean checkout, sign-off at both levels and the own checks
     make targets                 # floorplan and scan targets of both levels and the block, and the lane crossings
     make hold-table              # hold-fixing cells by level and cause
+    make slice-clock top-clock   # clock insertion, skew and SRAM lead on each level's routed layout and extraction
     make flat-timing             # both levels' netlists and parasitics timed flat, every mode and corner
     make loop-window             # both ends of the loop-port window on the routed top
     make loop-window-placed      # the same on the padded top before routing
