@@ -93,3 +93,5 @@ release_1_2_clean,both,final (one make signoff from an empty build folder at b2c
 antenna_trial_4,phase_detector,final (release 1.2 layout and the antenna_repair stage; our extraction; stricter antenna deck 0 gates over 220),0.021,0.00,0.021,0,0,
 release_1_3,both,final (one make signoff from an empty build folder at f8c8b8f; top_lanes_route_24 and the antenna_repair stage),0.021,0.00,0.022,0,0,608050
 handoff_sdc_1,both,hand-off SDCs resolved per mode and corner; each within 1 ps of the committed SDC at every corner,,,,,,
+clock_routed_1,both,clock reports on the final routed layouts of release 1.3 with extraction (slice skew 0.236 / 0.335 ns routed alone; 0.242 to 0.391 / 0.341 to 0.489 ns per slice instance flat; block 0.762 ns over all sinks; capture SRAM lead 0.398 ns),,,,,,
+targets_1,both,block utilization at the floorplan 52.5% against 52% +- 2 (top region 65.0% as the plan's figure) on release 1.3,,,,,,
