@@ -161,8 +161,9 @@ Other open items:
   hold miss of 6.2 ps at the slow corner in func mode, at the table SRAM's input
   `u_corrector.u_table.u_macro/B_DIN[16]`, with the committed and with the hand-off SDC alike (`runs/handoff.rst`).
   Sign-off, on the flow platform's copy of the Liberty, reads the slice's hold at +0.038 ns, and flat timing of the
-  block, where the top's registers drive that pin, reads hold +0.058 ns at the slow corner. The path was not traced
-  further.
+  block, where the top's registers drive that pin, reads hold +0.058 ns at the slow corner. The path starts at the
+  slice's own minimum input budget on `table_wdata[16]` (0.1 ns after the mean clk_dsp arrival at its registers) and
+  runs through one hold cell (0.563 ns) and a buffer to the SRAM pin, whose hold time there is 0.842 ns.
 - The southern VDD strap on TopMetal2 ends at x = 1,800.9 um in the top's grid, so it is fed at its west end only.
 - `make top-route` in an existing build once began to rebuild the slice from synthesis although no slice stamp had
   changed (GNU Make 4.4.1). A copy of the build did not repeat it, but showed dry runs planning every stage from
