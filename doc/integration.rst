@@ -104,13 +104,13 @@ The ADC budgets count from the clk_adcN pin, since that clock is forwarded with 
 pin. At the top the same holds for ``scan_in`` and ``scan_out`` bits 4N + 3 on clk_adcN, because no register of
 the top's own is on that clock. In ``shift`` mode the slice's file also gives scan_clk_adc the source latency by
 which the top brings scan_clk to the slice's clk_adc pin later than to its clk_dsp pin. It is the difference of the
-slice's two trees at the corner: 1.112 ns slow, 0.699 ns typical and 0.468 ns fast on release 1.3.
+slice's two trees at the corner: 1.112 ns slow, 0.699 ns typical and 0.468 ns fast on releases 1.3 and 1.4.
 
 A reference pin is the clock pin of the register whose arrival at that corner lies nearest the mean over the
 level's registers (SRAMs and slices left out). A run that times the block flat with our netlist and SPEF finds
 that pin and gets its arrival from our tree. A run that times the block from its Liberty view has no such pin. The
 view's arcs count from our clock pin, so there a budget with a reference pin stands at the SDC's figure plus the
-mean insertion delay of its clock, from the table below (release 1.3, ns).
+mean insertion delay of its clock, from the table below (releases 1.3 and 1.4, ns).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ committed SDC on the same netlist and SPEF in OpenROAD with the LEFs read, as si
 two sessions. The read-back fails when the worst setup or hold slack or its total negative slack differs by more
 than 1 ps or the count of failing endpoints differs, when a file contains ``source``, ``proc``, ``if``, a ``$``
 outside braces, ``::`` or a name of the helper, when an SDC object matches nothing, or when a slack line can't be
-parsed. On release 1.3 all twelve files give the committed SDC's slacks (``runs/handoff.rst``).
+parsed. On releases 1.3 and 1.4 all twelve files give the committed SDC's slacks (``runs/handoff.rst``).
 
 Pins
 ----
@@ -230,7 +230,7 @@ register bridge tolerates.
 The ADC data changes 1.0 to 4.5 ns after the clk_adcN edge, measured at the block pins. The chip must therefore
 route each clk_adcN with its own data so that this window holds at our pins.
 
-Insertion delay inside the block, measured flat on the routed levels at the slow corner (releases 1.2 and 1.3, layout
+Insertion delay inside the block, measured flat on the routed levels at the slow corner (releases 1.2 to 1.4, layout
 top_lanes_route_24, ``runs/release.rst``): clk_dsp 3.675 to 4.437 ns (mean 4.121 ns, 0.762 ns of skew over all its
 sinks, the slices' included), clk_fab 4.341 to 4.352 ns, and at most 1.022 ns from a clk_adcN pin to its capture
 registers. In shift mode scan_clk reaches every flop between 3.846 and 4.608 ns. At the fast corner clk_dsp reaches
@@ -269,7 +269,7 @@ clk_dsp within 3.7 to 4.3 ns.
 The block keeps 2.6 ns of the 7.5 ns period for itself. Output hold padding is about 0.45 ns at the fast corner
 (planned).
 
-As built (releases 1.2 and 1.3, layout top_lanes_route_24, sign-off's SPEF, ``runs/loop_window.rst``), measured against
+As built (releases 1.2 to 1.4, layout top_lanes_route_24, sign-off's SPEF, ``runs/loop_window.rst``), measured against
 the worst end of the 3.7 to 4.3 ns window of our registers: ``loop_amplitude`` keeps +0.019 ns at its setup end and
 +0.023 ns at its hold end, ``loop_phase`` +0.010 and +0.027 ns, ``loop_valid`` +0.024 and +0.031 ns,
 ``loop_setpoint_ready`` +0.106 and +0.049 ns. The inputs keep at least 0.628 ns at the setup end and 0.155 ns at
@@ -383,7 +383,7 @@ TopMetal2 straps join each slice's TopMetal1 straps (2.2 um wide at a 37.8 um pi
 The slice takes 32.37 mW at the workload's activity (typical corner) with a worst static drop of 0.044%, from
 sign-off's power and ir checks on the routed slice (``runs/ir_sources.rst``). The whole block takes 162.3 mW at
 the workload's activity, the four slices included, and the top's worst static drop is 0.63%
-against its 1.5% share, with the straps fed at their ends as above (releases 1.2 and 1.3, layout top_lanes_route_24).
+against its 1.5% share, with the straps fed at their ends as above (releases 1.2 to 1.4, layout top_lanes_route_24).
 
 What was not run
 ----------------

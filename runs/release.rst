@@ -1,6 +1,97 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 changes neither the RTL nor a layout stage. It makes ``make signoff`` cover every target of the
+specification that the command does not measure, and it hands off constraints that stand alone:
+
+- ``make targets`` runs as a step of its own and holds the block's utilization at the floorplan (every level's cells
+  and macros over the block's core) to the specification's 52% plus or minus 2, beside the outline, the slice row,
+  the channels, the slice's utilization, pin sides, macro orientation, routing layers and scan chains. The top's own
+  region is printed as the plan's figure (``runs/ci_checks.rst``).
+- ``make slice-clock`` and ``make top-clock`` run the clock reports on each level's final database with its
+  extraction, in both modes at the slow and fast corners, and flat timing gives the skew within each slice instance
+  (``runs/clock_routed.rst``).
+- The hand-off SDCs are the committed ones resolved on the final layouts, one file a mode and corner, and the
+  read-back times each in plain ``sta`` against the committed SDC's session (``runs/handoff.rst``).
+
+It was built in a fresh clone of commit 23dc1c4 with an empty build folder, by one call of
+``make signoff THREADS=8`` (``env -i`` with only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``, the
+locked limits beside the clone), 21:40:21 to 23:51:53 (2 h 11 min). A CI run of 14 minutes (4 threads, two steps at
+a time) shared the machine during the slice's build.
+
+.. code-block:: text
+
+   slice-build        pass        1388 s
+   slice-signoff      pass         451 s  SIGNOFF PASS phase_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   top-build          pass        3313 s
+   top-signoff        pass        1011 s  SIGNOFF PASS phase_detector: 31 passed; not applicable: frozen, rebuilt, faults
+   targets            pass          12 s
+   hold-table         pass           8 s
+   flat-timing        pass         282 s
+   loop-window-placed pass          19 s
+   loop-window        pass          30 s
+   scan-shift         pass          66 s
+   fourstate          pass         262 s
+   slice-cts          pass          25 s
+   top-cts            pass          34 s
+   slice-clock        pass          56 s
+   top-clock          pass          99 s
+   handoff            pass         836 s
+   make signoff: every step passed
+
+The slice's final DEF and the top's DEFs after the third ECO round and after the antenna stage equal release 1.3's
+byte for byte, and so do the slice's Liberty views. The GDS files differ from release 1.3's only in the date of
+their header. Both sign-off figure lines, the hold table, both loop-port window reports and every line that flat
+timing printed in release 1.3 are the same, so every figure of release 1.3 stands: top setup +0.2247 ns and hold
++0.0519 ns, slice +0.3265 and +0.0380 ns, flat setup +0.021 ns and hold +0.022 ns, loop-port window +0.010 and
++0.023 ns, hold table 1.149% and 2.769%, scan shift 21 checks, four-state simulation 9,229 checks, bench figures
+85.33 and 5 cycles.
+
+The steps that are new in this release gave:
+
+.. code-block:: text
+
+   block utilization at floorplan           52.5% (3391964 of 6466532 um2)               52% +- 2                             PASS
+   top region at floorplan, plan budget     65.0% (878097 of 1351285 um2)                52% +- 2                             MISS, listed as top-utilization
+   top channels between slices              29.76, 29.76, 29.76 um                       30 um at most                        PASS
+   func slow clk_dsp: registers 3127, insertion min 1.754 mean 1.849 max 1.991 ns, skew 0.236 ns
+   func slow clk_dsp: all sinks 3130, skew 0.335 ns
+   func slow clk_dsp: block registers 3.966 to 4.437 ns, skew 0.471 ns; all sinks skew 0.762 ns; insertion max 4.437 ns
+   func slow clk_dsp: u_lane1.u_capture_buffer.u_sram.u_macro/A_CLK at 3.675 ns, 9 driving flops 4.032 to 4.160 ns, lead 0.398 ns over their mean (plan up to 0.4)
+   func slow clk_dsp: u_slice1 registers 3127, insertion min 4.026 max 4.268 ns, skew 0.242 ns; all sinks 3130 (SRAM 3), skew 0.341 ns
+   shift slow scan_clk: u_slice1 registers 3399, insertion min 4.196 max 4.587 ns, skew 0.391 ns; all sinks 3402 (SRAM 3), skew 0.489 ns
+   handoff sdc phase_detector slow func: hand-off SDC as committed within 1 ps, setup WNS 0.0213 ns, TNS 0.0000 ns; hold WNS 0.0582 ns, TNS 0.0000 ns
+   handoff sdc phase_slice slow func: hand-off SDC as committed within 1 ps, setup WNS 0.1513 ns, TNS 0.0000 ns; hold WNS -0.0062 ns, TNS -0.0062 ns
+
+The clock and target figures equal those of the same scripts on release 1.3's build. All twelve hand-off SDCs gave
+the committed SDC's slacks. The slice read alone with its own SDC misses hold by 6.2 ps at the slow corner in func
+mode at ``u_corrector.u_table.u_macro/B_DIN[16]``, with either SDC, as the read-back showed before. That session
+times the slice on the kit's Liberty revision against its own minimum input budget. Sign-off (+0.038 ns) and flat
+timing of the block (+0.058 ns at the slow corner) meet it, and the read-back reports the figure without failing on
+it.
+
+Every step of ``make signoff`` passed, so release 1.4 meets the specification's definition of sign-off: SIGNOFF PASS
+at every level, and scan shift, the four-state simulation, flat timing and each target that the command does not
+measure passing, in one clean run. Three budgets of the plan stay listed as missed in ``signoff/pending`` (the top's
+own region at 65.0%, the unfenced lanes, the nets across lane boundaries 0|1 and 2|3), none of them a target of the
+specification.
+
+After the run, ``signoff run --release`` on the release layouts, each level in an output folder of its own, passed
+at both levels: SIGNOFF PASS for the slice (30 checks, 23:53 to 00:03) and for the top (31 checks, 23:53 to 00:11),
+each record check within the figures of ``runs/signoff.csv``, which did not need renewing since no figure moved.
+
+A first candidate, commit 1bd49dc (the target check alone), had been started the same way at 20:55:52. Its slice
+was built and passed sign-off (30 checks), and it was stopped during the top's detailed routing once the candidate
+with the routed clock reports and the hand-off SDCs was ready.
+
+Not run in this release: the stricter antenna deck (by hand, ``runs/antenna_strict.rst``; the top's layout is
+release 1.3's, on which it found no gate over 220), sign-off's DRC with the kit's extra and density rules,
+``make model``, ``make cells-by-unit``, scan shift on the routed netlists and the four-state simulation on the final
+netlists. Later commits change only documents and run records.
+
 Release 1.3
 -----------
 

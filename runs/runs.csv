@@ -95,3 +95,4 @@ release_1_3,both,final (one make signoff from an empty build folder at f8c8b8f; 
 handoff_sdc_1,both,hand-off SDCs resolved per mode and corner; each within 1 ps of the committed SDC at every corner,,,,,,
 clock_routed_1,both,clock reports on the final routed layouts of release 1.3 with extraction (slice skew 0.236 / 0.335 ns routed alone; 0.242 to 0.391 / 0.341 to 0.489 ns per slice instance flat; block 0.762 ns over all sinks; capture SRAM lead 0.398 ns),,,,,,
 targets_1,both,block utilization at the floorplan 52.5% against 52% +- 2 (top region 65.0% as the plan's figure) on release 1.3,,,,,,
+release_1_4,both,final (one make signoff from an empty build folder at 23dc1c4; release 1.3's layouts byte for byte; block utilization 52.5%; routed clock reports and hand-off SDC read-back pass),0.021,0.00,0.022,0,0,608050

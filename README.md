@@ -10,24 +10,29 @@ slice `phase_slice` is hardened once and placed four times in the top `phase_det
 The top's north strip is cut into one lane per slice, each with its own capture buffer, engine sequencer and
 register station, and a centre with the register port.
 
-Both levels pass the `signoff` command. In the release run of release 1.3 (`runs/release.rst`), one call of
-`make signoff` in a fresh clone with an empty build folder, at commit f8c8b8f, gave SIGNOFF PASS for the slice
-`phase_slice` (30 checks) and for the top `phase_detector` (31 checks, both modes, every corner), with the top's
-layout of run top_lanes_route_24 and its last antenna stage, and every own check that it runs passed: flat timing,
-the loop-port window on the placed and on the routed top, the hold table, scan shift, the four-state simulation,
-the clock reports and the hand-off. Three budgets of the plan stay listed as missed in `signoff/pending`: the top's
-own region above 52% at the floorplan, its unfenced lanes and the nets across two lane boundaries. None of them is a
-target of the specification, whose 52% starting utilization applies to the block (52.5%), and global routing of the
-top had no overflow.
+The design is signed off by the specification's definition: one `make signoff` in a fresh clone with an empty
+build folder gave SIGNOFF PASS at every level, and scan shift, the four-state simulation, flat timing and each
+target that the command does not measure passed in the same run. That run is the release run of release 1.4, at
+commit 23dc1c4 (`runs/release.rst`). It gave SIGNOFF PASS for the slice `phase_slice` (30 checks) and for the top
+`phase_detector` (31 checks, both modes, every corner), on the top's layout of run top_lanes_route_24 with its last
+antenna stage, and every own step passed: the floorplan and scan targets with the block's utilization, the hold
+table, flat timing, the loop-port window on the placed and on the routed top, scan shift through all twenty chains,
+the four-state simulation, the clock reports on the tree stages and on the routed layouts, and the hand-off with
+its read-back. `signoff run --release` then passed at both levels.
+
+Three budgets of the plan are missed and stay listed in `signoff/pending`: the top's own region above 52% at the
+floorplan, its unfenced lanes and the nets across two lane boundaries. They were means to routability and are not
+targets of the specification, whose 52% starting utilization applies to the block (52.5%), and global routing of
+the top had no overflow.
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
-of release 1.3, commit f8c8b8f (`runs/release.rst`): both sign-off runs, the top's layout of run
-top_lanes_route_24 with its last antenna stage, and the own checks that `make signoff` ran on it. Timing is at the slow corner with 5% OCV for setup and at the fast corner for
-hold.
+of release 1.4, commit 23dc1c4 (`runs/release.rst`): both sign-off runs, the top's layout of run
+top_lanes_route_24 with its last antenna stage, and the own checks that `make signoff` ran on it. That layout is
+release 1.3's, byte for byte. Timing is at the slow corner with 5% OCV for setup and at the fast corner for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +62,7 @@ hold.
 | power at the workload | none given | top 162.3 mW with the four slices (32.4 mW each) | release run |
 | cells, slice | estimate 18,000 | 30,708 by unit (36,695 synthesized with ABC's buffers), 37,778 placed | `make cells-by-unit`; slice_route_2; `runs/cells_by_unit.rst` |
 | cells, top of its own | estimate 10,000; sign-off allows 30,000 | 30,461 by unit; 28,465 in sign-off's count; 37,757 standard cells in the final layout | `make cells-by-unit`, 6f59388; release run |
-| starting utilization | 52% for the block, every level's cells and macros over its core | block 52.5%; slice 51.5% over its own core; the top's own region outside the slice row 65.0% (plan figure, its first budget of 52% listed as missed) | `make targets`, floorplan stages of release 1.3 |
+| starting utilization | 52% for the block, every level's cells and macros over its core | block 52.5%; slice 51.5% over its own core; the top's own region outside the slice row 65.0% (plan figure, its first budget of 52% listed as missed) | `make targets`, release run |
 | die area | slice 1,250,000 um2, top 6,590,000 um2 | slice 1,247,200 um2; top 6,583,643 um2 | sign-off runs; floorplan |
 | scan shift through every chain | every chain intact | 20 chains intact through the placed lane top and the slices (21 checks pass) | `make scan-shift`, release run |
 | four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass | `make fourstate`, release run |
@@ -132,6 +137,7 @@ figures.
 | 1.1 | 1a4ccde | Release 1.1 | SIGNOFF PASS for both levels; the routed loop-port window missed at three outputs, listed then; the other steps passed |
 | 1.2 | 77e32e9, rebuilt at b2c02c6 from an empty build folder | Release 1.2, Release 1.2 from an empty build folder | SIGNOFF PASS for both levels; every step of `make signoff` passed, and the rebuild gave the same final DEFs |
 | 1.3 | f8c8b8f, from an empty build folder | Release 1.3 | SIGNOFF PASS for both levels; every step passed |
+| 1.4 | 23dc1c4, from an empty build folder | Release 1.4 | SIGNOFF PASS for both levels; every step passed, the target check, routed clock reports and hand-off SDC read-back included; signed off by the specification's definition; `signoff run --release` passed at both levels |
 
 ## Open items
 
