@@ -128,8 +128,9 @@ lists is printed as listed and does not fail them:
 ## Releases
 
 Each release is found by the commit that its release run built. Every release run called `make signoff THREADS=8`
-in a fresh clone with `env -i` and an empty HOME, and its record in `runs/release.rst` gives the steps, times and
-figures.
+with `env -i` and an empty HOME, and its record in `runs/release.rst` gives the clone and build folder that it
+started from, the steps, times and figures. Releases 1.1 and 1.2 were built in release 1.0's clone and build
+folder; releases 1.3 and 1.4, and the rebuild of 1.2, from an empty build folder in a fresh clone.
 
 | release | commit | record | verdicts |
 |---|---|---|---|
@@ -185,6 +186,12 @@ Other open items:
   top's last stage (`flow/phase_detector/antenna_repair.tcl`) now puts five diodes and three repeaters at those
   gates, and the deck found none over 220 in release 1.3 (`runs/antenna_strict.rst`). The deck is run by hand and
   is not part of `make`, and the stage's pin lists belong to this layout, so a changed top needs the deck again.
+- The hand-off SDCs come one per level, mode and corner, because the reference register of each port budget and the
+  slice's clk_adc offset in shift mode are measured at the corner loaded and differ between corners
+  (`doc/integration.rst`). The read-back compares worst slack, total negative slack and failing counts with the
+  committed SDC's session, not each endpoint, and no chip-level timing run has read the files.
+- The capture SRAMs see clk_dsp up to 0.398 ns before the mean of the flops that drive them (lane 1, port A),
+  against the plan's 0.4 ns (`runs/clock_routed.rst`).
 - The routed loop-port window is met with little to spare: 0.010 ns at the setup end (`loop_phase[0]`) and
   0.023 ns at the hold end, so a later change to the top's routed layout can break it again (`runs/loop_window.rst`).
   Flat setup at the slow corner is +0.021 ns.
