@@ -246,7 +246,7 @@ An address not listed gets ERROR.
      - ``STATUS``
      - RO
      - 0
-     - [3:0] neutral table of slice N written, [7:4] status_filled, [11:8] status_adc_reset, [15:12] status_fifo_error, [19:16] capture frozen by a pass, one bit per slice
+     - [3:0] neutral table of slice N written, [7:4] status_filled, [11:8] status_adc_reset, [15:12] status_fifo_error, [19:16] capture frozen by a pass, [23:20] ``table_mixed``: the last pass of slice N that wrote a chunk ended before its last chunk (release 1.5, ECO 1), one bit per slice
    * - 0x0010 + 4N
      - ``REFERENCE_AMPLITUDE_N``
      - RW
@@ -341,6 +341,14 @@ Where requests meet
      - both take effect in order, the later one wins
    * - register-port access while the clk_dsp side is in reset
      - ERROR; an outstanding request is aborted with ERROR
+   * - ``STATUS`` read sampled at the edge at which ``table_mixed[N]`` is set or cleared (release 1.5, ECO 1)
+     - the read shows the old value; a read sampled at any later edge shows the new one
+   * - ``rst_adcN_n`` such that slice N's clk_dsp side enters reset in any cycle from the result that starts chunk 0 to the last word of chunk 0 (release 1.5, ECO 1)
+     - chunk 0 is written whole if its result came before the reset, and ``table_mixed[N]`` is then set; with chunk 0's result after the reset no chunk is written, the polynomial keeps c_j and the bit is unchanged
+   * - ``rst_adcN_n`` such that slice N's clk_dsp side enters reset in any cycle from the result that starts chunk 63 to its last word (release 1.5, ECO 1)
+     - chunk 63 is written whole if its result came before the reset, the pass is counted in ``PASS_COUNT_N`` and ``table_mixed[N]`` is cleared; otherwise the pass ends with 63 chunks written and the bit is set
+   * - ``rst_dsp_n`` during a pass on any slice (release 1.5, ECO 1)
+     - the pass ends with no further chunk, every ``table_mixed`` bit and ``PASS_COUNT_N`` are cleared, and the neutral tables are written after the release; ``STATUS`` bits N and 20 + N both read 0 until slice N's neutral table is written
 
 Resets alone
 ------------
@@ -351,10 +359,10 @@ Resets alone
    * - reset
      - what is seen
    * - ``rst_dsp_n`` alone
-     - loop outputs go to zero and ``loop_setpoint_ready`` falls at the third clk_dsp edge after the pin falls, since the synchronizer takes two. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts.
+     - loop outputs go to zero and ``loop_setpoint_ready`` falls at the third clk_dsp edge after the pin falls, since the synchronizer takes two. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts. In release 1.5 (ECO 1) every ``table_mixed`` bit is cleared.
    * - ``rst_fab_n`` alone
-     - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and the abort drops it in the station that holds it. A write that its station performed before the abort reached it stands. Every other clk_dsp state is kept.
+     - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and the abort drops it in the station that holds it. A write that its station performed before the abort reached it stands. Every other clk_dsp state is kept, ``table_mixed`` included (release 1.5, ECO 1).
    * - ``rst_adcN_n`` alone
-     - slice N drops its partial block, empties its FIFO on both sides, clears its CIC, fill count and result pipeline, and restarts at sample 0. ``status_adc_reset`` is high while its clk_dsp side is held. The table, slice registers, setpoint and the other slices are kept. The capture count of slice N restarts, and a pass on slice N ends as the specification's adaptation engine describes.
+     - slice N drops its partial block, empties its FIFO on both sides, clears its CIC, fill count and result pipeline, and restarts at sample 0. ``status_adc_reset`` is high while its clk_dsp side is held. The table, slice registers, setpoint and the other slices are kept. The capture count of slice N restarts, and a pass on slice N ends as the specification's adaptation engine describes. In release 1.5 (ECO 1) that pass sets ``table_mixed[N]`` if it wrote at least one chunk and not all 64, and clears it if it wrote all 64; the other lanes' bits are kept.
    * - clk_adcN stopped
      - slice N gives no result, and a pass on slice N waits until ``rst_adcN_n`` or ``rst_dsp_n`` ends it. Every other slice, the other lanes' passes and settings, and the register port go on.

@@ -432,6 +432,61 @@ pass fits only results from after the reset. The polynomial holds c'_j if chunk 
 otherwise, and ``PASS_COUNT_N`` does not count the pass. Until the next pass the table then holds the new words in
 the chunks written and the old ones in the rest. The other lanes are not affected.
 
+Table state (release 1.5, ECO 1). Release 1.5 adds ``table_mixed`` of slice N as ``STATUS`` bit 20 + N, so that
+software can tell a table that holds the words of two fits. The bit is counted in whole chunks, as the table is
+written, and changes only at the events below. It is kept in lane N on clk_dsp and cleared by the internal clk_dsp
+reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event on lane N
+     - ``table_mixed[N]``
+   * - a pass ends with at least one and fewer than 64 of its chunks written, because slice N's clk_dsp side entered reset
+     - set
+   * - a pass ends with all 64 chunks written, also when a reset arrived during the last chunk
+     - cleared, at the edge at which ``PASS_COUNT_N`` counts the pass
+   * - the internal clk_dsp reset
+     - cleared
+   * - a pass that ends with no chunk written, a register-port table write, ``rst_fab_n``, an event of another lane
+     - unchanged
+
+The bit changes at the clk_dsp edge that ends the pass. Every station samples its ``STATUS`` bits at the third
+clk_dsp edge after the register centre takes the request (the sampling edge), and a read shows the value that the
+bit held in the cycle before its sampling edge. So a read whose sampling edge is the edge of a change still shows
+the old value, and every read sampled at a later edge shows the new one. With edge V the clk_dsp edge at which
+``loop_valid[N]`` rises for a result, and edge H the first edge at which ``status_adc_reset`` of slice N is high:
+
+- a complete pass ends between edges V + 5 and V + 8 of its last result (``r_f + K + 63``), so every read sampled
+  at V + 9 or later shows the bit clear,
+- a pass that the reset ends ends between edges H + 1 and H + 8 (H + 1 when no chunk write is due, later while a
+  chunk whose result came before the reset is still written), so every read sampled at H + 9 or later shows the
+  bit set when a chunk was written. The first read that shows ``STATUS`` bit 8 + N high is sampled at H + 1, so
+  bit 20 + N is final in every read sampled eight edges after it.
+
+Software reads bits N and 20 + N of ``STATUS`` together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit N (neutral table written)
+     - bit 20 + N (``table_mixed``)
+     - table of slice N
+   * - 0
+     - 0
+     - being cleared after the internal clk_dsp reset: the neutral write is in progress and the table holds zero
+       words and old words
+   * - 1
+     - 0
+     - whole: the neutral table, or the table of one fit
+   * - 1
+     - 1
+     - the new words of the last pass in the chunks that it wrote and the words of the fit before in the rest
+   * - 0
+     - 1
+     - does not occur, since the reset that clears bit N clears bit 20 + N, and the first pass after it needs 16
+       results, which come long after the neutral table is written
+
 We fit a constant because a fit without one turns a laser phase offset into a false correction. With an offset of
 30 degrees, amplitudes spread evenly by plus or minus a about A_ref, and only x, x2 and x3 terms, the x2 term takes
 up the offset as 30 E[x^2]/E[x^4], which is 50/a^2 degrees, and the table would apply 50 degrees at both ends.

@@ -1,0 +1,1 @@
+include = "signoff/phase_detector.limits.toml"
