@@ -1,0 +1,35 @@
+# ECO 1
+# The frozen design is release 1.4. Its RTL, model and testbench stay as committed, and eco/ holds the change as
+# patches that are applied to a copy under the build folder. The patched top is synthesized with the committed
+# script and settings, and the ECO stages work on release 1.4's final top database.
+ECO := $(BUILD)/eco1
+ECO_SRC := $(ECO)/src
+ECO_TOP := $(ECO)/phase_detector
+ECO_PATCHES := eco/rtl.patch eco/model.patch $(wildcard eco/tb.patch)
+
+# PATCHED SOURCES
+inputs.eco1/source := $(ECO_PATCHES) $(wildcard rtl/*/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv)
+$(ECO)/source.stamp: | $(inputs.eco1/source)
+
+$(ECO_SRC)/applied: $(ECO)/source.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+# PATCHED SYNTHESIS
+ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
+inputs.eco1/synth := $(ECO_SRC)/applied flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
+$(ECO_TOP)/synth.stamp: | $(inputs.eco1/synth)
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
+	mkdir -p $(@D)
+	TOP=phase_detector OUT=$(ECO_TOP) RTL="$(ECO_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" SEPARATE_MODULES="engine_arithmetic engine_multiplier" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
+	  yosys -c flow/common/synth.tcl > $(ECO_TOP)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_TOP)/synth.v
