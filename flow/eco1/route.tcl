@@ -1,0 +1,191 @@
+source flow/common/load.tcl
+source flow/phase_detector/setup.tcl
+source flow/phase_detector/route.tcl
+source flow/eco1/common.tcl
+set ::clock_tree_built 1
+read_views
+read_db $::env(IN)
+read_sdc $::env(SDC)
+foreach corner $corner_names {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-$route_top_layer -clock Metal2-$route_top_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source flow/common/rc.tcl
+eco_figures "patched"
+
+proc read_list {path} {
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+set touched [read_list $out/eco1_touched_nets.txt]
+set clock_nets [read_list $out/eco_clock_nets.txt]
+
+# HELD NETS
+# Every other clock net and the nets of the loop-port registers, padding and port buffers keep their wires. Each
+# one's length and entry count are noted here and compared after routing.
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire getLength] [$wire count]]
+}
+set held [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name in $touched || [$net getSigType] in {POWER GROUND}} continue
+  set keep [expr {[$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[string match u_loop_port.* [[$iterm getInst] getName]] || [string match loop_* [[$iterm getInst] getName]]} {
+      set keep 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match loop_* [$bterm getName]]} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    dict set held $name [wire_print $net]
+  }
+}
+puts "eco1: [dict size $held] clock and loop-port nets held"
+
+global_route -start_incremental
+
+# HOLD
+# Only the ECO's new paths miss hold. Delay cells and small buffers pad them, with the ECO's own prefix for the
+# hold table, and each takes a run of filler beside its place.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_buf_2}
+set other_buffers {}
+foreach cell [get_lib_cells {sg13g2_buf_* sg13g2_dlygate*}] {
+  if {[get_name $cell] ni $hold_cells} {
+    lappend other_buffers [get_name $cell]
+  }
+}
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+set snapshot [instance_snapshot]
+set start_snapshot $snapshot
+set_dont_use [lsort -unique $other_buffers]
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.05 -max_buffer_percent 1
+set hold_count 0
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $snapshot [$inst getName]]} {
+    $inst rename eco1_hold_[incr hold_count]
+    lappend new_cells [$inst getName]
+  }
+}
+puts "eco1_hold_: $hold_count cells"
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $name
+  }
+}
+puts "eco1: [llength $changed] cells resized by the hold repair: $changed"
+set window_fill [place_in_filler $new_cells]
+puts "eco1: [llength $window_fill] filler cells removed for hold cells"
+legalize_new_cells $snapshot
+eco_figures "hold repaired"
+
+# TOUCHED NETS
+# Nets with new pins, the clock leaves that gained a sink and the nets of the hold cells are routed again.
+foreach inst [$block getInsts] {
+  if {![string match eco1_hold_* [$inst getName]] && [$inst getName] ni $changed} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique [concat $touched $clock_nets]]
+set rerouted 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[dict exists $held $name]} {
+    dict unset held $name
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  # The incremental router takes a net as changed when a pin moves on it.
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+puts "eco1: $rerouted nets routed again"
+global_route -end_incremental
+
+# ROUTE
+detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+
+# ANTENNAS
+set antenna_round 0
+while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
+  incr antenna_round
+  global_route -start_incremental
+  set snapshot [instance_snapshot]
+  repair_antennas -ratio_margin 10
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $snapshot [$inst getName]]} {
+      lappend diodes [$inst getName]
+    }
+  }
+  set window_fill [concat $window_fill [place_in_filler $diodes]]
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+}
+check_antennas -report_file $out/eco1_antennas.rpt
+
+# HELD NETS AFTER ROUTING
+set moved {}
+dict for {name print} $held {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_print $net] ne $print} {
+    lappend moved $name
+  }
+}
+puts "eco1: [llength $moved] held nets rerouted by the router: $moved"
+
+# REFILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set before_fill [instance_snapshot]
+filler_placement $fill_cells
+set file [open $out/eco1_route.txt w]
+foreach name $window_fill {
+  puts $file "window_fill $name"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_fill $name]} {
+    puts $file "refill $name"
+  } elseif {![dict exists $start_snapshot $name]} {
+    puts $file "added $name [[$inst getMaster] getName]"
+  }
+}
+close $file
+global_connect
+eco_figures "routed"
+
+write_db $out/eco1_route.odb
+write_def $out/eco1_route.def
+if {[llength $moved]} {
+  puts "eco1: held nets were rerouted"
+  exit 1
+}
