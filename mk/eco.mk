@@ -23,8 +23,8 @@ eco-source: $(ECO_SRC)/applied
 
 # PATCHED SYNTHESIS
 ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
-inputs.eco1/synth := $(ECO_SRC)/applied flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
-$(ECO_TOP)/synth.stamp: | $(inputs.eco1/synth)
+inputs.eco1/phase_detector/synth := $(ECO_SRC)/applied flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
+$(ECO_TOP)/synth.stamp: | $(inputs.eco1/phase_detector/synth)
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 	mkdir -p $(@D)

@@ -12,9 +12,9 @@ ECO_EQUIV = SLICE_NETLIST=$(SLICE)/synth.v GOLD=$(ECO_WORK)/old.v GATE=$(ECO_WOR
 # leaves unproven. Random simulation then proposes old nets for the new cones' nets, a second check keeps the
 # proposals that it proves, and the check runs again without the rest until every proposal holds. The cones are
 # copied from the new netlist down to those nets, registers, ports and macros.
-inputs.eco1/cones := $(TOP)/synth.v $(ECO_TOP)/synth.v $(SLICE)/synth.v $(SLICE_VIEWS)/phase_slice.lef \
+inputs.eco1/phase_detector/cones := $(TOP)/synth.v $(ECO_TOP)/synth.v $(SLICE)/synth.v $(SLICE_VIEWS)/phase_slice.lef \
   flow/eco1/cones.py flow/eco1/equiv.tcl
-$(ECO_TOP)/cones.stamp: | $(inputs.eco1/cones)
+$(ECO_TOP)/cones.stamp: | $(inputs.eco1/phase_detector/cones)
 
 $(ECO_TOP)/cones.json: $(ECO_TOP)/cones.stamp
 	rm -rf $(ECO_WORK)
@@ -42,12 +42,12 @@ $(ECO_TOP)/cones.json: $(ECO_TOP)/cones.stamp
 
 # PATCH, HOLD AND ROUTE
 ECO_ENV := $(TOP_ENV) OUT=$(ECO_TOP)
-inputs.eco1/patch := $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(ECO_TOP)/cones.json \
+inputs.eco1/phase_detector/patch := $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(ECO_TOP)/cones.json \
   flow/eco1/patch.tcl flow/eco1/common.tcl flow/phase_detector/setup.tcl $(SLICE_LIBS) $(COMMON_FLOW) $(TOP_SDC)
-inputs.eco1/route := $(ECO_TOP)/eco1_patch.odb flow/eco1/route.tcl flow/eco1/common.tcl flow/phase_detector/setup.tcl \
+inputs.eco1/phase_detector/route := $(ECO_TOP)/eco1_patch.odb flow/eco1/route.tcl flow/eco1/common.tcl flow/phase_detector/setup.tcl \
   flow/phase_detector/route.tcl $(SLICE_LIBS) $(COMMON_FLOW) $(TOP_SDC)
-$(ECO_TOP)/patch.stamp: | $(inputs.eco1/patch)
-$(ECO_TOP)/route.stamp: | $(inputs.eco1/route)
+$(ECO_TOP)/patch.stamp: | $(inputs.eco1/phase_detector/patch)
+$(ECO_TOP)/route.stamp: | $(inputs.eco1/phase_detector/route)
 
 $(ECO_TOP)/eco1_patch.odb $(ECO_TOP)/eco1_touched_nets.txt $(ECO_TOP)/eco_clock_nets.txt &: $(ECO_TOP)/patch.stamp
 	$(ECO_ENV) IN=$(TOP)/final.odb SPEF_PREFIX=$(TOP)/final CONES=$(ECO_TOP)/cones.json \
@@ -62,12 +62,12 @@ $(ECO_TOP)/final.odb $(ECO_TOP)/final.def &: $(ECO_TOP)/eco1_route.odb $(ECO_TOP
 	cp $(ECO_TOP)/eco1_route.odb $(ECO_TOP)/final.odb
 	cp $(ECO_TOP)/eco1_route.def $(ECO_TOP)/final.def
 
-inputs.eco1/final_extract := $(ECO_TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.eco1/port_names := $(ECO_TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
-inputs.eco1/gds := $(ECO_TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
-$(ECO_TOP)/final_extract.stamp: | $(inputs.eco1/final_extract)
-$(ECO_TOP)/port_names.stamp: | $(inputs.eco1/port_names)
-$(ECO_TOP)/gds.stamp: | $(inputs.eco1/gds)
+inputs.eco1/phase_detector/final_extract := $(ECO_TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.eco1/phase_detector/port_names := $(ECO_TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
+inputs.eco1/phase_detector/gds := $(ECO_TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
+$(ECO_TOP)/final_extract.stamp: | $(inputs.eco1/phase_detector/final_extract)
+$(ECO_TOP)/port_names.stamp: | $(inputs.eco1/phase_detector/port_names)
+$(ECO_TOP)/gds.stamp: | $(inputs.eco1/phase_detector/gds)
 
 $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_fast.spef &: $(ECO_TOP)/final_extract.stamp
 	$(call extract_stage,$(ECO_ENV),$(ECO_TOP)/final,final)
