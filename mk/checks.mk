@@ -4,9 +4,11 @@
 CHECKS := $(BUILD)/checks
 
 # HOLD TABLE
-# Hold-fixing cells by level and cause, against 8% of each level's standard-cell area
+# Hold-fixing cells by level and cause, against 8% of each level's standard-cell area. The top's cells named with
+# HOLD_TABLE_NEW_PREFIX are counted again alone.
 HOLD_TABLE_SLICE_DB ?= $(SLICE)/final.odb
 HOLD_TABLE_TOP_DB ?= $(TOP)/final.odb
+HOLD_TABLE_NEW_PREFIX ?=
 
 .PHONY: hold-table
 hold-table:
@@ -16,6 +18,7 @@ hold-table:
 	$(SLICE_ENV) OUT=$(CHECKS) CORNERS=slow IN=$(HOLD_TABLE_SLICE_DB) TABLE=$(CHECKS)/hold_table_phase_slice.csv \
 	  $(OPENROAD) scripts/hold_table.tcl > $(CHECKS)/hold_table_phase_slice.log 2>&1 || failed=1; \
 	$(TOP_ENV) OUT=$(CHECKS) CORNERS=slow IN=$(HOLD_TABLE_TOP_DB) TABLE=$(CHECKS)/hold_table_phase_detector.csv \
+	  NEW_HOLD_PREFIX=$(HOLD_TABLE_NEW_PREFIX) \
 	  $(OPENROAD) scripts/hold_table.tcl > $(CHECKS)/hold_table_phase_detector.log 2>&1 || failed=1; \
 	logs="$(CHECKS)/hold_table_phase_slice.log $(CHECKS)/hold_table_phase_detector.log"; \
 	{ grep -h -m 1 "^level " $$logs | head -1; grep -hE "^(phase_slice|phase_detector|hold table) " $$logs; } \

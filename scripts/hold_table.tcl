@@ -77,11 +77,31 @@ proc endpoint_cause {pin start_clocks from_adc} {
   return other
 }
 
+# HOLD CELLS BY NAME
+# An ECO's hold repair names its cells with a prefix of its own (NEW_HOLD_PREFIX). They are counted with the
+# others and again on their own.
+set prefixes {hold_ loop_pad_}
+set new_prefix [expr {[info exists ::env(NEW_HOLD_PREFIX)] ? [string trim $::env(NEW_HOLD_PREFIX)] : ""}]
+if {$new_prefix ne ""} {
+  lappend prefixes $new_prefix
+}
+
+proc hold_cell {name} {
+  foreach prefix $::prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # STANDARD-CELL AREA
-# Macros and physical-only cells (fill, decap, tap, antenna diodes) are left out.
+# Macros and physical-only cells (fill, decap, tap, antenna diodes) are left out. Every delay cell must carry
+# a hold prefix, so that hold cells named otherwise are not left out of the table unseen.
 set cell_area 0.0
 set cell_count 0
 set hold_insts {}
+set unnamed_delays {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
@@ -91,8 +111,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
   set name [$inst getName]
-  if {[string match hold_* $name] || [string match loop_pad_* $name]} {
+  if {[hold_cell $name]} {
     lappend hold_insts [list $name $area]
+  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+    lappend unnamed_delays $name
   }
 }
 if {$cell_area == 0.0} {
@@ -103,9 +125,11 @@ if {$cell_area == 0.0} {
 # Forward from each hold cell's output through further hold cells and logic to the timing endpoints,
 # and back from its input to the startpoints for their clocks.
 foreach cause $causes {
-  set cause_area($cause) 0.0
-  set cause_endpoints($cause) {}
-  set cause_cells($cause) {}
+  foreach group {all new} {
+    set cause_area($group,$cause) 0.0
+    set cause_endpoints($group,$cause) {}
+    set cause_cells($group,$cause) {}
+  }
 }
 set unended {}
 foreach entry $hold_insts {
@@ -146,40 +170,65 @@ foreach entry $hold_insts {
       lappend shares [endpoint_cause $pin $start_clocks $from_adc]
     }
   }
+  set groups all
+  if {$new_prefix ne "" && [string first $new_prefix $name] == 0} {
+    lappend groups new
+  }
   foreach cause $shares pin $endpoints {
-    set cause_area($cause) [expr {$cause_area($cause) + $area / [llength $shares]}]
-    dict set cause_endpoints($cause) [get_full_name $pin] 1
-    dict set cause_cells($cause) $name 1
+    foreach group $groups {
+      set cause_area($group,$cause) [expr {$cause_area($group,$cause) + $area / [llength $shares]}]
+      dict set cause_endpoints($group,$cause) [get_full_name $pin] 1
+      dict set cause_cells($group,$cause) $name 1
+    }
   }
 }
 
 # TABLE
-set total_area 0.0
-set all_endpoints {}
-foreach entry $hold_insts {
-  set total_area [expr {$total_area + [lindex $entry 1]}]
+# Rows of the cells of the ECO's prefix alone follow the level's rows, marked new.
+proc group_rows {group label_prefix cells total_area} {
+  global causes planned level cause_area cause_cells cause_endpoints cell_area budget
+  set rows {}
+  set endpoints {}
+  foreach cause $causes plan $planned($level) {
+    set endpoints [dict merge $endpoints $cause_endpoints($group,$cause)]
+    lappend rows [list $level $label_prefix$cause [dict size $cause_cells($group,$cause)] \
+      [dict size $cause_endpoints($group,$cause)] [format %.1f $cause_area($group,$cause)] \
+      [format %.3f [expr {100 * $cause_area($group,$cause) / $cell_area}]] [expr {$group eq "all" ? $plan : ""}]]
+  }
+  lappend rows [list $level ${label_prefix}total $cells [dict size $endpoints] [format %.1f $total_area] \
+    [format %.3f [expr {100 * $total_area / $cell_area}]] [expr {$group eq "all" ? [format %.1f $budget] : ""}]]
+  return $rows
 }
-foreach cause $causes {
-  set all_endpoints [dict merge $all_endpoints $cause_endpoints($cause)]
+
+set total_area 0.0
+set new_area 0.0
+set new_cells 0
+foreach entry $hold_insts {
+  lassign $entry name area
+  set total_area [expr {$total_area + $area}]
+  if {$new_prefix ne "" && [string first $new_prefix $name] == 0} {
+    set new_area [expr {$new_area + $area}]
+    incr new_cells
+  }
 }
 set total_share [expr {100 * $total_area / $cell_area}]
+
+set rows [group_rows all "" [llength $hold_insts] $total_area]
+lappend rows [list $level "standard cells" $cell_count "" [format %.1f $cell_area] 100.000 ""]
+if {$new_prefix ne ""} {
+  lappend rows {*}[group_rows new "new " $new_cells $new_area]
+}
 
 set lines [list "level,cause,cells,endpoints,area_um2,share_pct,planned_pct"]
 set text_format "%-15s %-18s %6s %9s %10s %8s %9s"
 puts [format $text_format level cause cells endpoints "area um2" "share %" "planned %"]
-foreach cause $causes plan $planned($level) {
-  set row [list $level $cause [dict size $cause_cells($cause)] [dict size $cause_endpoints($cause)] \
-    [format %.1f $cause_area($cause)] [format %.3f [expr {100 * $cause_area($cause) / $cell_area}]] $plan]
+foreach row $rows {
   lappend lines [join $row ,]
   puts [format $text_format {*}$row]
 }
-set row [list $level total [llength $hold_insts] [dict size $all_endpoints] [format %.1f $total_area] \
-  [format %.3f $total_share] [format %.1f $budget]]
-lappend lines [join $row ,]
-puts [format $text_format {*}$row]
-set row [list $level "standard cells" $cell_count "" [format %.1f $cell_area] 100.000 ""]
-lappend lines [join $row ,]
-puts [format $text_format {*}$row]
+if {$new_prefix ne ""} {
+  puts "hold table $level: the rows marked new count the cells named $new_prefix* alone, which the rows above include"
+}
 
 set channel [open $table w]
 puts $channel [join $lines \n]
@@ -192,7 +241,11 @@ foreach name $unended {
   set failed 1
 }
 if {[llength $hold_insts] == 0} {
-  puts "hold table $level: no cell named hold_* or loop_pad_*"
+  puts "hold table $level: no cell named [join [lmap prefix $prefixes {string cat $prefix *}] { or }]"
+  set failed 1
+}
+if {[llength $unnamed_delays]} {
+  puts "hold table $level: [llength $unnamed_delays] delay cells without a hold prefix, first [lrange $unnamed_delays 0 4]"
   set failed 1
 }
 if {$total_share >= $budget} {
