@@ -114,11 +114,16 @@ proc port_edge {bterm die} {
   return none
 }
 
+# Physical-only cells (fill, decap, diodes) of a routed layout are not counted.
 proc utilization {block skip_master} {
   set dbu [$block getDbUnitsPerMicron]
   set used 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $skip_master} {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    if {[$master getName] ne $skip_master} {
       set used [expr {$used + [area [$inst getMaster] $dbu]}]
     }
   }
@@ -188,7 +193,7 @@ proc is_scan_flop {inst} {
 }
 
 # Next element of a chain from a net: the scan input of one flop, or a scan_out port,
-# looking through buffers and inverters that a repair may have put on the net.
+# looking through buffers, inverters and hold cells that a repair may have put on the net.
 proc chain_next {net} {
   set found {}
   set nets [list $net]
@@ -211,6 +216,8 @@ proc chain_next {net} {
       if {$pin eq "SCD" && [is_scan_flop $inst]} {
         lappend found $inst
       } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {$pin eq "A" && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
@@ -296,6 +303,27 @@ proc layer_index {tech name} {
     return 999
   }
   return [$layer getRoutingLevel]
+}
+
+# Highest layer of the signal wiring of a routed database, or none before routing
+proc routed_top_layer {block} {
+  set top none
+  set top_level 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set top_level [$layer getRoutingLevel]
+        set top [$layer getName]
+      }
+    }
+  }
+  return $top
 }
 
 # Layers of the supply ports and of the highest special wire
@@ -408,8 +436,16 @@ verdict "slice supply ports and grid" "ports $pin_layers, grid up to $grid_top" 
   [expr {$pin_layers eq "TopMetal1" && $grid_top eq "TopMetal1"}]
 
 # TOP
+# The floorplan figures come from the top's floorplan database, the others from its placed database or from a
+# later layout of the top given in TOP_LAYOUT, such as an ECO's, which TOP_STAGE names in the report.
 set floorplan [open_block $build/phase_detector/floorplan.odb]
-set placed [open_block $build/phase_detector/place.odb]
+set layout_path $build/phase_detector/place.odb
+set stage placement
+if {[info exists ::env(TOP_LAYOUT)] && $::env(TOP_LAYOUT) ne ""} {
+  set layout_path $::env(TOP_LAYOUT)
+  set stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : [file tail $layout_path]}]
+}
+set placed [open_block $layout_path]
 set tech [[$placed getDataBase] getTech]
 set slice_master phase_slice
 set capture_master RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -470,7 +506,7 @@ verdict "top region at floorplan, plan budget" [format "%.1f%% (%.0f of %.0f um2
 set placed_slices [macros_of $placed $slice_master]
 set outside [region_outside_row $placed [$placed getCoreArea] $placed_slices]
 set placed_used [utilization $placed $slice_master]
-puts [format "%-40s %-44s %-36s %s" "top region at placement, plan figure" \
+puts [format "%-40s %-44s %-36s %s" "top region at $stage, plan figure" \
   [format "%.1f%% (%.0f of %.0f um2)" [expr {100.0 * $placed_used / $outside}] $placed_used $outside] "no target" reported]
 
 # Slices in R0 in one row, capture SRAMs in R0 against the north edge, pins south, one above each slice
@@ -613,6 +649,35 @@ if {$span eq ""} {
   verdict "top loop-port registers" [format "%d, up to %.1f um from the east core edge" $count $depth] \
     "band $loop_band_depth um, at most $limit" [expr {$depth <= $limit}]
 }
+
+# Buffers on a port's net. On a routed layout hold repair may stand between an input pin and its port buffer,
+# so the search goes on through hold cells, which are found by their names.
+proc port_buffers {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(hold|loop_pad)_} [$inst getName]]} {
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 set buffers 0
 set ports 0
 set west [$core xMax]
@@ -621,11 +686,9 @@ foreach bterm [$placed getBTerms] {
     continue
   }
   incr ports
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      incr buffers
-      set west [expr {min($west, [[[$iterm getInst] getBBox] xMin])}]
-    }
+  foreach inst [port_buffers [$bterm getNet]] {
+    incr buffers
+    set west [expr {min($west, [[$inst getBBox] xMin])}]
   }
 }
 set depth [expr {([$core xMax] - $west) / double($dbu)}]
@@ -635,9 +698,15 @@ verdict "top loop-port port buffers" [format "%d, up to %.1f um from the east co
 # Scan chains of the top's own flops
 check_chains $placed top {16 clk_dsp 17 clk_dsp 18 clk_dsp 19 clk_fab}
 
-# Routing layers: signals up to TopMetal1, the grid and supply ports on TopMetal2
-set signal_top [signal_top_layer flow/phase_detector/place.tcl]
-verdict "top signal layers" "up to $signal_top" "TopMetal1 at most" \
+# Routing layers: signals up to TopMetal1, the grid and supply ports on TopMetal2. A routed layout is judged by
+# its wires, a placed one by the layers that the flow sets.
+set signal_top [routed_top_layer $placed]
+set signal_source "wires up to"
+if {$signal_top eq "none"} {
+  set signal_top [signal_top_layer flow/phase_detector/place.tcl]
+  set signal_source "up to"
+}
+verdict "top signal layers" "$signal_source $signal_top" "TopMetal1 at most" \
   [expr {[layer_index $tech $signal_top] <= [layer_index $tech TopMetal1]}]
 lassign [supply_layers $placed] pin_layers grid_top
 verdict "top supply ports and grid" "ports $pin_layers, grid up to $grid_top" "TopMetal2" \
