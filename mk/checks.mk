@@ -59,12 +59,14 @@ flat-timing:
 # ROUTED CLOCK REPORTS
 # The clock-tree stage's reports run again on each level's final database with that level's extraction, both
 # modes, one corner a session. The top takes the routed slice's own tree from an ideal edge at its pins, measured
-# first in sessions of its own, and adds it to each slice pin's arrival. Each fails on a missed limit, a file that
-# cannot be read or a line that a session did not print.
+# first in sessions of its own, and adds it to each slice pin's arrival. CLOCK_TOP_NETS names a file of clock nets
+# whose every sink the top's report measures as well. Each fails on a missed limit, a file that cannot be read or
+# a line that a session did not print.
 CLOCK_SLICE_DB ?= $(SLICE)/final.odb
 CLOCK_SLICE_PARASITICS ?= $(SLICE)/final
 CLOCK_TOP_DB ?= $(TOP)/final.odb
 CLOCK_TOP_PARASITICS ?= $(TOP)/final
+CLOCK_TOP_NETS ?=
 CLOCK_SLICE_TREE := $(CHECKS)/clock_slice_tree.txt
 
 # Lines that every corner must hold, by level and mode, with a dot for each space
@@ -116,7 +118,7 @@ top-clock:
 	    $(OPENROAD) scripts/top_clock_report.tcl > $(CHECKS)/clock_slice_tree_$$corner.log 2>&1 || failed=1; \
 	  grep '^slice ' $(CHECKS)/clock_slice_tree_$$corner.log >> $(CLOCK_SLICE_TREE) || failed=1; \
 	done; \
-	$(call routed_clock_report,phase_detector,$(TOP_ENV) SLICE_LATENCY=$(CLOCK_SLICE_TREE),$(CLOCK_TOP_DB),$(CLOCK_TOP_PARASITICS))
+	$(call routed_clock_report,phase_detector,$(TOP_ENV) SLICE_LATENCY=$(CLOCK_SLICE_TREE) CLOCK_NETS=$(CLOCK_TOP_NETS),$(CLOCK_TOP_DB),$(CLOCK_TOP_PARASITICS))
 
 # LOOP-PORT WINDOW
 # Both ends of the 4.0 +/- 0.3 ns clk_dsp window at the loop-port registers: setup at the slow corner and hold

@@ -294,6 +294,106 @@ if {$mode eq "shift"} {
   }
 }
 
+# CLOCK NETS THAT GAINED SINKS
+# An ECO that routes leaf nets of the tree again lists them in CLOCK_NETS, one name a line. Every sink of each
+# net is reported, with the registers behind buffers and inverters on it, and each net's sinks are held to the
+# insertion and skew limits. A net that reaches a loop-port register fails, since the loop-port leaves must stay
+# as signed off.
+set net_file [env_or_empty CLOCK_NETS]
+if {$net_file ne ""} {
+  set listed {}
+  if {![file readable $net_file]} {
+    lappend missed "cannot read the clock net list $net_file"
+  } else {
+    set channel [open $net_file]
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] ne ""} {
+        lappend listed [string trim $line]
+      }
+    }
+    close $channel
+    if {[llength $listed] == 0} {
+      lappend missed "no net in the clock net list $net_file"
+    }
+  }
+  set measured 0
+  set sink_count 0
+  foreach name $listed {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] != 1} {
+      lappend missed "clock net $name: [llength $nets] nets of that name"
+      continue
+    }
+    set sinks {}
+    set behind 0
+    set others {}
+    set queue [list $nets 0]
+    while {[llength $queue]} {
+      set queue [lassign $queue net depth]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set master [master_of $pin]
+        if {[get_property $pin is_register_clock]} {
+          lappend sinks $pin
+          incr behind [expr {$depth > 0}]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          set next [get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
+          if {[llength $next] && [llength [get_pins -quiet -of_objects $next -filter "direction==input"]]} {
+            lappend queue $next [expr {$depth + 1}]
+          } else {
+            lappend others "[get_full_name $pin] (no load)"
+          }
+        } else {
+          lappend others "[get_full_name $pin] ($master)"
+        }
+      }
+    }
+    if {[llength $sinks] == 0} {
+      lappend missed "clock net $name: no register sinks"
+      continue
+    }
+
+    set times {}
+    set loop_sinks {}
+    foreach pin $sinks {
+      set pin_name [get_full_name $pin]
+      foreach clock [get_property $pin clocks] {
+        set time [latency $pin [get_name $clock]]
+        if {$time eq ""} {
+          lappend missed "clock net $name: no arrival of [get_name $clock] at $pin_name"
+          continue
+        }
+        lappend times $time
+        puts [format "%s %s clock net %s: sink %s %s at %.3f ns" $mode $corner $name $pin_name [get_name $clock] $time]
+      }
+      if {[string match u_loop_port.* $pin_name]} {
+        lappend loop_sinks $pin_name
+      }
+    }
+    if {[llength $loop_sinks]} {
+      lappend missed "clock net $name: reaches [llength $loop_sinks] loop-port registers, first [lindex $loop_sinks 0]"
+    }
+    if {[llength $times] == 0} {
+      lappend missed "clock net $name: no clock arrives at its sinks"
+      continue
+    }
+    lassign [spread $times] low mean high skew
+    puts [format "%s %s clock net %s: sinks %d (%d behind buffers), other loads %d, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+      $mode $corner $name [llength $sinks] $behind [llength $others] $low $mean $high $skew]
+    foreach other $others {
+      puts "$mode $corner clock net $name: other load $other"
+    }
+    if {$high > $insertion_limit} {
+      lappend missed [format "clock net %s: insertion %.3f ns over %.3f ns" $name $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend missed [format "clock net %s: skew among its sinks %.3f ns over %.3f ns" $name $skew $skew_limit]
+    }
+    incr measured
+    incr sink_count [llength $sinks]
+  }
+  puts "$mode $corner: clock nets listed [llength $listed], measured $measured, sinks $sink_count"
+}
+
 # VERDICT
 foreach line $missed {
   puts "$mode $corner limit missed: $line"
