@@ -27,15 +27,19 @@ $(SLICE)/views.stamp: | $(inputs.phase_slice/views)
 $(SLICE_VIEWS)/phase_slice.lef $(call view_files,$(SLICE_VIEWS),phase_slice) &: $(SLICE)/views.stamp
 	$(call write_views,$(SLICE_ENV) $(SLICE_VIEW_SETTINGS),$(SLICE)/$(SLICE_VIEW_STAGE).odb,$(SLICE_VIEWS))
 
-# The top is timed with the slice's views at each corner, typical included.
-TOP_VIEWS := $(TOP)/views
+# The top is timed with the slice's views at each corner, typical included. Its views, SDCs and hand-off folder
+# are written from the top in HANDOFF_TOP, release 1.4's top unless make eco1-handoff names the ECO's. Each stamp
+# is keyed by that folder under the build folder.
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_KEY := $(patsubst $(BUILD)/%,%,$(HANDOFF_TOP))
+TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/phase_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/phase_slice_$(corner).lib)
 
-inputs.phase_detector/views := $(TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(VIEWS_FLOW) $(TOP_SDC)
-$(TOP)/views.stamp: | $(inputs.phase_detector/views)
+inputs.$(HANDOFF_TOP_KEY)/views := $(HANDOFF_TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(VIEWS_FLOW) $(TOP_SDC)
+$(HANDOFF_TOP)/views.stamp: | $(inputs.$(HANDOFF_TOP_KEY)/views)
 
-$(TOP_VIEWS)/phase_detector.lef $(call view_files,$(TOP_VIEWS),phase_detector) &: $(TOP)/views.stamp
-	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(TOP_VIEWS))
+$(TOP_VIEWS)/phase_detector.lef $(call view_files,$(TOP_VIEWS),phase_detector) &: $(HANDOFF_TOP)/views.stamp
+	$(call write_views,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(HANDOFF_TOP)/final_named.odb,$(TOP_VIEWS))
 
 .PHONY: slice-routed-views top-views
 slice-routed-views: $(SLICE_VIEWS)/phase_slice.lef
@@ -68,13 +72,13 @@ $(SLICE)/sdc.stamp: | $(inputs.phase_slice/sdc)
 $(call sdc_files,$(SLICE_SDC_OUT),phase_slice) &: $(SLICE)/sdc.stamp
 	$(call write_handoff_sdc,phase_slice,$(SLICE_ENV),$(SLICE)/final.odb,$(SLICE_VIEWS),$(SLICE_SDC_OUT))
 
-TOP_SDC_OUT := $(TOP)/sdc
-inputs.phase_detector/sdc := $(TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(call view_files,$(TOP_VIEWS),phase_detector) \
+TOP_SDC_OUT := $(HANDOFF_TOP)/sdc
+inputs.$(HANDOFF_TOP_KEY)/sdc := $(HANDOFF_TOP)/final_named.odb $(TOP_SLICE_VIEWS) $(call view_files,$(TOP_VIEWS),phase_detector) \
   $(SDC_FLOW) constraints/phase_detector.func.sdc constraints/phase_detector.shift.sdc
-$(TOP)/sdc.stamp: | $(inputs.phase_detector/sdc)
+$(HANDOFF_TOP)/sdc.stamp: | $(inputs.$(HANDOFF_TOP_KEY)/sdc)
 
-$(call sdc_files,$(TOP_SDC_OUT),phase_detector) &: $(TOP)/sdc.stamp
-	$(call write_handoff_sdc,phase_detector,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(TOP)/final_named.odb,$(TOP_VIEWS),$(TOP_SDC_OUT))
+$(call sdc_files,$(TOP_SDC_OUT),phase_detector) &: $(HANDOFF_TOP)/sdc.stamp
+	$(call write_handoff_sdc,phase_detector,$(TOP_ENV) MACRO_LIBS_TYP=$(SLICE_VIEWS)/phase_slice_typ.lib,$(HANDOFF_TOP)/final_named.odb,$(TOP_VIEWS),$(TOP_SDC_OUT))
 
 .PHONY: handoff-sdc
 handoff-sdc: $(call sdc_files,$(SLICE_SDC_OUT),phase_slice) $(call sdc_files,$(TOP_SDC_OUT),phase_detector)
@@ -86,13 +90,13 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := scripts/handoff_physical.tcl scripts/handoff_timing.tcl scripts/compare_sdc_timing.tcl \
   scripts/view_against_flat.tcl tests/antenna/slice_pins.tcl flow/common/kit.tcl
 
-# Level, its views folder and its SDC folder
+# Level, its views folder, its SDC folder and its build folder
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(4)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/$(1).lef $(call view_files,$(2),$(1)) $(HANDOFF)/$(1)/
-	{ echo "// $(1), written by flow/common/synth.tcl"; cat $(BUILD)/$(1)/synth.v; } > $(HANDOFF)/$(1)/$(1).synth.v
+	{ echo "// $(1), written by flow/common/synth.tcl"; cat $(4)/synth.v; } > $(HANDOFF)/$(1)/$(1).synth.v
 	cp $(call sdc_files,$(3),$(1)) $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && for file in *; do \
 	  case $$file in \
@@ -107,11 +111,11 @@ endef
 
 $(HANDOFF)/phase_slice.sha256: $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE_VIEWS)/phase_slice.lef \
   $(call sdc_files,$(SLICE_SDC_OUT),phase_slice)
-	$(call handoff_level,phase_slice,$(SLICE_VIEWS),$(SLICE_SDC_OUT))
+	$(call handoff_level,phase_slice,$(SLICE_VIEWS),$(SLICE_SDC_OUT),$(SLICE))
 
-$(HANDOFF)/phase_detector.sha256: $(TOP)/final.gds $(TOP)/synth.v $(TOP_VIEWS)/phase_detector.lef \
+$(HANDOFF)/phase_detector.sha256: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/synth.v $(TOP_VIEWS)/phase_detector.lef \
   $(call sdc_files,$(TOP_SDC_OUT),phase_detector)
-	$(call handoff_level,phase_detector,$(TOP_VIEWS),$(TOP_SDC_OUT))
+	$(call handoff_level,phase_detector,$(TOP_VIEWS),$(TOP_SDC_OUT),$(HANDOFF_TOP))
 
 # READ-BACK
 # Each view once into the tool that will use it: LEF and Liberty into OpenROAD, the netlists, SPEF and SDCs
