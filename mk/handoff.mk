@@ -201,13 +201,14 @@ handoff: handoff-stage $(HANDOFF)/phase_slice.readback $(HANDOFF)/phase_detector
 
 # SIGN-OFF
 # Both levels to GDS, the signoff command on the slice and then on the top, the project's own checks and the
-# hand-off. Each step keeps its log and result under $(SIGNOFF_STEPS_LOG). A step runs unless a build that it
-# needs failed, and the summary counts a step that did not run as failed.
+# hand-off, then the same for the ECO's top (mk/eco_checks.mk). Each step keeps its log and result under
+# $(SIGNOFF_STEPS_LOG). A step runs unless a build that it needs failed, and the summary counts a step that did
+# not run as failed.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_STEPS_LOG := $(BUILD)/signoff_steps
 SIGNOFF_CHECKS ?= targets hold-table flat-timing loop-window-placed loop-window scan-shift fourstate slice-cts top-cts \
   slice-clock top-clock
-SIGNOFF_STEPS := slice-build slice-signoff top-build top-signoff $(SIGNOFF_CHECKS) handoff
+SIGNOFF_STEPS := slice-build slice-signoff top-build top-signoff $(SIGNOFF_CHECKS) handoff $(ECO_SIGNOFF_STEPS)
 
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -S
 
