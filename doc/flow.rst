@@ -83,6 +83,9 @@ once it has run and its output is known.
      - the clock reports of ``slice-cts`` and ``top-cts`` on each level's final database with its own extraction
        (``final_slow.spef``, ``final_fast.spef``) in both modes, one corner a session. The top adds the routed
        slice's own tree to each slice pin. ``make signoff`` runs both.
+   * - ``eco1-targets``, ``eco1-hold-table``, ``eco1-flat-timing``, ``eco1-loop-window``, ``eco1-top-clock``,
+       ``eco1-scan-shift``, ``eco1-handoff``
+     - the own checks and the hand-off of ECO 1 on the ECO's layout (below)
 
 Tools use four threads. Timing in the flow loads the slow and fast corners together, with 5% OCV derates from the
 SDC and layer RC from the platform's correlation for estimates.
@@ -542,3 +545,72 @@ stand in ``signoff/phase_slice.toml`` as ``[[timing.port]]`` entries, so that si
 
 The wire delay per millimetre is an estimate from the kit's buffer delays and the platform's RC. It is to be
 checked against the placed top's slice-to-loop-port paths, and the budgets moved if it differs.
+
+Own checks of ECO 1
+-------------------
+
+We check the ECO's top with the same scripts as release 1.4's top. Each ``eco1-*`` target calls the check's own make
+target with the ECO's databases in its variables and ``build/checks_eco1/`` as its output folder (scan shift writes
+to ``build/scan_shift_eco1/``), and release 1.4's results in ``build/checks/`` stay as they are. The slice is
+unchanged, and every check reads it as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - calls
+     - reads
+   * - ``eco1-targets``
+     - ``targets`` with ``TOP_LAYOUT``
+     - the ECO's ``final.odb`` for the checks of the placed top, release 1.4's floorplan databases for the floorplan
+       figures and its placed top for the nets across the centre line and the lane boundaries
+   * - ``eco1-hold-table``
+     - ``hold-table`` with ``HOLD_TABLE_NEW_PREFIX``
+     - the ECO's ``final.odb``
+   * - ``eco1-flat-timing``
+     - ``flat-timing``
+     - the netlist and SPEF of the ECO's sign-off run (``build/signoff/phase_detector_eco1``)
+   * - ``eco1-loop-window``
+     - ``loop-window``
+     - the ECO's ``final.odb`` with the SPEF of its sign-off run
+   * - ``eco1-top-clock``
+     - ``top-clock`` with ``CLOCK_TOP_NETS``
+     - the ECO's ``final.odb``, ``final_slow.spef`` and ``final_fast.spef``, and ``eco_clock_nets.txt``
+   * - ``eco1-scan-shift``
+     - ``scan-shift``
+     - a netlist written from the ECO's ``final_named.odb``
+   * - ``eco1-handoff``
+     - ``handoff`` with ``HANDOFF_TOP``
+     - the ECO's final databases, GDS and patched synthesis, as the integration notes describe under Release 1.5
+       hand-off
+
+The ECO neither floorplans nor places the top again, so the floorplan figures (outline, slice row, channels, the
+block's utilization) stay those of release 1.4's floorplan databases. The nets across the centre line and the lane
+boundaries are a plan budget counted at placement, and they are read from release 1.4's placed top as well.
+Whatever the ECO can change is checked on its final database: macros and their keep-outs, pin sides, registers by
+lane, the loop-port registers and port buffers, the top's four chains with the new flops in them, and the routing
+layers, which a routed database shows in its wires. On a routed layout hold cells stand in scan paths and, at an
+input, between the pin and its port buffer, so both traces look through cells named ``hold_`` and ``loop_pad_``.
+The top region's utilization is printed for the ECO's layout as a plan figure, without fill and diodes.
+
+The ECO's hold repair names its cells ``eco1_hold_N`` (``ECO_HOLD_PREFIX``). The hold table counts them with the
+other hold cells against the 8% budget and again alone, by cause, in rows marked ``new``. A delay cell without a
+hold prefix fails the table, so that hold cells named otherwise cannot drop out of it.
+
+The ECO stage lists in ``eco_clock_nets.txt`` the leaf nets that gained a sink, one name a line. The top clock report
+prints every sink of each listed net, with any register behind a buffer on the net, at the slow and fast corners in
+both modes, and holds each net's sinks to the 5.1 ns insertion and 0.8 ns skew limits. The target fails when the
+list is missing or empty, a line names no net, a net has no register sink, or a net reaches a loop-port register,
+whose leaves the ECO must keep.
+
+The new flops join the chains in the ECO's final database, so the scan netlist of the top is written from there.
+The simulation has zero delays, and in a netlist with its clock tree a flop whose clock passes more buffers than its
+predecessor's takes the new bit in the same step. On release 1.4's final netlist the top's three clk_dsp chains read
+2 to 13 bits short that way. The writer therefore takes out the buffers that drive clock nets (``IDEAL_CLOCKS``),
+which keeps the clock muxes and gates and changes no logic. Shift-mode timing is left to sign-off.
+
+``make signoff`` runs the ECO after release 1.4's steps: ``eco1-build`` (``make eco1-layout``), ``eco1-signoff``
+(``signoff run signoff/phase_detector_eco1.toml`` into ``build/signoff/phase_detector_eco1``), then the seven
+``eco1-*`` targets above, each a step of its own in the summary. The ECO's sign-off reads the slice's report, so it
+runs after the top's sign-off in the order of the step list, and the checks that read its netlist and SPEF follow
+it.

@@ -155,6 +155,22 @@ than 1 ps or the count of failing endpoints differs, when a file contains ``sour
 outside braces, ``::`` or a name of the helper, when an SDC object matches nothing, or when a slack line can't be
 parsed. On releases 1.3 and 1.4 all twelve files give the committed SDC's slacks (``runs/handoff.rst``).
 
+Release 1.5 hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with ECO 1 made on its routed top. ``make eco1-handoff`` writes its hand-off into
+``build/handoff_eco1/``. The slice's folder there is built from the same slice as release 1.4's, since the ECO leaves
+the slice as it is. The ``phase_detector`` folder holds the ECO's top: its GDS, and the LEF, Liberty, netlists, SPEF
+and SDCs written from its final database by the scripts above, with the synthesized netlist of the patched RTL. The
+files keep their names, since the block keeps its name, and the folder tells the release. Both levels are read back
+as described above, the SDCs included, and the hold table with the run records goes beside them. That hold table is
+the ECO layout's, and it also counts the ECO's own hold cells alone.
+
+``make handoff`` still builds release 1.4's hand-off in ``build/handoff/`` from release 1.4's top. We kept it that
+way round because make must still rebuild the frozen design as it was released, and every target of the ECO already
+carries its name and writes under folders of its own, as its layout and sign-off do. The two hand-offs share no file,
+so both can be built in one build folder, and ``make signoff`` builds both.
+
 Pins
 ----
 
