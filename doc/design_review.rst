@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began. The rev
 They worked concrete cases through it and reported only faults that they could show. A second review followed the
 changes to the fit, the resets, the engine and the loop port (rows S1 to S5), a third followed the top's cut
 into one lane per slice (rows L1 to L5), and a fourth read a proposal to grow the die after release 1.3 (rows O1
-to O4). Its findings kept the die and moved the 52% starting utilization from the top's own region to the block. Rows P1 to P4 are faults that we found
+to O4). Its findings kept the die and moved the 52% starting utilization from the top's own region to the block. A
+fifth read the plan of ECO 1, the table-mixed status bit of release 1.5 (rows E1 to E4). Rows P1 to P4 are faults that we found
 ourselves while writing the :doc:`specification`, which carries every fix below.
 
 Severity is high where a fault gives wrong results or a timing failure in silicon, medium where it does so only in a
@@ -266,3 +267,34 @@ run records and the README, not here.
      - No fault. The SDC counts the AHB budgets from the mean clk_fab arrival at the port registers, so no such
        padding arises.
      - ``make hold-table`` (top 2.769% in release 1.3, of which clk_fab crossings 0.267%)
+   * - E1
+     - The first event table of ECO 1 set the bit when a pass ended after chunk 0 and before its last chunk. A
+       reset during the last chunk, or between chunk 0's result and its first word, fell between the rows, so the
+       bit and the table could disagree.
+     - high
+     - The bit is defined by whole chunks written: set when a pass ends with 1 to 63 chunks written, cleared when
+       one ends with all 64, as the :doc:`specification` (adaptation engine, table state) gives it.
+     - ``test=table_mixed`` of the ECO's bench: ``rst_adcN_n`` at every edge around the result that starts chunk
+       0 and chunk 63, each case checked against the model's table words
+   * - E2
+     - The plan held every clock net and also hung each new flop on the nearest leaf, which cannot both hold. The
+       nearest leaf can also be gated and stop while the engine is idle, so a flag would miss the end of a pass.
+     - medium
+     - Each new flop takes the clock that the patched netlist gives it from the nearest leaf of that clock, never
+       a loop-port register's leaf, and only those leaf nets are routed again and listed.
+     - ECO sign-off (equivalence, clock tree, frozen), ``make eco1-top-clock`` on every sink of those nets, the
+       bench on the ECO's netlist
+   * - E3
+     - Release 1.4's top is filled, so with every start cell locked the new cells find no free site. Removing all
+       filler would list thousands of removed cells.
+     - medium
+     - Each new cell takes a run of filler beside its place, only that filler goes, and the gaps are filled again
+       after routing. Filler is counted apart from the logic-cell targets.
+     - ECO sign-off (frozen placement, cell targets), runs/eco1.rst
+   * - E4
+     - The bit clears at the clk_dsp reset while the table still holds the old fit until the neutral words are
+       written.
+     - low
+     - No change. ``STATUS`` bit N is clear during the neutral write, and the :doc:`specification` gives how the
+       two bits read together.
+     - ``test=table_mixed``: a ``STATUS`` read during the neutral write after ``rst_dsp_n``

@@ -451,11 +451,16 @@ reset alone.
    * - a pass that ends with no chunk written, a register-port table write, ``rst_fab_n``, an event of another lane
      - unchanged
 
+Edge H below is the first clk_dsp edge at which slice N's clk_dsp side is held, the second clk_dsp edge after
+``rst_adcN_n`` falls. A result whose ``loop_valid[N]`` rises at edge V came before the reset when V is at most H,
+and its chunk is then written whole. A result with V after H still shows on the loop port, but its chunk is not
+written.
+
 The bit changes at the clk_dsp edge that ends the pass. Every station samples its ``STATUS`` bits at the third
 clk_dsp edge after the register centre takes the request (the sampling edge), and a read shows the value that the
 bit held in the cycle before its sampling edge. So a read whose sampling edge is the edge of a change still shows
 the old value, and every read sampled at a later edge shows the new one. With edge V the clk_dsp edge at which
-``loop_valid[N]`` rises for a result, and edge H the first edge at which ``status_adc_reset`` of slice N is high:
+``loop_valid[N]`` rises for a result:
 
 - a complete pass ends between edges V + 5 and V + 8 of its last result (``r_f + K + 63``), so every read sampled
   at V + 9 or later shows the bit clear,

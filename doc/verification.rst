@@ -79,6 +79,20 @@ Each clk_adc runs at exactly 10.0 ns with its own phase, chosen so that no clk_a
        and run with their new L, s and A_ref. ``rst_adc2_n`` then ends the waiting pass, and slice 2 runs on from
        its part-written table once its clock runs. ``rst_adc3_n`` falls the edge before a result of lane 3's
        rewrite, and ``rst_adc2_n`` ends slice 2's next pass in its fit. Lanes 0 and 1 must finish their passes
+   * - ``test=table_mixed`` (release 1.5, ECO 1, from the patched bench)
+     - ``rst_adcN_n`` at every clk_dsp edge from V - 7 to V + 8 around the result that starts chunk 0 and then
+       chunk 63, a fresh pass for each offset, the four lanes sharing the offsets (32 passes). Passes ended with
+       no chunk written with the bit clear and with it set, a complete pass that clears it, a register-port table
+       write, ``rst_fab_n`` with a ``STATUS`` read in flight, ``rst_dsp_n`` in a rewrite with ``STATUS`` read
+       during the neutral write, and a ``STATUS`` read in the first cycle after each reset ends. ``STATUS`` and
+       the table words are read throughout and checked against the model, the other lanes' bits included
+
+The ECO's bench is release 1.4's with eco/tb.patch applied. Every ``STATUS`` read also checks bits 23:20 against
+each lane's ``table_mixed`` in the model, in the windows of the specification's table-state text, and bits 31:24
+at zero. It was seen to fail on release 1.4's RTL with the patched model (457 errors in ``test=table_mixed``) and
+on a model that sets the bit after a pass with no chunk written (105 errors). No mutant of the three draws that
+were run (the default and seeds 2 and 3) fell on the ECO's new lines, so the mutant check says nothing about
+them, and seed 3 misses its bar at 25 of 30 on older logic. Both are listed in the README.
 
 The latency figure is the least number of clk_dsp edges over the workload run from the capturing clk_adc edge of a
 block's 64th pair to the edge at which ``loop_valid`` rises, less the upstream count U = 47 + 2T. The bench also

@@ -84,3 +84,14 @@ eco1-cones: $(ECO_TOP)/cones.json
 eco1-patch: $(ECO_TOP)/eco1_patch.odb
 eco1-route: $(ECO_TOP)/eco1_route.odb
 eco1-layout: $(ECO_TOP)/final_slow.spef $(ECO_TOP)/final_named.odb $(ECO_TOP)/final.gds
+
+# FROZEN TABLE
+# The ECO configuration's [frozen] table lists the ECO's own flops, clock leaves, removed gates and window filler
+# by name. make eco1-frozen writes it from the stages' records into the build folder and fails where the
+# committed one differs, so the names that sign-off excepts are the ones this build made.
+ECO_FROZEN := signoff/phase_detector_eco1.frozen.toml
+
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO_TOP)/final.odb scripts/eco1_frozen.py
+	python3 scripts/eco1_frozen.py $(ECO_TOP) $(ECO_TOP)/frozen.toml
+	diff $(ECO_FROZEN) $(ECO_TOP)/frozen.toml || { echo "eco1-frozen: $(ECO_FROZEN) differs from this build's records"; exit 1; }

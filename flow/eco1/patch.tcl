@@ -386,6 +386,9 @@ puts "eco1: [llength $touched] nets with new pins"
 set file [open $out/eco1_touched_nets.txt w]
 puts $file [join $touched \n]
 close $file
+set file [open $out/eco1_new_cells.txt w]
+puts $file [join [dict keys $aims] \n]
+close $file
 set file [open $out/eco_clock_nets.txt w]
 puts $file [join $clock_nets \n]
 close $file

@@ -131,8 +131,102 @@ foreach name $touched {
 puts "eco1: $rerouted nets routed again"
 global_route -end_incremental
 
+# NEIGHBOURS OVER THE NEW CELLS
+# Old wires on Metal1 and Metal2 across a new cell block its pins, and held there they boxed the new wires in: the
+# router left 137 violations after six passes, falling by a few a pass (run eco1_route_2). Those nets are routed
+# again with the touched ones, the held clock and loop-port nets aside.
+set new_cells [read_list $out/eco1_new_cells.txt]
+foreach inst [$block getInsts] {
+  if {[string match eco1_hold_* [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+write_def $out/eco1_cells.def
+set file [open $out/eco1_cells.txt w]
+puts $file [join $new_cells \n]
+close $file
+exec python3 flow/eco1/over_cells.py $out/eco1_cells.def $out/eco1_cells.txt $out/eco1_over_cells.txt $cell_lef >@ stdout
+file delete $out/eco1_cells.def
+set release {}
+foreach name [read_list $out/eco1_over_cells.txt] {
+  if {$name ni $touched && ![dict exists $held $name]} {
+    lappend release $name
+  }
+}
+global_route -start_incremental
+foreach name $release {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental
+set touched [concat $touched $release]
+puts "eco1: [llength $release] nets over the new cells routed again"
+
 # ROUTE
-detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+# The router routes every net that has guides, and the database keeps the guides of the first routing. Only the
+# touched nets keep theirs, so that every other net stands as it is routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getName] in $touched || [llength [$net getGuides]] == 0} continue
+  $net clearGuides
+  incr cleared
+}
+puts "eco1: guides of $cleared nets cleared"
+
+# The first call stops where its violations level off (about 140 after six passes, run eco1_route_1), since the
+# rest lie against held wires that only the neighbour rounds below can move.
+detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter 5
+
+# NEIGHBOURS
+# With every other net held, a new wire can be boxed in by an old one. The nets that the router's remaining
+# violations name are routed again with the touched ones, up to two rounds, except the held clock and loop-port
+# nets.
+proc violation_nets {path} {
+  set names {}
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    # Names keep their escaped brackets, as the database holds them.
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+set neighbour_round 0
+while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 2} {
+  incr neighbour_round
+  set release {}
+  foreach name [violation_nets $out/eco1_drc.rpt] {
+    if {![dict exists $held $name] && $name ni $touched} {
+      lappend release $name
+    }
+  }
+  puts "eco1: neighbour round $neighbour_round, [llength $release] nets released: $release"
+  if {[llength $release] == 0} break
+  global_route -start_incremental
+  foreach name $release {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  set touched [concat $touched $release]
+  foreach net [$block getNets] {
+    if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+    }
+  }
+  detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
+}
+puts "eco1: [llength $touched] nets routed again in all"
 
 # ANTENNAS
 set antenna_round 0
@@ -142,13 +236,20 @@ while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] 
   set snapshot [instance_snapshot]
   repair_antennas -ratio_margin 10
   set diodes {}
+  set diode_nets {}
   foreach inst [$block getInsts] {
     if {![dict exists $snapshot [$inst getName]]} {
       lappend diodes [$inst getName]
+      lappend diode_nets [[[$inst findITerm A] getNet] getName]
     }
   }
   set window_fill [concat $window_fill [place_in_filler $diodes]]
   global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getName] ni $touched && [llength [$net getGuides]] > 0 && [$net getName] ni $diode_nets} {
+      $net clearGuides
+    }
+  }
   detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
 }
 check_antennas -report_file $out/eco1_antennas.rpt
