@@ -199,15 +199,20 @@ FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 FOURSTATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(wildcard $(KIT_REF)/sg13g2_sram/verilog/*.v)
 
+# Folder, then netlists. Icarus skips the cells' specify blocks and says so once a path, so those lines stay
+# out of the console.
+define fourstate_run
+	mkdir -p $(1)
+	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(1)/fourstate.vvp $(2) $(FOURSTATE_MODELS) \
+	  $(FOURSTATE_TB) > $(1)/compile.log 2>&1 \
+	  || { grep -v 'ifnone with an edge-sensitive path' $(1)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
+	vvp -n $(1)/fourstate.vvp 2>&1 | tee $(1)/run.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(1)/run.log
+endef
+
 .PHONY: fourstate
-# Icarus skips the cells' specify blocks and says so once a path, so those lines stay out of the console.
 fourstate: $(TOP)/synth.v $(SLICE)/synth.v
-	mkdir -p $(FOURSTATE)
-	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE)/fourstate.vvp $(FOURSTATE_NETLISTS) $(FOURSTATE_MODELS) \
-	  $(FOURSTATE_TB) > $(FOURSTATE)/compile.log 2>&1 \
-	  || { grep -v 'ifnone with an edge-sensitive path' $(FOURSTATE)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
-	vvp -n $(FOURSTATE)/fourstate.vvp 2>&1 | tee $(FOURSTATE)/run.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FOURSTATE)/run.log
+	$(call fourstate_run,$(FOURSTATE),$(FOURSTATE_NETLISTS))
 
 # LAYOUT PICTURES
 # Pictures of the placed slice, drawn by KLayout from a DEF of its placed database. The top's picture is the

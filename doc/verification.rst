@@ -153,6 +153,10 @@ must read back known. On the RTL the check is weak, since an if or case statemen
 unknown, so it runs on the netlists. Its first run found that synthesis had recoded the AHB slave's state into a
 code that no reset left, which the RTL then fixed (``runs/fourstate.rst``).
 
+``make eco1-fourstate`` runs the same testbench on ECO 1's patched top. Every ``STATUS`` read then also checks
+bits 23 to 20 (``table_mixed``) on their own, so a new flag that no reset clears is named in the failure. In
+release 1.4 these bits are constant zero and pass the same check.
+
 Mutants
 -------
 
@@ -307,7 +311,9 @@ Not run yet:
 
 - the scan shift simulation on the final, routed netlists (``make scan-shift`` runs it on the placed ones, where all
   twenty chains pass, ``runs/scan_shift.rst``),
-- the four-state simulation on the final netlists (``make fourstate`` runs it on the synthesized ones).
+- the four-state simulation on the final netlists (``make fourstate`` runs it on the synthesized ones). One trial
+  on release 1.4's routed top found ``scan_out[19:17]`` unknown in functional mode, since those chains end on data
+  registers without a reset (``runs/fourstate.rst``).
 
 Flat timing, the loop-port window on the placed and on the routed top, the target check and the clock reports run in
 every ``make signoff`` on the final layouts (``runs/release.rst``).

@@ -33,3 +33,20 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP)/synth.v
+
+# FOUR-STATE SIMULATION
+# The testbench of make fourstate on the patched top's netlist with the slice's, in a folder of its own. The
+# routed netlist takes the synthesized one's place once the ECO's final database exists, or when it is named in
+# ECO1_FOURSTATE_TOP.
+ECO_FOURSTATE := $(ECO)/fourstate
+ECO_FINAL_NETLIST := $(ECO_FOURSTATE)/phase_detector_final.v
+ECO1_FOURSTATE_TOP ?= $(if $(wildcard $(ECO_TOP)/final_named.odb),$(ECO_FINAL_NETLIST),$(ECO_TOP)/synth.v)
+ECO1_FOURSTATE_SLICE ?= $(SLICE)/synth.v
+
+$(ECO_FINAL_NETLIST): $(ECO_TOP)/final_named.odb tests/scan_shift/write_netlist.tcl
+	mkdir -p $(@D)
+	IN=$< NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(ECO_FOURSTATE)/final_netlist.log
+
+.PHONY: eco1-fourstate
+eco1-fourstate: $(ECO1_FOURSTATE_TOP) $(ECO1_FOURSTATE_SLICE)
+	$(call fourstate_run,$(ECO_FOURSTATE),$(ECO1_FOURSTATE_TOP) $(ECO1_FOURSTATE_SLICE))

@@ -90,3 +90,44 @@ On the lane top synthesized with the stations' bus registers kept apart (commit 
 
 On the lane top with the sequencers' per-register clock gates (commit 6f59388, run top_lanes_route_12's netlist),
 ``make fourstate`` gave ``9229 passed, 0 failed``.
+
+ECO 1 netlist
+-------------
+
+``make eco1-fourstate`` runs the same testbench on the patched top's synthesized netlist
+(``build/eco1/phase_detector/synth.v``) with the slice's, in ``build/eco1/fourstate/``. Once the ECO's final
+database ``build/eco1/phase_detector/final_named.odb`` exists, the routed netlist that ``write_verilog`` writes
+from it takes the synthesized one's place. ``ECO1_FOURSTATE_TOP`` names either netlist. Every ``STATUS`` read now
+also checks bits 23 to 20 (``table_mixed``) on their own, which adds two checks to each run.
+
+The kit's flops have their reset pin tied high in these netlists, and the flag's synchronous reset enters through
+the gate in front of its D pin. The bad input ties that gate's reset input low for lane 0, so the flag keeps its
+unknown start value. Netlists synthesized at commit 39c2b30 with the patches of ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - wall time
+   * - ``make fourstate``, release 1.4's netlists
+     - pass, ``9231 passed, 0 failed``
+     - 219 s
+   * - ``make eco1-fourstate``, patched top
+     - pass, ``9231 passed, 0 failed``
+     - 232 s
+   * - patched top with input C1 of the ``sg13g2_a221oi_1`` that drives ``u_lane0.u_sequencer.table_mixed``'s D
+       pin tied low
+     - fail, ``9227 passed, 4 failed``, ``STATUS table_mixed bits 23:20 unknown: 000x`` at both ``STATUS`` reads
+     - 239 s
+   * - release 1.4's routed top, written from the release run's ``final_named.odb``, with the slice's synthesized
+       netlist
+     - fail, ``4657 passed, 4574 failed``, ``scan_out[19:17]`` unknown at every checked clk_dsp edge
+     - 249 s
+
+The last run is a trial of the routed netlist's path, since the ECO's own layout does not exist yet. Every register
+read and loop word was known there. The top's chains 17, 18 and 19 end on ``u_centre.bus_wdata[4]``,
+``u_lane2.u_sequencer.u_multiplier.multiplier[0]`` and ``u_register_bridge.fab_wdata[4]``, data registers without a
+reset, so in functional mode their ``scan_out`` bits stay unknown until those registers are written. The testbench
+judges ``scan_out`` as the tie-low of the unscanned netlists. The specification does not say what ``scan_out``
+shows in functional mode, so the ECO's routed netlist will fail the same way until it does.

@@ -177,6 +177,7 @@ module fourstate_tb;
     judge(ahb_hresp === 1'b0, $sformatf("read 0x%04h: response %b, expected OKAY", address, ahb_hresp));
     judge((^ahb_hrdata) !== 1'bx, $sformatf("read 0x%04h: data 0x%08h unknown", address, ahb_hrdata));
     if (address == 16'h0000) judge(ahb_hrdata === ID_VALUE, $sformatf("ID read 0x%08h", ahb_hrdata));
+    if (address == 16'h0008) judge((^ahb_hrdata[23:20]) !== 1'bx, $sformatf("STATUS table_mixed bits 23:20 unknown: %b", ahb_hrdata[23:20]));
   endtask
 
   task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);

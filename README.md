@@ -108,6 +108,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make loop-window-placed      # the same on the padded top before routing
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
+    make eco1-fourstate          # the same on ECO 1's patched top, or on its routed netlist once that exists
     make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
     make lane-picture            # the README's picture of the top, coloured by lane
 
