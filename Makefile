@@ -126,21 +126,25 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 
 # CI
-# Every landing runs the function checks of both levels, both levels through placement with the slice's
-# legality checks, early sign-off runs and the floorplan targets. Two steps run at a time, each on
-# THREADS threads, and every step keeps going past another's failure; the make fails if any step did.
+# Every landing runs the function checks of both levels and of the ECO's patched top, both levels through
+# placement with the slice's legality checks, early sign-off runs, the floorplan targets and the four-state
+# simulations. Three steps run at a time, each on THREADS threads, and every step keeps going past another's
+# failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector
-# The top's function step is the longest, so it goes first.
-CI_STEPS := ci-function-phase_detector ci-place-check ci-early-phase_slice ci-early-phase_detector ci-targets \
-  ci-function-phase_slice ci-fourstate
+CI_JOBS := 3
+CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector ci-function-phase_detector_eco1
+# The function steps of the top and the ECO are the longest, so they go first, and the four-state runs follow
+# them as soon as their netlists exist.
+CI_STEPS := ci-function-phase_detector ci-function-phase_detector_eco1 ci-fourstate ci-eco1-fourstate \
+  ci-place-check ci-early-phase_slice ci-early-phase_detector ci-early-phase_detector_eco1 ci-targets \
+  ci-function-phase_slice
 
 # Wall time of a step, printed when its shell ends
 CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;
 
-.PHONY: ci ci-slice-flow ci-top-flow $(CI_STEPS)
+.PHONY: ci ci-slice-flow ci-top-flow ci-eco-source ci-eco-synth $(CI_STEPS)
 ci:
-	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS) SLICE_VIEW_STAGE=place
+	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) SLICE_VIEW_STAGE=place
 
 $(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
@@ -189,6 +193,24 @@ targets:
 # After the flow, which builds both netlists, so that two makes never write one file
 ci-fourstate: ci-top-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory fourstate
+
+# ECO 1
+# The patched copy is made once, ahead of every step that reads it. The early run takes the slice's placed
+# views from the top's flow.
+ci-eco-source:
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco-source
+
+ci-function-phase_detector_eco1: ci-eco-source
+
+ci-eco-synth: ci-eco-source
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco-synth
+
+ci-early-phase_detector_eco1: ci-eco-synth ci-top-flow
+	@$(CI_TIMED) signoff run signoff/phase_detector_eco1.toml --early $(ECO_TOP)/synth.v -j $(THREADS) \
+	  --out $(CI_OUT)/early_phase_detector_eco1 2>&1 | tee $(CI_OUT)/early_phase_detector_eco1.log
+
+ci-eco1-fourstate: ci-eco-synth ci-slice-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco1-fourstate
 
 # FOUR-STATE SIMULATION
 # Icarus runs the synthesized netlists of both levels on the kit's cell and SRAM models, so every flop and

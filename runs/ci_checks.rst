@@ -1,8 +1,8 @@
 CI checks on the placed levels
 ==============================
 
-``make ci`` runs on every landing from a clean clone. Its steps run two at a time, each on four threads, and every
-step runs even when another has failed, so that one landing shows all that is wrong. Logs go to ``build/ci/``.
+``make ci`` runs on every landing from a clean clone. Its steps run three at a time, each on four threads, and
+every step runs even when another has failed, so that one landing shows all that is wrong. Logs go to ``build/ci/``.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,10 @@ step runs even when another has failed, so that one landing shows all that is wr
      - runs
      - fails on
    * - ``ci-function-phase_slice``, ``ci-function-phase_detector``
-     - ``signoff run --only lock,design,bench,mutants`` for each level
+     - ``signoff run --only lock,design,bench,coverage,mutants`` for each level
+     - SIGNOFF FAIL or ERROR
+   * - ``ci-function-phase_detector_eco1``
+     - the same for ECO 1's configuration, on the patched copy that ``ci-eco-source`` makes (``make eco-source``)
      - SIGNOFF FAIL or ERROR
    * - ``ci-slice-flow``, ``ci-top-flow``
      - ``make slice-place``, then ``make top-place`` with the slice views
@@ -25,6 +28,13 @@ step runs even when another has failed, so that one landing shows all that is wr
    * - ``ci-early-phase_slice``, ``ci-early-phase_detector``
      - ``signoff run --early`` on each level's placed database
      - SIGNOFF FAIL or ERROR
+   * - ``ci-early-phase_detector_eco1``
+     - ``signoff run --early`` of ECO 1's configuration on the patched top's synthesized netlist
+       (``ci-eco-synth``, ``make eco-synth``), with the slice's placed views from the top's flow
+     - SIGNOFF FAIL or ERROR
+   * - ``ci-fourstate``, ``ci-eco1-fourstate``
+     - ``make fourstate`` on both synthesized netlists, ``make eco1-fourstate`` on the patched top's with the slice's
+     - a run that does not end on ``N passed, 0 failed``
    * - ``ci-targets``
      - ``make targets``: ``scripts/check_targets.tcl`` on the floorplan and placed databases of both levels and on
        the flow's routing settings, then ``scripts/check_crossings.tcl`` on the placed top

@@ -119,9 +119,10 @@ are listed in the flow note.
 ## Test command
 
 CI runs the test command below, which holds the RTL, the bench, coverage and mutants to sign-off's function checks
-at both levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks
-on both levels, checks the floorplan and scan targets and the nets across the top's centre line and lane
-boundaries, and runs the four-state simulation of both netlists. A miss of our own checks that `signoff/pending`
+at both levels and in ECO 1's configuration on the patched sources, builds both levels through placement with the
+slice's legality checks, runs sign-off's early checks on both placed levels and on the patched top's synthesized
+netlist, checks the floorplan and scan targets and the nets across the top's centre line and lane boundaries, and
+runs the four-state simulation of both netlists and of the patched top. A miss of our own checks that `signoff/pending`
 lists is printed as listed and does not fail them:
 
     make ci
