@@ -128,10 +128,10 @@ top-place: $(TOP)/place.odb
 # CI
 # Every landing runs the function checks of both levels and of the ECO's patched top, both levels through
 # placement with the slice's legality checks, early sign-off runs, the floorplan targets and the four-state
-# simulations. Three steps run at a time, each on THREADS threads, and every step keeps going past another's
+# simulations. Four steps run at a time, each on THREADS threads, and every step keeps going past another's
 # failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
-CI_JOBS := 3
+CI_JOBS := 4
 CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector ci-function-phase_detector_eco1
 # The function steps of the top and the ECO are the longest, so they go first, and the four-state runs follow
 # them as soon as their netlists exist.
@@ -142,9 +142,15 @@ CI_STEPS := ci-function-phase_detector ci-function-phase_detector_eco1 ci-fourst
 # Wall time of a step, printed when its shell ends
 CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;
 
-.PHONY: ci ci-slice-flow ci-top-flow ci-eco-source ci-eco-synth $(CI_STEPS)
+# The ECO's patched copy is made before the steps start, since a step that waited for it would lose its place to
+# the slice's function step, and the ECO's function step is as long as the top's. A step that needs the copy fails
+# when it is missing.
+.PHONY: ci ci-slice-flow ci-top-flow ci-eco-synth $(CI_STEPS)
 ci:
-	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) SLICE_VIEW_STAGE=place
+	@$(CI_TIMED) failed=0; \
+	$(MAKE) --no-print-directory eco-source || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) SLICE_VIEW_STAGE=place || failed=1; \
+	[ $$failed -eq 0 ]
 
 $(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
@@ -195,14 +201,8 @@ ci-fourstate: ci-top-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory fourstate
 
 # ECO 1
-# The patched copy is made once, ahead of every step that reads it. The early run takes the slice's placed
-# views from the top's flow.
-ci-eco-source:
-	@$(CI_TIMED) $(MAKE) --no-print-directory eco-source
-
-ci-function-phase_detector_eco1: ci-eco-source
-
-ci-eco-synth: ci-eco-source
+# The early run takes the slice's placed views from the top's flow.
+ci-eco-synth:
 	@$(CI_TIMED) $(MAKE) --no-print-directory eco-synth
 
 ci-early-phase_detector_eco1: ci-eco-synth ci-top-flow
