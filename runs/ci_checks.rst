@@ -200,3 +200,107 @@ the same slice and placed databases. It failed with exit status 1:
    block utilization at floorplan           42.7% (2763497 of 6466532 um2)               52% +- 2                             FAIL
    check_targets: 3 failed
 
+
+ECO 1 in CI
+-----------
+
+CI also runs ECO 1 from its patches. ``make ci`` first makes the patched copy under ``build/eco1/src``, and the
+steps then run sign-off's function checks of ``phase_detector_eco1`` on it, synthesize the patched top, run
+``signoff run --early`` of the ECO's configuration on that netlist with the slice's placed views, and run
+``make eco1-fourstate``. Each is a step of the same ``make -k``, so a failed ECO step fails ``make ci``.
+
+The ECO's function step is as long as the top's, so CI now runs four steps at a time, each still on four threads.
+The patched copy is made before the steps start. In the first run below the step that made it freed its slot to
+the slice's function step, and the ECO's function step then waited for the slice's flow. Every run went through
+``.ci/run`` with an empty HOME from a fresh clone beside the lock folder. Until the ECO's testbench patch exists,
+its bench fails at ``test=stopped_lane`` (``STATUS`` reads 0x004b04bf, with bit 22 set by slice 2's mixed table)
+and at ``test=table_mixed`` (an unknown test), and coverage and mutants cannot run. The trial runs took the ECO's
+design description with its ten passing runs alone, in the clone only, to time a passing function step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps at a time
+     - ECO's bench
+     - ``make ci``
+     - ECO's function step
+   * - commit 704806a
+     - 3
+     - as committed, fails
+     - 683 s, fails
+     - 127 s, SIGNOFF FAIL
+   * - commit 704806a, trial
+     - 3
+     - ten passing runs
+     - 974 s, passes
+     - 674 s, from 155 s to 829 s, SIGNOFF PARTIAL
+   * - commit 1be396b
+     - 4
+     - as committed, fails
+     - 834 s, fails
+     - 200 s, SIGNOFF FAIL
+   * - commit 1be396b, trial
+     - 4
+     - ten passing runs
+     - 741 s, passes
+     - 543 s, from the start, SIGNOFF PARTIAL
+
+Step times of the last two runs, in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1be396b
+     - 1be396b, trial
+   * - ``ci-function-phase_detector``
+     - 729
+     - 539
+   * - ``ci-function-phase_detector_eco1``
+     - 200
+     - 543
+   * - ``ci-function-phase_slice``
+     - 486
+     - 303
+   * - ``ci-slice-flow``
+     - 304
+     - 132
+   * - ``ci-top-flow``
+     - 295
+     - 241
+   * - ``ci-eco-synth``
+     - 54
+     - 23
+   * - ``ci-place-check``
+     - 21
+     - 25
+   * - ``ci-early-phase_slice``
+     - 23
+     - 29
+   * - ``ci-early-phase_detector``
+     - 28
+     - 37
+   * - ``ci-early-phase_detector_eco1``
+     - 20
+     - 24
+   * - ``ci-targets``
+     - 11
+     - 13
+   * - ``ci-fourstate``
+     - 235
+     - 240
+   * - ``ci-eco1-fourstate``
+     - 370
+     - 272
+   * - ``ci``
+     - 834
+     - 741
+
+Jobs outside these runs shared the machine at the same time, so a step's time moved by up to a factor of two
+between runs (the slice's flow 132 and 304 s). In the trial an OpenROAD run on twelve threads ran beside it from
+about 210 s on. The ECO's early run gave SIGNOFF PARTIAL in every run (lock, constrained 19 of 19, exceptions 3 of
+3, sdc 26 of 26, placement not applicable on a netlist), and ``make eco1-fourstate`` ended ``9231 passed, 0
+failed``. The ECO's bench will have twelve runs, two more than the trial's, and its mutants repeat every run, so
+we estimate its function step at about a fifth longer than in the trial, which keeps ``make ci`` within 20
+minutes.
