@@ -133,8 +133,8 @@ top-place: $(TOP)/place.odb
 CI_OUT := $(BUILD)/ci
 CI_JOBS := 4
 CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector ci-function-phase_detector_eco1
-# The function steps of the top and the ECO are the longest, so they go first, and the four-state runs follow
-# them as soon as their netlists exist.
+# The function steps of the top and the ECO are the longest, so they go first. The four-state runs, about four
+# minutes each on one thread, take the next free places once their netlists exist.
 CI_STEPS := ci-function-phase_detector ci-function-phase_detector_eco1 ci-fourstate ci-eco1-fourstate \
   ci-place-check ci-early-phase_slice ci-early-phase_detector ci-early-phase_detector_eco1 ci-targets \
   ci-function-phase_slice
