@@ -126,21 +126,31 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 
 # CI
-# Every landing runs the function checks of both levels, both levels through placement with the slice's
-# legality checks, early sign-off runs and the floorplan targets. Two steps run at a time, each on
-# THREADS threads, and every step keeps going past another's failure; the make fails if any step did.
+# Every landing runs the function checks of both levels and of the ECO's patched top, both levels through
+# placement with the slice's legality checks, early sign-off runs, the floorplan targets and the four-state
+# simulations. Four steps run at a time, each on THREADS threads, and every step keeps going past another's
+# failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector
-# The top's function step is the longest, so it goes first.
-CI_STEPS := ci-function-phase_detector ci-place-check ci-early-phase_slice ci-early-phase_detector ci-targets \
-  ci-function-phase_slice ci-fourstate
+CI_JOBS := 4
+CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector ci-function-phase_detector_eco1
+# The function steps of the top and the ECO are the longest, so they go first. The four-state runs, about four
+# minutes each on one thread, take the next free places once their netlists exist.
+CI_STEPS := ci-function-phase_detector ci-function-phase_detector_eco1 ci-fourstate ci-eco1-fourstate \
+  ci-place-check ci-early-phase_slice ci-early-phase_detector ci-early-phase_detector_eco1 ci-targets \
+  ci-function-phase_slice
 
 # Wall time of a step, printed when its shell ends
 CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date +%s) - start )) s"' EXIT;
 
-.PHONY: ci ci-slice-flow ci-top-flow $(CI_STEPS)
+# The ECO's patched copy is made before the steps start, since a step that waited for it would lose its place to
+# the slice's function step, and the ECO's function step is as long as the top's. A step that needs the copy fails
+# when it is missing.
+.PHONY: ci ci-slice-flow ci-top-flow ci-eco-synth $(CI_STEPS)
 ci:
-	@$(CI_TIMED) $(MAKE) --no-print-directory -k -j 2 $(CI_STEPS) SLICE_VIEW_STAGE=place
+	@$(CI_TIMED) failed=0; \
+	$(MAKE) --no-print-directory eco-source || failed=1; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) SLICE_VIEW_STAGE=place || failed=1; \
+	[ $$failed -eq 0 ]
 
 $(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
@@ -190,6 +200,18 @@ targets:
 ci-fourstate: ci-top-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory fourstate
 
+# ECO 1
+# The early run takes the slice's placed views from the top's flow.
+ci-eco-synth:
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco-synth
+
+ci-early-phase_detector_eco1: ci-eco-synth ci-top-flow
+	@$(CI_TIMED) signoff run signoff/phase_detector_eco1.toml --early $(ECO_TOP)/synth.v -j $(THREADS) \
+	  --out $(CI_OUT)/early_phase_detector_eco1 2>&1 | tee $(CI_OUT)/early_phase_detector_eco1.log
+
+ci-eco1-fourstate: ci-eco-synth ci-slice-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco1-fourstate
+
 # FOUR-STATE SIMULATION
 # Icarus runs the synthesized netlists of both levels on the kit's cell and SRAM models, so every flop and
 # SRAM word stays unknown until reset acts. The netlists carry no scan flops yet, so scan_out is tied low.
@@ -199,15 +221,20 @@ FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 FOURSTATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(wildcard $(KIT_REF)/sg13g2_sram/verilog/*.v)
 
+# Folder, then netlists. Icarus skips the cells' specify blocks and says so once a path, so those lines stay
+# out of the console.
+define fourstate_run
+	mkdir -p $(1)
+	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(1)/fourstate.vvp $(2) $(FOURSTATE_MODELS) \
+	  $(FOURSTATE_TB) > $(1)/compile.log 2>&1 \
+	  || { grep -v 'ifnone with an edge-sensitive path' $(1)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
+	vvp -n $(1)/fourstate.vvp 2>&1 | tee $(1)/run.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(1)/run.log
+endef
+
 .PHONY: fourstate
-# Icarus skips the cells' specify blocks and says so once a path, so those lines stay out of the console.
 fourstate: $(TOP)/synth.v $(SLICE)/synth.v
-	mkdir -p $(FOURSTATE)
-	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE)/fourstate.vvp $(FOURSTATE_NETLISTS) $(FOURSTATE_MODELS) \
-	  $(FOURSTATE_TB) > $(FOURSTATE)/compile.log 2>&1 \
-	  || { grep -v 'ifnone with an edge-sensitive path' $(FOURSTATE)/compile.log; echo "fourstate: Icarus cannot build the netlists"; echo "0 passed, 1 failed"; false; }
-	vvp -n $(FOURSTATE)/fourstate.vvp 2>&1 | tee $(FOURSTATE)/run.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(FOURSTATE)/run.log
+	$(call fourstate_run,$(FOURSTATE),$(FOURSTATE_NETLISTS))
 
 # LAYOUT PICTURES
 # Pictures of the placed slice, drawn by KLayout from a DEF of its placed database. The top's picture is the

@@ -108,6 +108,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make loop-window-placed      # the same on the padded top before routing
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
+    make eco1-fourstate          # the same on ECO 1's patched top, or on its routed netlist once that exists
     make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
     make lane-picture            # the README's picture of the top, coloured by lane
 
@@ -118,9 +119,10 @@ are listed in the flow note.
 ## Test command
 
 CI runs the test command below, which holds the RTL, the bench, coverage and mutants to sign-off's function checks
-at both levels, builds both levels through placement with the slice's legality checks, runs sign-off's early checks
-on both levels, checks the floorplan and scan targets and the nets across the top's centre line and lane
-boundaries, and runs the four-state simulation of both netlists. A miss of our own checks that `signoff/pending`
+at both levels and in ECO 1's configuration on the patched sources, builds both levels through placement with the
+slice's legality checks, runs sign-off's early checks on both placed levels and on the patched top's synthesized
+netlist, checks the floorplan and scan targets and the nets across the top's centre line and lane boundaries, and
+runs the four-state simulation of both netlists and of the patched top. A miss of our own checks that `signoff/pending`
 lists is printed as listed and does not fail them:
 
     make ci
