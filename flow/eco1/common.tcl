@@ -151,6 +151,32 @@ proc filler_runs {} {
   return $runs
 }
 
+# Spans of each row under the clock and loop-port nets' Metal1 and Metal2 wires, which stay held, so that no new
+# cell's pin lands where only moving them would reach it
+proc held_spans {runs} {
+  set block [ord::get_db_block]
+  set out $::out
+  write_def $out/eco1_held.def
+  exec python3 flow/eco1/held_wires.py $out/eco1_held.def $out/eco1_held.txt >@ stdout
+  file delete $out/eco1_held.def
+  set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+  set rows [lsort -integer [dict keys $runs]]
+  set spans [dict create]
+  set channel [open $out/eco1_held.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line x0 y0 x1 y1
+    set index [expr {max(0, [lsearch -integer -sorted -bisect $rows [expr {$y0 - $row_height}]])}]
+    foreach y [lrange $rows $index end] {
+      if {$y > $y1} break
+      if {$y + $row_height > $y0} {
+        dict lappend spans $y [list $x0 $x1]
+      }
+    }
+  }
+  close $channel
+  return $spans
+}
+
 # Each new cell takes the free sites nearest its aim that are filled by a run of filler cells as wide as it is,
 # and only those fillers go. Widest cells are placed first.
 proc place_in_filler {names} {
@@ -158,7 +184,23 @@ proc place_in_filler {names} {
   set dbu [$block getDbUnitsPerMicron]
   set site [expr {round(0.48 * $dbu)}]
   set runs [filler_runs]
-  set used [dict create]
+  set held [held_spans $runs]
+
+  # Free spans of each row: filler runs less the held wires, each with the fillers of its run
+  set free [dict create]
+  dict for {y list} $runs {
+    set taken [expr {[dict exists $held $y] ? [dict get $held $y] : {}}]
+    set spans {}
+    foreach run $list {
+      lassign $run x0 x1 fillers
+      foreach span [free_spans $x0 $x1 $taken] {
+        lappend spans [concat $span [list $fillers]]
+      }
+    }
+    dict set free $y $spans
+  }
+  set rows [dict keys $free]
+
   set removed {}
   set order {}
   foreach name $names {
@@ -171,30 +213,36 @@ proc place_in_filler {names} {
     lassign [$inst getLocation] aim_x aim_y
     set best ""
     set best_distance 1e30
-    dict for {y list} $runs {
-      if {abs($y - $aim_y) > $best_distance} continue
-      foreach run $list {
-        lassign $run x0 x1
-        foreach span [free_spans $x0 $x1 [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]] {
-          lassign $span f0 f1
-          if {$f1 - $f0 < $width} continue
+    set by_distance {}
+    foreach y $rows {
+      lappend by_distance [list [expr {abs($y - $aim_y)}] $y]
+    }
+    foreach row [lsort -integer -index 0 $by_distance] {
+      lassign $row row_distance y
+      if {$row_distance > $best_distance} break
+      set index 0
+      foreach span [dict get $free $y] {
+        lassign $span f0 f1
+        if {$f1 - $f0 >= $width} {
           set x [expr {min(max($aim_x, $f0), $f1 - $width)}]
           set x [expr {$f0 + (($x - $f0) / $site) * $site}]
-          set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+          set distance [expr {abs($x - $aim_x) + $row_distance}]
           if {$distance < $best_distance} {
             set best_distance $distance
-            set best [list $x $y $run]
+            set best [list $x $y $index]
           }
         }
+        incr index
       }
     }
     if {$best eq ""} {
       puts "eco1: no filler run wide enough for $name"
       exit 1
     }
-    lassign $best x y run
-    set orient $::row_orient($y)
-    foreach filler_name [lindex $run 2] {
+    lassign $best x y index
+    set spans [dict get $free $y]
+    lassign [lindex $spans $index] f0 f1 fillers
+    foreach filler_name $fillers {
       set filler [$block findInst $filler_name]
       if {$filler eq "NULL"} continue
       set box [$filler getBBox]
@@ -203,10 +251,18 @@ proc place_in_filler {names} {
         odb::dbInst_destroy $filler
       }
     }
-    dict lappend used $y [list $x [expr {$x + $width}]]
-    $inst setOrient $orient
+    set rest {}
+    if {$x > $f0} {
+      lappend rest [list $f0 $x $fillers]
+    }
+    if {$x + $width < $f1} {
+      lappend rest [list [expr {$x + $width}] $f1 $fillers]
+    }
+    dict set free $y [lreplace $spans $index $index {*}$rest]
+    $inst setOrient $::row_orient($y)
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    puts [format "eco1: %s placed %.1f um from its aim" $name [expr {$best_distance / double($dbu)}]]
   }
   return $removed
 }

@@ -380,7 +380,7 @@ def cones(old_path, new_path, lefs, unproven_path, out_path, liberty=None, prove
         unproven = set(re.findall(r"\\eco1_match_(\d+)_gold", open(proven_path).read()))
         for index, pair in enumerate(json.load(open(out_path + ".candidates"))):
             if str(index) not in unproven:
-                matches[pair["new"]] = pair["old"]
+                matches.setdefault(pair["new"], []).append(pair["old"])
 
     cells = {}
     nets = {}
@@ -395,7 +395,7 @@ def cones(old_path, new_path, lefs, unproven_path, out_path, liberty=None, prove
         simulated = defaultdict(list)
         for net in old.drivers:
             value = old_simulation.of(net)
-            if 0 < bin(value).count("1") < PATTERNS and len(simulated[value]) < 3:
+            if 0 < bin(value).count("1") < PATTERNS and len(simulated[value]) < 8:
                 simulated[value].append(net)
 
     # Named nets that both netlists have were proven equal by the equivalence check, all but the unproven
@@ -418,8 +418,13 @@ def cones(old_path, new_path, lefs, unproven_path, out_path, liberty=None, prove
         return {"port": source}
 
     def reference(net):
+        # Every proven old net goes along, so that the patch can take the copy nearest the new cell
         if net in matches:
-            return old_reference(matches[net])
+            references = [old_reference(source) for source in matches[net]]
+            drivers = [reference["driver"] for reference in references if "driver" in reference]
+            if len(drivers) == len(references):
+                return {"drivers": drivers}
+            return references[0]
         if simulated is not None and net in new.drivers and not new_signatures.leaf(net):
             for source in simulated.get(new_simulation.of(net), []):
                 if {"new": net, "old": source} not in candidates:

@@ -11,13 +11,13 @@ read_verilog -lib $::env(SLICE_NETLIST)
 
 # NETLISTS
 read_verilog $::env(GOLD)
-rename phase_detector gold
+yosys rename phase_detector gold
 read_verilog $::env(GATE)
-rename phase_detector gate
+yosys rename phase_detector gate
 flatten gold gate
 
 # Nets that synthesis named itself are left out of the matching, since their names mean nothing across runs.
-rename -hide gold/w:_* gate/w:_*
+yosys rename -hide gold/w:_* gate/w:_*
 opt_clean gold gate
 async2sync gold gate
 

@@ -55,7 +55,13 @@ proc resolve {reference location} {
     constant {
       return [nearest_tie $value $location]
     }
+    drivers {
+      return [nearest_copy $value $location]
+    }
     driver {
+      return [nearest_copy [list $value] $location]
+    }
+    old_driver {
       lassign $value name pin
       set inst [$::block findInst $name]
       if {$inst eq "NULL"} {
@@ -72,6 +78,41 @@ proc resolve {reference location} {
   }
   puts "eco1: reference $reference not understood"
   exit 1
+}
+
+# An old net is taken where it is nearest the new cell: from the proven copies and every net that buffers of the
+# database's repairs drive from them, the one whose driver stands nearest.
+proc nearest_copy {drivers location} {
+  set best ""
+  set best_distance 1e30
+  foreach driver $drivers {
+    set work [list [resolve [dict create old_driver $driver] $location]]
+    set seen [dict create]
+    while {[llength $work]} {
+      set net [lindex $work 0]
+      set work [lrange $work 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set source [$net getFirstOutput]
+      if {$source ne "NULL" && ![[[$source getInst] getMaster] isBlock]} {
+        lassign [[$source getInst] getLocation] x y
+        set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      } elseif {$best eq ""} {
+        set best $net
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+          lappend work [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $best
 }
 
 # A constant input joins the net of the nearest tie cell of its value, so no tie cell is added.
@@ -107,7 +148,11 @@ proc reference_place {reference} {
   if {$kind ne "driver"} {
     return ""
   }
+  # A net with many loads says little about where a cell belongs.
   set inst [$::block findInst [lindex [dict get $reference driver] 0]]
+  if {$inst ne "NULL" && [llength [[[$inst findITerm [lindex [dict get $reference driver] 1]] getNet] getITerms]] > 9} {
+    return ""
+  }
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     return ""
   }
@@ -323,10 +368,18 @@ dict for {name master} $removed {
   puts "eco1: removed $name $master"
 }
 
+# WINDOWS
+# Filler goes only where a new cell lands: each new cell takes the nearest run of filler cells as wide as itself,
+# and the legalizer then checks the new cells with every other cell locked.
+set window_fill [place_in_filler [dict keys $aims]]
+puts "eco1: [llength $window_fill] filler cells removed in windows"
+set moved [legalize_new_cells $snapshot]
+eco_figures "legalized"
+
 # CLOCK LEAVES
-# Each new flop takes the clock that the netlist gives it from the nearest leaf net of that clock's tree, under
-# buffers and inverters alone, never a leaf of a loop-port register, and only a leaf with room under the fanout
-# limit of 8.
+# From its legal place, each new flop takes the clock that the netlist gives it from the nearest leaf net of that
+# clock's tree, under buffers and inverters alone, never a leaf of a loop-port register, and only a leaf with room
+# under the fanout limit of 8.
 set clock_nets {}
 foreach register [dict get $cones added] {
   set name [dict get $register name]
@@ -359,14 +412,6 @@ foreach register [dict get $cones added] {
   puts "eco1: $name stitched ahead of [$next getName]"
 }
 eco_figures "netlist patched"
-
-# WINDOWS
-# Filler goes only where a new cell lands: each new cell takes the nearest run of filler cells as wide as itself,
-# and the legalizer then checks the new cells with every other cell locked.
-set window_fill [place_in_filler [dict keys $aims]]
-puts "eco1: [llength $window_fill] filler cells removed in windows"
-set moved [legalize_new_cells $snapshot]
-eco_figures "legalized"
 
 # RECORDS
 set touched {}

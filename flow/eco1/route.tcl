@@ -28,22 +28,15 @@ set touched [read_list $out/eco1_touched_nets.txt]
 set clock_nets [read_list $out/eco_clock_nets.txt]
 
 # HELD NETS
-# Every other clock net and the nets of the loop-port registers, padding and port buffers keep their wires. Each
-# one's length and entry count are noted here and compared after routing.
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return none
-  }
-  return [list [$wire getLength] [$wire count]]
-}
+# Every other clock net and the nets of the loop-port registers, padding and port buffers keep their wires. The
+# DEF before the stage and after it are compared net by net at the end. The router writes every net's wires back
+# in its own encoding, so the database's wire records cannot tell a moved wire.
+write_def $out/eco1_route_start.def
 set held [dict create]
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {$name in $touched || [$net getSigType] in {POWER GROUND}} continue
   set keep [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
-    if {[string match u_loop_port.* [[$iterm getInst] getName]] || [string match loop_* [[$iterm getInst] getName]]} {
+    if {[string match u_loop_port.* [[$iterm getInst] getName]]} {
       set keep 1
     }
   }
@@ -53,7 +46,7 @@ foreach net [$block getNets] {
     }
   }
   if {$keep} {
-    dict set held $name [wire_print $net]
+    dict set held [$net getName] 1
   }
 }
 puts "eco1: [dict size $held] clock and loop-port nets held"
@@ -254,16 +247,6 @@ while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] 
 }
 check_antennas -report_file $out/eco1_antennas.rpt
 
-# HELD NETS AFTER ROUTING
-set moved {}
-dict for {name print} $held {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [wire_print $net] ne $print} {
-    lappend moved $name
-  }
-}
-puts "eco1: [llength $moved] held nets rerouted by the router: $moved"
-
 # REFILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set before_fill [instance_snapshot]
@@ -286,7 +269,10 @@ eco_figures "routed"
 
 write_db $out/eco1_route.odb
 write_def $out/eco1_route.def
-if {[llength $moved]} {
-  puts "eco1: held nets were rerouted"
-  exit 1
-}
+
+# HELD NETS AFTER ROUTING
+set file [open $out/eco1_routed_nets.txt w]
+puts $file [join [lsort -unique $touched] \n]
+close $file
+exec python3 flow/eco1/held_check.py $out/eco1_route_start.def $out/eco1_route.def $out/eco1_routed_nets.txt >@ stdout
+file delete $out/eco1_route_start.def
