@@ -95,3 +95,23 @@ ECO_FROZEN := signoff/phase_detector_eco1.frozen.toml
 eco1-frozen: $(ECO_TOP)/final.odb scripts/eco1_frozen.py
 	python3 scripts/eco1_frozen.py $(ECO_TOP) $(ECO_TOP)/frozen.toml
 	diff $(ECO_FROZEN) $(ECO_TOP)/frozen.toml || { echo "eco1-frozen: $(ECO_FROZEN) differs from this build's records"; exit 1; }
+
+# STEP FIGURES
+# Setup and hold in both modes after each stage, on the base top's extraction until the ECO's own, and both ends
+# of the loop-port window on the final layout with sign-off's extraction (make eco1-loop-window)
+ECO_STEPS := start:$(TOP)/final.odb:$(TOP)/final patch:$(ECO_TOP)/eco1_patch.odb:$(TOP)/final \
+  route:$(ECO_TOP)/eco1_route.odb:$(TOP)/final final:$(ECO_TOP)/final.odb:$(ECO_TOP)/final
+
+.PHONY: eco1-figures
+eco1-figures: $(ECO_TOP)/final_slow.spef
+	rm -f $(ECO_TOP)/figures.txt
+	for step in $(ECO_STEPS); do \
+	  IFS=: read name database parasitics <<< "$$step"; \
+	  for mode in func shift; do \
+	    $(ECO_ENV) STEP=$$name MODE=$$mode SDC=constraints/phase_detector.$$mode.sdc IN=$$database SPEF_PREFIX=$$parasitics \
+	      $(OPENROAD) flow/eco1/figures.tcl > $(ECO_TOP)/figures_$${name}_$$mode.log 2>&1; \
+	    grep '^figures ' $(ECO_TOP)/figures_$${name}_$$mode.log >> $(ECO_TOP)/figures.txt \
+	      || { echo "eco1-figures: no figures for $$name $$mode"; exit 1; }; \
+	  done; \
+	done
+	cat $(ECO_TOP)/figures.txt

@@ -1,8 +1,10 @@
-"""Nets whose routed wires on the low layers cross the given cells, from a DEF.
+"""Nets whose routed wires on the low layers cross the given cells or boxes, from a DEF.
 
-Usage: over_cells.py DEF CELLS OUT
-CELLS holds one instance name a line. OUT gets one net name a line.
+Usage: over_cells.py DEF CELLS OUT LEF...
+CELLS holds one instance name a line, or one box "x0 y0 x1 y1" in um a line, which is widened by MARGIN_UM (1 um
+unless set) and checked on every routing layer up to Metal5. OUT gets one net name a line.
 """
+import os
 import re
 import sys
 
@@ -32,7 +34,14 @@ for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM)
     if name in {cell.replace("\\", "") for cell in wanted}:
         width, height = sizes[master]
         boxes.append((int(x) - MARGIN, int(y) - MARGIN, int(x) + width + MARGIN, int(y) + height + MARGIN))
-if len(boxes) != len(wanted):
+given = [line.split() for line in open(cells_path) if line.strip()]
+if given and all(len(words) == 4 for words in given):
+    LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+    wanted = set()
+    margin = float(os.environ.get("MARGIN_UM", "1")) * units
+    boxes = [(float(words[0]) * units - margin, float(words[1]) * units - margin, float(words[2]) * units + margin,
+              float(words[3]) * units + margin) for words in given]
+elif len(boxes) != len(wanted):
     sys.exit("over_cells: %d of %d cells found in the DEF" % (len(boxes), len(wanted)))
 
 
@@ -67,4 +76,4 @@ for block in re.split(r"\n\s*- ", nets)[1:]:
                 found.add(name)
             last = point
 open(out_path, "w").write("".join(name + "\n" for name in sorted(found)))
-print("over_cells: %d nets cross %d cells on %s" % (len(found), len(boxes), ", ".join(sorted(LAYERS))))
+print("over_cells: %d nets cross %d cells or boxes on %s" % (len(found), len(boxes), ", ".join(sorted(LAYERS))))

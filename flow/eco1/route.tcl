@@ -149,7 +149,9 @@ foreach name [read_list $out/eco1_over_cells.txt] {
 global_route -start_incremental
 foreach name $release {
   set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set iterm [lindex [$net getITerms] 0]
   $iterm disconnect
   $iterm connect $net
@@ -175,8 +177,9 @@ detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter 5
 
 # NEIGHBOURS
 # With every other net held, a new wire can be boxed in by an old one. The nets that the router's remaining
-# violations name are routed again with the touched ones, up to two rounds, except the held clock and loop-port
-# nets.
+# violations name, and those with wires within 1 um of a violation, then 4 um and 10 um, are routed again with the
+# touched ones, up to three rounds, except the held clock and loop-port nets. A rerouted net that gained a load
+# once stayed boxed in beside a supply via array with only the 1 um ring free (run eco1_route_7).
 proc violation_nets {path} {
   set names {}
   set channel [open $path]
@@ -192,20 +195,39 @@ proc violation_nets {path} {
   return [lsort -unique $names]
 }
 set neighbour_round 0
-while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 2} {
+while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 3} {
   incr neighbour_round
   set release {}
-  foreach name [violation_nets $out/eco1_drc.rpt] {
+  set boxes {}
+  set channel [open $out/eco1_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes "$x0 $y0 $x1 $y1"
+    }
+  }
+  close $channel
+  set file [open $out/eco1_violations.txt w]
+  puts $file [join $boxes \n]
+  close $file
+  write_def $out/eco1_cells.def
+  exec env MARGIN_UM=[lindex {1 4 10} [expr {$neighbour_round - 1}]] python3 flow/eco1/over_cells.py $out/eco1_cells.def \
+    $out/eco1_violations.txt $out/eco1_over_violations.txt $cell_lef >@ stdout
+  file delete $out/eco1_cells.def
+  foreach name [concat [violation_nets $out/eco1_drc.rpt] [read_list $out/eco1_over_violations.txt]] {
+    if {[$block findNet $name] eq "NULL" || [[$block findNet $name] getSigType] in {POWER GROUND}} continue
     if {![dict exists $held $name] && $name ni $touched} {
       lappend release $name
     }
   }
+  set release [lsort -unique $release]
   puts "eco1: neighbour round $neighbour_round, [llength $release] nets released: $release"
   if {[llength $release] == 0} break
   global_route -start_incremental
   foreach name $release {
     set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
     $iterm connect $net
@@ -222,27 +244,44 @@ while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 2} {
 puts "eco1: [llength $touched] nets routed again in all"
 
 # ANTENNAS
+# The resizer's antenna repair legalizes its diodes among the filler and fails there, so each pin that the check
+# names gets a diode on a run of filler beside it, and its net is routed again.
 set antenna_round 0
+set diode_count 0
 while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
   incr antenna_round
   global_route -start_incremental
-  set snapshot [instance_snapshot]
-  repair_antennas -ratio_margin 10
   set diodes {}
   set diode_nets {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $snapshot [$inst getName]]} {
-      lappend diodes [$inst getName]
-      lappend diode_nets [[[$inst findITerm A] getNet] getName]
+  set channel [open $out/eco1_antennas_round[expr {$antenna_round - 1}].rpt]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} continue
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco1_antenna_[incr diode_count]]
+    [$diode findITerm A] connect $net
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend diodes [$diode getName]
+    lappend diode_nets [$net getName]
+  }
+  close $channel
+  set window_fill [concat $window_fill [place_in_filler $diodes]]
+  foreach name [lsort -unique $diode_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  set window_fill [concat $window_fill [place_in_filler $diodes]]
   global_route -end_incremental
+  set touched [lsort -unique [concat $touched $diode_nets]]
   foreach net [$block getNets] {
-    if {[$net getName] ni $touched && [llength [$net getGuides]] > 0 && [$net getName] ni $diode_nets} {
+    if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {
       $net clearGuides
     }
   }
+  puts "eco1: antenna round $antenna_round, [llength $diodes] diodes"
   detailed_route -output_drc $out/eco1_drc.rpt -verbose 1 -droute_end_iter $eco_droute_last_pass
 }
 check_antennas -report_file $out/eco1_antennas.rpt
