@@ -228,11 +228,30 @@ foreach name [dict keys $neighbours] {
   }
   dict set aims $name [mean_place $places]
 }
-for {set round 0} {$round < 20} {incr round} {
+# A reused net's copy depends on where the cell goes, so after the first rounds each cell also aims at the driver
+# of the copy nearest its aim, and the rounds run again. Left out, a gate stood 710 um from the copy that it took
+# and the router could not finish that net (run eco1_route_7).
+set copy_places [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  if {$round == 20} {
+    dict for {name cell} [dict get $cones cells] {
+      dict for {pin reference} [dict get $cell pins] {
+        set kind [lindex [dict keys $reference] 0]
+        if {$kind ni {driver drivers} || [dict get $aims $name] eq ""} continue
+        set source [[resolve $reference [dict get $aims $name]] getFirstOutput]
+        if {$source ne "NULL" && ![[[$source getInst] getMaster] isBlock]} {
+          dict lappend copy_places $name [[$source getInst] getLocation]
+        }
+      }
+    }
+  }
   foreach name [dict keys $neighbours] {
     set places {}
     if {[dict exists $fixed_places $name]} {
       set places [dict get $fixed_places $name]
+    }
+    if {[dict exists $copy_places $name]} {
+      set places [concat $places [dict get $copy_places $name]]
     }
     if {[dict exists $links $name]} {
       foreach other [dict get $links $name] {

@@ -18,6 +18,20 @@ foreach {layer adjustment} $route_adjustments {
 source flow/common/rc.tcl
 eco_figures "patched"
 
+# Nets that had wires when the stage began and have none now, which the router must route again
+proc lost_wires {} {
+  set lost {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" && [dict exists $::wired [$net getName]] && [$net getName] ni $::touched} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost]} {
+    puts "eco1: [llength $lost] nets lost their wires and are routed again: $lost"
+  }
+  return $lost
+}
+
 proc read_list {path} {
   set channel [open $path]
   set names [split [string trim [read $channel]] \n]
@@ -33,7 +47,11 @@ set clock_nets [read_list $out/eco_clock_nets.txt]
 # in its own encoding, so the database's wire records cannot tell a moved wire.
 write_def $out/eco1_route_start.def
 set held [dict create]
+set wired [dict create]
 foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
   set keep [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     if {[string match u_loop_port.* [[$iterm getInst] getName]]} {
@@ -50,8 +68,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: [dict size $held] clock and loop-port nets held"
-
-global_route -start_incremental
 
 # HOLD
 # Only the ECO's new paths miss hold. Delay cells and small buffers pad them, with the ECO's own prefix for the
@@ -90,6 +106,11 @@ puts "eco1: [llength $window_fill] filler cells removed for hold cells"
 legalize_new_cells $snapshot
 eco_figures "hold repaired"
 
+# The incremental router starts only once the hold cells stand, since the legalizer's locking and unlocking of
+# every cell reads to it as a change of every net, and it then took the wires of nets that no stage touched (52
+# nets of run eco1_route_8, six clock nets among them, were left without wires).
+global_route -start_incremental
+
 # TOUCHED NETS
 # Nets with new pins, the clock leaves that gained a sink and the nets of the hold cells are routed again.
 foreach inst [$block getInsts] {
@@ -123,6 +144,7 @@ foreach name $touched {
 }
 puts "eco1: $rerouted nets routed again"
 global_route -end_incremental
+set touched [lsort -unique [concat $touched [lost_wires]]]
 
 # NEIGHBOURS OVER THE NEW CELLS
 # Old wires on Metal1 and Metal2 across a new cell block its pins, and held there they boxed the new wires in: the
@@ -157,6 +179,7 @@ foreach name $release {
   $iterm connect $net
 }
 global_route -end_incremental
+set touched [lsort -unique [concat $touched [lost_wires]]]
 set touched [concat $touched $release]
 puts "eco1: [llength $release] nets over the new cells routed again"
 
@@ -233,6 +256,7 @@ while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 3} {
     $iterm connect $net
   }
   global_route -end_incremental
+  set touched [lsort -unique [concat $touched [lost_wires]]]
   set touched [concat $touched $release]
   foreach net [$block getNets] {
     if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {
@@ -275,6 +299,7 @@ while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] 
     }
   }
   global_route -end_incremental
+  set touched [lsort -unique [concat $touched [lost_wires]]]
   set touched [lsort -unique [concat $touched $diode_nets]]
   foreach net [$block getNets] {
     if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {
