@@ -1,4 +1,4 @@
-include = "signoff/phase_detector_eco1.limits.toml"
+include = ["signoff/phase_detector_eco1.limits.toml", "signoff/phase_detector_eco1.frozen.toml"]
 name = "phase_detector_eco1"
 # Release 1.5: release 1.4 with the patches of eco/ applied to a copy of its RTL, model and testbench
 design = "eco/design.json"
@@ -11,6 +11,32 @@ odb = "build/eco1/phase_detector/final_named.odb"
 gds = "build/eco1/phase_detector/final.gds"
 
 # Over 10,000 cells the kit's extra rules run as at a release, where they are left out.
+# ECO TARGETS
+# The plan puts the ECO at the four flags, the STATUS answer and merge flops of their bits and their gates, well
+# under 200 cells. Logic cells only: filler and other physical-only cells are counted apart in the run record.
+# Each new gate's nets and the nets that gain a load are routed again, about two nets a cell, with the six clock
+# leaves and the scan nets, so at most 400. No start cell is resized or moved, and the gates left without a load
+# by the reconnected registers, at most half as many as those added, are removed.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 [decks]
 extra_rules = false
 

@@ -70,14 +70,13 @@ proc nearest_leaf {root location} {
     lassign $leaf net sinks
     if {[llength [$net getITerms]] - 1 >= 8 || ![string match clknet_leaf_* [$net getName]]} continue
     set loop_port 0
-    set distance 1e30
     foreach inst $sinks {
       if {[is_loop_port_register $inst]} {
         set loop_port 1
       }
-      lassign [$inst getLocation] sink_x sink_y
-      set distance [expr {min($distance, abs($sink_x - $x) + abs($sink_y - $y))}]
     }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {!$loop_port && $distance < $best_distance} {
       set best_distance $distance
       set best $net

@@ -115,13 +115,15 @@ proc nearest_copy {drivers location} {
   return $best
 }
 
-# A constant input joins the net of the nearest tie cell of its value, so no tie cell is added.
+# A constant input joins the net of the nearest tie cell of its value with room under the fanout limit, so no tie
+# cell is added.
 proc nearest_tie {value location} {
   set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
   set pin [expr {$value ? "L_HI" : "L_LO"}]
   set best ""
   set best_distance 1e30
   foreach inst $::tie_cells($master) {
+    if {[llength [[[$inst findITerm $pin] getNet] getITerms]] > 8} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
     if {$distance < $best_distance} {
@@ -387,18 +389,11 @@ dict for {name master} $removed {
   puts "eco1: removed $name $master"
 }
 
-# WINDOWS
-# Filler goes only where a new cell lands: each new cell takes the nearest run of filler cells as wide as itself,
-# and the legalizer then checks the new cells with every other cell locked.
-set window_fill [place_in_filler [dict keys $aims]]
-puts "eco1: [llength $window_fill] filler cells removed in windows"
-set moved [legalize_new_cells $snapshot]
-eco_figures "legalized"
-
 # CLOCK LEAVES
-# From its legal place, each new flop takes the clock that the netlist gives it from the nearest leaf net of that
-# clock's tree, under buffers and inverters alone, never a leaf of a loop-port register, and only a leaf with room
-# under the fanout limit of 8.
+# Each new flop takes the clock that the netlist gives it from the leaf net of that clock's tree whose buffer stands
+# nearest its aim, under buffers and inverters alone, never a leaf of a loop-port register, and only a leaf with
+# room under the fanout limit of 8. The flop then aims halfway to that buffer, since one placed 68 um from its aim
+# had 204 ps of clock slew at the typical corner against 150 (run eco1_route_10).
 set clock_nets {}
 foreach register [dict get $cones added] {
   set name [dict get $register name]
@@ -411,14 +406,118 @@ foreach register [dict get $cones added] {
     exit 1
   }
   [$inst findITerm CLK] connect $leaf
+  lassign [$inst getLocation] x y
+  lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+  dict set aims $name [list [expr {($x + $leaf_x) / 2.0}] [expr {($y + $leaf_y) / 2.0}]]
+  $inst setLocation [expr {round(($x + $leaf_x) / 2.0)}] [expr {round(($y + $leaf_y) / 2.0)}]
   lappend clock_nets [$leaf getName]
   puts "eco1: $name clocked from leaf [$leaf getName] ([expr {[llength [$leaf getITerms]] - 1}] sinks)"
 }
 set clock_nets [lsort -unique $clock_nets]
 
+# WINDOWS
+# Filler goes only where a new cell lands: each new cell takes the nearest run of filler cells as wide as itself,
+# and the legalizer then checks the new cells with every other cell locked.
+set window_fill [place_in_filler [dict keys $aims]]
+puts "eco1: [llength $window_fill] filler cells removed in windows"
+set moved [legalize_new_cells $snapshot]
+eco_figures "legalized"
+
+# ISOLATION BUFFERS
+# An old net that gains a load more than 80 um from its own pins, or more loads than the fanout limit of 8, gets a
+# buffer beside its nearest pin, which drives the new loads, so that the old paths see one buffer input instead of
+# the new wire. Without them lane 3's station read paths lost up to 0.57 ns of setup and 21 pins drove more than 8
+# loads (run eco1_route_10).
+set isolation_reach [expr {80 * $dbu}]
+set isolation_count 0
+set isolation_cells {}
+set new_names [dict keys $aims]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne ""} continue
+  set new_loads {}
+  set old_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] in $new_names && [$iterm isInputSignal]} {
+      lappend new_loads $iterm
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend old_pins $inst
+    }
+  }
+  if {[llength $new_loads] == 0 || [llength $old_pins] == 0} continue
+  set source [$net getFirstOutput]
+  if {$source eq "NULL" || [[[$source getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} continue
+  lassign [mean_place [lmap iterm $new_loads {[$iterm getInst] getLocation}]] load_x load_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach inst $old_pins {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $inst
+    }
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$nearest_distance <= $isolation_reach && $loads <= 8} continue
+  incr isolation_count
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_isolation_$isolation_count]
+  set branch [odb::dbNet_create $block eco1_isolation_net_$isolation_count]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend isolation_cells [$buffer getName]
+}
+set window_fill [concat $window_fill [place_in_filler $isolation_cells]]
+foreach name $isolation_cells {
+  dict set aims $name [[$block findInst $name] getLocation]
+}
+puts "eco1: $isolation_count isolation buffers"
+set moved [legalize_new_cells $snapshot]
+eco_figures "isolated"
+
 # SCAN
 # Each new flop goes into its lane's chain just ahead of the nearest flop of the same tree, taking that flop's
-# scan input and scan enable nets, and feeding it in turn.
+# scan input and feeding it in turn. Its scan enable comes from the nearest net of the scan_en tree with room
+# under the fanout limit.
+proc scan_enable_net {location} {
+  set work [list [[$::block findBTerm scan_en] getNet]]
+  set best ""
+  set best_distance 1e30
+  set seen [dict create]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set source [$net getFirstOutput]
+    if {$source ne "NULL" && [llength [$net getITerms]] <= 8} {
+      lassign [[$source getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend work [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "eco1: no scan_en net with room"
+    exit 1
+  }
+  return $best
+}
 foreach register [dict get $cones added] {
   set name [dict get $register name]
   set inst [$block findInst $name]
@@ -426,7 +525,7 @@ foreach register [dict get $cones added] {
   set scan_in [[$next findITerm SCD] getNet]
   [$next findITerm SCD] disconnect
   [$inst findITerm SCD] connect $scan_in
-  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$inst findITerm SCE] connect [scan_enable_net [$inst getLocation]]
   [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
   puts "eco1: $name stitched ahead of [$next getName]"
 }

@@ -11,7 +11,8 @@ foreach corner $corner_names {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal Metal2-$route_top_layer -clock Metal2-$route_top_layer
+# The ECO's nets stay below TopMetal1, which the sign-off configuration keeps frozen with TopMetal2.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -106,11 +107,6 @@ puts "eco1: [llength $window_fill] filler cells removed for hold cells"
 legalize_new_cells $snapshot
 eco_figures "hold repaired"
 
-# The incremental router starts only once the hold cells stand, since the legalizer's locking and unlocking of
-# every cell reads to it as a change of every net, and it then took the wires of nets that no stage touched (52
-# nets of run eco1_route_8, six clock nets among them, were left without wires).
-global_route -start_incremental
-
 # TOUCHED NETS
 # Nets with new pins, the clock leaves that gained a sink and the nets of the hold cells are routed again.
 foreach inst [$block getInsts] {
@@ -134,17 +130,9 @@ foreach name $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  # The incremental router takes a net as changed when a pin moves on it.
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
   incr rerouted
 }
 puts "eco1: $rerouted nets routed again"
-global_route -end_incremental
-set touched [lsort -unique [concat $touched [lost_wires]]]
 
 # NEIGHBOURS OVER THE NEW CELLS
 # Old wires on Metal1 and Metal2 across a new cell block its pins, and held there they boxed the new wires in: the
@@ -168,20 +156,21 @@ foreach name [read_list $out/eco1_over_cells.txt] {
     lappend release $name
   }
 }
-global_route -start_incremental
 foreach name $release {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
 }
-global_route -end_incremental
-set touched [lsort -unique [concat $touched [lost_wires]]]
-set touched [concat $touched $release]
+set touched [lsort -unique [concat $touched $release]]
 puts "eco1: [llength $release] nets over the new cells routed again"
+
+# GLOBAL ROUTE
+# One global route of the whole top gives every net guides and leaves every wire in place. The incremental global
+# router gave no guides to the nets that the patch stage had made in a session of its own, and the detailed router
+# left all of them unrouted (run eco1_route_10).
+global_route -allow_congestion
+set touched [lsort -unique [concat $touched [lost_wires]]]
 
 # ROUTE
 # The router routes every net that has guides, and the database keeps the guides of the first routing. Only the
@@ -245,19 +234,15 @@ while {[file size $out/eco1_drc.rpt] > 0 && $neighbour_round < 3} {
   set release [lsort -unique $release]
   puts "eco1: neighbour round $neighbour_round, [llength $release] nets released: $release"
   if {[llength $release] == 0} break
-  global_route -start_incremental
   foreach name $release {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
   }
-  global_route -end_incremental
+  set touched [lsort -unique [concat $touched $release]]
+  global_route -allow_congestion
   set touched [lsort -unique [concat $touched [lost_wires]]]
-  set touched [concat $touched $release]
   foreach net [$block getNets] {
     if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {
       $net clearGuides
@@ -269,12 +254,13 @@ puts "eco1: [llength $touched] nets routed again in all"
 
 # ANTENNAS
 # The resizer's antenna repair legalizes its diodes among the filler and fails there, so each pin that the check
-# names gets a diode on a run of filler beside it, and its net is routed again.
+# names gets a diode on a run of filler beside it, and its net is routed again within its own guides, which reach
+# the pin. The global router stays out of it: run again here it took the wires of 52 nets that no stage touched,
+# six clock nets among them (run eco1_route_9).
 set antenna_round 0
 set diode_count 0
 while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] > 0 && $antenna_round < 2} {
   incr antenna_round
-  global_route -start_incremental
   set diodes {}
   set diode_nets {}
   set channel [open $out/eco1_antennas_round[expr {$antenna_round - 1}].rpt]
@@ -298,8 +284,6 @@ while {[check_antennas -report_file $out/eco1_antennas_round$antenna_round.rpt] 
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  set touched [lsort -unique [concat $touched [lost_wires]]]
   set touched [lsort -unique [concat $touched $diode_nets]]
   foreach net [$block getNets] {
     if {[$net getName] ni $touched && [llength [$net getGuides]] > 0} {

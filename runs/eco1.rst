@@ -1,0 +1,109 @@
+ECO 1: table-mixed status on release 1.4's routed top
+=====================================================
+
+ECO 1 adds ``table_mixed`` of each slice as ``STATUS`` bits 20 to 23 (release 1.5). The change is made on release
+1.4's final top database, after its antenna stage, with its extraction. Release 1.4's RTL, testbench and scripts
+stay as they are, and eco/ holds the patches that make applies to a copy under the build folder. The stages are
+in mk/eco_layout.mk and flow/eco1/, and this record gives what they did, run by run.
+
+Finding the change
+------------------
+
+The patched top is synthesized with the committed script and settings. Synthesis restructures the logic of the
+whole flat top, so a structural comparison of the two netlists marked 2,059 register inputs as changed. An
+equivalence check of the two synthesized netlists in Yosys (``equiv_make``, ``equiv_simple``) names the
+registers by the net that each drives, since synthesis keeps either name of two merged registers (lane 2's
+``request_tag`` became ``merge_tag``), and puts a named buffer on each macro input. It left four points unproven,
+the answer flop of each lane's own bit::
+
+   Of those cells 32822 are proven and 4 are unproven.
+   Unproven $equiv ...: \return_data[20]$reg.D_gold \return_data[20]$reg.D_gate
+   (and return_data[53], [86] and [119], lanes 1 to 3)
+
+Six registers are new: the four flags and the merge flops of bits 21 and 22 in the inner stations. Their cones,
+copied whole from the new netlist, came to 456 gates. Random simulation on 4,096 patterns then proposed old nets
+that match each new net, a second equivalence check proved 815 of 843 proposals (the rest were dropped and the
+check run once more until every kept one held), and the cones stop at those nets. That leaves 114 gates and the
+six flops, against the plan's estimate of well under 200 cells. The check that no proof leans on a dropped
+proposal is that the last run leaves exactly the four original points unproven.
+
+Patch and placement
+-------------------
+
+The patch stage disconnects the four answer flops' inputs, adds the six flops as scan flops and the 114 gates,
+and removes the 24 gates left without a load (three ``place*`` buffers among them). A reused old net is taken at
+the copy nearest the new cell, among the proven ones and the nets that the database's repair buffers drive from
+them. The first routed layout (run eco1_route_4) took every lane's reset logic from one net in the centre: it
+loaded 0.536 pF, its slew reached 3.34 ns, and the extracted setup fell to -2.669 ns on lane 3's unchanged
+``return_data[19]``.
+
+Every new cell goes on the nearest run of filler cells as wide as itself, and only those fillers are removed (198
+in run eco1_route_7), with every other cell locked. The legalizer then moved nothing. Sites under the Metal1 and
+Metal2 wires of clock and loop-port nets are kept free, since those nets stay held and a new pin under them
+cannot be reached (run eco1_route_3 ended with shorts against held clock leaves). The flops landed up to 68 um
+from their aims. Each new flop then takes the nearest leaf net of the clock that the netlist gives it (clk_dsp,
+ungated) with room under the fanout limit of 8 and no loop-port register, and joins the chain just ahead of the
+nearest stitched flop of that tree.
+
+Routing with the rest held
+--------------------------
+
+The database keeps every net's guides from the first routing, and the detailed router routes every net that has
+guides. With them left in place the first try (run eco1_route_1) began track assignment on 113,375 vertical wires,
+the whole top, and was stopped. The route stage therefore clears the guides of every net that it does not route
+again. The touched nets are the nets with new pins, the six clock leaves, the hold cells' nets and the old nets
+whose Metal1 or Metal2 wires cross a new cell. Without the last group (run eco1_route_2) the router's violations
+levelled off at 117 after eleven passes. Nets that the router's remaining violations name, or that run within 1,
+4 and then 10 um of one, are released in up to three rounds, never a clock or loop-port net.
+
+The held nets are checked by comparing the DEF before and after the stage net by net. The database's own wire
+records cannot serve, since the router writes every net's wires back in its own encoding: an in-session check on
+wire length and entry count flagged 2,880 held nets, while the DEFs showed no held wire moved.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - eco1_route_1
+     - guides of the first routing left on every net
+     - the router began on the whole top (113,375 vertical wires in track assignment); stopped
+   * - eco1_route_2
+     - guides kept only on the touched nets
+     - 1,727 violations after the first pass, 117 after eleven, falling by a few a pass; stopped
+   * - eco1_route_3
+     - old nets across new cells routed again (248)
+     - 4 violations after six passes, 15 after two neighbour rounds, all against held clock wires
+   * - eco1_route_4
+     - new cells kept off held wires; flops placed before their leaf is chosen
+     - no violation; 3 antenna violations repaired; extracted setup -2.669 ns from the shared reset net
+   * - eco1_route_5 and 6
+     - each reused net taken at its nearest copy; wider neighbour rounds
+     - 3 violations left, two on old nets that had gained a load 500 to 710 um away; the resizer's antenna repair
+       could not legalize its diodes among the filler (DPL-0036); one run stopped on a wire destroyed twice
+   * - eco1_route_7
+     - diodes placed on filler runs beside the pins that the antenna check names
+     - the same 3 violations after three neighbour rounds; 37 diodes
+   * - eco1_route_8
+     - each new gate also aims at the nearest proven copy of what it reuses
+     - no violation, 6 diodes, but 52 nets that no stage touched, six clock nets among them, lost their wires:
+       the legalizer's locking of every cell read to the incremental global router as a change of every net
+   * - eco1_route_9
+     - the incremental router starts after the hold cells are legalized; lost wires routed again
+     - the 52 nets lost their wires again, in the antenna round's global route; stopped
+   * - eco1_route_10
+     - the antenna round routes the diodes' nets within their own guides, with no global route
+     - no violation, no held wire moved; sign-off: equivalence passed (6 of 6), but every new net was unrouted
+       (122 nets without parasitics), 21 pins over the fanout limit, setup -0.439 ns in lane 3's station, one clock
+       pin at 204 ps of slew, one rerouted net on TopMetal1, and 475 names of the [frozen] exceptions (filler and
+       clock nets) that match no change
+   * - eco1_route_12
+     - one full global route for guides (the incremental router had given none to the patch stage's new nets);
+       the ECO's nets kept to Metal5; isolation buffers on old nets that gain a load over 80 um away or more than
+       8 loads; each flop aims halfway to its leaf buffer; scan enable and constants taken from nets with room
+       under the fanout limit; exceptions only for the new flops and the removed gates
+     - see below
