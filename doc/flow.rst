@@ -546,6 +546,38 @@ stand in ``signoff/phase_slice.toml`` as ``[[timing.port]]`` entries, so that si
 The wire delay per millimetre is an estimate from the kit's buffer delays and the platform's RC. It is to be
 checked against the placed top's slice-to-loop-port paths, and the budgets moved if it differs.
 
+ECO 1 stages
+------------
+
+ECO 1 changes release 1.4's routed top in place (mk/eco_layout.mk, flow/eco1/). Each stage keeps its database and
+records in ``build/eco1/phase_detector/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it does
+   * - cones
+     - an equivalence check of release 1.4's and the patched top's synthesized netlists (registers named by the
+       net that they drive, macro inputs behind named buffers) gives the register inputs whose function changed;
+       random simulation proposes old nets for the new logic, a second check keeps the proposals it proves, and
+       the cones of the changed inputs are listed down to those nets (``cones.json``)
+   * - patch
+     - on release 1.4's final database with its extraction: the changed inputs are reconnected, the six new flops
+       (scan flops) and the copied gates are added, gates left without a load are removed, each new cell takes a
+       run of filler near its aim away from held clock and loop-port wires, old nets that gain a far load or too
+       many loads get an isolation buffer, each flop is clocked from a nearby clk_dsp leaf and stitched into its
+       chain
+   * - route
+     - hold repair on the new paths (``eco1_hold_N``), one global route for guides, detailed routing of the
+       touched nets alone (guides of every other net cleared), neighbour rounds for what the router cannot finish,
+       diodes for antenna misses, refill of the windows, and a DEF comparison that fails if a clock or loop-port net
+       outside the touched ones moved
+   * - final
+     - extraction, port names and GDS as at the base top
+
+The figures of each run are in ``runs/eco1.rst``.
+
 Own checks of ECO 1
 -------------------
 

@@ -106,4 +106,96 @@ Runs
        the ECO's nets kept to Metal5; isolation buffers on old nets that gain a load over 80 um away or more than
        8 loads; each flop aims halfway to its leaf buffer; scan enable and constants taken from nets with room
        under the fanout limit; exceptions only for the new flops and the removed gates
-     - see below
+     - routed clean, no held wire moved; sign-off below
+   * - eco1_route_13
+     - each reused net taken only from copies under the fanout limit; new cells cut back to whole sites
+     - not finished when this record was written (29 router violations in its second neighbour round)
+
+Sign-off of run eco1_route_12
+-----------------------------
+
+``signoff run signoff/phase_detector_eco1.toml -j 10`` on the layout of run eco1_route_12, with its own
+extraction, port names and GDS written by hand in the order that ``make eco1-layout`` gives::
+
+   SIGNOFF FAIL phase_detector_eco1 (not signed off): 26 passed; failed: placement, drc, slack, electrical, goals,
+   record; not applicable: rebuilt, faults
+   fail setup/func/slow_1p08V_125C: -1.8056 ns (at least 0), u_lane3.u_station.bus_address[8]$_DFF_P_/Q to
+     u_lane3.u_station.return_data[23]$_SDFF_PP0_/D; 4 of 9358 endpoints miss, by 2.974 ns in all
+   fail fanout/func/slow_1p08V_125C: 21 pins over; worst _28465_/Y 9 (at most 8), _28873_/Y 9 (at most 8)
+   fail legal: check_placement: site aligned (2): eco1_antenna_10, eco1_antenna_4
+   fail rule/NW.b: 1 of '5.1.NW.b : Min. NWell space or notch (same net) ...' at (3374.40, 1533.47)
+   fail nets_rerouted: 771 (at most 400)
+   error run: runs/signoff.csv has no row for phase_detector_eco1
+
+Equivalence with the patched netlist (6 of 6), the bench on RTL (21 of 21) and on the synthesized and final
+netlists (gatesim, 24 of 24), coverage, mutants, rtl, frozen (10 of 10), routing, antennas, LVS, IR drop, power,
+clocks, crossings and structure passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - ECO, run eco1_route_12
+   * - setup WNS, func, slow
+     - +0.225 ns
+     - -1.806 ns (lane 3's new ``return_data[23]`` cone, 14 gates of the copied netlist's sizes)
+   * - hold WNS
+     - +0.052 ns
+     - +0.050 ns
+   * - setup WNS, shift, slow
+     -
+     - +24.438 ns
+   * - clock skew, sign-off's figure
+     - 0.429 ns
+     - 0.831 ns
+   * - cell area, standard cells
+     - 608,051 um2
+     - 609,970 um2
+   * - placed cells
+     - 37,808
+     - 37,988
+   * - wire length
+     - 2,597,126 um
+     - 2,621,731 um
+   * - power at the workload
+     - 162.30 mW
+     - 162.36 mW
+   * - DRC (sign-off's deck)
+     - 0
+     - 1 (NW.b)
+   * - cells added, removed, resized, moved
+     -
+     - 193 (120 of the cones, 68 isolation buffers, 5 hold cells), 24, 0, 0
+   * - nets routed again
+     -
+     - 771 (goal 400)
+   * - filler removed and refilled
+     -
+     - 348 window fillers removed, 326 filler cells put back (counted apart)
+   * - hold table, top
+     - 2.769%
+     - 2.774%, of which the ECO's own hold cells 0.013% (scan 0.008%, other 0.006%)
+
+The ECO's targets were set from the plan before the first run: at most 200 cells added, 100 removed, none
+resized or moved, and 400 nets routed again (about two nets a cell). The nets figure is missed because the old
+nets whose wires cross a new cell, and the neighbours of the router's last violations, are routed again too.
+
+Open
+----
+
+- Setup misses by 1.806 ns on the new cone of lane 3's ``return_data[23]``: its 14 gates keep the copied
+  netlist's sizes and span lane 3's station, whose logic stands about 600 um wide since the lanes are not fenced.
+  The ECO has no timing repair yet. Two ways are open: sizing and buffering the new cells on the extracted
+  layout (old cells untouched, so that the frozen placement holds), and matching inverted old nets too, so that
+  the copied cones stop nearer their roots.
+- 21 pins drive more than 8 loads because reused nets at the limit took a new load; run eco1_route_13 takes
+  copies under the limit only.
+- Two diodes stood off the site grid, where a held wire's edge cut a filler run, and one NWell notch followed;
+  run eco1_route_13 cuts spans back to whole sites.
+- The block's clock skew in sign-off's figure rose from 0.429 to 0.831 ns. Its cause is not traced yet; the
+  routed top clock report on the ECO (``make eco1-top-clock``) was not run on this layout.
+- ``make eco1-layout`` has not yet run end to end from its stamps: the stages of run eco1_route_12 were run by
+  hand in make's order, and one attempt to run the own checks through make rebuilt the patch stage with a later
+  script. The own checks (``eco1-*``) other than the hold table and the targets were not run on the ECO's layout.
+- The stricter antenna deck was not run on the ECO's GDS.

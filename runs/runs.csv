@@ -96,3 +96,11 @@ handoff_sdc_1,both,hand-off SDCs resolved per mode and corner; each within 1 ps 
 clock_routed_1,both,clock reports on the final routed layouts of release 1.3 with extraction (slice skew 0.236 / 0.335 ns routed alone; 0.242 to 0.391 / 0.341 to 0.489 ns per slice instance flat; block 0.762 ns over all sinks; capture SRAM lead 0.398 ns),,,,,,
 targets_1,both,block utilization at the floorplan 52.5% against 52% +- 2 (top region 65.0% as the plan's figure) on release 1.3,,,,,,
 release_1_4,both,final (one make signoff from an empty build folder at 23dc1c4; release 1.3's layouts byte for byte; block utilization 52.5%; routed clock reports and hand-off SDC read-back pass),0.021,0.00,0.022,0,0,608050
+eco1_route_1,phase_detector,ECO detailed route with every net's guides kept: the router began on the whole top; stopped,,,,,,
+eco1_route_2,phase_detector,ECO detailed route with guides on the touched nets alone: 117 violations after eleven passes; stopped,,,,,,
+eco1_route_3,phase_detector,ECO route with old nets across new cells released: 15 violations against held clock wires,,,,,,
+eco1_route_4,phase_detector,ECO route with new cells off held wires: routed clean; extracted setup -2.669 ns from one reset net reused in every lane,-2.669,-881.47,0.013,,0,
+eco1_route_7,phase_detector,ECO route with nearest copies and diodes on filler: 3 violations left on nets with loads 500 to 710 um away,,,,,3,
+eco1_route_8,phase_detector,ECO route with gates aimed at their copies: clean but 52 untouched nets lost their wires to the incremental global route,,,,,0,
+eco1_route_10,phase_detector,ECO route with diode nets in their own guides: held nets kept; every new net unrouted (incremental global route gave no guides),,,,,0,
+eco1_route_12,phase_detector,ECO final (full global route for guides; isolation buffers): SIGNOFF FAIL on setup/fanout/site/NW.b/nets goal; equiv gatesim frozen LVS pass,-1.806,-2.974,0.050,0,1,609970

@@ -193,7 +193,7 @@ proc place_in_filler {names} {
     foreach run $list {
       lassign $run x0 x1 fillers
       foreach span [free_spans $x0 $x1 $taken] {
-        lappend spans [concat $span [list $fillers]]
+        lappend spans [concat $span [list $fillers $x0]]
       }
     }
     dict set free $y $spans
@@ -221,7 +221,9 @@ proc place_in_filler {names} {
       if {$row_distance > $best_distance} break
       set index 0
       foreach span [dict get $free $y] {
-        lassign $span f0 f1
+        lassign $span f0 f1 fillers run_x
+        # Held wires end off the site grid, so a span is cut back to whole sites of its run.
+        set f0 [expr {$run_x + (($f0 - $run_x + $site - 1) / $site) * $site}]
         if {$f1 - $f0 >= $width} {
           set x [expr {min(max($aim_x, $f0), $f1 - $width)}]
           set x [expr {$f0 + (($x - $f0) / $site) * $site}]
@@ -240,7 +242,7 @@ proc place_in_filler {names} {
     }
     lassign $best x y index
     set spans [dict get $free $y]
-    lassign [lindex $spans $index] f0 f1 fillers
+    lassign [lindex $spans $index] f0 f1 fillers run_x
     foreach filler_name $fillers {
       set filler [$block findInst $filler_name]
       if {$filler eq "NULL"} continue
@@ -252,10 +254,10 @@ proc place_in_filler {names} {
     }
     set rest {}
     if {$x > $f0} {
-      lappend rest [list $f0 $x $fillers]
+      lappend rest [list $f0 $x $fillers $run_x]
     }
     if {$x + $width < $f1} {
-      lappend rest [list [expr {$x + $width}] $f1 $fillers]
+      lappend rest [list [expr {$x + $width}] $f1 $fillers $run_x]
     }
     dict set free $y [lreplace $spans $index $index {*}$rest]
     $inst setOrient $::row_orient($y)

@@ -81,7 +81,8 @@ proc resolve {reference location} {
 }
 
 # An old net is taken where it is nearest the new cell: from the proven copies and every net that buffers of the
-# database's repairs drive from them, the one whose driver stands nearest.
+# database's repairs drive from them, the one whose driver stands nearest, among those under the fanout limit of 8
+# where there are any. Copies at the limit left 21 pins over it (run eco1_route_12).
 proc nearest_copy {drivers location} {
   set best ""
   set best_distance 1e30
@@ -97,6 +98,10 @@ proc nearest_copy {drivers location} {
       if {$source ne "NULL" && ![[[$source getInst] getMaster] isBlock]} {
         lassign [[$source getInst] getLocation] x y
         set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+        # A copy at the fanout limit only serves when no other has room.
+        if {[llength [$net getITerms]] > 8} {
+          set distance [expr {$distance + 1e9}]
+        }
         if {$distance < $best_distance} {
           set best_distance $distance
           set best $net
@@ -461,6 +466,10 @@ foreach net [$block getNets] {
   }
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$nearest_distance <= $isolation_reach && $loads <= 8} continue
+  if {$loads - [llength $new_loads] >= 8} {
+    puts "eco1: [$net getName] has no room for an isolation buffer"
+    continue
+  }
   incr isolation_count
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_isolation_$isolation_count]
   set branch [odb::dbNet_create $block eco1_isolation_net_$isolation_count]

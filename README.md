@@ -25,6 +25,17 @@ floorplan, its unfenced lanes and the nets across two lane boundaries. They were
 targets of the specification, whose 52% starting utilization applies to the block (52.5%), and global routing of
 the top had no overflow.
 
+ECO 1 (release 1.5, in progress) adds `table_mixed` of each slice as `STATUS` bits 20 to 23, so that software can
+tell a table that holds the words of two fits (specification, adaptation engine, table state). It is built as a
+functional ECO on release 1.4's routed top, which stays buildable as it was: the RTL, model and testbench changes
+are patches in `eco/`, and `make eco1-layout` copies the changed cones into release 1.4's final top database,
+places them on filler, hangs the six new flops on nearby clk_dsp leaves, stitches them into the scan chains and
+routes only the touched nets, every other clock and loop-port net held. Sign-off's configuration is
+`signoff/phase_detector_eco1.toml`. Its function checks pass in CI, and on the ECO's layout of run eco1_route_12
+equivalence, gate simulation, frozen, routing, LVS and IR drop pass, but setup misses by 1.806 ns on the ECO's own
+new cone in lane 3, and fanout, two diodes' site alignment, one NWell notch and the rerouted-net goal miss too. So
+release 1.5 is not signed off and has no release run yet (`runs/eco1.rst`, listed in `signoff/pending`).
+
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
 ## Targets and results
@@ -109,6 +120,10 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
     make eco1-fourstate          # the same on ECO 1's patched top, or on its routed netlist once that exists
+    make eco-source eco-synth    # ECO 1's patched RTL, model and testbench, and the patched top's netlist
+    make eco1-layout             # ECO 1 on release 1.4's final top: cones, patch, routing, extraction, GDS
+    make eco1-figures            # setup and hold in both modes after each ECO stage
+    make eco1-frozen             # the ECO configuration's [frozen] table against this build's records
     make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
     make lane-picture            # the README's picture of the top, coloured by lane
 
@@ -141,6 +156,7 @@ folder; releases 1.3 and 1.4, and the rebuild of 1.2, from an empty build folder
 | 1.2 | 77e32e9, rebuilt at b2c02c6 from an empty build folder | Release 1.2, Release 1.2 from an empty build folder | SIGNOFF PASS for both levels; every step of `make signoff` passed, and the rebuild gave the same final DEFs |
 | 1.3 | f8c8b8f, from an empty build folder | Release 1.3 | SIGNOFF PASS for both levels; every step passed |
 | 1.4 | 23dc1c4, from an empty build folder | Release 1.4 | SIGNOFF PASS for both levels; every step passed, the target check, routed clock reports and hand-off SDC read-back included; signed off by the specification's definition; `signoff run --release` passed at both levels |
+| 1.5 (ECO 1) | none yet | `runs/eco1.rst` | ECO layout not signed off: setup -1.806 ns on the new cone (run eco1_route_12) |
 
 ## Open items
 
@@ -160,6 +176,16 @@ overflow (run top_lanes_route_14):
   line holds 430 against 450 (`crossings`).
 
 Other open items:
+
+- ECO 1 (release 1.5) is not signed off: setup -1.806 ns on its new cone, fanout, site alignment, one NWell notch
+  and the rerouted-net goal (`runs/eco1.rst`). Its clock skew in sign-off's figure rose from 0.429 to 0.831 ns,
+  untraced. The ECO's own checks beyond the hold table and targets, and the stricter antenna deck, have not run on
+  its layout, and `make eco1-layout` has not run end to end from its stamps.
+- No mutant of the three draws run on the ECO's RTL (the default, seeds 2 and 3) fell on its new lines, and seed 3
+  misses its bar at 25 of 30 on older logic (`doc/verification.rst`).
+- The four-state check fails on routed netlists of the top, release 1.4's included, since three chains end on data
+  registers without a reset and `scan_out[19:17]` read unknown in functional mode; it runs on the synthesized
+  netlists.
 
 - The slice's views were optimistic against flat timing of the slice by up to 0.076 ns at its outputs and 0.159 ns
   at input hold at the fast corner, and up to 0.424 ns at input setup at the slow corner. Their tables are now
