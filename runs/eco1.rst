@@ -109,7 +109,9 @@ Runs
      - routed clean, no held wire moved; sign-off below
    * - eco1_route_13
      - each reused net taken only from copies under the fanout limit; new cells cut back to whole sites
-     - not finished when this record was written (29 router violations in its second neighbour round)
+     - 54 isolation buffers, 5 hold cells, 34 diodes; no held wire moved, 786 nets with other wires; one short
+       left on Metal2 after three neighbour rounds (``net8578`` and ``_11929_`` at 1309.4, 1465.8 um); extracted
+       setup -1.779 ns, hold +0.019 ns; not signed off
 
 Sign-off of run eco1_route_12
 -----------------------------
@@ -190,9 +192,11 @@ Open
   layout (old cells untouched, so that the frozen placement holds), and matching inverted old nets too, so that
   the copied cones stop nearer their roots.
 - 21 pins drive more than 8 loads because reused nets at the limit took a new load; run eco1_route_13 takes
-  copies under the limit only.
+  copies under the limit only, but was not signed off, since it left one short.
 - Two diodes stood off the site grid, where a held wire's edge cut a filler run, and one NWell notch followed;
   run eco1_route_13 cuts spans back to whole sites.
+- Run eco1_route_13 needed 34 diodes where run eco1_route_12 needed 11, and its neighbour rounds left one short.
+  Releasing more nets each round also raises the rerouted-net count.
 - The block's clock skew in sign-off's figure rose from 0.429 to 0.831 ns. Its cause is not traced yet; the
   routed top clock report on the ECO (``make eco1-top-clock``) was not run on this layout.
 - ``make eco1-layout`` has not yet run end to end from its stamps: the stages of run eco1_route_12 were run by

@@ -104,3 +104,4 @@ eco1_route_7,phase_detector,ECO route with nearest copies and diodes on filler: 
 eco1_route_8,phase_detector,ECO route with gates aimed at their copies: clean but 52 untouched nets lost their wires to the incremental global route,,,,,0,
 eco1_route_10,phase_detector,ECO route with diode nets in their own guides: held nets kept; every new net unrouted (incremental global route gave no guides),,,,,0,
 eco1_route_12,phase_detector,ECO final (full global route for guides; isolation buffers): SIGNOFF FAIL on setup/fanout/site/NW.b/nets goal; equiv gatesim frozen LVS pass,-1.806,-2.974,0.050,0,1,609970
+eco1_route_13,phase_detector,ECO route with copies under the fanout limit and site-aligned spans: one Metal2 short left; held nets kept; not signed off,-1.779,-4.16,0.019,,1,
