@@ -119,7 +119,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make loop-window-placed      # the same on the padded top before routing
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
-    make eco1-fourstate          # the same on ECO 1's patched top, or on its routed netlist once that exists
+    make eco1-fourstate          # the same on ECO 1's patched synthesized top
     make eco-source eco-synth    # ECO 1's patched RTL, model and testbench, and the patched top's netlist
     make eco1-layout             # ECO 1 on release 1.4's final top: cones, patch, routing, extraction, GDS
     make eco1-figures            # setup and hold in both modes after each ECO stage
