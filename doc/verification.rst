@@ -210,8 +210,7 @@ Sign-off's coverage check runs every bench run with Verilator's line and branch 
 together, against a bar of 90% of the RTL's lines and of its branches at each level. The slice is judged where it
 stands in the top's bench, with its four instances counted as one module.
 
-Three additions took coverage from what the earlier runs reached (eight at the top, seven at the slice) to every
-line and branch that an input can reach:
+Three parts of the bench are there to reach lines and branches that ordinary traffic leaves alone:
 
 - ``test=saturation``, a ninth run at both levels, drives each slice outside the stated operating range and checks
   the outcome that the specification gives for it. Taps at full scale (+131071 on slice 0, -131072 on slice 1)
@@ -223,7 +222,7 @@ line and branch that an input can reach:
   clears it. That rst_dsp_n falls early in slice 2's table rewrite, and the next pass must fit from zero
   coefficients with A above A_ref. Every loop word, register read and table read of the run is checked against the
   model as in the other runs, and the run fails if the filter never reached both limits or the fit did not diverge,
-- ``test=test_mode`` now also runs at the slice level, which reaches the slice's test_mode bypass of its reset
+- ``test=test_mode`` also runs at the slice level, which reaches the slice's test_mode bypass of its reset
   synchronizers,
 - in ``test=collisions`` the register-port table writes start six edges earlier than the capture reads, so that
   some reach port B in the cycle of the lookup of the same entry. The bench cannot see that cycle at the pins, so
@@ -244,26 +243,28 @@ run failed. Slice 2's reference now carries plus or minus 600 LSB in this run, a
    :header-rows: 1
 
    * - level
-     - lines, earlier runs
-     - branches, earlier runs
-     - lines, nine runs
-     - branches, nine runs
-     - lines, with exclusions
-     - branches, with exclusions
-   * - top
-     - 97.76% (1352 of 1383)
-     - 97.66% (710 of 727)
-     - 99.13% (1371 of 1383)
-     - 99.04% (720 of 727)
-     - 100% (1352 of 1352)
-     - 100% (710 of 710)
+     - configuration
+     - lines
+     - branches
+     - run
+   * - top, release 1.4
+     - ``phase_detector``
+     - 99.22% (1526 of 1538)
+     - 99.11% (778 of 785)
+     - coverage_exclusions_2 (``runs/coverage.rst``)
+   * - top, release 1.5
+     - ``phase_detector_eco1``
+     - FILL-ECO1% (FILL-ECO1 of FILL-ECO1)
+     - FILL-ECO1% (FILL-ECO1 of FILL-ECO1)
+     - FILL-ECO1
    * - slice
-     - 98.63% (718 of 728)
-     - 98.19% (433 of 441)
-     - 99.45% (724 of 728)
-     - 99.55% (439 of 441)
-     - 100% (722 of 722)
-     - 100% (438 of 438)
+     - ``phase_slice``
+     - 100%
+     - 100%
+     - release run of release 1.4 (``runs/release.rst``)
+
+The top's figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage -j 4``, which
+judges the eleven bench runs of release 1.4 or the twelve of release 1.5 together.
 
 What no input reaches is excluded in a block at the end of each level's sign-off configuration, with its reason:
 
@@ -287,28 +288,30 @@ What no input reaches is excluded in a block at the end of each level's sign-off
      - settings clocked with neither a write nor a reset
      - the settings clock gate opens only for these two, or when scan_en forces it open in scan shift, where the
        netlist's scan flops shift their chain and the RTL has nothing to check
-   * - ``register_station``, ``engine_sequencer``
-     - state defaults
-     - no transition leads to a state code outside the coded states
    * - ``engine_arithmetic``
      - table value clamped at -32768
      - it needs a product below -2^38, and a signed 24 x 16 product is at least -2^38 + 2^23. The positive
        clamp on the same line is reached by ``test=saturation``
 
-An exclusion leaves out every point of each line that carries its text. So the covered arm on the same line drops
-out of the count too, and the ``default`` text in ``register_station`` and ``engine_sequencer`` also takes the
-modules' other case defaults, which the bench reaches. Before the top was cut into lanes the exclusions left out 17
-branch points at the top, of which 7 were not reached.
+An exclusion leaves out every point of each line that carries its text, in every instance of the module, so the
+covered arm on an excluded line drops out of the count too.
 
-On the lanes' RTL the eleven runs reach 99.47% of the top's lines (1510 of 1518) and 99.36% of its branches (781
-of 786), with the exclusions in force (the same command). Not reached:
+No input reaches the state defaults of ``register_station`` (ten of the sixteen codes are used) and
+``engine_sequencer`` (seven of eight), yet they are not excluded. Their text, ``default: begin``, also stands on
+case defaults that the bench reaches: the top register read and the answer in the station, and the fit-length
+decode (the only branch for L = 256), the pass end, operand B and the addend in the sequencer. Neither module, in
+release 1.4 or in release 1.5, has a text that the state default's line alone carries. Both state defaults
+therefore count as missed points in both top configurations.
 
+Not reached at the top in release 1.4 (run coverage_exclusions_2, 12 lines and 7 branch points):
+
+- the two state defaults above,
 - the end of a pass at a slice reset in three short states of the sequencer: the first cycles after the freeze,
   the coefficient update after the fit, and the evaluation of a chunk's entries. ``test=stopped_lane`` ends
   passes while the sequencer waits for a chunk's result, in a chunk write and in the fit,
 - the slope clamp of the table rewrite (``slope_wide[16]``),
 - the arm of the centre's lane decode for a top-window address outside the mapped registers, which the AHB slave
-  refuses before the bridge.
+  refuses before the bridge. It shares its line with an arm that the bench reaches, so it is not excluded.
 
 Three lines that the saturation run reaches compute a value that nothing uses at that time. The engine's slope
 clamps saturate only while the datapath words hold fit terms or, after a reset in a rewrite, stale table values,

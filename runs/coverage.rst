@@ -179,3 +179,123 @@ per block of 64, which the specification does not cover, and the run would need 
 Older parts of the bench still give ``'x`` to a value history where any value may be read (the random-state part
 of ``test=resets``). Verilator turns that ``'x`` into a random value, so such a read would fail rather than pass.
 No run reads such a value while it stands, so nothing fails today, and we left that code as it was.
+
+Exclusions narrowed to what no input reaches
+--------------------------------------------
+
+Runs coverage_exclusions_1 and coverage_exclusions_2, on release 1.4's RTL and bench (``rtl/``, ``tb/``,
+``model/`` and ``design.json`` as at 23dc1c4, eleven runs).
+
+Both top configurations, ``phase_detector`` and ``phase_detector_eco1``, excluded the text ``default: begin`` in
+``register_station`` and in ``engine_sequencer`` to leave out the state defaults. An exclusion leaves out every
+point of every line that carries its text, so the entries also left out six case defaults that inputs reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - line in release 1.4
+     - line in release 1.5
+     - default of
+     - reached
+   * - ``engine_sequencer``
+     - 175
+     - 177
+     - fit-length decode, codes 4 to 7 (the only branch for L = 256)
+     - yes
+   * - ``engine_sequencer``
+     - 207
+     - 209
+     - ``pass_end`` in the states from the capture read to the evaluation
+     - yes
+   * - ``engine_sequencer``
+     - 328
+     - 345
+     - sequencer state
+     - no input
+   * - ``engine_sequencer``
+     - 445
+     - 462
+     - operand B
+     - yes
+   * - ``engine_sequencer``
+     - 506
+     - 523
+     - addend
+     - yes
+   * - ``register_station``
+     - 226
+     - 227
+     - top register read (``COEFFICIENT`` words)
+     - yes
+   * - ``register_station``
+     - 295
+     - 296
+     - access state
+     - no input
+   * - ``register_station``
+     - 354
+     - 355
+     - answer
+     - yes
+
+Release 1.5's lines are those of a scratch copy of ``rtl/`` with ``eco/rtl.patch`` and
+``eco/setpoint_ready_rtl.patch`` applied, as ``make eco-source`` applies them. The sequencer's reason also spoke
+of five other case defaults where there are four.
+
+The fix drops both entries from both configurations. ``rtl/`` is frozen, so no text can be added, and no text
+already in either module is carried by the state default's line alone: each state default has the same text and
+indentation as another default (operand B in the sequencer, the top register read in the station), in both
+releases. The two state defaults now count as missed points. The other five exclusions were checked against both
+releases' RTL and each still matches one line.
+
+The commands, at the project's root. The first runs the configuration as committed (a copy from ``git show
+HEAD:signoff/phase_detector.toml``), so that both figures come from the same RTL and bench::
+
+   signoff run build/h_cov/phase_detector_before.toml --only lock,design,bench,coverage -j 4 --out build/h_cov/before
+   signoff run signoff/phase_detector.toml --only lock,design,bench,coverage -j 4 --out build/h_cov/phase_detector
+
+The bench passed in both (20 of 20 items). Run coverage_exclusions_2 reports::
+
+   PASS  coverage     8 of 8 items passed, 111 s
+   lines     99.22 % (at least 90), 1526 of 1538 covered; not rtl/top/engine_sequencer.sv:253, rtl/top/engine_sequencer.sv:254, rtl/top/engine_sequencer.sv:277, rtl/top/engine_sequencer.sv:278 and 8 more
+   branches  99.108 % (at least 90), 778 of 785 covered; not rtl/top/engine_sequencer.sv:253 (elsif), rtl/top/engine_sequencer.sv:277 (elsif), rtl/top/engine_sequencer.sv:290 (elsif), rtl/top/engine_sequencer.sv:328 (case) and 3 more
+
+and its ``coverage/uncovered.txt``::
+
+   rtl/top/engine_sequencer.sv:253   engine_sequencer   elsif   if (stop) begin
+   rtl/top/engine_sequencer.sv:277   engine_sequencer   elsif   if (stop) begin
+   rtl/top/engine_sequencer.sv:290   engine_sequencer   elsif   if (stop) begin
+   rtl/top/engine_sequencer.sv:328   engine_sequencer   case    default: begin
+   rtl/top/engine_sequencer.sv:739   engine_sequencer   if      end else if (slope_wide[16]) begin
+   rtl/top/register_centre.sv:95     register_centre    else    end else if ((bus_address[11:7] == 5'd1) && (bus_address[6:4] == 3'd1)) begin
+   rtl/top/register_station.sv:295   register_station   case    default: begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - coverage_exclusions_1 (as committed)
+     - coverage_exclusions_2 (state-default entries dropped)
+   * - lines
+     - 99.474% (1513 of 1521)
+     - 99.220% (1526 of 1538)
+   * - branches
+     - 99.356% (772 of 777)
+     - 99.108% (778 of 785)
+   * - points left out by exclusions (report's count)
+     - 16
+     - 8
+   * - branch points not reached
+     - 5
+     - 7
+
+The entries put 17 lines and 8 branch points back in the count. The bench reaches the six reachable defaults and
+13 of the lines, and the two state defaults (328 and 295, with the lines under them) are the new misses. The
+other five misses were there before: the pass ended by a slice reset in three sequencer states, the slope clamp
+and the centre's decode arm for an unmapped top-window address. The verification note gave 99.47% (1510 of 1518)
+and 99.36% (781 of 786) for the committed configuration. Run coverage_exclusions_1 gives the same percentages with
+the counts above.
+
+Not run: ``phase_detector_eco1``'s coverage, whose RTL patches were still changing, and the slice, whose
+configuration has no ``default`` exclusion. Mutants were not run.

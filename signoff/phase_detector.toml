@@ -221,6 +221,8 @@ reason = "The synchronized clk_dsp reset also clears each slice's clk_adc side, 
 
 # COVERAGE EXCLUSIONS
 # An exclusion leaves out every point of each line that carries its text, in every instance of the module.
+# The state defaults of register_station and engine_sequencer stay in the count as missed points, since their
+# line text also stands on case defaults that inputs reach.
 [[coverage.exclude]]
 module = "cordic"
 text = ["if (pulse_x < 21'sd0) begin"]
@@ -237,19 +239,9 @@ text = ["end else if (settings_write) begin"]
 reason = "The settings gate opens only for a settings write or a reset, so the arm in which neither holds runs only while scan_en forces the gate open. That is scan shift, in which the netlist's scan flops shift their chain, and the RTL has no behaviour there to check."
 
 [[coverage.exclude]]
-module = "register_station"
-text = ["default: begin"]
-reason = "The access state takes only its ten coded values, so no input leads to the six other codes. The text also matches the defaults of the top register read and of the answer, which the bench reaches."
-
-[[coverage.exclude]]
 module = "register_centre"
 text = ["default: begin"]
 reason = "The AHB slave answers every address outside the top, slice, table and capture windows with ERROR and never passes it to the bridge, so no access that reaches the centre falls to the default of the window decode."
-
-[[coverage.exclude]]
-module = "engine_sequencer"
-text = ["default: begin"]
-reason = "The sequencer state takes only its seven coded values, so no input leads to the eighth code. The text also matches the module's five other case defaults, which the bench reaches."
 
 [[coverage.exclude]]
 module = "engine_arithmetic"

@@ -51,7 +51,7 @@ release 1.3's, byte for byte. Timing is at the slow corner with 5% OCV for setup
 | output interval of one slice | at most 85.4 clk_dsp cycles | 85.33 | bench `test=workload`, release run |
 | bench on RTL | all pass | top 20 of 20 items, slice 13 of 13 items | release run |
 | bench on the synthesized and final netlists | all pass | top 22 of 22 items, slice 18 of 18 items (gatesim) | release run |
-| coverage, lines and branches | 90% | top 99.47% and 99.36%, slice 100% and 100% | release run; `runs/coverage.rst` |
+| coverage, lines and branches | 90% | top 99.22% and 99.11%, the two unreachable state defaults counted as missed; slice 100% and 100% | top coverage_exclusions_2 (RTL and bench as at 23dc1c4), slice release run; `runs/coverage.rst` |
 | mutants caught | 85% of 30, 70% of 20 control | top 28 of 30, 17 of 20; slice 27 of 30, 17 of 20 | release run |
 | sign-off, slice, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release run |
 | sign-off, top, both modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, top_lanes_route_24 |
