@@ -86,10 +86,12 @@ slice-place: $(SLICE)/place.odb
 
 # TOP
 TOP := $(BUILD)/phase_detector
+# Stamps are keyed by the stage folder under the build folder, so another run of the top gets stamps of its own.
+TOP_KEY := $(patsubst $(BUILD)/%,%,$(TOP))
 TOP_SDC := constraints/phase_detector.func.sdc
 
-inputs.phase_detector/synth := flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
-$(TOP)/synth.stamp: | $(inputs.phase_detector/synth)
+inputs.$(TOP_KEY)/synth := flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
+$(TOP)/synth.stamp: | $(inputs.$(TOP_KEY)/synth)
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	TOP=phase_detector OUT=$(TOP) RTL="$(TOP_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" SEPARATE_MODULES="engine_arithmetic engine_multiplier" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
@@ -98,17 +100,17 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 TOP_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \
   MACRO_LIBS_SLOW=$(SLICE_VIEWS)/phase_slice_slow.lib MACRO_LIBS_FAST=$(SLICE_VIEWS)/phase_slice_fast.lib
 
-inputs.phase_detector/floorplan := $(TOP)/synth.v $(SLICE_VIEWS)/phase_slice.lef flow/phase_detector/floorplan.tcl \
+inputs.$(TOP_KEY)/floorplan := $(TOP)/synth.v $(SLICE_VIEWS)/phase_slice.lef flow/phase_detector/floorplan.tcl \
   flow/phase_detector/setup.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/pdn := $(TOP)/floorplan.odb flow/phase_detector/pdn.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.$(TOP_KEY)/pdn := $(TOP)/floorplan.odb flow/phase_detector/pdn.tcl $(COMMON_FLOW) $(TOP_SDC)
 SLICE_LIBS := $(SLICE_VIEWS)/phase_slice_slow.lib $(SLICE_VIEWS)/phase_slice_fast.lib
-inputs.phase_detector/place := $(TOP)/pdn.odb $(SLICE_LIBS) flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
+inputs.$(TOP_KEY)/place := $(TOP)/pdn.odb $(SLICE_LIBS) flow/phase_detector/place.tcl flow/phase_detector/setup.tcl \
   flow/phase_detector/tie_share.tcl flow/phase_detector/pin_order.tcl \
   flow/common/scan.tcl flow/common/scan_stitch.tcl $(COMMON_FLOW) $(TOP_SDC)
 
-$(TOP)/floorplan.stamp: | $(inputs.phase_detector/floorplan)
-$(TOP)/pdn.stamp: | $(inputs.phase_detector/pdn)
-$(TOP)/place.stamp: | $(inputs.phase_detector/place)
+$(TOP)/floorplan.stamp: | $(inputs.$(TOP_KEY)/floorplan)
+$(TOP)/pdn.stamp: | $(inputs.$(TOP_KEY)/pdn)
+$(TOP)/place.stamp: | $(inputs.$(TOP_KEY)/place)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(OPENROAD) flow/phase_detector/floorplan.tcl > $(TOP)/floorplan.log
@@ -126,9 +128,9 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 
 # CI
-# Every landing runs the function checks of both levels and of the ECO's patched top, both levels through
-# placement with the slice's legality checks, early sign-off runs, the floorplan targets and the four-state
-# simulations. Four steps run at a time, each on THREADS threads, and every step keeps going past another's
+# Every landing runs the function checks of both levels and of release 1.5's patched top, the slice and both
+# releases' tops through placement with the slice's legality checks, early sign-off runs, the floorplan targets
+# and the four-state simulations. Four steps run at a time, each on THREADS threads, and every step keeps going past another's
 # failure; the make fails if any step did.
 CI_OUT := $(BUILD)/ci
 CI_JOBS := 4
@@ -136,7 +138,7 @@ CI_FUNCTION := ci-function-phase_slice ci-function-phase_detector ci-function-ph
 # The function steps of the top and the ECO are the longest, so they go first. The four-state runs, about four
 # minutes each on one thread, take the next free places once their netlists exist.
 CI_STEPS := ci-function-phase_detector ci-function-phase_detector_eco1 ci-fourstate ci-eco1-fourstate \
-  ci-place-check ci-early-phase_slice ci-early-phase_detector ci-early-phase_detector_eco1 ci-targets \
+  ci-place-check ci-early-phase_slice ci-early-phase_detector ci-early-phase_detector_eco1 ci-targets ci-eco1-targets \
   ci-function-phase_slice
 
 # Wall time of a step, printed when its shell ends
@@ -145,7 +147,7 @@ CI_TIMED = mkdir -p $(CI_OUT); start=$$(date +%s); trap 'echo "$@: $$(( $$(date 
 # The ECO's patched copy is made before the steps start, since a step that waited for it would lose its place to
 # the slice's function step, and the ECO's function step is as long as the top's. A step that needs the copy fails
 # when it is missing.
-.PHONY: ci ci-slice-flow ci-top-flow ci-eco-synth $(CI_STEPS)
+.PHONY: ci ci-slice-flow ci-top-flow ci-eco-synth ci-eco1-top-flow $(CI_STEPS)
 ci:
 	@$(CI_TIMED) failed=0; \
 	$(MAKE) --no-print-directory eco-source || failed=1; \
@@ -156,8 +158,9 @@ $(CI_FUNCTION): ci-function-%:
 	@$(CI_TIMED) signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff_$* \
 	  2>&1 | tee $(CI_OUT)/function_$*.log
 
+# The slice's views are made here, before both tops' flows read them side by side.
 ci-slice-flow:
-	@$(CI_TIMED) $(MAKE) --no-print-directory slice-place
+	@$(CI_TIMED) $(MAKE) --no-print-directory slice-place slice-views
 
 ci-top-flow: ci-slice-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory top-place
@@ -192,22 +195,29 @@ TARGETS_OUT ?= $(BUILD)/checks
 targets:
 	mkdir -p $(TARGETS_OUT)
 	failed=0; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_OUT)/targets.log || failed=1; \
-	BUILD=$(BUILD) $(OPENROAD) scripts/check_crossings.tcl 2>&1 | tee $(TARGETS_OUT)/crossings.log || failed=1; \
+	BUILD=$(BUILD) TOP_FOLDER=$(TOP) $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_OUT)/targets.log || failed=1; \
+	BUILD=$(BUILD) TOP_FOLDER=$(TOP) $(OPENROAD) scripts/check_crossings.tcl 2>&1 | tee $(TARGETS_OUT)/crossings.log || failed=1; \
 	[ $$failed -eq 0 ]
 
 # After the flow, which builds both netlists, so that two makes never write one file
 ci-fourstate: ci-top-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory fourstate
 
-# ECO 1
-# The early run takes the slice's placed views from the top's flow.
+# RELEASE 1.5
+# Release 1.5's top is placed in the make of its own layout, from the patched synthesis, and judged like the
+# base top: sign-off's early checks on its placed database and the floorplan and scan targets.
 ci-eco-synth:
 	@$(CI_TIMED) $(MAKE) --no-print-directory eco-synth
 
-ci-early-phase_detector_eco1: ci-eco-synth ci-top-flow
-	@$(CI_TIMED) signoff run signoff/phase_detector_eco1.toml --early $(ECO_TOP)/synth.v -j $(THREADS) \
+ci-eco1-top-flow: ci-eco-synth ci-slice-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco1-place
+
+ci-early-phase_detector_eco1: ci-eco1-top-flow
+	@$(CI_TIMED) signoff run signoff/phase_detector_eco1.toml --early $(ECO_TOP)/place.odb -j $(THREADS) \
 	  --out $(CI_OUT)/early_phase_detector_eco1 2>&1 | tee $(CI_OUT)/early_phase_detector_eco1.log
+
+ci-eco1-targets: ci-eco1-top-flow
+	@$(CI_TIMED) $(MAKE) --no-print-directory eco1-targets ECO_CHECKS=$(CI_OUT)/eco1
 
 ci-eco1-fourstate: ci-eco-synth ci-slice-flow
 	@$(CI_TIMED) $(MAKE) --no-print-directory eco1-fourstate
@@ -302,9 +312,13 @@ SCAN_SHIFT_TOP ?= $(SCAN_SHIFT)/phase_detector.v
 SCAN_SHIFT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(wildcard $(KIT_REF)/sg13g2_sram/verilog/*.v)
 
-$(SCAN_SHIFT)/phase_slice.v $(SCAN_SHIFT)/phase_detector.v: $(SCAN_SHIFT)/%.v: $(BUILD)/%/place.odb tests/scan_shift/write_netlist.tcl
+$(SCAN_SHIFT)/phase_slice.v: $(SLICE)/place.odb tests/scan_shift/write_netlist.tcl
 	mkdir -p $(@D)
-	IN=$< NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(SCAN_SHIFT)/$*_netlist.log
+	IN=$< NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(SCAN_SHIFT)/phase_slice_netlist.log
+
+$(SCAN_SHIFT)/phase_detector.v: $(TOP)/place.odb tests/scan_shift/write_netlist.tcl
+	mkdir -p $(@D)
+	IN=$< NETLIST=$@ $(OPENROAD) tests/scan_shift/write_netlist.tcl > $(SCAN_SHIFT)/phase_detector_netlist.log
 
 # One level a call: level, netlists, then any define for the testbench
 scan_shift_level = \

@@ -546,45 +546,28 @@ stand in ``signoff/phase_slice.toml`` as ``[[timing.port]]`` entries, so that si
 The wire delay per millimetre is an estimate from the kit's buffer delays and the platform's RC. It is to be
 checked against the placed top's slice-to-loop-port paths, and the budgets moved if it differs.
 
-ECO 1 stages
-------------
+Release 1.5 top
+---------------
 
-ECO 1 changes release 1.4's routed top in place (mk/eco_layout.mk, flow/eco1/). Each stage keeps its database and
-records in ``build/eco1/phase_detector/``.
+Release 1.5's top is laid out by a new run of the top's flow, with the same scripts and settings as release 1.4's,
+on the synthesized netlist of the patched RTL (``make eco-synth``, the patches of ``eco/`` applied to a copy in
+``build/eco1/src``). ``make eco1-layout`` runs the top's stages in a make of their own whose top folder is
+``build/eco1/phase_detector``, from synthesis to GDS. Each stage there keeps its database and a stamp of its own,
+and release 1.4's top in ``build/phase_detector`` stays as it is. The slice is release 1.4's, and both releases place
+the same routed slice.
 
-.. list-table::
-   :header-rows: 1
+The functional ECO stages that changed release 1.4's routed top in place (``flow/eco1/``, with their make file and the
+generator of their ``[frozen]`` table) are not part of the build or of CI. They run at commit 6810b8e, and
+``runs/eco1.rst`` gives their runs.
 
-   * - stage
-     - what it does
-   * - cones
-     - an equivalence check of release 1.4's and the patched top's synthesized netlists (registers named by the
-       net that they drive, macro inputs behind named buffers) gives the register inputs whose function changed;
-       random simulation proposes old nets for the new logic, a second check keeps the proposals it proves, and
-       the cones of the changed inputs are listed down to those nets (``cones.json``)
-   * - patch
-     - on release 1.4's final database with its extraction: the changed inputs are reconnected, the six new flops
-       (scan flops) and the copied gates are added, gates left without a load are removed, each new cell takes a
-       run of filler near its aim away from held clock and loop-port wires, old nets that gain a far load or too
-       many loads get an isolation buffer, each flop is clocked from a nearby clk_dsp leaf and stitched into its
-       chain
-   * - route
-     - hold repair on the new paths (``eco1_hold_N``), one global route for guides, detailed routing of the
-       touched nets alone (guides of every other net cleared), neighbour rounds for what the router cannot finish,
-       diodes for antenna misses, refill of the windows, and a DEF comparison that fails if a clock or loop-port net
-       outside the touched ones moved
-   * - final
-     - extraction, port names and GDS as at the base top
+Own checks of release 1.5
+-------------------------
 
-The figures of each run are in ``runs/eco1.rst``.
-
-Own checks of ECO 1
--------------------
-
-We check the ECO's top with the same scripts as release 1.4's top. Each ``eco1-*`` target calls the check's own make
-target with the ECO's databases in its variables and ``build/checks_eco1/`` as its output folder (scan shift writes
-to ``build/scan_shift_eco1/``), and release 1.4's results in ``build/checks/`` stay as they are. The slice is
-unchanged, and every check reads it as before.
+Every own check of the top runs again on release 1.5's top. Each ``eco1-*`` target calls the check's own make target
+in the make of that layout, so every input that follows the top's folder comes from ``build/eco1/phase_detector``,
+and writes to ``build/checks_eco1/`` (scan shift to ``build/scan_shift_eco1/``, the hand-off to
+``build/handoff_eco1/``). Release 1.4's results in ``build/checks/`` stay as they are. The slice's own checks are
+release 1.4's steps.
 
 .. list-table::
    :header-rows: 1
@@ -593,56 +576,31 @@ unchanged, and every check reads it as before.
      - calls
      - reads
    * - ``eco1-targets``
-     - ``targets`` with ``TOP_LAYOUT``
-     - the ECO's ``final.odb`` for the checks of the placed top, release 1.4's floorplan databases for the floorplan
-       figures and its placed top for the nets across the centre line and the lane boundaries
+     - ``targets``
+     - the floorplan and placed databases of release 1.5's top
    * - ``eco1-hold-table``
-     - ``hold-table`` with ``HOLD_TABLE_NEW_PREFIX``
-     - the ECO's ``final.odb``
+     - ``hold-table``
+     - its ``final.odb``
    * - ``eco1-flat-timing``
      - ``flat-timing``
-     - the netlist and SPEF of the ECO's sign-off run (``build/signoff/phase_detector_eco1``)
-   * - ``eco1-loop-window``
-     - ``loop-window``
-     - the ECO's ``final.odb`` with the SPEF of its sign-off run
-   * - ``eco1-top-clock``
-     - ``top-clock`` with ``CLOCK_TOP_NETS``
-     - the ECO's ``final.odb``, ``final_slow.spef`` and ``final_fast.spef``, and ``eco_clock_nets.txt``
+     - the netlist and SPEF of its sign-off run (``build/signoff/phase_detector_eco1``)
+   * - ``eco1-loop-window-placed``, ``eco1-loop-window``
+     - ``loop-window-placed``, ``loop-window``
+     - its ``hold.odb``, and its ``final.odb`` with the SPEF of its sign-off run
    * - ``eco1-scan-shift``
      - ``scan-shift``
-     - a netlist written from the ECO's ``final_named.odb``
+     - a netlist written from its ``place.odb``
+   * - ``eco1-fourstate``
+     - the four-state testbench
+     - the patched synthesized netlist
+   * - ``eco1-top-cts``, ``eco1-top-clock``
+     - ``top-cts``, ``top-clock``
+     - its ``cts.odb``, and its ``final.odb`` with its extraction
    * - ``eco1-handoff``
-     - ``handoff`` with ``HANDOFF_TOP``
-     - the ECO's final databases, GDS and patched synthesis, as the integration notes describe under Release 1.5
-       hand-off
+     - ``handoff``
+     - its final databases, GDS and synthesis, as the integration notes describe under Release 1.5 hand-off
 
-The ECO neither floorplans nor places the top again, so the floorplan figures (outline, slice row, channels, the
-block's utilization) stay those of release 1.4's floorplan databases. The nets across the centre line and the lane
-boundaries are a plan budget counted at placement, and they are read from release 1.4's placed top as well.
-Whatever the ECO can change is checked on its final database: macros and their keep-outs, pin sides, registers by
-lane, the loop-port registers and port buffers, the top's four chains with the new flops in them, and the routing
-layers, which a routed database shows in its wires. On a routed layout hold cells stand in scan paths and, at an
-input, between the pin and its port buffer, so both traces look through cells named ``hold_`` and ``loop_pad_``.
-The top region's utilization is printed for the ECO's layout as a plan figure, without fill and diodes.
-
-The ECO's hold repair names its cells ``eco1_hold_N`` (``ECO_HOLD_PREFIX``). The hold table counts them with the
-other hold cells against the 8% budget and again alone, by cause, in rows marked ``new``. A delay cell without a
-hold prefix fails the table, so that hold cells named otherwise cannot drop out of it.
-
-The ECO stage lists in ``eco_clock_nets.txt`` the leaf nets that gained a sink, one name a line. The top clock report
-prints every sink of each listed net, with any register behind a buffer on the net, at the slow and fast corners in
-both modes, and holds each net's sinks to the 5.1 ns insertion and 0.8 ns skew limits. The target fails when the
-list is missing or empty, a line names no net, a net has no register sink, or a net reaches a loop-port register,
-whose leaves the ECO must keep.
-
-The new flops join the chains in the ECO's final database, so the scan netlist of the top is written from there.
-The simulation has zero delays, and in a netlist with its clock tree a flop whose clock passes more buffers than its
-predecessor's takes the new bit in the same step. On release 1.4's final netlist the top's three clk_dsp chains read
-2 to 13 bits short that way. The writer therefore takes out the buffers that drive clock nets (``IDEAL_CLOCKS``),
-which keeps the clock muxes and gates and changes no logic. Shift-mode timing is left to sign-off.
-
-``make signoff`` runs the ECO after release 1.4's steps: ``eco1-build`` (``make eco1-layout``), ``eco1-signoff``
-(``signoff run signoff/phase_detector_eco1.toml`` into ``build/signoff/phase_detector_eco1``), then the seven
-``eco1-*`` targets above, each a step of its own in the summary. The ECO's sign-off reads the slice's report, so it
-runs after the top's sign-off in the order of the step list, and the checks that read its netlist and SPEF follow
-it.
+``make signoff`` runs release 1.5 after release 1.4's steps: ``eco1-build`` (``make eco1-layout``), ``eco1-signoff``
+(``signoff run signoff/phase_detector_eco1.toml`` into ``build/signoff/phase_detector_eco1``), then the ``eco1-*``
+targets above, each a step of its own in the summary. Release 1.5's sign-off reads the slice's report, so it runs
+after the top's sign-off in the order of the step list, and the checks that read its netlist and SPEF follow it.

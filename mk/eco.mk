@@ -5,7 +5,7 @@
 ECO := $(BUILD)/eco1
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/phase_detector
-ECO_PATCHES := eco/rtl.patch eco/model.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/setpoint_ready_rtl.patch eco/model.patch $(wildcard eco/tb.patch) $(wildcard eco/setpoint_ready_tb.patch)
 
 # PATCHED SOURCES
 inputs.eco1/source := $(ECO_PATCHES) $(wildcard rtl/*/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv)
@@ -22,17 +22,35 @@ $(ECO_SRC)/applied: $(ECO)/source.stamp
 eco-source: $(ECO_SRC)/applied
 
 # PATCHED SYNTHESIS
-ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(TOP_RTL))
-inputs.eco1/phase_detector/synth := $(ECO_SRC)/applied flow/common/synth.tcl flow/common/abc.script $(TOP_RTL)
+# The patched sources are listed by the frozen ones, which exist before the copy is made, so the stamp is the
+# same whether this make or the layout's make reads it.
+ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(RTL_COMMON) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv))
+inputs.eco1/phase_detector/synth := $(ECO_SRC)/applied flow/common/synth.tcl flow/common/abc.script \
+  $(RTL_COMMON) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+
+ifneq ($(TOP),$(ECO_TOP))
 $(ECO_TOP)/synth.stamp: | $(inputs.eco1/phase_detector/synth)
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.stamp
 	mkdir -p $(@D)
 	TOP=phase_detector OUT=$(ECO_TOP) RTL="$(ECO_RTL)" BLACKBOX="phase_slice" KEEP_REGISTERS="u_lane*.u_station.bus_*" SEPARATE_MODULES="engine_arithmetic engine_multiplier" PERIOD_NS=7.5 ABC_SCRIPT=flow/common/abc.script \
 	  yosys -c flow/common/synth.tcl > $(ECO_TOP)/synth.log
+endif
 
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP)/synth.v
+
+# PATCHED TOP LAYOUT
+# Release 1.5's top is a new run of the top's flow on the patched netlist, in the folder of the patched
+# synthesis. The slice is release 1.4's.
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP=$(ECO_TOP) TOP_RTL="$(ECO_RTL)"
+
+.PHONY: eco1-layout eco1-place
+eco1-layout: $(ECO_SRC)/applied
+	+$(ECO_LAYOUT_MAKE) top-route top-gds
+
+eco1-place: $(ECO_SRC)/applied
+	+$(ECO_LAYOUT_MAKE) top-place
 
 # FOUR-STATE SIMULATION
 # The testbench of make fourstate on the patched top's synthesized netlist with the slice's, in a folder of its

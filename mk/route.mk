@@ -14,10 +14,10 @@ $(SLICE)/route.odb $(SLICE)/route.def &: $(SLICE)/droute.stamp
 	$(SLICE_ENV) IN=$(SLICE)/groute.odb $(OPENROAD) flow/common/droute.tcl > $(SLICE)/droute.log
 
 # The top has stage scripts of its own: one global route with its antenna diodes, then one detailed-router call.
-inputs.phase_detector/groute := $(TOP)/hold.odb $(SLICE_VIEWS)/phase_slice.lef $(SLICE_LIBS) flow/phase_detector/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/phase_detector/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/groute.stamp: | $(inputs.phase_detector/groute)
-$(TOP)/droute.stamp: | $(inputs.phase_detector/droute)
+inputs.$(TOP_KEY)/groute := $(TOP)/hold.odb $(SLICE_VIEWS)/phase_slice.lef $(SLICE_LIBS) flow/phase_detector/groute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.$(TOP_KEY)/droute := $(TOP)/groute.odb $(SLICE_LIBS) flow/phase_detector/droute.tcl flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+$(TOP)/groute.stamp: | $(inputs.$(TOP_KEY)/groute)
+$(TOP)/droute.stamp: | $(inputs.$(TOP_KEY)/droute)
 
 # Detailed routing starts only with setup at global route within 5% of the 7.5 ns period.
 GROUTE_SETUP_LIMIT := -0.375
@@ -64,23 +64,23 @@ $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 	$(call extract_stage,$(SLICE_ENV),$(SLICE)/final,final)
 
 # The top's ECO runs three times, each later round on the layout of the round before and a new extraction of it.
-inputs.phase_detector/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.$(TOP_KEY)/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 eco_inputs := $(SLICE_LIBS) flow/phase_detector/eco.tcl flow/phase_detector/padding_sites.tcl flow/phase_detector/padding_far.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl \
   $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(eco_inputs)
-inputs.phase_detector/eco_extract := $(TOP)/eco.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco2 := $(TOP)/eco.odb $(TOP)/eco_slow.spef $(eco_inputs)
-inputs.phase_detector/eco2_extract := $(TOP)/eco2.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-inputs.phase_detector/eco3 := $(TOP)/eco2.odb $(TOP)/eco2_slow.spef $(eco_inputs)
-inputs.phase_detector/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/route_extract.stamp: | $(inputs.phase_detector/route_extract)
-$(TOP)/eco.stamp: | $(inputs.phase_detector/eco)
-$(TOP)/eco_extract.stamp: | $(inputs.phase_detector/eco_extract)
-$(TOP)/eco2.stamp: | $(inputs.phase_detector/eco2)
-$(TOP)/eco2_extract.stamp: | $(inputs.phase_detector/eco2_extract)
-$(TOP)/eco3.stamp: | $(inputs.phase_detector/eco3)
-$(TOP)/final_extract.stamp: | $(inputs.phase_detector/final_extract)
+inputs.$(TOP_KEY)/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(eco_inputs)
+inputs.$(TOP_KEY)/eco_extract := $(TOP)/eco.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.$(TOP_KEY)/eco2 := $(TOP)/eco.odb $(TOP)/eco_slow.spef $(eco_inputs)
+inputs.$(TOP_KEY)/eco2_extract := $(TOP)/eco2.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+inputs.$(TOP_KEY)/eco3 := $(TOP)/eco2.odb $(TOP)/eco2_slow.spef $(eco_inputs)
+inputs.$(TOP_KEY)/final_extract := $(TOP)/final.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
+$(TOP)/route_extract.stamp: | $(inputs.$(TOP_KEY)/route_extract)
+$(TOP)/eco.stamp: | $(inputs.$(TOP_KEY)/eco)
+$(TOP)/eco_extract.stamp: | $(inputs.$(TOP_KEY)/eco_extract)
+$(TOP)/eco2.stamp: | $(inputs.$(TOP_KEY)/eco2)
+$(TOP)/eco2_extract.stamp: | $(inputs.$(TOP_KEY)/eco2_extract)
+$(TOP)/eco3.stamp: | $(inputs.$(TOP_KEY)/eco3)
+$(TOP)/final_extract.stamp: | $(inputs.$(TOP_KEY)/final_extract)
 
 $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
@@ -101,9 +101,9 @@ $(TOP)/eco3.odb $(TOP)/eco3.def &: $(TOP)/eco3.stamp
 	$(TOP_ENV) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
 
 # Diodes and repeaters at the gates that the stricter antenna deck finds over the rule, on the last round's layout
-inputs.phase_detector/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl \
+inputs.$(TOP_KEY)/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(SLICE_LIBS) $(COMMON_FLOW) $(TOP_SDC)
-$(TOP)/antenna_repair.stamp: | $(inputs.phase_detector/antenna_repair)
+$(TOP)/antenna_repair.stamp: | $(inputs.$(TOP_KEY)/antenna_repair)
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/antenna_repair.stamp
 	$(TOP_ENV) IN=$(TOP)/eco3.odb $(OPENROAD) flow/phase_detector/antenna_repair.tcl > $(TOP)/antenna_repair.log
@@ -113,8 +113,8 @@ $(TOP)/final.spef: $(TOP)/final_extract.stamp
 
 # PORT NET NAMES
 # The top's pins get their own names back on their nets, for the netlists that sign-off and the views write.
-inputs.phase_detector/port_names := $(TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
-$(TOP)/port_names.stamp: | $(inputs.phase_detector/port_names)
+inputs.$(TOP_KEY)/port_names := $(TOP)/final.odb $(SLICE_LIBS) flow/phase_detector/port_names.tcl $(COMMON_FLOW)
+$(TOP)/port_names.stamp: | $(inputs.$(TOP_KEY)/port_names)
 
 $(TOP)/final_named.odb: $(TOP)/port_names.stamp
 	$(TOP_ENV) IN=$(TOP)/final.odb $(OPENROAD) flow/phase_detector/port_names.tcl > $(TOP)/port_names.log
@@ -125,9 +125,9 @@ GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REF)/sg13g2_stdc
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds,$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 inputs.phase_slice/gds := $(SLICE)/final.def scripts/stream_gds.py
-inputs.phase_detector/gds := $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
+inputs.$(TOP_KEY)/gds := $(TOP)/final.def $(SLICE)/final.gds $(SLICE_VIEWS)/phase_slice.lef scripts/stream_gds.py
 $(SLICE)/gds.stamp: | $(inputs.phase_slice/gds)
-$(TOP)/gds.stamp: | $(inputs.phase_detector/gds)
+$(TOP)/gds.stamp: | $(inputs.$(TOP_KEY)/gds)
 
 $(SLICE)/final.gds: $(SLICE)/gds.stamp
 	$(PYTHON) scripts/stream_gds.py $(SLICE)/final.def $@ phase_slice $(GDS_LEFS) $(GDS_CELLS) > $(SLICE)/gds.log

@@ -35,15 +35,15 @@ TOP_TREE_INPUTS := flow/phase_detector/rebuffer_chains.tcl $(SLICE_TREE_VIEWS)/p
   flow/phase_detector/setup.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 # Clock trees, trunks and the scan_clk branch
-inputs.phase_detector/cts := $(TOP)/place.odb flow/phase_detector/clock.tcl $(TOP_TREE_INPUTS)
-$(TOP)/cts.stamp: | $(inputs.phase_detector/cts)
+inputs.$(TOP_KEY)/cts := $(TOP)/place.odb flow/phase_detector/clock.tcl $(TOP_TREE_INPUTS)
+$(TOP)/cts.stamp: | $(inputs.$(TOP_KEY)/cts)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/place.odb $(OPENROAD) flow/phase_detector/clock.tcl > $(TOP)/cts.log
 
 # Insertion, skew and loop-port arrival in both modes, one corner a session; fails on a missed limit
-inputs.phase_detector/cts_report := $(TOP)/cts.odb scripts/top_clock_report.tcl scripts/clock_load.tcl $(TOP_SHIFT_SDC) $(TOP_TREE_INPUTS)
-$(TOP)/cts_report.stamp: | $(inputs.phase_detector/cts_report)
+inputs.$(TOP_KEY)/cts_report := $(TOP)/cts.odb scripts/top_clock_report.tcl scripts/clock_load.tcl $(TOP_SHIFT_SDC) $(TOP_TREE_INPUTS)
+$(TOP)/cts_report.stamp: | $(inputs.$(TOP_KEY)/cts_report)
 
 $(TOP)/cts.clock.rpt: $(TOP)/cts_report.stamp
 	rm -f $@.part; failed=0; \
@@ -56,15 +56,15 @@ $(TOP)/cts.clock.rpt: $(TOP)/cts_report.stamp
 	mv $@.part $@
 
 # Loop-port output padding, ahead of hold repair so that hold repair leaves those outputs alone
-inputs.phase_detector/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl flow/phase_detector/pin_order.tcl \
+inputs.$(TOP_KEY)/loop_padding := $(TOP)/cts.odb flow/phase_detector/loop_padding.tcl flow/phase_detector/pin_order.tcl \
   flow/phase_detector/padding_cells.tcl $(TOP_TREE_INPUTS)
-$(TOP)/loop_padding.stamp: | $(inputs.phase_detector/loop_padding)
+$(TOP)/loop_padding.stamp: | $(inputs.$(TOP_KEY)/loop_padding)
 
 $(TOP)/loop_padding.odb: $(TOP)/loop_padding.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/cts.odb $(OPENROAD) flow/phase_detector/loop_padding.tcl > $(TOP)/loop_padding.log
 
-inputs.phase_detector/hold := $(TOP)/loop_padding.odb flow/phase_detector/hold.tcl $(TOP_TREE_INPUTS)
-$(TOP)/hold.stamp: | $(inputs.phase_detector/hold)
+inputs.$(TOP_KEY)/hold := $(TOP)/loop_padding.odb flow/phase_detector/hold.tcl $(TOP_TREE_INPUTS)
+$(TOP)/hold.stamp: | $(inputs.$(TOP_KEY)/hold)
 
 $(TOP)/hold.odb: $(TOP)/hold.stamp
 	$(TOP_TREE_ENV) IN=$(TOP)/loop_padding.odb $(OPENROAD) flow/phase_detector/hold.tcl > $(TOP)/hold.log

@@ -3,6 +3,9 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 set path $build/phase_detector/place.odb
+if {[info exists ::env(TOP_FOLDER)] && $::env(TOP_FOLDER) ne ""} {
+  set path $::env(TOP_FOLDER)/place.odb
+}
 if {[info exists ::env(IN)]} {
   set path $::env(IN)
 }

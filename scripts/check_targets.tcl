@@ -437,9 +437,14 @@ verdict "slice supply ports and grid" "ports $pin_layers, grid up to $grid_top" 
 
 # TOP
 # The floorplan figures come from the top's floorplan database, the others from its placed database or from a
-# later layout of the top given in TOP_LAYOUT, such as an ECO's, which TOP_STAGE names in the report.
-set floorplan [open_block $build/phase_detector/floorplan.odb]
-set layout_path $build/phase_detector/place.odb
+# later layout of the top given in TOP_LAYOUT, such as an ECO's, which TOP_STAGE names in the report. TOP_FOLDER
+# names the folder of another run of the top.
+set top_folder $build/phase_detector
+if {[info exists ::env(TOP_FOLDER)] && $::env(TOP_FOLDER) ne ""} {
+  set top_folder $::env(TOP_FOLDER)
+}
+set floorplan [open_block $top_folder/floorplan.odb]
+set layout_path $top_folder/place.odb
 set stage placement
 if {[info exists ::env(TOP_LAYOUT)] && $::env(TOP_LAYOUT) ne ""} {
   set layout_path $::env(TOP_LAYOUT)

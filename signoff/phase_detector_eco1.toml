@@ -1,6 +1,7 @@
-include = ["signoff/phase_detector_eco1.limits.toml", "signoff/phase_detector_eco1.frozen.toml"]
+include = "signoff/phase_detector_eco1.limits.toml"
 name = "phase_detector_eco1"
-# Release 1.5: release 1.4 with the patches of eco/ applied to a copy of its RTL, model and testbench
+# Release 1.5: release 1.4 with the patches of eco/ applied to a copy of its RTL, model and testbench, laid out
+# by a new run of the top's flow on release 1.4's slice
 design = "eco/design.json"
 # clk_fab is divided from clk_dsp's source and edge-aligned with it, so paths between them are timed
 related_clocks = [["clk_dsp", "clk_fab"]]
@@ -11,32 +12,6 @@ odb = "build/eco1/phase_detector/final_named.odb"
 gds = "build/eco1/phase_detector/final.gds"
 
 # Over 10,000 cells the kit's extra rules run as at a release, where they are left out.
-# ECO TARGETS
-# The plan puts the ECO at the four flags, the STATUS answer and merge flops of their bits and their gates, well
-# under 200 cells. Logic cells only: filler and other physical-only cells are counted apart in the run record.
-# Each new gate's nets and the nets that gain a load are routed again, about two nets a cell, with the six clock
-# leaves and the scan nets, so at most 400. No start cell is resized or moved, and the gates left without a load
-# by the reconnected registers, at most half as many as those added, are removed.
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_removed"
-max = 100
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 400
-
 [decks]
 extra_rules = false
 
@@ -219,12 +194,13 @@ sources.VSS = [
 ]
 
 # CROSSINGS
+# The synchroniser scheme requires a first stage that feeds one flip-flop, so this reset is listed as other.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_dsp_n"]
 to = ["u_reset_dsp.u_synchronizer.stage1"]
 modes = ["func"]
-reason = "Sampled by a two-flop synchronizer, so the clk_dsp reset asserts and releases at clk_dsp edges. test_mode bypasses it so that the tester holds the reset."
+reason = "Sampled by a two-flop synchronizer, so the clk_dsp reset asserts and releases at clk_dsp edges. Its first stage feeds two clk_dsp flip-flops: its second stage, the internal reset, and loop_setpoint_ready, which must be low at the edge at which the internal reset first clears the loop port. Each has a whole clk_dsp period behind the first stage, so both see the pin through two flops. A first stage that has not settled within that period can let ready fall one edge after the reset asserts, the same event that a single two-flop synchronizer fails on. The bench checks ready at every edge around rst_dsp_n. test_mode bypasses the synchronizer so that the tester holds the reset."
 
 [[crossing]]
 scheme = "reset"
@@ -249,6 +225,8 @@ reason = "The synchronized clk_dsp reset also clears each slice's clk_adc side, 
 
 # COVERAGE EXCLUSIONS
 # An exclusion leaves out every point of each line that carries its text, in every instance of the module.
+# The state defaults of register_station and engine_sequencer stay in the count as missed points, since their
+# line text also stands on case defaults that inputs reach.
 [[coverage.exclude]]
 module = "cordic"
 text = ["if (pulse_x < 21'sd0) begin"]
@@ -265,19 +243,9 @@ text = ["end else if (settings_write) begin"]
 reason = "The settings gate opens only for a settings write or a reset, so the arm in which neither holds runs only while scan_en forces the gate open. That is scan shift, in which the netlist's scan flops shift their chain, and the RTL has no behaviour there to check."
 
 [[coverage.exclude]]
-module = "register_station"
-text = ["default: begin"]
-reason = "The access state takes only its ten coded values, so no input leads to the six other codes. The text also matches the defaults of the top register read and of the answer, which the bench reaches."
-
-[[coverage.exclude]]
 module = "register_centre"
 text = ["default: begin"]
 reason = "The AHB slave answers every address outside the top, slice, table and capture windows with ERROR and never passes it to the bridge, so no access that reaches the centre falls to the default of the window decode."
-
-[[coverage.exclude]]
-module = "engine_sequencer"
-text = ["default: begin"]
-reason = "The sequencer state takes only its seven coded values, so no input leads to the eighth code. The text also matches the module's five other case defaults, which the bench reaches."
 
 [[coverage.exclude]]
 module = "engine_arithmetic"
