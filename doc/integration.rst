@@ -158,17 +158,23 @@ parsed. On releases 1.3 and 1.4 all twelve files give the committed SDC's slacks
 Release 1.5 hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is release 1.4 with ECO 1 made on its routed top. ``make eco1-handoff`` writes its hand-off into
-``build/handoff_eco1/``. The slice's folder there is built from the same slice as release 1.4's, since the ECO leaves
-the slice as it is. The ``phase_detector`` folder holds the ECO's top: its GDS, and the LEF, Liberty, netlists, SPEF
-and SDCs written from its final database by the scripts above, with the synthesized netlist of the patched RTL. The
-files keep their names, since the block keeps its name, and the folder tells the release. Both levels are read back
-as described above, the SDCs included, and the hold table with the run records goes beside them. That hold table is
-the ECO layout's, and it also counts the ECO's own hold cells alone.
+Release 1.5 is release 1.4's RTL with the patches of ``eco/``, laid out by a new run of the top's flow on release 1.4's
+slice. ``make eco1-handoff`` writes its hand-off into ``build/handoff_eco1/``. The slice's folder there is built from
+the same slice as release 1.4's. The ``phase_detector`` folder holds release 1.5's top: its GDS, and the LEF,
+Liberty, netlists, SPEF and SDCs written from its final database by the scripts above, with the synthesized netlist
+of the patched RTL. The files keep their names, since the block keeps its name, and the folder tells the release.
+Both levels are read back as described above, the SDCs included, and the hold table of release 1.5's top with the
+run records goes beside them.
+
+At the pins release 1.5 differs from release 1.4 in two points. It adds ``table_mixed`` as ``STATUS`` bits 23:20
+(:doc:`interface`), and ``loop_setpoint_ready`` falls one clk_dsp edge earlier after ``rst_dsp_n`` falls. In release
+1.4 ready falls at the third clk_dsp edge after the pin falls, the edge at which the loop port's registers are
+cleared, so a setpoint offered at that edge meets ready high but is not taken. A controller on release 1.4 must not
+count a transfer at that edge.
 
 ``make handoff`` still builds release 1.4's hand-off in ``build/handoff/`` from release 1.4's top. We kept it that
-way round because make must still rebuild the frozen design as it was released, and every target of the ECO already
-carries its name and writes under folders of its own, as its layout and sign-off do. The two hand-offs share no file,
+way round because make must still rebuild the frozen design as it was released, and every target of release 1.5
+carries the name ``eco1`` and writes under folders of its own, as its layout and sign-off do. The two hand-offs share no file,
 so both can be built in one build folder, and ``make signoff`` builds both.
 
 Pins
@@ -300,8 +306,10 @@ edge that captures a block's 64th sample pair at the best phase (T = ``FILTER_TA
 phases.
 
 A setpoint transfer takes place at an edge where ``loop_setpoint_valid`` and ``loop_setpoint_ready`` are both high.
-It applies to every result of that slice whose ``loop_valid`` rises at least 3 edges later. ``loop_setpoint_ready`` is
-low while the clk_dsp side is in reset.
+It applies to every result of that slice whose ``loop_valid`` rises at least 3 edges later. In release 1.5 (ECO 1)
+``loop_setpoint_ready`` falls at the second clk_dsp edge after ``rst_dsp_n`` falls, the edge at which the internal
+reset is asserted. Release 1.4 differs, as given under release 1.5 hand-off above. The reset clears every setpoint,
+so the controller must offer its setpoints again once ready has risen.
 
 Register port
 -------------
@@ -360,6 +368,15 @@ Scan and test
 ``test_mode`` is static. It selects scan_clk at all six clock muxes and bypasses every reset synchronizer, so that
 the tester holds the resets at their pins. ``scan_en`` enables shift and forces every clock gate open. The block is
 constrained in two modes, ``func`` and ``shift``.
+
+In test mode clk_adcN and clk_dsp are both scan_clk, so a block of 64 sample pairs lasts 64 clk_dsp cycles. The
+filter's read sequence for a block needs 2T + 1 of them, and the next block restarts it. A slice therefore gives its
+results in test mode only with ``FILTER_TAPS`` of 30 or fewer (24 in force). With more taps it gives none, and
+``status_filled`` stays low.
+
+With the synchronizers bypassed, ``loop_setpoint_ready`` falls at the first clk_dsp edge at which ``rst_dsp_n`` is
+low, the edge at which the loop port's registers are cleared. A setpoint offered at that edge meets ready high but
+is not taken, so the tester must not count it, or must not offer a setpoint while it asserts the reset.
 
 There are 20 chains. Each holds the flops of one clock tree.
 

@@ -317,14 +317,14 @@ Where requests meet
      - the sequencer owns every cycle whose index modulo 4 is N, the register port waits for another
    * - lane N's chunk write or neutral-table write and a register-port table access on table N
      - the engine goes first, the register port waits until the chunk or the neutral table is written
-   * - register-port table write while the slice looks up the same entry
-     - the lookup sees the old or new word by cycle, as the first row says; the order is free otherwise
    * - two register-port accesses
      - never meet on clk_dsp: the bridge takes the next access only after the response to the last
    * - write of lane N's settings (``ENGINE_CONTROL_N``, ``ENGINE_CONTROL``, ``REFERENCE_AMPLITUDE_N``) during a pass on slice N
      - the pass keeps the L, s and A_ref of its freeze, the write acts from the next pass; a cleared enable lets the pass run to its end
    * - write of ``ENGINE_CONTROL_N`` and a result of slice N captured in the cycle that station N performs it
      - the freeze decision for that result uses the old word
+   * - a register-port access and an event of the lane or slice that it reaches (a result, a capture, a freeze, a lookup, a chunk write)
+     - the station performs the write, or samples the read, at an edge inside the access that is not fixed (``STATUS`` reads excepted, see the specification's table state), so their order is free; where they meet in one cycle, the rows above give the outcome
    * - write of lane N's settings while another lane holds a pass, or while clk_adcM is stopped (M not N)
      - the write acts on lane N as above; no other lane is changed or waited for
    * - ``rst_adcN_n`` during a pass on slice N
@@ -359,9 +359,9 @@ Resets alone
    * - reset
      - what is seen
    * - ``rst_dsp_n`` alone
-     - loop outputs go to zero and ``loop_setpoint_ready`` falls at the third clk_dsp edge after the pin falls, since the synchronizer takes two. Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts. In release 1.5 (ECO 1) every ``table_mixed`` bit is cleared.
+     - loop outputs go to zero at the third clk_dsp edge after the pin falls, since the synchronizer takes two. In release 1.5 (ECO 1) ``loop_setpoint_ready`` falls at the second clk_dsp edge, the edge at which the internal reset is asserted, so no setpoint is taken at an edge at which the loop port is cleared (release 1.4 is given in the release 1.5 hand-off of :doc:`integration`). Setpoints, engine coefficients and settings, slice registers and capture counts are cleared. Every slice drops its partial block and restarts at sample 0. Neutral tables are written after the release. Register-port accesses to clk_dsp registers get ERROR while it lasts. In release 1.5 (ECO 1) every ``table_mixed`` bit is cleared.
    * - ``rst_fab_n`` alone
-     - every transfer gets ERROR while it lasts. An access in flight is dropped on the clk_fab side, and the abort drops it in the station that holds it. A write that its station performed before the abort reached it stands. Every other clk_dsp state is kept, ``table_mixed`` included (release 1.5, ECO 1).
+     - the reset passes a two-edge synchronizer and the slave's outputs are registered, so an address phase sampled at the first or second clk_fab edge after the pin falls may still be served (an ID read returns the identifier), and a response at the first to third edge may still be OKAY. An access to a clk_dsp register sampled at those edges gets ERROR and is not performed. From the third edge on every address phase gets ERROR, and from the fourth edge on every response is ERROR, while the reset lasts. IDLE and BUSY keep their zero-wait OKAY. An access in flight is dropped on the clk_fab side, and the abort drops it in the station that holds it. A write that its station performed before the abort reached it stands. Every other clk_dsp state is kept, ``table_mixed`` included (release 1.5, ECO 1).
    * - ``rst_adcN_n`` alone
      - slice N drops its partial block, empties its FIFO on both sides, clears its CIC, fill count and result pipeline, and restarts at sample 0. ``status_adc_reset`` is high while its clk_dsp side is held. The table, slice registers, setpoint and the other slices are kept. The capture count of slice N restarts, and a pass on slice N ends as the specification's adaptation engine describes. In release 1.5 (ECO 1) that pass sets ``table_mixed[N]`` if it wrote at least one chunk and not all 64, and clears it if it wrote all 64; the other lanes' bits are kept.
    * - clk_adcN stopped

@@ -75,6 +75,12 @@ Clocks and resets
 ``test_mode`` selects scan_clk at all six clock muxes and bypasses every reset synchronizer, so that the tester holds
 the resets. ``scan_en`` enables shift through the chains and forces every clock gate open.
 
+In test mode clk_adcN and clk_dsp are the same clock, so a slice takes a sample pair at every clk_dsp edge and a block
+lasts 64 clk_dsp cycles. The filter's read sequence for a block takes 2T + 1 cycles, and the next block's history
+word restarts it, so a block completes only when 2T + 1 is at most 64. A slice therefore gives its results in test
+mode only with ``FILTER_TAPS`` of 30 or fewer. With more taps no block completes, the slice gives no result, and
+``status_filled`` stays low.
+
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -333,8 +339,16 @@ the port buffer and hold padding.
   slice N's neutral table.
 - A setpoint transfer takes place at a clk_dsp edge at which ``loop_setpoint_valid`` and ``loop_setpoint_ready`` are
   both high. It sets slice ``loop_setpoint_slice``'s setpoint to ``loop_setpoint_phase``.
-- ``loop_setpoint_ready`` is registered. It is low while the internal clk_dsp reset is asserted and rises at the first
-  clk_dsp edge after it is released, from which edge on a transfer is accepted.
+- ``loop_setpoint_ready`` is registered. It rises at the first clk_dsp edge after the internal clk_dsp reset is
+  released, from which edge on a transfer is accepted. In release 1.5 (ECO 1) it is loaded from the first stage of the
+  clk_dsp reset synchronizer, so it falls at the edge at which the internal reset is asserted, the second clk_dsp edge
+  after ``rst_dsp_n`` falls. It is then low while the internal reset is asserted, and no transfer takes place at the
+  third edge, where the port's registers are cleared. A setpoint taken at an earlier edge is cleared by the reset
+  like every other.
+- In test mode the internal reset is the ``rst_dsp_n`` pin, so ready falls at the first clk_dsp edge at which the pin
+  is low, the same edge at which the port's registers are cleared. A setpoint offered at that edge meets ready high
+  but is not taken. The tester must not count a transfer at that edge, or must not offer a setpoint while it
+  asserts ``rst_dsp_n``. The reset clears every setpoint in either case.
 - A setpoint accepted at edge t applies to every result whose ``loop_valid`` rises at edge t + 3 or later, and to
   none before. All setpoints are zero after reset. The loop port registers the transfer at edge t and drives it
   west to the four stations as the setpoint bus (valid, slice index, phase). Station N loads slice N's setpoint
@@ -368,6 +382,11 @@ and t + 3, so the first result counted after it is the first that uses the new s
 address given by a write pointer that advances with each captured result, so the buffer holds the last 256 results
 captured. Only the internal clk_dsp reset clears the write pointer, so the first result captured after it goes to
 entry 0. While a pass on slice N holds the buffer frozen, slice N's results are not captured.
+
+Edge H of a reset of slice N is the first clk_dsp edge at which slice N's clk_dsp side is held, the second clk_dsp
+edge after ``rst_adcN_n`` falls. The slice's result registers are cleared from H + 1 on, so ``loop_valid[N]`` can
+rise after H only at H + 1. Such a result is captured, with the count held at zero, unless a pass still holds the
+buffer frozen after edge H.
 
 Port B serves lane N's sequencer and register-port reads. The sequencer owns every clk_dsp cycle whose index modulo
 4 is N, where the first cycle after the internal clk_dsp reset is released has index 0, and a register-port read
@@ -451,10 +470,9 @@ reset alone.
    * - a pass that ends with no chunk written, a register-port table write, ``rst_fab_n``, an event of another lane
      - unchanged
 
-Edge H below is the first clk_dsp edge at which slice N's clk_dsp side is held, the second clk_dsp edge after
-``rst_adcN_n`` falls. A result whose ``loop_valid[N]`` rises at edge V came before the reset when V is at most H,
-and its chunk is then written whole. A result with V after H still shows on the loop port, but its chunk is not
-written.
+With edge H of the reset as given under capture buffers, a result whose ``loop_valid[N]`` rises at edge V came
+before the reset when V is at most H, and its chunk is then written whole. A result with V after H still shows on
+the loop port, but its chunk is not written.
 
 The bit changes at the clk_dsp edge that ends the pass. Every station samples its ``STATUS`` bits at the third
 clk_dsp edge after the register centre takes the request (the sampling edge), and a read shows the value that the
@@ -514,9 +532,17 @@ its address is not mapped, when it writes a read-only register, when the AHB sla
 side is in reset at any time between its address phase and its response. An outstanding bridge request is aborted
 when the clk_dsp reset reaches the clk_fab side. The reset reaches it through the synchronizer and the response is
 registered, so a response that lands at the first to fourth clk_dsp edge after ``rst_dsp_n`` falls may still be
-OKAY. From the fifth edge on it is ERROR. No register changes through an access that gets ERROR, with one exception:
-a write cut by ``rst_fab_n`` stands if its station has performed it before the abort reaches the station, although
-the master sees ERROR.
+OKAY. From the fifth edge on it is ERROR.
+
+``rst_fab_n`` also passes a two-edge synchronizer, and the AHB slave's outputs are registered. So an address phase
+sampled at the first or second clk_fab edge after ``rst_fab_n`` falls may still be served (an ID read returns the
+identifier), and a response at the first to third edge may still be OKAY. An access to a clk_dsp register sampled at
+those two edges gets ERROR and is not performed, since the reset clears the bridge before the request reaches its
+clk_dsp half. From the third edge on every address phase gets ERROR, and from the fourth edge on every response is
+ERROR, while the reset lasts. IDLE and BUSY keep their zero-wait OKAY throughout.
+
+No register changes through an access that gets ERROR, with one exception: a write cut by ``rst_fab_n`` stands if
+its station has performed it before the abort reaches the station, although the master sees ERROR.
 
 After ``rst_fab_n`` rises, a transfer whose address phase is sampled at the first or second rising clk_fab edge still
 gets ERROR. From the third edge on the port serves accesses. After ``rst_dsp_n`` rises, an access to a clk_dsp
