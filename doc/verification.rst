@@ -148,7 +148,10 @@ bench expects a value only where the specification defines one, and takes everyt
   ``loop_setpoint_ready`` from the same edge,
 - a setpoint transfer at an edge from the fall of ``rst_dsp_n`` until ready is driven again after the release is
   not counted, since the reset clears every setpoint. The bench keeps the setpoint offered until a transfer is
-  counted,
+  counted. On release 1.5 a handshake at the third edge after the fall or later, until the release, fails the run,
+  and ``test=setpoint`` ends with a sweep (``+test=setpoint_reset`` alone) that drops ``rst_dsp_n`` at four phases
+  of the clk_dsp period, on and off a clk_fab edge, while a setpoint is offered, and expects handshakes at the edges
+  up to the second after the fall and none at the third,
 - a capture-buffer entry reads as unknown until a result is written to it after the last ``rst_dsp_n``, and a
   table entry until the neutral table is written. The bench does not check the word that an entry keeps across
   ``rst_dsp_n``.

@@ -120,6 +120,26 @@ The synchronizers behind those pins are inside the slice, where the slice's own 
 the top's check sees a macro pin and no flip-flop, so no verified scheme fits. Both entries are of the scheme
 ``other``, which the check takes on its reason and prints as not verified.
 
+Release 1.5
+-----------
+
+Release 1.5 loads ``loop_setpoint_ready`` from the first stage of the clk_dsp reset synchronizer, so that ready is low
+at the edge at which the internal reset first clears the loop port. The first stage then feeds two clk_dsp flops,
+and the reset entry of release 1.4 fails on release 1.5's netlist (its floorplan database, run crossings_eco1_1)::
+
+   FAIL  crossings    5 of 6 items passed, 17 s
+           fail reset/rst_dsp_n: rst_dsp_n to u_reset_dsp.u_synchronizer.stage1: stage 1 of 2
+           (u_reset_dsp.u_synchronizer.stage1) must feed one flip-flop of its own clock and nothing else, and feeds
+           u_loop_port.loop_setpoint_ready, u_reset_dsp.u_synchronizer.stage2
+
+Sign-off accepts no chain shorter than two stages (``stages is 2 or more``), and no scheme describes a first stage
+read by two second stages. Both second stages are clk_dsp flops with a whole period behind the first stage, and a
+first stage that has not settled in that period is the event that defeats any two-flop synchronizer. In that event
+ready can fall one edge after the reset asserts, as it did in release 1.4 at every reset. So release 1.5's
+configuration lists ``rst_dsp_n`` as ``other``, with that reason, and the check passes with the note
+``listed with a reason, and not verified: other/rst_dsp_n`` (run crossings_eco1_2). The bench checks ready at every
+edge around the fall of ``rst_dsp_n``. Release 1.4's configuration keeps the reset entry.
+
 Test modes
 ----------
 
