@@ -94,6 +94,13 @@ on a model that sets the bit after a pass with no chunk written (105 errors). No
 were run (the default and seeds 2 and 3) fell on the ECO's new lines, so the mutant check says nothing about
 them, and seed 3 misses its bar at 25 of 30 on older logic. Both are listed in the README.
 
+Release 1.5 also loads ``loop_setpoint_ready`` from the first stage of the clk_dsp reset synchronizer
+(eco/setpoint_ready_rtl.patch), and eco/setpoint_ready_tb.patch brings the bench's ready checks to it. The patched
+bench fails on the RTL without that patch (36 errors in ``+test=setpoint_reset``, two in ``test=resets``) and
+passes with it. With both RTL patches the default draw catches 28 of 30 drawn and 18 of 20 control mutants, and one
+drawn mutant falls on the new line (``reset_early_n`` inverted) and is caught (run setpoint_ready_function_1,
+``runs/setpoint_ready.rst``). None falls on the ``table_mixed`` lines.
+
 The latency figure is the least number of clk_dsp edges over the workload run from the capturing clk_adc edge of a
 block's 64th pair to the edge at which ``loop_valid`` rises, less the upstream count U = 47 + 2T. The bench also
 checks that this least total is exactly U + 5, and that every result arrives at U + 5 or U + 6.
@@ -257,9 +264,9 @@ run failed. Slice 2's reference now carries plus or minus 600 LSB in this run, a
      - coverage_exclusions_2 (``runs/coverage.rst``)
    * - top, release 1.5
      - ``phase_detector_eco1``
-     - FILL-ECO1% (FILL-ECO1 of FILL-ECO1)
-     - FILL-ECO1% (FILL-ECO1 of FILL-ECO1)
-     - FILL-ECO1
+     - 99.35% (1537 of 1547)
+     - 99.24% (785 of 791)
+     - setpoint_ready_function_1 (``runs/setpoint_ready.rst``)
    * - slice
      - ``phase_slice``
      - 100%
