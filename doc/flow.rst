@@ -556,6 +556,17 @@ on the synthesized netlist of the patched RTL (``make eco-synth``, the patches o
 and release 1.4's top in ``build/phase_detector`` stays as it is. The slice is release 1.4's, and both releases place
 the same routed slice.
 
+The clock-tree stage reads one settings file of release 1.5's own, ``flow/phase_detector/tree_release15.tcl``
+(``TREE_SETTINGS``), and release 1.4's tree runs without it as before:
+
+- each capture SRAM port is tapped at the mean arrival of the flops that drive it less the 0.25 ns lead, not at the
+  mean of all clk_dsp registers. In run top15_route_1 lane 2's flops sat 0.2 ns after the block's mean, and its
+  SRAM clock pins led them by up to 0.455 ns against the plan's 0.4 ns,
+- every loop-port register whose late clock arrival at this stage is under 4.08 ns gets a ``sg13g2_buf_2`` of its
+  own in front of its clock pin, twice at most. The routed wires and OCV bring the midpoint of early and late
+  arrival, which the window of 4.0 +/- 0.3 ns counts, about 0.3 ns under this stage's figure, and run
+  top15_route_1 ended at 3.653 ns with none.
+
 The functional ECO stages that changed release 1.4's routed top in place (``flow/eco1/``, with their make file and the
 generator of their ``[frozen]`` table) are not part of the build or of CI. They run at commit 6810b8e, and
 ``runs/eco1.rst`` gives their runs.

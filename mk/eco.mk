@@ -42,8 +42,9 @@ eco-synth: $(ECO_TOP)/synth.v
 
 # PATCHED TOP LAYOUT
 # Release 1.5's top is a new run of the top's flow on the patched netlist, in the folder of the patched
-# synthesis. The slice is release 1.4's.
-ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP=$(ECO_TOP) TOP_RTL="$(ECO_RTL)"
+# synthesis. The slice is release 1.4's. Its clock tree takes the settings of its own file.
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP=$(ECO_TOP) TOP_RTL="$(ECO_RTL)" \
+  TREE_SETTINGS=flow/phase_detector/tree_release15.tcl
 
 .PHONY: eco1-layout eco1-place
 eco1-layout: $(ECO_SRC)/applied

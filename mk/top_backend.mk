@@ -4,9 +4,11 @@
 TOP_SHIFT_SDC := constraints/phase_detector.shift.sdc
 SLICE_TREE_VIEWS := $(SLICE)/tree_views
 SLICE_TREE_LATENCY := $(SLICE)/tree_latency.txt
+# Release 1.4's tree runs on the clock stage's own settings; a later release names a settings file of its own.
+TREE_SETTINGS ?=
 TOP_TREE_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \
   MACRO_LIBS_SLOW=$(SLICE_TREE_VIEWS)/phase_slice_slow.lib MACRO_LIBS_FAST=$(SLICE_TREE_VIEWS)/phase_slice_fast.lib \
-  SLICE_LATENCY=$(SLICE_TREE_LATENCY)
+  SLICE_LATENCY=$(SLICE_TREE_LATENCY) TREE_SETTINGS=$(TREE_SETTINGS)
 
 # Slice views with the tree, one corner a session
 inputs.phase_slice/tree_views := $(SLICE)/hold.odb flow/phase_slice/abstract.tcl $(COMMON_FLOW) $(SLICE_SDC)
@@ -35,7 +37,7 @@ TOP_TREE_INPUTS := flow/phase_detector/rebuffer_chains.tcl $(SLICE_TREE_VIEWS)/p
   flow/phase_detector/setup.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 # Clock trees, trunks and the scan_clk branch
-inputs.$(TOP_KEY)/cts := $(TOP)/place.odb flow/phase_detector/clock.tcl $(TOP_TREE_INPUTS)
+inputs.$(TOP_KEY)/cts := $(TOP)/place.odb flow/phase_detector/clock.tcl $(TREE_SETTINGS) $(TOP_TREE_INPUTS)
 $(TOP)/cts.stamp: | $(inputs.$(TOP_KEY)/cts)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp

@@ -22,6 +22,14 @@ set slice_dsp_mean [lindex [dict get $slice_tree clk_dsp registers] 1]
 # The slice's shift constraints declare scan_clk at its clk_adc pin this much after its clk_dsp pin.
 set scan_adc_offset 1.35
 set sram_lead 0.25
+# Release 1.4's tree aims every capture SRAM at the mean of all clk_dsp registers and leaves the loop-port
+# registers where the tree puts them. A later release's settings file (TREE_SETTINGS) may aim each SRAM port at the
+# flops that drive it (sram_reference driving) and give loop-port registers below a floor a buffer of their own.
+set sram_reference registers
+set loop_clock_floor ""
+if {[info exists ::env(TREE_SETTINGS)] && $::env(TREE_SETTINGS) ne ""} {
+  source $::env(TREE_SETTINGS)
+}
 set tolerance 0.04
 set trunk_buffer sg13g2_buf_8
 set delay_buffer sg13g2_buf_4
@@ -482,15 +490,40 @@ foreach inst [$block getInsts] {
   if {[llength [$net getITerms]] > 8} continue
   lappend taps $net [latency [get_pins [$inst getName]/X] clk_dsp] [$inst getLocation]
 }
+if {$sram_reference eq "driving"} {
+  foreach {pin time} [flop_latencies clk_dsp] {
+    set flop_time([get_full_name $pin]) $time
+  }
+}
 foreach iterm $sram_pins {
   lassign [location_of $iterm] pin_x pin_y
+  set reference_mean $register_mean
+  if {$sram_reference eq "driving"} {
+    set port [string index [[$iterm getMTerm] getName] 0]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction==input"] {
+      set input_name [get_name $input]
+      if {[string match ${port}_* $input_name] && ![string match *BIST* $input_name] && ![string match *CLK $input_name]} {
+        lappend inputs $input
+      }
+    }
+    set driver_times {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      if {[get_property $start is_register_clock] && [info exists flop_time([get_full_name $start])]} {
+        lappend driver_times $flop_time([get_full_name $start])
+      }
+    }
+    if {[llength $driver_times] > 0} {
+      set reference_mean [expr {[tcl::mathop::+ {*}$driver_times] / [llength $driver_times]}]
+    }
+  }
   set best ""
   set best_cost 1e9
   foreach {net time location} $taps {
     if {$time eq ""} continue
     set distance [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
     if {$distance > 700} continue
-    set cost [expr {abs($time + $distance * 0.0002 - ($register_mean - $sram_lead))}]
+    set cost [expr {abs($time + $distance * 0.0002 - ($reference_mean - $sram_lead))}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
@@ -499,8 +532,9 @@ foreach iterm $sram_pins {
     }
   }
   $iterm connect $best
-  puts [format "SRAM tap: %s/%s on %s at %.3f ns and %.0f um, registers' mean %.3f ns" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_time $best_distance $register_mean]
+  puts [format "SRAM tap: %s/%s on %s at %.3f ns and %.0f um, registers' mean %.3f ns, aimed from %.3f ns" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_time $best_distance $register_mean \
+    $reference_mean]
 }
 
 # CLK_DSP TRUNK
@@ -547,6 +581,32 @@ refresh
 set pin_target [expr {[mean_of [flop_latencies clk_dsp]] - $slice_dsp_mean}]
 pad_pins $slice_pins clk_dsp $pin_target clk_dsp_slice_pad
 set dsp_root_count [pad_net [$dsp_net getName] {mean_of [flop_latencies clk_dsp]} $register_target clk_dsp_delay]
+
+# LOOP-PORT FLOOR
+# Each loop-port register under the floor gets a sg13g2_buf_2 of its own in front of its clock pin, twice at most.
+# The routed wires and OCV bring the window's midpoint about 0.3 ns under this stage's late arrival.
+if {$loop_clock_floor ne ""} {
+  set floor_buffers 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    refresh
+    dict for {pin time} [flop_latencies clk_dsp] {
+      if {$time >= $loop_clock_floor} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![string match u_loop_port.* [[$iterm getInst] getName]]} continue
+      buffer_pins [list $iterm] sg13g2_buf_2 skew_trim_[incr ::trim_count]
+      incr floor_buffers
+    }
+  }
+  refresh
+  set loop_times {}
+  dict for {pin time} [flop_latencies clk_dsp] {
+    if {[string match u_loop_port.* [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend loop_times $time
+    }
+  }
+  puts [format "loop-port floor: %d buffers, registers now %.3f to %.3f ns against %.3f ns" $floor_buffers \
+    [tcl::mathfunc::min {*}$loop_times] [tcl::mathfunc::max {*}$loop_times] $loop_clock_floor]
+}
 
 # CLK_FAB TRUNK
 # A copy of the clk_dsp root chain, the same cells beside it, then buffers until the clk_fab registers meet the
