@@ -1,0 +1,114 @@
+Release 1.5 top
+===============
+
+Release 1.5's top is a new run of the top's flow on the synthesized netlist of the patched RTL (``table_mixed`` and
+the loop-port ready fix), with ``make eco1-layout`` at 8 threads on release 1.4's routed slice. The functional ECO of
+``runs/eco1.rst`` had left setup at -1.8 ns on its copied cones, and a new run of the unchanged flow closes the
+patched top like any other netlist.
+
+Run top15_route_1
+-----------------
+
+The top's scripts and settings exactly as for release 1.4 (commit 3c109c9). Stage figures from the flow's own
+reports (setup at the slow corner, hold at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - place
+     - 34,900, 68.8% outside the slice row
+     - +0.705
+     - -0.650
+   * - clock tree, loop-port padding
+     - 36,881, 37,646
+     - -0.447
+     - -0.267
+   * - hold repair
+     - 38,186
+     - -0.447
+     - +0.050
+   * - global route (no overflow)
+     - 38,209
+     - +0.140
+     - -0.208
+   * - detailed route (0 violations)
+     - 76,689 with fill
+     - -0.050
+     - -0.103
+   * - ECO rounds 1 to 3 (273, 15 and 4 cells changed)
+     - 76,722
+     - +0.102
+     - +0.021
+
+``signoff run signoff/phase_detector_eco1.toml -j 10 --record`` passed every check but six, and each of the six
+failed only because a pending row of the functional ECO named nothing that still failed::
+
+   fail pending/*: nothing fails under the pending row phase_detector_eco1:slack: remove the row
+   setup/func/slow_1p08V_125C | 0.25854 ns (at least 0), u_lane0.u_station.bus_address[3]$_DFF_P_/Q to u_lane0.u_station.return_data[10]$_SDFF_PP0_/D
+   hold/func/fast_1p32V_m40C | 0.050014 ns (at least 0), u_lane1.u_sequencer.table_amplitude[14]$_DFF_P_/Q to u_lane1.u_sequencer.amplitude_setting[14]$_DFF_P_/SCD
+
+Equivalence, gate simulation, routing, antennas, DRC, LVS, IR drop (0.62%), clocks, crossings (with ``rst_dsp_n``
+listed as ``other``), coverage and mutants passed. The own checks on this layout: targets, the hold table (top
+2.992%, slice 1.149%), the loop-port window before routing (+0.034 and +0.027 ns) and after it (setup end +0.014 ns
+at ``loop_phase[9]``, hold end +0.021 ns at ``loop_valid[0]``, inputs +1.014 and +0.143 ns), scan shift through all
+chains and the four-state simulation passed. Two failed:
+
+- the clock reports, at the tree stage and routed::
+
+     func slow limit missed: clk_dsp: u_lane2.u_capture_buffer.u_sram.u_macro/A_CLK 0.450 ns ahead of its driving flops' mean, over 0.4 ns
+     func slow limit missed: clk_dsp: u_lane2.u_capture_buffer.u_sram.u_macro/B_CLK 0.455 ns ahead of its driving flops' mean, over 0.4 ns
+     func slow limit missed: clk_dsp: u_lane3.u_capture_buffer.u_sram.u_macro/B_CLK 0.408 ns ahead of its driving flops' mean, over 0.4 ns
+
+  The tree stage taps each SRAM clock pin at the mean of all clk_dsp registers less 0.25 ns, but lane 2's flops that
+  drive its SRAM sat 0.2 ns after that mean (3.151 ns at the tree stage against 2.949 ns). Release 1.4 had passed at
+  0.398 ns.
+- flat timing::
+
+     func slow limit missed: loop-port registers at 3.653 to 3.831 ns, outside 4.0 +/- 0.3 ns
+
+  The window counts the midpoint of early and late arrival. The tree stage had the loop-port registers' late arrival
+  at 3.952 to 4.131 ns on placement estimates, and the routed wires and OCV brought the midpoint about 0.3 ns under
+  that. Release 1.4's registers had come out at 3.791 to 3.889 ns with nothing aiming at them.
+
+Both are fixed in the tree stage's settings file for release 1.5 (``flow/phase_detector/tree_release15.tcl``,
+described in the flow note): each SRAM port is tapped at the mean of its own driving flops, and each loop-port
+register under 4.08 ns at the tree stage gets a ``sg13g2_buf_2`` of its own, twice at most. Release 1.4's tree runs
+without the file.
+
+Run top15_route_2, with the SRAM aim alone, was stopped in its hold stage once flat timing of run 1 showed the
+loop-port arrival, so that both fixes went into one run.
+
+Run top15_route_3
+-----------------
+
+Run 1's netlist and placement, from the tree stage on with both settings (floor 4.08 ns). The tree stage gave 85
+loop-port registers a buffer of their own (``loop-port floor: 85 buffers, registers now 4.084 to 4.192 ns against
+4.080 ns``) and tapped each SRAM port at its own flops (lane 2 aimed from 3.151 and 3.096 ns). Global route had no
+overflow and +0.099 ns of setup, detailed routing left no violation, and the three ECO rounds ended at +0.107 ns of
+setup and +0.021 ns of hold on the flow's extraction.
+
+``signoff run signoff/phase_detector_eco1.toml -j 10 --record``::
+
+   SIGNOFF PASS phase_detector_eco1: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=6.1591e+05 wire_length_um=2.575e+06 power_mw=163.64 period_ns=7.5 setup_slack_ns=0.23485 hold_slack_ns=0.052054 ...
+
+Own checks on this layout (``make eco1-*``): targets (with the three plan budgets listed as before), the hold table
+(top 3.094%, slice 1.149%), the clock reports at the tree stage and routed (every SRAM port at most 0.334 ns ahead of
+its flops), the loop-port window before routing (+0.027 and +0.010 ns) and after it (setup end +0.011 ns at
+``loop_valid[1]``, hold end +0.025 ns at ``loop_phase[28]``, inputs +0.959 and +0.166 ns), scan shift through every
+chain and the four-state simulation passed. Flat timing met setup (+0.107 ns) and hold (+0.080 ns slow, +0.018 ns
+fast) in every mode and corner, but still missed the loop-port window at one register::
+
+   func slow clk_dsp: loop-port registers 152, arrival min 3.649 mean 3.779 max 3.892 ns (window 4.0 +/- 0.3)
+   func slow limit missed: loop-port registers at 3.649 to 3.892 ns, outside 4.0 +/- 0.3 ns
+
+The floor lifted the mean from 3.70 to 3.78 ns, but ``loop_amplitude[44]`` stands on a general leaf
+(``clknet_leaf_102``, eight loads, seven of them lane registers) that the tree stage put at or above 4.08 ns, and
+routed it arrives at 3.863 ns late and 3.649 ns at the midpoint. The next loop-port registers arrive at 3.916 ns
+late. The routed late arrival came out 0.17 to 0.22 ns under the tree stage's figure, so the floor goes to 4.20 ns in
+run top15_route_4.
+

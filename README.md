@@ -25,16 +25,19 @@ floorplan, its unfenced lanes and the nets across two lane boundaries. They were
 targets of the specification, whose 52% starting utilization applies to the block (52.5%), and global routing of
 the top had no overflow.
 
-ECO 1 (release 1.5, in progress) adds `table_mixed` of each slice as `STATUS` bits 20 to 23, so that software can
-tell a table that holds the words of two fits (specification, adaptation engine, table state). It is built as a
-functional ECO on release 1.4's routed top, which stays buildable as it was: the RTL, model and testbench changes
-are patches in `eco/`, and `make eco1-layout` copies the changed cones into release 1.4's final top database,
-places them on filler, hangs the six new flops on nearby clk_dsp leaves, stitches them into the scan chains and
-routes only the touched nets, every other clock and loop-port net held. Sign-off's configuration is
-`signoff/phase_detector_eco1.toml`. Its function checks pass in CI, and on the ECO's layout of run eco1_route_12
-equivalence, gate simulation, frozen, routing, LVS and IR drop pass, but setup misses by 1.806 ns on the ECO's own
-new cone in lane 3, and fanout, two diodes' site alignment, one NWell notch and the rerouted-net goal miss too. So
-release 1.5 is not signed off and has no release run yet (`runs/eco1.rst`, listed in `signoff/pending`).
+Release 1.5 (in progress) changes the top in two ways, both as patches in `eco/` to a copy of release 1.4's RTL,
+model and testbench, which stay as released. It adds `table_mixed` of each slice as `STATUS` bits 20 to 23, so that
+software can tell a table that holds the words of two fits (specification, adaptation engine, table state), and it
+loads `loop_setpoint_ready` from the first stage of the clk_dsp reset synchronizer, so that ready is low at the edge
+at which the reset first clears the loop port (release 1.4 acknowledged a setpoint there and dropped it,
+`runs/setpoint_ready.rst`). Its top is a new run of the top's flow on the patched netlist (`make eco1-layout`, in
+`build/eco1/phase_detector`), beside release 1.4's slice; sign-off's configuration is
+`signoff/phase_detector_eco1.toml`. On its top of run top15_route_3 sign-off gives SIGNOFF PASS (30 checks, both
+modes, setup +0.235 ns, hold +0.052 ns), and every own check passes but one: flat timing puts one loop-port register,
+`loop_amplitude[44]`, at 3.649 ns against the window of 4.0 +/- 0.3 ns (`runs/top15_route.rst`, listed in
+`signoff/pending`). So release 1.5 is not signed off and has no release run yet. The functional ECO stages that
+first carried `table_mixed` into release 1.4's routed top did not close setup (`runs/eco1.rst`). They stay in
+`flow/eco1/`, outside the build and CI, and run at commit 6810b8e.
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
@@ -79,6 +82,23 @@ release 1.3's, byte for byte. Timing is at the slow corner with 5% OCV for setup
 | four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass | `make fourstate`, release run |
 | hand-off views | every view read back | both levels built from the final layouts and read back (LEF, Liberty at three corners, netlists, SPEF, SDCs) | `make handoff`, release run |
 
+Release 1.5's top (run top15_route_3, its sign-off and `make eco1-*` on it) against release 1.4's:
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| sign-off of the top | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (`phase_detector_eco1`) |
+| setup and hold, top | +0.225 ns, +0.052 ns | +0.235 ns, +0.052 ns |
+| flat timing, setup and hold | +0.021 ns, +0.022 ns | +0.107 ns, +0.018 ns |
+| loop-port window, routed, setup and hold ends | +0.010 ns, +0.023 ns | +0.011 ns, +0.025 ns |
+| loop-port registers' clk_dsp arrival, flat midpoint | 3.791 to 3.889 ns | 3.649 to 3.892 ns (one register under 3.7 ns, listed) |
+| skew across the block, flat, all sinks | 0.762 ns | 0.651 ns |
+| capture SRAM lead over its driving flops | 0.398 ns | 0.334 ns |
+| hold-fixing cells, top | 2.769% | 3.094% |
+| coverage of the top, lines and branches | 99.22%, 99.11% | 99.35%, 99.24% (run setpoint_ready_function_1) |
+| mutants caught | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
+| IR drop, top | 0.63% | 0.62% |
+| power at the workload | 162.3 mW | 163.6 mW |
+
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
 24 to 40 (`runs/filter_taps.rst`).
 
@@ -119,11 +139,11 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
     make loop-window-placed      # the same on the padded top before routing
     make scan-shift              # shift patterns through all twenty scan chains
     make fourstate               # four-state simulation of both synthesized netlists
-    make eco1-fourstate          # the same on ECO 1's patched synthesized top
-    make eco-source eco-synth    # ECO 1's patched RTL, model and testbench, and the patched top's netlist
-    make eco1-layout             # ECO 1 on release 1.4's final top: cones, patch, routing, extraction, GDS
-    make eco1-figures            # setup and hold in both modes after each ECO stage
-    make eco1-frozen             # the ECO configuration's [frozen] table against this build's records
+    make eco1-fourstate          # the same on release 1.5's patched synthesized top
+    make eco-source eco-synth    # release 1.5's patched RTL, model and testbench, and the patched top's netlist
+    make eco1-layout             # release 1.5's top from synthesis to GDS, in build/eco1/phase_detector
+    make eco1-targets            # each own check of the top on release 1.5's top (eco1-hold-table, eco1-flat-timing,
+                                 # eco1-loop-window, eco1-scan-shift, eco1-top-clock, eco1-handoff and the others)
     make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
     make lane-picture            # the README's picture of the top, coloured by lane
 
@@ -134,10 +154,10 @@ are listed in the flow note.
 ## Test command
 
 CI runs the test command below, which holds the RTL, the bench, coverage and mutants to sign-off's function checks
-at both levels and in ECO 1's configuration on the patched sources, builds both levels through placement with the
-slice's legality checks, runs sign-off's early checks on both placed levels and on the patched top's synthesized
-netlist, checks the floorplan and scan targets and the nets across the top's centre line and lane boundaries, and
-runs the four-state simulation of both netlists and of the patched top. A miss of our own checks that `signoff/pending`
+at both levels and in release 1.5's configuration on the patched sources, builds the slice and both releases' tops
+through placement with the slice's legality checks, runs sign-off's early checks on every placed level, checks the
+floorplan and scan targets and the nets across the top's centre line and lane boundaries of both tops, and runs the
+four-state simulation of both netlists and of the patched top. A miss of our own checks that `signoff/pending`
 lists is printed as listed and does not fail them:
 
     make ci
@@ -156,7 +176,7 @@ folder; releases 1.3 and 1.4, and the rebuild of 1.2, from an empty build folder
 | 1.2 | 77e32e9, rebuilt at b2c02c6 from an empty build folder | Release 1.2, Release 1.2 from an empty build folder | SIGNOFF PASS for both levels; every step of `make signoff` passed, and the rebuild gave the same final DEFs |
 | 1.3 | f8c8b8f, from an empty build folder | Release 1.3 | SIGNOFF PASS for both levels; every step passed |
 | 1.4 | 23dc1c4, from an empty build folder | Release 1.4 | SIGNOFF PASS for both levels; every step passed, the target check, routed clock reports and hand-off SDC read-back included; signed off by the specification's definition; `signoff run --release` passed at both levels |
-| 1.5 (ECO 1) | none yet | `runs/eco1.rst` | ECO layout not signed off: setup -1.806 ns on the new cone (run eco1_route_12) |
+| 1.5 | none yet | `runs/top15_route.rst` | no release run; SIGNOFF PASS for `phase_detector_eco1` on run top15_route_3, flat timing misses the loop-port window at one register |
 
 ## Open items
 
@@ -177,12 +197,12 @@ overflow (run top_lanes_route_14):
 
 Other open items:
 
-- ECO 1 (release 1.5) is not signed off: setup -1.806 ns on its new cone, fanout, site alignment, one NWell notch
-  and the rerouted-net goal (`runs/eco1.rst`). Its clock skew in sign-off's figure rose from 0.429 to 0.831 ns,
-  untraced. The ECO's own checks beyond the hold table and targets, and the stricter antenna deck, have not run on
-  its layout, and `make eco1-layout` has not run end to end from its stamps.
-- No mutant of the three draws run on the ECO's RTL (the default, seeds 2 and 3) fell on its new lines, and seed 3
-  misses its bar at 25 of 30 on older logic (`doc/verification.rst`).
+- Release 1.5 is not signed off: flat timing puts `loop_amplitude[44]` at 3.649 ns against the loop-port window of
+  4.0 +/- 0.3 ns on run top15_route_3 (`runs/top15_route.rst`). Its clock-domain crossing of `rst_dsp_n` is listed
+  as `other`, not verified, since the reset synchronizer's first stage also feeds `loop_setpoint_ready`
+  (`runs/crossings.rst`).
+- No mutant of the draws run on release 1.5's RTL fell on the `table_mixed` lines, and seed 3 misses its bar at 25
+  of 30 on older logic (`doc/verification.rst`).
 - The four-state check fails on routed netlists of the top, release 1.4's included, since three chains end on data
   registers without a reset and `scan_out[19:17]` read unknown in functional mode; it runs on the synthesized
   netlists.
