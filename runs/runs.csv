@@ -105,3 +105,6 @@ eco1_route_8,phase_detector,ECO route with gates aimed at their copies: clean bu
 eco1_route_10,phase_detector,ECO route with diode nets in their own guides: held nets kept; every new net unrouted (incremental global route gave no guides),,,,,0,
 eco1_route_12,phase_detector,ECO final (full global route for guides; isolation buffers): SIGNOFF FAIL on setup/fanout/site/NW.b/nets goal; equiv gatesim frozen LVS pass,-1.806,-2.974,0.050,0,1,609970
 eco1_route_13,phase_detector,ECO route with copies under the fanout limit and site-aligned spans: one Metal2 short left; held nets kept; not signed off,-1.779,-4.16,0.019,,1,
+top15_route_1,phase_detector,final (release 1.5 top: new run of the top's flow on the patched netlist); sign-off passes but for stale pending rows; SRAM lead 0.455 ns and flat loop-port arrival 3.653 ns miss,0.259,0.00,0.050,0,0,614560
+top15_route_2,phase_detector,stopped in hold repair (SRAM taps aimed at their driving flops only),,,,,,
+top15_route_3,phase_detector,final (SRAM taps at their driving flops; loop-port clock floor 4.08 ns); SIGNOFF PASS; flat loop-port arrival 3.649 ns at one register,0.235,0.00,0.052,0,0,615909

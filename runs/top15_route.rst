@@ -112,3 +112,17 @@ routed it arrives at 3.863 ns late and 3.649 ns at the midpoint. The next loop-p
 late. The routed late arrival came out 0.17 to 0.22 ns under the tree stage's figure, so the floor goes to 4.20 ns in
 run top15_route_4.
 
+Run top15_route_4
+-----------------
+
+The same with the floor at 4.20 ns. The tree stage gave 237 loop-port registers a buffer and put them at 4.205 to
+4.291 ns. The run was still in global routing when this record was written and was not finished in that session,
+so ``flow/phase_detector/tree_release15.tcl`` keeps run 3's floor of 4.08 ns, with which ``make`` rebuilds run 3.
+
+Not run on release 1.5's top: the stricter antenna deck of ``runs/antenna_strict.rst`` (sign-off's antenna check
+passed), and a release run from an empty build folder.
+
+The own checks of the loop-port window on the routed top and of the hand-off ran on a copy of run 3's folder,
+since run 4 had started in the layout's own folder: the window with the SPEF of run 3's sign-off (figures above),
+and the hand-off with every view read back (hand-off and committed SDC give the same slacks in all twelve
+sessions, slow func setup +0.1071 ns, hold +0.0372 ns).
