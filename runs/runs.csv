@@ -108,3 +108,4 @@ eco1_route_13,phase_detector,ECO route with copies under the fanout limit and si
 top15_route_1,phase_detector,final (release 1.5 top: new run of the top's flow on the patched netlist); sign-off passes but for stale pending rows; SRAM lead 0.455 ns and flat loop-port arrival 3.653 ns miss,0.259,0.00,0.050,0,0,614560
 top15_route_2,phase_detector,stopped in hold repair (SRAM taps aimed at their driving flops only),,,,,,
 top15_route_3,phase_detector,final (SRAM taps at their driving flops; loop-port clock floor 4.08 ns); SIGNOFF PASS; flat loop-port arrival 3.649 ns at one register,0.235,0.00,0.052,0,0,615909
+top15_route_4,phase_detector,stopped at the first global route (loop-port clock floor 4.20 ns: 237 clock buffers),-2.565,-38.04,-0.391,,,614370

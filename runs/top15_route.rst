@@ -115,9 +115,15 @@ run top15_route_4.
 Run top15_route_4
 -----------------
 
-The same with the floor at 4.20 ns. The tree stage gave 237 loop-port registers a buffer and put them at 4.205 to
-4.291 ns. The run was still in global routing when this record was written and was not finished in that session,
-so ``flow/phase_detector/tree_release15.tcl`` keeps run 3's floor of 4.08 ns, with which ``make`` rebuilds run 3.
+The same with the floor at 4.20 ns. The tree stage put 237 buffers in front of loop-port clock pins (most of the 152
+registers took two) and left them at 4.205 to 4.291 ns. The first global route then read::
+
+   groute_first: cells 38497, cell area 614370 um2, macro area 5373759 um2, utilization 92.6%, setup WNS -2.565 ns TNS -38.04 ns (slow), hold WNS -0.391 ns (fast)
+
+against +0.141 ns and -0.208 ns in run 3 at the same point. The run was stopped there, and the paths behind the loss
+were not traced. ``flow/phase_detector/tree_release15.tcl`` keeps run 3's floor of 4.08 ns, with which ``make``
+rebuilds run 3. A floor between the two, or one buffer for the few registers on shared leaves such as
+``loop_amplitude[44]``'s, is the next attempt.
 
 Not run on release 1.5's top: the stricter antenna deck of ``runs/antenna_strict.rst`` (sign-off's antenna check
 passed), and a release run from an empty build folder.
