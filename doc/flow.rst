@@ -47,7 +47,7 @@ once it has run and its output is known.
      - ``flow/common/extract.tcl``
      - ``route*.spef``, ``final*.spef``, ``final.timing.rpt``
    * - ECO on the routed layout: pin slew and load, last hold misses, antenna diodes; at the top also setup, clock time lent to registers that miss it, and the loop-port padding sized again, in three rounds
-     - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top, with ``padding_sites.tcl`` and ``padding_far.tcl``)
+     - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top, with ``padding_sites.tcl``, ``padding_far.tcl`` and, in release 1.5, ``loop_clock.tcl``)
      - ``final.odb``, ``final.def`` (slice); at the top ``eco.odb``, ``eco2.odb``, ``eco3.odb`` and the SPEF of the first two rounds
    * - diodes and repeaters at the gates that the stricter antenna deck finds (top)
      - ``flow/phase_detector/antenna_repair.tcl``
@@ -566,6 +566,17 @@ The clock-tree stage reads one settings file of release 1.5's own, ``flow/phase_
   own in front of its clock pin, twice at most. The routed wires and OCV bring the midpoint of early and late
   arrival, which the window of 4.0 +/- 0.3 ns counts, about 0.3 ns under this stage's figure, and run
   top15_route_1 ended at 3.653 ns with none.
+
+The ECO rounds read a settings file of release 1.5's own, ``flow/phase_detector/eco_release15.tcl``
+(``ECO_SETTINGS``), and release 1.4's rounds run without it. It sets the loop-port clock trim of the first round to
+3.75 and 3.80 ns: ``flow/phase_detector/loop_clock.tcl`` reads the midpoint of each loop-port register's early and
+late clk_dsp arrival on the routed layout and its extraction, in a session of the slow corner alone as flat timing
+does, and the registers under 3.75 ns on one clock net go behind a buffer of their own (``loop_clock_N``,
+``sg13g2_buf_2`` for one or two registers, ``sg13g2_buf_4`` for more), stage by stage, until the group's earliest
+midpoint reaches 3.80 ns. The round then puts the same buffers into its own database. The loop-port window counts
+from each register's own clock and does not move with it; the registers' hold is repaired with the round's other
+misses. With the tree stage's floor alone, run top15_route_3's routed loop-port registers stood at 3.647 to 3.89 ns
+on the route stage's extraction, 67 of 152 under 3.75 ns on 13 clock nets.
 
 The functional ECO stages that changed release 1.4's routed top in place (``flow/eco1/``, with their make file and the
 generator of their ``[frozen]`` table) are not part of the build or of CI. They run at commit 6810b8e, and

@@ -66,6 +66,7 @@ $(SLICE)/final.spef: $(SLICE)/final_extract.stamp
 # The top's ECO runs three times, each later round on the layout of the round before and a new extraction of it.
 inputs.$(TOP_KEY)/route_extract := $(TOP)/route.odb $(SLICE_LIBS) flow/common/extract.tcl $(COMMON_FLOW) $(TOP_SDC)
 eco_inputs := $(SLICE_LIBS) flow/phase_detector/eco.tcl flow/phase_detector/padding_sites.tcl flow/phase_detector/padding_far.tcl \
+  flow/phase_detector/loop_clock.tcl $(ECO_SETTINGS) \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl \
   $(COMMON_FLOW) $(TOP_SDC)
 inputs.$(TOP_KEY)/eco := $(TOP)/route.odb $(TOP)/route_slow.spef $(eco_inputs)
@@ -86,19 +87,19 @@ $(TOP)/route_slow.spef: $(TOP)/route_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/route,route)
 
 $(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.stamp
-	$(TOP_ENV) ROUND=1 IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco.log
+	$(TOP_ENV) ECO_SETTINGS=$(ECO_SETTINGS) ROUND=1 IN=$(TOP)/route.odb SPEF_PREFIX=$(TOP)/route $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco.log
 
 $(TOP)/eco_slow.spef: $(TOP)/eco_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/eco,eco)
 
 $(TOP)/eco2.odb $(TOP)/eco2.def &: $(TOP)/eco2.stamp
-	$(TOP_ENV) ROUND=2 IN=$(TOP)/eco.odb SPEF_PREFIX=$(TOP)/eco $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco2.log
+	$(TOP_ENV) ECO_SETTINGS=$(ECO_SETTINGS) ROUND=2 IN=$(TOP)/eco.odb SPEF_PREFIX=$(TOP)/eco $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco2.log
 
 $(TOP)/eco2_slow.spef: $(TOP)/eco2_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/eco2,eco2)
 
 $(TOP)/eco3.odb $(TOP)/eco3.def &: $(TOP)/eco3.stamp
-	$(TOP_ENV) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
+	$(TOP_ENV) ECO_SETTINGS=$(ECO_SETTINGS) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
 
 # Diodes and repeaters at the gates that the stricter antenna deck finds over the rule, on the last round's layout
 inputs.$(TOP_KEY)/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl \

@@ -9,6 +9,11 @@ source flow/common/report.tcl
 # Three rounds: the first on the routed layout, each later one on the layout of the round before and its own
 # extraction
 set round $::env(ROUND)
+# A release's ECO settings file (ECO_SETTINGS) may set the loop-port clock trim below; release 1.4 runs without it.
+set loop_clock_trim ""
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+  source $::env(ECO_SETTINGS)
+}
 foreach corner $corner_names {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
@@ -183,6 +188,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $trims_sized clock trim buffers sized up to sg13g2_buf_4"
+
+# LOOP-PORT CLOCK
+# Flat timing holds the loop-port registers' clk_dsp arrival, the midpoint of early and late at the slow corner, to
+# 4.0 +/- 0.3 ns. The tree stage aims at it on placement estimates, and on the routed wires of run top15_route_3
+# 67 of the 152 registers stood under 3.75 ns, loop_amplitude[44] at 3.647 ns, on 13 clock nets. With a trim
+# {LOW AIM} set, the first round measures every loop-port register on the routed layout and its extraction in a
+# session of the slow corner alone (flow/phase_detector/loop_clock.tcl), which moves the registers under LOW on
+# each clock net behind buffers of their own until their earliest midpoint reaches AIM, and prints the groups and
+# stages. This round puts in the same buffers. The loop-port window counts from each register's own clock, so it
+# does not move with them; the registers' hold is repaired below.
+if {$round == 1 && $loop_clock_trim ne ""} {
+  lassign $loop_clock_trim loop_clock_low loop_clock_aim
+  exec env CORNERS=slow LOOP_CLOCK_LOW=$loop_clock_low LOOP_CLOCK_AIM=$loop_clock_aim \
+    openroad -exit -no_init -threads [sta::thread_count] flow/phase_detector/loop_clock.tcl \
+    > $out/eco${round}_loop_clock.log 2>@1
+  set channel [open $out/eco${round}_loop_clock.log]
+  set loop_clock_lines [split [read $channel] \n]
+  close $channel
+  set loop_clock_buffers 0
+  set loop_clock_groups 0
+  foreach line $loop_clock_lines {
+    if {![regexp {^loop clock trim (\S+) (\S+) (\d+) midpoint (\S+) to (\S+) pins (.*)$} $line -> net cell stages \
+        first last names]} continue
+    set pins [get_pins $names]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [pin_location $pin] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr loop_clock_buffers
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name loop_clock_$loop_clock_buffers -net_name loop_clock_net_$loop_clock_buffers
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    }
+    incr loop_clock_groups
+    puts "eco: $net, [llength $pins] loop-port registers behind $stages $cell, midpoint $first to $last ns (trial)"
+  }
+  if {![regexp {^loop clock: \d+ registers} [lsearch -inline -regexp $loop_clock_lines {^loop clock: \d+ registers}]]} {
+    puts "eco: the loop-port clock session ended without its count"
+    exit 1
+  }
+  puts "eco: $loop_clock_buffers loop-port clock buffers on $loop_clock_groups clock nets"
+  eco_figures "loop-port clock"
+}
 
 # USEFUL SKEW
 # Lane 0's adder input registers (term_held) missed setup by up to 0.31 ns on the extracted wires, with about 3 ns
