@@ -576,7 +576,8 @@ does, and the registers under 3.75 ns on one clock net go behind a buffer of the
 midpoint reaches 3.80 ns. The round then puts the same buffers into its own database. The loop-port window counts
 from each register's own clock and does not move with it; the registers' hold is repaired with the round's other
 misses. With the tree stage's floor alone, run top15_route_3's routed loop-port registers stood at 3.647 to 3.89 ns
-on the route stage's extraction, 67 of 152 under 3.75 ns on 13 clock nets.
+on the route stage's extraction, 67 of 152 under 3.75 ns on 13 clock nets; with the trim (run top15_route_5, 14
+buffers) flat timing reads them at 3.771 to 3.918 ns.
 
 The functional ECO stages that changed release 1.4's routed top in place (``flow/eco1/``, with their make file and the
 generator of their ``[frozen]`` table) are not part of the build or of CI. They run at commit 6810b8e, and

@@ -109,3 +109,4 @@ top15_route_1,phase_detector,final (release 1.5 top: new run of the top's flow o
 top15_route_2,phase_detector,stopped in hold repair (SRAM taps aimed at their driving flops only),,,,,,
 top15_route_3,phase_detector,final (SRAM taps at their driving flops; loop-port clock floor 4.08 ns); SIGNOFF PASS; flat loop-port arrival 3.649 ns at one register,0.235,0.00,0.052,0,0,615909
 top15_route_4,phase_detector,stopped at the first global route (loop-port clock floor 4.20 ns: 237 clock buffers),-2.565,-38.04,-0.391,,,614370
+top15_route_5,phase_detector,final (run 3 through routing; first ECO round moves 67 loop-port registers under 3.75 ns behind 14 clock buffers); SIGNOFF PASS; flat loop-port arrival 3.771 to 3.918 ns,0.182,0.00,0.052,0,0,616063

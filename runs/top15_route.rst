@@ -123,12 +123,65 @@ registers took two) and left them at 4.205 to 4.291 ns. The first global route t
 against +0.141 ns and -0.208 ns in run 3 at the same point. The run was stopped there, and the paths behind the loss
 were not traced. ``flow/phase_detector/tree_release15.tcl`` keeps run 3's floor of 4.08 ns, with which ``make``
 rebuilds run 3. A floor between the two, or one buffer for the few registers on shared leaves such as
-``loop_amplitude[44]``'s, is the next attempt.
-
-Not run on release 1.5's top: the stricter antenna deck of ``runs/antenna_strict.rst`` (sign-off's antenna check
-passed), and a release run from an empty build folder.
+``loop_amplitude[44]``'s, was the next attempt; run 5 put such buffers in on the routed layout instead.
 
 The own checks of the loop-port window on the routed top and of the hand-off ran on a copy of run 3's folder,
 since run 4 had started in the layout's own folder: the window with the SPEF of run 3's sign-off (figures above),
 and the hand-off with every view read back (hand-off and committed SDC give the same slacks in all twelve
 sessions, slow func setup +0.1071 ns, hold +0.0372 ns).
+
+Run top15_route_5
+-----------------
+
+Run 3's layout through the routed stages (its folder put back from the copy), and the ECO rounds again from the
+first, with release 1.5's ECO settings file (``flow/phase_detector/eco_release15.tcl``): the first round measures
+the loop-port registers' clk_dsp midpoint on the routed layout and its extraction in a session of the slow corner
+alone (``flow/phase_detector/loop_clock.tcl``), as flat timing does, and moves the registers under 3.75 ns on each
+clock net behind buffers of their own until 3.80 ns.
+
+The measurement on run 3's routed layout matched flat timing of run 3's sign-off (``loop_amplitude[44]`` at 3.647
+against 3.649 ns, mean 3.779 ns in both), and it showed that the register was not alone: eight more stood at 3.695
+to 3.699 ns, the midpoints of the late arrivals of 3.913 to 3.916 ns that the record of run 3 read as the next
+registers, and 67 of the 152 stood under 3.75 ns. They sit on 13 clock nets, ten of them leaves that drive loop-port
+registers only and that the tree stage had put just above its floor of 4.08 ns. The session's trial::
+
+   loop clock trim clknet_leaf_108_dsp_clk_regs sg13g2_buf_4 1 midpoint 3.695 to 3.830 pins ...
+   loop clock trim clknet_leaf_102_dsp_clk_regs sg13g2_buf_2 2 midpoint 3.647 to 3.847 pins {u_loop_port.loop_amplitude[44]$_SDFFE_PN0P_/CLK}
+   loop clock: 152 registers, 67 under 3.75 ns on 13 clock nets
+   eco: 14 loop-port clock buffers on 13 clock nets
+
+The rounds then went much as in run 3: round 1 put in 126 hold cells in both runs, and the three rounds changed
+275, 34 and 10 cells against run 3's 261, 10 and 2:
+
+.. code-block:: text
+
+   round 1, routed: setup WNS -0.045 ns (slow), hold WNS -0.106 ns (fast), 2 slew, 4 capacitance misses
+   round 2, routed: setup WNS 0.080 ns (slow), hold WNS -0.001 ns (fast), 0 slew, 0 capacitance misses
+   round 3, routed: setup WNS 0.113 ns (slow), hold WNS 0.021 ns (fast), 0 slew, 0 capacitance misses
+   final: cells 76775, cell area 930604 um2, macro area 5373759 um2, utilization 97.5%, setup WNS 0.113 ns TNS 0.00 ns (slow), hold WNS 0.021 ns (fast)
+
+``signoff run signoff/phase_detector_eco1.toml -j 7 --record`` (19 min, beside release 1.4's top being rebuilt at 8
+threads)::
+
+   SIGNOFF PASS phase_detector_eco1: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=6.1606e+05 wire_length_um=2.576e+06 power_mw=163.74 period_ns=7.5 setup_slack_ns=0.18243 hold_slack_ns=0.052069 ...
+
+IR drop 0.62%. Setup at sign-off is 0.052 ns under run 3's (+0.235 ns); hold is the same.
+
+Own checks on this layout (``make eco1-*``), every one passed: targets (the three plan budgets listed as before),
+the hold table (top 3.089%, slice 1.149%), the clock reports at the tree stage and routed (every SRAM port at most
+0.334 ns ahead of its flops), the loop-port window before routing (+0.027 and +0.010 ns, the placed layout is run
+3's) and after it (setup end +0.006 ns at ``loop_valid[1]``, hold end +0.029 ns at ``loop_phase[18]``, inputs
++0.944 and +0.165 ns), scan shift through every chain, the four-state simulation (9,231 checks, on the synthesized
+netlist, which is run 3's), and flat timing in every mode and corner (setup +0.113 ns,
+hold +0.082 ns slow and +0.018 ns fast, skew across the block 0.650 ns)::
+
+   func slow clk_dsp: loop-port registers 152, arrival min 3.771 mean 3.852 max 3.918 ns (window 4.0 +/- 0.3)
+   func slow: flat timing limits met
+
+The hand-off (``make eco1-handoff``) wrote and read back every view of both levels; hand-off and committed SDC give
+the same slacks within 1 ps in all twelve sessions of the top (slow func setup +0.1126 ns, hold +0.0370 ns; fast
+func hold +0.0185 ns).
+
+Not run on release 1.5's top: the stricter antenna deck of ``runs/antenna_strict.rst`` (sign-off's antenna check
+passed), and a release run from an empty build folder.
