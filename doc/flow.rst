@@ -50,7 +50,7 @@ once it has run and its output is known.
      - ``flow/common/eco.tcl`` (slice), ``flow/phase_detector/eco.tcl`` (top, with ``padding_sites.tcl``, ``padding_far.tcl`` and, in release 1.5, ``loop_clock.tcl``)
      - ``final.odb``, ``final.def`` (slice); at the top ``eco.odb``, ``eco2.odb``, ``eco3.odb`` and the SPEF of the first two rounds
    * - diodes and repeaters at the gates that the stricter antenna deck finds (top)
-     - ``flow/phase_detector/antenna_repair.tcl``
+     - ``flow/phase_detector/antenna_repair.tcl`` (in release 1.5 with the pin lists of ``antenna_release15.tcl``)
      - ``final.odb``, ``final.def``
    * - port net names (top)
      - ``flow/phase_detector/port_names.tcl``
@@ -578,6 +578,13 @@ from each register's own clock and does not move with it; the registers' hold is
 misses. With the tree stage's floor alone, run top15_route_3's routed loop-port registers stood at 3.647 to 3.89 ns
 on the route stage's extraction, 67 of 152 under 3.75 ns on 13 clock nets; with the trim (run top15_route_5, 14
 buffers) flat timing reads them at 3.771 to 3.918 ns.
+
+The antenna stage after the ECO rounds puts diodes and repeaters at pins that the stricter antenna deck found over
+a ratio of 220 in one layout's GDS (run record "Stricter antenna deck on release 1.2"), and the lists belong to
+that layout. Release 1.5's stage reads its own lists from ``flow/phase_detector/antenna_release15.tcl``
+(``ANTENNA_SETTINGS``): the deck on the GDS of run top15_route_5, which still carried release 1.4's lists, found
+five gates over 220, and ``scripts/antenna_gates.py`` named the pins behind them (four capture SRAM address pins,
+found by probing the kit's SRAM layout, and slice 1's ``cfg_address[5]``). Each gets a repeater and a short net.
 
 The functional ECO stages that changed release 1.4's routed top in place (``flow/eco1/``, with their make file and the
 generator of their ``[frozen]`` table) are not part of the build or of CI. They run at commit 6810b8e, and

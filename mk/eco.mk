@@ -44,7 +44,8 @@ eco-synth: $(ECO_TOP)/synth.v
 # Release 1.5's top is a new run of the top's flow on the patched netlist, in the folder of the patched
 # synthesis. The slice is release 1.4's. Its clock tree takes the settings of its own file.
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP=$(ECO_TOP) TOP_RTL="$(ECO_RTL)" \
-  TREE_SETTINGS=flow/phase_detector/tree_release15.tcl ECO_SETTINGS=flow/phase_detector/eco_release15.tcl
+  TREE_SETTINGS=flow/phase_detector/tree_release15.tcl ECO_SETTINGS=flow/phase_detector/eco_release15.tcl \
+  ANTENNA_SETTINGS=flow/phase_detector/antenna_release15.tcl
 
 .PHONY: eco1-layout eco1-place
 eco1-layout: $(ECO_SRC)/applied

@@ -102,12 +102,12 @@ $(TOP)/eco3.odb $(TOP)/eco3.def &: $(TOP)/eco3.stamp
 	$(TOP_ENV) ECO_SETTINGS=$(ECO_SETTINGS) ROUND=3 IN=$(TOP)/eco2.odb SPEF_PREFIX=$(TOP)/eco2 $(OPENROAD) flow/phase_detector/eco.tcl > $(TOP)/eco3.log
 
 # Diodes and repeaters at the gates that the stricter antenna deck finds over the rule, on the last round's layout
-inputs.$(TOP_KEY)/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl \
+inputs.$(TOP_KEY)/antenna_repair := $(TOP)/eco3.odb flow/phase_detector/antenna_repair.tcl $(ANTENNA_SETTINGS) \
   flow/phase_detector/setup.tcl flow/phase_detector/route.tcl $(SLICE_LIBS) $(COMMON_FLOW) $(TOP_SDC)
 $(TOP)/antenna_repair.stamp: | $(inputs.$(TOP_KEY)/antenna_repair)
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/antenna_repair.stamp
-	$(TOP_ENV) IN=$(TOP)/eco3.odb $(OPENROAD) flow/phase_detector/antenna_repair.tcl > $(TOP)/antenna_repair.log
+	$(TOP_ENV) ANTENNA_SETTINGS=$(ANTENNA_SETTINGS) IN=$(TOP)/eco3.odb $(OPENROAD) flow/phase_detector/antenna_repair.tcl > $(TOP)/antenna_repair.log
 
 $(TOP)/final.spef: $(TOP)/final_extract.stamp
 	$(call extract_stage,$(TOP_ENV),$(TOP)/final,final)

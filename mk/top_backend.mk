@@ -8,6 +8,8 @@ SLICE_TREE_LATENCY := $(SLICE)/tree_latency.txt
 TREE_SETTINGS ?=
 # The same for the ECO rounds on the routed top
 ECO_SETTINGS ?=
+# and for the antenna stage after them
+ANTENNA_SETTINGS ?=
 TOP_TREE_ENV := LEVEL=phase_detector OUT=$(TOP) SDC=$(TOP_SDC) MACRO_LEFS=$(SLICE_VIEWS)/phase_slice.lef \
   MACRO_LIBS_SLOW=$(SLICE_TREE_VIEWS)/phase_slice_slow.lib MACRO_LIBS_FAST=$(SLICE_TREE_VIEWS)/phase_slice_fast.lib \
   SLICE_LATENCY=$(SLICE_TREE_LATENCY) TREE_SETTINGS=$(TREE_SETTINGS)

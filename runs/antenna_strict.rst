@@ -182,3 +182,48 @@ north pin (204.7).
    * - gates over 200, all within 220
      - 4
      - 212.0
+
+Release 1.5
+-----------
+
+Release 1.5's top is a new layout (``runs/top15_route.rst``), so the deck ran again, on the GDS of runs
+top15_route_5 and top15_route_6 (``klayout -b -r strict.drc``, 31 min and 3.6 GB each). The gates are listed by
+``scripts/antenna_gates.py``, which merges the polygons of one gate, keeps the largest cumulative ratio, and names
+the pin behind a gate inside a capture SRAM by probing the kit's SRAM layout in KLayout, connected from GatPoly to
+Metal3. The same probe, at the positions of release 1.2's gates given above (its report is not kept), gave the pins
+found then: lane 0's ``A_ADDR[7]`` at x 475.25 um and ``A_ADDR[5]`` at 451.28 um, lane 3's ``A_ADDR[6]`` at
+3204.05, 1713.4 um.
+
+Run 5 still carried the antenna stage's lists of release 1.4's layout, and five gates stood over 220:
+
+.. code-block:: text
+
+   gate x 448.22 y 1713.38 ratio 265.1 u_lane0.u_capture_buffer.u_sram.u_macro pin B_ADDR[5]
+   gate x 3204.05 y 1717.62 ratio 261.0 u_lane3.u_capture_buffer.u_sram.u_macro pin A_ADDR[7]
+   gate x 3192.83 y 1704.98 ratio 255.7 u_lane3.u_capture_buffer.u_sram.u_macro pin A_ADDR[1]
+   gate x 435.47 y 1704.98 ratio 240.1 u_lane0.u_capture_buffer.u_sram.u_macro pin B_ADDR[1]
+   gate x 1315.74 y 1338.72 ratio 221.9 outside every SRAM
+   ...
+   14 gates, 5 over 220
+
+The fifth stands inside slice 1, at the ``sg13g2_buf_1`` (``fanout2494`` in the slice) behind the slice input
+``cfg_address[5]``, found in the slice's database at the gate's position less the slice's origin. Release 1.5's
+antenna settings (``flow/phase_detector/antenna_release15.tcl``) give each of the five pins a repeater and a short
+net. In run 6 the deck found none over 220:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.5's top
+     - gates over 220
+     - gates over 200
+     - worst
+   * - run top15_route_5 (release 1.4's lists)
+     - 5
+     - 14
+     - 265.1
+   * - run top15_route_6 (its own lists)
+     - 0
+     - 9
+     - 213.5 (inside slice 1, behind a north pin)
+

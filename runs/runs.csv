@@ -110,3 +110,4 @@ top15_route_2,phase_detector,stopped in hold repair (SRAM taps aimed at their dr
 top15_route_3,phase_detector,final (SRAM taps at their driving flops; loop-port clock floor 4.08 ns); SIGNOFF PASS; flat loop-port arrival 3.649 ns at one register,0.235,0.00,0.052,0,0,615909
 top15_route_4,phase_detector,stopped at the first global route (loop-port clock floor 4.20 ns: 237 clock buffers),-2.565,-38.04,-0.391,,,614370
 top15_route_5,phase_detector,final (run 3 through routing; first ECO round moves 67 loop-port registers under 3.75 ns behind 14 clock buffers); SIGNOFF PASS; flat loop-port arrival 3.771 to 3.918 ns,0.182,0.00,0.052,0,0,616063
+top15_route_6,phase_detector,final (run 5 through the ECO rounds; antenna stage with release 1.5's own pin lists: 4 diodes and 8 repeaters); SIGNOFF PASS; stricter antenna deck 0 gates over 220,0.185,0.00,0.052,0,0,616103

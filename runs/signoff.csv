@@ -16,19 +16,19 @@ phase_detector,timed_endpoints,19052
 phase_detector,wire_length_um,2.59713e+06
 phase_detector_eco1,bench_loop_latency_cycles,5
 phase_detector_eco1,bench_output_interval_cycles,85.33
-phase_detector_eco1,cell_area_um2,616063
+phase_detector_eco1,cell_area_um2,616103
 phase_detector_eco1,core_area_um2,6.46653e+06
 phase_detector_eco1,die_area_um2,6.58366e+06
 phase_detector_eco1,excepted_endpoints,24
 phase_detector_eco1,exceptions,9
-phase_detector_eco1,hold_slack_ns,0.052069
+phase_detector_eco1,hold_slack_ns,0.052392
 phase_detector_eco1,max_delays_ns,7.5
 phase_detector_eco1,period_ns,7.5
-phase_detector_eco1,power_mw,163.742
-phase_detector_eco1,setup_slack_ns,0.182434
+phase_detector_eco1,power_mw,163.746
+phase_detector_eco1,setup_slack_ns,0.18484
 phase_detector_eco1,synth_cells,32159
 phase_detector_eco1,timed_endpoints,19076
-phase_detector_eco1,wire_length_um,2.57596e+06
+phase_detector_eco1,wire_length_um,2.57625e+06
 phase_slice,bench_loop_latency_cycles,5
 phase_slice,bench_output_interval_cycles,85.33
 phase_slice,cell_area_um2,531888

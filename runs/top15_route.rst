@@ -183,5 +183,58 @@ The hand-off (``make eco1-handoff``) wrote and read back every view of both leve
 the same slacks within 1 ps in all twelve sessions of the top (slow func setup +0.1126 ns, hold +0.0370 ns; fast
 func hold +0.0185 ns).
 
-Not run on release 1.5's top: the stricter antenna deck of ``runs/antenna_strict.rst`` (sign-off's antenna check
-passed), and a release run from an empty build folder.
+The stricter antenna deck of ``runs/antenna_strict.rst`` on this layout's GDS (31 min, 3.6 GB) found five gates
+over a ratio of 220, which the antenna stage's lists of release 1.4's layout did not reach (worst 265.1 at lane 0's
+capture SRAM, pin ``B_ADDR[5]``; the section Release 1.5 of that record). Run 6 gives release 1.5's antenna stage
+lists of its own.
+
+Run top15_route_6
+-----------------
+
+Run 5's layout through the third ECO round, and the antenna stage again with release 1.5's antenna settings file
+(``flow/phase_detector/antenna_release15.tcl``): repeaters on the four SRAM pins and on slice 1's
+``cfg_address[5]`` that the deck found in run 5, release 1.4's three SRAM repeaters and four diodes kept, and its
+diode on ``_42645_/A`` left out (that name is another gate in release 1.5's netlist). The stage placed four diodes
+and eight repeaters, the routed top's own check found no antenna violation, and the final extraction read::
+
+   final: cells 76779, cell area 930604 um2, macro area 5373759 um2, utilization 97.5%, setup WNS 0.113 ns TNS 0.00 ns (slow), hold WNS 0.021 ns (fast)
+
+``signoff run signoff/phase_detector_eco1.toml -j 7 --record``::
+
+   SIGNOFF PASS phase_detector_eco1: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=6.161e+05 wire_length_um=2.5762e+06 power_mw=163.75 period_ns=7.5 setup_slack_ns=0.18484 hold_slack_ns=0.052392 ...
+
+IR drop 0.62%. The stricter deck on run 6's GDS (31 min) found no gate over 220; nine stand between 200 and 220,
+the worst at 213.5 inside slice 1 behind a north pin (``scripts/antenna_gates.py``)::
+
+   gate x 1326.78 y 1433.38 ratio 213.5 outside every SRAM
+   gate x 3164.27 y 1696.58 ratio 213.3 u_lane3.u_capture_buffer.u_sram.u_macro pin B_ADDR[0]
+   ...
+   9 gates, 0 over 220
+
+Own checks on run 6 (``make eco1-*``), every one passed: the hold table (top 3.089%, slice 1.149%), the clock
+reports (SRAM lead at most 0.334 ns), scan shift through every chain, flat timing in every mode and corner (setup
++0.113 ns, hold +0.082 ns slow and +0.016 ns fast)::
+
+   func slow clk_dsp: loop-port registers 152, arrival min 3.771 mean 3.851 max 3.916 ns (window 4.0 +/- 0.3)
+
+and the routed loop-port window (setup end +0.006 ns at ``loop_valid[1]``, hold end +0.029 ns at
+``loop_phase[18]``, inputs +0.944 and +0.165 ns). Targets, the placed window and the four-state simulation read
+stages that run 6 did not change and were run on run 5. The hand-off
+(``make eco1-handoff``) wrote and read back every view of both levels, and hand-off and committed SDC give the same
+slacks within 1 ps in all twelve sessions of the top (slow func setup +0.1126 ns, hold +0.0371 ns; fast func hold
++0.0168 ns).
+
+Release 1.4's top, rebuilt
+--------------------------
+
+Release 1.4's top was rebuilt from synthesis in ``build/phase_detector`` after its clock stage, ECO rounds and
+antenna stage gained their settings files (``make top-hold``, then ``make top-route top-gds``, 8 threads, 17:26 to
+19:17 beside release 1.5's runs), to show that release 1.4's path is unchanged without them.
+``signoff run signoff/phase_detector.toml -j 6 --record`` gave SIGNOFF PASS (30 checks) and wrote figures equal to
+the recorded ones in every digit (setup +0.22468 ns, hold +0.051933 ns, cell area 608,051 um2, power 162.3 mW).
+Its antenna stage ran again once the stage had gained the settings hook, and wrote a final DEF equal byte for byte
+to the one before. The DEFs of release 1.4's release run are not kept, so the byte comparison with them was not
+made.
+
+Not run on release 1.5's top: a release run from an empty build folder.

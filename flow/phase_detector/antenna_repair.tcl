@@ -32,6 +32,13 @@ set repeater_pins {
   u_lane3.u_capture_buffer.u_sram.u_macro/A_ADDR[0]
   u_lane3.u_capture_buffer.u_sram.u_macro/A_ADDR[6]
 }
+# The lists belong to one layout. A release's antenna settings file (ANTENNA_SETTINGS) gives its own layout's lists
+# as antenna_diode_pins and antenna_repeater_pins; release 1.4's top runs on the two above.
+if {[info exists ::env(ANTENNA_SETTINGS)] && $::env(ANTENNA_SETTINGS) ne ""} {
+  source $::env(ANTENNA_SETTINGS)
+  set diode_pins $antenna_diode_pins
+  set repeater_pins $antenna_repeater_pins
+}
 
 # A pin that the netlist no longer holds stops the stage, since the lists belong to one layout.
 proc listed_pin {pin} {

@@ -33,10 +33,12 @@ at which the reset first clears the loop port (release 1.4 acknowledged a setpoi
 `runs/setpoint_ready.rst`). Its top is a new run of the top's flow on the patched netlist (`make eco1-layout`, in
 `build/eco1/phase_detector`), beside release 1.4's slice; sign-off's configuration is
 `signoff/phase_detector_eco1.toml`. Its first ECO round moves the loop-port registers that the routed clock tree
-brings under 3.75 ns behind clock buffers of their own (`flow/phase_detector/eco_release15.tcl`). On its top of run
-top15_route_5 sign-off gives SIGNOFF PASS (30 checks, both modes, setup +0.182 ns, hold +0.052 ns), and every own
-check of the top passes, flat timing with the loop-port registers at 3.771 to 3.918 ns against the window of
-4.0 +/- 0.3 ns (`runs/top15_route.rst`). Release 1.5 has no release run yet. The functional ECO stages that
+brings under 3.75 ns behind clock buffers of their own (`flow/phase_detector/eco_release15.tcl`), and its antenna
+stage has pin lists of its own layout (`flow/phase_detector/antenna_release15.tcl`). On its top of run
+top15_route_6 sign-off gives SIGNOFF PASS (30 checks, both modes, setup +0.185 ns, hold +0.052 ns), and every own
+check of the top passes, flat timing with the loop-port registers at 3.771 to 3.916 ns against the window of
+4.0 +/- 0.3 ns; the stricter antenna deck finds no gate over 220 (`runs/top15_route.rst`). Release 1.5 has no
+release run yet. The functional ECO stages that
 first carried `table_mixed` into release 1.4's routed top did not close setup (`runs/eco1.rst`). They stay in
 `flow/eco1/`, outside the build and CI, and run at commit 6810b8e.
 
@@ -83,15 +85,15 @@ release 1.3's, byte for byte. Timing is at the slow corner with 5% OCV for setup
 | four-state simulation of both netlists | no unknown control output after reset | 9,229 checks pass | `make fourstate`, release run |
 | hand-off views | every view read back | both levels built from the final layouts and read back (LEF, Liberty at three corners, netlists, SPEF, SDCs) | `make handoff`, release run |
 
-Release 1.5's top (run top15_route_5, its sign-off and `make eco1-*` on it) against release 1.4's:
+Release 1.5's top (run top15_route_6, its sign-off and `make eco1-*` on it) against release 1.4's:
 
 | figure | release 1.4 | release 1.5 |
 |---|---|---|
 | sign-off of the top | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (`phase_detector_eco1`) |
-| setup and hold, top | +0.225 ns, +0.052 ns | +0.182 ns, +0.052 ns |
-| flat timing, setup and hold | +0.021 ns, +0.022 ns | +0.113 ns, +0.018 ns |
+| setup and hold, top | +0.225 ns, +0.052 ns | +0.185 ns, +0.052 ns |
+| flat timing, setup and hold | +0.021 ns, +0.022 ns | +0.113 ns, +0.016 ns |
 | loop-port window, routed, setup and hold ends | +0.010 ns, +0.023 ns | +0.006 ns, +0.029 ns |
-| loop-port registers' clk_dsp arrival, flat midpoint | 3.791 to 3.889 ns | 3.771 to 3.918 ns |
+| loop-port registers' clk_dsp arrival, flat midpoint | 3.791 to 3.889 ns | 3.771 to 3.916 ns |
 | skew across the block, flat, all sinks | 0.762 ns | 0.650 ns |
 | capture SRAM lead over its driving flops | 0.398 ns | 0.334 ns |
 | hold-fixing cells, top | 2.769% | 3.089% |
@@ -99,6 +101,7 @@ Release 1.5's top (run top15_route_5, its sign-off and `make eco1-*` on it) agai
 | mutants caught | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
 | IR drop, top | 0.63% | 0.62% |
 | power at the workload | 162.3 mW | 163.7 mW |
+| stricter antenna deck on the top's GDS, gates over 220 (worst gate) | 0 (212.0, layout of release 1.3) | 0 (213.5) |
 
 `FILTER_TAPS` is 24. It was set from the first synthesis, which came out near 36,000 cells at every tap count from
 24 to 40 (`runs/filter_taps.rst`).
@@ -177,7 +180,7 @@ folder; releases 1.3 and 1.4, and the rebuild of 1.2, from an empty build folder
 | 1.2 | 77e32e9, rebuilt at b2c02c6 from an empty build folder | Release 1.2, Release 1.2 from an empty build folder | SIGNOFF PASS for both levels; every step of `make signoff` passed, and the rebuild gave the same final DEFs |
 | 1.3 | f8c8b8f, from an empty build folder | Release 1.3 | SIGNOFF PASS for both levels; every step passed |
 | 1.4 | 23dc1c4, from an empty build folder | Release 1.4 | SIGNOFF PASS for both levels; every step passed, the target check, routed clock reports and hand-off SDC read-back included; signed off by the specification's definition; `signoff run --release` passed at both levels |
-| 1.5 | none yet | `runs/top15_route.rst` | no release run; SIGNOFF PASS for `phase_detector_eco1` on run top15_route_5, and every own check of the top passed on it |
+| 1.5 | none yet | `runs/top15_route.rst` | no release run; SIGNOFF PASS for `phase_detector_eco1` on run top15_route_6, and every own check of the top passed on it |
 
 ## Open items
 
@@ -198,10 +201,10 @@ overflow (run top_lanes_route_14):
 
 Other open items:
 
-- Release 1.5 has no release run from an empty build folder, and the stricter antenna deck was not run on its top.
-  Its clock-domain crossing of `rst_dsp_n` is listed as `other`, not verified, since the reset synchronizer's first
-  stage also feeds `loop_setpoint_ready` (`runs/crossings.rst`). Its routed loop-port window keeps +0.006 ns at the
-  setup end (`loop_valid[1]`), against +0.011 ns on run top15_route_3.
+- Release 1.5 has no release run from an empty build folder. Its clock-domain crossing of `rst_dsp_n` is listed as
+  `other`, not verified, since the reset synchronizer's first stage also feeds `loop_setpoint_ready`
+  (`runs/crossings.rst`). Its routed loop-port window keeps +0.006 ns at the setup end (`loop_valid[1]`), against
+  +0.011 ns on run top15_route_3 before the loop-port clock trim.
 - No mutant of the draws run on release 1.5's RTL fell on the `table_mixed` lines, and seed 3 misses its bar at 25
   of 30 on older logic (`doc/verification.rst`).
 - The four-state check fails on routed netlists of the top, release 1.4's included, since three chains end on data
@@ -234,7 +237,9 @@ Other open items:
   gates over a ratio of 220 in release 1.2's top (worst 279.7, five inside capture SRAMs) and none in the slice. The
   top's last stage (`flow/phase_detector/antenna_repair.tcl`) now puts five diodes and three repeaters at those
   gates, and the deck found none over 220 in release 1.3 (`runs/antenna_strict.rst`). The deck is run by hand and
-  is not part of `make`, and the stage's pin lists belong to this layout, so a changed top needs the deck again.
+  is not part of `make`, and the stage's pin lists belong to one layout, so a changed top needs the deck again:
+  on release 1.5's top it found five gates over 220 with release 1.4's lists and none with its own
+  (`scripts/antenna_gates.py` names the SRAM pins behind them).
 - The hand-off SDCs come one per level, mode and corner, because the reference register of each port budget and the
   slice's clk_adc offset in shift mode are measured at the corner loaded and differ between corners
   (`doc/integration.rst`). The read-back compares worst slack, total negative slack and failing counts with the
