@@ -219,7 +219,8 @@ reports (SRAM lead at most 0.334 ns), scan shift through every chain, flat timin
    func slow clk_dsp: loop-port registers 152, arrival min 3.771 mean 3.851 max 3.916 ns (window 4.0 +/- 0.3)
 
 and the routed loop-port window (setup end +0.006 ns at ``loop_valid[1]``, hold end +0.029 ns at
-``loop_phase[18]``, inputs +0.944 and +0.165 ns). Targets, the placed window and the four-state simulation read
+``loop_phase[18]``, inputs +0.944 and +0.165 ns; ``loop_setpoint_ready``, whose register the fix gave a new input,
+at +0.039 ns and +0.059 ns against release 1.4's +0.106 and +0.049 ns). Targets, the placed window and the four-state simulation read
 stages that run 6 did not change and were run on run 5. The hand-off
 (``make eco1-handoff``) wrote and read back every view of both levels, and hand-off and committed SDC give the same
 slacks within 1 ps in all twelve sessions of the top (slow func setup +0.1126 ns, hold +0.0371 ns; fast func hold
