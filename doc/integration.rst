@@ -172,6 +172,14 @@ At the pins release 1.5 differs from release 1.4 in two points. It adds ``table_
 cleared, so a setpoint offered at that edge meets ready high but is not taken. A controller on release 1.4 must not
 count a transfer at that edge.
 
+Release 1.5's clock insertion differs from the figures under Clocks below, which are release 1.4's. Measured flat on
+release 1.5's routed levels at the slow corner (layout top15_route_6, ``runs/top15_route.rst``): clk_dsp 3.618 to
+4.268 ns (mean 3.999 ns, 0.650 ns of skew over all its sinks), clk_fab 4.152 to 4.174 ns, at most 0.952 ns from a
+clk_adcN pin to its capture registers, scan_clk 3.789 to 4.439 ns in shift mode, and clk_dsp 1.567 to 1.834 ns at the
+fast corner. The loop-port registers see clk_dsp at 3.771 to 3.916 ns, inside the window of 4.0 +/- 0.3 ns; 67 of
+them are clocked through one of 14 buffers that the first ECO round adds (``loop_clock_*``), and two lane registers
+through a useful-skew buffer.
+
 ``make handoff`` still builds release 1.4's hand-off in ``build/handoff/`` from release 1.4's top. We kept it that
 way round because make must still rebuild the frozen design as it was released, and every target of release 1.5
 carries the name ``eco1`` and writes under folders of its own, as its layout and sign-off do. The two hand-offs share no file,
