@@ -71,3 +71,14 @@ $(ECO_FINAL_NETLIST): $(ECO_TOP)/final_named.odb tests/scan_shift/write_netlist.
 .PHONY: eco1-fourstate
 eco1-fourstate: $(ECO1_FOURSTATE_TOP) $(ECO1_FOURSTATE_SLICE)
 	$(call fourstate_run,$(ECO_FOURSTATE),$(ECO1_FOURSTATE_TOP) $(ECO1_FOURSTATE_SLICE))
+
+# PICTURE
+# Release 1.5's top in the colours of the README's picture of release 1.4's top, after hold repair
+doc/images/phase_detector_eco1_lanes.png: $(ECO_TOP)/hold.odb scripts/lane_picture.tcl scripts/lane_picture.py
+	mkdir -p $(@D) $(ECO)/pictures
+	IN=$< OUT=$(ECO)/pictures/phase_detector_lanes.csv $(OPENROAD) scripts/lane_picture.tcl \
+	  > $(ECO)/pictures/phase_detector_lanes.log
+	$(PYTHON) scripts/lane_picture.py $(ECO)/pictures/phase_detector_lanes.csv $@ 800 420
+
+.PHONY: eco1-lane-picture
+eco1-lane-picture: doc/images/phase_detector_eco1_lanes.png

@@ -44,6 +44,8 @@ first carried `table_mixed` into release 1.4's routed top did not close setup (`
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
+![Release 1.5's top after hold repair (run top15_route_6, make eco1-lane-picture), in the same colours](doc/images/phase_detector_eco1_lanes.png)
+
 ## Targets and results
 
 Each figure names its run and the commit it comes from. Unless marked otherwise, figures come from the release run
@@ -150,6 +152,7 @@ under `$PDK_ROOT`. The kit's files are read where they lie and none is copied in
                                  # eco1-loop-window, eco1-scan-shift, eco1-top-clock, eco1-handoff and the others)
     make cells-by-unit           # each level synthesized with its hierarchy kept, cells counted by unit
     make lane-picture            # the README's picture of the top, coloured by lane
+    make eco1-lane-picture       # the same of release 1.5's top
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs changes.
 `build/` is not part of the repository; `make` rebuilds it from the committed files. The stages and their scripts
