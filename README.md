@@ -44,7 +44,7 @@ first carried `table_mixed` into release 1.4's routed top did not close setup (`
 
 ![The top after hold repair (runs top_lanes_route_14 to 24): four slices in a row, capture SRAMs along the north edge, registers coloured by lane (blue, green, purple, orange), centre in red and loop port in cyan along the east edge; logic cells without a unit name in grey](doc/images/phase_detector_lanes.png)
 
-![Release 1.5's top after hold repair (run top15_route_6, make eco1-lane-picture), in the same colours](doc/images/phase_detector_eco1_lanes.png)
+![Release 1.5's top after hold repair (run top15_route_3, whose placement and tree runs 5 and 6 keep; make eco1-lane-picture), in the same colours](doc/images/phase_detector_eco1_lanes.png)
 
 ## Targets and results
 
