@@ -238,4 +238,14 @@ Its antenna stage ran again once the stage had gained the settings hook, and wro
 to the one before. The DEFs of release 1.4's release run are not kept, so the byte comparison with them was not
 made.
 
-Not run on release 1.5's top: a release run from an empty build folder.
+Release 1.5's layout from an empty build folder
+-----------------------------------------------
+
+A fresh clone of commit 2e69c6d with an empty build folder ran ``make eco1-layout THREADS=8`` (``env -i`` with only
+``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and an empty ``HOME``), 20:36 to 22:26, from the slice's synthesis to the
+top's GDS, while two CI runs of 20 and 24 minutes shared the machine. Its routed DEF, the DEFs of the three ECO rounds
+and the final DEF equal those of run top15_route_6 byte for byte, so ``make`` rebuilds run 6 from the committed
+files. Sign-off and the own checks were not run again on that copy.
+
+Not run on release 1.5's top: a release run (``make signoff`` from an empty build folder, both releases with
+sign-off and every own check).

@@ -204,10 +204,11 @@ overflow (run top_lanes_route_14):
 
 Other open items:
 
-- Release 1.5 has no release run from an empty build folder. Its clock-domain crossing of `rst_dsp_n` is listed as
-  `other`, not verified, since the reset synchronizer's first stage also feeds `loop_setpoint_ready`
-  (`runs/crossings.rst`). Its routed loop-port window keeps +0.006 ns at the setup end (`loop_valid[1]`), against
-  +0.011 ns on run top15_route_3 before the loop-port clock trim.
+- Release 1.5 has no release run. Its layout was rebuilt from an empty build folder in a fresh clone and equals run
+  top15_route_6's DEFs byte for byte (`runs/top15_route.rst`), but `make signoff` was not run on it. Its
+  clock-domain crossing of `rst_dsp_n` is listed as `other`, not verified, since the reset synchronizer's first
+  stage also feeds `loop_setpoint_ready` (`runs/crossings.rst`). Its routed loop-port window keeps +0.006 ns at the
+  setup end (`loop_valid[1]`), against +0.011 ns on run top15_route_3 before the loop-port clock trim.
 - No mutant of the draws run on release 1.5's RTL fell on the `table_mixed` lines, and seed 3 misses its bar at 25
   of 30 on older logic (`doc/verification.rst`).
 - The four-state check fails on routed netlists of the top, release 1.4's included, since three chains end on data
